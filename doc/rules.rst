@@ -1,0 +1,254 @@
+Processing rules
+================
+
+This chapter gives the rules that the RTL and the reference model both
+implement. Where a rule depends on time, the reference model is not
+cycle-exact, so the session generator keeps every such decision at least a
+guard interval from its threshold (see `Guards`_).
+
+Receive path
+------------
+
+The decoder checks the packet sequence number of every accepted packet
+against the last one seen on its line plus 1, in arrival order, and counts
+a mismatch in PACKET_GAPS. The first packet after a reset of the receive
+domain sets the expectation and is not counted.
+
+The reorder buffer passes packets to the merger in packet sequence order.
+It keeps the next expected sequence ``N``, learned from the first packet
+after a reset of either of its domains.
+
+* A packet with sequence ``N`` is read out, and ``N`` advances.
+* A packet with a sequence above ``N`` is held. When ``N`` has not arrived
+  within REORDER_TIMEOUT_US of the arrival of the first held packet, or 16
+  packets are held, ``N`` jumps to the lowest held sequence and the
+  difference is added to REORDER_SKIPS.
+* A packet with a sequence below ``N`` (a skipped packet arriving late, or a
+  repeat) is read out at once, and ``N`` does not change. Its records reach
+  the merger like any others and are usually marked late there.
+
+A packet that does not fit in the free space of the record buffer is dropped
+whole and counted in OVERFLOW_DROPS. It is never read out, so the reorder
+timeout later skips it.
+
+Merge
+-----
+
+The merger holds, for each line ``j``, the timestamp of the last record
+taken from that line, ``last[j]`` (0 after a reset of the state domain),
+and for the engine as a whole the highest released timestamp ``released``.
+Let ``L`` be local time and ``W`` the merge window. The watermark of line
+``j`` is ``max(last[j], L - W)`` while local time is valid and ``last[j]``
+otherwise.
+
+The candidate is the head with the smallest key (normalized timestamp,
+packet sequence number, message index, line) over the lines that have a
+head. Heartbeat heads are taken as soon as they are heads, set
+``last[j]``, are counted in HEARTBEATS and go no further.
+
+The candidate, on line ``i`` with timestamp ``t``, is taken when every
+other line ``j`` meets one of these:
+
+* line ``j`` has a head (which then has a larger key);
+* the watermark of line ``j`` is at or past ``t``;
+* the candidate has been a head for at least WATERMARK_TIMEOUT_US (or ``W``,
+  whichever is larger), measured on the state-domain microsecond count from
+  the cycle it became the head of line ``i``.
+
+The timeout is counted from the arrival of the held record, never from the
+silent line's last record, so a quiet line that resumes within the timeout
+is not late.
+
+A record with ``t < released`` is late: it is taken at once, with the LATE
+flag, whatever the other lines hold. Otherwise ``released`` becomes ``t``.
+
+A/B copies. When the candidate has the same timestamp, packet sequence
+number and message index as the last record taken from the other line of its
+venue (line ``i xor 1``), the merger takes it, counts it in MESSAGES_IN and
+DUPLICATES, and does not pass it to the engine. Late copies are treated the
+same way.
+
+Every other update taken is counted in MESSAGES_IN and passed to the engine.
+Its hold field is the number of state_clk cycles from the cycle it became the
+head of its line to the cycle the engine accepted it.
+
+Instrument state engine
+-----------------------
+
+The engine looks the key up (see the slot layout and probing in the data
+formats) and applies the first matching row. ``E`` is the slot's expected
+sequence, ``s`` the update's sequence, and comparisons are serial-number
+comparisons on 32 bits. "In the last gap" means ``gap_first <= s <
+gap_first + gap_length``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Action
+     - Counter
+   * - key not found, no empty slot within 32
+     - refuse
+     - REFUSALS
+   * - key not found, LATE
+     - insert with ``E = s + 1``; gap notice ``(s, 1, late)``; discard
+     - GAP_DISCARDS
+   * - key not found
+     - insert with ``E = s + 1`` and the shard from the table; release with
+       FIRST
+     - MESSAGES_OUT
+   * - ``s < E``, in the last gap
+     - discard
+     - GAP_DISCARDS
+   * - ``s < E``
+     - discard
+     - DUPLICATES
+   * - LATE, ``s = E``
+     - gap notice ``(E, 1, late)``; set the last gap to ``(E, 1)``;
+       ``E = s + 1``; discard; release the pending run
+     - GAP_DISCARDS
+   * - LATE, ``s > E``
+     - discard
+     - GAP_DISCARDS
+   * - ``s = E``
+     - release; ``E = s + 1``; release the pending run
+     - MESSAGES_OUT
+   * - ``s > E``, ``s`` already pending
+     - discard
+     - DUPLICATES
+   * - ``s > E``, pool full
+     - discard
+     - GAP_DISCARDS, POOL_FULL
+   * - ``s > E``, ``s - E >= LIST_CAP``
+     - add to the pending list; declare the gap (reason list cap)
+     - LIST_CAPS
+   * - ``s > E``
+     - add to the pending list in sequence order; a list that was empty
+       pushes a gap timer
+     - none until released
+
+Releasing the pending run: while the list is not empty and its first record
+has sequence ``E``, the record is released with DEFERRED, freed, and ``E``
+advances. Each is counted in MESSAGES_OUT on its own line.
+
+Declaring the gap (on timer expiry, list cap or a full timer queue): with
+``F`` the first pending sequence, a gap notice ``(E, F - E, reason)`` is
+sent, the last gap is set to ``(E, F - E)`` with the length saturating at
+65,535, ``E = F``, and the pending run is released.
+
+After any operation that leaves the list not empty with ``E`` changed, or
+that makes it not empty, a gap-timer entry is pushed with the deadline
+``now + GAP_TIMEOUT_US`` and bits 12:0 of ``E``. When the gap-timer queue is
+full, the gap is declared at once with reason 5 instead.
+
+Gap-timer expiry: when the head entry's deadline has passed, the engine
+runs an expiry operation on the slot through the same pipeline and in-flight
+table as messages. It declares the gap (reason 1) only when the list is not
+empty and bits 12:0 of ``E`` equal the entry's tag; otherwise the entry is
+stale and is dropped. TIMER_EXPIRIES counts declared gaps.
+
+Everything one operation sends (notices, the update and the pending run)
+goes to one shard, contiguously, and the operation starts only when that
+shard's queue has room for LIST_CAP + 3 records.
+
+Shards. The shard of an instrument is the shard table entry at hash bits
+32:17. When it differs from the shard stored in the slot at the time the
+instrument sends anything, a gap notice ``(E, 0, shard move)`` is sent on
+the new shard first, the slot's shard is updated, and SHARD_MOVES counts
+it. The notice of an operation's own gap or late record follows it.
+
+Notices take the line and timestamp of the record that caused them: the
+update for a late notice and a shard move, the first pending record for a
+declared gap.
+
+Output
+------
+
+The formatter writes each shard's records to its queue in the order the
+engine sends them. A reset notice is written to every shard's queue when the
+state domain leaves reset (power-up included) and its table sweep has
+finished, and the TX MAC sends a reset notice as the first record after a
+reset of tx_clk alone. The reference model predicts the number of reset
+notices on each shard, and the comparison checks every update and gap notice
+in order and the reset notices by count.
+
+Time base
+---------
+
+Local time counts nanoseconds on tx_clk, 8 ns a cycle. After power-up or a
+reset of tx_clk, local time is invalid until TIME_SECONDS has been written
+and a PPS edge has loaded it: that edge sets local time to
+``TIME_SECONDS * 10^9`` and marks it valid.
+
+While local time is loaded, each PPS edge is compared with the nearest whole
+second. An error within 60 us sets local time to that second and records
+the step. A larger error marks local time invalid, and the edge becomes a
+candidate. The next edge, if it comes 1 s +- 60 us after the candidate,
+sets local time to the candidate's nearest second plus 1 s and marks it
+valid. Without an edge for 1.6 s, local time is invalid until the next edge
+within 60 us of a whole second, or a confirmed candidate.
+
+The state domain keeps its own microsecond count (90 cycles) for every
+timer. It is reset only with the state domain, and PPS never steps it.
+Local time reaches the state domain as a snapshot with its valid flag, at
+least once a microsecond.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Effect of its own reset
+   * - rx_clk[i]
+     - The MAC and decoder restart and the packet being received is
+       dropped. The reorder buffer's write port closes and requests a
+       flush. The line's packet sequence is learned again. The rx domain's
+       counters clear. A receive clock with no edge for 1 us holds this
+       reset until the clock returns.
+   * - state_clk
+     - The SRAM table is cleared by a sweep, during which no record is taken.
+       The pool and the gap timers are emptied. Every reorder buffer and
+       output queue is flushed from its state side. Merge state and
+       state-domain counters clear. Every shard then starts with a reset
+       notice.
+   * - tx_clk
+     - The TX MACs restart and every output queue is flushed from its
+       read side. Shard packet sequence numbers restart at 0. Local time is
+       invalid until TIME_SECONDS is written and loaded by a PPS edge. Each
+       shard sends a reset notice first.
+   * - reg_clk
+     - The SPI slave and the register handshakes restart. Every value
+       already delivered to a domain stays in force there, and the register
+       file's shadow is kept.
+
+A flush empties a queue without moving a pointer backwards: the reader steps
+its pointer up to the writer's. No port accepts a transfer while the logic
+behind it is in reset or flushing.
+
+Guards
+------
+
+The session generator keeps these margins, so that the reference model and
+the RTL take the same decision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decision
+     - Guard
+   * - merge order of two records on different venues
+     - timestamps differ by at least 1 us, or arrive at least 20 us apart
+   * - watermark timeout and W rule
+     - the waiting record is released at least 10 us away from either
+       threshold
+   * - reorder timeout
+     - a late packet arrives at least 10 us before or after the timeout
+   * - gap timeout
+     - a fill arrives at least 50 us before or after the deadline
+   * - late record
+     - its timestamp is at least 5 us older than the last released one, or
+       at least 5 us newer
+   * - PPS
+     - edges are at least 10 us inside or outside the 60 us limit
