@@ -1,0 +1,3 @@
+# gabardine-md build and test targets
+
+include mk/*.mk

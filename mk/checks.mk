@@ -1,0 +1,14 @@
+# Lint, unit testbenches and Python tests
+
+lint:
+	@mkdir -p $(BUILD)/lint
+	verilator --lint-only -Wall -Wno-fatal --timing -Wno-DECLFILENAME -Wno-MULTITOP \
+	  --top-module gmd_top $(RTL_FILES) $(SIM_MODELS) 2>&1 | tee $(BUILD)/lint/verilator.txt
+	@! grep -q '%Error' $(BUILD)/lint/verilator.txt || { echo "lint: errors"; exit 1; }
+	@echo "lint: $$(grep -c '%Warning' $(BUILD)/lint/verilator.txt || true) warnings, no errors"
+
+unit:
+	scripts/run_units.sh
+
+pytest:
+	$(PYTHON) -m pytest -q tests

@@ -1,0 +1,4 @@
+# Planted faults from the committed table
+
+mutants:
+	$(PYTHON) scripts/faults.py run

@@ -1,0 +1,240 @@
+#!/usr/bin/env python3
+"""Planted faults: draw rows into the committed table, and run each one."""
+
+import argparse
+import csv
+import difflib
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+TABLE = "tests/faults/table.csv"
+FIELDS = ["id", "file", "line", "operator", "original", "fault", "status", "note"]
+
+# fixed operator list; each maps a line to its faulty form or None
+RTL_OPERATORS = {
+    "eq_to_ne": (r"(?<![=!<>])==(?!=)", "!="),
+    "ne_to_eq": (r"!=(?!=)", "=="),
+    "and_to_or": (r"&&", "||"),
+    "or_to_and": (r"\|\|", "&&"),
+    "plus_to_minus": (r"(?<=\w|\)) \+ (?=[\w(])", " - "),
+    "one_to_zero": (r"1'b1", "1'b0"),
+    "zero_to_one": (r"1'b0", "1'b1"),
+    "negate_if": (r"\bif \((.*)\)", r"if (!(\1))"),
+    "off_by_one": (r"(?<=[<>=] )(\d+)(?=\b)(?!')", None),
+}
+LPF_OPERATORS = {
+    "iotype_swap": (r"IO_TYPE=LVCMOS(25|33)", None),
+    "site_shift": (r'SITE "([A-Z]+)(\d+)"', None),
+    "frequency_scale": (r"(\d+\.\d) MHZ", None),
+}
+
+
+def apply(operator, text):
+    """Return text with the operator applied once, or None where it does not fit."""
+    table = {**RTL_OPERATORS, **LPF_OPERATORS}
+    pattern, replacement = table[operator]
+    match = re.search(pattern, text)
+    if not match:
+        return None
+    if operator == "off_by_one":
+        value = int(match.group(1))
+        return text[:match.start()] + str(value + 1) + text[match.end():]
+    if operator == "iotype_swap":
+        other = "33" if match.group(1) == "25" else "25"
+        return text[:match.start()] + "IO_TYPE=LVCMOS" + other + text[match.end():]
+    if operator == "site_shift":
+        return text[:match.start()] + f'SITE "{match.group(1)}{int(match.group(2)) + 1}"' + text[match.end():]
+    if operator == "frequency_scale":
+        return text[:match.start()] + f"{float(match.group(1)) * 0.5:.1f} MHZ" + text[match.end():]
+    return text[:match.start()] + match.expand(replacement) + text[match.end():]
+
+
+def read_table():
+    if not os.path.exists(TABLE):
+        return []
+    with open(TABLE, newline="") as handle:
+        return list(csv.DictReader(handle))
+
+
+def write_table(rows):
+    os.makedirs(os.path.dirname(TABLE), exist_ok=True)
+    with open(TABLE, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=FIELDS, lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def candidate_lines(path, operators):
+    lines = []
+    with open(path) as handle:
+        for number, text in enumerate(handle, 1):
+            code = text.split("//", 1)[0].rstrip()
+            if not code.strip() or code.strip().startswith(("#", "import", "`")):
+                continue
+            fits = [op for op in operators if apply(op, code) is not None]
+            if fits:
+                lines.append((number, code, fits))
+    return lines
+
+
+def draw(count, seed, constraint):
+    rows = read_table()
+    rng = random.Random(seed)
+    rtl = sorted(os.path.join(root, name) for root, _, names in os.walk("rtl")
+                 for name in names if name.endswith(".sv") and not name.endswith("_pkg.sv"))
+    taken = {(row["file"], row["line"]) for row in rows}
+    added = []
+
+    # draw one constraint fault first when asked
+    sources = []
+    if constraint:
+        sources.append(("constraints/gmd_top.lpf", list(LPF_OPERATORS)))
+    sources += [(None, list(RTL_OPERATORS))] * count
+    for path, operators in sources:
+        for _ in range(200):
+            chosen = path or rng.choice(rtl)
+            lines = candidate_lines(chosen, operators)
+            if not lines:
+                continue
+            number, code, fits = rng.choice(lines)
+            if (chosen, code.strip()) in taken:
+                continue
+            operator = rng.choice(fits)
+            row = {"id": f"F{len(rows) + len(added) + 1:02d}", "file": chosen,
+                   "line": code.strip(), "operator": operator,
+                   "original": code.strip(), "fault": apply(operator, code).strip(),
+                   "status": "active", "note": f"drawn with seed {seed}"}
+            added.append(row)
+            taken.add((chosen, code.strip()))
+            break
+        else:
+            sys.exit("faults: no line found to draw from")
+    write_table(rows + added)
+    for row in added:
+        print(f"faults: drew {row['id']} {row['operator']} in {row['file']}: {row['line']}")
+
+
+def locate(lines, wanted):
+    """Find the drawn line, or the line it became, in the current file."""
+    stripped = [line.split("//", 1)[0].strip() for line in lines]
+    if wanted in stripped:
+        return stripped.index(wanted)
+    best = difflib.get_close_matches(wanted, stripped, n=1, cutoff=0.8)
+    return stripped.index(best[0]) if best else None
+
+
+def copy_tree(destination):
+    if os.path.exists(destination):
+        shutil.rmtree(destination)
+    files = subprocess.run(["git", "ls-files", "-co", "--exclude-standard"], capture_output=True,
+                           text=True, check=True).stdout.split()
+    for path in files:
+        if path.startswith("build/") or not os.path.isfile(path):
+            continue
+        target = os.path.join(destination, path)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(path, target)
+
+
+def checks_for(row):
+    path = row["file"]
+    if path.startswith("constraints/") or path.startswith("scripts/"):
+        return [["make", "pincheck"]]
+    unit = path.split("/")[1]
+    commands = [["make", "lint"]]
+    for script in sorted(os.listdir("tb/unit")):
+        if script == unit or script.startswith(unit):
+            commands.append(["bash", f"tb/unit/{script}/run.sh"])
+    commands.append(["make", "smoke"])
+    return commands
+
+
+def run(ids, timeout):
+    rows = read_table()
+    if not rows:
+        print("faults: the table is empty")
+        return 1
+    caught, missed, skipped = 0, 0, 0
+    for row in rows:
+        if ids and row["id"] not in ids:
+            continue
+        if row["status"] != "active":
+            print(f"faults: {row['id']} listed as {row['status']}: {row['note']}")
+            skipped += 1
+            continue
+        workdir = os.path.join("build", "faults", row["id"])
+        copy_tree(workdir)
+        target = os.path.join(workdir, row["file"])
+        if not os.path.exists(target):
+            print(f"faults: {row['id']} MISSED: {row['file']} no longer exists; "
+                  "the row leaves the table only with its reason written down")
+            missed += 1
+            continue
+        with open(target) as handle:
+            lines = handle.read().split("\n")
+        index = locate(lines, row["line"])
+        if index is None:
+            print(f"faults: {row['id']} MISSED: line not found in {row['file']}: {row['line']}")
+            missed += 1
+            continue
+        faulty = apply(row["operator"], lines[index].split("//", 1)[0])
+        if faulty is None:
+            print(f"faults: {row['id']} MISSED: operator {row['operator']} no longer fits line {index + 1}")
+            missed += 1
+            continue
+        lines[index] = faulty
+        with open(target, "w") as handle:
+            handle.write("\n".join(lines))
+        print(f"faults: {row['id']} planted {row['operator']} at {row['file']}:{index + 1}", flush=True)
+
+        verdict = None
+        for command in checks_for(row):
+            started = time.time()
+            log = os.path.join(workdir, "fault-check.log")
+            with open(log, "a") as handle:
+                try:
+                    result = subprocess.run(command, cwd=workdir, stdout=handle, stderr=subprocess.STDOUT,
+                                            timeout=timeout)
+                    code = result.returncode
+                except subprocess.TimeoutExpired:
+                    code = "timeout"
+            print(f"faults: {row['id']} {' '.join(command)} -> {code} in {time.time() - started:.0f} s",
+                  flush=True)
+            if code != 0:
+                verdict = " ".join(command)
+                break
+        if verdict:
+            print(f"faults: {row['id']} caught by {verdict}")
+            caught += 1
+        else:
+            print(f"faults: {row['id']} MISSED: no check failed")
+            missed += 1
+    print(f"faults: {caught} caught, {missed} missed, {skipped} listed and not run")
+    print(f"{caught} passed, {missed} failed")
+    return 0 if missed == 0 and caught > 0 else 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="verb", required=True)
+    draw_parser = sub.add_parser("draw")
+    draw_parser.add_argument("--count", type=int, default=3)
+    draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("--constraint", action="store_true")
+    run_parser = sub.add_parser("run")
+    run_parser.add_argument("ids", nargs="*")
+    run_parser.add_argument("--timeout", type=int, default=900)
+    args = parser.parse_args()
+    if args.verb == "draw":
+        draw(args.count, args.seed, args.constraint)
+        return 0
+    return run(args.ids, args.timeout)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

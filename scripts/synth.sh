@@ -1,0 +1,18 @@
+#!/bin/bash
+# Synthesize gmd_top for the LFE5U-85F
+set -euo pipefail
+cd "$(dirname "$0")/.."
+out=${1:-build/synth}
+mkdir -p "$out"
+files=$(scripts/rtl_files.sh | tr '\n' ' ')
+
+# primitives go to read_slang itself, which then accepts their parameters
+bb=$(yosys-config --datdir)/ecp5/cells_bb.v
+
+echo "synth: $(echo $files | wc -w) source files -> $out/gmd_top.json"
+yosys -l "$out/yosys.log" -q -p "
+  read_slang $bb $files --top gmd_top
+  synth_ecp5 -nowidelut -top gmd_top -json $out/gmd_top.json
+  tee -o $out/stat.txt stat
+"
+grep -E "LUT4|TRELLIS_FF|DP16KD|PDPW16KD|EHXPLLL|TRELLIS_IO|Number of cells" "$out/stat.txt" | sed 's/^/synth: /'
