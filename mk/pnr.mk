@@ -1,0 +1,19 @@
+# Full place and route outside CI: the committed seed and three others
+
+PNR_SEED ?= 1
+PNR_OTHER_SEEDS ?= 2 3 4
+
+pnr: synth
+	scripts/pnr.sh $(PNR_SEED) $(BUILD)/pnr/seed$(PNR_SEED)
+	$(PYTHON) scripts/timing_summary.py $(BUILD)/pnr/seed$(PNR_SEED)/nextpnr.log \
+	  --report $(BUILD)/pnr/seed$(PNR_SEED)/report.json
+
+pnr-seeds: synth
+	@for seed in $(PNR_SEED) $(PNR_OTHER_SEEDS); do \
+	  scripts/pnr.sh $$seed $(BUILD)/pnr/seed$$seed > $(BUILD)/pnr-seed$$seed.out 2>&1 & \
+	done; wait
+	@for seed in $(PNR_SEED) $(PNR_OTHER_SEEDS); do \
+	  echo "== seed $$seed"; \
+	  $(PYTHON) scripts/timing_summary.py $(BUILD)/pnr/seed$$seed/nextpnr.log \
+	    --report $(BUILD)/pnr/seed$$seed/report.json || true; \
+	done

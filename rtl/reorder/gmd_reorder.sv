@@ -1,0 +1,489 @@
+// Line reorder buffer
+
+module gmd_reorder
+  import gmd_pkg::*;
+(
+  input  logic power_on_rst,
+
+  input  logic wr_clk,
+  input  logic wr_rst,
+  input  logic record_valid,
+  input  record_t record,
+  input  logic packet_end,
+  input  logic packet_good,
+  input  logic [31:0] packet_seq,
+  output logic count_overflow,
+
+  input  logic rd_clk,
+  input  logic rd_rst,
+  input  logic [31:0] us_count,
+  input  logic [31:0] reorder_timeout_us,
+  output logic head_valid,
+  output record_t head,
+  input  logic head_pop,
+  output logic skip_valid,
+  output logic [31:0] skip_amount,
+  output logic flushing
+);
+
+  localparam int ADDR_BITS = $clog2(REORDER_DEPTH);
+  localparam int COUNT_BITS = 7;
+  localparam int HELD = REORDER_PACKETS;
+  localparam int HELD_BITS = $clog2(HELD);
+  localparam int ORDER_DEPTH = 32;
+  localparam int ORDER_BITS = $clog2(ORDER_DEPTH);
+  localparam int DESCRIPTOR_DEPTH = 32;
+
+  typedef logic [ADDR_BITS:0] pointer_t;
+  typedef logic [COUNT_BITS-1:0] count_t;
+
+  typedef struct packed {
+    logic [31:0] seq;
+    pointer_t start;
+    count_t count;
+  } descriptor_t;
+
+  localparam int DESCRIPTOR_BITS = $bits(descriptor_t);
+
+  function automatic pointer_t pointer_to_gray(input pointer_t value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic pointer_t pointer_from_gray(input pointer_t gray);
+    pointer_t value;
+    value[ADDR_BITS] = gray[ADDR_BITS];
+    for (int i = ADDR_BITS - 1; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    return value;
+  endfunction
+
+  // Release the power-up reset on each clock
+  logic wr_init;
+  logic rd_init;
+
+  gmd_reset_sync wr_init_sync (.clk(wr_clk), .rst_in(power_on_rst), .rst_out(wr_init));
+  gmd_reset_sync rd_init_sync (.clk(rd_clk), .rst_in(power_on_rst), .rst_out(rd_init));
+
+  record_t memory [REORDER_DEPTH];
+
+  // Descriptor queue, which also runs the flush handshake for the whole unit
+  logic descriptor_push;
+  logic descriptor_ready;
+  descriptor_t descriptor_in;
+  logic write_open;
+  logic descriptor_valid;
+  logic descriptor_pop;
+  descriptor_t descriptor_out;
+  logic read_open;
+  logic read_flushing;
+  logic flush_hold;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  gmd_gray_queue #(.WIDTH(DESCRIPTOR_BITS), .DEPTH(DESCRIPTOR_DEPTH)) descriptor_queue (
+    .power_on_rst,
+    .wr_clk, .wr_rst,
+    .wr_valid(descriptor_push), .wr_ready(descriptor_ready), .wr_data(descriptor_in),
+    .wr_used(), .wr_free(), .wr_open(write_open),
+    .rd_clk, .rd_rst,
+    .rd_valid(descriptor_valid), .rd_ready(descriptor_pop), .rd_data(descriptor_out),
+    .rd_used(), .rd_free(), .rd_open(read_open),
+    .rd_flushing(read_flushing), .rd_flush_hold(flush_hold)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // ---------------------------------------------------------------------
+  // Write side
+
+  pointer_t write_pointer;
+  pointer_t commit_pointer;
+  pointer_t free_at_wr;
+  count_t record_count;
+  logic dropping;
+  logic cut;
+
+  // Cross the free pointer back. It is Gray coded and steps one count a
+  // clock on the read side.
+  pointer_t free_gray;
+  pointer_t free_gray_at_wr;
+
+  gmd_sync #(.WIDTH(ADDR_BITS + 1)) free_sync (
+    .clk(wr_clk), .rst(wr_init), .d(free_gray), .q(free_gray_at_wr)
+  );
+
+  // Judge the space a clock ahead. Either flag can only be pessimistic,
+  // because the free pointer never moves back and a rewind only adds room.
+  logic room_hold;
+  logic room_after_write;
+  logic wrote_last;
+  logic room;
+
+  always_ff @(posedge wr_clk or posedge wr_init) begin
+    if (wr_init) begin
+      free_at_wr <= '0;
+      room_hold <= 1'b1;
+      room_after_write <= 1'b1;
+    end else begin
+      free_at_wr <= pointer_from_gray(free_gray_at_wr);
+      room_hold <= pointer_t'(write_pointer - free_at_wr) != pointer_t'(REORDER_DEPTH);
+      room_after_write <= pointer_t'(write_pointer - free_at_wr) < pointer_t'(REORDER_DEPTH - 1);
+    end
+  end
+
+  assign room = wrote_last ? room_after_write : room_hold;
+
+  // Write records provisionally while they fit. A packet is limited to 64
+  // records, the most messages a packet can hold.
+  logic write_record;
+  logic no_room;
+  logic cut_now;
+
+  assign cut_now = cut || (!write_open && (record_valid || record_count != '0));
+  assign write_record = record_valid && write_open && !cut && !dropping && room && !record_count[COUNT_BITS-1];
+  assign no_room = record_valid && write_open && !cut && !write_record;
+
+  always_ff @(posedge wr_clk) begin
+    if (write_record) memory[write_pointer[ADDR_BITS-1:0]] <= record;
+  end
+
+  // Commit a good packet whole, or rewind
+  logic packet_fits;
+  count_t final_count;
+
+  assign final_count = record_count + count_t'(write_record);
+  assign packet_fits = !dropping && !no_room;
+  assign descriptor_in = {packet_seq, commit_pointer, final_count};
+  assign descriptor_push = packet_end && packet_good && write_open && !cut_now && packet_fits;
+
+  // The commit pointer also crosses to the read side, but it is sampled
+  // there only during a flush, after the closed flag has crossed, and the
+  // write side holds it still from two clocks before that flag rises.
+  always_ff @(posedge wr_clk or posedge wr_init) begin
+    if (wr_init) begin
+      write_pointer <= '0;
+      commit_pointer <= '0;
+      record_count <= '0;
+      dropping <= 1'b0;
+      cut <= 1'b0;
+      wrote_last <= 1'b0;
+      count_overflow <= 1'b0;
+    end else begin
+      wrote_last <= write_record;
+      count_overflow <= packet_end && packet_good && write_open && !cut_now &&
+                        !(packet_fits && descriptor_ready);
+
+      if (packet_end || wr_rst) begin
+        record_count <= '0;
+        dropping <= 1'b0;
+        cut <= 1'b0;
+        if (descriptor_push && descriptor_ready) begin
+          write_pointer <= write_pointer + pointer_t'(write_record);
+          commit_pointer <= write_pointer + pointer_t'(write_record);
+        end else begin
+          write_pointer <= commit_pointer;
+        end
+      end else if (!write_open) begin
+        write_pointer <= commit_pointer;
+        record_count <= '0;
+        cut <= cut_now;
+      end else begin
+        if (write_record) begin
+          write_pointer <= write_pointer + 1'b1;
+          record_count <= record_count + 1'b1;
+        end
+        if (no_room) dropping <= 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Read side
+
+  pointer_t commit_at_rd;
+
+  gmd_sync #(.WIDTH(ADDR_BITS + 1)) commit_sync (
+    .clk(rd_clk), .rst(rd_init), .d(commit_pointer), .q(commit_at_rd)
+  );
+
+  // Expected packet sequence
+  logic learned;
+  logic [31:0] expected;
+
+  // Held packets
+  logic [HELD-1:0] held_valid;
+  logic [HELD-1:0] held_ready;
+  logic [31:0] held_seq [HELD];
+  pointer_t held_start [HELD];
+  count_t held_count [HELD];
+  logic [ORDER_BITS-1:0] held_order [HELD];
+  logic [31:0] held_deadline [HELD];
+
+  // Packets in arrival order, for freeing space in ring order
+  logic [ORDER_BITS:0] order_head;
+  logic [ORDER_BITS:0] order_tail;
+  pointer_t order_end [ORDER_DEPTH];
+  logic [ORDER_DEPTH-1:0] order_done;
+  logic order_full;
+
+  // Packet being read
+  pointer_t read_pointer;
+  count_t read_remaining;
+  logic [ORDER_BITS-1:0] read_order;
+  logic reader_idle;
+
+  // Skip search
+  logic scanning;
+  logic [HELD_BITS:0] scan_index;
+  logic scan_candidate;
+  logic [31:0] scan_seq;
+  logic scan_found;
+  logic [31:0] scan_lowest;
+  logic scan_finish;
+
+  pointer_t free_pointer;
+  pointer_t free_target;
+
+  assign reader_idle = read_remaining == '0;
+
+  // Derive the decision flags in two registered steps. Every decision
+  // waits until two clocks have passed without one, so the flags always
+  // describe the tables as they are.
+  logic [HELD-1:0] held_match;
+  logic [HELD-1:0] held_takeable;
+  logic [HELD-1:0] held_waiting_now;
+  logic [HELD-1:0] held_waiting;
+  logic any_takeable;
+  logic all_valid;
+  logic [HELD_BITS-1:0] select_index;
+  logic [HELD_BITS-1:0] free_slot;
+  logic arrival_in_order;
+  logic arrival_late;
+  logic descriptor_steady;
+  logic [HELD_BITS-1:0] check_index;
+  logic [HELD_BITS-1:0] expired_index;
+  logic expired;
+  logic skip_due;
+  logic [31:0] deadline_now;
+  logic action;
+  logic [1:0] quiet_count;
+  logic quiet;
+
+  assign held_waiting_now = held_valid & ~held_ready & ~held_match;
+
+  always_ff @(posedge rd_clk) begin
+    for (int i = 0; i < HELD; i++) held_match[i] <= held_seq[i] == expected;
+
+    held_takeable <= held_valid & (held_ready | held_match);
+    held_waiting <= held_waiting_now;
+    any_takeable <= |(held_valid & (held_ready | held_match));
+    all_valid <= &held_valid;
+
+    for (int i = HELD - 1; i >= 0; i--) begin
+      if (held_valid[i] && (held_ready[i] || held_match[i])) select_index <= HELD_BITS'(i);
+      if (!held_valid[i]) free_slot <= HELD_BITS'(i);
+    end
+
+    order_full <= order_tail - order_head == (ORDER_BITS + 1)'(ORDER_DEPTH);
+    arrival_in_order <= !learned || descriptor_out.seq == expected;
+    arrival_late <= learned && seq_less(descriptor_out.seq, expected);
+    descriptor_steady <= descriptor_valid && !descriptor_pop;
+
+    // Check one held packet a clock against its deadline, oldest or not,
+    // because any expired packet means the oldest one has expired too. The
+    // compare is strict, so the whole time-out passes on the coarse
+    // microsecond count.
+    deadline_now <= us_count + reorder_timeout_us;
+    expired_index <= check_index;
+    expired <= seq_less(held_deadline[check_index], us_count);
+    skip_due <= |held_waiting_now && (&held_waiting_now || (expired && held_waiting_now[expired_index]));
+  end
+
+  assign quiet = quiet_count == 2'd2;
+
+  // Choose at most one action a clock. A skip that is due goes ahead of
+  // the next arrival, so sixteen held packets jump before anything else.
+  logic select_held;
+  logic arrival_ok;
+  logic arrival_read;
+  logic arrival_hold;
+  logic start_scan;
+
+  assign select_held = read_open && quiet && !scanning && !scan_finish && reader_idle && any_takeable;
+  assign start_scan = read_open && quiet && !scanning && !scan_finish && !any_takeable && skip_due;
+  assign arrival_ok = read_open && quiet && !scanning && !scan_finish && !any_takeable && !skip_due &&
+                      descriptor_valid && descriptor_steady && !order_full;
+  assign arrival_read = arrival_ok && reader_idle && (arrival_in_order || arrival_late);
+  assign arrival_hold = arrival_ok && !arrival_in_order && !arrival_late && !all_valid;
+  assign descriptor_pop = arrival_read || arrival_hold;
+  assign action = select_held || descriptor_pop || scan_finish;
+
+  // Fetch records into the head register
+  logic fetch;
+
+  assign fetch = read_open && !reader_idle && (!head_valid || head_pop);
+
+  always_ff @(posedge rd_clk) begin
+    if (fetch) head <= memory[read_pointer[ADDR_BITS-1:0]];
+  end
+
+  // Write the packet tables, which need no reset
+  always_ff @(posedge rd_clk) begin
+    if (descriptor_pop) begin
+      order_end[order_tail[ORDER_BITS-1:0]] <= descriptor_out.start + pointer_t'(descriptor_out.count);
+    end
+    if (arrival_hold) begin
+      held_seq[free_slot] <= descriptor_out.seq;
+      held_start[free_slot] <= descriptor_out.start;
+      held_count[free_slot] <= descriptor_out.count;
+      held_order[free_slot] <= order_tail[ORDER_BITS-1:0];
+      held_deadline[free_slot] <= deadline_now;
+    end
+  end
+
+  // Run the resequencing state
+  always_ff @(posedge rd_clk or posedge rd_init) begin
+    if (rd_init) begin
+      learned <= 1'b0;
+      expected <= '0;
+      held_valid <= '0;
+      held_ready <= '0;
+      order_head <= '0;
+      order_tail <= '0;
+      order_done <= '0;
+      read_pointer <= '0;
+      read_remaining <= '0;
+      read_order <= '0;
+      scanning <= 1'b0;
+      scan_index <= '0;
+      scan_candidate <= 1'b0;
+      scan_seq <= '0;
+      scan_found <= 1'b0;
+      scan_lowest <= '0;
+      scan_finish <= 1'b0;
+      quiet_count <= '0;
+      check_index <= '0;
+      head_valid <= 1'b0;
+      skip_valid <= 1'b0;
+      skip_amount <= '0;
+      free_pointer <= '0;
+      free_gray <= '0;
+      free_target <= '0;
+    end else begin
+      skip_valid <= 1'b0;
+      check_index <= check_index + 1'b1;
+
+      if (!read_open) begin
+        learned <= 1'b0;
+        held_valid <= '0;
+        held_ready <= '0;
+        order_head <= '0;
+        order_tail <= '0;
+        read_remaining <= '0;
+        scanning <= 1'b0;
+        scan_finish <= 1'b0;
+        quiet_count <= '0;
+        head_valid <= 1'b0;
+        if (read_flushing) free_target <= commit_at_rd;
+      end else begin
+        if (action) quiet_count <= '0;
+        else if (!quiet) quiet_count <= quiet_count + 1'b1;
+
+        // Move the head register
+        if (fetch) begin
+          head_valid <= 1'b1;
+          read_pointer <= read_pointer + 1'b1;
+          read_remaining <= read_remaining - 1'b1;
+          if (read_remaining == count_t'(1)) order_done[read_order] <= 1'b1;
+        end else if (head_pop) begin
+          head_valid <= 1'b0;
+        end
+
+        // Take a held packet that has become readable. Every other held
+        // copy of the expected sequence is marked to follow at once.
+        if (select_held) begin
+          held_valid[select_index] <= 1'b0;
+          read_pointer <= held_start[select_index];
+          read_remaining <= held_count[select_index];
+          read_order <= held_order[select_index];
+          if (held_count[select_index] == '0) order_done[held_order[select_index]] <= 1'b1;
+          if (held_ready[select_index]) begin
+            held_ready[select_index] <= 1'b0;
+          end else begin
+            expected <= expected + 1'b1;
+            held_ready <= (held_ready | held_takeable) & ~(HELD'(1) << select_index);
+          end
+        end
+
+        // Take a new packet from the queue
+        if (descriptor_pop) begin
+          order_done[order_tail[ORDER_BITS-1:0]] <= 1'b0;
+          order_tail <= order_tail + 1'b1;
+        end
+
+        if (arrival_read) begin
+          read_pointer <= descriptor_out.start;
+          read_remaining <= descriptor_out.count;
+          read_order <= order_tail[ORDER_BITS-1:0];
+          if (descriptor_out.count == '0) order_done[order_tail[ORDER_BITS-1:0]] <= 1'b1;
+          if (arrival_in_order) begin
+            learned <= 1'b1;
+            expected <= descriptor_out.seq + 1'b1;
+          end
+        end
+
+        if (arrival_hold) begin
+          held_valid[free_slot] <= 1'b1;
+          held_ready[free_slot] <= 1'b0;
+        end
+
+        // Search the waiting packets for the lowest sequence, one a clock
+        // through a two-stage pipeline
+        if (start_scan) begin
+          scanning <= 1'b1;
+          scan_index <= '0;
+          scan_candidate <= 1'b0;
+          scan_found <= 1'b0;
+        end
+
+        if (scanning) begin
+          scan_seq <= held_seq[scan_index[HELD_BITS-1:0]];
+          scan_candidate <= !scan_index[HELD_BITS] && held_waiting[scan_index[HELD_BITS-1:0]];
+          if (scan_candidate && (!scan_found || seq_less(scan_seq, scan_lowest))) begin
+            scan_found <= 1'b1;
+            scan_lowest <= scan_seq;
+          end
+          scan_index <= scan_index + 1'b1;
+          if (scan_index[HELD_BITS]) begin
+            scanning <= 1'b0;
+            scan_finish <= 1'b1;
+          end
+        end
+
+        // Jump to the lowest waiting sequence and report the skip
+        if (scan_finish) begin
+          scan_finish <= 1'b0;
+          if (scan_found && seq_less(expected, scan_lowest)) begin
+            expected <= scan_lowest;
+            skip_valid <= 1'b1;
+            skip_amount <= scan_lowest - expected;
+          end
+        end
+
+        // Free packets that have been read, in arrival order
+        if (order_head != order_tail && order_done[order_head[ORDER_BITS-1:0]]) begin
+          free_target <= order_end[order_head[ORDER_BITS-1:0]];
+          order_head <= order_head + 1'b1;
+        end
+      end
+
+      // Step the free pointer one count a clock, so it stays Gray safe
+      if (free_pointer != free_target) begin
+        free_pointer <= free_pointer + 1'b1;
+        free_gray <= pointer_to_gray(free_pointer + 1'b1);
+      end
+    end
+  end
+
+  // Hold the flush open until the ring is empty as well
+  assign flush_hold = free_pointer != commit_at_rd;
+  assign flushing = !read_open;
+
+endmodule

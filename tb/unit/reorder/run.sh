@@ -1,0 +1,94 @@
+#!/bin/bash
+# Reorder buffer unit tests
+cd "$(dirname "$0")/../../.." || exit 1
+build=build/unit/reorder
+mkdir -p "$build"
+sources=(rtl/gmd_pkg.sv rtl/common/gmd_sync.sv rtl/common/gmd_reset_sync.sv rtl/common/gmd_gray_queue.sv)
+flags=(--binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style --top-module tb_reorder)
+passed=0
+failed=0
+
+# Build one testbench variant
+build() {
+  local dir=$1
+  shift
+  echo "building $dir"
+  if ! verilator "${flags[@]}" -Mdir "$build/$dir" -o sim "$@" > "$build/$dir.build.log" 2>&1; then
+    tail -20 "$build/$dir.build.log"
+    echo "FAIL  build $dir"
+    failed=$((failed + 1))
+    return 1
+  fi
+}
+
+# Clock ratios and head stalls
+if build sim "${sources[@]}" rtl/reorder/gmd_reorder.sv tb/unit/reorder/tb_reorder.sv; then
+  seed=1
+  for config in "8000 11111 100" "8000 11111 40" "7992 11123 70" "8008 8333 100" "8000 33333 60"; do
+    read -r wr_period rd_period pop_percent <<< "$config"
+    name="receive ${wr_period} ps state ${rd_period} ps head taken ${pop_percent}%"
+    echo "running $name"
+    log="$build/run.$wr_period.$rd_period.$pop_percent.log"
+    timeout 300 "$build/sim/sim" +verilator+seed+$seed +wr_period="$wr_period" +rd_period="$rd_period" +bursts=60 \
+      +pop_percent="$pop_percent" > "$log" 2>&1
+    grep -E '^  ' "$log"
+    if grep -q '^PASS$' "$log"; then
+      echo "pass  $name"
+      passed=$((passed + 1))
+    else
+      grep -E 'FAIL' "$log" | head -8
+      echo "FAIL  $name"
+      failed=$((failed + 1))
+    fi
+    seed=$((seed + 1))
+  done
+fi
+
+# Run once in Icarus as well, where an unknown control output after reset
+# shows as X and fails the checks
+echo "building four-state run"
+mkdir -p "$build/icarus"
+name="four-state run in Icarus"
+if iverilog -g2012 -s tb_reorder -o "$build/icarus/tb.vvp" "${sources[@]}" rtl/reorder/gmd_reorder.sv \
+    tb/unit/reorder/tb_reorder.sv > "$build/icarus.build.log" 2>&1; then
+  echo "running $name"
+  log="$build/icarus.log"
+  timeout 300 vvp -n "$build/icarus/tb.vvp" +bursts=10 > "$log" 2>&1
+  if grep -q '^PASS$' "$log"; then
+    echo "pass  $name"
+    passed=$((passed + 1))
+  else
+    grep -E 'FAIL' "$log" | head -8
+    echo "FAIL  $name"
+    failed=$((failed + 1))
+  fi
+else
+  tail -20 "$build/icarus.build.log"
+  echo "FAIL  build $name"
+  failed=$((failed + 1))
+fi
+
+# Plant late packets that are held instead of passed on, which the
+# testbench must catch
+mutant=$build/mutant
+mkdir -p "$mutant"
+sed "s/arrival_late <= learned \&\&/arrival_late <= 1'b0 \&\&/" rtl/reorder/gmd_reorder.sv > "$mutant/gmd_reorder.sv"
+if cmp -s rtl/reorder/gmd_reorder.sv "$mutant/gmd_reorder.sv"; then
+  echo "FAIL  planted fault did not apply"
+  failed=$((failed + 1))
+elif build mutant_sim "${sources[@]}" "$mutant/gmd_reorder.sv" tb/unit/reorder/tb_reorder.sv; then
+  echo "running with late packets held"
+  log="$build/mutant.log"
+  timeout 300 "$build/mutant_sim/sim" > "$log" 2>&1
+  if grep -q '^FAIL' "$log"; then
+    grep -m 2 'FAIL at' "$log"
+    echo "pass  planted fault caught"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  planted fault not caught"
+    failed=$((failed + 1))
+  fi
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
