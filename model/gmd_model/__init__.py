@@ -1,0 +1,1 @@
+# Replay engine reference model
