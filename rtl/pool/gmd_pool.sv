@@ -1,0 +1,634 @@
+// Pending-list pool
+
+module gmd_pool
+  import gmd_pkg::*;
+  import gmd_pool_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst,
+
+  input  logic                       cmd_valid,
+  output logic                       cmd_ready,
+  input  pool_op_t                   cmd_op,
+  input  logic                       cmd_list_empty,
+  input  logic [POOL_INDEX_BITS-1:0] cmd_list_head,
+  input  logic [POOL_INDEX_BITS-1:0] cmd_list_tail,
+  input  logic [31:0]                cmd_expected,
+  input  record_t                    cmd_record,
+
+  output logic                       resp_valid,
+  output logic                       resp_list_empty,
+  output logic [POOL_INDEX_BITS-1:0] resp_list_head,
+  output logic [POOL_INDEX_BITS-1:0] resp_list_tail,
+  output logic [31:0]                resp_expected,
+  output pool_status_t               resp_status,
+  output record_t                    resp_first_record,
+
+  output logic                       rel_valid,
+  input  logic                       rel_ready,
+  output record_t                    rel_record,
+
+  output logic [11:0]                in_use,
+  output logic                       count_ecc_corrected,
+  output logic                       count_ecc_uncorrectable
+);
+
+  localparam int INDEX_BITS = POOL_INDEX_BITS;
+  localparam int GROUPS = 4;
+  localparam int GROUP_BITS = 64;
+  localparam int GROUP_CODE_BITS = 72;
+  localparam int LINK_DATA_BITS = 32 + INDEX_BITS;
+  localparam int LINK_CODE_BITS = LINK_DATA_BITS + 7;
+  localparam int RECORD_CODE_BITS = GROUPS * GROUP_CODE_BITS;
+
+  typedef struct packed {
+    record_t                record;
+    logic [INDEX_BITS-1:0]  next;
+  } word_t;
+
+  typedef enum logic [1:0] {
+    TAG_TAIL,
+    TAG_HEAD,
+    TAG_FREE,
+    TAG_NODE
+  } read_tag_t;
+
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_INSERT_HEAD,
+    S_INSERT_FREE,
+    S_INSERT_WAIT,
+    S_WALK,
+    S_LINK,
+    S_RELEASE_WAIT,
+    S_RELEASE_OUT
+  } state_t;
+
+  state_t state;
+
+  // Word storage
+  //
+  // The four 64-bit groups of the record and their check bytes fill 32 EBRs.
+  // The low 32 record bits and the next index form the fifth group in 6 more
+  // EBRs, so a link can be rewritten without touching the record.
+  logic [RECORD_CODE_BITS-1:0] record_memory [POOL_DEPTH];
+  logic [LINK_CODE_BITS-1:0]   link_memory [POOL_DEPTH];
+
+  logic                        record_write;
+  logic                        link_write;
+  logic [INDEX_BITS-1:0]       write_index;
+  logic [RECORD_CODE_BITS-1:0] record_write_code;
+  logic [LINK_CODE_BITS-1:0]   link_write_code;
+
+  logic                        read_enable;
+  logic [INDEX_BITS-1:0]       read_index;
+  read_tag_t                   read_tag;
+  logic [RECORD_CODE_BITS-1:0] record_read_code;
+  logic [LINK_CODE_BITS-1:0]   link_read_code;
+
+  always_ff @(posedge clk) begin
+    if (record_write)
+      record_memory[write_index] <= record_write_code;
+    if (link_write)
+      link_memory[write_index] <= link_write_code;
+    if (read_enable) begin
+      record_read_code <= record_memory[read_index];
+      link_read_code <= link_memory[read_index];
+    end
+  end
+
+  // Read pipeline
+  //
+  // Register the EBR output once in fabric before the decoders, to keep the
+  // EBR clock-to-output time and the decoders in separate cycles.
+  logic                        raw_valid;
+  read_tag_t                   raw_tag;
+  logic                        code_valid;
+  read_tag_t                   code_tag;
+  logic [RECORD_CODE_BITS-1:0] record_code;
+  logic [LINK_CODE_BITS-1:0]   link_code;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      raw_valid <= 1'b0;
+      code_valid <= 1'b0;
+    end else begin
+      raw_valid <= read_enable;
+      code_valid <= raw_valid;
+    end
+    raw_tag <= read_tag;
+    code_tag <= raw_tag;
+    record_code <= record_read_code;
+    link_code <= link_read_code;
+  end
+
+  // Check bits, both directions
+  logic [RECORD_BITS-1:32] write_high;
+  logic [31:0]             write_low;
+  logic [INDEX_BITS-1:0]   write_next;
+  logic [RECORD_BITS-1:0]  decoded_record;
+  logic [INDEX_BITS-1:0]   decoded_next;
+  logic [GROUPS:0]         group_corrected;
+  logic [GROUPS:0]         group_uncorrectable;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int TOP = RECORD_BITS - 1 - g * GROUP_BITS;
+    localparam int CODE_TOP = RECORD_CODE_BITS - 1 - g * GROUP_CODE_BITS;
+    logic [7:0] check;
+
+    gmd_secded #(.DATA_BITS(GROUP_BITS)) code (
+      .encode_data  (write_high[TOP -: GROUP_BITS]),
+      .encode_check (check),
+      .decode_data  (record_code[CODE_TOP -: GROUP_BITS]),
+      .decode_check (record_code[CODE_TOP - GROUP_BITS -: 8]),
+      .decoded_data (decoded_record[TOP -: GROUP_BITS]),
+      .corrected    (group_corrected[g]),
+      .uncorrectable(group_uncorrectable[g])
+    );
+
+    assign record_write_code[CODE_TOP -: GROUP_CODE_BITS] = {write_high[TOP -: GROUP_BITS], check};
+  end
+
+  logic [6:0] link_check;
+
+  gmd_secded #(.DATA_BITS(LINK_DATA_BITS)) link_code_unit (
+    .encode_data  ({write_low, write_next}),
+    .encode_check (link_check),
+    .decode_data  (link_code[LINK_CODE_BITS-1 -: LINK_DATA_BITS]),
+    .decode_check (link_code[6:0]),
+    .decoded_data ({decoded_record[31:0], decoded_next}),
+    .corrected    (group_corrected[GROUPS]),
+    .uncorrectable(group_uncorrectable[GROUPS])
+  );
+
+  assign link_write_code = {write_low, write_next, link_check};
+
+  // Capture returned words
+  logic                  word_valid;
+  read_tag_t             word_tag;
+  word_t                 word;
+
+  logic [GROUPS:0]       word_corrected;
+  logic [GROUPS:0]       word_uncorrectable;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_valid <= 1'b0;
+      count_ecc_corrected <= 1'b0;
+      count_ecc_uncorrectable <= 1'b0;
+    end else begin
+      word_valid <= code_valid;
+      count_ecc_corrected <= word_valid && (word_corrected != '0) && (word_uncorrectable == '0);
+      count_ecc_uncorrectable <= word_valid && (word_uncorrectable != '0);
+    end
+    word_tag <= code_tag;
+    word <= {decoded_record, decoded_next};
+    word_corrected <= group_corrected;
+    word_uncorrectable <= group_uncorrectable;
+  end
+
+  // Free words
+  //
+  // Words at or above the high-water mark have never been used. Freed words
+  // are linked through their next index, so taking one needs a read of its
+  // link first. The two flags are kept as registers, updated with the counts.
+  logic [11:0]           high_water;
+  logic [INDEX_BITS-1:0] free_head;
+  logic                  linked_free;
+  logic                  pool_full;
+  logic [INDEX_BITS-1:0] allocate_index;
+
+  assign allocate_index = linked_free ? free_head : high_water[INDEX_BITS-1:0];
+
+  // Command state
+  pool_op_t              operation;
+  logic                  list_empty;
+  logic [INDEX_BITS-1:0] list_head;
+  logic [INDEX_BITS-1:0] list_tail;
+  logic [31:0]           expected;
+  record_t               new_record;
+
+  logic                  tail_ready;
+  logic                  head_ready;
+  logic                  free_ready;
+  logic                  node_ready;
+  logic [31:0]           tail_low;
+  word_t                 head_word;
+  logic [INDEX_BITS-1:0] free_next;
+  word_t                 node_word;
+  logic [INDEX_BITS-1:0] node_index;
+  logic                  node_is_tail;
+
+  logic                  previous_valid;
+  logic [INDEX_BITS-1:0] previous_index;
+  logic [31:0]           previous_low;
+  logic [INDEX_BITS-1:0] allocated;
+  logic [11:0]           hops;
+
+  logic [INDEX_BITS-1:0] release_index;
+  logic [31:0]           release_low;
+  logic                  release_last;
+
+  logic [31:0]           new_seq;
+  logic [31:0]           match_target;
+  record_t               deferred_record;
+
+  // Sequence compares, registered as each word is captured
+  logic                  tail_equal;
+  logic                  tail_before_new;
+  logic                  head_equal;
+  logic                  new_before_head;
+  logic                  node_equal;
+  logic                  new_before_node;
+  logic                  node_matches;
+
+  assign new_seq = new_record.seq;
+
+  always_comb begin
+    deferred_record = node_word.record;
+    deferred_record.flags[FLAG_DEFERRED] = 1'b1;
+  end
+
+  assign cmd_ready = (state == S_IDLE) && !rst;
+
+  // Select the first record from the register that holds it, to avoid a
+  // 288-bit load on the decision path. None of the sources changes in the
+  // cycle of the response.
+  typedef enum logic [1:0] {
+    FIRST_HEAD,
+    FIRST_NEW,
+    FIRST_NODE
+  } first_source_t;
+
+  first_source_t first_source;
+
+  always_comb begin
+    case (first_source)
+      FIRST_NEW:  resp_first_record = new_record;
+      FIRST_NODE: resp_first_record = node_word.record;
+      default:    resp_first_record = head_word.record;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    logic allocate;
+    logic free_word;
+    allocate = 1'b0;
+    free_word = 1'b0;
+
+    record_write <= 1'b0;
+    link_write <= 1'b0;
+    read_enable <= 1'b0;
+    resp_valid <= 1'b0;
+
+    case (state)
+      // Accept a command
+      S_IDLE: begin
+        if (cmd_valid) begin
+          operation <= cmd_op;
+          list_empty <= cmd_list_empty;
+          list_head <= cmd_list_head;
+          list_tail <= cmd_list_tail;
+          expected <= cmd_expected;
+          new_record <= cmd_record;
+          tail_ready <= 1'b0;
+          head_ready <= 1'b0;
+          free_ready <= !linked_free;
+          node_ready <= 1'b0;
+          previous_valid <= 1'b0;
+          hops <= '0;
+
+          if (cmd_list_empty) begin
+            if (cmd_op == POOL_INSERT && !pool_full) begin
+              read_enable <= linked_free;
+              read_index <= free_head;
+              read_tag <= TAG_FREE;
+              state <= S_INSERT_WAIT;
+            end else begin
+              resp_valid <= 1'b1;
+              resp_list_empty <= 1'b1;
+              resp_list_head <= cmd_list_head;
+              resp_list_tail <= cmd_list_tail;
+              resp_expected <= cmd_expected;
+              if (cmd_op == POOL_INSERT)
+                resp_status <= POOL_FULL;
+              else
+                resp_status <= POOL_OK;
+            end
+          end else begin
+            read_enable <= 1'b1;
+            case (cmd_op)
+              POOL_INSERT: begin
+                read_index <= cmd_list_tail;
+                read_tag <= TAG_TAIL;
+                state <= S_INSERT_HEAD;
+              end
+              POOL_PEEK: begin
+                read_index <= cmd_list_head;
+                read_tag <= TAG_HEAD;
+                state <= S_INSERT_WAIT;
+              end
+              default: begin
+                read_index <= cmd_list_head;
+                read_tag <= TAG_NODE;
+                node_index <= cmd_list_head;
+                node_is_tail <= (cmd_list_head == cmd_list_tail);
+                match_target <= cmd_expected;
+                state <= S_RELEASE_WAIT;
+              end
+            endcase
+          end
+        end
+      end
+
+      // Read the head and the next free word
+      S_INSERT_HEAD: begin
+        read_enable <= 1'b1;
+        read_index <= list_head;
+        read_tag <= TAG_HEAD;
+        state <= S_INSERT_FREE;
+      end
+
+      S_INSERT_FREE: begin
+        read_enable <= linked_free;
+        read_index <= free_head;
+        read_tag <= TAG_FREE;
+        state <= S_INSERT_WAIT;
+      end
+
+      // Place the new word, or start the walk
+      S_INSERT_WAIT: begin
+        if (operation == POOL_PEEK) begin
+          if (head_ready) begin
+            resp_valid <= 1'b1;
+            resp_list_empty <= 1'b0;
+            resp_list_head <= list_head;
+            resp_list_tail <= list_tail;
+            resp_expected <= expected;
+            resp_status <= POOL_OK;
+            first_source <= FIRST_HEAD;
+            state <= S_IDLE;
+          end
+        end else if (list_empty) begin
+          if (free_ready) begin
+            record_write <= 1'b1;
+            link_write <= 1'b1;
+            write_index <= allocate_index;
+            write_high <= new_record[RECORD_BITS-1:32];
+            write_low <= new_record[31:0];
+            write_next <= '0;
+            allocate = 1'b1;
+
+            resp_valid <= 1'b1;
+            resp_list_empty <= 1'b0;
+            resp_list_head <= allocate_index;
+            resp_list_tail <= allocate_index;
+            resp_expected <= expected;
+            resp_status <= POOL_OK;
+            first_source <= FIRST_NEW;
+            state <= S_IDLE;
+          end
+        end else if (tail_ready && head_ready && free_ready) begin
+          if (tail_equal || (tail_before_new && pool_full)) begin
+            resp_valid <= 1'b1;
+            resp_list_empty <= 1'b0;
+            resp_list_head <= list_head;
+            resp_list_tail <= list_tail;
+            resp_expected <= expected;
+            if (tail_equal)
+              resp_status <= POOL_DUPLICATE;
+            else
+              resp_status <= POOL_FULL;
+            first_source <= FIRST_HEAD;
+            state <= S_IDLE;
+          end else if (tail_before_new) begin
+            // Append after the tail
+            record_write <= 1'b1;
+            link_write <= 1'b1;
+            write_index <= allocate_index;
+            write_high <= new_record[RECORD_BITS-1:32];
+            write_low <= new_record[31:0];
+            write_next <= '0;
+            allocate = 1'b1;
+
+            allocated <= allocate_index;
+            previous_index <= list_tail;
+            previous_low <= tail_low;
+            list_tail <= allocate_index;
+            state <= S_LINK;
+          end else begin
+            node_word <= head_word;
+            node_index <= list_head;
+            node_is_tail <= (list_head == list_tail);
+            node_ready <= 1'b1;
+            node_equal <= head_equal;
+            new_before_node <= new_before_head;
+            state <= S_WALK;
+          end
+        end
+      end
+
+      // Walk the list for the first larger sequence
+      S_WALK: begin
+        if (node_ready) begin
+          if (node_equal || (new_before_node && pool_full)) begin
+            resp_valid <= 1'b1;
+            resp_list_empty <= 1'b0;
+            resp_list_head <= list_head;
+            resp_list_tail <= list_tail;
+            resp_expected <= expected;
+            if (node_equal)
+              resp_status <= POOL_DUPLICATE;
+            else
+              resp_status <= POOL_FULL;
+            first_source <= FIRST_HEAD;
+            state <= S_IDLE;
+          end else if (new_before_node) begin
+            record_write <= 1'b1;
+            link_write <= 1'b1;
+            write_index <= allocate_index;
+            write_high <= new_record[RECORD_BITS-1:32];
+            write_low <= new_record[31:0];
+            write_next <= node_index;
+            allocate = 1'b1;
+
+            allocated <= allocate_index;
+            if (previous_valid) begin
+              state <= S_LINK;
+            end else begin
+              resp_valid <= 1'b1;
+              resp_list_empty <= 1'b0;
+              resp_list_head <= allocate_index;
+              resp_list_tail <= list_tail;
+              resp_expected <= expected;
+              resp_status <= POOL_OK;
+              first_source <= FIRST_NEW;
+              state <= S_IDLE;
+            end
+          end else if (node_is_tail || hops == 12'(POOL_DEPTH - 1)) begin
+            // Only a list broken by an uncorrectable error ends the walk here.
+            // Leave the list as it is and report it full.
+            resp_valid <= 1'b1;
+            resp_list_empty <= 1'b0;
+            resp_list_head <= list_head;
+            resp_list_tail <= list_tail;
+            resp_expected <= expected;
+            resp_status <= POOL_FULL;
+            first_source <= FIRST_HEAD;
+            state <= S_IDLE;
+          end else begin
+            previous_valid <= 1'b1;
+            previous_index <= node_index;
+            previous_low <= node_word.record[31:0];
+            node_index <= node_word.next;
+            node_is_tail <= (node_word.next == list_tail);
+            node_ready <= 1'b0;
+            hops <= hops + 1'b1;
+            read_enable <= 1'b1;
+            read_index <= node_word.next;
+            read_tag <= TAG_NODE;
+          end
+        end
+      end
+
+      // Point the previous word at the new one
+      S_LINK: begin
+        link_write <= 1'b1;
+        write_index <= previous_index;
+        write_low <= previous_low;
+        write_next <= allocated;
+
+        resp_valid <= 1'b1;
+        resp_list_empty <= 1'b0;
+        resp_list_head <= list_head;
+        resp_list_tail <= list_tail;
+        resp_expected <= expected;
+        resp_status <= POOL_OK;
+        first_source <= FIRST_HEAD;
+        state <= S_IDLE;
+      end
+
+      // Pop while the first sequence is the expected one
+      S_RELEASE_WAIT: begin
+        if (node_ready) begin
+          if (node_matches) begin
+            rel_valid <= 1'b1;
+            rel_record <= deferred_record;
+            release_index <= node_index;
+            release_low <= node_word.record[31:0];
+            release_last <= node_is_tail;
+            if (!node_is_tail) begin
+              list_head <= node_word.next;
+              node_index <= node_word.next;
+              node_is_tail <= (node_word.next == list_tail);
+              match_target <= expected + 1'b1;
+              node_ready <= 1'b0;
+              read_enable <= 1'b1;
+              read_index <= node_word.next;
+              read_tag <= TAG_NODE;
+            end
+            state <= S_RELEASE_OUT;
+          end else begin
+            resp_valid <= 1'b1;
+            resp_list_empty <= 1'b0;
+            resp_list_head <= list_head;
+            resp_list_tail <= list_tail;
+            resp_expected <= expected;
+            resp_status <= POOL_OK;
+            first_source <= FIRST_NODE;
+            state <= S_IDLE;
+          end
+        end
+      end
+
+      // Free each word as it leaves
+      S_RELEASE_OUT: begin
+        if (rel_ready) begin
+          rel_valid <= 1'b0;
+          link_write <= 1'b1;
+          write_index <= release_index;
+          write_low <= release_low;
+          write_next <= free_head;
+          free_head <= release_index;
+          free_word = 1'b1;
+          expected <= expected + 1'b1;
+
+          if (release_last) begin
+            resp_valid <= 1'b1;
+            resp_list_empty <= 1'b1;
+            resp_list_head <= list_head;
+            resp_list_tail <= list_tail;
+            resp_expected <= expected + 1'b1;
+            resp_status <= POOL_OK;
+            state <= S_IDLE;
+          end else begin
+            state <= S_RELEASE_WAIT;
+          end
+        end
+      end
+
+      default: state <= S_IDLE;
+    endcase
+
+    // Count the word taken or freed
+    if (allocate) begin
+      in_use <= in_use + 1'b1;
+      pool_full <= (in_use == 12'(POOL_DEPTH - 1));
+      if (linked_free) begin
+        free_head <= free_next;
+        linked_free <= (in_use + 1'b1 != high_water);
+      end else begin
+        high_water <= high_water + 1'b1;
+      end
+    end
+    if (free_word) begin
+      in_use <= in_use - 1'b1;
+      pool_full <= 1'b0;
+      linked_free <= 1'b1;
+    end
+
+    // Capture returned words
+    if (word_valid) begin
+      case (word_tag)
+        TAG_TAIL: begin
+          tail_low <= word.record[31:0];
+          tail_equal <= (word.record.seq == new_seq);
+          tail_before_new <= seq_less(word.record.seq, new_seq);
+          tail_ready <= 1'b1;
+        end
+        TAG_HEAD: begin
+          head_word <= word;
+          head_ready <= 1'b1;
+          head_equal <= (word.record.seq == new_seq);
+          new_before_head <= seq_less(new_seq, word.record.seq);
+        end
+        TAG_FREE: begin
+          free_next <= word.next;
+          free_ready <= 1'b1;
+        end
+        default: begin
+          node_word <= word;
+          node_ready <= 1'b1;
+          node_equal <= (word.record.seq == new_seq);
+          new_before_node <= seq_less(new_seq, word.record.seq);
+          node_matches <= (word.record.seq == match_target);
+        end
+      endcase
+    end
+
+    if (rst) begin
+      state <= S_IDLE;
+      record_write <= 1'b0;
+      link_write <= 1'b0;
+      read_enable <= 1'b0;
+      resp_valid <= 1'b0;
+      rel_valid <= 1'b0;
+      in_use <= '0;
+      high_water <= '0;
+      free_head <= '0;
+      linked_free <= 1'b0;
+      pool_full <= 1'b0;
+    end
+  end
+
+endmodule

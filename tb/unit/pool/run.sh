@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+# Pool, gap-timer and SECDED unit tests
+set -u
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+# GMD_RTL points the tests at another copy of the RTL tree
+rtl_root=${GMD_RTL:-$root/rtl}
+build="$root/build/unit/pool"
+mkdir -p "$build"
+
+passed=0
+failed=0
+
+record() {
+  if [ "$1" -eq 0 ]; then
+    echo "PASS $2"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $2"
+    failed=$((failed + 1))
+  fi
+}
+
+# Check that a tool exists before anything else
+for tool in verilator make c++; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "FAIL missing tool $tool"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
+rtl=(
+  "$rtl_root/gmd_pkg.sv"
+  "$rtl_root/pool/gmd_pool_pkg.sv"
+  "$rtl_root/pool/gmd_secded.sv"
+  "$rtl_root/pool/gmd_pool.sv"
+  "$rtl_root/pool/gmd_gap_timer.sv"
+)
+
+# Lint the units
+for top in gmd_secded gmd_pool gmd_gap_timer; do
+  echo "lint $top"
+  verilator --lint-only --top-module "$top" "${rtl[@]}" > "$build/lint_$top.log" 2>&1
+  status=$?
+  [ $status -ne 0 ] && cat "$build/lint_$top.log"
+  record $status "lint $top"
+done
+
+# Run the four-state reset check under Icarus
+echo "build tb_pool_x"
+if ! command -v iverilog > /dev/null || ! command -v vvp > /dev/null; then
+  record 1 "tb_pool_x (Icarus missing)"
+elif ! iverilog -g2012 -o "$build/tb_pool_x.vvp" "${rtl[@]}" "$root/tb/unit/pool/tb_pool_x.sv" \
+    > "$build/tb_pool_x.build.log" 2>&1; then
+  tail -20 "$build/tb_pool_x.build.log"
+  record 1 "tb_pool_x build"
+else
+  echo "run tb_pool_x"
+  timeout 300 vvp -n "$build/tb_pool_x.vvp" | tee "$build/tb_pool_x.log"
+  status=${PIPESTATUS[0]}
+  if [ "$status" -eq 0 ] && grep -q "^RESULT PASS tb_pool_x" "$build/tb_pool_x.log"; then
+    record 0 "tb_pool_x"
+  else
+    record 1 "tb_pool_x"
+  fi
+fi
+
+# Build and run each testbench
+for test in tb_secded tb_pool tb_gap_timer; do
+  echo "build $test"
+  if ! verilator --binary --timescale 1ns/1ps --top-module "$test" -Mdir "$build/$test" \
+      -o "$test" "${rtl[@]}" "$root/tb/unit/pool/$test.sv" > "$build/$test.build.log" 2>&1; then
+    tail -20 "$build/$test.build.log"
+    record 1 "$test build"
+    continue
+  fi
+
+  echo "run $test"
+  timeout 300 "$build/$test/$test" | tee "$build/$test.log"
+  status=${PIPESTATUS[0]}
+  if [ "$status" -eq 0 ] && grep -q "^RESULT PASS $test" "$build/$test.log" \
+      && ! grep -q "^RESULT FAIL" "$build/$test.log"; then
+    record 0 "$test"
+  else
+    record 1 "$test"
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

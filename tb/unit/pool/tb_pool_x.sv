@@ -1,0 +1,197 @@
+// Pool and gap-timer four-state reset check
+
+`timescale 1ns / 1ps
+
+module tb_pool_x;
+  import gmd_pkg::*;
+  import gmd_pool_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #5 clk = ~clk;
+
+  logic                       cmd_valid;
+  logic                       cmd_ready;
+  pool_op_t                   cmd_op;
+  logic                       cmd_list_empty;
+  logic [POOL_INDEX_BITS-1:0] cmd_list_head;
+  logic [POOL_INDEX_BITS-1:0] cmd_list_tail;
+  logic [31:0]                cmd_expected;
+  record_t                    cmd_record;
+  logic                       resp_valid;
+  logic                       resp_list_empty;
+  logic [POOL_INDEX_BITS-1:0] resp_list_head;
+  logic [POOL_INDEX_BITS-1:0] resp_list_tail;
+  logic [31:0]                resp_expected;
+  pool_status_t               resp_status;
+  record_t                    resp_first_record;
+  logic                       rel_valid;
+  logic                       rel_ready;
+  record_t                    rel_record;
+  logic [11:0]                in_use;
+  logic                       count_ecc_corrected;
+  logic                       count_ecc_uncorrectable;
+
+  logic [31:0]                us_count;
+  logic [31:0]                gap_timeout_us;
+  logic                       push_valid;
+  logic                       push_ready;
+  logic [SLOT_BITS-1:0]       push_slot;
+  logic [12:0]                push_tag;
+  logic                       expired_valid;
+  logic                       expired_ready;
+  logic [SLOT_BITS-1:0]       expired_slot;
+  logic [12:0]                expired_tag;
+
+  gmd_pool pool (
+    .clk(clk), .rst(rst), .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_op(cmd_op),
+    .cmd_list_empty(cmd_list_empty), .cmd_list_head(cmd_list_head), .cmd_list_tail(cmd_list_tail),
+    .cmd_expected(cmd_expected), .cmd_record(cmd_record), .resp_valid(resp_valid),
+    .resp_list_empty(resp_list_empty), .resp_list_head(resp_list_head),
+    .resp_list_tail(resp_list_tail), .resp_expected(resp_expected), .resp_status(resp_status),
+    .resp_first_record(resp_first_record), .rel_valid(rel_valid), .rel_ready(rel_ready),
+    .rel_record(rel_record), .in_use(in_use), .count_ecc_corrected(count_ecc_corrected),
+    .count_ecc_uncorrectable(count_ecc_uncorrectable)
+  );
+
+  gmd_gap_timer timer (
+    .clk(clk), .rst(rst), .us_count(us_count), .gap_timeout_us(gap_timeout_us),
+    .push_valid(push_valid), .push_ready(push_ready), .push_slot(push_slot), .push_tag(push_tag),
+    .expired_valid(expired_valid), .expired_ready(expired_ready), .expired_slot(expired_slot),
+    .expired_tag(expired_tag)
+  );
+
+  int failures = 0;
+  int cycle = 0;
+  int released = 0;
+  int expired = 0;
+  logic list_empty;
+  logic [POOL_INDEX_BITS-1:0] list_head;
+  logic [POOL_INDEX_BITS-1:0] list_tail;
+  logic [31:0] expected;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    us_count = 32'(cycle / 4);
+  end
+
+  // Check the control outputs once reset has been applied. The reduction
+  // stands in for $isunknown, which Icarus 13 gets wrong on a concatenation.
+  always @(negedge clk) begin
+    if (cycle > 2) begin
+      if ((^{cmd_ready, resp_valid, rel_valid, in_use, count_ecc_corrected, count_ecc_uncorrectable,
+             push_ready, expired_valid}) === 1'bx) begin
+        if (failures < 10)
+          $display("FAIL at cycle %0d: unknown control output ready %b resp %b rel %b in_use %h push %b expired %b",
+                   cycle, cmd_ready, resp_valid, rel_valid, in_use, push_ready, expired_valid);
+        failures = failures + 1;
+      end
+      if (!rst && resp_valid && (^{resp_status, resp_list_empty, resp_expected}) === 1'bx) begin
+        $display("FAIL at cycle %0d: unknown response", cycle);
+        failures = failures + 1;
+      end
+      if (!rst && rel_valid && rel_ready) begin
+        if ((^rel_record) === 1'bx) begin
+          $display("FAIL at cycle %0d: unknown released record", cycle);
+          failures = failures + 1;
+        end
+        released = released + 1;
+      end
+      if (!rst && expired_valid && expired_ready)
+        expired = expired + 1;
+    end
+  end
+
+  function automatic record_t make_record(logic [31:0] seq);
+    record_t r;
+    r = '0;
+    r.seq = seq;
+    r.timestamp = 64'(seq) * 3;
+    return r;
+  endfunction
+
+  // Issue one command in the first cycle it can be taken
+  task automatic command(pool_op_t op, logic [31:0] seq);
+    cmd_valid = 1'b1;
+    cmd_op = op;
+    cmd_list_empty = list_empty;
+    cmd_list_head = list_head;
+    cmd_list_tail = list_tail;
+    cmd_expected = expected;
+    cmd_record = make_record(seq);
+    @(posedge clk);
+    while (!cmd_ready)
+      @(posedge clk);
+    #1;
+    cmd_valid = 1'b0;
+    cmd_record = 'x;
+    cmd_op = pool_op_t'('x);
+    while (!resp_valid) begin
+      @(posedge clk);
+      #1;
+    end
+    list_empty = resp_list_empty;
+    list_head = resp_list_head;
+    list_tail = resp_list_tail;
+    expected = resp_expected;
+  endtask
+
+  initial begin
+    cmd_valid = 'x;
+    cmd_op = pool_op_t'('x);
+    cmd_list_empty = 'x;
+    cmd_list_head = 'x;
+    cmd_list_tail = 'x;
+    cmd_expected = 'x;
+    cmd_record = 'x;
+    rel_ready = 1'b1;
+    push_valid = 'x;
+    push_slot = 'x;
+    push_tag = 'x;
+    expired_ready = 1'b1;
+    gap_timeout_us = 32'd5;
+    us_count = 'x;
+    list_empty = 1'b1;
+    list_head = '0;
+    list_tail = '0;
+    expected = 32'd100;
+
+    $display("reset with unknown inputs");
+    repeat (3) @(posedge clk);
+    #1;
+    cmd_valid = 1'b0;
+    push_valid = 1'b0;
+    repeat (3) @(posedge clk);
+    #1;
+    rst = 1'b0;
+
+    $display("commands and pushes from the first cycle after reset");
+    push_valid = 1'b1;
+    push_slot = 19'd7;
+    push_tag = 13'd1;
+    fork
+      begin
+        @(posedge clk);
+        #1;
+        push_valid = 1'b0;
+      end
+      command(POOL_INSERT, 32'd103);
+    join
+    command(POOL_INSERT, 32'd101);
+    command(POOL_INSERT, 32'd102);
+    command(POOL_PEEK, 32'd0);
+    expected = 32'd101;
+    command(POOL_RELEASE_RUN, 32'd0);
+    repeat (40) @(posedge clk);
+
+    $display("pool four-state: %0d released, %0d expired, in use %0d, %0d failures", released, expired,
+             in_use, failures);
+    if (failures == 0 && released == 3 && expired == 1 && in_use == 0 && list_empty)
+      $display("RESULT PASS tb_pool_x");
+    else
+      $display("RESULT FAIL tb_pool_x");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,99 @@
+# Pool and gap timers out of context
+
+This record covers the timing of the pending-list pool (`gmd_pool`, with its
+five `gmd_secded` groups) and the gap-timer queue (`gmd_gap_timer`), each
+placed and routed alone. Both run on the 90 MHz state clock and are timed at
+120 MHz, about a third above it, to leave room for the placement that the
+full design will force on them.
+
+You can repeat the run with `tb/unit/pool/ooc.sh`. The script synthesizes
+each unit with `read_slang` and `synth_ecp5 -nowidelut` (Yosys 0.69), checks
+the DP16KD count in the synthesis report (38 for the pool, 3 for the
+timers), and places and routes seeds 1 to 4 of both units side by side with
+nextpnr-ecp5 0.11:
+
+```
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+  --freq 120 --placer static --seed N --json gmd_pool.json
+```
+
+Everything it writes stays under `build/ooc/pool/`. The script takes the
+routed figure (the last `Max frequency` line), ends with `N passed, N failed`
+and fails on a wrong EBR count, a missed clock or a missing figure.
+
+## Result
+
+Every seed of both units meets 120 MHz on the final RTL.
+
+| Unit | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Seed 4 (MHz) |
+|---|---|---|---|---|
+| `gmd_pool` | 134.8 | 131.0 | 131.1 | 132.1 |
+| `gmd_gap_timer` | 173.3 | 179.7 | 174.8 | 180.6 |
+
+```
+Info: Max frequency for clock 'clk': 130.96 MHz (PASS at 120.00 MHz)
+Info:               DP16KD:      38/    208    18%
+Info:           TRELLIS_FF:    3188/  83640     3%
+Info:         TRELLIS_COMB:    3775/  83640     4%
+```
+
+| Unit | LUT4 | CCU2C | TRELLIS_COMB | Flip-flops | DP16KD |
+|---|---|---|---|---|---|
+| `gmd_pool` | 3,551 | 87 | 3,775 | 3,188 | 38 |
+| `gmd_gap_timer` | 18 | 44 | 132 | 96 | 3 |
+
+The pool word memory maps to 32 DP16KD for the four 72-bit record groups
+and 6 for the 50-bit link group, all in the 2,048 x 9 mode, 38 in all. The
+timer queue takes 3 DP16KD in the 1,024 x 18 mode. Together the two units
+use 3,907 TRELLIS_COMB against the 4,500 LUTs of the estimate and the 41
+EBRs that the data formats fix.
+
+The worst pool path is now the SECDED decode itself, from the fabric
+register behind the EBR output through a 64-bit decoder into the word
+register (7.4 to 7.6 ns, of which 2.2 ns is logic). The worst timer path
+runs from a queue pointer to the EBR address (5.5 to 5.8 ns).
+
+## First run and fixes
+
+The first pool RTL missed 120 MHz on every seed.
+
+| Pool run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| First RTL | 95.0 | 93.3 | 91.4 | not run |
+| Sequence compares registered as each word is captured | 105.4 | 102.1 | 101.8 | not run |
+| Tail test registered, response record no longer cleared | 109.8 | 91.1 | 98.3 | not run |
+| ECC flags and free-list flags registered, first record selected from held registers | 138.4 | 132.0 | 135.8 | not run |
+| Final, with the edits that let Icarus elaborate the unit | 134.8 | 131.0 | 131.1 | 132.1 |
+
+In the first RTL the state machine compared the sequence of the word just
+read with the new or the expected sequence, decided, and loaded the 288-bit
+response record in the same cycle:
+
+```
+Info:   clk-to-q  0.40  0.40 Source node_word_TRELLIS_FF_Q_230.Q
+Info:    routing  2.11 10.53 Net ..._LUT4_C_Z (68,49) -> (41,39)
+Info:                          Sink resp_first_record_TRELLIS_FF_Q_92.CE
+Info: 2.02 ns logic, 8.52 ns routing
+```
+
+The compares (equal to the new sequence, serial order against it, and equal
+to the expected sequence) are now made when a word is captured and kept as
+flags beside it. The next misses were the 11-bit test of the walk node
+against the list tail and the `in_use` compares for a full pool and for a
+non-empty free list, each ahead of the same wide load. The tail test is now
+made when the node index is loaded. The two free-list conditions are kept as
+registers and updated together with the counts.
+
+The last change removed the load itself. The response record is a select of
+the register that already holds the record (head word, new record or walk
+node), so the decision drives two select bits instead of 288 enables. None of
+these registers changes in the cycle of the response. The ECC strobes are
+also taken one cycle later, from registered group flags, because the OR over
+five decoders spread across the EBR columns was the worst path of seed 1.
+
+## Not checked
+
+The units were placed alone, so the input and output ports are not timed and
+the routes to the engine will be longer in the full design. Only the setup
+figure at 120 MHz was read from the reports. The first three runs used
+seeds 1 to 3 only.
