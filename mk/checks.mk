@@ -2,7 +2,7 @@
 
 lint:
 	@mkdir -p $(BUILD)/lint
-	verilator --lint-only -Wall -Wno-fatal --timing -Wno-DECLFILENAME -Wno-MULTITOP \
+	verilator --lint-only -Wall -Wno-fatal --timing --timescale 1ns/1ps -Wno-DECLFILENAME -Wno-MULTITOP \
 	  --top-module gmd_top $(RTL_FILES) $(SIM_MODELS) 2>&1 | tee $(BUILD)/lint/verilator.txt
 	@! grep -q '%Error' $(BUILD)/lint/verilator.txt || { echo "lint: errors"; exit 1; }
 	@echo "lint: $$(grep -c '%Warning' $(BUILD)/lint/verilator.txt || true) warnings, no errors"

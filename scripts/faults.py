@@ -2,6 +2,7 @@
 """Planted faults: draw rows into the committed table, and run each one."""
 
 import argparse
+import concurrent.futures
 import csv
 import difflib
 import os
@@ -154,12 +155,51 @@ def checks_for(row):
     return commands
 
 
-def run(ids, timeout):
+def run_row(row, timeout):
+    """Plant one fault in a copy of the tree and run its checks; return (verdict, lines)."""
+    lines_out = []
+    workdir = os.path.join("build", "faults", row["id"])
+    copy_tree(workdir)
+    target = os.path.join(workdir, row["file"])
+    if not os.path.exists(target):
+        return "missed", [f"faults: {row['id']} MISSED: {row['file']} no longer exists; "
+                          "the row leaves the table only with its reason written down"]
+    with open(target) as handle:
+        lines = handle.read().split("\n")
+    index = locate(lines, row["line"])
+    if index is None:
+        return "missed", [f"faults: {row['id']} MISSED: line not found in {row['file']}: {row['line']}"]
+    faulty = apply(row["operator"], lines[index].split("//", 1)[0])
+    if faulty is None:
+        return "missed", [f"faults: {row['id']} MISSED: operator {row['operator']} no longer fits line {index + 1}"]
+    lines[index] = faulty
+    with open(target, "w") as handle:
+        handle.write("\n".join(lines))
+    print(f"faults: {row['id']} planted {row['operator']} at {row['file']}:{index + 1}", flush=True)
+
+    for command in checks_for(row):
+        started = time.time()
+        log = os.path.join(workdir, "fault-check.log")
+        with open(log, "a") as handle:
+            try:
+                result = subprocess.run(command, cwd=workdir, stdout=handle, stderr=subprocess.STDOUT,
+                                        timeout=timeout)
+                code = result.returncode
+            except subprocess.TimeoutExpired:
+                code = "timeout"
+        print(f"faults: {row['id']} {' '.join(command)} -> {code} in {time.time() - started:.0f} s",
+              flush=True)
+        if code != 0:
+            return "caught", [f"faults: {row['id']} caught by {' '.join(command)}"]
+    return "missed", [f"faults: {row['id']} MISSED: no check failed"]
+
+
+def run(ids, timeout, jobs):
     rows = read_table()
     if not rows:
         print("faults: the table is empty")
         return 1
-    caught, missed, skipped = 0, 0, 0
+    selected, skipped = [], 0
     for row in rows:
         if ids and row["id"] not in ids:
             continue
@@ -167,56 +207,25 @@ def run(ids, timeout):
             print(f"faults: {row['id']} listed as {row['status']}: {row['note']}")
             skipped += 1
             continue
-        workdir = os.path.join("build", "faults", row["id"])
-        copy_tree(workdir)
-        target = os.path.join(workdir, row["file"])
-        if not os.path.exists(target):
-            print(f"faults: {row['id']} MISSED: {row['file']} no longer exists; "
-                  "the row leaves the table only with its reason written down")
-            missed += 1
-            continue
-        with open(target) as handle:
-            lines = handle.read().split("\n")
-        index = locate(lines, row["line"])
-        if index is None:
-            print(f"faults: {row['id']} MISSED: line not found in {row['file']}: {row['line']}")
-            missed += 1
-            continue
-        faulty = apply(row["operator"], lines[index].split("//", 1)[0])
-        if faulty is None:
-            print(f"faults: {row['id']} MISSED: operator {row['operator']} no longer fits line {index + 1}")
-            missed += 1
-            continue
-        lines[index] = faulty
-        with open(target, "w") as handle:
-            handle.write("\n".join(lines))
-        print(f"faults: {row['id']} planted {row['operator']} at {row['file']}:{index + 1}", flush=True)
+        selected.append(row)
+    if not selected:
+        print("faults: no active row to run")
+        return 1
 
-        verdict = None
-        for command in checks_for(row):
-            started = time.time()
-            log = os.path.join(workdir, "fault-check.log")
-            with open(log, "a") as handle:
-                try:
-                    result = subprocess.run(command, cwd=workdir, stdout=handle, stderr=subprocess.STDOUT,
-                                            timeout=timeout)
-                    code = result.returncode
-                except subprocess.TimeoutExpired:
-                    code = "timeout"
-            print(f"faults: {row['id']} {' '.join(command)} -> {code} in {time.time() - started:.0f} s",
-                  flush=True)
-            if code != 0:
-                verdict = " ".join(command)
-                break
-        if verdict:
-            print(f"faults: {row['id']} caught by {verdict}")
-            caught += 1
-        else:
-            print(f"faults: {row['id']} MISSED: no check failed")
-            missed += 1
+    caught, missed = 0, 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        futures = [pool.submit(run_row, row, timeout) for row in selected]
+        for future in futures:
+            verdict, messages = future.result()
+            for message in messages:
+                print(message)
+            if verdict == "caught":
+                caught += 1
+            else:
+                missed += 1
     print(f"faults: {caught} caught, {missed} missed, {skipped} listed and not run")
     print(f"{caught} passed, {missed} failed")
-    return 0 if missed == 0 and caught > 0 else 1
+    return 0 if missed == 0 else 1
 
 
 def main():
@@ -228,12 +237,13 @@ def main():
     draw_parser.add_argument("--constraint", action="store_true")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("ids", nargs="*")
-    run_parser.add_argument("--timeout", type=int, default=900)
+    run_parser.add_argument("--timeout", type=int, default=1200)
+    run_parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     if args.verb == "draw":
         draw(args.count, args.seed, args.constraint)
         return 0
-    return run(args.ids, args.timeout)
+    return run(args.ids, args.timeout, args.jobs)
 
 
 if __name__ == "__main__":

@@ -30,9 +30,9 @@ module gmd_reorder
   localparam int COUNT_BITS = 7;
   localparam int HELD = REORDER_PACKETS;
   localparam int HELD_BITS = $clog2(HELD);
-  localparam int ORDER_DEPTH = 32;
+  localparam int ORDER_DEPTH = 256;
   localparam int ORDER_BITS = $clog2(ORDER_DEPTH);
-  localparam int DESCRIPTOR_DEPTH = 32;
+  localparam int DESCRIPTOR_DEPTH = 64;
 
   typedef logic [ADDR_BITS:0] pointer_t;
   typedef logic [COUNT_BITS-1:0] count_t;

@@ -61,7 +61,9 @@ module gmd_top
   logic tx_pll_locked, state_pll_locked;
   logic [LINES-1:0] rx_clk;
 
-  gmd_clocks u_clocks (
+  gmd_clocks #(
+    .SRAM_PHASE_DEGREES(225)
+  ) u_clocks (
     .osc_clk(osc_25m),
     .tx_clk(tx_clk),
     .state_clk(state_clk),

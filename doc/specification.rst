@@ -1,0 +1,1195 @@
+Specification
+=============
+
+The replay engine takes the A and B multicast lines of two venues, merges
+them by normalized timestamp, drops A/B duplicates, puts every instrument's
+updates back in sequence and sends the result on four shard ports. It runs
+on an LFE5U-85F, speed grade 8, in the CABGA554 package, with a 1M x 72
+pipelined SRAM beside it for the instrument table.
+
+Each line is received by its own MAC and decoder in the PHY's receive
+clock. Decoded messages are written as 288-bit records into the line's
+reorder buffer, which is also the crossing into the state clock. The merger
+takes the oldest eligible record of the four buffer heads, the instrument
+state engine looks the instrument up in the SRAM and decides what to do
+with the update, and the shard formatter writes released records and gap
+notices into the shard's output queue, which crosses into the transmit
+clock. Updates that arrive ahead of a gap wait in the pending-list pool
+until the gap is filled or declared.
+
+The record layouts, frame formats, register map and unit interfaces are
+fixed in *Data formats and unit interfaces*, and the decisions that the
+RTL and the reference model share in *Processing rules*. The ports and
+registers as seen from outside are in *Interface*.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Count
+     - Clock
+     - What it does
+   * - RGMII capture
+     - ``gmd_rgmii_rx``
+     - 4
+     - rx_clk[i]
+     - IDDRX1F and DELAYG on RXD and RX_CTL, receive clock from a PCLKT pin
+   * - Receive MAC
+     - ``gmd_rx_mac``
+     - 4
+     - rx_clk[i]
+     - preamble, CRC-32, frame filter, cut-through UDP payload
+   * - Decoder
+     - ``gmd_decoder``
+     - 4
+     - rx_clk[i]
+     - venue layouts, packet sequence check, timestamp and offset
+   * - Reorder buffer
+     - ``gmd_reorder``
+     - 4
+     - rx_clk[i] to state_clk
+     - 1,024 records, packet resequencing, merge hold
+   * - Merger
+     - ``gmd_merger``
+     - 1
+     - state_clk
+     - four-way compare, watermarks, A/B copy drop, LATE flag
+   * - State engine
+     - ``gmd_engine``
+     - 1
+     - state_clk
+     - hash, probe, decision table, in-flight table, shard table
+   * - SRAM PHY
+     - ``gmd_sram_phy``
+     - 1
+     - state_clk, sram_clk
+     - registered SRAM pins, fixed read latency
+   * - Pending pool
+     - ``gmd_pool``
+     - 1
+     - state_clk
+     - 2,048 ECC-protected records in sorted lists
+   * - Gap timers
+     - ``gmd_gap_timer``
+     - 1
+     - state_clk
+     - FIFO of 1,024 deadlines
+   * - Formatter
+     - ``gmd_formatter``
+     - 1
+     - state_clk to tx_clk
+     - four output queues, reset notices
+   * - Transmit MAC
+     - ``gmd_tx_mac``, ``gmd_rgmii_tx``
+     - 4
+     - tx_clk
+     - frame builder, ODDRX1F outputs
+   * - Infrastructure
+     - ``gmd_clocks``, ``gmd_resets``, ``gmd_timebase``, ``gmd_host``,
+       ``gmd_counter_bank``, ``gmd_mdio``
+     - 1
+     - all
+     - PLLs, resets, local time, SPI register bus, counters, MDIO
+
+Every stream between units is a valid/ready pair or a fixed-rate stream as
+listed in *Data formats and unit interfaces*, section Unit interfaces.
+Counters are not kept inside the units. Each unit emits one-cycle increment
+strobes, and a counter bank in the strobe's own domain keeps the count.
+Configuration values reach every unit as stable input ports in the unit's
+own clock.
+
+Merge
+-----
+
+The merger keeps a watermark for each line and releases the head with the
+smallest order key (normalized timestamp, packet sequence number, message
+index, line) when no other line can still deliver something older. The
+exact rule is in *Processing rules*, section Merge. In short, a line
+stops holding the candidate when it has a head of its own, when its
+watermark has reached the candidate's timestamp, or when the candidate has
+waited for the watermark timeout. While local time is valid, the
+watermark of a line is at least local time minus the merge window ``W``,
+so a silent line is passed after ``W`` without being declared dead.
+
+The watermark timeout is counted from the arrival of the held record at
+its line's head. It is never counted from the silent line's last record.
+A quiet venue that resumes inside the timeout is therefore not late. The
+timeout is at least ``W``, so with valid local time the ``W`` rule
+normally releases first. The timeout bounds the hold when local time is
+invalid, when it lags true time by more than the path delay of the held
+record, or when a line offset is wrong.
+
+A record older than the highest released timestamp is late. The merger
+passes it at once with the LATE flag, and the engine never releases it as
+an update (see the decision table). Released records therefore stay in
+nondecreasing timestamp order on every shard.
+
+Merge window
+~~~~~~~~~~~~
+
+``W`` must cover every way in which a record can reach the merger later,
+in local time, than its normalized timestamp. The oscillator tolerance,
+the PPS interval and the path skew are not known from the board, so the
+figures marked assumed below must be checked against the installation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Value
+     - Source
+   * - Local time drift without a PPS edge for 1.6 s, 50 ppm
+     - 80 us
+     - oscillator +-50 ppm (assumed), PPS every 1 s (assumed), local
+       time invalid after 1.6 s without an edge
+   * - Path skew between lines
+     - 20 us
+     - assumed
+   * - Reception of a full packet
+     - 12 us
+     - 1,514 byte times at 8 ns, the record is committed after the FCS
+   * - Reorder timeout
+     - 25 us
+     - REORDER_TIMEOUT_US reset value
+   * - Sum
+     - 137 us
+     -
+   * - ``W`` (MERGE_WINDOW_US reset value)
+     - 140 us
+     - sum rounded up
+
+If you raise REORDER_TIMEOUT_US or install a board with a worse
+oscillator, raise MERGE_WINDOW_US and WATERMARK_TIMEOUT_US by the same
+amount. The line offsets are assumed correct to well inside the path skew.
+An offset error is not covered by ``W``, and its only bound is the
+watermark timeout.
+
+Reorder-buffer occupancy
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A line at full rate carries 36 messages of 40 bytes in a 1,494-byte frame,
+one frame every 12.1 us, which is 2.97 M messages/s. The worst hold in the
+reorder buffer occurs when the other venue is silent and local time lags
+true time by its full drift, so that the ``W`` rule releases a record up to
+``W + 80 us`` after it arrives. An engine stall waiting for output-queue
+room adds to that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Time
+     - Records at 2.9 M/s
+   * - Merge hold, ``W``
+     - 140 us
+     - 406
+   * - Local time lagging by its drift budget
+     - 80 us
+     - 232
+   * - Engine stall for one output-queue drain
+     - 78 us
+     - 226
+   * - Packet in reception, at most 64 messages
+     -
+     - 64
+   * - Total
+     - 298 us
+     - 928 of 1,024
+
+The margin is 96 records. A packet that does not fit is dropped whole and
+counted in OVERFLOW_DROPS, so a burst beyond this point throttles the line
+without splitting a packet. Note that the hold of a record that waits
+behind other records of its own line is not bounded by the watermark
+timeout (see Known issues).
+
+State engine
+------------
+
+The engine applies the decision table of *Processing rules*, section
+Instrument state engine. That table is ordered and its first matching
+row wins. The outcomes, grouped by case, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Counter
+   * - In order (``s = E``)
+     - release, then release the pending run with DEFERRED
+     - MESSAGES_OUT
+   * - Duplicate (``s < E`` outside the last gap, or ``s`` already pending)
+     - discard
+     - DUPLICATES
+   * - Gap (``s > E``)
+     - store in the sorted pending list, start a gap timer if the list was
+       empty
+     - none until released
+   * - Late (LATE flag set)
+     - never released. A late ``s = E`` or a late new key sends a gap
+       notice with reason 3 for its sequence.
+     - DUPLICATES or GAP_DISCARDS
+   * - Timer expiry
+     - gap notice with reason 1, then the run that continues from it
+     - TIMER_EXPIRIES
+   * - List cap (``s - E >= LIST_CAP``)
+     - gap declared at once with reason 2
+     - LIST_CAPS
+   * - Pool full
+     - discard
+     - GAP_DISCARDS, POOL_FULL
+   * - Refusal (no slot within 32 probes)
+     - discard
+     - REFUSALS
+   * - Shard move
+     - gap notice with reason 4 and length 0 on the new shard first
+     - SHARD_MOVES
+
+Everything that one operation sends goes to one shard, contiguously, and
+the operation starts only when that shard's queue has room for
+LIST_CAP + 3 records. This is the worst case of one operation: a shard-move
+notice, a gap or late notice, the update and a run of up to LIST_CAP
+records.
+
+Pipeline
+~~~~~~~~
+
+Every slot operation (a message, a further probe, a gap-timer expiry)
+takes an entry in the in-flight table from its read issue until its write
+has been issued to the SRAM. At issue, its slot address is compared with
+every entry. A hit on an entry whose new content is decided forwards that
+content instead of reading the SRAM. A hit on an undecided entry stalls
+the issue until it is decided. Writes have priority on the SRAM bus, and
+pool operations are serialized and stall the pipeline. These are the only
+stalls and bypasses, and the pipeline model in ``model/murphi/`` checks
+exactly this set (see Model checking). Because writes take the bus first,
+a decided entry has issued its last write beat before any later read of
+its slot issues. Forwarding therefore saves only the two write cycles, and
+the SRAM PHY must keep command order, so that a read issued after a write
+to the same address returns the written data.
+
+Read data return a fixed SRAM_READ_LATENCY of 6 state_clk cycles after the
+read command. A record released on arrival leaves the engine a fixed
+number of cycles after acceptance (parameter RELEASE_DELAY of
+``gmd_engine``), whatever its probe count up to the count that the delay
+covers. Records released from the pending list or after a stall are not
+delayed further.
+
+Slot, pool word and timer entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layouts are fixed in *Data formats and unit interfaces*, sections Slot
+layout and Pending pool word and gap-timer entry. Their sizes follow from
+what must fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Data bits used
+     - Stored as
+     - Why it fits
+   * - Slot
+     - 125 of 128
+     - two 72-bit beats, 64 data and 8 SECDED bits each
+     - the invertible hash leaves a 14-bit quotient and a 5-bit
+       displacement instead of the 33-bit key, and the last gap is a
+       32-bit start with a 16-bit saturating length
+   * - Pool word
+     - 299
+     - 338 bits (four 64-bit and one 43-bit SECDED group) in 38 EBRs of
+       2,048 x 9
+     - 38 x 9 = 342 bits
+   * - Gap-timer entry
+     - 52
+     - 3 EBRs of 1,024 x 18
+     - 19-bit slot, 20-bit deadline, 13-bit tag of ``E``
+
+The 20-bit deadline is compared as a serial number, so a deadline is
+decided correctly while the gap timeout stays below 2^19 us. That is why
+GAP_TIMEOUT_US is limited to 500,000. The 13-bit tag of ``E`` lets the
+expiry tell a live entry from a stale one. A stale entry whose list is not
+empty and whose ``E`` has advanced by an exact multiple of 8,192 since the
+push is taken as live, which declares that gap up to one gap timeout
+early. This needs a hot instrument with more than 8,192 updates in one gap
+timeout and is accepted.
+
+Probing
+~~~~~~~
+
+The table holds 524,288 slots for 200,000 instruments, a load of 0.38.
+With linear probing at this load a stored key is found after 1.31 probes
+on average. The probe limit decides how many keys are refused. The
+figures below come from the cluster distribution of linear probing (each
+slot receiving a Poisson number of keys, the overflow carried to the next
+slot), integrated over the filling of the table. They agree with eight
+fills of the table through ``gmd_pkg::key_hash``, four with random
+instrument IDs and four with consecutive ones, 100,000 of each venue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe limit
+     - New key refused at load 0.38
+     - Refusals while 200,000 keys are placed
+     - Simulated fills
+   * - 8 slots (3-bit displacement)
+     - 0.75%
+     - 204
+     - 173 to 207 refused
+   * - 32 slots (5-bit displacement)
+     - 3.7 x 10^-7
+     - 0.003
+     - none refused, largest displacement 22
+
+Extra probes read only beat 0 of a slot. The share of stored keys that
+need more than 4 probes is 1.3%, more than 8 is 0.094% and more than 16 is
+0.0025%. Use these shares when you set RELEASE_DELAY, because a record
+that needs more probes than the delay covers leaves later than the fixed
+latency.
+
+Shards
+~~~~~~
+
+The shard of a key is the entry of a 65,536 x 2 table at hash bits 32:17.
+The table is held in 8 EBRs of 8,192 x 2 in the engine and written by the
+host through SHARD_INDEX and SHARD_DATA. After every state-domain reset a
+sweep of 65,536 cycles sets each entry to ``index[1:0]``, so you write your
+entries after the sweep. A change of an instrument's entry takes effect
+at that instrument's next operation, which sends a shard-move notice on
+the new shard before anything else.
+
+Sizes
+-----
+
+SRAM bandwidth
+~~~~~~~~~~~~~~
+
+A message reads its two-beat slot and writes it back, four beats. At
+8 M messages/s that is 32 M beats/s. The SRAM runs at 90 MHz, one beat a
+cycle, and with an assumed 70% efficiency gives 63 M beats/s. The
+remaining 31 M beats/s cover the extra probes (0.31 tag reads per message
+on average, 2.5 M beats/s), gap-timer expiries and deferred releases,
+which read and write the slot like a message. The A/B copy of a message is
+dropped in the merger and costs no SRAM time. The table sweep writes all
+2^20 beats in 11.7 ms.
+
+Pool, caps and timers
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Size
+     - What it allows
+   * - Pending pool
+     - 2,048 records
+     - about 10 instruments with a full list at once, because a list holds
+       at most LIST_CAP - 1 = 199 records between operations
+   * - List cap
+     - LIST_CAP = 200
+     - one operation sends at most 203 records, which fits the 256-record
+       output queue
+   * - Gap-timer queue
+     - 1,024 entries
+     - at a gap timeout of 1,000 us, about 1 M pushes/s before reason 5
+       declares gaps early
+   * - Output queue
+     - 256 records a shard
+     - drains in 77.5 us at 3.3 M records/s, the longest engine stall
+
+A shard frame of 40 records is 1,494 bytes, 1,514 byte times with preamble
+and gap, so one shard carries 3.30 M records/s. The four shards carry at
+most 4 M unique updates/s, 1.15 Gb/s of records, so a queue fills only
+when one shard takes well above its share.
+
+Memory and logic
+~~~~~~~~~~~~~~~~
+
+The estimate of the requirements, the memory that the formats fix and the
+figures of each unit placed and routed alone are compared below. The run
+records in ``runs/`` give the details.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - LUTs each, estimate
+     - EBRs each, estimate
+     - EBRs each, from the formats
+     - Out of context, each
+   * - Receive MAC and filter
+     - 4
+     - 2,400
+     - 4
+     - none fixed
+     - 1,589 LUT4 and no EBR for MAC and decoder together (``runs/rx-ooc.md``)
+   * - Decoder
+     - 4
+     - 2,200
+     - 2
+     - none fixed
+     - 1,589 LUT4 and no EBR for MAC and decoder together (``runs/rx-ooc.md``)
+   * - Reorder buffer
+     - 4
+     - 300
+     - 16
+     - 16 (1,024 x 288 as 1,024 x 18)
+     - 2,567 logic cells and 16 EBRs (``runs/reorder-ooc.md``)
+   * - Merger
+     - 1
+     - 2,300
+     - 0
+     - 0
+     - 4,762 logic cells and no EBR (``runs/merge-ooc.md``)
+   * - State engine and SRAM PHY
+     - 1
+     - 6,500
+     - 8
+     - 8 (shard table)
+     - not run yet
+   * - Pool and gap timers
+     - 1
+     - 4,500
+     - 38
+     - 41 (38 pool, 3 timers)
+     - 3,907 logic cells and 41 EBRs, pool and timers together (``runs/pool-ooc.md``)
+   * - Formatter and transmit MAC
+     - 4
+     - 2,600
+     - 4
+     - 4 (512 x 144 as 512 x 36)
+     - about 1,180 LUT4 sites and 4 EBRs a shard (``runs/output-ooc.md``)
+   * - Infrastructure
+     - 1
+     - 3,000
+     - 4
+     - none fixed
+     - 3,580 LUT4, 630 carry cells and 1 EBR for host, time base and counter banks (``runs/infra-ooc.md``)
+   * - Total
+     -
+     - 46,300 of 83,640 (55%)
+     - 154 of 208
+     - 129 fixed, 157 with the estimates for the rest
+     - 122 EBRs in the units run so far, 130 with the shard table
+
+The three EBRs of the gap-timer queue are inside the four that the budget
+carries above the estimate (158 of 208). The receive line uses no EBR and
+the infrastructure one, so the memory comes to about 130 EBRs once the
+engine's shard table is counted. No multipliers are used. Venue
+Y's seconds are scaled to nanoseconds by shifts and adds. The reorder
+buffer is far above its estimate because of its resequencing state (16
+held packets with 32-bit compares and the table that frees space in ring
+order), about 9,100 cells more for four lines, and the merger doubles its
+estimate because it evaluates all four lines at once to meet 90 MHz. The
+receive line, the pool and the output path are below their estimates. The
+state engine has no run record yet.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Logic
+   * - rx_clk[0:3]
+     - 125 MHz, +-100 ppm (assumed)
+     - PHY RXC on a PCLKT pin of the PHY's bank
+     - RGMII capture, receive MAC, decoder, reorder-buffer write side
+   * - tx_clk
+     - 125 MHz
+     - PLL T from the 25 MHz oscillator, +-50 ppm (assumed)
+     - transmit MACs, output-queue read side, local time, PPS capture
+   * - state_clk
+     - 90 MHz
+     - PLL S, VCO 720 MHz
+     - reorder-buffer read side, merger, engine, pool, gap timers,
+       formatter, microsecond count
+   * - sram_clk
+     - 90 MHz, phase set by the SRAM I/O budget
+     - PLL S
+     - forwarded to the SRAM through an ODDRX1F, no fabric logic
+   * - reg_clk
+     - 30 MHz
+     - PLL S
+     - SPI slave, register file, MDIO master
+
+The EHXPLLL VCO runs from 400 to 800 MHz. The smallest common multiple of
+90 and 125 MHz is 2,250 MHz, so the two frequencies need two PLLs. state_clk
+and sram_clk come from one VCO and are timed as related clocks. All other
+pairs are asynchronous.
+
+Crossings
+~~~~~~~~~
+
+nextpnr ignores set_false_path, so every crossing below is made safe by
+its structure, and its routed delay is bounded from the timing report of
+the full build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Method
+   * - rx_clk[i]
+     - state_clk
+     - records and packet descriptors
+     - reorder buffer in dual-clock EBR, Gray commit pointer moved only at
+       a packet boundary, one step at a time
+   * - state_clk
+     - rx_clk[i]
+     - reorder-buffer free space
+     - Gray read pointer, two-flop synchronizer
+   * - state_clk
+     - tx_clk
+     - released records and notices
+     - four output queues, dual-clock EBR, Gray pointers
+   * - tx_clk
+     - state_clk
+     - output-queue free space (``free_records``)
+     - Gray read pointer, two-flop synchronizer
+   * - either side of a queue
+     - the other side
+     - flush request and acknowledge
+     - toggle handshake (``gmd_pulse_sync``)
+   * - tx_clk
+     - state_clk
+     - local time and its valid flag
+     - snapshot by request and acknowledge, at least once a microsecond
+   * - reg_clk
+     - every domain
+     - configuration
+     - toggle request with the data held stable until acknowledged,
+       whole reload when the domain leaves reset
+   * - reg_clk
+     - state_clk
+     - shard-table writes
+     - stream of (index, data) writes, each acknowledged before the next
+   * - every domain
+     - reg_clk
+     - counters
+     - snapshot by request and acknowledge, time-out to a stale flag
+   * - every domain
+     - reg_clk
+     - STATUS bits
+     - two-flop synchronizers, each bit independent
+   * - rx_clk[i]
+     - reg_clk
+     - receive-clock presence
+     - divided RXC toggle, two-flop synchronizer
+   * - reg_clk
+     - every domain
+     - DOMAIN_RESET
+     - asynchronous assert, synchronous release in the target domain
+   * - pins
+     - tx_clk
+     - PPS
+     - two-flop synchronizer and edge detect
+   * - pins
+     - reg_clk
+     - SPI SCLK, MOSI, CS_n
+     - two-flop synchronizers, SCLK oversampled
+   * - sram_clk
+     - state_clk
+     - SRAM read data
+     - related clocks from one VCO, captured on state_clk in the I/O cells,
+       margins from the I/O budget kept with ``gmd_sram_phy``
+
+Resets
+------
+
+Every domain has its own reset, asserted asynchronously and released
+synchronously. The power-up reset comes from the board reset pin and the
+PLL locks and resets every domain together. DOMAIN_RESET pulses the reset
+of one domain for 1 us. A receive clock with no edge for 1 us holds its
+receive domain in reset until the clock returns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - What a reset of this domain alone does
+   * - rx_clk[i]
+     - The MAC and decoder restart and the packet being received is
+       dropped. The reorder buffer's write port closes and requests a flush.
+       The line's packet sequence is learned again from the next packet.
+       The line's receive counters clear. The other lines, the merge and
+       the engine run on, and the merge sees the line as silent.
+   * - state_clk
+     - The SRAM table is cleared by a sweep (11.7 ms), during which no
+       record is taken. The pool and gap timers are emptied. Every reorder
+       buffer and output queue is flushed from its state side. Merge state
+       and state-domain counters clear. After the sweep every shard starts
+       with a reset notice. The shard table returns to ``index[1:0]``
+       and must be written again.
+   * - tx_clk
+     - The transmit MACs restart and every output queue is flushed from its
+       read side. Shard packet sequence numbers restart at 0 and each
+       shard sends a reset notice first. Local time is invalid until
+       TIME_SECONDS is written again and loaded by a PPS edge (erratum E9).
+       The microsecond count and the gap timers are not affected.
+   * - reg_clk
+     - The SPI slave and the register handshakes restart. Every value
+       already delivered stays in force, and the register file keeps its
+       shadow.
+
+No pointer that another domain reads is zeroed by a reset of one domain.
+The side in reset closes its port and requests a flush. The reader then
+steps its pointer one count a clock up to the synchronized write pointer,
+so the Gray code never changes more than one bit at a time, and neither
+port reopens until both sides have acknowledged the flush. The write
+pointer is held through a reset of either side. Only the power-up reset
+zeroes both pointers. No port accepts a transfer while the logic behind it
+is in reset or flushing, and a transfer offered in the first cycle after
+the port reopens is taken normally.
+
+The SRAM holds random data after power-up, so the sweep also runs after
+configuration. STATUS bit 1 is set while a sweep runs.
+
+Latency
+-------
+
+Latency is measured from the last byte of a message's packet at the
+receive pins to the first byte of its record at the transmit pins, less
+three waits that depend on traffic:
+
+* the merge hold, which is the record's ``hold`` field (state_clk cycles
+  from reaching the head of its reorder buffer to acceptance by the
+  engine)
+* the pending wait of a deferred record, from its acceptance to its
+  release
+* output queueing, from the write into the shard queue to the start of
+  the frame that carries it, plus 288 ns for every record ahead of it in
+  that frame
+
+What remains must be at most 2 us and vary by no more than 100 ns. It is
+made of fixed pipeline stages and the frame header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget
+     - Variation
+   * - FCS check and commit on rx_clk
+     - 100 ns
+     - none
+   * - Commit pointer into state_clk, head presented
+     - 80 ns
+     - one state_clk cycle, 11.1 ns
+   * - Merge hold quantized to state_clk cycles
+     - excluded
+     - one state_clk cycle, 11.1 ns
+   * - Engine, acceptance to release (RELEASE_DELAY, 56 cycles as built)
+     - 622 ns
+     - none within the covered probe count
+   * - Formatter and output queue into tx_clk
+     - 100 ns
+     - one tx_clk cycle, 8 ns
+   * - Preamble, Ethernet, IPv4, UDP and shard headers (58 bytes)
+     - 464 ns
+     - none
+   * - Total
+     - 1,366 ns
+     - 30 ns
+
+The long Verilator run at 8 M messages/s reports the measured latency and
+spread of every record, with the engine wait taken out and left in.
+
+Wait for the engine
+~~~~~~~~~~~~~~~~~~~
+
+The SRAM serializes the messages of one packet. A full packet of 36
+messages commits at once, and at four beats (44.4 ns) a message the 36th
+message enters the engine 35 x 44.4 ns = 1.56 us after the first. The
+literal reading of the requirement (latency and spread with that wait
+included) cannot be met by one 90 MHz SRAM at four beats a message. It
+gives 2.9 us for the last message of a full packet and a spread of at
+least 1.56 us inside one packet, and it stays a known issue. The wait is
+therefore meant to be taken out with the merge hold. The A/B copy drop in
+the merger keeps the B copy off the SRAM, so the wait is not doubled.
+
+Note that ``hold`` counts from the cycle a record reaches the head of its
+reorder buffer, and the later messages of a packet spend most of this
+wait behind earlier ones, before they reach the head. Until erratum E2 is
+adopted, the latency of those messages less ``hold`` still contains the
+wait, and the long run reports it as such.
+
+The fixed release delay keeps the spread independent of the probe count. A
+key found at its home slot and one found after several probes leave the
+engine at the same cycle, because the release waits for RELEASE_DELAY
+cycles from acceptance. Only the keys that need more probes than the delay
+covers (0.094% of keys beyond 8 probes) leave later.
+
+Counters
+--------
+
+Counters are kept in the domain of their event, 32 bits wide, and wrap.
+The host reads them through a snapshot, which copies every bank into the
+register file. The list with addresses is in *Data formats and unit
+interfaces*, section Counters.
+
+A message is counted in when the merger takes it from the reorder buffer,
+and counted once more as out, duplicate, refused or gap-timeout discard,
+all in the state domain. Per line, when no record is in the engine or
+the pool (POOL_IN_USE reads 0),
+
+``MESSAGES_IN = MESSAGES_OUT + DUPLICATES + REFUSALS + GAP_DISCARDS``
+
+Deferred records count in MESSAGES_OUT on their own line. Heartbeats are
+counted in HEARTBEATS and not in MESSAGES_IN. LATE counts records marked
+late, each of which is also counted once in DUPLICATES or GAP_DISCARDS.
+The frame counters of the receive domains (FRAMES, FCS_ERRORS, FILTERED,
+MALFORMED, PACKET_GAPS, OVERFLOW_DROPS, SNAPSHOT_MESSAGES) are not part of
+the identity. A state-domain reset clears every term together, so the
+identity holds again from the first message after the sweep.
+
+Time base
+---------
+
+Local time counts nanoseconds on tx_clk, 8 ns a cycle. The rules are in
+*Processing rules*, section Time base. After power-up or a tx_clk reset,
+local time is invalid until you write the whole second into TIME_SECONDS
+and a PPS edge loads it. The write arms the load (STATUS bit 14). The next
+PPS edge sets local time to ``TIME_SECONDS x 10^9``, marks it valid and
+clears the arm. Write TIME_SECONDS with the number of the second that the
+next edge starts, well inside the second, because an edge that arrives
+while the write is being delivered may or may not take it.
+
+Once local time is valid, each PPS edge within 60 us of a whole second
+sets local time to that second and PPS_STEP records the step. An edge
+farther off marks local time invalid and becomes a candidate, which a
+second edge 1 s +- 60 us later confirms. Without an edge for 1.6 s,
+local time is invalid until an edge inside the window or a confirmed
+candidate. The 60 us window is above the 50 us that the assumed
+oscillator drifts in one second. While local time is invalid, the merge
+works on the watermark timeouts alone, which limits a line that waits for a
+silent venue (see Known issues).
+
+The state domain keeps its own microsecond count (90 state_clk cycles),
+which is used by every timer. It is reset only with the state domain and
+never stepped by PPS. Local time reaches the state domain as a snapshot
+with its valid flag at least once a microsecond.
+
+Host interface
+--------------
+
+SPI
+~~~
+
+The board controller is the SPI master. The frame format (mode 0, a
+16-bit command word with the read bit and a 15-bit word address, 32 data
+bits, 8 turnaround bits before read data) is in *Data formats and unit
+interfaces*, section SPI protocol. The slave samples SCLK, MOSI and CS_n
+through two-flop synchronizers on reg_clk (33.3 ns), which gives the
+timing below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Min
+     - Max
+   * - SCLK frequency
+     -
+     - 7.5 MHz
+   * - SCLK high and low time
+     - 66.7 ns
+     -
+   * - CS_n falling to first SCLK rising edge
+     - 100 ns
+     -
+   * - Last SCLK falling edge to CS_n rising
+     - 100 ns
+     -
+   * - CS_n high between transactions
+     - 200 ns
+     -
+   * - MOSI stable around SCLK rising edge (before, after)
+     - 10 ns, 45 ns
+     -
+   * - MISO change after SCLK rising edge
+     - 67 ns
+     - 110 ns
+
+The slave launches each MISO bit from the rising SCLK edge that ends the
+previous bit, as soon as it has seen that edge through the synchronizer
+(erratum E1 below). At 7.5 MHz that places the change close to the falling
+edge and leaves at least 23 ns of setup before the next rising edge. A
+slave that waited for the falling edge itself would change MISO up to
+167 ns after the rising edge, later than the next rising edge. The 8
+turnaround bits give the register file 32 reg_clk cycles at 7.5 MHz to
+fetch the word before its first bit is launched.
+
+MDIO
+~~~~
+
+The MDIO master serves the eight PHYs on one shared MDC and MDIO pair with
+clause 22 frames. MDC is reg_clk divided by 16, 1.875 MHz, inside the
+2.5 MHz limit. You start a transaction by writing MDIO_COMMAND with bit 31
+set, and you poll MDIO_STATUS until bit 31 clears. A read returns its data
+in MDIO_STATUS bits 15:0. The PHY addresses are set by the board straps.
+Read data pass a two-flop synchronizer and are sampled as MDC rises,
+which leaves the PHY more than the 300 ns that clause 22 allows after the
+previous rising edge.
+
+Pins and banks
+--------------
+
+The CABGA554 package of the LFE5U-85F has 259 user I/Os. The Trellis
+package database gives the banks below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Side
+     - User I/Os
+     - VCCIO
+     - Use
+     - Pins used
+   * - 0
+     - top
+     - 32
+     - 3.3 V
+     - SRAM DQ[31:0]
+     - 32
+   * - 1
+     - top
+     - 40
+     - 3.3 V
+     - SRAM DQ[71:32]
+     - 40
+   * - 2
+     - right
+     - 32
+     - 2.5 V
+     - MDC, MDIO, eight PHY resets, board reset, interrupt, LEDs
+     - 15
+   * - 3
+     - right
+     - 48
+     - 2.5 V
+     - PHYs of lines 2 and 3 and shards 2 and 3, RXC on PCLKT3_0 and
+       PCLKT3_1
+     - 48
+   * - 4
+     - bottom
+     - 14
+     - 3.3 V
+     - SRAM byte writes, CE2, CE3_n, ZZ, MODE
+     - 12
+   * - 6
+     - left
+     - 48
+     - 2.5 V
+     - PHYs of lines 0 and 1 and shards 0 and 1, RXC on PCLKT6_0 and
+       PCLKT6_1
+     - 48
+   * - 7
+     - left
+     - 32
+     - 3.3 V
+     - SRAM address, clock and control, oscillator on ULC_GPLL0T_IN, SPI,
+       PPS
+     - 32
+   * - 8
+     - bottom
+     - 13
+     - 3.3 V
+     - configuration flash
+     - 0 after configuration
+
+The board puts the PHYs at 2.5 V on the left and right sides and the SRAM
+at 3.3 V on the bottom. The bottom edge has only banks 4 and 8, 27 pins,
+and bank 8 carries the configuration flash. The SRAM needs 110 pins (72
+data, 20 address, clock, 5 controls in bank 7, 8 byte writes and 4 static
+controls in bank 4). The 72 data pins fill banks 0 and 1 exactly (32 +
+40), and the 26 address, clock and control pins go to bank 7 beside the
+oscillator, SPI and PPS. The board's SRAM constraint is therefore met in
+voltage (every SRAM bank at 3.3 V), not in side.
+
+Each PHY brings its full RGMII interface, 12 pins, so the eight PHYs take
+96 pins and with MDC, MDIO and eight resets 106. Lines and shards are
+placed so that each receive clock lands on a PCLKT pin of its own bank,
+two in bank 6 and two in bank 3. Altogether 227 of the 259 user I/Os are
+used, as the requirements count, with four more pins on the SRAM and four
+fewer on the rest (11: oscillator, PPS, four SPI pins, board reset,
+interrupt and three LEDs). The pin of every port is in *Interface*.
+
+Configuration flash
+-------------------
+
+The board falls back to a golden image when an upgrade fails to
+configure. The ECP5 dual-boot scheme does this without any logic in the
+design (*ECP5 and ECP5-5G sysCONFIG Usage Guide*, dual-boot section). The
+device loads the primary image from flash address 0. If that image fails
+to configure (for example a CRC error or an erased slot), it reads the
+jump table in the last 256 bytes of the flash and loads the golden image
+from the address there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flash address
+     - Contents
+     - Written by
+   * - 0x000000 to 0x1FFFFF
+     - primary image, the field upgrade of this design
+     - every upgrade
+   * - 0x200000 to 0x3FFFFF
+     - golden image
+     - once, at manufacture
+   * - 0x400000 to 0xFFEFFF
+     - unused
+     -
+   * - 0xFFF000 to 0xFFFFFF
+     - sector with the jump table to 0x200000
+     - once, at manufacture
+
+The flash is a 128 Mbit part (assumed). An uncompressed
+LFE5U-85F image is 1,927,725 bytes, so it fits the 2 MB primary slot
+without compression. An upgrade must erase and write only the 32 sectors of
+64 KB from 0x000000, because the golden image and the jump-table sector
+must never be touched.
+
+You pack the upgrade image with:
+
+``ecppack --compress --freq 38.8 gmd_top.config gmd_top.bit``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Effect
+     - Used
+   * - ``--compress``
+     - compresses the frame data, which shortens the load and leaves more
+       of the slot free
+     - yes
+   * - ``--freq``
+     - sets the master SPI clock that the device switches to once it has
+       read this setting from the image. Accepted values are 2.4, 4.8,
+       9.7, 19.4, 38.8 and 62.0 MHz
+     - 38.8 (flash rating assumed)
+   * - ``--spimode``
+     - switches the load to dual or quad SPI read (``dual-spi``,
+       ``qspi``) or fast read
+     - no. Quad read needs the flash's quad-enable bit, and standard read
+       works on every flash
+   * - ``--bootaddr``
+     - sets the next boot address and enables multi-boot, so that a
+       PROGRAMN pulse or refresh loads the image at that address
+     - no. Dual-boot fallback uses the jump table, not the primary
+       image's boot address
+   * - ``--background``
+     - enables background reconfiguration
+     - no
+
+The golden image and the jump table are written at manufacture, and this
+project does not build that flash file. ``ecpmulti`` can assemble it with
+``--golden`` and ``--goldenaddr``.
+
+What was checked: the installed ecppack (Project Trellis 1.4) accepts the
+options above and rejects an unknown ``--freq`` or ``--spimode`` value. A
+small test design for the LFE5U-85F packed to 1,927,725 bytes plain and
+280,377 bytes with ``--compress``. An ``ecpmulti`` file for a 128 Mbit
+flash, with two images and ``--golden`` at 0x200000, placed the first
+image at 0, the golden image at 0x200000, and in the last 256 bytes a
+jump table that issues an SPI read (0x03) at 0x200000. With a single
+image and ``--golden``, the installed ``ecpmulti`` stops with an internal
+error, because it wants at least one ``--address``. What was not
+checked: the fallback on a board, the jump-table format against the
+vendor's deployment tool, and whether the golden image needs its own
+options. These need a board and stay open.
+
+Model checking
+--------------
+
+The state engine reads a slot and writes it back several cycles later
+while other operations on the same slot are in flight, and the
+per-instrument sequence rules decide what leaves and when. Both are
+checked with rumur at the smallest size at which requests collide, and
+``make model`` runs them outside CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - What it covers
+     - Checks
+   * - ``model/murphi/protocol.m``
+     - one instrument on the A and B lines of a venue, five updates,
+       LIST_CAP 3, a pool of 2 and a timer queue of 2: in order, duplicates,
+       gaps, late records, timer expiry, list cap, pool full, a full timer
+       queue
+     - no update twice, consecutive sequences except after a notice,
+       deferred records right after their fill, the per-line accounting
+       identity, no record left pending once the lines stop
+   * - ``model/murphi/pipeline.m``
+     - the engine pipeline cycle by cycle with the 6-cycle SRAM latency,
+       four in-flight entries, three keys over three slots (two sharing a
+       home slot), five messages, inserts, expiries and releases, and only
+       the stalls and bypasses listed under Pipeline
+     - slot ownership, every operation seeing the newest slot state,
+       operations on a slot taking effect in issue order, no deadlock
+
+Both models pass, the protocol model with erratum E10 applied, and
+``make model`` writes their state counts and run times to
+``model/murphi/RESULTS``. Both were also run with planted faults, and each
+fault was caught. The run record ``runs/murphi.md`` gives the figures, the
+decisions the models take where the rules are open, and what each model
+leaves out (refusals, shard moves, ECC, the beat split of a slot and the
+13-bit timer tag among them), which the engine testbench must cover. Three
+counterexamples are kept as engine testbench cases in ``tests/cases/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Found by
+     - What it shows
+   * - ``murphi-late-copy-of-pending.txt``
+     - protocol model, rules as first written
+     - a late B copy of a pending update must count as a duplicate, not a
+       gap discard (erratum E10)
+   * - ``murphi-expiry-during-update.txt``
+     - pipeline model, expiry issued without the in-flight compare
+     - an expiry and an update on one slot take effect in either order and
+       lose nothing
+   * - ``murphi-probe-collision.txt``
+     - pipeline model, stall on an undecided entry removed
+     - back-to-back inserts on colliding keys each find their own slot
+
+Known issues
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Issue
+     - Reason
+   * - The literal latency reading (2 us and 100 ns with the engine wait
+       included) is not met.
+     - One 90 MHz SRAM at four beats a message serializes a packet, 1.56 us
+       for 36 messages. See Latency.
+   * - The merge hold is measured from the head of the reorder buffer.
+     - The wait of a record behind earlier records of its own line is not
+       in ``hold``, so the engine wait of later messages in a packet stays
+       in the measured latency. While local time is invalid and one venue
+       is silent, each record of the other venue also waits a full
+       watermark timeout at the head, about 7,100 records/s a line, and the
+       reorder buffers overflow. The fix proposed is to stamp each packet
+       with the state-domain time at which it becomes readable and to count
+       both the hold and the watermark timeout from that stamp (erratum
+       E2).
+   * - A gap-timer tag can alias after 8,192 updates in one gap timeout.
+     - See Slot, pool word and timer entry.
+   * - Flash fallback not tried on a board.
+     - No board. See Configuration flash.
+
+Errata
+------
+
+The items below correct or complete *Data formats and unit interfaces* and
+*Processing rules*. Until those chapters carry them, this table rules for
+the items it lists. Each is marked where it applies, here or in *Interface*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Erratum
+     - Chapter and section
+     - As written
+     - Correction
+   * - E1
+     - Data formats, SPI protocol
+     - MISO changes on the falling edge of SCLK.
+     - MISO changes 67 to 110 ns after the rising edge that ends the
+       previous bit. A change triggered by the falling edge seen through
+       the synchronizer arrives after the next rising edge at 7.5 MHz.
+       ``gmd_spi_slave`` works this way.
+   * - E2
+     - Processing rules, Merge, and Data formats, record field ``hold``
+     - Hold and watermark timeout are counted from the cycle the record
+       became the head of its line.
+     - Proposed, not adopted: count both from the state-domain time at
+       which the record's packet became readable. This needs a per-packet
+       stamp from ``gmd_reorder`` to ``gmd_merger``. See Known issues.
+   * - E3
+     - Data formats, Register map, LIST_CAP, and Processing rules,
+       Instrument state engine
+     - No upper limit, and an operation waits for room for LIST_CAP + 3
+       records.
+     - A 256-record queue never has room for more than 256, so above 253
+       the engine as built waits for an empty queue instead. A run longer
+       than the queue then stalls the engine for more than one queue drain.
+       Proposed: the register holds at most 253.
+   * - E4
+     - Data formats, Register map, GAP_TIMEOUT_US
+     - At most 500,000, with no behaviour for larger values.
+     - A value above 500,000 is stored as 500,000, as the register file
+       does.
+   * - E5
+     - Data formats, Register map, OFFSET_LO and OFFSET_HI
+     - No rule for a 64-bit value written as two words or changed during a
+       packet.
+     - The register file delivers the offset when OFFSET_HI is written,
+       both words together, so you write OFFSET_LO first. The decoder takes
+       the offset and layout at the first payload byte of a packet and
+       keeps them to the end of the packet.
+   * - E6
+     - Data formats, Register map, SHARD_DATA
+     - The table resets to ``index[1:0]``, with no read value.
+     - A read of SHARD_DATA returns the last value written through it, not
+       the table entry. The reset of the table is a sweep after every
+       state-domain reset, and it overwrites any host write to an entry it
+       has not reached yet.
+   * - E7
+     - Data formats, Counters
+     - The identity holds when the engine is drained.
+     - Drained means that no record is in the engine pipeline or the pool
+       (POOL_IN_USE reads 0).
+   * - E8
+     - Data formats, Register map, LINE_CONFIG
+     - Bit 0 enables the line, with no further rule.
+     - A disabled line filters every frame and counts it in FILTERED. For
+       the merge it is a silent line. ``gmd_top`` works this way.
+   * - E9
+     - Data formats, Register map, TIME_SECONDS, and Processing rules, Time
+       base
+     - A write arms the load, and every delivered value is reloaded when a
+       domain leaves reset.
+     - The arm is an event, not a value. The reload after a tx_clk reset
+       restores TIME_SECONDS but does not arm it, so a stale second is
+       never loaded. You write TIME_SECONDS again after a tx_clk reset. The
+       register file works this way.
+   * - E10
+     - Processing rules, Instrument state engine
+     - The rows ``LATE, s = E`` and ``LATE, s > E`` come before
+       ``s > E, s already pending``.
+     - Check ``s > E, s already pending`` before the LATE rows. Otherwise
+       a late A/B copy of a pending update counts in GAP_DISCARDS although
+       its original is still to be released, which breaks the count of
+       duplicates. The protocol model found it, and the engine RTL still
+       follows the rules as written.
+   * - E11
+     - Processing rules, Instrument state engine, row ``key not found,
+       LATE``
+     - Insert with ``E = s + 1``, send the late notice and discard, with no
+       word on the last gap.
+     - Also set the last gap to ``(s, 1)``, as the row ``LATE, s = E``
+       does, so that the other copy of that update counts in GAP_DISCARDS.
+       Any other insert sets the last gap length to 0. The protocol model
+       takes this decision.

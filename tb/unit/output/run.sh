@@ -1,0 +1,64 @@
+#!/bin/bash
+# Output path unit tests
+cd "$(dirname "$0")/../../.." || exit 1
+build=build/unit/output
+mkdir -p "$build"
+sources=(rtl/gmd_pkg.sv rtl/common/gmd_sync.sv rtl/common/gmd_reset_sync.sv rtl/common/gmd_gray_queue.sv
+         rtl/output/gmd_formatter.sv rtl/output/gmd_tx_mac.sv rtl/output/gmd_rgmii_tx.sv
+         tb/sim/ecp5_models.sv tb/unit/output/tb_output.sv)
+passed=0
+failed=0
+
+# Build the testbench
+echo "building tb_output"
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module tb_output -Mdir "$build/sim" -o sim "${sources[@]}" > "$build/build.log" 2>&1; then
+  tail -20 "$build/build.log"
+  echo "FAIL  build tb_output"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# Run each clock pairing, every phase counted on its own
+seed=1
+configs=${CONFIGS:-"11111:8000 11110:8001 11112:7999 11000:8000"}
+for config in $configs; do
+  state_period=${config%:*}
+  tx_period=${config#*:}
+  name="state ${state_period} ps tx ${tx_period} ps"
+  echo "running $name"
+  log="$build/run.$state_period.$tx_period.log"
+  capture="$build/capture.$state_period.$tx_period"
+  rm -rf "$capture"
+  mkdir -p "$capture"
+  timeout 600 "$build/sim/sim" +verilator+seed+$seed +seed=$seed +state_period="$state_period" \
+    +tx_period="$tx_period" +capture="$capture" 2>&1 | tee "$log" | grep --line-buffered -E '^(running|  )'
+  status=${PIPESTATUS[0]}
+  while read -r result; do
+    case $result in
+      pass*) echo "$result ($name)"; passed=$((passed + 1)) ;;
+      FAIL*) echo "$result ($name)"; failed=$((failed + 1)) ;;
+    esac
+  done < <(grep -E '^(pass|FAIL) ' "$log")
+  if [ $status -ne 0 ] || ! grep -q '^PASS$' "$log"; then
+    grep -E '^FAIL' "$log" | head -10
+    echo "FAIL  $name (exit $status)"
+    failed=$((failed + 1))
+  fi
+
+  # Parse the same frames with the reference model
+  echo "running model frame check ($name)"
+  if python3 tb/unit/output/check_frames.py "$capture" > "$capture.log" 2>&1; then
+    grep -E '^  ' "$capture.log"
+    echo "pass model frame check ($name)"
+    passed=$((passed + 1))
+  else
+    grep -E 'FAIL' "$capture.log" | head -8
+    echo "FAIL model frame check ($name)"
+    failed=$((failed + 1))
+  fi
+  seed=$((seed + 1))
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
