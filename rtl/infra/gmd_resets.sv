@@ -105,13 +105,16 @@ module gmd_resets #(
     .clk(reg_clk), .rst(1'b0), .d(rx_divided), .q(rx_divided_at_reg)
   );
 
-  // Declare a receive clock absent after 1 us without a toggle edge
+  // Declare a receive clock absent after 1 us without a toggle edge. A
+  // reg_clk reset restarts the count but keeps the verdict, so that it never
+  // resets a receive domain whose clock is running.
+  initial rx_clock_present = 4'd0;
+
   always_ff @(posedge reg_clk) begin
     rx_divided_last <= rx_divided_at_reg;
     for (int line = 0; line < 4; line++) begin
       if (reg_rst) begin
         absent_count[line] <= '0;
-        rx_clock_present[line] <= 1'b0;
       end else if (rx_divided_at_reg[line] != rx_divided_last[line]) begin
         absent_count[line] <= '0;
         rx_clock_present[line] <= 1'b1;
