@@ -1,0 +1,384 @@
+# Session generator
+
+import bisect
+import filecmp
+import json
+import os
+
+import pytest
+
+from conftest import (BUILD, ROOT, HandCase, LineSetup, Rejected, classify_frame, frame_end_ns,
+                      read_config_file, venue_of, MASK32, MASK64)
+from gmd_model import formats, generator, reference
+from gmd_model import session as session_io
+
+SESSIONS = os.path.join(ROOT, "tests", "cases", "sessions")
+NAMES = sorted(name[:-5] for name in os.listdir(SESSIONS) if name.endswith(".json"))
+GEN = os.path.join(BUILD, "generator")
+
+# The soak session takes minutes to generate, so it is generated here over its first
+# 1,000 us of traffic with every other parameter kept.
+SHORTENED = {"soak": {"traffic_us": 1000}}
+
+EVENT_WORDS = {"pps": 0, "reset": 2, "link_down": 1, "link_up": 1, "write": 2, "ppm": 2}
+DOMAINS = {"rx0", "rx1", "rx2", "rx3", "state", "tx", "reg"}
+
+
+def definition_file(name, folder):
+    if name not in SHORTENED:
+        return name
+    with open(os.path.join(SESSIONS, name + ".json")) as handle:
+        definition = json.load(handle)
+    definition.update(SHORTENED[name])
+    path = os.path.join(folder, name + ".json")
+    with open(path, "w") as handle:
+        json.dump(definition, handle)
+    return path
+
+
+@pytest.fixture(scope="module")
+def generated():
+    results = {}
+
+    def run(name):
+        if name not in results:
+            folder = os.path.join(GEN, name)
+            os.makedirs(GEN, exist_ok=True)
+            source = definition_file(name, GEN)
+            print(f"generating {name}")
+            generator.generate(source, folder)
+            results[name] = folder
+        return results[name]
+    return run
+
+
+def test_every_definition_is_listed():
+    listed = sorted(definition["name"] for definition in generator.list_definitions())
+    assert listed == NAMES
+    ci = {definition["name"] for definition in generator.list_definitions(ci_only=True)}
+    outside = set()
+    for name in NAMES:
+        with open(os.path.join(SESSIONS, name + ".json")) as handle:
+            if json.load(handle).get("ci") is False:
+                outside.add(name)
+    assert ci == set(NAMES) - outside
+
+
+@pytest.mark.parametrize("name", NAMES)
+def test_session_files(name, generated):
+    folder = generated(name)
+    with open(os.path.join(folder, "session.json")) as handle:
+        meta = json.load(handle)
+    assert meta["name"] == name
+    assert meta["seed"] == generator.load_definition(name)["seed"]
+    assert meta["duration_ns"] > 0
+    read_config_file(os.path.join(folder, "config.txt"))
+    last_frame = 0
+    for line in range(4):
+        times = []
+        with open(os.path.join(folder, f"line{line}.frames")) as handle:
+            for text in handle:
+                time_ns, hexdigits = text.split()
+                times.append(int(time_ns))
+                bytes.fromhex(hexdigits)
+        assert times == sorted(times), f"line {line} frame times go backwards"
+        last_frame = max([last_frame] + times)
+    assert last_frame < meta["duration_ns"]
+    with open(os.path.join(folder, "events.txt")) as handle:
+        for text in handle:
+            words = text.split()
+            int(words[0])
+            assert len(words) - 2 == EVENT_WORDS[words[1]], text
+            if words[1] == "reset":
+                assert words[2] in DOMAINS
+            if words[1] == "write":
+                assert len(words[2]) == 4 and len(words[3]) == 8
+
+
+DECODED = {}
+PREDICTED = {}
+
+
+def line_records(folder):
+    if folder not in DECODED:
+        DECODED[folder] = decode_lines(folder)
+    return DECODED[folder]
+
+
+def simulated(folder):
+    if folder not in PREDICTED:
+        PREDICTED[folder] = reference.simulate(session_io.load(folder))
+    return PREDICTED[folder]
+
+
+def decode_lines(folder):
+    """Decoded records of every frame, and the categories of the frames rejected."""
+    setup = LineSetup(read_config_file(os.path.join(folder, "config.txt")))
+    loaded = session_io.load(folder)
+    records = []
+    rejected = {}
+    for line in range(4):
+        for start, frame in loaded.frames[line]:
+            try:
+                packet_seq, messages = classify_frame(frame, setup.groups[line],
+                                                      setup.layouts[line])
+            except Rejected as error:
+                rejected.setdefault(line, []).append(error.category)
+                continue
+            if not setup.enabled[line]:
+                rejected.setdefault(line, []).append("filtered")
+                continue
+            end = frame_end_ns(start, frame)
+            for kind, _, instrument, seq, venue_time, index in messages:
+                timestamp = (venue_time - setup.offsets[line]) & MASK64
+                records.append((line, kind, timestamp, end, packet_seq, index))
+    return records, rejected
+
+
+@pytest.mark.parametrize("name", NAMES)
+def test_frames_parse(name, generated):
+    folder = generated(name)
+    with open(os.path.join(folder, "session.json")) as handle:
+        meta = json.load(handle)
+    records, rejected = line_records(folder)
+    asked = {int(line[4:]): len(kinds) for line, kinds in meta.get("bad_frames", {}).items()}
+    got = {line: len(categories) for line, categories in rejected.items()}
+    print(f"{name}: {len(records)} records, rejected frames by line {got}")
+    assert got == asked
+    assert records, "no frame delivers a record"
+
+
+@pytest.mark.parametrize("name", NAMES)
+def test_model_parser_agrees(name, generated):
+    folder = generated(name)
+    setup = LineSetup(read_config_file(os.path.join(folder, "config.txt")))
+    loaded = session_io.load(folder)
+    for line in range(4):
+        for number, (_, frame) in enumerate(loaded.frames[line]):
+            try:
+                mine = classify_frame(frame, setup.groups[line], setup.layouts[line])
+            except Rejected as error:
+                mine = error.category
+            try:
+                parsed = formats.parse_frame(frame, setup.groups[line])
+                packet_seq, messages = formats.parse_venue_payload(setup.layouts[line],
+                                                                   parsed.payload)
+                theirs = (packet_seq, [(message.msg_type, message.instrument, message.seq,
+                                        message.timestamp) for message in messages])
+                if not isinstance(mine, str):
+                    mine = (mine[0], [row[1:5] for row in mine[1]])
+            except formats.FrameError as error:
+                theirs = error.category
+            assert mine == theirs, f"line {line} frame {number}"
+
+
+def test_bad_frame_categories(generated):
+    folder = generated("bad_frames")
+    with open(os.path.join(folder, "session.json")) as handle:
+        meta = json.load(handle)
+    _, rejected = line_records(folder)
+    expected = {"fcs": "fcs", "mac": "filtered", "group": "filtered",
+                "disabled_group": "filtered", "port": "filtered", "ethertype": "filtered",
+                "vlan": "filtered"}
+    for line_name, kinds in meta["bad_frames"].items():
+        line = int(line_name[4:])
+        assert rejected[line] == [expected.get(kind, "malformed") for kind in kinds]
+
+
+@pytest.mark.parametrize("name", NAMES)
+def test_model_sees_no_guard_violation(name, generated):
+    prediction = simulated(generated(name))
+    assert [violation.text() for violation in prediction.violations] == []
+
+
+def close_pairs(records):
+    """Updates of different venues less than 1 us apart that arrive less than 20 us apart."""
+    updates = sorted((timestamp, end, line) for line, kind, timestamp, end, _, _ in records
+                     if kind == "update")
+    stamps = [item[0] for item in updates]
+    close = []
+    for timestamp, end, line in updates:
+        low = bisect.bisect_left(stamps, timestamp - 999)
+        high = bisect.bisect_right(stamps, timestamp + 999)
+        for other_stamp, other_end, other_line in updates[low:high]:
+            if venue_of(other_line) != venue_of(line) and abs(other_end - end) < 20_000:
+                close.append((line, timestamp, other_line, other_stamp))
+    return close
+
+
+def test_merge_guard_sees_a_near_miss(tmp_path):
+    case = HandCase("in_order")
+    assert close_pairs(decode_lines(case.write(str(tmp_path / "good")))[0]) == []
+    case.spec["packets"][1]["messages"][0]["ts_us"] = 100.5
+    case = HandCase("in_order", case.spec)
+    assert close_pairs(decode_lines(case.write(str(tmp_path / "near")))[0]) != []
+
+
+@pytest.mark.parametrize("name", NAMES)
+def test_merge_order_guard(name, generated):
+    records, _ = line_records(generated(name))
+    close = close_pairs(records)
+    assert not close, (f"{len(close)} cross-venue pairs of updates less than 1 us apart arrive "
+                       f"less than 20 us apart, first (line, timestamp, line, timestamp): "
+                       f"{close[0]}")
+
+
+def reorder_margins(folder):
+    """Distance of each awaited packet's arrival from its line's reorder timeout."""
+    setup = LineSetup(read_config_file(os.path.join(folder, "config.txt")))
+    loaded = session_io.load(folder)
+    timeout = 25_000
+    for address, data in loaded.config:
+        if address == 0x022:
+            timeout = data * 1000
+    resets = []
+    for event in loaded.events:
+        if event.kind == "reset" and event.args[0] in ("state", "rx0", "rx1", "rx2", "rx3"):
+            resets.append((event.time_ns, event.args[0]))
+        elif event.kind in ("link_down", "link_up"):
+            resets.append((event.time_ns, f"rx{event.args[0]}"))
+    margins = []
+    for line in range(4):
+        arrivals = []
+        for start, frame in loaded.frames[line]:
+            try:
+                packet_seq, _ = classify_frame(frame, setup.groups[line], setup.layouts[line])
+            except Rejected:
+                continue
+            arrivals.append((frame_end_ns(start, frame), packet_seq))
+        expected = None
+        held = {}
+        skipped = {}
+        marks = sorted(time_ns for time_ns, domain in resets if domain in ("state", f"rx{line}"))
+        for end, packet_seq in arrivals:
+            # Relearn the sequence after a reset of either side.
+            while marks and marks[0] <= end:
+                marks.pop(0)
+                expected, held, skipped = None, {}, {}
+
+            # Skip every timeout that has passed before this arrival.
+            while held and min(held.values()) + timeout <= end:
+                deadline = min(held.values()) + timeout
+                lowest = min(held, key=lambda sequence: (sequence - expected) & MASK32)
+                for missing in range(expected, lowest):
+                    skipped[missing] = deadline
+                expected = lowest
+                while expected in held:
+                    del held[expected]
+                    expected += 1
+            if expected is None:
+                expected = packet_seq
+            if packet_seq == expected:
+                if held:
+                    margins.append((packet_seq, end - (min(held.values()) + timeout)))
+                expected += 1
+                while expected in held:
+                    del held[expected]
+                    expected += 1
+            elif ((packet_seq - expected) & MASK32) < 1 << 31:
+                held[packet_seq] = end
+                if len(held) >= 16:
+                    lowest = min(held)
+                    for missing in range(expected, lowest):
+                        skipped[missing] = end
+                    expected = lowest
+                    while expected in held:
+                        del held[expected]
+                        expected += 1
+            elif packet_seq in skipped:
+                margins.append((packet_seq, end - skipped[packet_seq]))
+    return margins
+
+
+@pytest.mark.parametrize("name", NAMES)
+def test_reorder_timeout_guard(name, generated):
+    margins = reorder_margins(generated(name))
+    near = [(packet_seq, margin) for packet_seq, margin in margins if abs(margin) < 10_000]
+    print(f"{name}: {len(margins)} awaited packets, margins in ns {sorted(margins)[:5]}")
+    assert near == []
+
+
+def test_reorder_guard_sees_a_near_miss(tmp_path):
+    case = HandCase("reorder")
+    folder = case.write(str(tmp_path / "good"))
+    assert [margin for _, margin in reorder_margins(folder) if abs(margin) < 10_000] == []
+    case.spec["packets"][2]["lines"]["0"] = 148
+    case = HandCase("reorder", case.spec)
+    folder = case.write(str(tmp_path / "near"))
+    assert [margin for _, margin in reorder_margins(folder) if abs(margin) < 10_000] != []
+
+
+def pps_errors(events):
+    """Error of each PPS edge from its nearest whole second of local time."""
+    errors = []
+    base = None
+    armed = False
+    for event in events:
+        if event.kind == "write" and event.args[0] == 0x010:
+            armed = True
+        elif event.kind == "reset" and event.args[0] == "tx":
+            base, armed = None, False
+        elif event.kind == "pps":
+            if armed:
+                base, armed = event.time_ns, False
+            elif base is not None:
+                elapsed = event.time_ns - base
+                error = elapsed - round(elapsed / 1e9) * 1_000_000_000
+                errors.append(error)
+                if abs(error) <= 60_000:
+                    base = event.time_ns
+    return errors
+
+
+@pytest.mark.parametrize("name", NAMES)
+def test_pps_guard(name, generated):
+    loaded = session_io.load(generated(name))
+    # The load before traffic is armed by config.txt.
+    if any(address == 0x010 for address, _ in loaded.config):
+        loaded.events.insert(0, session_io.Event(-1, "write", (0x010, 0)))
+    errors = pps_errors(loaded.events)
+    assert all(abs(abs(error) - 60_000) >= 10_000 for error in errors), errors
+
+
+def test_pps_guard_sees_a_near_miss():
+    edges = [session_io.Event(0, "write", (0x010, 5)), session_io.Event(10_000, "pps"),
+             session_io.Event(1_000_030_000, "pps"), session_io.Event(2_000_085_000, "pps")]
+    errors = pps_errors(edges)
+    assert errors == [20_000, 55_000]
+    assert [error for error in errors if abs(abs(error) - 60_000) < 10_000] == [55_000]
+
+
+DETERMINISM = ["smoke", "loss_both", "bad_frames", "pps", "shard_move", "reset_state"]
+
+
+@pytest.mark.parametrize("name", DETERMINISM)
+def test_same_seed_same_files(name, tmp_path):
+    first, second = tmp_path / "first", tmp_path / "second"
+    generator.generate(name, str(first))
+    generator.generate(name, str(second))
+    files = sorted(os.listdir(first))
+    assert files == sorted(os.listdir(second))
+    match, mismatch, errors = filecmp.cmpfiles(first, second, files, shallow=False)
+    assert mismatch == [] and errors == []
+
+
+@pytest.mark.parametrize("name", ["smoke", "loss_both"])
+def test_other_seed_other_frames(name, tmp_path):
+    seed = generator.load_definition(name)["seed"]
+    generator.generate(name, str(tmp_path / "a"))
+    generator.generate(name, str(tmp_path / "b"), seed=seed + 1)
+    with open(tmp_path / "b" / "session.json") as handle:
+        assert json.load(handle)["seed"] == seed + 1
+    assert not filecmp.cmp(tmp_path / "a" / "line0.frames", tmp_path / "b" / "line0.frames",
+                           shallow=False)
+
+
+@pytest.mark.parametrize("name", NAMES)
+def test_prediction_keeps_accounting(name, generated):
+    counters = simulated(generated(name)).counters
+    if counters["POOL_IN_USE"]:
+        pytest.fail(f"{counters['POOL_IN_USE']} records left pending, the identity is not drained")
+    for line in range(4):
+        out = sum(counters[f"{counter}_{line}"] for counter in
+                  ("MESSAGES_OUT", "DUPLICATES", "REFUSALS", "GAP_DISCARDS"))
+        assert counters[f"MESSAGES_IN_{line}"] == out, f"line {line}"
