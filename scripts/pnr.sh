@@ -11,7 +11,7 @@ start=$(date +%s)
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json build/synth/gmd_top.json --lpf constraints/gmd_top.lpf \
-  --placer static --seed "$seed" \
+  --pre-place scripts/floorplan.py --placer static --seed "$seed" \
   --textcfg "$out/gmd_top.config" --report "$out/report.json" \
   --write "$out/routed.json" -l "$out/nextpnr.log" -q || status=$?
 echo "$(( $(date +%s) - start ))" > "$out/seconds"

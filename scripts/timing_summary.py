@@ -16,7 +16,7 @@ CLOCKS = [
     ("rx_clk[2]", 125.0, r"in_rxc\[2\]|rx_clk\[2\]"),
     ("rx_clk[3]", 125.0, r"in_rxc\[3\]|rx_clk\[3\]"),
 ]
-FMAX = re.compile(r"Max frequency for clock '([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 HOLD = re.compile(r"(\d+) Hold/min time violations")
 HOLD_PATH = re.compile(r"Hold/min time violation for (?:path|clock) '([^']+)'")
 
