@@ -1,0 +1,155 @@
+// SRAM pin interface
+
+module gmd_sram_phy
+  import gmd_pkg::*;
+#(
+  parameter int SRAM_READ_LATENCY = 6
+) (
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      sram_clock,
+
+  // Fabric side
+  input  logic                      cmd_valid,
+  input  logic                      cmd_write,
+  input  logic [SRAM_ADDR_BITS-1:0] cmd_address,
+  input  logic [SRAM_DATA_BITS-1:0] cmd_data,
+  output logic                      read_valid,
+  output logic [SRAM_DATA_BITS-1:0] read_data,
+
+  // Pins
+  output logic                      sram_clk,
+  output logic [SRAM_ADDR_BITS-1:0] sram_a,
+  inout  wire  [SRAM_DATA_BITS-1:0] sram_dq,
+  output logic                      sram_we_n,
+  output logic                      sram_adv_ld_n,
+  output logic                      sram_cen_n,
+  output logic                      sram_oe_n,
+  output logic                      sram_ce1_n,
+  output logic [7:0]                sram_bw_n,
+  output logic                      sram_ce2,
+  output logic                      sram_ce3_n,
+  output logic                      sram_zz,
+  output logic                      sram_mode
+);
+
+  // The capture edge and the I/O cell registers fix this figure.
+  if (SRAM_READ_LATENCY != 6) begin : g_latency_check
+    $error("gmd_sram_phy: the pin timing gives a read latency of exactly 6 cycles");
+  end
+
+  // I/O timing budget
+  //
+  // The part is a 1M x 72 pipelined NoBL SRAM. A command is sampled on a rising
+  // sram_clk edge n, read data is driven tCO after edge n+1 and held until tDOH
+  // after edge n+2, and write data is sampled at edge n+2. Every output leaves an
+  // ODDRX1F in the I/O cell, sram_clk included, so the clock-to-pad delays of the
+  // address and the forwarded clock largely cancel. The figures marked (A) are
+  // assumed and must be replaced by the data sheet and board figures.
+  //
+  //   T         state_clk period                          11.11 ns
+  //   phase     sram_clk after state_clk (5 VCO steps)     6.94 ns
+  //   tS, tH    SRAM setup, hold (A)                       1.4, 0.4 ns
+  //   tCO, tDOH SRAM clock to data, data hold (A)          3.2, 1.3 ns
+  //   skew      pad-to-pad output skew, board skew (A)     0.5 ns
+  //   tOUT      FPGA clock to pad, LVCMOS33 (A)            4.0 ns
+  //   flight    board flight time (A)                      0.3 to 0.5 ns
+  //   tIN       pad to I/O cell register, less clock insertion (A)  1.0 ns
+  //   tSU, tHD  I/O cell register setup, hold (A)          0.3, 0.3 ns
+  //
+  // Address, control and write data (launched at edge k, sampled at k + phase):
+  //   setup = phase - skew - tS          = 6.94 - 0.5 - 1.4 = 5.04 ns
+  //   hold  = T - phase - skew - tH      = 11.11 - 6.94 - 0.5 - 0.4 = 3.27 ns
+  // Read data (command launched at edge k, captured at edge k + 3):
+  //   arrival, latest   = phase + T + tOUT + tCO + flight + tIN = 26.75 ns
+  //   setup             = 3T - 26.75 - tSU                      = 6.28 ns
+  //   leaving, earliest = phase + 2T + tOUT + tDOH + flight + tIN = 35.76 ns
+  //   hold              = 35.76 - 3T - tHD                      = 2.13 ns
+  //
+  // The write data of a command on edge k is launched on edge k + 2. After a
+  // write followed by a read, the FPGA releases DQ about tOUT after edge k + 3
+  // while the SRAM may start to drive about 1 ns after it, so the drivers can
+  // overlap for up to 3 ns (A). The read command is never delayed for this.
+
+  // Forward the clock
+  ODDRX1F clock_out (.SCLK(sram_clock), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sram_clk));
+
+  // Register address and control in the I/O cells
+  logic select_n;
+  logic write_n;
+
+  assign select_n = rst || !cmd_valid;
+  assign write_n = !(cmd_valid && cmd_write);
+
+  for (genvar i = 0; i < SRAM_ADDR_BITS; i++) begin : g_address
+    ODDRX1F address_out (.SCLK(clk), .RST(1'b0), .D0(cmd_address[i]), .D1(cmd_address[i]), .Q(sram_a[i]));
+  end
+
+  ODDRX1F select_out (.SCLK(clk), .RST(1'b0), .D0(select_n), .D1(select_n), .Q(sram_ce1_n));
+  ODDRX1F write_out (.SCLK(clk), .RST(1'b0), .D0(write_n), .D1(write_n), .Q(sram_we_n));
+
+  // Byte writes are always whole beats, and the remaining controls are static.
+  assign sram_bw_n = '0;
+  assign sram_adv_ld_n = 1'b0;
+  assign sram_cen_n = 1'b0;
+  assign sram_oe_n = 1'b0;
+  assign sram_ce2 = 1'b1;
+  assign sram_ce3_n = 1'b0;
+  assign sram_zz = 1'b0;
+  assign sram_mode = 1'b0;
+
+  // Delay write data by two cycles
+  logic [1:0]                write_delay;
+  logic [SRAM_DATA_BITS-1:0] data_delay [2];
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      write_delay <= '0;
+    else
+      write_delay <= {write_delay[0], cmd_valid && cmd_write};
+    data_delay[0] <= cmd_data;
+    data_delay[1] <= data_delay[0];
+  end
+
+  // Drive DQ from the I/O cells
+  //
+  // The enable flop sits in fabric because the I/O cell has no SDR tristate
+  // register. It switches on the same edge as the data register.
+  logic [SRAM_DATA_BITS-1:0] dq_out;
+  logic [SRAM_DATA_BITS-1:0] dq_in;
+  logic                      drive;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      drive <= 1'b0;
+    else
+      drive <= write_delay[1];
+  end
+
+  for (genvar i = 0; i < SRAM_DATA_BITS; i++) begin : g_data
+    ODDRX1F data_out (.SCLK(clk), .RST(1'b0), .D0(data_delay[1][i]), .D1(data_delay[1][i]), .Q(dq_out[i]));
+    assign sram_dq[i] = drive ? dq_out[i] : 1'bz;
+
+    // Capture on the rising edge, the Q0 output
+    /* verilator lint_off PINCONNECTEMPTY */
+    IDDRX1F data_in (.D(sram_dq[i]), .SCLK(clk), .RST(1'b0), .Q0(dq_in[i]), .Q1());
+    /* verilator lint_on PINCONNECTEMPTY */
+  end
+
+  // Match the read pipeline
+  //
+  // Edge 1 launches the command, edge 4 samples DQ, the IDDRX1F presents it
+  // after edge 5 and the fabric register after edge 6.
+  logic [5:0] read_delay;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      read_delay <= '0;
+    else
+      read_delay <= {read_delay[4:0], cmd_valid && !cmd_write};
+    read_data <= dq_in;
+  end
+
+  assign read_valid = read_delay[5];
+
+endmodule

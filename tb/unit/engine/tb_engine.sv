@@ -1,0 +1,876 @@
+// State engine testbench
+
+`timescale 1ps / 1ps
+
+module tb_engine;
+  import gmd_pkg::*;
+
+  parameter int SWEEP_BEATS = 1 << SRAM_ADDR_BITS;
+  parameter int RELEASE_DELAY = 56;
+  // probe count up to which an update released on arrival has the fixed latency
+  parameter int COVERED_PROBES = 3;
+  parameter string KEY_FILE = "keys.hex";
+
+  localparam int CLOCK_PERIOD = 11110;
+  localparam int SRAM_PHASE = 6944;
+  localparam int POOL_WORDS = POOL_DEPTH;
+  localparam int TIMER_WORDS = TIMER_DEPTH;
+
+  // Clocks and time
+  logic clk = 1'b0;
+  logic sram_clock = 1'b0;
+  logic rst = 1'b1;
+  logic [31:0] us_count = '0;
+  int cycle = 0;
+  int divider = 0;
+
+  always #(CLOCK_PERIOD / 2) clk = ~clk;
+
+  // Run the phase-set clock as its own oscillator, SRAM_PHASE behind unless
+  // +sram_phase=PS sets another phase
+  int sram_phase = SRAM_PHASE;
+
+  initial begin
+    if ($value$plusargs("sram_phase=%d", sram_phase))
+      $display("sram clock phase %0d ps", sram_phase);
+    #(sram_phase);
+    forever #(CLOCK_PERIOD / 2) sram_clock = ~sram_clock;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (divider == STATE_CYCLES_PER_US - 1) begin
+      divider <= 0;
+      us_count <= us_count + 1;
+    end else begin
+      divider <= divider + 1;
+    end
+  end
+
+  // Design under test
+  logic        in_valid = 1'b0;
+  logic        in_ready;
+  record_t     in_record = '0;
+  logic        out_valid;
+  logic        out_ready = 1'b1;
+  logic [1:0]  out_shard;
+  record_t     out_record;
+  logic [8:0]  shard_free [SHARDS];
+  logic        sram_cmd_valid;
+  logic        sram_cmd_write;
+  logic [19:0] sram_cmd_address;
+  logic [71:0] sram_cmd_data;
+  logic        sram_read_valid;
+  logic [71:0] sram_read_data;
+  logic [31:0] gap_timeout_us = 32'd20;
+  logic [31:0] list_cap = 32'd200;
+  logic        shard_write = 1'b0;
+  logic [15:0] shard_write_index = '0;
+  logic [1:0]  shard_write_data = '0;
+  logic        sweep_busy;
+  logic [11:0] pool_in_use;
+  logic [3:0]  count_out;
+  logic [3:0]  count_dup;
+  logic [3:0]  count_refusal;
+  logic [3:0]  count_discard;
+  logic        count_timer_expiry;
+  logic        count_list_cap;
+  logic        count_pool_full;
+  logic        count_shard_move;
+  logic        count_ecc_corrected;
+  logic        count_ecc_uncorrectable;
+  logic [8:0]  free_level = 9'd256;
+
+  always_comb
+    for (int k = 0; k < SHARDS; k++)
+      shard_free[k] = free_level;
+
+  gmd_engine #(
+    .SWEEP_BEATS  (SWEEP_BEATS),
+    .RELEASE_DELAY(RELEASE_DELAY)
+  ) dut (.*);
+
+  wire         sram_clk;
+  wire  [19:0] sram_a;
+  wire  [71:0] sram_dq;
+  wire         sram_we_n;
+  wire         sram_adv_ld_n;
+  wire         sram_cen_n;
+  wire         sram_oe_n;
+  wire         sram_ce1_n;
+  wire  [7:0]  sram_bw_n;
+  wire         sram_ce2;
+  wire         sram_ce3_n;
+  wire         sram_zz;
+  wire         sram_mode;
+  int          sram_violations;
+
+  gmd_sram_phy phy (
+    .clk             (clk),
+    .rst             (rst),
+    .sram_clock      (sram_clock),
+    .cmd_valid       (sram_cmd_valid),
+    .cmd_write       (sram_cmd_write),
+    .cmd_address     (sram_cmd_address),
+    .cmd_data        (sram_cmd_data),
+    .read_valid      (sram_read_valid),
+    .read_data       (sram_read_data),
+    .sram_clk        (sram_clk),
+    .sram_a          (sram_a),
+    .sram_dq         (sram_dq),
+    .sram_we_n       (sram_we_n),
+    .sram_adv_ld_n   (sram_adv_ld_n),
+    .sram_cen_n      (sram_cen_n),
+    .sram_oe_n       (sram_oe_n),
+    .sram_ce1_n      (sram_ce1_n),
+    .sram_bw_n       (sram_bw_n),
+    .sram_ce2        (sram_ce2),
+    .sram_ce3_n      (sram_ce3_n),
+    .sram_zz         (sram_zz),
+    .sram_mode       (sram_mode)
+  );
+
+  gmd_sram_model sram (
+    .clk        (sram_clk),
+    .a          (sram_a),
+    .dq         (sram_dq),
+    .we_n       (sram_we_n),
+    .adv_ld_n   (sram_adv_ld_n),
+    .cen_n      (sram_cen_n),
+    .oe_n       (sram_oe_n),
+    .ce1_n      (sram_ce1_n),
+    .bw_n       (sram_bw_n),
+    .ce2        (sram_ce2),
+    .ce3_n      (sram_ce3_n),
+    .zz         (sram_zz),
+    .mode       (sram_mode),
+    .violations (sram_violations)
+  );
+
+  // Reference model of the processing rules
+  class Instrument;
+    logic [32:0] key;
+    int          slot;
+    int          displacement;
+    logic [31:0] expected;
+    logic [31:0] gap_first;
+    logic [15:0] gap_length;
+    logic [1:0]  shard;
+    record_t     pending [$];
+  endclass
+
+  Instrument   instruments [logic [32:0]];
+  logic [32:0] slot_owner [int];
+  logic [1:0]  shard_table [int];
+  record_t     expected_out [SHARDS][$];
+  logic [32:0] timer_key [$];
+  logic [12:0] timer_tag [$];
+  int          pool_used = 0;
+  int          accept_cycle [int];
+  int          accept_probes [int];
+
+  int expect_out [LINES];
+  int expect_dup [LINES];
+  int expect_refusal [LINES];
+  int expect_discard [LINES];
+  int expect_expiry = 0;
+  int expect_list_cap = 0;
+  int expect_pool_full = 0;
+  int expect_shard_move = 0;
+
+  int seen_out [LINES];
+  int seen_dup [LINES];
+  int seen_refusal [LINES];
+  int seen_discard [LINES];
+  int seen_expiry = 0;
+  int seen_list_cap = 0;
+  int seen_pool_full = 0;
+  int seen_shard_move = 0;
+  int seen_corrected = 0;
+  int seen_uncorrectable = 0;
+
+  int failures = 0;
+  int checks = 0;
+  int latency_min = 1 << 30;
+  int latency_max = 0;
+  int spaced_checked = 0;
+  int outputs_seen = 0;
+  bit spaced = 1'b0;
+
+  function automatic logic [1:0] table_entry(logic [15:0] index);
+    return shard_table.exists(int'(index)) ? shard_table[int'(index)] : index[1:0];
+  endfunction
+
+  // Every record sent carries its own packet sequence number
+  function automatic int record_id(record_t r);
+    return int'(r.packet_seq);
+  endfunction
+
+  function automatic record_t notice(record_t cause, logic [31:0] first, logic [31:0] length,
+                                     logic [31:0] reason);
+    record_t n = '0;
+    n.kind = KIND_GAP;
+    n.line = cause.line;
+    n.timestamp = cause.timestamp;
+    n.instrument = cause.instrument;
+    n.seq = first;
+    n.price = length;
+    n.quantity = reason;
+    return n;
+  endfunction
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 20)
+      $display("FAIL at cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void emit(logic [1:0] shard, record_t r);
+    expected_out[shard].push_back(r);
+  endfunction
+
+  // Send a shard move first when the table names another shard
+  function automatic void move_check(Instrument inst, logic [1:0] shard, record_t cause);
+    if (inst.shard != shard) begin
+      emit(shard, notice(cause, inst.expected, 32'd0, GAP_SHARD_MOVE));
+      expect_shard_move++;
+      inst.shard = shard;
+    end
+  endfunction
+
+  function automatic void release_run(Instrument inst, logic [1:0] shard);
+    while (inst.pending.size() > 0 && inst.pending[0].seq == inst.expected) begin
+      record_t r = inst.pending.pop_front();
+      r.flags = 8'h02;
+      emit(shard, r);
+      expect_out[r.line[1:0]]++;
+      pool_used--;
+      inst.expected++;
+    end
+  endfunction
+
+  function automatic void declare(Instrument inst, logic [1:0] shard, logic [31:0] reason,
+                                  record_t move_cause);
+    record_t first = inst.pending[0];
+    logic [31:0] length = first.seq - inst.expected;
+    move_check(inst, shard, move_cause);
+    emit(shard, notice(first, inst.expected, length, reason));
+    inst.gap_first = inst.expected;
+    inst.gap_length = (length > 32'd65535) ? 16'hFFFF : length[15:0];
+    inst.expected = first.seq;
+    release_run(inst, shard);
+    if (inst.pending.size() > 0)
+      push_timer(inst, shard, move_cause);
+  endfunction
+
+  function automatic void push_timer(Instrument inst, logic [1:0] shard, record_t move_cause);
+    if (timer_key.size() < TIMER_WORDS) begin
+      timer_key.push_back(inst.key);
+      timer_tag.push_back(inst.expected[12:0]);
+    end else begin
+      declare(inst, shard, GAP_TIMER_FULL, move_cause);
+    end
+  endfunction
+
+  function automatic void model_record(record_t r);
+    logic [32:0] key = {r.line[1], r.instrument};
+    logic [32:0] hash = key_hash(key);
+    int home = int'(hash[18:0]);
+    int free_slot = -1;
+    int displacement = 0;
+    int line = int'(r.line[1:0]);
+    bit late = r.flags[FLAG_LATE];
+    logic [1:0] shard = table_entry(hash[32:17]);
+    Instrument inst;
+    logic [31:0] offset;
+
+    // Probe for the key or an empty slot
+    inst = null;
+    for (int d = 0; d < PROBE_LIMIT; d++) begin
+      int p = (home + d) % (1 << SLOT_BITS);
+      if (!slot_owner.exists(p)) begin
+        free_slot = p;
+        displacement = d;
+        break;
+      end
+      if (slot_owner[p] == key) begin
+        inst = instruments[key];
+        displacement = d;
+        break;
+      end
+    end
+    accept_probes[record_id(r)] = displacement + 1;
+
+    if (inst == null && free_slot < 0) begin
+      expect_refusal[line]++;
+      return;
+    end
+
+    if (inst == null) begin
+      inst = new;
+      inst.key = key;
+      inst.slot = free_slot;
+      inst.displacement = displacement;
+      inst.expected = r.seq + 1;
+      inst.gap_first = r.seq;
+      inst.gap_length = late ? 16'd1 : 16'd0;
+      inst.shard = shard;
+      instruments[key] = inst;
+      slot_owner[free_slot] = key;
+      if (late) begin
+        emit(shard, notice(r, r.seq, 32'd1, GAP_LATE));
+        expect_discard[line]++;
+      end else begin
+        r.flags = 8'h01;
+        emit(shard, r);
+        expect_out[line]++;
+      end
+      return;
+    end
+
+    if (seq_less(r.seq, inst.expected)) begin
+      offset = r.seq - inst.gap_first;
+      if (offset < {16'd0, inst.gap_length})
+        expect_discard[line]++;
+      else
+        expect_dup[line]++;
+      return;
+    end
+
+    if (late) begin
+      if (r.seq == inst.expected) begin
+        move_check(inst, shard, r);
+        emit(shard, notice(r, inst.expected, 32'd1, GAP_LATE));
+        inst.gap_first = inst.expected;
+        inst.gap_length = 16'd1;
+        inst.expected = r.seq + 1;
+        release_run(inst, shard);
+        if (inst.pending.size() > 0)
+          push_timer(inst, shard, r);
+      end
+      expect_discard[line]++;
+      return;
+    end
+
+    if (r.seq == inst.expected) begin
+      move_check(inst, shard, r);
+      r.flags = 8'h00;
+      emit(shard, r);
+      expect_out[line]++;
+      inst.expected = r.seq + 1;
+      release_run(inst, shard);
+      if (inst.pending.size() > 0)
+        push_timer(inst, shard, r);
+      return;
+    end
+
+    // Ahead of the expected sequence
+    foreach (inst.pending[i])
+      if (inst.pending[i].seq == r.seq) begin
+        expect_dup[line]++;
+        return;
+      end
+    if (pool_used == POOL_WORDS) begin
+      expect_discard[line]++;
+      expect_pool_full++;
+      return;
+    end
+    begin
+      int position = inst.pending.size();
+      bit was_empty = inst.pending.size() == 0;
+      foreach (inst.pending[i])
+        if (seq_less(r.seq, inst.pending[i].seq) && position == inst.pending.size())
+          position = i;
+      r.flags = 8'h00;
+      inst.pending.insert(position, r);
+      pool_used++;
+      if (r.seq - inst.expected >= list_cap) begin
+        expect_list_cap++;
+        declare(inst, shard, GAP_LIST_CAP, r);
+      end else if (was_empty) begin
+        push_timer(inst, shard, r);
+      end
+    end
+  endfunction
+
+  function automatic void model_expiry(logic [SLOT_BITS-1:0] slot, logic [12:0] tag);
+    Instrument inst;
+    logic [32:0] key;
+    logic [1:0] shard;
+    if (timer_key.size() == 0) begin
+      fail($sformatf("expiry of slot %0d with no timer pushed", slot));
+      return;
+    end
+    key = timer_key.pop_front();
+    if (timer_tag.pop_front() != tag || !slot_owner.exists(int'(slot)) || slot_owner[int'(slot)] != key) begin
+      fail($sformatf("expiry of slot %0d tag %0d does not match the next timer", slot, tag));
+      return;
+    end
+    inst = instruments[key];
+    shard = table_entry(key_hash(key) >> 17);
+    if (inst.pending.size() > 0 && inst.expected[12:0] == tag) begin
+      expect_expiry++;
+      declare(inst, shard, GAP_TIMER, inst.pending[0]);
+    end
+  endfunction
+
+  // Follow the design's transfers in acceptance order
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (dut.expired_valid && dut.expired_ready)
+        model_expiry(dut.expired_slot, dut.expired_tag);
+      if (in_valid && in_ready) begin
+        accept_cycle[record_id(in_record)] = cycle;
+        model_record(in_record);
+      end
+    end
+  end
+
+  // Check every output against the model
+  always @(posedge clk) begin
+    if (!rst && out_valid && out_ready) begin
+      record_t want;
+      outputs_seen++;
+      checks++;
+      if (expected_out[out_shard].size() == 0) begin
+        fail($sformatf("unexpected record on shard %0d: kind %0d instrument %0d seq %0d",
+                       out_shard, out_record.kind, out_record.instrument, out_record.seq));
+      end else begin
+        want = expected_out[out_shard].pop_front();
+        if (want != out_record)
+          fail($sformatf("shard %0d: got kind %0d flags %h instrument %0d seq %0d price %0d quantity %0d, want kind %0d flags %h instrument %0d seq %0d price %0d quantity %0d",
+                         out_shard, out_record.kind, out_record.flags, out_record.instrument, out_record.seq,
+                         out_record.price, out_record.quantity, want.kind, want.flags, want.instrument,
+                         want.seq, want.price, want.quantity));
+      end
+
+      // Released on arrival: never early, and fixed when nothing stalled it
+      if (out_record.kind == KIND_UPDATE && !out_record.flags[FLAG_DEFERRED]) begin
+        int latency;
+        latency = cycle - accept_cycle[record_id(out_record)];
+        if (latency < latency_min) latency_min = latency;
+        if (latency > latency_max) latency_max = latency;
+        if (latency < RELEASE_DELAY)
+          fail($sformatf("update left %0d cycles after acceptance, before the release delay", latency));
+        if (spaced && accept_probes[record_id(out_record)] <= COVERED_PROBES) begin
+          spaced_checked++;
+          if (latency != RELEASE_DELAY)
+            fail($sformatf("spaced update with %0d probes left after %0d cycles",
+                           accept_probes[record_id(out_record)], latency));
+        end
+      end
+    end
+  end
+
+  // Count strobes
+  always @(posedge clk) begin
+    if (!rst) begin
+      for (int i = 0; i < LINES; i++) begin
+        seen_out[i] += int'(count_out[i]);
+        seen_dup[i] += int'(count_dup[i]);
+        seen_refusal[i] += int'(count_refusal[i]);
+        seen_discard[i] += int'(count_discard[i]);
+      end
+      seen_expiry += int'(count_timer_expiry);
+      seen_list_cap += int'(count_list_cap);
+      seen_pool_full += int'(count_pool_full);
+      seen_shard_move += int'(count_shard_move);
+      seen_corrected += int'(count_ecc_corrected);
+      seen_uncorrectable += int'(count_ecc_uncorrectable);
+    end
+  end
+
+  // Give the room back a while after the formatter reports a full queue
+  always @(posedge clk)
+    if (free_level != 9'd256) begin
+      repeat (400) @(posedge clk);
+      free_level <= 9'd256;
+    end
+
+  // Stimulus helpers
+  logic [63:0] timestamp = 64'd1_000_000;
+  int          packet = 0;
+
+  task automatic send(logic [32:0] key, logic [31:0] seq, bit late = 1'b0, int copy = -1);
+    record_t r = '0;
+    r.kind = KIND_UPDATE;
+    r.flags = late ? 8'h80 : 8'h00;
+    r.line = {6'd0, key[32], (copy < 0) ? 1'($urandom) : 1'(copy)};
+    r.msg_type = "A";
+    timestamp += 64'($urandom_range(1, 50));
+    r.timestamp = timestamp;
+    r.instrument = key[31:0];
+    r.seq = seq;
+    r.price = $urandom;
+    r.quantity = $urandom;
+    r.packet_seq = packet++;
+    r.msg_index = 8'($urandom);
+    r.hold = 16'($urandom);
+    in_record <= r;
+    in_valid <= 1'b1;
+    forever begin
+      @(posedge clk);
+      if (in_ready) break;
+    end
+    #1;
+    in_valid <= 1'b0;
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles) @(posedge clk);
+    #1;
+  endtask
+
+  function automatic int expected_left();
+    int left = 0;
+    for (int k = 0; k < SHARDS; k++)
+      left += expected_out[k].size();
+    return left;
+  endfunction
+
+  // Wait until every expected record has left and the design is quiet
+  task automatic drain(string phase, int limit = 200_000);
+    int waited = 0;
+    int quiet = 0;
+    while (quiet < 64 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      if (expected_left() == 0 && dut.head == dut.tail && !out_valid && !dut.stage_valid[0]
+          && !dut.stage_valid[1] && !dut.stage_valid[2])
+        quiet++;
+      else
+        quiet = 0;
+    end
+    #1;
+    if (quiet < 64)
+      fail($sformatf("%s: not drained, %0d records still expected", phase, expected_left()));
+    compare_counters(phase);
+    $display("phase %-28s done at cycle %8d, %0d outputs checked so far", phase, cycle, outputs_seen);
+  endtask
+
+  task automatic compare_counters(string phase);
+    for (int i = 0; i < LINES; i++) begin
+      if (seen_out[i] != expect_out[i])
+        fail($sformatf("%s: line %0d MESSAGES_OUT %0d, want %0d", phase, i, seen_out[i], expect_out[i]));
+      if (seen_dup[i] != expect_dup[i])
+        fail($sformatf("%s: line %0d DUPLICATES %0d, want %0d", phase, i, seen_dup[i], expect_dup[i]));
+      if (seen_refusal[i] != expect_refusal[i])
+        fail($sformatf("%s: line %0d REFUSALS %0d, want %0d", phase, i, seen_refusal[i], expect_refusal[i]));
+      if (seen_discard[i] != expect_discard[i])
+        fail($sformatf("%s: line %0d GAP_DISCARDS %0d, want %0d", phase, i, seen_discard[i], expect_discard[i]));
+    end
+    if (seen_expiry != expect_expiry)
+      fail($sformatf("%s: TIMER_EXPIRIES %0d, want %0d", phase, seen_expiry, expect_expiry));
+    if (seen_list_cap != expect_list_cap)
+      fail($sformatf("%s: LIST_CAPS %0d, want %0d", phase, seen_list_cap, expect_list_cap));
+    if (seen_pool_full != expect_pool_full)
+      fail($sformatf("%s: POOL_FULL %0d, want %0d", phase, seen_pool_full, expect_pool_full));
+    if (seen_shard_move != expect_shard_move)
+      fail($sformatf("%s: SHARD_MOVES %0d, want %0d", phase, seen_shard_move, expect_shard_move));
+    if (int'(pool_in_use) != pool_used)
+      fail($sformatf("%s: pool in use %0d, want %0d", phase, pool_in_use, pool_used));
+    checks++;
+  endtask
+
+  task automatic write_shard(logic [32:0] key, logic [1:0] shard);
+    logic [15:0] index;
+    index = 16'(key_hash(key) >> 17);
+    shard_write_index <= index;
+    shard_write_data <= shard;
+    shard_write <= 1'b1;
+    @(posedge clk);
+    #1;
+    shard_write <= 1'b0;
+    shard_table[int'(index)] = shard;
+  endtask
+
+  function automatic logic [32:0] random_key();
+    return {1'($urandom), 32'($urandom)};
+  endfunction
+
+  // Next sequence of a key from the model
+  function automatic logic [31:0] next_seq(logic [32:0] key);
+    return instruments.exists(key) ? instruments[key].expected : 32'd1;
+  endfunction
+
+  logic [32:0] colliding [36];
+  logic [32:0] keys [64];
+
+  initial begin
+    for (int i = 0; i < LINES; i++) begin
+      expect_out[i] = 0; expect_dup[i] = 0; expect_refusal[i] = 0; expect_discard[i] = 0;
+      seen_out[i] = 0; seen_dup[i] = 0; seen_refusal[i] = 0; seen_discard[i] = 0;
+    end
+    $readmemh(KEY_FILE, colliding);
+    for (int i = 0; i < 64; i++)
+      keys[i] = random_key();
+
+    // Reset and sweep
+    $display("reset, sweep of %0d beats", SWEEP_BEATS);
+    idle(8);
+    rst = 1'b0;
+    idle(4);
+    if (in_ready)
+      fail("input ready during the sweep");
+    wait (!sweep_busy);
+    idle(1);
+    $display("sweep done at cycle %0d", cycle);
+
+    // First updates, spaced, some at displacements 1 and 2
+    spaced = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      send(keys[i], 32'd1000 + i);
+      idle(150);
+    end
+    for (int i = 33; i < 36; i++) begin
+      send(colliding[i], 32'd5);
+      idle(150);
+    end
+    for (int i = 33; i < 36; i++) begin
+      send(colliding[i], 32'd6);
+      idle(150);
+    end
+    for (int i = 0; i < 16; i++) begin
+      send(keys[i], next_seq(keys[i]));
+      idle(150);
+    end
+    drain("first updates");
+    spaced = 1'b0;
+    if (spaced_checked < 38)
+      fail($sformatf("only %0d spaced updates had their latency checked", spaced_checked));
+
+    // Colliding inserts back to back, from the pipeline model
+    send({1'b0, 32'd3638}, 32'd10, 1'b0, 0);
+    send({1'b0, 32'd4387}, 32'd20, 1'b0, 0);
+    send({1'b0, 32'd6059}, 32'd30, 1'b0, 0);
+    send({1'b0, 32'd3638}, 32'd11, 1'b0, 0);
+    send({1'b0, 32'd4387}, 32'd21, 1'b0, 0);
+    drain("probe collision");
+
+    // Back to back on one instrument, then two interleaved
+    for (int i = 0; i < 64; i++)
+      send(keys[0], next_seq(keys[0]));
+    for (int i = 0; i < 64; i++)
+      send(keys[i % 2 + 1], next_seq(keys[i % 2 + 1]));
+    for (int i = 0; i < 32; i++)
+      send(colliding[33 + i % 3], next_seq(colliding[33 + i % 3]));
+    drain("bursts");
+
+    // Sustained rate over many instruments, one probe each in a sparse table
+    begin
+      int start;
+      logic [32:0] key;
+      start = cycle;
+      for (int i = 0; i < 2000; i++) begin
+        key = {1'b1, 32'd200_000 + 32'(i % 250)};
+        send(key, next_seq(key));
+      end
+      $display("rate: 2000 records accepted in %0d cycles, %0.2f M records/s at 90 MHz",
+               cycle - start, 2000.0 * 90.0 / real'(cycle - start));
+    end
+    drain("sustained rate");
+    if ($test$plusargs("quick")) begin
+      finish_run();
+    end
+
+    // Timer expiry against an update in flight, at offsets around the deadline
+    gap_timeout_us <= 32'd5;
+    for (int d = -12; d <= 12; d++) begin
+      logic [32:0] key;
+      logic [31:0] deadline;
+      key = {1'b0, 32'd100_000 + 32'(d + 12)};
+      send(key, 32'd100, 1'b0, 0);
+      idle(100);
+      send(key, 32'd102, 1'b0, 0);
+      wait (dut.push_valid && dut.push_ready);
+      deadline = us_count + 32'd5;
+      wait (us_count == deadline - 1);
+      idle(STATE_CYCLES_PER_US - 1 + d);
+      send(key, 32'd103, 1'b0, 0);
+      idle(STATE_CYCLES_PER_US * 10);
+    end
+    gap_timeout_us <= 32'd20;
+    drain("expiry against an update");
+
+    // Duplicates, behind and already pending
+    begin
+      logic [31:0] e;
+      e = next_seq(keys[3]);
+      send(keys[3], e - 1);
+      send(keys[3], e - 5);
+      send(keys[3], e + 2);
+      send(keys[3], e + 2);
+      send(keys[3], e + 1);
+      send(keys[3], e + 1);
+      send(keys[3], e);
+      send(keys[3], e + 1);
+    end
+    drain("duplicates");
+
+    // Two gaps in one list, each declared by its own timer
+    begin
+      logic [31:0] e;
+      e = next_seq(keys[4]);
+      send(keys[4], e + 1);
+      send(keys[4], e + 3);
+      send(keys[4], e + 4);
+      idle(STATE_CYCLES_PER_US * 50);
+    end
+    drain("two gaps");
+
+    // Timer expiry in the middle of a burst on the same instrument
+    begin
+      logic [31:0] e;
+      e = next_seq(keys[5]);
+      send(keys[5], e + 1);
+      idle(STATE_CYCLES_PER_US * 19);
+      for (int i = 2; i < 120; i++)
+        send(keys[5], e + i);
+      idle(STATE_CYCLES_PER_US * 30);
+    end
+    drain("expiry during burst");
+
+    // Late records
+    begin
+      logic [31:0] e;
+      e = next_seq(keys[6]);
+      send(keys[40], 32'd77, 1'b1);
+      send(keys[6], e + 2);
+      send(keys[6], e, 1'b1);
+      send(keys[6], e + 5, 1'b1);
+      send(keys[6], e - 1, 1'b1);
+      send(keys[6], e, 1'b1);
+      send(keys[6], e + 1);
+      send(keys[6], e + 3);
+    end
+    idle(STATE_CYCLES_PER_US * 30);
+    drain("late records");
+
+    // A gap longer than 65,535 declared at the list cap
+    begin
+      logic [31:0] e;
+      e = next_seq(keys[7]);
+      send(keys[7], e + 70000);
+      send(keys[7], e + 100);
+      send(keys[7], e + 65534);
+      send(keys[7], e + 65535);
+      send(keys[7], e + 65540);
+      send(keys[7], e + 70001);
+    end
+    drain("long gap");
+
+    // List cap
+    begin
+      logic [31:0] e;
+      e = next_seq(keys[8]);
+      send(keys[8], e + 199);
+      send(keys[8], e + 150);
+      send(keys[8], e + 200);
+      send(keys[8], e + 201);
+    end
+    idle(STATE_CYCLES_PER_US * 30);
+    drain("list cap");
+
+    // Shard moves, on a release and on a timer expiry
+    write_shard(keys[9], table_entry(16'(key_hash(keys[9]) >> 17)) + 2'd1);
+    send(keys[9], next_seq(keys[9]));
+    send(keys[9], next_seq(keys[9]));
+    begin
+      logic [31:0] e;
+      e = next_seq(keys[10]);
+      send(keys[10], e + 1);
+      idle(10);
+      write_shard(keys[10], table_entry(16'(key_hash(keys[10]) >> 17)) + 2'd3);
+      idle(STATE_CYCLES_PER_US * 30);
+    end
+    drain("shard move");
+
+    // Keys on one home slot up to the probe limit, wrapping past slot 0
+    for (int i = 0; i < 33; i++)
+      send(colliding[i], 32'd10);
+    drain("probe limit fill");
+    for (int round = 0; round < 2; round++)
+      for (int i = 32; i >= 0; i--)
+        send(colliding[i], next_seq(colliding[i]));
+    drain("probe limit");
+
+    // Corrected single-bit error in a slot
+    begin
+      int slot;
+      slot = instruments[keys[11]].slot;
+      sram.memory[{20'(slot) << 1}][37] = ~sram.memory[{20'(slot) << 1}][37];
+      sram.memory[{20'(slot) << 1} | 20'd1][60] = ~sram.memory[{20'(slot) << 1} | 20'd1][60];
+      send(keys[11], next_seq(keys[11]));
+      send(keys[11], next_seq(keys[11]));
+    end
+    drain("ECC correction");
+    if (seen_corrected != 2 || seen_uncorrectable != 0)
+      fail($sformatf("ECC counts %0d corrected, %0d uncorrectable, want 2 and 0", seen_corrected,
+                     seen_uncorrectable));
+
+    // Random traffic with back-pressure
+    for (int i = 0; i < 4000; i++) begin
+      logic [32:0] key;
+      logic [31:0] e;
+      logic [31:0] s;
+      int roll;
+      key = keys[$urandom_range(0, 23) + 12];
+      e = next_seq(key);
+      roll = $urandom_range(0, 99);
+      if (roll < 70) s = e;
+      else if (roll < 80) s = e + $urandom_range(1, 6);
+      else if (roll < 88) s = e - $urandom_range(1, 4);
+      else if (roll < 92) s = e + $urandom_range(150, 260);
+      else s = e + $urandom_range(0, 3);
+      out_ready <= ($urandom_range(0, 9) != 0);
+      if ($urandom_range(0, 199) == 0)
+        free_level <= 9'd150;
+      send(key, s, $urandom_range(0, 19) == 0);
+      if (i % 1000 == 999)
+        $display("random traffic: %0d records sent at cycle %0d", i + 1, cycle);
+      if ($urandom_range(0, 19) == 0)
+        idle($urandom_range(1, STATE_CYCLES_PER_US * 25));
+    end
+    out_ready <= 1'b1;
+    free_level <= 9'd256;
+    idle(STATE_CYCLES_PER_US * 60);
+    drain("random traffic", 2_000_000);
+
+    // Fill the pool, then let every timer declare its gap
+    gap_timeout_us <= 32'd3000;
+    for (int k = 48; k < 59; k++) begin
+      logic [31:0] e;
+      send(keys[k], 32'd1);
+      e = next_seq(keys[k]);
+      for (int i = 1; i < 200; i++)
+        send(keys[k], e + i);
+    end
+    $display("pool in use %0d after the fill, model %0d", pool_in_use, pool_used);
+    idle(STATE_CYCLES_PER_US * 3100);
+    drain("pool full", 1_000_000);
+    if (expect_pool_full == 0)
+      fail("the pool never filled");
+
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (sram_violations != 0)
+      fail($sformatf("%0d SRAM pin timing violations", sram_violations));
+    $display("latency of updates released on arrival: %0d to %0d cycles", latency_min, latency_max);
+    $display("%0d checks, %0d outputs, %0d failures", checks, outputs_seen, failures);
+    if (failures == 0)
+      $display("PASS");
+    else
+      $display("FAIL");
+    $finish;
+  endtask
+
+  // Stop a run that hangs
+  initial begin
+    #(64'd40_000_000_000);
+    $display("FAIL: time-out");
+    $finish;
+  end
+
+endmodule
