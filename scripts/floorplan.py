@@ -1,16 +1,14 @@
 # Floorplan for gmd_top, run by nextpnr-ecp5 --pre-place
 #
-# The receive lines sit beside their PHY banks (lines 0 and 1 on the left
-# bank 6, lines 2 and 3 on the right bank 3), the state engine along the top
-# beside the SRAM data banks 0 and 1 and the address bank 7, and the merger
-# and formatter between them. Only fabric cells are constrained; I/O cells
-# stay at their pins.
+# The receive lines sit beside their PHY banks, lines 0 and 1 on the left
+# bank 6 and lines 2 and 3 on the right bank 3. Only fabric cells are
+# constrained; I/O cells stay at their pins. Regions for the engine and the
+# centre made the static legaliser run for over 25 minutes and the heap
+# placer fail on a carry chain, so the rest of the design is left free.
 
 REGIONS = {
-    "engine": (2, 2, 124, 25, ["u_engine.", "u_sram_phy."]),
-    "left_lines": (2, 30, 42, 93, ["g_line[0].", "g_line[1]."]),
-    "right_lines": (84, 30, 124, 93, ["g_line[2].", "g_line[3]."]),
-    "centre": (43, 28, 83, 93, ["u_merger.", "u_formatter.", "u_state_counters."]),
+    "left_lines": (1, 28, 50, 94, ["g_line[0].", "g_line[1]."]),
+    "right_lines": (76, 28, 125, 94, ["g_line[2].", "g_line[3]."]),
 }
 FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
 

@@ -16,3 +16,12 @@ yosys -l "$out/yosys.log" -q -p "
   tee -o $out/stat.txt stat
 "
 grep -E "LUT4|TRELLIS_FF|DP16KD|PDPW16KD|EHXPLLL|TRELLIS_IO|Number of cells" "$out/stat.txt" | sed 's/^/synth: /'
+
+# refuse a netlist with undriven nets
+undriven=$(grep -c "is used but has no driver" "$out/yosys.log" || true)
+if [ "$undriven" -ne 0 ]; then
+  echo "synth: $undriven undriven wire bits, for example:"
+  grep -m 3 "is used but has no driver" "$out/yosys.log"
+  exit 1
+fi
+echo "synth: no undriven nets"
