@@ -43,6 +43,12 @@ module gmd_rx_mac (
     return next;
   endfunction
 
+  // Keep a local copy of the reset, so that the far reset net drives one
+  // flip-flop and never a data path
+  logic rst_local;
+
+  always_ff @(posedge clk) rst_local <= rst;
+
   // Register the GMII input
   logic [7:0] in_data;
   logic       in_valid;
@@ -52,7 +58,7 @@ module gmd_rx_mac (
     in_data <= gmii_data;
     in_valid <= gmii_valid;
     in_error <= gmii_error;
-    if (rst) begin
+    if (rst_local) begin
       in_valid <= 1'b0;
       in_error <= 1'b0;
     end
@@ -65,22 +71,18 @@ module gmd_rx_mac (
   logic        frame_error;
 
   // Header field markers, set one byte ahead
-  logic        in_mac_field;
+  logic        in_filter_field;
   logic        in_checksum_field;
-  logic        in_address_field;
   logic        at_port_high;
-  logic        at_port_low;
   logic        at_payload;
-  logic [1:0]  address_byte;
-  assign address_byte = header_index[1:0] - 2'd2;
 
   // Filter and header state
   logic [3:0][31:0] frame_addr;
   logic [3:0][15:0] frame_port;
   logic [3:0]  frame_enable;
-  logic [3:0]  mac_match;
-  logic [3:0]  address_match;
-  logic [3:0]  port_match;
+  logic [8:0]  expected_source;
+  logic [3:0][7:0] expected_byte;
+  logic [3:0]  group_match;
   logic        ethertype_ok;
   logic        version_ok;
   logic        fragment_ok;
@@ -102,19 +104,34 @@ module gmd_rx_mac (
 
   logic frame_byte;
   logic frame_end;
+  logic frame_start;
   assign frame_byte = (state == FRAME) && in_valid;
   assign frame_end = (state == FRAME) && !in_valid;
+  assign frame_start = (state == IDLE || state == PREAMBLE) && in_valid && in_data == 8'hD5;
 
-  // Expected destination MAC byte of each group entry
-  function automatic logic [7:0] group_mac_byte(input logic [22:0] address, input logic [2:0] index);
-    case (index)
-      3'd0: return 8'h01;
-      3'd1: return 8'h00;
-      3'd2: return 8'h5E;
-      3'd3: return {1'b0, address[22:16]};
-      3'd4: return address[15:8];
-      default: return address[7:0];
-    endcase
+  // Sources of the byte that a group entry expects. The destination MAC,
+  // the IPv4 destination and the UDP port are checked.
+  localparam int SOURCE_MAC_FIRST = 0;
+  localparam int SOURCE_MAC_THIRD = 1;
+  localparam int SOURCE_MAC_FOURTH = 2;
+  localparam int SOURCE_ADDR_3 = 3;
+  localparam int SOURCE_ADDR_2 = 4;
+  localparam int SOURCE_ADDR_1 = 5;
+  localparam int SOURCE_ADDR_0 = 6;
+  localparam int SOURCE_PORT_HIGH = 7;
+  localparam int SOURCE_PORT_LOW = 8;
+
+  function automatic logic [7:0] group_byte(input logic [8:0] source, input logic [31:0] address,
+                                            input logic [15:0] port);
+    return {7'd0, source[SOURCE_MAC_FIRST]} |
+           (source[SOURCE_MAC_THIRD] ? 8'h5E : 8'h00) |
+           (source[SOURCE_MAC_FOURTH] ? {1'b0, address[22:16]} : 8'h00) |
+           (source[SOURCE_ADDR_3] ? address[31:24] : 8'h00) |
+           (source[SOURCE_ADDR_2] ? address[23:16] : 8'h00) |
+           (source[SOURCE_ADDR_1] ? address[15:8] : 8'h00) |
+           (source[SOURCE_ADDR_0] ? address[7:0] : 8'h00) |
+           (source[SOURCE_PORT_HIGH] ? port[15:8] : 8'h00) |
+           (source[SOURCE_PORT_LOW] ? port[7:0] : 8'h00);
   endfunction
 
   // Fold the one's-complement sum of the IPv4 header
@@ -124,7 +141,7 @@ module gmd_rx_mac (
   // Combine the filter matches
   logic filter_now;
   logic filter_complete;
-  assign filter_now = ethertype_ok && |(frame_enable & mac_match & address_match & port_match);
+  assign filter_now = ethertype_ok && |(frame_enable & group_match);
   assign filter_complete = header_index >= 7'd38;
 
   // Start or continue the payload stream
@@ -169,18 +186,14 @@ module gmd_rx_mac (
         frame_port <= group_port;
         frame_enable <= group_enable;
         header_index <= '0;
-        in_mac_field <= 1'b1;
+        in_filter_field <= 1'b1;
         in_checksum_field <= 1'b0;
-        in_address_field <= 1'b0;
         at_port_high <= 1'b0;
-        at_port_low <= 1'b0;
         at_payload <= 1'b0;
         frame_bytes <= '0;
         crc <= 32'hFFFF_FFFF;
         frame_error <= 1'b0;
-        mac_match <= 4'hF;
-        address_match <= 4'hF;
-        port_match <= 4'hF;
+        group_match <= 4'hF;
         checksum_sum <= '0;
         stream_open <= 1'b0;
       end
@@ -207,29 +220,44 @@ module gmd_rx_mac (
 
     // Mark the header fields one byte ahead
     if (frame_byte) begin
-      in_mac_field <= header_index < 7'd5;
+      in_filter_field <= header_index < 7'd5 || header_index >= 7'd29 && header_index < 7'd33 ||
+                         header_index == 7'd35 || at_port_high;
       in_checksum_field <= header_index >= 7'd13 && header_index < 7'd33;
-      in_address_field <= header_index >= 7'd29 && header_index < 7'd33;
       at_port_high <= header_index == 7'd35;
-      at_port_low <= at_port_high;
       at_payload <= header_index == HEADER_BYTES[6:0] - 7'd1;
     end
 
     // Match the destination MAC, address and port per group entry. The table is
     // copied at the SFD so that a write during the frame cannot mix entries. The
     // port is always taken at its offset for IHL 5, also when the frame has options.
-    if (frame_byte) begin
-      for (int g = 0; g < 4; g++) begin
-        if (in_mac_field && in_data != group_mac_byte(frame_addr[g][22:0], header_index[2:0]))
-          mac_match[g] <= 1'b0;
-        if (in_address_field && in_data != frame_addr[g][8 * (3 - int'(address_byte)) +: 8])
-          address_match[g] <= 1'b0;
-        if (at_port_high && in_data != frame_port[g][15:8])
-          port_match[g] <= 1'b0;
-        if (at_port_low && in_data != frame_port[g][7:0])
-          port_match[g] <= 1'b0;
-      end
+    if (frame_byte && in_filter_field) begin
+      for (int g = 0; g < 4; g++)
+        if (in_data != expected_byte[g])
+          group_match[g] <= 1'b0;
     end
+
+    // Choose the source two bytes ahead, then load the expected byte of
+    // each entry one byte ahead. The second MAC byte is zero, so the SFD
+    // leaves no source set.
+    expected_source <= '0;
+    if (frame_byte) begin
+      case (header_index)
+        7'd0: expected_source[SOURCE_MAC_THIRD] <= 1'b1;
+        7'd1: expected_source[SOURCE_MAC_FOURTH] <= 1'b1;
+        7'd2, 7'd30: expected_source[SOURCE_ADDR_1] <= 1'b1;
+        7'd3, 7'd31: expected_source[SOURCE_ADDR_0] <= 1'b1;
+        7'd28: expected_source[SOURCE_ADDR_3] <= 1'b1;
+        7'd29: expected_source[SOURCE_ADDR_2] <= 1'b1;
+        7'd34: expected_source[SOURCE_PORT_HIGH] <= 1'b1;
+        7'd35: expected_source[SOURCE_PORT_LOW] <= 1'b1;
+        default: ;
+      endcase
+    end else if (!frame_start) begin
+      expected_source[SOURCE_MAC_FIRST] <= 1'b1;
+    end
+
+    for (int g = 0; g < 4; g++)
+      expected_byte[g] <= group_byte(expected_source, frame_addr[g], frame_port[g]);
 
     // Check the fixed header fields
     if (frame_byte) begin
@@ -309,7 +337,7 @@ module gmd_rx_mac (
       end
     end
 
-    if (rst) begin
+    if (rst_local) begin
       state <= DISCARD;
       verdict_valid <= 1'b0;
       payload_valid <= 1'b0;
