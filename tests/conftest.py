@@ -38,6 +38,7 @@ REASONS = {"timer": 1, "list_cap": 2, "late": 3, "shard_move": 4, "timer_full": 
 @pytest.hookimpl(tryfirst=True)
 def pytest_configure(config):
     # Keep pytest's scratch folders and cache under the build tree.
+    os.makedirs(BUILD, exist_ok=True)
     if not config.option.basetemp:
         config.option.basetemp = os.path.join(BUILD, "pytest")
     config._inicache["cache_dir"] = os.path.join(BUILD, "pytest-cache")

@@ -2,7 +2,8 @@
 
 module gmd_gray_queue #(
   parameter int WIDTH = 144,
-  parameter int DEPTH = 512
+  parameter int DEPTH = 512,
+  parameter bit REGISTERED_OPEN = 1'b0
 ) (
   input  logic power_on_rst,
 
@@ -39,10 +40,11 @@ module gmd_gray_queue #(
     return value ^ (value >> 1);
   endfunction
 
+  // Decode each bit as the parity of the Gray bits above it, which gives a
+  // tree two LUTs deep instead of a chain through every bit
   function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] gray);
     logic [ADDR_BITS:0] value;
-    value[ADDR_BITS] = gray[ADDR_BITS];
-    for (int i = ADDR_BITS - 1; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    for (int i = 0; i <= ADDR_BITS; i++) value[i] = ^(gray >> i);
     return value;
   endfunction
 
@@ -58,6 +60,7 @@ module gmd_gray_queue #(
 
   write_state_t write_state;
   logic [1:0] settle_count;
+  logic write_opened;
   logic write_closed;
   logic [ADDR_BITS:0] write_pointer;
   logic [ADDR_BITS:0] write_gray;
@@ -72,6 +75,7 @@ module gmd_gray_queue #(
   typedef enum logic [1:0] {R_OPEN, R_WAIT, R_FLUSH, R_DONE} read_state_t;
 
   read_state_t read_state;
+  logic read_opened;
   logic read_request;
   logic read_done;
   logic [ADDR_BITS:0] read_pointer;
@@ -110,7 +114,20 @@ module gmd_gray_queue #(
   logic [ADDR_BITS:0] full_gray;
 
   assign full_gray = {~read_gray_at_wr[ADDR_BITS:ADDR_BITS-1], read_gray_at_wr[ADDR_BITS-2:0]};
-  assign wr_open = write_state == W_OPEN && !wr_rst;
+
+  // Close on the reset from the state flag alone when REGISTERED_OPEN is
+  // set, which keeps the reset net off the push and the block RAM enables.
+  // A write in the first reset cycle is then taken and discarded by the
+  // flush that the reset starts, as a write in the cycle of a flush request
+  // already is.
+  if (REGISTERED_OPEN) begin : open_registered
+    assign wr_open = write_opened;
+    assign rd_open = read_opened;
+  end else begin : open_direct
+    assign wr_open = write_opened && !wr_rst;
+    assign rd_open = read_opened && !rd_rst;
+  end
+
   assign wr_used = write_pointer - read_pointer_at_wr;
   assign wr_free = (ADDR_BITS + 1)'(DEPTH) - wr_used;
   assign wr_ready = wr_open && !full;
@@ -127,6 +144,7 @@ module gmd_gray_queue #(
     if (wr_init) begin
       write_state <= W_OPEN;
       settle_count <= '0;
+      write_opened <= 1'b1;
       write_closed <= 1'b0;
       write_pointer <= '0;
       write_gray <= '0;
@@ -143,7 +161,10 @@ module gmd_gray_queue #(
       case (write_state)
         W_OPEN: begin
           settle_count <= '0;
-          if (wr_rst || request_at_wr) write_state <= W_SETTLE;
+          if (wr_rst || request_at_wr) begin
+            write_state <= W_SETTLE;
+            write_opened <= 1'b0;
+          end
         end
         W_SETTLE: begin
           settle_count <= settle_count + 1'b1;
@@ -159,7 +180,10 @@ module gmd_gray_queue #(
           end
         end
         W_REOPEN: begin
-          if (!done_at_wr) write_state <= W_OPEN;
+          if (!done_at_wr) begin
+            write_state <= W_OPEN;
+            write_opened <= 1'b1;
+          end
         end
       endcase
     end
@@ -180,17 +204,18 @@ module gmd_gray_queue #(
   gmd_sync closed_sync (.clk(rd_clk), .rst(rd_init), .d(write_closed), .q(closed_at_rd));
 
   // Fetch into the output register while open
-  assign rd_open = read_state == R_OPEN && !rd_rst;
   assign rd_flushing = read_state == R_FLUSH;
   assign rd_valid = output_valid && rd_open;
   assign fetch = rd_open && !empty && (!output_valid || rd_ready);
   assign rd_used = write_pointer_at_rd - read_pointer + (ADDR_BITS + 1)'(output_valid);
   assign rd_free = (ADDR_BITS + 1)'(DEPTH) - (write_pointer_at_rd - read_pointer);
 
-  // Step in a flush while the Gray pointers differ
+  // Step in a flush until empty. The write side is closed by then and its
+  // pointer was seen before the closed flag, so the registered empty flag is
+  // exact in a flush and keeps the pointer compare off the step enables.
   logic step;
 
-  assign step = fetch || (rd_flushing && read_gray != write_gray_at_rd);
+  assign step = fetch || (rd_flushing && !empty);
 
   always_ff @(posedge rd_clk) begin
     if (fetch) rd_data <= memory[read_pointer[ADDR_BITS-1:0]];
@@ -201,6 +226,7 @@ module gmd_gray_queue #(
   always_ff @(posedge rd_clk or posedge rd_init) begin
     if (rd_init) begin
       read_state <= R_OPEN;
+      read_opened <= 1'b1;
       read_request <= 1'b0;
       read_done <= 1'b0;
       read_pointer <= '0;
@@ -224,6 +250,7 @@ module gmd_gray_queue #(
         R_OPEN: begin
           if (rd_rst || closed_at_rd) begin
             read_state <= R_WAIT;
+            read_opened <= 1'b0;
             read_request <= 1'b1;
           end
         end
@@ -231,7 +258,7 @@ module gmd_gray_queue #(
           if (closed_at_rd) read_state <= R_FLUSH;
         end
         R_FLUSH: begin
-          if (read_gray == write_gray_at_rd && !step && !rd_flush_hold && !rd_rst) begin
+          if (empty && !rd_flush_hold && !rd_rst) begin
             read_state <= R_DONE;
             read_request <= 1'b0;
             read_done <= 1'b1;
@@ -240,6 +267,7 @@ module gmd_gray_queue #(
         R_DONE: begin
           if (!closed_at_rd) begin
             read_state <= R_OPEN;
+            read_opened <= 1'b1;
             read_done <= 1'b0;
           end
         end

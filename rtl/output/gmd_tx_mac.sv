@@ -98,27 +98,51 @@ module gmd_tx_mac
       take_next = at_least_limit ? 6'(FRAME_RECORDS_MAX) : queued_records[5:0];
   end
 
-  // Register the count, which takes the queue's pointer arithmetic off the
-  // start path. The count can only grow while the port is idle, so a count
-  // a cycle old never names a record that is not there.
+  // Register the count, which keeps the compare off the start path. The
+  // formatter registers the count as well, so it is two cycles old here.
+  // The count can only grow while the port is idle, so an old count never
+  // names a record that is not there.
   always_ff @(posedge clk) begin
     if (rst) take <= '0;
     else take <= take_next;
   end
 
-  assign start = !rst && state == IDLE && queue_open && take != '0;
+  assign start = state == IDLE && queue_open && take != '0;
 
   // Load the next entry at the last byte of the header or of an entry. The
-  // load is flagged a cycle ahead, because it drives the queue's read enable.
+  // load and the pop are flagged a cycle ahead, so that the pop reaches the
+  // formatter from a flop of its own. The notice flag cannot change in the
+  // cycle before a load.
   logic load;
+  logic load_next;
+  logic pop;
+
+  assign load_next = (state == HEADER && step == 6'(HEADER_BYTES - 2))
+                     || (state == RECORDS && step == 6'(ENTRY_BYTES - 2) && entries_left != '0);
 
   always_ff @(posedge clk) begin
-    if (rst) load <= 1'b0;
-    else load <= (state == HEADER && step == 6'(HEADER_BYTES - 2))
-                 || (state == RECORDS && step == 6'(ENTRY_BYTES - 2) && entries_left != '0);
+    if (rst) begin
+      load <= 1'b0;
+      pop <= 1'b0;
+    end else begin
+      load <= load_next;
+      pop <= load_next && !notice_entry;
+    end
   end
 
-  assign queue_ready = load && !notice_entry && queue_valid;
+  // Pop from flops alone. A pop with nothing queued is ignored by the
+  // formatter, and the missing entry ends the frame below.
+  assign queue_ready = pop;
+
+  // Sample the queue's valid a cycle before each load, which keeps the
+  // formatter's output off the frame sequencer. An entry present then stays
+  // until popped unless a flush starts in that cycle, and a flush one cycle
+  // later would leave the same frame on the wire.
+  logic entry_missing;
+
+  always_ff @(posedge clk) begin
+    entry_missing <= !queue_valid;
+  end
 
   // Keep the owed notice through tx resets alone. The power-up reset is
   // still high when this domain's reset releases, so only a later reset of
@@ -287,7 +311,7 @@ module gmd_tx_mac
         notice_kind <= notice_first;
         notice_first <= 1'b0;
         notice_entry <= notice_first;
-        if (!notice_entry && !queue_valid) begin
+        if (!notice_entry && entry_missing) begin
           gmii_error <= 1'b1;
           crc_enable <= 1'b0;
           step <= '0;

@@ -34,15 +34,17 @@ build() {
   fi
 }
 
-# Queue, small and full size, across clock ratios
-for config in "16 40" "512 144"; do
-  read -r depth width <<< "$config"
-  dir=queue_${depth}x${width}
-  build "$dir" tb_gray_queue -GDEPTH="$depth" -GWIDTH="$width" "${sources[@]}" tb/unit/common/tb_gray_queue.sv || continue
+# Queue, small and full size, with either open flag, across clock ratios
+for config in "16 40 0" "512 144 0" "16 40 1" "512 144 1"; do
+  read -r depth width registered <<< "$config"
+  dir=queue_${depth}x${width}_open${registered}
+  open_flag=$([ "$registered" = 1 ] && echo "registered open" || echo "direct open")
+  build "$dir" tb_gray_queue -GDEPTH="$depth" -GWIDTH="$width" -GREGISTERED_OPEN="$registered" \
+    "${sources[@]}" tb/unit/common/tb_gray_queue.sv || continue
   seed=1
   for ratio in "8000 11111" "11111 8000" "33333 8000" "8000 33333" "8000 8000" "8000 7993"; do
     read -r wr_period rd_period <<< "$ratio"
-    name="queue ${depth}x${width} write ${wr_period} ps read ${rd_period} ps"
+    name="queue ${depth}x${width} ${open_flag} write ${wr_period} ps read ${rd_period} ps"
     echo "running $name"
     log="$build/$dir.$wr_period.$rd_period.log"
     timeout 300 "$build/$dir/sim" +verilator+seed+$seed +wr_period="$wr_period" +rd_period="$rd_period" > "$log" 2>&1
@@ -100,6 +102,27 @@ elif build queue_mutant tb_gray_queue -GDEPTH=16 -GWIDTH=40 rtl/common/gmd_sync.
     passed=$((passed + 1))
   else
     echo "FAIL  planted fault not caught"
+    failed=$((failed + 1))
+  fi
+fi
+
+# Plant a registered open flag that ignores the write reset, which the
+# reset-cycle write check must catch
+sed 's/if (wr_rst || request_at_wr) begin/if (request_at_wr) begin/' rtl/common/gmd_gray_queue.sv > "$mutant/gmd_gray_queue_open.sv"
+if cmp -s rtl/common/gmd_gray_queue.sv "$mutant/gmd_gray_queue_open.sv"; then
+  echo "FAIL  planted open fault did not apply"
+  failed=$((failed + 1))
+elif build queue_open_mutant tb_gray_queue -GDEPTH=16 -GWIDTH=40 -GREGISTERED_OPEN=1 rtl/common/gmd_sync.sv \
+    rtl/common/gmd_reset_sync.sv "$mutant/gmd_gray_queue_open.sv" tb/unit/common/tb_gray_queue.sv; then
+  echo "running queue with a registered open flag that ignores the write reset"
+  log="$build/queue_open_mutant.log"
+  timeout 300 "$build/queue_open_mutant/sim" > "$log" 2>&1
+  if grep -q 'write accepted during write reset' "$log"; then
+    grep -m 1 'write accepted during write reset' "$log"
+    echo "pass  planted open fault caught"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  planted open fault not caught"
     failed=$((failed + 1))
   fi
 fi

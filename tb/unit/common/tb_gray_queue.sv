@@ -6,6 +6,7 @@ module tb_gray_queue;
 
   parameter int WIDTH = 40;
   parameter int DEPTH = 16;
+  parameter bit REGISTERED_OPEN = 1'b0;
 
   localparam int COUNT_BITS = $clog2(DEPTH) + 1;
   localparam int MAX_VALUES = 1 << 20;
@@ -55,7 +56,7 @@ module tb_gray_queue;
   logic rd_open;
   logic rd_flushing;
 
-  gmd_gray_queue #(.WIDTH(WIDTH), .DEPTH(DEPTH)) dut (
+  gmd_gray_queue #(.WIDTH(WIDTH), .DEPTH(DEPTH), .REGISTERED_OPEN(REGISTERED_OPEN)) dut (
     .power_on_rst,
     .wr_clk, .wr_rst, .wr_valid, .wr_ready, .wr_data, .wr_used, .wr_free, .wr_open,
     .rd_clk, .rd_rst, .rd_valid, .rd_ready, .rd_data, .rd_used, .rd_free, .rd_open,
@@ -102,17 +103,20 @@ module tb_gray_queue;
   endtask
 
   // Drive the writer, holding data while refused. A flush may discard
-  // whatever was written before the write side opens again.
+  // whatever was written before the write side opens again. A registered
+  // open flag may still take a write in the first reset cycle.
   logic wr_open_before = 1'b0;
+  logic wr_rst_before = 1'b1;
 
   always @(posedge wr_clk) begin
     wr_open_before <= wr_open;
+    wr_rst_before <= wr_rst;
     if (wr_open && !wr_open_before) begin
       for (int v = floor_value; v < next_value; v++) discardable[v] = 1'b1;
       floor_value = next_value;
     end
     if (wr_valid && wr_ready) begin
-      if (wr_rst) fail("write accepted during write reset");
+      if (wr_rst && (wr_rst_before || !REGISTERED_OPEN)) fail("write accepted during write reset");
       next_value++;
     end
     if (!(wr_valid && !wr_ready)) begin
@@ -124,13 +128,15 @@ module tb_gray_queue;
   // Check order, data and the one-step pointer rule on the read side
   logic [COUNT_BITS-1:0] read_gray_before = '0;
   logic [COUNT_BITS-1:0] write_gray_before = '0;
+  logic rd_rst_before = 1'b1;
 
   always @(posedge rd_clk) begin
+    rd_rst_before <= rd_rst;
     if (rd_valid && rd_ready) begin
       int value;
       value = int'(rd_data[31:0]);
       checks++;
-      if (rd_rst) fail("read accepted during read reset");
+      if (rd_rst && (rd_rst_before || !REGISTERED_OPEN)) fail("read accepted during read reset");
       if (rd_data != pattern(value)) fail($sformatf("data corrupted, value %0d", value));
       if (value <= last_read) fail($sformatf("value %0d after %0d (repeat)", value, last_read));
       if (value >= next_value + 1) fail($sformatf("value %0d never written", value));
@@ -216,7 +222,8 @@ module tb_gray_queue;
     if (!$value$plusargs("rd_period=%d", rd_period)) rd_period = 11111;
     wr_base = wr_period;
     rd_base = rd_period;
-    $display("queue %0d x %0d, write clock %0d ps, read clock %0d ps", DEPTH, WIDTH, wr_period, rd_period);
+    $display("queue %0d x %0d, %s open flag, write clock %0d ps, read clock %0d ps", DEPTH, WIDTH,
+             REGISTERED_OPEN ? "registered" : "direct", wr_period, rd_period);
 
     // Power up
     #50000;

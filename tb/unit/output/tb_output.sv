@@ -193,6 +193,7 @@ module tb_output;
   logic [1:0] offer_shard;
   record_t offer_record;
   int      refused_streak [SHARDS];
+  logic    state_rst_before = 1'b1;
 
   assign valid = offer && !state_rst;
   assign shard = offer_shard;
@@ -223,18 +224,26 @@ module tb_output;
       end
     end
 
-    // Check that a shard with free space does not refuse twice running,
-    // unless a flush has closed its queue since the figure was taken or
-    // reset notices are still being written
+    // Check that ready follows the input hold, which is the only place a
+    // record waits in the formatter
+    if (!state_rst && !state_rst_before && ready == formatter.hold_valid)
+      fail($sformatf("ready %0d with the hold %0s", ready, formatter.hold_valid ? "full" : "empty"));
+    state_rst_before <= state_rst;
+
+    // Check that a held record does not wait twice running on a shard with
+    // free space, unless a flush has closed its queue since the figure was
+    // taken or reset notices are still being written. A record offered
+    // behind it waits on the held record's shard.
     for (int k = 0; k < SHARDS; k++) begin
-      if (valid && !ready && shard == 2'(k) && free_records[k] != 0 && formatter.write_open[k]
-          && formatter.notices_done) begin
+      bit waiting;
+      waiting = formatter.hold_valid && formatter.hold_shard == 2'(k) && !formatter.take;
+      if (waiting && free_records[k] != 0 && formatter.write_open[k] && formatter.notices_done) begin
         refused_streak[k]++;
-        if (refused_streak[k] > 1) fail($sformatf("shard %0d refused with %0d records free", k, free_records[k]));
+        if (refused_streak[k] > 1) fail($sformatf("shard %0d held a record with %0d records free", k, free_records[k]));
       end else begin
         refused_streak[k] = 0;
       end
-      if (valid && !ready && shard == 2'(k) && free_records[k] == 0 && !state_rst) refusals[k]++;
+      if (waiting && free_records[k] == 0 && !state_rst) refusals[k]++;
     end
 
     // Check the free figures against the queue's own pointers
@@ -253,8 +262,9 @@ module tb_output;
       free_true = QUEUE_ENTRIES - used - owed;
       if (formatter.room[k] && free_true < 2)
         fail($sformatf("shard %0d shows room with %0d entries free", k, free_true));
-      if (int'(free_records[k]) > free_true / 2)
-        fail($sformatf("shard %0d shows %0d records free with %0d entries", k, free_records[k], free_true));
+      if (formatter.hold_valid && formatter.hold_shard == 2'(k)) free_true -= 2;
+      if (free_records[k] != 0 && int'(free_records[k]) > free_true / 2)
+        fail($sformatf("shard %0d shows %0d records free with %0d entries after the hold", k, free_records[k], free_true));
       if (formatter.write_valid[k] && formatter.write_open[k] && !formatter.write_ready[k])
         fail($sformatf("shard %0d half offered to a full queue", k));
     end

@@ -28,38 +28,117 @@ Every seed meets both clocks on the final RTL.
 
 | Top | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|---|
-| gmd_formatter | state_clk | 120 | 175.3 | 191.5 | 182.0 | 173.3 |
-| gmd_formatter | tx_clk | 165 | 180.5 | 205.9 | 210.6 | 204.7 |
-| gmd_tx_mac | tx_clk | 165 | 233.9 | 235.7 | 238.5 | 232.2 |
-| gmd_output_path | state_clk | 120 | 170.4 | 158.1 | 152.3 | 152.7 |
-| gmd_output_path | tx_clk | 165 | 174.7 | 176.1 | 174.0 | 174.7 |
+| gmd_formatter | state_clk | 120 | 144.6 | 148.9 | 147.5 | 143.1 |
+| gmd_formatter | tx_clk | 165 | 181.2 | 182.0 | 183.6 | 182.4 |
+| gmd_tx_mac | tx_clk | 165 | 233.3 | 240.8 | 234.4 | 249.1 |
+| gmd_output_path | state_clk | 120 | 142.5 | 145.7 | 154.6 | 146.0 |
+| gmd_output_path | tx_clk | 165 | 174.4 | 173.9 | 176.5 | 168.3 |
 
 ```
-Info: Max frequency for clock 'tx_clk': 174.67 MHz (PASS at 165.02 MHz)
-Info: Max frequency for clock    'clk': 170.36 MHz (PASS at 120.00 MHz)
-Info:     Total LUT4s:      4721/83640     5%
-Info:      Total DFFs:      4299/83640     5%
+Info: Max frequency for clock    'clk': 146.05 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'tx_clk': 168.29 MHz (PASS at 165.02 MHz)
+Info:     Total LUT4s:      5872/83640     7%
+Info:      Total DFFs:      5811/83640     6%
 Info: 	              DP16KD:      16/    208     7%
 ```
 
 | Top | Logic LUTs | Carry cells | LUT4 sites | Flip-flops | DP16KD |
 |---|---|---|---|---|---|
-| gmd_formatter | 825 | 160 | 1,145 | 963 | 16 |
-| gmd_tx_mac | 771 | 74 | 919 | 834 | 0 |
-| gmd_output_path | 3,809 | 456 | 4,721 | 4,299 | 16 |
+| gmd_formatter | 1,906 | 192 | 2,290 | 2,471 | 16 |
+| gmd_tx_mac | 769 | 74 | 917 | 836 | 0 |
+| gmd_output_path | 4,896 | 488 | 5,872 | 5,811 | 16 |
 
 Each 512 x 144 queue is four DP16KD in 512 x 36 mode, so a shard uses 4 EBRs
-and about 1,180 LUT4 sites against its budget of 2,600 LUTs and 4 EBRs. No
-multiplier is used.
+and about 1,470 LUT4 sites against its budget of 2,600 LUTs and 4 EBRs. No
+multiplier is used. The input hold (290 flops and the stage's input mux) and
+the four read buffers (two entries of 144 bits and a read mux each) account
+for most of the growth over the earlier formatter.
 
-The slowest path of the joined top on tx_clk now runs from a queue's read
-pointer through the queue's used count into the MAC's registered record count
-(5.75 ns on seed 3). On state_clk the joined top is set by the free-space
-flags, from `room` through the ready handshake into the stage. The crossings
-themselves are Gray pointers and handshake levels into two-flop
-synchronizers, routed in 1.0 to 1.2 ns.
+The slowest tx_clk path of the joined top now lies inside one MAC, from the
+CRC register to the byte output (5.94 ns on seed 4). On state_clk the
+slowest paths run from the stage flops through the owed-entry count and one
+carry chain into `room` and `free_records` (6.5 to 7.0 ns). Every path
+between the formatter and a MAC starts at a flop and has at most one LUT on
+each side. The crossings themselves are Gray pointers and handshake levels
+into two-flop synchronizers, routed in 1.0 to 1.2 ns.
 
-## First runs and fixes
+## Full-design paths and fixes
+
+The first place and route of `gmd_top` (seed 1, static placer) reached only
+62.2 MHz on state_clk and 74.7 MHz on tx_clk. Routing was 80 to 90 % of both
+paths, but each also ran through a combinational handshake across a unit
+boundary, so a floorplan alone would not have closed it. Note that that run
+was synthesized before the out-of-context fixes further down, so its MAC
+still had the older notice logic.
+
+```
+Info: 2.22 ns logic, 13.85 ns routing      (state_clk, 16.07 ns)
+  state_rst -> queue[3].fifo.request_at_wr -> push -> u_engine.output_pop
+  -> queue[1].fifo.push -> queue[0].fifo.push -> memory.0.1.ADA1
+Info: 2.97 ns logic, 10.41 ns routing      (tx_clk, 13.39 ns)
+  queue[3].fifo.fetch -> u_tx_mac.notice_owed carry chain -> fifo.step
+  at (84,85) -> u_tx_mac.notice_entries
+```
+
+On state_clk the formatter's `ready` was a function of the offered `shard`
+and of `rst`, and the engine's `out_ready` pop fed back into the queue push.
+The fixes are:
+
+* `ready` is now a flop. A one-record hold in front of the stage takes any
+  record offered while `ready` is high, and `ready` is low exactly while the
+  hold is full. The stage takes from the hold, or straight from the input
+  while the hold is empty, so an unstalled record sees no added latency and
+  the throughput stays at one record every two cycles.
+* The engine can present `valid`, `shard` and `record` without looking at
+  `ready`. A record that meets a full queue waits in the hold, and the record
+  behind it waits in the engine, so the engine can wait up to one queue
+  drain of that shard. `free_records` now also counts the held record, so it
+  still never overstates.
+* The queues are built with `REGISTERED_OPEN` set, so `wr_open` and `rd_open`
+  come from state flops and the reset nets no longer reach the push, the
+  fetch or the block RAM enables. A write or read in the first reset cycle
+  is then taken and discarded by the flush that the reset starts.
+* `room` and `free_records` subtract none, one and two more records from the
+  owed-entry count side by side, and the handshake only selects among the
+  results.
+
+On tx_clk the MAC's pop went through the queue's fetch and pointer logic and
+back into the MAC's frame state. The fixes are:
+
+* Each queue feeds a two-entry buffer in the formatter. The queue refills it
+  from the buffer's own flags, and the MAC sees registered data, valid and
+  count. The count (`queue_used`) includes the buffered entries and is
+  registered, which adds one tx_clk cycle before a frame can start.
+* The MAC's pop (`queue_ready`) is a flop set a cycle ahead of the load, and
+  it no longer depends on `queue_valid`.
+* The MAC samples `queue_valid` a cycle before each load to decide whether
+  to cut the frame. An entry present then stays until popped unless a flush
+  starts in that very cycle, which is the same as the flush arriving a cycle
+  later.
+* In a flush, the queue steps on its registered `empty` flag instead of a
+  Gray compare, and Gray decoding is a parity tree instead of a chain.
+
+The unit testbench measures the latency from acceptance to the first
+preamble nibble as 70.3 to 77.5 ns at 11.111 ns and 8 ns, against 62.3 to
+69.5 ns before. The extra 8 ns is the registered queue count, and the spread
+is unchanged.
+
+| Top | Clock | Before, worst seed (MHz) | After, worst seed (MHz) |
+|---|---|---|---|
+| gmd_formatter | state_clk | 173.3 | 143.1 |
+| gmd_formatter | tx_clk | 180.5 | 181.2 |
+| gmd_tx_mac | tx_clk | 232.2 | 233.3 |
+| gmd_output_path | state_clk | 152.3 | 142.5 |
+| gmd_output_path | tx_clk | 174.0 | 168.3 |
+
+The lower out-of-context figures on state_clk do not mean a slower design.
+Before, `ready` and the take decision depended on the input ports, which an
+out-of-context run treats as ideal, so the logic on the engine side of the
+loop was not timed at all. The engine's outputs now reach the formatter's
+flops through about four LUT levels and no longer return to the engine in
+the same cycle.
+
+## Earlier out-of-context fixes
 
 The first formatter missed state_clk on every seed (104.9, 95.0, 107.0 and
 97.7 MHz) and used 1,922 LUTs. Each queue had its own write-data mux, whose
@@ -105,10 +184,23 @@ changes brought it to 166 to 174 MHz:
 | gmd_output_path | state_clk | 124.4 | 152.3 |
 | gmd_output_path | tx_clk | 124.2 | 174.0 |
 
+## Checks run
+
+After the changes, `tb/unit/output/run.sh` passes 40 of 40 and
+`tb/unit/common/run.sh` passes 32 of 32, which now covers the queue with
+either open flag and a planted registered open flag that ignores the write
+reset. The reorder unit testbench, run on a copy of the tree with the new
+queue, passes 9 of 9. `tb/unit/output/mutate.sh` catches all 12 planted
+faults, among them a `ready` that ignores the hold, a held record left out
+of `free_records`, a read buffer kept through a flush and a pop at the
+notice slot.
+
 ## Not covered
 
 The RGMII output cells and the pin timing against the PHY are not part of
 these runs. The transmit budget depends on the top-level placement of the
 ODDRX1F cells and on the PHY's internal delay, which is assumed. The
-full-design run will also place these units among the others, so the margins
-above are upper bounds.
+engine's side of the formatter input is not in these runs, and no full
+place and route of `gmd_top` has been run on this RTL. The full-design run
+will also place these units among the others, so the margins above are
+upper bounds.
