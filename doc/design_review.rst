@@ -157,8 +157,9 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
        and delayed by a 20 us longer path, is older than released records
        and is discarded as late.
      - high
-     - Count the timeout from the arrival of the held record, so a quiet
-       venue that resumes within the timeout is not late.
+     - Count the timeout from the time the held record's packet became
+       readable in its reorder buffer (see C6), so a quiet venue that
+       resumes within the timeout is not late.
      - session ``quiet_venue``, ``tb/unit/merge``
    * - C2
      - An 8-slot probe limit (3-bit displacement) refuses about 204 of
@@ -212,10 +213,13 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
        overflow, within 2 ms at 0.5 M messages/s. The engine wait of later
        messages in a packet is also left out of ``hold``.
      - high
-     - Open. Proposed: stamp each packet with the state-domain time at
-       which it becomes readable, and count the hold and the timeout from
-       that stamp (*Specification*, erratum E2).
-     - not covered yet
+     - The reorder buffer stamps each packet with the state-domain time at
+       which it becomes readable and presents the stamp with every head
+       record. The merger counts the hold and the timeout from that stamp
+       (*Specification*, erratum E2).
+     - ``tb/unit/merge`` (venue Y dead with local time invalid and venue X
+       at 8 M messages/s, exact hold), ``tb/unit/reorder`` (stamp checks
+       with the head stalled), session ``quiet_venue``
    * - C7
      - LIST_CAP written above 253. Every operation waits for room for
        LIST_CAP + 3 records in a 256-record queue, and the engine stops.

@@ -34,6 +34,14 @@ timeout later skips it.
 Merge
 -----
 
+The reorder buffer stamps every packet with the state-domain time at which
+it becomes readable, and every record of the packet carries that stamp to
+the merger. A packet becomes readable when it arrives in sequence, when the
+arrival of a missing packet puts it in sequence, when a skip releases it,
+or when it arrives late. A packet that arrives in sequence while earlier
+packets are still being read is readable from its own arrival, not from the
+time its first record reaches the head.
+
 The merger holds, for each line ``j``, the timestamp of the last record
 taken from that line, ``last[j]`` (0 after a reset of the state domain),
 and for the engine as a whole the highest released timestamp ``released``.
@@ -51,13 +59,16 @@ other line ``j`` meets one of these:
 
 * line ``j`` has a head (which then has a larger key);
 * the watermark of line ``j`` is at or past ``t``;
-* the candidate has been a head for at least WATERMARK_TIMEOUT_US (or ``W``,
-  whichever is larger), measured on the state-domain microsecond count from
-  the cycle it became the head of line ``i``.
+* the candidate's packet has been readable for at least WATERMARK_TIMEOUT_US
+  (or ``W``, whichever is larger), measured on the state-domain microsecond
+  count from its stamp.
 
-The timeout is counted from the arrival of the held record, never from the
+The timeout is counted from the held record's own packet, never from the
 silent line's last record, so a quiet line that resumes within the timeout
-is not late.
+is not late. A record that waits behind others of its line has been
+counting all the while, so a live line keeps its rate while another line is
+silent, and no record is held by a silent line for more than one timeout
+after its packet became readable.
 
 A record with ``t < released`` is late: it is taken at once, with the LATE
 flag, whatever the other lines hold. Otherwise ``released`` becomes ``t``.
@@ -69,8 +80,9 @@ DUPLICATES, and does not pass it to the engine. Late copies are treated the
 same way.
 
 Every other update taken is counted in MESSAGES_IN and passed to the engine.
-Its hold field is the number of state_clk cycles from the cycle it became the
-head of its line to the cycle the engine accepted it.
+Its hold field is the number of state_clk cycles from its packet's stamp to
+the cycle the engine accepted it, saturating at 65,535. It therefore
+includes the wait behind earlier records of the same packet.
 
 Instrument state engine
 -----------------------

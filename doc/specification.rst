@@ -115,13 +115,27 @@ waited for the watermark timeout. While local time is valid, the
 watermark of a line is at least local time minus the merge window ``W``,
 so a silent line is passed after ``W`` without being declared dead.
 
-The watermark timeout is counted from the arrival of the held record at
-its line's head. It is never counted from the silent line's last record.
-A quiet venue that resumes inside the timeout is therefore not late. The
-timeout is at least ``W``, so with valid local time the ``W`` rule
-normally releases first. The timeout bounds the hold when local time is
-invalid, when it lags true time by more than the path delay of the held
-record, or when a line offset is wrong.
+The watermark timeout is counted from the time at which the held record's
+packet became readable in its reorder buffer. ``gmd_reorder`` stamps each
+packet with that time on the state clock and presents the stamp with every
+head record (``head_stamp``), and ``gmd_merger`` measures both the timeout
+and the ``hold`` field from it. The timeout is never counted from the
+silent line's last record, so a quiet venue that resumes inside the timeout
+is not late. Records queued behind others of their line count their wait
+from their own packet's arrival, so a live venue keeps its full rate while
+the other venue is silent and local time is invalid. Each of its records
+then leaves about one timeout after it arrived. The timeout is at least
+``W``, so with valid local time the ``W`` rule normally releases first. The
+timeout bounds the hold when local time is invalid, when it lags true time
+by more than the path delay of the held record, or when a line offset is
+wrong.
+
+The stamp is 39 bits wide, the microsecond count in bits 38:7 and the
+state_clk cycle within that microsecond (0 to 89) in bits 6:0. Both units
+derive the cycle from changes of the shared microsecond count, so the
+difference between a stamp and the merger's own time is exact in cycles.
+The hold saturates at 65,535 cycles (728 us) and would alias only after a
+wait of 2^32 us.
 
 A record older than the highest released timestamp is late. The merger
 passes it at once with the LATE flag, and the engine never releases it as
@@ -202,9 +216,10 @@ room adds to that.
 
 The margin is 96 records. A packet that does not fit is dropped whole and
 counted in OVERFLOW_DROPS, so a burst beyond this point throttles the line
-without splitting a packet. Note that the hold of a record that waits
-behind other records of its own line is not bounded by the watermark
-timeout (see Known issues).
+without splitting a packet. The table also holds while the other venue is
+silent with local time invalid, because every record then leaves one
+watermark timeout (140 us at reset) after its packet became readable, which
+is the first row.
 
 State engine
 ------------
@@ -441,13 +456,14 @@ records in ``runs/`` give the details.
      - 300
      - 16
      - 16 (1,024 x 288 as 1,024 x 18)
-     - 2,567 logic cells and 16 EBRs (``runs/reorder-ooc.md``)
+     - 4,604 logic cells and 18 EBRs, two of them the 64-entry descriptor
+       queue (``runs/reorder-ooc.md``)
    * - Merger
      - 1
      - 2,300
      - 0
      - 0
-     - 4,762 logic cells and no EBR (``runs/merge-ooc.md``)
+     - 4,945 logic cells and no EBR (``runs/merge-ooc.md``)
    * - State engine and SRAM PHY
      - 1
      - 6,500
@@ -477,19 +493,19 @@ records in ``runs/`` give the details.
      - 46,300 of 83,640 (55%)
      - 154 of 208
      - 129 fixed, 157 with the estimates for the rest
-     - 122 EBRs in the units run so far, 130 with the shard table
+     - 130 EBRs in the units run so far, 138 with the shard table
 
 The three EBRs of the gap-timer queue are inside the four that the budget
 carries above the estimate (158 of 208). The receive line uses no EBR and
-the infrastructure one, so the memory comes to about 130 EBRs once the
+the infrastructure one, so the memory comes to about 138 EBRs once the
 engine's shard table is counted. No multipliers are used. Venue
 Y's seconds are scaled to nanoseconds by shifts and adds. The reorder
 buffer is far above its estimate because of its resequencing state (16
-held packets with 32-bit compares and the table that frees space in ring
-order), about 9,100 cells more for four lines, and the merger doubles its
-estimate because it evaluates all four lines at once to meet 90 MHz. The
-receive line, the pool and the output path are below their estimates. The
-state engine has no run record yet.
+held packets with 32-bit compares and stamps, and the 256-entry table that
+frees space in ring order), about 17,200 cells more for four lines, and the
+merger doubles its estimate because it evaluates all four lines at once to
+meet 90 MHz. The receive line, the pool and the output path are below their
+estimates. The state engine has no run record yet.
 
 Clocks
 ------
@@ -665,7 +681,7 @@ receive pins to the first byte of its record at the transmit pins, less
 three waits that depend on traffic:
 
 * the merge hold, which is the record's ``hold`` field (state_clk cycles
-  from reaching the head of its reorder buffer to acceptance by the
+  from its packet's stamp in the reorder buffer to acceptance by the
   engine)
 * the pending wait of a deferred record, from its acceptance to its
   release
@@ -685,7 +701,7 @@ made of fixed pipeline stages and the frame header.
    * - FCS check and commit on rx_clk
      - 100 ns
      - none
-   * - Commit pointer into state_clk, head presented
+   * - Commit into state_clk, packet stamped
      - 80 ns
      - one state_clk cycle, 11.1 ns
    * - Merge hold quantized to state_clk cycles
@@ -720,11 +736,10 @@ least 1.56 us inside one packet, and it stays a known issue. The wait is
 therefore meant to be taken out with the merge hold. The A/B copy drop in
 the merger keeps the B copy off the SRAM, so the wait is not doubled.
 
-Note that ``hold`` counts from the cycle a record reaches the head of its
-reorder buffer, and the later messages of a packet spend most of this
-wait behind earlier ones, before they reach the head. Until erratum E2 is
-adopted, the latency of those messages less ``hold`` still contains the
-wait, and the long run reports it as such.
+The later messages of a packet spend most of this wait behind earlier
+ones, before they reach the head of the reorder buffer. ``hold`` counts
+from the packet's stamp, so it includes that part of the wait as well, and
+the latency less ``hold`` is the same for every message of the packet.
 
 The fixed release delay keeps the spread independent of the probe count. A
 key found at its home slot and one found after several probes leave the
@@ -1084,16 +1099,6 @@ Known issues
        included) is not met.
      - One 90 MHz SRAM at four beats a message serializes a packet, 1.56 us
        for 36 messages. See Latency.
-   * - The merge hold is measured from the head of the reorder buffer.
-     - The wait of a record behind earlier records of its own line is not
-       in ``hold``, so the engine wait of later messages in a packet stays
-       in the measured latency. While local time is invalid and one venue
-       is silent, each record of the other venue also waits a full
-       watermark timeout at the head, about 7,100 records/s a line, and the
-       reorder buffers overflow. The fix proposed is to stamp each packet
-       with the state-domain time at which it becomes readable and to count
-       both the hold and the watermark timeout from that stamp (erratum
-       E2).
    * - A gap-timer tag can alias after 8,192 updates in one gap timeout.
      - See Slot, pool word and timer entry.
    * - Flash fallback not tried on a board.
@@ -1122,11 +1127,15 @@ the items it lists. Each is marked where it applies, here or in *Interface*.
        ``gmd_spi_slave`` works this way.
    * - E2
      - Processing rules, Merge, and Data formats, record field ``hold``
+       and Unit interfaces
      - Hold and watermark timeout are counted from the cycle the record
        became the head of its line.
-     - Proposed, not adopted: count both from the state-domain time at
-       which the record's packet became readable. This needs a per-packet
-       stamp from ``gmd_reorder`` to ``gmd_merger``. See Known issues.
+     - Adopted: both are counted from the state-domain time at which the
+       record's packet became readable, which ``gmd_reorder`` passes to
+       ``gmd_merger`` on ``head_stamp`` (39 bits a line, see Merge).
+       *Processing rules* carries the change. The ``hold`` field and the
+       reorder-buffer interface in *Data formats and unit interfaces* still
+       read the old way, and this row rules for them.
    * - E3
      - Data formats, Register map, LIST_CAP, and Processing rules,
        Instrument state engine

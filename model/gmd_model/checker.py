@@ -161,7 +161,11 @@ def arrival_times(loaded, config):
 
 
 def check_hold(shards, loaded, findings):
-    """A dead or idle line holds the merge no longer than the watermark timeout."""
+    """A dead or idle line holds a record no longer than the watermark timeout.
+
+    The hold counts from the time the record's packet became readable, which is
+    at or after its arrival at the pins, so the bound is taken from the arrival.
+    """
     config = reference.Config()
     for address, data in loaded.config:
         config.write(address, data)
@@ -189,6 +193,7 @@ def check_hold(shards, loaded, findings):
             continue
         checked += 1
         # Records with smaller keys that arrived later may hold this one legitimately.
+        # Records ahead of it on its own line leave within the same bound.
         bound = timeout + max(0.0, latest - arrival) + reference.ARRIVAL_NS + \
             STALL_ALLOWANCE_NS + HOLD_ALLOWANCE_NS
         hold_ns = record.hold * formats.STATE_CYCLE_NS

@@ -13,7 +13,7 @@ from .formats import (FLAG_DEFERRED, FLAG_FIRST, FLAG_LATE, KIND_GAP, KIND_HEART
 from . import session as session_io
 
 # pipeline allowances, ns
-ARRIVAL_NS = 1200          # last FCS byte at the pins to the record at the reorder-buffer head
+ARRIVAL_NS = 1200          # last FCS byte at the pins to the packet readable in the reorder buffer
 ENGINE_NS = 500            # merger take to the first record written to the shard queue
 ENGINE_OP_NS = 4 * formats.STATE_CYCLE_NS
 ENGINE_RECORD_NS = 2 * formats.STATE_CYCLE_NS
@@ -62,7 +62,7 @@ class Violation:
 @dataclass
 class Head:
     record: Record
-    available: float
+    readable: float
     arrival: float
     venue: int
     packet_seq: int
@@ -189,7 +189,6 @@ class Model:
 
         # merge
         self.heads = [deque() for _ in range(LINES)]
-        self.head_since = [0.0] * LINES
         self.last = [0] * LINES
         self.last_update = [None] * LINES
         self.released = 0
@@ -415,10 +414,11 @@ class Model:
             self.read_out(line, heads, time_ns)
 
     def read_out(self, line, heads, time_ns):
+        # The packet is readable now: in sequence, released by a skip, or late.
         queue = self.heads[line]
         for head in heads:
+            head.readable = time_ns
             if not queue:
-                self.head_since[line] = time_ns
                 self.check_new_head(line, head, time_ns)
             queue.append(head)
 
@@ -490,7 +490,7 @@ class Model:
         blocking = self.blocking_lines(line, timestamp)
         if not blocking:
             return self.now, "heads"
-        by_timeout = self.head_since[line] + self.config.watermark_timeout_ns
+        by_timeout = head.readable + self.config.watermark_timeout_ns
         by_time = self.time_rule_at(timestamp)
         if by_time <= by_timeout:
             return max(self.now, by_time), "window"
@@ -537,7 +537,7 @@ class Model:
         other, candidate = best
         if candidate.record.timestamp < self.released:
             return
-        threshold = min(self.head_since[other] + self.config.watermark_timeout_ns,
+        threshold = min(candidate.readable + self.config.watermark_timeout_ns,
                         self.time_rule_at(candidate.record.timestamp))
         if 0 <= threshold - time_ns < GUARD_MERGE_NS:
             self.violation("merge pass", time_ns,
@@ -546,11 +546,8 @@ class Model:
 
     def take(self, time_ns, rule, line, head):
         queue = self.heads[line]
-        since = self.head_since[line]
         queue.popleft()
         self.reorder_used[line] -= 1
-        if queue:
-            self.head_since[line] = max(time_ns, queue[0].available)
         record = head.record
         if rule == "heartbeat":
             self.last[line] = record.timestamp
@@ -578,7 +575,7 @@ class Model:
             self.counters[f"LATE_{line}"] += 1
         else:
             self.released = record.timestamp
-        hold = int(round((time_ns - since) / formats.STATE_CYCLE_NS))
+        hold = int(round((time_ns - head.readable) / formats.STATE_CYCLE_NS))
         self.last_update[line] = record
         record = replace(record, flags=FLAG_LATE if late else 0, hold=min(hold, 0xFFFF))
         self.engine_message(time_ns, record, head)

@@ -8,6 +8,7 @@ module gmd_merger
 
   input  logic [LINES-1:0]  head_valid,
   input  record_t           head [LINES],
+  input  logic [38:0]       head_stamp [LINES],
   output logic [LINES-1:0]  head_pop,
 
   output logic              out_valid,
@@ -65,56 +66,38 @@ module gmd_merger
   logic [LINES-1:0]    last_key_valid;
   logic [63:0]         released;
 
-  // Head arrival, hold and age
-  logic [LINES-1:0]    valid_before;
-  logic [LINES-1:0]    popped_before;
-  logic [LINES-1:0]    new_head;
-  logic [31:0]         wait_left_us [LINES];
-  logic [15:0]         hold_cycles [LINES];
-  logic                us_previous;
-  logic                us_tick;
+  // State-domain time as {us_count, cycle within the microsecond}
+  //
+  // The reorder buffers derive the cycle the same way from the same count,
+  // so a head stamp and this time differ by exactly the cycles elapsed. The
+  // microsecond counter shares rst, so the cycle is preset to 127 and reads
+  // 0 in the first cycle after reset, in step with the counter's prescaler.
+  logic [31:0]         us_previous;
+  logic [6:0]          phase;
+  logic [6:0]          phase_now;
 
-  assign new_head = head_valid & (~valid_before | popped_before);
-  assign us_tick = (us_count[0] != us_previous);
+  assign phase_now = (us_count != us_previous) ? 7'd0 : phase + 1'b1;
 
-  // Count the timeout down from the cycle a record becomes the head, one
-  // step for every change of the microsecond count
   always_ff @(posedge clk) begin
-    valid_before <= head_valid;
-    popped_before <= head_pop;
-    us_previous <= us_count[0];
-
-    for (int i = 0; i < LINES; i++) begin
-      if (new_head[i])
-        wait_left_us[i] <= timeout_limit_us;
-      else if (us_tick && wait_left_us[i] != '0)
-        wait_left_us[i] <= wait_left_us[i] - 1'b1;
-
-      if (new_head[i])
-        hold_cycles[i] <= 16'd1;
-      else if (hold_cycles[i] != 16'hFFFF)
-        hold_cycles[i] <= hold_cycles[i] + 1'b1;
-    end
-
-    if (rst) begin
-      valid_before <= '0;
-      popped_before <= '0;
-      for (int i = 0; i < LINES; i++) begin
-        wait_left_us[i] <= '0;
-        hold_cycles[i] <= '0;
-      end
-    end
+    us_previous <= us_count;
+    phase <= phase_now;
+    if (rst)
+      phase <= 7'h7F;
   end
 
-  // Stage 1, snapshot the head keys
+  // Stage 1, snapshot the head keys and the age of each head's packet
   logic [LINES-1:0]    snapshot_valid;
   logic [LINES-1:0]    snapshot_heartbeat;
   key_t                snapshot_key [LINES];
+  logic [31:0]         age_us [LINES];
+  logic [7:0]          age_phase [LINES];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LINES; i++) begin
       snapshot_key[i] <= record_key(head[i]);
       snapshot_heartbeat[i] <= is_heartbeat(head[i]);
+      age_us[i] <= us_count - head_stamp[i][38:7];
+      age_phase[i] <= {1'b0, phase_now} - {1'b0, head_stamp[i][6:0]};
     end
     snapshot_valid <= rst ? '0 : head_valid;
   end
@@ -129,6 +112,7 @@ module gmd_merger
   logic [LINES-1:0]    stage_late;
   logic [LINES-1:0]    stage_copy;
   logic [LINES-1:0]    stage_passes;
+  logic [LINES-1:0]    stage_timed_out;
 
   always_ff @(posedge clk) begin
     stage_valid <= rst ? '0 : snapshot_valid;
@@ -156,8 +140,38 @@ module gmd_merger
 
       stage_late[i] <= (time_i < released);
       stage_copy[i] <= last_key_valid[i ^ 1] && (snapshot_key[i] == last_key[i ^ 1]);
-      stage_passes[i] <= !blocked || (window_floor_valid && window_floor >= time_i) ||
-                         (wait_left_us[i] == '0);
+      stage_passes[i] <= !blocked || (window_floor_valid && window_floor >= time_i);
+
+      // Keep the timeout in its own flag, next to its compare
+      stage_timed_out[i] <= age_us[i] >= timeout_limit_us;
+    end
+  end
+
+  // Convert each head's age to cycles for its hold, in two steps
+  //
+  // The sum is 18-bit two's complement because the cycle difference can be
+  // negative, and HOLD_LEAD adds the cycles from the stage 1 sample to the
+  // first cycle the engine can accept the record.
+  localparam int HOLD_LEAD = 4;
+
+  logic [17:0]         hold_upper [LINES];
+  logic [17:0]         hold_lower [LINES];
+  logic [LINES-1:0]    hold_long;
+  logic [17:0]         hold_sum [LINES];
+  logic [15:0]         hold_line [LINES];
+
+  always_comb begin
+    for (int i = 0; i < LINES; i++)
+      hold_sum[i] = hold_upper[i] + hold_lower[i];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LINES; i++) begin
+      hold_upper[i] <= (18'(age_us[i][9:0]) << 6) + (18'(age_us[i][9:0]) << 4);
+      hold_lower[i] <= (18'(age_us[i][9:0]) << 3) + (18'(age_us[i][9:0]) << 1) +
+                       {{10{age_phase[i][7]}}, age_phase[i]} + 18'(HOLD_LEAD);
+      hold_long[i] <= age_us[i][31:10] != '0;
+      hold_line[i] <= (hold_long[i] || hold_sum[i][16]) ? 16'hFFFF : hold_sum[i][15:0];
     end
   end
 
@@ -190,7 +204,7 @@ module gmd_merger
       for (int k = 0; k < LINES; k++)
         if (stage_valid[k] && !key_before[i][k])
           candidate[i] = 1'b0;
-      eligible[i] = stage_copy[i] || (out_free && (stage_late[i] || stage_passes[i]));
+      eligible[i] = stage_copy[i] || (out_free && (stage_late[i] || stage_passes[i] || stage_timed_out[i]));
     end
   end
 
@@ -310,7 +324,7 @@ module gmd_merger
     if (take && forward) begin
       out_record <= taken;
       out_record.flags[FLAG_LATE] <= (take_kind == TAKE_LATE);
-      out_record.hold <= (hold_cycles[take_line] == 16'hFFFF) ? 16'hFFFF : hold_cycles[take_line] + 1'b1;
+      out_record.hold <= hold_line[take_line];
     end else if (out_valid && !out_ready && out_record.hold != 16'hFFFF) begin
       out_record.hold <= out_record.hold + 1'b1;
     end

@@ -20,6 +20,7 @@ module gmd_reorder
   input  logic [31:0] reorder_timeout_us,
   output logic head_valid,
   output record_t head,
+  output logic [38:0] head_stamp,
   input  logic head_pop,
   output logic skip_valid,
   output logic [31:0] skip_amount,
@@ -36,6 +37,16 @@ module gmd_reorder
 
   typedef logic [ADDR_BITS:0] pointer_t;
   typedef logic [COUNT_BITS-1:0] count_t;
+
+  // State-domain time, the microsecond count above the cycle within it
+  typedef struct packed {
+    logic [31:0] us;
+    logic [6:0] cycle;
+  } stamp_t;
+
+  function automatic logic stamp_before(input stamp_t a, input stamp_t b);
+    return (a.us != b.us) ? seq_less(a.us, b.us) : (a.cycle < b.cycle);
+  endfunction
 
   typedef struct packed {
     logic [31:0] seq;
@@ -77,6 +88,10 @@ module gmd_reorder
   logic read_flushing;
   logic flush_hold;
 
+  localparam int QUEUE_COUNT_BITS = $clog2(DESCRIPTOR_DEPTH) + 1;
+
+  logic [QUEUE_COUNT_BITS-1:0] descriptor_used;
+
   /* verilator lint_off PINCONNECTEMPTY */
   gmd_gray_queue #(.WIDTH(DESCRIPTOR_BITS), .DEPTH(DESCRIPTOR_DEPTH)) descriptor_queue (
     .power_on_rst,
@@ -85,7 +100,7 @@ module gmd_reorder
     .wr_used(), .wr_free(), .wr_open(write_open),
     .rd_clk, .rd_rst,
     .rd_valid(descriptor_valid), .rd_ready(descriptor_pop), .rd_data(descriptor_out),
-    .rd_used(), .rd_free(), .rd_open(read_open),
+    .rd_used(descriptor_used), .rd_free(), .rd_open(read_open),
     .rd_flushing(read_flushing), .rd_flush_hold(flush_hold)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -144,9 +159,16 @@ module gmd_reorder
     if (write_record) memory[write_pointer[ADDR_BITS-1:0]] <= record;
   end
 
-  // Commit a good packet whole, or rewind
+  // Commit a good packet whole, or rewind. The incremented pointer is
+  // selected rather than added with write_record as carry, to keep the
+  // write decision off the carry chain.
   logic packet_fits;
   count_t final_count;
+  pointer_t write_pointer_next;
+  pointer_t write_pointer_end;
+
+  assign write_pointer_next = write_pointer + 1'b1;
+  assign write_pointer_end = write_record ? write_pointer_next : write_pointer;
 
   assign final_count = record_count + count_t'(write_record);
   assign packet_fits = !dropping && !no_room;
@@ -175,8 +197,8 @@ module gmd_reorder
         dropping <= 1'b0;
         cut <= 1'b0;
         if (descriptor_push && descriptor_ready) begin
-          write_pointer <= write_pointer + pointer_t'(write_record);
-          commit_pointer <= write_pointer + pointer_t'(write_record);
+          write_pointer <= write_pointer_end;
+          commit_pointer <= write_pointer_end;
         end else begin
           write_pointer <= commit_pointer;
         end
@@ -186,7 +208,7 @@ module gmd_reorder
         cut <= cut_now;
       end else begin
         if (write_record) begin
-          write_pointer <= write_pointer + 1'b1;
+          write_pointer <= write_pointer_next;
           record_count <= record_count + 1'b1;
         end
         if (no_room) dropping <= 1'b1;
@@ -203,6 +225,65 @@ module gmd_reorder
     .clk(rd_clk), .rst(rd_init), .d(commit_pointer), .q(commit_at_rd)
   );
 
+  // Derive the cycle within the microsecond as the merger does. The state
+  // reset also clears the microsecond counter, so the cycle is preset to 127
+  // and reads 0 in the first cycle after it.
+  logic [31:0] us_previous;
+  logic [6:0] phase;
+  stamp_t now_stamp;
+
+  assign now_stamp.us = us_count;
+  assign now_stamp.cycle = (us_count != us_previous) ? 7'd0 : phase + 1'b1;
+
+  always_ff @(posedge rd_clk or posedge rd_init) begin
+    if (rd_init) begin
+      us_previous <= '0;
+      phase <= 7'h7F;
+    end else begin
+      us_previous <= us_count;
+      phase <= rd_rst ? 7'h7F : now_stamp.cycle;
+    end
+  end
+
+  // Stamp each descriptor when it becomes visible on this side. The queue's
+  // fill count plus the descriptors taken gives the arrivals, and the stamps
+  // wait in a small memory beside the queue.
+  logic [QUEUE_COUNT_BITS-1:0] arrived_count;
+  logic [QUEUE_COUNT_BITS-1:0] stamped_count;
+  logic [QUEUE_COUNT_BITS-1:0] taken_count;
+  stamp_t arrival_stamp [DESCRIPTOR_DEPTH];
+  stamp_t descriptor_stamp;
+  logic stamp_write;
+
+  assign stamp_write = read_open && stamped_count != arrived_count;
+  assign descriptor_stamp = arrival_stamp[taken_count[QUEUE_COUNT_BITS-2:0]];
+
+  always_ff @(posedge rd_clk) begin
+    if (stamp_write) arrival_stamp[stamped_count[QUEUE_COUNT_BITS-2:0]] <= now_stamp;
+  end
+
+  always_ff @(posedge rd_clk or posedge rd_init) begin
+    if (rd_init) begin
+      arrived_count <= '0;
+      stamped_count <= '0;
+      taken_count <= '0;
+    end else if (!read_open) begin
+      arrived_count <= '0;
+      stamped_count <= '0;
+      taken_count <= '0;
+    end else begin
+      arrived_count <= taken_count + descriptor_used;
+      if (stamp_write) stamped_count <= stamped_count + 1'b1;
+      if (descriptor_pop) taken_count <= taken_count + 1'b1;
+    end
+  end
+
+  // Copy the queue output into fabric registers first, because the block
+  // RAM output is too slow to feed the sequence compares directly
+  descriptor_t descriptor_copy;
+
+  always_ff @(posedge rd_clk) descriptor_copy <= descriptor_out;
+
   // Expected packet sequence
   logic learned;
   logic [31:0] expected;
@@ -215,6 +296,18 @@ module gmd_reorder
   count_t held_count [HELD];
   logic [ORDER_BITS-1:0] held_order [HELD];
   logic [31:0] held_deadline [HELD];
+  stamp_t held_stamp [HELD];
+
+  // Readable time of the packet being read, the later of its arrival and
+  // the time its sequence came up
+  stamp_t read_arrival;
+  stamp_t read_floor;
+  logic read_floor_use;
+  stamp_t read_stamp;
+  stamp_t sequence_stamp;
+  logic sequence_advanced;
+
+  assign read_stamp = (read_floor_use && stamp_before(read_arrival, read_floor)) ? read_floor : read_arrival;
 
   // Packets in arrival order, for freeing space in ring order
   logic [ORDER_BITS:0] order_head;
@@ -241,6 +334,17 @@ module gmd_reorder
   pointer_t free_pointer;
   pointer_t free_target;
 
+  // Read the done flag of the oldest packet a clock early. The copy is stale
+  // for one clock after the oldest packet is freed and after a descriptor is
+  // taken, which may reuse its entry, so no packet is freed in those clocks.
+  logic head_done;
+  logic free_wait;
+  logic free_now;
+
+  always_ff @(posedge rd_clk) head_done <= order_done[order_head[ORDER_BITS-1:0]];
+
+  assign free_now = order_head != order_tail && head_done && !free_wait;
+
   assign reader_idle = read_remaining == '0;
 
   // Derive the decision flags in two registered steps. Every decision
@@ -257,6 +361,7 @@ module gmd_reorder
   logic arrival_in_order;
   logic arrival_late;
   logic descriptor_steady;
+  logic descriptor_settled;
   logic [HELD_BITS-1:0] check_index;
   logic [HELD_BITS-1:0] expired_index;
   logic expired;
@@ -282,9 +387,10 @@ module gmd_reorder
     end
 
     order_full <= order_tail - order_head == (ORDER_BITS + 1)'(ORDER_DEPTH);
-    arrival_in_order <= !learned || descriptor_out.seq == expected;
-    arrival_late <= learned && seq_less(descriptor_out.seq, expected);
+    arrival_in_order <= !learned || descriptor_copy.seq == expected;
+    arrival_late <= learned && seq_less(descriptor_copy.seq, expected);
     descriptor_steady <= descriptor_valid && !descriptor_pop;
+    descriptor_settled <= descriptor_steady && !descriptor_pop && stamped_count != taken_count;
 
     // Check one held packet a clock against its deadline, oldest or not,
     // because any expired packet means the oldest one has expired too. The
@@ -308,8 +414,19 @@ module gmd_reorder
 
   assign select_held = read_open && quiet && !scanning && !scan_finish && reader_idle && any_takeable;
   assign start_scan = read_open && quiet && !scanning && !scan_finish && !any_takeable && skip_due;
-  assign arrival_ok = read_open && quiet && !scanning && !scan_finish && !any_takeable && !skip_due &&
-                      descriptor_valid && descriptor_steady && !order_full;
+
+  // Settle an arrival one clock ahead, to keep the queue's read pointer off
+  // the decision logic. Only a skip that falls due can overtake it, because
+  // the other flags move only with an action.
+  logic arrival_go;
+
+  always_ff @(posedge rd_clk or posedge rd_init) begin
+    if (rd_init) arrival_go <= 1'b0;
+    else arrival_go <= read_open && quiet && !action && !scanning && !scan_finish && !any_takeable &&
+                       descriptor_valid && descriptor_settled && !order_full;
+  end
+
+  assign arrival_ok = arrival_go && read_open && !skip_due && descriptor_valid;
   assign arrival_read = arrival_ok && reader_idle && (arrival_in_order || arrival_late);
   assign arrival_hold = arrival_ok && !arrival_in_order && !arrival_late && !all_valid;
   assign descriptor_pop = arrival_read || arrival_hold;
@@ -322,20 +439,27 @@ module gmd_reorder
 
   always_ff @(posedge rd_clk) begin
     if (fetch) head <= memory[read_pointer[ADDR_BITS-1:0]];
+    if (fetch) head_stamp <= read_stamp;
   end
 
   // Write the packet tables, which need no reset
   always_ff @(posedge rd_clk) begin
     if (descriptor_pop) begin
-      order_end[order_tail[ORDER_BITS-1:0]] <= descriptor_out.start + pointer_t'(descriptor_out.count);
+      order_end[order_tail[ORDER_BITS-1:0]] <= descriptor_copy.start + pointer_t'(descriptor_copy.count);
     end
     if (arrival_hold) begin
-      held_seq[free_slot] <= descriptor_out.seq;
-      held_start[free_slot] <= descriptor_out.start;
-      held_count[free_slot] <= descriptor_out.count;
+      held_seq[free_slot] <= descriptor_copy.seq;
+      held_start[free_slot] <= descriptor_copy.start;
+      held_count[free_slot] <= descriptor_copy.count;
       held_order[free_slot] <= order_tail[ORDER_BITS-1:0];
       held_deadline[free_slot] <= deadline_now;
+      held_stamp[free_slot] <= descriptor_stamp;
     end
+
+    // Note the arrival and the sequence time of a packet as it is taken
+    if (arrival_read) read_arrival <= descriptor_stamp;
+    if (select_held) read_arrival <= held_stamp[select_index];
+    if (arrival_read || select_held) read_floor <= sequence_stamp;
   end
 
   // Run the resequencing state
@@ -348,6 +472,7 @@ module gmd_reorder
       order_head <= '0;
       order_tail <= '0;
       order_done <= '0;
+      free_wait <= 1'b1;
       read_pointer <= '0;
       read_remaining <= '0;
       read_order <= '0;
@@ -366,9 +491,17 @@ module gmd_reorder
       free_pointer <= '0;
       free_gray <= '0;
       free_target <= '0;
+      read_floor_use <= 1'b0;
+      sequence_stamp <= '0;
+      sequence_advanced <= 1'b0;
     end else begin
       skip_valid <= 1'b0;
       check_index <= check_index + 1'b1;
+
+      // Carry the readable time of an in-sequence packet to the next one
+      sequence_advanced <= (arrival_read && arrival_in_order) ||
+                           (select_held && !held_ready[select_index]);
+      if (sequence_advanced) sequence_stamp <= read_stamp;
 
       if (!read_open) begin
         learned <= 1'b0;
@@ -376,6 +509,7 @@ module gmd_reorder
         held_ready <= '0;
         order_head <= '0;
         order_tail <= '0;
+        free_wait <= 1'b1;
         read_remaining <= '0;
         scanning <= 1'b0;
         scan_finish <= 1'b0;
@@ -403,6 +537,7 @@ module gmd_reorder
           read_pointer <= held_start[select_index];
           read_remaining <= held_count[select_index];
           read_order <= held_order[select_index];
+          read_floor_use <= 1'b1;
           if (held_count[select_index] == '0) order_done[held_order[select_index]] <= 1'b1;
           if (held_ready[select_index]) begin
             held_ready[select_index] <= 1'b0;
@@ -419,13 +554,14 @@ module gmd_reorder
         end
 
         if (arrival_read) begin
-          read_pointer <= descriptor_out.start;
-          read_remaining <= descriptor_out.count;
+          read_pointer <= descriptor_copy.start;
+          read_remaining <= descriptor_copy.count;
           read_order <= order_tail[ORDER_BITS-1:0];
-          if (descriptor_out.count == '0) order_done[order_tail[ORDER_BITS-1:0]] <= 1'b1;
+          read_floor_use <= learned && arrival_in_order;
+          if (descriptor_copy.count == '0) order_done[order_tail[ORDER_BITS-1:0]] <= 1'b1;
           if (arrival_in_order) begin
             learned <= 1'b1;
-            expected <= descriptor_out.seq + 1'b1;
+            expected <= descriptor_copy.seq + 1'b1;
           end
         end
 
@@ -464,11 +600,13 @@ module gmd_reorder
             expected <= scan_lowest;
             skip_valid <= 1'b1;
             skip_amount <= scan_lowest - expected;
+            sequence_stamp <= now_stamp;
           end
         end
 
         // Free packets that have been read, in arrival order
-        if (order_head != order_tail && order_done[order_head[ORDER_BITS-1:0]]) begin
+        free_wait <= free_now || descriptor_pop;
+        if (free_now) begin
           free_target <= order_end[order_head[ORDER_BITS-1:0]];
           order_head <= order_head + 1'b1;
         end

@@ -217,6 +217,7 @@ module gmd_top
   // receive lines
   logic [LINES-1:0] head_valid, head_pop;
   record_t head [LINES];
+  logic [38:0] head_stamp [LINES];
   logic [LINES-1:0] skip_valid;
   logic [LINES-1:0][31:0] skip_amount;
 
@@ -292,6 +293,7 @@ module gmd_top
       .reorder_timeout_us(state_config.reorder_timeout_us),
       .head_valid(head_valid[line]),
       .head(head[line]),
+      .head_stamp(head_stamp[line]),
       .head_pop(head_pop[line]),
       .skip_valid(skip_valid[line]),
       .skip_amount(skip_amount[line]),
@@ -334,6 +336,7 @@ module gmd_top
     .rst(state_rst),
     .head_valid(head_valid),
     .head(head),
+    .head_stamp(head_stamp),
     .head_pop(head_pop),
     .out_valid(merged_valid),
     .out_ready(merged_ready),

@@ -10,7 +10,7 @@ module tb_merger;
 
   typedef struct {
     record_t record;
-    longint  head_cycle;
+    longint  ready_cycle;
     bit      late;
   } expected_t;
 
@@ -25,6 +25,7 @@ module tb_merger;
 
   logic [LINES-1:0] head_valid;
   record_t          head [LINES];
+  logic [38:0]      head_stamp [LINES];
   logic [LINES-1:0] head_pop;
   logic             out_valid;
   logic             out_ready;
@@ -54,7 +55,11 @@ module tb_merger;
   logic [63:0] model_released;
 
   // Time
+  //
+  // The microsecond count restarts with every reset, as the state-domain
+  // counter does, so the merger's cycle within the microsecond stays in step.
   longint cycle = 0;
+  longint epoch_cycle = 0;
   longint local_valid_since = -1;
   longint local_invalid_since = 0;
   bit     local_valid_setting = 1'b0;
@@ -66,7 +71,11 @@ module tb_merger;
   endfunction
 
   function automatic logic [31:0] us_at(longint at_cycle);
-    return US_BASE + 32'(at_cycle / 90);
+    return US_BASE + 32'((at_cycle - epoch_cycle) / 90);
+  endfunction
+
+  function automatic logic [38:0] stamp_at(longint at_cycle);
+    return {us_at(at_cycle), 7'((at_cycle - epoch_cycle) % 90)};
   endfunction
 
   // Results
@@ -82,16 +91,20 @@ module tb_merger;
   int seen_heartbeat [LINES];
   int seen_late [LINES];
   longint max_hold = 0;
+  int     max_backlog = 0;
   longint min_hold = 64'h7FFF_FFFF_FFFF_FFFF;
   longint last_pop_cycle = 0;
   int     max_busy_gap = 0;
   bit     all_heads_since_pop = 1'b0;
   logic [63:0] last_out_time = 0;
 
+  int case_failures = 0;
+
   task automatic fail(string message);
-    if (failures < 25)
+    if (case_failures < 12)
       $display("FAIL at cycle %0d: %s", cycle, message);
     failures++;
+    case_failures++;
   endtask
 
   function automatic logic [103:0] key_of(record_t r);
@@ -122,6 +135,7 @@ module tb_merger;
   // Sample at the falling edge, change inputs just after the rising edge
   always begin
     logic [LINES-1:0] pops;
+    bit in_reset;
     @(negedge clk);
     pops = head_pop & head_valid;
 
@@ -146,7 +160,7 @@ module tb_merger;
           longint hold;
           want = expected_out.pop_front();
           got = out_record;
-          hold = cycle - want.head_cycle;
+          hold = cycle - want.ready_cycle;
           if (hold > 65535)
             hold = 65535;
           if (got.flags[FLAG_LATE] !== want.late)
@@ -190,8 +204,11 @@ module tb_merger;
     end
 
     @(posedge clk);
+    in_reset = rst;
     #1;
     cycle++;
+    if (in_reset)
+      epoch_cycle = cycle;
 
     // Move the queues
     for (int i = 0; i < LINES; i++) begin
@@ -220,6 +237,20 @@ module tb_merger;
         headless_since[i] = cycle;
       head_valid[i] = valid;
       head[i] = valid ? line_queue[i][0].record : record_t'('x);
+      head_stamp[i] = valid ? stamp_at(line_queue[i][0].ready_cycle) : 39'('x);
+    end
+
+    // Track the records waiting on each line
+    for (int i = 0; i < LINES; i++) begin
+      int ready;
+      ready = 0;
+      foreach (line_queue[i][n]) begin
+        if (line_queue[i][n].ready_cycle > cycle)
+          break;
+        ready++;
+      end
+      if (ready > max_backlog)
+        max_backlog = ready;
     end
   endtask
 
@@ -254,7 +285,7 @@ module tb_merger;
       end
       expected_late[i]++;
       r.hold = '0;
-      expected_out.push_back('{record: r, head_cycle: head_since[i], late: 1'b1});
+      expected_out.push_back('{record: r, ready_cycle: line_queue[i][0].ready_cycle, late: 1'b1});
     end else begin
       // A settled head with a smaller key must not be passed
       for (int k = 0; k < LINES; k++)
@@ -263,9 +294,10 @@ module tb_merger;
             (key_of(head[k]) < key || (key_of(head[k]) == key && k < i)))
           fail($sformatf("line %0d taken before line %0d with a smaller key", i, k));
 
-      // A settled headless line must have released the candidate
+      // A settled headless line must have held the candidate until its own
+      // packet had been readable for the timeout
       limit_us = (merge_window_us > watermark_timeout_us) ? {32'h0, merge_window_us} : {32'h0, watermark_timeout_us};
-      age_us = {32'h0, 32'(us_count - us_at(head_since[i]))};
+      age_us = {32'h0, 32'(us_count - us_at(line_queue[i][0].ready_cycle))};
       floor_passed = local_time_valid && local_valid_since >= 0 && cycle - local_valid_since >= 8 &&
                      (local_time_ns - 64'(merge_window_us) * 1000 >= t);
       for (int j = 0; j < LINES; j++)
@@ -276,7 +308,7 @@ module tb_merger;
 
       model_released = t;
       r.hold = '0;
-      expected_out.push_back('{record: r, head_cycle: head_since[i], late: 1'b0});
+      expected_out.push_back('{record: r, ready_cycle: line_queue[i][0].ready_cycle, late: 1'b0});
       forwarded++;
     end
     model_last_key[i] = key;
@@ -319,11 +351,13 @@ module tb_merger;
 
   task automatic report(string what);
     check_counts(what);
-    $display("  %s: in %0d, duplicates %0d, heartbeats %0d, late %0d, out %0d, hold %0d to %0d cycles",
+    $display("  %s: in %0d, duplicates %0d, heartbeats %0d, late %0d, out %0d, hold %0d to %0d cycles, %0d failures",
              what, total(seen_in), total(seen_dup), total(seen_heartbeat), total(seen_late), accepted,
-             min_hold, max_hold);
+             min_hold, max_hold, case_failures);
+    case_failures = 0;
     min_hold = 64'h7FFF_FFFF_FFFF_FFFF;
     max_hold = 0;
+    max_backlog = 0;
     clear_counts();
   endtask
 
@@ -367,6 +401,8 @@ module tb_merger;
     rst = 1'b0;
     clear_model();
     expected_out.delete();
+    @(posedge clk);
+    #2;
   endtask
 
   // A/B packets of one venue with random arrival skew
@@ -433,6 +469,8 @@ module tb_merger;
     wait_cycles(5);
     #1;
     rst = 1'b0;
+    @(posedge clk);
+    #2;
 
     // Ordering and copies, every line fed from the start
     $display("case 1: ordering across four lines, A/B copies, full take rate");
@@ -503,10 +541,11 @@ module tb_merger;
                           32'(9500 + n), 8'd0), start);
     end
     wait_drained(100_000, "case 4");
-    // The timeout is counted in whole microseconds, so it can end up to 1 us early
+    // The timeout is counted in whole microseconds, so it can end up to 1 us
+    // early. Every record shares one stamp, so all eight leave together.
     if (min_hold < 29 * 90)
       fail($sformatf("case 4: a record left after %0d cycles, before the 30 us timeout", min_hold));
-    if (max_hold > 31 * 90 + 20)
+    if (max_hold > 31 * 90 + 60)
       fail($sformatf("case 4: a record waited %0d cycles, past the 30 us timeout", max_hold));
     report("case 4");
 
@@ -564,6 +603,8 @@ module tb_merger;
     wait_drained(30_000, "case 7 invalid");
     if (min_hold < 39 * 90)
       fail($sformatf("case 7: left after %0d cycles with local time invalid", min_hold));
+    if (max_hold > 41 * 90 + 40)
+      fail($sformatf("case 7: held %0d cycles, past the 40 us timeout", max_hold));
     report("case 7 invalid");
 
     // Reset in mid-traffic
@@ -620,6 +661,36 @@ module tb_merger;
     wait_drained(400_000, "case 9");
     report("case 9");
     ready_percent = 100;
+
+    // Venue Y dead and local time invalid, venue X at 8 M messages/s. Each
+    // record must leave one timeout after its packet became readable, so
+    // venue X keeps its rate and its backlog stays at one timeout of traffic.
+    $display("case 10: venue Y dead, local time invalid, venue X at 8 M messages/s");
+    reset_dut();
+    local_valid_setting = 1'b0;
+    merge_window_us = 32'd20;
+    watermark_timeout_us = 32'd30;
+    wait_cycles(20);
+    start = cycle;
+    for (int p = 0; p < 800; p++) begin
+      longint at;
+      at = start + 45 * p;
+      for (int m = 0; m < 4; m++) begin
+        logic [63:0] stamp;
+        stamp = TIME_BASE_NS + 64'd10_000_000_000 + 64'(p * 500 + m * 100);
+        push(0, make_record(0, KIND_UPDATE, stamp, 32'(30_000 + p), 8'(m)), at);
+        push(1, make_record(1, KIND_UPDATE, stamp, 32'(30_000 + p), 8'(m)), at + 20);
+      end
+    end
+    wait_drained(45 * 800 + 40 * 90, "case 10");
+    if (min_hold < 29 * 90)
+      fail($sformatf("case 10: a record left after %0d cycles, before the 30 us timeout", min_hold));
+    if (max_hold > 31 * 90 + 100)
+      fail($sformatf("case 10: a record waited %0d cycles, past the 30 us timeout", max_hold));
+    if (max_backlog > 31 * 2 * 4 + 16)
+      fail($sformatf("case 10: %0d records waiting on a line, more than one timeout of traffic", max_backlog));
+    $display("  largest backlog on a line: %0d records", max_backlog);
+    report("case 10");
 
     $display("merger: %0d forwarded, %0d accepted, %0d failures", forwarded, accepted, failures);
     if (failures == 0)

@@ -12,6 +12,7 @@ module tb_merger_x;
 
   logic [LINES-1:0] head_valid;
   record_t          head [LINES];
+  logic [38:0]      head_stamp [LINES];
   logic [LINES-1:0] head_pop;
   logic             out_valid;
   logic             out_ready;
@@ -27,7 +28,8 @@ module tb_merger_x;
   logic [LINES-1:0] count_late;
 
   gmd_merger dut (
-    .clk(clk), .rst(rst), .head_valid(head_valid), .head(head), .head_pop(head_pop),
+    .clk(clk), .rst(rst), .head_valid(head_valid), .head(head), .head_stamp(head_stamp),
+    .head_pop(head_pop),
     .out_valid(out_valid), .out_ready(out_ready), .out_record(out_record),
     .local_time_ns(local_time_ns), .local_time_valid(local_time_valid), .us_count(us_count),
     .merge_window_us(merge_window_us), .watermark_timeout_us(watermark_timeout_us),
@@ -65,6 +67,7 @@ module tb_merger_x;
         sent[i] = sent[i] + 1;
       head_valid[i] = !rst && sent[i] < ((i == 0) ? 40 : 1);
       head[i] = head_valid[i] ? line_record(i, sent[i]) : 'x;
+      head_stamp[i] = head_valid[i] ? {us_count, 7'(cycle % 90)} : 'x;
     end
   end
 
@@ -100,8 +103,10 @@ module tb_merger_x;
     us_count = 'x;
     merge_window_us = 32'd20;
     watermark_timeout_us = 32'd30;
-    for (int i = 0; i < LINES; i++)
+    for (int i = 0; i < LINES; i++) begin
       head[i] = 'x;
+      head_stamp[i] = 'x;
+    end
 
     $display("reset with unknown inputs");
     repeat (6) @(posedge clk);

@@ -32,17 +32,20 @@ for seed in "${seeds[@]}"; do
 done
 wait
 
-# Summarize, failing on a missing figure as on a missed target
+# Summarize from the routed figures, the last of each clock, failing on a
+# missing figure as on a missed target
 failed=0
 printf '%-6s %-12s %-12s %s\n' seed wr_clk rd_clk result
 for seed in "${seeds[@]}"; do
   log=$build/pnr_$seed.log
-  wr=$(grep -oP "Max frequency for clock 'wr_clk': \K[0-9.]+" "$log" | tail -1)
-  rd=$(grep -oP "Max frequency for clock 'rd_clk': \K[0-9.]+" "$log" | tail -1)
+  wr_line=$(grep "Max frequency for clock 'wr_clk'" "$log" 2>/dev/null | tail -1)
+  rd_line=$(grep "Max frequency for clock 'rd_clk'" "$log" 2>/dev/null | tail -1)
+  wr=$(echo "$wr_line" | grep -oP "'wr_clk': \K[0-9.]+")
+  rd=$(echo "$rd_line" | grep -oP "'rd_clk': \K[0-9.]+")
   if [ -z "$wr" ] || [ -z "$rd" ]; then
     result="no timing report"
     failed=$((failed + 1))
-  elif grep -q "FAIL at" "$log"; then
+  elif ! echo "$wr_line" | grep -q "PASS at" || ! echo "$rd_line" | grep -q "PASS at"; then
     result=fail
     failed=$((failed + 1))
   else

@@ -13,6 +13,8 @@ build() {
   local dir=$1
   shift
   echo "building $dir"
+  # Start clean, because a precompiled header left by an earlier source can break the build
+  rm -rf "${build:?}/$dir"
   if ! verilator "${flags[@]}" -Mdir "$build/$dir" -o sim "$@" > "$build/$dir.build.log" 2>&1; then
     tail -20 "$build/$dir.build.log"
     echo "FAIL  build $dir"
@@ -89,6 +91,35 @@ elif build mutant_sim "${sources[@]}" "$mutant/gmd_reorder.sv" tb/unit/reorder/t
     failed=$((failed + 1))
   fi
 fi
+
+# Plant the stamp of the old rule (the time a packet is taken for reading)
+# and a stamp that ignores the packet before, which the stamp checks must catch
+plant() {
+  local name=$1 pattern=$2 what=$3
+  local dir=$build/$name
+  mkdir -p "$dir"
+  sed "$pattern" rtl/reorder/gmd_reorder.sv > "$dir/gmd_reorder.sv"
+  if cmp -s rtl/reorder/gmd_reorder.sv "$dir/gmd_reorder.sv"; then
+    echo "FAIL  planted fault $name did not apply"
+    failed=$((failed + 1))
+  elif build "${name}_sim" "${sources[@]}" "$dir/gmd_reorder.sv" tb/unit/reorder/tb_reorder.sv; then
+    echo "running with $what"
+    log="$build/$name.log"
+    timeout 300 "$build/${name}_sim/sim" +bursts=10 > "$log" 2>&1
+    if grep -q 'stamp' "$log" && grep -q '^FAIL' "$log"; then
+      grep -m 2 'FAIL at' "$log"
+      echo "pass  planted fault caught"
+      passed=$((passed + 1))
+    else
+      echo "FAIL  planted fault not caught"
+      failed=$((failed + 1))
+    fi
+  fi
+}
+
+plant read_stamp "s/if (arrival_read) read_arrival <= descriptor_stamp;/if (arrival_read) read_arrival <= now_stamp;/; s/if (select_held) read_arrival <= held_stamp\[select_index\];/if (select_held) read_arrival <= now_stamp;/" \
+  "stamps taken when a packet is read"
+plant no_floor "s/read_floor_use <= 1'b1;/read_floor_use <= 1'b0;/" "held packets stamped at their own arrival"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

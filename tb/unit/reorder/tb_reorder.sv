@@ -50,6 +50,7 @@ module tb_reorder;
   logic [31:0] us_count = '0;
   logic head_valid;
   record_t head;
+  logic [38:0] head_stamp;
   logic head_pop = 1'b0;
   logic skip_valid;
   logic [31:0] skip_amount;
@@ -59,14 +60,39 @@ module tb_reorder;
     .power_on_rst,
     .wr_clk, .wr_rst, .record_valid, .record, .packet_end, .packet_good, .packet_seq, .count_overflow,
     .rd_clk, .rd_rst, .us_count, .reorder_timeout_us(32'(timeout_us)),
-    .head_valid, .head, .head_pop, .skip_valid, .skip_amount, .flushing
+    .head_valid, .head, .head_stamp, .head_pop, .skip_valid, .skip_amount, .flushing
   );
 
-  // Microsecond count, 90 state clocks a microsecond
+  // Microsecond count, 90 state clocks a microsecond, cleared by the state
+  // reset as the state-domain counter is
   int divider = 0;
 
+  // Map each microsecond to its first state clock, to read stamps as clocks.
+  // A stamp is read within 4,096 us of being taken.
+  localparam int US_KEPT = 4096;
+
+  longint rd_cycle = 0;
+  longint us_first_cycle [US_KEPT];
+
+  initial foreach (us_first_cycle[i]) us_first_cycle[i] = -1;
+
   always @(posedge rd_clk) begin
-    if (divider == STATE_CYCLES_PER_US - 1) begin
+    rd_cycle++;
+    if (divider == 0) us_first_cycle[int'(us_count) % US_KEPT] = rd_cycle;
+  end
+
+  function automatic longint stamp_cycle(input logic [38:0] stamp);
+    longint first;
+    first = us_first_cycle[int'(stamp[38:7]) % US_KEPT];
+    if (first < 0) return -1;
+    return first + longint'(stamp[6:0]);
+  endfunction
+
+  always @(posedge rd_clk) begin
+    if (rd_rst) begin
+      divider <= 0;
+      us_count <= '0;
+    end else if (divider == STATE_CYCLES_PER_US - 1) begin
       divider <= 0;
       us_count <= us_count + 1'b1;
     end else begin
@@ -82,6 +108,14 @@ module tb_reorder;
   int packet_records [MAX_PACKETS];
   int packet_sequence [MAX_PACKETS];
   bit packet_known [MAX_PACKETS];
+  longint packet_end_cycle [MAX_PACKETS];
+  logic [38:0] packet_stamp [MAX_PACKETS];
+  longint skip_cycles [$];
+  logic [38:0] recent_stamps [$];
+  int stamp_delay_max = 0;
+  int stamps_own = 0;
+  int stamps_carried = 0;
+  int stamps_skip = 0;
   int delivered [$];
   int current_uid = 0;
   int current_index = 0;
@@ -129,12 +163,16 @@ module tb_reorder;
         if (index == 0) begin
           if (current_uid != 0 && current_index != packet_records[current_uid])
             fail($sformatf("packet %0d cut after %0d records", current_uid, current_index));
+          check_stamp(uid);
           foreach (delivered[i]) if (delivered[i] == uid) fail($sformatf("packet %0d delivered twice", uid));
           delivered.push_back(uid);
           current_uid = uid;
           current_index = 1;
         end else if (uid != current_uid || index != current_index) begin
           fail($sformatf("record %0d of packet %0d out of place", index, uid));
+        end else if (head_stamp !== packet_stamp[uid]) begin
+          fail($sformatf("record %0d of packet %0d stamped apart from the first", index, uid));
+          current_index++;
         end else begin
           current_index++;
         end
@@ -142,11 +180,54 @@ module tb_reorder;
     end
     head_pop <= pop;
     if (skip_valid) begin
+      skip_cycles.push_back(rd_cycle - 1);
       skips_total += int'(skip_amount);
       skip_events++;
       last_skip_us = int'(us_count);
     end
   end
+
+  // A packet is readable from its own arrival, from the arrival that
+  // completed its sequence (the stamp of the packet before it), or from a
+  // skip. It is never stamped before it arrived or after it is read.
+  localparam int ARRIVAL_CYCLES = 16;
+
+  // Empty packets are never read, but a packet behind one carries its stamp
+  longint recent_ends [$];
+
+  function automatic bit carried(input logic [38:0] stamp);
+    longint at;
+    at = stamp_cycle(stamp);
+    foreach (recent_stamps[i]) if (recent_stamps[i] == stamp) return 1'b1;
+    foreach (recent_ends[i]) if (at >= recent_ends[i] && at - recent_ends[i] <= ARRIVAL_CYCLES) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic check_stamp(input int uid);
+    longint stamp;
+    longint delay;
+    bit near_skip;
+    stamp = stamp_cycle(head_stamp);
+    delay = stamp - packet_end_cycle[uid];
+    near_skip = 1'b0;
+    foreach (skip_cycles[i]) if (stamp >= skip_cycles[i] - 2 && stamp <= skip_cycles[i] + 2) near_skip = 1'b1;
+    packet_stamp[uid] = head_stamp;
+    if (stamp < 0 || delay < 0 || stamp > rd_cycle) begin
+      fail($sformatf("packet %0d stamped at clock %0d, arrived at %0d, read at %0d", uid, stamp,
+                     packet_end_cycle[uid], rd_cycle));
+    end else if (delay <= ARRIVAL_CYCLES) begin
+      stamps_own++;
+      if (delay > stamp_delay_max) stamp_delay_max = int'(delay);
+    end else if (carried(head_stamp)) begin
+      stamps_carried++;
+    end else if (near_skip) begin
+      stamps_skip++;
+    end else begin
+      fail($sformatf("packet %0d stamped %0d clocks after its arrival, with no arrival or skip then", uid, delay));
+    end
+    recent_stamps.push_back(head_stamp);
+    if (recent_stamps.size() > 64) void'(recent_stamps.pop_front());
+  endtask
 
   always @(negedge wr_clk) begin
     if (count_overflow) overflows++;
@@ -179,6 +260,9 @@ module tb_reorder;
     packet_end = 1'b1;
     packet_good = good;
     packet_seq = 32'(seq);
+    packet_end_cycle[uid] = rd_cycle;
+    if (good) recent_ends.push_back(rd_cycle);
+    if (recent_ends.size() > 64) void'(recent_ends.pop_front());
     @(negedge wr_clk);
     packet_end = 1'b0;
     packet_good = 1'b0;
@@ -330,6 +414,8 @@ module tb_reorder;
     expected.push_back(b);
     expect_delivered("swapped pair", mark);
     expect_skips("swapped pair", 0, 0);
+    if (packet_stamp[b] !== packet_stamp[a])
+      fail("swapped pair: the held packet does not carry the stamp of the one that completed it");
 
     // Missing packet, skipped after the time-out
     $display("missing packet");
@@ -342,6 +428,8 @@ module tb_reorder;
     expected.push_back(c);
     expect_delivered("missing packet", mark);
     expect_skips("missing packet", 1, 1);
+    if (stamp_cycle(packet_stamp[b]) < skip_cycles[$] - 2)
+      fail("missing packet: the packet released by the skip is stamped before the skip");
     if (last_skip_us - held_us < TIMEOUT_US || last_skip_us - held_us > TIMEOUT_US + 2)
       fail($sformatf("skip came %0d us after the held packet", last_skip_us - held_us));
     else
@@ -510,6 +598,7 @@ module tb_reorder;
       packet_end = 1'b1;
       packet_good = 1'b1;
       packet_seq = 32'(3000);
+      packet_end_cycle[next_uid - 1] = rd_cycle;
       @(negedge wr_clk);
       packet_end = 1'b0;
       packet_good = 1'b0;
@@ -602,6 +691,8 @@ module tb_reorder;
     end
 
     if (dut.free_pointer != dut.commit_pointer) fail("space not freed after the last packet");
+    $display("stamps: %0d at arrival (at most %0d clocks after the packet end), %0d from the packet before, %0d from a skip",
+             stamps_own, stamp_delay_max, stamps_carried, stamps_skip);
     $display("%0d packets delivered, %0d skips, %0d overflow drops", delivered.size(), skips_total, overflows);
     if (failures == 0) $display("PASS");
     else $display("FAIL: %0d failures", failures);

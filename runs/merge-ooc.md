@@ -5,11 +5,14 @@ and routed alone. It runs on the 90 MHz state clock and is timed at 120 MHz,
 about a third above it.
 
 The merger decides in three registered stages. Stage 1 copies the order key
-of every head. Stage 2 compares every pair of keys (six 104-bit compares) and
+of every head and the age of its packet (the microsecond count less the
+head's stamp). Stage 2 compares every pair of keys (six 104-bit compares) and
 evaluates every line as if it were the candidate: its late test, its A/B
-copy test, and whether every headless line, the window floor or the
-watermark timeout lets it pass. Stage 3 picks the candidate from the pair
-results and registers the take. The pop is that register gated by the live
+copy test, whether every headless line or the window floor lets it pass,
+and, in a flag of its own, whether the watermark timeout has run out. Stage
+3 picks the candidate from the pair results and registers the take. The
+hold of each line is converted from the packet age to cycles in two steps
+beside stages 2 and 3, so it is ready when the output register loads. The pop is that register gated by the live
 `head_valid` of the taken line. After a take, no decision is made for three
 cycles while the stages refill, which gives one take every four cycles when
 every line has a head.
@@ -29,28 +32,30 @@ a missing figure.
 
 ## Result
 
-Every seed meets 120 MHz on the final RTL.
+Every seed meets 120 MHz on the final RTL, with the packet stamp of erratum
+E2 in place.
 
 | Seed | Fmax (MHz) |
 |---|---|
-| 1 | 142.9 |
-| 2 | 141.2 |
-| 3 | 145.7 |
-| 4 | 139.7 |
+| 1 | 137.9 |
+| 2 | 145.7 |
+| 3 | 141.6 |
+| 4 | 139.8 |
 
 ```
-Info: Max frequency for clock 'clk': 139.65 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'clk': 139.76 MHz (PASS at 120.00 MHz)
 Info:               DP16KD:       0/    208     0%
-Info:           TRELLIS_FF:    1952/  83640     2%
-Info:         TRELLIS_COMB:    4757/  83640     5%
+Info:           TRELLIS_FF:    2146/  83640     2%
+Info:         TRELLIS_COMB:    4945/  83640     5%
 ```
 
-Synthesis gives 2,295 LUT4, 1,150 CCU2C and 1,952 flip-flops. On seeds 1,
-2 and 4 the worst path is the select of the taken record into the output
-register (7.0 to 7.2 ns, mostly routing). On seed 3 it is a 104-bit order
-compare from the key snapshot to the pair-result register (6.9 ns).
+Synthesis gives 2,157 LUT4, 1,281 CCU2C and 2,146 flip-flops. On seeds 2
+to 4 the worst path is a 104-bit order compare from the key snapshot to the
+pair-result register (6.9 to 7.2 ns, 4.3 ns of it carry logic). On seed 1 it
+runs from the timeout flag through the decision into the settle counter
+(7.3 ns, mostly routing).
 
-The unit is well above the 2,300 LUTs of the estimate, at 4,757
+The unit is well above the 2,300 LUTs of the estimate, at 4,945
 TRELLIS_COMB. Most of it comes from evaluating all four lines in stage 2 so
 that the decision stage only selects among flags.
 
@@ -59,7 +64,7 @@ that the decision stage only selects among flags.
 | Pair order compares, 6 x 104 bits | 312 CCU2C | compare widths |
 | Headless-line compares, 12 x 64 bits | 384 CCU2C | compare widths |
 | Window floor and late compares, 8 x 64 bits | 256 CCU2C | compare widths |
-| W in nanoseconds, L - W, timeout and hold counters | about 200 CCU2C | adder widths |
+| W in nanoseconds, L - W, packet age, timeout compare and hold conversion | about 330 CCU2C | adder widths |
 | 288-bit select of the taken record | about 790 LUT4 | synthesis with the select tied to one line |
 | A/B copy test, 4 x 104-bit equality | about 520 LUT4 and 429 FF | synthesis with the test removed |
 
@@ -118,6 +123,42 @@ highest released time) and the count strobes are updated one cycle later
 from a registered copy of the taken key. That is still in time for the next
 stage 2, which runs two cycles after the pop.
 
+## Packet stamp (erratum E2)
+
+The timeout and the hold were first counted per line from the cycle a
+record became the head, by a microsecond down-counter and a cycle counter.
+They now come from `head_stamp`, the time at which the record's packet
+became readable in its reorder buffer. Stage 1 registers the age in
+microseconds and the cycle difference within the microsecond. Stage 2
+compares the age with the timeout and forms the hold as
+`age x 90 + cycle difference + 4` in two partial sums (90 is 64 + 16 + 8 + 2,
+so no multiplier is used), and a third register adds them and saturates at
+65,535. The 4 covers the cycles from the stage 1 sample to the first cycle
+the engine can accept the record. The merger unit testbench checks the
+hold to the cycle.
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|---|
+| Before, head counters | 142.9 | 141.2 | 145.7 | 139.7 | 4,757 | 1,952 |
+| Stamp, timeout inside the pass flag | 109.1 | 121.1 | 118.3 | 129.6 | 4,948 | 2,142 |
+| Stamp, timeout in its own flag (final) | 137.9 | 145.7 | 141.6 | 139.8 | 4,945 | 2,146 |
+
+In the first version the timeout compare was ORed into the pass flag of
+stage 2 with the headless-line and window-floor terms. The placer put its
+32-bit carry chain far from that flag:
+
+```
+Info:      logic  0.33  2.98 Source $nextpnr_CCU2C_41$CCU2_COMB0.F
+Info:    routing  4.90  7.88 Net stage_passes_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_C (52,71) -> (99,13)
+Info:      setup  0.00  9.17 Source stage_passes_TRELLIS_FF_Q.DI
+Info: 2.28 ns logic, 6.89 ns routing
+```
+
+The compare now has its own flag (`stage_timed_out`), and stage 3 ORs it
+into the eligibility of each line, which adds one input to a LUT that was
+already there. The take rate is unchanged, one take every four cycles with
+every head present, as the unit testbench measures.
+
 ## Not checked
 
 The unit was placed alone, so the head inputs from the reorder buffers, the
@@ -125,4 +166,6 @@ pops back to them and the record out to the engine are not timed. The
 snapshot register keeps the reorder-buffer outputs off the compare paths,
 but in the full design each pop runs from the reorder buffer's own
 `head_valid` through the merger's select and back into that buffer's read
-logic. Only the setup figure at 120 MHz was read from the reports.
+logic. The stamp inputs feed only the stage 1 age registers, so they add
+no path of their own. Only the setup figure at 120 MHz was read from the
+reports.
