@@ -306,8 +306,9 @@ big-endian.
    * - 34
      - 2
      - hold
-     - state_clk cycles from reaching the reorder-buffer head to acceptance
-       by the engine, saturating at 65,535
+     - state_clk cycles from the cycle the record's packet became readable
+       in the reorder buffer to acceptance by the engine, saturating at
+       65,535
      - 0
      - 0
 
@@ -464,8 +465,11 @@ clock edge where both are high. Records cross as ``gmd_pkg::record_t``.
    * - reorder buffer
      - merger ``gmd_merger``
      - state_clk
-     - per line ``head_valid``, ``head`` (record_t), ``head_pop``.
-       Heartbeat records are presented like updates.
+     - per line ``head_valid``, ``head`` (record_t), ``head_stamp[38:0]``
+       (the state-domain time at which the record's packet became readable,
+       microseconds in bits 38:7 and the cycle within the microsecond in
+       bits 6:0), ``head_pop``. Heartbeat records are presented like
+       updates.
    * - merger
      - engine ``gmd_engine``
      - state_clk
