@@ -142,6 +142,17 @@ def copy_tree(destination):
         shutil.copy2(path, target)
 
 
+def builds(workdir):
+    """Elaborate the planted design with slang; a row that fails here does not build."""
+    files = subprocess.run(["scripts/rtl_files.sh"], cwd=workdir, capture_output=True, text=True,
+                           check=True).stdout.split()
+    datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
+                            check=True).stdout.strip()
+    command = f"read_slang {datdir}/ecp5/cells_bb.v {' '.join(files)} --top gmd_top"
+    result = subprocess.run(["yosys", "-q", "-p", command], cwd=workdir, capture_output=True, text=True)
+    return result.returncode == 0, (result.stdout + result.stderr).strip().splitlines()[-3:]
+
+
 def checks_for(row):
     path = row["file"]
     if path.startswith("constraints/") or path.startswith("scripts/"):
@@ -176,6 +187,12 @@ def run_row(row, timeout):
     with open(target, "w") as handle:
         handle.write("\n".join(lines))
     print(f"faults: {row['id']} planted {row['operator']} at {row['file']}:{index + 1}", flush=True)
+
+    if row["file"].startswith("rtl/"):
+        built, tail = builds(workdir)
+        if not built:
+            return "missed", [f"faults: {row['id']} DOES NOT BUILD: {' / '.join(tail)}; "
+                              "mark the row 'does not build' with this reason and draw another"]
 
     for command in checks_for(row):
         started = time.time()

@@ -1,0 +1,39 @@
+# Full-size release checks, run outside CI
+
+RELEASE_ITEMS = ci model pnr-seeds timing crossings fourstate netlist-smoke coverage rates bitstream
+RELEASE_ITEM = scripts/release/item.sh
+
+# Run every item even after a miss, then print the table
+release:
+	@mkdir -p $(BUILD)/release
+	@rm -f $(BUILD)/release/results
+	@$(RELEASE_ITEM) ci $(MAKE) ci
+	@$(RELEASE_ITEM) model $(MAKE) model
+	@$(RELEASE_ITEM) pnr-seeds $(MAKE) pnr-seeds
+	@$(RELEASE_ITEM) timing scripts/release/seeds.sh $(PNR_SEED) $(PNR_OTHER_SEEDS)
+	@$(RELEASE_ITEM) crossings $(PYTHON) scripts/release/crossings.py \
+	  --log $(BUILD)/pnr/seed$(PNR_SEED)/nextpnr.log --netlist $(SYNTH_JSON)
+	@$(RELEASE_ITEM) fourstate scripts/release/fourstate.sh
+	@$(RELEASE_ITEM) netlist-smoke scripts/release/netlist_smoke.sh
+	@$(RELEASE_ITEM) coverage scripts/release/coverage.sh
+	@$(RELEASE_ITEM) rates scripts/release/rates.sh
+	@$(RELEASE_ITEM) bitstream scripts/release/bitstream.sh $(PNR_SEED)
+	@scripts/release/summary.sh $(RELEASE_ITEMS)
+
+# Single items, for rerunning one check
+release-fourstate:
+	scripts/release/fourstate.sh
+
+release-netlist:
+	scripts/release/netlist_smoke.sh
+
+release-coverage:
+	scripts/release/coverage.sh
+
+release-rates:
+	scripts/release/rates.sh
+
+release-crossings:
+	$(PYTHON) scripts/release/crossings.py --log $(BUILD)/pnr/seed$(PNR_SEED)/nextpnr.log --netlist $(SYNTH_JSON)
+
+.PHONY: release-fourstate release-netlist release-coverage release-rates release-crossings
