@@ -9,11 +9,8 @@ pnr: synth
 	  --report $(BUILD)/pnr/seed$(PNR_SEED)/report.json
 
 pnr-seeds: synth
+	@mkdir -p $(BUILD)/pnr
 	@for seed in $(PNR_SEED) $(PNR_OTHER_SEEDS); do \
 	  scripts/pnr.sh $$seed $(BUILD)/pnr/seed$$seed > $(BUILD)/pnr-seed$$seed.out 2>&1 & \
 	done; wait
-	@for seed in $(PNR_SEED) $(PNR_OTHER_SEEDS); do \
-	  echo "== seed $$seed"; \
-	  $(PYTHON) scripts/timing_summary.py $(BUILD)/pnr/seed$$seed/nextpnr.log \
-	    --report $(BUILD)/pnr/seed$$seed/report.json || true; \
-	done
+	scripts/release/seeds.sh $(PNR_SEED) $(PNR_OTHER_SEEDS)

@@ -196,12 +196,12 @@ module gmd_top
     .shard_write(shard_write),
     .shard_write_index(shard_write_index),
     .shard_write_data(shard_write_data),
-    .sweep_busy(sweep_busy),
+    .sweep_busy(sweep_busy_status),
     .tx_clk(tx_clk),
     .tx_config(tx_config),
     .seconds_load(seconds_load),
     .local_time_valid(tx_local_time_valid),
-    .seconds_armed(seconds_armed),
+    .seconds_armed(seconds_armed_status),
     .pps_step(pps_step),
     .pps_count(pps_count),
     .pps_update(pps_update),
@@ -210,6 +210,13 @@ module gmd_top
     .counter_read_index(counter_read_index),
     .counter_read_data(counter_read_data)
   );
+
+  // Register status at its source, because the host's synchronizer must see
+  // a flip-flop, never a gate that can glitch
+  logic sweep_busy_status, seconds_armed_status;
+
+  always_ff @(posedge state_clk) sweep_busy_status <= sweep_busy;
+  always_ff @(posedge tx_clk) seconds_armed_status <= seconds_armed;
 
   assign spi_miso = spi_miso_oe ? spi_miso_out : 1'bz;
   assign mdio = mdio_oe ? mdio_out : 1'bz;
