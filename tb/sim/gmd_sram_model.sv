@@ -153,6 +153,13 @@ module gmd_sram_model #(
     if (!cen_n) begin
       // Take write data two edges after its command
       write_data_due = write_stage[1];
+
+      // Flag read data still driven where the controller drives write data
+      if (write_data_due && dq_enable && !oe_n) begin
+        violations = violations + 1;
+        $display("FAIL sram model: bus contention, read data driven at a write data edge at %0t ps", $time);
+      end
+
       if (write_data_due) begin
         word = memory[address_stage[1]];
         for (int lane = 0; lane < 8; lane++)

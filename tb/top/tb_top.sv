@@ -125,6 +125,28 @@ module tb_top;
     .violations(sram_violations)
   );
 
+  // Check DQ for contention between the SRAM and the FPGA
+  //
+  // A write after a read may overlap the two drivers for part of a cycle
+  // (an assumed figure of the SRAM PHY's budget), so only an overlap longer
+  // than CONTENTION_LIMIT counts.
+  localparam realtime CONTENTION_LIMIT = 4.0ns;
+  int      contention_errors = 0;
+  logic    both_driving;
+  realtime overlap_start;
+
+  assign both_driving = dut.u_sram_phy.drive && sram.dq_enable && !sram_oe_n;
+
+  always @(posedge both_driving) overlap_start = $realtime;
+  always @(negedge both_driving) begin
+    if ($realtime - overlap_start > CONTENTION_LIMIT) begin
+      if (contention_errors < 5)
+        $display("FAIL tb: SRAM and FPGA both drove DQ for %0.1f ns ending at %0t",
+                 ($realtime - overlap_start) / 1ns, $time);
+      contention_errors++;
+    end
+  end
+
   // Line sources and shard sinks
   for (genvar line = 0; line < LINES; line++) begin : g_line
     tb_rgmii_source #(
@@ -572,13 +594,13 @@ module tb_top;
     if (zero_time + real'(duration_ns) > $realtime) #(zero_time + real'(duration_ns) - $realtime);
     read_counters();
 
-    total_errors = errors + sram_violations;
+    total_errors = errors + sram_violations + contention_errors;
     foreach (sink_errors[k]) total_errors += sink_errors[k];
     $display("tb: frames sent %0d %0d %0d %0d, missed %0d %0d %0d %0d, received %0d %0d %0d %0d",
              frames_sent[0], frames_sent[1], frames_sent[2], frames_sent[3],
              frames_missed[0], frames_missed[1], frames_missed[2], frames_missed[3],
              frames_received[0], frames_received[1], frames_received[2], frames_received[3]);
-    $display("tb: SRAM timing violations %0d", sram_violations);
+    $display("tb: SRAM timing violations %0d, DQ contention %0d", sram_violations, contention_errors);
     $display("tb: session complete at %s, %0d testbench errors", session_time(), total_errors);
     $finish;
   end
