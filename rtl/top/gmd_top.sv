@@ -163,6 +163,7 @@ module gmd_top
   logic [15:0] shard_write_index;
   logic [1:0] shard_write_data;
   logic sweep_busy;
+  logic sweep_busy_status, seconds_armed_status;
   logic spi_miso_out, spi_miso_oe, mdio_out, mdio_oe;
   logic [SNAPSHOT_DOMAINS-1:0] snapshot_request, snapshot_acknowledge;
   logic [7:0] counter_read_index;
@@ -213,8 +214,6 @@ module gmd_top
 
   // Register status at its source, because the host's synchronizer must see
   // a flip-flop, never a gate that can glitch
-  logic sweep_busy_status, seconds_armed_status;
-
   always_ff @(posedge state_clk) sweep_busy_status <= sweep_busy;
   always_ff @(posedge tx_clk) seconds_armed_status <= seconds_armed;
 
