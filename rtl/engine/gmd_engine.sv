@@ -73,6 +73,7 @@ module gmd_engine
     ACT_NEW,
     ACT_NEW_LATE,
     ACT_LATE_EQUAL,
+    ACT_LATE_AHEAD,
     ACT_RELEASE,
     ACT_AHEAD,
     ACT_EXPIRE,
@@ -89,10 +90,13 @@ module gmd_engine
     logic behind;
     logic equal;
     logic in_gap;
+    logic pending;
     logic live;
   } facts_t;
 
-  // Processing rules, first matching row
+  // Processing rules, first matching row. A late update ahead of E is looked
+  // up in the pending list first, so that a late copy of a pending update
+  // counts as a duplicate (erratum E10).
   function automatic action_t decide_action(input facts_t facts);
     if (facts.expiry)
       return facts.live ? ACT_EXPIRE : ACT_STALE;
@@ -102,8 +106,10 @@ module gmd_engine
       return facts.late ? ACT_NEW_LATE : ACT_NEW;
     if (facts.behind)
       return facts.in_gap ? ACT_GAP_DISCARD : ACT_DUPLICATE;
+    if (facts.late && facts.equal)
+      return ACT_LATE_EQUAL;
     if (facts.late)
-      return facts.equal ? ACT_LATE_EQUAL : ACT_GAP_DISCARD;
+      return facts.pending ? ACT_LATE_AHEAD : ACT_GAP_DISCARD;
     if (facts.equal)
       return ACT_RELEASE;
     return ACT_AHEAD;
@@ -585,6 +591,10 @@ module gmd_engine
   logic                  notice_pending;
   logic                  update_pending;
   logic                  run_pending;
+  logic                  lookup_only;
+  logic                  act_finishes;
+  logic                  insert_finishes;
+  logic                  finishing;
   record_t               notice_record;
   logic [31:0]           declare_reason;
   record_t               first_record;
@@ -739,7 +749,7 @@ module gmd_engine
                             || decide_state == DECIDE_RUN);
   end
 
-  assign pool_cmd_op = (decide_state == DECIDE_INSERT) ? POOL_INSERT
+  assign pool_cmd_op = (decide_state == DECIDE_INSERT) ? (lookup_only ? POOL_LOOKUP : POOL_INSERT)
                      : (decide_state == DECIDE_PEEK) ? POOL_PEEK : POOL_RELEASE_RUN;
   assign pool_rel_ready = decide_state == DECIDE_RUN && !output_full;
   assign push_valid = decide_state == DECIDE_TIMER && declare_reason == '0 && push_room;
@@ -804,6 +814,22 @@ module gmd_engine
   logic       finish_write;
   logic [4:0] squash_probe;
 
+  // Tell the load pointer that the sequencer goes to DECIDE_FINISH next.
+  // The test is written out per state from registered flags, because the
+  // same test taken from the next state was the worst path of the engine.
+  always_comb begin
+    case (decide_state)
+      DECIDE_ACT:    finishing = act_finishes;
+      DECIDE_MOVE:   finishing = !output_full && !notice_pending && !update_pending && !run_pending;
+      DECIDE_NOTICE: finishing = !output_full && !update_pending && !run_pending;
+      DECIDE_UPDATE: finishing = !output_full && !run_pending;
+      DECIDE_INSERT: finishing = pool_resp_valid && (pool_resp_status != POOL_OK || insert_finishes);
+      DECIDE_RUN:    finishing = pool_resp_valid && pool_resp_list_empty;
+      DECIDE_TIMER:  finishing = declare_reason == '0 && push_room;
+      default:       finishing = 1'b0;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     decide_state_t next_state;
 
@@ -860,6 +886,7 @@ module gmd_engine
                    behind: difference[31],
                    equal: difference == '0,
                    in_gap: gap_offset < {16'd0, seen_tag.gap_length},
+                   pending: !seen_tag.list_empty,
                    live: seen_tag.occupied && !seen_tag.list_empty && tag_match};
         over_cap <= difference >= list_cap;
         next_state = DECIDE_CLASSIFY;
@@ -877,6 +904,9 @@ module gmd_engine
         update_pending <= 1'b0;
         run_pending <= 1'b0;
         pool_sent <= 1'b0;
+        lookup_only <= 1'b0;
+        act_finishes <= decide_action(facts) inside {ACT_REFUSE, ACT_DUPLICATE, ACT_GAP_DISCARD, ACT_STALE};
+        insert_finishes <= decide_action(facts) == ACT_LATE_AHEAD || (!over_cap && !seen_tag.list_empty);
         finish_write <= 1'b0;
         next_state = DECIDE_ACT;
       end
@@ -954,6 +984,11 @@ module gmd_engine
               next_state = DECIDE_INSERT;
           end
 
+          ACT_LATE_AHEAD: begin
+            lookup_only <= 1'b1;
+            next_state = DECIDE_INSERT;
+          end
+
           ACT_EXPIRE: begin
             if (room_ok)
               next_state = DECIDE_PEEK;
@@ -985,6 +1020,7 @@ module gmd_engine
         end
       end
 
+      // Insert, or look up a late update
       DECIDE_INSERT: begin
         if (pool_cmd_valid && pool_cmd_ready)
           pool_sent <= 1'b1;
@@ -1005,8 +1041,11 @@ module gmd_engine
               work_tag.list_empty <= pool_resp_list_empty;
               work_tag.list_head <= pool_resp_list_head;
               work_tag.list_tail <= pool_resp_list_tail;
-              finish_write <= 1'b1;
-              if (over_cap) begin
+              finish_write <= !lookup_only;
+              if (lookup_only) begin
+                count_discard[current_record.line[1:0]] <= 1'b1;
+                next_state = DECIDE_FINISH;
+              end else if (over_cap) begin
                 count_list_cap <= 1'b1;
                 declare_reason <= GAP_LIST_CAP;
                 next_state = DECIDE_TIMER;
@@ -1079,12 +1118,9 @@ module gmd_engine
       default: next_state = DECIDE_IDLE;
     endcase
 
-    // Point the load at the operation after one being finished. The idle
-    // state never goes to DECIDE_FINISH, and saying so keeps the ready test
-    // of the idle state out of this pointer.
+    // Point the load at the operation after one being finished
     decide_state <= next_state;
-    latch_pointer <= decide + pointer_t'(finish_apply || decide_state == DECIDE_FINISH
-                                         || (decide_state != DECIDE_IDLE && next_state == DECIDE_FINISH));
+    latch_pointer <= decide + pointer_t'(finish_apply || decide_state == DECIDE_FINISH || finishing);
 
     if (rst) begin
       decide_state <= DECIDE_IDLE;
@@ -1271,16 +1307,21 @@ module gmd_engine
   assign out_record = head_entry.record;
   assign output_pop = out_valid && out_ready;
   assign output_load = output_tail != output_head && (!head_loaded || output_pop);
+
   // Test both candidates for the head, then pick one
   logic [TIME_BITS-1:0] first_wait;
   logic [TIME_BITS-1:0] head_wait;
   logic                 first_due;
   logic                 held_due;
+  logic [TIME_BITS-1:0] next_time;
 
-  assign first_wait = output_first.release_time - (now + 1'b1);
-  assign head_wait = head_entry.release_time - (now + 1'b1);
-  assign first_due = !output_first.timed || first_wait == '0 || first_wait[TIME_BITS-1];
-  assign held_due = !head_entry.timed || head_wait == '0 || head_wait[TIME_BITS-1];
+  // Test the release time for equality beside the subtraction, to keep the
+  // zero test off the end of the carry chain from the LUT RAM read
+  assign next_time = now + 1'b1;
+  assign first_wait = output_first.release_time - next_time;
+  assign head_wait = head_entry.release_time - next_time;
+  assign first_due = !output_first.timed || output_first.release_time == next_time || first_wait[TIME_BITS-1];
+  assign held_due = !head_entry.timed || head_entry.release_time == next_time || head_wait[TIME_BITS-1];
 
   always_ff @(posedge clk) begin
     if (emit_valid)

@@ -123,45 +123,96 @@ module gmd_pool
   end
 
   // Check bits, both directions
+  //
+  // A read takes two cycles of decoding. The first recomputes the check bits
+  // of the stored data and registers the syndromes with the data. The second
+  // feeds each syndrome to a decoder with zero data, which returns the bit to
+  // flip and the error class of the original word, and the flip is applied.
   logic [RECORD_BITS-1:32] write_high;
   logic [31:0]             write_low;
   logic [INDEX_BITS-1:0]   write_next;
-  logic [RECORD_BITS-1:0]  decoded_record;
-  logic [INDEX_BITS-1:0]   decoded_next;
+  logic [RECORD_BITS-1:0]  flip_record;
+  logic [INDEX_BITS-1:0]   flip_next;
   logic [GROUPS:0]         group_corrected;
   logic [GROUPS:0]         group_uncorrectable;
+
+  logic                    syndrome_valid;
+  read_tag_t               syndrome_tag;
+  logic [RECORD_BITS-1:0]  stored_record;
+  logic [INDEX_BITS-1:0]   stored_next;
+  logic [7:0]              group_syndrome [GROUPS];
+  logic [6:0]              link_syndrome;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     localparam int TOP = RECORD_BITS - 1 - g * GROUP_BITS;
     localparam int CODE_TOP = RECORD_CODE_BITS - 1 - g * GROUP_CODE_BITS;
     logic [7:0] check;
+    logic [7:0] read_check;
 
     gmd_secded #(.DATA_BITS(GROUP_BITS)) code (
       .encode_data  (write_high[TOP -: GROUP_BITS]),
       .encode_check (check),
-      .decode_data  (record_code[CODE_TOP -: GROUP_BITS]),
-      .decode_check (record_code[CODE_TOP - GROUP_BITS -: 8]),
-      .decoded_data (decoded_record[TOP -: GROUP_BITS]),
+      .decode_data  ('0),
+      .decode_check (group_syndrome[g]),
+      .decoded_data (flip_record[TOP -: GROUP_BITS]),
       .corrected    (group_corrected[g]),
       .uncorrectable(group_uncorrectable[g])
     );
+
+    gmd_secded #(.DATA_BITS(GROUP_BITS)) read_syndrome (
+      .encode_data  (record_code[CODE_TOP -: GROUP_BITS]),
+      .encode_check (read_check),
+      .decode_data  ('0),
+      .decode_check ('0),
+      .decoded_data (),
+      .corrected    (),
+      .uncorrectable()
+    );
+
+    always_ff @(posedge clk)
+      group_syndrome[g] <= read_check ^ record_code[CODE_TOP - GROUP_BITS -: 8];
 
     assign record_write_code[CODE_TOP -: GROUP_CODE_BITS] = {write_high[TOP -: GROUP_BITS], check};
   end
 
   logic [6:0] link_check;
+  logic [6:0] link_read_check;
 
   gmd_secded #(.DATA_BITS(LINK_DATA_BITS)) link_code_unit (
     .encode_data  ({write_low, write_next}),
     .encode_check (link_check),
-    .decode_data  (link_code[LINK_CODE_BITS-1 -: LINK_DATA_BITS]),
-    .decode_check (link_code[6:0]),
-    .decoded_data ({decoded_record[31:0], decoded_next}),
+    .decode_data  ('0),
+    .decode_check (link_syndrome),
+    .decoded_data ({flip_record[31:0], flip_next}),
     .corrected    (group_corrected[GROUPS]),
     .uncorrectable(group_uncorrectable[GROUPS])
   );
 
+  gmd_secded #(.DATA_BITS(LINK_DATA_BITS)) link_read_syndrome (
+    .encode_data  (link_code[LINK_CODE_BITS-1 -: LINK_DATA_BITS]),
+    .encode_check (link_read_check),
+    .decode_data  ('0),
+    .decode_check ('0),
+    .decoded_data (),
+    .corrected    (),
+    .uncorrectable()
+  );
+
   assign link_write_code = {write_low, write_next, link_check};
+
+  // Register the syndromes with the stored data
+  always_ff @(posedge clk) begin
+    if (rst)
+      syndrome_valid <= 1'b0;
+    else
+      syndrome_valid <= code_valid;
+    syndrome_tag <= code_tag;
+    for (int g = 0; g < GROUPS; g++)
+      stored_record[RECORD_BITS - 1 - g * GROUP_BITS -: GROUP_BITS]
+        <= record_code[RECORD_CODE_BITS - 1 - g * GROUP_CODE_BITS -: GROUP_BITS];
+    {stored_record[31:0], stored_next} <= link_code[LINK_CODE_BITS-1 -: LINK_DATA_BITS];
+    link_syndrome <= link_read_check ^ link_code[6:0];
+  end
 
   // Capture returned words
   logic                  word_valid;
@@ -177,12 +228,12 @@ module gmd_pool
       count_ecc_corrected <= 1'b0;
       count_ecc_uncorrectable <= 1'b0;
     end else begin
-      word_valid <= code_valid;
+      word_valid <= syndrome_valid;
       count_ecc_corrected <= word_valid && (word_corrected != '0) && (word_uncorrectable == '0);
       count_ecc_uncorrectable <= word_valid && (word_uncorrectable != '0);
     end
-    word_tag <= code_tag;
-    word <= {decoded_record, decoded_next};
+    word_tag <= syndrome_tag;
+    word <= {stored_record ^ flip_record, stored_next ^ flip_next};
     word_corrected <= group_corrected;
     word_uncorrectable <= group_uncorrectable;
   end
@@ -202,6 +253,8 @@ module gmd_pool
 
   // Command state
   pool_op_t              operation;
+  logic                  lookup;
+  logic                  no_room;
   logic                  list_empty;
   logic [INDEX_BITS-1:0] list_head;
   logic [INDEX_BITS-1:0] list_tail;
@@ -286,6 +339,8 @@ module gmd_pool
       S_IDLE: begin
         if (cmd_valid) begin
           operation <= cmd_op;
+          lookup <= cmd_op == POOL_LOOKUP;
+          no_room <= pool_full || cmd_op == POOL_LOOKUP;
           list_empty <= cmd_list_empty;
           list_head <= cmd_list_head;
           list_tail <= cmd_list_tail;
@@ -293,7 +348,7 @@ module gmd_pool
           new_record <= cmd_record;
           tail_ready <= 1'b0;
           head_ready <= 1'b0;
-          free_ready <= !linked_free;
+          free_ready <= !linked_free || cmd_op == POOL_LOOKUP;
           node_ready <= 1'b0;
           previous_valid <= 1'b0;
           hops <= '0;
@@ -318,7 +373,7 @@ module gmd_pool
           end else begin
             read_enable <= 1'b1;
             case (cmd_op)
-              POOL_INSERT: begin
+              POOL_INSERT, POOL_LOOKUP: begin
                 read_index <= cmd_list_tail;
                 read_tag <= TAG_TAIL;
                 state <= S_INSERT_HEAD;
@@ -346,7 +401,10 @@ module gmd_pool
         read_enable <= 1'b1;
         read_index <= list_head;
         read_tag <= TAG_HEAD;
-        state <= S_INSERT_FREE;
+        if (lookup)
+          state <= S_INSERT_WAIT;
+        else
+          state <= S_INSERT_FREE;
       end
 
       S_INSERT_FREE: begin
@@ -356,7 +414,8 @@ module gmd_pool
         state <= S_INSERT_WAIT;
       end
 
-      // Place the new word, or start the walk
+      // Place the new word, or start the walk. A lookup takes the same walk
+      // and answers where an insert would write.
       S_INSERT_WAIT: begin
         if (operation == POOL_PEEK) begin
           if (head_ready) begin
@@ -374,7 +433,6 @@ module gmd_pool
             record_write <= 1'b1;
             link_write <= 1'b1;
             write_index <= allocate_index;
-            write_high <= new_record[RECORD_BITS-1:32];
             write_low <= new_record[31:0];
             write_next <= '0;
             allocate = 1'b1;
@@ -389,7 +447,7 @@ module gmd_pool
             state <= S_IDLE;
           end
         end else if (tail_ready && head_ready && free_ready) begin
-          if (tail_equal || (tail_before_new && pool_full)) begin
+          if (tail_equal || (tail_before_new && no_room)) begin
             resp_valid <= 1'b1;
             resp_list_empty <= 1'b0;
             resp_list_head <= list_head;
@@ -397,6 +455,8 @@ module gmd_pool
             resp_expected <= expected;
             if (tail_equal)
               resp_status <= POOL_DUPLICATE;
+            else if (lookup)
+              resp_status <= POOL_OK;
             else
               resp_status <= POOL_FULL;
             first_source <= FIRST_HEAD;
@@ -406,7 +466,6 @@ module gmd_pool
             record_write <= 1'b1;
             link_write <= 1'b1;
             write_index <= allocate_index;
-            write_high <= new_record[RECORD_BITS-1:32];
             write_low <= new_record[31:0];
             write_next <= '0;
             allocate = 1'b1;
@@ -431,7 +490,7 @@ module gmd_pool
       // Walk the list for the first larger sequence
       S_WALK: begin
         if (node_ready) begin
-          if (node_equal || (new_before_node && pool_full)) begin
+          if (node_equal || (new_before_node && no_room)) begin
             resp_valid <= 1'b1;
             resp_list_empty <= 1'b0;
             resp_list_head <= list_head;
@@ -439,6 +498,8 @@ module gmd_pool
             resp_expected <= expected;
             if (node_equal)
               resp_status <= POOL_DUPLICATE;
+            else if (lookup)
+              resp_status <= POOL_OK;
             else
               resp_status <= POOL_FULL;
             first_source <= FIRST_HEAD;
@@ -447,7 +508,6 @@ module gmd_pool
             record_write <= 1'b1;
             link_write <= 1'b1;
             write_index <= allocate_index;
-            write_high <= new_record[RECORD_BITS-1:32];
             write_low <= new_record[31:0];
             write_next <= node_index;
             allocate = 1'b1;
@@ -467,13 +527,17 @@ module gmd_pool
             end
           end else if (node_is_tail || hops == 12'(POOL_DEPTH - 1)) begin
             // Only a list broken by an uncorrectable error ends the walk here.
-            // Leave the list as it is and report it full.
+            // Leave the list as it is and report it full, or not found to a
+            // lookup.
             resp_valid <= 1'b1;
             resp_list_empty <= 1'b0;
             resp_list_head <= list_head;
             resp_list_tail <= list_tail;
             resp_expected <= expected;
-            resp_status <= POOL_FULL;
+            if (lookup)
+              resp_status <= POOL_OK;
+            else
+              resp_status <= POOL_FULL;
             first_source <= FIRST_HEAD;
             state <= S_IDLE;
           end else begin
@@ -569,6 +633,10 @@ module gmd_pool
 
       default: state <= S_IDLE;
     endcase
+
+    // Load the record half of every write from the command, to keep the
+    // walk decision off 224 clock enables. Only an insert writes it.
+    write_high <= new_record[RECORD_BITS-1:32];
 
     // Count the word taken or freed
     if (allocate) begin

@@ -5,7 +5,8 @@ package gmd_pool_pkg;
   typedef enum logic [1:0] {
     POOL_INSERT      = 2'd0,
     POOL_PEEK        = 2'd1,
-    POOL_RELEASE_RUN = 2'd2
+    POOL_RELEASE_RUN = 2'd2,
+    POOL_LOOKUP      = 2'd3
   } pool_op_t;
 
   typedef enum logic [1:0] {

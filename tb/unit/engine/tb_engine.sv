@@ -337,6 +337,13 @@ module tb_engine;
       return;
     end
 
+    // A copy of a pending update, checked before the late rows
+    foreach (inst.pending[i])
+      if (inst.pending[i].seq == r.seq) begin
+        expect_dup[line]++;
+        return;
+      end
+
     if (late) begin
       if (r.seq == inst.expected) begin
         move_check(inst, shard, r);
@@ -365,11 +372,6 @@ module tb_engine;
     end
 
     // Ahead of the expected sequence
-    foreach (inst.pending[i])
-      if (inst.pending[i].seq == r.seq) begin
-        expect_dup[line]++;
-        return;
-      end
     if (pool_used == POOL_WORDS) begin
       expect_discard[line]++;
       expect_pool_full++;
@@ -462,6 +464,22 @@ module tb_engine;
     end
   end
 
+  // Check the load pointer's finish test against the state that follows
+  bit finishing_before = 1'b0;
+  bit busy_before = 1'b0;
+  int finish_tests = 0;
+
+  always @(posedge clk) begin
+    bit in_finish;
+    in_finish = dut.decide_state.name() == "DECIDE_FINISH";
+    if (!rst && busy_before && finishing_before != in_finish)
+      fail($sformatf("finish test %b before %s", finishing_before, dut.decide_state.name()));
+    if (!rst && finishing_before)
+      finish_tests++;
+    finishing_before = dut.finishing;
+    busy_before = !rst && !in_finish && dut.decide_state.name() != "DECIDE_IDLE";
+  end
+
   // Count strobes
   always @(posedge clk) begin
     if (!rst) begin
@@ -491,14 +509,15 @@ module tb_engine;
   logic [63:0] timestamp = 64'd1_000_000;
   int          packet = 0;
 
-  task automatic send(logic [32:0] key, logic [31:0] seq, bit late = 1'b0, int copy = -1);
+  task automatic send(logic [32:0] key, logic [31:0] seq, bit late = 1'b0, int copy = -1,
+                      logic [63:0] stamp = '0);
     record_t r = '0;
     r.kind = KIND_UPDATE;
     r.flags = late ? 8'h80 : 8'h00;
     r.line = {6'd0, key[32], (copy < 0) ? 1'($urandom) : 1'(copy)};
     r.msg_type = "A";
     timestamp += 64'($urandom_range(1, 50));
-    r.timestamp = timestamp;
+    r.timestamp = (stamp != '0) ? stamp : timestamp;
     r.instrument = key[31:0];
     r.seq = seq;
     r.price = $urandom;
@@ -738,6 +757,7 @@ module tb_engine;
       send(keys[6], e + 2);
       send(keys[6], e, 1'b1);
       send(keys[6], e + 5, 1'b1);
+      send(keys[6], e + 2, 1'b1);
       send(keys[6], e - 1, 1'b1);
       send(keys[6], e, 1'b1);
       send(keys[6], e + 1);
@@ -745,6 +765,42 @@ module tb_engine;
     end
     idle(STATE_CYCLES_PER_US * 30);
     drain("late records");
+
+    // Late copy of a pending update, from the protocol model
+    begin
+      logic [32:0] key;
+      int out_before [LINES];
+      int dup_before [LINES];
+      int discard_before [LINES];
+      int expiry_before;
+      key = {1'b0, 32'd7};
+      out_before = seen_out;
+      dup_before = seen_dup;
+      discard_before = seen_discard;
+      expiry_before = seen_expiry;
+      gap_timeout_us <= 32'd1000;
+      send(key, 32'd1, 1'b0, 0, 64'd1000);
+      idle(100);
+      send(key, 32'd3, 1'b0, 0, 64'd3000);
+      idle(100);
+      send(key, 32'd4, 1'b0, 0, 64'd4000);
+      idle(100);
+      send(key, 32'd3, 1'b1, 1, 64'd3000);
+      idle(STATE_CYCLES_PER_US * 1100);
+      drain("late copy of a pending update");
+      gap_timeout_us <= 32'd20;
+      if (seen_out[0] - out_before[0] != 3 || seen_out[1] != out_before[1])
+        fail($sformatf("late copy case: MESSAGES_OUT %0d and %0d, want 3 and 0",
+                       seen_out[0] - out_before[0], seen_out[1] - out_before[1]));
+      if (seen_dup[0] != dup_before[0] || seen_dup[1] - dup_before[1] != 1)
+        fail($sformatf("late copy case: DUPLICATES %0d and %0d, want 0 and 1",
+                       seen_dup[0] - dup_before[0], seen_dup[1] - dup_before[1]));
+      if (seen_discard[0] != discard_before[0] || seen_discard[1] != discard_before[1])
+        fail($sformatf("late copy case: GAP_DISCARDS %0d and %0d, want 0 and 0",
+                       seen_discard[0] - discard_before[0], seen_discard[1] - discard_before[1]));
+      if (seen_expiry - expiry_before != 1)
+        fail($sformatf("late copy case: TIMER_EXPIRIES %0d, want 1", seen_expiry - expiry_before));
+    end
 
     // A gap longer than 65,535 declared at the list cap
     begin
@@ -858,6 +914,9 @@ module tb_engine;
     if (sram_violations != 0)
       fail($sformatf("%0d SRAM pin timing violations", sram_violations));
     $display("latency of updates released on arrival: %0d to %0d cycles", latency_min, latency_max);
+    $display("finish test held on %0d finishing steps", finish_tests);
+    if (finish_tests == 0)
+      fail("finish test never seen");
     $display("%0d checks, %0d outputs, %0d failures", checks, outputs_seen, failures);
     if (failures == 0)
       $display("PASS");

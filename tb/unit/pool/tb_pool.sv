@@ -48,11 +48,13 @@ module tb_pool;
   int released = 0;
   int duplicates = 0;
   int fulls = 0;
+  int lookups = 0;
+  int lookups_found = 0;
   int corrected_seen = 0;
   int uncorrectable_seen = 0;
   int ready_percent = 70;
-  int op_cycles_min [3] = '{1000, 1000, 1000};
-  int op_cycles_max [3] = '{0, 0, 0};
+  int op_cycles_min [4] = '{1000, 1000, 1000, 1000};
+  int op_cycles_max [4] = '{0, 0, 0, 0};
   bit check_first_record = 1'b1;
 
   always @(posedge clk) begin
@@ -110,6 +112,9 @@ module tb_pool;
         want_status = POOL_DUPLICATE;
       else if (model_total == POOL_DEPTH)
         want_status = POOL_FULL;
+    end else if (op == POOL_LOOKUP) begin
+      if (model_find(list, record.seq) >= 0)
+        want_status = POOL_DUPLICATE;
     end else if (op == POOL_RELEASE_RUN) begin
       while (model[list].size() > 0 && model[list][0].seq == want_expected) begin
         record_t r;
@@ -184,8 +189,13 @@ module tb_pool;
       model[list].insert(position, record);
       model_total++;
     end
-    if (want_status == POOL_DUPLICATE)
+    if (op == POOL_LOOKUP) begin
+      lookups++;
+      if (want_status == POOL_DUPLICATE)
+        lookups_found++;
+    end else if (want_status == POOL_DUPLICATE) begin
       duplicates++;
+    end
     if (want_status == POOL_FULL)
       fulls++;
 
@@ -195,6 +205,8 @@ module tb_pool;
                      want_status.name()));
     if (resp_expected !== want_expected)
       fail($sformatf("list %0d: expected %0d, want %0d", list, resp_expected, want_expected));
+    if (op == POOL_LOOKUP && (resp_list_head !== list_head[list] || resp_list_tail !== list_tail[list]))
+      fail($sformatf("list %0d: lookup moved the list to %0d..%0d", list, resp_list_head, resp_list_tail));
     if (resp_list_empty !== (model[list].size() == 0))
       fail($sformatf("list %0d: empty %b with %0d records", list, resp_list_empty, model[list].size()));
     if (check_first_record && model[list].size() > 0 && resp_first_record !== model[list][0])
@@ -219,6 +231,15 @@ module tb_pool;
     run_command(POOL_PEEK, list, '0);
   endtask
 
+  // Look up a pending sequence half the time, otherwise any sequence ahead
+  task automatic lookup(int list, int spread);
+    record_t probe;
+    probe = make_record(list, expected[list] + 1 + $urandom_range(0, spread - 1));
+    if (model[list].size() > 0 && $urandom_range(0, 1) == 1)
+      probe.seq = model[list][$urandom_range(0, model[list].size() - 1)].seq;
+    run_command(POOL_LOOKUP, list, probe);
+  endtask
+
   // Take the update with the expected sequence directly, then pop the run
   task automatic fill(int list);
     expected[list]++;
@@ -238,8 +259,10 @@ module tb_pool;
       int choice;
       list = $urandom_range(0, LISTS - 1);
       choice = $urandom_range(0, 99);
-      if (choice < 60)
+      if (choice < 50)
         insert(list, expected[list] + 1 + $urandom_range(0, spread - 1));
+      else if (choice < 60)
+        lookup(list, spread);
       else if (choice < 70)
         peek(list);
       else if (choice < 85)
@@ -308,6 +331,11 @@ module tb_pool;
     if (fulls == 0)
       fail("pool never reported full");
 
+    // A full pool must not refuse a lookup
+    for (int n = 0; n < 100; n++)
+      lookup($urandom_range(0, LISTS - 1), 3000);
+    $display("  %0d lookups, %0d found", lookups, lookups_found);
+
     $display("phase 3: drain");
     drain_all();
     if (in_use != 0)
@@ -361,6 +389,7 @@ module tb_pool;
     $display("    insert %0d to %0d, peek %0d to %0d, release run with a ready consumer %0d to %0d",
              op_cycles_min[POOL_INSERT], op_cycles_max[POOL_INSERT], op_cycles_min[POOL_PEEK],
              op_cycles_max[POOL_PEEK], op_cycles_min[POOL_RELEASE_RUN], op_cycles_max[POOL_RELEASE_RUN]);
+    $display("    lookup %0d to %0d", op_cycles_min[POOL_LOOKUP], op_cycles_max[POOL_LOOKUP]);
     random_phase(200, 40);
     @(negedge clk);
     rst = 1'b1;
@@ -376,8 +405,10 @@ module tb_pool;
       fail($sformatf("in_use %0d after reset", in_use));
     random_phase(500, 40);
 
-    $display("pool: %0d commands, %0d released, %0d duplicates, %0d full, %0d failures", commands,
-             released, duplicates, fulls, failures);
+    $display("pool: %0d commands, %0d released, %0d duplicates, %0d full, %0d lookups (%0d found), %0d failures",
+             commands, released, duplicates, fulls, lookups, lookups_found, failures);
+    if (lookups_found == 0 || lookups_found == lookups)
+      fail("lookups did not cover both answers");
     if (failures == 0)
       $display("RESULT PASS tb_pool");
     else

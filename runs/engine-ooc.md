@@ -23,33 +23,57 @@ and fails on a wrong EBR count, a missed clock or a missing figure.
 
 ## Result
 
-Two seeds of four meet 120 MHz on the final RTL, and every seed is above
-116 MHz, 29% above the state clock. The target is not met on seeds 1 and 2.
+Three seeds of four meet 120 MHz on the final RTL, and the fourth reaches
+109.7 MHz, 22% above the state clock.
 
 | Seed | Fmax (MHz) | Slack at 120 MHz (ns) | Worst path |
 |---|---|---|---|
-| 1 | 116.05 | -0.28 | act step of the sequencer to the load pointer |
-| 2 | 118.26 | -0.12 | pool word decoder, `pool.record_code` to `pool.word` |
-| 3 | 121.12 | 0.08 | |
-| 4 | 124.42 | 0.30 | pool word decoder |
+| 1 | 134.70 | 0.91 | slot index of an in-flight entry to the issue match |
+| 2 | 131.87 | 0.75 | output queue read through the release test into `head_due` |
+| 3 | 135.80 | 0.97 | squash into the beat enables of the in-flight entries |
+| 4 | 109.70 | -0.78 | output queue read through the release test into `head_due` |
 
 ```
-Info: Max frequency for clock 'clk': 121.12 MHz (PASS at 120.00 MHz)
-ERROR: Max frequency for clock 'clk': 116.05 MHz (FAIL at 120.00 MHz)
-Info:   clk-to-q  0.40  0.40 Source pool.record_code_TRELLIS_FF_Q_64.Q
-Info:      setup  0.00  8.04 Source pool.word_TRELLIS_FF_Q_223.DI
+Info: Max frequency for clock 'clk': 134.70 MHz (PASS at 120.00 MHz)
+ERROR: Max frequency for clock 'clk': 109.70 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source output_memory.0.5_DO_1_TRELLIS_FF_Q_DI_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+Info:      setup  0.00  9.12 Source head_due_TRELLIS_FF_Q.DI
+Info: 1.65 ns logic, 7.46 ns routing
 ```
 
-Two paths are left. The first is the 64-bit SECDED decoder inside the pool,
-which is 7.4 to 7.6 ns when the pool is placed alone and 8.0 to 8.5 ns here.
-The second runs from the act step of the sequencer, through its next state,
-into the load pointer of the next decision. Both are about 5 LUT levels with
-6 to 7 ns of routing.
+The release test reads the head of the output queue from LUT RAM, subtracts
+the next cycle count and registers the result. It is about 1.7 ns of logic,
+and its routing varies from 5.9 to 7.5 ns with the seed.
+
+## Erratum E10
+
+The engine now checks "`s > E`, `s` already pending" before the LATE rows of
+the processing rules. A late update with `s > E` and a list that is not
+empty issues a pool LOOKUP, which walks the list like an insert and never
+writes. A DUPLICATE answer counts the update in DUPLICATES and any other
+answer in GAP_DISCARDS. With an empty list the update is a gap discard at
+once, without a pool command. The lookup runs in the insert state of the
+sequencer, so the state count is unchanged.
+
+Two timing changes came with it. The pool decodes SECDED over two cycles
+(see the pool run record), which removed the 64-bit decoder from the worst
+paths at the cost of one cycle for every pool read. The test for "the next
+state is DECIDE_FINISH" that moves the load pointer is now written out per
+state from registered flags, instead of being taken from the next state,
+and the unit testbench checks it against the state that follows on every
+cycle.
+
+| Seed | Before (MHz) | After (MHz) |
+|---|---|---|
+| 1 | 116.05 | 134.70 |
+| 2 | 118.26 | 131.87 |
+| 3 | 121.12 | 135.80 |
+| 4 | 124.42 | 109.70 |
 
 ## Runs and fixes
 
 Runs 1 to 10 were made with seeds 1 to 3 while the pipeline was being
-closed, and runs 11 to 13 with the script. Each line gives the routed
+closed, and runs 11 to 17 with the script. Each line gives the routed
 figures, then the change that the worst paths of that run led to.
 
 | Run | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Worst path | Change for the next run |
@@ -66,7 +90,11 @@ figures, then the change that the worst paths of that run led to.
 | 10 | 125.3 | 111.0 | 118.9 | sequencer state through the pool command valid into the pool | pool command presented from a register |
 | 11 | 114.9 | 107.6 | 105.5 | next decision started in the finish cycle, from the state decode through the load-pointer adder and the beat flags (seed 4: 113.3) | load pointer registered from the next state |
 | 12 | 114.3 | 119.0 | 125.6 | pool decoder, and the load pointer through the ready test of the idle state (seed 4: 118.5) | idle state kept out of the load-pointer increment |
-| 13 | 116.1 | 118.3 | 121.1 | see above (seed 4: 124.4) | |
+| 13 | 116.1 | 118.3 | 121.1 | pool decoder, act step into the load pointer (seed 4: 124.4) | LOOKUP added in its own sequencer state, pool decode split over two cycles |
+| 14 | 106.6 | 105.2 | 102.0 | act step through the output states into the load pointer, pool walk decision into the 224 enables of the record write data (seed 4: 112.7) | lookup run in the insert state, record write data loaded every cycle, pool full and lookup folded into one flag at command accept |
+| 15 | 114.0 | 107.4 | 106.8 | sequencer state into the load pointer (seed 4: 118.0) | finish test written out per state from registered flags |
+| 16 | 126.1 | 124.7 | 107.6 | output queue read through the release test, issue match into the forwarded flags (seed 4: 118.4) | equality of the release time tested beside the subtraction |
+| 17 | 134.7 | 131.9 | 135.8 | see the result (seed 4: 109.7) | |
 
 Runs 9 and 10 were made side by side, so the change after run 9 first
 appears in run 11. Run 10 also carried a throughput change: the next
@@ -77,18 +105,18 @@ run 11.
 ## Size
 
 The engine with its pool, timer queue and shard table takes the figures
-below from Yosys and nextpnr. The pool and timer queue alone take 3,775 and
+below from Yosys and nextpnr. The pool and timer queue alone take 3,708 and
 132 TRELLIS_COMB and 38 and 3 DP16KD (see the pool run record), so the
-engine's own share is about 9,600 TRELLIS_COMB and 8 DP16KD. This is over
+engine's own share is about 9,800 TRELLIS_COMB and 8 DP16KD. This is over
 the 6,500 LUTs of the estimate.
 
 | Resource | Engine with pool | Pool and timers | Engine share |
 |---|---|---|---|
-| TRELLIS_COMB | 13,514 | 3,907 | 9,607 |
-| LUT4 (Yosys) | 10,916 | 3,569 | 7,347 |
+| TRELLIS_COMB | 13,668 | 3,840 | 9,828 |
+| LUT4 (Yosys) | 11,070 | 3,502 | 7,568 |
 | CCU2C | 448 | 131 | 317 |
 | TRELLIS_DPR16X4 | 246 | 0 | 246 |
-| TRELLIS_FF | 8,039 | 3,284 | 4,755 |
+| TRELLIS_FF | 8,383 | 3,627 | 4,756 |
 | DP16KD | 49 | 41 | 8 |
 
 Most of the excess is in the eight in-flight entries, each with 128 bits
@@ -98,13 +126,13 @@ encoder). The operation records and the output queue sit in LUT RAM.
 
 ## What failed or was not checked
 
-Seeds 1 and 2 miss 120 MHz, by 0.28 and 0.12 ns. The pool decoder path
-belongs to the pool. The path into the load pointer can be cut by loading
-the next operation one cycle later, at the cost of one cycle a decision.
-Neither was tried. The run covers the engine
-alone: the SRAM PHY registers are in the I/O cells and are timed in the
-full-design run, and the I/O budget in the PHY source is arithmetic on
-assumed SRAM and board figures, not a tool report. A quick pack of a
-one-flop design confirmed that nextpnr-ecp5 0.11 leaves a plain output flop
-in the fabric (IOLOGIC 0 of 224), which is why the PHY instantiates
-ODDRX1F and IDDRX1F.
+Seed 4 misses 120 MHz by 0.78 ns on the release test of the output queue,
+where run 13 had every seed at 116 MHz or more. The
+release test could be taken a cycle ahead of the head load, which was not
+tried. Only the setup figure at 120 MHz was read from the reports. The run
+covers the engine alone: the SRAM PHY registers are in the I/O cells and are
+timed in the full-design run, and the I/O budget in the PHY source is
+arithmetic on assumed SRAM and board figures, not a tool report. A quick
+pack of a one-flop design confirmed that nextpnr-ecp5 0.11 leaves a plain
+output flop in the fabric (IOLOGIC 0 of 224), which is why the PHY
+instantiates ODDRX1F and IDDRX1F.

@@ -27,31 +27,31 @@ Every seed of both units meets 120 MHz on the final RTL.
 
 | Unit | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Seed 4 (MHz) |
 |---|---|---|---|---|
-| `gmd_pool` | 134.8 | 131.0 | 131.1 | 132.1 |
+| `gmd_pool` | 145.5 | 150.7 | 161.5 | 147.3 |
 | `gmd_gap_timer` | 173.3 | 179.7 | 174.8 | 180.6 |
 
 ```
-Info: Max frequency for clock 'clk': 130.96 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'clk': 150.69 MHz (PASS at 120.00 MHz)
 Info:               DP16KD:      38/    208    18%
-Info:           TRELLIS_FF:    3188/  83640     3%
-Info:         TRELLIS_COMB:    3775/  83640     4%
+Info:           TRELLIS_FF:    3531/  83640     4%
+Info:         TRELLIS_COMB:    3708/  83640     4%
 ```
 
 | Unit | LUT4 | CCU2C | TRELLIS_COMB | Flip-flops | DP16KD |
 |---|---|---|---|---|---|
-| `gmd_pool` | 3,551 | 87 | 3,775 | 3,188 | 38 |
+| `gmd_pool` | 3,484 | 87 | 3,708 | 3,531 | 38 |
 | `gmd_gap_timer` | 18 | 44 | 132 | 96 | 3 |
 
 The pool word memory maps to 32 DP16KD for the four 72-bit record groups
 and 6 for the 50-bit link group, all in the 2,048 x 9 mode, 38 in all. The
 timer queue takes 3 DP16KD in the 1,024 x 18 mode. Together the two units
-use 3,907 TRELLIS_COMB against the 4,500 LUTs of the estimate and the 41
+use 3,840 TRELLIS_COMB against the 4,500 LUTs of the estimate and the 41
 EBRs that the data formats fix.
 
-The worst pool path is now the SECDED decode itself, from the fabric
-register behind the EBR output through a 64-bit decoder into the word
-register (7.4 to 7.6 ns, of which 2.2 ns is logic). The worst timer path
-runs from a queue pointer to the EBR address (5.5 to 5.8 ns).
+The worst pool paths are now the EBR output into the fabric register behind
+it (6.2 to 6.9 ns, of which 4.3 ns is the EBR clock-to-output), the syndrome
+step and the walk decision into the node word. The worst timer path runs
+from a queue pointer to the EBR address (5.5 to 5.8 ns).
 
 ## First run and fixes
 
@@ -63,7 +63,8 @@ The first pool RTL missed 120 MHz on every seed.
 | Sequence compares registered as each word is captured | 105.4 | 102.1 | 101.8 | not run |
 | Tail test registered, response record no longer cleared | 109.8 | 91.1 | 98.3 | not run |
 | ECC flags and free-list flags registered, first record selected from held registers | 138.4 | 132.0 | 135.8 | not run |
-| Final, with the edits that let Icarus elaborate the unit | 134.8 | 131.0 | 131.1 | 132.1 |
+| Edits that let Icarus elaborate the unit | 134.8 | 131.0 | 131.1 | 132.1 |
+| LOOKUP command, SECDED decode split over two cycles | 145.5 | 150.7 | 161.5 | 147.3 |
 
 In the first RTL the state machine compared the sequence of the word just
 read with the new or the expected sequence, decided, and loaded the 288-bit
@@ -90,6 +91,19 @@ node), so the decision drives two select bits instead of 288 enables. None of
 these registers changes in the cycle of the response. The ECC strobes are
 also taken one cycle later, from registered group flags, because the OR over
 five decoders spread across the EBR columns was the worst path of seed 1.
+
+The last change followed the engine run, in which the 64-bit decoder from
+`record_code` into `word` was one of the two worst paths (8.0 to 8.5 ns). The
+decode now takes two cycles. The first recomputes the check bits of each
+group and registers the syndromes with the stored data. The second passes
+each syndrome to a `gmd_secded` decoder whose data input is zero, which
+returns the bit to flip and the error class, and applies the flip. A read
+therefore returns one cycle later, and the ports behave as before apart
+from that cycle. The record half of the write data is now loaded from the
+command every cycle instead of under the walk decision, which removed 224
+clock enables from the walk. The same run added the LOOKUP command, which
+uses the insert walk and never writes. Each hop of a walk and each record of
+a release run takes one cycle more than before.
 
 ## Not checked
 
