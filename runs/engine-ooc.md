@@ -136,3 +136,129 @@ arithmetic on assumed SRAM and board figures, not a tool report. A quick
 pack of a one-flop design confirmed that nextpnr-ecp5 0.11 leaves a plain
 output flop in the fabric (IOLOGIC 0 of 224), which is why the PHY
 instantiates ODDRX1F and IDDRX1F.
+
+## Rate in the top-level sessions
+
+The release rate sessions (`rates_burst` and `rates_sustained`) first
+reported about 3.6 M unique updates/s out, where 4 M/s is needed, and set
+FIRST on updates that the reference model releases without it. This
+section records how both were traced and where they stand on the current
+RTL, after errata E2 and E10.
+
+You can measure the engine in any session with `tb/unit/engine/rates.sh
+[--plant] [session]` (default `rates_burst`). It builds the session
+testbench with `rate_probe.sv` bound into `gmd_engine`, runs the session
+over a zeroed SRAM model with the 65,536-beat sweep, compares every shard
+with the reference model and prints the probe figures. It fails when the
+engine keeps a record that the merger offers waiting on more than 1% of
+the offered cycles. With `--plant` the ring is limited to one operation,
+and the script passes only if the hold check catches it. The planted run
+held the merger on 92.1% of the offered cycles (48,851 cycles, all on ring
+room).
+
+### Cause
+
+The earlier figures came from a testbench build that predates the
+committed engine and output path. Its binary was run again on the inputs
+of both sessions and gave the same figures, so they do not depend on the
+session generator. Its counters show the fault:
+
+```
+compare: DIFF counter ECC_CORRECTED is 13726, expected 0
+compare: DIFF counter ECC_UNCORRECTABLE is 34738, expected 0
+compare: 4189 records, 3019 differences
+```
+
+Slot beats failed their SECDED check on read-back, so a lookup never found
+the key that the update before it had inserted, and every update was
+inserted again with FIRST set (3,017 differences, each on the FIRST flag
+alone, sequences 2 to 11). In `rates_sustained` the same build let the
+reorder buffers overflow (380 to 391 dropped packets a line), after which
+A/B copies no longer met in the merger and B copies went out as updates.
+Its shard ports carried 1.3 records a frame. The sources of that build
+were not kept, so the fault is located only by these counters.
+
+The current RTL reads every slot back clean (both ECC counters 0) and
+matches the model record for record. The probe shows that the engine is
+not the limit at these rates:
+
+```
+probe: record offered on 4189 cycles, 4189 accepted
+probe: accepts span 98779 cycles, 23.59 cycles per accept
+probe: held 0 cycles, 0.00% of the cycles offered
+probe: sequencer busy 25142 cycles, 6.00 per accept
+probe: act step waiting for shard-queue room 0 cycles
+probe: further probes 2
+probe: output queue full 0 cycles
+```
+
+A simple decision takes 6 cycles, which is 15 M records/s at 90 MHz, and
+the sequencer was busy 14% of the time in `rates_burst` and 26% in
+`rates_sustained` (135 further probes and 2 held cycles in 42,303
+records). No operation waited for shard-queue room, and the output queue
+never filled. A second probe, bound into `gmd_merger` for one run only,
+counted 8,378 pops in `rates_burst` (one every 12 cycles on average,
+against one every 4 that the merger can take), and on 68,346 of the 101,856
+cycles with a head present no head was eligible yet, which is the merge
+hold of the rules.
+
+The output rate that `scripts/release/rates.py` prints divides the
+records by the time from the first to the last record out. That span
+ends with the merge hold of the last records. Once every line has stopped,
+and no line sends heartbeats, the last record of each line waits for the
+watermark timeout (140 us by default), counted from its packet's readable
+time. The last record therefore leaves 114 to 124 us after the last input
+frame, and the printed rate of the 1 ms burst session stays below its
+input rate of 4.11 M unique/s.
+
+### Before and after
+
+| Figure | `rates_burst` before | `rates_burst` now | `rates_sustained` before | `rates_sustained` now |
+|---|---|---|---|---|
+| Messages in (M/s over four lines) | 8.212 | 8.212 | 8.455 | 8.455 |
+| Unique updates expected | 4,189 | 4,189 | 42,303 | 42,303 |
+| Unique updates out | 4,189 | 4,189 | 37,990 | 42,303 |
+| Printed output rate (M/s) | 3.640 | 3.817 | 3.615 | 4.185 |
+| Last record after last input (us) | 168.1 | 114.3 | 525.8 | 123.5 |
+| Output frames | 3,219 | 1,415 | 29,371 | 16,656 |
+| Differences from the model | 3,019 | 0 | 29,313 | 0 |
+| ECC uncorrectable | 34,738 | 0 | 310,216 | 0 |
+
+No RTL was changed for the rate, because the engine, merger and formatter
+input side keep up with the offered traffic.
+
+### Open points
+
+The drain check of `scripts/release/rates.py` (last record within 50 us of
+the last input) still fails in both sessions. It cannot pass while the
+watermark timeout is 140 us and the sessions end without heartbeats. Either
+the limit must allow for the timeout or the sessions must keep the lines
+alive with heartbeats after their traffic.
+
+The rate sessions load the table lightly (1,200 and 1,600 instruments), so
+the cost of further probes at the design load of 0.38 was not seen in them.
+At 17 extra cycles a probe and 0.31 further probes a message, a decision
+averages about 11 cycles, or 8 M records/s. That covers 4 M unique
+updates/s, but leaves no margin if all 8 M messages/s reach the engine
+because A/B copies miss each other in the merger. No session at that load
+and rate was run.
+
+The `collide` session, where 34 keys share one home slot, shows the same
+cost at its worst. It stays on the known-miss list, because the engine has
+not drained when the counters are read, and `rates.sh collide` fails its
+hold check. Every record matches the model, and the 12 differences are all
+counters.
+
+```
+probe: record offered on 83542 cycles, 622 accepted
+probe: accepts span 86279 cycles, 138.94 cycles per accept
+probe: held 82920 cycles, 99.26% of the cycles offered
+probe: further probes 4857
+probe: issue waiting on an undecided slot 22589 cycles
+```
+
+That is 7.8 further probes a record and about 16 cycles a probe (86,279
+cycles for 5,479 decisions), or 0.65 M records/s against 1.2 M offered.
+Each probe must wait for the decision on the slot before it, so the cost
+can be cut only by a probe that does not return to issue, which was not
+tried.
