@@ -124,7 +124,21 @@ module gmd_timebase #(
     else set_value <= candidate_set;
   end
 
-  assign set_time = edge_seen && prepared_set;
+  // Decide the set with the edge itself, so that set_time leaves a flop. The
+  // choice is one cycle staler, which the 60 us window absorbs.
+  always_ff @(posedge clk) begin
+    if (rst) set_time <= 1'b0;
+    else set_time <= pps_level && !pps_last && prepared_set;
+  end
+
+  // Capture a candidate a cycle after its edge, off the edge's fanout
+  logic capture_candidate;
+  logic [63:0] candidate_next;
+
+  always_ff @(posedge clk) begin
+    capture_candidate <= !rst && edge_seen && !set_time && loaded;
+    candidate_next <= nearest_set + SECOND;
+  end
 
   // Count time and apply the edge. The set value includes the synchronizer
   // latency, so the count reads the second exactly at the pin edge.
@@ -188,7 +202,6 @@ module gmd_timebase #(
           local_time_valid <= 1'b1;
         end else if (loaded) begin
           candidate <= 1'b1;
-          candidate_set <= nearest_set;
           local_time_valid <= 1'b0;
         end
       end else begin
@@ -198,8 +211,8 @@ module gmd_timebase #(
           local_time_valid <= 1'b0;
           candidate <= 1'b0;
         end
-        if (candidate && since_edge == '0) candidate_set <= candidate_set + SECOND;
       end
+      if (capture_candidate) candidate_set <= candidate_next;
     end
   end
 

@@ -262,9 +262,11 @@ module gmd_merger
   assign forward = (take_kind == TAKE_UPDATE || take_kind == TAKE_LATE);
   assign taken = head[take_line];
 
+  // The pop leaves registers only, because it crosses the die to the line's
+  // reorder buffer. A buffer that no longer presents a head ignores it.
   always_comb begin
     head_pop = '0;
-    head_pop[take_line] = fire;
+    head_pop[take_line] = take;
   end
 
   logic       fired;
