@@ -258,8 +258,9 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
        pending``, and the copy counts as a gap-timeout discard although 3
        is still to be released.
      - medium
-     - Check ``s already pending`` before the LATE rows (erratum E10).
-       The protocol model has this order, and the rules and the engine
-       are still to follow it.
-     - ``model/murphi/protocol.m``, engine case
-       ``tests/cases/murphi-late-copy-of-pending.txt``
+     - Check ``s already pending`` before the LATE rows (erratum E10). The
+       protocol model, the rules, the reference model and the engine (with
+       the pool's LOOKUP command) have this order.
+     - ``model/murphi/protocol.m``, ``tb/unit/engine`` (the case
+       ``tests/cases/murphi-late-copy-of-pending.txt``), session
+       ``loss_both``

@@ -103,7 +103,8 @@ gap_first + gap_length``.
      - refuse
      - REFUSALS
    * - key not found, LATE
-     - insert with ``E = s + 1``; gap notice ``(s, 1, late)``; discard
+     - insert with ``E = s + 1`` and the last gap ``(s, 1)``; gap notice
+       ``(s, 1, late)``; discard
      - GAP_DISCARDS
    * - key not found
      - insert with ``E = s + 1`` and the shard from the table; release with
@@ -113,6 +114,9 @@ gap_first + gap_length``.
      - discard
      - GAP_DISCARDS
    * - ``s < E``
+     - discard
+     - DUPLICATES
+   * - ``s > E``, ``s`` already pending
      - discard
      - DUPLICATES
    * - LATE, ``s = E``
@@ -125,9 +129,6 @@ gap_first + gap_length``.
    * - ``s = E``
      - release; ``E = s + 1``; release the pending run
      - MESSAGES_OUT
-   * - ``s > E``, ``s`` already pending
-     - discard
-     - DUPLICATES
    * - ``s > E``, pool full
      - discard
      - GAP_DISCARDS, POOL_FULL

@@ -1191,8 +1191,9 @@ the items it lists. Each is marked where it applies, here or in *Interface*.
      - Check ``s > E, s already pending`` before the LATE rows. Otherwise
        a late A/B copy of a pending update counts in GAP_DISCARDS although
        its original is still to be released, which breaks the count of
-       duplicates. The protocol model found it, and the engine RTL still
-       follows the rules as written.
+       duplicates. The protocol model found it. Adopted: the processing
+       rules have this order, and the engine asks the pool's read-only
+       LOOKUP command before it decides a LATE update with ``s > E``.
    * - E11
      - Processing rules, Instrument state engine, row ``key not found,
        LATE``

@@ -65,8 +65,92 @@ stage reruns when the content of its inputs changes.
 
 ## Status
 
-STATUS_TABLE
+Figures below name the run and the commit that made them. Runs made on a
+working tree between commits say so.
+
+| Target | Status | Evidence |
+|---|---|---|
+| Every shard matches the reference model record for record | 21 of 23 CI sessions match; 2 are listed misses (see Known issues) | `make sessions` on commit COMMIT_SESSIONS |
+| Invariants of the requirements | checked on every CI session by `gmd_model check`; no violation in the 21 matching sessions | same run |
+| 8 M messages/s sustained, 2.9 M/s bursts a line | the rate sessions match the model; `rates_sustained` (10 ms, 8.455 M messages/s offered) delivered 4.185 M unique updates/s against 4.23 M offered, and the engine accepted every record in the cycle it was offered (busy 26%); full table load not run | `tb/unit/engine/rates.sh`, commit 5222878 with the rate probe, recorded in `runs/engine-ooc.md` |
+| At most 2 us fixed latency, 100 ns spread | not measured end to end; the literal reading is not met (Known issues) | specification, section Latency |
+| Every clock met after place and route, hold too | not met: PNR_STATUS | `runs/pnr-3.md`PNR_RECORD |
+| Every port pinned | met: 227 of 227 ports, each at its bank's I/O standard | `make pincheck`, every CI run |
+| About 46,300 LUTs and 154 EBRs (estimates) | 53,068 LUT4 (55,272 TRELLIS_COMB) and 130 EBRs | run 3, commit 1503648 |
+| Murphi models | both pass: pipeline 1,701,694 states, protocol 1,746,496 states, each under a minute | `make model`, `runs/murphi.md` |
+| Planted faults | F01, F04, F05 and F06 caught; F02 does not build; F03 shown equivalent | `make mutants`, `tests/faults/table.csv` |
+| Snapshot recovery (field upgrade) | not built | |
 
 ## Known issues
 
-KNOWN_ISSUES
+Every missed target, failing test, unbuilt part and known weakness is listed
+here, with its reason. A figure names the run and the commit that made it.
+
+1. **Timing is not met after place and route.** PNR_RESULT
+2. **Hold is judged from nextpnr alone.** nextpnr-ecp5 prints hold and
+   minimum-delay violations only when there are some. Every run so far
+   printed none, but no small design was found that makes it print one, so
+   the check has not been seen to fail.
+3. **Rate margin is thin and partly unmeasured.** The rate sessions keep up
+   (see Status), but each probe after the first costs about 17 cycles,
+   because younger undecided operations go back to issue behind the probing
+   one. At the full table load of 0.38 that averages about 11 cycles a
+   decision, or 8 M records/s: enough for 4 M unique updates/s, with no
+   margin if A/B copies stop pairing in the merger and all 8 M messages/s
+   reach the engine. No session at full table load was run. The 34-key
+   cluster of session `collide` runs at about 0.65 M records/s. The release
+   check's drain limit of 50 us (`scripts/release/rates.py`) cannot pass
+   while the rate sessions end without heartbeats, because the last records
+   then wait for the 140 us watermark timeout.
+4. **Latency.** The literal reading of the requirement (2 us and 100 ns with
+   the wait for the engine included) cannot be met by one 90 MHz SRAM at four
+   beats a message: the 36th message of a full packet enters the engine
+   1.56 us after the first (see the specification, section Latency). With the
+   wait taken out, the latency has not yet been measured over a long run
+   because of item 3.
+5. **Listed session misses** (`tests/known_misses.txt`): `collide`, whose
+   34-key cluster costs up to 32 dependent probes an update, so the engine
+   falls behind the offered rate and the counter snapshot at the session's
+   end comes before the engine has drained (every record matches, the
+   counters do not); and `loss_both`, whose records and duplicate counts
+   match but where the merger counts 9 LATE takes on line 1 that the
+   reference model does not predict (cause not yet confirmed).
+6. **Listed Python test misses** (`tests/known_misses_pytest.txt`, strict
+   xfail): the generator does not keep the cross-venue merge-order guard as
+   the processing rules state it (21 sessions), because it keeps only the
+   narrower margin around each moment the merge passes a line without a head;
+   and `compare` and `check` exit 1, not the documented 2, when a capture file
+   is missing.
+7. **Line coverage is below 90%.** The release coverage run over the CI
+   sessions reached 84.5% of RTL lines (2,175 of 2,574), lowest in the pool
+   (32%), SECDED (5%) and MDIO (35%), which the sessions rarely reach. It was
+   made while the merger was mid-change.
+8. **Unit sizes exceed the estimates.** The estimates are not targets, and
+   the design was neither padded nor cut. The engine uses about 13,400
+   TRELLIS_COMB against 6,500 LUTs, the merger about 4,900 against 2,300, and
+   each reorder buffer about 4,600 against 300 (16 held-packet compares, a
+   256-entry freeing table and the skip search). The whole design used 51,154
+   TRELLIS_COMB (45,759 LUT4 in run 1) of 83,640 and 130 EBRs of 208.
+9. **The engine's out-of-context timing** reaches 116.1 to 124.4 MHz against
+   the 120 MHz margin target (two of four seeds). The pool's 64-bit SECDED
+   decode and the sequencer's load pointer limit it.
+10. **The Murphi pipeline model does not cover the engine as built.** The RTL
+    sends younger undecided operations back to issue behind a probing one,
+    to keep acceptance order; the model sends the probe back as the youngest.
+11. **Open errata of the specification:** LIST_CAP above 253 can stall the
+    engine for more than one queue drain (E3); the shard table returns to
+    its default after every state-domain reset (E6); the 64-bit offset
+    written as two words is delivered word by word (E5).
+12. **Gap-timer tags are 13 bits.** A stale timer entry can declare a gap
+    early when the expected sequence moves a multiple of 8,192 within one
+    gap timeout.
+13. **Snapshot recovery** (the field upgrade) is not built. The decoders
+    count and drop snapshot messages.
+14. **Assumed figures.** The PHY timing (RGMII-ID), the oscillator tolerance,
+    the PPS interval, the path skew and every SRAM timing figure are
+    assumed and marked so in the specification and in the SRAM PHY's I/O
+    budget. The ECP5 primitive models in `tb/sim/` are the project's reading
+    of the primitives' documentation. The flash fallback has not been tried
+    on a board.
+15. **Counter snapshots are not atomic across a bank.** Each entry is copied
+    as a scan passes it, within 0.52 us on state_clk.
