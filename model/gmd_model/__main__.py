@@ -1,6 +1,7 @@
 # Command line
 
 import argparse
+import os
 import sys
 
 from . import checker, compare, formats, generator, reference
@@ -46,6 +47,12 @@ def main(argv=None):
         if arguments.command == "predict":
             prediction = reference.predict(arguments.directory)
             return 1 if prediction.violations else 0
+        if arguments.command in ("compare", "check"):
+            # refuse to judge a capture with a file missing
+            for name in [f"shard{shard}.frames" for shard in range(4)] + ["counters.txt"]:
+                path = os.path.join(arguments.directory, "captured", name)
+                if not os.path.exists(path):
+                    raise FileNotFoundError(f"{path} is missing")
         if arguments.command == "compare":
             return compare.main(arguments.directory)
         if arguments.command == "check":
