@@ -943,6 +943,36 @@ used, as the requirements count, with four more pins on the SRAM and four
 fewer on the rest (11: oscillator, PPS, four SPI pins, board reset,
 interrupt and three LEDs). The pin of every port is in *Interface*.
 
+Floorplan
+---------
+
+The floorplan is applied by ``scripts/floorplan.py``, a script that
+nextpnr-ecp5 runs before placement. It constrains the fabric cells of the
+receive lines to regions beside their PHY banks, because each line's capture,
+MAC, decoder and reorder-buffer write side run on that PHY's receive clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Tiles (x, y)
+     - Cells
+     - EBR sites
+   * - left lines
+     - 1 to 50, 28 to 94
+     - lines 0 and 1
+     - rows 46, 70 and 82, 21 a row
+   * - right lines
+     - 76 to 125, 28 to 94
+     - lines 2 and 3
+     - rows 46, 70 and 82, 20 a row
+
+The engine, merger, formatter, TX MACs and host are not constrained. Regions
+for the engine along the top and for the merger and formatter in the centre
+made the static placer's legaliser run for over 25 minutes, and the heap
+placer failed to place a carry chain, so they were removed. The placement
+pictures of each full run are in the run records.
+
 Configuration flash
 -------------------
 
