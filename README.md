@@ -74,9 +74,9 @@ working tree between commits say so.
 | Invariants of the requirements | checked on every CI session by `gmd_model check`; no violation in the 21 matching sessions | same run |
 | 8 M messages/s sustained, 2.9 M/s bursts a line | the rate sessions match the model; `rates_sustained` (10 ms, 8.455 M messages/s offered) delivered 4.185 M unique updates/s against 4.23 M offered, and the engine accepted every record in the cycle it was offered (busy 26%); full table load not run | `tb/unit/engine/rates.sh`, commit 5222878 with the rate probe, recorded in `runs/engine-ooc.md` |
 | At most 2 us fixed latency, 100 ns spread | not measured end to end; the literal reading is not met (Known issues) | specification, section Latency |
-| Every clock met after place and route, hold too | not met: PNR_STATUS | `runs/pnr-3.md`PNR_RECORD |
+| Every clock met after place and route, hold too | not met: receive clocks and reg_clk met on every reported seed, tx_clk on seeds 1 and 2 (127.1 and 137.3 MHz), state_clk 66.7 to 72.2 MHz of 90 on all; nextpnr reported no hold violation | run 5, commit d606a9f, seeds 1, 2 and 4 (`runs/pnr-5.md`; runs 1 and 3 in `runs/pnr-1.md` and `runs/pnr-3.md`) |
 | Every port pinned | met: 227 of 227 ports, each at its bank's I/O standard | `make pincheck`, every CI run |
-| About 46,300 LUTs and 154 EBRs (estimates) | 53,068 LUT4 (55,272 TRELLIS_COMB) and 130 EBRs | run 3, commit 1503648 |
+| About 46,300 LUTs and 154 EBRs (estimates) | 52,971 LUT4 (55,175 TRELLIS_COMB, carry cells included) and 130 EBRs of 208 | run 5, commit d606a9f |
 | Murphi models | both pass: pipeline 1,701,694 states, protocol 1,746,496 states, each under a minute | `make model`, `runs/murphi.md` |
 | Planted faults | F01, F04, F05 and F06 caught; F02 does not build; F03 shown equivalent | `make mutants`, `tests/faults/table.csv` |
 | Snapshot recovery (field upgrade) | not built | |
@@ -86,7 +86,17 @@ working tree between commits say so.
 Every missed target, failing test, unbuilt part and known weakness is listed
 here, with its reason. A figure names the run and the commit that made it.
 
-1. **Timing is not met after place and route.** PNR_RESULT
+1. **Timing is not met after place and route.** In run 5 (commit d606a9f,
+   seeds 1, 2 and 4; seed 3 had not finished) state_clk reaches 66.7 to 72.2
+   MHz against 90 and tx_clk 116.9 to 137.3 against 125 (met on seeds 1 and
+   2); the receive clocks (141.5 to 164.8 MHz) and reg_clk are met. The
+   state_clk path ends in the engine's fixed-delay release test
+   (`u_engine.head_due`, about fifteen LUT levels from the output queue's
+   LUT RAM or the cycle count); the next fix is to compute that test a
+   cycle ahead and register it. Three place-and-route runs were made, each
+   with fixes found in the one before it: run 1 62.2 MHz, run 3 74.3 MHz,
+   run 5 72.2 MHz at best on state_clk. The release rule (seed 1 and one
+   other meet every clock) is therefore not met.
 2. **Hold is judged from nextpnr alone.** nextpnr-ecp5 prints hold and
    minimum-delay violations only when there are some. Every run so far
    printed none, but no small design was found that makes it print one, so
@@ -129,8 +139,9 @@ here, with its reason. A figure names the run and the commit that made it.
    the design was neither padded nor cut. The engine uses about 13,400
    TRELLIS_COMB against 6,500 LUTs, the merger about 4,900 against 2,300, and
    each reorder buffer about 4,600 against 300 (16 held-packet compares, a
-   256-entry freeing table and the skip search). The whole design used 51,154
-   TRELLIS_COMB (45,759 LUT4 in run 1) of 83,640 and 130 EBRs of 208.
+   256-entry freeing table and the skip search). The whole design uses 55,175
+   TRELLIS_COMB (52,971 LUT4) of 83,640 and 130 EBRs of 208 (run 5, commit
+   d606a9f).
 9. **The engine's out-of-context timing** reaches 116.1 to 124.4 MHz against
    the 120 MHz margin target (two of four seeds). The pool's 64-bit SECDED
    decode and the sequencer's load pointer limit it.
