@@ -74,7 +74,7 @@ working tree between commits say so.
 | Invariants of the requirements | checked on every CI session by `gmd_model check`; no violation in the 21 matching sessions | same run |
 | 8 M messages/s sustained, 2.9 M/s bursts a line | the rate sessions match the model; `rates_sustained` (10 ms, 8.455 M messages/s offered) delivered 4.185 M unique updates/s against 4.23 M offered, and the engine accepted every record in the cycle it was offered (busy 26%); full table load not run | `tb/unit/engine/rates.sh`, commit 5222878 with the rate probe, recorded in `runs/engine-ooc.md` |
 | At most 2 us fixed latency, 100 ns spread | not measured end to end; the literal reading is not met (Known issues) | specification, section Latency |
-| Every clock met after place and route, hold too | not met: receive clocks and reg_clk met on every reported seed, tx_clk on seeds 1 and 2 (127.1 and 137.3 MHz), state_clk 66.7 to 72.2 MHz of 90 on all; nextpnr reported no hold violation | run 5, commit d606a9f, seeds 1, 2 and 4 (`runs/pnr-5.md`; runs 1 and 3 in `runs/pnr-1.md` and `runs/pnr-3.md`) |
+| Every clock met after place and route, hold too | not met: reg_clk met on every seed, the receive clocks on seeds 1, 2 and 4 (rx_clk[0] 124.5 MHz on seed 3), tx_clk on seeds 1 to 3 (126.4 to 137.3 MHz), state_clk 66.7 to 72.2 MHz of 90 on all; nextpnr reported no hold violation | run 5, commit d606a9f, seeds 1 to 4 (`runs/pnr-5.md`; runs 1 and 3 in `runs/pnr-1.md` and `runs/pnr-3.md`) |
 | Every port pinned | met: 227 of 227 ports, each at its bank's I/O standard | `make pincheck`, every CI run |
 | About 46,300 LUTs and 154 EBRs (estimates) | 52,971 LUT4 (55,175 TRELLIS_COMB, carry cells included) and 130 EBRs of 208 | run 5, commit d606a9f |
 | Murphi models | both pass: pipeline 1,701,694 states, protocol 1,746,496 states, each under a minute | `make model`, `runs/murphi.md` |
@@ -87,9 +87,9 @@ Every missed target, failing test, unbuilt part and known weakness is listed
 here, with its reason. A figure names the run and the commit that made it.
 
 1. **Timing is not met after place and route.** In run 5 (commit d606a9f,
-   seeds 1, 2 and 4; seed 3 had not finished) state_clk reaches 66.7 to 72.2
-   MHz against 90 and tx_clk 116.9 to 137.3 against 125 (met on seeds 1 and
-   2); the receive clocks (141.5 to 164.8 MHz) and reg_clk are met. The
+   seeds 1 to 4) state_clk reaches 66.7 to 72.2 MHz against 90 and tx_clk
+   116.9 to 137.3 against 125 (met on seeds 1 to 3); reg_clk is met, and the
+   receive clocks on seeds 1, 2 and 4 (124.5 to 164.8 MHz). The
    state_clk path ends in the engine's fixed-delay release test
    (`u_engine.head_due`, about fifteen LUT levels from the output queue's
    LUT RAM or the cycle count); the next fix is to compute that test a
