@@ -70,7 +70,7 @@ working tree between commits say so.
 
 | Target | Status | Evidence |
 |---|---|---|
-| Every shard matches the reference model record for record | 21 of 23 CI sessions match; 2 are listed misses (see Known issues) | `make sessions` in a clean-clone CI run of commit d606a9f (23 min 38 s for the whole of `bash .ci/run`, every stage passed) |
+| Every shard matches the reference model record for record | 21 of 23 CI sessions match; 2 are listed misses (see Known issues) | `make sessions` in a clean-clone CI run of commit 43248bb (17 min 29 s for the whole of `bash .ci/run` on an idle machine, every stage passed) |
 | Invariants of the requirements | checked on every CI session by `gmd_model check`; no violation in the 21 matching sessions | same run |
 | 8 M messages/s sustained, 2.9 M/s bursts a line | the rate sessions match the model; `rates_sustained` (10 ms, 8.455 M messages/s offered) delivered 4.185 M unique updates/s against 4.23 M offered, and the engine accepted every record in the cycle it was offered (busy 26%); full table load not run | `tb/unit/engine/rates.sh`, commit 5222878 with the rate probe, recorded in `runs/engine-ooc.md` |
 | At most 2 us fixed latency, 100 ns spread | not measured end to end; the literal reading is not met (Known issues) | specification, section Latency |
