@@ -264,3 +264,188 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
      - ``model/murphi/protocol.m``, ``tb/unit/engine`` (the case
        ``tests/cases/murphi-late-copy-of-pending.txt``), session
        ``loss_both``
+   * - P1
+     - Key K is stored at its home slot ``h`` with ``E = 500`` and update
+       502 pending, and beat 0 of ``h`` takes a double-bit error in its
+       data bits. No action is given for an uncorrectable beat, so the scan
+       of update 503 takes the raw tag as a slot of another key, finds
+       ``h + 1`` empty and inserts K a second time with ``E = 504``. 503
+       leaves with FIRST after 499 and no gap notice, 502 stays in the pool
+       for good, and POOL_IN_USE never returns to 0, so the accounting
+       identity can no longer be checked. A double-bit error in beat 1
+       makes the decision on a random ``E``, and K's updates are discarded
+       as duplicates or held as pending without a notice.
+     - high
+     - Open. Proposed: no decision uses an uncorrectable beat. A scan
+       passes an uncorrectable beat 0 like a slot of another key, but a
+       scan that has passed one does not insert, so if it ends on an empty
+       slot or at the limit the update is refused and counted in REFUSALS.
+       An expiry that reads one is dropped. An uncorrectable beat 1 of the
+       key's own slot resets the instrument with a gap notice of length 0
+       and a new reason (state lost), discards every pending record into
+       GAP_DISCARDS on its own line, sets ``E = s + 1`` and releases the
+       update with FIRST. A corrected beat of the own slot is written back
+       corrected. Only beats that a decision uses are counted, not reads
+       dropped past a scan or replaced by a recent decision. The rules and
+       the reference model must say that a key whose own tag is lost stays
+       refused, with its list in the pool, until a state-domain reset.
+     - not covered yet. Needs ``tb/unit/engine`` cases with a double-bit
+       data error in beat 0 of a key's own slot, in beat 0 of a slot that
+       another key probes past (a key stored beyond it and a new key), and
+       in beat 1, and session ``ecc`` with double flips on data bits (it
+       flips only check bits now)
+   * - P2
+     - New keys K, J and M share home slot ``h``, and ``h`` to ``h + 2``
+       are empty. Operations A (K), B (J) and C (M) are accepted on three
+       consecutive cycles, so all their issue reads (cycles 5 to 16) come
+       before A's write and every scan ends on ``h``. A inserts K at ``h``.
+       B finds ``h`` taken in the recent decisions and goes back, and as
+       probe 1 comes from the issue reads it sees ``h + 1`` empty and
+       inserts J there. C goes back the same way, sees ``h + 1`` empty in
+       its own issue read, and because the table is consulted only for the
+       slot the first scan ended on, it writes M over J. J's next update
+       is placed again at ``h + 2`` with FIRST, and after a loss of J's
+       updates on both lines the break leaves without a gap notice. When
+       the slot a scan ended on is probe 31 and the table shows it taken,
+       there is no next probe. The stream stops at probe 31, so the scan
+       never ends and the decisions wait for good.
+     - high
+     - Open. A go-back reads every probe from the stream afresh, dropping
+       its issue reads and any read issued past the end, and the slot it
+       ends on is checked against the recent decisions like the first
+       one, again and again until it ends on a slot the table does not
+       show taken. A go-back from probe 31 ends as a refusal. Both belong
+       in *Specification*, section Recent decisions.
+     - not covered yet. Needs ``tb/unit/engine`` cases with three new keys
+       on one home slot accepted back to back (placed at ``h``, ``h + 1``
+       and ``h + 2``, one FIRST each) and two new keys whose scans end on
+       probe 31 of a full cluster (the second refused), and the same two
+       cases in ``model/murphi/pipeline.m``
+   * - P3
+     - Keys P and Q are both stored at displacement 31 of one cluster and
+       are accepted on cycles 0 and 1. P is ready at cycle 77, as counted
+       in *Specification*, section Fixed release delay. Q asks for the
+       stream at cycle 22 but gets it only when P's scan ends at cycle 58,
+       and P's beat 1 read and write beats take the bus ahead of it, so Q
+       is ready at about cycle 120, 19 cycles (211 ns) after its release
+       time. Depending on how long each decision takes, a key at probe 24
+       or deeper that follows seven keys found at home in one packet's
+       burst can be late as well (8 cycles at probe 31), and every record
+       decided after a late one leaves late too. These counts
+       use the step latencies of that section. The specification says the
+       delay covers all 32 probes, so the 100 ns spread is broken with
+       nothing to show it.
+     - medium
+     - Open. Covering the worst ring, eight operations at probe 31, takes
+       about 370 cycles (4.1 us) and breaks the 2 us limit, so the delay
+       cannot simply be raised. State what RELEASE_DELAY covers (a key at
+       probe 31 when the stream and bus work ahead of it fits in the 23
+       spare cycles), give the share of records that miss it from the
+       probe distribution in *Specification*, section Probing, count each
+       record that leaves after its release time, and list the miss among
+       the known issues.
+     - not covered yet. Needs ``tb/unit/engine`` cases with two keys at
+       displacement 31 accepted back to back and a burst of eight ending
+       in a key at displacement 31, with the delay check accepting a
+       record that is on time or counted late. Session ``collide`` reaches
+       both.
+   * - P4
+     - Follower marking. A burst of one key puts a leader and up to seven
+       followers in the ring. This holds, because a follower takes its
+       leader's recent decision, which is at most seven decisions old as
+       both were in the ring together. A follower that is missed because
+       its leader enters or leaves the ring in the compare cycle reads the
+       SRAM and is still corrected by the table, so the compare only saves
+       reads.
+     - holds
+     - none
+     - ``tb/unit/engine``, session ``collide``, case
+       ``tests/cases/murphi-probe-collision.txt``
+   * - P5
+     - Issue, scan, stream and reads past the end of a scan. This holds,
+       because a scan only passes occupied slots, which are never freed,
+       and one operation streams at a time. A read past the end must be
+       recognized by its operation and not by its ring entry alone, since
+       an operation that inserts via the stream can leave the ring about
+       as soon as its last past-end read returns.
+     - holds
+     - none
+     - ``tb/unit/engine`` (keys at the probe limit), session ``collide``
+   * - P6
+     - Depth of the recent decisions. A decision that writes a slot after
+       another operation read it was undecided, or waiting for its write,
+       when that read was issued. It and every operation between the two
+       were then in the ring, because operations younger than an undecided
+       one are undecided too, so at most seven decisions lie between and
+       8 entries are enough. This holds even if an operation that writes
+       nothing frees its entry early.
+     - holds
+     - none
+     - ``model/murphi/pipeline.m``
+   * - P7
+     - A timer expiry and an update in flight on one slot, and the release
+       of a pending run. This holds, because the expiry is decided in
+       acceptance order, takes the newest decision for its slot, and
+       records the owner's hash (rebuilt from quotient, displacement and
+       slot), so a later update finds it by key. A run is released inside
+       the decision that frees it. An expiry has no key and must skip the
+       scan, or it would stream to probe 31 and be refused.
+     - holds
+     - none
+     - case ``tests/cases/murphi-expiry-during-update.txt``, session
+       ``hot_expiry``
+   * - P8
+     - Pool commands. This holds, because a decision waits for each pool
+       command it makes, so the next decision sees the list the previous
+       one left, and reads carry on meanwhile. The wait only makes later
+       records late, which P3 covers.
+     - holds
+     - none
+     - sessions ``two_gaps``, ``pool_full``, ``list_cap``
+   * - P9
+     - Shard-queue room. Decisions run up to RELEASE_DELAY ahead of their
+       records, so a test against the queue's free count alone would let
+       eight decisions each find room for LIST_CAP + 3 records. This holds
+       only if the test also counts the records decided and still held in
+       the engine (``gmd_engine`` counts them) and a decision sends its
+       whole run before the next one starts. *Specification*, section
+       Recent decisions, should say so.
+     - holds
+     - none
+     - session ``list_cap``
+   * - P10
+     - Resets in mid-operation. This holds, because a state-domain reset
+       empties the ring, the stream, the recent decisions and the held
+       records, and nothing is accepted until the 11.7 ms sweep ends,
+       long after the last read has returned. The recent decisions must be
+       cleared, or a stale entry would be taken for its key after the
+       sweep. A tx_clk reset reaches the engine only as a refused output
+       queue, which is a room stall.
+     - holds
+     - none
+     - sessions ``reset_state``, ``reset_tx``
+   * - P11
+     - The table sweep. This holds, because it takes the bus first but
+       runs only while no record is accepted, and the first read after it
+       returns the cleared slot through the SRAM PHY's command order.
+     - holds
+     - none
+     - session ``reset_state``
+   * - P12
+     - A refusal followed by a follower. This holds, because the follower
+       finds no recent decision, streams from probe 0, finds the same 32
+       occupied slots and is refused and counted. The stream costs about
+       50 cycles at the head of the decisions for a known result, so the
+       follower can be refused at once.
+     - holds
+     - none
+     - not covered yet (``tb/unit/engine`` needs two updates of a key
+       that is refused, back to back)
+   * - P13
+     - Output order. This holds while everything decided leaves through
+       one queue in decision order whose head waits for its release time,
+       so deferred records follow their fill and an expiry's notice waits
+       behind earlier records of its shard. No record may pass a held one.
+     - holds
+     - none
+     - invariant checker (``gmd_model check``) on every session
