@@ -1,5 +1,6 @@
 # Session generator
 
+import bisect
 import copy
 import json
 import os
@@ -57,7 +58,17 @@ DEFAULTS = {
     "bad_frames": [],
     "sweep_us": None,
     "max_fix_rounds": 60,
+    "preload": False,
+    "hot_instruments": 1,
+    "bursts": [],
+    "split_lines": False,
+    "heartbeat_idle_us": 0,
 }
+
+# Packet sequence numbers of the second channel of a split venue start here, so that
+# a packet sequence names one packet of the venue.
+CHANNEL_SEQ_BASE = 1_000_001
+PRELOAD_FILE = "sram.preload"
 
 REGISTER_NAMES = {
     "MERGE_WINDOW_US": formats.REG_MERGE_WINDOW_US,
@@ -149,6 +160,47 @@ def key_unhash(value):
     return (x ^ 0x9E37_79B9) & formats.MASK33
 
 
+def secded_masks():
+    """Data bits of each Hamming check bit of gmd_secded for 64 data bits."""
+    masks = [0] * 7
+    index = 0
+    for position in range(1, 64 + 7 + 1):
+        if position & (position - 1):
+            for check in range(7):
+                if position >> check & 1:
+                    masks[check] |= 1 << index
+            index += 1
+    return masks
+
+
+SECDED_MASKS = secded_masks()
+
+
+def secded_check(data):
+    """The 8 check bits that gmd_secded puts beside a 64-bit word."""
+    hamming = 0
+    for check, mask in enumerate(SECDED_MASKS):
+        hamming |= ((data & mask).bit_count() & 1) << check
+    overall = (data.bit_count() + hamming.bit_count()) & 1
+    return hamming | overall << 7
+
+
+def slot_words(key, displacement, shard, expected):
+    """The two SRAM beats of an occupied slot with an empty list and no gap."""
+    tag = 1 << 63 | formats.quotient(key) << 49 | displacement << 44 | shard << 42 | 1 << 41
+    sequence = (expected & MASK32) << 32 | ((expected - 1) & MASK32)
+    return [data << 8 | secded_check(data) for data in (tag, sequence)]
+
+
+def write_preload(path, words):
+    """SRAM words as $readmemh lines, one slot a line."""
+    with open(path, "w") as handle:
+        for address in sorted(words):
+            if address & 1:
+                continue
+            handle.write(f"@{address:05x} {words[address]:018x} {words[address + 1]:018x}\n")
+
+
 def colliding_instruments(venue, count, rng):
     """Instrument IDs of one venue whose keys share one home slot."""
     home = rng.randrange(1 << formats.SLOT_BITS)
@@ -175,6 +227,9 @@ class Generator:
         self.arrival_shift = {}
         self.event_shift = {}
         self.moves = []
+        self.preload_words = None
+        self.preload_table = None
+        self.first_seq = {}
 
         self.W = self.register("MERGE_WINDOW_US") * US
         self.reorder_timeout = self.register("REORDER_TIMEOUT_US") * US
@@ -239,12 +294,8 @@ class Generator:
         idle = [(item["start_us"] * US, item["end_us"] * US, item.get("heartbeat_us", 0) * US)
                 for item in p["idle"] if item["venue"] == venue]
 
-        count = p["instruments"][venue]
-        instruments = [100_000 * (venue + 1) + 17 * index + 3 for index in range(count)]
-        if p["colliding"] and p["colliding"]["venue"] == venue:
-            instruments = colliding_instruments(venue, p["colliding"]["count"],
-                                                self.rng("collide")) + instruments
-        self.instrument_ids[venue] = instruments
+        instruments = self.instrument_ids[venue]
+        quiet = self.burst_windows()
 
         events = []
         time_ns = start
@@ -258,10 +309,12 @@ class Generator:
             price, quantity = rng.randrange(-50_000, 2_000_000), rng.randrange(1, 100_000)
             if any(first <= time_ns < last for first, last, _ in idle):
                 continue
+            if quiet and self.in_burst_window(quiet, time_ns):
+                continue
             if first_round:
                 instrument = first_round.pop(0)
             elif hot < p["hot_share"]:
-                instrument = instruments[0]
+                instrument = instruments[int(hot / p["hot_share"] * p["hot_instruments"])]
             else:
                 instrument = instruments[int(pick * len(instruments))]
             if snapshot_draw < p["snapshot_share"]:
@@ -286,6 +339,8 @@ class Generator:
                 events.append({"time": beat, "instrument": 0, "type": "heartbeat",
                                "price": 0, "quantity": 0})
                 beat += interval
+
+        events += self.burst_events(venue)
 
         for item in p["inject"]:
             if item["venue"] == venue:
@@ -316,11 +371,138 @@ class Generator:
             previous = counters.get(instrument, 0)
             sequence = previous + 1 + jumps.get((instrument, previous), 0)
             counters[instrument] = sequence
-            item["seq"] = sequence & MASK32
+            # A preloaded instrument carries on from the sequence the table expects.
+            first = self.first_seq.get(formats.key_of(venue, instrument), 1)
+            item["seq"] = (sequence + first - 1) & MASK32
             if (instrument, sequence) in drops:
                 continue
             kept.append(item)
-        return self.packetize(venue, layout, kept, rng)
+
+        # Send each held-back burst update as the fill of its own gap.
+        for item in kept:
+            item["time"] += item.pop("delay", 0)
+        kept.sort(key=lambda item: item["time"])
+
+        channels = 2 if p["split_lines"] else 1
+        index = {instrument: position for position, instrument in enumerate(instruments)}
+        packets = []
+        for channel in range(channels):
+            mine = [item for item in kept if channels == 1 or item["type"] == "heartbeat"
+                    or index[item["instrument"]] % 2 == channel]
+            if p["heartbeat_idle_us"]:
+                mine = self.idle_heartbeats(mine, start, end)
+            first_seq = 1 + channel * CHANNEL_SEQ_BASE
+            for packet in self.packetize(venue, layout, mine, rng, first_seq):
+                packet["channel"] = channel
+                packets.append(packet)
+        packets.sort(key=lambda packet: packet["send"])
+        return packets
+
+    def idle_heartbeats(self, events, start, end):
+        """Add a heartbeat whenever the channel has been silent for the interval, and after
+        the traffic for two more intervals."""
+        interval = self.params["heartbeat_idle_us"] * US
+        result = []
+        last = start
+        for item in events + [{"time": end + 2 * interval + 1, "type": "stop"}]:
+            while item["time"] - last > interval:
+                last += interval
+                result.append({"time": last, "instrument": 0, "type": "heartbeat",
+                               "price": 0, "quantity": 0, "seq": 0})
+            last = max(last, item["time"])
+            if item["type"] != "stop":
+                result.append(item)
+        result.sort(key=lambda item: item["time"])
+        return result
+
+    # bursts on one instrument
+
+    def burst_starts(self, burst):
+        start = self.params["start_us"] * US
+        end = start + self.params["traffic_us"] * US
+        time_ns = start + burst.get("first_us", burst["every_us"]) * US
+        while time_ns + burst["length"] < end:
+            yield time_ns
+            time_ns += burst["every_us"] * US
+
+    def burst_windows(self):
+        """Spans of every burst of both venues, widened so that no other update lands in them."""
+        windows = []
+        for burst in self.params["bursts"]:
+            for time_ns in self.burst_starts(burst):
+                windows.append((time_ns - 500, time_ns + burst["length"] + 500))
+        return sorted(windows)
+
+    @staticmethod
+    def in_burst_window(windows, time_ns):
+        position = bisect.bisect_right(windows, (time_ns, float("inf"))) - 1
+        return position >= 0 and windows[position][0] <= time_ns < windows[position][1]
+
+    def burst_events(self, venue):
+        """Back-to-back updates of one instrument, 1 ns apart, with an optional hole whose
+        update is sent later as the fill."""
+        p = self.params
+        events = []
+        candidates = self.instrument_ids[venue][p["hot_instruments"]:]
+        for number, burst in enumerate(p["bursts"]):
+            if burst["venue"] != venue:
+                continue
+            rng = self.rng("burst", venue, number)
+            for count, time_ns in enumerate(self.burst_starts(burst)):
+                instrument = candidates[rng.randrange(len(candidates))]
+                hole_every = burst.get("hole_every", 0)
+                holed = hole_every and count % hole_every == hole_every - 1
+                for position in range(burst["length"]):
+                    item = {"time": time_ns + position, "instrument": instrument,
+                            "type": UPDATE_TYPES[rng.randrange(len(UPDATE_TYPES))],
+                            "price": rng.randrange(-50_000, 2_000_000),
+                            "quantity": rng.randrange(1, 100_000)}
+                    if holed and position == burst["hole_at"]:
+                        item["delay"] = burst["fill_after_us"] * US
+                    events.append(item)
+        return events
+
+    # instruments and the preloaded table
+
+    def plan_instruments(self, venue):
+        p = self.params
+        count = p["instruments"][venue]
+        instruments = [100_000 * (venue + 1) + 17 * index + 3 for index in range(count)]
+        if p["colliding"] and p["colliding"]["venue"] == venue:
+            instruments = colliding_instruments(venue, p["colliding"]["count"],
+                                                self.rng("collide")) + instruments
+        self.instrument_ids[venue] = instruments
+
+    def plan_preload(self):
+        """Place every instrument of the session through the design's hash and probing, in a
+        random order, each expecting a random sequence. Returns the SRAM words by address."""
+        if self.preload_words is not None or not self.params["preload"]:
+            return
+        rng = self.rng("preload")
+        keys = [formats.key_of(venue, instrument) for venue in range(2)
+                for instrument in self.instrument_ids[venue]]
+        rng.shuffle(keys)
+        slot_mask = (1 << formats.SLOT_BITS) - 1
+        taken = set()
+        self.preload_words = {}
+        for key in keys:
+            home = formats.home_slot(key)
+            for displacement in range(formats.PROBE_LIMIT):
+                slot = (home + displacement) & slot_mask
+                if slot not in taken:
+                    break
+            else:
+                self.log(f"gen: preload: key {key:09x} refused at the probe limit")
+                continue
+            taken.add(slot)
+            expected = rng.randrange(1, 1 << 24)
+            self.first_seq[key] = expected
+            # The shard table reads index[1:0] after its sweep.
+            shard = formats.shard_index(key) & 3
+            words = slot_words(key, displacement, shard, expected)
+            self.preload_words[2 * slot] = words[0]
+            self.preload_words[2 * slot + 1] = words[1]
+        self.preload_table = reference.preload_table(self.preload_words)
 
     def pick(self, venue, item):
         instruments = self.instrument_ids[venue]
@@ -333,7 +515,7 @@ class Generator:
             return list(self.instrument_ids[venue])
         return [self.pick(venue, item)]
 
-    def packetize(self, venue, layout, events, rng):
+    def packetize(self, venue, layout, events, rng, first_seq=1):
         p = self.params
         packets = []
         index = 0
@@ -350,7 +532,7 @@ class Generator:
             while len(batch) > 1 and batch[-1]["time"] - batch[0]["time"] > 20 * US:
                 batch = batch[:-1]
             index += len(batch)
-            packets.append({"venue": venue, "layout": layout, "seq": len(packets) + 1,
+            packets.append({"venue": venue, "layout": layout, "seq": len(packets) + first_seq,
                             "send": batch[-1]["time"] + 100, "messages": batch})
         return packets
 
@@ -358,11 +540,11 @@ class Generator:
         """Shift the venue's traffic later at each pause and past each quiet window."""
         windows = sorted(self.windows[venue])
         pauses = self.pauses[venue]
-        shift = 0
-        window = 0
-        previous_send = -1
-        previous_message = -1
+        # The channels of a split venue keep their own order.
+        states = {}
         for packet in packets:
+            channel = packet.get("channel", 0)
+            shift, window, previous_send, previous_message = states.get(channel, (0, 0, -1, -1))
             shift += pauses.get(packet["seq"], 0)
             send = packet["send"] + shift
             while window < len(windows) and windows[window][1] <= send:
@@ -379,7 +561,7 @@ class Generator:
             send = max(send, previous_message + 100)
             packet["send_final"] = send
             packet["times"] = times
-            previous_send = send
+            states[channel] = (shift, window, send, previous_message)
 
     def stamp(self, packet, line):
         offset = self.params["offsets_ns"][packet["venue"]]
@@ -452,6 +634,8 @@ class Generator:
         p = self.params
         rng = self.rng("line", line)
         venue = formats.line_venue(line)
+        if p["split_lines"]:
+            packets = [packet for packet in packets if packet["channel"] == line & 1]
         blackouts = self.line_blackouts(line)
         base = p["path_delay_us"][line] * US
         window = 2 * self.reorder_timeout + 20 * US
@@ -614,6 +798,9 @@ class Generator:
         self.instrument_ids = [[], []]
         self.both_lost = [set(), set()]
         self.plan_windows()
+        for venue in range(2):
+            self.plan_instruments(venue)
+        self.plan_preload()
         venue_packets = [[], []]
         for venue in range(2):
             if not self.venue_active(venue):
@@ -627,6 +814,7 @@ class Generator:
         self.plan_shard_moves()
 
         session = Session({})
+        session.preload_table = self.preload_table
         session.config = self.config_writes()
         self.frame_index = [[] for _ in range(LINES)]
         last_arrival = 0
@@ -643,6 +831,8 @@ class Generator:
         horizon = max([last_arrival] + [event.time_ns for event in session.events])
         session.meta = {"duration_ns": int(duration_ns or horizon + 6 * self.gap_timeout + 2_000_000),
                         "sweep_ns": self.sweep_ns}
+        if self.preload_words:
+            session.meta["preload"] = {"file": PRELOAD_FILE, "slots": len(self.preload_words) // 2}
         return session
 
     def send_time(self, venue, sequence):
@@ -755,6 +945,9 @@ def generate(name, out_dir, seed=None, log=print):
             shutil.rmtree(folder)
             log(f"gen: removed the old {stale}/")
     save(session, out_dir)
+    if generator.preload_words:
+        write_preload(os.path.join(out_dir, PRELOAD_FILE), generator.preload_words)
+        log(f"gen: {len(generator.preload_words) // 2} slots preloaded in {PRELOAD_FILE}")
     log(f"gen: {messages} venue messages, frames per line {session.meta['line_frames']}, "
         f"{len(session.events)} events, {session.meta['duration_ns'] / US:.0f} us")
     for move in generator.moves[:20]:

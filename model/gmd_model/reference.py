@@ -230,6 +230,18 @@ class Model:
         self.reset_windows = self.plan_resets()
         self.expiry_checks = []
         self.pool_full_ops = []
+        self.load_table(session)
+
+    def load_table(self, session):
+        """Start from a preloaded SRAM table, as the session's slot words give it."""
+        table = getattr(session, "preload_table", None)
+        if not session.meta.get("preload"):
+            return
+        if table is None:
+            raise ValueError(f"session {session.name} asks for a preloaded table, and none was read")
+        for slot, key, expected, shard in table:
+            self.instruments[key] = Instrument(key, slot, expected, shard)
+            self.slots[slot] = key
 
     # event queue
 
@@ -1012,8 +1024,51 @@ def write_expected(prediction, directory):
                            {name: prediction.counters[name] & MASK32 for name in PREDICTED})
 
 
+def read_preload(path):
+    """SRAM words by address from a $readmemh file with @address lines."""
+    words = {}
+    address = 0
+    with open(path) as handle:
+        for text in handle:
+            for item in text.split("//", 1)[0].split():
+                if item.startswith("@"):
+                    address = int(item[1:], 16)
+                else:
+                    words[address] = int(item, 16)
+                    address += 1
+    return words
+
+
+def preload_table(words):
+    """Decode the occupied slots of preloaded words as (slot, key, expected, shard)."""
+    from .generator import key_unhash, secded_check
+    slot_mask = (1 << formats.SLOT_BITS) - 1
+    table = []
+    for address in sorted(words):
+        if address & 1:
+            continue
+        beats = [words[address], words.get(address + 1, 0)]
+        for beat in beats:
+            if secded_check(beat >> 8) != beat & 0xFF:
+                raise ValueError(f"preloaded word at {address:05x} has bad check bits")
+        tag, sequence = beats[0] >> 8, beats[1] >> 8
+        if not tag >> 63:
+            continue
+        if not (tag >> 41) & 1:
+            raise ValueError(f"preloaded slot {address >> 1:05x} has a pending list")
+        slot = address >> 1
+        home = (slot - (tag >> 44 & 0x1F)) & slot_mask
+        key = key_unhash((tag >> 49 & 0x3FFF) << formats.SLOT_BITS | home)
+        table.append((slot, key, sequence >> 32, tag >> 42 & 3))
+    return table
+
+
 def predict(directory, log=print):
     loaded = session_io.load(directory)
+    preload = loaded.meta.get("preload")
+    if preload:
+        loaded.preload_table = preload_table(read_preload(os.path.join(directory, preload["file"])))
+        log(f"predict: table preloaded with {len(loaded.preload_table)} instruments")
     log(f"predict: session {loaded.name}, "
         f"{sum(len(frames) for frames in loaded.frames)} frames, {len(loaded.events)} events")
     prediction = simulate(loaded)

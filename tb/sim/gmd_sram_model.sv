@@ -39,6 +39,42 @@ module gmd_sram_model #(
 
   logic [DATA_BITS-1:0] memory [WORDS];
 
+  // Preloaded table, from +preload=FILE or the session folder's sram.preload
+  string preload_file;
+  logic  preload_due;
+
+  initial begin
+    string folder;
+    int    handle;
+    preload_due = 1'b0;
+    preload_file = "";
+    if ($value$plusargs("preload=%s", preload_file)) begin
+      preload_due = 1'b1;
+    end else if ($value$plusargs("session=%s", folder)) begin
+      handle = $fopen({folder, "/sram.preload"}, "r");
+      if (handle != 0) begin
+        $fclose(handle);
+        preload_file = {folder, "/sram.preload"};
+        preload_due = 1'b1;
+      end
+    end
+    if (preload_due)
+      $display("sram model: %s will be loaded at the first read", preload_file);
+  end
+
+  // The table sweep after reset writes every word and reads none, so the
+  // preload waits for the first read command.
+  task automatic load_preload();
+    int handle;
+    handle = $fopen(preload_file, "r");
+    if (handle == 0)
+      $fatal(1, "sram model: cannot open %s", preload_file);
+    $fclose(handle);
+    $readmemh(preload_file, memory);
+    preload_due = 1'b0;
+    $display("sram model: loaded %s at %0t ps", preload_file, $time);
+  endtask
+
   // Fill with random data, or zeros on +sram_zero
   initial begin
     violations = 0;
@@ -188,6 +224,8 @@ module gmd_sram_model #(
 
       // Decode the command
       selected = !ce1_n && ce2 && !ce3_n;
+      if (preload_due && !adv_ld_n && selected && we_n)
+        load_preload();
       if (!adv_ld_n) begin
         address = a;
         burst_address = a;
