@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Rates and latency of a session"""
+"""Rates, backlog, drain and latency of a session"""
 
 import argparse
 import os
+import re
 import statistics
 import sys
 
@@ -15,9 +16,11 @@ BYTE_NS = formats.TX_BYTE_NS
 INTER_FRAME_NS = 12 * BYTE_NS
 # Preamble, SFD, Ethernet, IPv4, UDP and the shard header ahead of the first record
 RECORD_OFFSET_BYTES = 8 + 14 + 20 + 8 + formats.SHARD_HEADER
+HEADER_NS = RECORD_OFFSET_BYTES * BYTE_NS
 RECORD_NS = formats.RECORD_BYTES * BYTE_NS
 LATENCY_LIMIT_NS = 2000.0
 SPREAD_LIMIT_NS = 100.0
+STATE_CLOCK_MHZ = 90.0
 
 
 def say(text):
@@ -25,7 +28,7 @@ def say(text):
 
 
 def read_inputs(folder):
-    """Return {(line, packet_seq): (last byte time, message count)} and per-line message times."""
+    """Return {(line, packet_seq): packet end} and per-line (start, end, updates) of update frames."""
     packets = {}
     per_line = {}
     for line in range(formats.LINES):
@@ -38,14 +41,17 @@ def read_inputs(folder):
             except formats.FrameError:
                 continue
             end = start + formats.frame_wire_ns(len(frame))
-            packets[(line, packet_seq)] = (end, len(messages))
-            times.append((start, end, len(messages)))
+            packets.setdefault((line, packet_seq), end)
+            updates = sum(formats.message_class(layout, message.msg_type) == "update"
+                          for message in messages)
+            if updates:
+                times.append((start, end, updates))
         per_line[line] = times
     return packets, per_line
 
 
 def read_outputs(folder):
-    """Return update records with their first-byte time and queueing, and the frame spans."""
+    """Return update records with their first-byte time, frame start and place in the frame."""
     records = []
     frames_total = 0
     for shard in range(formats.SHARDS):
@@ -54,24 +60,54 @@ def read_outputs(folder):
         for start, frame in frames:
             parsed = formats.parse_output_frame(frame)
             frames_total += 1
-            # A frame that starts well after the previous one ended found the MAC idle, so its
-            # records saw no queueing beyond the records ahead of them in the frame.
+            # A frame that starts well after the previous one ended found the MAC idle
             idle = previous_end is None or start > previous_end + INTER_FRAME_NS + 2 * BYTE_NS
             for index, record in enumerate(parsed.records):
                 if record.kind != formats.KIND_UPDATE:
                     continue
                 first_byte = start + (RECORD_OFFSET_BYTES + index * formats.RECORD_BYTES) * BYTE_NS
                 records.append({"record": record, "shard": shard, "out": first_byte,
-                                "ahead": index, "idle": idle})
+                                "frame": start, "ahead": index, "idle": idle})
             previous_end = start + formats.frame_wire_ns(len(frame))
     return records, frames_total
 
 
+def read_probe(folder):
+    """Probe lines of sim.log, the session time zero in ns, and the reorder samples by line."""
+    lines, zero, samples = [], None, {}
+    with open(os.path.join(folder, "sim.log"), errors="replace") as handle:
+        for text in handle:
+            found = re.match(r"tb: session time zero at ([0-9.]+) us", text)
+            if found:
+                zero = float(found.group(1)) * 1000
+            found = re.match(r"probe: reorder line (\d+) every 10 us:(.*)", text)
+            if found:
+                samples[int(found.group(1))] = [int(item) for item in found.group(2).split()]
+            elif text.startswith("probe:"):
+                lines.append(text.rstrip())
+    return lines, zero, samples
+
+
+def read_trace(path, zero):
+    """Acceptance and queue-write times in session ns, keyed by (line, packet_seq, index)."""
+    accepted, written = {}, {}
+    with open(path) as handle:
+        for text in handle:
+            parts = text.split()
+            if parts[0] == "a":
+                key = (int(parts[2]), int(parts[3]), int(parts[4]))
+                accepted.setdefault(key, float(parts[1]) - zero)
+            elif parts[0] == "r" and int(parts[3]) == formats.KIND_UPDATE:
+                key = (int(parts[4]), int(parts[5]), int(parts[6]))
+                written.setdefault(key, float(parts[1]) - zero)
+    return accepted, written
+
+
 def rate(times):
-    """Messages per second from the first frame start to the last frame end on one line."""
+    """Updates per second from the first frame start to the last frame end on one line."""
     if not times:
         return 0.0, 0
-    count = sum(messages for _, _, messages in times)
+    count = sum(updates for _, _, updates in times)
     span = times[-1][1] - times[0][0]
     return (count / span * 1e9 if span > 0 else 0.0), count
 
@@ -80,26 +116,58 @@ def figures(values):
     return min(values), max(values), statistics.mean(values), max(values) - min(values)
 
 
+def histogram(values, width):
+    """Rows of (bin start, count) for the occupied bins."""
+    bins = {}
+    for value in values:
+        start = int(value // width) * width
+        bins[start] = bins.get(start, 0) + 1
+    return sorted(bins.items())
+
+
+def print_histogram(label, values, width, rows=12):
+    table = histogram(values, width)
+    print(f"| {label}, ns | records |")
+    print("|---|---|")
+    if len(table) > rows:
+        # Keep the fullest bins and the two tails
+        fullest = sorted(table, key=lambda row: -row[1])[:rows - 2]
+        table = sorted(set(fullest) | {table[0], table[-1]})
+    for start, count in table:
+        print(f"| {start:.0f} to {start + width:.0f} | {count} |")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("folder", help="session folder with line frames and captured shard frames")
-    parser.add_argument("--total-rate", type=float, default=0.0, help="messages/s required over the four lines")
-    parser.add_argument("--line-rate", type=float, default=0.0, help="messages/s required on --lines")
+    parser.add_argument("folder", help="session folder with line frames, captured shard frames, "
+                        "sim.log and engine.trace")
+    parser.add_argument("--total-rate", type=float, default=0.0, help="updates/s required over the four lines")
+    parser.add_argument("--line-rate", type=float, default=0.0, help="updates/s required on --lines")
     parser.add_argument("--lines", default="", help="lines that must reach --line-rate, such as 0,1")
+    parser.add_argument("--engine-rate", type=float, default=0.0,
+                        help="records/s that the engine must accept, from the probe")
+    parser.add_argument("--max-held-percent", type=float, default=None,
+                        help="most cycles, in percent of those offered, that the engine may hold the merger")
+    parser.add_argument("--backlog-limit", type=int, default=None,
+                        help="most records a reorder buffer may hold at any time")
     parser.add_argument("--drain-limit-us", type=float, default=50.0,
-                        help="longest allowed time from the last input frame to the last output record")
+                        help="longest allowed time from the last update frame in to the last update out")
     arguments = parser.parse_args()
 
     name = os.path.basename(os.path.normpath(arguments.folder))
     try:
         packets, per_line = read_inputs(arguments.folder)
         records, frames_total = read_outputs(arguments.folder)
-    except (OSError, ValueError) as error:
+        probe, zero, samples = read_probe(arguments.folder)
+        if zero is None:
+            raise ValueError("sim.log gives no session time zero")
+        accepted, written = read_trace(os.path.join(arguments.folder, "engine.trace"), zero)
+    except (OSError, ValueError, IndexError) as error:
         say(f"{name}: FAIL cannot read the session: {error}")
         print("0 passed, 1 failed")
         return 1
-    say(f"{name}: {sum(len(times) for times in per_line.values())} input frames, {frames_total} output frames, "
-        f"{len(records)} updates out")
+    say(f"{name}: {sum(len(times) for times in per_line.values())} input frames with updates, "
+        f"{frames_total} output frames, {len(records)} updates out, {len(accepted)} records accepted")
 
     checks = []
 
@@ -109,8 +177,12 @@ def main():
         if counted:
             checks.append(passed)
 
-    # Input rates on the pins
-    print("| line | messages | M messages/s |")
+    def finish():
+        print(f"{sum(checks)} passed, {len(checks) - sum(checks)} failed")
+        return 0 if all(checks) else 1
+
+    # Input rates on the pins, updates only
+    print("| line | updates | M updates/s |")
     print("|---|---|---|")
     total_messages = 0
     for line in range(formats.LINES):
@@ -120,13 +192,12 @@ def main():
     every = [item for times in per_line.values() for item in times]
     if not every or not records:
         check("traffic present on the inputs and outputs", False)
-        print(f"{sum(checks)} passed, {len(checks) - sum(checks)} failed")
-        return 1
+        return finish()
     first_in = min(start for start, _, _ in every)
     last_in = max(end for _, end, _ in every)
     total_rate = total_messages / (last_in - first_in) * 1e9
-    say(f"{name}: {total_messages} messages over the four lines in {(last_in - first_in) / 1000:.1f} us, "
-        f"{total_rate / 1e6:.3f} M messages/s")
+    say(f"{name}: {total_messages} updates over the four lines in {(last_in - first_in) / 1000:.1f} us, "
+        f"{total_rate / 1e6:.3f} M updates/s")
     if arguments.total_rate:
         check(f"four-line rate {total_rate / 1e6:.3f} M/s against {arguments.total_rate / 1e6:.1f} M/s",
               total_rate >= arguments.total_rate)
@@ -135,57 +206,109 @@ def main():
         check(f"line {line} rate {line_rate / 1e6:.3f} M/s against {arguments.line_rate / 1e6:.1f} M/s",
               line_rate >= arguments.line_rate)
 
+    # Engine figures from the probe
+    for text in probe:
+        print(text)
+    values = {}
+    for text in probe:
+        found = re.match(r"probe: records into the engine ([0-9.]+) M/s", text)
+        if found:
+            values["engine"] = float(found.group(1)) * 1e6
+        found = re.match(r"probe: held \d+ cycles, ([0-9.]+)% of the cycles offered", text)
+        if found:
+            values["held"] = float(found.group(1))
+        found = re.match(r"probe: reorder line (\d+) peak (\d+) records, (\d+) overflow drops", text)
+        if found:
+            values[("peak", int(found.group(1)))] = (int(found.group(2)), int(found.group(3)))
+    if arguments.engine_rate:
+        engine = values.get("engine")
+        check(f"records into the engine {0 if engine is None else engine / 1e6:.3f} M/s against "
+              f"{arguments.engine_rate / 1e6:.1f} M/s", engine is not None and engine >= arguments.engine_rate)
+    if arguments.max_held_percent is not None:
+        held = values.get("held")
+        check(f"engine held the merger on {held}% of the offered cycles, limit {arguments.max_held_percent}%",
+              held is not None and held <= arguments.max_held_percent)
+
+    # Backlog in the reorder buffers, the largest sample in each millisecond
+    if samples:
+        print("| ms | " + " | ".join(f"line {line}" for line in sorted(samples)) + " |")
+        print("|---|" + "---|" * len(samples))
+        length = max(len(series) for series in samples.values())
+        for first in range(0, length, 100):
+            row = [max(samples[line][first:first + 100], default=0) for line in sorted(samples)]
+            print(f"| {first // 100} | " + " | ".join(str(value) for value in row) + " |")
+    if arguments.backlog_limit is not None:
+        for line in range(formats.LINES):
+            peak = values.get(("peak", line))
+            check(f"line {line} reorder buffer peak "
+                  f"{'missing' if peak is None else f'{peak[0]} records, {peak[1]} overflow drops'}, "
+                  f"limit {arguments.backlog_limit}",
+                  peak is not None and peak[0] <= arguments.backlog_limit and peak[1] == 0)
+
     # Output rate and drain
     first_out = min(item["out"] for item in records)
     last_out = max(item["out"] for item in records)
     out_rate = len(records) / (last_out - first_out) * 1e9 if last_out > first_out else 0.0
     drain_us = (last_out - last_in) / 1000
     say(f"{name}: {len(records)} unique updates out at {out_rate / 1e6:.3f} M/s, last one {drain_us:.1f} us "
-        "after the last input frame")
-    check(f"output drained within {arguments.drain_limit_us:.0f} us of the last input", drain_us <= arguments.drain_limit_us)
+        "after the last update frame in")
+    check(f"output drained within {arguments.drain_limit_us:.0f} us of the last update in",
+          drain_us <= arguments.drain_limit_us)
 
-    # Latency per record
-    taken_out, left_in, unmatched, deferred, queued = [], [], 0, 0, 0
+    # Latency of every record. The pending wait of a deferred record runs from its acceptance
+    # to its write into the shard queue, and output queueing from that write to its first
+    # byte less the frame header, so the record's figure is write + header - packet end - hold
+    # - pending wait.
+    spec = {"on arrival": [], "deferred": []}
+    left_in = []
+    pins = []
+    missing = 0
     for item in records:
         record = item["record"]
-        packet = packets.get((record.line, record.packet_seq))
-        if packet is None:
-            unmatched += 1
+        key = (record.line, record.packet_seq, record.msg_index)
+        end = packets.get((record.line, record.packet_seq))
+        if end is None or key not in accepted or key not in written:
+            missing += 1
             continue
-        if record.flags & formats.FLAG_DEFERRED:
-            deferred += 1
-            continue
-        if not item["idle"]:
-            queued += 1
-            continue
-        latency = item["out"] - packet[0] - item["ahead"] * RECORD_NS
-        hold = record.hold * formats.STATE_CYCLE_NS
-        taken_out.append(latency - hold)
-        left_in.append(latency)
-    say(f"{name}: latency taken on {len(taken_out)} updates; left out {queued} in frames that started while "
-        f"the MAC was busy (queueing not seen at the pins), {deferred} deferred, {unmatched} with no input packet")
-    if not taken_out:
-        check("latency measured on at least one update", False)
-        print(f"{sum(checks)} passed, {len(checks) - sum(checks)} failed")
-        return 1
-    print("| latency, ns | min | max | mean | spread |")
-    print("|---|---|---|---|---|")
-    for label, values in (("engine wait taken out", taken_out), ("engine wait left in", left_in)):
-        low, high, mean, spread = figures(values)
-        print(f"| {label} | {low:.0f} | {high:.0f} | {mean:.0f} | {spread:.0f} |")
-    low, high, _, spread = figures(taken_out)
-    check(f"latency with the engine wait taken out, max {high:.0f} ns against {LATENCY_LIMIT_NS:.0f} ns",
+        hold = record.hold * 1000.0 / STATE_CLOCK_MHZ
+        deferred = bool(record.flags & formats.FLAG_DEFERRED)
+        pending = written[key] - accepted[key] if deferred else 0.0
+        queueing = item["frame"] - written[key] + item["ahead"] * RECORD_NS
+        latency = item["out"] - end - hold - pending - queueing
+        spec["deferred" if deferred else "on arrival"].append(latency)
+        left_in.append(latency + hold)
+        if item["idle"] and not deferred:
+            pins.append(item["out"] - end - hold - item["ahead"] * RECORD_NS)
+    both = spec["on arrival"] + spec["deferred"]
+    say(f"{name}: latency of {len(both)} updates ({len(spec['deferred'])} deferred), "
+        f"{missing} without an input packet, acceptance or queue write")
+    check("every update has its input packet, acceptance and queue write", missing == 0 and bool(both))
+    if not both:
+        return finish()
+    print("| latency, ns | records | min | max | mean | spread |")
+    print("|---|---|---|---|---|---|")
+    rows = [("waits taken out, all updates", both),
+            ("waits taken out, released on arrival", spec["on arrival"]),
+            ("waits taken out, deferred", spec["deferred"]),
+            ("engine wait left in, all updates", left_in),
+            ("pins only, idle transmit MAC, on arrival", pins)]
+    for label, series in rows:
+        if series:
+            low, high, mean, spread = figures(series)
+            print(f"| {label} | {len(series)} | {low:.0f} | {high:.0f} | {mean:.0f} | {spread:.0f} |")
+    print_histogram("waits taken out", both, 10)
+    print_histogram("engine wait left in", left_in, 250)
+    low, high, _, spread = figures(both)
+    check(f"latency with the waits taken out, max {high:.0f} ns against {LATENCY_LIMIT_NS:.0f} ns",
           high <= LATENCY_LIMIT_NS)
-    check(f"spread with the engine wait taken out, {spread:.0f} ns against {SPREAD_LIMIT_NS:.0f} ns",
+    check(f"spread with the waits taken out, {spread:.0f} ns against {SPREAD_LIMIT_NS:.0f} ns",
           spread <= SPREAD_LIMIT_NS)
     low, high, _, spread = figures(left_in)
     check(f"latency with the engine wait left in, max {high:.0f} ns against {LATENCY_LIMIT_NS:.0f} ns",
           high <= LATENCY_LIMIT_NS, counted=False)
     check(f"spread with the engine wait left in, {spread:.0f} ns against {SPREAD_LIMIT_NS:.0f} ns",
           spread <= SPREAD_LIMIT_NS, counted=False)
-
-    print(f"{sum(checks)} passed, {len(checks) - sum(checks)} failed")
-    return 0 if all(checks) else 1
+    return finish()
 
 
 if __name__ == "__main__":

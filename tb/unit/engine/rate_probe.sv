@@ -1,22 +1,32 @@
 // Engine rate probe
 
-module engine_rate_probe (
+module engine_rate_probe
+  import gmd_pkg::*;
+(
   input logic       clk,
   input logic       rst,
   input logic       sweep_busy,
   input logic       in_valid,
   input logic       in_ready,
+  input record_t    in_record,
   input logic       room,
   input logic       expired_valid,
   input logic       deciding,
   input logic       act_blocked,
-  input logic       squash,
-  input logic       issue_wait,
-  input logic       issue_active,
+  input logic       reprobe,
+  input logic       stream_read,
+  input logic       decision_done,
   input logic       output_full,
   input logic       out_valid,
-  input logic       out_ready
+  input logic       out_ready,
+  input logic [1:0] out_shard,
+  input record_t    out_record
 );
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real CLOCK_MHZ = 90.0;
+  localparam int LONG_RUN = 64;
 
   longint cycles;
   longint offered;
@@ -27,12 +37,20 @@ module engine_rate_probe (
   longint held_expiry;
   longint sequencer_busy;
   longint waiting_room;
-  longint further_probes;
-  longint issue_waits;
+  longint reprobes;
+  longint stream_reads;
+  longint decisions;
   longint full_cycles;
   longint output_blocked;
+  longint releases;
+  logic [32:0] run_key;
+  int     run_length;
+  int     longest_run;
+  int     long_runs;
+  int     trace;
 
   initial begin
+    string path;
     cycles = 0;
     offered = 0;
     accepts = 0;
@@ -42,10 +60,23 @@ module engine_rate_probe (
     held_expiry = 0;
     sequencer_busy = 0;
     waiting_room = 0;
-    further_probes = 0;
-    issue_waits = 0;
+    reprobes = 0;
+    stream_reads = 0;
+    decisions = 0;
     full_cycles = 0;
     output_blocked = 0;
+    releases = 0;
+    run_key = '1;
+    run_length = 0;
+    longest_run = 0;
+    long_runs = 0;
+    trace = 0;
+    if ($value$plusargs("engine_trace=%s", path)) begin
+      trace = $fopen(path, "w");
+      if (trace == 0)
+        $fatal(1, "probe: cannot open %s", path);
+      $display("probe: writing acceptances and releases to %s", path);
+    end
   end
 
   // Count after the table sweep
@@ -68,10 +99,12 @@ module engine_rate_probe (
         sequencer_busy++;
       if (act_blocked)
         waiting_room++;
-      if (squash)
-        further_probes++;
-      if (issue_active && issue_wait)
-        issue_waits++;
+      if (reprobe)
+        reprobes++;
+      if (stream_read)
+        stream_reads++;
+      if (decision_done)
+        decisions++;
       if (output_full)
         full_cycles++;
       if (out_valid && !out_ready)
@@ -79,43 +112,151 @@ module engine_rate_probe (
     end
   end
 
+  // Track runs of back-to-back records of one key
+  always @(posedge clk) begin
+    if (!rst && in_valid && in_ready) begin
+      if ({in_record.line[1], in_record.instrument} == run_key) begin
+        run_length++;
+      end else begin
+        run_key = {in_record.line[1], in_record.instrument};
+        run_length = 1;
+      end
+      if (run_length == LONG_RUN)
+        long_runs++;
+      if (run_length > longest_run)
+        longest_run = run_length;
+    end
+  end
+
+  // Trace every acceptance and every record written to a shard queue
+  always @(posedge clk) begin
+    if (!rst && trace != 0) begin
+      if (in_valid && in_ready)
+        $fwrite(trace, "a %0.3f %0d %0d %0d %0d\n", $realtime, in_record.line, in_record.packet_seq,
+                in_record.msg_index, in_record.hold);
+      if (out_valid && out_ready)
+        $fwrite(trace, "r %0.3f %0d %0d %0d %0d %0d %0d\n", $realtime, out_shard, out_record.kind,
+                out_record.line, out_record.packet_seq, out_record.msg_index, out_record.flags);
+    end
+    if (out_valid && out_ready)
+      releases++;
+  end
+
   // Print the figures in a fixed form for rates.sh
   final begin
     longint span;
+    real    span_us;
     span = (accepts > 1) ? last_accept - first_accept : 0;
+    span_us = real'(span) / CLOCK_MHZ;
+    if (trace != 0)
+      $fclose(trace);
     $display("probe: cycles %0d", cycles);
     $display("probe: record offered on %0d cycles, %0d accepted", offered, accepts);
     $display("probe: accepts span %0d cycles, %0.2f cycles per accept", span,
              (accepts > 1) ? real'(span) / real'(accepts - 1) : 0.0);
+    $display("probe: records into the engine %0.3f M/s over the accepts span",
+             (span > 0) ? real'(accepts - 1) / span_us : 0.0);
     $display("probe: held %0d cycles, %0.2f%% of the cycles offered", offered - accepts,
              (offered > 0) ? 100.0 * real'(offered - accepts) / real'(offered) : 0.0);
     $display("probe: held by ring room %0d cycles", held_ring);
     $display("probe: held by gap-timer expiries %0d cycles", held_expiry);
-    $display("probe: sequencer busy %0d cycles, %0.2f per accept", sequencer_busy,
-             (accepts > 0) ? real'(sequencer_busy) / real'(accepts) : 0.0);
+    $display("probe: decisions %0d, sequencer busy %0d cycles, %0.2f cycles a decision", decisions,
+             sequencer_busy, (decisions > 0) ? real'(sequencer_busy) / real'(decisions) : 0.0);
     $display("probe: act step waiting for shard-queue room %0d cycles", waiting_room);
-    $display("probe: further probes %0d", further_probes);
-    $display("probe: issue waiting on an undecided slot %0d cycles", issue_waits);
+    $display("probe: operations sent back to probing %0d, extra probe reads %0d", reprobes,
+             stream_reads);
     $display("probe: output queue full %0d cycles", full_cycles);
     $display("probe: formatter not ready %0d cycles", output_blocked);
+    $display("probe: records written to the shard queues %0d", releases);
+    $display("probe: longest run of one key %0d records, %0d runs of %0d or more", longest_run,
+             long_runs, LONG_RUN);
   end
 
 endmodule
 
+module reorder_occupancy_probe (
+  input logic        wr_clk,
+  input logic [10:0] write_pointer,
+  input logic [10:0] free_at_wr,
+  input logic        count_overflow
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam realtime SAMPLE_INTERVAL = 10_000.0;
+
+  int line;
+  int peak;
+  int overflows;
+  int samples [$];
+  logic [10:0] used;
+
+  assign used = write_pointer - free_at_wr;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    line = -1;
+    for (int i = 0; i + 8 < path.len(); i++)
+      if (path.substr(i, i + 6) == "g_line[")
+        line = path.substr(i + 7, i + 7).atoi();
+    peak = 0;
+    overflows = 0;
+  end
+
+  // Keep the peak on every receive clock
+  always @(posedge wr_clk) begin
+    if (int'(used) > peak)
+      peak = int'(used);
+    if (count_overflow)
+      overflows++;
+  end
+
+  // Sample the occupancy every 10 us
+  initial
+    forever begin
+      #(SAMPLE_INTERVAL);
+      samples.push_back(int'(used));
+    end
+
+  final begin
+    string text;
+    text = "";
+    foreach (samples[i])
+      text = {text, $sformatf(" %0d", samples[i])};
+    $display("probe: reorder line %0d peak %0d records, %0d overflow drops", line, peak, overflows);
+    $display("probe: reorder line %0d every 10 us:%s", line, text);
+  end
+
+endmodule
+
+// The engine being replaced has no streamed probe reads. It sends the operation
+// back to issue for each further probe, so both strobes take the squash, and a
+// decision ends in DECIDE_FINISH.
 bind gmd_engine engine_rate_probe rate_probe (
   .clk           (clk),
   .rst           (rst),
   .sweep_busy    (sweep_busy),
   .in_valid      (in_valid),
   .in_ready      (in_ready),
+  .in_record     (in_record),
   .room          (room),
   .expired_valid (expired_valid),
   .deciding      (decide_state != DECIDE_IDLE),
   .act_blocked   (decide_state == DECIDE_ACT && !room_ok),
-  .squash        (squash),
-  .issue_wait    (issue_wait),
-  .issue_active  (issue_state == ISSUE_ACT),
+  .reprobe       (squash),
+  .stream_read   (squash),
+  .decision_done (decide_state == DECIDE_FINISH),
   .output_full   (output_full),
   .out_valid     (out_valid),
-  .out_ready     (out_ready)
+  .out_ready     (out_ready),
+  .out_shard     (out_shard),
+  .out_record    (out_record)
+);
+
+bind gmd_reorder reorder_occupancy_probe occupancy_probe (
+  .wr_clk         (wr_clk),
+  .write_pointer  (write_pointer),
+  .free_at_wr     (free_at_wr),
+  .count_overflow (count_overflow)
 );

@@ -2,16 +2,18 @@
 # Engine rate in a top-level session
 cd "$(dirname "$0")/../../.." || exit 1
 plant=0
-if [ "${1:-}" = --plant ]; then
-  plant=1
-  shift
-fi
-session=${1:-rates_burst}
 build=build/unit/engine/rates
-[ "$plant" -eq 1 ] && build=build/unit/engine/rates-plant
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --plant) plant=1; shift ;;
+    --build) build=$2; shift 2 ;;
+    *) break ;;
+  esac
+done
+session=${1:-rates_burst}
+[ "$plant" -eq 1 ] && build=$build-plant
 folder=$PWD/$build/$session
 export PYTHONPATH=$PWD/model
-hold_limit=1.0
 passed=0
 failed=0
 
@@ -31,6 +33,15 @@ finish() {
   exit
 }
 
+# Judge each session by its own targets
+case "$session" in
+  rates_sustained) targets="--total-rate 8e6 --max-held-percent 1.0" ;;
+  rates_burst) targets="--total-rate 8e6 --line-rate 2.9e6 --lines 0,1 --max-held-percent 1.0" ;;
+  rates_full) targets="--total-rate 8e6 --engine-rate 8e6 --backlog-limit 928" ;;
+  *) targets="--max-held-percent 1.0" ;;
+esac
+[ "$plant" -eq 1 ] && targets="--max-held-percent 1.0"
+
 # Generate and predict the session
 echo "generating $session in $folder"
 rm -rf "$folder"
@@ -41,6 +52,7 @@ if ! python3 -m gmd_model gen "$session" --out "$folder" --no-predict > "$folder
   result 1 "session generation"
   finish
 fi
+grep -E '^gen: [0-9]+ (venue messages|slots)' "$folder/gen.log"
 mkdir -p "$folder/captured"
 
 # Build the session testbench with the probe bound into the engine
@@ -61,10 +73,16 @@ sources="$sources $(ls tb/sim/*.sv | sort) $(ls tb/top/*.sv | sort) tb/unit/engi
 echo "building the session testbench with the rate probe in $build/obj"
 # shellcheck disable=SC2086
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-    -CFLAGS -O2 --top-module tb_top -GSWEEP_BEATS=65536 -Mdir "$build/obj" -o tb_top -j 8 $sources \
-    > "$build/build.log" 2>&1; then
+    -CFLAGS -O2 --top-module tb_top -GSWEEP_BEATS=65536 -Mdir "$build/obj" -o tb_top -j 3 $sources \
+    -Wwarn-IMPLICIT > "$build/build.log" 2>&1; then
   grep -m 10 '%Error' "$build/build.log"
   result 1 "testbench build"
+  finish
+fi
+# A bound name that the engine lacks would become an implicit net that reads 0
+if grep -q 'IMPLICIT' "$build/build.log"; then
+  grep -m 5 'IMPLICIT' "$build/build.log"
+  result 1 "every probe signal is bound to a net of the design"
   finish
 fi
 
@@ -78,38 +96,35 @@ import run_sessions
 run_sessions.write_counter_list(sys.argv[1])
 EOF
 [ -s "$counters" ] || { result 1 "counter list"; finish; }
-timeout 1500 stdbuf -oL "$build/obj/tb_top" "+session=$folder" "+counters=$PWD/$counters" +sram_zero \
-  2>&1 | tee "$folder/sim.log" | grep --line-buffered -E '^tb: [0-9.]+ us: frames|^tb: session complete'
+timeout 3000 stdbuf -oL "$build/obj/tb_top" "+session=$folder" "+counters=$PWD/$counters" +sram_zero \
+  "+engine_trace=$folder/engine.trace" \
+  2>&1 | tee "$folder/sim.log" | grep --line-buffered -E '^tb: [0-9.]+ us: frames|^tb: session complete|^sram model'
 grep -q '^tb: session complete.* 0 testbench errors$' "$folder/sim.log"
 result $? "session $session completes without testbench errors"
 
-# Compare every shard with the reference model
+# Compare every shard with the reference model, and check the invariants
 python3 -m gmd_model compare "$folder" > "$folder/compare.log" 2>&1
 grep -E '^compare: [0-9]+ records' "$folder/compare.log"
 grep -q '^compare: PASS$' "$folder/compare.log"
 result $? "shards match the reference model"
+python3 -m gmd_model check "$folder" > "$folder/check.log" 2>&1
+check_status=$?
+grep -E '^check: .*violations$|^check: (PASS|FAIL)$' "$folder/check.log"
+[ "$check_status" -eq 0 ]
+result $? "invariants hold"
 
-# Show the rates measured at the pins
-python3 scripts/release/rates.py "$folder" --total-rate 8e6 > "$folder/rates.log" 2>&1
-grep -E 'unique updates out|M messages/s$' "$folder/rates.log"
-grep -q 'unique updates out' "$folder/rates.log"
-result $? "rates measured at the pins"
-
-# Judge the hold that the engine puts on the merger
-grep '^probe:' "$folder/sim.log"
-held=$(grep -oP '^probe: held [0-9]+ cycles, \K[0-9.]+(?=% of the cycles offered)' "$folder/sim.log")
-if [ -z "$held" ]; then
-  result 1 "probe figures present"
-  finish
-fi
-within=$(python3 -c "print(int(float('$held') <= $hold_limit))")
+# Judge rates, backlog, drain and latency from the pins, the probe and the trace
+grep '^probe:' "$folder/sim.log" | grep -v 'every 10 us'
+# shellcheck disable=SC2086
+python3 scripts/release/rates.py "$folder" $targets > "$folder/rates.log" 2>&1
+rates_status=$?
+grep -v '^rates: .*: PASS$' "$folder/rates.log" | grep -v '^| ' | tail -40
 if [ "$plant" -eq 1 ]; then
-  echo "planted ring limit: engine holds the merger for $held% of the offered cycles"
-  [ "$within" -eq 0 ]
+  grep -E 'engine held the merger' "$folder/rates.log"
+  grep -q 'engine held the merger.*: FAIL' "$folder/rates.log"
   result $? "hold check catches an engine limited to one operation"
 else
-  echo "engine holds the merger for $held% of the offered cycles, limit $hold_limit%"
-  [ "$within" -eq 1 ]
-  result $? "engine keeps up with the merger"
+  [ "$rates_status" -eq 0 ]
+  result $? "rates, backlog, drain and latency ($folder/rates.log)"
 fi
 finish
