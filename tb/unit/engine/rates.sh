@@ -3,10 +3,12 @@
 cd "$(dirname "$0")/../../.." || exit 1
 plant=0
 build=build/unit/engine/rates
+binary=
 while [ $# -gt 0 ]; do
   case "$1" in
     --plant) plant=1; shift ;;
     --build) build=$2; shift 2 ;;
+    --binary) binary=$2; shift 2 ;;
     *) break ;;
   esac
 done
@@ -68,11 +70,17 @@ if [ "$plant" -eq 1 ]; then
   fi
   engine=$build/mutant/gmd_engine.sv
 fi
+if [ -n "$binary" ]; then
+  echo "using the session testbench $binary"
+  [ -x "$binary" ]
+  result $? "testbench $binary present"
+  [ -x "$binary" ] || finish
+fi
 sources=$(sh scripts/rtl_files.sh | sed "s|^rtl/engine/gmd_engine.sv\$|$engine|")
 sources="$sources $(ls tb/sim/*.sv | sort) $(ls tb/top/*.sv | sort) tb/unit/engine/rate_probe.sv"
-echo "building the session testbench with the rate probe in $build/obj"
+[ -z "$binary" ] && echo "building the session testbench with the rate probe in $build/obj"
 # shellcheck disable=SC2086
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+if [ -z "$binary" ] && ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
     -CFLAGS -O2 --top-module tb_top -GSWEEP_BEATS=65536 -Mdir "$build/obj" -o tb_top -j 3 $sources \
     -Wwarn-IMPLICIT > "$build/build.log" 2>&1; then
   grep -m 10 '%Error' "$build/build.log"
@@ -80,7 +88,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   finish
 fi
 # A bound name that the engine lacks would become an implicit net that reads 0
-if grep -q 'IMPLICIT' "$build/build.log"; then
+if [ -z "$binary" ] && grep -q 'IMPLICIT' "$build/build.log"; then
   grep -m 5 'IMPLICIT' "$build/build.log"
   result 1 "every probe signal is bound to a net of the design"
   finish
@@ -96,7 +104,7 @@ import run_sessions
 run_sessions.write_counter_list(sys.argv[1])
 EOF
 [ -s "$counters" ] || { result 1 "counter list"; finish; }
-timeout 3000 stdbuf -oL "$build/obj/tb_top" "+session=$folder" "+counters=$PWD/$counters" +sram_zero \
+timeout 3000 stdbuf -oL "${binary:-$build/obj/tb_top}" "+session=$folder" "+counters=$PWD/$counters" +sram_zero \
   "+engine_trace=$folder/engine.trace" \
   2>&1 | tee "$folder/sim.log" | grep --line-buffered -E '^tb: [0-9.]+ us: frames|^tb: session complete|^sram model'
 grep -q '^tb: session complete.* 0 testbench errors$' "$folder/sim.log"
