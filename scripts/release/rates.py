@@ -290,23 +290,23 @@ def main():
     rows = [("waits taken out, all updates", both),
             ("waits taken out, released on arrival", spec["on arrival"]),
             ("waits taken out, deferred", spec["deferred"]),
-            ("engine wait left in, all updates", left_in),
+            ("merge hold left in, all updates", left_in),
             ("pins only, idle transmit MAC, on arrival", pins)]
     for label, series in rows:
         if series:
             low, high, mean, spread = figures(series)
             print(f"| {label} | {len(series)} | {low:.0f} | {high:.0f} | {mean:.0f} | {spread:.0f} |")
     print_histogram("waits taken out", both, 10)
-    print_histogram("engine wait left in", left_in, 250)
+    print_histogram("merge hold left in", left_in, 250)
     low, high, _, spread = figures(both)
     check(f"latency with the waits taken out, max {high:.0f} ns against {LATENCY_LIMIT_NS:.0f} ns",
           high <= LATENCY_LIMIT_NS)
     check(f"spread with the waits taken out, {spread:.0f} ns against {SPREAD_LIMIT_NS:.0f} ns",
           spread <= SPREAD_LIMIT_NS)
     low, high, _, spread = figures(left_in)
-    check(f"latency with the engine wait left in, max {high:.0f} ns against {LATENCY_LIMIT_NS:.0f} ns",
+    check(f"latency with the merge hold and engine wait left in, max {high:.0f} ns against {LATENCY_LIMIT_NS:.0f} ns",
           high <= LATENCY_LIMIT_NS, counted=False)
-    check(f"spread with the engine wait left in, {spread:.0f} ns against {SPREAD_LIMIT_NS:.0f} ns",
+    check(f"spread with the merge hold and engine wait left in, {spread:.0f} ns against {SPREAD_LIMIT_NS:.0f} ns",
           spread <= SPREAD_LIMIT_NS, counted=False)
     return finish()
 

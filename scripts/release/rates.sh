@@ -1,23 +1,21 @@
 #!/bin/bash
 # Rate and latency sessions
 set -uo pipefail
-cd "$(dirname "$0")/../.."
+cd "$(dirname "$0")/../.." || exit 1
 out=build/release/rates
 mkdir -p "$out"
-
-# Simulate and judge both sessions against the reference model
-echo "rates: running rates_sustained and rates_burst in $out"
-python3 scripts/run_sessions.py --strict rates_sustained rates_burst --build "$out" --timeout 1500 \
-  | tee "$out/sessions.log"
-sessions_status=${PIPESTATUS[0]}
-echo "rates: session runner exit $sessions_status"
-
-# Measure rates and latency from the pin captures
 status=0
-[ "$sessions_status" -eq 0 ] || status=1
-python3 scripts/release/rates.py "$out/sessions/rates_sustained" --total-rate 8e6 || status=1
-python3 scripts/release/rates.py "$out/sessions/rates_burst" --total-rate 8e6 --line-rate 2.9e6 --lines 0,1 \
-  || status=1
+
+# Build the probed testbench with the first session, then reuse it
+echo "rates: running rates_burst, rates_sustained and rates_full in $out"
+tb/unit/engine/rates.sh --build "$out" rates_burst | tee "$out/rates_burst.log"
+[ "${PIPESTATUS[0]}" -eq 0 ] || status=1
+for session in rates_sustained rates_full; do
+  tb/unit/engine/rates.sh --build "$out" --binary "$out/obj/tb_top" "$session" | tee "$out/$session.log"
+  [ "${PIPESTATUS[0]}" -eq 0 ] || status=1
+done
+echo "rates: session results"
+grep -H -E '^[0-9]+ passed, [0-9]+ failed$' "$out"/rates_*.log
 
 if [ "$status" -eq 0 ]; then
   echo "1 passed, 0 failed"

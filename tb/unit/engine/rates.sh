@@ -126,7 +126,7 @@ grep '^probe:' "$folder/sim.log" | grep -v 'every 10 us'
 # shellcheck disable=SC2086
 python3 scripts/release/rates.py "$folder" $targets > "$folder/rates.log" 2>&1
 rates_status=$?
-grep -v '^rates: .*: PASS$' "$folder/rates.log" | grep -v '^| ' | tail -40
+grep -v '^rates: .*: PASS$' "$folder/rates.log" | grep -v -e '^|' -e '^probe:' | tail -20
 if [ "$plant" -eq 1 ]; then
   grep -E 'engine held the merger' "$folder/rates.log"
   grep -q 'engine held the merger.*: FAIL' "$folder/rates.log"
