@@ -367,9 +367,12 @@ module gmd_reorder
   logic expired;
   logic skip_due;
   logic [31:0] deadline_now;
+  logic [31:0] reference_us;
   logic action;
   logic [1:0] quiet_count;
   logic quiet;
+  logic [HELD_BITS+1:0] check_count;
+  logic checked;
 
   assign held_waiting_now = held_valid & ~held_ready & ~held_match;
 
@@ -392,17 +395,30 @@ module gmd_reorder
     descriptor_steady <= descriptor_valid && !descriptor_pop;
     descriptor_settled <= descriptor_steady && !descriptor_pop && stamped_count != taken_count;
 
+    // Count each deadline from the packet's arrival, not from the clock it
+    // leaves the queue. A descriptor can wait there behind an unread packet
+    // for the whole merge hold, which would add that hold to the time-out.
+    deadline_now <= descriptor_stamp.us + reorder_timeout_us;
+
+    // Judge deadlines at the arrival of the oldest descriptor still queued,
+    // or at the present time when none is, so that a packet that arrived
+    // before a deadline is never taken after the skip that it should stop.
+    reference_us <= (descriptor_valid && stamped_count != taken_count) ? descriptor_stamp.us : us_count;
+
     // Check one held packet a clock against its deadline, oldest or not,
     // because any expired packet means the oldest one has expired too. The
     // compare is strict, so the whole time-out passes on the coarse
     // microsecond count.
-    deadline_now <= us_count + reorder_timeout_us;
     expired_index <= check_index;
-    expired <= seq_less(held_deadline[check_index], us_count);
+    expired <= seq_less(held_deadline[check_index], reference_us);
     skip_due <= |held_waiting_now && (&held_waiting_now || (expired && held_waiting_now[expired_index]));
   end
 
   assign quiet = quiet_count == 2'd2;
+
+  // Let every held packet be checked after an action before the next
+  // arrival is taken, because the check walks one packet a clock
+  assign checked = check_count == (HELD_BITS + 2)'(HELD + 3);
 
   // Choose at most one action a clock. A skip that is due goes ahead of
   // the next arrival, so sixteen held packets jump before anything else.
@@ -423,7 +439,7 @@ module gmd_reorder
   always_ff @(posedge rd_clk or posedge rd_init) begin
     if (rd_init) arrival_go <= 1'b0;
     else arrival_go <= read_open && quiet && !action && !scanning && !scan_finish && !any_takeable &&
-                       descriptor_valid && descriptor_settled && !order_full;
+                       descriptor_valid && descriptor_settled && !order_full && (checked || held_valid == '0);
   end
 
   assign arrival_ok = arrival_go && read_open && !skip_due && descriptor_valid;
@@ -484,6 +500,7 @@ module gmd_reorder
       scan_lowest <= '0;
       scan_finish <= 1'b0;
       quiet_count <= '0;
+      check_count <= '0;
       check_index <= '0;
       head_valid <= 1'b0;
       skip_valid <= 1'b0;
@@ -514,11 +531,14 @@ module gmd_reorder
         scanning <= 1'b0;
         scan_finish <= 1'b0;
         quiet_count <= '0;
+        check_count <= '0;
         head_valid <= 1'b0;
         if (read_flushing) free_target <= commit_at_rd;
       end else begin
         if (action) quiet_count <= '0;
         else if (!quiet) quiet_count <= quiet_count + 1'b1;
+        if (action) check_count <= '0;
+        else if (!checked) check_count <= check_count + 1'b1;
 
         // Move the head register
         if (fetch) begin

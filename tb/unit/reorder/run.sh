@@ -95,7 +95,7 @@ fi
 # Plant the stamp of the old rule (the time a packet is taken for reading)
 # and a stamp that ignores the packet before, which the stamp checks must catch
 plant() {
-  local name=$1 pattern=$2 what=$3
+  local name=$1 pattern=$2 what=$3 marker=$4
   local dir=$build/$name
   mkdir -p "$dir"
   sed "$pattern" rtl/reorder/gmd_reorder.sv > "$dir/gmd_reorder.sv"
@@ -106,7 +106,7 @@ plant() {
     echo "running with $what"
     log="$build/$name.log"
     timeout 300 "$build/${name}_sim/sim" +bursts=10 > "$log" 2>&1
-    if grep -q 'stamp' "$log" && grep -q '^FAIL' "$log"; then
+    if grep -q "^FAIL at .*$marker" "$log"; then
       grep -m 2 'FAIL at' "$log"
       echo "pass  planted fault caught"
       passed=$((passed + 1))
@@ -118,8 +118,15 @@ plant() {
 }
 
 plant read_stamp "s/if (arrival_read) read_arrival <= descriptor_stamp;/if (arrival_read) read_arrival <= now_stamp;/; s/if (select_held) read_arrival <= held_stamp\[select_index\];/if (select_held) read_arrival <= now_stamp;/" \
-  "stamps taken when a packet is read"
-plant no_floor "s/read_floor_use <= 1'b1;/read_floor_use <= 1'b0;/" "held packets stamped at their own arrival"
+  "stamps taken when a packet is read" stamp
+plant no_floor "s/read_floor_use <= 1'b1;/read_floor_use <= 1'b0;/" "held packets stamped at their own arrival" stamp
+
+# Plant deadlines counted from the clock a packet leaves the queue, and
+# deadlines judged at the present time, which the stalled-head case must catch
+plant queue_deadline "s/deadline_now <= descriptor_stamp.us + reorder_timeout_us;/deadline_now <= us_count + reorder_timeout_us;/" \
+  "deadlines counted from the clock a packet leaves the queue" deadline
+plant present_deadline "s/reference_us <= (descriptor_valid .*/reference_us <= us_count;/" \
+  "deadlines judged at the present time" deadline
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -635,13 +635,56 @@ module tb_reorder;
     expected.push_back(b);
     expect_delivered("after both resets", mark);
 
+    // Packets queued behind a packet that is not yet read. The time-out
+    // counts from each packet's arrival, so a missing packet that arrives
+    // before the deadline is in sequence however late it is read, and one
+    // that arrives after it is late.
+    $display("held packets queued behind a stalled head");
+    begin
+      int skip_mark;
+      skip_mark = skip_events;
+      mark = delivered.size();
+      consumer_on = 1'b0;
+      send(9, 2, a);
+      send(10, 1, b);
+      send(12, 1, d);
+      wait_us(10);
+      send(11, 1, c);
+      wait_us(timeout_us + 10);
+      consumer_on = 1'b1;
+      expected.delete();
+      expected.push_back(a);
+      expected.push_back(b);
+      expected.push_back(c);
+      expected.push_back(d);
+      expect_delivered("missing packet before the deadline", mark);
+      if (skip_events != skip_mark) fail("missing packet before the deadline: skipped");
+
+      mark = delivered.size();
+      consumer_on = 1'b0;
+      send(13, 2, a);
+      send(14, 1, b);
+      send(16, 1, d);
+      wait_us(timeout_us + 10);
+      send(15, 1, c);
+      wait_us(5);
+      consumer_on = 1'b1;
+      expected.delete();
+      expected.push_back(a);
+      expected.push_back(b);
+      expected.push_back(d);
+      expected.push_back(c);
+      expect_delivered("missing packet after the deadline", mark);
+      if (skip_events != skip_mark + 1) fail("missing packet after the deadline: not skipped");
+    end
+
     // Random bursts with loss, local reordering, late repeats and bad
     // packets, checked against the model. Each burst ends well inside the
     // time-out, and the pause after it runs well past it.
     $display("random bursts");
     timeout_us = 60;
     model_learned = 1'b1;
-    model_expected = 9;
+    model_expected = 17;
     begin
       int skip_mark;
       int bursts;
