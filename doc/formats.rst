@@ -431,8 +431,8 @@ is stored in 38 EBRs of 2,048 x 9.
 
 A gap-timer entry is ``gmd_pkg::timer_entry_t``: the slot (19 bits), the
 deadline as the state-domain microsecond count modulo 2^20 (20 bits), and
-bits 12:0 of the expected sequence when it was pushed (13 bits). The queue
-holds 1,024 entries in 3 EBRs of 1,024 x 18.
+the expected sequence when it was pushed (32 bits), 71 bits in all. The
+queue holds 1,024 entries in 4 EBRs of 1,024 x 18.
 
 Unit interfaces
 ---------------

@@ -827,7 +827,7 @@ outcomes are correct, and a test must accept both.
        and 12 are clear.
    * - Two updates of one instrument in the engine at once
      - They take effect in the order the merger passed them. The second
-       sees the first one's result through the in-flight table, exactly
+       sees the first one's result through the table of recent decisions, exactly
        as if it had arrived later.
    * - A gap-timer expiry and a message on the same slot
      - They take effect in issue order, each seeing the other's result.

@@ -151,13 +151,13 @@ sent, the last gap is set to ``(E, F - E)`` with the length saturating at
 
 After any operation that leaves the list not empty with ``E`` changed, or
 that makes it not empty, a gap-timer entry is pushed with the deadline
-``now + GAP_TIMEOUT_US`` and bits 12:0 of ``E``. When the gap-timer queue is
+``now + GAP_TIMEOUT_US`` and the value of ``E``. When the gap-timer queue is
 full, the gap is declared at once with reason 5 instead.
 
 Gap-timer expiry: when the head entry's deadline has passed, the engine
-runs an expiry operation on the slot through the same pipeline and in-flight
-table as messages. It declares the gap (reason 1) only when the list is not
-empty and bits 12:0 of ``E`` equal the entry's tag; otherwise the entry is
+runs an expiry operation on the slot through the same pipeline as
+messages. It declares the gap (reason 1) only when the list is not empty
+and ``E`` equals the entry's value; otherwise the entry is
 stale and is dropped. TIMER_EXPIRIES counts declared gaps.
 
 Everything one operation sends (notices, the update and the pending run)

@@ -62,7 +62,7 @@ Units
      - ``gmd_engine``
      - 1
      - state_clk
-     - hash, probe, decision table, in-flight table, shard table
+     - hash, probe stream, table of recent decisions, decision table, shard table
    * - SRAM PHY
      - ``gmd_sram_phy``
      - 1
@@ -268,31 +268,119 @@ Everything that one operation sends goes to one shard, contiguously, and
 the operation starts only when that shard's queue has room for
 LIST_CAP + 3 records. This is the worst case of one operation: a shard-move
 notice, a gap or late notice, the update and a run of up to LIST_CAP
-records.
+records. LIST_CAP holds at most 253, so that room never exceeds the
+256-record queue, and the engine never waits for more than one queue drain
+(see Pool, caps and timers).
 
 Pipeline
 ~~~~~~~~
 
-Every slot operation (a message, a further probe, a gap-timer expiry)
-takes an entry in the in-flight table from its read issue until its write
-has been issued to the SRAM. At issue, its slot address is compared with
-every entry. A hit on an entry whose new content is decided forwards that
-content instead of reading the SRAM. A hit on an undecided entry stalls
-the issue until it is decided. Writes have priority on the SRAM bus, and
-pool operations are serialized and stall the pipeline. These are the only
-stalls and bypasses, and the pipeline model in ``model/murphi/`` checks
-exactly this set (see Model checking). Because writes take the bus first,
-a decided entry has issued its last write beat before any later read of
-its slot issues. Forwarding therefore saves only the two write cycles, and
-the SRAM PHY must keep command order, so that a read issued after a write
-to the same address returns the written data.
+An operation is a message or a gap-timer expiry. Operations enter a ring of
+8 entries in acceptance order, and the engine decides them one at a time in
+that order. Everything an operation sends therefore keeps the order in which
+the merger passed the records. Reads of the SRAM run ahead of the decisions:
+an operation's reads are issued as soon as it enters the ring, so that its
+data are in when its turn to decide comes.
 
-Read data return a fixed SRAM_READ_LATENCY of 6 state_clk cycles after the
-read command. A record released on arrival leaves the engine a fixed
-number of cycles after acceptance (parameter RELEASE_DELAY of
-``gmd_engine``), whatever its probe count up to the count that the delay
-covers. Records released from the pending list or after a stall are not
-delayed further.
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What happens
+   * - Hash
+     - three stages compute the key hash. A fourth compares it with the hash
+       of every keyed operation in the ring. A match makes the operation a
+       follower, which reads nothing, because the operation ahead of it on
+       the same key decides its slot first.
+   * - Issue
+     - the operations in the ring, in order, read both beats of their home
+       slot and of the slot after it, because one stored key in five is
+       found one slot on. An expiry reads both beats of its slot only.
+       Followers skip this step.
+   * - Scan
+     - each returned beat 0 is checked once, in probe order: the key's own
+       tag ends the scan at that probe, an empty slot ends it there, an
+       occupied slot of another key at probe 31 ends it as a refusal, and
+       any other occupied slot asks for the next probe. Probe 1 comes
+       from the issue reads, and probe 2 on from the stream.
+   * - Stream
+     - one operation at a time, the oldest that asks, reads beat 0 of its
+       next slots back to back, one probe a cycle, until its scan ends or
+       probe 31 is read. Reads issued past the end of the scan are dropped
+       when they return. A scan that ends on its own tag past probe 0 then
+       reads beat 1 of that slot.
+   * - Decide
+     - the oldest undecided operation starts once its scan has ended and its
+       beats are in (a follower at once). It first looks up the table of
+       recent decisions, then applies the decision table.
+   * - Write
+     - decided operations write both beats back in order, and leave the
+       ring once their write is issued (or at once if they write nothing).
+
+The SRAM bus takes one command a cycle, in this order of priority: the
+table sweep, write beats, stream reads, and the issue reads. Read data
+return a fixed SRAM_READ_LATENCY of 6 state_clk cycles after the command,
+and the SRAM PHY keeps command order, so a read issued after a write to the
+same address returns the written data.
+
+Recent decisions
+^^^^^^^^^^^^^^^^
+
+Every decision that settles a slot (all but a refusal and a further probe)
+writes an entry in a table of the last 8 decisions: the slot, the hash of
+the key that owns it, and both beats of its content after the decision.
+At its turn, an operation takes the newest entry for its key, or for its
+slot if it is an expiry, in place of what it read. A scan that ended on an
+empty slot that the table shows taken by another key goes back to the
+stream and continues from the next probe. A follower that finds no entry
+for its key (the operation ahead of it was refused) streams from probe 0.
+
+This is enough for every decision to see the newest content of every slot
+it looks at, because of three facts. Slots are never freed, so only an
+empty slot can change what a scan concludes, and only by becoming taken.
+A decision that writes a slot after an operation has read it was in the
+ring when that read was issued, so fewer than 8 decisions lie between it
+and that operation's own decision, and it is still in the table. A
+decision that wrote earlier than the read was issued is seen by the read.
+The pipeline model in ``model/murphi/`` checks this argument (see Model
+checking).
+
+These are the only stalls and bypasses: a decision waits for its own data,
+an operation waits for the stream while another operation holds it, the
+decision waits for each pool command it makes, and an operation waits for
+room in its shard's queue. Reads are never stopped for a decision.
+
+Fixed release delay
+^^^^^^^^^^^^^^^^^^^
+
+A record released on arrival leaves the engine RELEASE_DELAY cycles
+(parameter of ``gmd_engine``, 100 as built) after its acceptance, whatever
+its displacement up to the probe limit. The delay covers the longest
+operation, a key found at probe 31, by this count of state_clk cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - Acceptance to the ring (hash and follower stages)
+     - 5
+   * - First read issued, returned, decoded and scanned
+     - 11
+   * - 31 further probes streamed, the last one returned and scanned
+     - 42
+   * - Beat 1 of the found slot read and returned
+     - 10
+   * - Decision and output
+     - 9
+   * - Total for a lone key at probe 31
+     - 77
+
+The remaining 23 cycles absorb write beats, which take the bus first, and
+operations ahead in the ring. A record that is ready later than its delay
+leaves at once, and records released from the pending list or after a
+stall are not delayed further. Every released-on-arrival record of the
+engine testbench is checked against the delay.
 
 Slot, pool word and timer entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,18 +408,17 @@ what must fit.
        2,048 x 9
      - 38 x 9 = 342 bits
    * - Gap-timer entry
-     - 52
-     - 3 EBRs of 1,024 x 18
-     - 19-bit slot, 20-bit deadline, 13-bit tag of ``E``
+     - 71
+     - 4 EBRs of 1,024 x 18
+     - 19-bit slot, 20-bit deadline, all 32 bits of ``E``
 
 The 20-bit deadline is compared as a serial number, so a deadline is
 decided correctly while the gap timeout stays below 2^19 us. That is why
-GAP_TIMEOUT_US is limited to 500,000. The 13-bit tag of ``E`` lets the
-expiry tell a live entry from a stale one. A stale entry whose list is not
-empty and whose ``E`` has advanced by an exact multiple of 8,192 since the
-push is taken as live, which declares that gap up to one gap timeout
-early. This needs a hot instrument with more than 8,192 updates in one gap
-timeout and is accepted.
+GAP_TIMEOUT_US is limited to 500,000. The entry keeps the whole expected
+sequence ``E`` of the push, and an expiry is live only if the slot's list
+is not empty and its ``E`` still equals it. ``E`` only moves forward, and
+the list only empties when ``E`` moves, so a stale entry can never declare
+a gap (``E`` would have to wrap through 2^32 updates within one timeout).
 
 Probing
 ~~~~~~~
@@ -361,22 +448,25 @@ instrument IDs and four with consecutive ones, 100,000 of each venue.
      - 0.003
      - none refused, largest displacement 22
 
-Extra probes read only beat 0 of a slot. The share of stored keys that
-need more than 4 probes is 1.3%, more than 8 is 0.094% and more than 16 is
-0.0025%. Use these shares when you set RELEASE_DELAY, because a record
-that needs more probes than the delay covers leaves later than the fixed
-latency.
+Probes after the second read only beat 0 of a slot, one a cycle. The
+share of stored keys found at their home slot is 81%, one slot on 12.6%,
+and more than 4 probes away 1.3% (more than 8 is 0.094% and more than 16
+is 0.0025%). RELEASE_DELAY covers all 32 probes (see Fixed release
+delay).
 
 Shards
 ~~~~~~
 
 The shard of a key is the entry of a 65,536 x 2 table at hash bits 32:17.
 The table is held in 8 EBRs of 8,192 x 2 in the engine and written by the
-host through SHARD_INDEX and SHARD_DATA. After every state-domain reset a
-sweep of 65,536 cycles sets each entry to ``index[1:0]``, so you write your
-entries after the sweep. A change of an instrument's entry takes effect
-at that instrument's next operation, which sends a shard-move notice on
-the new shard before anything else.
+host through SHARD_INDEX and SHARD_DATA. After power-up a sweep of
+65,536 cycles sets each entry to ``index[1:0]``, so you write your entries
+after the power-up sweep. The table is reset by the power-up reset alone
+(``table_rst``, the power-up reset released on state_clk), so your entries
+stay in force through a state-domain reset, and an instrument that comes
+back after the reset is placed on its entry's shard. A change of an
+instrument's entry takes effect at that instrument's next operation, which
+sends a shard-move notice on the new shard before anything else.
 
 Sizes
 -----
@@ -384,12 +474,16 @@ Sizes
 SRAM bandwidth
 ~~~~~~~~~~~~~~
 
-A message reads its two-beat slot and writes it back, four beats. At
-8 M messages/s that is 32 M beats/s. The SRAM runs at 90 MHz, one beat a
-cycle, and with an assumed 70% efficiency gives 63 M beats/s. The
-remaining 31 M beats/s cover the extra probes (0.31 tag reads per message
-on average, 2.5 M beats/s), gap-timer expiries and deferred releases,
-which read and write the slot like a message. The A/B copy of a message is
+A message reads its home slot and the slot after it, four beats, and
+writes its slot back, two beats. At 8 M messages/s that is 48 M beats/s.
+The SRAM runs at 90 MHz, one beat a cycle, and with an assumed 70%
+efficiency gives 63 M beats/s. The remaining 15 M beats/s cover the probe
+streams (5.7% of stored keys lie two or more slots from home, and a stream
+reads about nine slots past the end of its scan before the scan stops it,
+about 1 M beats/s), gap-timer expiries, which read and write their slot,
+and the beat 1 reads of keys found by a stream. A follower of an operation
+on the same key reads nothing, which leaves the most room in bursts of
+one instrument. The A/B copy of a message is
 dropped in the merger and costs no SRAM time. The table sweep writes all
 2^20 beats in 11.7 ms.
 
@@ -1129,8 +1223,6 @@ Known issues
        included) is not met.
      - One 90 MHz SRAM at four beats a message serializes a packet, 1.56 us
        for 36 messages. See Latency.
-   * - A gap-timer tag can alias after 8,192 updates in one gap timeout.
-     - See Slot, pool word and timer entry.
    * - Flash fallback not tried on a board.
      - No board. See Configuration flash.
 

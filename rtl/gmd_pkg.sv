@@ -84,7 +84,7 @@ package gmd_pkg;
   typedef struct packed {
     logic [SLOT_BITS-1:0] slot;
     logic [19:0] deadline_us;
-    logic [12:0] expected_tag;
+    logic [31:0] expected_tag;
   } timer_entry_t;
 
   // serial-number compare, RFC 1982 style, for 32-bit sequences

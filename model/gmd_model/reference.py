@@ -707,7 +707,7 @@ class Model:
         while instrument.pending and (was_empty or instrument.expected != expected_before):
             if len(self.timers) < formats.TIMER_DEPTH:
                 deadline = time_ns + self.config.gap_timeout_ns
-                self.timers.append((deadline, instrument.key, instrument.expected & 0x1FFF))
+                self.timers.append((deadline, instrument.key, instrument.expected))
                 return
             # A full timer queue declares the gap at once.
             expected_before, was_empty = instrument.expected, False
@@ -794,7 +794,7 @@ class Model:
     def expire(self, time_ns):
         _, key, tag = self.timers.popleft()
         instrument = self.instruments.get(key)
-        if instrument is None or not instrument.pending or (instrument.expected & 0x1FFF) != tag:
+        if instrument is None or not instrument.pending or instrument.expected != tag:
             if instrument is not None and time_ns - instrument.last_change < GUARD_GAP_NS:
                 self.expiry_checks.append((time_ns, key, None))
             self.engine_free = max(self.engine_free, time_ns) + ENGINE_OP_NS

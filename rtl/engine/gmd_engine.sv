@@ -5,11 +5,12 @@ module gmd_engine
   import gmd_pool_pkg::*;
 #(
   parameter int SWEEP_BEATS = 1 << SRAM_ADDR_BITS,
-  parameter int RELEASE_DELAY = 56,
+  parameter int RELEASE_DELAY = 100,
   parameter int SRAM_READ_LATENCY = 6
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        table_rst,
 
   // Merged records
   input  logic                        in_valid,
@@ -56,11 +57,14 @@ module gmd_engine
 
   localparam int ENTRIES = 8;
   localparam int INDEX_BITS = $clog2(ENTRIES);
+  localparam int HISTORY = 8;
+  localparam int HISTORY_BITS = $clog2(HISTORY);
   localparam int GENERATION_BITS = 3;
   localparam int TIME_BITS = 24;
   localparam int OUTPUT_DEPTH = 32;
   localparam int OUTPUT_BITS = $clog2(OUTPUT_DEPTH);
   localparam int QUEUE_RECORDS = OUTPUT_QUEUE_RECORDS;
+  localparam logic [4:0] LAST_PROBE = 5'(PROBE_LIMIT - 1);
 
   typedef logic [INDEX_BITS:0]   pointer_t;
   typedef logic [INDEX_BITS-1:0] index_t;
@@ -77,12 +81,23 @@ module gmd_engine
     ACT_RELEASE,
     ACT_AHEAD,
     ACT_EXPIRE,
-    ACT_STALE
+    ACT_STALE,
+    ACT_LOST
   } action_t;
+
+  // How the scan of an operation ended
+  typedef enum logic [1:0] {
+    SCAN_RUNNING,
+    SCAN_FOUND,
+    SCAN_EMPTY,
+    SCAN_LIMIT
+  } scan_end_t;
 
   // Comparisons that the rules need, registered before the decision
   typedef struct packed {
     logic expiry;
+    logic lost;
+    logic restart;
     logic late;
     logic occupied;
     logic mine;
@@ -98,8 +113,12 @@ module gmd_engine
   // up in the pending list first, so that a late copy of a pending update
   // counts as a duplicate (erratum E10).
   function automatic action_t decide_action(input facts_t facts);
+    if (facts.lost)
+      return ACT_LOST;
     if (facts.expiry)
       return facts.live ? ACT_EXPIRE : ACT_STALE;
+    if (facts.restart)
+      return ACT_REPROBE;
     if (facts.occupied && !facts.mine)
       return facts.last_probe ? ACT_REFUSE : ACT_REPROBE;
     if (!facts.occupied)
@@ -160,11 +179,11 @@ module gmd_engine
 
   assign sweep_busy = sram_sweeping || shard_sweeping;
 
-  // Operation ring and in-flight table
+  // Operation ring
   //
   // Entries from head to decide are decided and wait for their write, from
-  // decide to issue they are issued and undecided, and from issue to tail
-  // they wait for issue. An entry is in the in-flight table while active.
+  // decide to issue they are undecided with their reads issued, and from
+  // issue to tail they wait for issue.
   pointer_t head;
   pointer_t decide;
   pointer_t issue;
@@ -172,48 +191,78 @@ module gmd_engine
 
   record_t                    ring_record [ENTRIES];
   logic                       op_expiry [ENTRIES];
+  logic                       op_follower [ENTRIES];
   logic [32:0]                op_hash [ENTRIES];
-  logic [SLOT_BITS-1:0]       op_slot [ENTRIES];
-  logic [4:0]                 op_probe [ENTRIES];
-  logic [12:0]                op_tag [ENTRIES];
+  logic [SLOT_BITS-1:0]       op_home [ENTRIES];
+  logic [31:0]                op_timer_tag [ENTRIES];
   logic [TIME_BITS-1:0]       op_time [ENTRIES];
   logic [GENERATION_BITS-1:0] op_generation [ENTRIES];
-  logic [1:0]                 op_beats [ENTRIES];
-  logic                       op_forwarded [ENTRIES];
-  index_t                     op_source [ENTRIES];
+  scan_end_t                  op_scan_end [ENTRIES];
+  logic [4:0]                 op_next_probe [ENTRIES];
+  logic [4:0]                 op_end_probe [ENTRIES];
+  logic [SLOT_BITS-1:0]       op_end_slot [ENTRIES];
   logic [63:0]                op_tag_data [ENTRIES];
   logic [63:0]                op_seq_data [ENTRIES];
-  logic [ENTRIES-1:0]         active;
-  logic [ENTRIES-1:0]         decided;
-  logic [ENTRIES-1:0]         superseded;
+  logic [ENTRIES-1:0]         seq_in;
+  logic [ENTRIES-1:0]         passed_bad;
+  logic [ENTRIES-1:0]         end_bad;
+  logic [ENTRIES-1:0]         stream_wanted;
+  logic [ENTRIES-1:0]         seq_wanted;
   logic [ENTRIES-1:0]         write_pending;
 
+  // Recent decisions
+  //
+  // Every decision that settles a slot is kept with the hash of the key
+  // that owns the slot, so that later decisions see slot contents whose
+  // write was not yet issued when they read them.
+  logic [HISTORY-1:0]      history_valid;
+  logic [HISTORY-1:0]      history_keyed;
+  logic [32:0]             history_hash [HISTORY];
+  logic [SLOT_BITS-1:0]    history_slot [HISTORY];
+  logic [63:0]             history_tag [HISTORY];
+  logic [63:0]             history_seq [HISTORY];
+  logic [HISTORY_BITS-1:0] history_next;
+
   logic [INDEX_BITS:0] ring_count;
-  logic [INDEX_BITS:0] issued_count;
+  logic [ENTRIES-1:0]  in_ring;
+  logic [ENTRIES-1:0]  undecided;
 
   assign ring_count = tail - head;
-  assign issued_count = issue - decide;
 
-  // Input pipeline, three hash stages
-  logic                 stage_valid [3];
-  logic                 stage_expiry [3];
-  record_t              stage_record [3];
-  logic [32:0]          stage_hash [3];
-  logic [SLOT_BITS-1:0] stage_slot [3];
-  logic [12:0]          stage_tag [3];
-  logic [TIME_BITS-1:0] stage_time [3];
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      index_t from_head;
+      index_t from_decide;
+      from_head = index_t'(e) - head[INDEX_BITS-1:0];
+      from_decide = index_t'(e) - decide[INDEX_BITS-1:0];
+      in_ring[e] = {1'b0, from_head} < ring_count;
+      undecided[e] = {1'b0, from_decide} < pointer_t'(tail - decide);
+    end
+  end
+
+  // Input pipeline, three hash stages and the follower compare
+  localparam int STAGES = 4;
+
+  logic                 stage_valid [STAGES];
+  logic                 stage_expiry [STAGES];
+  record_t              stage_record [STAGES];
+  logic [32:0]          stage_hash [STAGES];
+  logic [SLOT_BITS-1:0] stage_slot [STAGES];
+  logic [31:0]          stage_tag [STAGES];
+  logic [TIME_BITS-1:0] stage_time [STAGES];
 
   logic expired_valid;
   logic expired_ready;
   logic [SLOT_BITS-1:0] expired_slot;
-  logic [12:0] expired_tag;
+  logic [31:0] expired_tag;
 
   logic [2:0] stages_busy;
   logic       room;
   logic       take_expiry;
   logic       take_record;
 
-  assign stages_busy = 3'(stage_valid[0]) + 3'(stage_valid[1]) + 3'(stage_valid[2]);
+  assign stages_busy = 3'(stage_valid[0]) + 3'(stage_valid[1]) + 3'(stage_valid[2])
+                       + 3'(stage_valid[3]);
 
   // Register the room test. One entry is kept for a record taken in the
   // cycle that the test lags.
@@ -245,12 +294,12 @@ module gmd_engine
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int s = 0; s < 3; s++)
+      for (int s = 0; s < STAGES; s++)
         stage_valid[s] <= 1'b0;
     end else begin
       stage_valid[0] <= take_expiry || take_record;
-      stage_valid[1] <= stage_valid[0];
-      stage_valid[2] <= stage_valid[1];
+      for (int s = 1; s < STAGES; s++)
+        stage_valid[s] <= stage_valid[s - 1];
     end
 
     stage_expiry[0] <= take_expiry;
@@ -259,111 +308,143 @@ module gmd_engine
     stage_tag[0] <= expired_tag;
     stage_time[0] <= now;
 
-    stage_expiry[1] <= stage_expiry[0];
-    stage_record[1] <= stage_record[0];
+    for (int s = 1; s < STAGES; s++) begin
+      stage_expiry[s] <= stage_expiry[s - 1];
+      stage_record[s] <= stage_record[s - 1];
+      stage_slot[s] <= stage_slot[s - 1];
+      stage_tag[s] <= stage_tag[s - 1];
+      stage_time[s] <= stage_time[s - 1];
+    end
     stage_hash[1] <= hash_a;
-    stage_slot[1] <= stage_slot[0];
-    stage_tag[1] <= stage_tag[0];
-    stage_time[1] <= stage_time[0];
-
-    stage_expiry[2] <= stage_expiry[1];
-    stage_record[2] <= stage_record[1];
     stage_hash[2] <= hash_b;
-    stage_slot[2] <= stage_slot[1];
-    stage_tag[2] <= stage_tag[1];
-    stage_time[2] <= stage_time[1];
+    stage_hash[3] <= hash_c;
   end
 
-  // Store each new operation at the tail
+  // Mark a follower when a keyed operation on the same key is in the ring
+  // or among the newest recent decisions. A follower whose key has left the
+  // table of recent decisions by its turn streams from probe 0.
+  localparam int FOLLOW_HISTORY = 4;
+
+  logic [ENTRIES-1:0]        same_key;
+  logic [FOLLOW_HISTORY-1:0] same_decided;
+  logic                      follows;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++)
+      same_key[e] = in_ring[e] && !op_expiry[e] && op_hash[e] == stage_hash[3];
+    for (int k = 0; k < FOLLOW_HISTORY; k++) begin
+      logic [HISTORY_BITS-1:0] entry;
+      entry = history_next - HISTORY_BITS'(k + 1);
+      same_decided[k] = history_valid[entry] && history_keyed[entry]
+                        && history_hash[entry] == stage_hash[3];
+    end
+    follows = !stage_expiry[3] && (|same_key || |same_decided);
+  end
+
+  logic     allocate;
+  index_t   tail_index;
+
+  assign allocate = stage_valid[3];
+  assign tail_index = tail[INDEX_BITS-1:0];
+
   always_ff @(posedge clk) begin
-    if (stage_valid[2])
-      ring_record[tail[INDEX_BITS-1:0]] <= stage_record[2];
+    if (allocate) begin
+      ring_record[tail_index] <= stage_record[3];
+      op_expiry[tail_index] <= stage_expiry[3];
+      op_hash[tail_index] <= stage_hash[3];
+      op_home[tail_index] <= stage_expiry[3] ? stage_slot[3] : stage_hash[3][SLOT_BITS-1:0];
+      op_timer_tag[tail_index] <= stage_tag[3];
+      op_time[tail_index] <= stage_time[3];
+    end
   end
 
   // Issue
   //
-  // The slot compare is registered. Between the compare and its use an entry
-  // can only leave the table or become decided, so both are checked again on
-  // the current flags.
-  typedef enum logic [1:0] {
-    ISSUE_COMPARE,
-    ISSUE_ACT,
-    ISSUE_FORWARD
-  } issue_state_t;
-
-  issue_state_t       issue_state;
-  logic [ENTRIES-1:0] issue_match;
-  index_t             issue_index;
-  index_t             issue_source;
-  logic               issue_hit;
-  logic               issue_wait;
-  logic               issue_read;
-  logic               issue_forward;
-  logic               issue_allowed;
-  logic               copy_valid;
-  index_t             copy_index;
-  index_t             copy_source;
-
-  logic               squash;
-  logic               pool_busy;
-  logic               read_beat_pending;
-  logic               write_wants_bus;
+  // Each operation reads beats 0 and 1 of its first slot, and a keyed one
+  // also of the next slot, because one key in five is found one slot on.
+  // Followers read nothing.
+  index_t     issue_index;
+  logic [1:0] issue_beat;
+  logic       issue_wants;
+  logic       issue_skip;
+  logic       issue_grant;
+  logic       issue_last;
 
   assign issue_index = issue[INDEX_BITS-1:0];
-  assign issue_allowed = !pool_busy && !squash && !sram_sweeping;
+  assign issue_skip = issue != tail && !sram_sweeping && op_follower[issue_index];
+  assign issue_wants = issue != tail && !sram_sweeping && !op_follower[issue_index];
+  assign issue_last = op_expiry[issue_index] ? issue_beat == 2'd1 : issue_beat == 2'd3;
 
+  always_ff @(posedge clk) begin
+    if (rst)
+      issue_beat <= '0;
+    else if (issue_grant)
+      issue_beat <= issue_last ? 2'd0 : issue_beat + 1'b1;
+  end
+
+  // Probe stream, one operation at a time
+  //
+  // The owner reads beat 0 of one slot a cycle until its scan ends, then
+  // beat 1 of the slot where its key was found if no issue read brings it.
+  logic                       stream_active;
+  logic                       stream_seq;
+  index_t                     stream_owner;
+  logic [GENERATION_BITS-1:0] stream_generation;
+  logic [5:0]                 stream_probe;
+  logic [SLOT_BITS-1:0]       stream_slot;
+  logic                       stream_wants;
+  logic                       stream_grant;
+  logic                       stream_read;
+  logic                       stream_done;
+  logic                       stream_pick_valid;
+  index_t                     stream_pick;
+
+  // Pick the oldest undecided operation that asks
   always_comb begin
-    issue_hit = 1'b0;
-    issue_wait = 1'b0;
-    issue_source = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (issue_match[e] && active[e]) begin
-        issue_hit = 1'b1;
-        issue_source = index_t'(e);
-        if (!decided[e])
-          issue_wait = 1'b1;
+    stream_pick_valid = 1'b0;
+    stream_pick = '0;
+    for (int k = ENTRIES - 1; k >= 0; k--) begin
+      index_t e;
+      e = decide[INDEX_BITS-1:0] + index_t'(k);
+      if (undecided[e] && (stream_wanted[e] || seq_wanted[e])) begin
+        stream_pick_valid = 1'b1;
+        stream_pick = e;
       end
     end
-    issue_forward = issue_state == ISSUE_ACT && issue_allowed && issue_hit && !issue_wait;
-    issue_read = issue_state == ISSUE_ACT && issue_allowed && !issue_hit
-                 && !read_beat_pending && !write_wants_bus;
   end
+
+  // The owner's scan has ended, or the owner was sent back
+  assign stream_done = op_generation[stream_owner] != stream_generation
+                       || op_scan_end[stream_owner] != SCAN_RUNNING;
+  assign stream_wants = stream_active && (stream_seq ? seq_wanted[stream_owner]
+                                                     : !stream_done && !stream_probe[5]);
+  assign stream_read = stream_grant && !stream_seq;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      issue_state <= ISSUE_COMPARE;
-    end else begin
-      case (issue_state)
-        ISSUE_COMPARE: begin
-          if (issue_allowed && issue != tail) begin
-            for (int e = 0; e < ENTRIES; e++)
-              issue_match[e] <= active[e] && !superseded[e] && op_slot[e] == op_slot[issue_index];
-            issue_state <= ISSUE_ACT;
-          end
-        end
-        ISSUE_ACT: begin
-          if (issue_forward)
-            issue_state <= ISSUE_FORWARD;
-          else if (!issue_allowed || issue_wait || issue_read)
-            issue_state <= ISSUE_COMPARE;
-        end
-        default:
-          issue_state <= ISSUE_COMPARE;
-      endcase
+      stream_active <= 1'b0;
+    end else if (!stream_active) begin
+      if (stream_pick_valid) begin
+        stream_active <= 1'b1;
+        stream_owner <= stream_pick;
+        stream_generation <= op_generation[stream_pick];
+        stream_seq <= seq_wanted[stream_pick];
+        stream_probe <= {1'b0, op_next_probe[stream_pick]};
+        stream_slot <= op_home[stream_pick] + SLOT_BITS'(op_next_probe[stream_pick]);
+      end
+    end else if (stream_seq) begin
+      if (stream_grant || op_generation[stream_owner] != stream_generation)
+        stream_active <= 1'b0;
+    end else if (stream_done) begin
+      stream_seq <= op_generation[stream_owner] == stream_generation && seq_wanted[stream_owner];
+      stream_active <= op_generation[stream_owner] == stream_generation && seq_wanted[stream_owner];
+    end else if (stream_grant) begin
+      stream_probe <= stream_probe + 1'b1;
+      stream_slot <= stream_slot + 1'b1;
     end
   end
 
-  // Copy forwarded data a cycle after the entry enters the table
-  //
-  // The entry is active and undecided from the forward on, so any compare in
-  // between stalls on it. A squash in the copy cycle cancels the copy.
-  always_ff @(posedge clk) begin
-    copy_valid <= issue_forward && !rst;
-    copy_index <= issue_index;
-    copy_source <= issue_source;
-  end
-
-  // Bus arbitration: sweep, second read beat, write beats, first read beat
+  // Bus arbitration: sweep, write beats, stream, issue
   typedef enum logic [1:0] {
     WRITE_IDLE,
     WRITE_ENCODE,
@@ -374,16 +455,16 @@ module gmd_engine
   write_state_t               write_state;
   logic [SLOT_BITS-1:0]       write_slot;
   logic [SRAM_DATA_BITS-1:0]  write_beat [2];
+  logic                       write_wants_bus;
   logic                       write_grant;
   index_t                     head_index;
-
-  index_t                     read_index;
-  logic [SLOT_BITS-1:0]       read_slot;
-  logic [GENERATION_BITS-1:0] read_generation;
 
   typedef struct packed {
     logic                       valid;
     logic                       beat;
+    logic                       issued;
+    logic [4:0]                 probe;
+    logic [SLOT_BITS-1:0]       slot;
     index_t                     index;
     logic [GENERATION_BITS-1:0] generation;
   } read_tag_t;
@@ -392,7 +473,13 @@ module gmd_engine
 
   assign head_index = head[INDEX_BITS-1:0];
   assign write_wants_bus = write_state == WRITE_FIRST || write_state == WRITE_SECOND;
-  assign write_grant = write_wants_bus && !read_beat_pending && !sram_sweeping;
+  assign write_grant = write_wants_bus && !sram_sweeping;
+  assign stream_grant = stream_wants && !write_wants_bus && !sram_sweeping;
+  assign issue_grant = issue_wants && !stream_wants && !write_wants_bus;
+
+  logic [SLOT_BITS-1:0] issue_slot;
+
+  assign issue_slot = op_home[issue_index] + SLOT_BITS'(issue_beat[1]);
 
   always_ff @(posedge clk) begin
     sram_cmd_valid <= 1'b0;
@@ -404,19 +491,28 @@ module gmd_engine
       sram_cmd_write <= 1'b1;
       sram_cmd_address <= sweep_address[SRAM_ADDR_BITS-1:0];
       sram_cmd_data <= '0;
-    end else if (read_beat_pending) begin
-      sram_cmd_valid <= 1'b1;
-      sram_cmd_address <= {read_slot, 1'b1};
-      read_tags[0] <= '{valid: 1'b1, beat: 1'b1, index: read_index, generation: read_generation};
     end else if (write_grant) begin
       sram_cmd_valid <= 1'b1;
       sram_cmd_write <= 1'b1;
       sram_cmd_address <= {write_slot, write_state == WRITE_SECOND};
       sram_cmd_data <= write_beat[write_state == WRITE_SECOND];
-    end else if (issue_read) begin
+    end else if (stream_grant) begin
       sram_cmd_valid <= 1'b1;
-      sram_cmd_address <= {op_slot[issue_index], 1'b0};
-      read_tags[0] <= '{valid: 1'b1, beat: 1'b0, index: issue_index,
+      if (stream_seq) begin
+        sram_cmd_address <= {op_end_slot[stream_owner], 1'b1};
+        read_tags[0] <= '{valid: 1'b1, beat: 1'b1, issued: 1'b0, probe: op_end_probe[stream_owner],
+                          slot: op_end_slot[stream_owner], index: stream_owner,
+                          generation: stream_generation};
+      end else begin
+        sram_cmd_address <= {stream_slot, 1'b0};
+        read_tags[0] <= '{valid: 1'b1, beat: 1'b0, issued: 1'b0, probe: stream_probe[4:0],
+                          slot: stream_slot, index: stream_owner, generation: stream_generation};
+      end
+    end else if (issue_grant) begin
+      sram_cmd_valid <= 1'b1;
+      sram_cmd_address <= {issue_slot, issue_beat[0]};
+      read_tags[0] <= '{valid: 1'b1, beat: issue_beat[0], issued: 1'b1, probe: 5'(issue_beat[1]),
+                        slot: issue_slot, index: issue_index,
                         generation: op_generation[issue_index]};
     end
 
@@ -424,26 +520,17 @@ module gmd_engine
       read_tags[s] <= read_tags[s - 1];
 
     if (rst) begin
-      read_beat_pending <= 1'b0;
       sram_cmd_valid <= 1'b0;
       for (int s = 0; s <= SRAM_READ_LATENCY; s++)
         read_tags[s] <= '0;
-    end else begin
-      read_beat_pending <= issue_read;
-    end
-    if (issue_read) begin
-      read_index <= issue_index;
-      read_slot <= op_slot[issue_index];
-      read_generation <= op_generation[issue_index];
     end
   end
 
-  // Check and store returned beats
+  // Check returned beats
   logic [63:0]                return_data;
   logic                       return_corrected;
   logic                       return_uncorrectable;
   read_tag_t                  return_tag;
-  logic                       return_valid;
   logic [63:0]                decoded_data;
   logic                       decoded_corrected;
   logic                       decoded_uncorrectable;
@@ -459,21 +546,35 @@ module gmd_engine
     .uncorrectable(decoded_uncorrectable)
   );
 
-  // Check the generation as the beat arrives. A squash drops every beat in
-  // that cycle, because only squashed operations are waiting for data.
-  read_tag_t arriving;
-
-  assign arriving = read_tags[SRAM_READ_LATENCY];
-
   always_ff @(posedge clk) begin
-    return_tag <= arriving;
-    return_valid <= arriving.valid && !squash && arriving.generation == op_generation[arriving.index];
+    return_tag <= read_tags[SRAM_READ_LATENCY];
     return_data <= decoded_data;
     return_corrected <= sram_read_valid && decoded_corrected;
     return_uncorrectable <= sram_read_valid && decoded_uncorrectable;
     if (rst)
-      return_valid <= 1'b0;
+      return_tag.valid <= 1'b0;
   end
+
+  // Scan, one returned beat a cycle
+  //
+  // A beat 0 counts only at the probe the scan expects next, so reads past
+  // the end of a scan and reads of an earlier scan are dropped.
+  index_t     scan_index;
+  slot_tag_t  scan_tag;
+  logic       scan_current;
+  logic       scan_probe;
+  logic       scan_seq;
+  logic       scan_mine;
+
+  assign scan_index = return_tag.index;
+  assign scan_tag = return_data;
+  assign scan_current = return_tag.valid && return_tag.generation == op_generation[scan_index];
+  assign scan_probe = scan_current && !return_tag.beat && op_scan_end[scan_index] == SCAN_RUNNING
+                      && return_tag.probe == op_next_probe[scan_index];
+  assign scan_seq = scan_current && return_tag.beat && op_scan_end[scan_index] == SCAN_FOUND
+                    && return_tag.probe == op_end_probe[scan_index] && !seq_in[scan_index];
+  assign scan_mine = scan_tag.occupied && scan_tag.quotient == op_hash[scan_index][32:19]
+                     && scan_tag.displacement == return_tag.probe;
 
   // Encode the head entry for writing, a cycle after taking it from the ring
   logic [63:0] encode_tag;
@@ -483,7 +584,6 @@ module gmd_engine
   logic [63:0] unused_decoded [2];
   logic [1:0]  unused_corrected;
   logic [1:0]  unused_uncorrectable;
-
 
   gmd_secded #(.DATA_BITS(64)) tag_code (
     .encode_data  (encode_tag),
@@ -518,7 +618,7 @@ module gmd_engine
       case (write_state)
         WRITE_IDLE:
           if (head_decided && write_pending[head_index]) begin
-            write_slot <= op_slot[head_index];
+            write_slot <= op_end_slot[head_index];
             encode_tag <= op_tag_data[head_index];
             encode_seq <= op_seq_data[head_index];
             write_state <= WRITE_ENCODE;
@@ -541,8 +641,10 @@ module gmd_engine
   end
 
   // Decision sequencer
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     DECIDE_IDLE,
+    DECIDE_MATCH,
+    DECIDE_SELECT,
     DECIDE_TABLE,
     DECIDE_TABLE_WAIT,
     DECIDE_CLASSIFY,
@@ -562,16 +664,23 @@ module gmd_engine
   index_t                decide_index;
   logic                  decide_ready;
   logic                  finish_apply;
-  index_t                supersede_index;
-  logic                  supersede_valid;
 
   logic                  current_expiry;
   record_t               current_record;
   logic [32:0]           current_hash;
   logic [SLOT_BITS-1:0]  current_slot;
   logic [4:0]            current_probe;
-  logic [12:0]           current_expiry_tag;
+  logic [31:0]           current_expiry_tag;
   logic [TIME_BITS-1:0]  current_time;
+  logic                  current_follower;
+  scan_end_t             current_scan_end;
+  logic [SLOT_BITS-1:0]  current_end_slot;
+  logic [4:0]            current_end_probe;
+  logic [63:0]           read_tag_data;
+  logic [63:0]           read_seq_data;
+  logic                  read_passed_bad;
+  logic                  read_end_bad;
+  logic                  lost;
   slot_tag_t             seen_tag;
   slot_seq_t             seen_seq;
 
@@ -612,17 +721,66 @@ module gmd_engine
   index_t   latch_index;
 
   assign latch_index = latch_pointer[INDEX_BITS-1:0];
-  assign decide_ready = latch_pointer != issue && op_beats[latch_index] == 2'b11;
+  assign decide_ready = latch_pointer != issue
+                        && (op_follower[latch_index]
+                            || (op_scan_end[latch_index] != SCAN_RUNNING
+                                && (op_scan_end[latch_index] != SCAN_FOUND || seq_in[latch_index])));
 
-  // Stop issue from the cycle after a pool command starts. The flag is
-  // registered to keep the sequencer decode off the issue path.
-  always_ff @(posedge clk) begin
-    if (rst)
-      pool_busy <= 1'b0;
-    else
-      pool_busy <= decide_state == DECIDE_INSERT || decide_state == DECIDE_PEEK
-                   || decide_state == DECIDE_RUN;
+  // Look up the recent decisions
+  logic [HISTORY-1:0]      key_hits;
+  logic [HISTORY-1:0]      slot_hits;
+  logic [HISTORY-1:0]      key_select;
+  logic [HISTORY-1:0]      slot_select;
+  logic                    key_hit;
+  logic                    slot_hit;
+
+  // Pick the newest entry that hits, counting back from the last written
+  function automatic logic [HISTORY-1:0] newest(input logic [HISTORY-1:0] hits,
+                                               input logic [HISTORY_BITS-1:0] next);
+    logic [HISTORY-1:0] pick;
+    pick = '0;
+    for (int k = HISTORY; k >= 1; k--) begin
+      logic [HISTORY_BITS-1:0] entry;
+      entry = next - HISTORY_BITS'(k);
+      if (hits[entry]) begin
+        pick = '0;
+        pick[entry] = 1'b1;
+      end
+    end
+    return pick;
+  endfunction
+
+  always_comb begin
+    for (int j = 0; j < HISTORY; j++) begin
+      key_hits[j] = history_valid[j] && history_keyed[j] && history_hash[j] == current_hash;
+      slot_hits[j] = history_valid[j] && history_slot[j] == current_end_slot;
+    end
   end
+
+  // Select one history entry's content from a one-hot pick
+  function automatic logic [127:0] history_content(input logic [HISTORY-1:0] pick);
+    logic [127:0] content;
+    content = '0;
+    for (int j = 0; j < HISTORY; j++)
+      if (pick[j])
+        content = content | {history_tag[j], history_seq[j]};
+    return content;
+  endfunction
+
+  logic [127:0] key_content;
+  slot_tag_t    key_content_tag;
+
+  assign key_content = history_content(key_select);
+  assign key_content_tag = key_content[127:64];
+
+  function automatic logic [SLOT_BITS-1:0] history_place(input logic [HISTORY-1:0] pick);
+    logic [SLOT_BITS-1:0] place;
+    place = '0;
+    for (int j = 0; j < HISTORY; j++)
+      if (pick[j])
+        place = place | history_slot[j];
+    return place;
+  endfunction
 
   // Index the shard table from the key hash, or from the slot on an expiry
   logic [SLOT_BITS-1:0] seen_home;
@@ -633,7 +791,7 @@ module gmd_engine
 
   gmd_shard_table shard_table (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (table_rst),
     .write       (shard_write),
     .write_index (shard_write_index),
     .write_data  (shard_write_data),
@@ -731,7 +889,7 @@ module gmd_engine
     .push_valid    (push_valid),
     .push_ready    (push_ready),
     .push_slot     (current_slot),
-    .push_tag      (work_seq.expected[12:0]),
+    .push_tag      (work_seq.expected),
     .expired_valid (expired_valid),
     .expired_ready (expired_ready),
     .expired_slot  (expired_slot),
@@ -812,7 +970,9 @@ module gmd_engine
   assign declared_length = first_record.seq - work_seq.expected;
 
   logic       finish_write;
-  logic [4:0] squash_probe;
+  logic       reprobe;
+  logic [4:0] reprobe_probe;
+  logic       restart;
 
   // Tell the load pointer that the sequencer goes to DECIDE_FINISH next.
   // The test is written out per state from registered flags, because the
@@ -843,7 +1003,7 @@ module gmd_engine
     count_list_cap <= 1'b0;
     count_pool_full <= 1'b0;
     count_shard_move <= 1'b0;
-    squash <= 1'b0;
+    reprobe <= 1'b0;
 
     // Count released records, deferred ones on their own line
     if (emit_valid && (decide_state == DECIDE_UPDATE || decide_state == DECIDE_RUN))
@@ -853,18 +1013,56 @@ module gmd_engine
       // Load the oldest undecided operation every cycle, and start once its
       // data are in
       DECIDE_IDLE, DECIDE_FINISH: begin
-        supersede_index <= op_source[latch_index];
-        supersede_valid <= op_forwarded[latch_index];
         current_expiry <= op_expiry[latch_index];
         current_record <= ring_record[latch_index];
         current_hash <= op_hash[latch_index];
-        current_slot <= op_slot[latch_index];
-        current_probe <= op_probe[latch_index];
-        current_expiry_tag <= op_tag[latch_index];
+        current_follower <= op_follower[latch_index];
+        current_scan_end <= op_scan_end[latch_index];
+        current_end_slot <= op_end_slot[latch_index];
+        current_end_probe <= op_end_probe[latch_index];
+        current_expiry_tag <= op_timer_tag[latch_index];
         current_time <= op_time[latch_index];
-        seen_tag <= op_tag_data[latch_index];
-        seen_seq <= op_seq_data[latch_index];
-        next_state = (decide_ready && !squash) ? DECIDE_TABLE : DECIDE_IDLE;
+        read_tag_data <= op_tag_data[latch_index];
+        read_seq_data <= op_seq_data[latch_index];
+        read_passed_bad <= passed_bad[latch_index];
+        read_end_bad <= end_bad[latch_index];
+        next_state = (decide_ready && !reprobe) ? DECIDE_MATCH : DECIDE_IDLE;
+      end
+
+      // Look up the recent decisions by key, or by slot for an expiry and
+      // for a scan that ended on an empty slot
+      DECIDE_MATCH: begin
+        key_select <= newest(key_hits, history_next);
+        slot_select <= newest(slot_hits, history_next);
+        key_hit <= !current_expiry && |key_hits;
+        slot_hit <= |slot_hits;
+        next_state = DECIDE_SELECT;
+      end
+
+      // Take the newest content of the slot the operation settles on
+      DECIDE_SELECT: begin
+        restart <= 1'b0;
+        lost <= 1'b0;
+        if (key_hit) begin
+          {seen_tag, seen_seq} <= key_content;
+          current_slot <= history_place(key_select);
+          current_probe <= key_content_tag.displacement;
+        end else if (current_expiry || (current_scan_end == SCAN_EMPTY && slot_hit)) begin
+          {seen_tag, seen_seq} <= slot_hit ? history_content(slot_select)
+                                           : {read_tag_data, read_seq_data};
+          current_slot <= current_end_slot;
+          current_probe <= current_end_probe;
+          lost <= current_expiry && !slot_hit && read_end_bad;
+        end else begin
+          seen_tag <= read_tag_data;
+          seen_seq <= read_seq_data;
+          current_slot <= current_end_slot;
+          current_probe <= current_end_probe;
+          restart <= current_follower;
+          lost <= !current_follower && (read_end_bad
+                                        || (current_scan_end == SCAN_EMPTY && read_passed_bad));
+        end
+        next_state = DECIDE_TABLE;
       end
 
       // Compare while the shard table is read
@@ -873,12 +1071,14 @@ module gmd_engine
         gap_offset <= current_record.seq - seen_seq.gap_first;
         quotient_match <= seen_tag.quotient == current_hash[32:19];
         displacement_match <= seen_tag.displacement == current_probe;
-        tag_match <= seen_seq.expected[12:0] == current_expiry_tag;
+        tag_match <= seen_seq.expected == current_expiry_tag;
         next_state = DECIDE_TABLE_WAIT;
       end
 
       DECIDE_TABLE_WAIT: begin
         facts <= '{expiry: current_expiry,
+                   lost: lost,
+                   restart: restart,
                    late: current_record.flags[FLAG_LATE],
                    occupied: seen_tag.occupied,
                    mine: seen_tag.occupied && quotient_match && displacement_match,
@@ -905,7 +1105,8 @@ module gmd_engine
         run_pending <= 1'b0;
         pool_sent <= 1'b0;
         lookup_only <= 1'b0;
-        act_finishes <= decide_action(facts) inside {ACT_REFUSE, ACT_DUPLICATE, ACT_GAP_DISCARD, ACT_STALE};
+        act_finishes <= decide_action(facts) inside {ACT_REFUSE, ACT_DUPLICATE, ACT_GAP_DISCARD, ACT_STALE,
+                                                     ACT_LOST};
         insert_finishes <= decide_action(facts) == ACT_LATE_AHEAD || (!over_cap && !seen_tag.list_empty);
         finish_write <= 1'b0;
         next_state = DECIDE_ACT;
@@ -914,8 +1115,8 @@ module gmd_engine
       DECIDE_ACT: begin
         case (action)
           ACT_REPROBE: begin
-            squash <= 1'b1;
-            squash_probe <= current_probe + 1'b1;
+            reprobe <= 1'b1;
+            reprobe_probe <= facts.restart ? 5'd0 : current_probe + 1'b1;
             next_state = DECIDE_IDLE;
           end
 
@@ -935,6 +1136,19 @@ module gmd_engine
           end
 
           ACT_STALE: begin
+            next_state = DECIDE_FINISH;
+          end
+
+          // A slot that cannot be read is never written. An update that
+          // passed one on its way to an empty slot is refused, because its
+          // own slot may be the one lost.
+          ACT_LOST: begin
+            if (current_expiry)
+              ;
+            else if (current_scan_end == SCAN_FOUND)
+              count_discard[current_record.line[1:0]] <= 1'b1;
+            else
+              count_refusal[current_record.line[1:0]] <= 1'b1;
             next_state = DECIDE_FINISH;
           end
 
@@ -1125,7 +1339,7 @@ module gmd_engine
     if (rst) begin
       decide_state <= DECIDE_IDLE;
       latch_pointer <= '0;
-      squash <= 1'b0;
+      reprobe <= 1'b0;
       pool_sent <= 1'b0;
       count_out <= '0;
       count_dup <= '0;
@@ -1138,121 +1352,116 @@ module gmd_engine
     end
   end
 
+  // Keep each decision that settles a slot
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      history_valid <= '0;
+      history_next <= '0;
+    end else if (decide_state == DECIDE_FINISH && action != ACT_REFUSE && action != ACT_LOST) begin
+      history_valid[history_next] <= 1'b1;
+      history_keyed[history_next] <= !current_expiry || seen_tag.occupied;
+      history_hash[history_next] <= current_expiry ? {seen_tag.quotient, seen_home} : current_hash;
+      history_slot[history_next] <= current_slot;
+      history_tag[history_next] <= finish_write ? work_tag : seen_tag;
+      history_seq[history_next] <= finish_write ? work_seq : seen_seq;
+      history_next <= history_next + 1'b1;
+    end
+  end
+
   // Ring state updates
   //
   // A decision is written into the ring the cycle after DECIDE_FINISH, from
   // a registered strobe, to keep the enables of the entry data off the
   // sequencer decode.
-  logic in_decided_range [ENTRIES];
-
-  index_t finish_supersede_index;
-  logic   finish_supersede_valid;
+  logic decision_done;
 
   always_ff @(posedge clk) begin
     if (rst)
       finish_apply <= 1'b0;
     else
       finish_apply <= decide_state == DECIDE_FINISH;
-    finish_supersede_index <= supersede_index;
-    finish_supersede_valid <= supersede_valid;
   end
 
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      index_t offset;
-      offset = index_t'(e) - decide_index;
-      in_decided_range[e] = {1'b0, offset} < issued_count;
-    end
-  end
+  assign decision_done = finish_apply;
 
   always_ff @(posedge clk) begin
     // Allocate at the tail
-    if (stage_valid[2]) begin
-      op_expiry[tail[INDEX_BITS-1:0]] <= stage_expiry[2];
-      op_hash[tail[INDEX_BITS-1:0]] <= hash_c;
-      op_slot[tail[INDEX_BITS-1:0]] <= stage_expiry[2] ? stage_slot[2] : hash_c[SLOT_BITS-1:0];
-      op_probe[tail[INDEX_BITS-1:0]] <= '0;
-      op_tag[tail[INDEX_BITS-1:0]] <= stage_tag[2];
-      op_time[tail[INDEX_BITS-1:0]] <= stage_time[2];
-      op_generation[tail[INDEX_BITS-1:0]] <= op_generation[tail[INDEX_BITS-1:0]] + 1'b1;
-      op_beats[tail[INDEX_BITS-1:0]] <= '0;
-      op_forwarded[tail[INDEX_BITS-1:0]] <= 1'b0;
-      active[tail[INDEX_BITS-1:0]] <= 1'b0;
-      decided[tail[INDEX_BITS-1:0]] <= 1'b0;
-      superseded[tail[INDEX_BITS-1:0]] <= 1'b0;
-      write_pending[tail[INDEX_BITS-1:0]] <= 1'b0;
+    if (allocate) begin
+      op_follower[tail_index] <= follows;
+      op_generation[tail_index] <= op_generation[tail_index] + 1'b1;
+      op_scan_end[tail_index] <= SCAN_RUNNING;
+      op_next_probe[tail_index] <= '0;
+      seq_in[tail_index] <= 1'b0;
+      passed_bad[tail_index] <= 1'b0;
+      end_bad[tail_index] <= 1'b0;
+      stream_wanted[tail_index] <= 1'b0;
+      seq_wanted[tail_index] <= 1'b0;
+      write_pending[tail_index] <= 1'b0;
     end
 
-    // Issue by forwarding or by reading
-    if (issue_forward) begin
-      op_beats[issue_index] <= 2'b00;
-      op_forwarded[issue_index] <= 1'b1;
-      op_source[issue_index] <= issue_source;
-      active[issue_index] <= 1'b1;
-    end
-    if (copy_valid && !squash) begin
-      op_tag_data[copy_index] <= op_tag_data[copy_source];
-      op_seq_data[copy_index] <= op_seq_data[copy_source];
-      op_beats[copy_index] <= 2'b11;
-    end
-    if (issue_read) begin
-      op_beats[issue_index] <= 2'b00;
-      op_forwarded[issue_index] <= 1'b0;
-      active[issue_index] <= 1'b1;
-    end
-
-    // Store returned beats
-    if (return_valid) begin
-      if (return_tag.beat)
-        op_seq_data[return_tag.index] <= return_data;
-      else
-        op_tag_data[return_tag.index] <= return_data;
-      op_beats[return_tag.index][return_tag.beat] <= 1'b1;
-    end
-
-    // Send a probing operation and everything younger back to issue
-    //
-    // The further probe goes ahead of every younger operation, so that
-    // decisions, and with them the records of each shard, keep the order in
-    // which the merger passed them. A younger read may also be stale once
-    // the probing operation inserts into the slot it read.
-    if (squash) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (in_decided_range[e]) begin
-          active[e] <= 1'b0;
-          op_beats[e] <= '0;
-          op_generation[e] <= op_generation[e] + 1'b1;
-        end
+    // Scan a returned beat
+    if (scan_probe) begin
+      op_tag_data[scan_index] <= return_data;
+      op_end_slot[scan_index] <= return_tag.slot;
+      op_end_probe[scan_index] <= return_tag.probe;
+      if (op_expiry[scan_index] || (scan_mine && !return_uncorrectable)) begin
+        op_scan_end[scan_index] <= SCAN_FOUND;
+        seq_wanted[scan_index] <= !return_tag.issued;
+        end_bad[scan_index] <= return_uncorrectable;
+      end else if (!scan_tag.occupied && !return_uncorrectable) begin
+        op_scan_end[scan_index] <= SCAN_EMPTY;
+      end else if (return_tag.probe == LAST_PROBE) begin
+        op_scan_end[scan_index] <= SCAN_LIMIT;
+      end else begin
+        passed_bad[scan_index] <= passed_bad[scan_index] || return_uncorrectable;
+        op_next_probe[scan_index] <= return_tag.probe + 1'b1;
+        if (return_tag.issued && return_tag.probe == 5'd1)
+          stream_wanted[scan_index] <= 1'b1;
       end
-      op_slot[decide_index] <= op_slot[decide_index] + 1'b1;
-      op_probe[decide_index] <= squash_probe;
+    end
+    if (scan_seq) begin
+      op_seq_data[scan_index] <= return_data;
+      seq_in[scan_index] <= 1'b1;
+      end_bad[scan_index] <= end_bad[scan_index] || return_uncorrectable;
+    end
+
+    // Hand an operation to the stream, and its beat 1 read
+    if (!stream_active && stream_pick_valid)
+      stream_wanted[stream_pick] <= 1'b0;
+    if (stream_grant && stream_seq)
+      seq_wanted[stream_owner] <= 1'b0;
+
+    // Send the deciding operation back to the stream
+    if (reprobe) begin
+      op_follower[decide_index] <= 1'b0;
+      op_generation[decide_index] <= op_generation[decide_index] + 1'b1;
+      op_scan_end[decide_index] <= SCAN_RUNNING;
+      op_next_probe[decide_index] <= reprobe_probe;
+      seq_in[decide_index] <= 1'b0;
+      end_bad[decide_index] <= 1'b0;
+      seq_wanted[decide_index] <= 1'b0;
+      stream_wanted[decide_index] <= 1'b1;
     end
 
     // Record the decision
     if (finish_apply) begin
-      decided[decide_index] <= 1'b1;
       if (finish_write) begin
+        op_end_slot[decide_index] <= current_slot;
         op_tag_data[decide_index] <= work_tag;
         op_seq_data[decide_index] <= work_seq;
         write_pending[decide_index] <= 1'b1;
-        if (finish_supersede_valid && active[finish_supersede_index] && decided[finish_supersede_index])
-          superseded[finish_supersede_index] <= 1'b1;
-      end else begin
-        active[decide_index] <= 1'b0;
       end
     end
 
-    // Leave the table once the write is issued
-    if (write_done) begin
+    // Leave the ring once the write is issued
+    if (write_done)
       write_pending[head_index] <= 1'b0;
-      active[head_index] <= 1'b0;
-    end
 
     if (rst) begin
-      active <= '0;
-      decided <= '0;
-      superseded <= '0;
       write_pending <= '0;
+      stream_wanted <= '0;
+      seq_wanted <= '0;
+      seq_in <= '0;
     end
   end
 
@@ -1264,11 +1473,9 @@ module gmd_engine
       issue <= '0;
       tail <= '0;
     end else begin
-      if (stage_valid[2])
+      if (allocate)
         tail <= tail + 1'b1;
-      if (squash)
-        issue <= decide;
-      else if (issue_forward || issue_read)
+      if ((issue_grant && issue_last) || issue_skip)
         issue <= issue + 1'b1;
       if (finish_apply)
         decide <= decide + 1'b1;
@@ -1281,8 +1488,8 @@ module gmd_engine
   //
   // An update released on arrival waits until RELEASE_DELAY cycles after its
   // acceptance. Anything ready later leaves at once, and every other record
-  // leaves in order behind it. The queue head is held in a register, and its
-  // release test is registered with it.
+  // leaves in order behind it. The LUT RAM is read into a register ahead of
+  // the queue head, so that both release tests start from flip-flops.
   typedef struct packed {
     logic                 timed;
     logic [TIME_BITS-1:0] release_time;
@@ -1293,71 +1500,83 @@ module gmd_engine
   output_entry_t          output_memory [OUTPUT_DEPTH];
   logic [OUTPUT_BITS:0]   output_head;
   logic [OUTPUT_BITS:0]   output_tail;
-  output_entry_t          output_first;
+  output_entry_t          first_entry;
+  logic                   first_loaded;
   output_entry_t          head_entry;
   logic                   head_loaded;
   logic                   head_due;
-  logic                   output_load;
+  logic                   first_fetch;
+  logic                   first_move;
   logic                   output_pop;
 
-  assign output_count = (OUTPUT_BITS + 1)'(output_tail - output_head) + (OUTPUT_BITS + 1)'(head_loaded);
-  assign output_first = output_memory[output_head[OUTPUT_BITS-1:0]];
+  assign output_count = (OUTPUT_BITS + 1)'(output_tail - output_head) + (OUTPUT_BITS + 1)'(first_loaded)
+                        + (OUTPUT_BITS + 1)'(head_loaded);
   assign out_valid = head_loaded && head_due;
   assign out_shard = head_entry.shard;
   assign out_record = head_entry.record;
   assign output_pop = out_valid && out_ready;
-  assign output_load = output_tail != output_head && (!head_loaded || output_pop);
+  assign first_move = first_loaded && (!head_loaded || output_pop);
+  assign first_fetch = output_tail != output_head && (!first_loaded || first_move);
 
   // Test both candidates for the head, then pick one
+  logic [TIME_BITS-1:0] next_time;
   logic [TIME_BITS-1:0] first_wait;
   logic [TIME_BITS-1:0] head_wait;
   logic                 first_due;
   logic                 held_due;
-  logic [TIME_BITS-1:0] next_time;
 
-  // Test the release time for equality beside the subtraction, to keep the
-  // zero test off the end of the carry chain from the LUT RAM read
   assign next_time = now + 1'b1;
-  assign first_wait = output_first.release_time - next_time;
+  assign first_wait = first_entry.release_time - next_time;
   assign head_wait = head_entry.release_time - next_time;
-  assign first_due = !output_first.timed || output_first.release_time == next_time || first_wait[TIME_BITS-1];
-  assign held_due = !head_entry.timed || head_entry.release_time == next_time || head_wait[TIME_BITS-1];
+  assign first_due = !first_entry.timed || first_wait == '0 || first_wait[TIME_BITS-1];
+  assign held_due = !head_entry.timed || head_wait == '0 || head_wait[TIME_BITS-1];
 
   always_ff @(posedge clk) begin
     if (emit_valid)
       output_memory[output_tail[OUTPUT_BITS-1:0]] <= '{timed: emit_timed,
                                                        release_time: current_time + TIME_BITS'(RELEASE_DELAY),
                                                        shard: new_shard, record: emit_record};
-    if (output_load)
-      head_entry <= output_first;
-    head_due <= output_load ? first_due : held_due;
+    if (first_fetch)
+      first_entry <= output_memory[output_head[OUTPUT_BITS-1:0]];
+    if (first_move)
+      head_entry <= first_entry;
+    head_due <= first_move ? first_due : held_due;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       output_head <= '0;
       output_tail <= '0;
+      first_loaded <= 1'b0;
       head_loaded <= 1'b0;
       for (int k = 0; k < SHARDS; k++)
         shard_held[k] <= '0;
     end else begin
       if (emit_valid)
         output_tail <= output_tail + 1'b1;
-      if (output_load) begin
+      if (first_fetch)
         output_head <= output_head + 1'b1;
+      if (first_fetch)
+        first_loaded <= 1'b1;
+      else if (first_move)
+        first_loaded <= 1'b0;
+      if (first_move)
         head_loaded <= 1'b1;
-      end else if (output_pop) begin
+      else if (output_pop)
         head_loaded <= 1'b0;
-      end
       for (int k = 0; k < SHARDS; k++)
         shard_held[k] <= shard_held[k] + (OUTPUT_BITS + 1)'(emit_valid && new_shard == 2'(k))
                          - (OUTPUT_BITS + 1)'(output_pop && out_shard == 2'(k));
     end
   end
 
-  // Merge the ECC strobes, holding one back when both fire
+  // Merge the ECC strobes of the beats that are used, holding one back when
+  // both fire
+  logic beat_used;
   logic corrected_held;
   logic uncorrectable_held;
+
+  assign beat_used = scan_probe || scan_seq;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1366,14 +1585,14 @@ module gmd_engine
       corrected_held <= 1'b0;
       uncorrectable_held <= 1'b0;
     end else begin
-      count_ecc_corrected <= (return_valid && return_corrected) || pool_ecc_corrected || corrected_held;
-      corrected_held <= (return_valid && return_corrected && pool_ecc_corrected)
-                        || (corrected_held && ((return_valid && return_corrected) || pool_ecc_corrected));
-      count_ecc_uncorrectable <= (return_valid && return_uncorrectable) || pool_ecc_uncorrectable
+      count_ecc_corrected <= (beat_used && return_corrected) || pool_ecc_corrected || corrected_held;
+      corrected_held <= (beat_used && return_corrected && pool_ecc_corrected)
+                        || (corrected_held && ((beat_used && return_corrected) || pool_ecc_corrected));
+      count_ecc_uncorrectable <= (beat_used && return_uncorrectable) || pool_ecc_uncorrectable
                                  || uncorrectable_held;
-      uncorrectable_held <= (return_valid && return_uncorrectable && pool_ecc_uncorrectable)
+      uncorrectable_held <= (beat_used && return_uncorrectable && pool_ecc_uncorrectable)
                             || (uncorrectable_held
-                                && ((return_valid && return_uncorrectable) || pool_ecc_uncorrectable));
+                                && ((beat_used && return_uncorrectable) || pool_ecc_uncorrectable));
     end
   end
 

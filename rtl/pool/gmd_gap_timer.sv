@@ -11,12 +11,12 @@ module gmd_gap_timer
   input  logic                 push_valid,
   output logic                 push_ready,
   input  logic [SLOT_BITS-1:0] push_slot,
-  input  logic [12:0]          push_tag,
+  input  logic [31:0]          push_tag,
 
   output logic                 expired_valid,
   input  logic                 expired_ready,
   output logic [SLOT_BITS-1:0] expired_slot,
-  output logic [12:0]          expired_tag
+  output logic [31:0]          expired_tag
 );
 
   localparam int POINTER_BITS = $clog2(TIMER_DEPTH);

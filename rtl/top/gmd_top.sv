@@ -376,6 +376,7 @@ module gmd_top
   ) u_engine (
     .clk(state_clk),
     .rst(state_rst),
+    .table_rst(state_rst),
     .in_valid(merged_valid),
     .in_ready(merged_ready),
     .in_record(merged_record),

@@ -5,7 +5,7 @@ module tb_gap_timer;
 
   typedef struct {
     logic [SLOT_BITS-1:0] slot;
-    logic [12:0]          tag;
+    logic [31:0]          tag;
     longint               deadline;
   } pending_t;
 
@@ -19,11 +19,11 @@ module tb_gap_timer;
   logic                 push_valid = 1'b0;
   logic                 push_ready;
   logic [SLOT_BITS-1:0] push_slot = '0;
-  logic [12:0]          push_tag = '0;
+  logic [31:0]          push_tag = '0;
   logic                 expired_valid;
   logic                 expired_ready = 1'b0;
   logic [SLOT_BITS-1:0] expired_slot;
-  logic [12:0]          expired_tag;
+  logic [31:0]          expired_tag;
 
   gmd_gap_timer dut (.*);
 
@@ -97,7 +97,7 @@ module tb_gap_timer;
     if (random_stimulus) begin
       push_valid = ($urandom_range(0, 99) < push_percent);
       push_slot = SLOT_BITS'($urandom());
-      push_tag = 13'($urandom());
+      push_tag = $urandom();
       expired_ready = ($urandom_range(0, 99) < ready_percent);
     end
   end
@@ -130,7 +130,7 @@ module tb_gap_timer;
     for (int n = 0; n < TIMER_DEPTH + 8; n++) begin
       push_valid = 1'b1;
       push_slot = SLOT_BITS'(n);
-      push_tag = 13'(n);
+      push_tag = 32'(n) << 13;
       expired_ready = 1'b0;
       @(posedge clk);
       if (push_ready) begin
@@ -162,7 +162,7 @@ module tb_gap_timer;
     @(negedge clk);
     push_valid = 1'b1;
     push_slot = 19'd12345;
-    push_tag = 13'd77;
+    push_tag = 32'd77;
     push_time = now;
     @(negedge clk);
     push_valid = 1'b0;
