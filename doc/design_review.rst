@@ -264,6 +264,24 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
      - ``model/murphi/protocol.m``, ``tb/unit/engine`` (the case
        ``tests/cases/murphi-late-copy-of-pending.txt``), session
        ``loss_both``
+   * - C13
+     - Packet 97 is lost on both lines of venue X while venue Y is quiet,
+       so venue X leaves by the ``W`` rule about 150 us after its
+       timestamps. Packets 98 onward wait in the reorder buffer's
+       descriptor queue behind packet 96, which is read only after 95 has
+       left. The reorder timeout started when a packet left that queue,
+       so line 0 skipped at 840.5 us (16 held) and line 1 at 849.4 us. In
+       between, line 0's records of packets 98 to 101 passed line 1 by the
+       ``W`` rule, and nine of line 1's copies, which had arrived 25 us
+       after their timestamps, were marked late and discarded.
+     - high
+     - ``gmd_reorder`` counts each deadline from the packet's arrival
+       stamp and judges it at the arrival of the oldest packet still
+       queued, or at the present time when none is. Every held packet is
+       checked before the next arrival is taken.
+     - ``tb/unit/reorder`` (packets queued behind a stalled head, the
+       missing packet arriving before and after the deadline, two planted
+       faults), session ``loss_both``
    * - P1
      - Key K is stored at its home slot ``h`` with ``E = 500`` and update
        502 pending, and beat 0 of ``h`` takes a double-bit error in its

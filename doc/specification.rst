@@ -176,6 +176,13 @@ figures marked assumed below must be checked against the installation.
      - 140 us
      - sum rounded up
 
+The reorder timeout in this sum counts from the arrival of the first held
+packet. A packet can wait in the reorder buffer's descriptor queue behind a
+packet that is still being read, for as long as the merge holds that one,
+and its timeout runs during the wait, so the term does not grow with the
+merge hold. ``gmd_reorder`` therefore judges each deadline at the arrival
+of the oldest packet still queued, or at the present time when none is.
+
 If you raise REORDER_TIMEOUT_US or install a board with a worse
 oscillator, raise MERGE_WINDOW_US and WATERMARK_TIMEOUT_US by the same
 amount. The line offsets are assumed correct to well inside the path skew.
