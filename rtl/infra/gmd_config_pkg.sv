@@ -47,6 +47,12 @@ package gmd_config_pkg;
   localparam int TX_WORDS = 33;
   localparam int TX_WORD_SECONDS = 32;
   localparam int GAP_TIMEOUT_MAX_US = 500_000;
+  localparam int RX_WORD_OFFSET_LO = 1;
+  localparam int RX_WORD_OFFSET_HI = 2;
+
+  // One operation needs queue room for LIST_CAP + 3 records, and a shard
+  // queue holds 256, so a larger cap could only wait for an empty queue.
+  localparam int LIST_CAP_MAX = 253;
 
   localparam logic [RX_WORDS-1:0] RX_WORDS_USED = 12'hFF7;
   localparam logic [TX_WORDS-1:0] TX_WORDS_USED = {1'b1, {4{8'h7F}}};
@@ -129,9 +135,10 @@ package gmd_config_pkg;
     endcase
   endfunction
 
-  // Write one register word of each domain
+  // Write one register word of each domain. The offset changes whole when
+  // its high word arrives, taking the low word staged before it.
   function automatic rx_config_t rx_apply(input rx_config_t config_value, input logic [3:0] index,
-                                          input logic [31:0] data);
+                                          input logic [31:0] data, input logic [31:0] offset_low);
     rx_config_t value;
     value = config_value;
     case (index)
@@ -139,8 +146,7 @@ package gmd_config_pkg;
         value.enable = data[0];
         value.layout = data[1];
       end
-      4'd1: value.offset[31:0] = data;
-      4'd2: value.offset[63:32] = data;
+      4'd2: value.offset = {data, offset_low};
       default: ;
     endcase
     case (index)

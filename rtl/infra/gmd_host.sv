@@ -229,10 +229,17 @@ module gmd_host
     );
 
     rx_config_t copy;
+    logic [31:0] offset_low;
 
+    // Stage the offset's low word until its high word arrives
     always_ff @(posedge rx_clk[line]) begin
-      if (rx_power_on[line]) copy <= rx_config_reset(line);
-      else if (word_valid) copy <= rx_apply(copy, word[35:32], word[31:0]);
+      if (rx_power_on[line]) begin
+        copy <= rx_config_reset(line);
+        offset_low <= '0;
+      end else if (word_valid) begin
+        copy <= rx_apply(copy, word[35:32], word[31:0], offset_low);
+        if (word[35:32] == 4'(RX_WORD_OFFSET_LO)) offset_low <= word[31:0];
+      end
     end
 
     assign rx_config[line] = copy;

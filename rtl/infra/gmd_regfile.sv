@@ -205,8 +205,9 @@ module gmd_regfile
         || target == TARGET_SECONDS || target == TARGET_SCRATCH;
   endfunction
 
-  // Keep only the defined bits of each word, and hold the gap timeout inside
-  // the gap timer's 20-bit deadline range
+  // Keep only the defined bits of each word. Hold the gap timeout inside the
+  // gap timer's 20-bit deadline range, and the list cap inside what one
+  // output queue can take.
   function automatic logic [31:0] stored_value(input logic [7:0] slot, input logic [31:0] data);
     if (slot < SHADOW_STATE) begin
       if (slot[3:0] == 4'd0) return {30'd0, data[1:0]};
@@ -214,6 +215,7 @@ module gmd_regfile
       return data;
     end
     if (slot == SHADOW_STATE + 8'd3 && data > 32'(GAP_TIMEOUT_MAX_US)) return 32'(GAP_TIMEOUT_MAX_US);
+    if (slot == SHADOW_STATE + 8'd4 && data > 32'(LIST_CAP_MAX)) return 32'(LIST_CAP_MAX);
     if (slot >= SHADOW_TX && slot < SHADOW_TX + 8'(TX_WORD_SECONDS) && !slot[0] && slot[2:0] <= 3'd2)
       return {16'd0, data[15:0]};
     return data;
@@ -254,13 +256,46 @@ module gmd_regfile
 
   assign shadow_config_write = bus_write && !rst && in_shadow(write_decode.target);
 
+  // Keep OFFSET_LO out of the shadow until OFFSET_HI is written. The high
+  // word goes to the shadow at once and the held low word a cycle later,
+  // and only then are both marked for delivery, so neither a delivery nor
+  // a reload after a reset ever carries half of a new offset.
+  logic offset_low_write;
+  logic offset_high_write;
+  logic [3:0][31:0] offset_low_held;
+  logic offset_commit;
+  logic [1:0] offset_commit_line;
+  logic [3:0] offset_busy;
+
+  assign offset_low_write = shadow_config_write && write_decode.target == TARGET_RX
+                            && write_decode.word == 6'(RX_WORD_OFFSET_LO);
+  assign offset_high_write = shadow_config_write && write_decode.target == TARGET_RX
+                             && write_decode.word == 6'(RX_WORD_OFFSET_HI);
+
+  always_ff @(posedge clk) begin
+    offset_commit <= offset_high_write && !filling;
+    offset_commit_line <= write_decode.unit;
+    if (shadow_rst) offset_low_held <= '0;
+    else if (offset_low_write) offset_low_held[write_decode.unit] <= bus_write_data;
+  end
+
+  // Hold back the line's deliveries while its offset words change
+  always_comb
+    for (int line = 0; line < 4; line++)
+      offset_busy[line] = (offset_high_write && write_decode.unit == 2'(line))
+                          || (offset_commit && offset_commit_line == 2'(line));
+
   always_comb begin
     if (filling) begin
       shadow_write = 1'b1;
       shadow_write_slot = fill_slot[7:0];
       shadow_write_data = reset_value(fill_slot[7:0]);
+    end else if (offset_commit) begin
+      shadow_write = 1'b1;
+      shadow_write_slot = {2'b00, offset_commit_line, 4'(RX_WORD_OFFSET_LO)};
+      shadow_write_data = offset_low_held[offset_commit_line];
     end else begin
-      shadow_write = shadow_config_write;
+      shadow_write = shadow_config_write && !offset_low_write;
       shadow_write_slot = shadow_slot(write_decode.target, write_decode.unit, write_decode.word);
       shadow_write_data = stored_value(shadow_write_slot, bus_write_data);
     end
@@ -358,8 +393,13 @@ module gmd_regfile
   for (genvar line = 0; line < 4; line++) begin : rx_mark
     always_comb begin
       rx_written[line] = '0;
-      if (shadow_config_write && !filling && write_decode.target == TARGET_RX && write_decode.unit == 2'(line))
+      if (shadow_config_write && !filling && write_decode.target == TARGET_RX && write_decode.unit == 2'(line)
+          && !offset_low_write && !offset_high_write)
         rx_written[line][write_decode.word[3:0]] = 1'b1;
+      if (offset_commit && offset_commit_line == 2'(line)) begin
+        rx_written[line][RX_WORD_OFFSET_LO] = 1'b1;
+        rx_written[line][RX_WORD_OFFSET_HI] = 1'b1;
+      end
     end
   end
 
@@ -411,7 +451,8 @@ module gmd_regfile
     for (int line = 0; line < 4; line++) pick[line] = lowest_set(TX_WORDS'(rx_dirty[line]));
     pick[DOMAIN_STATE] = lowest_set(TX_WORDS'(state_dirty));
     pick[DOMAIN_TX] = lowest_set(tx_dirty);
-    for (int line = 0; line < 4; line++) wanted[line] = rx_dirty[line] != '0 && !rx_in_reset[line];
+    for (int line = 0; line < 4; line++)
+      wanted[line] = rx_dirty[line] != '0 && !rx_in_reset[line] && !offset_busy[line];
     wanted[DOMAIN_STATE] = state_dirty != '0 && !state_in_reset;
     wanted[DOMAIN_TX] = tx_dirty != '0 && !tx_in_reset;
   end
@@ -592,6 +633,8 @@ module gmd_regfile
           bus_read_valid <= 1'b1;
           if (read_decode.counter) begin
             bus_read_data <= counter_read_data[read_decode.bank];
+          end else if (read_decode.target == TARGET_RX && read_decode.word == 6'(RX_WORD_OFFSET_LO)) begin
+            bus_read_data <= offset_low_held[read_decode.unit];
           end else if (in_shadow(read_decode.target)) begin
             bus_read_data <= shadow_read_data;
           end else begin

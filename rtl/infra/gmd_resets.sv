@@ -19,6 +19,7 @@ module gmd_resets #(
   output logic power_on_rst,
   output logic reg_rst,
   output logic state_rst,
+  output logic table_rst,
   output logic tx_rst,
   output logic [3:0] rx_rst,
 
@@ -135,6 +136,11 @@ module gmd_resets #(
   assign tx_reset_in = power_on_rst || soft_reset[5];
 
   gmd_reset_sync state_reset_sync (.clk(state_clk), .rst_in(state_reset_in), .rst_out(state_rst));
+
+  // The shard table is loaded by the host and kept through a state reset,
+  // so only the power-up reset sweeps it
+  gmd_reset_sync table_reset_sync (.clk(state_clk), .rst_in(power_on_rst), .rst_out(table_rst));
+
   gmd_reset_sync tx_reset_sync (.clk(tx_clk), .rst_in(tx_reset_in), .rst_out(tx_rst));
 
   for (genvar line = 0; line < 4; line++) begin : rx_reset

@@ -43,6 +43,9 @@ plant presence_ignored rtl/infra/gmd_resets.sv 's/ || !rx_clock_present\[line\];
 plant narrow_pending rtl/infra/gmd_counter_bank.sv 's/PENDING_BITS = $clog2(COUNT + 2);/PENDING_BITS = 3;/'
 plant torn_gauge rtl/infra/gmd_counter_bank.sv 's/visited_amount = gauge_hold\[index\];/visited_amount = amount[index];/'
 plant lost_arm rtl/infra/gmd_regfile.sv 's/seconds_arm_pending <= 1.b1;/seconds_arm_pending <= 1'"'"'b0;/'
+plant list_cap_254 rtl/infra/gmd_config_pkg.sv 's/LIST_CAP_MAX = 253;/LIST_CAP_MAX = 254;/'
+plant offset_low_commits rtl/infra/gmd_regfile.sv 's/offset_commit <= offset_high_write \&\& !filling;/offset_commit <= (offset_low_write || offset_high_write) \&\& !filling;/'
+plant table_reset_by_state rtl/infra/gmd_resets.sv 's/\.rst_in(power_on_rst), \.rst_out(table_rst)/.rst_in(state_reset_in), .rst_out(table_rst)/'
 
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]

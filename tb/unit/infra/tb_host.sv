@@ -41,7 +41,7 @@ module tb_host;
   // Resets
   logic board_rst_n = 1'b0;
   logic [5:0] domain_reset_request;
-  logic power_on_rst, reg_rst, state_rst, tx_rst;
+  logic power_on_rst, reg_rst, state_rst, table_rst, tx_rst;
   logic [3:0] rx_rst;
   logic [3:0] rx_clock_present, rx_in_reset;
   logic state_in_reset, tx_in_reset;
@@ -51,7 +51,7 @@ module tb_host;
     .board_rst_n, .tx_pll_locked, .state_pll_locked,
     .reg_clk, .state_clk, .tx_clk, .rx_clk,
     .domain_reset_request,
-    .power_on_rst, .reg_rst, .state_rst, .tx_rst, .rx_rst,
+    .power_on_rst, .reg_rst, .state_rst, .table_rst, .tx_rst, .rx_rst,
     .rx_clock_present, .rx_in_reset, .state_in_reset, .tx_in_reset
   );
 
@@ -234,6 +234,19 @@ module tb_host;
   end
   always @(negedge state_rst) state_reset_length = $realtime - state_reset_start;
 
+  // Count shard-table resets once the board is up
+  logic board_up = 1'b0;
+  logic table_reset_seen = 1'b0;
+  integer table_resets_after_power_up = 0;
+  always @(posedge state_clk) if (table_rst) table_reset_seen <= 1'b1;
+  always @(posedge table_rst) if (board_up) table_resets_after_power_up = table_resets_after_power_up + 1;
+
+  // Record every offset that line 0 runs with
+  logic [63:0] line0_offsets [$];
+  always @(posedge rx_clk[0])
+    if (line0_offsets.size() == 0 || line0_offsets[$] != rx_config[0].offset)
+      line0_offsets.push_back(rx_config[0].offset);
+
   // Measure the SRAM clock lag behind the state clock
   realtime state_rise;
   realtime sram_lag;
@@ -242,12 +255,14 @@ module tb_host;
 
   // Keep the expected configuration beside the design
   rx_config_t [3:0] rx_expected;
+  logic [3:0][31:0] offset_low_expected = '0;
   state_config_t state_expected;
   tx_config_t tx_expected;
 
   task automatic write_rx(input int line, input logic [3:0] word, input logic [31:0] data);
     spi_write(15'h100 + 15'(32 * line) + 15'(word), data);
-    rx_expected[line] = rx_apply(rx_expected[line], word, data);
+    rx_expected[line] = rx_apply(rx_expected[line], word, data, offset_low_expected[line]);
+    if (word == 4'(RX_WORD_OFFSET_LO)) offset_low_expected[line] = data;
   endtask
 
   task automatic write_state(input logic [2:0] word, input logic [31:0] data);
@@ -287,6 +302,7 @@ module tb_host;
     board_rst_n = 1'b1;
     wait (!power_on_rst && !reg_rst);
     wait (!state_rst && !tx_rst && rx_rst == '0);
+    board_up = 1'b1;
 
     // Allow for the shadow fill, 256 reg_clk cycles after the power-up reset
     wait_reg(300);
@@ -351,6 +367,59 @@ module tb_host;
     check("DOMAIN_RESET pulses the state domain once", state_resets == 1);
     check("the soft reset lasts at least 1 us", state_reset_length >= 1_000_000 && state_reset_length < 1_200_000);
     check("configuration intact after DOMAIN_RESET", configs_match());
+    check("the shard table is reset at power-up and by no state reset",
+          table_reset_seen && !table_rst && table_resets_after_power_up == 0);
+
+    // Cross the offset over 2^32, so that either word alone gives a far-off value
+    $display("host: offset words");
+    write_rx(0, 4'd1, 32'd1000);
+    write_rx(0, 4'd2, 32'd1);
+    wait_reg(100);
+    line0_offsets.delete();
+    write_rx(0, 4'd1, 32'hFFFF_F830);
+    wait_reg(100);
+    check("OFFSET_LO alone leaves the line's offset", rx_config[0].offset == 64'h1_0000_03E8);
+    spi_read(15'h101, value);
+    check("OFFSET_LO reads back the word written", value == 32'hFFFF_F830);
+    spi_write(15'h003, 32'h01);
+    wait (rx_rst[0]);
+    wait (!rx_rst[0]);
+    wait_reg(100);
+    check("a reload before OFFSET_HI keeps the old offset", rx_config[0].offset == 64'h1_0000_03E8);
+    @(posedge reg_clk);
+    force_reg_reset = 1'b1;
+    wait_reg(30);
+    force_reg_reset = 1'b0;
+    wait_reg(100);
+    check("a reg_clk reset before OFFSET_HI keeps the old offset", rx_config[0].offset == 64'h1_0000_03E8);
+    write_rx(0, 4'd2, 32'd0);
+    wait_reg(100);
+    check("OFFSET_HI delivers both words", rx_config[0].offset == 64'h0000_0000_FFFF_F830 && configs_match());
+    check("line 0 never runs with half of an offset",
+          line0_offsets.size() == 2 && line0_offsets[0] == 64'h1_0000_03E8
+          && line0_offsets[1] == 64'h0000_0000_FFFF_F830);
+
+    // Hold LIST_CAP to what one output queue can take
+    $display("host: LIST_CAP limit");
+    spi_write(15'h024, 32'd1000);
+    state_expected.list_cap = 32'd253;
+    spi_read(15'h024, value);
+    check("LIST_CAP of 1000 reads back 253", value == 32'd253);
+    wait_reg(100);
+    check("LIST_CAP of 1000 is delivered as 253", state_config.list_cap == 32'd253 && configs_match());
+    spi_write(15'h024, 32'd254);
+    spi_read(15'h024, value);
+    check("LIST_CAP of 254 reads back 253", value == 32'd253);
+    write_state(3'd4, 32'd253);
+    spi_read(15'h024, value);
+    check("LIST_CAP of 253 is kept", value == 32'd253);
+    write_state(3'd4, 32'd0);
+    spi_read(15'h024, value);
+    check("LIST_CAP of 0 is kept", value == 32'd0);
+    write_state(3'd4, 32'd1);
+    spi_read(15'h024, value);
+    wait_reg(100);
+    check("LIST_CAP of 1 is kept and delivered", value == 32'd1 && configs_match());
 
     // Reset reg_clk right after a write and again during delivery
     $display("host: reg_clk reset during delivery");
