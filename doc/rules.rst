@@ -251,8 +251,10 @@ the RTL take the same decision.
 
    * - Decision
      - Guard
-   * - merge order of two records on different venues
-     - timestamps differ by at least 1 us, or arrive at least 20 us apart
+   * - merge order of records on different lines
+     - a record becomes readable at least 10 us before or after each
+       moment at which the merge passes its line, without a head, for a
+       record with a larger key
    * - watermark timeout and W rule
      - the waiting record is released at least 10 us away from either
        threshold
@@ -265,3 +267,15 @@ the RTL take the same decision.
        at least 5 us newer
    * - PPS
      - edges are at least 10 us inside or outside the 60 us limit
+
+The merge order needs a guard only where it depends on timing. While both
+records are heads, the merger orders them by key, and the key is exact in
+the reference model, so records of different venues may have any
+timestamps and arrival times. Timing decides only when the merge passes a
+line without a head (by the ``W`` rule or the watermark timeout) while a
+record with a smaller key is on its way to that line. The model notes every
+such pass, and the generator moves traffic until no record of the passed
+line becomes readable within 10 us of it. The model's time of a pass or an
+arrival differs from the design's by the arrival allowance, the lag of the
+local-time snapshot and the drift of the receive clocks, each about a
+microsecond, which the 10 us cover.

@@ -8,7 +8,7 @@ import os
 import pytest
 
 from conftest import (BUILD, ROOT, HandCase, LineSetup, Rejected, classify_frame, frame_end_ns,
-                      read_config_file, venue_of, MASK32, MASK64)
+                      read_config_file, MASK32, MASK64)
 from gmd_model import formats, generator, reference
 from gmd_model import session as session_io
 
@@ -191,36 +191,68 @@ def test_model_sees_no_guard_violation(name, generated):
     assert [violation.text() for violation in prediction.violations] == []
 
 
-def close_pairs(records):
-    """Updates of different venues less than 1 us apart that arrive less than 20 us apart."""
-    updates = sorted((timestamp, end, line) for line, kind, timestamp, end, _, _ in records
-                     if kind == "update")
-    stamps = [item[0] for item in updates]
-    close = []
-    for timestamp, end, line in updates:
-        low = bisect.bisect_left(stamps, timestamp - 999)
-        high = bisect.bisect_right(stamps, timestamp + 999)
-        for other_stamp, other_end, other_line in updates[low:high]:
-            if venue_of(other_line) != venue_of(line) and abs(other_end - end) < 20_000:
-                close.append((line, timestamp, other_line, other_stamp))
-    return close
+# Processing rules, section Guards: merge order of records on different lines
+MERGE_GUARD_NS = 10_000
+
+
+class ReadableRecorder(reference.Model):
+    """The reference model, noting the time each record becomes readable on its line."""
+
+    def __init__(self, session):
+        super().__init__(session)
+        self.readable = [[] for _ in range(formats.LINES)]
+
+    def read_out(self, line, heads, time_ns):
+        super().read_out(line, heads, time_ns)
+        self.readable[line] += [(time_ns, head.record.key()) for head in heads
+                                if head.record.kind != formats.KIND_HEARTBEAT]
+
+
+def load_for_model(folder):
+    """The session as the reference model's predict step reads it, preloaded table included."""
+    loaded = session_io.load(folder)
+    preload = loaded.meta.get("preload")
+    if preload:
+        words = reference.read_preload(os.path.join(folder, preload["file"]))
+        loaded.preload_table = reference.preload_table(words)
+    return loaded
+
+
+def near_passes(folder):
+    """Records readable less than 10 us from a moment the merge passed their line for a larger key."""
+    model = ReadableRecorder(load_for_model(folder))
+    model.run()
+    near = []
+    for line in range(formats.LINES):
+        passes = sorted(model.passes[line])
+        times = [time_ns for time_ns, _ in passes]
+        for time_ns, key in model.readable[line]:
+            low = bisect.bisect_right(times, time_ns - MERGE_GUARD_NS)
+            high = bisect.bisect_left(times, time_ns + MERGE_GUARD_NS)
+            near += [(line, time_ns, pass_time) for pass_time, pass_key in passes[low:high]
+                     if key < pass_key]
+    return near, sum(len(passes) for passes in model.passes)
 
 
 def test_merge_guard_sees_a_near_miss(tmp_path):
-    case = HandCase("in_order")
-    assert close_pairs(decode_lines(case.write(str(tmp_path / "good")))[0]) == []
-    case.spec["packets"][1]["messages"][0]["ts_us"] = 100.5
-    case = HandCase("in_order", case.spec)
-    assert close_pairs(decode_lines(case.write(str(tmp_path / "near")))[0]) != []
+    case = HandCase("quiet_venue")
+    near, passes = near_passes(case.write(str(tmp_path / "good")))
+    assert passes > 0 and near == []
+
+    # Y1 now arrives 4 us after X1 passed venue Y, with an older timestamp
+    case.spec["packets"][2]["lines"] = {"2": 249, "3": 254}
+    case.spec["packets"][2]["messages"][0]["ts_us"] = 99
+    case = HandCase("quiet_venue", case.spec)
+    near, _ = near_passes(case.write(str(tmp_path / "near")))
+    assert near != []
 
 
 @pytest.mark.parametrize("name", NAMES)
 def test_merge_order_guard(name, generated):
-    records, _ = line_records(generated(name))
-    close = close_pairs(records)
-    assert not close, (f"{len(close)} cross-venue pairs of updates less than 1 us apart arrive "
-                       f"less than 20 us apart, first (line, timestamp, line, timestamp): "
-                       f"{close[0]}")
+    near, passes = near_passes(generated(name))
+    print(f"{name}: {passes} passes of a line without a head")
+    assert not near, (f"{len(near)} records readable less than 10 us from a pass of their line "
+                      f"for a larger key, first (line, readable ns, pass ns): {near[0]}")
 
 
 def reorder_margins(folder):
