@@ -22,9 +22,10 @@ module gmd_shard_table
 
   // Reset every entry to the low bits of its index
   //
-  // A host write takes the port for its cycle and the sweep waits. A host
-  // write to an entry that the sweep has not reached yet is overwritten, so
-  // the table must be loaded after the sweep.
+  // rst is the power-up reset alone, so the host's entries survive a
+  // state-domain reset. A host write takes the port for its cycle and the
+  // sweep waits. A host write to an entry that the sweep has not reached yet
+  // is overwritten, so the table must be loaded after the power-up sweep.
   logic [SHARD_TABLE_BITS:0] sweep_index;
 
   assign sweep_busy = !sweep_index[SHARD_TABLE_BITS];

@@ -90,7 +90,7 @@ module gmd_top
   end
 
   // resets
-  logic power_on_rst, reg_rst, state_rst, tx_rst;
+  logic power_on_rst, reg_rst, state_rst, table_rst, tx_rst;
   logic [LINES-1:0] rx_rst;
   logic [5:0] domain_reset_request;
   logic [LINES-1:0] rx_clock_present, rx_in_reset;
@@ -108,6 +108,7 @@ module gmd_top
     .power_on_rst(power_on_rst),
     .reg_rst(reg_rst),
     .state_rst(state_rst),
+    .table_rst(table_rst),
     .tx_rst(tx_rst),
     .rx_rst(rx_rst),
     .rx_clock_present(rx_clock_present),
@@ -376,7 +377,7 @@ module gmd_top
   ) u_engine (
     .clk(state_clk),
     .rst(state_rst),
-    .table_rst(state_rst),
+    .table_rst(table_rst),
     .in_valid(merged_valid),
     .in_ready(merged_ready),
     .in_record(merged_record),
