@@ -1,62 +1,46 @@
 #!/usr/bin/env python3
 """Keys that share a home slot, found by inverting the key hash."""
 
+import os
 import sys
 
-MASK = (1 << 33) - 1
-SLOT_BITS = 19
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
 
+from gmd_model import formats  # noqa: E402
+from gmd_model.generator import key_unhash  # noqa: E402
 
-def key_hash(key):
-    x = key ^ 0x09E3779B9
-    x ^= x >> 17
-    x = (x + (x << 5)) & MASK
-    x ^= x >> 11
-    x = (x + (x << 9)) & MASK
-    x ^= x >> 15
-    x = (x + (x << 3)) & MASK
-    x ^= x >> 13
-    return x
+SLOT_COUNT = 1 << formats.SLOT_BITS
 
-
-def undo_shift(y, shift):
-    x = y
-    for _ in range(33 // shift + 1):
-        x = y ^ (x >> shift)
-    return x
-
-
-def unhash(h):
-    x = undo_shift(h, 13)
-    x = (x * pow(9, -1, 1 << 33)) & MASK
-    x = undo_shift(x, 15)
-    x = (x * pow(513, -1, 1 << 33)) & MASK
-    x = undo_shift(x, 11)
-    x = (x * pow(33, -1, 1 << 33)) & MASK
-    x = undo_shift(x, 17)
-    return x ^ 0x09E3779B9
+# Clusters in file order: home slot, key count, first quotient. The testbench
+# indexes the file by these positions.
+CLUSTERS = [
+    (SLOT_COUNT - 12, 33, 1),   # probe limit, wrapping past slot 0 (0 to 32)
+    (0x2_0000, 3, 100),         # displacements 0 to 2 (33 to 35)
+    (0x3_0000, 32, 200),        # displacements 0 to 31 for the latency test (36 to 67)
+    (0x4_0000, 4, 300),         # one home slot for re-probing keys (68 to 71)
+    (0x4_0002, 4, 400),         # homes inside that cluster (72 to 75)
+]
 
 
 def cluster(home, count, first_quotient):
     keys = []
     for quotient in range(first_quotient, first_quotient + count):
-        key = unhash((quotient << SLOT_BITS) | home)
-        assert key_hash(key) == (quotient << SLOT_BITS) | home
+        value = (quotient << formats.SLOT_BITS) | home
+        key = key_unhash(value)
+        assert formats.key_hash(key) == value
         keys.append(key)
     return keys
 
 
 def main():
     out = sys.argv[1]
-    # 33 keys on a home slot near the top, so probing wraps past slot 0
-    probe_limit = cluster((1 << SLOT_BITS) - 12, 33, 1)
-    # three keys on one home slot, displacements 0 to 2
-    short = cluster(0x2_0000, 3, 100)
-    keys = probe_limit + short
+    keys = []
+    for home, count, first_quotient in CLUSTERS:
+        keys += cluster(home, count, first_quotient)
     with open(out, "w") as handle:
         for key in keys:
             handle.write(f"{key:09x}\n")
-    print(f"keys: wrote {len(keys)} colliding keys to {out}")
+    print(f"keys: wrote {len(keys)} colliding keys in {len(CLUSTERS)} clusters to {out}")
 
 
 if __name__ == "__main__":

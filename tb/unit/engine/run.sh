@@ -1,53 +1,82 @@
 #!/bin/bash
 # State engine unit tests
 cd "$(dirname "$0")/../../.." || exit 1
-build=build/unit/engine
-mkdir -p "$build/mutant"
+build=${ENGINE_BUILD:-build/unit/engine}
+fill_count=${FILL_COUNT:-50000}
+misses=tb/unit/engine/known_misses.txt
+mkdir -p "$build"
 sources=(rtl/gmd_pkg.sv rtl/pool/gmd_pool_pkg.sv rtl/pool/gmd_secded.sv rtl/pool/gmd_pool.sv
          rtl/pool/gmd_gap_timer.sv rtl/engine/gmd_shard_table.sv rtl/engine/gmd_engine.sv
          rtl/engine/gmd_sram_phy.sv tb/sim/ecp5_models.sv tb/sim/gmd_sram_model.sv
-         tb/unit/engine/tb_engine.sv)
-flags=(--binary --timing --timescale 1ps/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_engine)
+         tb/unit/engine/timer_tap.sv tb/unit/engine/tb_engine.sv)
+flags=(--binary --timing --timescale 1ps/1ps -j 1 -Wno-fatal -Wno-lint -Wno-style --top-module tb_engine)
+export PYTHONPATH=model
 passed=0
 failed=0
+missed=0
 
-# Record one result from a simulation log, expecting PASS or FAIL
-check() {
-  local name=$1 log=$2 want=${3:-PASS}
-  if grep -q "^$want\$" "$log"; then
-    [ "$want" = FAIL ] && grep -m 2 'FAIL' "$log"
+# Judge one result against the listed misses, which must still fail
+result() {
+  local name=$1 outcome=$2 reason
+  reason=$(awk -v name="$name" '$1 == name { $1 = ""; print substr($0, 2) }' "$misses")
+  if [ "$outcome" = pass ] && [ -z "$reason" ]; then
     echo "pass  $name"
     passed=$((passed + 1))
+  elif [ "$outcome" = pass ]; then
+    echo "FAIL  $name passes but is listed in $misses"
+    failed=$((failed + 1))
+  elif [ -n "$reason" ]; then
+    echo "miss  $name ($reason)"
+    missed=$((missed + 1))
   else
-    grep -m 10 'FAIL' "$log"
     echo "FAIL  $name"
     failed=$((failed + 1))
   fi
 }
 
-echo "generating colliding keys"
+# Read the checks of one simulation log, each "check NAME PASS|FAIL"
+judge() {
+  local run=$1 log=$2 check verdict
+  for check in records latency; do
+    verdict=$(sed -n "s/^check $check \(PASS\|FAIL\)\$/\1/p" "$log")
+    if [ "$verdict" = PASS ]; then
+      result "$run/$check" pass
+    else
+      grep -m 5 "^FAIL" "$log" | grep -v "^FAIL latency" | head -3
+      [ "$check" = latency ] && grep -m 3 "^FAIL latency" "$log"
+      result "$run/$check" fail
+    fi
+  done
+}
+
+# Compare a run's accepted and released records with the Python reference model
+model_compare() {
+  local run=$1
+  if python3 -m gmd_model.engine_ref compare "$build/$run" > "$build/$run.model.log" 2>&1; then
+    result "$run/model" pass
+  else
+    grep -m 4 'engine_ref:.*\(got\|want\|before\|cannot\|missing\)' "$build/$run.model.log"
+    result "$run/model" fail
+  fi
+}
+
+echo "generating colliding keys and $fill_count fill keys"
 python3 tb/unit/engine/keys.py "$build/keys.hex" || { echo "FAIL  key generation"; exit 1; }
+python3 tb/unit/engine/fill.py keys "$build/fill.keys" --count "$fill_count" --kind random --seed 1 \
+  || { echo "FAIL  fill key generation"; exit 1; }
 key_file=-GKEY_FILE="\"$build/keys.hex\""
 
-# Plant a forwarding fault: decided in-flight entries are ignored, so a
-# burst reads a slot before the write of the operation ahead of it
-sed 's/if (issue_match\[e\] && active\[e\]) begin/if (issue_match[e] \&\& active[e] \&\& !decided[e]) begin/' \
-  rtl/engine/gmd_engine.sv > "$build/mutant/gmd_engine.sv"
-mutant_sources=("${sources[@]/rtl\/engine\/gmd_engine.sv/$build/mutant/gmd_engine.sv}")
-if cmp -s rtl/engine/gmd_engine.sv "$build/mutant/gmd_engine.sv"; then
-  echo "FAIL  planted forwarding fault did not apply"
-  failed=$((failed + 1))
-fi
-
-# Build the three simulations side by side
-echo "building full sweep, short sweep and planted fault"
+# Build the full sweep, the short sweep and the planted fault side by side.
+# The fault reads SRAM data one cycle late, which needs no knowledge of the
+# engine's internals and must corrupt every slot it reads.
+echo "building full sweep, short sweep and planted fault (SRAM_READ_LATENCY 7)"
 verilator "${flags[@]}" -Mdir "$build/full" -o sim "${sources[@]}" "$key_file" > "$build/full.build.log" 2>&1 &
 full_build=$!
 verilator "${flags[@]}" -Mdir "$build/short" -o sim "${sources[@]}" "$key_file" -GSWEEP_BEATS=4096 \
   > "$build/short.build.log" 2>&1 &
 short_build=$!
-verilator "${flags[@]}" -Mdir "$build/fault" -o sim "${mutant_sources[@]}" "$key_file" -GSWEEP_BEATS=4096 \
-  > "$build/fault.build.log" 2>&1 &
+verilator "${flags[@]}" -Mdir "$build/fault" -o sim "${sources[@]}" "$key_file" -GSWEEP_BEATS=4096 \
+  -GSRAM_READ_LATENCY=7 > "$build/fault.build.log" 2>&1 &
 fault_build=$!
 built=()
 for name in full short fault; do
@@ -55,47 +84,69 @@ for name in full short fault; do
   if wait "${!pid_name}"; then
     built+=("$name")
   else
-    tail -20 "$build/$name.build.log"
+    grep -m 10 '%Error' "$build/$name.build.log"
     echo "FAIL  build $name"
     failed=$((failed + 1))
   fi
 done
 have() { [[ " ${built[*]} " == *" $1 "* ]]; }
 
-# Short runs in the background while the full sweep shows its progress
+# Run every test, longest first, at most three at a time
+simulate() {
+  local name=$1 binary=$2
+  shift 2
+  have "$binary" || return
+  while [ "$(jobs -rp | wc -l)" -ge 3 ]; do
+    wait -n
+  done
+  echo "running $name"
+  timeout 900 "$build/$binary/sim" "$@" > "$build/$name.log" 2>&1 &
+}
+simulate tags short +sram_zero +test=tags +dump="$build/tags"
+simulate full full +verilator+seed+1 +test=rules +quick +dump="$build/full"
+simulate fill short +sram_zero +test=fill +fill="$build/fill.keys" +dump="$build/fill"
+simulate rules short +sram_zero +verilator+seed+2 +test=rules +dump="$build/rules"
+simulate forward short +sram_zero +test=forward +dump="$build/forward"
+simulate latency short +sram_zero +test=latency +dump="$build/latency"
+simulate phase short +sram_zero +quick +sram_phase=1000
+simulate fault fault +sram_zero +quick
+wait
+
+# Judge the short-sweep tests
 if have short; then
-  echo "running short sweep over a zeroed SRAM, SRAM clock 1 ns behind and planted fault in the background"
-  timeout 600 "$build/short/sim" +sram_zero +verilator+seed+2 > "$build/short.log" 2>&1 &
-  short_run=$!
-  timeout 600 "$build/short/sim" +sram_zero +quick +sram_phase=1000 > "$build/phase.log" 2>&1 &
-  phase_run=$!
-fi
-if have fault; then
-  timeout 600 "$build/fault/sim" +sram_zero +quick > "$build/fault.log" 2>&1 &
-  fault_run=$!
-fi
-if have full; then
-  echo "running full sweep over random SRAM contents"
-  timeout 600 stdbuf -oL "$build/full/sim" +verilator+seed+1 2>&1 | tee "$build/full.log" \
-    | grep -E --line-buffered '^(phase|sweep|reset|latency|sram|pool in use|random|rate)'
-  check "engine, full sweep over random SRAM contents" "$build/full.log"
-fi
-if have short; then
-  wait "$short_run"
-  grep -E '^(phase|latency)' "$build/short.log" | tail -3
-  check "engine, short sweep over a zeroed SRAM" "$build/short.log"
-  wait "$phase_run"
-  if grep -q 'FAIL sram model' "$build/phase.log"; then
-    check "pin timing check catches an SRAM clock 1 ns behind" "$build/phase.log" FAIL
+  for run in rules fill latency forward tags; do
+    grep -E '^(phase|fill|tags|latency)' "$build/$run.log" | tail -4
+    judge "$run" "$build/$run.log"
+  done
+  for run in rules latency forward tags; do
+    model_compare "$run"
+  done
+  if python3 tb/unit/engine/fill.py check "$build/fill.keys" "$build/fill" > "$build/fill.check.log" 2>&1; then
+    grep '^fill:.*\(placed\|stored\)' "$build/fill.check.log"
+    result fill/slots pass
   else
-    echo "FAIL  pin timing check missed an SRAM clock 1 ns behind"
-    failed=$((failed + 1))
+    grep -m 6 '^fill' "$build/fill.check.log"
+    result fill/slots fail
+  fi
+  if grep -q 'FAIL sram model' "$build/phase.log"; then
+    result "pin timing check catches an SRAM clock 1 ns behind" pass
+  else
+    result "pin timing check catches an SRAM clock 1 ns behind" fail
   fi
 fi
+if have full; then
+  grep -E '^(phase|latency)' "$build/full.log" | tail -3
+  judge full "$build/full.log"
+  model_compare full
+fi
 if have fault; then
-  wait "$fault_run"
-  check "scoreboard catches the planted forwarding fault" "$build/fault.log" FAIL
+  if grep -q '^check records FAIL$' "$build/fault.log" && ! grep -q 'time-out' "$build/fault.log"; then
+    grep -m 2 '^FAIL at' "$build/fault.log"
+    result "scoreboard catches SRAM_READ_LATENCY 7" pass
+  else
+    result "scoreboard catches SRAM_READ_LATENCY 7" fail
+  fi
 fi
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $missed listed misses, $failed failed"
 [ "$failed" -eq 0 ]

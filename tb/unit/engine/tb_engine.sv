@@ -6,20 +6,24 @@ module tb_engine;
   import gmd_pkg::*;
 
   parameter int SWEEP_BEATS = 1 << SRAM_ADDR_BITS;
-  parameter int RELEASE_DELAY = 56;
-  // probe count up to which an update released on arrival has the fixed latency
-  parameter int COVERED_PROBES = 3;
+  parameter int SRAM_READ_LATENCY = 6;
   parameter string KEY_FILE = "keys.hex";
 
   localparam int CLOCK_PERIOD = 11110;
   localparam int SRAM_PHASE = 6944;
   localparam int POOL_WORDS = POOL_DEPTH;
   localparam int TIMER_WORDS = TIMER_DEPTH;
+  localparam int KEY_COUNT = 76;
+
+  // A record released behind the one before it may take this many cycles
+  // beyond its own SRAM beats
+  localparam int BEHIND_SLACK = 8;
 
   // Clocks and time
   logic clk = 1'b0;
   logic sram_clock = 1'b0;
   logic rst = 1'b1;
+  logic table_rst;
   logic [31:0] us_count = '0;
   int cycle = 0;
   int divider = 0;
@@ -85,10 +89,21 @@ module tb_engine;
     for (int k = 0; k < SHARDS; k++)
       shard_free[k] = free_level;
 
+  assign table_rst = rst;
+
   gmd_engine #(
-    .SWEEP_BEATS  (SWEEP_BEATS),
-    .RELEASE_DELAY(RELEASE_DELAY)
+    .SWEEP_BEATS      (SWEEP_BEATS),
+    .SRAM_READ_LATENCY(SRAM_READ_LATENCY)
   ) dut (.*);
+
+  bind gmd_gap_timer timer_tap tap (
+    .push_valid   (push_valid),
+    .push_ready   (push_ready),
+    .push_slot    (push_slot),
+    .expired_valid(expired_valid),
+    .expired_ready(expired_ready),
+    .expired_slot (expired_slot)
+  );
 
   wire         sram_clk;
   wire  [19:0] sram_a;
@@ -147,6 +162,21 @@ module tb_engine;
     .violations (sram_violations)
   );
 
+  // How a phase may delay an update released on arrival: not at all, behind
+  // the operations ahead of it, or after pool and output stalls
+  typedef enum {PACE_STRICT, PACE_BEHIND, PACE_STALLS} pace_t;
+  pace_t pace = PACE_STRICT;
+
+  // Operation and release files for the Python reference model
+  int ops_file = 0;
+  int out_file = 0;
+  string dump_prefix = "";
+
+  function automatic void log_op(string text);
+    if (ops_file != 0)
+      $fdisplay(ops_file, "%0d %s", cycle, text);
+  endfunction
+
   // Reference model of the processing rules
   class Instrument;
     logic [32:0] key;
@@ -164,10 +194,11 @@ module tb_engine;
   logic [1:0]  shard_table [int];
   record_t     expected_out [SHARDS][$];
   logic [32:0] timer_key [$];
-  logic [12:0] timer_tag [$];
+  logic [31:0] timer_expected [$];
   int          pool_used = 0;
   int          accept_cycle [int];
   int          accept_probes [int];
+  pace_t       accept_pace [int];
 
   int expect_out [LINES];
   int expect_dup [LINES];
@@ -191,11 +222,20 @@ module tb_engine;
 
   int failures = 0;
   int checks = 0;
+  int outputs_seen = 0;
+
+  // Latency of updates released on arrival
+  int latency_failures = 0;
   int latency_min = 1 << 30;
   int latency_max = 0;
-  int spaced_checked = 0;
-  int outputs_seen = 0;
-  bit spaced = 1'b0;
+  int exact = 0;
+  int late_output = 0;
+  int late_behind = 0;
+  int late_behind_excess = 0;
+  int late_stalled = 0;
+  int late_stalled_max = 0;
+  int last_unexcused_cycle = 0;
+  int release_delay;
 
   function automatic logic [1:0] table_entry(logic [15:0] index);
     return shard_table.exists(int'(index)) ? shard_table[int'(index)] : index[1:0];
@@ -266,7 +306,7 @@ module tb_engine;
   function automatic void push_timer(Instrument inst, logic [1:0] shard, record_t move_cause);
     if (timer_key.size() < TIMER_WORDS) begin
       timer_key.push_back(inst.key);
-      timer_tag.push_back(inst.expected[12:0]);
+      timer_expected.push_back(inst.expected);
     end else begin
       declare(inst, shard, GAP_TIMER_FULL, move_cause);
     end
@@ -302,6 +342,7 @@ module tb_engine;
     accept_probes[record_id(r)] = displacement + 1;
 
     if (inst == null && free_slot < 0) begin
+      accept_probes[record_id(r)] = PROBE_LIMIT;
       expect_refusal[line]++;
       return;
     end
@@ -395,38 +436,64 @@ module tb_engine;
     end
   endfunction
 
-  function automatic void model_expiry(logic [SLOT_BITS-1:0] slot, logic [12:0] tag);
+  // A live entry carries the whole of E, so a stale entry never declares a gap
+  function automatic void model_expiry(logic [SLOT_BITS-1:0] slot);
     Instrument inst;
     logic [32:0] key;
+    logic [31:0] tag;
     logic [1:0] shard;
     if (timer_key.size() == 0) begin
       fail($sformatf("expiry of slot %0d with no timer pushed", slot));
       return;
     end
     key = timer_key.pop_front();
-    if (timer_tag.pop_front() != tag || !slot_owner.exists(int'(slot)) || slot_owner[int'(slot)] != key) begin
-      fail($sformatf("expiry of slot %0d tag %0d does not match the next timer", slot, tag));
+    tag = timer_expected.pop_front();
+    if (!slot_owner.exists(int'(slot)) || slot_owner[int'(slot)] != key) begin
+      fail($sformatf("expiry of slot %0d does not match the next timer", slot));
       return;
     end
     inst = instruments[key];
-    shard = table_entry(key_hash(key) >> 17);
-    if (inst.pending.size() > 0 && inst.expected[12:0] == tag) begin
+    shard = table_entry(16'(key_hash(key) >> 17));
+    if (inst.pending.size() > 0 && inst.expected == tag) begin
       expect_expiry++;
       declare(inst, shard, GAP_TIMER, inst.pending[0]);
     end
   endfunction
 
+  function automatic void latency_fail(string message);
+    latency_failures++;
+    if (latency_failures <= 20)
+      $display("FAIL latency at cycle %0d: %s", cycle, message);
+  endfunction
+
+  // Latest release that a record of a PACE_BEHIND phase may have, if every
+  // operation ahead of it takes its probes and four more SRAM beats
+  int behind_finish = 0;
+  int behind_bound [int];
+
   // Follow the design's transfers in acceptance order
   always @(posedge clk) begin
     if (!rst) begin
-      if (dut.expired_valid && dut.expired_ready)
-        model_expiry(dut.expired_slot, dut.expired_tag);
+      if (engine_tap::expiry_taken) begin
+        log_op($sformatf("expiry %0d", engine_tap::expiry_slot));
+        model_expiry(engine_tap::expiry_slot);
+      end
       if (in_valid && in_ready) begin
-        accept_cycle[record_id(in_record)] = cycle;
+        int id;
+        id = record_id(in_record);
+        accept_cycle[id] = cycle;
+        accept_pace[id] = pace;
+        log_op($sformatf("record %h", in_record));
         model_record(in_record);
+        behind_finish = (pace == PACE_BEHIND && behind_finish + accept_probes[id] + 4 > cycle + release_delay)
+                        ? behind_finish + accept_probes[id] + 4 : cycle + release_delay;
+        behind_bound[id] = behind_finish;
       end
     end
   end
+
+  // First gap notice of each watched instrument, for the timer-tag test
+  int notice_us [logic [31:0]];
 
   // Check every output against the model
   always @(posedge clk) begin
@@ -434,9 +501,12 @@ module tb_engine;
       record_t want;
       outputs_seen++;
       checks++;
+      if (out_file != 0)
+        $fdisplay(out_file, "%0d %0d %h", cycle, out_shard, out_record);
       if (expected_out[out_shard].size() == 0) begin
-        fail($sformatf("unexpected record on shard %0d: kind %0d instrument %0d seq %0d",
-                       out_shard, out_record.kind, out_record.instrument, out_record.seq));
+        fail($sformatf("unexpected record on shard %0d: kind %0d instrument %0d seq %0d price %0d",
+                       out_shard, out_record.kind, out_record.instrument, out_record.seq,
+                       out_record.price));
       end else begin
         want = expected_out[out_shard].pop_front();
         if (want != out_record)
@@ -445,40 +515,49 @@ module tb_engine;
                          out_record.price, out_record.quantity, want.kind, want.flags, want.instrument,
                          want.seq, want.price, want.quantity));
       end
-
-      // Released on arrival: never early, and fixed when nothing stalled it
-      if (out_record.kind == KIND_UPDATE && !out_record.flags[FLAG_DEFERRED]) begin
-        int latency;
-        latency = cycle - accept_cycle[record_id(out_record)];
-        if (latency < latency_min) latency_min = latency;
-        if (latency > latency_max) latency_max = latency;
-        if (latency < RELEASE_DELAY)
-          fail($sformatf("update left %0d cycles after acceptance, before the release delay", latency));
-        if (spaced && accept_probes[record_id(out_record)] <= COVERED_PROBES) begin
-          spaced_checked++;
-          if (latency != RELEASE_DELAY)
-            fail($sformatf("spaced update with %0d probes left after %0d cycles",
-                           accept_probes[record_id(out_record)], latency));
-        end
-      end
+      if (out_record.kind == KIND_GAP && notice_us.exists(out_record.instrument)
+          && notice_us[out_record.instrument] < 0)
+        notice_us[out_record.instrument] = int'(us_count);
+      if (out_record.kind == KIND_UPDATE && !out_record.flags[FLAG_DEFERRED])
+        check_latency(out_record);
     end
+
+    // An idle output with room in every queue leaves a late record no excuse
+    if (!rst && !out_valid && free_level >= 9'(list_cap + 3))
+      last_unexcused_cycle = cycle;
   end
 
-  // Check the load pointer's finish test against the state that follows
-  bit finishing_before = 1'b0;
-  bit busy_before = 1'b0;
-  int finish_tests = 0;
-
-  always @(posedge clk) begin
-    bit in_finish;
-    in_finish = dut.decide_state.name() == "DECIDE_FINISH";
-    if (!rst && busy_before && finishing_before != in_finish)
-      fail($sformatf("finish test %b before %s", finishing_before, dut.decide_state.name()));
-    if (!rst && finishing_before)
-      finish_tests++;
-    finishing_before = dut.finishing;
-    busy_before = !rst && !in_finish && dut.decide_state.name() != "DECIDE_IDLE";
-  end
+  // Released on arrival: exactly RELEASE_DELAY after acceptance, or later
+  // only while the output is busy, behind slower operations or after a stall
+  function automatic void check_latency(record_t r);
+    int id = record_id(r);
+    int latency = cycle - accept_cycle[id];
+    int due = accept_cycle[id] + release_delay;
+    int excess;
+    if (latency < latency_min) latency_min = latency;
+    if (latency > latency_max) latency_max = latency;
+    if (latency < release_delay) begin
+      latency_fail($sformatf("instrument %0d seq %0d left %0d cycles after acceptance, before the release delay of %0d",
+                             r.instrument, r.seq, latency, release_delay));
+    end else if (latency == release_delay) begin
+      exact++;
+    end else if (last_unexcused_cycle < due) begin
+      late_output++;
+    end else if (accept_pace[id] == PACE_BEHIND) begin
+      excess = cycle - behind_bound[id];
+      if (excess > late_behind_excess) late_behind_excess = excess;
+      late_behind++;
+      if (excess > BEHIND_SLACK)
+        latency_fail($sformatf("instrument %0d seq %0d with %0d probes left %0d cycles after acceptance, %0d beyond the work of the operations ahead",
+                               r.instrument, r.seq, accept_probes[id], latency, excess));
+    end else if (accept_pace[id] == PACE_STALLS) begin
+      late_stalled++;
+      if (latency - release_delay > late_stalled_max) late_stalled_max = latency - release_delay;
+    end else begin
+      latency_fail($sformatf("instrument %0d seq %0d with %0d probes left %0d cycles after acceptance, not %0d",
+                             r.instrument, r.seq, accept_probes[id], latency, release_delay));
+    end
+  endfunction
 
   // Count strobes
   always @(posedge clk) begin
@@ -497,6 +576,17 @@ module tb_engine;
       seen_uncorrectable += int'(count_ecc_uncorrectable);
     end
   end
+
+  // Cycles since the design last did anything visible
+  int quiet = 0;
+
+  always @(posedge clk)
+    if (rst || out_valid || sram_cmd_valid || count_out != 0 || count_dup != 0
+        || count_refusal != 0 || count_discard != 0 || count_timer_expiry || count_list_cap
+        || count_pool_full || count_shard_move)
+      quiet <= 0;
+    else
+      quiet <= quiet + 1;
 
   // Give the room back a while after the formatter reports a full queue
   always @(posedge clk)
@@ -547,24 +637,19 @@ module tb_engine;
     return left;
   endfunction
 
-  // Wait until every expected record has left and the design is quiet
+  // Wait until every expected record has left and the design has been
+  // quiet for longer than one release delay
   task automatic drain(string phase, int limit = 200_000);
     int waited = 0;
-    int quiet = 0;
-    while (quiet < 64 && waited < limit) begin
+    while (!(expected_left() == 0 && quiet > release_delay + 64) && waited < limit) begin
       @(posedge clk);
       waited++;
-      if (expected_left() == 0 && dut.head == dut.tail && !out_valid && !dut.stage_valid[0]
-          && !dut.stage_valid[1] && !dut.stage_valid[2])
-        quiet++;
-      else
-        quiet = 0;
     end
     #1;
-    if (quiet < 64)
+    if (waited >= limit)
       fail($sformatf("%s: not drained, %0d records still expected", phase, expected_left()));
     compare_counters(phase);
-    $display("phase %-28s done at cycle %8d, %0d outputs checked so far", phase, cycle, outputs_seen);
+    $display("phase %-44s done at cycle %8d, %0d outputs checked so far", phase, cycle, outputs_seen);
   endtask
 
   task automatic compare_counters(string phase);
@@ -597,6 +682,7 @@ module tb_engine;
     shard_write_index <= index;
     shard_write_data <= shard;
     shard_write <= 1'b1;
+    log_op($sformatf("shard %0d %0d", index, shard));
     @(posedge clk);
     #1;
     shard_write <= 1'b0;
@@ -612,31 +698,47 @@ module tb_engine;
     return instruments.exists(key) ? instruments[key].expected : 32'd1;
   endfunction
 
-  logic [32:0] colliding [36];
+  logic [32:0] colliding [KEY_COUNT];
   logic [32:0] keys [64];
 
-  initial begin
-    for (int i = 0; i < LINES; i++) begin
-      expect_out[i] = 0; expect_dup[i] = 0; expect_refusal[i] = 0; expect_discard[i] = 0;
-      seen_out[i] = 0; seen_dup[i] = 0; seen_refusal[i] = 0; seen_discard[i] = 0;
+  task automatic wait_for_push();
+    do @(posedge clk); while (!engine_tap::push_taken);
+    #1;
+  endtask
+
+  // Open a gap on a new key, then send updates from 12 cycles before to 12
+  // cycles after its 5 us deadline: one more gap, or the fill and the
+  // updates behind it on the same slot
+  task automatic expiry_race(logic [32:0] first_key, bit with_fill);
+    gap_timeout_us <= 32'd5;
+    for (int d = -12; d <= 12; d++) begin
+      logic [32:0] key;
+      logic [31:0] deadline;
+      key = first_key + 33'(d + 12);
+      send(key, 32'd100, 1'b0, 0);
+      idle(release_delay + 40);
+      send(key, 32'd102, 1'b0, 0);
+      wait_for_push();
+      deadline = us_count + 32'd5;
+      wait (us_count == deadline - 1);
+      idle(STATE_CYCLES_PER_US - 1 + d);
+      if (with_fill) begin
+        send(key, 32'd101, 1'b0, 0);
+        send(key, 32'd103, 1'b0, 0);
+        send(key, 32'd105, 1'b0, 0);
+        send(key, 32'd104, 1'b0, 0);
+      end else begin
+        send(key, 32'd103, 1'b0, 0);
+      end
+      idle(STATE_CYCLES_PER_US * 10);
     end
-    $readmemh(KEY_FILE, colliding);
-    for (int i = 0; i < 64; i++)
-      keys[i] = random_key();
+    gap_timeout_us <= 32'd20;
+  endtask
 
-    // Reset and sweep
-    $display("reset, sweep of %0d beats", SWEEP_BEATS);
-    idle(8);
-    rst = 1'b0;
-    idle(4);
-    if (in_ready)
-      fail("input ready during the sweep");
-    wait (!sweep_busy);
-    idle(1);
-    $display("sweep done at cycle %0d", cycle);
-
+  // Processing rules, phase by phase
+  task automatic rules_test();
     // First updates, spaced, some at displacements 1 and 2
-    spaced = 1'b1;
+    pace = PACE_STRICT;
     for (int i = 0; i < 16; i++) begin
       send(keys[i], 32'd1000 + i);
       idle(150);
@@ -654,9 +756,8 @@ module tb_engine;
       idle(150);
     end
     drain("first updates");
-    spaced = 1'b0;
-    if (spaced_checked < 38)
-      fail($sformatf("only %0d spaced updates had their latency checked", spaced_checked));
+    if (exact < 38)
+      latency_fail($sformatf("only %0d of 38 spaced updates left after exactly the release delay", exact));
 
     // Colliding inserts back to back, from the pipeline model
     send({1'b0, 32'd3638}, 32'd10, 1'b0, 0);
@@ -688,27 +789,14 @@ module tb_engine;
                cycle - start, 2000.0 * 90.0 / real'(cycle - start));
     end
     drain("sustained rate");
-    if ($test$plusargs("quick")) begin
-      finish_run();
-    end
+    if ($test$plusargs("quick"))
+      return;
+
+    // Pool operations stall the pipeline from here on
+    pace = PACE_STALLS;
 
     // Timer expiry against an update in flight, at offsets around the deadline
-    gap_timeout_us <= 32'd5;
-    for (int d = -12; d <= 12; d++) begin
-      logic [32:0] key;
-      logic [31:0] deadline;
-      key = {1'b0, 32'd100_000 + 32'(d + 12)};
-      send(key, 32'd100, 1'b0, 0);
-      idle(100);
-      send(key, 32'd102, 1'b0, 0);
-      wait (dut.push_valid && dut.push_ready);
-      deadline = us_count + 32'd5;
-      wait (us_count == deadline - 1);
-      idle(STATE_CYCLES_PER_US - 1 + d);
-      send(key, 32'd103, 1'b0, 0);
-      idle(STATE_CYCLES_PER_US * 10);
-    end
-    gap_timeout_us <= 32'd20;
+    expiry_race({1'b0, 32'd100_000}, 1'b0);
     drain("expiry against an update");
 
     // Duplicates, behind and already pending
@@ -841,7 +929,9 @@ module tb_engine;
     end
     drain("shard move");
 
-    // Keys on one home slot up to the probe limit, wrapping past slot 0
+    // Keys on one home slot up to the probe limit, wrapping past slot 0. Each
+    // probes one slot further than the one before, so the engine falls behind.
+    pace = PACE_BEHIND;
     for (int i = 0; i < 33; i++)
       send(colliding[i], 32'd10);
     drain("probe limit fill");
@@ -851,6 +941,7 @@ module tb_engine;
     drain("probe limit");
 
     // Corrected single-bit error in a slot
+    pace = PACE_STRICT;
     begin
       int slot;
       slot = instruments[keys[11]].slot;
@@ -865,6 +956,7 @@ module tb_engine;
                      seen_uncorrectable));
 
     // Random traffic with back-pressure
+    pace = PACE_STALLS;
     for (int i = 0; i < 4000; i++) begin
       logic [32:0] key;
       logic [31:0] e;
@@ -907,28 +999,325 @@ module tb_engine;
     if (expect_pool_full == 0)
       fail("the pool never filled");
 
+  endtask
+
+  // Fill the table from a key file and compare the slots with the Python fill
+  task automatic fill_test();
+    string path;
+    int handle;
+    int slots;
+    logic [32:0] key;
+    logic [71:0] beat;
+    int sent = 0;
+    int refused = 0;
+    int stored = 0;
+    int largest = 0;
+    int start;
+
+    if (!$value$plusargs("fill=%s", path)) begin
+      fail("fill: no +fill=KEYS given");
+      return;
+    end
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("fill: cannot read %s", path));
+      return;
+    end
+
+    // Insert every key back to back, so a long probe delays the keys behind it
+    pace = PACE_BEHIND;
+    start = cycle;
+    while ($fscanf(handle, "%h", key) == 1) begin
+      send(key, 32'd1, 1'b0, 0);
+      sent++;
+      if (sent % 20000 == 0)
+        $display("fill: %0d keys sent at cycle %0d", sent, cycle);
+    end
+    $fclose(handle);
+    drain("fill", 2_000_000);
+    $display("fill: %0d keys in %0d cycles, %0.2f cycles a key", sent, cycle - start,
+             real'(cycle - start) / real'(sent));
+
+    // Read beat 0 of every slot, its data above the eight check bits
+    slots = $fopen({dump_prefix, ".slots"}, "w");
+    for (int slot = 0; slot < (1 << SLOT_BITS); slot++) begin
+      beat = sram.memory[slot << 1];
+      if (beat[71]) begin
+        stored++;
+        if (int'(beat[56:52]) > largest)
+          largest = int'(beat[56:52]);
+        if (slots != 0)
+          $fdisplay(slots, "%0d %h", slot, beat);
+      end
+    end
+    if (slots != 0)
+      $fclose(slots);
+    for (int i = 0; i < LINES; i++)
+      refused += seen_refusal[i];
+    $display("fill: %0d keys sent, %0d stored, %0d refused, largest displacement %0d", sent, stored,
+             refused, largest);
+    if (stored + refused != sent)
+      fail($sformatf("fill: %0d stored and %0d refused of %0d keys", stored, refused, sent));
+  endtask
+
+  // Fixed latency at displacements up to the probe limit
+  task automatic latency_test();
+    int d;
+    int picks [5] = '{0, 1, 8, 22, 31};
+
+    // Fill one cluster, each key one slot further than the one before
+    pace = PACE_BEHIND;
+    for (d = 0; d < PROBE_LIMIT; d++)
+      send(colliding[36 + d], 32'd1, 1'b0, 0);
+    drain("latency: cluster fill");
+
+    // Spaced, one update at every displacement
+    pace = PACE_STRICT;
+    for (d = 0; d < PROBE_LIMIT; d++) begin
+      send(colliding[36 + d], next_seq(colliding[36 + d]));
+      idle(release_delay + 40);
+    end
+    drain("latency: spaced, displacements 0 to 31");
+    if (exact < PROBE_LIMIT)
+      latency_fail($sformatf("only %0d of %0d spaced updates left after exactly the release delay",
+                             exact, PROBE_LIMIT));
+
+    // Back to back at displacements 0 and 1
+    for (int i = 0; i < 64; i++)
+      send(colliding[36 + i % 2], next_seq(colliding[36 + i % 2]));
+    drain("latency: back to back, displacements 0 and 1");
+
+    // Back to back at displacements 0, 1, 8, 22 and 31. The probes of the
+    // keys ahead add up beyond the release delay, so the engine falls behind.
+    pace = PACE_BEHIND;
+    for (int round = 0; round < 8; round++)
+      foreach (picks[i])
+        send(colliding[36 + picks[i]], next_seq(colliding[36 + picks[i]]));
+    drain("latency: back to back, displacements 0 to 31 mixed");
+    for (int i = 0; i < 16; i++)
+      send(colliding[36 + 31], next_seq(colliding[36 + 31]));
+    drain("latency: back to back, displacement 31");
+  endtask
+
+  // Operations that meet on one slot or one cluster while others are in flight
+  task automatic forward_test();
+    logic [32:0] hot;
+    logic [32:0] home [4];
+    logic [32:0] nested [4];
+    logic [31:0] e;
+
+    hot = keys[0];
+    for (int i = 0; i < 4; i++) begin
+      home[i] = colliding[68 + i];
+      nested[i] = colliding[72 + i];
+    end
+
+    // One instrument back to back at the full issue rate
+    pace = PACE_STRICT;
+    for (int i = 0; i < 128; i++)
+      send(hot, next_seq(hot));
+    drain("forward: one instrument back to back");
+
+    // The same with gaps filled at once, through the pool
+    pace = PACE_STALLS;
+    for (int round = 0; round < 8; round++) begin
+      e = next_seq(hot);
+      send(hot, e + 1);
+      send(hot, e);
+      send(hot, e + 3);
+      send(hot, e + 2);
+      send(hot, e + 2);
+      send(hot, e + 5);
+      send(hot, e + 4);
+      send(hot, e + 1);
+      send(hot, e + 6);
+    end
+    drain("forward: one instrument with gaps");
+
+    // Updates of a home slot's owner while a key displaced from it re-probes
+    pace = PACE_STRICT;
+    send(home[0], 32'd1);
+    send(home[1], 32'd1);
+    for (int i = 0; i < 48; i++)
+      send(home[i % 2 == 0 ? 1 : 0], next_seq(home[i % 2 == 0 ? 1 : 0]));
+    send(home[1], next_seq(home[1]));
+    send(home[2], 32'd1);
+    send(home[1], next_seq(home[1]));
+    send(home[0], next_seq(home[0]));
+    send(home[2], next_seq(home[2]));
+    drain("forward: re-probing key and its home slot");
+
+    // Inserts probing through a cluster whose keys are being updated
+    send(home[2], next_seq(home[2]));
+    send(nested[0], 32'd1);
+    send(nested[1], 32'd1);
+    send(home[3], 32'd1);
+    send(nested[0], next_seq(nested[0]));
+    send(home[3], next_seq(home[3]));
+    send(nested[1], next_seq(nested[1]));
+    send(nested[2], 32'd1);
+    send(home[2], next_seq(home[2]));
+    for (int round = 0; round < 4; round++)
+      for (int i = 0; i < 8; i++)
+        send(i < 4 ? home[i] : nested[i - 4], next_seq(i < 4 ? home[i] : nested[i - 4]));
+    drain("forward: inserts through a probed cluster");
+
+    // A gap fill and its deferred release on the slot of an expiry, at
+    // offsets around the deadline
+    pace = PACE_STALLS;
+    expiry_race({1'b1, 32'd300_000}, 1'b1);
+    drain("forward: expiry against a fill and its release");
+  endtask
+
+  // A stale timer entry must not declare a gap when E has moved by a
+  // multiple of 8,192 within one gap timeout. Two instruments run side by
+  // side, one moving E by 8,192 and one by 16,384.
+  task automatic tags_test();
+    int timeout = 4000;
+    int moved [2] = '{8192, 16384};
+    logic [32:0] key [2];
+    logic [31:0] e [2];
+    int first_push [2];
+    int second_push [2];
+
+    gap_timeout_us <= 32'(timeout);
+    idle(4);
+    for (int i = 0; i < 2; i++) begin
+      key[i] = {1'($urandom), 32'd500_000 + 32'(moved[i])};
+      send(key[i], 32'd1);
+      e[i] = next_seq(key[i]);
+      notice_us[key[i][31:0]] = -1;
+    end
+
+    // Open a gap on each, then fill both at once, so the first entries go stale
+    for (int i = 0; i < 2; i++) begin
+      send(key[i], e[i] + 1);
+      wait_for_push();
+      first_push[i] = int'(us_count);
+    end
+    for (int i = 0; i < 2; i++)
+      send(key[i], e[i]);
+
+    // Move E on by the alias distance and open a second gap
+    pace = PACE_STRICT;
+    for (int step = 2; step <= moved[1]; step++)
+      for (int i = 0; i < 2; i++) begin
+        if (step < moved[i]) begin
+          send(key[i], e[i] + 32'(step));
+        end else if (step == moved[i]) begin
+          pace = PACE_STALLS;
+          send(key[i], e[i] + 32'(step) + 1);
+          wait_for_push();
+          second_push[i] = int'(us_count);
+          pace = PACE_STRICT;
+          $display("tags: E moved by %0d in %0d us, gap timeout %0d us", moved[i],
+                   second_push[i] - first_push[i], timeout);
+          if (second_push[i] - first_push[i] > timeout - 100)
+            fail($sformatf("tags: the second gap opened %0d us after the first, too late to test the alias",
+                           second_push[i] - first_push[i]));
+        end
+      end
+    pace = PACE_STALLS;
+
+    // Wait out every deadline
+    wait (int'(us_count) > second_push[1] + timeout + 50);
+    drain("tags: E moved by 8,192 and 16,384");
+    for (int i = 0; i < 2; i++)
+      if (notice_us[key[i][31:0]] < 0)
+        fail($sformatf("tags: no gap declared after E moved by %0d", moved[i]));
+      else if (notice_us[key[i][31:0]] < second_push[i] + timeout)
+        fail($sformatf("tags: after E moved by %0d the gap was declared at %0d us, %0d us before the live entry's deadline",
+                       moved[i], notice_us[key[i][31:0]], second_push[i] + timeout - notice_us[key[i][31:0]]));
+  endtask
+
+  initial begin
+    string test = "rules";
+    for (int i = 0; i < LINES; i++) begin
+      expect_out[i] = 0; expect_dup[i] = 0; expect_refusal[i] = 0; expect_discard[i] = 0;
+      seen_out[i] = 0; seen_dup[i] = 0; seen_refusal[i] = 0; seen_discard[i] = 0;
+    end
+    release_delay = dut.RELEASE_DELAY;
+    void'($value$plusargs("test=%s", test));
+    $readmemh(KEY_FILE, colliding);
+    for (int i = 0; i < 64; i++)
+      keys[i] = random_key();
+    if ($value$plusargs("dump=%s", dump_prefix)) begin
+      ops_file = $fopen({dump_prefix, ".ops"}, "w");
+      out_file = $fopen({dump_prefix, ".out"}, "w");
+      if (ops_file == 0 || out_file == 0)
+        fail($sformatf("cannot write %s.ops and .out", dump_prefix));
+    end
+    log_op($sformatf("list_cap %0d", list_cap));
+    $display("test %s, release delay %0d cycles", test, release_delay);
+
+    // Reset and sweep
+    $display("reset, sweep of %0d beats", SWEEP_BEATS);
+    idle(8);
+    rst = 1'b0;
+    idle(4);
+    if (in_ready)
+      fail("input ready during the sweep");
+    wait (!sweep_busy);
+    idle(1);
+    $display("sweep done at cycle %0d", cycle);
+
+    case (test)
+      "rules": rules_test();
+      "fill": fill_test();
+      "latency": latency_test();
+      "forward": forward_test();
+      "tags": tags_test();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
     finish_run();
   end
+
+  task automatic write_counters();
+    int handle;
+    handle = $fopen({dump_prefix, ".counters"}, "w");
+    if (handle == 0) begin
+      fail($sformatf("cannot write %s.counters", dump_prefix));
+      return;
+    end
+    for (int i = 0; i < LINES; i++) begin
+      $fdisplay(handle, "MESSAGES_OUT_%0d %0d", i, seen_out[i]);
+      $fdisplay(handle, "DUPLICATES_%0d %0d", i, seen_dup[i]);
+      $fdisplay(handle, "REFUSALS_%0d %0d", i, seen_refusal[i]);
+      $fdisplay(handle, "GAP_DISCARDS_%0d %0d", i, seen_discard[i]);
+    end
+    $fdisplay(handle, "TIMER_EXPIRIES %0d", seen_expiry);
+    $fdisplay(handle, "LIST_CAPS %0d", seen_list_cap);
+    $fdisplay(handle, "POOL_FULL %0d", seen_pool_full);
+    $fdisplay(handle, "SHARD_MOVES %0d", seen_shard_move);
+    $fdisplay(handle, "POOL_IN_USE %0d", pool_in_use);
+    $fclose(handle);
+  endtask
 
   task automatic finish_run();
     if (sram_violations != 0)
       fail($sformatf("%0d SRAM pin timing violations", sram_violations));
-    $display("latency of updates released on arrival: %0d to %0d cycles", latency_min, latency_max);
-    $display("finish test held on %0d finishing steps", finish_tests);
-    if (finish_tests == 0)
-      fail("finish test never seen");
-    $display("%0d checks, %0d outputs, %0d failures", checks, outputs_seen, failures);
-    if (failures == 0)
-      $display("PASS");
-    else
-      $display("FAIL");
+    if (dump_prefix != "") begin
+      write_counters();
+      $fclose(ops_file);
+      $fclose(out_file);
+    end
+    $display("latency of updates released on arrival: %0d to %0d cycles, release delay %0d",
+             latency_min, latency_max, release_delay);
+    $display("latency: %0d exact, %0d late behind a busy output, %0d late behind slower operations (at most %0d cycles beyond their work), %0d late after stalls (at most %0d cycles)",
+             exact, late_output, late_behind, late_behind_excess, late_stalled, late_stalled_max);
+    $display("%0d checks, %0d outputs, %0d failures, %0d latency failures", checks, outputs_seen,
+             failures, latency_failures);
+    $display("check records %s", failures == 0 ? "PASS" : "FAIL");
+    $display("check latency %s", latency_failures == 0 ? "PASS" : "FAIL");
     $finish;
   endtask
 
   // Stop a run that hangs
   initial begin
-    #(64'd40_000_000_000);
+    longint limit_ps = 64'd200_000_000_000;
+    #(limit_ps);
     $display("FAIL: time-out");
+    $display("check records FAIL");
     $finish;
   end
 

@@ -1,0 +1,178 @@
+# Engine-level reference
+
+import sys
+from collections import deque
+
+from . import formats, reference, session
+from .formats import LINES, SHARDS, MASK32
+
+COUNTERS = ([f"{name}_{line}" for name in ("MESSAGES_OUT", "DUPLICATES", "REFUSALS",
+                                           "GAP_DISCARDS") for line in range(LINES)]
+            + ["TIMER_EXPIRIES", "LIST_CAPS", "POOL_FULL", "SHARD_MOVES", "POOL_IN_USE"])
+
+
+class EngineReference:
+    """The model's engine rules, fed one operation at a time in acceptance order.
+
+    A timer entry carries all 32 bits of E here. The model keeps a 13-bit tag, so an
+    expiry whose full tag is stale is dropped before the model sees it.
+    """
+
+    def __init__(self):
+        meta = {"name": "engine", "duration_ns": 0}
+        self.model = reference.Model(session.Session(meta=meta))
+        self.full_tags = deque()
+        self.op_times = {}
+        self.errors = []
+
+    @property
+    def counters(self):
+        values = dict(self.model.counters)
+        values["POOL_IN_USE"] = self.model.pool_used
+        return {name: values[name] & MASK32 for name in COUNTERS}
+
+    def outputs(self, shard):
+        return [output.record for output in self.model.prediction.shards[shard]]
+
+    def causes(self, shard):
+        """Time of the operation that sends each output."""
+        return [self.op_times[output.op] for output in self.model.prediction.shards[shard]]
+
+    def _note_pushes(self, before):
+        timers = self.model.timers
+        for _, key, _ in list(timers)[before:]:
+            self.full_tags.append(self.model.instruments[key].expected)
+
+    def record(self, time_ns, record):
+        before = len(self.model.timers)
+        self.model.engine_message(time_ns, record, None)
+        self.op_times[self.model.ops] = time_ns
+        self._note_pushes(before)
+
+    def expiry(self, time_ns, slot):
+        if not self.model.timers:
+            self.errors.append(f"expiry of slot {slot} at {time_ns:.0f} ns with no timer pushed")
+            return
+        key = self.model.timers[0][1]
+        instrument = self.model.instruments[key]
+        if instrument.slot != slot:
+            self.errors.append(f"expiry of slot {slot} at {time_ns:.0f} ns, model's next "
+                               f"timer is slot {instrument.slot}")
+        full_tag = self.full_tags.popleft()
+        if instrument.expected != full_tag:
+            self.model.timers.popleft()
+            return
+        before = len(self.model.timers) - 1
+        self.model.expire(time_ns)
+        self.op_times[self.model.ops] = time_ns
+        self._note_pushes(before)
+
+    def shard_write(self, index, data):
+        self.model.config.shard_table[index] = data & 3
+
+    def list_cap(self, value):
+        self.model.config.registers[formats.REG_LIST_CAP] = value
+
+
+def replay(path):
+    """Feed an operation file of the engine testbench: CYCLE KIND ARGUMENTS a line."""
+    engine = EngineReference()
+    with open(path) as handle:
+        for number, text in enumerate(handle, 1):
+            parts = text.split()
+            if not parts:
+                continue
+            try:
+                time_ns = int(parts[0]) * formats.STATE_CYCLE_NS
+                kind = parts[1]
+                if kind == "record":
+                    engine.record(time_ns, formats.record_from_hex(parts[2]))
+                elif kind == "expiry":
+                    engine.expiry(time_ns, int(parts[2]))
+                elif kind == "shard":
+                    engine.shard_write(int(parts[2]), int(parts[3]))
+                elif kind == "list_cap":
+                    engine.list_cap(int(parts[2]))
+                else:
+                    raise ValueError(f"unknown operation {kind!r}")
+            except (IndexError, ValueError) as error:
+                raise ValueError(f"{path}:{number}: {error}") from None
+    return engine
+
+
+def read_released(path):
+    """Released records by shard, each as (time in ns, record)."""
+    shards = [[] for _ in range(SHARDS)]
+    with open(path) as handle:
+        for number, text in enumerate(handle, 1):
+            parts = text.split()
+            if not parts:
+                continue
+            if len(parts) != 3:
+                raise ValueError(f"{path}:{number}: expected CYCLE SHARD RECORD")
+            shards[int(parts[1])].append((int(parts[0]) * formats.STATE_CYCLE_NS,
+                                          formats.record_from_hex(parts[2])))
+    return shards
+
+
+def read_counters(path):
+    values = {}
+    with open(path) as handle:
+        for number, text in enumerate(handle, 1):
+            parts = text.split()
+            if parts:
+                if len(parts) != 2:
+                    raise ValueError(f"{path}:{number}: expected NAME VALUE")
+                values[parts[0]] = int(parts[1], 0)
+    return values
+
+
+def compare(prefix, log=print):
+    """Differences between the testbench files PREFIX.ops, .out, .counters and the model."""
+    engine = replay(prefix + ".ops")
+    released = read_released(prefix + ".out")
+    counters = read_counters(prefix + ".counters")
+    differences = list(engine.errors)
+    for shard in range(SHARDS):
+        want = engine.outputs(shard)
+        got = released[shard]
+        log(f"engine_ref: shard {shard}: {len(got)} records released, {len(want)} predicted")
+        for index, ((time_ns, a), b, cause_ns) in enumerate(zip(got, want, engine.causes(shard))):
+            if a != b:
+                differences.append(f"shard {shard} record {index}: got {a.describe()}, "
+                                   f"want {b.describe()}")
+                break
+            if time_ns < cause_ns:
+                differences.append(f"shard {shard} record {index} left at {time_ns:.0f} ns, "
+                                   f"before the operation at {cause_ns:.0f} ns that sends it: "
+                                   f"{a.describe()}")
+                break
+        if len(got) != len(want):
+            differences.append(f"shard {shard}: {len(got)} records, want {len(want)}")
+    for name, value in engine.counters.items():
+        if name not in counters:
+            differences.append(f"counter {name} missing from the testbench")
+        elif counters[name] != value:
+            differences.append(f"counter {name} {counters[name]}, want {value}")
+    return differences
+
+
+def main(arguments):
+    if len(arguments) != 2 or arguments[0] != "compare":
+        print("usage: python -m gmd_model.engine_ref compare PREFIX")
+        return 2
+    try:
+        differences = compare(arguments[1])
+    except (OSError, ValueError) as error:
+        print(f"engine_ref: cannot compare: {error}")
+        print("FAIL")
+        return 2
+    for text in differences[:20]:
+        print(f"engine_ref: {text}")
+    print(f"engine_ref: {len(differences)} differences")
+    print("PASS" if not differences else "FAIL")
+    return 1 if differences else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
