@@ -55,6 +55,8 @@ DEFAULTS = {
     "inject": [],
     "colliding": None,
     "shard_moves": [],
+    "offset_changes": [],
+    "writes": [],
     "bad_frames": [],
     "sweep_us": None,
     "max_fix_rounds": 60,
@@ -769,7 +771,28 @@ class Generator:
                                   p["offset_error_ns"][formats.line_venue(line)]) & MASK32)))
         for move in self.shard_move_writes:
             events += move
+        for change in p["offset_changes"]:
+            events += self.offset_writes(change)
+        for item in p["writes"]:
+            events.append(Event(int(item["at_us"] * US), "write",
+                                (REGISTER_NAMES[item["register"]], item["value"])))
         return events
+
+    def offset_writes(self, change):
+        """OFFSET_LO and OFFSET_HI of one line, placed where no frame of the line starts
+        within the reference model's guard of the delivery."""
+        line = change["line"]
+        starts = self.frame_starts[line]
+        at = int(change["at_us"] * US)
+        delivery = 2 * reference.SPI_WRITE_NS + reference.CONFIG_DELIVERY_NS
+        while any(abs(start - at - delivery) < reference.GUARD_OFFSET_NS + 500 for start in starts):
+            at += 500
+            if at > change["at_us"] * US + 200 * US:
+                raise RuntimeError(f"line {line}: no gap for an offset change near "
+                                   f"{change['at_us']} us")
+        offset = change["offset_ns"] & MASK64
+        return [Event(at, "write", (formats.reg_offset_lo(line), offset & MASK32)),
+                Event(at, "write", (formats.reg_offset_hi(line), offset >> 32))]
 
     def plan_shard_moves(self):
         p = self.params
@@ -817,12 +840,14 @@ class Generator:
         session.preload_table = self.preload_table
         session.config = self.config_writes()
         self.frame_index = [[] for _ in range(LINES)]
+        self.frame_starts = [[] for _ in range(LINES)]
         last_arrival = 0
         for line in range(LINES):
             if line not in p["lines"]:
                 continue
             frames = self.deliver(line, venue_packets[formats.line_venue(line)])
             session.frames[line] = [(start, frame) for start, frame, _, _ in frames]
+            self.frame_starts[line] = [start for start, _, _, _ in frames]
             self.frame_index[line] = [(sequence, fault) for _, _, sequence, fault in frames]
             if frames:
                 last_arrival = max(last_arrival, frames[-1][0])

@@ -33,6 +33,12 @@ GUARD_ORDER_NS = 10_000
 GUARD_RESET_NS = 20_000
 GUARD_PPS_NS = 10_000
 GUARD_OVERFLOW_RECORDS = 64
+# The design delivers an offset about 0.5 us before the model does, and the
+# decoder takes it at the first payload byte, 0.5 us after the frame start. A
+# frame that starts from 1.2 us before to 0.2 us after the model's delivery can
+# take either offset. Each write queued ahead moves the design 0.19 us later,
+# because the testbench's SPI write is that much longer than SPI_WRITE_NS.
+GUARD_OFFSET_NS = 3_000
 
 FULL_SWEEP_NS = 11_650_000  # 2^20 beats at 90 MHz
 
@@ -94,6 +100,8 @@ class Config:
             self.registers[formats.reg_line_config(line)] = 1 | (formats.line_venue(line) << 1)
         self.shard_table = [index & 3 for index in range(1 << formats.SHARD_TABLE_BITS)]
         self.time_armed = False
+        # OFFSET_LO waits in the register file until OFFSET_HI delivers both words.
+        self.offsets = [0] * LINES
 
     def write(self, address, data):
         data &= MASK32
@@ -105,6 +113,9 @@ class Config:
         if address == formats.REG_TIME_SECONDS:
             self.time_armed = True
         self.registers[address] = data
+        for line in range(LINES):
+            if address == formats.reg_offset_hi(line):
+                self.offsets[line] = (data << 32) | self.get(formats.reg_offset_lo(line))
 
     def get(self, address):
         return self.registers.get(address, 0)
@@ -130,7 +141,7 @@ class Config:
 
     @property
     def list_cap(self):
-        return self.get(formats.REG_LIST_CAP)
+        return min(self.get(formats.REG_LIST_CAP), formats.OUTPUT_QUEUE_RECORDS - 3)
 
     def line_enabled(self, line):
         return bool(self.get(formats.reg_line_config(line)) & 1)
@@ -139,7 +150,7 @@ class Config:
         return (self.get(formats.reg_line_config(line)) >> 1) & 1
 
     def line_offset(self, line):
-        return (self.get(formats.reg_offset_hi(line)) << 32) | self.get(formats.reg_offset_lo(line))
+        return self.offsets[line]
 
     def groups(self, line):
         result = []
@@ -201,6 +212,7 @@ class Model:
         self.slots = {}
         self.pool_used = 0
         self.timers = deque()
+        self.frame_starts = [sorted(start for start, _ in session.frames[line]) for line in range(LINES)]
         self.ops = 0
         self.op_log = {}
         self.shard_ops = [[] for _ in range(SHARDS)]
@@ -890,7 +902,18 @@ class Model:
             return
         if address == formats.REG_TIME_SECONDS:
             self.arm_time = time_ns
+        for line in range(LINES):
+            if address == formats.reg_offset_hi(line):
+                self.check_offset_write(time_ns, line)
         self.config.write(address, data)
+
+    def check_offset_write(self, time_ns, line):
+        starts = self.frame_starts[line]
+        index = bisect.bisect_left(starts, time_ns - GUARD_OFFSET_NS)
+        if index < len(starts) and starts[index] < time_ns + GUARD_OFFSET_NS:
+            self.violation("offset write", time_ns,
+                           f"line {line} frame starts {(starts[index] - time_ns) / 1000:+.1f} us "
+                           "from its offset change", line=line)
 
     def clear_counters(self, domain):
         for name, (_, clear) in formats.COUNTERS.items():
@@ -922,7 +945,6 @@ class Model:
             self.pool_used = 0
             self.timers.clear()
             self.clear_counters("state")
-            self.config.shard_table = [index & 3 for index in range(1 << formats.SHARD_TABLE_BITS)]
             self.state_closed_until = end + FLUSH_NS
             sweep_end = end + FLUSH_NS + self.sweep_ns
             self.state_blocked_until = sweep_end
