@@ -4,7 +4,7 @@ Design review
 The architecture was reviewed from the requirements and the plan alone,
 before any design work, by working concrete cases through it and
 recomputing its budgets. Every finding below comes with the case that
-fails. R1 to R12 are the findings of that review. C1 to C11 were found
+fails. R1 to R12 are the findings of that review. C1 to C12 were found
 later, while the data formats, the processing rules and the
 specification were written. Each row names the test or run that covers it.
 Sessions are in ``tests/cases/sessions/``, unit testbenches in
@@ -224,10 +224,11 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
      - LIST_CAP written above 253. Every operation waits for room for
        LIST_CAP + 3 records in a 256-record queue, and the engine stops.
      - medium
-     - The engine waits for an empty queue when LIST_CAP + 3 exceeds 256.
-       A longer run still stalls it beyond one queue drain, so the register
-       should also hold at most 253 (erratum E3, open).
-     - not covered yet
+     - The register file stores a LIST_CAP above 253 as 253 (erratum E3),
+       so one operation never needs more room than the 256-record queue
+       and a stall never exceeds one queue drain.
+     - ``tb/unit/infra`` (LIST_CAP of 1000 reads back 253), sessions
+       ``list_cap_max`` and ``list_cap_zero``
    * - C8
      - An SPI slave that changes MISO on the falling edge it sees through
        its synchronizer drives each bit up to 167 ns after the rising edge,
@@ -248,9 +249,13 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
        A packet decoded between the two writes uses a mixed offset, up to
        4.3 s wrong, and its records are late or hold the merge.
      - medium
-     - Proposed: OFFSET_HI delivers both words together, and the decoder
-       keeps one offset for a whole packet (erratum E5, open).
-     - not covered yet
+     - OFFSET_LO is held in the register file until OFFSET_HI is written,
+       and both words are delivered together, also across a reset of the
+       line or of reg_clk. The decoder keeps one offset for a whole packet
+       (erratum E5).
+     - ``tb/unit/infra`` (line 0 never runs with half of an offset),
+       ``tb/unit/decode`` (offset change inside a packet), session
+       ``offset_change``
    * - C11
      - Update 2 is lost on both lines, so 3 and 4 from line A are
        pending. The B copy of 3 reaches the merger after A's 4 and is
@@ -264,6 +269,16 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
      - ``model/murphi/protocol.m``, ``tb/unit/engine`` (the case
        ``tests/cases/murphi-late-copy-of-pending.txt``), session
        ``loss_both``
+   * - C12
+     - The host loads the shard table, and the state domain is reset. The
+       sweep after the reset sets all 65,536 entries back to
+       ``index[1:0]``, and every instrument comes back on its default
+       shard until the host writes the whole table again.
+     - medium
+     - Only the power-up reset sweeps the shard table, so the host's
+       entries survive a state-domain reset (erratum E6).
+     - ``tb/unit/infra`` (the shard table is reset at power-up and by no
+       state reset), session ``reset_state_shards``
    * - C13
      - Packet 97 is lost on both lines of venue X while venue Y is quiet,
        so venue X leaves by the ``W`` rule about 150 us after its

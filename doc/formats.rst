@@ -212,7 +212,8 @@ Normalized timestamp
 
 The decoder subtracts the line's 64-bit offset register (two's complement)
 from the venue timestamp, modulo 2^64. The result is the normalized
-timestamp in nanoseconds.
+timestamp in nanoseconds. The decoder takes the offset at the first payload
+byte of a packet and uses it for every message of that packet.
 
 Internal record and output record
 ---------------------------------
@@ -662,7 +663,8 @@ in force through a reset of reg_clk.
      - LIST_CAP
      - RW
      - 200
-     - sequence span at which a pending list declares its gap
+     - sequence span at which a pending list declares its gap, at most
+       253 (a larger write is stored as 253)
    * - 030
      - SHARD_INDEX
      - RW
@@ -672,8 +674,9 @@ in force through a reset of reg_clk.
      - SHARD_DATA
      - RW
      - --
-     - 1:0 shard of the entry at SHARD_INDEX; the table resets to
-       ``index[1:0]``
+     - 1:0 shard of the entry at SHARD_INDEX. The power-up reset sets the
+       table to ``index[1:0]``, and a state-domain reset keeps it. A read
+       returns the last value written.
    * - 040
      - MDIO_COMMAND
      - RW
@@ -694,12 +697,13 @@ in force through a reset of reg_clk.
      - OFFSET_LO
      - RW
      - 0
-     - offset subtracted from the venue timestamp, low word
+     - offset subtracted from the venue timestamp, low word, held in the
+       register file until OFFSET_HI is written
    * - 102 + 20 i
      - OFFSET_HI
      - RW
      - 0
-     - offset, high word
+     - offset, high word. A write delivers both words together.
    * - 104 + 20 i + g
      - GROUP_ADDR
      - RW

@@ -372,7 +372,9 @@ Control and status
        11:8 receive domain in reset for lines 0 to 3, 12 state domain in
        reset, 13 tx domain in reset, 14 seconds load armed
      - none. Each bit is synchronized on its own and lags its domain by
-       up to three reg_clk cycles.
+       up to three reg_clk cycles. Bit 1 covers the SRAM sweep after
+       power-up and after every state-domain reset, and the shard-table
+       sweep after power-up only.
    * - 002
      - SNAPSHOT
      - RW
@@ -488,9 +490,11 @@ Engine and merge settings
      - RW
      - 200
      - state_clk
-     - 31:0 sequence span at which a pending list declares its gap.
-       Above 253 the engine waits for an empty output queue before each
-       operation (erratum E3).
+     - 31:0 sequence span at which a pending list declares its gap. A
+       value above 253 is stored as 253, so one operation never needs more
+       room than a 256-record shard queue. 0 and 1 act alike: the first
+       update beyond a gap declares it with reason 2 and follows the notice
+       at once, flagged DEFERRED, and no list is left pending.
      - applies to the next operation
    * - 030
      - SHARD_INDEX
@@ -505,9 +509,10 @@ Engine and merge settings
      - 0
      - state_clk
      - 1:0 shard of the entry at SHARD_INDEX
-     - A write sends (SHARD_INDEX, data) to the engine's table. A
-       state-domain reset sweeps the table back to ``index[1:0]``. A read
-       returns the last value written, not the table entry (erratum E6).
+     - A write sends (SHARD_INDEX, data) to the engine's table. The table
+       is set to ``index[1:0]`` by a sweep after power-up only and keeps
+       every entry through a state-domain reset. A read returns the last
+       value written, not the table entry.
    * - 040
      - MDIO_COMMAND
      - RW
@@ -547,14 +552,14 @@ All are delivered to rx_clk[i].
      - 1 (lines 0, 1), 3 (lines 2, 3)
      - 0 enable, 1 layout (0 venue X, 1 venue Y)
      - A disabled line filters every frame and counts it in FILTERED
-       (erratum E8). The layout applies from the next packet (erratum
-       E5).
+       (erratum E8). The layout applies from the next packet.
    * - 101 + 20 i
      - OFFSET_LO
      - RW
      - 0
      - 31:0 offset subtracted from the venue timestamp, low word
-     - held until OFFSET_HI is written (erratum E5)
+     - held in the register file, and read back, until OFFSET_HI is
+       written
    * - 102 + 20 i
      - OFFSET_HI
      - RW
@@ -820,11 +825,16 @@ outcomes are correct, and a test must accept both.
        notice if the shard changed.
    * - A shard-table write while the state domain is in reset or
        sweeping
-     - Up to 32 writes are queued in the register file and applied in
-       order when the reset ends, and a write that finds the queue full is
-       lost. The table sweep that follows the reset overwrites every entry
-       it has not reached yet. Write the table only while STATUS bits 1
-       and 12 are clear.
+     - Up to 32 writes are queued in the register file while the state
+       domain is in reset and applied in order when the reset ends, and a
+       write that finds the queue full is lost. During the SRAM sweep that
+       follows a state-domain reset, writes are applied at once and kept.
+       The power-up sweep overwrites every entry it has not reached yet, so
+       after power-up write the table only once STATUS bit 1 has cleared.
+   * - A state-domain reset after shard-table writes
+     - The table keeps every entry. An instrument that comes back after
+       the sweep is inserted on its entry's shard, with no shard-move
+       notice.
    * - Two updates of one instrument in the engine at once
      - They take effect in the order the merger passed them. The second
        sees the first one's result through the table of recent decisions, exactly
@@ -837,8 +847,15 @@ outcomes are correct, and a test must accept both.
    * - Two lines presenting records with equal order keys
      - Not possible, because the line is the last part of the key.
    * - An offset or layout change during a packet
-     - The packet keeps the values it started with. The change applies
-       from the next packet (erratum E5).
+     - The packet keeps the offset and layout it had at its first payload
+       byte, and the change applies from the next packet. A change
+       delivered within about 1 us of a packet's first payload byte can
+       apply to that packet or the next one. Order free.
+   * - OFFSET_LO written, then a reset of the line or of reg_clk before
+       OFFSET_HI
+     - The line keeps the old offset, including through the reload after
+       its reset. The OFFSET_HI write then delivers both new words
+       together.
    * - A group-table change during a frame
      - The frame is filtered with the old or the new entry. Order free.
        The change applies in full from the next frame.

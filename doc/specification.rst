@@ -508,9 +508,9 @@ Pool, caps and timers
      - about 10 instruments with a full list at once, because a list holds
        at most LIST_CAP - 1 = 199 records between operations
    * - List cap
-     - LIST_CAP = 200
-     - one operation sends at most 203 records, which fits the 256-record
-       output queue
+     - LIST_CAP = 200 at reset, at most 253
+     - one operation sends at most LIST_CAP + 3 records, which fits the
+       256-record output queue
    * - Gap-timer queue
      - 1,024 entries
      - at a gap timeout of 1,000 us, about 1 M pushes/s before reason 5
@@ -748,8 +748,7 @@ receive domain in reset until the clock returns.
        record is taken. The pool and gap timers are emptied. Every reorder
        buffer and output queue is flushed from its state side. Merge state
        and state-domain counters clear. After the sweep every shard starts
-       with a reset notice. The shard table returns to ``index[1:0]``
-       and must be written again.
+       with a reset notice. The shard table keeps its entries.
    * - tx_clk
      - The transmit MACs restart and every output queue is flushed from its
        read side. Shard packet sequence numbers restart at 0 and each
@@ -772,7 +771,8 @@ is in reset or flushing, and a transfer offered in the first cycle after
 the port reopens is taken normally.
 
 The SRAM holds random data after power-up, so the sweep also runs after
-configuration. STATUS bit 1 is set while a sweep runs.
+configuration, together with the shard-table sweep. STATUS bit 1 is set
+while either sweep runs.
 
 Latency
 -------
@@ -1270,10 +1270,12 @@ the items it lists. Each is marked where it applies, here or in *Interface*.
        Instrument state engine
      - No upper limit, and an operation waits for room for LIST_CAP + 3
        records.
-     - A 256-record queue never has room for more than 256, so above 253
-       the engine as built waits for an empty queue instead. A run longer
-       than the queue then stalls the engine for more than one queue drain.
-       Proposed: the register holds at most 253.
+     - Adopted: the register holds at most 253, and a larger write is
+       stored as 253, because one operation needs room for LIST_CAP + 3
+       records in a 256-record queue. A LIST_CAP of 0 or 1 declares every
+       gap at the first update beyond it. *Interface* (LIST_CAP), Pool,
+       caps and timers above, and the register map of *Data formats and
+       unit interfaces* carry the rule.
    * - E4
      - Data formats, Register map, GAP_TIMEOUT_US
      - At most 500,000, with no behaviour for larger values.
@@ -1283,17 +1285,24 @@ the items it lists. Each is marked where it applies, here or in *Interface*.
      - Data formats, Register map, OFFSET_LO and OFFSET_HI
      - No rule for a 64-bit value written as two words or changed during a
        packet.
-     - The register file delivers the offset when OFFSET_HI is written,
-       both words together, so you write OFFSET_LO first. The decoder takes
-       the offset and layout at the first payload byte of a packet and
-       keeps them to the end of the packet.
+     - Adopted: OFFSET_LO is held in the register file until OFFSET_HI is
+       written, and both words are then delivered together, so you write
+       OFFSET_LO first. A reset of the line or of reg_clk between the two
+       writes leaves the old offset in force. The decoder takes the offset
+       and layout at the first payload byte of a packet and keeps them to
+       the end of the packet. *Interface* (Line settings, Requests that
+       meet) and *Data formats and unit interfaces* (Normalized timestamp,
+       Register map) carry the rule.
    * - E6
      - Data formats, Register map, SHARD_DATA
      - The table resets to ``index[1:0]``, with no read value.
-     - A read of SHARD_DATA returns the last value written through it, not
-       the table entry. The reset of the table is a sweep after every
-       state-domain reset, and it overwrites any host write to an entry it
-       has not reached yet.
+     - Adopted: a read of SHARD_DATA returns the last value written
+       through it, not the table entry. Only the power-up reset sweeps the
+       table, so the host's entries survive a state-domain reset, and the
+       power-up sweep overwrites any host write to an entry it has not
+       reached yet. *Interface* (STATUS, SHARD_DATA, Requests that meet),
+       Shards and Resets above, and the register map of *Data formats and
+       unit interfaces* carry the rule.
    * - E7
      - Data formats, Counters
      - The identity holds when the engine is drained.
