@@ -333,14 +333,23 @@ same address returns the written data.
 Recent decisions
 ^^^^^^^^^^^^^^^^
 
-Every decision that settles a slot (all but a refusal and a further probe)
-writes an entry in a table of the last 8 decisions: the slot, the hash of
-the key that owns it, and both beats of its content after the decision.
-At its turn, an operation takes the newest entry for its key, or for its
-slot if it is an expiry, in place of what it read. A scan that ended on an
-empty slot that the table shows taken by another key goes back to the
-stream and continues from the next probe. A follower that finds no entry
-for its key (the operation ahead of it was refused) streams from probe 0.
+Every decision that settles a slot (all but a refusal, a further probe and
+a lost slot) writes an entry in a table of the last 8 decisions: the slot,
+the hash of the key that owns it, and both beats of its content after the
+decision. At its turn, an operation takes the newest entry for its key, or
+for its slot if it is an expiry, in place of what it read.
+
+A scan that ended on an empty slot that the table shows taken by another
+key goes back to the stream and continues from the next probe. Its issue
+reads and any stream reads of the earlier scan are dropped, because the
+operation's generation changes, so the new scan reads every slot afresh.
+Its end is looked up in the table again, and this repeats until a scan
+ends on a slot that the table does not show taken. A slot at probe 31
+that the table shows taken ends the operation as a refusal. A follower
+that finds no entry for its key (the operation ahead of it was refused, or
+its entry has left the table) streams from probe 0. An operation is marked
+a follower when a keyed operation on the same key is in the ring or among
+the 4 newest entries of the table.
 
 This is enough for every decision to see the newest content of every slot
 it looks at, because of three facts. Slots are never freed, so only an
@@ -357,37 +366,60 @@ an operation waits for the stream while another operation holds it, the
 decision waits for each pool command it makes, and an operation waits for
 room in its shard's queue. Reads are never stopped for a decision.
 
-Fixed release delay
+Uncorrectable beats
 ^^^^^^^^^^^^^^^^^^^
 
-A record released on arrival leaves the engine RELEASE_DELAY cycles
-(parameter of ``gmd_engine``, 100 as built) after its acceptance, whatever
-its displacement up to the probe limit. The delay covers the longest
-operation, a key found at probe 31, by this count of state_clk cycles.
+A beat with a double-bit error is counted in ECC_UNCORRECTABLE when a scan
+or a decision uses it, and the engine never writes a slot back from it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - Cycles
-   * - Acceptance to the ring (hash and follower stages)
-     - 5
-   * - First read issued, returned, decoded and scanned
-     - 11
-   * - 31 further probes streamed, the last one returned and scanned
-     - 42
-   * - Beat 1 of the found slot read and returned
-     - 10
-   * - Decision and output
-     - 9
-   * - Total for a lone key at probe 31
-     - 77
+   * - Beat
+     - Action
+   * - Beat 0 on a scan's way
+     - the scan passes the slot as another key's. A scan that has passed
+       such a slot does not insert: if it ends on an empty slot, the
+       update is refused and counted in REFUSALS, because its own slot may
+       be the one lost.
+   * - Beat 0 or beat 1 of the key's own slot
+     - the update is discarded and counted in GAP_DISCARDS. The slot keeps
+       its content.
+   * - Either beat of an expiry's slot
+     - the expiry is dropped as stale.
 
-The remaining 23 cycles absorb write beats, which take the bus first, and
-operations ahead in the ring. A record that is ready later than its delay
-leaves at once, and records released from the pending list or after a
-stall are not delayed further. Every released-on-arrival record of the
-engine testbench is checked against the delay.
+A double-bit error stored in the SRAM stays until the slot is written
+again, so an instrument whose own slot holds one is not updated again
+until a state-domain reset. A single-bit error is corrected on every read,
+and the slot is written back corrected by its next decision that writes.
+
+Fixed release delay
+^^^^^^^^^^^^^^^^^^^
+
+A record released on arrival leaves the engine RELEASE_DELAY cycles
+(parameter of ``gmd_engine``, 100 as built) after its acceptance. In the
+engine testbench, with the ring otherwise empty, a follower is emitted 13
+cycles after acceptance, a key found at its home slot 21 or 22 cycles
+after it, one slot on 23 or 24, and a key at probe 31 74 cycles after it,
+about one cycle a probe from probe 3 on. Every key of a
+33-key cluster, sent one at a time, left exactly 100 cycles after its
+acceptance. The remaining 26 cycles of a key at probe 31 absorb write
+beats, which take the bus first, and decisions of operations ahead in the
+ring.
+
+The delay does not cover two keys far from home close together, because
+one stream serves them in turn. Two keys at probe 31 accepted back to back
+leave the second about 20 cycles late. Covering a full ring of such keys
+would take about 370 cycles, 4.1 us, beyond the latency limit. A stored key
+lies more than 16 slots from home with a probability of 0.0025%, so two of
+them within one ring of 8 operations come about once in 2 x 10^8
+operations for uniform traffic. Updates released from the pending list
+wait for the same delay, counted from the acceptance of the operation
+that releases them, so that a deferred record's latency less its pending
+wait (see Latency) is the same as that of a record released on arrival. A
+record that is ready later than its delay leaves at once, notices are not
+delayed, and the engine testbench counts every released-on-arrival record
+that leaves late.
 
 Slot, pool word and timer entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -784,10 +816,12 @@ three waits that depend on traffic:
 * the merge hold, which is the record's ``hold`` field (state_clk cycles
   from its packet's stamp in the reorder buffer to acceptance by the
   engine)
-* the pending wait of a deferred record, from its acceptance to its
-  release
-* output queueing, from the write into the shard queue to the start of
-  the frame that carries it, plus 288 ns for every record ahead of it in
+* the pending wait of a deferred record, from its acceptance to the
+  acceptance of the operation that releases it (the update that fills its
+  gap, or a gap-timer expiry)
+* output queueing, from the release time of the operation that sent the
+  record (its acceptance plus RELEASE_DELAY) to the start of the frame
+  that carries the record, plus 288 ns for every record ahead of it in
   that frame
 
 What remains must be at most 2 us and vary by no more than 100 ns. It is
@@ -808,9 +842,9 @@ made of fixed pipeline stages and the frame header.
    * - Merge hold quantized to state_clk cycles
      - excluded
      - one state_clk cycle, 11.1 ns
-   * - Engine, acceptance to release (RELEASE_DELAY, 56 cycles as built)
-     - 622 ns
-     - none within the covered probe count
+   * - Engine, acceptance to release (RELEASE_DELAY, 100 cycles as built)
+     - 1,111 ns
+     - none while the delay covers the operation (see Fixed release delay)
    * - Formatter and output queue into tx_clk
      - 100 ns
      - one tx_clk cycle, 8 ns
@@ -818,7 +852,7 @@ made of fixed pipeline stages and the frame header.
      - 464 ns
      - none
    * - Total
-     - 1,366 ns
+     - 1,855 ns
      - 30 ns
 
 The long Verilator run at 8 M messages/s reports the measured latency and
@@ -827,15 +861,16 @@ spread of every record, with the engine wait taken out and left in.
 Wait for the engine
 ~~~~~~~~~~~~~~~~~~~
 
-The SRAM serializes the messages of one packet. A full packet of 36
-messages commits at once, and at four beats (44.4 ns) a message the 36th
-message enters the engine 35 x 44.4 ns = 1.56 us after the first. The
-literal reading of the requirement (latency and spread with that wait
-included) cannot be met by one 90 MHz SRAM at four beats a message. It
-gives 2.9 us for the last message of a full packet and a spread of at
-least 1.56 us inside one packet, and it stays a known issue. The wait is
-therefore meant to be taken out with the merge hold. The A/B copy drop in
-the merger keeps the B copy off the SRAM, so the wait is not doubled.
+The engine serializes the messages of one packet. A full packet of 36
+messages commits at once, and the engine takes at most one decision every
+8 state_clk cycles (88.9 ns), so the 36th message enters the engine
+35 x 88.9 ns = 3.1 us after the first. The literal reading of the
+requirement (latency and spread with that wait included) cannot be met by
+an engine that decides one message at a time. It gives about 5 us for the
+last message of a full packet and a spread of at least 3.1 us inside one
+packet, and it stays a known issue. The wait is therefore meant to be
+taken out with the merge hold. The A/B copy drop in the merger keeps the B
+copy out of the engine, so the wait is not doubled.
 
 The later messages of a packet spend most of this wait behind earlier
 ones, before they reach the head of the reorder buffer. ``hold`` counts
@@ -843,10 +878,10 @@ from the packet's stamp, so it includes that part of the wait as well, and
 the latency less ``hold`` is the same for every message of the packet.
 
 The fixed release delay keeps the spread independent of the probe count. A
-key found at its home slot and one found after several probes leave the
-engine at the same cycle, because the release waits for RELEASE_DELAY
-cycles from acceptance. Only the keys that need more probes than the delay
-covers (0.094% of keys beyond 8 probes) leave later.
+key found at its home slot and one found at probe 31 leave the engine at
+the same cycle, because the release waits for RELEASE_DELAY cycles from
+acceptance. Only the cases that section Fixed release delay lists leave
+later.
 
 Counters
 --------

@@ -224,21 +224,12 @@ module gmd_engine
   logic [HISTORY_BITS-1:0] history_next;
 
   logic [INDEX_BITS:0] ring_count;
+  index_t              decide_index;
+  logic                reprobe;
   logic [ENTRIES-1:0]  in_ring;
-  logic [ENTRIES-1:0]  undecided;
 
   assign ring_count = tail - head;
 
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      index_t from_head;
-      index_t from_decide;
-      from_head = index_t'(e) - head[INDEX_BITS-1:0];
-      from_decide = index_t'(e) - decide[INDEX_BITS-1:0];
-      in_ring[e] = {1'b0, from_head} < ring_count;
-      undecided[e] = {1'b0, from_decide} < pointer_t'(tail - decide);
-    end
-  end
 
   // Input pipeline, three hash stages and the follower compare
   localparam int STAGES = 4;
@@ -326,17 +317,17 @@ module gmd_engine
   localparam int FOLLOW_HISTORY = 4;
 
   logic [ENTRIES-1:0]        same_key;
-  logic [FOLLOW_HISTORY-1:0] same_decided;
+  logic [HISTORY-1:0]        same_decided;
   logic                      follows;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++)
       same_key[e] = in_ring[e] && !op_expiry[e] && op_hash[e] == stage_hash[3];
-    for (int k = 0; k < FOLLOW_HISTORY; k++) begin
-      logic [HISTORY_BITS-1:0] entry;
-      entry = history_next - HISTORY_BITS'(k + 1);
-      same_decided[k] = history_valid[entry] && history_keyed[entry]
-                        && history_hash[entry] == stage_hash[3];
+    for (int j = 0; j < HISTORY; j++) begin
+      logic [HISTORY_BITS-1:0] age;
+      age = history_next - HISTORY_BITS'(j) - 1'b1;
+      same_decided[j] = age < HISTORY_BITS'(FOLLOW_HISTORY) && history_valid[j] && history_keyed[j]
+                        && history_hash[j] == stage_hash[3];
     end
     follows = !stage_expiry[3] && (|same_key || |same_decided);
   end
@@ -395,36 +386,54 @@ module gmd_engine
   logic                       stream_wants;
   logic                       stream_grant;
   logic                       stream_read;
-  logic                       stream_done;
-  logic                       stream_pick_valid;
+  logic                       owner_ended;
+  logic                       owner_seq;
+  logic [ENTRIES-1:0]         stream_asks;
+  logic                       pick_valid;
   index_t                     stream_pick;
+  logic                       stream_start;
 
-  // Pick the oldest undecided operation that asks
-  always_comb begin
-    stream_pick_valid = 1'b0;
-    stream_pick = '0;
+  // Pick the oldest operation that asks, a cycle ahead. Only undecided
+  // operations ask, because a decision waits for the end of its scan.
+  assign stream_asks = stream_wanted | seq_wanted;
+
+  always_ff @(posedge clk) begin
+    pick_valid <= 1'b0;
     for (int k = ENTRIES - 1; k >= 0; k--) begin
       index_t e;
       e = decide[INDEX_BITS-1:0] + index_t'(k);
-      if (undecided[e] && (stream_wanted[e] || seq_wanted[e])) begin
-        stream_pick_valid = 1'b1;
-        stream_pick = e;
+      if (stream_asks[e]) begin
+        pick_valid <= 1'b1;
+        stream_pick <= e;
       end
+    end
+    if (rst)
+      pick_valid <= 1'b0;
+  end
+
+  assign stream_start = !stream_active && pick_valid && stream_asks[stream_pick];
+
+  // Follow the owner's scan from flip-flops. The stream learns a cycle late
+  // that the scan has ended and issues one more read, which is dropped.
+  always_ff @(posedge clk) begin
+    if (stream_start) begin
+      owner_ended <= 1'b0;
+      owner_seq <= seq_wanted[stream_pick];
+    end else begin
+      owner_ended <= op_generation[stream_owner] != stream_generation
+                     || op_scan_end[stream_owner] != SCAN_RUNNING;
+      owner_seq <= op_generation[stream_owner] == stream_generation && seq_wanted[stream_owner];
     end
   end
 
-  // The owner's scan has ended, or the owner was sent back
-  assign stream_done = op_generation[stream_owner] != stream_generation
-                       || op_scan_end[stream_owner] != SCAN_RUNNING;
-  assign stream_wants = stream_active && (stream_seq ? seq_wanted[stream_owner]
-                                                     : !stream_done && !stream_probe[5]);
+  assign stream_wants = stream_active && (stream_seq ? owner_seq : !owner_ended && !stream_probe[5]);
   assign stream_read = stream_grant && !stream_seq;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stream_active <= 1'b0;
     end else if (!stream_active) begin
-      if (stream_pick_valid) begin
+      if (stream_start) begin
         stream_active <= 1'b1;
         stream_owner <= stream_pick;
         stream_generation <= op_generation[stream_pick];
@@ -433,9 +442,9 @@ module gmd_engine
         stream_slot <= op_home[stream_pick] + SLOT_BITS'(op_next_probe[stream_pick]);
       end
     end else if (stream_seq) begin
-      if (stream_grant || op_generation[stream_owner] != stream_generation)
+      if (stream_grant || !owner_seq)
         stream_active <= 1'b0;
-    end else if (stream_done) begin
+    end else if (owner_ended) begin
       stream_seq <= op_generation[stream_owner] == stream_generation && seq_wanted[stream_owner];
       stream_active <= op_generation[stream_owner] == stream_generation && seq_wanted[stream_owner];
     end else if (stream_grant) begin
@@ -558,23 +567,85 @@ module gmd_engine
   // Scan, one returned beat a cycle
   //
   // A beat 0 counts only at the probe the scan expects next, so reads past
-  // the end of a scan and reads of an earlier scan are dropped.
+  // the end of a scan and reads of an earlier scan are dropped. The outcome
+  // is registered and written to the ring a cycle later, so the scan state
+  // of the beat before is taken from that register when it is for the same
+  // operation.
   index_t     scan_index;
   slot_tag_t  scan_tag;
   logic       scan_current;
   logic       scan_probe;
   logic       scan_seq;
   logic       scan_mine;
+  logic       scan_bypass;
+  scan_end_t  scan_state;
+  logic [4:0] scan_next_probe;
+  logic [4:0] scan_end_probe;
+  logic       scan_seq_in;
+  scan_end_t  scan_outcome;
+
+  typedef struct packed {
+    logic                       probe;
+    logic                       seq;
+    index_t                     index;
+    logic [GENERATION_BITS-1:0] generation;
+    scan_end_t                  outcome;
+    logic [4:0]                 probe_number;
+    logic [SLOT_BITS-1:0]       slot;
+    logic                       issued;
+    logic                       corrected;
+    logic                       uncorrectable;
+  } scanned_t;
+
+  scanned_t    scanned;
+  logic [63:0] scanned_data;
 
   assign scan_index = return_tag.index;
   assign scan_tag = return_data;
+  assign scan_bypass = (scanned.probe || scanned.seq) && scanned.index == scan_index
+                       && scanned.generation == return_tag.generation;
+  assign scan_state = (scan_bypass && scanned.probe) ? scanned.outcome : op_scan_end[scan_index];
+  assign scan_next_probe = (scan_bypass && scanned.probe) ? scanned.probe_number + 1'b1
+                                                          : op_next_probe[scan_index];
+  assign scan_end_probe = (scan_bypass && scanned.probe) ? scanned.probe_number : op_end_probe[scan_index];
+  assign scan_seq_in = (scan_bypass && scanned.seq) || seq_in[scan_index];
   assign scan_current = return_tag.valid && return_tag.generation == op_generation[scan_index];
-  assign scan_probe = scan_current && !return_tag.beat && op_scan_end[scan_index] == SCAN_RUNNING
-                      && return_tag.probe == op_next_probe[scan_index];
-  assign scan_seq = scan_current && return_tag.beat && op_scan_end[scan_index] == SCAN_FOUND
-                    && return_tag.probe == op_end_probe[scan_index] && !seq_in[scan_index];
+  assign scan_probe = scan_current && !return_tag.beat && scan_state == SCAN_RUNNING
+                      && return_tag.probe == scan_next_probe;
+  assign scan_seq = scan_current && return_tag.beat && scan_state == SCAN_FOUND
+                    && return_tag.probe == scan_end_probe && !scan_seq_in;
   assign scan_mine = scan_tag.occupied && scan_tag.quotient == op_hash[scan_index][32:19]
                      && scan_tag.displacement == return_tag.probe;
+
+  always_comb begin
+    if (op_expiry[scan_index] || (scan_mine && !return_uncorrectable))
+      scan_outcome = SCAN_FOUND;
+    else if (!scan_tag.occupied && !return_uncorrectable)
+      scan_outcome = SCAN_EMPTY;
+    else if (return_tag.probe == LAST_PROBE)
+      scan_outcome = SCAN_LIMIT;
+    else
+      scan_outcome = SCAN_RUNNING;
+  end
+
+  // A decision that sends the operation back in this cycle takes effect
+  // first, so the beat is dropped
+  logic scan_kept;
+
+  assign scan_kept = !(reprobe && decide_index == scan_index);
+
+  always_ff @(posedge clk) begin
+    scanned <= '{probe: scan_probe && scan_kept, seq: scan_seq && scan_kept, index: scan_index,
+                 generation: return_tag.generation,
+                 outcome: scan_outcome, probe_number: return_tag.probe, slot: return_tag.slot,
+                 issued: return_tag.issued, corrected: return_corrected,
+                 uncorrectable: return_uncorrectable};
+    scanned_data <= return_data;
+    if (rst) begin
+      scanned.probe <= 1'b0;
+      scanned.seq <= 1'b0;
+    end
+  end
 
   // Encode the head entry for writing, a cycle after taking it from the ring
   logic [63:0] encode_tag;
@@ -661,7 +732,6 @@ module gmd_engine
   } decide_state_t;
 
   decide_state_t         decide_state;
-  index_t                decide_index;
   logic                  decide_ready;
   logic                  finish_apply;
 
@@ -721,10 +791,20 @@ module gmd_engine
   index_t   latch_index;
 
   assign latch_index = latch_pointer[INDEX_BITS-1:0];
-  assign decide_ready = latch_pointer != issue
-                        && (op_follower[latch_index]
-                            || (op_scan_end[latch_index] != SCAN_RUNNING
-                                && (op_scan_end[latch_index] != SCAN_FOUND || seq_in[latch_index])));
+  // Keep each operation's readiness in a flip-flop. It lags the ring by a
+  // cycle, so the cycle after a decision sends its operation back is
+  // blocked as well.
+  logic [ENTRIES-1:0] op_ready;
+  logic               reprobe_applied;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++)
+      op_ready[e] <= op_follower[e] || (op_scan_end[e] != SCAN_RUNNING
+                                        && (op_scan_end[e] != SCAN_FOUND || seq_in[e]));
+    reprobe_applied <= reprobe;
+  end
+
+  assign decide_ready = latch_pointer != issue && op_ready[latch_index] && !reprobe && !reprobe_applied;
 
   // Look up the recent decisions
   logic [HISTORY-1:0]      key_hits;
@@ -734,19 +814,25 @@ module gmd_engine
   logic                    key_hit;
   logic                    slot_hit;
 
-  // Pick the newest entry that hits, counting back from the last written
-  function automatic logic [HISTORY-1:0] newest(input logic [HISTORY-1:0] hits,
-                                               input logic [HISTORY_BITS-1:0] next);
-    logic [HISTORY-1:0] pick;
-    pick = '0;
-    for (int k = HISTORY; k >= 1; k--) begin
-      logic [HISTORY_BITS-1:0] entry;
-      entry = next - HISTORY_BITS'(k);
-      if (hits[entry]) begin
-        pick = '0;
-        pick[entry] = 1'b1;
+  // Pick the newest entry that hits. Which entries are newer than another
+  // depends on the write pointer alone, so each mask bit is one LUT.
+  logic [HISTORY-1:0] newer [HISTORY];
+
+  always_comb begin
+    for (int j = 0; j < HISTORY; j++)
+      for (int i = 0; i < HISTORY; i++) begin
+        logic [HISTORY_BITS-1:0] ahead;
+        logic [HISTORY_BITS-1:0] span;
+        ahead = HISTORY_BITS'(i - j);
+        span = history_next - HISTORY_BITS'(j) - 1'b1;
+        newer[j][i] = ahead != '0 && ahead <= span;
       end
-    end
+  end
+
+  function automatic logic [HISTORY-1:0] newest(input logic [HISTORY-1:0] hits);
+    logic [HISTORY-1:0] pick;
+    for (int j = 0; j < HISTORY; j++)
+      pick[j] = hits[j] && (hits & newer[j]) == '0;
     return pick;
   endfunction
 
@@ -944,6 +1030,7 @@ module gmd_engine
         end
         DECIDE_RUN: begin
           emit_valid = pool_rel_valid;
+          emit_timed = 1'b1;
         end
         default: ;
       endcase
@@ -970,7 +1057,6 @@ module gmd_engine
   assign declared_length = first_record.seq - work_seq.expected;
 
   logic       finish_write;
-  logic       reprobe;
   logic [4:0] reprobe_probe;
   logic       restart;
 
@@ -1026,14 +1112,14 @@ module gmd_engine
         read_seq_data <= op_seq_data[latch_index];
         read_passed_bad <= passed_bad[latch_index];
         read_end_bad <= end_bad[latch_index];
-        next_state = (decide_ready && !reprobe) ? DECIDE_MATCH : DECIDE_IDLE;
+        next_state = decide_ready ? DECIDE_MATCH : DECIDE_IDLE;
       end
 
       // Look up the recent decisions by key, or by slot for an expiry and
       // for a scan that ended on an empty slot
       DECIDE_MATCH: begin
-        key_select <= newest(key_hits, history_next);
-        slot_select <= newest(slot_hits, history_next);
+        key_select <= newest(key_hits);
+        slot_select <= newest(slot_hits);
         key_hit <= !current_expiry && |key_hits;
         slot_hit <= |slot_hits;
         next_state = DECIDE_SELECT;
@@ -1399,34 +1485,34 @@ module gmd_engine
       write_pending[tail_index] <= 1'b0;
     end
 
-    // Scan a returned beat
-    if (scan_probe) begin
-      op_tag_data[scan_index] <= return_data;
-      op_end_slot[scan_index] <= return_tag.slot;
-      op_end_probe[scan_index] <= return_tag.probe;
-      if (op_expiry[scan_index] || (scan_mine && !return_uncorrectable)) begin
-        op_scan_end[scan_index] <= SCAN_FOUND;
-        seq_wanted[scan_index] <= !return_tag.issued;
-        end_bad[scan_index] <= return_uncorrectable;
-      end else if (!scan_tag.occupied && !return_uncorrectable) begin
-        op_scan_end[scan_index] <= SCAN_EMPTY;
-      end else if (return_tag.probe == LAST_PROBE) begin
-        op_scan_end[scan_index] <= SCAN_LIMIT;
-      end else begin
-        passed_bad[scan_index] <= passed_bad[scan_index] || return_uncorrectable;
-        op_next_probe[scan_index] <= return_tag.probe + 1'b1;
-        if (return_tag.issued && return_tag.probe == 5'd1)
-          stream_wanted[scan_index] <= 1'b1;
-      end
+    // Write a scanned beat
+    if (scanned.probe) begin
+      op_tag_data[scanned.index] <= scanned_data;
+      op_end_slot[scanned.index] <= scanned.slot;
+      op_end_probe[scanned.index] <= scanned.probe_number;
+      op_scan_end[scanned.index] <= scanned.outcome;
+      case (scanned.outcome)
+        SCAN_FOUND: begin
+          seq_wanted[scanned.index] <= !scanned.issued;
+          end_bad[scanned.index] <= scanned.uncorrectable;
+        end
+        SCAN_RUNNING: begin
+          passed_bad[scanned.index] <= passed_bad[scanned.index] || scanned.uncorrectable;
+          op_next_probe[scanned.index] <= scanned.probe_number + 1'b1;
+          if (scanned.issued && scanned.probe_number == 5'd1)
+            stream_wanted[scanned.index] <= 1'b1;
+        end
+        default: ;
+      endcase
     end
-    if (scan_seq) begin
-      op_seq_data[scan_index] <= return_data;
-      seq_in[scan_index] <= 1'b1;
-      end_bad[scan_index] <= end_bad[scan_index] || return_uncorrectable;
+    if (scanned.seq) begin
+      op_seq_data[scanned.index] <= scanned_data;
+      seq_in[scanned.index] <= 1'b1;
+      end_bad[scanned.index] <= end_bad[scanned.index] || scanned.uncorrectable;
     end
 
     // Hand an operation to the stream, and its beat 1 read
-    if (!stream_active && stream_pick_valid)
+    if (stream_start)
       stream_wanted[stream_pick] <= 1'b0;
     if (stream_grant && stream_seq)
       seq_wanted[stream_owner] <= 1'b0;
@@ -1484,11 +1570,24 @@ module gmd_engine
     end
   end
 
+  // Entries between head and tail, kept as flags for the follower compare
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_ring <= '0;
+    end else begin
+      if (head_decided && !write_pending[head_index] && write_state == WRITE_IDLE)
+        in_ring[head_index] <= 1'b0;
+      if (allocate)
+        in_ring[tail_index] <= 1'b1;
+    end
+  end
+
   // Output queue with the fixed release delay
   //
-  // An update released on arrival waits until RELEASE_DELAY cycles after its
-  // acceptance. Anything ready later leaves at once, and every other record
-  // leaves in order behind it. The LUT RAM is read into a register ahead of
+  // An update, whether released on arrival or from the pending list, waits
+  // until RELEASE_DELAY cycles after the acceptance of the operation that
+  // releases it. Anything ready later leaves at once, and notices leave in
+  // order behind what is ahead of them. The LUT RAM is read into a register ahead of
   // the queue head, so that both release tests start from flip-flops.
   typedef struct packed {
     logic                 timed;
@@ -1576,7 +1675,7 @@ module gmd_engine
   logic corrected_held;
   logic uncorrectable_held;
 
-  assign beat_used = scan_probe || scan_seq;
+  assign beat_used = scanned.probe || scanned.seq;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1585,14 +1684,14 @@ module gmd_engine
       corrected_held <= 1'b0;
       uncorrectable_held <= 1'b0;
     end else begin
-      count_ecc_corrected <= (beat_used && return_corrected) || pool_ecc_corrected || corrected_held;
-      corrected_held <= (beat_used && return_corrected && pool_ecc_corrected)
-                        || (corrected_held && ((beat_used && return_corrected) || pool_ecc_corrected));
-      count_ecc_uncorrectable <= (beat_used && return_uncorrectable) || pool_ecc_uncorrectable
+      count_ecc_corrected <= (beat_used && scanned.corrected) || pool_ecc_corrected || corrected_held;
+      corrected_held <= (beat_used && scanned.corrected && pool_ecc_corrected)
+                        || (corrected_held && ((beat_used && scanned.corrected) || pool_ecc_corrected));
+      count_ecc_uncorrectable <= (beat_used && scanned.uncorrectable) || pool_ecc_uncorrectable
                                  || uncorrectable_held;
-      uncorrectable_held <= (beat_used && return_uncorrectable && pool_ecc_uncorrectable)
+      uncorrectable_held <= (beat_used && scanned.uncorrectable && pool_ecc_uncorrectable)
                             || (uncorrectable_held
-                                && ((beat_used && return_uncorrectable) || pool_ecc_uncorrectable));
+                                && ((beat_used && scanned.uncorrectable) || pool_ecc_uncorrectable));
     end
   end
 

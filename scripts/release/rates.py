@@ -2,6 +2,7 @@
 """Rates, backlog, drain and latency of a session"""
 
 import argparse
+import re
 import os
 import re
 import statistics
@@ -89,18 +90,32 @@ def read_probe(folder):
 
 
 def read_trace(path, zero):
-    """Acceptance and queue-write times in session ns, keyed by (line, packet_seq, index)."""
-    accepted, written = {}, {}
+    """Acceptance, queue-write and releasing-operation acceptance times in session ns, keyed by
+    (line, packet_seq, index)."""
+    accepted, written, released_by = {}, {}, {}
     with open(path) as handle:
         for text in handle:
             parts = text.split()
             if parts[0] == "a":
                 key = (int(parts[2]), int(parts[3]), int(parts[4]))
                 accepted.setdefault(key, float(parts[1]) - zero)
+            elif parts[0] == "e":
+                key = (int(parts[3]), int(parts[4]), int(parts[5]))
+                age_ns = int(parts[2]) * 1000.0 / STATE_CLOCK_MHZ
+                released_by.setdefault(key, float(parts[1]) - zero - age_ns)
             elif parts[0] == "r" and int(parts[3]) == formats.KIND_UPDATE:
                 key = (int(parts[4]), int(parts[5]), int(parts[6]))
                 written.setdefault(key, float(parts[1]) - zero)
-    return accepted, written
+    return accepted, written, released_by
+
+
+def release_delay_cycles():
+    """RELEASE_DELAY as the engine declares it."""
+    with open(os.path.join(ROOT, "rtl", "engine", "gmd_engine.sv")) as handle:
+        match = re.search(r"parameter int RELEASE_DELAY = (\d+)", handle.read())
+    if match is None:
+        raise SystemExit("rates: RELEASE_DELAY not found in gmd_engine.sv")
+    return int(match.group(1))
 
 
 def rate(times):
@@ -161,7 +176,7 @@ def main():
         probe, zero, samples = read_probe(arguments.folder)
         if zero is None:
             raise ValueError("sim.log gives no session time zero")
-        accepted, written = read_trace(os.path.join(arguments.folder, "engine.trace"), zero)
+        accepted, written, released_by = read_trace(os.path.join(arguments.folder, "engine.trace"), zero)
     except (OSError, ValueError, IndexError) as error:
         say(f"{name}: FAIL cannot read the session: {error}")
         print("0 passed, 1 failed")
@@ -255,10 +270,11 @@ def main():
     check(f"output drained within {arguments.drain_limit_us:.0f} us of the last update in",
           drain_us <= arguments.drain_limit_us)
 
-    # Latency of every record. The pending wait of a deferred record runs from its acceptance
-    # to its write into the shard queue, and output queueing from that write to its first
-    # byte less the frame header, so the record's figure is write + header - packet end - hold
-    # - pending wait.
+    # Latency of every record, as the specification's section Latency defines it. The pending
+    # wait of a deferred record runs from its acceptance to the acceptance of the operation that
+    # releases it, and output queueing from that operation's release time (its acceptance plus
+    # RELEASE_DELAY) to the record's first byte less the frame header and the records ahead.
+    delay_ns = release_delay_cycles() * 1000.0 / STATE_CLOCK_MHZ
     spec = {"on arrival": [], "deferred": []}
     left_in = []
     pins = []
@@ -267,13 +283,13 @@ def main():
         record = item["record"]
         key = (record.line, record.packet_seq, record.msg_index)
         end = packets.get((record.line, record.packet_seq))
-        if end is None or key not in accepted or key not in written:
+        if end is None or key not in accepted or key not in written or key not in released_by:
             missing += 1
             continue
         hold = record.hold * 1000.0 / STATE_CLOCK_MHZ
         deferred = bool(record.flags & formats.FLAG_DEFERRED)
-        pending = written[key] - accepted[key] if deferred else 0.0
-        queueing = item["frame"] - written[key] + item["ahead"] * RECORD_NS
+        pending = released_by[key] - accepted[key] if deferred else 0.0
+        queueing = item["frame"] - (released_by[key] + delay_ns) + item["ahead"] * RECORD_NS
         latency = item["out"] - end - hold - pending - queueing
         spec["deferred" if deferred else "on arrival"].append(latency)
         left_in.append(latency + hold)
@@ -282,7 +298,8 @@ def main():
     both = spec["on arrival"] + spec["deferred"]
     say(f"{name}: latency of {len(both)} updates ({len(spec['deferred'])} deferred), "
         f"{missing} without an input packet, acceptance or queue write")
-    check("every update has its input packet, acceptance and queue write", missing == 0 and bool(both))
+    check("every update has its input packet, acceptance, releasing operation and queue write",
+          missing == 0 and bool(both))
     if not both:
         return finish()
     print("| latency, ns | records | min | max | mean | spread |")

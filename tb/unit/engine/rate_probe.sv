@@ -17,6 +17,9 @@ module engine_rate_probe
   input logic       stream_read,
   input logic       decision_done,
   input logic       output_full,
+  input logic       emit_valid,
+  input record_t    emit_record,
+  input logic [23:0] emit_age,
   input logic       out_valid,
   input logic       out_ready,
   input logic [1:0] out_shard,
@@ -134,6 +137,9 @@ module engine_rate_probe
       if (in_valid && in_ready)
         $fwrite(trace, "a %0.3f %0d %0d %0d %0d\n", $realtime, in_record.line, in_record.packet_seq,
                 in_record.msg_index, in_record.hold);
+      if (emit_valid && emit_record.kind == KIND_UPDATE)
+        $fwrite(trace, "e %0.3f %0d %0d %0d %0d\n", $realtime, emit_age, emit_record.line,
+                emit_record.packet_seq, emit_record.msg_index);
       if (out_valid && out_ready)
         $fwrite(trace, "r %0.3f %0d %0d %0d %0d %0d %0d\n", $realtime, out_shard, out_record.kind,
                 out_record.line, out_record.packet_seq, out_record.msg_index, out_record.flags);
@@ -230,9 +236,6 @@ module reorder_occupancy_probe (
 
 endmodule
 
-// The engine being replaced has no streamed probe reads. It sends the operation
-// back to issue for each further probe, so both strobes take the squash, and a
-// decision ends in DECIDE_FINISH.
 bind gmd_engine engine_rate_probe rate_probe (
   .clk           (clk),
   .rst           (rst),
@@ -244,10 +247,13 @@ bind gmd_engine engine_rate_probe rate_probe (
   .expired_valid (expired_valid),
   .deciding      (decide_state != DECIDE_IDLE),
   .act_blocked   (decide_state == DECIDE_ACT && !room_ok),
-  .reprobe       (squash),
-  .stream_read   (squash),
-  .decision_done (decide_state == DECIDE_FINISH),
+  .reprobe       (reprobe),
+  .stream_read   (stream_read),
+  .decision_done (decision_done),
   .output_full   (output_full),
+  .emit_valid    (emit_valid),
+  .emit_record   (emit_record),
+  .emit_age      (now - current_time),
   .out_valid     (out_valid),
   .out_ready     (out_ready),
   .out_shard     (out_shard),
