@@ -105,9 +105,19 @@ def line_records(folder):
     return DECODED[folder]
 
 
+def load_for_model(folder):
+    """The session as the reference model's predict step reads it, preloaded table included."""
+    loaded = session_io.load(folder)
+    preload = loaded.meta.get("preload")
+    if preload:
+        words = reference.read_preload(os.path.join(folder, preload["file"]))
+        loaded.preload_table = reference.preload_table(words)
+    return loaded
+
+
 def simulated(folder):
     if folder not in PREDICTED:
-        PREDICTED[folder] = reference.simulate(session_io.load(folder))
+        PREDICTED[folder] = reference.simulate(load_for_model(folder))
     return PREDICTED[folder]
 
 
@@ -206,16 +216,6 @@ class ReadableRecorder(reference.Model):
         super().read_out(line, heads, time_ns)
         self.readable[line] += [(time_ns, head.record.key()) for head in heads
                                 if head.record.kind != formats.KIND_HEARTBEAT]
-
-
-def load_for_model(folder):
-    """The session as the reference model's predict step reads it, preloaded table included."""
-    loaded = session_io.load(folder)
-    preload = loaded.meta.get("preload")
-    if preload:
-        words = reference.read_preload(os.path.join(folder, preload["file"]))
-        loaded.preload_table = reference.preload_table(words)
-    return loaded
 
 
 def near_passes(folder):
