@@ -385,6 +385,10 @@ class Generator:
             item["time"] += item.pop("delay", 0)
         kept.sort(key=lambda item: item["time"])
 
+        # Keep every channel of both venues beating until the last late fill of the session
+        # has passed. A line that falls silent earlier holds that fill for its watermark.
+        closing = end + max((burst["fill_after_us"] * US for burst in p["bursts"]
+                             if burst.get("hole_every")), default=0)
         channels = 2 if p["split_lines"] else 1
         index = {instrument: position for position, instrument in enumerate(instruments)}
         packets = []
@@ -392,7 +396,7 @@ class Generator:
             mine = [item for item in kept if channels == 1 or item["type"] == "heartbeat"
                     or index[item["instrument"]] % 2 == channel]
             if p["heartbeat_idle_us"]:
-                mine = self.idle_heartbeats(mine, start, end)
+                mine = self.idle_heartbeats(mine, start, closing)
             first_seq = 1 + channel * CHANNEL_SEQ_BASE
             for packet in self.packetize(venue, layout, mine, rng, first_seq):
                 packet["channel"] = channel
