@@ -3,6 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.." || exit 1
 out=build/release/rates
+[ "${1:-}" = "--build" ] && out=$2
 mkdir -p "$out"
 status=0
 
