@@ -15,7 +15,7 @@ LPF = constraints/gmd_top.lpf
 .PHONY: ci test lint unit pytest sessions synth pack pincheck mutants pnr release
 
 # Run everything CI runs
-ci: lint pincheck unit pytest sessions pack mutants
+ci: lint pincheck unit pytest sessions host pack mutants
 	@echo "ci: all stages passed"
 
 test: ci
