@@ -131,6 +131,12 @@ def check_order(shards, findings):
 
 
 def check_accounting(counters, findings):
+    # The identity holds only with the engine drained, which needs an empty pool (erratum E7).
+    if "POOL_IN_USE" not in counters:
+        findings.fail("accounting", "counter POOL_IN_USE was not captured")
+    elif counters["POOL_IN_USE"]:
+        findings.fail("accounting", f"the pool holds {counters['POOL_IN_USE']} words at the "
+                      "snapshot, so the engine is not drained")
     for line in range(LINES):
         try:
             incoming = counters[f"MESSAGES_IN_{line}"]

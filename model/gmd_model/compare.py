@@ -9,6 +9,8 @@ from .formats import KIND_RESET, SHARDS
 MOCK_FAULTS = ("flip", "drop", "swap", "counter", "fcs", "sequence", "repeat", "deferred",
                "hold")
 SHOW = 5
+# Twelve idle bytes between frames, less 1 ns for the capture's rounding to whole ns
+GAP_MIN_NS = 12 * formats.TX_BYTE_NS - 1
 
 
 class Report:
@@ -32,17 +34,33 @@ def captured_shard(directory, shard, report, address):
     records = []
     expected_seq = None
     restarts = 0
+    since_restart = 0
     last_time = None
+    last_end = None
     for number, (time_ns, frame) in enumerate(frames):
         where = f"shard {shard} frame {number} at {time_ns} ns"
         if last_time is not None and time_ns < last_time:
             report.fail(f"{where}: capture time goes backwards")
+        if last_end is not None and time_ns - last_end < GAP_MIN_NS:
+            report.fail(f"{where}: inter-frame gap of {time_ns - last_end:.0f} ns")
         last_time = time_ns
+        last_end = time_ns + formats.frame_wire_ns(len(frame))
+        since_restart += 1
         try:
             parsed = formats.parse_output_frame(frame)
         except ValueError as error:
             report.fail(f"{where}: {error}")
             continue
+        # Rebuild the frame from its records, so that every header byte, the padding and
+        # the FCS are checked. The IPv4 identification is not fixed by the formats.
+        identification = int.from_bytes(frame[18:20], "big")
+        rebuilt = formats.build_output_frame(address, shard, parsed.shard_seq, parsed.records,
+                                             identification)
+        if rebuilt != frame:
+            first = next((index for index, (want, got) in enumerate(zip(rebuilt, frame))
+                          if want != got), min(len(rebuilt), len(frame)))
+            report.fail(f"{where}: byte {first} differs from the frame its records make "
+                        f"({len(frame)} bytes, expected {len(rebuilt)})")
         if parsed.shard != shard:
             report.fail(f"{where}: shard header says shard {parsed.shard}")
         if (parsed.parsed.dst_mac, parsed.parsed.src_mac, parsed.parsed.src_ip,
@@ -54,13 +72,14 @@ def captured_shard(directory, shard, report, address):
         if parsed.shard_seq == 0 and expected_seq not in (None, 0) and \
                 parsed.records[0].kind == KIND_RESET:
             restarts += 1
+            since_restart = 1
         elif expected_seq is not None and parsed.shard_seq != expected_seq:
             report.fail(f"{where}: shard sequence {parsed.shard_seq}, expected {expected_seq}")
         elif expected_seq is None and parsed.shard_seq != 0:
             report.fail(f"{where}: first shard sequence is {parsed.shard_seq}, expected 0")
         expected_seq = (parsed.shard_seq + 1) & formats.MASK32
         records.extend(parsed.records)
-    return records, len(frames), restarts
+    return records, len(frames), restarts, since_restart
 
 
 def shard_addresses(directory):
@@ -119,6 +138,26 @@ def compare_counters(directory, report):
     return len(expected)
 
 
+def compare_frame_counts(directory, sent, report):
+    """SHARD_FRAMES against the frames captured since the shard's last sequence restart."""
+    path = os.path.join(directory, "captured", "counters.txt")
+    if not os.path.exists(path):
+        return 0
+    captured = formats.read_counters(path)
+    compared = 0
+    for shard, frames in enumerate(sent):
+        name = f"SHARD_FRAMES_{shard}"
+        if frames is None:
+            continue
+        if name not in captured:
+            report.fail(f"counter {name} was not captured")
+        elif captured[name] != frames & formats.MASK32:
+            report.fail(f"counter {name} is {captured[name]}, but {frames} frames were "
+                        "captured since the last restart")
+        compared += 1
+    return compared
+
+
 def run(directory, log=print):
     report = Report(log)
     with open(os.path.join(directory, "session.json")) as handle:
@@ -134,6 +173,7 @@ def run(directory, log=print):
         elif event.kind == "write" and event.args[0] == formats.REG_DOMAIN_RESET and \
                 event.args[1] >> formats.DOMAIN_RESET_BITS["tx"] & 1:
             tx_resets += 1
+    sent = [None] * SHARDS
     for shard in range(SHARDS):
         expected_path = os.path.join(directory, "expected", f"shard{shard}.records")
         if not os.path.exists(expected_path):
@@ -143,7 +183,8 @@ def run(directory, log=print):
         result = captured_shard(directory, shard, report, addresses[shard])
         if result is None:
             continue
-        captured, frames, restarts = result
+        captured, frames, restarts, since_restart = result
+        sent[shard] = since_restart
         if restarts != tx_resets:
             report.fail(f"shard {shard}: {restarts} shard sequence restarts, expected {tx_resets}")
         count = compare_records(shard, expected, captured, report)
@@ -151,6 +192,7 @@ def run(directory, log=print):
         log(f"compare: shard {shard}: {frames} frames, {count} records and notices, "
             f"{restarts} sequence restarts")
     counters = compare_counters(directory, report)
+    counters += compare_frame_counts(directory, sent, report)
     log(f"compare: {counters} counters compared")
     if len(report.differences) > SHOW:
         log(f"compare: {len(report.differences) - SHOW} more differences not shown")
@@ -248,6 +290,7 @@ def mock_capture(directory, fault=None, log=print):
                 sequence += 1
             time_ns += formats.frame_wire_ns(len(frame)) + 96
         formats.write_frames(os.path.join(folder, f"shard{shard}.frames"), frames)
+        counters[f"SHARD_FRAMES_{shard}"] = sequence
     if fault == "counter":
         counters["MESSAGES_IN_0"] += 1
     formats.write_counters(os.path.join(folder, "counters.txt"), counters)
