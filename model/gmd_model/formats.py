@@ -399,12 +399,17 @@ class ParsedFrame:
 
 
 def parse_frame(frame, groups=None):
-    """Apply the input-frame rules; groups is a list of enabled (ip, port)."""
-    if len(frame) < 64:
-        raise FrameError("malformed", "runt frame")
-    if not fcs_good(frame):
+    """Apply the input-frame rules; groups is a list of enabled (ip, port).
+
+    The rules set no minimum length. A short frame with a bad FCS is an FCS error, one
+    that ends before the UDP destination port cannot match a group and is filtered, and
+    one that holds the port but ends before its IPv4 total length is malformed.
+    """
+    if len(frame) < 4 or not fcs_good(frame):
         raise FrameError("fcs", "bad FCS")
     body = frame[:-4]
+    if len(body) < 14 + 24:
+        raise FrameError("filtered", f"frame of {len(frame)} bytes ends before the UDP port")
     dst_mac = int.from_bytes(body[0:6], "big")
     src_mac = int.from_bytes(body[6:12], "big")
     ethertype = int.from_bytes(body[12:14], "big")
@@ -433,6 +438,8 @@ def parse_frame(frame, groups=None):
         raise FrameError("malformed", "fragment")
     if ip_checksum(ip[:20]) != 0:
         raise FrameError("malformed", "IPv4 header checksum")
+    if len(ip) < 28:
+        raise FrameError("malformed", "frame ends inside the UDP header")
     src_port, _, udp_length = struct.unpack("!HHH", ip[20:26])
     if total_length != 20 + udp_length or udp_length < 8 or total_length > len(ip):
         raise FrameError("malformed", f"lengths IP {total_length} UDP {udp_length}")

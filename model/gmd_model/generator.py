@@ -58,6 +58,7 @@ DEFAULTS = {
     "offset_changes": [],
     "writes": [],
     "bad_frames": [],
+    "flips": [],
     "sweep_us": None,
     "max_fix_rounds": 60,
     "preload": False,
@@ -96,9 +97,16 @@ BAD_FRAME_KINDS = {
     "udp_length": "MALFORMED", "count_zero": "MALFORMED", "count_high": "MALFORMED",
     "count_mismatch": "MALFORMED", "message_short": "MALFORMED",
     "message_overrun": "MALFORMED", "nanoseconds": "MALFORMED",
+    "runt_fcs": "FCS_ERRORS", "runt_header": "FILTERED", "runt_payload": "MALFORMED",
 }
 
+# Runts keep this many bytes of a good frame before their FCS
+RUNT_BYTES = {"runt_fcs": 40, "runt_header": 30, "runt_payload": 48}
+
 UPDATE_TYPES = ("add", "add", "modify", "modify", "delete", "trade")
+
+# The spare instrument of a venue takes no random traffic, only injected messages.
+SPARE_INSTRUMENT = 90_001
 
 
 def shard_address(shard):
@@ -513,6 +521,8 @@ class Generator:
     def pick(self, venue, item):
         instruments = self.instrument_ids[venue]
         value = item.get("instrument", "hot")
+        if value == "spare":
+            return 100_000 * (venue + 1) + SPARE_INSTRUMENT
         return instruments[0] if value == "hot" else instruments[int(value)]
 
     def pick_many(self, venue, item):
@@ -633,7 +643,14 @@ class Generator:
         elif fault == "udp_length":
             spec.udp_length = 8 + len(spec.payload) + 200
             spec.total_length = 20 + spec.udp_length
-        return formats.build_frame(spec)
+        frame = formats.build_frame(spec)
+        if fault in RUNT_BYTES:
+            body = frame[:RUNT_BYTES[fault]]
+            fcs = formats.fcs_bytes(body)
+            if fault == "runt_fcs":
+                fcs = bytes([fcs[0] ^ 0x01]) + fcs[1:]
+            frame = body + fcs
+        return frame
 
     def deliver(self, line, packets):
         """Frames of one line as (start, frame, packet seq)."""
@@ -775,6 +792,18 @@ class Generator:
                                   p["offset_error_ns"][formats.line_venue(line)]) & MASK32)))
         for move in self.shard_move_writes:
             events += move
+        for flip in p["flips"]:
+            venue = flip.get("venue", 0)
+            instrument = self.pick(venue, flip)
+            if flip["memory"] == "sram":
+                # A slot is two beats at {slot, beat}. The spare key is taken at its home slot.
+                key = formats.key_of(venue, instrument)
+                address = (formats.home_slot(key) << 1) | flip.get("beat", 1)
+                events.append(Event(int(flip["at_us"] * US), "flip",
+                                    ("sram", address, *flip["bits"])))
+            else:
+                events.append(Event(int(flip["at_us"] * US), "flip",
+                                    ("pool", instrument, flip["seq"], *flip["bits"])))
         for change in p["offset_changes"]:
             events += self.offset_writes(change)
         for item in p["writes"]:

@@ -33,6 +33,13 @@ GUARD_ORDER_NS = 10_000
 GUARD_RESET_NS = 20_000
 GUARD_PPS_NS = 10_000
 GUARD_OVERFLOW_RECORDS = 64
+GUARD_OVERFLOW_NS = 20_000
+GUARD_FLIP_NS = 20_000
+
+# Check bits of a stored word: bits 7:0 of an SRAM beat, and bits 7:0 of each
+# 72-bit group of the pool's record store
+SRAM_CHECK_BITS = 8
+POOL_GROUP_BITS = 72
 # The design delivers an offset about 0.5 us before the model does, and the
 # decoder takes it at the first payload byte, 0.5 us after the frame start. A
 # frame that starts from 1.2 us before to 0.2 us after the model's delivery can
@@ -195,6 +202,7 @@ class Model:
         self.reorder_expected = [None] * LINES
         self.reorder_held = [dict() for _ in range(LINES)]
         self.reorder_used = [0] * LINES
+        self.last_pop = [-INF] * LINES
         self.reorder_deadline = [None] * LINES
         self.skip_times = [dict() for _ in range(LINES)]
 
@@ -242,6 +250,12 @@ class Model:
         self.reset_windows = self.plan_resets()
         self.expiry_checks = []
         self.pool_full_ops = []
+
+        # bit flips planted in the SRAM and the pool, by key and by (key, seq)
+        self.sram_flips = {}
+        self.pool_flips = {}
+        self.flips = []
+        self.slot_reads = {}
         self.load_table(session)
 
     def load_table(self, session):
@@ -293,6 +307,7 @@ class Model:
 
     def finish(self):
         self.check_expiries()
+        self.check_flips()
         self.counters["POOL_IN_USE"] = self.pool_used
         for shard in range(SHARDS):
             self.drain(shard, INF)
@@ -394,12 +409,16 @@ class Model:
         if self.rx_blocked(line, time_ns) or time_ns < self.state_closed_until:
             return
         used = self.reorder_used[line]
+        # The fill is exact when no record has left the buffer while the packet came in,
+        # so only a decision near a take needs the guard.
+        exact = time_ns - self.last_pop[line] > GUARD_OVERFLOW_NS
         if used + len(records) > formats.REORDER_DEPTH:
             self.counters[f"OVERFLOW_DROPS_{line}"] += 1
-            if used + len(records) <= formats.REORDER_DEPTH + GUARD_OVERFLOW_RECORDS:
+            if used + len(records) <= formats.REORDER_DEPTH + GUARD_OVERFLOW_RECORDS and \
+                    not exact:
                 self.violation("overflow", time_ns, f"line {line} packet {packet_seq} near full")
             return
-        if used + len(records) > formats.REORDER_DEPTH - GUARD_OVERFLOW_RECORDS:
+        if used + len(records) > formats.REORDER_DEPTH - GUARD_OVERFLOW_RECORDS and not exact:
             self.violation("overflow", time_ns, f"line {line} packet {packet_seq} near full")
         self.reorder_used[line] += len(records)
         heads = [Head(record, time_ns, arrival, venue, packet_seq) for record in records]
@@ -572,6 +591,7 @@ class Model:
         queue = self.heads[line]
         queue.popleft()
         self.reorder_used[line] -= 1
+        self.last_pop[line] = time_ns
         record = head.record
         if rule == "heartbeat":
             self.last[line] = record.timestamp
@@ -611,6 +631,7 @@ class Model:
         op = self.ops
         key = formats.key_of(record.venue(), record.instrument)
         instrument = self.instruments.get(key)
+        self.read_slot(key, time_ns)
         line = record.line
         late = bool(record.flags & FLAG_LATE)
         sequence = record.seq
@@ -644,6 +665,8 @@ class Model:
         was_empty = not instrument.pending
         expected_before = instrument.expected
         difference = seq_diff(sequence, instrument.expected)
+        if difference > 0:
+            self.walk_list(instrument, time_ns)
         pending = difference > 0 and any(item[1] == sequence for item in instrument.pending)
         if difference < 0:
             count("GAP_DISCARDS" if self.in_last_gap(instrument, sequence) else "DUPLICATES")
@@ -699,6 +722,9 @@ class Model:
         while instrument.pending and instrument.pending[0][1] == instrument.expected:
             _, sequence, record = instrument.pending.pop(0)
             self.pool_used -= 1
+            flipped = self.pool_flips.pop((instrument.key, sequence), None)
+            if flipped:
+                self.counters[flipped] += 1
             outputs.append(replace(record, flags=FLAG_DEFERRED))
             self.counters[f"MESSAGES_OUT_{record.line}"] += 1
             instrument.expected = (sequence + 1) & MASK32
@@ -806,6 +832,8 @@ class Model:
     def expire(self, time_ns):
         _, key, tag = self.timers.popleft()
         instrument = self.instruments.get(key)
+        if instrument is not None:
+            self.read_slot(key, time_ns)
         if instrument is None or not instrument.pending or instrument.expected != tag:
             if instrument is not None and time_ns - instrument.last_change < GUARD_GAP_NS:
                 self.expiry_checks.append((time_ns, key, None))
@@ -878,6 +906,8 @@ class Model:
             line = event.args[0]
             self.link_down[line] = False
             self.rx_reset_until[line] = time_ns + FLUSH_NS
+        elif event.kind == "flip":
+            self.on_flip(time_ns, event.args[0], event.args[1:])
         elif event.kind == "write":
             address, data = event.args
             start = max(time_ns, self.spi_free)
@@ -889,6 +919,58 @@ class Model:
             elif address == formats.REG_SHARD_INDEX:
                 self.spi_shard_index = data & 0xFFFF
             self.push(self.spi_free + CONFIG_DELIVERY_NS, "config", address, data)
+
+    # planted ECC errors
+
+    def on_flip(self, time_ns, memory, args):
+        """Mark the slot or pool word that a flip hits; its next read counts it."""
+        bits = args[1:] if memory == "sram" else args[2:]
+        counter = "ECC_CORRECTED" if len(bits) == 1 else "ECC_UNCORRECTABLE"
+        if memory == "sram":
+            checks = [bit < SRAM_CHECK_BITS for bit in bits]
+        else:
+            checks = [bit % POOL_GROUP_BITS < SRAM_CHECK_BITS for bit in bits]
+        # The specification gives no action for an uncorrectable word, so a double flip
+        # must leave the data alone and only the count can be predicted.
+        if len(bits) == 2 and not all(checks):
+            self.violation("flip", time_ns, f"double flip {memory} {args} touches data bits")
+            return
+        if memory == "sram":
+            key = self.slots.get(args[0] >> 1)
+            if key is None:
+                self.violation("flip", time_ns, f"SRAM address {args[0]:#x} holds no instrument")
+                return
+            self.sram_flips[key] = counter
+        else:
+            instrument_id, sequence = args[0], args[1]
+            key = next((key for key, instrument in self.instruments.items()
+                        if key & MASK32 == instrument_id and
+                        any(item[1] == sequence for item in instrument.pending)), None)
+            if key is None:
+                self.violation("flip", time_ns, f"no pending record {sequence} of instrument "
+                               f"{instrument_id} in the pool")
+                return
+            self.pool_flips[(key, sequence)] = counter
+        self.flips.append((time_ns, key))
+
+    def read_slot(self, key, time_ns):
+        self.slot_reads.setdefault(key, []).append(time_ns)
+        counter = self.sram_flips.pop(key, None)
+        if counter:
+            self.counters[counter] += 1
+
+    def walk_list(self, instrument, time_ns):
+        # An insert or a LOOKUP walks the list, so a flipped word would be counted again.
+        if any(key == instrument.key for key, _ in self.pool_flips):
+            self.violation("flip", time_ns, f"instrument {instrument.key & MASK32} walks a list "
+                           "with a flipped pool word")
+
+    def check_flips(self):
+        for time_ns, key in self.flips:
+            for read in self.slot_reads.get(key, []):
+                if abs(read - time_ns) < GUARD_FLIP_NS:
+                    self.violation("flip", read, f"instrument {key & MASK32} operates "
+                                   f"{(read - time_ns) / 1000:+.1f} us from a flip of its words")
 
     def on_clock_lost(self, time_ns, line):
         if self.link_down[line]:
@@ -944,6 +1026,8 @@ class Model:
             self.slots.clear()
             self.pool_used = 0
             self.timers.clear()
+            self.sram_flips.clear()
+            self.pool_flips.clear()
             self.clear_counters("state")
             self.state_closed_until = end + FLUSH_NS
             sweep_end = end + FLUSH_NS + self.sweep_ns

@@ -35,6 +35,10 @@ class Session:
         return int(self.meta["duration_ns"])
 
 
+# Memory and argument count of a flip: sram ADDRESS BIT [BIT], pool INSTRUMENT SEQ BIT [BIT]
+FLIP_SHAPES = {("sram", 3), ("sram", 4), ("pool", 4), ("pool", 5)}
+
+
 def parse_event(text, where):
     parts = text.split()
     if len(parts) < 2:
@@ -50,6 +54,8 @@ def parse_event(text, where):
         return Event(time_ns, kind, (int(rest[0], 16), int(rest[1], 16)))
     if kind == "ppm" and len(rest) == 2:
         return Event(time_ns, kind, (int(rest[0]), float(rest[1])))
+    if kind == "flip" and rest and (rest[0], len(rest)) in FLIP_SHAPES:
+        return Event(time_ns, kind, (rest[0],) + tuple(int(item) for item in rest[1:]))
     raise ValueError(f"{where}: cannot parse event {text!r}")
 
 

@@ -20,6 +20,7 @@ module tb_top;
   localparam logic [14:0] REG_DOMAIN_RESET = 15'h003;
   localparam logic [14:0] REG_SHARD_INDEX = 15'h030;
   localparam logic [14:0] REG_SHARD_DATA = 15'h031;
+  localparam int POOL_WORDS = 2048;
 
   // Start a DOMAIN_RESET write this long before the event, so that the
   // pulse lands at the event time: one write plus the delivery to the domain.
@@ -254,11 +255,14 @@ module tb_top;
   logic [14:0] counter_address [$];
 
   typedef enum int {EVENT_PPS, EVENT_LINK_DOWN, EVENT_LINK_UP, EVENT_PPM, EVENT_RESET_REG,
-                    EVENT_RESET_PULSE} event_kind_t;
+                    EVENT_RESET_PULSE, EVENT_FLIP_SRAM, EVENT_FLIP_POOL} event_kind_t;
   longint      event_time [$];
   event_kind_t event_kind [$];
   int          event_line [$];
   real         event_value [$];
+  longint      event_target [$];
+  longint      event_sequence [$];
+  logic [287:0] event_mask [$];
 
   function automatic int open_file(string path, string mode);
     int handle;
@@ -312,7 +316,9 @@ module tb_top;
     job_label.insert(index, label);
   endtask
 
-  task automatic add_event(longint at, event_kind_t kind, int line, real value);
+  task automatic add_event(longint at, event_kind_t kind, int line, real value,
+                           longint target = 0, longint update_sequence = 0,
+                           logic [287:0] mask = '0);
     int index;
     index = event_time.size();
     while (index > 0 && event_time[index - 1] > at) index--;
@@ -320,6 +326,9 @@ module tb_top;
     event_kind.insert(index, kind);
     event_line.insert(index, line);
     event_value.insert(index, value);
+    event_target.insert(index, target);
+    event_sequence.insert(index, update_sequence);
+    event_mask.insert(index, mask);
   endtask
 
   task automatic read_events();
@@ -346,6 +355,36 @@ module tb_top;
           if ($sscanf(text, "%d %s %d %f", at, kind, line, value) != 4 || line < 0 || line >= LINES)
             $fatal(1, "tb: events.txt:%0d: cannot parse '%s'", number, text);
           add_event(at, EVENT_PPM, line, value);
+        end
+        "flip": begin
+          string memory;
+          longint first, second, third, fourth;
+          int fields;
+          logic [287:0] mask;
+          // Try the longer form first, because a short line need not return its item count
+          fields = $sscanf(text, "%d %s %s %d %d %d %d", at, kind, memory, first, second,
+                           third, fourth);
+          if (fields != 7)
+            fields = $sscanf(text, "%d %s %s %d %d %d", at, kind, memory, first, second, third);
+          if (fields != 7 && fields != 6)
+            fields = $sscanf(text, "%d %s %s %d %d", at, kind, memory, first, second);
+          mask = '0;
+          if (memory == "sram" && (fields == 5 || fields == 6)) begin
+            if (first < 0 || first >= (1 << 20) || second < 0 || second > 71 ||
+                (fields == 6 && (third < 0 || third > 71)))
+              $fatal(1, "tb: events.txt:%0d: bad SRAM flip '%s'", number, text);
+            mask[second] = 1'b1;
+            if (fields == 6) mask[third] = 1'b1;
+            add_event(at, EVENT_FLIP_SRAM, 0, 0.0, first, 0, mask);
+          end else if (memory == "pool" && (fields == 6 || fields == 7)) begin
+            if (third < 0 || third > 287 || (fields == 7 && (fourth < 0 || fourth > 287)))
+              $fatal(1, "tb: events.txt:%0d: bad pool flip '%s'", number, text);
+            mask[third] = 1'b1;
+            if (fields == 7) mask[fourth] = 1'b1;
+            add_event(at, EVENT_FLIP_POOL, 0, 0.0, first, second, mask);
+          end else begin
+            $fatal(1, "tb: events.txt:%0d: cannot parse '%s'", number, text);
+          end
         end
         "write": begin
           if ($sscanf(text, "%d %s %h %h", at, kind, address, data) != 4)
@@ -464,6 +503,39 @@ module tb_top;
     $fclose(handle);
   endtask
 
+  // Plant bit errors in stored words
+  task automatic flip_sram(longint address, logic [71:0] mask);
+    sram.memory[address] = sram.memory[address] ^ mask;
+    $display("tb: %s: flipped SRAM word %05x with mask %018x", session_time(), address, mask);
+  endtask
+
+  // Find the pool word by the instrument and sequence of its record (store bits
+  // 183:152 and 143:112), because the pool allocates words in its own order. The
+  // store keeps four groups of 64 data bits above 8 check bits, group 0 at the top.
+  task automatic flip_pool(longint instrument, longint update_sequence, logic [287:0] mask);
+    logic [287:0] word;
+    int found, hits;
+    found = -1;
+    hits = 0;
+    for (int index = 0; index < POOL_WORDS; index++) begin
+      word = dut.u_engine.pool.record_memory[index];
+      if (word[183:152] == instrument[31:0] && word[143:112] == update_sequence[31:0]) begin
+        found = index;
+        hits++;
+      end
+    end
+    if (hits != 1) begin
+      $display("tb: FAIL %s: %0d pool words hold instrument %0d sequence %0d, expected 1",
+               session_time(), hits, instrument, update_sequence);
+      errors++;
+      return;
+    end
+    word = dut.u_engine.pool.record_memory[found];
+    dut.u_engine.pool.record_memory[found] <= word ^ mask;
+    $display("tb: %s: flipped pool word %0d (instrument %0d sequence %0d) with mask %072x",
+             session_time(), found, instrument, update_sequence, mask);
+  endtask
+
   // Record when each DOMAIN_RESET target last entered reset
   localparam realtime RESET_CHECK_WINDOW = 1000.0;
   realtime reset_rise [6] = '{default: -1.0e9};
@@ -511,6 +583,8 @@ module tb_top;
             end
           join_none
         end
+        EVENT_FLIP_SRAM: flip_sram(event_target[i], event_mask[i][71:0]);
+        EVENT_FLIP_POOL: flip_pool(event_target[i], event_sequence[i], event_mask[i]);
         EVENT_RESET_PULSE: begin
           automatic int index = event_line[i];
           automatic realtime due = $realtime;
