@@ -482,6 +482,93 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
      - holds
      - none
      - invariant checker (``gmd_model check``) on every session
+   * - T1
+     - Runts on a line: a 44-byte fragment with a bad FCS, a 34-byte frame
+       with a good FCS that ends inside the IPv4 header, and a 52-byte one
+       that ends inside the UDP payload. The input-frame rules set no
+       minimum length.
+     - low
+     - The rules are applied as written: FCS_ERRORS, FILTERED, and FRAMES
+       with MALFORMED. None delivers a message.
+     - session ``runts``
+   * - T2
+     - A single-bit error in beat 1 of a slot changes ``E`` unless it is
+       corrected.
+     - medium
+     - Corrected, written back and counted once in ECC_CORRECTED.
+     - session ``ecc_sram``
+   * - T3
+     - A double-bit error in the check bits of beat 1 of a slot. The data
+       are intact, and no action is given for an uncorrectable beat (P1).
+     - high
+     - Open. The engine counts the error and discards the update into
+       GAP_DISCARDS without rewriting the slot, so every later update of
+       the instrument meets the same error and is discarded too, with no
+       gap notice.
+     - session ``ecc_double`` (listed miss)
+   * - T4
+     - A single-bit error in a pending pool word, whose record is released
+       once after its gap fill, and a double-bit error in the check bits of
+       another.
+     - medium
+     - Open. Both records leave intact and the double error counts once,
+       but ECC_CORRECTED rises by 2 for the single error, whichever word of
+       the list and whichever record group holds it.
+     - session ``ecc_pool`` (listed miss)
+   * - T5
+     - A shard frame with a wrong header byte behind a good checksum and
+       FCS, frames closer than 12 byte times, or a SHARD_FRAMES count that
+       differs from the frames sent.
+     - low
+     - ``gmd_model compare`` rebuilds every frame from its records and
+       checks the gap and SHARD_FRAMES on every session.
+     - every session, ``tests/test_session_checks.py``
+   * - T6
+     - The accounting identity judged while records are still pending,
+       where it need not hold (erratum E7).
+     - low
+     - ``gmd_model check`` requires POOL_IN_USE to read 0 at the snapshot.
+     - every session, ``tests/test_session_checks.py``
+   * - T7
+     - Venue X at 2.9 M messages/s for 450 us with a 500 us merge hold, so
+       no record leaves while both X reorder buffers fill.
+     - medium
+     - Each buffer takes 1,023 records, drops 13 packets whole into
+       OVERFLOW_DROPS and skips the gaps. No record is lost beyond those
+       packets or sent twice, and the gaps expire.
+     - session ``overflow``
+   * - T8
+     - The same burst with local time invalid, so the 500 us watermark
+       timeout holds each record, and the gap timers of the records behind
+       the dropped packets start at about 925 and 985 us.
+     - high
+     - Open. The timers expire at about 1,672 and 1,685 us instead of 300
+       us after they start, and the session ends with 9 words in the pool.
+       With local time valid the same burst passes (T7).
+     - session ``expiry_no_time`` (listed miss)
+   * - T9
+     - Venue X at 2.8 M messages/s in packets of about two messages, so
+       up to about 110 packets (220 records) of a line wait out the 140 us
+       merge window.
+     - high
+     - Open. The reorder buffer queues at most 64 packets, a limit that
+       neither the processing rules nor the occupancy budget state, so the
+       lines drop 50 and 44 packets whole although their 1,024 records are
+       far from full.
+     - session ``small_packets`` (listed miss)
+   * - T10
+     - Sixteen packets held behind a loss before a 100 us reorder timeout
+       runs out.
+     - low
+     - The lowest held packet is taken at the sixteenth, and a later gap
+       by the timeout.
+     - session ``reorder_burst``
+   * - T11
+     - Line 3 dead for a whole session with local time invalid, venue Y
+       carried by line 2 alone.
+     - low
+     - Each record waits out the watermark timeout and nothing is late.
+     - session ``dead_line``
    * - H1
      - Line 3's receive clock stops during a snapshot, so its stale flag is
        set after 8.5 us. The clock returns and the domain answers the same
