@@ -758,7 +758,14 @@ module tb_host_top;
     // No edge for 1.6 s: one second passes without an edge, then time becomes invalid
     start = edge_at;
     $display("host: waiting 1.6 seconds without PPS from %s", us(start));
-    #(start + 1.6 * real'(second_ns) + 50000.0 - $realtime);
+    while ($realtime < start + 1.6 * real'(second_ns) + 50000.0) begin
+      realtime step;
+      step = start + 1.6 * real'(second_ns) + 50000.0 - $realtime;
+      if (step > 0.1 * real'(second_ns)) step = 0.1 * real'(second_ns);
+      #(step);
+      $display("host: %0.2f seconds without PPS, led[1] %b", ($realtime - start) / real'(second_ns), led[1]);
+      $fflush();
+    end
     check("local time invalid 1.6 s after the last edge",
           valid_falls == falls + 1 && led[1] === 1'b0 &&
           valid_fall > start + 1.6 * real'(second_ns) - 2000.0 &&
