@@ -13,6 +13,7 @@ build_dir=$2
 results=${3:-}
 name=$(basename "$model_file" .m)
 limit_seconds=300
+threads=3
 
 mkdir -p "$build_dir"
 log=$build_dir/$name.log
@@ -22,7 +23,10 @@ record() {
   echo "model: $line"
   if [ -n "$results" ]; then
     touch "$results"
-    { grep -v "^$name " "$results" || true; echo "$line"; } | sort > "$results.new"
+    {
+      echo "# Written by model/murphi/check.sh: model, verdict, states, seconds"
+      { grep -v -e "^$name " -e '^#' "$results" || true; echo "$line"; } | sort
+    } > "$results.new"
     mv "$results.new" "$results"
   fi
 }
@@ -40,13 +44,14 @@ done
 
 # Generate and compile the verifier
 echo "model: $name: generating verifier with $(rumur --version 2>&1 | head -1)"
-rumur --deadlock-detection stuck --output "$build_dir/$name.c" "$model_file" \
+rumur --threads "$threads" --deadlock-detection stuck \
+  --output "$build_dir/$name.c" "$model_file" \
   || fail "rumur rejected the model"
 gcc -std=c11 -O2 -mcx16 -o "$build_dir/$name" "$build_dir/$name.c" -lpthread \
   || fail "verifier did not compile"
 
 # Run it under the time limit
-echo "model: $name: checking, limit $limit_seconds s, log $log"
+echo "model: $name: checking with $threads threads, limit $limit_seconds s, log $log"
 start=$(date +%s.%N)
 timeout $limit_seconds "$build_dir/$name" > "$log" 2>&1
 status=$?

@@ -1,509 +1,807 @@
 -- State engine pipeline
 
 const
-  LATENCY : 6;
-  ENTRIES : 4;
-  SLOTS : 3;
-  KEYS : 3;
-  MESSAGES : 5;
-  TIMER_DEPTH : 1;
+  RING : 4;
+  DEPTH : 3;
+  SLOTS : 4;
+  LIMIT : 3;
+  KEYS : 4;
+  MESSAGES : 4;
+  LATENCY : 2;
   POOL_CYCLES : 2;
-  WRITE_BEATS : 2;
-  SEQ_MAX : 7;
+  LIST_MAX : 2;
+  SEQ_MAX : 15;
 
 type
   slot_t : 0..SLOTS-1;
   key_t : 1..KEYS;
   owner_t : 0..KEYS;
+  probe_t : 0..LIMIT-1;
   seq_t : 0..SEQ_MAX;
-  index_t : 0..ENTRIES-1;
-  count_t : 0..ENTRIES;
+  index_t : 0..RING-1;
+  count_t : 0..RING;
+  depth_t : 0..DEPTH;
+  beat_t : 0..1;
 
-  -- message kinds as the decision stage sees them (s = E, s > E, s < E)
+  -- message kinds as the decision sees them (s = E, s > E, s < E)
   kind_t : enum { IN_ORDER, AHEAD, DUPLICATE };
   op_t : enum { MESSAGE, EXPIRY };
-  phase_t : enum { READING, POOLING, DECIDED, RETRY };
+  scan_t : enum { FOLLOWING, SCANNING, FOUND, EMPTY, REFUSED };
 
+  -- beat 0 holds the owner and the pending list, beat 1 the sequence
   content_t : record
     owner : owner_t;
+    pending : 0..LIST_MAX;
     expected : seq_t;
-    pending : boolean;
+  end;
+
+  read_t : record
+    valid : boolean;
+    entry : index_t;
+    probe : probe_t;
+    beat : beat_t;
+    data : content_t;
   end;
 
   entry_t : record
-    phase : phase_t;
     op : op_t;
-    kind : kind_t;
     key : key_t;
-    tag : seq_t;
     slot : slot_t;
-    probe : 0..SLOTS;
-    countdown : 0..LATENCY;
+    tag : seq_t;
+    scan : scan_t;
+    probe : probe_t;
+    streamed : 0..LIMIT;
+    issued : 0..2;
+    issue_beat1 : boolean;
+    beat1_sent : boolean;
+    beat1_in : boolean;
     seen : content_t;
+    decided : boolean;
     result : content_t;
-    beats : 0..WRITE_BEATS;
-    free : boolean;
+    writes : 0..2;
+    pooling : boolean;
   end;
 
-  timer_t : record
+  recent_t : record
     slot : slot_t;
-    tag : seq_t;
+    content : content_t;
   end;
 
 var
   sram : array [slot_t] of content_t;
-  shadow : array [slot_t] of content_t;
+  ghost : array [slot_t] of content_t;
 
-  table : array [index_t] of entry_t;
+  ring : array [index_t] of entry_t;
   used : count_t;
+  stream_owner : count_t;
+
+  pipe : array [0..LATENCY-1] of read_t;
+
+  recent : array [0..DEPTH-1] of recent_t;
+  recent_count : depth_t;
 
   pool_busy : 0..POOL_CYCLES;
 
   offer_valid : boolean;
   offer_key : key_t;
-  offer_kind : kind_t;
   messages_left : 0..MESSAGES;
 
-  timers : array [0..TIMER_DEPTH-1] of timer_t;
-  timer_count : 0..TIMER_DEPTH;
+  timer_valid : boolean;
+  timer_slot : slot_t;
+  timer_tag : seq_t;
   timer_due : boolean;
-
-  shard_room : boolean;
 
 -- Helpers
 
--- Place keys 1 and 2 on home slot 0 and key 3 on slot 1, so a probe from
--- slot 0 runs into the home slot of another key.
+-- Place keys 1 to 3 on home slot 0 and key 4 on slot 1, so that three
+-- probes from slot 0 can all meet other keys and a key can be refused.
 function home (key : key_t) : slot_t;
 begin
-  if key = 3 then
+  if key = KEYS then
     return 1;
   endif;
   return 0;
+end;
+
+function probe_slot (key : key_t; probe : probe_t) : slot_t;
+begin
+  return (home(key) + probe) % SLOTS;
+end;
+
+function displacement (key : key_t; slot : slot_t) : 0..SLOTS-1;
+begin
+  return (slot + SLOTS - home(key)) % SLOTS;
 end;
 
 function empty_content () : content_t;
 var c : content_t;
 begin
   c.owner := 0;
+  c.pending := 0;
   c.expected := 0;
-  c.pending := false;
   return c;
 end;
 
-function undecided (slot : slot_t) : boolean;
+-- Return the newest recent decision for a key, or DEPTH when there is none.
+function recent_for_key (key : key_t) : depth_t;
+var found : depth_t;
 begin
-  for i : index_t do
-    if i < used & table[i].slot = slot
-       & (table[i].phase = READING | table[i].phase = POOLING) then
-      return true;
-    endif;
-  endfor;
-  return false;
-end;
-
--- Return the newest decided entry on a slot, or ENTRIES when there is none.
-function forward_source (slot : slot_t) : count_t;
-var found : count_t;
-begin
-  found := ENTRIES;
-  for i : index_t do
-    if i < used & table[i].slot = slot & table[i].phase = DECIDED then
-      found := i;
+  found := DEPTH;
+  for d : 0..DEPTH-1 do
+    if d < recent_count & recent[d].content.owner = key then
+      found := d;
     endif;
   endfor;
   return found;
 end;
 
-procedure clear_entry (i : index_t);
+function recent_for_slot (slot : slot_t) : depth_t;
+var found : depth_t;
 begin
-  undefine table[i];
-end;
-
-procedure push_timer (slot : slot_t; tag : seq_t);
-begin
-  timers[timer_count].slot := slot;
-  timers[timer_count].tag := tag;
-  timer_count := timer_count + 1;
-end;
-
-procedure pop_timer ();
-begin
-  for i : 0..TIMER_DEPTH-1 do
-    if i + 1 < timer_count then
-      timers[i] := timers[i + 1];
+  found := DEPTH;
+  for d : 0..DEPTH-1 do
+    if d < recent_count & recent[d].slot = slot then
+      found := d;
     endif;
   endfor;
-  undefine timers[timer_count - 1];
-  timer_count := timer_count - 1;
-  timer_due := false;
+  return found;
 end;
 
--- Move entry i to the youngest position, keeping the table in issue order.
-procedure move_to_end (i : index_t);
-var moved : entry_t;
+procedure remember (slot : slot_t; content : content_t);
 begin
-  moved := table[i];
-  for j : index_t do
-    if j >= i & j < used - 1 then
-      table[j] := table[j + 1];
+  if recent_count = DEPTH then
+    for d : 0..DEPTH-2 do
+      recent[d] := recent[d + 1];
+    endfor;
+    recent_count := DEPTH - 1;
+  endif;
+  recent[recent_count].slot := slot;
+  recent[recent_count].content := content;
+  recent_count := recent_count + 1;
+end;
+
+procedure declare_gap (var c : content_t);
+begin
+  c.expected := c.expected + 1 + c.pending;
+  c.pending := 0;
+end;
+
+function write_pending (i : index_t) : boolean;
+begin
+  return ring[i].decided & !isundefined(ring[i].writes) & ring[i].writes < 2;
+end;
+
+-- Drop the beat 0 reads of an entry still in flight, they lie past the end
+-- of its scan.
+procedure drop_scan_reads (i : index_t);
+begin
+  for s : 0..LATENCY-1 do
+    if pipe[s].valid & pipe[s].entry = i & pipe[s].beat = 0 then
+      undefine pipe[s];
+      pipe[s].valid := false;
     endif;
   endfor;
-  table[used - 1] := moved;
 end;
 
-procedure compact ();
-var kept : count_t;
+procedure end_scan (i : index_t; scan : scan_t);
 begin
+  ring[i].scan := scan;
+  undefine ring[i].streamed;
+  drop_scan_reads(i);
+end;
+
+-- Send an entry back to the stream from a given probe.
+procedure restream (i : index_t; probe : probe_t);
+begin
+  ring[i].scan := SCANNING;
+  ring[i].probe := probe;
+  ring[i].streamed := probe;
+  ring[i].issue_beat1 := false;
+  undefine ring[i].seen;
+end;
+
+function wants_beat1 (i : index_t) : boolean;
+begin
+  return ring[i].scan = FOUND & !ring[i].beat1_sent
+         & !(ring[i].probe = 0 & ring[i].issue_beat1);
+end;
+
+function asks_stream (i : index_t) : boolean;
+begin
+  if ring[i].decided then
+    return false;
+  endif;
+  if ring[i].scan = SCANNING then
+    return ring[i].streamed < LIMIT & ring[i].streamed = ring[i].probe;
+  endif;
+  return wants_beat1(i);
+end;
+
+function keeps_stream (i : index_t) : boolean;
+begin
+  if ring[i].scan = SCANNING then
+    return ring[i].streamed < LIMIT;
+  endif;
+  return wants_beat1(i);
+end;
+
+procedure send_read (i : index_t; probe : probe_t; beat : beat_t; slot : slot_t);
+begin
+  pipe[LATENCY-1].valid := true;
+  pipe[LATENCY-1].entry := i;
+  pipe[LATENCY-1].probe := probe;
+  pipe[LATENCY-1].beat := beat;
+  if beat = 0 then
+    pipe[LATENCY-1].data.owner := sram[slot].owner;
+    pipe[LATENCY-1].data.pending := sram[slot].pending;
+    undefine pipe[LATENCY-1].data.expected;
+  else
+    undefine pipe[LATENCY-1].data.owner;
+    undefine pipe[LATENCY-1].data.pending;
+    pipe[LATENCY-1].data.expected := sram[slot].expected;
+  endif;
+end;
+
+-- Check that every slot a message passed holds another key.
+procedure check_passed (key : key_t; last : 0..SLOTS-1);
+var slot : slot_t;
+begin
+  for p : probe_t do
+    if p < last then
+      slot := probe_slot(key, p);
+      if ghost[slot].owner = 0 | ghost[slot].owner = key then
+        error "scan passed a free slot or its own";
+      endif;
+    endif;
+  endfor;
+end;
+
+procedure check_seen (slot : slot_t; seen : content_t);
+begin
+  if seen != ghost[slot] then
+    error "decision saw stale slot content";
+  endif;
+end;
+
+procedure retire ();
+var
+  leaving : array [index_t] of boolean;
+  place : array [index_t] of count_t;
+  kept : count_t;
+  blocked : boolean;
+begin
+  -- free decided entries from the head of the ring
+  blocked := false;
   kept := 0;
   for i : index_t do
-    if i < used & !table[i].free then
-      table[kept] := table[i];
-      kept := kept + 1;
+    leaving[i] := false;
+    if i < used then
+      if !blocked & ring[i].decided & !ring[i].pooling & !write_pending(i) then
+        leaving[i] := true;
+      else
+        blocked := true;
+        place[i] := kept;
+        kept := kept + 1;
+      endif;
+    endif;
+  endfor;
+  if kept = used then
+    return;
+  endif;
+
+  -- drop the reads of leaving entries, renumber the rest
+  for s : 0..LATENCY-1 do
+    if pipe[s].valid then
+      if leaving[pipe[s].entry] then
+        undefine pipe[s];
+        pipe[s].valid := false;
+      else
+        pipe[s].entry := place[pipe[s].entry];
+      endif;
+    endif;
+  endfor;
+  if stream_owner < RING then
+    assert !leaving[stream_owner] "stream held by a leaving entry";
+    stream_owner := place[stream_owner];
+  endif;
+
+  for i : index_t do
+    if i < used & !leaving[i] then
+      ring[place[i]] := ring[i];
     endif;
   endfor;
   for i : index_t do
-    if i >= kept then
-      clear_entry(i);
+    if i >= kept & i < used then
+      undefine ring[i];
     endif;
   endfor;
   used := kept;
 end;
 
--- Check and apply one decision in operation order.
-procedure decide (i : index_t);
+-- Decide one operation, or send it back to the stream.
+procedure decide (i : index_t; kind : kind_t);
 var
+  hit : depth_t;
   slot : slot_t;
-  seen : content_t;
+  base : content_t;
   result : content_t;
+  pool : boolean;
+  key : key_t;
 begin
-  slot := table[i].slot;
-  seen := table[i].seen;
-
-  -- check ownership and order
   for j : index_t do
-    if j < i & table[j].slot = slot
-       & (table[j].phase = READING | table[j].phase = POOLING) then
-      error "an older operation on this slot is still undecided";
+    if j < i & !ring[j].decided then
+      error "decision out of acceptance order";
     endif;
   endfor;
 
-  -- check data against the architectural state
-  if seen.owner != shadow[slot].owner
-     | seen.expected != shadow[slot].expected
-     | seen.pending != shadow[slot].pending then
-    error "operation saw stale slot state";
-  endif;
+  pool := false;
 
-  result := seen;
-  if table[i].op = EXPIRY then
-    assert seen.owner != 0 "timer expiry on an empty slot";
-    if seen.pending & seen.expected = table[i].tag then
-      result.expected := seen.expected + 1;
-      result.pending := false;
-      table[i].phase := POOLING;
-      pool_busy := POOL_CYCLES;
+  -- expiry on its own slot
+  if ring[i].op = EXPIRY then
+    slot := ring[i].slot;
+    hit := recent_for_slot(slot);
+    if hit < DEPTH then
+      base := recent[hit].content;
     else
-      table[i].free := true;
+      base := ring[i].seen;
     endif;
-
-  elsif seen.owner = 0 then
-    result.owner := table[i].key;
-    result.expected := 1;
-    result.pending := false;
-    table[i].phase := DECIDED;
-
-  elsif seen.owner != table[i].key then
-    -- pass a slot held by another key
-    if table[i].probe + 1 = SLOTS then
-      table[i].free := true;
-    else
-      table[i].probe := table[i].probe + 1;
-      table[i].slot := (home(table[i].key) + table[i].probe) % SLOTS;
-      table[i].phase := RETRY;
-      undefine table[i].seen;
+    check_seen(slot, base);
+    assert base.owner != 0 "timer expiry on an empty slot";
+    result := base;
+    if base.pending > 0 & base.expected = ring[i].tag then
+      if pool_busy > 0 then
+        return;
+      endif;
+      declare_gap(result);
+      pool := true;
     endif;
 
   else
-    switch table[i].kind
-    case IN_ORDER:
-      result.expected := seen.expected + 1;
-      if seen.pending then
-        result.pending := false;
-        table[i].phase := POOLING;
-        pool_busy := POOL_CYCLES;
-      else
-        table[i].phase := DECIDED;
-      endif;
-    case AHEAD:
-      result.pending := true;
-      table[i].phase := POOLING;
-      pool_busy := POOL_CYCLES;
-      if !seen.pending then
-        if timer_count < TIMER_DEPTH then
-          push_timer(slot, seen.expected);
-        else
-          -- timer queue full, declare the gap at once
-          result.expected := seen.expected + 1;
-          result.pending := false;
+    key := ring[i].key;
+    hit := recent_for_key(key);
+
+    if hit < DEPTH then
+      slot := recent[hit].slot;
+      base := recent[hit].content;
+
+    elsif ring[i].scan = FOLLOWING then
+      -- the operation ahead on this key was refused
+      restream(i, 0);
+      return;
+
+    elsif ring[i].scan = FOUND then
+      slot := probe_slot(key, ring[i].probe);
+      base := ring[i].seen;
+
+    elsif ring[i].scan = EMPTY then
+      slot := probe_slot(key, ring[i].probe);
+      if recent_for_slot(slot) < DEPTH then
+        -- taken since it was read
+        if ring[i].probe + 1 < LIMIT then
+          restream(i, ring[i].probe + 1);
+          return;
         endif;
+        ring[i].scan := REFUSED;
+      else
+        base := empty_content();
       endif;
-    case DUPLICATE:
-      table[i].free := true;
-    endswitch;
+    endif;
+
+    if ring[i].scan = REFUSED & hit = DEPTH then
+      for p : probe_t do
+        if ghost[probe_slot(key, p)].owner = 0
+           | ghost[probe_slot(key, p)].owner = key then
+          error "key refused with a free or own slot in reach";
+        endif;
+      endfor;
+      ring[i].decided := true;
+      undefine ring[i].seen;
+      return;
+    endif;
+
+    check_passed(key, displacement(key, slot));
+    if base.owner = 0 & ghost[slot].owner != 0 then
+      error "two keys in one slot";
+    endif;
+    check_seen(slot, base);
+    result := base;
+
+    if base.owner = 0 then
+      for s : slot_t do
+        if ghost[s].owner = key then
+          error "key inserted into a second slot";
+        endif;
+      endfor;
+      result.owner := key;
+      result.expected := 1;
+
+    else
+      switch kind
+      case IN_ORDER:
+        if base.pending > 0 then
+          if pool_busy > 0 then
+            return;
+          endif;
+          pool := true;
+          result.expected := base.expected + 1 + base.pending;
+          result.pending := 0;
+        else
+          result.expected := base.expected + 1;
+        endif;
+      case AHEAD:
+        if base.pending < LIST_MAX then
+          if pool_busy > 0 then
+            return;
+          endif;
+          pool := true;
+          result.pending := base.pending + 1;
+          if base.pending = 0 then
+            if !timer_valid then
+              timer_valid := true;
+              timer_slot := slot;
+              timer_tag := base.expected;
+            else
+              -- timer queue full, declare the gap at once
+              declare_gap(result);
+            endif;
+          endif;
+        endif;
+      case DUPLICATE:
+      endswitch;
+    endif;
   endif;
 
-  if table[i].phase = DECIDED | table[i].phase = POOLING then
-    table[i].result := result;
-    table[i].beats := 0;
-    shadow[slot] := result;
+  -- settle the slot
+  ghost[slot] := result;
+  remember(slot, result);
+  ring[i].slot := slot;
+  ring[i].decided := true;
+  undefine ring[i].seen;
+  undefine ring[i].probe;
+  undefine ring[i].streamed;
+  if result != base then
+    ring[i].result := result;
+    ring[i].writes := 0;
+  endif;
+  if pool then
+    ring[i].pooling := true;
+    pool_busy := POOL_CYCLES;
   endif;
 end;
 
--- Start an operation on a slot from the in-flight table or the SRAM.
-procedure start (i : index_t; forward : count_t);
+-- Return the oldest undecided entry if its data are in, or RING.
+function next_decision () : count_t;
 begin
-  if forward < ENTRIES then
-    table[i].seen := table[forward].result;
-  else
-    table[i].seen := sram[table[i].slot];
+  for i : index_t do
+    if i < used & !ring[i].decided then
+      if ring[i].scan = FOLLOWING
+         | ring[i].scan = EMPTY | ring[i].scan = REFUSED
+         | (ring[i].scan = FOUND & ring[i].beat1_in) then
+        return i;
+      endif;
+      return RING;
+    endif;
+  endfor;
+  return RING;
+end;
+
+-- Take one returned read.
+procedure receive (read : read_t);
+var
+  i : index_t;
+  owner : owner_t;
+begin
+  i := read.entry;
+
+  if read.beat = 1 then
+    if ring[i].scan = FOUND & !ring[i].decided & ring[i].probe = read.probe then
+      ring[i].seen.expected := read.data.expected;
+      ring[i].beat1_in := true;
+    endif;
+    return;
   endif;
-  table[i].phase := READING;
-  table[i].countdown := LATENCY;
-  undefine table[i].result;
-  undefine table[i].beats;
+
+  assert ring[i].scan = SCANNING & ring[i].probe = read.probe
+    "beat 0 returned out of probe order";
+  owner := read.data.owner;
+
+  if ring[i].op = EXPIRY | owner = ring[i].key then
+    ring[i].seen.owner := owner;
+    ring[i].seen.pending := read.data.pending;
+    end_scan(i, FOUND);
+  elsif owner = 0 then
+    ring[i].seen.owner := 0;
+    end_scan(i, EMPTY);
+  elsif read.probe + 1 = LIMIT then
+    end_scan(i, REFUSED);
+  else
+    ring[i].probe := read.probe + 1;
+  endif;
 end;
 
 -- Environment
 
-ruleset key : key_t; kind : kind_t do
+ruleset key : key_t do
   rule "merger offers a record"
     !offer_valid & messages_left > 0
   ==>
   begin
     offer_valid := true;
     offer_key := key;
-    offer_kind := kind;
     messages_left := messages_left - 1;
   end;
 end;
 
-rule "head timer reaches its deadline"
-  timer_count > 0 & !timer_due
+rule "gap timer reaches its deadline"
+  timer_valid & !timer_due
 ==>
 begin
   timer_due := true;
 end;
 
-rule "shard queue room changes"
-  true
-==>
-begin
-  shard_room := !shard_room;
-end;
-
 -- One state_clk cycle
 
--- The expiry-first choice only matters when both an expiry and a message
--- wait, so it is offered only then.
-ruleset prefer_expiry : boolean do
+-- The shard queue may lack room in any cycle, which holds the decision. A
+-- message compares with E only at its decision, so its kind is chosen there.
+-- Each choice is offered only when it can matter, to keep the firings down.
+ruleset room : boolean; kind : kind_t; prefer_expiry : boolean do
   rule "clock"
-    !prefer_expiry | (timer_due & offer_valid)
+    (!prefer_expiry | (timer_due & offer_valid))
+    & ((room & kind = IN_ORDER) | next_decision() < RING)
   ==>
   var
-    bus_busy : boolean;
-    written : count_t;
+    read : read_t;
+    writer : count_t;
     issuer : count_t;
-    forward : count_t;
     slot : slot_t;
-    arrived : count_t;
+    oldest : count_t;
+    bus_busy : boolean;
+    follower : boolean;
+    moved : boolean;
   begin
-    -- issue a write beat, writes first on the bus
+    moved := pool_busy > 0 | exists s : 0..LATENCY-1 do pipe[s].valid endexists;
+
+    -- take the read returning this cycle, it is scanned after the decision
+    read := pipe[0];
+    for s : 0..LATENCY-2 do
+      pipe[s] := pipe[s + 1];
+    endfor;
+    undefine pipe[LATENCY-1];
+    pipe[LATENCY-1].valid := false;
+
+    -- write the oldest decided entry, writes first on the bus
     bus_busy := false;
-    written := ENTRIES;
+    writer := RING;
     for i : index_t do
-      if written = ENTRIES & i < used & table[i].phase = DECIDED then
-        written := i;
+      if writer = RING & i < used & write_pending(i) then
+        writer := i;
       endif;
     endfor;
-    if written < ENTRIES then
+    if writer < RING & !ring[writer].pooling then
+      for j : index_t do
+        if j < writer & write_pending(j) & ring[j].slot = ring[writer].slot then
+          error "write overtakes an older write to the same slot";
+        endif;
+      endfor;
+      slot := ring[writer].slot;
+      if ring[writer].writes = 0 then
+        sram[slot].owner := ring[writer].result.owner;
+        sram[slot].pending := ring[writer].result.pending;
+      else
+        sram[slot].expected := ring[writer].result.expected;
+      endif;
+      ring[writer].writes := ring[writer].writes + 1;
       bus_busy := true;
-      table[written].beats := table[written].beats + 1;
-      if table[written].beats = WRITE_BEATS then
-        sram[table[written].slot] := table[written].result;
-        table[written].free := true;
+
+      -- check the slot once no younger write to it is pending
+      if ring[writer].writes = 2 then
+        if !(exists j : index_t do
+               j > writer & j < used & write_pending(j) & ring[j].slot = slot
+             endexists)
+           & sram[slot] != ghost[slot] then
+          error "SRAM slot behind its newest decision";
+        endif;
       endif;
     endif;
 
-    -- issue one operation, a probe retry before new work
-    if pool_busy = 0 then
-      issuer := ENTRIES;
+    -- hand the stream to the oldest entry that asks
+    if stream_owner < RING then
+      if !keeps_stream(stream_owner) then
+        stream_owner := RING;
+      endif;
+    endif;
+    if stream_owner = RING then
       for i : index_t do
-        if issuer = ENTRIES & i < used & table[i].phase = RETRY then
+        if stream_owner = RING & i < used & asks_stream(i) then
+          stream_owner := i;
+        endif;
+      endfor;
+    endif;
+
+    -- stream one probe or a beat 1
+    if !bus_busy & stream_owner < RING then
+      if ring[stream_owner].scan = SCANNING then
+        send_read(stream_owner, ring[stream_owner].streamed, 0,
+                  probe_slot(ring[stream_owner].key, ring[stream_owner].streamed));
+        ring[stream_owner].streamed := ring[stream_owner].streamed + 1;
+      else
+        send_read(stream_owner, ring[stream_owner].probe, 1,
+                  probe_slot(ring[stream_owner].key, ring[stream_owner].probe));
+        ring[stream_owner].beat1_sent := true;
+      endif;
+      bus_busy := true;
+    endif;
+
+    -- issue the first slot of the oldest entry not yet issued
+    if !bus_busy & pool_busy = 0 then
+      issuer := RING;
+      for i : index_t do
+        if issuer = RING & i < used & !isundefined(ring[i].issued)
+           & ring[i].issued < 2 then
           issuer := i;
         endif;
       endfor;
-
-      if issuer < ENTRIES then
-        slot := table[issuer].slot;
-        if !undecided(slot) then
-          forward := forward_source(slot);
-          if forward < ENTRIES | !bus_busy then
-            start(issuer, forward);
-            move_to_end(issuer);
-          endif;
-        endif;
-
-      elsif used < ENTRIES then
-        if timer_due & (prefer_expiry | !offer_valid) then
-          slot := timers[0].slot;
-          if !undecided(slot) then
-            forward := forward_source(slot);
-            if forward < ENTRIES | !bus_busy then
-              table[used].op := EXPIRY;
-              table[used].slot := slot;
-              table[used].tag := timers[0].tag;
-              table[used].probe := 0;
-              table[used].free := false;
-              undefine table[used].kind;
-              undefine table[used].key;
-              start(used, forward);
-              used := used + 1;
-              pop_timer();
-            endif;
-          endif;
-
-        elsif offer_valid then
-          slot := home(offer_key);
-          if !undecided(slot) then
-            forward := forward_source(slot);
-            if forward < ENTRIES | !bus_busy then
-              table[used].op := MESSAGE;
-              table[used].kind := offer_kind;
-              table[used].key := offer_key;
-              table[used].slot := slot;
-              table[used].probe := 0;
-              table[used].free := false;
-              undefine table[used].tag;
-              start(used, forward);
-              used := used + 1;
-              offer_valid := false;
-              undefine offer_key;
-              undefine offer_kind;
-            endif;
-          endif;
-        endif;
+      if issuer < RING then
+        send_read(issuer, 0, ring[issuer].issued, ring[issuer].slot);
+        ring[issuer].issued := ring[issuer].issued + 1;
+        bus_busy := true;
       endif;
     endif;
+    moved := moved | bus_busy;
 
-    -- finish a pool operation, or decide the oldest arrived read
+    -- decide the oldest undecided entry once its data are in
+    oldest := next_decision();
+    if room & oldest < RING then
+      decide(oldest, kind);
+      moved := true;
+    endif;
+
+    if read.valid then
+      receive(read);
+    endif;
+
+    -- finish a pool operation
     if pool_busy > 0 then
       pool_busy := pool_busy - 1;
       if pool_busy = 0 then
         for i : index_t do
-          if i < used & table[i].phase = POOLING then
-            table[i].phase := DECIDED;
+          if i < used & ring[i].pooling then
+            ring[i].pooling := false;
           endif;
         endfor;
       endif;
-    else
-      arrived := ENTRIES;
-      for i : index_t do
-        if arrived = ENTRIES & i < used & table[i].phase = READING
-           & table[i].countdown = 0 then
-          arrived := i;
+    endif;
+
+    if used > 0 then
+      if ring[0].decided & !ring[0].pooling & !write_pending(0) then
+        moved := true;
+      endif;
+    endif;
+    retire();
+
+    -- accept an expiry or a message into the ring
+    if used < RING then
+      if timer_due & (prefer_expiry | !offer_valid) then
+        ring[used].op := EXPIRY;
+        ring[used].slot := timer_slot;
+        ring[used].tag := timer_tag;
+        ring[used].scan := SCANNING;
+        ring[used].probe := 0;
+        ring[used].streamed := 1;
+        ring[used].issued := 0;
+        ring[used].issue_beat1 := true;
+        ring[used].beat1_sent := false;
+        ring[used].beat1_in := false;
+        ring[used].decided := false;
+        ring[used].pooling := false;
+        used := used + 1;
+        moved := true;
+        timer_valid := false;
+        timer_due := false;
+        undefine timer_slot;
+        undefine timer_tag;
+
+      elsif offer_valid then
+        follower := false;
+        for i : index_t do
+          if i < used & ring[i].op = MESSAGE & ring[i].key = offer_key then
+            follower := true;
+          endif;
+        endfor;
+        ring[used].op := MESSAGE;
+        ring[used].key := offer_key;
+        ring[used].beat1_sent := false;
+        ring[used].beat1_in := false;
+        ring[used].decided := false;
+        ring[used].pooling := false;
+        if follower then
+          ring[used].scan := FOLLOWING;
+          ring[used].issue_beat1 := false;
+        else
+          ring[used].scan := SCANNING;
+          ring[used].slot := home(offer_key);
+          ring[used].probe := 0;
+          ring[used].streamed := 1;
+          ring[used].issued := 0;
+          ring[used].issue_beat1 := true;
         endif;
-      endfor;
-      -- hold the decision while the shard queue lacks room for a release
-      if arrived < ENTRIES & shard_room then
-        decide(arrived);
+        used := used + 1;
+        moved := true;
+        offer_valid := false;
+        undefine offer_key;
       endif;
     endif;
 
-    -- advance the SRAM read pipeline
-    for i : index_t do
-      if i < used & table[i].phase = READING & table[i].countdown > 0 then
-        table[i].countdown := table[i].countdown - 1;
-      endif;
-    endfor;
-
-    -- drop seen data once decided, it is never read again
-    for i : index_t do
-      if i < used & table[i].phase != READING & table[i].phase != RETRY
-         & !table[i].free then
-        undefine table[i].seen;
-        undefine table[i].countdown;
-      endif;
-    endfor;
-
-    compact();
+    -- nothing moved although the shard queue had room
+    if room & used > 0 & !moved then
+      error "pipeline stuck with operations in the ring";
+    endif;
   end;
 end;
 
+-- Start from an empty table, or with key 4 already in its home slot so that
+-- four messages can reach a refusal and a follower of the refused key.
+ruleset placed : boolean do
 startstate
 begin
   for s : slot_t do
     sram[s] := empty_content();
-    shadow[s] := empty_content();
+    ghost[s] := empty_content();
   endfor;
-  for i : index_t do
-    clear_entry(i);
-  endfor;
+  if placed then
+    sram[home(KEYS)].owner := KEYS;
+    sram[home(KEYS)].expected := 1;
+    ghost[home(KEYS)] := sram[home(KEYS)];
+  endif;
+  undefine ring;
   used := 0;
+  stream_owner := RING;
+  undefine pipe;
+  for s : 0..LATENCY-1 do
+    pipe[s].valid := false;
+  endfor;
+  undefine recent;
+  recent_count := 0;
   pool_busy := 0;
   offer_valid := false;
   undefine offer_key;
-  undefine offer_kind;
   messages_left := MESSAGES;
-  undefine timers;
-  timer_count := 0;
+  timer_valid := false;
+  undefine timer_slot;
+  undefine timer_tag;
   timer_due := false;
-  shard_room := true;
+end;
 end;
 
 -- Properties
-
-invariant "at most one undecided operation per slot"
-  forall s : slot_t do
-    forall i : index_t do
-      forall j : index_t do
-        (i < used & j < used & i != j & table[i].slot = s & table[j].slot = s
-         & (table[i].phase = READING | table[i].phase = POOLING))
-        -> !(table[j].phase = READING | table[j].phase = POOLING)
-      endforall
-    endforall
-  endforall;
-
--- Writes own the bus, so a decided entry has written before the next read
--- of its slot can issue and forwarding never has to choose between two.
-invariant "at most one decided entry per slot"
-  forall i : index_t do
-    forall j : index_t do
-      (i < used & j < used & i != j & table[i].phase = DECIDED
-       & table[j].phase = DECIDED)
-      -> table[i].slot != table[j].slot
-    endforall
-  endforall;
-
-invariant "at most one pool operation"
-  forall i : index_t do
-    forall j : index_t do
-      (i < used & j < used & i != j & table[i].phase = POOLING)
-      -> table[j].phase != POOLING
-    endforall
-  endforall;
-
-invariant "SRAM matches the architecture when idle"
-  used = 0 -> forall s : slot_t do sram[s] = shadow[s] endforall;
 
 invariant "a key holds at most one slot"
   forall k : key_t do
     forall a : slot_t do
       forall b : slot_t do
-        (a != b & shadow[a].owner = k) -> shadow[b].owner != k
+        (a != b & ghost[a].owner = k) -> ghost[b].owner != k
       endforall
     endforall
   endforall;
 
-liveness "pipeline drains"
-  used = 0 & !offer_valid & timer_count = 0 & pool_busy = 0;
+invariant "a key in at most one SRAM slot"
+  forall k : key_t do
+    forall a : slot_t do
+      forall b : slot_t do
+        (a != b & sram[a].owner = k) -> sram[b].owner != k
+      endforall
+    endforall
+  endforall;
+
+invariant "SRAM matches the ghost when the ring is empty"
+  used = 0 -> forall s : slot_t do sram[s] = ghost[s] endforall;
+
+invariant "at most one pool operation"
+  forall i : index_t do
+    forall j : index_t do
+      (i < used & j < used & i != j & ring[i].pooling) -> !ring[j].pooling
+    endforall
+  endforall;
+
+liveness "ring drains"
+  used = 0 & !offer_valid & !timer_valid & pool_busy = 0;

@@ -5,38 +5,49 @@ import pathlib
 import subprocess
 import sys
 
-# name, model, edits (old text, new text), expected verdict, message looked for
+# A stale read shows as stale content or as a key placed in a taken slot,
+# whichever the verifier threads reach first.
+STALE = ("decision saw stale slot content", "two keys in one slot",
+         "key inserted into a second slot")
+
+# name, model, edits (old text, new text), expected verdict, messages looked for
 PLANTS = [
     (
-        "no-stall",
+        "depth-one-short",
         "pipeline",
-        [("      return true;\n    endif;\n  endfor;\n  return false;",
-          "      return false;\n    endif;\n  endfor;\n  return false;")],
+        [("  DEPTH : 3;", "  DEPTH : 2;")],
         "FAILED",
-        "at most one undecided operation per slot",
+        STALE,
     ),
     (
-        "forward-stale",
+        "no-key-lookup",
         "pipeline",
-        [("table[i].seen := table[forward].result;",
-          "table[i].seen := sram[table[i].slot];")],
+        [("    hit := recent_for_key(key);\n", "    hit := DEPTH;\n")],
         "FAILED",
-        "operation saw stale slot state",
+        STALE,
     ),
     (
-        "expiry-bypass",
+        "expiry-no-lookup",
         "pipeline",
-        [("          slot := timers[0].slot;\n          if !undecided(slot) then",
-          "          slot := timers[0].slot;\n          if true then")],
+        [("    hit := recent_for_slot(slot);\n    if hit < DEPTH then",
+          "    hit := DEPTH;\n    if hit < DEPTH then")],
         "FAILED",
-        "at most one undecided operation per slot",
+        "decision saw stale slot content",
     ),
-    # Writes own the bus, so a read never overtakes a decided write and the
-    # model passes without the decided-entry bypass.
     (
-        "no-forward",
+        "no-restream",
         "pipeline",
-        [("      found := i;\n", "      found := ENTRIES;\n")],
+        [("      if recent_for_slot(slot) < DEPTH then\n",
+          "      if false then\n")],
+        "FAILED",
+        "two keys in one slot",
+    ),
+    # The key lookup in the recent decisions also covers an operation on the
+    # same key, so the model passes without follower marking.
+    (
+        "no-follower",
+        "pipeline",
+        [("            follower := true;\n", "            follower := false;\n")],
         "PASSED",
         "",
     ),
@@ -79,6 +90,13 @@ def cover_after(name, model, anchor, indent="    "):
             "FAILED", message)
 
 
+def cover_if(name, model, anchor, condition, indent="    "):
+    message = f"cover {name}"
+    return (f"cover-{name}", model,
+            [(anchor, f'{anchor}{indent}if {condition} then error "{message}"; endif;\n')],
+            "FAILED", message)
+
+
 def cover_state(name, model, condition):
     message = f"cover {name}"
     return (f"cover-{name}", model, [("-- Properties\n",
@@ -87,25 +105,46 @@ def cover_state(name, model, condition):
 
 
 COVERS = [
-    cover_after("forward", "pipeline",
-                "    table[i].seen := table[forward].result;\n"),
-    cover_after("probe-retry", "pipeline",
-                "      table[i].phase := RETRY;\n", "      "),
+    cover_after("follower", "pipeline",
+                "          ring[used].scan := FOLLOWING;\n", "          "),
+    cover_after("follower-of-refused", "pipeline",
+                "      -- the operation ahead on this key was refused\n", "      "),
+    cover_after("restream", "pipeline",
+                "        -- taken since it was read\n", "        "),
+    cover_after("refusal", "pipeline",
+                "    if ring[i].scan = REFUSED & hit = DEPTH then\n", "      "),
+    cover_after("read-past-end", "pipeline",
+                "    if pipe[s].valid & pipe[s].entry = i & pipe[s].beat = 0 then\n",
+                "      "),
+    cover_if("key-hit-newer-than-read", "pipeline",
+             "      slot := recent[hit].slot;\n      base := recent[hit].content;\n",
+             "ring[i].scan = FOUND & ring[i].seen != base", "      "),
+    cover_if("slot-hit-newer-than-read", "pipeline",
+             "    if hit < DEPTH then\n      base := recent[hit].content;\n",
+             "ring[i].seen != base", "      "),
+    cover_if("write-between-beats", "pipeline",
+             "      slot := ring[writer].slot;\n",
+             "exists i : index_t do i < used & !isundefined(ring[i].issued)"
+             " & ring[i].issued = 1 & ring[i].slot = slot endexists", "      "),
     cover_after("expiry-declares", "pipeline",
-                "    if seen.pending & seen.expected = table[i].tag then\n", "      "),
-    cover_after("expiry-stale", "pipeline",
-                "    else\n      table[i].free := true;\n    endif;\n\n"
-                "  elsif seen.owner = 0 then\n"),
+                "    if base.pending > 0 & base.expected = ring[i].tag then\n", "      "),
+    cover_if("expiry-stale", "pipeline",
+             "    assert base.owner != 0 \"timer expiry on an empty slot\";\n",
+             "!(base.pending > 0 & base.expected = ring[i].tag)"),
     cover_after("timer-queue-full", "pipeline",
-                "          -- timer queue full, declare the gap at once\n", "          "),
-    cover_state("table-full", "pipeline", "used = ENTRIES"),
-    cover_state("data-held-in-pool-stall", "pipeline",
+                "              -- timer queue full, declare the gap at once\n",
+                "              "),
+    cover_state("ring-full", "pipeline", "used = RING"),
+    cover_state("pool-stops-issue", "pipeline",
                 "pool_busy > 0 & exists i : index_t do i < used"
-                " & table[i].phase = READING & table[i].countdown = 0 endexists"),
-    cover_state("data-held-for-shard-room", "pipeline",
-                "!shard_room & exists i : index_t do i < used"
-                " & table[i].phase = READING & table[i].countdown = 0 endexists"),
-    cover_state("second-probe", "pipeline", "shadow[2].owner != 0"),
+                " & !isundefined(ring[i].issued) & ring[i].issued < 2 endexists"),
+    cover_after("decision-waits-for-pool", "pipeline",
+                "        if base.pending < LIST_MAX then\n          if pool_busy > 0 then\n",
+                "            "),
+    cover_if("decision-held-for-room", "pipeline",
+             "    oldest := next_decision();\n", "!room & oldest < RING"),
+    cover_state("third-probe", "pipeline",
+                "ghost[2].owner != 0 & ghost[2].owner != KEYS"),
     cover_after("merger-copy", "protocol",
                 "      -- A/B copy of the record just taken from the other line\n", "      "),
     cover_after("late-insert", "protocol",
@@ -130,10 +169,19 @@ COVERS = [
 def main():
     model_dir = pathlib.Path(sys.argv[1])
     build_dir = pathlib.Path(sys.argv[2])
+    chosen = sys.argv[3:]
     build_dir.mkdir(parents=True, exist_ok=True)
     passed = failed = 0
+    missed = []
 
-    for name, model, edits, expected, message in PLANTS + COVERS:
+    # Run every plant and cover, or only the ones named
+    runs = [run for run in PLANTS + COVERS if not chosen or run[0] in chosen]
+    unknown = set(chosen) - {run[0] for run in runs}
+    if unknown:
+        print(f"plant: unknown names {' '.join(sorted(unknown))}")
+        return 2
+
+    for name, model, edits, expected, messages in runs:
         print(f"plant: {name} in {model}, expecting {expected}", flush=True)
         text = (model_dir / f"{model}.m").read_text()
         applied = True
@@ -144,6 +192,7 @@ def main():
                 break
             text = text.replace(old, new)
         if not applied:
+            missed.append(name)
             failed += 1
             continue
 
@@ -159,16 +208,22 @@ def main():
         lines = [l for l in result.stdout.splitlines() if l.startswith("model:")]
         print("\n".join(lines[-1:]))
 
+        if isinstance(messages, str):
+            messages = (messages,) if messages else ()
         if verdict != expected:
             print(f"plant: {name}: verdict {verdict}, expected {expected}")
+            missed.append(name)
             failed += 1
-        elif message and message not in log_text:
-            print(f"plant: {name}: failed without '{message}', see {log}")
+        elif messages and not any(message in log_text for message in messages):
+            print(f"plant: {name}: failed without {' or '.join(messages)}, see {log}")
+            missed.append(name)
             failed += 1
         else:
             print(f"plant: {name}: {verdict} as expected")
             passed += 1
 
+    if missed:
+        print(f"plant: not as expected: {' '.join(missed)}")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
