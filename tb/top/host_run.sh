@@ -28,9 +28,11 @@ declare -A silence_checks=([time]=14)
 faults=(
   "list_cap_reset|rtl/infra/gmd_config_pkg.sv|s/32'd1000, 32'd200}/32'd1000, 32'd201}/|registers|register LIST_CAP.reset"
   "miso_late|rtl/infra/gmd_spi_slave.sv|s/gmd_sync #(.WIDTH(3), .RESET_VALUE/gmd_sync #(.WIDTH(3), .STAGES(3), .RESET_VALUE/|mdio|MISO changes 67 to 110 ns after SCLK rises"
+  "turnaround_high|rtl/infra/gmd_spi_slave.sv|s/^          spi_miso <= 1'b0;/          spi_miso <= 1'b1;/|registers|MISO reads 0 in the turnaround bits"
   "miso_driven_idle|rtl/top/gmd_top.sv|s/spi_miso_out : 1'bz;/spi_miso_out : 1'b0;/|registers|MISO released while CS_n is high"
   "stale_early|rtl/infra/gmd_regfile.sv|s/SNAPSHOT_TIMEOUT_CYCLES = 255;/SNAPSHOT_TIMEOUT_CYCLES = 127;/|registers|snapshot busy 5.5 us after the write while line 3 does not answer"
   "reset_short|rtl/infra/gmd_resets.sv|s/parameter int REG_CYCLES_PER_US = 30,/parameter int REG_CYCLES_PER_US = 20,/|registers|DOMAIN_RESET bit 0 lasts 1 us"
+  "tx_error|rtl/output/gmd_rgmii_tx.sv|s/.D1(enable ^ error)/.D1(1'b0)/|registers|every shard frame is whole, without TX_ER"
   "mdc_fast|rtl/infra/gmd_mdio.sv|s/parameter int MDC_HALF_CYCLES = 8/parameter int MDC_HALF_CYCLES = 6/|mdio|MDC period is reg_clk / 16 (533.3 ns)"
   "mdio_op_swapped|rtl/infra/gmd_mdio.sv|s/read ? 2'b10 : 2'b01, phy_address/read ? 2'b01 : 2'b10, phy_address/|mdio|MDIO write frame to PHY 0"
   "phy_reset_stuck|rtl/top/gmd_top.sv|s/assign phy_reset_n = {8{!power_on_rst}};/assign phy_reset_n = {{7{!power_on_rst}}, 1'b1};/|mdio|phy_reset_n[0] low during the board reset"
