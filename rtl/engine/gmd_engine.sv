@@ -232,7 +232,7 @@ module gmd_engine
 
 
   // Input pipeline, three hash stages and the follower compare
-  localparam int STAGES = 4;
+  localparam int STAGES = 5;
 
   logic                 stage_valid [STAGES];
   logic                 stage_expiry [STAGES];
@@ -253,7 +253,7 @@ module gmd_engine
   logic       take_record;
 
   assign stages_busy = 3'(stage_valid[0]) + 3'(stage_valid[1]) + 3'(stage_valid[2])
-                       + 3'(stage_valid[3]);
+                       + 3'(stage_valid[3]) + 3'(stage_valid[4]);
 
   // Register the room test. One entry is kept for a record taken in the
   // cycle that the test lags.
@@ -309,16 +309,19 @@ module gmd_engine
     stage_hash[1] <= hash_a;
     stage_hash[2] <= hash_b;
     stage_hash[3] <= hash_c;
+    stage_hash[4] <= stage_hash[3];
   end
 
   // Mark a follower when a keyed operation on the same key is in the ring
   // or among the newest recent decisions. A follower whose key has left the
-  // table of recent decisions by its turn streams from probe 0.
+  // table of recent decisions by its turn streams from probe 0. The compare
+  // is registered, so the operation one stage ahead is compared separately.
   localparam int FOLLOW_HISTORY = 4;
 
-  logic [ENTRIES-1:0]        same_key;
-  logic [HISTORY-1:0]        same_decided;
-  logic                      follows;
+  logic [ENTRIES-1:0] same_key;
+  logic [HISTORY-1:0] same_decided;
+  logic               same_ahead;
+  logic               follows;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++)
@@ -329,23 +332,26 @@ module gmd_engine
       same_decided[j] = age < HISTORY_BITS'(FOLLOW_HISTORY) && history_valid[j] && history_keyed[j]
                         && history_hash[j] == stage_hash[3];
     end
-    follows = !stage_expiry[3] && (|same_key || |same_decided);
+    same_ahead = stage_valid[4] && !stage_expiry[4] && stage_hash[4] == stage_hash[3];
   end
+
+  always_ff @(posedge clk)
+    follows <= !stage_expiry[3] && (|same_key || |same_decided || same_ahead);
 
   logic     allocate;
   index_t   tail_index;
 
-  assign allocate = stage_valid[3];
+  assign allocate = stage_valid[4];
   assign tail_index = tail[INDEX_BITS-1:0];
 
   always_ff @(posedge clk) begin
     if (allocate) begin
-      ring_record[tail_index] <= stage_record[3];
-      op_expiry[tail_index] <= stage_expiry[3];
-      op_hash[tail_index] <= stage_hash[3];
-      op_home[tail_index] <= stage_expiry[3] ? stage_slot[3] : stage_hash[3][SLOT_BITS-1:0];
-      op_timer_tag[tail_index] <= stage_tag[3];
-      op_time[tail_index] <= stage_time[3];
+      ring_record[tail_index] <= stage_record[4];
+      op_expiry[tail_index] <= stage_expiry[4];
+      op_hash[tail_index] <= stage_hash[4];
+      op_home[tail_index] <= stage_expiry[4] ? stage_slot[4] : stage_hash[4][SLOT_BITS-1:0];
+      op_timer_tag[tail_index] <= stage_tag[4];
+      op_time[tail_index] <= stage_time[4];
     end
   end
 
@@ -995,7 +1001,11 @@ module gmd_engine
 
   assign pool_cmd_op = (decide_state == DECIDE_INSERT) ? (lookup_only ? POOL_LOOKUP : POOL_INSERT)
                      : (decide_state == DECIDE_PEEK) ? POOL_PEEK : POOL_RELEASE_RUN;
-  assign pool_rel_ready = decide_state == DECIDE_RUN && !output_full;
+  // Take released records only in DECIDE_RUN, from a flag of that state alone
+  // because the pool fans the ready out to its whole response
+  logic running;
+
+  assign pool_rel_ready = running && !output_full;
   assign push_valid = decide_state == DECIDE_TIMER && declare_reason == '0 && push_room;
 
   // Records leaving the sequencer
@@ -1420,10 +1430,12 @@ module gmd_engine
 
     // Point the load at the operation after one being finished
     decide_state <= next_state;
+    running <= next_state == DECIDE_RUN;
     latch_pointer <= decide + pointer_t'(finish_apply || decide_state == DECIDE_FINISH || finishing);
 
     if (rst) begin
       decide_state <= DECIDE_IDLE;
+      running <= 1'b0;
       latch_pointer <= '0;
       reprobe <= 1'b0;
       pool_sent <= 1'b0;
@@ -1624,7 +1636,13 @@ module gmd_engine
   logic                 first_due;
   logic                 held_due;
 
-  assign next_time = now + 1'b1;
+  // Count the next cycle in a register of its own, one ahead of now
+  always_ff @(posedge clk) begin
+    if (rst)
+      next_time <= TIME_BITS'(1);
+    else
+      next_time <= next_time + 1'b1;
+  end
   assign first_wait = first_entry.release_time - next_time;
   assign head_wait = head_entry.release_time - next_time;
   assign first_due = !first_entry.timed || first_wait == '0 || first_wait[TIME_BITS-1];
