@@ -539,12 +539,17 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
      - session ``overflow``
    * - T8
      - The same burst with local time invalid, so the 500 us watermark
-       timeout holds each record, and the gap timers of the records behind
-       the dropped packets start at about 925 and 985 us.
-     - high
-     - Open. The timers expire at about 1,672 and 1,685 us instead of 300
-       us after they start, and the session ends with 9 words in the pool.
-       With local time valid the same burst passes (T7).
+       timeout holds each record. The packets that fit after the drops are
+       held behind the dropped ones and skipped into at the reorder
+       deadline, about 424 us in the model.
+     - medium
+     - Open. The design judges the skip at the arrival of the oldest
+       packet still queued, so it stamps those packets readable at about
+       872 us, once the packets ahead of them have waited out the timeout.
+       Their records wait another 500 us, and their gap timers start
+       450 us after the model's.
+       The processing rules must say when such a packet becomes readable.
+       With local time valid the ``W`` rule hides the difference (T7).
      - session ``expiry_no_time`` (listed miss)
    * - T9
      - Venue X at 2.8 M messages/s in packets of about two messages, so
