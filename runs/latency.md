@@ -1,84 +1,90 @@
 # Latency of every record
 
-This run measures the latency of design review item R3 on every update of the
-three long rate sessions. It ran on commit b3e7e68 (an export of that commit,
-with the engine of commit 5222878), and the figures come from
-`scripts/release/rates.py` of commit 20d74cc on the same session folders.
+This run measures the latency of every update in the three long rate
+sessions on the streamed-probe engine. It ran on an export of commit
+8f02ab9 with `scripts/release/rates.sh --build build/rates`, which builds the
+probed session testbench once and runs `rates_burst`, `rates_sustained` and
+`rates_full` on it. The figures below come from `scripts/release/rates.py` of
+the same commit.
 
 ## Method
 
-The probe in `tb/unit/engine/rate_probe.sv` writes the time of every acceptance
-by the engine and every record written to a shard queue to `engine.trace`.
-`rates.py` joins them with the input frames and the captured shard frames by
-line, packet sequence number and message index. For each update it takes the
-end of the last byte of its packet at the receive pins and the first byte of its
-record at the transmit pins, and takes out the three waits of the specification
-(section Latency):
+The probe in `tb/unit/engine/rate_probe.sv` writes three kinds of line to
+`engine.trace`: every acceptance by the engine (`a`), every record written to
+a shard queue (`r`), and for every record the acceptance of the operation
+that released it (`e`). `rates.py` joins them with the input frames and the
+captured shard frames by line, packet sequence number and message index. For
+each update it takes the end of the last byte of its packet at the receive
+pins and the first byte of its record at the transmit pins, and takes out the
+three waits of the specification (section Latency):
 
 | Wait | Taken as |
 |---|---|
 | Merge hold | the record's `hold` field, in state_clk cycles |
-| Pending wait | for a deferred record, acceptance to its write into the shard queue |
-| Output queueing | the write into the shard queue to the start of its frame, plus 288 ns for each record ahead of it |
+| Pending wait | for a deferred record, its own acceptance to the acceptance of the operation that releases it |
+| Output queueing | the release time of that operation (its acceptance plus RELEASE_DELAY, 100 cycles) to the start of the record's frame, plus 288 ns for each record ahead of it in the frame |
 
-With these definitions the remainder is the queue write plus the 464 ns frame
-header, less the packet end, the hold and the pending wait. The figure with the
-merge hold left in adds the hold back, because the record does not separate the
-engine wait from the wait for the other lines. The pins-only row is the earlier
-method, on frames that found the transmit MAC idle, and includes the crossing
-into tx_clk.
+What remains is the fixed part of the path: reception and commit, the
+engine's release delay, the formatter and the 464 ns frame header. The
+figure with the merge hold left in adds the hold back, because the record
+does not separate the engine wait from the wait for the other lines. The
+pins-only row is taken on frames that found the transmit MAC idle, from the
+packet end to the record's first byte less the hold and the records ahead,
+and includes every wait inside the design after acceptance.
 
 ## Results
 
-| Session, updates | Waits taken out, min to max | Spread | Hold left in, min to max | Pins only, idle MAC |
-|---|---|---|---|---|
-| rates_burst, 4,189 | 1,198 to 1,216 ns | 18 ns | 6,059 to 35,578 ns | 1,269 to 1,292 ns |
-| rates_sustained, 42,303 | 1,198 to 1,217 ns | 19 ns | 6,021 to 31,557 ns | 1,270 to 1,295 ns |
-| rates_full, 73,984 on arrival | 1,198 to 692,814 ns | 691,615 ns | | |
-| rates_full, 2,528 deferred | 577 to 690,602 ns | 690,025 ns | | |
+| Session, updates | Waits taken out, min to max | Spread | Mean | Hold left in, min to max | Pins only, idle MAC |
+|---|---|---|---|---|---|
+| rates_burst, 4,189 | 1,687 to 1,705 ns | 18 ns | 1,696 ns | 6,548 to 36,067 ns | 1,759 to 1,781 ns (317) |
+| rates_sustained, 42,303 | 1,687 to 1,706 ns | 19 ns | 1,697 ns | 6,509 to 32,046 ns | 1,758 to 1,784 ns (4,210) |
+| rates_full, 81,394 on arrival | 1,687 to 1,707 ns | 19 ns | 1,697 ns | | 1,759 to 9,772 ns (1,868) |
+| rates_full, 1,672 deferred | 1,688 to 1,704 ns | 16 ns | 1,697 ns | | |
+| rates_full, all 83,066 | 1,687 to 1,707 ns | 19 ns | 1,697 ns | 1,788 to 39,027 ns | |
 
-rates_burst and rates_sustained meet 2 us and 100 ns with the waits taken out,
-and miss both with the hold left in, as the specification expects. Histogram of
-rates_sustained with the waits taken out:
+Every session meets 2 us and 100 ns with the waits taken out, deferred
+records included, and misses both with the hold left in, as the
+specification expects. The fixed part sits about 150 ns under the 1,855 ns
+budget of the specification, and its spread of 16 to 19 ns is inside the
+30 ns that the budget allows for clock quantization.
 
-| Latency, ns | Updates |
-|---|---|
-| 1,190 to 1,200 | 841 |
-| 1,200 to 1,210 | 29,358 |
-| 1,210 to 1,220 | 12,104 |
-
-rates_full misses both limits. Its histogram has bands about 190 ns apart,
-one for each further probe, and a tail of records that waited longer than the
-`hold` field can count:
+Histogram of `rates_full` with the waits taken out (10 ns bins, every
+occupied bin):
 
 | Latency, ns | Updates |
 |---|---|
-| 570 to 580 | 97 |
-| 1,200 to 1,210 | 13,743 |
-| 1,210 to 1,220 | 6,949 |
-| 1,350 to 1,360 | 5,817 |
-| 1,540 to 1,550 | 3,142 |
-| 1,730 to 1,740 | 1,771 |
-| 1,910 to 1,920 | 1,184 |
-| 692,810 to 692,820 | 2 |
+| 1,680 to 1,690 | 2,690 |
+| 1,690 to 1,700 | 60,216 |
+| 1,700 to 1,710 | 20,160 |
+
+The same histogram for `rates_sustained` holds 2,202, 31,522 and 8,579
+updates in those bins, and for `rates_burst` 421, 2,634 and 1,134.
+
+The engine of commit 5222878 gave 1,198 to 692,814 ns on `rates_full`, with a
+band about 190 ns wide for each further probe and deferred records 620 ns
+below the rest, under the earlier definition of the pending wait.
 
 ## Findings
 
-1. At full table load the fixed release delay does not hide the probe count.
-   In the engine of commit 5222878 each further probe costs about 17 cycles
-   (189 ns) after acceptance, so displaced keys leave one band later per probe.
-2. The `hold` field saturates at 65,535 cycles (728 us). Once the engine falls
-   behind (see the full-load run record), holds pass that figure and the
-   latency less the hold is no longer the fixed remainder.
-3. Deferred records come out about 620 ns below the records released on
-   arrival, because the pending wait as defined runs to their own queue write
-   and the release delay is not applied to them. The specification's definition
-   therefore gives a spread above 100 ns whenever a deferred record is released,
-   independent of the engine's speed.
+1. The probe count no longer shows in the latency. On `rates_full`, 80,835
+   of the 81,394 updates released on arrival reached the shard queue exactly
+   100 cycles after acceptance, and the histogram has a single band.
+2. Deferred records now have the same latency as the others. A run released
+   by a fill leaves one record every two cycles from 101 cycles after the
+   fill's acceptance, the last 328 cycles after it, and the difference is
+   counted as output queueing.
+3. The engine wrote 549 updates released on arrival (0.7%) later than 102
+   cycles after acceptance, the latest 820 cycles (9.1 us) after it. The
+   probe counts 5,788 cycles in which the act step waited for shard-queue
+   room. The specification's definition takes any such delay out as output
+   queueing, so it is absent from the figures above and shows only in the
+   pins-only row (up to 9,772 ns). `rates_sustained` and `rates_burst` have
+   no late record.
 
 ## Not checked
 
-The queue write is taken at the engine's output handshake, one or two state_clk
-cycles ahead of the formatter's write, which is the same for every record. The
-streamed-probe engine has not been measured. Each session ran once, on its
-committed seed.
+The cause of each late record in finding 3 was not traced, and the session
+does not count late records the way the engine testbench does. The queue
+write is taken at the engine's output handshake, one or two state_clk cycles
+ahead of the formatter's write, which is the same for every record. Each
+session ran once, on its committed seed.

@@ -1,86 +1,119 @@
 # Full-load rate run
 
-This run records the engine at full table load. It ran on commit b3e7e68 (an
-export of that commit, so none of the uncommitted engine rewrite was in it),
-with the engine of commit 5222878. The figures were judged again with
-`scripts/release/rates.py` of commit 20d74cc, which only renames the table rows.
-
-## What ran
+This run records the streamed-probe engine (commits e96106b and d2954da) at
+full table load, with the two lighter rate sessions beside it. It ran on an
+export of commit 8f02ab9:
 
 ```
-tb/unit/engine/rates.sh --build build/rates rates_burst
-tb/unit/engine/rates.sh --build build/rates --binary build/rates/obj/tb_top rates_full
+scripts/release/rates.sh --build build/rates
 ```
+
+The script builds the session testbench with the rate probe bound into the
+engine once, then runs `rates_burst`, `rates_sustained` and `rates_full` on
+it and judges each with `scripts/release/rates.py`. All three passed every
+counted check (`1 passed, 0 failed`).
+
+## Session
 
 Session `rates_full` runs 10 ms of traffic at 8.21 M updates/s over the four
-lines. The instrument table was preloaded into the SRAM model, not filled by the
-design: the generator placed all 200,000 instruments (100,000 a venue) through
-`key_hash` and linear probing in a random order, wrote both beats of each slot
-with their SECDED bits to `sram.preload`, and the SRAM model loaded that file at
-the first read after the table sweep. 161,679 keys sit at their home slot and
-38,321 are displaced (largest displacement 23). The reference model starts from
-the same table, so the first update of every instrument is released in order
-and no FIRST flag is expected.
+lines. The instrument table is preloaded into the SRAM model, not filled by
+the design. The generator places all 200,000 instruments (100,000 a venue)
+through `key_hash` and linear probing in a random order, and writes both
+beats of each slot with their SECDED bits to `sram.preload`, which the SRAM
+model loads at the first read after the table sweep. 161,679 keys sit at
+their home slot and 38,321 are displaced (largest displacement 23). The
+reference model starts from the same table.
 
-Each line of a venue carries its own half of the venue's instruments (even and
-odd positions), with its own packet sequence numbers. No record can then pair
-with an A/B copy in the merger, so every update reaches the engine. This was
-chosen over B copies that the merger cannot pair, because such a copy is a
-duplicate in the engine, which reads the slot but writes nothing back and
-releases nothing. A split line gives every record the full cost of a unique
-message: a slot read, a decision, a write-back and a release.
-
-The mix has three hot instruments a venue (6% of each venue's updates), a burst
-of 64 updates of one instrument every 150 us on each venue with no other update
-within 0.5 us, and every third burst with one update held back by 200 or 250 us.
-That hole puts the rest of the burst in a pending list, pushes a gap timer, and
-releases the run deferred when the fill arrives. The timer entry expires stale a
-gap timeout later. Each line sends a heartbeat after 20 us of silence.
+Each line of a venue carries its own half of the venue's instruments, with
+its own packet sequence numbers, so no record pairs with an A/B copy in the
+merger and every update reaches the engine with the full cost of a unique
+message. Three hot instruments take 6% of each venue's updates. Each venue
+sends a burst of 64 updates of one instrument every 150 us, and every third
+burst holds one update back by 200 us (venue X) or 250 us (venue Y), which
+defers the rest of the burst until the fill arrives. Every line sends a
+heartbeat after 20 us of silence until the last fill has passed.
 
 ## Results
 
-| Figure | rates_full |
-|---|---|
-| Updates offered at the pins | 83,066 in 10,120 us, 8.208 M/s |
-| Records into the engine (probe, over the accepts span) | 77,708, 7.364 M/s |
-| Cycles per accepted record | 12.22 |
-| Sequencer cycles a decision | 7.94 (77,985 decisions) |
-| Operations sent back to probing | 23,142 (30% of records) |
-| Engine holding the merger | 91.1% of the offered cycles |
-| Longest run of one key into the engine | 64, in 49 runs |
-| Reorder-buffer peak, lines 0 to 3 | 1,024 each, with 92, 77, 98 and 63 packets dropped |
-| Compare with the model | 7,527 differences in 76,795 records |
-| Invariants | accounting on all four lines, 27,712 merge holds over their bound |
+| Figure | rates_full | rates_sustained | rates_burst |
+|---|---|---|---|
+| Updates offered at the pins | 83,066 in 10,120 us, 8.208 M/s | 84,606 in 10,006 us, 8.455 M/s | 8,378 in 1,020 us, 8.212 M/s |
+| Records into the engine (probe, over the accepts span) | 83,066, 8.200 M/s | 42,303, 4.229 M/s | 4,189, 4.219 M/s |
+| Cycles per accepted record | 10.98 | 21.28 | 21.33 |
+| Sequencer cycles a decision | 8.41 (83,110 decisions) | 8.00 | 8.00 |
+| Extra probe reads | 44,908 | 0 | 0 |
+| Operations sent back to probing | 43 | 0 | 0 |
+| Engine holding the merger | 86.5% of the offered cycles, all for ring room but 33 cycles | 0 | 0 |
+| Act step waiting for shard-queue room | 5,788 cycles | 0 | 0 |
+| Longest run of one key into the engine | 64, in 64 runs | 2 | 2 |
+| Reorder-buffer peak, lines 0 to 3 | 102, 91, 111, 76, no drop | 91, 76, 72, 53, no drop | 115, 104, 51, 38, no drop |
+| Last update out after the last update frame in | 34.9 us | 18.5 us | 9.8 us |
+| Compare with the model | 83,066 records, 0 differences | 42,303 records, 0 differences | 4,189 records, 0 differences |
+| Invariants | pass | pass | pass |
 
-The backlog below is the largest reorder-buffer occupancy sampled in each
-millisecond, in records. It grows by about 150 records a millisecond on every
-line until the buffers are full at 6 ms, so it is not bounded.
+The engine of commit 5222878 reached 7.36 M records/s on `rates_full` and
+filled every reorder buffer by 6 ms (run on commit b3e7e68).
+
+In `rates_sustained` and `rates_burst` the A/B copies pair in the merger, so
+the engine sees half the offered updates and never holds the merger. The
+latency of every record is given in the run record Latency of every record.
+
+The backlog below is the largest reorder-buffer occupancy of `rates_full`
+sampled in each millisecond, in records. It stays at 111 or less on every
+line for the whole session, far under the limit of 928, so the engine keeps
+up at full load.
 
 | ms | line 0 | line 1 | line 2 | line 3 |
 |---|---|---|---|---|
-| 0 | 103 | 81 | 94 | 73 |
-| 1 | 301 | 263 | 270 | 259 |
-| 2 | 529 | 396 | 500 | 404 |
-| 3 | 611 | 619 | 701 | 584 |
-| 4 | 738 | 799 | 763 | 792 |
-| 5 | 992 | 935 | 931 | 900 |
-| 6 to 10 | 1,024 | 1,024 | 1,024 | 1,024 |
+| 0 | 67 | 42 | 61 | 46 |
+| 1 | 86 | 82 | 91 | 60 |
+| 2 | 91 | 70 | 78 | 58 |
+| 3 | 77 | 59 | 90 | 55 |
+| 4 | 77 | 77 | 86 | 66 |
+| 5 | 77 | 85 | 79 | 71 |
+| 6 | 88 | 59 | 83 | 62 |
+| 7 | 85 | 70 | 80 | 55 |
+| 8 | 91 | 64 | 88 | 48 |
+| 9 | 76 | 80 | 100 | 64 |
+| 10 | 80 | 65 | 86 | 47 |
 
-## Cause
+## Drain
 
-The engine of commit 5222878 does not reach 8 M records/s at full table load.
-It accepts 7.36 M/s, so the 0.85 M/s excess fills the reorder buffers. A third
-of the records need a further probe, and each one goes back to issue behind the
-younger undecided operations, which the probe shows as the ring holding the
-merger. The overflow drops then make the shards differ from the model, which
-assumes no drop, and the held records exceed the hold bound of the checker.
-The streamed-probe engine that replaces it is meant to remove that cost. This
-run must be repeated when it lands, with the bindings of `rate_probe.sv` changed
-to its `reprobe`, `stream_read` and `decision_done` strobes.
+With the generator of commit e577681, the same session on the same build
+failed the drain check and passed every other check:
+
+```
+rates: rates_full: 83066 unique updates out at 8.107 M/s, last one 145.4 us after the last update frame in
+rates: rates_full: output drained within 50 us of the last update in: FAIL
+```
+
+The last update frame was the 250 us late fill of a venue Y burst on line 2,
+at 10,161 us. Heartbeats stopped two intervals after the end of the regular
+traffic, so lines 0, 1 and 3 had sent their last frame 78 to 107 us earlier.
+The merger therefore held the fill until its packet had been readable for
+the 140 us watermark timeout. The generator now keeps every line of both
+venues beating until the last fill of the session has passed, as a venue
+does, and the fill leaves once the next heartbeat of every other line has
+arrived.
+
+| Figure, rates_full on the build of commit 8f02ab9 | Generator of e577681 | Generator of 2ee1798 |
+|---|---|---|
+| Last frame on lines 0 to 3 | 10,054, 10,078, 10,161, 10,083 us | 10,314, 10,318, 10,321, 10,324 us |
+| Last update out after the last update frame in | 145.4 us, FAIL | 34.9 us, pass |
+| Records into the engine, over the accepts span | 8.116 M/s | 8.200 M/s |
+| Merge hold left in, max | 134,687 ns | 39,027 ns |
+
+The 50 us limit is the check's own. It covers one 20 us heartbeat interval,
+the 10 us spread of the lines' path delays and the latency. The accepts span
+ends with the fill, so the engine rate over it rose with the shorter wait,
+while the engine ran the same 83,066 records.
 
 ## Not checked
 
-The session was run once, on one seed. The preload covers a table at its
-steady state with empty pending lists, so the engine's own inserts at this load
-are not measured here. The figures with the streamed-probe engine are not
-available yet.
+Each session ran once, on its committed seed. No session offered more than
+8.2 M records/s to the engine, so its margin above that rate was not
+measured. The preload covers a table at its steady state with empty pending
+lists, so the engine's own inserts at this load are not measured. A
+generator move that delays one line's traffic would also delay that line's
+closing heartbeats past the others'. None of the three sessions needed a
+move.
