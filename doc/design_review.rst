@@ -511,9 +511,10 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
        once after its gap fill, and a double-bit error in the check bits of
        another.
      - medium
-     - Open. Both records leave intact and the double error counts once,
-       but ECC_CORRECTED rises by 2 for the single error, whichever word of
-       the list and whichever record group holds it.
+     - Open. Both records leave intact, but the freed word keeps its
+       error, and the next insert that takes it from the free list reads
+       and counts it again, so ECC_CORRECTED reads 2 for one error. A read
+       of a free word should not count errors in its record groups.
      - session ``ecc_pool`` (listed miss)
    * - T5
      - A shard frame with a wrong header byte behind a good checksum and
