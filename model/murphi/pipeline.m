@@ -3,9 +3,11 @@
 const
   RING : 4;
   DEPTH : 3;
-  SLOTS : 4;
-  LIMIT : 3;
-  KEYS : 4;
+  FOLLOW_DEPTH : 2;
+  SLOTS : 5;
+  LIMIT : 4;
+  KEYS : 5;
+  OFFERED_KEYS : 4;
   MESSAGES : 4;
   LATENCY : 2;
   POOL_CYCLES : 2;
@@ -15,6 +17,7 @@ const
 type
   slot_t : 0..SLOTS-1;
   key_t : 1..KEYS;
+  offered_t : 1..OFFERED_KEYS;
   owner_t : 0..KEYS;
   probe_t : 0..LIMIT-1;
   seq_t : 0..SEQ_MAX;
@@ -51,7 +54,7 @@ type
     scan : scan_t;
     probe : probe_t;
     streamed : 0..LIMIT;
-    issued : 0..2;
+    issued : 0..4;
     issue_beat1 : boolean;
     beat1_sent : boolean;
     beat1_in : boolean;
@@ -93,13 +96,17 @@ var
 
 -- Helpers
 
--- Place keys 1 to 3 on home slot 0 and key 4 on slot 1, so that three
--- probes from slot 0 can all meet other keys and a key can be refused.
+-- Keys 1 to 3 share home slot 0, key 4 starts in slot 1 and key 5 in
+-- slot 3, so a scan from slot 0 can pass all four probe slots and be
+-- refused while slot 4 is free.
 function home (key : key_t) : slot_t;
 begin
-  if key = KEYS then
+  switch key
+  case 4:
     return 1;
-  endif;
+  case 5:
+    return 3;
+  endswitch;
   return 0;
 end;
 
@@ -171,28 +178,22 @@ begin
   return ring[i].decided & !isundefined(ring[i].writes) & ring[i].writes < 2;
 end;
 
--- Drop the beat 0 reads of an entry still in flight, they lie past the end
--- of its scan.
-procedure drop_scan_reads (i : index_t);
-begin
-  for s : 0..LATENCY-1 do
-    if pipe[s].valid & pipe[s].entry = i & pipe[s].beat = 0 then
-      undefine pipe[s];
-      pipe[s].valid := false;
-    endif;
-  endfor;
-end;
-
 procedure end_scan (i : index_t; scan : scan_t);
 begin
   ring[i].scan := scan;
   undefine ring[i].streamed;
-  drop_scan_reads(i);
 end;
 
--- Send an entry back to the stream from a given probe.
+-- Send an entry back to the stream from a given probe. Its generation
+-- changes, so every read of the earlier scan still in flight is dropped.
 procedure restream (i : index_t; probe : probe_t);
 begin
+  for s : 0..LATENCY-1 do
+    if pipe[s].valid & pipe[s].entry = i then
+      undefine pipe[s];
+      pipe[s].valid := false;
+    endif;
+  endfor;
   ring[i].scan := SCANNING;
   ring[i].probe := probe;
   ring[i].streamed := probe;
@@ -203,7 +204,7 @@ end;
 function wants_beat1 (i : index_t) : boolean;
 begin
   return ring[i].scan = FOUND & !ring[i].beat1_sent
-         & !(ring[i].probe = 0 & ring[i].issue_beat1);
+         & !(ring[i].probe <= 1 & ring[i].issue_beat1);
 end;
 
 function asks_stream (i : index_t) : boolean;
@@ -349,9 +350,6 @@ begin
     assert base.owner != 0 "timer expiry on an empty slot";
     result := base;
     if base.pending > 0 & base.expected = ring[i].tag then
-      if pool_busy > 0 then
-        return;
-      endif;
       declare_gap(result);
       pool := true;
     endif;
@@ -365,7 +363,7 @@ begin
       base := recent[hit].content;
 
     elsif ring[i].scan = FOLLOWING then
-      -- the operation ahead on this key was refused
+      -- the operation ahead was refused, or its entry has left the table
       restream(i, 0);
       return;
 
@@ -419,9 +417,6 @@ begin
       switch kind
       case IN_ORDER:
         if base.pending > 0 then
-          if pool_busy > 0 then
-            return;
-          endif;
           pool := true;
           result.expected := base.expected + 1 + base.pending;
           result.pending := 0;
@@ -430,9 +425,6 @@ begin
         endif;
       case AHEAD:
         if base.pending < LIST_MAX then
-          if pool_busy > 0 then
-            return;
-          endif;
           pool := true;
           result.pending := base.pending + 1;
           if base.pending = 0 then
@@ -469,19 +461,53 @@ begin
   endif;
 end;
 
--- Return the oldest undecided entry if its data are in, or RING.
-function next_decision () : count_t;
+function issue_count (i : index_t) : 0..4;
+begin
+  if ring[i].op = EXPIRY then
+    return 2;
+  endif;
+  return 4;
+end;
+
+function data_in (i : index_t) : boolean;
+begin
+  if ring[i].scan = FOLLOWING then
+    return true;
+  endif;
+  if ring[i].scan = SCANNING then
+    return false;
+  endif;
+  if !isundefined(ring[i].issued) then
+    if ring[i].issued < issue_count(i) then
+      return false;
+    endif;
+  endif;
+  return ring[i].scan != FOUND | ring[i].beat1_in;
+end;
+
+-- Return the oldest undecided entry, or RING.
+function oldest_undecided () : count_t;
 begin
   for i : index_t do
     if i < used & !ring[i].decided then
-      if ring[i].scan = FOLLOWING
-         | ring[i].scan = EMPTY | ring[i].scan = REFUSED
-         | (ring[i].scan = FOUND & ring[i].beat1_in) then
-        return i;
-      endif;
-      return RING;
+      return i;
     endif;
   endfor;
+  return RING;
+end;
+
+-- Return the entry to decide this cycle, or RING. A pool command holds
+-- the decision until it ends.
+function next_decision () : count_t;
+var i : count_t;
+begin
+  i := oldest_undecided();
+  if i = RING | pool_busy > 0 then
+    return RING;
+  endif;
+  if data_in(i) then
+    return i;
+  endif;
   return RING;
 end;
 
@@ -501,8 +527,11 @@ begin
     return;
   endif;
 
-  assert ring[i].scan = SCANNING & ring[i].probe = read.probe
-    "beat 0 returned out of probe order";
+  -- drop a read past the end of the scan
+  if ring[i].scan != SCANNING then
+    return;
+  endif;
+  assert ring[i].probe = read.probe "beat 0 returned out of probe order";
   owner := read.data.owner;
 
   if ring[i].op = EXPIRY | owner = ring[i].key then
@@ -521,7 +550,7 @@ end;
 
 -- Environment
 
-ruleset key : key_t do
+ruleset key : offered_t do
   rule "merger offers a record"
     !offer_valid & messages_left > 0
   ==>
@@ -632,17 +661,19 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean do
       bus_busy := true;
     endif;
 
-    -- issue the first slot of the oldest entry not yet issued
-    if !bus_busy & pool_busy = 0 then
+    -- issue beats 0 and 1 of the home slot and the next for the oldest entry
+    if !bus_busy then
       issuer := RING;
       for i : index_t do
-        if issuer = RING & i < used & !isundefined(ring[i].issued)
-           & ring[i].issued < 2 then
-          issuer := i;
+        if issuer = RING & i < used & !isundefined(ring[i].issued) then
+          if ring[i].issued < issue_count(i) then
+            issuer := i;
+          endif;
         endif;
       endfor;
       if issuer < RING then
-        send_read(issuer, 0, ring[issuer].issued, ring[issuer].slot);
+        send_read(issuer, ring[issuer].issued / 2, ring[issuer].issued % 2,
+                  (ring[issuer].slot + ring[issuer].issued / 2) % SLOTS);
         ring[issuer].issued := ring[issuer].issued + 1;
         bus_busy := true;
       endif;
@@ -654,6 +685,11 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean do
     if room & oldest < RING then
       decide(oldest, kind);
       moved := true;
+
+      -- drop this cycle's return too if the decision restarted the scan
+      if read.valid & read.entry = oldest & ring[oldest].scan = SCANNING then
+        read.valid := false;
+      endif;
     endif;
 
     if read.valid then
@@ -708,6 +744,12 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean do
             follower := true;
           endif;
         endfor;
+        for d : 0..DEPTH-1 do
+          if d < recent_count & d + FOLLOW_DEPTH >= recent_count
+             & recent[d].content.owner = offer_key then
+            follower := true;
+          endif;
+        endfor;
         ring[used].op := MESSAGE;
         ring[used].key := offer_key;
         ring[used].beat1_sent := false;
@@ -721,7 +763,7 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean do
           ring[used].scan := SCANNING;
           ring[used].slot := home(offer_key);
           ring[used].probe := 0;
-          ring[used].streamed := 1;
+          ring[used].streamed := 2;
           ring[used].issued := 0;
           ring[used].issue_beat1 := true;
         endif;
@@ -739,20 +781,16 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean do
   end;
 end;
 
--- Start from an empty table, or with key 4 already in its home slot so that
--- four messages can reach a refusal and a follower of the refused key.
-ruleset placed : boolean do
 startstate
 begin
   for s : slot_t do
     sram[s] := empty_content();
-    ghost[s] := empty_content();
   endfor;
-  if placed then
-    sram[home(KEYS)].owner := KEYS;
-    sram[home(KEYS)].expected := 1;
-    ghost[home(KEYS)] := sram[home(KEYS)];
-  endif;
+  for key : 4..KEYS do
+    sram[home(key)].owner := key;
+    sram[home(key)].expected := 1;
+  endfor;
+  ghost := sram;
   undefine ring;
   used := 0;
   stream_owner := RING;
@@ -770,7 +808,6 @@ begin
   undefine timer_slot;
   undefine timer_tag;
   timer_due := false;
-end;
 end;
 
 -- Properties
