@@ -1219,20 +1219,32 @@ checked with rumur at the smallest size at which requests collide, and
        deferred records right after their fill, the per-line accounting
        identity, no record left pending once the lines stop
    * - ``model/murphi/pipeline.m``
-     - the engine pipeline cycle by cycle with the 6-cycle SRAM latency,
-       four in-flight entries, three keys over three slots (two sharing a
-       home slot), five messages, inserts, expiries and releases, and only
-       the stalls and bypasses listed under Pipeline
-     - slot ownership, every operation seeing the newest slot state,
-       operations on a slot taking effect in issue order, no deadlock
+     - the engine pipeline cycle by cycle with a ring of 4, 3 recent
+       decisions, a 2-cycle SRAM latency, five keys over five slots (three
+       sharing a home slot) with a probe limit of 4, four messages and
+       gap-timer expiries: the issue, scan and stream, reads dropped past
+       the end of a scan, scans sent back to the stream, followers, writes
+       first on the bus, the pool, and only the stalls and bypasses listed
+       under Pipeline
+     - slot ownership, every decision seeing the newest content of each
+       slot it looks at (against a ghost copy of the table), operations on
+       a slot taking effect in acceptance order, a refusal only when every
+       probe slot holds another key, no deadlock, the ring draining once
+       the inputs stop
 
 Both models pass, the protocol model with erratum E10 applied, and
 ``make model`` writes their state counts and run times to
-``model/murphi/RESULTS``. Both were also run with planted faults, and each
-fault was caught. The run record ``runs/murphi.md`` gives the figures, the
-decisions the models take where the rules are open, and what each model
-leaves out (refusals, shard moves, ECC, the beat split of a slot and the
-13-bit timer tag among them), which the engine testbench must cover. Three
+``model/murphi/RESULTS``. The pipeline model fails with 2 recent decisions
+for its ring of 4, so a table one entry smaller than the ring is enough
+there and one entry smaller than that is not. The design's 8 for a ring of
+8 keeps one entry spare. The model also passes without follower marking,
+because the lookup by key finds the decision ahead on the same key, so
+followers save SRAM reads but are not needed for correctness at this size.
+Both models were also run with planted faults, and each fault was caught.
+The run record ``runs/murphi.md`` gives the figures, the decisions the
+models take where the rules are open, and what each model leaves out
+(shard moves, ECC, the hash stages, the 13-bit timer tag and the design's
+full sizes among them), which the engine testbench must cover. Three
 counterexamples are kept as engine testbench cases in ``tests/cases/``:
 
 .. list-table::
@@ -1246,11 +1258,13 @@ counterexamples are kept as engine testbench cases in ``tests/cases/``:
      - a late B copy of a pending update must count as a duplicate, not a
        gap discard (erratum E10)
    * - ``murphi-expiry-during-update.txt``
-     - pipeline model, expiry issued without the in-flight compare
+     - earlier pipeline model (in-flight table), expiry issued without the
+       in-flight compare
      - an expiry and an update on one slot take effect in either order and
        lose nothing
    * - ``murphi-probe-collision.txt``
-     - pipeline model, stall on an undecided entry removed
+     - earlier pipeline model (in-flight table), stall on an undecided
+       entry removed
      - back-to-back inserts on colliding keys each find their own slot
 
 Known issues
