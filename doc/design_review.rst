@@ -582,15 +582,14 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
        still reads ``00000010`` 100 us later, because the register file
        stops waiting for a domain at the time-out.
      - low
-     - Open. Either the register file keeps waiting after the time-out, or
-       *Interface* says that the flag clears at the next snapshot. The
-       counters do not depend on it.
-     - ``tb_host_top``, group ``registers`` (listed miss)
+     - Fixed. The register file clears a domain's stale flag whenever the
+       domain's answer matches its request, also after the time-out.
+     - ``tb_host_top``, group ``registers``
    * - H2
      - A read at 7.5 MHz whose SCLK edge falls just before a reg_clk edge.
        MISO changes 66.7 ns after the rising edge, below the 67 ns minimum
        of the SPI timing table.
      - low
-     - None in the design. The minimum is two reg_clk periods (66.7 ns)
-       and the table rounds it up. The table should give 66.7 ns.
-     - ``tb_host_top``, group ``registers`` (listed miss)
+     - None in the design. The minimum is two reg_clk periods (66.7 ns),
+       and the SPI timing table and erratum E1 now give 66.7 ns.
+     - ``tb_host_top``, group ``registers``

@@ -971,7 +971,7 @@ timing below.
      - 10 ns, 45 ns
      -
    * - MISO change after SCLK rising edge
-     - 67 ns
+     - 66.7 ns
      - 110 ns
 
 The slave launches each MISO bit from the rising SCLK edge that ends the
@@ -1299,7 +1299,7 @@ the items it lists. Each is marked where it applies, here or in *Interface*.
    * - E1
      - Data formats, SPI protocol
      - MISO changes on the falling edge of SCLK.
-     - MISO changes 67 to 110 ns after the rising edge that ends the
+     - MISO changes 66.7 to 110 ns after the rising edge that ends the
        previous bit. A change triggered by the falling edge seen through
        the synchronizer arrives after the next rising edge at 7.5 MHz.
        ``gmd_spi_slave`` works this way.

@@ -562,7 +562,8 @@ module gmd_regfile
 
   // Run the counter snapshot. A domain that has not answered its last
   // request is not asked again, because a second flip would cancel the
-  // first; it answers the pending request when its clock returns.
+  // first; it answers the pending request when its clock returns, and that
+  // late answer clears its stale flag.
   logic [SNAPSHOT_DOMAINS-1:0] acknowledge_here;
   logic [SNAPSHOT_DOMAINS-1:0] waiting;
   logic [SNAPSHOT_DOMAINS-1:0] stale;
@@ -593,9 +594,9 @@ module gmd_regfile
     end else if (snapshot_start) begin
       waiting <= '1;
       snapshot_age <= '0;
-    end else if (waiting != '0) begin
+    end else begin
       for (int domain = 0; domain < SNAPSHOT_DOMAINS; domain++) begin
-        if (waiting[domain] && snapshot_request[domain] == acknowledge_here[domain]) begin
+        if (snapshot_request[domain] == acknowledge_here[domain]) begin
           waiting[domain] <= 1'b0;
           stale[domain] <= 1'b0;
         end else if (waiting[domain] && snapshot_age == 8'(SNAPSHOT_TIMEOUT_CYCLES)) begin
@@ -603,7 +604,8 @@ module gmd_regfile
           stale[domain] <= 1'b1;
         end
       end
-      snapshot_age <= snapshot_age + 1'b1;
+      if (waiting != '0)
+        snapshot_age <= snapshot_age + 1'b1;
     end
   end
 

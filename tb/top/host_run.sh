@@ -16,8 +16,6 @@ limit=${HOST_TIMEOUT:-1200}
 
 # Checks known to fail, as groups|check|reason
 known_misses=(
-  "registers|rx3 answers the snapshot within 100 us of its clock returning|the register file stops waiting for a domain at the 8.5 us time-out, so a late answer leaves the stale flag set until the next snapshot, while the Interface document says the answer clears it"
-  "registers patterns|MISO changes 67 to 110 ns after SCLK rises|MISO moves as early as 66.7 ns after SCLK rises, the 67 ns of the SPI timing table is two reg_clk periods (66.7 ns) rounded up"
 )
 
 # Checks a group makes beyond those of the register plan
@@ -27,7 +25,7 @@ declare -A silence_checks=([time]=14)
 # Planted faults, as name|file|edit|group|check that must fail
 faults=(
   "list_cap_reset|rtl/infra/gmd_config_pkg.sv|s/32'd1000, 32'd200}/32'd1000, 32'd201}/|registers|register LIST_CAP.reset"
-  "miso_late|rtl/infra/gmd_spi_slave.sv|s/gmd_sync #(.WIDTH(3), .RESET_VALUE/gmd_sync #(.WIDTH(3), .STAGES(3), .RESET_VALUE/|mdio|MISO changes 67 to 110 ns after SCLK rises"
+  "miso_late|rtl/infra/gmd_spi_slave.sv|s/gmd_sync #(.WIDTH(3), .RESET_VALUE/gmd_sync #(.WIDTH(3), .STAGES(3), .RESET_VALUE/|mdio|MISO changes 66.7 to 110 ns after SCLK rises"
   "turnaround_high|rtl/infra/gmd_spi_slave.sv|s/^          spi_miso <= 1'b0;/          spi_miso <= 1'b1;/|registers|MISO reads 0 in the turnaround bits"
   "miso_driven_idle|rtl/top/gmd_top.sv|s/spi_miso_out : 1'bz;/spi_miso_out : 1'b0;/|registers|MISO released while CS_n is high"
   "stale_early|rtl/infra/gmd_regfile.sv|s/SNAPSHOT_TIMEOUT_CYCLES = 255;/SNAPSHOT_TIMEOUT_CYCLES = 127;/|registers|snapshot busy 5.5 us after the write while line 3 does not answer"
