@@ -20,7 +20,7 @@ verilator --binary --timing --timescale 1ps/1ps -j 3 -Wno-fatal -Wno-lint -Wno-s
 for kind in random consecutive; do
   python3 tb/unit/engine/fill.py keys "$build/$kind.keys" --count "$count" --kind "$kind" --seed 1 || exit 1
   echo "running the $kind fill of $count keys"
-  timeout 1800 "$build/short/sim" +sram_zero +test=fill +fill="$build/$kind.keys" \
+  timeout 1800 "$build/short/sim" +sram_zero +test=fill +fill="$build/$kind.keys" +limit_ms=200 \
     +dump="$build/$kind" > "$build/$kind.log" 2>&1 &
 done
 wait

@@ -19,6 +19,7 @@ CLUSTERS = [
     (0x3_0000, 32, 200),        # displacements 0 to 31 for the latency test (36 to 67)
     (0x4_0000, 4, 300),         # one home slot for re-probing keys (68 to 71)
     (0x4_0002, 4, 400),         # homes inside that cluster (72 to 75)
+    (0x3_0001, 1, 250),         # displacement 31 behind the latency cluster (76)
 ]
 
 

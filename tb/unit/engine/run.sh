@@ -100,7 +100,7 @@ simulate() {
     wait -n
   done
   echo "running $name"
-  timeout 900 "$build/$binary/sim" "$@" > "$build/$name.log" 2>&1 &
+  timeout 600 "$build/$binary/sim" "$@" > "$build/$name.log" 2>&1 &
 }
 simulate tags short +sram_zero +test=tags +dump="$build/tags"
 simulate full full +verilator+seed+1 +test=rules +quick +dump="$build/full"
@@ -108,17 +108,19 @@ simulate fill short +sram_zero +test=fill +fill="$build/fill.keys" +dump="$build
 simulate rules short +sram_zero +verilator+seed+2 +test=rules +dump="$build/rules"
 simulate forward short +sram_zero +test=forward +dump="$build/forward"
 simulate latency short +sram_zero +test=latency +dump="$build/latency"
+simulate refusal short +sram_zero +test=refusal +dump="$build/refusal"
 simulate phase short +sram_zero +quick +sram_phase=1000
+simulate offset short +sram_zero +test=latency +delay_offset=-1
 simulate fault fault +sram_zero +quick
 wait
 
 # Judge the short-sweep tests
 if have short; then
-  for run in rules fill latency forward tags; do
+  for run in rules fill latency forward refusal tags; do
     grep -E '^(phase|fill|tags|latency)' "$build/$run.log" | tail -4
     judge "$run" "$build/$run.log"
   done
-  for run in rules latency forward tags; do
+  for run in rules latency forward refusal tags; do
     model_compare "$run"
   done
   if python3 tb/unit/engine/fill.py check "$build/fill.keys" "$build/fill" > "$build/fill.check.log" 2>&1; then
@@ -127,6 +129,12 @@ if have short; then
   else
     grep -m 6 '^fill' "$build/fill.check.log"
     result fill/slots fail
+  fi
+  if grep -q '^check latency FAIL$' "$build/offset.log"; then
+    grep -m 1 '^FAIL latency' "$build/offset.log"
+    result "latency check catches a release delay one cycle off" pass
+  else
+    result "latency check catches a release delay one cycle off" fail
   fi
   if grep -q 'FAIL sram model' "$build/phase.log"; then
     result "pin timing check catches an SRAM clock 1 ns behind" pass

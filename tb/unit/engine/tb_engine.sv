@@ -13,10 +13,10 @@ module tb_engine;
   localparam int SRAM_PHASE = 6944;
   localparam int POOL_WORDS = POOL_DEPTH;
   localparam int TIMER_WORDS = TIMER_DEPTH;
-  localparam int KEY_COUNT = 76;
+  localparam int KEY_COUNT = 77;
 
-  // A record released behind the one before it may take this many cycles
-  // beyond its own SRAM beats
+  // A record of a PACE_BEHIND phase may leave this many cycles beyond the
+  // work ahead of it
   localparam int BEHIND_SLACK = 8;
 
   // Clocks and time
@@ -198,6 +198,7 @@ module tb_engine;
   int          pool_used = 0;
   int          accept_cycle [int];
   int          accept_probes [int];
+  int          accept_home [int];
   pace_t       accept_pace [int];
 
   int expect_out [LINES];
@@ -231,7 +232,7 @@ module tb_engine;
   int exact = 0;
   int late_output = 0;
   int late_behind = 0;
-  int late_behind_excess = 0;
+  int late_behind_excess = -(1 << 30);
   int late_stalled = 0;
   int late_stalled_max = 0;
   int last_unexcused_cycle = 0;
@@ -340,6 +341,7 @@ module tb_engine;
       end
     end
     accept_probes[record_id(r)] = displacement + 1;
+    accept_home[record_id(r)] = home;
 
     if (inst == null && free_slot < 0) begin
       accept_probes[record_id(r)] = PROBE_LIMIT;
@@ -466,10 +468,32 @@ module tb_engine;
       $display("FAIL latency at cycle %0d: %s", cycle, message);
   endfunction
 
-  // Latest release that a record of a PACE_BEHIND phase may have, if every
-  // operation ahead of it takes its probes and four more SRAM beats
-  int behind_finish = 0;
-  int behind_bound [int];
+  // Work of an operation: its probes and four more SRAM beats. One that
+  // probes a slot of an operation not yet released may issue only once that
+  // operation is decided, and then needs at most what a lone key needs, one
+  // release delay.
+  int accept_cost [int];
+  int release_cycle [int];
+  int recent_id [$];
+
+  function automatic bit outstanding(int id);
+    return !release_cycle.exists(id) && accept_cycle[id] + 8 * release_delay > cycle;
+  endfunction
+
+  function automatic int operation_cost(int id);
+    int probes = accept_probes[id];
+    int home = accept_home[id];
+    int span = 1 << SLOT_BITS;
+    while (recent_id.size() > 0 && !outstanding(recent_id[0]))
+      void'(recent_id.pop_front());
+    operation_cost = probes + 4;
+    foreach (recent_id[i])
+      if (outstanding(recent_id[i])
+          && ((home - accept_home[recent_id[i]] + span) % span < accept_probes[recent_id[i]]
+              || (accept_home[recent_id[i]] - home + span) % span < probes))
+        operation_cost = release_delay;
+    recent_id.push_back(id);
+  endfunction
 
   // Follow the design's transfers in acceptance order
   always @(posedge clk) begin
@@ -485,9 +509,7 @@ module tb_engine;
         accept_pace[id] = pace;
         log_op($sformatf("record %h", in_record));
         model_record(in_record);
-        behind_finish = (pace == PACE_BEHIND && behind_finish + accept_probes[id] + 4 > cycle + release_delay)
-                        ? behind_finish + accept_probes[id] + 4 : cycle + release_delay;
-        behind_bound[id] = behind_finish;
+        accept_cost[id] = operation_cost(id);
       end
     end
   end
@@ -518,14 +540,35 @@ module tb_engine;
       if (out_record.kind == KIND_GAP && notice_us.exists(out_record.instrument)
           && notice_us[out_record.instrument] < 0)
         notice_us[out_record.instrument] = int'(us_count);
-      if (out_record.kind == KIND_UPDATE && !out_record.flags[FLAG_DEFERRED])
+      if (out_record.kind == KIND_UPDATE && !out_record.flags[FLAG_DEFERRED]) begin
         check_latency(out_record);
+        release_cycle[record_id(out_record)] = cycle;
+      end
     end
 
     // An idle output with room in every queue leaves a late record no excuse
     if (!rst && !out_valid && free_level >= 9'(list_cap + 3))
       last_unexcused_cycle = cycle;
   end
+
+  // Latest release of a record in a PACE_BEHIND phase: its own work after the
+  // operation before it has finished. Records are sent one after another, so
+  // that operation carries the packet number before it. An operation that
+  // sends nothing (a refusal) finishes on the same rule.
+  function automatic int behind_bound(int id);
+    int first = id - 1;
+    int bound = 0;
+    while (first >= 0 && !release_cycle.exists(first))
+      first--;
+    if (first >= 0)
+      bound = release_cycle[first];
+    for (int k = first + 1; k <= id; k++)
+      if (bound + accept_cost[k] > accept_cycle[k] + release_delay)
+        bound += accept_cost[k];
+      else
+        bound = accept_cycle[k] + release_delay;
+    return bound;
+  endfunction
 
   // Released on arrival: exactly RELEASE_DELAY after acceptance, or later
   // only while the output is busy, behind slower operations or after a stall
@@ -544,7 +587,7 @@ module tb_engine;
     end else if (last_unexcused_cycle < due) begin
       late_output++;
     end else if (accept_pace[id] == PACE_BEHIND) begin
-      excess = cycle - behind_bound[id];
+      excess = cycle - behind_bound(id);
       if (excess > late_behind_excess) late_behind_excess = excess;
       late_behind++;
       if (excess > BEHIND_SLACK)
@@ -581,7 +624,7 @@ module tb_engine;
   int quiet = 0;
 
   always @(posedge clk)
-    if (rst || out_valid || sram_cmd_valid || count_out != 0 || count_dup != 0
+    if (rst || (in_valid && in_ready) || out_valid || sram_cmd_valid || count_out != 0 || count_dup != 0
         || count_refusal != 0 || count_discard != 0 || count_timer_expiry || count_list_cap
         || count_pool_full || count_shard_move)
       quiet <= 0;
@@ -1097,6 +1140,41 @@ module tb_engine;
     for (int i = 0; i < 16; i++)
       send(colliding[36 + 31], next_seq(colliding[36 + 31]));
     drain("latency: back to back, displacement 31");
+
+    // Two keys at displacement 31 back to back, the second from the next home
+    send(colliding[76], 32'd1, 1'b0, 0);
+    drain("latency: insert at displacement 31 from the next home");
+    for (int i = 0; i < 8; i++)
+      send(i % 2 == 0 ? colliding[36 + 31] : colliding[76],
+           next_seq(i % 2 == 0 ? colliding[36 + 31] : colliding[76]));
+    drain("latency: two keys at displacement 31 back to back");
+
+    // Bursts of seven keys found at home, each ending in a key at displacement 31
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 7; i++)
+        send(keys[56 + i], next_seq(keys[56 + i]));
+      send(colliding[36 + 31], next_seq(colliding[36 + 31]));
+    end
+    drain("latency: bursts of eight ending at displacement 31");
+  endtask
+
+  // A refused key and a follower of it, back to back, after a full cluster
+  task automatic refusal_test();
+    pace = PACE_BEHIND;
+    for (int i = 0; i < 33; i++)
+      send(colliding[i], 32'd10);
+    drain("refusal: cluster fill");
+    send(colliding[32], 32'd20);
+    drain("refusal: refused key alone");
+    send(colliding[32], 32'd21);
+    send(colliding[32], 32'd22);
+    drain("refusal: refused key and its follower");
+    pace = PACE_STRICT;
+    for (int i = 0; i < 4; i++) begin
+      send(keys[i], next_seq(keys[i]));
+      idle(release_delay + 40);
+    end
+    drain("refusal: spaced updates after the refusals");
   endtask
 
   // Operations that meet on one slot or one cluster while others are in flight
@@ -1147,7 +1225,9 @@ module tb_engine;
     send(home[2], next_seq(home[2]));
     drain("forward: re-probing key and its home slot");
 
-    // Inserts probing through a cluster whose keys are being updated
+    // Inserts probing through a cluster whose keys are being updated. Each
+    // waits for the decision on the slots it shares, so the engine falls behind.
+    pace = PACE_BEHIND;
     send(home[2], next_seq(home[2]));
     send(nested[0], 32'd1);
     send(nested[1], 32'd1);
@@ -1232,11 +1312,16 @@ module tb_engine;
 
   initial begin
     string test = "rules";
+    int offset;
     for (int i = 0; i < LINES; i++) begin
       expect_out[i] = 0; expect_dup[i] = 0; expect_refusal[i] = 0; expect_discard[i] = 0;
       seen_out[i] = 0; seen_dup[i] = 0; seen_refusal[i] = 0; seen_discard[i] = 0;
     end
     release_delay = dut.RELEASE_DELAY;
+
+    // Expect another delay on +delay_offset=N, to show that the check fails
+    if ($value$plusargs("delay_offset=%d", offset))
+      release_delay += offset;
     void'($value$plusargs("test=%s", test));
     $readmemh(KEY_FILE, colliding);
     for (int i = 0; i < 64; i++)
@@ -1266,6 +1351,7 @@ module tb_engine;
       "fill": fill_test();
       "latency": latency_test();
       "forward": forward_test();
+      "refusal": refusal_test();
       "tags": tags_test();
       default: fail($sformatf("unknown test %s", test));
     endcase
@@ -1303,8 +1389,14 @@ module tb_engine;
     end
     $display("latency of updates released on arrival: %0d to %0d cycles, release delay %0d",
              latency_min, latency_max, release_delay);
-    $display("latency: %0d exact, %0d late behind a busy output, %0d late behind slower operations (at most %0d cycles beyond their work), %0d late after stalls (at most %0d cycles)",
-             exact, late_output, late_behind, late_behind_excess, late_stalled, late_stalled_max);
+    $display("latency: %0d exact, %0d late behind a busy output, %0d late behind slower operations, %0d late after stalls (at most %0d cycles)",
+             exact, late_output, late_behind, late_stalled, late_stalled_max);
+    if (late_behind > 0 && late_behind_excess > 0)
+      $display("latency: the latest record behind slower operations left %0d cycles after its bound",
+               late_behind_excess);
+    else if (late_behind > 0)
+      $display("latency: every record behind slower operations left at least %0d cycles before its bound",
+               -late_behind_excess);
     $display("%0d checks, %0d outputs, %0d failures, %0d latency failures", checks, outputs_seen,
              failures, latency_failures);
     $display("check records %s", failures == 0 ? "PASS" : "FAIL");
@@ -1312,11 +1404,12 @@ module tb_engine;
     $finish;
   endtask
 
-  // Stop a run that hangs
+  // Stop a run that hangs, after 60 ms of simulated time unless +limit_ms=N
   initial begin
-    longint limit_ps = 64'd200_000_000_000;
-    #(limit_ps);
-    $display("FAIL: time-out");
+    longint limit_ms = 60;
+    void'($value$plusargs("limit_ms=%d", limit_ms));
+    #(limit_ms * 64'd1_000_000_000);
+    $display("FAIL: time-out after %0d ms", limit_ms);
     $display("check records FAIL");
     $finish;
   end
