@@ -1,7 +1,6 @@
 # Engine-level reference
 
 import sys
-from collections import deque
 
 from . import formats, reference, session
 from .formats import LINES, SHARDS, MASK32
@@ -12,16 +11,11 @@ COUNTERS = ([f"{name}_{line}" for name in ("MESSAGES_OUT", "DUPLICATES", "REFUSA
 
 
 class EngineReference:
-    """The model's engine rules, fed one operation at a time in acceptance order.
-
-    A timer entry carries all 32 bits of E here. The model keeps a 13-bit tag, so an
-    expiry whose full tag is stale is dropped before the model sees it.
-    """
+    """The model's engine rules, fed one operation at a time in acceptance order."""
 
     def __init__(self):
         meta = {"name": "engine", "duration_ns": 0}
         self.model = reference.Model(session.Session(meta=meta))
-        self.full_tags = deque()
         self.op_times = {}
         self.errors = []
 
@@ -38,16 +32,9 @@ class EngineReference:
         """Time of the operation that sends each output."""
         return [self.op_times[output.op] for output in self.model.prediction.shards[shard]]
 
-    def _note_pushes(self, before):
-        timers = self.model.timers
-        for _, key, _ in list(timers)[before:]:
-            self.full_tags.append(self.model.instruments[key].expected)
-
     def record(self, time_ns, record):
-        before = len(self.model.timers)
         self.model.engine_message(time_ns, record, None)
         self.op_times[self.model.ops] = time_ns
-        self._note_pushes(before)
 
     def expiry(self, time_ns, slot):
         if not self.model.timers:
@@ -58,14 +45,11 @@ class EngineReference:
         if instrument.slot != slot:
             self.errors.append(f"expiry of slot {slot} at {time_ns:.0f} ns, model's next "
                                f"timer is slot {instrument.slot}")
-        full_tag = self.full_tags.popleft()
-        if instrument.expected != full_tag:
-            self.model.timers.popleft()
-            return
-        before = len(self.model.timers) - 1
+        # A stale entry is dropped without an operation number of its own
+        before = self.model.ops
         self.model.expire(time_ns)
-        self.op_times[self.model.ops] = time_ns
-        self._note_pushes(before)
+        if self.model.ops != before:
+            self.op_times[self.model.ops] = time_ns
 
     def shard_write(self, index, data):
         self.model.config.shard_table[index] = data & 3
