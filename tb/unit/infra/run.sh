@@ -67,6 +67,8 @@ for bench in tb_ecp5_models tb_timebase tb_host; do
   tally "$bench" "$BUILD/$bench.out"
 done
 
+bash tb/unit/infra/time_snapshot.sh "$BUILD" > "$BUILD/time_snapshot.out" 2>&1; grep -E '^(FAIL|pass|tb_time_snapshot:)' "$BUILD/time_snapshot.out"; tally tb_time_snapshot "$BUILD/time_snapshot.out"
+
 # Run every testbench again in Icarus, four-state
 for bench in tb_ecp5_models tb_timebase tb_host; do
   echo "$bench (icarus): building"

@@ -60,5 +60,7 @@ for config in $configs; do
   seed=$((seed + 1))
 done
 
+bash tb/unit/output/tx_flush.sh "$build" && passed=$((passed + 1)) || failed=$((failed + 1))
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
