@@ -1,50 +1,59 @@
 # Murphi models of the state engine
 
-Two rumur models check the instrument state engine before its RTL. The
-protocol model (`model/murphi/protocol.m`) follows one instrument through the
-table of *Processing rules*, *Instrument state engine*, with records arriving
-on the A and B lines of one venue in any order, with loss and late marking.
-The pipeline model (`model/murphi/pipeline.m`) runs the engine pipeline one
-state_clk cycle per step, with the SRAM read latency, the in-flight table,
-probing, the pool and the gap-timer expiries.
+Two rumur models check the instrument state engine. The protocol model
+(`model/murphi/protocol.m`) follows one instrument through the table of
+*Processing rules*, *Instrument state engine*, with records arriving on the
+A and B lines of one venue in any order, with loss and late marking. The
+pipeline model (`model/murphi/pipeline.m`) runs the engine pipeline of the
+specification, section State engine, one state_clk cycle per step: the ring
+of operations, the issue reads, the scan, the stream, the table of recent
+decisions, the write-back with bus priority, the pool and the gap-timer
+expiries.
 
 ## Running the models
 
-You run both with `make model`. Each model is translated by rumur, compiled
-with `gcc -std=c11 -O2 -mcx16` and run under a 300 s limit by
-`model/murphi/check.sh`, which writes one line per model to
-`model/murphi/RESULTS`. A model is PASSED only when the verifier explores the
-whole state space and prints `No error found`. A missing tool, a rejected
-model, a compile error, a time-out or a log without a state count gives
-FAILED. The verifier logs and any counterexample trace are placed in
+You run both with `make model`, which installs the rumur Debian package
+first if it is missing. Each model is translated by rumur with 3 verifier
+threads, compiled with `gcc -std=c11 -O2 -mcx16` and run under a 300 s
+limit by `model/murphi/check.sh`, which writes one line per model to
+`model/murphi/RESULTS`. A model is PASSED only when the verifier explores
+the whole state space and prints `No error found`. A missing tool, a
+rejected model, a compile error, a time-out or a log without a state count
+gives FAILED. The verifier logs and any counterexample trace are placed in
 `build/model/`.
 
-`make model-planted` runs `model/murphi/plant.py`, which applies each planted
-bug and each reachability cover to a copy of a model under
+`make model-planted` runs `model/murphi/plant.py`, which applies each
+planted bug and each reachability cover to a copy of a model under
 `build/model/planted/`, runs it, and checks the verdict and the message. It
-ends with the line `N passed, N failed`.
+ends with the line `N passed, N failed`. You can run single entries with
+`python3 model/murphi/plant.py model/murphi DIR NAME...`.
 
-Tools: rumur v2025.02.02-1 (Debian package), gcc 12.4.0, 15 verifier
-threads.
+Tools: rumur v2025.02.02-1 (Debian package), gcc 12.4.0.
 
 ## Results
 
 | Model | Size | States | Time (s) | Result |
 |---|---|---|---|---|
-| pipeline | 3 keys, 3 slots, 5 messages, 4 in-flight entries, latency 6 | 1,701,694 | 41.2 | PASSED |
-| protocol | 1 instrument, updates 1 to 5, LIST_CAP 3, pool of 2, timer queue of 2 | 1,746,496 | 21.2 | PASSED |
+| pipeline | 5 keys, 5 slots, probe limit 4, ring of 4, 3 recent decisions, 4 messages, latency 2 | 566,513 | 54.4 | PASSED |
+| protocol | 1 instrument, updates 1 to 5, LIST_CAP 3, pool of 2, timer queue of 2 | 1,746,496 | 34.9 | PASSED |
 
 ```
-model: pipeline PASSED 1701694 41.2
-model: protocol PASSED 1746496 21.2
+# Written by model/murphi/check.sh: model, verdict, states, seconds
+pipeline PASSED 566513 54.4
+protocol PASSED 1746496 34.9
 ```
 
-The times were taken on a shared machine with a load average near 22. An
-earlier run of the same models at a load average near 37 took 72.1 s and
-29.2 s. Most
-of each run is spent proving the liveness property after the state space
-has been explored. With six updates the protocol model has 21,454,898
-states and took 297 s, so five is the size that stays inside the limit.
+These come from `make model` on the models of commit 2da0d1b, with a load
+average near 20 on the shared machine. The pipeline run spent 30 s on the
+state space and the rest on the liveness property. With six updates the
+protocol model had 21,454,898 states and took 297 s with 15 verifier
+threads, so it keeps five. The earlier pipeline model, which followed an
+in-flight table with a stall on undecided entries, is replaced.
+
+| Pipeline model | States | Time (s) | Verifier threads |
+|---|---|---|---|
+| in-flight table, 3 keys, 5 messages (before) | 1,701,694 | 41.2 | 15 |
+| ring and recent decisions, 5 keys, 4 messages (now) | 566,513 | 54.4 | 3 |
 
 ## Protocol model
 
@@ -78,31 +87,87 @@ arrival order above.
 
 ## Pipeline model
 
-Keys 1 and 2 hash to slot 0 and key 3 to slot 1, so the second of keys 1
-and 2 probes into the home slot of key 3 and can end in slot 2. The merger
-offers five records of any key and kind (in order, ahead, below E). Expiry
-operations come from a one-entry timer queue whose deadline can pass at any
-cycle. A read command is one bus cycle, a write is two beats, and writes
-take the bus first. A pool operation holds the decision stage and the issue
-for 2 cycles. The shard queue can lack room at any cycle, which holds the
-decision stage. Read data that arrive while the decision stage is held stay
-in the in-flight entry.
+Keys 1 to 3 hash to slot 0, in a table of 5 slots with wrap-around and a
+probe limit of 4. Key 4 is already in slot 1 and key 5 in slot 3 when the
+model starts, so a scan from slot 0 can pass all four probe slots and be
+refused while slot 4 is free, and keys 1 to 3 race for slots 0 and 2. The
+merger offers 4 messages on keys 1 to 4. The ring holds 4 operations, the
+table of recent decisions 3, and a new message is a follower when its key
+is in the ring or in the 2 newest recent decisions. Read data return 2
+cycles after the command, enough for a stream read to be issued past the
+end of a scan and for writes to land between the beat reads of one slot
+(see the covers below). A pool command takes 2 cycles, the least that
+holds the next decision for a cycle.
+
+A slot holds its owner and the pending count (0 to 2) in beat 0 and the
+expected sequence in beat 1. A message is compared with E only at its
+decision, so the model chooses its kind there (s = E, s > E or s < E).
+An in-order update releases the whole pending list, and a declared gap
+moves E past it.
+
+| Step | In the model |
+|---|---|
+| acceptance | one operation a cycle enters the ring, an expiry or a message, either first when both wait |
+| issue | the oldest entry not yet issued reads beat 0 and beat 1 of its home slot and then of the next slot, four bus commands (an expiry reads its own slot only). Reads are never stopped for a decision |
+| scan | a returned beat 0 is checked in probe order and used by a decision from the next cycle. Probes 0 and 1 come from the issue |
+| stream | one entry at a time, the oldest that asks, reads beat 0 of one probe a cycle from probe 2 until its scan ends or probe 3 is read, then beat 1 of a slot found past probe 1 |
+| reads past the end | a beat 0 that returns after its scan has ended is dropped |
+| decide | the oldest undecided entry, once its issue reads are sent, its scan has ended and its beats are in (a follower at once). The shard queue can lack room in any cycle, which holds the decision, and a pool command holds the next decision until it ends |
+| recent decisions | every decision but a refusal and a return to the stream is added. A message takes the newest entry for its key, an expiry the newest for its slot. An empty slot that the table shows taken sends the scan back to the stream from the next probe, with a new generation, or refuses it at probe 3. A follower without an entry for its key streams from probe 0 |
+| write | the oldest decided entry writes both beats, first on the bus. The write of a pool operation waits for the pool. Entries leave the ring from its head once their write is issued |
+| timers | a one-entry queue, pushed when a list becomes non-empty, with a deadline that can pass in any cycle. A push to the full queue declares the gap at once |
+
+The checks compare every decision with a ghost copy of the table that is
+updated at each decision, in acceptance order.
 
 | Check | How |
 |---|---|
-| slot ownership | at most one undecided operation per slot, at every step |
-| data | at its decision, each operation must see exactly the slot state of a shadow updated in decision order |
-| order | no operation is decided while an older one on the same slot is undecided |
-| pool | at most one pool operation at a time |
-| placement | a key holds at most one slot, and the SRAM equals the shadow when the table is empty |
-| no deadlock | from every state, a state with an empty table, no offer, no timer and an idle pool is reachable |
+| slot ownership | an insert into a slot that the ghost shows taken, or of a key that the ghost already holds, is an error. In both the ghost and the SRAM a key holds at most one slot |
+| newest content | the content a decision uses, after the recent-decisions lookup, must equal the ghost's slot, and every slot its scan passed must hold another key in the ghost |
+| acceptance order | only the oldest undecided entry is decided and writes go in ring order (both checked). After the last pending write of a slot, and whenever the ring is empty, the SRAM equals the ghost |
+| refusal | a key is refused only if the ghost shows all 4 of its probe slots held by other keys |
+| no deadlock | a cycle in which the shard queue has room, the ring is not empty and nothing moves is an error |
+| drains | from every state, a state with an empty ring, no offer, no timer and an idle pool is reachable (liveness) |
 
-The model leaves out the split of a slot into its tag and sequence beats
-(one read command stands for both, which brings operations closer together
-and so makes collisions more likely), the quotient compare (keys are
-compared whole), refusals (3 keys never fill 3 slots), ECC, shard moves and
-record content. The expected sequence stands for the whole slot content
-that an operation changes.
+The model leaves out the hash stages (the follower compare and the entry
+into the ring happen in the acceptance cycle), the stream pick and the
+readiness that the RTL takes a cycle ahead from flip-flops, the table
+sweep, the quotient compare (keys are compared whole), uncorrectable
+beats and lost slots, LIST_CAP, a full pool, counters, shard moves, record
+content and the 13-bit timer tag (tags hold the whole E). It drops the
+reads of an entry that leaves the ring, which assumes that every read
+return is tagged with its entry and generation, so that a reused ring
+entry never takes a return meant for the operation before it.
+
+## Pipeline result
+
+The model passes with 3 recent decisions for a ring of 4. With 2 it fails.
+The shortest counterexample (single-threaded search, 216,424 states) has
+four messages: a gap on key 4, the update of key 4 that fills it (a
+follower), an insert of key 1 and a follower on key 1. The gap pushes a
+timer, and its expiry enters the ring and reads slot 1 before the fill is
+written. The two decisions on key 1 then push both decisions on key 4 out
+of a table of 2, so the expiry takes its read as current and would declare
+a gap that is already filled:
+
+```
+decision saw stale slot content
+```
+
+Between the read of an operation and its own decision there are at most
+as many decisions as the other entries of the ring, so a table of one
+entry fewer than the ring is enough, and one entry fewer than that is not.
+The design's table of 8 for a ring of 8 keeps one entry spare. This was
+checked for a ring of 4 only.
+
+Without follower marking the model still passes (876,377 states), because
+an operation on the same key finds the decision ahead of it by key in the
+table. Follower marking saves SRAM reads and is not needed for
+correctness at this size. A variant in which an entry leaves the ring as
+soon as it is done, ahead of older entries, also passed on the first
+version of this model (972,226 states). The model's writes wait at most a
+few cycles, so this does not show that such freeing is safe in the
+design, and the model keeps freeing from the head.
 
 ## Finding: late copy of a pending update
 
@@ -129,31 +194,24 @@ model has this order and passes. `tests/cases/murphi-late-copy-of-pending.txt`
 replays the same situation at the engine input, with update 3 pending
 behind a lost 2 and a late copy of 3 after 4 has been taken.
 
-## Pipeline result
-
-The pipeline model finds no violation of the pipeline rules as written.
-With forwarding from a decided entry removed it still passes (1,517,490
-states in 42 s). Because writes take the bus first, a decided entry has
-issued its last write beat before any later read can issue, so forwarding only saves
-the two write cycles. It also follows that a slot never has two decided
-entries, and the model checks this as an invariant. This holds only if the
-SRAM PHY keeps command order, so that a read issued after the last beat of
-a write to the same address returns the written data.
-
 ## Decisions
 
-These points are open in the rules, and the models take them as follows.
+These points are open in the rules or the pipeline description, and the
+models take them as follows.
 
 | Point | Decision in the models |
 |---|---|
 | row order for a late copy of a pending update | `s > E, s already pending` before the LATE rows (above) |
 | last gap after an insert | a LATE insert sets the last gap to `(s, 1)`, like `LATE, s = E`, so its copy counts as a gap discard. Any other insert sets the length to 0 |
-| operations that change nothing | a duplicate, a stale expiry and a probe that passes a slot free their entry at the decision without a write |
-| probe to the next slot | the operation leaves the entry of the passed slot, and issues again at the next slot before new work, as the youngest entry |
-| read data during a stall | data that arrive while a pool operation or a full shard queue holds the decision stage stay in their in-flight entry |
-| in-flight compare timing | the issue stage compares with the table as registered at the start of the cycle |
-| entry lifetime | an entry is freed when its last write beat is issued |
-| expiry against a waiting message | either may issue first, and the model checks both |
+| expiry against a waiting message | either may enter the ring first, and the model checks both |
+| follower compare | against every message in the ring, decided ones included, and the 2 newest recent decisions |
+| decisions that write nothing | a duplicate and a stale expiry add an entry to the table of recent decisions and leave the ring without a write when they reach its head |
+| returned data | a returned beat is scanned at the end of its cycle, and a decision can use it from the next cycle |
+| issue reads | all of them are sent even when the scan has already ended, and the decision waits until they are |
+| restarted scan | every read of the earlier scan still in flight is dropped, the one returning in the same cycle included |
+| follower sent back to probe 0 | it reads beat 1 of the slot it finds through the stream, probe 0 included |
+| pool | one pool command at a time. It holds the next decision until it ends, reads go on, and the operation's write waits for its end |
+| freeing ring entries | from the head of the ring only |
 
 The 13-bit timer tag is not modeled. With GAP_TIMEOUT_US at its maximum of
 500,000, a stale entry can meet a new gap whose E has the same 13 low bits
@@ -165,39 +223,76 @@ compare.
 ## Planted bugs and covers
 
 Each planted bug is one edit to a copy of a model. Every bug below is
-caught, and the forwarding row passes as explained above. The verifier is
+caught, and the follower row passes as explained above. The verifier is
 multithreaded and stops at the first error, so the state count at a failure
-changes a little from run to run.
+changes from run to run, and a stale read can show as either of the two
+messages.
 
 | Bug | Model | Expected | Result |
 |---|---|---|---|
-| no stall on an undecided entry | pipeline | FAILED | slot ownership violated after 72 states |
-| forwarding returns the SRAM word | pipeline | FAILED | stale slot state after 1,847 states |
-| expiry issued without the in-flight compare | pipeline | FAILED | slot ownership violated after 122,577 states |
-| forwarding removed | pipeline | PASSED | 1,517,490 states, no error |
-| LATE rows before `s already pending` | protocol | FAILED | gap discard of a pending copy after 5,265 states |
+| table of recent decisions one entry short (2) | pipeline | FAILED | two keys in one slot after 151,973 states |
+| messages skip the lookup by key | pipeline | FAILED | stale slot content after 114,993 states |
+| expiries skip the lookup by slot | pipeline | FAILED | stale slot content after 31,862 states |
+| empty slot taken since the read not sent back to the stream | pipeline | FAILED | two keys in one slot after 380 states |
+| follower marking removed, in the ring and in the table | pipeline | PASSED | 876,377 states, no error |
+| LATE rows before `s already pending` | protocol | FAILED | gap discard of a pending copy after 2,074 states |
 | no timer push when E changes | protocol | FAILED | liveness violated after 1,712,168 states |
-| no pending run after a late notice | protocol | FAILED | pending update below E after 676 states |
+| no pending run after a late notice | protocol | FAILED | pending update below E after 122 states |
 
-The covers turn each row or hazard into an error and expect the model to
-reach it. They are the rows of the protocol table (merger copy, late
-insert, in the last gap, duplicate, pending copy, LATE at E, LATE ahead,
-pool full, list cap, full timer queue, timer expiry and stale expiry) and,
-in the pipeline, forwarding, a probe to the next slot, a declaring and a
-stale expiry, a full timer queue, a full in-flight table, data held during
-a pool operation and during a full shard queue, and a key placed in slot 2.
-The last run of `make model-planted` took 3 min and ended with
-`28 passed, 0 failed`.
+The first two rows are bugs of the forwarding path. The covers turn each
+row or hazard into an error and expect the model to reach it. In the
+pipeline they are a follower, a follower marked from the table alone, a
+follower of a refused key and one whose entry has left the table (both
+sent back to probe 0), a scan sent back to the stream, the reads it drops,
+a refusal, a stream read dropped past the end of a scan, a recent decision
+newer than the data read (by key and by slot), a write between the two
+beat reads of a slot, a declaring and a stale expiry, a full timer queue, a
+full ring, an issue read while the pool is busy, a decision waiting for the
+pool, a decision held for shard room and a key placed at its third probe. The protocol covers are the rows of its
+table (merger copy, late insert, in the last gap, duplicate, pending copy,
+LATE at E, LATE ahead, pool full, list cap, full timer queue, timer expiry
+and stale expiry). `make model-planted` on commit 2da0d1b took 8 min 10 s
+with a load average near 20 and ended with `39 passed, 0 failed`.
 
 ## What failed or was not checked
 
 The first protocol run with the rows as written failed as described above.
 The protocol model first lost each copy by its own rule. It passed with
 12,942,154 states in 142 s in one run and 207 s in a later one on the
-shared machine, too close to the 300 s limit. The single rule that stops the lines gives
-the same reachable engine states and cut the run to the figures above.
-A cover run with a timer queue of 2 in both models showed that five updates
-never fill it, so the pipeline model now uses one entry and the protocol
-model lets every push find the shared queue full. Refusals, shard moves,
-ECC, the beat split of a slot and the 13-bit tag compare are outside both
-models and must be covered by the engine testbench.
+shared machine, too close to the 300 s limit. The single rule that stops
+the lines gives the same reachable engine states and cut the run to the
+figures above.
+
+The first version of the new pipeline model offered the shard-room and
+kind choices only when a decision was ready at the start of a cycle, but
+scanned the returned data before the decision. A decision that became
+ready within the cycle could then never be held or take another kind, and
+the model had only 329,077 states. Returned data are now scanned after the
+decision, so the guard sees exactly the decisions of the cycle. A version
+with five messages from an empty table had 3,959,711 states and took 501 s,
+over the limit, so the model uses four messages and starts with keys
+already in the table.
+
+The pipeline description was then refined (the issue reads two slots, a
+scan sent back to the stream takes a new generation, followers are also
+marked from the table, and a pool command holds only the decision), and
+the model followed it. Its first run stopped with
+`pipeline stuck with operations in the ring`. The read returning in the
+cycle of a restart had already left the read pipeline, so the new
+generation did not drop it, and it was taken as probe 1 of the new scan.
+The stream never started, because the scan was then one probe ahead of
+its reads. The model now drops that return as well. The RTL must do the
+same, comparing the generation of every return with the operation's
+generation after the decision of that cycle.
+
+rumur's default deadlock check reports the drained end state, where the
+clock no longer changes anything, so `check.sh` asks for the `stuck` check
+and the pipeline model checks for a stuck cycle itself.
+
+Not checked: the design's sizes (a ring of 8, 8 recent decisions, 32
+probes, SRAM latency 6), the rule that a table one entry smaller than the
+ring is enough for rings other than 4, freeing ring entries out of order,
+the read tags that the model assumes, the 13-bit tag compare, refusal
+counting, shard moves and ECC. These must be covered by the engine
+testbench. The counterexample of the short table above is not yet an
+engine testbench case.
