@@ -55,6 +55,29 @@ PLANTS = [
         "",
     ),
     (
+        "refuse-early",
+        "pipeline",
+        [("  elsif read.probe + 1 = LIMIT then\n", "  elsif read.probe + 3 = LIMIT then\n")],
+        "FAILED",
+        "key refused with a free or own slot in reach",
+    ),
+    (
+        "stream-never-granted",
+        "pipeline",
+        [("function asks_stream (i : index_t) : boolean;\nbegin\n",
+          "function asks_stream (i : index_t) : boolean;\nbegin\n  return false;\n")],
+        "FAILED",
+        "pipeline stuck with operations in the ring",
+    ),
+    (
+        "expiry-never-accepted",
+        "pipeline",
+        [("      if timer_due & (prefer_expiry | !offer_valid) then\n",
+          "      if false & timer_due & (prefer_expiry | !offer_valid) then\n")],
+        "FAILED",
+        "liveness property",
+    ),
+    (
         "late-before-pending",
         "protocol",
         [("  elsif s > expected & held[s] then\n    count_duplicate(line);\n\n"
