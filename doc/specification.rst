@@ -1234,9 +1234,9 @@ checked with rumur at the smallest size at which requests collide, and
 
 Both models pass, the protocol model with erratum E10 applied, and
 ``make model`` writes their state counts and run times to
-``model/murphi/RESULTS``. The pipeline model fails with 2 recent decisions
-for its ring of 4, so a table one entry smaller than the ring is enough
-there and one entry smaller than that is not. The design's 8 for a ring of
+``model/murphi/RESULTS``. The pipeline model passes with 3 recent
+decisions for its ring of 4 and fails with 2, so a table one entry smaller
+than the ring is enough there and one entry smaller than that is not. The design's 8 for a ring of
 8 keeps one entry spare. The model also passes without follower marking,
 because the lookup by key finds the decision ahead on the same key, so
 followers save SRAM reads but are not needed for correctness at this size.
