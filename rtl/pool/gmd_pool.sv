@@ -222,6 +222,11 @@ module gmd_pool
   logic [GROUPS:0]       word_corrected;
   logic [GROUPS:0]       word_uncorrectable;
 
+  // Count the link group alone when a word is taken from the free list. Its
+  // record groups still hold the record released from it, and an error
+  // there was counted when that record was read.
+  logic [GROUPS:0]       word_checked;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       word_valid <= 1'b0;
@@ -229,13 +234,15 @@ module gmd_pool
       count_ecc_uncorrectable <= 1'b0;
     end else begin
       word_valid <= syndrome_valid;
-      count_ecc_corrected <= word_valid && (word_corrected != '0) && (word_uncorrectable == '0);
-      count_ecc_uncorrectable <= word_valid && (word_uncorrectable != '0);
+      count_ecc_corrected <= word_valid && (word_corrected & word_checked) != '0
+                             && (word_uncorrectable & word_checked) == '0;
+      count_ecc_uncorrectable <= word_valid && (word_uncorrectable & word_checked) != '0;
     end
     word_tag <= syndrome_tag;
     word <= {stored_record ^ flip_record, stored_next ^ flip_next};
     word_corrected <= group_corrected;
     word_uncorrectable <= group_uncorrectable;
+    word_checked <= (syndrome_tag == TAG_FREE) ? (GROUPS + 1)'(1 << GROUPS) : '1;
   end
 
   // Free words

@@ -5,7 +5,8 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 # GMD_RTL points the tests at another copy of the RTL tree
 rtl_root=${GMD_RTL:-$root/rtl}
-build="$root/build/unit/pool"
+# POOL_BUILD moves the build folder, so a copy can run beside CI
+build=${POOL_BUILD:-$root/build/unit/pool}
 mkdir -p "$build"
 
 passed=0

@@ -297,6 +297,8 @@ module tb_pool;
     $display("  %s: corrected %0d, uncorrectable %0d", what, corrected_seen, uncorrectable_seen);
   endtask
 
+  logic [POOL_INDEX_BITS-1:0] flipped_index;
+
   initial begin
     for (int list = 0; list < LISTS; list++) begin
       // Start some lists just below the wrap of the sequence space
@@ -381,6 +383,27 @@ module tb_pool;
     check_counts("double bit", 3, 1);
     flip_record_bit(list_head[1], 3);
     flip_record_bit(list_head[1], 40);
+
+    drain_all();
+
+    // A freed word keeps its record, so a stored error is seen again when an
+    // insert takes the word from the free list
+    insert(1, expected[1] + 1);
+    flipped_index = list_head[1];
+    flip_record_bit(flipped_index, 100);
+    fill(1);
+    check_counts("single bit in a released record", 4, 1);
+    if (!dut.linked_free || dut.free_head != flipped_index)
+      fail($sformatf("word %0d is not at the head of the free list", flipped_index));
+    insert(2, expected[2] + 1);
+    check_counts("record of a word taken from the free list", 4, 1);
+
+    insert(1, expected[1] + 1);
+    flipped_index = list_head[1];
+    fill(1);
+    flip_link_bit(flipped_index, 9);
+    insert(3, expected[3] + 1);
+    check_counts("next index of a word taken from the free list", 5, 1);
 
     drain_all();
 
