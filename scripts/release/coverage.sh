@@ -24,6 +24,12 @@ for tool in verilator verilator_coverage python3; do
 done
 failures=()
 
+# Note the RTL, because data from two versions of a file cannot be merged
+rtl_digest() {
+  find rtl -name '*.sv' | sort | xargs cat | sha256sum
+}
+rtl_before=$(rtl_digest)
+
 # Start from empty data, so that no file from an earlier run is merged
 rm -rf "$data" "$logs" "$out/bin" "$out/tree"
 mkdir -p "$data" "$logs" "$out/bin"
@@ -134,6 +140,11 @@ if [[ " $parts " == *" host "* ]]; then
   status=$?
   echo "coverage: host: $(tail -n 1 "$logs/host.log") (exit $status, $((SECONDS - started)) s)"
   [ "$status" -eq 0 ] || failures+=("host")
+fi
+
+if [ "$(rtl_digest)" != "$rtl_before" ]; then
+  echo "coverage: FAIL rtl/ changed during the measurement, so its line numbers do not match across runs"
+  failures+=("rtl changed")
 fi
 
 # Check every part left data, and set aside the planted-fault runs
