@@ -60,6 +60,11 @@ occupied bin):
 The same histogram for `rates_sustained` holds 2,202, 31,522 and 8,579
 updates in those bins, and for `rates_burst` 421, 2,634 and 1,134.
 
+A repeat on an export of commit a709c77 (engine of commit ce2ad73) gave the
+same figures with the waits taken out in every row, with 2,703, 60,204 and
+20,159 updates in the three bins of `rates_full`. Its `rates_full` hold-left-in
+maximum was 39,038 ns, and 1,875 updates met an idle transmit MAC.
+
 The engine of commit 5222878 gave 1,198 to 692,814 ns on `rates_full`, with a
 band about 190 ns wide for each further probe and deferred records 620 ns
 below the rest, under the earlier definition of the pending wait.
@@ -74,7 +79,8 @@ below the rest, under the earlier definition of the pending wait.
    fill's acceptance, the last 328 cycles after it, and the difference is
    counted as output queueing.
 3. The engine wrote 549 updates released on arrival (0.7%) later than 102
-   cycles after acceptance, the latest 820 cycles (9.1 us) after it. The
+   cycles after acceptance, the latest 820 cycles (9.1 us) after it (548 in
+   the repeat on commit a709c77). The
    probe counts 5,788 cycles in which the act step waited for shard-queue
    room. The specification's definition takes any such delay out as output
    queueing, so it is absent from the figures above and shows only in the

@@ -51,6 +51,13 @@ heartbeat after 20 us of silence until the last fill has passed.
 | Compare with the model | 83,066 records, 0 differences | 42,303 records, 0 differences | 4,189 records, 0 differences |
 | Invariants | pass | pass | pass |
 
+A repeat on an export of commit a709c77, which adds the registered follower
+compare of commit ce2ad73 to the engine, gave the same figures for
+`rates_burst` and `rates_sustained`. On `rates_full` it gave the same rate,
+decision cycles, peaks and drain, with the merger held on 86.52% of the
+offered cycles, 5,761 cycles of waiting for shard-queue room and 44,898 extra
+probe reads.
+
 The engine of commit 5222878 reached 7.36 M records/s on `rates_full` and
 filled every reorder buffer by 6 ms (run on commit b3e7e68).
 
