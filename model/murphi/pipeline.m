@@ -1,5 +1,8 @@
 -- State engine pipeline
 
+-- The design has a ring of 8, 8 recent decisions (followers from the 4
+-- newest), 32 probes and a read latency of 6. These are the smallest sizes
+-- at which the same hazards occur.
 const
   RING : 4;
   DEPTH : 3;

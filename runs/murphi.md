@@ -230,29 +230,36 @@ messages.
 
 | Bug | Model | Expected | Result |
 |---|---|---|---|
-| table of recent decisions one entry short (2) | pipeline | FAILED | two keys in one slot after 151,973 states |
-| messages skip the lookup by key | pipeline | FAILED | stale slot content after 114,993 states |
-| expiries skip the lookup by slot | pipeline | FAILED | stale slot content after 31,862 states |
-| empty slot taken since the read not sent back to the stream | pipeline | FAILED | two keys in one slot after 380 states |
+| table of recent decisions one entry short (2) | pipeline | FAILED | stale slot content after 49,944 states |
+| messages skip the lookup by key | pipeline | FAILED | stale slot content after 14,594 states |
+| expiries skip the lookup by slot | pipeline | FAILED | stale slot content after 18,094 states |
+| empty slot taken since the read not sent back to the stream | pipeline | FAILED | two keys in one slot after 8,724 states |
 | follower marking removed, in the ring and in the table | pipeline | PASSED | 876,377 states, no error |
-| LATE rows before `s already pending` | protocol | FAILED | gap discard of a pending copy after 2,074 states |
+| refusal at probe 1 | pipeline | FAILED | refused with a free slot in reach after 1,391 states |
+| the stream never granted | pipeline | FAILED | pipeline stuck after 46,467 states |
+| an expiry never enters the ring | pipeline | FAILED | liveness violated after 202,838 states |
+| LATE rows before `s already pending` | protocol | FAILED | gap discard of a pending copy after 5,443 states |
 | no timer push when E changes | protocol | FAILED | liveness violated after 1,712,168 states |
-| no pending run after a late notice | protocol | FAILED | pending update below E after 122 states |
+| no pending run after a late notice | protocol | FAILED | pending update below E after 149 states |
 
-The first two rows are bugs of the forwarding path. The covers turn each
-row or hazard into an error and expect the model to reach it. In the
-pipeline they are a follower, a follower marked from the table alone, a
-follower of a refused key and one whose entry has left the table (both
-sent back to probe 0), a scan sent back to the stream, the reads it drops,
-a refusal, a stream read dropped past the end of a scan, a recent decision
-newer than the data read (by key and by slot), a write between the two
-beat reads of a slot, a declaring and a stale expiry, a full timer queue, a
-full ring, an issue read while the pool is busy, a decision waiting for the
-pool, a decision held for shard room and a key placed at its third probe. The protocol covers are the rows of its
-table (merger copy, late insert, in the last gap, duplicate, pending copy,
-LATE at E, LATE ahead, pool full, list cap, full timer queue, timer expiry
-and stale expiry). `make model-planted` on commit 2da0d1b took 8 min 10 s
-with a load average near 20 and ended with `39 passed, 0 failed`.
+The first two rows are bugs of the forwarding path, and the last three
+pipeline rows show that the refusal, stuck and drain checks can fail.
+
+The covers turn each row or hazard into an error and expect the model to
+reach it. In the pipeline they are a follower, a follower marked from the
+table alone, a follower of a refused key and one whose entry has left the
+table (both sent back to probe 0), a scan sent back to the stream, the
+reads it drops, a refusal, a stream read dropped past the end of a scan, a
+recent decision newer than the data read (by key and by slot), a write
+between the two beat reads of a slot, a declaring and a stale expiry, a
+full timer queue, a full ring, an issue read while the pool is busy, a
+decision waiting for the pool, a decision held for shard room and a key
+placed at its third probe. The protocol covers are the rows of its table
+(merger copy, late insert, in the last gap, duplicate, pending copy, LATE
+at E, LATE ahead, pool full, list cap, full timer queue, timer expiry and
+stale expiry). `make model-planted` on commit e8bd185 took 10 min 22 s
+with a load average near 23 and ended with `42 passed, 0 failed` (the
+comment above the pipeline model's constants was added during the run).
 
 ## What failed or was not checked
 
