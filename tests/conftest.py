@@ -10,7 +10,8 @@ import pytest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases", "model")
-BUILD = os.path.join(ROOT, "build", "tests")
+# GMD_TEST_BUILD moves the test output, so a second run can go beside CI
+BUILD = os.environ.get("GMD_TEST_BUILD", os.path.join(ROOT, "build", "tests"))
 
 # Use the package on PYTHONPATH when there is one, so that a copy of the model can be tested.
 try:
@@ -510,19 +511,24 @@ class Rejected(Exception):
 
 def classify_frame(frame, groups, layout):
     """Return (packet_seq, [(class, code, instrument, seq, venue_time, index)]) or raise."""
-    if len(frame) < 64 or zlib.crc32(frame[:-4]) != struct.unpack("<I", frame[-4:])[0]:
+    if len(frame) < 4 or zlib.crc32(frame[:-4]) != struct.unpack("<I", frame[-4:])[0]:
         raise Rejected("fcs", "FCS")
     body = frame[:-4]
-    ethertype = struct.unpack(">H", body[12:14])[0]
-    ip = body[14:]
-    dst_ip = struct.unpack(">I", ip[16:20])[0]
-    dst_port = struct.unpack(">H", ip[22:24])[0]
+
+    # Read the filter fields; the rules set no minimum length, so a field that the
+    # frame ends before fails its match
+    def field(start, size):
+        chunk = body[start:start + size]
+        return int.from_bytes(chunk, "big") if len(chunk) == size else None
+
+    ethertype, dst_ip, dst_port = field(12, 2), field(30, 4), field(36, 2)
     if ethertype != 0x0800:
         raise Rejected("filtered", "EtherType")
-    if int.from_bytes(body[0:6], "big") != group_mac(dst_ip):
+    if dst_ip is None or field(0, 6) != group_mac(dst_ip):
         raise Rejected("filtered", "MAC")
     if (dst_ip, dst_port) not in groups:
         raise Rejected("filtered", "group")
+    ip = body[14:]
     if ip[0] != 0x45 or ip[9] != 17:
         raise Rejected("malformed", "version, IHL or protocol")
     total_length, _, flags = struct.unpack(">HHH", ip[2:8])
@@ -530,6 +536,8 @@ def classify_frame(frame, groups, layout):
         raise Rejected("malformed", "fragment")
     if ones_complement_sum(ip[:20]) != 0xFFFF:
         raise Rejected("malformed", "checksum")
+    if len(ip) < 28:
+        raise Rejected("malformed", "UDP header")
     udp_length = struct.unpack(">H", ip[24:26])[0]
     if total_length != 20 + udp_length or udp_length < 8 or total_length > len(ip):
         raise Rejected("malformed", "lengths")

@@ -21,6 +21,9 @@ GEN = os.path.join(BUILD, "generator")
 SHORTENED = {"soak": {"traffic_us": 1000}}
 
 EVENT_WORDS = {"pps": 0, "reset": 2, "link_down": 1, "link_up": 1, "write": 2, "ppm": 2}
+# A flip names an SRAM word (20-bit address, 72 bits) or a pool record (instrument and
+# sequence, 288 bits), then one or two bits
+FLIP_TARGETS = {"sram": (1, 1 << 20, 72), "pool": (2, 1 << 32, 288)}
 DOMAINS = {"rx0", "rx1", "rx2", "rx3", "state", "tx", "reg"}
 
 
@@ -88,11 +91,31 @@ def test_session_files(name, generated):
         for text in handle:
             words = text.split()
             int(words[0])
+            if words[1] == "flip":
+                check_flip(words[2:], text)
+                continue
             assert len(words) - 2 == EVENT_WORDS[words[1]], text
             if words[1] == "reset":
                 assert words[2] in DOMAINS
             if words[1] == "write":
                 assert len(words[2]) == 4 and len(words[3]) == 8
+
+
+def check_flip(words, text):
+    assert words and words[0] in FLIP_TARGETS, text
+    names, limit, width = FLIP_TARGETS[words[0]]
+    target, bits = words[1:1 + names], words[1 + names:]
+    assert len(target) == names and len(bits) in (1, 2), text
+    assert 0 <= int(target[0]) < limit, text
+    assert len(set(bits)) == len(bits) and all(0 <= int(bit) < width for bit in bits), text
+
+
+@pytest.mark.parametrize("words", ["sram 214645", "sram 1048576 3", "sram 214645 72",
+                                   "sram 214645 1 2 3", "sram 214645 4 4", "pool 190001 4",
+                                   "pool 190001 4 288", "disk 3 1"])
+def test_flip_check_rejects(words):
+    with pytest.raises(AssertionError):
+        check_flip(words.split(), words)
 
 
 DECODED = {}
