@@ -309,24 +309,20 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
        makes the decision on a random ``E``, and K's updates are discarded
        as duplicates or held as pending without a notice.
      - high
-     - Open. Proposed: no decision uses an uncorrectable beat. A scan
-       passes an uncorrectable beat 0 like a slot of another key, but a
-       scan that has passed one does not insert, so if it ends on an empty
-       slot or at the limit the update is refused and counted in REFUSALS.
-       An expiry that reads one is dropped. An uncorrectable beat 1 of the
-       key's own slot resets the instrument with a gap notice of length 0
-       and a new reason (state lost), discards every pending record into
-       GAP_DISCARDS on its own line, sets ``E = s + 1`` and releases the
-       update with FIRST. A corrected beat of the own slot is written back
-       corrected. Only beats that a decision uses are counted, not reads
-       dropped past a scan or replaced by a recent decision. The rules and
-       the reference model must say that a key whose own tag is lost stays
-       refused, with its list in the pool, until a state-domain reset.
-     - not covered yet. Needs ``tb/unit/engine`` cases with a double-bit
-       data error in beat 0 of a key's own slot, in beat 0 of a slot that
-       another key probes past (a key stored beyond it and a new key), and
-       in beat 1, and session ``ecc`` with double flips on data bits (it
-       flips only check bits now)
+     - Fixed in *Specification*, section State engine, subsection
+       Uncorrectable beats, and in the reference model. No decision uses
+       an uncorrectable beat, and the slot is never written back from one.
+       A scan passes such a beat 0 as another key's slot and does not
+       insert after it, so an update whose scan then ends on an empty slot
+       is refused, and a key whose own tag is lost stays refused. Such a
+       beat 1 of the key's own slot discards the update into GAP_DISCARDS
+       with no notice, and an expiry that reads one is dropped, leaving
+       its list in the pool. The instrument therefore gets no update until
+       a state-domain reset.
+     - ``tests/test_ecc.py`` (reference model: beat 1, beat 0 of the own
+       slot, beat 0 passed by a key stored beyond it and by a new key, an
+       expiry), session ``ecc_double`` (beat 1, check bits). No engine
+       testbench case or session plants beat 0 or data bits yet.
    * - P2
      - New keys K, J and M share home slot ``h``, and ``h`` to ``h + 2``
        are empty. Operations A (K), B (J) and C (M) are accepted on three
@@ -490,32 +486,33 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
      - low
      - The rules are applied as written: FCS_ERRORS, FILTERED, and FRAMES
        with MALFORMED. None delivers a message.
-     - session ``runts``
+     - session ``runts``, ``tests/test_classify.py``
    * - T2
      - A single-bit error in beat 1 of a slot changes ``E`` unless it is
        corrected.
      - medium
      - Corrected, written back and counted once in ECC_CORRECTED.
-     - session ``ecc_sram``
+     - session ``ecc_sram``, ``tests/test_ecc.py``
    * - T3
      - A double-bit error in the check bits of beat 1 of a slot. The data
-       are intact, and no action is given for an uncorrectable beat (P1).
+       are intact.
      - high
-     - Open. The engine counts the error and discards the update into
-       GAP_DISCARDS without rewriting the slot, so every later update of
-       the instrument meets the same error and is discarded too, with no
-       gap notice.
-     - session ``ecc_double`` (listed miss)
+     - Fixed by the action that P1 gives. Every later update of the
+       instrument meets the same error, counts in ECC_UNCORRECTABLE and
+       is discarded into GAP_DISCARDS with no gap notice.
+     - session ``ecc_double``
    * - T4
      - A single-bit error in a pending pool word, whose record is released
        once after its gap fill, and a double-bit error in the check bits of
        another.
      - medium
-     - Open. Both records leave intact, but the freed word keeps its
-       error, and the next insert that takes it from the free list reads
-       and counts it again, so ECC_CORRECTED reads 2 for one error. A read
-       of a free word should not count errors in its record groups.
-     - session ``ecc_pool`` (listed miss)
+     - Fixed. Both records leave intact, but the freed word kept its
+       error, and the next insert that took it from the free list counted
+       it again, so ECC_CORRECTED read 2 for one error. A word taken from
+       the free list is now checked in its link bits only, which are the
+       only bits that the insert uses.
+     - session ``ecc_pool``, ``tb/unit/pool`` (a record error and a link
+       error in words taken from the free list)
    * - T5
      - A shard frame with a wrong header byte behind a good checksum and
        FCS, frames closer than 12 byte times, or a SHARD_FRAMES count that

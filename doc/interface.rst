@@ -742,11 +742,20 @@ first snapshot.
    * - 4C4
      - ECC_CORRECTED
      - state_clk
-     - single-bit error corrected in the SRAM or the pool
+     - read that corrects a single-bit error in a used word. An SRAM beat
+       is used when a scan or decision takes it, so a stored error counts
+       at every such read until a decision writes the slot. A pool record
+       is used at each read of it while it is pending (the walk of an
+       insert or lookup, the first record at an expiry, and every record
+       that a release reads, including the one it stops on). A word taken
+       from the free list is checked in its link bits only.
    * - 4C5
      - ECC_UNCORRECTABLE
      - state_clk
-     - double-bit error found in the SRAM or the pool
+     - read that finds a double-bit error in a used word, counted as for
+       ECC_CORRECTED. The engine never writes a slot back from such a
+       beat, so the error counts again at each later use until a
+       state-domain reset.
    * - 4C6
      - POOL_IN_USE
      - state_clk

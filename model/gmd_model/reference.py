@@ -35,11 +35,16 @@ GUARD_PPS_NS = 10_000
 GUARD_OVERFLOW_RECORDS = 64
 GUARD_OVERFLOW_NS = 20_000
 GUARD_FLIP_NS = 20_000
+# An operation that meets an uncorrectable beat must not find its key among the
+# engine's 8 recent decisions, whose copy it would take instead of the read
+GUARD_RECENT_DECISIONS = 16
 
 # Check bits of a stored word: bits 7:0 of an SRAM beat, and bits 7:0 of each
 # 72-bit group of the pool's record store
 SRAM_CHECK_BITS = 8
 POOL_GROUP_BITS = 72
+SLOT_MASK = (1 << formats.SLOT_BITS) - 1
+ECC_COUNTERS = {1: "ECC_CORRECTED", 2: "ECC_UNCORRECTABLE"}
 # The design delivers an offset about 0.5 us before the model does, and the
 # decoder takes it at the first payload byte, 0.5 us after the frame start. A
 # frame that starts from 1.2 us before to 0.2 us after the model's delivery can
@@ -251,11 +256,18 @@ class Model:
         self.expiry_checks = []
         self.pool_full_ops = []
 
-        # bit flips planted in the SRAM and the pool, by key and by (key, seq)
-        self.sram_flips = {}
-        self.pool_flips = {}
+        # bits flipped in SRAM beats by (slot, beat) and in pool records by (key, seq)
+        self.sram_errors = {}
+        self.pool_errors = {}
         self.flips = []
+        self.flip_slots = {event.args[1] >> 1 for event in session.events
+                           if event.kind == "flip" and event.args[0] == "sram"}
+        self.flip_ids = {event.args[1] for event in session.events
+                         if event.kind == "flip" and event.args[0] == "pool"}
         self.slot_reads = {}
+        self.key_reads = {}
+        self.decisions = 0
+        self.last_settled = {}
         self.load_table(session)
 
     def load_table(self, session):
@@ -631,7 +643,9 @@ class Model:
         op = self.ops
         key = formats.key_of(record.venue(), record.instrument)
         instrument = self.instruments.get(key)
-        self.read_slot(key, time_ns)
+        self.decisions += 1
+        self.note_operation(key, time_ns)
+        outcome, slot = self.scan(key, time_ns)
         line = record.line
         late = bool(record.flags & FLAG_LATE)
         sequence = record.seq
@@ -641,12 +655,13 @@ class Model:
         def count(name):
             self.counters[f"{name}_{line}"] += 1
 
+        # A refusal and a lost slot settle nothing and write nothing.
+        if outcome in ("refused", "lost"):
+            count("REFUSALS" if outcome == "refused" else "GAP_DISCARDS")
+            self.engine_free = max(self.engine_free, time_ns) + ENGINE_OP_NS
+            return
+        self.last_settled[key] = self.decisions
         if instrument is None:
-            slot = self.probe(key)
-            if slot is None:
-                count("REFUSALS")
-                self.engine_free = max(self.engine_free, time_ns) + ENGINE_OP_NS
-                return
             instrument = Instrument(key, slot, (sequence + 1) & MASK32, self.config.shard_of(key))
             self.instruments[key] = instrument
             self.slots[slot] = key
@@ -659,10 +674,12 @@ class Model:
                 outputs.append(replace(plain, flags=FLAG_FIRST))
                 count("MESSAGES_OUT")
             instrument.last_change = time_ns
+            self.write_slot(slot)
             self.finish_op(time_ns, op, instrument, outputs, record, head, instrument.expected)
             return
 
         was_empty = not instrument.pending
+        state_before = self.slot_state(instrument)
         expected_before = instrument.expected
         difference = seq_diff(sequence, instrument.expected)
         if difference > 0:
@@ -701,6 +718,8 @@ class Model:
         self.push_timer(instrument, time_ns, was_empty, expected_before, outputs)
         if instrument.expected != expected_before:
             instrument.last_change = time_ns
+        if self.slot_state(instrument) != state_before:
+            self.write_slot(instrument.slot)
         self.finish_op(time_ns, op, instrument, outputs, record, head, expected_before)
 
     def in_last_gap(self, instrument, sequence):
@@ -722,12 +741,14 @@ class Model:
         while instrument.pending and instrument.pending[0][1] == instrument.expected:
             _, sequence, record = instrument.pending.pop(0)
             self.pool_used -= 1
-            flipped = self.pool_flips.pop((instrument.key, sequence), None)
-            if flipped:
-                self.counters[flipped] += 1
+            self.read_record(instrument.key, sequence)
+            self.pool_errors.pop((instrument.key, sequence), None)
             outputs.append(replace(record, flags=FLAG_DEFERRED))
             self.counters[f"MESSAGES_OUT_{record.line}"] += 1
             instrument.expected = (sequence + 1) & MASK32
+        # The run stops on reading a record that does not follow.
+        if instrument.pending:
+            self.read_record(instrument.key, instrument.pending[0][1])
 
     def declare(self, instrument, reason, outputs):
         self.resort(instrument)
@@ -750,14 +771,6 @@ class Model:
             # A full timer queue declares the gap at once.
             expected_before, was_empty = instrument.expected, False
             self.declare(instrument, formats.GAP_TIMER_FULL, outputs)
-
-    def probe(self, key):
-        home = formats.home_slot(key)
-        for displacement in range(formats.PROBE_LIMIT):
-            slot = (home + displacement) & ((1 << formats.SLOT_BITS) - 1)
-            if slot not in self.slots:
-                return slot
-        return None
 
     def finish_op(self, time_ns, op, instrument, outputs, cause, head, expected_before):
         log = self.op_log.setdefault(instrument.key, [])
@@ -832,8 +845,15 @@ class Model:
     def expire(self, time_ns):
         _, key, tag = self.timers.popleft()
         instrument = self.instruments.get(key)
+        self.decisions += 1
+        self.note_operation(key, time_ns)
         if instrument is not None:
-            self.read_slot(key, time_ns)
+            errors = [self.use_beat(instrument.slot, beat, time_ns) for beat in (0, 1)]
+            if 2 in errors:
+                self.check_recent(key, time_ns)
+                self.engine_free = max(self.engine_free, time_ns) + ENGINE_OP_NS
+                return
+            self.last_settled[key] = self.decisions
         if instrument is None or not instrument.pending or instrument.expected != tag:
             if instrument is not None and time_ns - instrument.last_change < GUARD_GAP_NS:
                 self.expiry_checks.append((time_ns, key, None))
@@ -843,9 +863,12 @@ class Model:
         outputs = []
         expected_before = instrument.expected
         self.counters["TIMER_EXPIRIES"] += 1
+        self.resort(instrument)
+        self.read_record(key, instrument.pending[0][1])
         self.declare(instrument, formats.GAP_TIMER, outputs)
         self.push_timer(instrument, time_ns, False, expected_before, outputs)
         instrument.last_change = time_ns
+        self.write_slot(instrument.slot)
         self.finish_op(time_ns, self.ops, instrument, outputs, outputs[0], None, expected_before)
         self.expiry_checks.append((time_ns, key, instrument.expected))
 
@@ -923,53 +946,117 @@ class Model:
     # planted ECC errors
 
     def on_flip(self, time_ns, memory, args):
-        """Mark the slot or pool word that a flip hits; its next read counts it."""
-        bits = args[1:] if memory == "sram" else args[2:]
-        counter = "ECC_CORRECTED" if len(bits) == 1 else "ECC_UNCORRECTABLE"
+        """Invert stored bits; every read that uses the word counts its error."""
         if memory == "sram":
-            checks = [bit < SRAM_CHECK_BITS for bit in bits]
-        else:
-            checks = [bit % POOL_GROUP_BITS < SRAM_CHECK_BITS for bit in bits]
-        # The specification gives no action for an uncorrectable word, so a double flip
-        # must leave the data alone and only the count can be predicted.
-        if len(bits) == 2 and not all(checks):
-            self.violation("flip", time_ns, f"double flip {memory} {args} touches data bits")
+            slot, beat = args[0] >> 1, args[0] & 1
+            bits = self.sram_errors.setdefault((slot, beat), set())
+            bits.symmetric_difference_update(args[1:])
+            if len(bits) > 2:
+                self.violation("flip", time_ns,
+                               f"SRAM beat {args[0]:#x} has {len(bits)} bits wrong")
+            if not bits:
+                del self.sram_errors[(slot, beat)]
+            self.flips.append((time_ns, self.slot_reads, slot))
             return
-        if memory == "sram":
-            key = self.slots.get(args[0] >> 1)
-            if key is None:
-                self.violation("flip", time_ns, f"SRAM address {args[0]:#x} holds no instrument")
-                return
-            self.sram_flips[key] = counter
-        else:
-            instrument_id, sequence = args[0], args[1]
-            key = next((key for key, instrument in self.instruments.items()
-                        if key & MASK32 == instrument_id and
-                        any(item[1] == sequence for item in instrument.pending)), None)
-            if key is None:
-                self.violation("flip", time_ns, f"no pending record {sequence} of instrument "
-                               f"{instrument_id} in the pool")
-                return
-            self.pool_flips[(key, sequence)] = counter
-        self.flips.append((time_ns, key))
 
-    def read_slot(self, key, time_ns):
-        self.slot_reads.setdefault(key, []).append(time_ns)
-        counter = self.sram_flips.pop(key, None)
-        if counter:
-            self.counters[counter] += 1
+        instrument_id, sequence = args[0], args[1]
+        key = next((key for key, instrument in self.instruments.items()
+                    if key & MASK32 == instrument_id and
+                    any(item[1] == sequence for item in instrument.pending)), None)
+        if key is None:
+            self.violation("flip", time_ns, f"no pending record {sequence} of instrument "
+                           f"{instrument_id} in the pool")
+            return
+        bits = self.pool_errors.setdefault((key, sequence), set())
+        bits.symmetric_difference_update(args[2:])
+        # The pool releases a record whatever its check bits say, so only its count is
+        # predicted when two bits of a group are wrong.
+        for group in {bit // POOL_GROUP_BITS for bit in bits}:
+            wrong = [bit for bit in bits if bit // POOL_GROUP_BITS == group]
+            if len(wrong) > 2 or (len(wrong) == 2 and
+                                  any(bit % POOL_GROUP_BITS >= SRAM_CHECK_BITS for bit in wrong)):
+                self.violation("flip", time_ns, f"pool record {sequence} of instrument "
+                               f"{instrument_id} has bits {wrong} of one group wrong")
+        if not bits:
+            del self.pool_errors[(key, sequence)]
+        self.flips.append((time_ns, self.key_reads, key))
+
+    def use_beat(self, slot, beat, time_ns):
+        """Count the error of a beat that a scan or decision uses; 0, 1 or 2 bits."""
+        if slot in self.flip_slots:
+            self.slot_reads.setdefault(slot, []).append(time_ns)
+        wrong = min(len(self.sram_errors.get((slot, beat), ())), 2)
+        if wrong:
+            self.counters[ECC_COUNTERS[wrong]] += 1
+        return wrong
+
+    def scan(self, key, time_ns):
+        """Probe as the engine does: ('found' or 'empty', slot), 'refused' or 'lost'.
+
+        An uncorrectable beat 0 is passed as another key's slot, and a scan that passed
+        one refuses to insert. An uncorrectable beat 1 of the key's own slot loses the
+        update. Beats read past the end of the scan are not used, so not counted."""
+        instrument = self.instruments.get(key)
+        if instrument is not None and not self.flip_slots:
+            return "found", instrument.slot
+        home = formats.home_slot(key)
+        passed_bad = False
+        for displacement in range(formats.PROBE_LIMIT):
+            slot = (home + displacement) & SLOT_MASK
+            if self.use_beat(slot, 0, time_ns) == 2:
+                passed_bad = True
+                self.check_recent(key, time_ns)
+                continue
+            owner = self.slots.get(slot)
+            if owner == key:
+                if self.use_beat(slot, 1, time_ns) == 2:
+                    self.check_recent(key, time_ns)
+                    return "lost", slot
+                return "found", slot
+            if owner is None:
+                return ("refused", None) if passed_bad else ("empty", slot)
+        return "refused", None
+
+    def note_operation(self, key, time_ns):
+        if key & MASK32 in self.flip_ids:
+            self.key_reads.setdefault(key, []).append(time_ns)
+
+    def check_recent(self, key, time_ns):
+        settled = self.last_settled.get(key)
+        if settled is not None and self.decisions - settled <= GUARD_RECENT_DECISIONS:
+            self.violation("flip", time_ns, f"instrument {key & MASK32} meets an uncorrectable "
+                           f"beat {self.decisions - settled} decisions after its last one")
+
+    @staticmethod
+    def slot_state(instrument):
+        return (instrument.expected, instrument.gap_first, instrument.gap_length,
+                instrument.shard, len(instrument.pending))
+
+    def write_slot(self, slot):
+        """A decision that changes the slot writes both beats, with fresh check bits."""
+        self.sram_errors.pop((slot, 0), None)
+        self.sram_errors.pop((slot, 1), None)
+
+    def read_record(self, key, sequence):
+        bits = self.pool_errors.get((key, sequence), ())
+        groups = [sum(bit // POOL_GROUP_BITS == group for bit in bits)
+                  for group in {bit // POOL_GROUP_BITS for bit in bits}]
+        if groups:
+            self.counters[ECC_COUNTERS[min(max(groups), 2)]] += 1
 
     def walk_list(self, instrument, time_ns):
-        # An insert or a LOOKUP walks the list, so a flipped word would be counted again.
-        if any(key == instrument.key for key, _ in self.pool_flips):
+        # An insert or a LOOKUP reads the tail, the head and the words it walks past.
+        if any(key == instrument.key for key, _ in self.pool_errors):
             self.violation("flip", time_ns, f"instrument {instrument.key & MASK32} walks a list "
                            "with a flipped pool word")
 
     def check_flips(self):
-        for time_ns, key in self.flips:
-            for read in self.slot_reads.get(key, []):
+        for time_ns, reads, where in self.flips:
+            for read in reads.get(where, []):
                 if abs(read - time_ns) < GUARD_FLIP_NS:
-                    self.violation("flip", read, f"instrument {key & MASK32} operates "
+                    name = f"slot {where:05x}" if reads is self.slot_reads else \
+                        f"instrument {where & MASK32}"
+                    self.violation("flip", read, f"{name} is read "
                                    f"{(read - time_ns) / 1000:+.1f} us from a flip of its words")
 
     def on_clock_lost(self, time_ns, line):
@@ -1026,8 +1113,8 @@ class Model:
             self.slots.clear()
             self.pool_used = 0
             self.timers.clear()
-            self.sram_flips.clear()
-            self.pool_flips.clear()
+            self.sram_errors.clear()
+            self.pool_errors.clear()
             self.clear_counters("state")
             self.state_closed_until = end + FLUSH_NS
             sweep_end = end + FLUSH_NS + self.sweep_ns
