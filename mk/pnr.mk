@@ -4,13 +4,13 @@ PNR_SEED ?= 1
 PNR_OTHER_SEEDS ?= 2 3 4
 
 pnr: synth
-	scripts/pnr.sh $(PNR_SEED) $(BUILD)/pnr/seed$(PNR_SEED)
+	scripts/pnr.sh $(PNR_SEED) $(BUILD)/pnr/seed$(PNR_SEED) $(SYNTH_JSON)
 	$(PYTHON) scripts/timing_summary.py $(BUILD)/pnr/seed$(PNR_SEED)/nextpnr.log \
 	  --report $(BUILD)/pnr/seed$(PNR_SEED)/report.json
 
 pnr-seeds: synth
 	@mkdir -p $(BUILD)/pnr
 	@for seed in $(PNR_SEED) $(PNR_OTHER_SEEDS); do \
-	  scripts/pnr.sh $$seed $(BUILD)/pnr/seed$$seed > $(BUILD)/pnr-seed$$seed.out 2>&1 & \
+	  scripts/pnr.sh $$seed $(BUILD)/pnr/seed$$seed $(SYNTH_JSON) > $(BUILD)/pnr-seed$$seed.out 2>&1 & \
 	done; wait
-	scripts/release/seeds.sh $(PNR_SEED) $(PNR_OTHER_SEEDS)
+	scripts/release/seeds.sh --root $(BUILD)/pnr $(PNR_SEED) $(PNR_OTHER_SEEDS)

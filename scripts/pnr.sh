@@ -4,13 +4,15 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 seed=${1:?seed}
 out=${2:-build/pnr/seed$seed}
+json=${3:-build/synth/gmd_top.json}
 mkdir -p "$out"
+[ -s "$json" ] || { echo "pnr: netlist $json missing"; exit 1; }
 
-echo "pnr: seed $seed -> $out (started $(date -u +%H:%M:%S))"
+echo "pnr: seed $seed, $json -> $out (started $(date -u +%H:%M:%S))"
 start=$(date +%s)
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
-  --json build/synth/gmd_top.json --lpf constraints/gmd_top.lpf \
+  --json "$json" --lpf constraints/gmd_top.lpf \
   --pre-place scripts/floorplan.py --placer static --seed "$seed" \
   --textcfg "$out/gmd_top.config" --report "$out/report.json" \
   --write "$out/routed.json" -l "$out/nextpnr.log" -q || status=$?

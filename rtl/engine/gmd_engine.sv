@@ -474,10 +474,13 @@ module gmd_engine
   logic                       write_grant;
   index_t                     head_index;
 
+  // Each read carries what its scan compares, so the scan reads no ring entry
   typedef struct packed {
     logic                       valid;
     logic                       beat;
     logic                       issued;
+    logic                       expiry;
+    logic [13:0]                quotient;
     logic [4:0]                 probe;
     logic [SLOT_BITS-1:0]       slot;
     index_t                     index;
@@ -515,18 +518,21 @@ module gmd_engine
       sram_cmd_valid <= 1'b1;
       if (stream_seq) begin
         sram_cmd_address <= {op_end_slot[stream_owner], 1'b1};
-        read_tags[0] <= '{valid: 1'b1, beat: 1'b1, issued: 1'b0, probe: op_end_probe[stream_owner],
+        read_tags[0] <= '{valid: 1'b1, beat: 1'b1, issued: 1'b0, expiry: op_expiry[stream_owner],
+                          quotient: op_hash[stream_owner][32:19], probe: op_end_probe[stream_owner],
                           slot: op_end_slot[stream_owner], index: stream_owner,
                           generation: stream_generation};
       end else begin
         sram_cmd_address <= {stream_slot, 1'b0};
-        read_tags[0] <= '{valid: 1'b1, beat: 1'b0, issued: 1'b0, probe: stream_probe[4:0],
+        read_tags[0] <= '{valid: 1'b1, beat: 1'b0, issued: 1'b0, expiry: op_expiry[stream_owner],
+                          quotient: op_hash[stream_owner][32:19], probe: stream_probe[4:0],
                           slot: stream_slot, index: stream_owner, generation: stream_generation};
       end
     end else if (issue_grant) begin
       sram_cmd_valid <= 1'b1;
       sram_cmd_address <= {issue_slot, issue_beat[0]};
-      read_tags[0] <= '{valid: 1'b1, beat: issue_beat[0], issued: 1'b1, probe: 5'(issue_beat[1]),
+      read_tags[0] <= '{valid: 1'b1, beat: issue_beat[0], issued: 1'b1, expiry: op_expiry[issue_index],
+                        quotient: op_hash[issue_index][32:19], probe: 5'(issue_beat[1]),
                         slot: issue_slot, index: issue_index,
                         generation: op_generation[issue_index]};
     end
@@ -620,11 +626,11 @@ module gmd_engine
                       && return_tag.probe == scan_next_probe;
   assign scan_seq = scan_current && return_tag.beat && scan_state == SCAN_FOUND
                     && return_tag.probe == scan_end_probe && !scan_seq_in;
-  assign scan_mine = scan_tag.occupied && scan_tag.quotient == op_hash[scan_index][32:19]
+  assign scan_mine = scan_tag.occupied && scan_tag.quotient == return_tag.quotient
                      && scan_tag.displacement == return_tag.probe;
 
   always_comb begin
-    if (op_expiry[scan_index] || (scan_mine && !return_uncorrectable))
+    if (return_tag.expiry || (scan_mine && !return_uncorrectable))
       scan_outcome = SCAN_FOUND;
     else if (!scan_tag.occupied && !return_uncorrectable)
       scan_outcome = SCAN_EMPTY;
@@ -778,6 +784,7 @@ module gmd_engine
   logic                  run_pending;
   logic                  lookup_only;
   logic                  act_finishes;
+  logic                  settles;
   logic                  insert_finishes;
   logic                  finishing;
   record_t               notice_record;
@@ -1204,6 +1211,7 @@ module gmd_engine
         act_finishes <= decide_action(facts) inside {ACT_REFUSE, ACT_DUPLICATE, ACT_GAP_DISCARD, ACT_STALE,
                                                      ACT_LOST};
         insert_finishes <= decide_action(facts) == ACT_LATE_AHEAD || (!over_cap && !seen_tag.list_empty);
+        settles <= !(decide_action(facts) inside {ACT_REFUSE, ACT_LOST});
         finish_write <= 1'b0;
         next_state = DECIDE_ACT;
       end
@@ -1450,20 +1458,31 @@ module gmd_engine
     end
   end
 
-  // Keep each decision that settles a slot
+  // Keep each decision that settles a slot, into the entry that a one-hot
+  // register selects, to keep the enables short
+  logic [HISTORY-1:0] history_select;
+  logic               history_write;
+
+  assign history_write = decide_state == DECIDE_FINISH && settles;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       history_valid <= '0;
       history_next <= '0;
-    end else if (decide_state == DECIDE_FINISH && action != ACT_REFUSE && action != ACT_LOST) begin
-      history_valid[history_next] <= 1'b1;
-      history_keyed[history_next] <= !current_expiry || seen_tag.occupied;
-      history_hash[history_next] <= current_expiry ? {seen_tag.quotient, seen_home} : current_hash;
-      history_slot[history_next] <= current_slot;
-      history_tag[history_next] <= finish_write ? work_tag : seen_tag;
-      history_seq[history_next] <= finish_write ? work_seq : seen_seq;
+      history_select <= HISTORY'(1);
+    end else if (history_write) begin
       history_next <= history_next + 1'b1;
+      history_select <= {history_select[HISTORY-2:0], history_select[HISTORY-1]};
     end
+    for (int j = 0; j < HISTORY; j++)
+      if (!rst && history_write && history_select[j]) begin
+        history_valid[j] <= 1'b1;
+        history_keyed[j] <= !current_expiry || seen_tag.occupied;
+        history_hash[j] <= current_expiry ? {seen_tag.quotient, seen_home} : current_hash;
+        history_slot[j] <= current_slot;
+        history_tag[j] <= finish_write ? work_tag : seen_tag;
+        history_seq[j] <= finish_write ? work_seq : seen_seq;
+      end
   end
 
   // Ring state updates
