@@ -67,7 +67,10 @@ for bench in tb_ecp5_models tb_timebase tb_host; do
   tally "$bench" "$BUILD/$bench.out"
 done
 
-bash tb/unit/infra/time_snapshot.sh "$BUILD" > "$BUILD/time_snapshot.out" 2>&1; grep -E '^(FAIL|pass|tb_time_snapshot:)' "$BUILD/time_snapshot.out"; tally tb_time_snapshot "$BUILD/time_snapshot.out"
+bash tb/unit/common/directed.sh "$BUILD" tb_time_snapshot rtl/infra/gmd_time_snapshot.sv \
+  "s/end else if (age != \$bits(age)'(STALE_CYCLES)) begin/end else if (1'b1) begin/" 'FAIL invalid once tx_clk stops' \
+  rtl/common/gmd_sync.sv rtl/infra/gmd_time_snapshot.sv tb/unit/infra/tb_time_snapshot.sv > "$BUILD/time_snapshot.out" 2>&1; \
+  grep -E '^(FAIL|pass planted|tb_time_snapshot:)' "$BUILD/time_snapshot.out"; tally tb_time_snapshot "$BUILD/time_snapshot.out"
 
 # Run every testbench again in Icarus, four-state
 for bench in tb_ecp5_models tb_timebase tb_host; do

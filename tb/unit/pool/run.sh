@@ -88,5 +88,9 @@ for test in tb_secded tb_pool tb_gap_timer; do
   fi
 done
 
+bash "$root/tb/unit/common/directed.sh" "$build" tb_pool_full rtl/pool/gmd_pool.sv \
+  's/if (cmd_op == POOL_INSERT \&\& !pool_full) begin/if (cmd_op == POOL_INSERT) begin/' 'FAIL insert into an empty list while full: refused' \
+  rtl/gmd_pkg.sv rtl/pool/gmd_pool_pkg.sv rtl/pool/gmd_secded.sv rtl/pool/gmd_pool.sv tb/unit/pool/tb_pool_full.sv; record $? "tb_pool_full"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
