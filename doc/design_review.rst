@@ -339,17 +339,17 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
        there is no next probe. The stream stops at probe 31, so the scan
        never ends and the decisions wait for good.
      - high
-     - Open. A go-back reads every probe from the stream afresh, dropping
-       its issue reads and any read issued past the end, and the slot it
-       ends on is checked against the recent decisions like the first
-       one, again and again until it ends on a slot the table does not
-       show taken. A go-back from probe 31 ends as a refusal. Both belong
-       in *Specification*, section Recent decisions.
-     - not covered yet. Needs ``tb/unit/engine`` cases with three new keys
-       on one home slot accepted back to back (placed at ``h``, ``h + 1``
-       and ``h + 2``, one FIRST each) and two new keys whose scans end on
-       probe 31 of a full cluster (the second refused), and the same two
-       cases in ``model/murphi/pipeline.m``
+     - Fixed. A go-back changes the operation's generation, so its issue
+       reads and any read issued past the end are dropped and every probe
+       is read afresh from the stream. The slot it ends on is looked up in
+       the recent decisions again, until a scan ends on a slot the table
+       does not show taken, and a taken slot at probe 31 ends the
+       operation as a refusal (*Specification*, section Recent decisions).
+     - ``tb/unit/engine`` (inserts through a probed cluster, keys placed
+       back to back on one home slot, the 33-key probe-limit fill with the
+       33rd refused, refusal test), session ``collide``, and
+       ``model/murphi/pipeline.m`` with the planted bug that does not send
+       a scan back when its empty slot has been taken
    * - P3
      - Keys P and Q are both stored at displacement 31 of one cluster and
        are accepted on cycles 0 and 1. P is ready at cycle 77, as counted
@@ -365,19 +365,14 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
        delay covers all 32 probes, so the 100 ns spread is broken with
        nothing to show it.
      - medium
-     - Open. Covering the worst ring, eight operations at probe 31, takes
-       about 370 cycles (4.1 us) and breaks the 2 us limit, so the delay
-       cannot simply be raised. State what RELEASE_DELAY covers (a key at
-       probe 31 when the stream and bus work ahead of it fits in the 23
-       spare cycles), give the share of records that miss it from the
-       probe distribution in *Specification*, section Probing, count each
-       record that leaves after its release time, and list the miss among
-       the known issues.
-     - not covered yet. Needs ``tb/unit/engine`` cases with two keys at
-       displacement 31 accepted back to back and a burst of eight ending
-       in a key at displacement 31, with the delay check accepting a
-       record that is on time or counted late. Session ``collide`` reaches
-       both.
+     - Accepted and listed. Covering the worst ring, eight operations at
+       probe 31, takes about 370 cycles (4.1 us) and breaks the 2 us
+       limit, so the delay cannot simply be raised. *Specification*,
+       section Fixed release delay, states what the delay covers and how
+       often two far keys meet in one ring, and the README lists the miss.
+     - ``tb/unit/engine`` (two keys at displacement 31 back to back, bursts
+       of eight ending at displacement 31, each late record bounded by the
+       work of the operation ahead and counted)
    * - P4
      - Follower marking. A burst of one key puts a leader and up to seven
        followers in the ring. This holds, because a follower takes its
@@ -468,8 +463,8 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
        follower can be refused at once.
      - holds
      - none
-     - not covered yet (``tb/unit/engine`` needs two updates of a key
-       that is refused, back to back)
+     - ``tb/unit/engine``, refusal test (a key refused by a full cluster,
+       updated again back to back)
    * - P13
      - Output order. This holds while everything decided leaves through
        one queue in decision order whose head waits for its release time,

@@ -149,7 +149,10 @@ module gmd_tx_mac
   // tx_clk sets it, and both flops hold their reset value while it releases.
   logic frame_done;
 
-  assign frame_done = !rst && state == FCS && step == 6'd3;
+  // The reset is left out of the test, which keeps the transmit reset net off
+  // the sequencer. In a reset cycle the sequencer and the frame count ignore
+  // it, and the notice flag is set by the reset first.
+  assign frame_done = state == FCS && step == 6'd3;
 
   always_ff @(posedge clk or posedge power_on_rst) begin
     if (power_on_rst) begin
