@@ -162,7 +162,8 @@ stale and is dropped. TIMER_EXPIRIES counts declared gaps.
 
 Everything one operation sends (notices, the update and the pending run)
 goes to one shard, contiguously, and the operation starts only when that
-shard's queue has room for LIST_CAP + 3 records.
+shard's queue has room for all of it: LIST_CAP + 3 records when the
+instrument has pending records, and 3 when it has none.
 
 Shards. The shard of an instrument is the shard table entry at hash bits
 32:17. When it differs from the shard stored in the slot at the time the

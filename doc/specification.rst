@@ -273,11 +273,17 @@ row wins. The outcomes, grouped by case, are:
 
 Everything that one operation sends goes to one shard, contiguously, and
 the operation starts only when that shard's queue has room for
-LIST_CAP + 3 records. This is the worst case of one operation: a shard-move
-notice, a gap or late notice, the update and a run of up to LIST_CAP
-records. LIST_CAP holds at most 253, so that room never exceeds the
-256-record queue, and the engine never waits for more than one queue drain
-(see Pool, caps and timers).
+LIST_CAP + 3 records if its instrument has pending records. This is the
+worst case of one operation: a shard-move notice, a gap or late notice, the
+update and a run of up to LIST_CAP records. An operation whose instrument
+has no pending record sends at most a shard-move notice, a notice and one
+record (a list-cap declaration releases only the record just inserted), so
+it needs room for 3. Otherwise a burst of 64 records to one shard would
+hold the room for LIST_CAP + 3 away from every later operation on that
+shard until the burst had drained, and the decisions behind them would
+leave late. LIST_CAP holds at
+most 253, so that room never exceeds the 256-record queue, and the engine
+never waits for more than one queue drain (see Pool, caps and timers).
 
 Pipeline
 ~~~~~~~~
@@ -377,12 +383,13 @@ or a decision uses it, and the engine never writes a slot back from it.
 
    * - Beat
      - Action
-   * - Beat 0 on a scan's way
-     - the scan passes the slot as another key's. A scan that has passed
-       such a slot does not insert: if it ends on an empty slot, the
-       update is refused and counted in REFUSALS, because its own slot may
-       be the one lost.
-   * - Beat 0 or beat 1 of the key's own slot
+   * - Beat 0
+     - the scan passes the slot as another key's, because a tag that
+       cannot be read cannot be recognized as the key's own. A scan that
+       has passed such a slot does not insert: if it ends on an empty slot
+       or at probe 31, the update is refused and counted in REFUSALS,
+       because its own slot may be the one lost.
+   * - Beat 1 of the key's own slot
      - the update is discarded and counted in GAP_DISCARDS. The slot keeps
        its content.
    * - Either beat of an expiry's slot
@@ -390,7 +397,8 @@ or a decision uses it, and the engine never writes a slot back from it.
 
 A double-bit error stored in the SRAM stays until the slot is written
 again, so an instrument whose own slot holds one is not updated again
-until a state-domain reset. A single-bit error is corrected on every read,
+until a state-domain reset (its updates count in REFUSALS or
+GAP_DISCARDS, and ECC_UNCORRECTABLE counts each read). A single-bit error is corrected on every read,
 and the slot is written back corrected by its next decision that writes.
 
 Fixed release delay

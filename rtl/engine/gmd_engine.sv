@@ -911,15 +911,31 @@ module gmd_engine
   end
 
   // Register the room check. It can lag by a cycle, which only moves a stall,
-  // because out_ready still holds every record that does not fit.
+  // because out_ready still holds every record that does not fit. An
+  // operation whose instrument has no pending record sends at most a
+  // shard-move notice, a notice and one record, so it needs room for 3.
+  localparam int SMALL_ROOM = 3;
+
   logic [SHARDS-1:0] shard_room;
+  logic [SHARDS-1:0] shard_room_small;
+  logic              small_operation;
+  logic              small_now;
 
   always_ff @(posedge clk)
-    for (int k = 0; k < SHARDS; k++)
+    for (int k = 0; k < SHARDS; k++) begin
       shard_room[k] <= {1'b0, shard_free[k]} >= 10'(room_needed) + 10'(shard_held[k]);
+      shard_room_small[k] <= {1'b0, shard_free[k]} >= 10'(SMALL_ROOM) + 10'(shard_held[k]);
+    end
 
-  always_ff @(posedge clk)
-    room_ok <= shard_room[(decide_state == DECIDE_CLASSIFY) ? table_shard : new_shard];
+  assign small_now = (decide_state == DECIDE_CLASSIFY) ? seen_tag.list_empty && !current_expiry
+                                                       : small_operation;
+
+  always_ff @(posedge clk) begin
+    if (decide_state == DECIDE_CLASSIFY)
+      small_operation <= seen_tag.list_empty && !current_expiry;
+    room_ok <= small_now ? shard_room_small[(decide_state == DECIDE_CLASSIFY) ? table_shard : new_shard]
+                         : shard_room[(decide_state == DECIDE_CLASSIFY) ? table_shard : new_shard];
+  end
 
   // Register the full flag with two entries to spare, one for the cycle it
   // lags and one for the record written in that cycle.
@@ -1163,7 +1179,8 @@ module gmd_engine
           current_probe <= current_end_probe;
           restart <= current_follower;
           lost <= !current_follower && (read_end_bad
-                                        || (current_scan_end == SCAN_EMPTY && read_passed_bad));
+                                        || (current_scan_end inside {SCAN_EMPTY, SCAN_LIMIT}
+                                            && read_passed_bad));
         end
         next_state = DECIDE_TABLE;
       end
@@ -1527,6 +1544,8 @@ module gmd_engine
           seq_wanted[scanned.index] <= !scanned.issued;
           end_bad[scanned.index] <= scanned.uncorrectable;
         end
+        SCAN_LIMIT:
+          passed_bad[scanned.index] <= passed_bad[scanned.index] || scanned.uncorrectable;
         SCAN_RUNNING: begin
           passed_bad[scanned.index] <= passed_bad[scanned.index] || scanned.uncorrectable;
           op_next_probe[scanned.index] <= scanned.probe_number + 1'b1;
