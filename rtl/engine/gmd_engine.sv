@@ -872,6 +872,15 @@ module gmd_engine
   assign key_content = history_content(key_select);
   assign key_content_tag = key_content[127:64];
 
+  function automatic logic [SHARD_TABLE_BITS-1:0] history_owner(input logic [HISTORY-1:0] pick);
+    logic [SHARD_TABLE_BITS-1:0] index;
+    index = '0;
+    for (int j = 0; j < HISTORY; j++)
+      if (pick[j])
+        index = index | history_hash[j][32 -: SHARD_TABLE_BITS];
+    return index;
+  endfunction
+
   function automatic logic [SLOT_BITS-1:0] history_place(input logic [HISTORY-1:0] pick);
     logic [SLOT_BITS-1:0] place;
     place = '0;
@@ -881,12 +890,23 @@ module gmd_engine
     return place;
   endfunction
 
-  // Index the shard table from the key hash, or from the slot on an expiry
+  // Index the shard table from the key hash, or for an expiry from the hash
+  // of the slot's owner. The index is registered in DECIDE_SELECT from the
+  // data that selection chooses between, so the table address comes from a
+  // flip-flop.
   logic [SLOT_BITS-1:0] seen_home;
+  slot_tag_t            read_tag;
+  logic [SLOT_BITS-1:0] read_home;
 
   assign seen_home = current_slot - SLOT_BITS'(seen_tag.displacement);
-  assign table_index = current_expiry ? {seen_tag.quotient, seen_home[SLOT_BITS-1 -: 2]}
-                                      : current_hash[32 -: SHARD_TABLE_BITS];
+  assign read_tag = read_tag_data;
+  assign read_home = current_end_slot - SLOT_BITS'(read_tag.displacement);
+
+  always_ff @(posedge clk)
+    if (decide_state == DECIDE_SELECT)
+      table_index <= !current_expiry ? current_hash[32 -: SHARD_TABLE_BITS]
+                   : slot_hit ? history_owner(slot_select)
+                   : {read_tag.quotient, read_home[SLOT_BITS-1 -: 2]};
 
   gmd_shard_table shard_table (
     .clk         (clk),
