@@ -406,12 +406,13 @@ Fixed release delay
 
 A record released on arrival leaves the engine RELEASE_DELAY cycles
 (parameter of ``gmd_engine``, 100 as built) after its acceptance. In the
-engine testbench, with the ring otherwise empty, a follower is emitted 13
-cycles after acceptance, a key found at its home slot 21 or 22 cycles
-after it, one slot on 23 or 24, and a key at probe 31 74 cycles after it,
-about one cycle a probe from probe 3 on. Every key of a
+engine of commit 5a581ea, measured at the emit into the output queue by a
+monitor added to a copy of the engine testbench, with the ring otherwise
+empty, a follower is emitted 14 cycles after acceptance, a key found at its home
+slot 24 or 25 cycles after it, one slot on 26 or 27, and a key at probe 31
+79 cycles after it, about one cycle a probe from probe 3 on. Every key of a
 33-key cluster, sent one at a time, left exactly 100 cycles after its
-acceptance. The remaining 26 cycles of a key at probe 31 absorb write
+acceptance. The remaining 21 cycles of a key at probe 31 absorb write
 beats, which take the bus first, and decisions of operations ahead in the
 ring.
 

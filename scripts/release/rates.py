@@ -2,7 +2,6 @@
 """Rates, backlog, drain and latency of a session"""
 
 import argparse
-import re
 import os
 import re
 import statistics
@@ -313,6 +312,15 @@ def main():
         if series:
             low, high, mean, spread = figures(series)
             print(f"| {label} | {len(series)} | {low:.0f} | {high:.0f} | {mean:.0f} | {spread:.0f} |")
+    # Records that reached the shard queue after their release time were held in the engine
+    # behind the operations ahead of them. The definition above counts that wait as output
+    # queueing, so it is reported here on its own.
+    late = [written[key] - (released_by[key] + delay_ns)
+            for key in written if key in released_by
+            and written[key] - (released_by[key] + delay_ns) > 2000.0 / STATE_CLOCK_MHZ]
+    say(f"{name}: {len(late)} of {len(written)} updates reached the shard queue more than 2 cycles after "
+        f"their release time, at most {max(late) if late else 0.0:.0f} ns after it "
+        "(held in the engine behind the operations ahead; counted as output queueing above)")
     print_histogram("waits taken out", both, 10)
     print_histogram("merge hold left in", left_in, 250)
     low, high, _, spread = figures(both)

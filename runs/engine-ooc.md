@@ -9,7 +9,7 @@ because its registers sit in the I/O cells.
 
 You can repeat the run with `tb/unit/engine/ooc.sh`. The script synthesizes
 the engine with `read_slang` and `synth_ecp5 -nowidelut` (Yosys 0.69),
-checks that it uses 49 DP16KD, and places and routes seeds 1 to 4 side by
+checks the DP16KD count (50 since the gap-timer entry keeps all of `E`), and places and routes seeds 1 to 4 side by
 side with nextpnr-ecp5 0.11:
 
 ```
@@ -21,7 +21,50 @@ Everything it writes stays under `build/ooc/engine/`. The script takes the
 routed figure (the last `Max frequency` line), ends with `N passed, N failed`
 and fails on a wrong EBR count, a missed clock or a missing figure.
 
-## Result
+## Streamed-probe pipeline
+
+The engine was rewritten so that probe reads are streamed one beat a cycle
+and each decision takes the newest slot content from a table of the last
+eight decisions (specification, State engine, Pipeline). The runs below
+were made with `tb/unit/engine/ooc.sh` on working trees between the commits
+named, seeds 1 to 4 side by side at 120 MHz. The script now expects 50
+DP16KD, because the gap-timer entry keeps all 32 bits of `E` in 4 EBRs.
+
+| Run | Tree | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst path | Change for the next run |
+|---|---|---|---|---|---|---|---|
+| S1 | first streamed version, before e96106b | 71.4 | 70.7 | 69.6 | 76.7 | rotated pick of the operation asking for the stream, through the slot adder into the stream address | pick registered a cycle ahead, stream stop taken from flip-flops, newest table entry picked with masks of the write pointer |
+| S2 | after e96106b | 96.8 | 84.0 | 91.3 | 88.2 | returned beat's ring entry through the scan state into the write enables of the slot data (seeds 1, 3, 4); follower compare (seed 2) | scan outcome registered and written a cycle later, with a bypass for the next beat of the same operation; ring membership kept as flags |
+| S3 | before d2954da | 111.4 | 106.9 | 106.1 | 117.9 | generation check of the registered scan outcome into the slot data enables | outcome dropped in the scan stage when its operation is sent back in the same cycle; readiness of each operation registered |
+| S4 | d2954da | 127.2 | 117.9 | 110.9 | 119.7 | follower compare into the ring entry (every seed) | compare registered a stage before allocation |
+| S5 | before ce2ad73 | 129.1 | 122.4 | 110.7 | 120.3 | output-queue full flag through the pool's release ready into its response (seed 3); next cycle count through the release test (seed 4) | DECIDE_RUN flag for the pool's ready; next cycle counted in a register |
+| S6 | ce2ad73 | 111.4 | 119.9 | 121.5 | 111.0 | decided action into the write enables of the table of recent decisions (every seed) | settle flag registered a state earlier, table written through a rotating one-hot select |
+| S7 | before 0bf7b48 | 123.8 | 119.3 | 122.3 | 126.6 | returned beat's ring entry through the quotient mux into the scan stage (seed 2); key hash into the shard-table address (seed 3); SECDED encode of the write beat (seed 4) | quotient and expiry flag carried in the read tag |
+| S8 | 0bf7b48 | 123.5 | 121.9 | 124.7 | 117.5 | key hash and owner tag into the shard-table address (seeds 1, 3); issue pointer through the grant into the issue step (seed 4) | shard-table index registered in DECIDE_SELECT |
+| S9 | 5a581ea | 121.6 | 122.3 | 128.0 | 123.2 | gap-timer queue fetch (seed 1), issue grant into the read tag (seed 2), recent-decision compare (seed 3), timer push room into the load pointer (seed 4) | |
+
+Run S9 meets 120 MHz on all four seeds, the first run of the streamed-probe
+engine that does. The worst paths are spread over four parts of the engine
+and are 70 to 80% routing, so the full device will move them.
+
+```
+Info: Max frequency for clock 'clk': 121.60 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'clk': 122.28 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'clk': 128.01 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'clk': 123.17 MHz (PASS at 120.00 MHz)
+Info:               DP16KD:      50/    208    24%
+Info:           TRELLIS_FF:   12059/  83640    14%
+Info:         TRELLIS_COMB:   16167/  83640    19%
+Info:         TRELLIS_RAMW:     253/  10455     2%
+```
+
+The engine grew from 13,668 TRELLIS_COMB and 8,383 flip-flops (in-flight
+pipeline, commit d606a9f) to 16,167 and 12,059. The table of recent
+decisions (8 entries of 212 bits), the per-operation scan state and the
+registered pipeline stages take the difference. The rest of this record
+describes the in-flight pipeline that the streamed one replaced.
+
+
+## Result of the in-flight pipeline
 
 Three seeds of four meet 120 MHz on the final RTL, and the fourth reaches
 109.7 MHz, 22% above the state clock.
