@@ -87,6 +87,36 @@ below the rest, under the earlier definition of the pending wait.
    pins-only row (up to 9,772 ns). `rates_sustained` and `rates_burst` have
    no late record.
 
+## Room for small operations
+
+Finding 3 led to a change in commit 68b8641: an operation whose instrument
+has no pending record now waits for room for 3 records in its shard's
+queue, not LIST_CAP + 3. `rates_full` was run again on commit 5a581ea with
+`tb/unit/engine/rates.sh --build build/lead/rates2 rates_full`, and
+`rates.py` of commit 4d716ac, which reports the late queue writes on their
+own.
+
+| Figure | a709c77 | 5a581ea |
+|---|---|---|
+| Act step waiting for shard-queue room | 5,788 cycles | 0 cycles |
+| Sequencer cycles a decision | 8.41 | 8.34 |
+| Waits taken out, all 83,066 updates | 1,687 to 1,707 ns | 1,687 to 1,707 ns |
+| Updates released on arrival written after their release time | 549, at most 9.1 us | 336, at most 2.5 us |
+| Deferred updates written after their release time | not counted | 1,628, at most 2.5 us |
+
+```
+rates: rates_full: 1964 of 83066 updates reached the shard queue more than 2 cycles after their release time, at most 2533 ns after it (held in the engine behind the operations ahead; counted as output queueing above)
+```
+
+A deferred record is written after its release time by its position in the
+run, because the pool releases about one record every four cycles, which
+is still faster than the 288 ns a record takes on the shard port. Of the
+336 late updates released on arrival, 252 were written within 400 cycles
+after a deferred record, so most of them waited behind a release run (read
+from the trace, not traced operation by operation). The latency figures
+with the waits taken out do not show these waits, because the definition
+counts them as output queueing.
+
 ## Not checked
 
 The cause of each late record in finding 3 was not traced, and the session
