@@ -228,6 +228,16 @@ silent with local time invalid, because every record then leaves one
 watermark timeout (140 us at reset) after its packet became readable, which
 is the first row.
 
+The buffer also counts packets. A packet waits in a queue of 64 descriptors
+until it is read, and the buffer holds at most 256 packets in all. The
+records budget above assumes full frames of 36 messages. Packets of two
+messages at 2.9 M messages/s arrive at 1.45 M packets/s, and over a full
+merge hold of 298 us that is 432 packets, so the descriptor queue is the
+limit: with the merge holding for ``W``, a line whose packets arrive faster
+than 64 per 140 us (about 0.46 M packets/s) drops whole packets while the
+record buffer is far from full. This is a known issue (session
+``small_packets``).
+
 State engine
 ------------
 
@@ -1286,8 +1296,17 @@ Known issues
      - Reason
    * - The literal latency reading (2 us and 100 ns with the engine wait
        included) is not met.
-     - One 90 MHz SRAM at four beats a message serializes a packet, 1.56 us
-       for 36 messages. See Latency.
+     - The engine decides one message at a time, 3.1 us for the 36
+       messages of a full packet. See Wait for the engine.
+   * - Two keys far from home close together leave later than the fixed
+       delay.
+     - One probe stream serves them in turn. See Fixed release delay.
+   * - An instrument whose own slot holds a double-bit error is not
+       updated until a state-domain reset.
+     - The slot is never written back from an unreadable beat. See
+       Uncorrectable beats.
+   * - Small packets at a high packet rate overflow the descriptor queue.
+     - 64 descriptors a line. See Reorder-buffer occupancy.
    * - Flash fallback not tried on a board.
      - No board. See Configuration flash.
 
