@@ -60,10 +60,11 @@ module gmd_reorder
     return value ^ (value >> 1);
   endfunction
 
+  // Decode each bit as the parity of the Gray bits above it, a tree
+  // instead of a chain through every bit
   function automatic pointer_t pointer_from_gray(input pointer_t gray);
     pointer_t value;
-    value[ADDR_BITS] = gray[ADDR_BITS];
-    for (int i = ADDR_BITS - 1; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    for (int i = 0; i <= ADDR_BITS; i++) value[i] = ^(gray >> i);
     return value;
   endfunction
 
@@ -159,10 +160,11 @@ module gmd_reorder
     if (write_record) memory[write_pointer[ADDR_BITS-1:0]] <= record;
   end
 
-  // Commit a good packet whole, or rewind. The incremented pointer is
-  // selected rather than added with write_record as carry, to keep the
-  // write decision off the carry chain.
+  // Commit a good packet whole, or rewind. The incremented pointer and
+  // count are selected rather than added with write_record as carry, to
+  // keep the write decision off the carry chains.
   logic packet_fits;
+  count_t record_count_next;
   count_t final_count;
   pointer_t write_pointer_next;
   pointer_t write_pointer_end;
@@ -170,7 +172,8 @@ module gmd_reorder
   assign write_pointer_next = write_pointer + 1'b1;
   assign write_pointer_end = write_record ? write_pointer_next : write_pointer;
 
-  assign final_count = record_count + count_t'(write_record);
+  assign record_count_next = record_count + 1'b1;
+  assign final_count = write_record ? record_count_next : record_count;
   assign packet_fits = !dropping && !no_room;
   assign descriptor_in = {packet_seq, commit_pointer, final_count};
   assign descriptor_push = packet_end && packet_good && write_open && !cut_now && packet_fits;
@@ -209,7 +212,7 @@ module gmd_reorder
       end else begin
         if (write_record) begin
           write_pointer <= write_pointer_next;
-          record_count <= record_count + 1'b1;
+          record_count <= record_count_next;
         end
         if (no_room) dropping <= 1'b1;
       end
@@ -320,6 +323,9 @@ module gmd_reorder
   pointer_t read_pointer;
   count_t read_remaining;
   logic [ORDER_BITS-1:0] read_order;
+
+  // Idle flag of the reader, kept beside the count to spare the decisions
+  // a compare
   logic reader_idle;
 
   // Skip search
@@ -340,26 +346,33 @@ module gmd_reorder
   logic head_done;
   logic free_wait;
   logic free_now;
+  logic done_pending;
+  logic [ORDER_BITS-1:0] done_pending_order;
 
-  always_ff @(posedge rd_clk) head_done <= order_done[order_head[ORDER_BITS-1:0]];
+  always_ff @(posedge rd_clk) begin
+    head_done <= order_done[order_head[ORDER_BITS-1:0]] ||
+                 (done_pending && done_pending_order == order_head[ORDER_BITS-1:0]);
+  end
 
   assign free_now = order_head != order_tail && head_done && !free_wait;
-
-  assign reader_idle = read_remaining == '0;
 
   // Derive the decision flags in two registered steps. Every decision
   // waits until two clocks have passed without one, so the flags always
   // describe the tables as they are.
   logic [HELD-1:0] held_match;
+  logic [HELD-1:0] held_takeable_now;
   logic [HELD-1:0] held_takeable;
   logic [HELD-1:0] held_waiting_now;
   logic [HELD-1:0] held_waiting;
   logic any_takeable;
-  logic all_valid;
   logic [HELD_BITS-1:0] select_index;
   logic [HELD_BITS-1:0] free_slot;
+  logic arrival_in_order_now;
+  logic arrival_late_now;
   logic arrival_in_order;
-  logic arrival_late;
+  logic arrival_readable;
+  logic arrival_holdable;
+  logic arrival_checked;
   logic descriptor_steady;
   logic descriptor_settled;
   logic [HELD_BITS-1:0] check_index;
@@ -369,29 +382,33 @@ module gmd_reorder
   logic [31:0] deadline_now;
   logic [31:0] reference_us;
   logic action;
-  logic [1:0] quiet_count;
+  logic quiet_once;
   logic quiet;
   logic [HELD_BITS+1:0] check_count;
   logic checked;
 
+  assign held_takeable_now = held_valid & (held_ready | held_match);
   assign held_waiting_now = held_valid & ~held_ready & ~held_match;
+
+  assign arrival_in_order_now = !learned || descriptor_copy.seq == expected;
+  assign arrival_late_now = learned && seq_less(descriptor_copy.seq, expected);
 
   always_ff @(posedge rd_clk) begin
     for (int i = 0; i < HELD; i++) held_match[i] <= held_seq[i] == expected;
 
-    held_takeable <= held_valid & (held_ready | held_match);
+    held_takeable <= held_takeable_now;
     held_waiting <= held_waiting_now;
-    any_takeable <= |(held_valid & (held_ready | held_match));
-    all_valid <= &held_valid;
+    any_takeable <= |held_takeable_now;
 
     for (int i = HELD - 1; i >= 0; i--) begin
-      if (held_valid[i] && (held_ready[i] || held_match[i])) select_index <= HELD_BITS'(i);
+      if (held_takeable_now[i]) select_index <= HELD_BITS'(i);
       if (!held_valid[i]) free_slot <= HELD_BITS'(i);
     end
 
     order_full <= order_tail - order_head == (ORDER_BITS + 1)'(ORDER_DEPTH);
-    arrival_in_order <= !learned || descriptor_copy.seq == expected;
-    arrival_late <= learned && seq_less(descriptor_copy.seq, expected);
+    arrival_in_order <= arrival_in_order_now;
+    arrival_readable <= arrival_in_order_now || arrival_late_now;
+    arrival_holdable <= !arrival_in_order_now && !arrival_late_now && !(&held_valid);
     descriptor_steady <= descriptor_valid && !descriptor_pop;
     descriptor_settled <= descriptor_steady && !descriptor_pop && stamped_count != taken_count;
 
@@ -414,11 +431,19 @@ module gmd_reorder
     skip_due <= |held_waiting_now && (&held_waiting_now || (expired && held_waiting_now[expired_index]));
   end
 
-  assign quiet = quiet_count == 2'd2;
-
   // Let every held packet be checked after an action before the next
-  // arrival is taken, because the check walks one packet a clock
+  // arrival is taken, because the check walks one packet a clock. The count
+  // restarts from the registered action, a clock late, to keep the action
+  // off its enables, so the arrival judges it one step early. An arrival
+  // also waits two clocks without an action, so the held packets are those
+  // of the clock before.
+  logic acted;
+  logic held_none;
+
   assign checked = check_count == (HELD_BITS + 2)'(HELD + 3);
+  assign arrival_checked = check_count >= (HELD_BITS + 2)'(HELD + 2) || held_none;
+
+  always_ff @(posedge rd_clk) held_none <= held_valid == '0;
 
   // Choose at most one action a clock. A skip that is due goes ahead of
   // the next arrival, so sixteen held packets jump before anything else.
@@ -428,23 +453,35 @@ module gmd_reorder
   logic arrival_hold;
   logic start_scan;
 
-  assign select_held = read_open && quiet && !scanning && !scan_finish && reader_idle && any_takeable;
+  logic select_go;
+
+  assign select_held = select_go && quiet && read_open && reader_idle;
   assign start_scan = read_open && quiet && !scanning && !scan_finish && !any_takeable && skip_due;
 
+  // Settle the selection of a held packet a clock ahead as well. It holds
+  // the exact next value of the scan and takeable flags, so no clock is
+  // lost, and the quiet and idle flags and the reset are checked in the
+  // cycle itself, which keeps the action off this register.
+  always_ff @(posedge rd_clk or posedge rd_init) begin
+    if (rd_init) select_go <= 1'b0;
+    else select_go <= !scanning && !start_scan && |held_takeable_now;
+  end
+
   // Settle an arrival one clock ahead, to keep the queue's read pointer off
-  // the decision logic. Only a skip that falls due can overtake it, because
-  // the other flags move only with an action.
+  // the decision logic. The flags move only with an action, which the quiet
+  // flag in the cycle itself excludes, so only a skip that falls due can
+  // overtake the arrival.
   logic arrival_go;
 
   always_ff @(posedge rd_clk or posedge rd_init) begin
     if (rd_init) arrival_go <= 1'b0;
-    else arrival_go <= read_open && quiet && !action && !scanning && !scan_finish && !any_takeable &&
-                       descriptor_valid && descriptor_settled && !order_full && (checked || held_valid == '0);
+    else arrival_go <= quiet && !scanning && !scan_finish && !any_takeable && descriptor_valid &&
+                       descriptor_settled && !order_full && arrival_checked;
   end
 
-  assign arrival_ok = arrival_go && read_open && !skip_due && descriptor_valid;
-  assign arrival_read = arrival_ok && reader_idle && (arrival_in_order || arrival_late);
-  assign arrival_hold = arrival_ok && !arrival_in_order && !arrival_late && !all_valid;
+  assign arrival_ok = arrival_go && quiet && read_open && !skip_due && descriptor_valid;
+  assign arrival_read = arrival_ok && reader_idle && arrival_readable;
+  assign arrival_hold = arrival_ok && arrival_holdable;
   assign descriptor_pop = arrival_read || arrival_hold;
   assign action = select_held || descriptor_pop || scan_finish;
 
@@ -476,6 +513,7 @@ module gmd_reorder
     if (arrival_read) read_arrival <= descriptor_stamp;
     if (select_held) read_arrival <= held_stamp[select_index];
     if (arrival_read || select_held) read_floor <= sequence_stamp;
+    done_pending_order <= fetch ? read_order : held_order[select_index];
   end
 
   // Run the resequencing state
@@ -491,6 +529,7 @@ module gmd_reorder
       free_wait <= 1'b1;
       read_pointer <= '0;
       read_remaining <= '0;
+      reader_idle <= 1'b1;
       read_order <= '0;
       scanning <= 1'b0;
       scan_index <= '0;
@@ -499,12 +538,15 @@ module gmd_reorder
       scan_found <= 1'b0;
       scan_lowest <= '0;
       scan_finish <= 1'b0;
-      quiet_count <= '0;
+      quiet_once <= 1'b0;
+      quiet <= 1'b0;
+      acted <= 1'b1;
       check_count <= '0;
       check_index <= '0;
       head_valid <= 1'b0;
       skip_valid <= 1'b0;
       skip_amount <= '0;
+      done_pending <= 1'b0;
       free_pointer <= '0;
       free_gray <= '0;
       free_target <= '0;
@@ -520,6 +562,19 @@ module gmd_reorder
                            (select_held && !held_ready[select_index]);
       if (sequence_advanced) sequence_stamp <= read_stamp;
 
+      // Mark a packet done a clock after its last record is fetched, or
+      // after a held packet without records is taken, to keep the fetch and
+      // the table reads off the 256 done flags. The head's done copy also
+      // looks at the pending mark, so space is freed in the same clock as
+      // before.
+      done_pending <= (fetch && read_remaining == count_t'(1)) ||
+                      (select_held && held_count[select_index] == '0);
+      if (done_pending) order_done[done_pending_order] <= 1'b1;
+
+      acted <= !read_open || action;
+      if (acted) check_count <= '0;
+      else if (!checked) check_count <= check_count + 1'b1;
+
       if (!read_open) begin
         learned <= 1'b0;
         held_valid <= '0;
@@ -528,24 +583,24 @@ module gmd_reorder
         order_tail <= '0;
         free_wait <= 1'b1;
         read_remaining <= '0;
+        reader_idle <= 1'b1;
         scanning <= 1'b0;
         scan_finish <= 1'b0;
-        quiet_count <= '0;
-        check_count <= '0;
+        quiet_once <= 1'b0;
+        quiet <= 1'b0;
         head_valid <= 1'b0;
         if (read_flushing) free_target <= commit_at_rd;
       end else begin
-        if (action) quiet_count <= '0;
-        else if (!quiet) quiet_count <= quiet_count + 1'b1;
-        if (action) check_count <= '0;
-        else if (!checked) check_count <= check_count + 1'b1;
+        // Flag one and two clocks without an action
+        quiet_once <= !action;
+        quiet <= !action && quiet_once;
 
         // Move the head register
         if (fetch) begin
           head_valid <= 1'b1;
           read_pointer <= read_pointer + 1'b1;
           read_remaining <= read_remaining - 1'b1;
-          if (read_remaining == count_t'(1)) order_done[read_order] <= 1'b1;
+          reader_idle <= read_remaining == count_t'(1);
         end else if (head_pop) begin
           head_valid <= 1'b0;
         end
@@ -556,9 +611,9 @@ module gmd_reorder
           held_valid[select_index] <= 1'b0;
           read_pointer <= held_start[select_index];
           read_remaining <= held_count[select_index];
+          reader_idle <= held_count[select_index] == '0;
           read_order <= held_order[select_index];
           read_floor_use <= 1'b1;
-          if (held_count[select_index] == '0) order_done[held_order[select_index]] <= 1'b1;
           if (held_ready[select_index]) begin
             held_ready[select_index] <= 1'b0;
           end else begin
@@ -576,6 +631,7 @@ module gmd_reorder
         if (arrival_read) begin
           read_pointer <= descriptor_copy.start;
           read_remaining <= descriptor_copy.count;
+          reader_idle <= descriptor_copy.count == '0;
           read_order <= order_tail[ORDER_BITS-1:0];
           read_floor_use <= learned && arrival_in_order;
           if (descriptor_copy.count == '0) order_done[order_tail[ORDER_BITS-1:0]] <= 1'b1;

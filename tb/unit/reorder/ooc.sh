@@ -1,7 +1,7 @@
 #!/bin/bash
 # Reorder buffer out-of-context timing
 cd "$(dirname "$0")/../../.." || exit 1
-build=build/ooc/reorder
+build=${1:-build/ooc/reorder}
 mkdir -p "$build"
 sources=(rtl/gmd_pkg.sv rtl/common/gmd_sync.sv rtl/common/gmd_reset_sync.sv rtl/common/gmd_gray_queue.sv
          rtl/reorder/gmd_reorder.sv)

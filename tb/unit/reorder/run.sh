@@ -1,7 +1,7 @@
 #!/bin/bash
 # Reorder buffer unit tests
 cd "$(dirname "$0")/../../.." || exit 1
-build=build/unit/reorder
+build=${1:-build/unit/reorder}
 mkdir -p "$build"
 sources=(rtl/gmd_pkg.sv rtl/common/gmd_sync.sv rtl/common/gmd_reset_sync.sv rtl/common/gmd_gray_queue.sv)
 flags=(--binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style --top-module tb_reorder)
@@ -74,7 +74,7 @@ fi
 # testbench must catch
 mutant=$build/mutant
 mkdir -p "$mutant"
-sed "s/arrival_late <= learned \&\&/arrival_late <= 1'b0 \&\&/" rtl/reorder/gmd_reorder.sv > "$mutant/gmd_reorder.sv"
+sed "s/assign arrival_late_now = learned \&\&/assign arrival_late_now = 1'b0 \&\&/" rtl/reorder/gmd_reorder.sv > "$mutant/gmd_reorder.sv"
 if cmp -s rtl/reorder/gmd_reorder.sv "$mutant/gmd_reorder.sv"; then
   echo "FAIL  planted fault did not apply"
   failed=$((failed + 1))
