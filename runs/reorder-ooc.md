@@ -25,31 +25,34 @@ seeds and fails on a missed clock or a missing figure.
 ## Result
 
 All four seeds meet both clocks on the final RTL, which has the 256-entry
-arrival-order table, the 64-entry descriptor queue and the packet stamp of
-erratum E2. This run uses the descriptor queue with its registered open
-flags and tree Gray decode.
+arrival-order table, the 64-entry descriptor queue, the packet stamp of
+erratum E2 and the reorder deadlines counted from each packet's arrival.
 
 | Seed | wr_clk Fmax (MHz) | rd_clk Fmax (MHz) |
 |---|---|---|
-| 1 | 188.9 | 126.7 |
-| 2 | 191.2 | 130.3 |
-| 3 | 184.0 | 128.8 |
-| 4 | 189.1 | 133.2 |
+| 1 | 206.7 | 131.3 |
+| 2 | 182.3 | 129.2 |
+| 3 | 204.8 | 126.1 |
+| 4 | 188.3 | 140.3 |
 
 ```
-Info: Max frequency for clock 'wr_clk': 188.86 MHz (PASS at 165.02 MHz)
-Info: Max frequency for clock 'rd_clk': 126.66 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'wr_clk': 204.79 MHz (PASS at 165.02 MHz)
+Info: Max frequency for clock 'rd_clk': 126.09 MHz (PASS at 120.00 MHz)
 Info:               DP16KD:      18/    208     8%
-Info:           TRELLIS_FF:    1588/  83640     1%
-Info:         TRELLIS_COMB:    4604/  83640     5%
+Info:           TRELLIS_FF:    1639/  83640     1%
+Info:         TRELLIS_COMB:    4511/  83640     5%
 Info:         TRELLIS_RAMW:     113/  10455     1%
 ```
+
+Runs of the same logic vary by 5 to 10% between placements, as the
+section on the arrival stamp shows, so a small change anywhere in the unit
+can still lose a seed.
 
 The record ring maps to 16 DP16KD blocks, all in the 1,024 x 18 mode on
 both ports, which matches the 16 EBRs of the budget. The descriptor queue
 takes the other two, because at 64 entries of 50 bits Yosys places it in
-block RAM instead of distributed RAM. Synthesis gives 3,326 LUT4, 237 CCU2C,
-113 TRELLIS_DPR16X4 and 1,588 flip-flops. The arrival stamps (64 x 39 bits)
+block RAM instead of distributed RAM. Synthesis gives 3,227 LUT4, 238 CCU2C,
+113 TRELLIS_DPR16X4 and 1,639 flip-flops. The arrival stamps (64 x 39 bits)
 and the arrival-order table are in distributed RAM.
 
 The logic is far above the 300 LUTs that the unit budget estimates. Most of
@@ -57,12 +60,12 @@ it is the resequencing state: 16 held-packet entries, each with a 32-bit
 equality compare against the expected sequence and a 39-bit stamp, the
 256-entry arrival-order table that frees space in ring order, the
 lowest-sequence search for a skip, and the deadline check. Four lines take
-about 18,400 logic cells against the 1,200 LUTs estimated.
+about 18,000 logic cells against the 1,200 LUTs estimated.
 
-The worst read-side paths (7.5 to 7.9 ns) run from the merger's pop through
-the fetch of the head register, or from the arrival-order flags into the
-freeing of space. The worst write-side paths run from `record_valid` into
-the write pointer (5.2 to 5.4 ns).
+The worst read-side paths (7.1 to 7.9 ns) run from the decision flags
+through the descriptor pop into the registers that change with an arrival.
+The worst write-side paths run from the room flags through the packet
+commit into the write pointer (4.8 to 5.5 ns).
 
 ## First run and fixes
 
@@ -171,11 +174,136 @@ packet is freed in the clock after a free or after a descriptor is taken,
 when that copy can be stale. Space is then returned at most every second
 clock, well above one packet per 24 receive clocks.
 
+## Deadlines from the arrival stamp
+
+Counting each reorder deadline from the packet's arrival stamp, judging it
+at the arrival of the oldest queued descriptor, and letting every held
+packet be checked before the next arrival was taken left the logic of the
+worst paths as it was, but added the 32-bit reference multiplexer, the
+stamp-based deadline adder and the check counter beside them. The read
+clock then missed 120 MHz on seed 3, and the write clock missed 165 MHz on
+seeds 2 to 4, although no write-side logic had changed.
+
+The names in nextpnr's path reports are taken from nearby nets, so the
+worst read path appeared to start at `skip_due` and pass through the
+`held_start` RAM. A second synthesis of the same RTL with each flip-flop
+named after its output (`rename -wire t:TRELLIS_FF` before `abc9`) showed
+the real path. It ran from the descriptor queue's open flag, through the
+read-open gate, `quiet`, `scanning`, `any_takeable` and the 7-bit compare
+behind `reader_idle`, into `select_held`, and on through the enables of
+`read_pointer` and `read_remaining`, eight LUTs with 6.6 ns of routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source descriptor_queue.read_opened\TRELLIS_FF.Q
+Info:      setup  0.00  8.67 Source read_remaining[3]\TRELLIS_FF.CE
+```
+
+Each following path was found in the same way, and every fix keeps the
+unit cycle-exact. The final figures are from commit e6d7d57. The RTL before the change and after it were run side by
+side on the stimulus of the unit tests with `tb/unit/reorder/lockstep.sh
+b5167b5`, which compares the head, stamp, skip, flush, overflow, queue pop
+and free pointer every clock. It shows 0 mismatches over about 2.5 million
+state clocks on the five clock ratios. A held packet taken one clock late,
+planted in the same script, passes the unit tests but shows 3,112
+mismatches there.
+
+On the final RTL, `tb/unit/reorder/run.sh` passes all its cases and catches
+its five planted faults, and the sessions loss_both, loss_a, reorder,
+reorder_skip, quiet_venue, idle_venue, link_drop and clean4 all pass.
+
+| Step | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| Before, wr_clk | 194.3 | 150.6 | 164.0 | 162.8 |
+| Before, rd_clk | 121.0 | 120.8 | 115.5 | 123.8 |
+| Selection a clock ahead, idle flag registered, wr_clk | 188.4 | 178.2 | 184.3 | 199.7 |
+| Selection a clock ahead, idle flag registered, rd_clk | 130.1 | 132.4 | 130.3 | 130.6 |
+| Held entry read into registers, wr_clk | 184.4 | 205.2 | 167.5 | 199.7 |
+| Held entry read into registers, rd_clk | 114.2 | 123.4 | 120.0 | 125.9 |
+| Done mark of an empty held packet deferred, wr_clk | 178.8 | 193.4 | 186.8 | 185.0 |
+| Done mark of an empty held packet deferred, rd_clk | 125.4 | 132.6 | 130.7 | 137.0 |
+| Done mark of the last fetch deferred too, wr_clk | 175.9 | 187.8 | 189.4 | 196.7 |
+| Done mark of the last fetch deferred too, rd_clk | 131.2 | 132.9 | 119.5 | 135.5 |
+| Arrival flags combined, check judged early, wr_clk | 186.0 | 181.0 | 184.9 | 178.0 |
+| Arrival flags combined, check judged early, rd_clk | 137.9 | 135.1 | 133.6 | 123.6 |
+| Quiet flag registered, wr_clk | 202.6 | 196.5 | 189.8 | 181.9 |
+| Quiet flag registered, rd_clk | 125.7 | 132.0 | 127.1 | 130.7 |
+| Same logic, takeable vector named once, wr_clk | 182.7 | 188.9 | 183.0 | 195.5 |
+| Same logic, takeable vector named once, rd_clk | 132.5 | 144.1 | 134.0 | 120.0 |
+| Two quiet flags in place of the count, wr_clk | 174.9 | 170.6 | 194.8 | 186.9 |
+| Two quiet flags in place of the count, rd_clk | 120.6 | 123.2 | 126.7 | 121.2 |
+| Check count restarted from the registered action (final), wr_clk | 206.7 | 182.3 | 204.8 | 188.3 |
+| Check count restarted from the registered action (final), rd_clk | 131.3 | 129.2 | 126.1 | 140.3 |
+
+The fixes in the final RTL are these:
+
+* `select_go` holds the exact next value of "not scanning, no scan
+  starting, some held packet takeable", so `select_held` is only
+  `select_go`, `quiet`, the read-open gate and `reader_idle`.
+* `reader_idle` is a register, set with each load of `read_remaining`, in
+  place of the 7-bit compare.
+* `quiet_once` and `quiet` flag one and two clocks without an action, in
+  place of the 2-bit count and its compare. An action therefore ends in one
+  LUT at each flag, and `arrival_go` and `select_go` no longer depend on
+  the action of the same clock.
+* The done mark of a packet whose last record is fetched, or of a held
+  packet without records, is written into `order_done` a clock later from
+  `done_pending`. The registered head flag `head_done` also compares the
+  pending mark with `order_head`, so space is freed in the same clock as
+  before.
+* `arrival_readable` and `arrival_holdable` combine the in-order, late and
+  all-held flags, which are registered from the same sources.
+* `check_count` restarts from `acted`, the action registered a clock
+  late, so it lags its old value by exactly one clock, and
+  `arrival_checked` compares it with one step less. The empty-table test
+  comes from the registered `held_none`. An arrival also waits two clocks
+  without an action, so the held packets are those of the clock before.
+  The count was the last register whose enable waited for the action of
+  the same clock through a long route.
+* The write side decodes the crossed free pointer with a parity tree, as
+  the descriptor queue does, and selects the incremented record count
+  instead of adding `write_record` as a carry.
+
+Reading the selected entry's start, count and order into registers
+(the second step) moved the priority encoder in front of the distributed
+RAM read and lost the read clock on seed 1, so that step was taken back.
+
+Each step was also placed and routed from the renamed synthesis, which
+gives the placer a different start. That run is not part of `ooc.sh`, and
+it still misses the read clock on one seed of the final RTL.
+
+| Renamed synthesis | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| Before, rd_clk | 130.5 | 117.4 | 118.0 | 115.4 |
+| Quiet flag registered, rd_clk | 131.6 | 131.9 | 126.1 | 126.0 |
+| Two quiet flags in place of the count, rd_clk | 114.1 | 114.6 | 103.1 | 111.6 |
+| Final, wr_clk | 172.2 | 215.4 | 193.9 | 182.4 |
+| Final, rd_clk | 126.4 | 135.7 | 111.8 | 123.2 |
+
+The miss on seed 3 is the same kind of path as the worst ones below, from
+the queue's open flag through `descriptor_pop` into `quiet`, with 7.3 ns
+of its 8.9 ns in routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source descriptor_queue.read_opened\TRELLIS_FF.Q
+Info:      setup  0.00  8.94 Source quiet\TRELLIS_FF.DI
+```
+
+The row that names the takeable vector once changes no logic, yet seed 4
+moved from 130.7 to 120.0 MHz and seed 2 from 132.0 to 144.1 MHz. The
+steps above are therefore judged by the path they remove, not by single
+figures. The worst read paths of the final RTL run from the decision flags
+(`quiet`, `skip_due`, the queue's open flag) through `descriptor_pop` to
+the registers that change with an arrival, at 7.1 to 7.9 ns, with about
+1.7 ns of logic and the rest in the routing of the pop, which drives the
+tables, the queue and the 256 done flags. They cannot be shortened much
+further without deciding an arrival a clock earlier, which would cost a
+clock per packet and change the unit's timing.
+
 ## Crossings
 
 Each crossing is made by structure, because nextpnr has no false-path
 support. The worst routed path between the clocks, on any seed of the final
-run, is 1.39 ns, well inside one period of either clock, so the bits of a
+run, is 1.15 ns, well inside one period of either clock, so the bits of a
 Gray pointer cannot arrive out of step. The stamp adds no crossing, because
 it is taken on the read side from the queue's own read-side fill count.
 
@@ -197,3 +325,9 @@ nextpnr-ecp5 reports no hold analysis for these runs, so hold was not
 checked. The unit was timed alone, with its ports unconstrained, so paths
 from the merger's `head_pop` and from the decoder's outputs are only timed
 inside the full design.
+
+The cycle-exactness of the timing fixes rests on the lockstep run over the
+unit tests' stimulus and on the arguments given with each fix. No formal
+equivalence check was run. The read clock is met by `ooc.sh` on all four
+seeds, but the renamed synthesis misses it on seed 3 (111.8 MHz), so the
+margin at 120 MHz depends on the placement.
