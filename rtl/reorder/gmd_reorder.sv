@@ -94,7 +94,10 @@ module gmd_reorder
   logic [QUEUE_COUNT_BITS-1:0] descriptor_used;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  gmd_gray_queue #(.WIDTH(DESCRIPTOR_BITS), .DEPTH(DESCRIPTOR_DEPTH)) descriptor_queue (
+  // Open flags from registers keep both domain resets, which fan out across
+  // the device, off the push and fetch paths
+  gmd_gray_queue #(.WIDTH(DESCRIPTOR_BITS), .DEPTH(DESCRIPTOR_DEPTH), .REGISTERED_OPEN(1'b1))
+    descriptor_queue (
     .power_on_rst,
     .wr_clk, .wr_rst,
     .wr_valid(descriptor_push), .wr_ready(descriptor_ready), .wr_data(descriptor_in),
