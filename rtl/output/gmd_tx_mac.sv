@@ -34,6 +34,14 @@ module gmd_tx_mac
   output logic                  count_frames
 );
 
+  // Take the reset through a flip-flop of this port's own, which synthesis
+  // keeps (scripts/synth.sh), so that each port's reset is routed from
+  // nearby instead of one net fanning out to all four ports
+  logic reset_copy;
+
+  always_ff @(posedge clk)
+    reset_copy <= rst;
+
   localparam int HEADER_BYTES = 14 + 20 + 8 + 8;
   localparam int ENTRY_BYTES = ENTRY_BITS / 8;
   localparam int GAP_BYTES = 12;
@@ -103,7 +111,7 @@ module gmd_tx_mac
   // The count can only grow while the port is idle, so an old count never
   // names a record that is not there.
   always_ff @(posedge clk) begin
-    if (rst) take <= '0;
+    if (reset_copy) take <= '0;
     else take <= take_next;
   end
 
@@ -121,7 +129,7 @@ module gmd_tx_mac
                      || (state == RECORDS && step == 6'(ENTRY_BYTES - 2) && entries_left != '0);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_copy) begin
       load <= 1'b0;
       pop <= 1'b0;
     end else begin
@@ -159,8 +167,8 @@ module gmd_tx_mac
       powered <= 1'b0;
       notice_owed <= 1'b0;
     end else begin
-      if (!rst) powered <= 1'b1;
-      if (rst && powered) notice_owed <= 1'b1;
+      if (!reset_copy) powered <= 1'b1;
+      if (reset_copy && powered) notice_owed <= 1'b1;
       else if (frame_done && frame_notice) notice_owed <= 1'b0;
     end
   end
@@ -192,7 +200,7 @@ module gmd_tx_mac
 
   // Frame sequencer
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_copy) begin
       state <= IDLE;
       step <= '0;
       entries_left <= '0;
