@@ -37,7 +37,7 @@ tx_clk on none.
 
 ## Worst paths
 
-Neither clock is limited by the engine. On every finished seed the
+The worst path of neither clock is in the engine. On every finished seed the
 state_clk path starts at the state-domain reset and runs through the reorder
 buffer's descriptor queue, whose open flag was gated by the reset, into the
 descriptor fetch and the arrival logic (13.4 to 14.8 ns, 11.3 to 12.6 ns of
