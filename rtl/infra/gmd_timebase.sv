@@ -150,6 +150,18 @@ module gmd_timebase #(
 
   assign time_expected = time_now + 64'(NS_PER_CYCLE);
 
+  // Flag the last cycle of a second a cycle ahead, which keeps the 30-bit
+  // compare off the enables of the second's registers. A set restarts the
+  // count far from the end, and the cycle after an end is the start.
+  logic second_end;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      second_end <= 1'b0;
+    else
+      second_end <= !set_time && !second_end && sub_second == 30'(SECOND) - 30'(2 * NS_PER_CYCLE);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       time_now <= '0;
@@ -182,7 +194,7 @@ module gmd_timebase #(
         second_set <= set_value;
       end else begin
         time_now <= time_expected;
-        if (sub_second == 30'(SECOND) - 30'(NS_PER_CYCLE)) begin
+        if (second_end) begin
           sub_second <= sub_second + 30'(NS_PER_CYCLE) - 30'(SECOND);
           second_set <= next_set;
         end else begin
