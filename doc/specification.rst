@@ -608,7 +608,7 @@ records in ``runs/`` give the details.
      - 300
      - 16
      - 16 (1,024 x 288 as 1,024 x 18)
-     - 4,604 logic cells and 18 EBRs, two of them the 64-entry descriptor
+     - 4,511 logic cells and 18 EBRs, two of them the 64-entry descriptor
        queue (``runs/reorder-ooc.md``)
    * - Merger
      - 1
@@ -621,13 +621,15 @@ records in ``runs/`` give the details.
      - 6,500
      - 8
      - 8 (shard table)
-     - not run yet
+     - 16,167 logic cells and 50 EBRs with the pool and timers inside, at
+       commit 5a581ea (``runs/engine-ooc.md``)
    * - Pool and gap timers
      - 1
      - 4,500
      - 38
-     - 41 (38 pool, 3 timers)
-     - 3,907 logic cells and 41 EBRs, pool and timers together (``runs/pool-ooc.md``)
+     - 42 (38 pool, 4 timers)
+     - 3,907 logic cells and 41 EBRs, pool and timers together, with the
+       earlier 3-EBR timer queue (``runs/pool-ooc.md``)
    * - Formatter and transmit MAC
      - 4
      - 2,600
@@ -644,20 +646,23 @@ records in ``runs/`` give the details.
      -
      - 46,300 of 83,640 (55%)
      - 154 of 208
-     - 129 fixed, 157 with the estimates for the rest
-     - 130 EBRs in the units run so far, 138 with the shard table
+     - 130 fixed, 158 with the estimates for the rest
+     - 131 EBRs and 57,625 logic cells in the full design (run 8, commit
+       a7af92b)
 
-The three EBRs of the gap-timer queue are inside the four that the budget
+The four EBRs of the gap-timer queue are inside the four that the budget
 carries above the estimate (158 of 208). The receive line uses no EBR and
-the infrastructure one, so the memory comes to about 138 EBRs once the
-engine's shard table is counted. No multipliers are used. Venue
+the infrastructure one, so the memory comes to 131 EBRs in the full
+design. No multipliers are used. Venue
 Y's seconds are scaled to nanoseconds by shifts and adds. The reorder
 buffer is far above its estimate because of its resequencing state (16
 held packets with 32-bit compares and stamps, and the 256-entry table that
-frees space in ring order), about 17,200 cells more for four lines, and the
+frees space in ring order), about 18,000 cells more for four lines, and the
 merger doubles its estimate because it evaluates all four lines at once to
 meet 90 MHz. The receive line, the pool and the output path are below their
-estimates. The state engine has no run record yet.
+estimates. The state engine, about 12,300 cells without the pool and
+timers, is about twice its estimate, mostly for the table of recent
+decisions, the per-operation scan state and its pipeline registers.
 
 Clocks
 ------
