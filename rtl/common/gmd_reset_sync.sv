@@ -12,6 +12,9 @@ module gmd_reset_sync #(
   // and it is a single bit through the flop chain.
   (* ASYNC_REG = "TRUE", keep *) logic [STAGES-1:0] chain;
 
+  // Power up in reset
+  initial chain = '1;
+
   always_ff @(posedge clk or posedge rst_in) begin
     if (rst_in) chain <= '1;
     else chain <= {chain[STAGES-2:0], 1'b0};

@@ -17,6 +17,10 @@ module gmd_sync #(
   // crossed.
   (* ASYNC_REG = "TRUE", keep *) logic [STAGES-1:0][WIDTH-1:0] stage;
 
+  // Power up at the reset value, as the device's flip-flops do
+  initial
+    for (int i = 0; i < STAGES; i++) stage[i] = WIDTH'(RESET_VALUE);
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       for (int i = 0; i < STAGES; i++) stage[i] <= WIDTH'(RESET_VALUE);

@@ -596,12 +596,14 @@ module gmd_regfile
       snapshot_age <= '0;
     end else begin
       for (int domain = 0; domain < SNAPSHOT_DOMAINS; domain++) begin
-        if (snapshot_request[domain] == acknowledge_here[domain]) begin
+        if (waiting[domain] && snapshot_request[domain] == acknowledge_here[domain]) begin
           waiting[domain] <= 1'b0;
           stale[domain] <= 1'b0;
         end else if (waiting[domain] && snapshot_age == 8'(SNAPSHOT_TIMEOUT_CYCLES)) begin
           waiting[domain] <= 1'b0;
           stale[domain] <= 1'b1;
+        end else if (stale[domain] && snapshot_request[domain] == acknowledge_here[domain]) begin
+          stale[domain] <= 1'b0;
         end
       end
       if (waiting != '0)

@@ -108,8 +108,14 @@ module gmd_resets #(
 
   // Declare a receive clock absent after 1 us without a toggle edge. A
   // reg_clk reset restarts the count but keeps the verdict, so that it never
-  // resets a receive domain whose clock is running.
-  initial rx_clock_present = 4'd0;
+  // resets a receive domain whose clock is running. Every flip-flop of the
+  // check starts from a known value, because the verdict is used before the
+  // first reg_clk reset.
+  initial begin
+    rx_clock_present = 4'd0;
+    rx_divided_last = 4'd0;
+    absent_count = '0;
+  end
 
   always_ff @(posedge reg_clk) begin
     rx_divided_last <= rx_divided_at_reg;

@@ -36,12 +36,14 @@ if [ -n "$replace_from" ] && ! printf '%s\n' "${files[@]}" | grep -qx "$replace_
   exit 1
 fi
 
-# Convert to plain Verilog without technology mapping, because Icarus does not take the SystemVerilog used
+# Convert to plain Verilog without technology mapping, because Icarus does not take the SystemVerilog used;
+# bit-wise multiplexers from indexed writes become plain gates, which Icarus knows
 echo "fourstate: converting ${#files[@]} files with Yosys -> $out/gmd_top_rtl.v"
 yosys -q -l "$out/yosys.log" -p "
   read_slang $bb ${files[*]} --top gmd_top
   proc
   flatten
+  bwmuxmap
   opt_clean
   write_verilog -noattr $out/gmd_top_rtl.v
 " || { echo "fourstate: FAIL Yosys conversion, see $out/yosys.log"; exit 1; }
