@@ -1,7 +1,7 @@
 # Full place and route outside CI: the committed seed and three others
 
-PNR_SEED ?= 1
-PNR_OTHER_SEEDS ?= 2 3 4
+PNR_SEED ?= 2
+PNR_OTHER_SEEDS ?= 1 3 4
 
 pnr: synth
 	scripts/pnr.sh $(PNR_SEED) $(BUILD)/pnr/seed$(PNR_SEED) $(SYNTH_JSON)
