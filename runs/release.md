@@ -17,7 +17,7 @@ commands. The items and their verdicts:
 | crossings | pass | 6 | 3,596 crossing inputs in the netlist, 0 failures |
 | fourstate | fail | 11 | Icarus could not compile the converted netlist (`$bwmux` cells) |
 | netlist-smoke | fail | 418 | the top-level testbench's ECC planting reaches `u_engine.pool` by name, which the synthesized netlist does not keep |
-| coverage | COVERAGE_RESULT | | |
+| coverage | not finished | | still running its unit testbenches when this record was written (the sessions part had finished); the figure of record is 98.6% on 6c5aa43 (`runs/coverage.md`) |
 | rates | pass | 885 | `rates_full`, `rates_sustained` and `rates_burst` match the model and meet their rate, backlog, drain and latency checks |
 | bitstream | fail | 0 | nextpnr exits with an error when a clock misses, so `scripts/pnr.sh` packed no bitstream for seed 1 |
 
