@@ -72,7 +72,7 @@ working tree between commits say so.
 
 | Target | Status | Evidence |
 |---|---|---|
-| Every shard matches the reference model record for record | 34 of 36 CI sessions match; `small_packets` and `expiry_no_time` are listed misses (Known issues) | `bash .ci/run` on a clean clone of a7af92b: every stage passed in 26 min 27 s on a loaded machine |
+| Every shard matches the reference model record for record | 34 of 36 CI sessions match; `small_packets` and `expiry_no_time` are listed misses (Known issues) | `bash .ci/run` on a clean clone of db2cd81: every stage passed in 26 min 54 s on a loaded machine (load about 20) |
 | Invariants of the requirements | checked on every CI session by `gmd_model check`, with the per-line accounting identity judged once the pool is drained (erratum E7) | same runs |
 | 8 M messages/s sustained, 2.9 M/s bursts a line | met on the streamed-probe engine: `rates_full` (10 ms, 200,000 instruments preloaded, every update reaching the engine) put 8.200 M records/s into the engine at 8.34 sequencer cycles a decision, with reorder-buffer peaks of 76 to 111 records and no drop; `rates_sustained` and `rates_burst` match the model | `scripts/release/rates.sh` on an export of 8f02ab9 (`runs/rates-full.md`), `rates_full` again on 5a581ea (`runs/latency.md`) |
 | At most 2 us fixed latency, 100 ns spread | met with the waits of the specification taken out: 1,687 to 1,707 ns (19 ns spread) over all 83,066 updates of `rates_full`, deferred records included; the literal reading with the engine wait left in is not met (Known issues) | same run, `runs/latency.md` |
