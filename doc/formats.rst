@@ -686,6 +686,11 @@ in force through a reset of reg_clk.
      - 200
      - sequence span at which a pending list declares its gap, at most
        253 (a larger write is stored as 253)
+   * - 025
+     - SNAPSHOT_RECOVERY
+     - RW
+     - 0
+     - 0 snapshot recovery for venue X, 1 for venue Y
    * - 030
      - SHARD_INDEX
      - RW
@@ -852,6 +857,10 @@ are cleared by the reset of the domain that keeps them.
      - RX_PREAMBLE_ERRORS
      - rx_clk[i]
      - frames dropped for a bad preamble or SFD
+   * - 411 + 20 i
+     - SNAPSHOT_DISCARDS
+     - state_clk
+     - snapshot records discarded by the engine
    * - 480 + 10 k
      - SHARD_RECORDS
      - state_clk
@@ -900,6 +909,14 @@ are cleared by the reset of the domain that keeps them.
      - STATE_LOSSES
      - state_clk
      - instruments restarted after their slot could not be read
+   * - 4C8
+     - RECOVERIES
+     - state_clk
+     - snapshot records sent
+   * - 4C9
+     - POOL_SWEPT
+     - state_clk
+     - pending records freed by the pool sweep
 
 Per line, when the engine is drained, MESSAGES_IN = MESSAGES_OUT +
 DUPLICATES + REFUSALS + GAP_DISCARDS.

@@ -508,6 +508,16 @@ Engine and merge settings
        update beyond a gap declares it with reason 2 and follows the notice
        at once, flagged DEFERRED, and no list is left pending.
      - applies to the next operation
+   * - 025
+     - SNAPSHOT_RECOVERY
+     - RW
+     - 0
+     - state_clk
+     - 1:0 snapshot recovery enabled for venue X (bit 0, lines 0 and 1)
+       and venue Y (bit 1, lines 2 and 3)
+     - applies to the next operation. Clearing a bit leaves the recovery
+       flags already set in the table, and they take effect again when the
+       bit is set.
    * - 030
      - SHARD_INDEX
      - RW
@@ -733,6 +743,11 @@ first snapshot.
      - RX_PREAMBLE_ERRORS
      - rx_clk[i]
      - frame dropped for a bad preamble or SFD
+   * - 411 + 20 i
+     - SNAPSHOT_DISCARDS
+     - state_clk
+     - snapshot record discarded by the engine, also counted in
+       GAP_DISCARDS
    * - 480 + 10 k
      - SHARD_RECORDS
      - state_clk
@@ -793,6 +808,15 @@ first snapshot.
      - state_clk
      - instrument restarted because its slot could not be read, once per
        notice with reason 6
+   * - 4C8
+     - RECOVERIES
+     - state_clk
+     - snapshot record sent, each clearing a recovery flag
+   * - 4C9
+     - POOL_SWEPT
+     - state_clk
+     - pending record freed by the pool sweep after its slot lost beat 0,
+       also counted in GAP_DISCARDS on the record's line
 
 Per line, when no record is in the engine or the pool,
 MESSAGES_IN = MESSAGES_OUT + DUPLICATES + REFUSALS + GAP_DISCARDS, modulo

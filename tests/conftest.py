@@ -70,9 +70,11 @@ def reg_shard(shard, offset):
 LINE_COUNTER_NAMES = ("FRAMES", "FCS_ERRORS", "FILTERED", "MALFORMED", "PACKET_GAPS",
                       "OVERFLOW_DROPS", "REORDER_SKIPS", "MESSAGES_IN", "MESSAGES_OUT",
                       "DUPLICATES", "REFUSALS", "GAP_DISCARDS", "HEARTBEATS",
-                      "SNAPSHOT_MESSAGES", "LATE", "RX_OVERSIZE", "RX_PREAMBLE_ERRORS")
+                      "SNAPSHOT_MESSAGES", "LATE", "RX_OVERSIZE", "RX_PREAMBLE_ERRORS",
+                      "SNAPSHOT_DISCARDS")
 GLOBAL_COUNTER_NAMES = ("TIMER_EXPIRIES", "LIST_CAPS", "POOL_FULL", "SHARD_MOVES",
-                        "ECC_CORRECTED", "ECC_UNCORRECTABLE", "POOL_IN_USE", "STATE_LOSSES")
+                        "ECC_CORRECTED", "ECC_UNCORRECTABLE", "POOL_IN_USE", "STATE_LOSSES",
+                        "RECOVERIES", "POOL_SWEPT")
 
 
 def counter_addresses():

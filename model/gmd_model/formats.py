@@ -116,6 +116,7 @@ REG_WATERMARK_TIMEOUT_US = 0x021
 REG_REORDER_TIMEOUT_US = 0x022
 REG_GAP_TIMEOUT_US = 0x023
 REG_LIST_CAP = 0x024
+REG_SNAPSHOT_RECOVERY = 0x025
 REG_SHARD_INDEX = 0x030
 REG_SHARD_DATA = 0x031
 REG_MDIO_COMMAND = 0x040
@@ -130,6 +131,7 @@ RESET_VALUES = {
     REG_REORDER_TIMEOUT_US: 25,
     REG_GAP_TIMEOUT_US: 1000,
     REG_LIST_CAP: 200,
+    REG_SNAPSHOT_RECOVERY: 0,
 }
 
 DOMAIN_RESET_BITS = {"rx0": 0, "rx1": 1, "rx2": 2, "rx3": 3, "state": 4, "tx": 5}
@@ -204,6 +206,7 @@ LINE_COUNTERS = (
     ("LATE", 0xE, "state"),
     ("RX_OVERSIZE", 0xF, "rx"),
     ("RX_PREAMBLE_ERRORS", 0x10, "rx"),
+    ("SNAPSHOT_DISCARDS", 0x11, "state"),
 )
 
 SHARD_COUNTERS = (
@@ -222,6 +225,8 @@ GLOBAL_COUNTERS = (
     ("ECC_UNCORRECTABLE", 0x4C5, "state"),
     ("POOL_IN_USE", 0x4C6, "state"),
     ("STATE_LOSSES", 0x4C7, "state"),
+    ("RECOVERIES", 0x4C8, "state"),
+    ("POOL_SWEPT", 0x4C9, "state"),
 )
 
 

@@ -35,6 +35,7 @@ module gmd_engine
   // Configuration
   input  logic [31:0]                 gap_timeout_us,
   input  logic [31:0]                 list_cap,
+  input  logic [1:0]                  snapshot_recovery,
   input  logic                        shard_write,
   input  logic [SHARD_TABLE_BITS-1:0] shard_write_index,
   input  logic [1:0]                  shard_write_data,
@@ -53,8 +54,20 @@ module gmd_engine
   output logic                        count_shard_move,
   output logic                        count_ecc_corrected,
   output logic                        count_ecc_uncorrectable,
-  output logic                        count_state_loss
+  output logic                        count_state_loss,
+  output logic [LINES-1:0]            count_snapshot_discard,
+  output logic                        count_recovery,
+  output logic                        count_pool_swept
 );
+
+  // Take snapshot recovery in a later change
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0] recovery_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign recovery_unused = snapshot_recovery;
+  assign count_snapshot_discard = '0;
+  assign count_recovery = 1'b0;
+  assign count_pool_swept = 1'b0;
 
   localparam int ENTRIES = 8;
   localparam int INDEX_BITS = $clog2(ENTRIES);

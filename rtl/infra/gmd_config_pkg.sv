@@ -21,6 +21,7 @@ package gmd_config_pkg;
     logic [31:0] reorder_timeout_us;
     logic [31:0] gap_timeout_us;
     logic [31:0] list_cap;
+    logic [1:0] snapshot_recovery;
   } state_config_t;
 
   // one output shard
@@ -43,7 +44,7 @@ package gmd_config_pkg;
   // address minus the line base, a tx word index is {shard, address minus
   // the shard base}, and a state word index is the address minus 020.
   localparam int RX_WORDS = 12;
-  localparam int STATE_WORDS = 5;
+  localparam int STATE_WORDS = 6;
   localparam int TX_WORDS = 33;
   localparam int TX_WORD_SECONDS = 32;
   localparam int GAP_TIMEOUT_MAX_US = 500_000;
@@ -66,8 +67,9 @@ package gmd_config_pkg;
     return value;
   endfunction
 
-  // merge window, watermark timeout, reorder timeout, gap timeout, list cap
-  localparam state_config_t STATE_CONFIG_RESET = {32'd140, 32'd140, 32'd25, 32'd1000, 32'd200};
+  // merge window, watermark timeout, reorder timeout, gap timeout, list cap,
+  // snapshot recovery
+  localparam state_config_t STATE_CONFIG_RESET = {32'd140, 32'd140, 32'd25, 32'd1000, 32'd200, 2'd0};
 
   localparam tx_config_t TX_CONFIG_RESET = '0;
 
@@ -96,6 +98,7 @@ package gmd_config_pkg;
       3'd2: return config_value.reorder_timeout_us;
       3'd3: return config_value.gap_timeout_us;
       3'd4: return config_value.list_cap;
+      3'd5: return {30'd0, config_value.snapshot_recovery};
       default: return 32'd0;
     endcase
   endfunction
@@ -173,6 +176,7 @@ package gmd_config_pkg;
       3'd2: value.reorder_timeout_us = data;
       3'd3: value.gap_timeout_us = data;
       3'd4: value.list_cap = data;
+      3'd5: value.snapshot_recovery = data[1:0];
       default: ;
     endcase
     return value;
@@ -232,8 +236,9 @@ package gmd_config_pkg;
   localparam int RX_PREAMBLE_ERRORS = 8;
 
   // Counter bank entries, state_clk. Per-line entries sit at
-  // 8 * line + STATE_LINE_*, per-shard entries at 32 + 2 * shard.
-  localparam int STATE_COUNTERS = 48;
+  // 8 * line + STATE_LINE_*, per-shard entries at 32 + 2 * shard, and the
+  // per-line snapshot discards at 50 + line.
+  localparam int STATE_COUNTERS = 54;
   localparam int STATE_LINE_REORDER_SKIPS = 0;
   localparam int STATE_LINE_MESSAGES_IN = 1;
   localparam int STATE_LINE_MESSAGES_OUT = 2;
@@ -252,10 +257,13 @@ package gmd_config_pkg;
   localparam int STATE_ECC_UNCORRECTABLE = 45;
   localparam int STATE_POOL_IN_USE = 46;
   localparam int STATE_STATE_LOSSES = 47;
+  localparam int STATE_RECOVERIES = 48;
+  localparam int STATE_POOL_SWEPT = 49;
+  localparam int STATE_SNAPSHOT_DISCARDS = 50;
 
   // REORDER_SKIPS adds an amount, POOL_IN_USE samples a level
-  localparam logic [STATE_COUNTERS-1:0] STATE_WIDE_MASK = 48'h0000_0101_0101;
-  localparam logic [STATE_COUNTERS-1:0] STATE_GAUGE_MASK = 48'h4000_0000_0000;
+  localparam logic [STATE_COUNTERS-1:0] STATE_WIDE_MASK = 54'h0000_0000_0101_0101;
+  localparam logic [STATE_COUNTERS-1:0] STATE_GAUGE_MASK = 54'h0000_4000_0000_0000;
 
   // Counter bank entries, tx_clk. Entries 4 and 5 sample local time.
   localparam int TX_COUNTERS = 10;

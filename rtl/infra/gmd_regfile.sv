@@ -112,7 +112,7 @@ module gmd_regfile
       result.counter_index = address[0] ? 8'(TX_LOCAL_TIME_LO) : 8'(TX_LOCAL_TIME_HI);
     end
 
-    if (address >= 15'h020 && address <= 15'h024) begin
+    if (address >= 15'h020 && address <= 15'h025) begin
       result.target = TARGET_STATE;
       result.word = 6'(address[2:0]);
     end
@@ -155,6 +155,11 @@ module gmd_regfile
           result.bank = 3'(DOMAIN_STATE);
           result.counter_index = 8'({address[6:5], 3'b000}) + 8'(STATE_LINE_LATE);
         end
+        5'h11: begin
+          result.counter = 1'b1;
+          result.bank = 3'(DOMAIN_STATE);
+          result.counter_index = 8'(STATE_SNAPSHOT_DISCARDS) + 8'(address[6:5]);
+        end
         default: ;
       endcase
     end
@@ -175,10 +180,10 @@ module gmd_regfile
     end
 
     // Engine counters
-    if (address >= 15'h4C0 && address <= 15'h4C7) begin
+    if (address >= 15'h4C0 && address <= 15'h4C9) begin
       result.counter = 1'b1;
       result.bank = 3'(DOMAIN_STATE);
-      result.counter_index = 8'(STATE_TIMER_EXPIRIES) + 8'(address[2:0]);
+      result.counter_index = 8'(STATE_TIMER_EXPIRIES) + 8'(address[3:0]);
     end
 
     return result;
@@ -224,6 +229,7 @@ module gmd_regfile
     end
     if (slot == SHADOW_STATE + 8'd3 && data > 32'(GAP_TIMEOUT_MAX_US)) return 32'(GAP_TIMEOUT_MAX_US);
     if (slot == SHADOW_STATE + 8'd4 && data > 32'(LIST_CAP_MAX)) return 32'(LIST_CAP_MAX);
+    if (slot == SHADOW_STATE + 8'd5) return {30'd0, data[1:0]};
     if (slot >= SHADOW_TX && slot < SHADOW_TX + 8'(TX_WORD_SECONDS) && !slot[0] && slot[2:0] <= 3'd2)
       return {16'd0, data[15:0]};
     return data;
@@ -231,7 +237,7 @@ module gmd_regfile
 
   function automatic logic [31:0] reset_value(input logic [7:0] slot);
     if (slot < SHADOW_STATE && slot[3:0] == 4'd0) return {30'd0, slot[5], 1'b1};
-    if (slot >= SHADOW_STATE && slot < SHADOW_STATE + 8'd5)
+    if (slot >= SHADOW_STATE && slot < SHADOW_STATE + 8'(STATE_WORDS))
       return state_word(STATE_CONFIG_RESET, slot[2:0]);
     return 32'd0;
   endfunction

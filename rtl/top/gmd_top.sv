@@ -376,7 +376,8 @@ module gmd_top
   logic [LINES-1:0] engine_out, engine_dup, engine_refusal, engine_discard;
   logic count_timer_expiry, count_list_cap, count_pool_full, count_shard_move;
   logic count_ecc_corrected, count_ecc_uncorrectable;
-  logic count_state_loss;
+  logic count_state_loss, count_recovery, count_pool_swept;
+  logic [LINES-1:0] engine_snapshot_discard;
 
   gmd_engine #(
     .SWEEP_BEATS(SWEEP_BEATS)
@@ -400,6 +401,7 @@ module gmd_top
     .sram_read_data(sram_read_data),
     .gap_timeout_us(state_config.gap_timeout_us),
     .list_cap(state_config.list_cap),
+    .snapshot_recovery(state_config.snapshot_recovery),
     .shard_write(shard_write),
     .shard_write_index(shard_write_index),
     .shard_write_data(shard_write_data),
@@ -416,7 +418,10 @@ module gmd_top
     .count_shard_move(count_shard_move),
     .count_ecc_corrected(count_ecc_corrected),
     .count_ecc_uncorrectable(count_ecc_uncorrectable),
-    .count_state_loss(count_state_loss)
+    .count_state_loss(count_state_loss),
+    .count_snapshot_discard(engine_snapshot_discard),
+    .count_recovery(count_recovery),
+    .count_pool_swept(count_pool_swept)
   );
 
   gmd_sram_phy u_sram_phy (
@@ -519,7 +524,7 @@ module gmd_top
   end
 
   // state-domain counters
-  localparam logic [STATE_COUNTERS-1:0] DUPLICATE_MASK = 48'h0000_0808_0808;
+  localparam logic [STATE_COUNTERS-1:0] DUPLICATE_MASK = 54'h0000_0000_0808_0808;
   logic [STATE_COUNTERS-1:0] state_increment;
   logic [STATE_COUNTERS-1:0][31:0] state_amount;
 
@@ -537,6 +542,7 @@ module gmd_top
       state_increment[8*line + STATE_LINE_GAP_DISCARDS] = engine_discard[line];
       state_increment[8*line + STATE_LINE_HEARTBEATS] = merge_heartbeat[line];
       state_increment[8*line + STATE_LINE_LATE] = merge_late[line];
+      state_increment[STATE_SNAPSHOT_DISCARDS + line] = engine_snapshot_discard[line];
     end
     for (int shard = 0; shard < SHARDS; shard++) begin
       state_increment[STATE_SHARD_RECORDS + 2*shard] = shard_records[shard];
@@ -550,6 +556,8 @@ module gmd_top
     state_increment[STATE_ECC_UNCORRECTABLE] = count_ecc_uncorrectable;
     state_amount[STATE_POOL_IN_USE] = 32'(pool_in_use);
     state_increment[STATE_STATE_LOSSES] = count_state_loss;
+    state_increment[STATE_RECOVERIES] = count_recovery;
+    state_increment[STATE_POOL_SWEPT] = count_pool_swept;
   end
 
   gmd_counter_bank #(

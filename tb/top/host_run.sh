@@ -24,7 +24,7 @@ declare -A silence_checks=([time]=14)
 
 # Planted faults, as name|file|edit|group|check that must fail
 faults=(
-  "list_cap_reset|rtl/infra/gmd_config_pkg.sv|s/32'd1000, 32'd200}/32'd1000, 32'd201}/|registers|register LIST_CAP.reset"
+  "list_cap_reset|rtl/infra/gmd_config_pkg.sv|s/32'd1000, 32'd200, 2'd0}/32'd1000, 32'd201, 2'd0}/|registers|register LIST_CAP.reset"
   "miso_late|rtl/infra/gmd_spi_slave.sv|s/gmd_sync #(.WIDTH(3), .RESET_VALUE/gmd_sync #(.WIDTH(3), .STAGES(3), .RESET_VALUE/|mdio|MISO changes 66.7 to 110 ns after SCLK rises"
   "turnaround_high|rtl/infra/gmd_spi_slave.sv|s/^          spi_miso <= 1'b0;/          spi_miso <= 1'b1;/|registers|MISO reads 0 in the turnaround bits"
   "miso_driven_idle|rtl/top/gmd_top.sv|s/spi_miso_out : 1'bz;/spi_miso_out : 1'b0;/|registers|MISO released while CS_n is high"

@@ -68,6 +68,7 @@ module tb_engine;
   logic [71:0] sram_read_data;
   logic [31:0] gap_timeout_us = 32'd20;
   logic [31:0] list_cap = 32'd200;
+  logic [1:0]  snapshot_recovery = 2'b00;
   logic        shard_write = 1'b0;
   logic [15:0] shard_write_index = '0;
   logic [1:0]  shard_write_data = '0;
@@ -84,6 +85,9 @@ module tb_engine;
   logic        count_ecc_corrected;
   logic        count_ecc_uncorrectable;
   logic        count_state_loss;
+  logic [LINES-1:0] count_snapshot_discard;
+  logic        count_recovery;
+  logic        count_pool_swept;
   logic [8:0]  free_level = 9'd256;
 
   always_comb
