@@ -29,6 +29,7 @@ package gmd_pkg;
   localparam logic [7:0] KIND_GAP = 8'd1;
   localparam logic [7:0] KIND_RESET = 8'd2;
   localparam logic [7:0] KIND_HEARTBEAT = 8'd3;
+  localparam logic [7:0] KIND_SNAPSHOT = 8'd4;
 
   // record flags
   localparam int FLAG_FIRST = 0;
@@ -42,6 +43,7 @@ package gmd_pkg;
   localparam logic [31:0] GAP_SHARD_MOVE = 32'd4;
   localparam logic [31:0] GAP_TIMER_FULL = 32'd5;
   localparam logic [31:0] GAP_STATE_LOST = 32'd6;
+  localparam logic [31:0] GAP_SNAPSHOT = 32'd7;
 
   // record, byte 0 in bits 287:280 and first on the wire
   typedef struct packed {
@@ -72,7 +74,8 @@ package gmd_pkg;
     logic [POOL_INDEX_BITS-1:0] list_head;
     logic [POOL_INDEX_BITS-1:0] list_tail;
     logic [15:0] gap_length;
-    logic [2:0] spare;
+    logic recovering;
+    logic [1:0] spare;
   } slot_tag_t;
 
   // slot beat 1
