@@ -11,7 +11,9 @@ module engine_rate_probe
   input record_t    in_record,
   input logic       room,
   input logic       expired_valid,
+  input logic       expiry_taken,
   input logic       deciding,
+  input logic       running,
   input logic       act_blocked,
   input logic       reprobe,
   input logic       stream_read,
@@ -51,6 +53,7 @@ module engine_rate_probe
   int     longest_run;
   int     long_runs;
   int     trace;
+  real    run_start;
 
   initial begin
     string path;
@@ -74,6 +77,7 @@ module engine_rate_probe
     longest_run = 0;
     long_runs = 0;
     trace = 0;
+    run_start = -1.0;
     if ($value$plusargs("engine_trace=%s", path)) begin
       trace = $fopen(path, "w");
       if (trace == 0)
@@ -143,6 +147,18 @@ module engine_rate_probe
       if (out_valid && out_ready)
         $fwrite(trace, "r %0.3f %0d %0d %0d %0d %0d %0d\n", $realtime, out_shard, out_record.kind,
                 out_record.line, out_record.packet_seq, out_record.msg_index, out_record.flags);
+      if (expiry_taken)
+        $fwrite(trace, "x %0.3f\n", $realtime);
+      if (reprobe)
+        $fwrite(trace, "p %0.3f\n", $realtime);
+
+      // Write each stay of the sequencer in its release-run step as one line
+      if (running && run_start < 0.0)
+        run_start = $realtime;
+      if (!running && run_start >= 0.0) begin
+        $fwrite(trace, "w %0.3f %0.3f\n", run_start, $realtime);
+        run_start = -1.0;
+      end
     end
     if (out_valid && out_ready)
       releases++;
@@ -245,7 +261,9 @@ bind gmd_engine engine_rate_probe rate_probe (
   .in_record     (in_record),
   .room          (room),
   .expired_valid (expired_valid),
+  .expiry_taken  (take_expiry),
   .deciding      (decide_state != DECIDE_IDLE),
+  .running       (decide_state == DECIDE_RUN),
   .act_blocked   (decide_state == DECIDE_ACT && !room_ok),
   .reprobe       (reprobe),
   .stream_read   (stream_read),
