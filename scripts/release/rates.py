@@ -21,6 +21,8 @@ RECORD_NS = formats.RECORD_BYTES * BYTE_NS
 LATENCY_LIMIT_NS = 2000.0
 SPREAD_LIMIT_NS = 100.0
 STATE_CLOCK_MHZ = 90.0
+# A probe stream this long belongs to a key far from home (specification, Fixed release delay)
+FAR_READS = 16
 
 
 def say(text):
@@ -90,8 +92,10 @@ def read_probe(folder):
 
 def read_trace(path, zero):
     """Acceptance, queue-write and releasing-operation acceptance times in session ns, keyed by
-    (line, packet_seq, index)."""
+    (line, packet_seq, index), and the engine events that can hold a record back."""
     accepted, written, released_by = {}, {}, {}
+    events = {"emitted": {}, "shard": {}, "deferred": set(), "runs": [], "reprobes": [], "expiries": [],
+              "streams": []}
     with open(path) as handle:
         for text in handle:
             parts = text.split()
@@ -102,10 +106,68 @@ def read_trace(path, zero):
                 key = (int(parts[3]), int(parts[4]), int(parts[5]))
                 age_ns = int(parts[2]) * 1000.0 / STATE_CLOCK_MHZ
                 released_by.setdefault(key, float(parts[1]) - zero - age_ns)
+                events["emitted"].setdefault(key, float(parts[1]) - zero)
             elif parts[0] == "r" and int(parts[3]) == formats.KIND_UPDATE:
                 key = (int(parts[4]), int(parts[5]), int(parts[6]))
                 written.setdefault(key, float(parts[1]) - zero)
-    return accepted, written, released_by
+                events["shard"].setdefault(key, int(parts[2]))
+                if int(parts[7]) & formats.FLAG_DEFERRED:
+                    events["deferred"].add(key)
+            elif parts[0] == "w":
+                events["runs"].append((float(parts[1]) - zero, float(parts[2]) - zero))
+            elif parts[0] == "s":
+                events["streams"].append((float(parts[1]) - zero, float(parts[2]) - zero, int(parts[3])))
+            elif parts[0] == "p":
+                events["reprobes"].append(float(parts[1]) - zero)
+            elif parts[0] == "x":
+                events["expiries"].append(float(parts[1]) - zero)
+            elif parts[0] != "r":
+                raise ValueError(f"unknown engine trace line: {text.strip()}")
+    return accepted, written, released_by, events
+
+
+def late_causes(late, accepted, released_by, events, delay_ns):
+    """Name what held each late record in the engine: its place in its own release run, the
+    sequencer busy with another operation's release run (on the record's shard or another), a
+    train of pending-list inserts, a far key's probe stream, a probe restart or a gap-timer expiry
+    ahead of it, or the output queue after an emit in time."""
+    runs = sorted(events["runs"])
+    run_shards = []
+    for start, end in runs:
+        run_shards.append({events["shard"][key] for key in events["deferred"]
+                           if key in events["emitted"] and start <= events["emitted"][key] <= end})
+    inserts = sorted(accepted[key] for key in events["deferred"] if key in accepted)
+    causes = {}
+    for key, wait in late.items():
+        taken = released_by[key]
+        release = taken + delay_ns
+        emitted = events["emitted"][key]
+        if key in events["deferred"]:
+            cause = "deferred, behind the records ahead in its own run"
+        elif emitted <= release:
+            cause = "on arrival, in the output queue after an emit in time"
+        else:
+            shards = set()
+            for (start, end), run_shard in zip(runs, run_shards):
+                if start <= emitted and end >= taken:
+                    shards |= run_shard or {None}
+            if shards:
+                cause = ("on arrival, sequencer in a release run on its own shard"
+                         if events["shard"][key] in shards
+                         else "on arrival, sequencer in a release run on another shard")
+            elif any(taken - delay_ns <= time <= taken for time in inserts):
+                cause = "on arrival, behind a train of pending-list inserts"
+            elif any(start <= emitted and end >= taken and reads >= FAR_READS
+                     for start, end, reads in events["streams"]):
+                cause = f"on arrival, behind a probe stream of {FAR_READS} reads or more"
+            elif any(taken <= time <= emitted for time in events["reprobes"]):
+                cause = "on arrival, behind a probe restart"
+            elif any(taken - delay_ns <= time <= emitted for time in events["expiries"]):
+                cause = "on arrival, behind a gap-timer expiry"
+            else:
+                cause = "no cause found in the trace"
+        causes.setdefault(cause, []).append(wait)
+    return causes
 
 
 def release_delay_cycles():
@@ -175,7 +237,7 @@ def main():
         probe, zero, samples = read_probe(arguments.folder)
         if zero is None:
             raise ValueError("sim.log gives no session time zero")
-        accepted, written, released_by = read_trace(os.path.join(arguments.folder, "engine.trace"), zero)
+        accepted, written, released_by, events = read_trace(os.path.join(arguments.folder, "engine.trace"), zero)
     except (OSError, ValueError, IndexError) as error:
         say(f"{name}: FAIL cannot read the session: {error}")
         print("0 passed, 1 failed")
@@ -275,6 +337,7 @@ def main():
     # RELEASE_DELAY) to the record's first byte less the frame header and the records ahead.
     delay_ns = release_delay_cycles() * 1000.0 / STATE_CLOCK_MHZ
     spec = {"on arrival": [], "deferred": []}
+    held_in = {"on arrival": [], "deferred": []}
     left_in = []
     pins = []
     missing = 0
@@ -291,6 +354,8 @@ def main():
         queueing = item["frame"] - (released_by[key] + delay_ns) + item["ahead"] * RECORD_NS
         latency = item["out"] - end - hold - pending - queueing
         spec["deferred" if deferred else "on arrival"].append(latency)
+        held_in["deferred" if deferred else "on arrival"].append(
+            latency + max(0.0, written[key] - (released_by[key] + delay_ns)))
         left_in.append(latency + hold)
         if item["idle"] and not deferred:
             pins.append(item["out"] - end - hold - item["ahead"] * RECORD_NS)
@@ -306,6 +371,10 @@ def main():
     rows = [("waits taken out, all updates", both),
             ("waits taken out, released on arrival", spec["on arrival"]),
             ("waits taken out, deferred", spec["deferred"]),
+            ("engine hold past the release time left in, all updates",
+             held_in["on arrival"] + held_in["deferred"]),
+            ("engine hold past the release time left in, released on arrival", held_in["on arrival"]),
+            ("engine hold past the release time left in, deferred", held_in["deferred"]),
             ("merge hold left in, all updates", left_in),
             ("pins only, idle transmit MAC, on arrival", pins)]
     for label, series in rows:
@@ -314,13 +383,24 @@ def main():
             print(f"| {label} | {len(series)} | {low:.0f} | {high:.0f} | {mean:.0f} | {spread:.0f} |")
     # Records that reached the shard queue after their release time were held in the engine
     # behind the operations ahead of them. The definition above counts that wait as output
-    # queueing, so it is reported here on its own.
-    late = [written[key] - (released_by[key] + delay_ns)
-            for key in written if key in released_by
-            and written[key] - (released_by[key] + delay_ns) > 2000.0 / STATE_CLOCK_MHZ]
+    # queueing, so it is reported here on its own, by cause.
+    late = {key: written[key] - (released_by[key] + delay_ns) for key in written if key in released_by
+            and written[key] - (released_by[key] + delay_ns) > 2000.0 / STATE_CLOCK_MHZ}
     say(f"{name}: {len(late)} of {len(written)} updates reached the shard queue more than 2 cycles after "
-        f"their release time, at most {max(late) if late else 0.0:.0f} ns after it "
+        f"their release time, at most {max(late.values()) if late else 0.0:.0f} ns after it "
         "(held in the engine behind the operations ahead; counted as output queueing above)")
+    causes = late_causes(late, accepted, released_by, events, delay_ns)
+    if causes:
+        bins = (0, 500, 1000, 1500, 2000, 2500)
+        print("| held in the engine by | updates | max, ns | " + " | ".join(
+            f"{low} to {low + 500} ns" if low < bins[-1] else f"{low} ns and more" for low in bins) + " |")
+        print("|---|---|---|" + "---|" * len(bins))
+        for cause, waits in sorted(causes.items(), key=lambda item: -len(item[1])):
+            counts = [sum(1 for wait in waits if low <= wait < low + 500 or (low == bins[-1] and wait >= low))
+                      for low in bins]
+            print(f"| {cause} | {len(waits)} | {max(waits):.0f} | " + " | ".join(map(str, counts)) + " |")
+    unexplained = len(causes.get("no cause found in the trace", []))
+    check(f"every late queue write has a cause in the engine trace, {unexplained} without one", unexplained == 0)
     print_histogram("waits taken out", both, 10)
     print_histogram("merge hold left in", left_in, 250)
     low, high, _, spread = figures(both)

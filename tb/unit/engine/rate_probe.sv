@@ -17,6 +17,7 @@ module engine_rate_probe
   input logic       act_blocked,
   input logic       reprobe,
   input logic       stream_read,
+  input logic       stream_active,
   input logic       decision_done,
   input logic       output_full,
   input logic       emit_valid,
@@ -54,6 +55,8 @@ module engine_rate_probe
   int     long_runs;
   int     trace;
   real    run_start;
+  real    scan_start;
+  int     scan_reads;
 
   initial begin
     string path;
@@ -78,6 +81,8 @@ module engine_rate_probe
     long_runs = 0;
     trace = 0;
     run_start = -1.0;
+    scan_start = -1.0;
+    scan_reads = 0;
     if ($value$plusargs("engine_trace=%s", path)) begin
       trace = $fopen(path, "w");
       if (trace == 0)
@@ -158,6 +163,18 @@ module engine_rate_probe
       if (!running && run_start >= 0.0) begin
         $fwrite(trace, "w %0.3f %0.3f\n", run_start, $realtime);
         run_start = -1.0;
+      end
+
+      // Write each probe stream that read past the home slot, with its read count
+      if (stream_active && scan_start < 0.0)
+        scan_start = $realtime;
+      if (stream_read)
+        scan_reads++;
+      if (!stream_active && scan_start >= 0.0) begin
+        if (scan_reads > 0)
+          $fwrite(trace, "s %0.3f %0.3f %0d\n", scan_start, $realtime, scan_reads);
+        scan_start = -1.0;
+        scan_reads = 0;
       end
     end
     if (out_valid && out_ready)
@@ -267,6 +284,7 @@ bind gmd_engine engine_rate_probe rate_probe (
   .act_blocked   (decide_state == DECIDE_ACT && !room_ok),
   .reprobe       (reprobe),
   .stream_read   (stream_read),
+  .stream_active (stream_active),
   .decision_done (decision_done),
   .output_full   (output_full),
   .emit_valid    (emit_valid),
