@@ -239,14 +239,26 @@ here, with its reason. A figure names the run and the commit that made it.
     one seed of its generator. The 200,000-key fill (`fill.sh`) and the
     Murphi planted bugs were not rerun on the engine of release 1.0, and the
     pipeline model does not model the recovery's kept slot.
-21. **Records held in the engine behind the operations ahead.** In
-    `rates_full` of the release run (4c51386), 1,964 of 83,066 updates
-    reached the shard queue more than 2 cycles after their release time,
-    at most 2,533 ns after it (336 on commit 5a581ea, `runs/latency.md`,
-    most of them behind the release run of a deferred burst). The
-    specification's latency definition counts that wait as output
-    queueing, so the latency figure in Status does not show it. The rise
-    since 5a581ea was not traced.
+21. **Records held in the engine behind release runs.** A release run keeps
+    the sequencer busy while the pool walks the list at one word every 6
+    state_clk cycles, and every operation behind it in the ring, on any
+    shard, is decided after the run. In `rates_full` (commit 133c0c7,
+    `runs/latency.md`) 1,964 of 83,066 updates reached their shard queue
+    more than 2 cycles after their release time, at most 2,533 ns after it.
+    Of these, 1,628 are deferred records behind the earlier records of
+    their own run, 252 were released on arrival behind another
+    instrument's run (190 of them for another shard), and 84 waited at most
+    178 ns behind pending-list inserts or a far key. The count is the same
+    on commit 5a581ea, where only the 336 released on arrival had been
+    quoted. The engine's output queue, the shard-queue room rule and the
+    formatter hold none of these records. The specification's latency
+    definition counts the wait as output queueing, so Status does not show
+    it. With that wait left in and the merge hold and pending wait taken
+    out, the latency is 1,687 to 4,233 ns. A run at LIST_CAP would hold the
+    sequencer for about 13 us (estimated, not run). A pool walk of 3
+    cycles a word, measured on a copy without ECC on the walk, cut the
+    latest write to 1,100 ns, and only a run that streams while the
+    sequencer goes on would free the other instruments.
 22. **Engine margin.** The engine takes 10.39 M records/s at full table
     load when it is never starved, 30% above the requirement, limited by
     its ring of 8 operations (`runs/rates-margin.md`, commit f7603f8's

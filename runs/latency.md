@@ -186,8 +186,128 @@ committed sum is the likelier cause, and it was not tried in isolation.
 
 ## Not checked
 
-The cause of each late record in finding 3 was not traced, and the session
+The cause of each late record in finding 3 was not traced in these runs (see
+Records held in the engine past their release time), and the session
 does not count late records the way the engine testbench does. The queue
 write is taken at the engine's output handshake, one or two state_clk cycles
 ahead of the formatter's write, which is the same for every record. Each
 session ran once, on its committed seed.
+
+## Records held in the engine past their release time
+
+This run traces the updates of `rates_full` that reach their shard queue
+more than 2 cycles after their release time. It ran on commit 133c0c7 with
+`tb/unit/engine/rates.sh --build build/rates3 rates_full`. The RTL of that
+commit is the RTL of 5562ffe. Its rate probe adds four kinds of trace line:
+each stay of the sequencer in its release-run step (`w`), each probe stream
+that read past the home slot with its read count (`s`), each probe restart
+(`p`) and each gap-timer expiry taken (`x`). `rates.py` of the same commit
+puts every late record down to what held it and fails when it finds no
+cause. Fed the trace of the release run of 4c51386, which lacks the new
+lines, it failed:
+
+```
+rates: rates_full: every late queue write has a cause in the engine trace, 253 without one: FAIL
+```
+
+On the run of 133c0c7 it passed all 11 of its checks, the shards matched
+the model and the invariants held.
+
+### No rise since 5a581ea
+
+The count did not rise. The 1,964 of the release run counts every update,
+deferred ones included, while the 336 quoted for commit 5a581ea counts only
+the updates released on arrival. The same 5a581ea run gave 1,628 deferred
+ones as well, 1,964 in all (section Room for small operations). The session
+was run again with the commands above on an export of 5a581ea, on commit
+5562ffe and on 133c0c7. Compared record by record, every one of the 83,066
+updates reached its shard queue the same number of cycles after its
+acceptance in all three. Only 19 acceptances moved, by 1 to 7 cycles, with
+the reorder-buffer changes. The changes between 5a581ea and 4c51386 to the
+engine, the pool and the SRAM PHY (the list drop through the release run,
+the recovery of an unreadable slot and the DQ enable flops) did not move a
+single queue write.
+
+### Cause
+
+Every late update released on arrival was emitted by the sequencer after its
+release time. None of them waited in the engine's output queue longer than
+the queue's own 3 cycles, and the queue was never full. The act step never
+waited for shard-queue room, and the formatter refused a record on 403
+cycles of the whole session. The engine's single output queue, the room
+rule and the formatter therefore hold nothing back. The records are held in
+the sequencer.
+
+```
+probe: decisions 83110, sequencer busy 693522 cycles, 8.34 cycles a decision
+probe: act step waiting for shard-queue room 0 cycles
+probe: output queue full 0 cycles
+probe: formatter not ready 403 cycles
+rates: rates_full: 1964 of 83066 updates reached the shard queue more than 2 cycles after their release time, at most 2533 ns after it (held in the engine behind the operations ahead; counted as output queueing above)
+```
+
+| Held in the engine by | Updates | Max | 0 to 0.5 us | 0.5 to 1.5 us | 1.5 to 2.5 us | 2.5 us and more |
+|---|---|---|---|---|---|---|
+| The records ahead in its own release run (deferred) | 1,628 | 2,533 ns | 591 | 660 | 376 | 1 |
+| A release run of another instrument on another shard | 190 | 2,522 ns | 0 | 0 | 188 | 2 |
+| A release run of another instrument on its own shard | 62 | 2,511 ns | 0 | 0 | 61 | 1 |
+| A train of pending-list inserts | 83 | 178 ns | 83 | 0 | 0 | 0 |
+| A probe stream of 20 reads | 1 | 100 ns | 1 | 0 | 0 | 0 |
+
+The sequencer stays in its release-run step while the pool walks the list,
+and the walk takes one word every 6 cycles. Each link must come out of the
+pool's read pipeline (block RAM, fabric register, two decoding cycles and
+the capture) before the next read can start. A run of 33 records held the
+sequencer for 202 cycles and a run of 43 for 262. The records of the run
+leave one every 6 cycles, the last up to 228 cycles (2,533 ns) after its
+release time. Every operation behind the run in the ring is decided after
+it, whatever its shard, and so leaves about as late as the run's last
+record.
+
+A pending-list insert holds the sequencer for about 19 cycles (the spacing
+of consecutive inserts of one key), against 8.34 on average, because it
+waits for the pool's tail read and link write. Of the 84 short waits, 83
+belonged to updates accepted within 100 cycles after a pending insert, which
+is true of only 167 of the 81,058 updates that left in time. The remaining
+one waited behind a key 20 slots from home (specification, Fixed release
+delay).
+
+### A faster walk, tried on a copy
+
+To size what a faster walk would gain, an export of 133c0c7 was changed so
+that the release walk takes each pool word straight from the block-RAM
+output, without its check bits, and the same session was run on it. The walk
+then takes 3 cycles a word. This copy is a measurement, not a design,
+because it drops the SECDED check on released words and its timing was not
+judged. Its shards matched the model and the invariants held.
+
+| Figure | 133c0c7 | Walk of 3 cycles (copy) |
+|---|---|---|
+| Sequencer in a run of 33 and of 43 records | 202 and 262 cycles | 103 and 133 cycles |
+| Updates written more than 2 cycles late | 1,964 | 1,964 |
+| Latest queue write after its release time | 2,533 ns | 1,100 ns |
+| Updates on arrival behind another instrument's run | 252, at most 2,522 ns | 252, at most 1,089 ns |
+| Latency, waits taken out, all 83,066 updates | 1,687 to 1,707 ns | 1,687 to 1,707 ns |
+| Latency, engine hold past the release time left in | 1,687 to 4,233 ns (mean 1,721) | 1,687 to 2,800 ns (mean 1,708) |
+| Same, updates released on arrival | 1,687 to 4,223 ns | 1,687 to 2,789 ns |
+| Same, deferred updates | 1,701 to 4,233 ns | 1,701 to 2,800 ns |
+| Pins only, idle transmit MAC | 1,759 to 4,298 ns (1,882 updates) | 1,759 to 2,843 ns (1,834 updates) |
+| Sequencer cycles a decision | 8.34 | 8.28 |
+
+The formatter takes one record every 2 cycles, so even a walk at that rate
+leaves the last record of a run of 43 about 86 cycles after its release
+time, and the operations behind the run later still. The hold on other
+instruments lasts as long as a run keeps the sequencer, so only a run that
+streams while the sequencer goes on would remove it. Both changes lie in
+the pool and the sequencer, not in the output queueing, and neither was
+made in the design.
+
+### Not checked
+
+Each session ran once, on its committed seed. No session released a list at
+LIST_CAP. At 6 cycles a word a run of 200 records would hold the sequencer
+for about 1,200 cycles (13.3 us), and the list drop of a snapshot flush
+walks the pool the same way. The cause of a short wait is inferred from
+acceptance times, because the probe does not trace the sequencer's insert
+step. The copy's timing and its loss of ECC on released words were not
+judged.
