@@ -210,8 +210,9 @@ lines, it failed:
 rates: rates_full: every late queue write has a cause in the engine trace, 253 without one: FAIL
 ```
 
-On the run of 133c0c7 it passed all 11 of its checks, the shards matched
-the model and the invariants held.
+On 133c0c7 `rates_full` passed all 5 steps of `rates.sh` and all 11 checks
+of `rates.py`, and `rates_burst` and `rates_sustained`, run on the same
+testbench with `--binary`, passed theirs with no late queue write.
 
 ### No rise since 5a581ea
 
