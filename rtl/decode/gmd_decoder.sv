@@ -356,15 +356,13 @@ module gmd_decoder
   always_ff @(posedge clk) begin
     record_valid <= 1'b0;
     if (emit) begin
-      if (is_snapshot) begin
+      record_valid <= 1'b1;
+      record_count <= record_count + 7'd1;
+      if (is_snapshot)
         snapshot_count <= snapshot_count + 7'd1;
-      end else begin
-        record_valid <= 1'b1;
-        record_count <= record_count + 7'd1;
-      end
     end
 
-    record.kind <= is_heartbeat ? KIND_HEARTBEAT : KIND_UPDATE;
+    record.kind <= is_heartbeat ? KIND_HEARTBEAT : is_snapshot ? KIND_SNAPSHOT : KIND_UPDATE;
     record.flags <= 8'd0;
     record.line <= {6'd0, line};
     record.msg_type <= emit_type;

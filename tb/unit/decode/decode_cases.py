@@ -14,6 +14,7 @@ import frames as f  # noqa: E402
 GROUP = (0xEF020201, 31000, 1)
 GROUPS = [GROUP, (0, 0, 0), (0, 0, 0), (0, 0, 0)]
 CASE_GAP = 120
+KIND_SNAPSHOT = 4
 SECOND = 1_766_300_000
 BASE_NS = SECOND * f.NS_PER_SECOND
 
@@ -58,11 +59,10 @@ def parse(payload, line, layout, offset):
             heartbeat, snapshot = f.Y_HEARTBEAT, f.Y_SNAPSHOT
         if msg_type == snapshot:
             snapshots += 1
-        else:
-            kind = 3 if msg_type == heartbeat else 0
-            records.append(struct.pack(">BBBBQIIIIIBBH", kind, 0, line, msg_type,
-                                       (venue - offset) & f.MASK64, instrument, seq, price,
-                                       quantity, packet_seq, index, 0, 0).hex())
+        kind = KIND_SNAPSHOT if msg_type == snapshot else 3 if msg_type == heartbeat else 0
+        records.append(struct.pack(">BBBBQIIIIIBBH", kind, 0, line, msg_type,
+                                   (venue - offset) & f.MASK64, instrument, seq, price,
+                                   quantity, packet_seq, index, 0, 0).hex())
         position += length
         index += 1
     if index != count:
@@ -313,11 +313,12 @@ def cross_check(cases):
                 heartbeat = f.X_HEARTBEAT if layout == 0 else f.Y_HEARTBEAT
                 theirs = {"seq": packet_seq, "records": [], "snapshots": 0}
                 for index, m in enumerate(messages):
+                    kind = 3 if m.msg_type == heartbeat else 0
                     if formats.message_class(layout, m.msg_type) == "snapshot":
                         theirs["snapshots"] += 1
-                        continue
+                        kind = KIND_SNAPSHOT
                     theirs["records"].append(struct.pack(
-                        ">BBBBQIIIIIBBH", 3 if m.msg_type == heartbeat else 0, 0, line, m.msg_type,
+                        ">BBBBQIIIIIBBH", kind, 0, line, m.msg_type,
                         (m.timestamp - offset) & f.MASK64, m.instrument, m.seq,
                         m.price & 0xFFFF_FFFF, m.quantity, packet_seq, index, 0, 0).hex())
             compared += 1

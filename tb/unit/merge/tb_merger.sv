@@ -82,6 +82,9 @@ module tb_merger;
   int failures = 0;
   int forwarded = 0;
   int accepted = 0;
+  int snapshots_out = 0;
+  int snapshots_copy = 0;
+  int snapshots_late = 0;
   int expected_in [LINES];
   int expected_dup [LINES];
   int expected_heartbeat [LINES];
@@ -117,7 +120,7 @@ module tb_merger;
     r = '0;
     r.kind = kind;
     r.line = 8'(line);
-    r.msg_type = (kind == KIND_HEARTBEAT) ? "H" : "A";
+    r.msg_type = (kind == KIND_HEARTBEAT) ? "H" : (kind == KIND_SNAPSHOT) ? "S" : "A";
     r.timestamp = timestamp;
     r.instrument = {24'h0, 8'(msg_index)} ^ packet_seq;
     r.seq = packet_seq * 64 + 32'(msg_index);
@@ -276,7 +279,9 @@ module tb_merger;
     expected_in[i]++;
     if (model_last_key_valid[i ^ 1] && key == model_last_key[i ^ 1]) begin
       expected_dup[i]++;
+      snapshots_copy += int'(r.kind == KIND_SNAPSHOT);
     end else if (t < model_released) begin
+      snapshots_late += int'(r.kind == KIND_SNAPSHOT);
       if (debug_late > 0) begin
         debug_late--;
         $display("  late record on line %0d: ts %0d pseq %0d idx %0d released %0d by %0d ns, head since %0d, last key other %0d/%0d",
@@ -310,6 +315,7 @@ module tb_merger;
       r.hold = '0;
       expected_out.push_back('{record: r, ready_cycle: line_queue[i][0].ready_cycle, late: 1'b0});
       forwarded++;
+      snapshots_out += int'(r.kind == KIND_SNAPSHOT);
     end
     model_last_key[i] = key;
     model_last_key_valid[i] = 1'b1;
@@ -405,6 +411,15 @@ module tb_merger;
     #2;
   endtask
 
+  // Reset with local time invalid, a 20 us window and a 30 us timeout
+  task automatic restart_invalid_time();
+    reset_dut();
+    local_valid_setting = 1'b0;
+    merge_window_us = 32'd20;
+    watermark_timeout_us = 32'd30;
+    wait_cycles(20);
+  endtask
+
   // A/B packets of one venue with random arrival skew
   task automatic venue_stream(int venue, int packets, logic [63:0] first_time, longint first_cycle,
                               int spacing, int skew, output logic [63:0] end_time,
@@ -421,9 +436,11 @@ module tb_merger;
       a_cycle = at + longint'($urandom_range(0, skew));
       b_cycle = at + longint'($urandom_range(0, skew));
       for (int m = 0; m < messages; m++) begin
+        logic [7:0] kind;
+        kind = ($urandom_range(0, 3) == 0) ? KIND_SNAPSHOT : KIND_UPDATE;
         timestamp += 64'($urandom_range(0, 400));
-        push(2 * venue, make_record(2 * venue, KIND_UPDATE, timestamp, 32'(1000 + p), 8'(m)), a_cycle);
-        push(2 * venue + 1, make_record(2 * venue + 1, KIND_UPDATE, timestamp, 32'(1000 + p), 8'(m)),
+        push(2 * venue, make_record(2 * venue, kind, timestamp, 32'(1000 + p), 8'(m)), a_cycle);
+        push(2 * venue + 1, make_record(2 * venue + 1, kind, timestamp, 32'(1000 + p), 8'(m)),
              b_cycle);
       end
       at += longint'(spacing);
@@ -526,11 +543,7 @@ module tb_merger;
 
     // A line silent past the timeout, local time invalid, then late records
     $display("case 4: line 3 silent past the timeout, local time invalid");
-    reset_dut();
-    local_valid_setting = 1'b0;
-    merge_window_us = 32'd20;
-    watermark_timeout_us = 32'd30;
-    wait_cycles(20);
+    restart_invalid_time();
     start = cycle;
     for (int n = 0; n < 4; n++) begin
       push(0, make_record(0, KIND_UPDATE, TIME_BASE_NS + 64'd3_100_000_000 + 64'(n * 1000),
@@ -651,8 +664,8 @@ module tb_merger;
         if (copy == 1 && $urandom_range(0, 39) == 0)
           arrival += 3_000;
         for (int m = 0; m < messages; m++)
-          push(line, make_record(line, heartbeat ? KIND_HEARTBEAT : KIND_UPDATE, stamp + 64'(m * 10),
-                                 32'(20_000 + p), 8'(m)), arrival);
+          push(line, make_record(line, heartbeat ? KIND_HEARTBEAT : ((m + p) % 3 == 0) ? KIND_SNAPSHOT : KIND_UPDATE,
+                                 stamp + 64'(m * 10), 32'(20_000 + p), 8'(m)), arrival);
       end
       if (p % 300 == 150)
         local_valid_setting = !local_valid_setting;
@@ -666,11 +679,7 @@ module tb_merger;
     // record must leave one timeout after its packet became readable, so
     // venue X keeps its rate and its backlog stays at one timeout of traffic.
     $display("case 10: venue Y dead, local time invalid, venue X at 8 M messages/s");
-    reset_dut();
-    local_valid_setting = 1'b0;
-    merge_window_us = 32'd20;
-    watermark_timeout_us = 32'd30;
-    wait_cycles(20);
+    restart_invalid_time();
     start = cycle;
     for (int p = 0; p < 800; p++) begin
       longint at;
@@ -691,6 +700,38 @@ module tb_merger;
       fail($sformatf("case 10: %0d records waiting on a line, more than one timeout of traffic", max_backlog));
     $display("  largest backlog on a line: %0d records", max_backlog);
     report("case 10");
+
+    // Snapshot records between updates, an A/B copy and a late pair
+    $display("case 11: snapshot records ordered, copied and late like updates");
+    restart_invalid_time();
+    start = cycle;
+    snapshots_out = 0;
+    snapshots_copy = 0;
+    snapshots_late = 0;
+    for (int m = 0; m < 3; m++) begin
+      logic [7:0] kind;
+      kind = (m == 1) ? KIND_SNAPSHOT : KIND_UPDATE;
+      push(0, make_record(0, kind, TIME_BASE_NS + 64'd11_000_000_000 + 64'(m * 100), 32'd40_000, 8'(m)), start);
+      push(1, make_record(1, kind, TIME_BASE_NS + 64'd11_000_000_000 + 64'(m * 100), 32'd40_000, 8'(m)), start + 15);
+    end
+    push(2, make_record(2, KIND_SNAPSHOT, TIME_BASE_NS + 64'd11_000_000_150, 32'd40_100, 8'd0), start);
+    push(3, make_record(3, KIND_SNAPSHOT, TIME_BASE_NS + 64'd11_000_000_150, 32'd40_100, 8'd0), start + 5);
+    end_with_heartbeats(TIME_BASE_NS + 64'd11_000_010_000, start + 200);
+    wait_drained(20_000, "case 11 order");
+    if (snapshots_out != 2 || snapshots_copy != 2)
+      fail($sformatf("case 11: %0d snapshots forwarded and %0d dropped as copies, expected 2 and 2",
+                     snapshots_out, snapshots_copy));
+    report("case 11 order");
+    start = cycle;
+    push(0, make_record(0, KIND_SNAPSHOT, TIME_BASE_NS + 64'd11_000_000_050, 32'd40_001, 8'd0), start);
+    push(1, make_record(1, KIND_SNAPSHOT, TIME_BASE_NS + 64'd11_000_000_050, 32'd40_001, 8'd0), start + 10);
+    wait_drained(5_000, "case 11 late");
+    if (total(seen_late) != 1 || total(seen_dup) != 1 || snapshots_late != 1)
+      fail($sformatf("case 11: %0d late and %0d duplicates, expected 1 and 1", total(seen_late),
+                     total(seen_dup)));
+    report("case 11 late");
+    $display("  snapshot records: %0d forwarded, %0d copies, %0d late", snapshots_out,
+             snapshots_copy, snapshots_late);
 
     $display("merger: %0d forwarded, %0d accepted, %0d failures", forwarded, accepted, failures);
     if (failures == 0)
