@@ -16,6 +16,7 @@ module gmd_pool
   input  logic [31:0]                cmd_expected,
   input  logic                       cmd_drop,
   input  record_t                    cmd_record,
+  input  logic [SLOT_BITS-1:0]       cmd_slot,
 
   output logic                       resp_valid,
   output logic                       resp_list_empty,
@@ -28,6 +29,11 @@ module gmd_pool
   output logic                       rel_valid,
   input  logic                       rel_ready,
   output record_t                    rel_record,
+
+  input  logic                       sweep_request,
+  input  logic [SLOT_BITS-1:0]       sweep_slot,
+  output logic                       sweeping,
+  output logic [LINES-1:0]           count_swept,
 
   output logic [11:0]                in_use,
   output logic                       count_ecc_corrected,
@@ -46,6 +52,19 @@ module gmd_pool
     record_t                record;
     logic [INDEX_BITS-1:0]  next;
   } word_t;
+
+  // Owner table entry, with even parity over the whole entry
+  localparam int STAMP_BITS = 13;
+
+  typedef struct packed {
+    logic                  parity;
+    logic                  allocated;
+    logic [STAMP_BITS-1:0] stamp;
+    logic [1:0]            line;
+    logic [SLOT_BITS-1:0]  slot;
+  } owner_t;
+
+  localparam owner_t FREE_ENTRY = '0;
 
   typedef enum logic [1:0] {
     TAG_TAIL,
@@ -87,11 +106,23 @@ module gmd_pool
   logic [RECORD_CODE_BITS-1:0] record_read_code;
   logic [LINK_CODE_BITS-1:0]   link_read_code;
 
+  // The sweep writes links only in cycles that the command sequencer leaves free
+  logic                        sweep_link_write;
+  logic [INDEX_BITS-1:0]       sweep_link_index;
+  logic [LINK_CODE_BITS-1:0]   sweep_link_code;
+  logic                        link_port_write;
+  logic [INDEX_BITS-1:0]       link_port_index;
+  logic [LINK_CODE_BITS-1:0]   link_port_code;
+
+  assign link_port_write = link_write || sweep_link_write;
+  assign link_port_index = link_write ? write_index : sweep_link_index;
+  assign link_port_code = link_write ? link_write_code : sweep_link_code;
+
   always_ff @(posedge clk) begin
     if (record_write)
       record_memory[write_index] <= record_write_code;
-    if (link_write)
-      link_memory[write_index] <= link_write_code;
+    if (link_port_write)
+      link_memory[link_port_index] <= link_port_code;
     if (read_enable) begin
       record_read_code <= record_memory[read_index];
       link_read_code <= link_memory[read_index];
@@ -269,6 +300,7 @@ module gmd_pool
   logic [INDEX_BITS-1:0] list_tail;
   logic [31:0]           expected;
   record_t               new_record;
+  logic [SLOT_BITS-1:0]  owner_slot;
 
   logic                  tail_ready;
   logic                  head_ready;
@@ -309,6 +341,244 @@ module gmd_pool
   always_comb begin
     deferred_record = node_word.record;
     deferred_record.flags[FLAG_DEFERRED] = 1'b1;
+  end
+
+  // Owner table
+  //
+  // Each word's owner slot, record line and request stamp sit in two banks
+  // of even and odd words, so that the sweep reads two words a cycle. The
+  // sequencer writes an entry only in a cycle that also writes a link.
+  localparam int ROWS = POOL_DEPTH / 2;
+  localparam int ROW_BITS = INDEX_BITS - 1;
+
+  logic                   owner_write;
+  logic [INDEX_BITS-1:0]  owner_index;
+  owner_t                 owner_entry;
+
+  logic                   sweep_mark;
+  logic [INDEX_BITS-1:0]  sweep_index;
+  logic                   table_write;
+  logic [INDEX_BITS-1:0]  table_index;
+  owner_t                 table_entry;
+
+  assign table_write = owner_write || sweep_mark;
+  assign table_index = owner_write ? owner_index : sweep_index;
+  assign table_entry = owner_write ? owner_entry : FREE_ENTRY;
+
+  owner_t                 owner_even [ROWS];
+  owner_t                 owner_odd [ROWS];
+  logic                   table_read;
+  logic [ROW_BITS-1:0]    table_read_row;
+  owner_t                 even_out;
+  owner_t                 odd_out;
+
+  always_ff @(posedge clk) begin
+    if (table_write && !table_index[0])
+      owner_even[table_index[INDEX_BITS-1:1]] <= table_entry;
+    if (table_write && table_index[0])
+      owner_odd[table_index[INDEX_BITS-1:1]] <= table_entry;
+    if (table_read) begin
+      even_out <= owner_even[table_read_row];
+      odd_out <= owner_odd[table_read_row];
+    end
+  end
+
+  // Sweep requests
+  //
+  // A request stamps every later allocation with a new stamp. The sweep frees
+  // the words of its slot that carry neither its own stamp nor the current
+  // one, so a word taken after the request is never freed, whatever the
+  // order of the walk. One request waits behind a running sweep, and any
+  // further one is refused.
+  logic                   sweep_active;
+  logic [SLOT_BITS-1:0]   sweep_owner;
+  logic [STAMP_BITS-1:0]  sweep_stamp;
+  logic                   waiting;
+  logic [SLOT_BITS-1:0]   waiting_owner;
+  logic [STAMP_BITS-1:0]  waiting_stamp;
+  logic [STAMP_BITS-1:0]  stamp_now;
+  logic                   request;
+  logic [SLOT_BITS-1:0]   request_slot;
+
+  // Walk, two words a row, in four stages that advance together: issue,
+  // table output, registered copy, and the frees of one row
+  logic [ROW_BITS-1:0]    issue_row;
+  logic                   issue_done;
+  logic                   out_valid;
+  logic [ROW_BITS-1:0]    out_row;
+  logic                   copy_valid;
+  logic [ROW_BITS-1:0]    copy_row;
+  owner_t                 copy_even;
+  owner_t                 copy_odd;
+  logic                   free_valid;
+  logic [ROW_BITS-1:0]    free_row;
+  logic [1:0]             free_mask;
+  logic [1:0]             free_line [2];
+
+  logic                   act;
+  logic                   act_odd;
+  logic [1:0]             mask_left;
+  logic                   advance;
+  logic                   walk_done;
+
+  assign act = free_valid && free_mask != '0 && !link_write;
+  assign act_odd = !free_mask[0];
+  assign mask_left = act ? free_mask & ~(act_odd ? 2'b10 : 2'b01) : free_mask;
+  assign advance = !free_valid || mask_left == '0;
+  assign table_read = sweep_active && !issue_done && advance;
+  assign table_read_row = issue_row;
+  assign walk_done = issue_done && !out_valid && !copy_valid && !free_valid;
+
+  function automatic owner_t owned(logic [1:0] line, logic [SLOT_BITS-1:0] slot);
+    owner_t entry;
+    entry = FREE_ENTRY;
+    entry.allocated = 1'b1;
+    entry.stamp = stamp_now;
+    entry.line = line;
+    entry.slot = slot;
+    entry.parity = ^entry;
+    return entry;
+  endfunction
+
+  function automatic logic stale(owner_t entry);
+    return entry.allocated && entry.slot == sweep_owner && ^entry == 1'b0
+           && entry.stamp != sweep_stamp && entry.stamp != stamp_now;
+  endfunction
+
+  // Judge only words below the high-water mark of the cycle before the
+  // read. A word taken from the mark has its entry written a cycle after
+  // the mark moves, and the table holds whatever an earlier run left there.
+  logic [11:0]            written_mark;
+  logic [1:0]             issue_used;
+  logic [1:0]             out_used;
+  logic [1:0]             copy_used;
+
+  always_ff @(posedge clk)
+    written_mark <= high_water;
+
+  assign issue_used = {{1'b0, issue_row, 1'b1} < written_mark, {1'b0, issue_row, 1'b0} < written_mark};
+
+  // Chain of swept words, linked through their own links
+  logic [INDEX_BITS-1:0]  chain_head;
+  logic [INDEX_BITS-1:0]  chain_second;
+  logic [INDEX_BITS-1:0]  chain_tail;
+  logic [11:0]            chain_count;
+  logic                   splice_blocked;
+  logic                   splice;
+  logic [INDEX_BITS-1:0]  link_next;
+  logic [6:0]             link_next_check;
+
+  // Hold the splice while the sequencer is about to take, free or read a
+  // free word, or writes a link itself
+  assign splice_blocked = link_write
+                       || (state == S_IDLE && cmd_valid)
+                       || state == S_INSERT_FREE
+                       || (state == S_INSERT_WAIT && (!free_ready || list_empty || (tail_ready && head_ready)))
+                       || (state == S_WALK && (!free_ready || node_ready))
+                       || (state == S_RELEASE_OUT && rel_ready);
+  assign splice = sweep_active && walk_done && chain_count != '0 && !splice_blocked;
+
+  assign sweep_mark = act;
+  assign sweep_index = {free_row, act_odd};
+  assign sweep_link_write = act || splice;
+  assign sweep_link_index = splice ? chain_tail : sweep_index;
+  assign link_next = splice ? free_head : chain_head;
+  assign sweep_link_code = {32'd0, link_next, link_next_check};
+
+  gmd_secded #(.DATA_BITS(LINK_DATA_BITS)) sweep_link_unit (
+    .encode_data  ({32'd0, link_next}),
+    .encode_check (link_next_check),
+    .decode_data  ('0),
+    .decode_check ('0),
+    .decoded_data (),
+    .corrected    (),
+    .uncorrectable()
+  );
+
+  assign sweeping = sweep_active || waiting;
+
+  always_ff @(posedge clk) begin
+    logic finish;
+    finish = sweep_active && walk_done && (chain_count == '0 || splice);
+
+    count_swept <= '0;
+
+    // Free one word of the row a cycle
+    if (act) begin
+      count_swept[free_line[act_odd]] <= 1'b1;
+      chain_head <= sweep_index;
+      chain_second <= chain_head;
+      if (chain_count == '0)
+        chain_tail <= sweep_index;
+      chain_count <= chain_count + 1'b1;
+    end
+    free_mask <= mask_left;
+
+    // Advance the walk
+    if (advance) begin
+      free_valid <= copy_valid;
+      free_row <= copy_row;
+      free_mask <= copy_used & {stale(copy_odd), stale(copy_even)};
+      free_line[0] <= copy_even.line;
+      free_line[1] <= copy_odd.line;
+      copy_valid <= out_valid;
+      copy_row <= out_row;
+      copy_used <= out_used;
+      copy_even <= even_out;
+      copy_odd <= odd_out;
+      out_valid <= table_read;
+      out_row <= issue_row;
+      out_used <= issue_used;
+      if (table_read) begin
+        issue_row <= issue_row + 1'b1;
+        issue_done <= issue_row == ROW_BITS'(ROWS - 1);
+      end
+    end
+
+    // Finish, and start the waiting request a cycle later
+    if (finish) begin
+      chain_count <= '0;
+      sweep_active <= 1'b0;
+    end
+    if (!sweep_active && waiting) begin
+      sweep_active <= 1'b1;
+      sweep_owner <= waiting_owner;
+      sweep_stamp <= waiting_stamp;
+      issue_row <= '0;
+      issue_done <= 1'b0;
+      waiting <= 1'b0;
+    end
+
+    // Take a request, registered on its way in
+    request <= sweep_request;
+    request_slot <= sweep_slot;
+    if (request) begin
+      if (!sweep_active && !waiting) begin
+        sweep_active <= 1'b1;
+        sweep_owner <= request_slot;
+        sweep_stamp <= stamp_now + 1'b1;
+        issue_row <= '0;
+        issue_done <= 1'b0;
+      end else if (!waiting || !sweep_active) begin
+        waiting <= 1'b1;
+        waiting_owner <= request_slot;
+        waiting_stamp <= stamp_now + 1'b1;
+      end
+      if (!sweep_active || !waiting)
+        stamp_now <= stamp_now + 1'b1;
+    end
+
+    if (rst) begin
+      sweep_active <= 1'b0;
+      waiting <= 1'b0;
+      request <= 1'b0;
+      stamp_now <= '0;
+      out_valid <= 1'b0;
+      copy_valid <= 1'b0;
+      free_valid <= 1'b0;
+      chain_count <= '0;
+      count_swept <= '0;
+    end
   end
 
   assign cmd_ready = (state == S_IDLE) && !rst;
@@ -356,6 +626,7 @@ module gmd_pool
           list_tail <= cmd_list_tail;
           expected <= cmd_expected;
           new_record <= cmd_record;
+          owner_slot <= cmd_slot;
           tail_ready <= 1'b0;
           head_ready <= 1'b0;
           free_ready <= !linked_free || cmd_op == POOL_LOOKUP;
@@ -651,6 +922,11 @@ module gmd_pool
     // walk decision off 224 clock enables. Only an insert writes it.
     write_high <= new_record[RECORD_BITS-1:32];
 
+    // Stamp the owner of a word taken, and clear it for a word freed
+    owner_write <= allocate || free_word;
+    owner_index <= allocate ? allocate_index : release_index;
+    owner_entry <= allocate ? owned(new_record.line[1:0], owner_slot) : FREE_ENTRY;
+
     // Count the word taken or freed
     if (allocate) begin
       in_use <= in_use + 1'b1;
@@ -664,6 +940,16 @@ module gmd_pool
     end
     if (free_word) begin
       in_use <= in_use - 1'b1;
+      pool_full <= 1'b0;
+      linked_free <= 1'b1;
+    end
+
+    // Put the swept chain in front of the free list. The next free index
+    // is set too, because a waiting insert may already hold the old one.
+    if (splice) begin
+      free_head <= chain_head;
+      free_next <= (chain_count == 12'd1) ? free_head : chain_second;
+      in_use <= in_use - chain_count;
       pool_full <= 1'b0;
       linked_free <= 1'b1;
     end
@@ -709,6 +995,7 @@ module gmd_pool
       free_head <= '0;
       linked_free <= 1'b0;
       pool_full <= 1'b0;
+      owner_write <= 1'b0;
     end
   end
 

@@ -9,7 +9,9 @@ edit=$4
 expected=$5
 shift 5
 mkdir -p "$build/planted"
-flags=(--binary --timing --timescale 1ns/1ps -Itb/unit/common -Wno-fatal -Wno-lint -Wno-style --top-module "$top")
+# Includes come from the common folder and from the testbench's own, the last source
+flags=(--binary --timing --timescale 1ns/1ps -Itb/unit/common -I"$(dirname "${!#}")" -Wno-fatal -Wno-lint -Wno-style
+       --top-module "$top")
 passed=0
 failed=0
 

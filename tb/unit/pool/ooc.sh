@@ -4,6 +4,8 @@ cd "$(dirname "$0")/../../.." || exit 1
 build=build/ooc/pool
 mkdir -p "$build"
 seeds=(1 2 3 4)
+# UNITS picks the units to time, both by default
+read -r -a units <<< "${UNITS:-gmd_pool gmd_gap_timer}"
 failed=0
 passed=0
 
@@ -32,11 +34,16 @@ synthesize() {
   fi
 }
 
-synthesize gmd_pool 38 rtl/gmd_pkg.sv rtl/pool/gmd_pool_pkg.sv rtl/pool/gmd_secded.sv rtl/pool/gmd_pool.sv
-synthesize gmd_gap_timer 3 rtl/gmd_pkg.sv rtl/pool/gmd_gap_timer.sv
+for top in "${units[@]}"; do
+  case $top in
+    gmd_pool) synthesize gmd_pool 42 rtl/gmd_pkg.sv rtl/pool/gmd_pool_pkg.sv rtl/pool/gmd_secded.sv rtl/pool/gmd_pool.sv ;;
+    gmd_gap_timer) synthesize gmd_gap_timer 3 rtl/gmd_pkg.sv rtl/pool/gmd_gap_timer.sv ;;
+    *) echo "FAIL unknown unit $top"; failed=$((failed + 1)) ;;
+  esac
+done
 
 # Place and route every seed side by side, a third above the 90 MHz state clock
-for top in gmd_pool gmd_gap_timer; do
+for top in "${units[@]}"; do
   [ -f "$build/$top.json" ] || continue
   for seed in "${seeds[@]}"; do
     echo "placing and routing $top seed $seed"
@@ -49,7 +56,7 @@ wait
 
 # Summarize from the routed figure, failing on a missing one as on a missed target
 printf '%-14s %-6s %-10s %s\n' unit seed MHz result
-for top in gmd_pool gmd_gap_timer; do
+for top in "${units[@]}"; do
   for seed in "${seeds[@]}"; do
     log=$build/pnr_${top}_$seed.log
     line=$(grep "Max frequency for clock 'clk'" "$log" 2>/dev/null | tail -1)
@@ -67,7 +74,7 @@ for top in gmd_pool gmd_gap_timer; do
     printf '%-14s %-6s %-10s %s\n' "$top" "$seed" "${mhz:--}" "$result"
   done
 done
-for top in gmd_pool gmd_gap_timer; do
+for top in "${units[@]}"; do
   grep -hE "TRELLIS_COMB:|TRELLIS_FF:|DP16KD:" "$build/pnr_${top}_1.log" 2>/dev/null | sed "s/^Info: */$top: /"
 done
 echo "$passed passed, $failed failed"

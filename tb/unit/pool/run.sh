@@ -70,7 +70,7 @@ fi
 # Build and run each testbench
 for test in tb_secded tb_pool tb_gap_timer; do
   echo "build $test"
-  if ! verilator --binary --timescale 1ns/1ps --top-module "$test" -Mdir "$build/$test" \
+  if ! verilator --binary --timescale 1ns/1ps -I"$root/tb/unit/pool" --top-module "$test" -Mdir "$build/$test" \
       -o "$test" "${rtl[@]}" "$root/tb/unit/pool/$test.sv" > "$build/$test.build.log" 2>&1; then
     tail -20 "$build/$test.build.log"
     record 1 "$test build"
@@ -91,6 +91,10 @@ done
 bash "$root/tb/unit/common/directed.sh" "$build" tb_pool_full rtl/pool/gmd_pool.sv \
   's/if (cmd_op == POOL_INSERT \&\& !pool_full) begin/if (cmd_op == POOL_INSERT) begin/' 'FAIL insert into an empty list while full: refused' \
   rtl/gmd_pkg.sv rtl/pool/gmd_pool_pkg.sv rtl/pool/gmd_secded.sv rtl/pool/gmd_pool.sv tb/unit/pool/tb_pool_full.sv; record $? "tb_pool_full"
+
+bash "$root/tb/unit/common/directed.sh" "$build" tb_pool_sweep rtl/pool/gmd_pool.sv \
+  's/ \&\& entry.stamp != sweep_stamp \&\& entry.stamp != stamp_now//' 'FAIL pool holds exactly the live records' \
+  rtl/gmd_pkg.sv rtl/pool/gmd_pool_pkg.sv rtl/pool/gmd_secded.sv rtl/pool/gmd_pool.sv tb/unit/pool/tb_pool_sweep.sv; record $? "tb_pool_sweep"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

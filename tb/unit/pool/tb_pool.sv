@@ -6,35 +6,7 @@ module tb_pool;
 
   localparam int LISTS = 16;
 
-  logic clk = 1'b0;
-  logic rst = 1'b1;
-
-  always #5 clk = ~clk;
-
-  logic                       cmd_valid = 1'b0;
-  logic                       cmd_ready;
-  pool_op_t                   cmd_op = POOL_PEEK;
-  logic                       cmd_list_empty = 1'b1;
-  logic [POOL_INDEX_BITS-1:0] cmd_list_head = '0;
-  logic [POOL_INDEX_BITS-1:0] cmd_list_tail = '0;
-  logic [31:0]                cmd_expected = '0;
-  logic                       cmd_drop = 1'b0;
-  record_t                    cmd_record = '0;
-  logic                       resp_valid;
-  logic                       resp_list_empty;
-  logic [POOL_INDEX_BITS-1:0] resp_list_head;
-  logic [POOL_INDEX_BITS-1:0] resp_list_tail;
-  logic [31:0]                resp_expected;
-  pool_status_t               resp_status;
-  record_t                    resp_first_record;
-  logic                       rel_valid;
-  logic                       rel_ready = 1'b0;
-  record_t                    rel_record;
-  logic [11:0]                in_use;
-  logic                       count_ecc_corrected;
-  logic                       count_ecc_uncorrectable;
-
-  gmd_pool dut (.*);
+  `include "pool_ports.svh"
 
   // Reference lists, each sorted by serial-number order
   record_t                    model [LISTS][$];

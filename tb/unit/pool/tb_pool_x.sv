@@ -20,6 +20,11 @@ module tb_pool_x;
   logic [31:0]                cmd_expected;
   logic                       cmd_drop = 1'b0;
   record_t                    cmd_record;
+  logic [SLOT_BITS-1:0]       cmd_slot;
+  logic                       sweep_request;
+  logic [SLOT_BITS-1:0]       sweep_slot;
+  logic                       sweeping;
+  logic [LINES-1:0]           count_swept;
   logic                       resp_valid;
   logic                       resp_list_empty;
   logic [POOL_INDEX_BITS-1:0] resp_list_head;
@@ -52,8 +57,9 @@ module tb_pool_x;
     .resp_list_empty(resp_list_empty), .resp_list_head(resp_list_head),
     .resp_list_tail(resp_list_tail), .resp_expected(resp_expected), .resp_status(resp_status),
     .resp_first_record(resp_first_record), .rel_valid(rel_valid), .rel_ready(rel_ready),
-    .rel_record(rel_record), .in_use(in_use), .count_ecc_corrected(count_ecc_corrected),
-    .count_ecc_uncorrectable(count_ecc_uncorrectable)
+    .rel_record(rel_record), .cmd_slot(cmd_slot), .sweep_request(sweep_request), .sweep_slot(sweep_slot),
+    .sweeping(sweeping), .count_swept(count_swept), .in_use(in_use),
+    .count_ecc_corrected(count_ecc_corrected), .count_ecc_uncorrectable(count_ecc_uncorrectable)
   );
 
   gmd_gap_timer timer (
@@ -67,6 +73,8 @@ module tb_pool_x;
   int cycle = 0;
   int released = 0;
   int expired = 0;
+  int swept = 0;
+  int left_behind;
   logic list_empty;
   logic [POOL_INDEX_BITS-1:0] list_head;
   logic [POOL_INDEX_BITS-1:0] list_tail;
@@ -82,7 +90,7 @@ module tb_pool_x;
   always @(negedge clk) begin
     if (cycle > 2) begin
       if ((^{cmd_ready, resp_valid, rel_valid, in_use, count_ecc_corrected, count_ecc_uncorrectable,
-             push_ready, expired_valid}) === 1'bx) begin
+             push_ready, expired_valid, sweeping, count_swept}) === 1'bx) begin
         if (failures < 10)
           $display("FAIL at cycle %0d: unknown control output ready %b resp %b rel %b in_use %h push %b expired %b",
                    cycle, cmd_ready, resp_valid, rel_valid, in_use, push_ready, expired_valid);
@@ -101,6 +109,8 @@ module tb_pool_x;
       end
       if (!rst && expired_valid && expired_ready)
         expired = expired + 1;
+      if (!rst)
+        swept = swept + $countones(count_swept);
     end
   end
 
@@ -146,6 +156,9 @@ module tb_pool_x;
     cmd_list_tail = 'x;
     cmd_expected = 'x;
     cmd_record = 'x;
+    cmd_slot = 'x;
+    sweep_request = 'x;
+    sweep_slot = 'x;
     rel_ready = 1'b1;
     push_valid = 'x;
     push_slot = 'x;
@@ -163,6 +176,8 @@ module tb_pool_x;
     #1;
     cmd_valid = 1'b0;
     push_valid = 1'b0;
+    sweep_request = 1'b0;
+    cmd_slot = 19'd7;
     repeat (3) @(posedge clk);
     #1;
     rst = 1'b0;
@@ -186,9 +201,22 @@ module tb_pool_x;
     command(POOL_RELEASE_RUN, 32'd0);
     repeat (40) @(posedge clk);
 
-    $display("pool four-state: %0d released, %0d expired, in use %0d, %0d failures", released, expired,
-             in_use, failures);
-    if (failures == 0 && released == 3 && expired == 1 && in_use == 0 && list_empty)
+    $display("sweep of a list left behind");
+    command(POOL_INSERT, 32'd105);
+    command(POOL_INSERT, 32'd106);
+    #1;
+    left_behind = int'(in_use);
+    sweep_request = 1'b1;
+    sweep_slot = 19'd7;
+    @(posedge clk);
+    #1;
+    sweep_request = 1'b0;
+    sweep_slot = 'x;
+    repeat (1100) @(posedge clk);
+
+    $display("pool four-state: %0d released, %0d expired, %0d swept, in use %0d, %0d failures", released,
+             expired, swept, in_use, failures);
+    if (failures == 0 && released == 3 && expired == 1 && left_behind >= 2 && swept == left_behind && in_use == 0 && !sweeping)
       $display("RESULT PASS tb_pool_x");
     else
       $display("RESULT FAIL tb_pool_x");
