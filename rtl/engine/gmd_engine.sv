@@ -57,7 +57,8 @@ module gmd_engine
   output logic                        count_state_loss,
   output logic [LINES-1:0]            count_snapshot_discard,
   output logic                        count_recovery,
-  output logic                        count_pool_swept
+  output logic                        count_pool_swept,
+  output logic [LINES-1:0]            count_swept_discard
 );
 
   // Take snapshot recovery in a later change
@@ -67,7 +68,7 @@ module gmd_engine
   assign recovery_unused = snapshot_recovery;
   assign count_snapshot_discard = '0;
   assign count_recovery = 1'b0;
-  assign count_pool_swept = 1'b0;
+  assign count_pool_swept = |count_swept_discard;
 
   localparam int ENTRIES = 8;
   localparam int INDEX_BITS = $clog2(ENTRIES);
@@ -1003,6 +1004,11 @@ module gmd_engine
   logic          pool_ecc_uncorrectable;
   logic          pool_sent;
 
+  // Sweep the former list of a slot recovered past an unreadable beat 0
+  logic          sweep_request;
+
+  assign sweep_request = decide_state == DECIDE_ACT && action == ACT_RECOVER && room_ok && relocated;
+
   gmd_pool pool (
     .clk                    (clk),
     .rst                    (rst),
@@ -1015,6 +1021,7 @@ module gmd_engine
     .cmd_expected           (work_seq.expected),
     .cmd_drop               (dropping),
     .cmd_record             (update_record),
+    .cmd_slot               (current_slot),
     .resp_valid             (pool_resp_valid),
     .resp_list_empty        (pool_resp_list_empty),
     .resp_list_head         (pool_resp_list_head),
@@ -1025,6 +1032,10 @@ module gmd_engine
     .rel_valid              (pool_rel_valid),
     .rel_ready              (pool_rel_ready),
     .rel_record             (pool_rel_record),
+    .sweep_request          (sweep_request),
+    .sweep_slot             (current_slot),
+    .sweeping               (),
+    .count_swept            (count_swept_discard),
     .in_use                 (pool_in_use),
     .count_ecc_corrected    (pool_ecc_corrected),
     .count_ecc_uncorrectable(pool_ecc_uncorrectable)

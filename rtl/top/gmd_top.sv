@@ -377,6 +377,7 @@ module gmd_top
   logic count_timer_expiry, count_list_cap, count_pool_full, count_shard_move;
   logic count_ecc_corrected, count_ecc_uncorrectable;
   logic count_state_loss, count_recovery, count_pool_swept;
+  logic [LINES-1:0] swept_discard;
   logic [LINES-1:0] engine_snapshot_discard;
 
   gmd_engine #(
@@ -421,7 +422,8 @@ module gmd_top
     .count_state_loss(count_state_loss),
     .count_snapshot_discard(engine_snapshot_discard),
     .count_recovery(count_recovery),
-    .count_pool_swept(count_pool_swept)
+    .count_pool_swept(count_pool_swept),
+    .count_swept_discard(swept_discard)
   );
 
   gmd_sram_phy u_sram_phy (
@@ -525,6 +527,7 @@ module gmd_top
 
   // state-domain counters
   localparam logic [STATE_COUNTERS-1:0] DUPLICATE_MASK = 54'h0000_0000_0808_0808;
+  localparam logic [STATE_COUNTERS-1:0] DISCARD_MASK = 54'h0000_0000_2020_2020;
   logic [STATE_COUNTERS-1:0] state_increment;
   logic [STATE_COUNTERS-1:0][31:0] state_amount;
 
@@ -539,7 +542,9 @@ module gmd_top
       state_increment[8*line + STATE_LINE_DUPLICATES] = merge_dup[line] | engine_dup[line];
       state_amount[8*line + STATE_LINE_DUPLICATES] = 32'(merge_dup[line]) + 32'(engine_dup[line]);
       state_increment[8*line + STATE_LINE_REFUSALS] = engine_refusal[line];
-      state_increment[8*line + STATE_LINE_GAP_DISCARDS] = engine_discard[line];
+      // A pool sweep can count in the same cycle as a decision on the same line
+      state_increment[8*line + STATE_LINE_GAP_DISCARDS] = engine_discard[line] | swept_discard[line];
+      state_amount[8*line + STATE_LINE_GAP_DISCARDS] = 32'(engine_discard[line]) + 32'(swept_discard[line]);
       state_increment[8*line + STATE_LINE_HEARTBEATS] = merge_heartbeat[line];
       state_increment[8*line + STATE_LINE_LATE] = merge_late[line];
       state_increment[STATE_SNAPSHOT_DISCARDS + line] = engine_snapshot_discard[line];
@@ -562,7 +567,7 @@ module gmd_top
 
   gmd_counter_bank #(
     .COUNT(STATE_COUNTERS),
-    .WIDE_MASK(STATE_WIDE_MASK | DUPLICATE_MASK),
+    .WIDE_MASK(STATE_WIDE_MASK | DUPLICATE_MASK | DISCARD_MASK),
     .GAUGE_MASK(STATE_GAUGE_MASK)
   ) u_state_counters (
     .clk(state_clk),

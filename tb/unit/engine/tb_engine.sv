@@ -88,6 +88,7 @@ module tb_engine;
   logic [LINES-1:0] count_snapshot_discard;
   logic        count_recovery;
   logic        count_pool_swept;
+  logic [LINES-1:0] count_swept_discard;
   logic [8:0]  free_level = 9'd256;
 
   always_comb
