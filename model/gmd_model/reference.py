@@ -735,8 +735,9 @@ class Model:
         """Restart an instrument from an update whose slot cannot be read.
 
         A lost beat 1 leaves the pending list readable, so its records are freed and
-        counted as discards. The list of a slot lost in beat 0 cannot be found, so its
-        pool words stay in use."""
+        counted as discards. The list of a slot lost in beat 0 cannot be found, so the
+        pool sweeps the words that the slot's former owner held. They are freed here,
+        counted as discards on their lines and in POOL_SWEPT, and never read."""
         self.last_settled[key] = self.decisions
         sequence = record.seq
         old = self.instruments.get(key)
@@ -748,6 +749,15 @@ class Model:
                 self.pool_errors.pop((key, pending_seq), None)
                 self.counters[f"GAP_DISCARDS_{pending.line}"] += 1
             shard = old.shard
+        else:
+            former = self.instruments.get(self.slots.get(slot))
+            if former is not None and former.slot == slot:
+                for _, pending_seq, pending in former.pending:
+                    self.pool_used -= 1
+                    self.pool_errors.pop((former.key, pending_seq), None)
+                    self.counters[f"GAP_DISCARDS_{pending.line}"] += 1
+                    self.counters["POOL_SWEPT"] += 1
+                former.pending.clear()
         instrument = Instrument(key, slot, (sequence + 1) & MASK32, shard, gap_first=sequence)
         instrument.last_change = time_ns
         self.instruments[key] = instrument
