@@ -195,11 +195,12 @@ the key in two cases:
 2. The scan passed a slot with an unreadable beat 0 and then ended on an
    empty slot or at probe 31 without finding the key. The key is recovered
    in the first such slot, with that slot's displacement. The pending list
-   and the gap timer of the slot's former owner cannot be found. Its pool
-   words stay in use until a state-domain reset. Its timer entry names the
-   slot and is judged against the slot's new content when it expires, so
-   it is dropped as stale unless the new owner has pending records and the
-   same ``E``.
+   and the gap timer of the slot's former owner cannot be found. The pool
+   sweeps the list's words by owner, and every record of it is counted in
+   GAP_DISCARDS on its own line and in POOL_SWEPT, and none is sent. Its
+   timer entry names the slot and is judged against the slot's new content
+   when it expires, so it is dropped as stale unless the new owner has
+   pending records and the same ``E``.
 
 Recovering sends a gap notice ``(s, 0, state lost)`` (reason 6) and then
 releases the update with FIRST. The slot is written whole with

@@ -459,10 +459,9 @@ it, because slots are never freed and a newer placement of the key would
 be found by its own hash in the table.
 
 A slot lost in beat 0 holds the head and tail of a pending list that can no
-longer be found. Its pool words stay in use until a state-domain reset, and
-its records never reach a counter, so the accounting identity of
-*Interface*, section Counters, falls short by their number on their lines.
-The slot may belong to another key, which then loses its state without a
+longer be found. The recovery asks the pool to sweep the words of that list
+(see Pool, caps and timers), so its records are counted in GAP_DISCARDS on
+their lines and in POOL_SWEPT, and none is sent. The slot may belong to another key, which then loses its state without a
 notice. Its next update finds no slot and is placed afresh with FIRST,
 after a break in its sequence. Its stale gap-timer entry names the slot and
 is dropped when it expires, unless the slot's new owner has a list and an
@@ -641,6 +640,58 @@ A shard frame of 40 records is 1,494 bytes, 1,514 byte times with preamble
 and gap, so one shard carries 3.30 M records/s. The four shards carry at
 most 4 M unique updates/s, 1.15 Gb/s of records, so a queue fills only
 when one shard takes well above its share.
+
+Pool sweep
+^^^^^^^^^^
+
+A recovery past an unreadable beat 0 cannot find the former owner's list, so
+the pool finds its words by owner. An owner table beside the pool holds, for
+every word, the slot that took it, the record's line, a 13-bit request
+stamp, an allocated bit and an even parity bit, 36 bits in all. It is
+written whenever the sequencer takes or frees a word, in the cycle of that
+word's link write. The table is split into banks of even and odd words,
+1,024 x 36 each in two DP16KD, so it costs 4 EBRs and the sweep reads two
+words a cycle. The pool grows from 38 to 42 EBRs, and the sum of the unit
+figures below from 151 to 155 of 208.
+
+Every request that is taken advances the stamp, and every word taken
+afterwards carries the new stamp. The sweep frees a word that is allocated,
+belongs to the lost slot, passes its parity check and carries neither the
+sweep's own stamp nor the current one. The current stamp differs from the
+sweep's own only while a second request waits. A word taken for the slot's
+new owner after the request is therefore never freed, wherever the walk
+stands, and no restamping pass is needed. A word whose stamp has come round
+again after 8,192 requests is kept, which costs that word only. It would
+have to wait through 8,192 losses in beat 0 of other slots, at least 93 ms
+of back-to-back sweeps. A word whose entry fails its parity is kept as
+well.
+
+A freed word is linked into a chain through its own link group, written with
+fresh check bits, in a cycle when the sequencer writes no link. The record
+groups are left as they are, because only the link group is checked when a
+free word is taken again. Once the walk ends, the chain is put in front of
+the free list in one cycle in which the sequencer is not taking, freeing or
+reading a free word, and POOL_IN_USE drops by its length. Each freed word
+pulses its line once. The top level adds that pulse to the engine's own
+discard for GAP_DISCARDS as an amount of up to 2, because both can count on
+one line in the same cycle.
+
+The walk takes 1,024 cycles for its rows, one more for each row in which both
+words are freed and 4 to fill its pipeline. It waits in any cycle in which
+the sequencer writes a link. The sequencer writes at most one link in 5
+cycles, two for an insert that lasts at least 10 cycles and one for each
+released word, which takes 6. With N words freed the sweep therefore ends
+within (1,028 + N / 2) x 5 / 4 cycles, plus up to 10 cycles for the chain to
+reach the free list. For the largest list, LIST_CAP - 1 = 252 words, that is
+1,453 cycles against the limit of 2,048 + 64 = 2,112 cycles, and the limit
+holds up to about 1,300 words. In ``tb_pool_sweep`` a sweep of 20 words with
+traffic on other lists took 1,043 cycles, and two requests back to back
+took 2,091 cycles together.
+
+One request can wait while a sweep runs. A third request in that time is
+refused and counted nowhere, and its list stays in the pool until a
+state-domain reset (see Known issues). A state-domain reset ends a sweep,
+because it empties the pool.
 
 Memory and logic
 ~~~~~~~~~~~~~~~~
@@ -2177,9 +2228,10 @@ Known issues
    * - Two keys far from home close together leave later than the fixed
        delay.
      - One probe stream serves them in turn. See Fixed release delay.
-   * - The pending list of a slot lost in beat 0 stays in the pool until a
-       state-domain reset, and its records are in no counter.
-     - Its head and tail were in the lost beat. See Uncorrectable beats.
+   * - A third loss in beat 0 while one pool sweep runs and another waits
+       leaves its list in the pool until a state-domain reset, and its
+       records are in no counter.
+     - The pool holds one waiting sweep request. See Pool sweep.
    * - A key whose slot is taken by another key's recovery restarts with
        FIRST but without a gap notice.
      - Its own state was lost in the same beat. See Uncorrectable beats.

@@ -105,6 +105,47 @@ clock enables from the walk. The same run added the LOOKUP command, which
 uses the insert walk and never writes. Each hop of a walk and each record of
 a release run takes one cycle more than before.
 
+## Pool sweep
+
+The pool sweep of release 1.1 adds the owner table, the walk and the swept
+chain (specification, Pool sweep). The pool was timed alone again on commit
+ec8389b with `UNITS=gmd_pool tb/unit/pool/ooc.sh`, which checks for 42
+DP16KD now. All four seeds meet 120 MHz.
+
+| Pool run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| Before the sweep | 145.5 | 150.7 | 161.5 | 147.3 |
+| Sweep, first version (working tree, not committed) | 116.8 | 117.7 | 127.6 | 120.8 |
+| Sweep, request and restart registered (ec8389b) | 136.4 | 142.6 | 131.3 | 131.0 |
+
+| Pool | LUT4 | CCU2C | TRELLIS_COMB | Flip-flops | DP16KD |
+|---|---|---|---|---|---|
+| Before the sweep | 3,484 | 87 | 3,708 | 3,531 | 38 |
+| With the sweep | 3,937 | 122 | 4,255 | 3,983 | 42 |
+
+In the first version the end of a sweep restarted the waiting request in the
+same cycle. The test for the end ran from the chain count through the
+splice conditions into the stamp adder:
+
+```
+Info:   clk-to-q  0.40  0.40 Source chain_count_TRELLIS_FF_Q_7.Q
+Info:      logic  0.18  8.44 Source waiting_LUT4_C_Z_..._LUT4_Z_6.F
+Info:                          Sink sweep_stamp_TRELLIS_FF_Q_11.DI
+ERROR: Max frequency for clock 'clk': 116.82 MHz (FAIL at 120.00 MHz)
+```
+
+The waiting request now starts a cycle after the sweep ends, with its stamp
+kept from its arrival, and the request from the engine is registered on its
+way in. The worst path is now the splice decision from the sequencer state
+into the link write data (7.3 ns on seed 1).
+
+```
+Info: Max frequency for clock 'clk': 136.37 MHz (PASS at 120.00 MHz)
+Info:               DP16KD:      42/    208    20%
+Info:           TRELLIS_FF:    3983/  83640     4%
+Info:         TRELLIS_COMB:    4255/  83640     5%
+```
+
 ## Not checked
 
 The units were placed alone, so the input and output ports are not timed and
