@@ -143,20 +143,22 @@ here, with its reason. A figure names the run and the commit that made it.
 6. **Lost instrument state.** A double-bit error in an SRAM slot restarts
    its instrument: the next update leaves with FIRST behind a gap notice
    with reason 6, counted in STATE_LOSSES, and the slot is written whole.
-   With beat 0 lost, the pending list of that slot cannot be found and
-   its pool words stay allocated, in no counter, until a state-domain
-   reset, so the accounting identity falls short on its lines (session
-   `lost_pending`, a listed miss). If the lost slot belonged to another
-   key than the one that takes it, that key later restarts with FIRST but
-   without a gap notice, and its old gap-timer entry can declare the new
-   owner's gap early if the new owner has the same `E`. A list drop
-   follows the pool links, so a link with an uncorrectable error can free
-   words of another list. The case of two scans keeping the same
-   unreadable slot (design review P14) has no simulation. ECC_CORRECTED
-   and ECC_UNCORRECTABLE count reads, not stored errors.
-7. **Listed misses.** Session `lost_pending` (item 6) in
-   `tests/known_misses.txt`, and engine-testbench check `far/latency`
-   (item 4) in `tb/unit/engine/known_misses.txt`.
+   With beat 0 lost, the pending list of that slot cannot be found from
+   the slot, so the pool sweeps its words by owner and counts their
+   records as discards (session `lost_pending`). A third such loss while
+   one sweep runs and another waits is refused, and that list stays in
+   the pool until a state-domain reset (specification, Pool sweep). If
+   the lost slot belonged to another key than the one that takes it, that
+   key later restarts with FIRST but without a gap notice, and its old
+   gap-timer entry can declare the new owner's gap early if the new owner
+   has the same `E`. A list drop follows the pool links, so a link with
+   an uncorrectable error can free words of another list. The case of two
+   scans keeping the same unreadable slot (design review P14) has no
+   simulation. ECC_CORRECTED and ECC_UNCORRECTABLE count reads, not
+   stored errors.
+7. **Listed misses.** Engine-testbench check `far/latency` (item 4) in
+   `tb/unit/engine/known_misses.txt`. No session is listed in
+   `tests/known_misses.txt`.
 8. **SRAM interface timing.** The I/O delay run (`runs/io-delays.md`,
    seed 2 of c117b1d's RTL) showed the first write beat after a read
    missing its setup at the SRAM by 4.83 ns, because one enable flip-flop
