@@ -60,13 +60,6 @@ module gmd_engine
   output logic                        count_pool_swept
 );
 
-  // Take snapshot recovery in a later change
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [1:0] recovery_unused;
-  /* verilator lint_on UNUSEDSIGNAL */
-  assign recovery_unused = snapshot_recovery;
-  assign count_snapshot_discard = '0;
-  assign count_recovery = 1'b0;
   assign count_pool_swept = 1'b0;
 
   localparam int ENTRIES = 8;
@@ -97,7 +90,9 @@ module gmd_engine
     ACT_EXPIRE,
     ACT_STALE,
     ACT_LOST,
-    ACT_RECOVER
+    ACT_RECOVER,
+    ACT_SNAPSHOT_DISCARD,
+    ACT_SNAPSHOT
   } action_t;
 
   // How the scan of an operation ended
@@ -122,20 +117,27 @@ module gmd_engine
     logic in_gap;
     logic pending;
     logic live;
+    logic snapshot;
+    logic taken;
   } facts_t;
 
   // Processing rules, first matching row. A late update ahead of E is looked
   // up in the pending list first, so that a late copy of a pending update
-  // counts as a duplicate (erratum E10).
+  // counts as a duplicate (erratum E10). A snapshot that is not taken is
+  // discarded wherever an update would be refused, inserted or restart its
+  // slot, so it never places a key and never recovers a lost slot.
   function automatic action_t decide_action(input facts_t facts);
     if (facts.lost)
-      return (facts.expiry || facts.late) ? ACT_LOST : ACT_RECOVER;
+      return facts.snapshot ? ACT_SNAPSHOT_DISCARD
+                            : (facts.expiry || facts.late) ? ACT_LOST : ACT_RECOVER;
     if (facts.expiry)
       return facts.live ? ACT_EXPIRE : ACT_STALE;
     if (facts.restart)
       return ACT_REPROBE;
     if (facts.occupied && !facts.mine)
-      return facts.last_probe ? ACT_REFUSE : ACT_REPROBE;
+      return !facts.last_probe ? ACT_REPROBE : facts.snapshot ? ACT_SNAPSHOT_DISCARD : ACT_REFUSE;
+    if (facts.snapshot)
+      return (facts.occupied && facts.taken) ? ACT_SNAPSHOT : ACT_SNAPSHOT_DISCARD;
     if (!facts.occupied)
       return facts.late ? ACT_NEW_LATE : ACT_NEW;
     if (facts.behind)
@@ -755,6 +757,8 @@ module gmd_engine
     DECIDE_RUN,
     DECIDE_TIMER,
     DECIDE_DECLARE,
+    DECIDE_FLUSH,
+    DECIDE_STALE,
     DECIDE_FINISH
   } decide_state_t;
 
@@ -811,6 +815,22 @@ module gmd_engine
 
   logic [SHARD_TABLE_BITS-1:0] table_index;
   logic [1:0]                  table_shard;
+
+  // Snapshot state
+  logic [1:0]            recovery_enabled;
+  logic                  venue_recovery;
+  logic [31:0]           snapshot_next;
+  logic [31:0]           ahead_length;
+  logic                  snapshot_equal;
+  logic                  flushing;
+  logic                  flush_stale;
+  logic [11:0]           flush_left;
+  logic [31:0]           flush_span;
+  logic                  crossed;
+  logic                  head_checked;
+
+  always_ff @(posedge clk)
+    recovery_enabled <= snapshot_recovery;
 
   assign decide_index = decide[INDEX_BITS-1:0];
 
@@ -1106,7 +1126,7 @@ module gmd_engine
           emit_record = update_record;
         end
         DECIDE_RUN: begin
-          emit_valid = pool_rel_valid && !dropping;
+          emit_valid = pool_rel_valid && !dropping && !flush_stale;
           emit_timed = 1'b1;
         end
         default: ;
@@ -1167,15 +1187,31 @@ module gmd_engine
     count_pool_full <= 1'b0;
     count_shard_move <= 1'b0;
     count_state_loss <= 1'b0;
+    count_snapshot_discard <= '0;
+    count_recovery <= 1'b0;
     reprobe <= 1'b0;
 
     // Count released records, deferred ones on their own line
     if (emit_valid && (decide_state == DECIDE_UPDATE || decide_state == DECIDE_RUN))
       count_out[emit_record.line[1:0]] <= 1'b1;
+    if (emit_valid && decide_state == DECIDE_UPDATE && facts.snapshot)
+      count_recovery <= 1'b1;
 
     // Count dropped pending records on their own line
-    if (dropping && pool_rel_valid && pool_rel_ready)
+    if ((dropping || flush_stale) && pool_rel_valid && pool_rel_ready)
       count_discard[pool_rel_record.line[1:0]] <= 1'b1;
+
+    // Count down the stale records of a snapshot flush. A run pops
+    // consecutive sequences, so its stale part is counted from its head
+    // rather than compared, to keep a 32-bit compare off the output enables.
+    if (flushing && pool_rel_valid && pool_rel_ready) begin
+      if (flush_stale) begin
+        flush_left <= flush_left - 1'b1;
+        flush_stale <= flush_left != 12'd1;
+      end else begin
+        crossed <= 1'b1;
+      end
+    end
 
     case (decide_state)
       // Load the oldest undecided operation every cycle, and start once its
@@ -1239,6 +1275,7 @@ module gmd_engine
         quotient_match <= seen_tag.quotient == current_hash[32:19];
         displacement_match <= seen_tag.displacement == current_probe;
         tag_match <= seen_seq.expected == current_expiry_tag;
+        snapshot_next <= current_record.seq + 1'b1;
         next_state = DECIDE_TABLE_WAIT;
       end
 
@@ -1254,8 +1291,14 @@ module gmd_engine
                    equal: difference == '0,
                    in_gap: gap_offset < {16'd0, seen_tag.gap_length},
                    pending: !seen_tag.list_empty,
-                   live: seen_tag.occupied && !seen_tag.list_empty && tag_match};
+                   live: seen_tag.occupied && !seen_tag.list_empty && tag_match,
+                   snapshot: !current_expiry && current_record.kind == KIND_SNAPSHOT,
+                   taken: !current_record.flags[FLAG_LATE] && recovery_enabled[current_record.line[1]]
+                          && seen_tag.recovering && (!difference[31] || &difference)};
         over_cap <= difference >= list_cap;
+        venue_recovery <= recovery_enabled[current_record.line[1]];
+        ahead_length <= difference + 1'b1;
+        snapshot_equal <= &difference;
         next_state = DECIDE_CLASSIFY;
       end
 
@@ -1274,9 +1317,15 @@ module gmd_engine
         lookup_only <= 1'b0;
         dropping <= facts.lost;
         act_finishes <= decide_action(facts) inside {ACT_REFUSE, ACT_DUPLICATE, ACT_GAP_DISCARD, ACT_STALE,
-                                                     ACT_LOST};
+                                                     ACT_LOST, ACT_SNAPSHOT_DISCARD};
         insert_finishes <= decide_action(facts) == ACT_LATE_AHEAD || (!over_cap && !seen_tag.list_empty);
-        settles <= !(decide_action(facts) inside {ACT_REFUSE, ACT_LOST});
+        settles <= !(decide_action(facts) inside {ACT_REFUSE, ACT_LOST})
+                   && !(decide_action(facts) == ACT_SNAPSHOT_DISCARD
+                        && !(facts.occupied && facts.mine && !facts.lost));
+        flushing <= 1'b0;
+        flush_stale <= 1'b0;
+        crossed <= 1'b0;
+        head_checked <= 1'b0;
         finish_write <= 1'b0;
         next_state = DECIDE_ACT;
       end
@@ -1330,6 +1379,7 @@ module gmd_engine
               work_tag.displacement <= current_probe;
               work_tag.shard <= new_shard;
               work_tag.gap_length <= '0;
+              work_tag.recovering <= venue_recovery;
               work_seq <= '{expected: current_record.seq + 1'b1, gap_first: current_record.seq};
               seen_seq.expected <= current_record.seq;
               notice_record <= gap_notice(current_record, current_record.seq, 32'd0, GAP_STATE_LOST);
@@ -1351,6 +1401,7 @@ module gmd_engine
               work_seq <= '{expected: current_record.seq + 1'b1, gap_first: current_record.seq};
               if (action == ACT_NEW_LATE) begin
                 work_tag.gap_length <= 16'd1;
+                work_tag.recovering <= venue_recovery;
                 count_discard[current_record.line[1:0]] <= 1'b1;
                 notice_record <= gap_notice(current_record, current_record.seq, 32'd1, GAP_LATE);
                 notice_pending <= 1'b1;
@@ -1374,6 +1425,8 @@ module gmd_engine
                 notice_pending <= 1'b1;
                 work_tag.gap_length <= 16'd1;
                 work_seq.gap_first <= seen_seq.expected;
+                if (venue_recovery)
+                  work_tag.recovering <= 1'b1;
               end else begin
                 update_pending <= 1'b1;
               end
@@ -1398,6 +1451,34 @@ module gmd_engine
           ACT_EXPIRE: begin
             if (room_ok)
               next_state = DECIDE_PEEK;
+          end
+
+          ACT_SNAPSHOT_DISCARD: begin
+            count_discard[current_record.line[1:0]] <= 1'b1;
+            count_snapshot_discard[current_record.line[1:0]] <= 1'b1;
+            next_state = DECIDE_FINISH;
+          end
+
+          // Send the snapshot. One ahead of E also declares the gap up to it
+          // and flushes the pending records that it covers.
+          ACT_SNAPSHOT: begin
+            if (room_ok) begin
+              work_tag.shard <= new_shard;
+              work_tag.recovering <= 1'b0;
+              update_pending <= 1'b1;
+              count_shard_move <= shard_moved;
+              if (!snapshot_equal) begin
+                notice_record <= gap_notice(current_record, seen_seq.expected, ahead_length, GAP_SNAPSHOT);
+                notice_pending <= 1'b1;
+                work_tag.gap_length <= (|ahead_length[31:16]) ? 16'hFFFF : ahead_length[15:0];
+                work_seq <= '{expected: snapshot_next, gap_first: seen_seq.expected};
+                run_pending <= !seen_tag.list_empty;
+                flushing <= !seen_tag.list_empty;
+              end
+              next_state = after_outputs(shard_moved, !snapshot_equal, 1'b1,
+                                         !snapshot_equal && !seen_tag.list_empty);
+              finish_write <= 1'b1;
+            end
           end
 
           default: begin
@@ -1490,10 +1571,37 @@ module gmd_engine
           work_tag.list_head <= pool_resp_list_head;
           work_tag.list_tail <= pool_resp_list_tail;
           if (!dropping)
-            work_seq.expected <= pool_resp_expected;
+            work_seq.expected <= (flushing && !crossed) ? snapshot_next : pool_resp_expected;
           declare_reason <= '0;
-          next_state = pool_resp_list_empty ? DECIDE_FINISH : DECIDE_TIMER;
+          flushing <= flushing && !crossed && !head_checked && !pool_resp_list_empty;
+          if (pool_resp_list_empty)
+            next_state = DECIDE_FINISH;
+          else if (flushing && !crossed && !head_checked)
+            next_state = DECIDE_FLUSH;
+          else
+            next_state = DECIDE_TIMER;
         end
+      end
+
+      // Compare the head left after a snapshot's run with the snapshot
+      DECIDE_FLUSH: begin
+        flush_span <= current_record.seq - first_record.seq;
+        next_state = DECIDE_STALE;
+      end
+
+      // Drop the run from a head that the snapshot covers, or release the
+      // run from S + 1 once the head is past it
+      DECIDE_STALE: begin
+        if (flush_span[31]) begin
+          head_checked <= 1'b1;
+          work_seq.expected <= snapshot_next;
+          flush_stale <= 1'b0;
+        end else begin
+          work_seq.expected <= first_record.seq;
+          flush_stale <= 1'b1;
+          flush_left <= (|flush_span[31:12] || &flush_span[11:0]) ? 12'hFFF : flush_span[11:0] + 1'b1;
+        end
+        next_state = DECIDE_RUN;
       end
 
       // Push a gap timer, or declare the gap up to the first pending record
@@ -1513,6 +1621,8 @@ module gmd_engine
         work_seq.gap_first <= work_seq.expected;
         work_tag.gap_length <= (declared_length > 32'd65535) ? 16'hFFFF : declared_length[15:0];
         work_seq.expected <= first_record.seq;
+        if (recovery_enabled[first_record.line[1]])
+          work_tag.recovering <= 1'b1;
 
         // The first output of an operation carries the shard move
         work_tag.shard <= new_shard;
@@ -1545,6 +1655,8 @@ module gmd_engine
       count_pool_full <= 1'b0;
       count_shard_move <= 1'b0;
       count_state_loss <= 1'b0;
+      count_snapshot_discard <= '0;
+      count_recovery <= 1'b0;
     end
   end
 
