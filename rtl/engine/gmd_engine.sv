@@ -1635,9 +1635,19 @@ module gmd_engine
       default: next_state = DECIDE_IDLE;
     endcase
 
+    // Flag DECIDE_RUN from the states that lead to it, to keep the load
+    // decode of DECIDE_IDLE and DECIDE_FINISH off the pool's ready
+    case (decide_state)
+      DECIDE_MOVE:   running <= sequencer_emit && !notice_pending && !update_pending && run_pending;
+      DECIDE_NOTICE: running <= sequencer_emit && !update_pending && run_pending;
+      DECIDE_UPDATE: running <= sequencer_emit && run_pending;
+      DECIDE_RUN:    running <= !pool_resp_valid;
+      DECIDE_STALE:  running <= 1'b1;
+      default:       running <= 1'b0;
+    endcase
+
     // Point the load at the operation after one being finished
     decide_state <= next_state;
-    running <= next_state == DECIDE_RUN;
     latch_pointer <= decide + pointer_t'(finish_apply || decide_state == DECIDE_FINISH || finishing);
 
     if (rst) begin

@@ -691,6 +691,11 @@ module tb_engine;
     end
   end
 
+  // Check the engine's registered DECIDE_RUN flag against its state
+  always @(posedge clk)
+    if (!rst && dut.running != (dut.decide_state.name() == "DECIDE_RUN"))
+      fail($sformatf("running flag %0d in state %s", dut.running, dut.decide_state.name()));
+
   // Cycles since the design last did anything visible
   int quiet = 0;
 
