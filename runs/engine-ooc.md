@@ -105,6 +105,58 @@ The logic grew by 171 TRELLIS_COMB and 4 flip-flops over S9 (16,338 and
 each run moved the worst path elsewhere rather than removing it. Only the
 setup figure at 120 MHz was read from the reports. L2 and L3 were run on
 working trees that were not committed.
+## Snapshot recovery
+
+Release 1.1 adds the snapshot operation and the RECOVERING flag to the
+engine (commit 8719b2b). The snapshot is decided from facts that the update
+compare already registers (`S + 1 = E` is `s - E` all ones, `S + 1 > E` is
+its sign bit clear), its outputs use the move, notice, update and run steps
+of the sequencer, and the flush of covered pending records adds two states
+that loop over pool release runs. The runs below were made with
+`tb/unit/engine/ooc.sh`, seeds 1 to 3 side by side and seed 4 after them.
+The RTL before the change is that of run L1.
+
+| Run | Tree | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst path | Change for the next run |
+|---|---|---|---|---|---|---|---|
+| N1 | 8719b2b | 127.13 | 116.10 | 115.50 | 123.41 | load pointer through the readiness of the next operation and the whole next-state decode into `running`, 6.8 ns of routing (seeds 2, 3) | `running` set from the states that lead to DECIDE_RUN, which never include DECIDE_IDLE or DECIDE_FINISH |
+| N2 | 946f18b | 121.27 | 115.43 | 126.45 | 123.03 | recent-decision key compare into `key_select` (seed 2), the path of L2 seed 1 | none |
+
+N2 meets 120 MHz on seeds 1, 3 and 4 and misses it on seed 2 by 0.33 ns,
+the same count as L1. The failing path lies in the table of recent
+decisions, which the change does not touch, and is 79% routing. The worst
+paths of the other seeds are the slot-hit select into `seen_tag`, the tail
+pointer into the read tag and the follower compare, none of them new. The
+90 MHz state clock is met on every seed. N2 as the script reported it:
+
+```
+seed   MHz        result
+1      121.27     pass
+2      115.43     fail
+3      126.45     pass
+4      123.03     pass
+              DP16KD:      50/    208    24%
+          TRELLIS_FF:   12187/  83640    14%
+        TRELLIS_COMB:   16555/  83640    19%
+        TRELLIS_RAMW:     253/  10455     2%
+4 passed, 1 failed
+```
+
+The synthesis figures of the engine alone (the script's Yosys step) before
+and after the change are given below. The engine of 5562ffe was synthesized
+from an export of that commit.
+
+| Cells | 5562ffe | 8719b2b (N1) | 946f18b (N2) |
+|---|---|---|---|
+| LUT4 | 13,421 | 13,719 | 13,595 |
+| CCU2C | 528 | 572 | 572 |
+| TRELLIS_FF | 12,063 | 12,192 | 12,187 |
+| TRELLIS_DPR16X4 | 253 | 253 | 253 |
+| DP16KD | 50 | 50 | 50 |
+
+The engine grows by 1.3% in LUT4 and 1.0% in flip-flops. Only the setup
+figure at 120 MHz was read from the reports. The full design was not placed
+and routed with this engine.
+
 ## Stream reservation, not adopted
 
 The stream reservation and the new bus order of commit f230b44 (kept out of
