@@ -5,6 +5,7 @@ PNR_OTHER_SEEDS ?= 1 3 4
 
 pnr: synth
 	scripts/pnr.sh $(PNR_SEED) $(BUILD)/pnr/seed$(PNR_SEED) $(SYNTH_JSON)
+	$(PYTHON) scripts/check_tristate.py $(BUILD)/pnr/seed$(PNR_SEED)/routed.json
 	$(PYTHON) scripts/timing_summary.py $(BUILD)/pnr/seed$(PNR_SEED)/nextpnr.log \
 	  --report $(BUILD)/pnr/seed$(PNR_SEED)/report.json
 

@@ -9,8 +9,9 @@ synth:
 pack: synth pincheck
 	@mkdir -p $(BUILD)/pack
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(SYNTH_JSON) --lpf $(LPF) --pack-only \
-	  --report $(BUILD)/pack/report.json -l $(BUILD)/pack/nextpnr.log -q
+	  --report $(BUILD)/pack/report.json --write $(BUILD)/pack/packed.json -l $(BUILD)/pack/nextpnr.log -q
 	$(PYTHON) scripts/utilization.py $(BUILD)/pack/report.json
+	$(PYTHON) scripts/check_tristate.py $(BUILD)/pack/packed.json
 
 pincheck: synth
 	$(PYTHON) scripts/pinplan.py --out $(BUILD)/pinplan/gmd_top.lpf

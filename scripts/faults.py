@@ -148,7 +148,7 @@ def builds(workdir):
                            check=True).stdout.split()
     datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
                             check=True).stdout.strip()
-    command = f"read_slang {datdir}/ecp5/cells_bb.v {' '.join(files)} --top gmd_top"
+    command = f"read_verilog -lib {datdir}/ecp5/cells_sim.v; read_slang {datdir}/ecp5/cells_bb.v {' '.join(files)} --top gmd_top"
     result = subprocess.run(["yosys", "-q", "-p", command], cwd=workdir, capture_output=True, text=True)
     return result.returncode == 0, (result.stdout + result.stderr).strip().splitlines()[-3:]
 

@@ -14,6 +14,7 @@ status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$json" --lpf constraints/gmd_top.lpf \
   --pre-place scripts/floorplan.py --placer static --seed "$seed" \
+  --post-route scripts/io_delays.py \
   --textcfg "$out/gmd_top.config" --report "$out/report.json" \
   --write "$out/routed.json" -l "$out/nextpnr.log" -q || status=$?
 echo "$(( $(date +%s) - start ))" > "$out/seconds"

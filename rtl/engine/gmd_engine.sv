@@ -6,7 +6,8 @@ module gmd_engine
 #(
   parameter int SWEEP_BEATS = 1 << SRAM_ADDR_BITS,
   parameter int RELEASE_DELAY = 100,
-  parameter int SRAM_READ_LATENCY = 6
+  parameter int SRAM_READ_LATENCY = 6,
+  parameter bit READ_WRITE_IDLE = 1'b1
 ) (
   input  logic                        clk,
   input  logic                        rst,
@@ -506,9 +507,21 @@ module gmd_engine
 
   assign head_index = head[INDEX_BITS-1:0];
   assign write_wants_bus = write_state == WRITE_FIRST || write_state == WRITE_SECOND;
-  assign write_grant = write_wants_bus && !sram_sweeping;
-  assign stream_grant = stream_wants && !write_wants_bus && !sram_sweeping;
-  assign issue_grant = issue_wants && !stream_wants && !write_wants_bus;
+
+  // Turn the bus around
+  //
+  // Leave the bus idle for a cycle after a write beat before a read, and
+  // with READ_WRITE_IDLE after a read before a write beat, so that the FPGA
+  // and the SRAM never drive DQ together. The two beats of one write-back
+  // stay back to back, because a waiting write holds off every read.
+  logic after_write;
+  logic after_read;
+
+  assign after_write = sram_cmd_valid && sram_cmd_write;
+  assign after_read = READ_WRITE_IDLE && sram_cmd_valid && !sram_cmd_write;
+  assign write_grant = write_wants_bus && !sram_sweeping && !after_read;
+  assign stream_grant = stream_wants && !write_wants_bus && !sram_sweeping && !after_write;
+  assign issue_grant = issue_wants && !stream_wants && !write_wants_bus && !after_write;
 
   logic [SLOT_BITS-1:0] issue_slot;
 

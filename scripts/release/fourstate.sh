@@ -40,6 +40,7 @@ fi
 # bit-wise multiplexers from indexed writes become plain gates, which Icarus knows
 echo "fourstate: converting ${#files[@]} files with Yosys -> $out/gmd_top_rtl.v"
 yosys -q -l "$out/yosys.log" -p "
+  read_verilog -lib ${bb%/*}/cells_sim.v
   read_slang $bb ${files[*]} --top gmd_top
   proc
   flatten

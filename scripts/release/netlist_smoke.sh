@@ -9,7 +9,7 @@ for tool in yosys verilator python3; do
   command -v "$tool" > /dev/null || { echo "netlist: FAIL $tool is not installed"; exit 1; }
 done
 cells=/usr/local/share/yosys/ecp5
-for file in "$cells/cells_bb.v" "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" "$cells/cells_ff.vh" "$cells/cells_io.vh"; do
+for file in "$cells/cells_bb.v" "$cells/cells_sim.v" "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" "$cells/cells_ff.vh" "$cells/cells_io.vh"; do
   [ -f "$file" ] || { echo "netlist: FAIL $file is missing"; exit 1; }
 done
 
@@ -24,10 +24,11 @@ echo "netlist: smoke session uses a $sweep-beat sweep, fixed in the netlist at s
 
 # Synthesize as the shipped image is, with the sweep length set, and write a Verilog netlist
 files=$(scripts/rtl_files.sh | tr '\n' ' ')
-script="read_slang $cells/cells_bb.v $files --top gmd_top -G SWEEP_BEATS=$sweep
+script="read_verilog -lib $cells/cells_sim.v
+        read_slang $cells/cells_bb.v $files --top gmd_top -G SWEEP_BEATS=$sweep
         proc
         setattr -set keep 1 w:*reset_copy %ci1 c:* %i
-        setattr -set keep 1 w:*drive_copy %ci1 c:* %i
+        setattr -set keep 1 w:*tristate_copy %ci1 c:* %i
         synth_ecp5 -nowidelut -top gmd_top
         write_verilog -noattr $out/gmd_top_netlist.v
         tee -q -o $out/stat.txt stat"

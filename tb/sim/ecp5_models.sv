@@ -303,6 +303,17 @@ module ODDRX1F #(
   assign Q = SCLK ? first_half : second_half_low;
 endmodule
 
+// Bidirectional buffer, T high releases the pad
+module BB (
+  input  logic I,
+  input  logic T,
+  output logic O,
+  inout  wire  B
+);
+  assign B = T ? 1'bz : I;
+  assign O = B;
+endmodule
+
 // Input delay element
 module DELAYG #(
   parameter DEL_MODE = "USER_DEFINED",

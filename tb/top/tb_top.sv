@@ -138,9 +138,9 @@ module tb_top;
 
 `ifdef GMD_NETLIST
   // The flattened netlist keeps the PHY's enables only as escaped net names
-  assign both_driving = dut.\u_sram_phy.g_data[0].drive_copy  && sram.dq_enable && !sram_oe_n;
+  assign both_driving = !dut.\u_sram_phy.g_data[0].tristate_copy && sram.dq_enable && !sram_oe_n;
 `else
-  assign both_driving = dut.u_sram_phy.g_data[0].drive_copy && sram.dq_enable && !sram_oe_n;
+  assign both_driving = !dut.u_sram_phy.g_data[0].tristate_copy && sram.dq_enable && !sram_oe_n;
 `endif
 
   always @(posedge both_driving) overlap_start = $realtime;
