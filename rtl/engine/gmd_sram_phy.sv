@@ -84,35 +84,28 @@ module gmd_sram_phy
   //
   // Each pin has its own tristate register, marked syn_useioff so that
   // nextpnr places it in the pin's I/O logic beside the ODDRX1F and IDDRX1F.
-  // The three must share clock and reset to be packed together, so the DQ
-  // registers take a local copy of the reset. The buffer is instantiated,
-  // because a behavioural tristate leaves an inverter between the register
-  // and the pad, which keeps the register out of the I/O logic.
-  logic                      reset_copy;
+  // The three must share clock and reset to be packed together, and the DDR
+  // registers have none, so the tristate register has no reset either. It
+  // starts released at configuration and follows write_delay, which is
+  // reset. The buffer is instantiated, because a behavioural tristate leaves
+  // an inverter between the register and the pad, which keeps the register
+  // out of the I/O logic.
   logic [SRAM_DATA_BITS-1:0] dq_out;
   logic [SRAM_DATA_BITS-1:0] dq_pad;
   logic [SRAM_DATA_BITS-1:0] dq_in;
 
-  always_ff @(posedge clk)
-    reset_copy <= rst;
-
   for (genvar i = 0; i < SRAM_DATA_BITS; i++) begin : g_data
-    ODDRX1F data_out (.SCLK(clk), .RST(reset_copy), .D0(data_delay[1][i]), .D1(data_delay[1][i]),
-                      .Q(dq_out[i]));
-    (* syn_useioff *) logic tristate_copy;
+    ODDRX1F data_out (.SCLK(clk), .RST(1'b0), .D0(data_delay[1][i]), .D1(data_delay[1][i]), .Q(dq_out[i]));
+    (* syn_useioff *) logic tristate_copy = 1'b1;
 
-    always_ff @(posedge clk) begin
-      if (reset_copy)
-        tristate_copy <= 1'b1;
-      else
-        tristate_copy <= !write_delay[1];
-    end
+    always_ff @(posedge clk)
+      tristate_copy <= !write_delay[1];
 
     BB data_pad (.I(dq_out[i]), .T(tristate_copy), .O(dq_pad[i]), .B(sram_dq[i]));
 
     // Capture on the rising edge, the Q0 output
     /* verilator lint_off PINCONNECTEMPTY */
-    IDDRX1F data_in (.D(dq_pad[i]), .SCLK(clk), .RST(reset_copy), .Q0(dq_in[i]), .Q1());
+    IDDRX1F data_in (.D(dq_pad[i]), .SCLK(clk), .RST(1'b0), .Q0(dq_in[i]), .Q1());
     /* verilator lint_on PINCONNECTEMPTY */
   end
 
