@@ -599,18 +599,58 @@ Sizes
 SRAM bandwidth
 ~~~~~~~~~~~~~~
 
-A message reads its home slot and the slot after it, four beats, and
-writes its slot back, two beats. At 8 M messages/s that is 48 M beats/s.
-The SRAM runs at 90 MHz, one beat a cycle, and with an assumed 70%
-efficiency gives 63 M beats/s. The remaining 15 M beats/s cover the probe
-streams (5.7% of stored keys lie two or more slots from home, and a stream
-reads about nine slots past the end of its scan before the scan stops it,
-about 1 M beats/s), gap-timer expiries, which read and write their slot,
-and the beat 1 reads of keys found by a stream. A follower of an operation
-on the same key reads nothing, which leaves the most room in bursts of
-one instrument. The A/B copy of a message is
-dropped in the merger and costs no SRAM time. The table sweep writes all
-2^20 beats in 11.7 ms.
+The SRAM takes one command a cycle at 90 MHz, and at 8 M messages/s the
+engine has 11.25 state_clk cycles a message. A message reads beats 0 and 1
+of its home slot and of the slot after it, and a message that changes its
+slot writes both beats back, so it costs about six beats. The bus is left
+idle for one cycle between a write beat and a following read, and for one
+cycle between a read and a following write beat while the routed
+read-to-write margin is below 0.5 ns (see I/O timing, SRAM). The two beats
+of a write-back are issued back to back, so a written message pays at most
+two idle cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus use
+     - Cycles a message
+   * - Issue reads, two slots of two beats
+     - 4
+   * - Write-back, two beats
+     - 2
+   * - Idle cycle after the write-back, before the next read
+     - 1
+   * - Idle cycle before the write-back, after a read
+     - 1
+   * - Probe streams, beat 1 reads of keys found by a stream, and gap-timer
+       expiries
+     - about 0.3
+   * - Total
+     - about 8.3
+   * - Available at 8 M messages/s
+     - 11.25
+
+The probe streams come from the 5.7% of stored keys that lie two or more
+slots from home. A stream reads about nine slots past the end of its scan
+before the scan stops it, about 1 M beats/s in all. A gap-timer expiry
+reads and writes its slot like a message. A follower of an operation on
+the same key reads nothing, which leaves the most room in bursts of one
+instrument. The A/B copy of a message is dropped in the merger and costs
+no SRAM time.
+
+Snapshot messages are part of the 8 M messages/s, not added to it. At the
+assumed snapshot rate 200,000 snapshots/s reach the engine. A snapshot that
+is discarded reads like an update and writes nothing, so it pays no idle
+cycle, and a snapshot that is taken costs the beats of an update.
+
+The requirements count four beats a message at 70% efficiency. Against the
+six beats and two idle cycles above, the bus is busy for about 74% of its
+cycles at 8 M messages/s, and the engine's rate is therefore measured, not
+derived from the bus alone (see the run records Full-load rate run and
+Engine margin above 8 M updates/s). Write-backs are not grouped, because
+the decision sequencer, at about 8.4 cycles a decision, and the ring of 8
+operations limit the engine before the bus does. The table sweep writes
+all 2^20 beats in 11.7 ms with no idle cycle, because it issues no read.
 
 Pool, caps and timers
 ~~~~~~~~~~~~~~~~~~~~~

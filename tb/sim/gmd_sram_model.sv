@@ -16,7 +16,10 @@ module gmd_sram_model #(
   // The FPGA outputs switch at the clock edge in simulation. Add their clock
   // to pad delay, the flight time and the input delay to the read data only,
   // because they cancel between the forwarded clock and the address.
-  parameter int T_RETURN = 5500
+  parameter int T_RETURN = 5500,
+  // The controller must leave an idle edge between a write and a read
+  // command, and with READ_WRITE_IDLE between a read and a write command.
+  parameter bit READ_WRITE_IDLE = 1'b1
 ) (
   input  logic                    clk,
   input  logic [ADDRESS_BITS-1:0] a,
@@ -134,12 +137,16 @@ module gmd_sram_model #(
   logic [ADDRESS_BITS-1:0] burst_address;
   logic                    burst_write;
   logic                    burst_read;
+  logic                    last_read;
+  logic                    last_write;
 
   initial begin
     read_stage = '{1'b0, 1'b0};
     write_stage = '{1'b0, 1'b0};
     burst_read = 1'b0;
     burst_write = 1'b0;
+    last_read = 1'b0;
+    last_write = 1'b0;
   end
 
   logic [DATA_BITS-1:0] dq_drive;
@@ -236,6 +243,18 @@ module gmd_sram_model #(
                          mode ? burst_address[1:0] ^ 2'd1 : burst_address[1:0] + 2'd1};
         address = burst_address;
       end
+
+      // Check the bus turnaround against the command one edge before
+      if (!adv_ld_n && selected && we_n && last_write) begin
+        violations = violations + 1;
+        $display("FAIL sram model: read command at the edge after a write command, at %0t ps", $time);
+      end
+      if (READ_WRITE_IDLE && !adv_ld_n && selected && !we_n && last_read) begin
+        violations = violations + 1;
+        $display("FAIL sram model: write command at the edge after a read command, at %0t ps", $time);
+      end
+      last_read = !adv_ld_n && selected && we_n;
+      last_write = !adv_ld_n && selected && !we_n;
 
       read_stage[1] = read_stage[0];
       write_stage[1] = write_stage[0];
