@@ -374,7 +374,9 @@ data are in when its turn to decide comes.
        ring once their write is issued (or at once if they write nothing).
 
 The SRAM bus takes one command a cycle, in this order of priority: the
-table sweep, write beats, stream reads, and the issue reads. Read data
+table sweep, write beats, stream reads, and the issue reads. No read is
+issued in the cycle after a write beat, and no write beat in the cycle
+after a read (see SRAM bandwidth). Read data
 return a fixed SRAM_READ_LATENCY of 6 state_clk cycles after the command,
 and the SRAM PHY keeps command order, so a read issued after a write to the
 same address returns the written data.
@@ -647,7 +649,11 @@ The requirements count four beats a message at 70% efficiency. Against the
 six beats and two idle cycles above, the bus is busy for about 74% of its
 cycles at 8 M messages/s, and the engine's rate is therefore measured, not
 derived from the bus alone (see the run records Full-load rate run and
-Engine margin above 8 M updates/s). Write-backs are not grouped, because
+Engine margin above 8 M updates/s). An idle cycle holds a write-back back by one cycle at most, and a decided
+operation stays in the ring until its write is issued. The argument of
+Recent decisions rests on ring membership, not on when the write reaches
+the bus, so the table of 8 decisions still covers every write that an
+idle cycle delays. Write-backs are not grouped, because
 the decision sequencer, at about 8.4 cycles a decision, and the ring of 8
 operations limit the engine before the bus does. The table sweep writes
 all 2^20 beats in 11.7 ms with no idle cycle, because it issues no read.

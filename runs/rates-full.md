@@ -124,3 +124,45 @@ lists, so the engine's own inserts at this load are not measured. A
 generator move that delays one line's traffic would also delay that line's
 closing heartbeats past the others'. None of the three sessions needed a
 move.
+
+## Idle bus cycles
+
+Commit c4f5abf leaves the SRAM bus idle for a cycle between a write beat
+and a following read, and between a read and a following write beat. The
+same session ran on the rate testbench built from that commit and, for the
+comparison, from an export of commit 5562ffe (the controller before the
+change) with the SRAM model of c4f5abf, whose turnaround check the old
+controller fails:
+
+```
+tb/unit/engine/rates.sh --build build/rates-after --binary build/rates-after/obj/tb_top rates_full
+tb/unit/engine/rates.sh --build build/rates-before --binary build/rates-before/obj/tb_top rates_full
+```
+
+The testbenches were built with the command of `rates.sh` at two Verilator
+jobs and passed with `--binary`.
+
+| Figure, rates_full | 5562ffe | c4f5abf |
+|---|---|---|
+| Records into the engine, over the accepts span | 8.200 M/s | 8.200 M/s |
+| Cycles per accepted record | 10.98 | 10.98 |
+| Sequencer cycles a decision | 8.34 | 8.34 |
+| Engine holding the merger | 86.38% of the offered cycles | 86.78% |
+| Extra probe reads | 44,905 | 36,342 |
+| Reorder-buffer peak, lines 0 to 3 | 102, 91, 111, 76 | 102, 92, 111, 76 |
+| Last update out after the last update frame in | 34.9 us | 34.9 us |
+| SRAM model turnaround failures | 70,384 read after write, 15,735 write after read | 0 |
+| Compare with the model, invariants | 0 differences, pass | 0 differences, pass |
+| Verdict of `rates.sh` | `4 passed, 1 failed` (testbench errors) | `5 passed, 0 failed` |
+
+```
+probe: records into the engine 8.200 M/s over the accepts span
+probe: held 545458 cycles, 86.78% of the cycles offered
+probe: decisions 83110, sequencer busy 693522 cycles, 8.34 cycles a decision
+tb: session complete at 11304.3 us, 0 testbench errors
+```
+
+The rate is the offered rate in both builds, so the idle cycles cost this
+session no throughput. The engine holds the merger slightly longer, for
+ring room, and issues fewer extra probe reads, which was not traced
+further. Each build ran once, on the committed seed of the session.

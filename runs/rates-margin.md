@@ -36,3 +36,32 @@ invariant check reports the resulting accounting and merge-hold
 differences. The drain, hold and latency checks fail for the same reason.
 These failures describe the overload, not a fault, and the session is not
 part of CI or of `make release`.
+
+## Idle bus cycles
+
+The ceiling was measured again with the bus idle for a cycle between a
+write beat and a following read, and between a read and a following write
+beat (commit c4f5abf), and on an export of the controller before the
+change (commit 5562ffe) with the SRAM model of c4f5abf. Both used the rate
+testbench of `rates.sh`, built at two Verilator jobs and passed with
+`--binary`.
+
+| Figure, rates_margin | 5562ffe | c4f5abf |
+|---|---|---|
+| Records into the engine over the accepts span | 10.391 M/s, 8.66 cycles an accept | 10.073 M/s, 8.93 cycles an accept |
+| Sequencer cycles a decision | 8.29 (35,142 decisions) | 8.39 (34,248 decisions) |
+| Engine holding the merger | 86.92% of the offered cycles | 87.38% |
+| Reorder-buffer packets dropped whole, lines 0 to 3 | 7, 3, 4, 3 | 13, 10, 12, 10 |
+| SRAM model turnaround failures | 39,036 | 0 |
+
+```
+probe: accepts span 305688 cycles, 8.93 cycles per accept
+probe: records into the engine 10.073 M/s over the accepts span
+probe: decisions 34248, sequencer busy 287338 cycles, 8.39 cycles a decision
+```
+
+The idle cycles lower the ceiling by 3.1%, and the margin over 8 M
+updates/s falls from 30% to 26% at full table load. The verdicts are
+`1 passed, 4 failed` (5562ffe, whose testbench errors are the turnaround
+failures) and `2 passed, 3 failed` (c4f5abf), for the overload reasons
+given above.
