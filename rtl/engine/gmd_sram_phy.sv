@@ -96,7 +96,9 @@ module gmd_sram_phy
 
   for (genvar i = 0; i < SRAM_DATA_BITS; i++) begin : g_data
     ODDRX1F data_out (.SCLK(clk), .RST(1'b0), .D0(data_delay[1][i]), .D1(data_delay[1][i]), .Q(dq_out[i]));
+    /* verilator lint_off PROCASSINIT */
     (* syn_useioff *) logic tristate_copy = 1'b1;
+    /* verilator lint_on PROCASSINIT */
 
     always_ff @(posedge clk)
       tristate_copy <= !write_delay[1];

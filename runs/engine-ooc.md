@@ -386,3 +386,33 @@ cycles for 5,479 decisions), or 0.65 M records/s against 1.2 M offered.
 Each probe must wait for the decision on the slot before it, so the cost
 can be cut only by a probe that does not return to issue, which was not
 tried.
+
+## Bus turnaround
+
+The engine's bus arbitration leaves an idle cycle after a write beat before
+a read, and after a read before a write beat, so the issue and stream
+grants and the write grant each take one more input, the registered SRAM
+command of the cycle before (commit 384961b, the RTL of c4f5abf). The run
+used `tb/unit/engine/ooc.sh` unchanged, seeds 1 to 3 side by side and seed
+4 after them, while a full place and route ran beside it.
+
+| Run | Tree | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst path |
+|---|---|---|---|---|---|---|
+| L1 | 6fa6e5c (release 1.0) | 120.35 | 122.96 | 115.26 | 120.26 | tail pointer through the issue test and grant into the issue beat count (seed 3) |
+| T1 | c4f5abf | 126.61 | 129.57 | 117.26 | 121.04 | tail pointer through the issue test and grant into the enable of the SRAM command address, 4.34 ns of routing from the tail and 7.23 ns in all (seed 3) |
+
+```
+seed   MHz        result
+1      126.61     pass
+2      129.57     pass
+3      117.26     fail
+4      121.04     pass
+              DP16KD:      50/    208    24%
+          TRELLIS_FF:   12063/  83640    14%
+        TRELLIS_COMB:   16322/  83640    19%
+4 passed, 1 failed
+```
+
+Seed 3 still misses 120 MHz on the same family of paths as L1, by 0.19 ns,
+and the 90 MHz state clock is met on every seed. The cell counts are those
+of L1 within 16 TRELLIS_COMB. Only the setup figure at 120 MHz was read.
