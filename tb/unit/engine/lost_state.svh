@@ -114,9 +114,13 @@
     if (first_lost < 0 || late)
       return 1'b0;
 
-    // Take the first lost slot, whoever owned it. The old owner's pending
-    // words stay allocated and its timer entry goes stale.
+    // Take the first lost slot, whoever owned it. The pool sweeps the old
+    // owner's pending words, and its timer entry goes stale.
     if (slot_owner.exists(first_lost)) begin
+      foreach (instruments[slot_owner[first_lost]].pending[i]) begin
+        expect_discard[int'(instruments[slot_owner[first_lost]].pending[i].line[1:0])]++;
+        pool_used--;
+      end
       lost_beat1.delete(slot_owner[first_lost]);
       instruments.delete(slot_owner[first_lost]);
     end
@@ -173,6 +177,7 @@
     int losses_before;
     int errors_before;
     int pool_before;
+    int swept_before;
 
     for (int i = 0; i < 4; i++)
       owner[i] = colliding[68 + i];
@@ -268,19 +273,20 @@
     lost_check("lost: owner reclaims its lost slot", notices_before, 1, losses_before);
     lost_flow("lost: owner, updates after recovery", owner[0], 3);
 
-    // Beat 0 of a key with a pending list, whose words stay allocated
+    // Beat 0 of a key with a pending list, whose words the pool sweeps
     send(owner[1], next_seq(owner[1]) + 1);
     lost_drain("lost: beat 0 pending setup");
     pool_before = pool_used;
+    swept_before = seen_pool_swept;
     plant_double(instruments[owner[1]].slot, 1'b0, 45, 46);
     notices_before = seen_state_notices;
     losses_before = expect_state_losses;
     send(owner[1], 32'd9);
     lost_drain("lost: beat 0 with a pending list");
     lost_check("lost: beat 0 with a pending list", notices_before, 1, losses_before);
-    if (int'(pool_in_use) != pool_before)
-      fail($sformatf("lost: beat 0 pending: pool in use %0d, want %0d left allocated", pool_in_use,
-                     pool_before));
+    if (int'(pool_in_use) != pool_before - 1 || seen_pool_swept != swept_before + 1)
+      fail($sformatf("lost: beat 0 pending: pool in use %0d and %0d swept, want %0d and 1", pool_in_use,
+                     seen_pool_swept - swept_before, pool_before - 1));
     idle(STATE_CYCLES_PER_US * 30);
     lost_flow("lost: beat 0 pending, updates after recovery", owner[1], 2);
 

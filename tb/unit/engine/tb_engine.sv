@@ -220,6 +220,7 @@ module tb_engine;
   int seen_dup [LINES];
   int seen_refusal [LINES];
   int seen_discard [LINES];
+  int seen_pool_swept = 0;
   int seen_expiry = 0;
   int seen_list_cap = 0;
   int seen_pool_full = 0;
@@ -621,8 +622,9 @@ module tb_engine;
         seen_out[i] += int'(count_out[i]);
         seen_dup[i] += int'(count_dup[i]);
         seen_refusal[i] += int'(count_refusal[i]);
-        seen_discard[i] += int'(count_discard[i]);
+        seen_discard[i] += int'(count_discard[i]) + int'(count_swept_discard[i]);
       end
+      seen_pool_swept += int'(count_pool_swept);
       seen_expiry += int'(count_timer_expiry);
       seen_list_cap += int'(count_list_cap);
       seen_pool_full += int'(count_pool_full);
@@ -639,7 +641,7 @@ module tb_engine;
   always @(posedge clk)
     if (rst || (in_valid && in_ready) || out_valid || sram_cmd_valid || count_out != 0 || count_dup != 0
         || count_refusal != 0 || count_discard != 0 || count_timer_expiry || count_list_cap
-        || count_pool_full || count_shard_move)
+        || count_pool_full || count_shard_move || dut.pool.sweeping)
       quiet <= 0;
     else
       quiet <= quiet + 1;
