@@ -154,3 +154,22 @@ buffer and with unregistered inputs. It reached 171.9 to 185.1 MHz after
 field flags in the MAC, a message byte counter in the decoder, a split IPv4
 checksum fold, early length sums, a per-frame copy of the group table and a
 registered frame verdict.
+
+## Snapshot records
+
+From release 1.1 the decoder delivers snapshot messages as kind-4 records
+instead of dropping them (commit c3a8ccb). The record strobe no longer
+depends on the snapshot flag, and the kind field takes that flag as a third
+choice. The MAC and decoder were timed again with `REORDER=0`, seeds 1 and 2
+first and then 3 and 4, each pair side by side. Every seed meets 165 MHz,
+and the logic is unchanged at 790 LUT4, 275 CCU2C and 1,702 flip-flops.
+
+| Seed | MAC and decoder, 1.0 | MAC and decoder, snapshot records |
+|---|---|---|
+| 1 | 205.0 | 213.7 |
+| 2 | 219.5 | 218.2 |
+| 3 | 211.0 | 213.8 |
+| 4 | 216.2 | 212.5 |
+
+All figures are the receive clock Fmax in MHz. The reorder buffer was not
+placed with it, because it is unchanged.
