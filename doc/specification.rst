@@ -606,8 +606,8 @@ engine has 11.25 state_clk cycles a message. A message reads beats 0 and 1
 of its home slot and of the slot after it, and a message that changes its
 slot writes both beats back, so it costs about six beats. The bus is left
 idle for one cycle between a write beat and a following read, and for one
-cycle between a read and a following write beat while the routed
-read-to-write margin is below 0.5 ns (see I/O timing, SRAM). The two beats
+cycle between a read and a following write beat (see I/O timing, SRAM,
+for why each is spent). The two beats
 of a write-back are issued back to back, so a written message pays at most
 two idle cycles.
 
@@ -1585,7 +1585,8 @@ The part is a 1M x 72 pipelined SRAM with no bus turnaround (NoBL). A
 command is sampled on a rising sram_clk edge ``n``. Read data are driven
 tCO after edge ``n + 1`` and held until tDOH after edge ``n + 2``, and
 write data are sampled at edge ``n + 2``. Every output leaves an ODDRX1F
-in its I/O cell, ``sram_clk`` included, and read data are captured by an
+in its I/O cell, ``sram_clk`` included, the DQ enable leaves the tristate
+register of each pin's I/O logic, and read data are captured by an
 IDDRX1F on state_clk, so the launch and capture registers all sit at the
 pins. The budget is measured from a state_clk edge ``k`` at the I/O cells,
 and the clock insertion cancels except for the skew between state_clk and
@@ -1634,13 +1635,11 @@ its read data are captured at edge ``k + 3``.
    * - SRAM clock to low impedance ``tCLZ`` and to high impedance ``tCHZ``
      - 1.0, 3.0
      - assumed
-   * - DQ enable, fabric flip-flop to pad (``tEN``)
-     - 3.77 to 12.24
-     - Trellis database, flip-flop 0.328 to 0.395, inverter 0.153 to
-       0.180 and LVCMOS33 enable 2.113 to 2.542. Route from the inverter to
-       the pin 0.563 to 1.010 in the I/O delay run. Route from the
-       flip-flop to the 72 inverters 0.612 to 8.110 in the second
-       I/O delay run
+   * - DQ enable, tristate register in the I/O logic to pad (``tEN``)
+     - 2.93 to 3.35
+     - Trellis database, TSREG clock to output 0.763 and LVCMOS33 enable
+       2.113 to 2.542, with the route from the register to the pad's
+       tristate input, 0.050 to 0.050 in the I/O delay run of release 1.1
 
 .. list-table::
    :header-rows: 1
@@ -1664,36 +1663,50 @@ its read data are captured at edge ``k + 3``.
      - 0.87
    * - First write beat after a read or an idle cycle, setup at the SRAM
      - ``P + tOUT(min) - tEN(max) - 0.5 - 0.3 - tS``
-     - -4.83
-   * - Read followed by a write, SRAM released before the FPGA drives
+     - 4.05
+   * - Read followed at once by a write, SRAM released before the FPGA
+       drives
      - ``(3T + tEN(min)) - (P + 2T + tOUT(max) + 0.5 + tCHZ)``
-     - 1.40
-   * - Write followed by a read, FPGA released before the SRAM drives
+     - 0.56
+   * - Read, idle cycle, write, SRAM released before the FPGA drives
+     - the row above plus ``T``
+     - 11.67
+   * - Write followed at once by a read, FPGA released before the SRAM
+       drives
      - ``(P + 2T + tOUT(min) + 0.3 + tCLZ) - (3T + tEN(max))``
-     - -12.45
+     - -3.56
+   * - Write, idle cycle, read, FPGA released before the SRAM drives
+     - the row above plus ``T``
+     - 7.55
 
-In the I/O delay run, with one enable flip-flop for all 72 pins, the first
-write beat after a read or an idle cycle missed its setup by 4.83 ns,
-because the enable net reached some of the 72 inverters only 8.1 ns after
-the edge. Each pin now has its own enable flip-flop (``drive_copy`` in
-``gmd_sram_phy``), which removes that fan-out route, so ``tEN`` falls to
-the flip-flop, inverter and pad delays and one short route. The routed
-``tEN`` of the new enable has not been read with ``scripts/io_delays.py``,
-so this margin stays a known issue until it is (see Known issues). The smallest margin that is met is the read hold
+The DQ enable of each pin is a register in the pin's I/O logic
+(``tristate_copy`` in ``gmd_sram_phy``). nextpnr packs a flip-flop marked
+``syn_useioff`` into the tristate register (TSREG) beside the ODDRX1F and
+IDDRX1F only when it drives the pad's tristate input directly and shares
+their clock and reset. The PHY therefore instantiates the BB buffer, since
+a behavioural tristate puts an inverter between the register and the pad,
+and the register has no reset, like the DDR registers. It is set at
+configuration and follows the write pipeline, which is reset.
+``scripts/check_tristate.py`` fails the build unless all 72 enables are
+packed this way (``make pack`` and ``make pnr`` run it).
+
+With ``tEN`` inside the I/O cell, the first write beat after a read or an
+idle cycle meets its setup with 4.05 ns, where the fabric enable of
+release 1.0 missed it by 4.83 ns. The controller never issues a read in
+the cycle after a write beat, because back to back the FPGA would still
+drive DQ when the SRAM starts (-3.56 ns). It also leaves a cycle idle
+between a read and a following write beat, which raises that margin from
+0.56 ns to 11.67 ns. Back to back the read-to-write margin is above the
+0.5 ns at which the idle cycle becomes required, but only by 0.06 ns, and
+it rests on the assumed ``tCHZ`` and skew, so the idle cycle is kept. You
+can drop it by clearing ``READ_WRITE_IDLE`` in ``gmd_engine`` and in the
+SRAM model together. The SRAM model in ``tb/sim`` fails a
+read command at the edge after a write command, and a write command at the
+edge after a read while its ``READ_WRITE_IDLE`` parameter is set.
+
+The smallest margin that is met with both idle cycles is the read hold
 (0.87 ns). A phase one VCO step later (270 degrees) would raise it to
 2.25 ns and lower the address hold to 1.58 ns.
-
-After a write followed at once by a read, both drivers are on for up to
-12.4 ns around edge ``k + 3``. The engine never delays a read for this,
-because a turnaround cycle would cost SRAM bandwidth on every write and
-read pair. This is a known issue (see Known issues).
-
-The enable of the DQ drivers is one flip-flop in the fabric for all 72
-pins, with an inverter beside each pad, so its delay includes a long
-route. The I/O cells do have a
-tristate register (IOLOGIC in mode TSREG in the Trellis database, used by
-nextpnr for a flip-flop marked ``syn_useioff``), but one register a pin
-beside the ODDRX1F was not tried.
 
 SPI
 ~~~
@@ -2231,14 +2244,6 @@ Known issues
      - Its own state was lost in the same beat. See Uncorrectable beats.
    * - Flash fallback not tried on a board.
      - No board. See Configuration flash.
-   * - The first write beat after a read or an idle cycle missed its
-       setup at the SRAM by 4.83 ns in the I/O delay run. The enable now
-       has a flip-flop for each pin, whose routed delay was not read.
-     - The routed ``tEN`` of the new enable is unmeasured. See I/O
-       timing, SRAM.
-   * - A write followed at once by a read drives DQ from the FPGA and the
-       SRAM together for up to 12.4 ns.
-     - No turnaround cycle is spent. See I/O timing, SRAM.
    * - The I/O budgets rest on assumed figures, and the RGMII transmit
        margin is 0.1 ns.
      - No board, PHY or SRAM is named, and the data sheet's interface

@@ -157,17 +157,16 @@ here, with its reason. A figure names the run and the commit that made it.
 7. **Listed misses.** Session `lost_pending` (item 6) in
    `tests/known_misses.txt`, and engine-testbench check `far/latency`
    (item 4) in `tb/unit/engine/known_misses.txt`.
-8. **SRAM interface timing.** The I/O delay run (`runs/io-delays.md`,
-   seed 2 of c117b1d's RTL) showed the first write beat after a read
-   missing its setup at the SRAM by 4.83 ns, because one enable flip-flop
-   drove all 72 DQ pins. Each pin now has its own enable flip-flop
-   (commit 89d62f4), but its routed delay was not read with
-   `scripts/io_delays.py`, so the margin is unproven. A write followed at
-   once by a read drives DQ from both sides for up to 12.4 ns, because no
-   turnaround cycle is spent. The read hold margin is 0.87 ns. Every SRAM
-   figure and the RGMII data-sheet figures are assumed, nextpnr does not
-   model clock insertion, and the LPF sets no drive strength or slew rate
-   (specification, I/O timing).
+8. **SRAM interface timing.** The DQ enable of each pin is a register in
+   the pin's I/O logic, and the controller leaves the bus idle for a cycle
+   between a write beat and a read and between a read and a write beat.
+   In the I/O delay run of release 1.1 (`runs/io-delays.md`, seed 2 of
+   e4639cc) every SRAM budget row that the controller uses is positive;
+   the smallest are the read hold (0.87 ns) and the read-to-write margin
+   back to back (0.56 ns, not used while the idle cycle is spent). Every
+   SRAM figure and the RGMII data-sheet figures are assumed, nextpnr does
+   not model clock insertion, and the LPF sets no drive strength or slew
+   rate (specification, I/O timing).
 9. **Receive DELAYG.** Every bitstream before commit 26afb98 had 0 taps on
    the 20 receive data pins, because read_slang passes `DEL_VALUE` and
    nextpnr then ignores `SCLK_CENTERED`. The pins now use the 39 taps that

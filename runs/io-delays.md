@@ -122,3 +122,58 @@ the release rule was not judged here. The full design with the new DELAYG
 setting was not placed and routed. Hold was not looked at beyond
 nextpnr's own report. Neither run had the new receive DELAYG setting,
 which does not change placement.
+
+## Release 1.1: DQ enable in the I/O logic, seed 2
+
+The DQ enable of each pin is now a `syn_useioff` tristate register that
+drives the BB buffer's tristate input directly, with no reset, like the
+ODDRX1F and IDDRX1F of the pin, so nextpnr packs all three into the pin's
+I/O logic. The netlist was synthesized from commit e4639cc with
+`make pnr`, which now runs `scripts/io_delays.py` after routing and
+`scripts/check_tristate.py` on the routed design. The committed seed 2
+took 4,234 s on a loaded machine and met every clock:
+
+```
+tristate: 72 of 72 enables are registers in their I/O logic
+io_delays: u_sram_phy.g_data[*].tristate_copy | SIOLOGIC.IOLTO | TRELLIS_IO.IOLTO | 72 | 0.050 | 0.050
+io_delays: u_sram_phy.write_delay_LUT4_D_Z | TRELLIS_COMB.F | SIOLOGIC.TSDATA0 | 72 | 0.966 | 4.135
+io_delays: u_sram_phy.dq_out[*] | SIOLOGIC.IOLDO | TRELLIS_IO.IOLDO | 72 | 0.100 | 0.100
+io_delays: u_sram_phy.dq_pad[*] | TRELLIS_IO.O | SIOLOGIC.PADDI | 72 | 0.050 | 0.050
+```
+
+The route from the tristate register to the pad is 0.050 ns on every pin.
+The fabric net into the registers (up to 4.1 ns) is timed by nextpnr as a
+state_clk path, so it no longer adds to `tEN`. With the Trellis figures of
+the TSREG (0.763 ns) and the LVCMOS33 enable (2.113 to 2.542 ns), `tEN`
+is 2.93 to 3.35 ns. The SRAM rows of the budget in the specification
+(I/O timing, SRAM) become:
+
+| Row | 1.0 (fabric enable, second I/O delay run) | 1.1, this run |
+|---|---|---|
+| First write beat after a read or an idle cycle, setup at the SRAM | -4.83 | 4.05 |
+| Read followed at once by a write, SRAM released before the FPGA drives | 1.40 | 0.56 |
+| Read, idle cycle, write | not spent | 11.67 |
+| Write followed at once by a read, FPGA released before the SRAM drives | -12.45 | -3.56, never issued |
+| Write, idle cycle, read | not spent | 7.55 |
+| Address, control and write data, setup and hold at the SRAM | 4.74, 2.97 | 4.74, 2.97 |
+| Read data, setup and hold at edge `k + 3` | 6.42, 0.87 | 6.42, 0.87 |
+
+Every row that the controller uses is positive. The write-to-read row back
+to back is negative, so the controller never issues that sequence and the
+SRAM model fails it. The read-to-write row back to back is 0.56 ns, just
+above the 0.5 ns below which an idle cycle is required, and the idle
+cycle is still spent (specification, I/O timing, SRAM). The rows that do
+not involve the enable rest on the unchanged ODDRX1F and IDDRX1F paths
+(0.100 and 0.050 ns as before).
+
+| Clock | Target (MHz) | This run, seed 2 |
+|---|---|---|
+| state_clk | 90 | 96.67 |
+| tx_clk | 125 | 136.28 |
+| reg_clk | 30 | 59.20 |
+| rx_clk[0] to rx_clk[3] | 125 | 161.26, 146.26, 160.59, 156.52 |
+
+nextpnr reported no hold or minimum-delay violation, and the bitstream
+packed (1,547,385 bytes). Only seed 2 was placed. Seeds 1, 3 and 4 and the
+netlist smoke test were not run on this netlist, and the clock insertion is
+still outside nextpnr's model, as above.
