@@ -111,6 +111,7 @@ simulate latency short +sram_zero +test=latency +dump="$build/latency"
 simulate refusal short +sram_zero +test=refusal +dump="$build/refusal"
 simulate far short +sram_zero +test=far +dump="$build/far"
 simulate lost short +sram_zero +test=lost +dump="$build/lost"
+simulate snapshot short +sram_zero +test=snapshot
 simulate phase short +sram_zero +quick +sram_phase=1000
 simulate offset short +sram_zero +test=latency +delay_offset=-1
 simulate fault fault +sram_zero +quick
@@ -118,8 +119,8 @@ wait
 
 # Judge the short-sweep tests
 if have short; then
-  for run in rules fill latency forward refusal tags far lost; do
-    grep -E '^(phase|fill|tags|latency|far|lost)' "$build/$run.log" | tail -4
+  for run in rules fill latency forward refusal tags far lost snapshot; do
+    grep -E '^(phase|fill|tags|latency|far|lost|snapshot)' "$build/$run.log" | tail -4
     judge "$run" "$build/$run.log"
   done
   # Judge the lost run by its own scoreboard. The operation file carries no

@@ -191,6 +191,7 @@ module tb_engine;
     logic [31:0] gap_first;
     logic [15:0] gap_length;
     logic [1:0]  shard;
+    bit          recovering;
     record_t     pending [$];
   endclass
 
@@ -214,6 +215,8 @@ module tb_engine;
   int expect_list_cap = 0;
   int expect_pool_full = 0;
   int expect_shard_move = 0;
+  int expect_snapshot_discard [LINES];
+  int expect_recovery = 0;
 
   int seen_out [LINES];
   int seen_dup [LINES];
@@ -226,6 +229,8 @@ module tb_engine;
   int seen_corrected = 0;
   int seen_uncorrectable = 0;
   int seen_state_loss = 0;
+  int seen_snapshot_discard [LINES];
+  int seen_recovery = 0;
 
   int failures = 0;
   int checks = 0;
@@ -305,6 +310,8 @@ module tb_engine;
     inst.gap_first = inst.expected;
     inst.gap_length = (length > 32'd65535) ? 16'hFFFF : length[15:0];
     inst.expected = first.seq;
+    if (snapshot_recovery[inst.key[32]])
+      inst.recovering = 1'b1;
     release_run(inst, shard);
     if (inst.pending.size() > 0)
       push_timer(inst, shard, move_cause);
@@ -352,6 +359,13 @@ module tb_engine;
     accept_probes[record_id(r)] = displacement + 1;
     accept_home[record_id(r)] = home;
 
+    if (r.kind == KIND_SNAPSHOT) begin
+      if (inst == null && free_slot < 0)
+        accept_probes[record_id(r)] = PROBE_LIMIT;
+      model_snapshot(r, inst, shard);
+      return;
+    end
+
     if (inst == null && free_slot < 0) begin
       accept_probes[record_id(r)] = PROBE_LIMIT;
       expect_refusal[line]++;
@@ -367,6 +381,7 @@ module tb_engine;
       inst.gap_first = r.seq;
       inst.gap_length = late ? 16'd1 : 16'd0;
       inst.shard = shard;
+      inst.recovering = late && snapshot_recovery[key[32]];
       instruments[key] = inst;
       slot_owner[free_slot] = key;
       if (late) begin
@@ -403,6 +418,8 @@ module tb_engine;
         inst.gap_first = inst.expected;
         inst.gap_length = 16'd1;
         inst.expected = r.seq + 1;
+        if (snapshot_recovery[key[32]])
+          inst.recovering = 1'b1;
         release_run(inst, shard);
         if (inst.pending.size() > 0)
           push_timer(inst, shard, r);
@@ -444,6 +461,44 @@ module tb_engine;
       end else if (was_empty) begin
         push_timer(inst, shard, r);
       end
+    end
+  endfunction
+
+  // Snapshot of an instrument, taken only while it recovers and not behind
+  // what has left
+  function automatic void model_snapshot(record_t r, Instrument inst, logic [1:0] shard);
+    int line = int'(r.line[1:0]);
+    logic [31:0] length;
+    bit taken = inst != null && !r.flags[FLAG_LATE] && snapshot_recovery[r.line[1]];
+    if (taken)
+      taken = inst.recovering && !seq_less(r.seq + 1, inst.expected);
+    if (!taken) begin
+      expect_discard[line]++;
+      expect_snapshot_discard[line]++;
+      return;
+    end
+    move_check(inst, shard, r);
+    length = r.seq + 1 - inst.expected;
+    if (length != 0) begin
+      emit(shard, notice(r, inst.expected, length, GAP_SNAPSHOT));
+      while (inst.pending.size() > 0 && !seq_less(r.seq, inst.pending[0].seq)) begin
+        record_t stale = inst.pending.pop_front();
+        expect_discard[int'(stale.line[1:0])]++;
+        pool_used--;
+      end
+      inst.gap_first = inst.expected;
+      inst.gap_length = (length > 32'd65535) ? 16'hFFFF : length[15:0];
+      inst.expected = r.seq + 1;
+    end
+    r.flags = 8'h00;
+    emit(shard, r);
+    expect_out[line]++;
+    expect_recovery++;
+    inst.recovering = 1'b0;
+    if (length != 0) begin
+      release_run(inst, shard);
+      if (inst.pending.size() > 0)
+        push_timer(inst, shard, r);
     end
   endfunction
 
@@ -551,7 +606,8 @@ module tb_engine;
       if (out_record.kind == KIND_GAP && notice_us.exists(out_record.instrument)
           && notice_us[out_record.instrument] < 0)
         notice_us[out_record.instrument] = int'(us_count);
-      if (out_record.kind == KIND_UPDATE && !out_record.flags[FLAG_DEFERRED]) begin
+      if ((out_record.kind == KIND_UPDATE || out_record.kind == KIND_SNAPSHOT)
+          && !out_record.flags[FLAG_DEFERRED]) begin
         check_latency(out_record);
         release_cycle[record_id(out_record)] = cycle;
       end
@@ -629,6 +685,9 @@ module tb_engine;
       seen_corrected += int'(count_ecc_corrected);
       seen_uncorrectable += int'(count_ecc_uncorrectable);
       seen_state_loss += int'(count_state_loss);
+      for (int i = 0; i < LINES; i++)
+        seen_snapshot_discard[i] += int'(count_snapshot_discard[i]);
+      seen_recovery += int'(count_recovery);
     end
   end
 
@@ -655,12 +714,12 @@ module tb_engine;
   int          packet = 0;
 
   task automatic send(logic [32:0] key, logic [31:0] seq, bit late = 1'b0, int copy = -1,
-                      logic [63:0] stamp = '0);
+                      logic [63:0] stamp = '0, logic [7:0] kind = KIND_UPDATE);
     record_t r = '0;
-    r.kind = KIND_UPDATE;
+    r.kind = kind;
     r.flags = late ? 8'h80 : 8'h00;
     r.line = {6'd0, key[32], (copy < 0) ? 1'($urandom) : 1'(copy)};
-    r.msg_type = "A";
+    r.msg_type = (kind != KIND_SNAPSHOT) ? "A" : key[32] ? 8'h20 : "S";
     timestamp += 64'($urandom_range(1, 50));
     r.timestamp = (stamp != '0) ? stamp : timestamp;
     r.instrument = key[31:0];
@@ -678,6 +737,11 @@ module tb_engine;
     end
     #1;
     in_valid <= 1'b0;
+  endtask
+
+  // Snapshot of a key: state after update seq
+  task automatic send_snapshot(logic [32:0] key, logic [31:0] seq, bit late = 1'b0, int copy = -1);
+    send(key, seq, late, copy, '0, KIND_SNAPSHOT);
   endtask
 
   task automatic idle(int cycles);
@@ -717,7 +781,12 @@ module tb_engine;
         fail($sformatf("%s: line %0d REFUSALS %0d, want %0d", phase, i, seen_refusal[i], expect_refusal[i]));
       if (seen_discard[i] != expect_discard[i])
         fail($sformatf("%s: line %0d GAP_DISCARDS %0d, want %0d", phase, i, seen_discard[i], expect_discard[i]));
+      if (seen_snapshot_discard[i] != expect_snapshot_discard[i])
+        fail($sformatf("%s: line %0d SNAPSHOT_DISCARDS %0d, want %0d", phase, i, seen_snapshot_discard[i],
+                       expect_snapshot_discard[i]));
     end
+    if (seen_recovery != expect_recovery)
+      fail($sformatf("%s: RECOVERIES %0d, want %0d", phase, seen_recovery, expect_recovery));
     if (seen_expiry != expect_expiry)
       fail($sformatf("%s: TIMER_EXPIRIES %0d, want %0d", phase, seen_expiry, expect_expiry));
     if (seen_list_cap != expect_list_cap)
@@ -1324,6 +1393,7 @@ module tb_engine;
 
   `include "far_keys.svh"
   `include "lost_state.svh"
+  `include "snapshot_smoke.svh"
 
   initial begin
     string test = "rules";
@@ -1331,6 +1401,7 @@ module tb_engine;
     for (int i = 0; i < LINES; i++) begin
       expect_out[i] = 0; expect_dup[i] = 0; expect_refusal[i] = 0; expect_discard[i] = 0;
       seen_out[i] = 0; seen_dup[i] = 0; seen_refusal[i] = 0; seen_discard[i] = 0;
+      expect_snapshot_discard[i] = 0; seen_snapshot_discard[i] = 0;
     end
     release_delay = dut.RELEASE_DELAY;
 
@@ -1370,6 +1441,7 @@ module tb_engine;
       "tags": tags_test();
       "far": far_test();
       "lost": lost_test();
+      "snapshot": snapshot_smoke_test();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
