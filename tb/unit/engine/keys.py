@@ -23,6 +23,11 @@ CLUSTERS = [
 ] + [
     # one key at displacement 24 + i on each of eight homes (77 to 304)
     (0x5_0000 + 0x100 * i, 25 + i, 1000 + 40 * i) for i in range(8)
+] + [
+    (0x6_0000, 4, 2000),        # two owners and two keys of one home (305 to 308)
+    (0x6_0010, 3, 2100),        # two owners and a key of one home (309 to 311)
+    (0x6_0011, 1, 2200),        # a key at home in that home's second slot (312)
+    (0x6_0020, 3, 2300),        # a lost home slot for snapshots (313 to 315)
 ]
 
 

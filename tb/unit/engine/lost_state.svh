@@ -44,6 +44,8 @@
   function automatic void recover(Instrument inst, record_t r, logic [1:0] shard);
     move_check(inst, shard, r);
     emit(shard, notice(r, r.seq, 32'd0, GAP_STATE_LOST));
+    if (snapshot_recovery[inst.key[32]])
+      inst.recovering = 1'b1;
     r.flags = 8'h01;
     emit(shard, r);
     expect_out[int'(r.line[1:0])]++;

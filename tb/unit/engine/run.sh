@@ -2,6 +2,7 @@
 # State engine unit tests
 cd "$(dirname "$0")/../../.." || exit 1
 build=${ENGINE_BUILD:-build/unit/engine}
+jobs=${ENGINE_JOBS:-3}
 fill_count=${FILL_COUNT:-50000}
 misses=tb/unit/engine/known_misses.txt
 mkdir -p "$build"
@@ -31,6 +32,18 @@ result() {
   else
     echo "FAIL  $name"
     failed=$((failed + 1))
+  fi
+}
+
+# Require a planted fault's run to fail its check with the given message
+caught() {
+  local name=$1 run=$2 verdict=$3 message=$4
+  if grep -q "$verdict" "$build/$run.log" && grep -q "$message" "$build/$run.log" \
+     && ! grep -q 'time-out' "$build/$run.log"; then
+    grep -m 1 "$message" "$build/$run.log"
+    result "$name" pass
+  else
+    result "$name" fail
   fi
 }
 
@@ -66,20 +79,43 @@ python3 tb/unit/engine/fill.py keys "$build/fill.keys" --count "$fill_count" --k
   || { echo "FAIL  fill key generation"; exit 1; }
 key_file=-GKEY_FILE="\"$build/keys.hex\""
 
-# Build the full sweep, the short sweep and the planted fault side by side.
-# The fault reads SRAM data one cycle late, which needs no knowledge of the
+# Plant the fault of design review P14 in a copy of the engine: the slot
+# kept past an unreadable tag is no longer looked up in the recent
+# decisions, so a second scan that kept it recovers its key there too
+kept_pattern='(current_scan_end == SCAN_EMPTY || relocated) \&\& slot_hit'
+kept_fault='current_scan_end == SCAN_EMPTY \&\& slot_hit'
+kept_sources=("${sources[@]/rtl\/engine\/gmd_engine.sv/$build/kept_fault_engine.sv}")
+sed "s/$kept_pattern/$kept_fault/" rtl/engine/gmd_engine.sv > "$build/kept_fault_engine.sv"
+if cmp -s rtl/engine/gmd_engine.sv "$build/kept_fault_engine.sv"; then
+  echo "FAIL  planting the P14 fault: the kept-slot lookup was not found in gmd_engine.sv"
+  failed=$((failed + 1))
+  rm -f "$build/kept_fault_engine.sv"
+fi
+
+# Build the full sweep, the short sweep and the planted faults side by side.
+# One fault reads SRAM data one cycle late, which needs no knowledge of the
 # engine's internals and must corrupt every slot it reads.
-echo "building full sweep, short sweep and planted fault (SRAM_READ_LATENCY 7)"
+echo "building full sweep, short sweep and planted faults (SRAM_READ_LATENCY 7, P14)"
 verilator "${flags[@]}" -Mdir "$build/full" -o sim "${sources[@]}" "$key_file" > "$build/full.build.log" 2>&1 &
 full_build=$!
 verilator "${flags[@]}" -Mdir "$build/short" -o sim "${sources[@]}" "$key_file" -GSWEEP_BEATS=4096 \
   > "$build/short.build.log" 2>&1 &
 short_build=$!
+[ "$jobs" -lt 3 ] && wait "$full_build"
 verilator "${flags[@]}" -Mdir "$build/fault" -o sim "${sources[@]}" "$key_file" -GSWEEP_BEATS=4096 \
   -GSRAM_READ_LATENCY=7 > "$build/fault.build.log" 2>&1 &
 fault_build=$!
+[ "$jobs" -lt 3 ] && wait "$short_build"
+if [ -f "$build/kept_fault_engine.sv" ]; then
+  verilator "${flags[@]}" -Mdir "$build/kept_fault" -o sim "${kept_sources[@]}" "$key_file" -GSWEEP_BEATS=4096 \
+    > "$build/kept_fault.build.log" 2>&1 &
+  kept_fault_build=$!
+else
+  false &
+  kept_fault_build=$!
+fi
 built=()
-for name in full short fault; do
+for name in full short fault kept_fault; do
   pid_name=${name}_build
   if wait "${!pid_name}"; then
     built+=("$name")
@@ -96,12 +132,13 @@ simulate() {
   local name=$1 binary=$2
   shift 2
   have "$binary" || return
-  while [ "$(jobs -rp | wc -l)" -ge 3 ]; do
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
     wait -n
   done
   echo "running $name"
   timeout 600 "$build/$binary/sim" "$@" > "$build/$name.log" 2>&1 &
 }
+simulate snapshot_full short +sram_zero +test=snapshot_full +dump="$build/snapshot_full"
 simulate tags short +sram_zero +test=tags +dump="$build/tags"
 simulate full full +verilator+seed+1 +test=rules +quick +dump="$build/full"
 simulate fill short +sram_zero +test=fill +fill="$build/fill.keys" +dump="$build/fill"
@@ -115,17 +152,25 @@ simulate snapshot short +sram_zero +test=snapshot
 simulate phase short +sram_zero +quick +sram_phase=1000
 simulate offset short +sram_zero +test=latency +delay_offset=-1
 simulate fault fault +sram_zero +quick
+simulate snapshot_rows short +sram_zero +test=snapshot_rows +dump="$build/snapshot_rows"
+simulate snapshot_lost short +sram_zero +test=snapshot_lost +dump="$build/snapshot_lost"
+simulate kept short +sram_zero +test=kept +dump="$build/kept"
+simulate flag_drop short +sram_zero +test=snapshot_rows +plant=flag_drop
+simulate run_stall short +sram_zero +test=snapshot_rows +plant=run_stall
+simulate snapshot_offset short +sram_zero +test=snapshot_rows +delay_offset=1
+simulate kept_fault kept_fault +sram_zero +test=kept
 wait
 
 # Judge the short-sweep tests
 if have short; then
-  for run in rules fill latency forward refusal tags far lost snapshot; do
-    grep -E '^(phase|fill|tags|latency|far|lost|snapshot)' "$build/$run.log" | tail -4
+  for run in rules fill latency forward refusal tags far lost snapshot snapshot_rows snapshot_lost snapshot_full kept; do
+    grep -E '^(phase|fill|tags|latency|far|lost|snapshot|flags)' "$build/$run.log" | tail -4
     judge "$run" "$build/$run.log"
   done
-  # Judge the lost run by its own scoreboard. The operation file carries no
-  # planted errors, so the Python engine reference cannot replay it.
-  for run in rules latency forward refusal tags far; do
+  # Judge the runs with planted SRAM errors by their own scoreboard. The
+  # operation file carries no planted errors, so the Python engine reference
+  # cannot replay them.
+  for run in rules latency forward refusal tags far snapshot_rows snapshot_full; do
     model_compare "$run"
   done
   if python3 tb/unit/engine/fill.py check "$build/fill.keys" "$build/fill" > "$build/fill.check.log" 2>&1; then
@@ -141,6 +186,13 @@ if have short; then
   else
     result "latency check catches a release delay one cycle off" fail
   fi
+  caught "snapshot scoreboard catches a flag never stored" flag_drop '^check records FAIL$' \
+    'SNAPSHOT_DISCARDS\|RECOVERIES'
+  caught "flag check catches a flag never stored" flag_drop '^check records FAIL$' 'in the SRAM, want 1'
+  caught "run check catches an output stall behind a snapshot" run_stall '^check latency FAIL$' \
+    'in the run behind a snapshot'
+  caught "snapshot delay check catches a release delay one cycle off" snapshot_offset \
+    '^check latency FAIL$' 'snapshots taken left exactly'
   if grep -q 'FAIL sram model' "$build/phase.log"; then
     result "pin timing check catches an SRAM clock 1 ns behind" pass
   else
@@ -151,6 +203,9 @@ if have full; then
   grep -E '^(phase|latency)' "$build/full.log" | tail -3
   judge full "$build/full.log"
   model_compare full
+fi
+if have kept_fault; then
+  caught "P14 check catches a kept slot not looked up" kept_fault '^check records FAIL$' '^FAIL at cycle'
 fi
 if have fault; then
   if grep -q '^check records FAIL$' "$build/fault.log" && ! grep -q 'time-out' "$build/fault.log"; then

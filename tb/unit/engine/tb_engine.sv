@@ -13,7 +13,7 @@ module tb_engine;
   localparam int SRAM_PHASE = 6944;
   localparam int POOL_WORDS = POOL_DEPTH;
   localparam int TIMER_WORDS = TIMER_DEPTH;
-  localparam int KEY_COUNT = 305;
+  localparam int KEY_COUNT = 316;
 
   // A record of a PACE_BEHIND phase may leave this many cycles beyond the
   // work ahead of it
@@ -125,6 +125,8 @@ module tb_engine;
   wire         sram_mode;
   int          sram_violations;
 
+  logic [71:0] phy_cmd_data;
+
   gmd_sram_phy phy (
     .clk             (clk),
     .rst             (rst),
@@ -132,7 +134,7 @@ module tb_engine;
     .cmd_valid       (sram_cmd_valid),
     .cmd_write       (sram_cmd_write),
     .cmd_address     (sram_cmd_address),
-    .cmd_data        (sram_cmd_data),
+    .cmd_data        (phy_cmd_data),
     .read_valid      (sram_read_valid),
     .read_data       (sram_read_data),
     .sram_clk        (sram_clk),
@@ -338,6 +340,10 @@ module tb_engine;
     Instrument inst;
     logic [31:0] offset;
 
+    if (r.kind == KIND_SNAPSHOT) begin
+      model_snapshot(r);
+      return;
+    end
     if (lost_state_record(r))
       return;
 
@@ -358,13 +364,6 @@ module tb_engine;
     end
     accept_probes[record_id(r)] = displacement + 1;
     accept_home[record_id(r)] = home;
-
-    if (r.kind == KIND_SNAPSHOT) begin
-      if (inst == null && free_slot < 0)
-        accept_probes[record_id(r)] = PROBE_LIMIT;
-      model_snapshot(r, inst, shard);
-      return;
-    end
 
     if (inst == null && free_slot < 0) begin
       accept_probes[record_id(r)] = PROBE_LIMIT;
@@ -461,44 +460,6 @@ module tb_engine;
       end else if (was_empty) begin
         push_timer(inst, shard, r);
       end
-    end
-  endfunction
-
-  // Snapshot of an instrument, taken only while it recovers and not behind
-  // what has left
-  function automatic void model_snapshot(record_t r, Instrument inst, logic [1:0] shard);
-    int line = int'(r.line[1:0]);
-    logic [31:0] length;
-    bit taken = inst != null && !r.flags[FLAG_LATE] && snapshot_recovery[r.line[1]];
-    if (taken)
-      taken = inst.recovering && !seq_less(r.seq + 1, inst.expected);
-    if (!taken) begin
-      expect_discard[line]++;
-      expect_snapshot_discard[line]++;
-      return;
-    end
-    move_check(inst, shard, r);
-    length = r.seq + 1 - inst.expected;
-    if (length != 0) begin
-      emit(shard, notice(r, inst.expected, length, GAP_SNAPSHOT));
-      while (inst.pending.size() > 0 && !seq_less(r.seq, inst.pending[0].seq)) begin
-        record_t stale = inst.pending.pop_front();
-        expect_discard[int'(stale.line[1:0])]++;
-        pool_used--;
-      end
-      inst.gap_first = inst.expected;
-      inst.gap_length = (length > 32'd65535) ? 16'hFFFF : length[15:0];
-      inst.expected = r.seq + 1;
-    end
-    r.flags = 8'h00;
-    emit(shard, r);
-    expect_out[line]++;
-    expect_recovery++;
-    inst.recovering = 1'b0;
-    if (length != 0) begin
-      release_run(inst, shard);
-      if (inst.pending.size() > 0)
-        push_timer(inst, shard, r);
     end
   endfunction
 
@@ -697,7 +658,8 @@ module tb_engine;
   always @(posedge clk)
     if (rst || (in_valid && in_ready) || out_valid || sram_cmd_valid || count_out != 0 || count_dup != 0
         || count_refusal != 0 || count_discard != 0 || count_timer_expiry || count_list_cap
-        || count_pool_full || count_shard_move)
+        || count_pool_full || count_shard_move || count_snapshot_discard != 0 || count_recovery
+        || count_pool_swept)
       quiet <= 0;
     else
       quiet <= quiet + 1;
@@ -759,17 +721,36 @@ module tb_engine;
   // Wait until every expected record has left and the design has been
   // quiet for longer than one release delay
   task automatic drain(string phase, int limit = 200_000);
-    int waited = 0;
-    while (!(expected_left() == 0 && quiet > release_delay + 64) && waited < limit) begin
+    drain_phase = phase;
+    drain_limit = limit;
+    drain_request = 1'b1;
+    wait (!drain_request);
+  endtask
+
+  // Drain in one process of its own. Verilator inlines every task call, so
+  // each call of drain stays small and the testbench builds in minutes.
+  string drain_phase;
+  int    drain_limit;
+  bit    drain_request = 1'b0;
+  bit    drain_flags = 1'b0;
+
+  initial forever begin
+    int waited;
+    wait (drain_request);
+    waited = 0;
+    while (!(expected_left() == 0 && quiet > release_delay + 64) && waited < drain_limit) begin
       @(posedge clk);
       waited++;
     end
     #1;
-    if (waited >= limit)
-      fail($sformatf("%s: not drained, %0d records still expected", phase, expected_left()));
-    compare_counters(phase);
-    $display("phase %-44s done at cycle %8d, %0d outputs checked so far", phase, cycle, outputs_seen);
-  endtask
+    if (waited >= drain_limit)
+      fail($sformatf("%s: not drained, %0d records still expected", drain_phase, expected_left()));
+    compare_counters(drain_phase);
+    if (drain_flags)
+      flag_check(drain_phase);
+    $display("phase %-44s done at cycle %8d, %0d outputs checked so far", drain_phase, cycle, outputs_seen);
+    drain_request = 1'b0;
+  end
 
   task automatic compare_counters(string phase);
     for (int i = 0; i < LINES; i++) begin
@@ -797,6 +778,7 @@ module tb_engine;
       fail($sformatf("%s: SHARD_MOVES %0d, want %0d", phase, seen_shard_move, expect_shard_move));
     if (int'(pool_in_use) != pool_used)
       fail($sformatf("%s: pool in use %0d, want %0d", phase, pool_in_use, pool_used));
+    snapshot_counters(phase);
     checks++;
   endtask
 
@@ -831,9 +813,11 @@ module tb_engine;
   endtask
 
   // Open a gap on a new key, then send updates from 12 cycles before to 12
-  // cycles after its 5 us deadline: one more gap, or the fill and the
-  // updates behind it on the same slot
-  task automatic expiry_race(logic [32:0] first_key, bit with_fill);
+  // cycles after its 5 us deadline: one more gap, the fill and the updates
+  // behind it on the same slot, or a snapshot and a second one 8 us later
+  typedef enum {RACE_GAP, RACE_FILL, RACE_SNAPSHOT} race_t;
+
+  task automatic expiry_race(logic [32:0] first_key, race_t action);
     gap_timeout_us <= 32'd5;
     for (int d = -12; d <= 12; d++) begin
       logic [32:0] key;
@@ -846,11 +830,15 @@ module tb_engine;
       deadline = us_count + 32'd5;
       wait (us_count == deadline - 1);
       idle(STATE_CYCLES_PER_US - 1 + d);
-      if (with_fill) begin
+      if (action == RACE_FILL) begin
         send(key, 32'd101, 1'b0, 0);
         send(key, 32'd103, 1'b0, 0);
         send(key, 32'd105, 1'b0, 0);
         send(key, 32'd104, 1'b0, 0);
+      end else if (action == RACE_SNAPSHOT) begin
+        send_snapshot(key, 32'd104, 1'b0, 1);
+        idle(STATE_CYCLES_PER_US * 8);
+        send_snapshot(key, 32'd110, 1'b0, 0);
       end else begin
         send(key, 32'd103, 1'b0, 0);
       end
@@ -920,7 +908,7 @@ module tb_engine;
     pace = PACE_STALLS;
 
     // Timer expiry against an update in flight, at offsets around the deadline
-    expiry_race({1'b0, 32'd100_000}, 1'b0);
+    expiry_race({1'b0, 32'd100_000}, RACE_GAP);
     drain("expiry against an update");
 
     // Duplicates, behind and already pending
@@ -1326,7 +1314,7 @@ module tb_engine;
     // A gap fill and its deferred release on the slot of an expiry, at
     // offsets around the deadline
     pace = PACE_STALLS;
-    expiry_race({1'b1, 32'd300_000}, 1'b1);
+    expiry_race({1'b1, 32'd300_000}, RACE_FILL);
     drain("forward: expiry against a fill and its release");
   endtask
 
@@ -1394,6 +1382,9 @@ module tb_engine;
   `include "far_keys.svh"
   `include "lost_state.svh"
   `include "snapshot_smoke.svh"
+  `include "snapshot.svh"
+  `include "snapshot_cases.svh"
+  `include "kept_slot.svh"
 
   initial begin
     string test = "rules";
@@ -1442,6 +1433,10 @@ module tb_engine;
       "far": far_test();
       "lost": lost_test();
       "snapshot": snapshot_smoke_test();
+      "snapshot_rows": snapshot_test();
+      "snapshot_lost": snapshot_lost_test();
+      "snapshot_full": snapshot_full_test();
+      "kept": kept_test();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
@@ -1466,6 +1461,10 @@ module tb_engine;
     $fdisplay(handle, "SHARD_MOVES %0d", seen_shard_move);
     $fdisplay(handle, "POOL_IN_USE %0d", pool_in_use);
     $fdisplay(handle, "STATE_LOSSES %0d", seen_state_loss);
+    for (int i = 0; i < LINES; i++)
+      $fdisplay(handle, "SNAPSHOT_DISCARDS_%0d %0d", i, seen_snapshot_discard[i]);
+    $fdisplay(handle, "RECOVERIES %0d", seen_recovery);
+    $fdisplay(handle, "POOL_SWEPT %0d", seen_pool_swept);
     $fclose(handle);
   endtask
 
