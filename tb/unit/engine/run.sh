@@ -79,11 +79,11 @@ python3 tb/unit/engine/fill.py keys "$build/fill.keys" --count "$fill_count" --k
   || { echo "FAIL  fill key generation"; exit 1; }
 key_file=-GKEY_FILE="\"$build/keys.hex\""
 
-# Plant the fault of design review P14 in a copy of the engine: the slot
-# kept past an unreadable tag is no longer looked up in the recent
-# decisions, so a second scan that kept it recovers its key there too
+# Plant the fault of design review P14 in a copy of the engine: a slot kept
+# past an unreadable tag is no longer looked up in the recent decisions, so
+# a second scan that kept it recovers its key there too
 kept_pattern='(current_scan_end == SCAN_EMPTY || relocated) \&\& slot_hit'
-kept_fault='current_scan_end == SCAN_EMPTY \&\& slot_hit'
+kept_fault='(current_scan_end == SCAN_EMPTY \&\& !relocated) \&\& slot_hit'
 kept_sources=("${sources[@]/rtl\/engine\/gmd_engine.sv/$build/kept_fault_engine.sv}")
 sed "s/$kept_pattern/$kept_fault/" rtl/engine/gmd_engine.sv > "$build/kept_fault_engine.sv"
 if cmp -s rtl/engine/gmd_engine.sv "$build/kept_fault_engine.sv"; then
@@ -156,6 +156,7 @@ simulate snapshot_rows short +sram_zero +test=snapshot_rows +dump="$build/snapsh
 simulate snapshot_lost short +sram_zero +test=snapshot_lost +dump="$build/snapshot_lost"
 simulate kept short +sram_zero +test=kept +dump="$build/kept"
 simulate flag_drop short +sram_zero +test=snapshot_rows +plant=flag_drop
+simulate flag_drop_records short +sram_zero +test=snapshot_rows +plant=flag_drop +skip_flag_check
 simulate run_stall short +sram_zero +test=snapshot_rows +plant=run_stall
 simulate snapshot_offset short +sram_zero +test=snapshot_rows +delay_offset=1
 simulate kept_fault kept_fault +sram_zero +test=kept
@@ -186,7 +187,7 @@ if have short; then
   else
     result "latency check catches a release delay one cycle off" fail
   fi
-  caught "snapshot scoreboard catches a flag never stored" flag_drop '^check records FAIL$' \
+  caught "snapshot scoreboard catches a flag never stored" flag_drop_records '^check records FAIL$' \
     'SNAPSHOT_DISCARDS\|RECOVERIES'
   caught "flag check catches a flag never stored" flag_drop '^check records FAIL$' 'in the SRAM, want 1'
   caught "run check catches an output stall behind a snapshot" run_stall '^check latency FAIL$' \

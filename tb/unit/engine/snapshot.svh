@@ -96,6 +96,8 @@
   task automatic flag_check(string phase);
     int mismatches = 0;
     int set = 0;
+    if ($test$plusargs("skip_flag_check"))
+      return;
     foreach (instruments[key]) begin
       Instrument inst = instruments[key];
       bit stored;

@@ -12,6 +12,15 @@
     return keys;
   endfunction
 
+  // Push the recent decisions out with sixteen inserts of other keys, so
+  // that the next operation on a key reads its flag from the SRAM
+  int outsider = 0;
+
+  task automatic push_out_recent();
+    for (int i = 0; i < 16; i++)
+      send({1'b1, 32'd610_000 + 32'(outsider++)}, 32'd1);
+  endtask
+
   // Lose content on six instruments from first on, one notice reason each:
   // timer expiry, list cap, late update at E, late new key, shard move and
   // none. Returns once the expiry has been declared.
@@ -38,6 +47,7 @@
     send(key[4], next_seq(key[4]));
     send(key[5], next_seq(key[5]));
     idle(STATE_CYCLES_PER_US * (int'(gap_timeout_us) + 10));
+    push_out_recent();
   endtask
 
   // Send one snapshot at S = E - 1 + ahead to each key, spaced, and require
@@ -102,6 +112,7 @@
     idle(150);
     send(key, 32'd9);
     idle(STATE_CYCLES_PER_US * 30);
+    push_out_recent();
     snapshot_drain("snapshot: flag set for the toggle");
     set_recovery(2'b10);
     taken_start = expect_recovery;
@@ -214,6 +225,7 @@
       e = next_seq(key);
       for (int k = 1; k < int'(list_cap); k++)
         send(key, e + 32'(k));
+      push_out_recent();
       snapshot_drain($sformatf("snapshot: %0d records pending", list_cap - 1));
       send_snapshot(key, (i == 0) ? e + 32'd150 : e + list_cap + 32'd5);
       snapshot_drain(i == 0 ? "snapshot: 150 flushed, the rest released"
