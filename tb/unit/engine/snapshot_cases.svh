@@ -63,10 +63,12 @@
     end
     snapshot_drain(phase);
     pace = pace_before;
-    if (snapshot_exact - exact_before != expect_recovery - taken_before)
-      latency_fail($sformatf("%s: %0d of %0d snapshots taken left exactly %0d cycles after acceptance",
-                             phase, snapshot_exact - exact_before, expect_recovery - taken_before,
-                             release_delay));
+    // Report every such phase, past the limit on printed failures
+    if (snapshot_exact - exact_before != expect_recovery - taken_before) begin
+      latency_failures++;
+      $display("FAIL latency at cycle %0d: %s: %0d of %0d snapshots taken left exactly %0d cycles after acceptance",
+               cycle, phase, snapshot_exact - exact_before, expect_recovery - taken_before, release_delay);
+    end
   endtask
 
   // Require the phase to have taken exactly this many snapshots
