@@ -6,7 +6,10 @@ before any design work, by working concrete cases through it and
 recomputing its budgets. Every finding below comes with the case that
 fails. R1 to R12 are the findings of that review. C1 to C12 were found
 later, while the data formats, the processing rules and the
-specification were written. Each row names the test or run that covers it.
+specification were written. S1 to S4 come from a review of the same kind
+of the snapshot-recovery change and the SRAM bus turnaround of release
+1.1, made from the requirements and the changed plan before their RTL.
+Each row names the test or run that covers it.
 Sessions are in ``tests/cases/sessions/``, unit testbenches in
 ``tb/unit/<unit>/`` and run records in ``runs/``.
 
@@ -663,3 +666,74 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
      - None in the design. The minimum is two reg_clk periods (66.7 ns),
        and the SPI timing table and erratum E1 now give 66.7 ns.
      - ``tb_host_top``, group ``registers``
+   * - S1
+     - Venue X has no recovering slot, so a per-venue count of flagged
+       slots reads 0. Instrument K has ``E = 1000``, 1001 to 1199 pending
+       and LIST_CAP 200. One packet carries K's update 1200 at message
+       index 7 and K's snapshot ``S = 1200`` at index 8. The snapshot is
+       accepted about 10 cycles after the update, before the update
+       decides, finds the count at 0 and is dropped. The update then
+       declares the gap and sets the flag. K waits a whole snapshot cycle,
+       while the reference model, which decides in merge order, sends the
+       snapshot.
+     - high
+     - No count is kept. Every snapshot is an ordinary engine operation,
+       decided in merge order, and it takes its slot from the table of
+       recent decisions, so it sees the flag that the update set and is
+       sent with ``S + 1 = E`` (*Specification*, section Snapshot
+       recovery).
+     - session ``snap_same_packet`` (not run yet), the snapshot behind a
+       gap-declaring update in both Murphi models
+   * - S2
+     - A read at edge k and a write at k + 1. The margin is ``tEN(min)``
+       less 2.37 ns. With the enable in the fabric ``tEN(min)`` was
+       3.77 ns (1.40 ns of margin). With the enable register in the I/O
+       cell it is about 2.44 to 2.85 ns, which leaves 0.07 to 0.48 ns,
+       resting on the assumed ``tCHZ`` and skew. The budget of four beats
+       a message also understated the load. The engine issues about six
+       beats a message against 11.25 state_clk cycles a message at
+       8 M messages/s.
+     - medium
+     - The DQ output enable is a register in each pin's I/O cell, beside
+       the ODDRX1F and IDDRX1F on the same clock and reset. The controller
+       spends an idle bus cycle between a write beat and a following read
+       always, and between a read and a following write when the routed
+       budget row for it is below 0.5 ns. Write-backs may be grouped to
+       pay the idle cycle once a group, and the table of recent decisions
+       must still cover every write that is held back. The SRAM bandwidth
+       budget is restated with the idle cycles.
+     - I/O delay run with the routed enable on the release commit,
+       ``rates_full`` at 8 M messages/s with the idle cycles, the engine
+       ceiling run repeated, and the idle-cycle check of the SRAM model in
+       ``tb/sim`` (none run yet)
+   * - S3
+     - A gap at 100 to 104 is declared and the flag set, and updates then
+       run to 140, so ``E = 141``. Snapshot ``S = 140`` leaves as an update
+       with sequence 140, and the shard carries 139, 140, 140, 141. With
+       ``E = 141``, 150 to 155 pending and ``S = 152``, the notice
+       ``(141, 12)`` promises 153 next, but the snapshot with 152 comes
+       first.
+     - medium
+     - The snapshot is its own record kind (4), the state after ``S``,
+       outside the sequence rule. After a snapshot notice ``(F, L)`` the
+       snapshot with ``S = F + L - 1`` comes next, then update ``F + L``
+       or the pending run. The invariant checker and the reference model
+       treat kind 4 on its own, and it counts as a message out in the
+       accounting identity.
+     - sessions ``snap_equal`` and ``snap_expiry`` (not run yet) with the
+       invariant checker and the model compare, the planted bug "snapshot
+       sent as an update" in the Murphi protocol model
+   * - S4
+     - Line 1 is down. On line 0 the packet carrying K's update 77
+       (``E = 77``) is skipped by the reorder timeout and arrives late. The
+       rule sends ``(77, 1, late)``, sets ``E = 78`` and discards 77. K's
+       book misses update 77, but the flag is clear, so every later
+       snapshot of K is discarded.
+     - medium
+     - Every notice that stands for lost or discarded content sets the
+       flag while recovery is enabled for the venue: timer expiry, list
+       cap, full timer queue, state loss, a late update with ``s = E`` and
+       a late new key. A shard move and a snapshot notice do not
+       (*Processing rules*, section Snapshot recovery).
+     - session ``snap_late`` (not run yet), the late notice in the Murphi
+       protocol model and its planted bug "flag not set by a late notice"

@@ -133,7 +133,9 @@ Each message follows with its own length:
 
 Message types: ``A`` add, ``M`` modify, ``D`` delete and ``T`` trade are
 updates (any type other than ``H`` and ``S`` is an update), ``H`` is a
-heartbeat and ``S`` is a snapshot message. A typical add message is 40 bytes
+heartbeat and ``S`` is a snapshot message. A snapshot message carries the
+instrument's price and quantity after the update whose sequence it
+holds. A typical add message is 40 bytes
 (12 bytes of order ID and side in the venue payload).
 
 Venue Y layout
@@ -241,23 +243,27 @@ big-endian.
      - Size
      - Field
      - Update
+     - Snapshot
      - Gap notice
      - Reset notice
    * - 0
      - 1
      - kind
      - 0
+     - 4
      - 1
      - 2
    * - 1
      - 1
      - flags
      - see below
+     - 0 when it leaves, LATE inside
      - 0
      - 0
    * - 2
      - 1
      - source line (0 to 3)
+     - line taken from
      - line taken from
      - line of the record that caused the notice
      - 0
@@ -265,11 +271,13 @@ big-endian.
      - 1
      - message type
      - venue type byte
+     - venue type byte, 0x53 (``S``) or 0x20
      - 0
      - 0
    * - 4
      - 8
      - normalized timestamp
+     - from the decoder
      - from the decoder
      - timestamp of the record that caused the notice
      - 0
@@ -277,18 +285,21 @@ big-endian.
      - 4
      - instrument ID
      - from the message
+     - from the message
      - instrument
      - 0
    * - 16
      - 4
      - sequence
      - from the message
+     - ``S`` from the message
      - first missing sequence
      - 0
    * - 20
      - 4
      - price
      - from the message
+     - price after update ``S``
      - gap length (count of missing sequences, 0 for a shard move or a lost
        instrument state)
      - 0
@@ -296,17 +307,20 @@ big-endian.
      - 4
      - quantity
      - from the message
+     - quantity after update ``S``
      - reason (see below)
      - 0
    * - 28
      - 4
      - packet sequence number
      - from the packet
+     - from the packet
      - 0
      - 0
    * - 32
      - 1
      - message index
+     - from the packet
      - from the packet
      - 0
      - 0
@@ -316,18 +330,28 @@ big-endian.
      - 0
      - 0
      - 0
+     - 0
    * - 34
      - 2
      - hold
      - state_clk cycles from the cycle the record's packet became readable
        in the reorder buffer to acceptance by the engine, saturating at
        65,535
+     - as for an update
      - 0
      - 0
 
 Kind 3 is a heartbeat record. It travels from the decoder to the merger,
 which uses its timestamp to advance the line's watermark, and it never
 reaches the engine or an output.
+
+Kind 4 is a snapshot record, the state of an instrument after update
+``S``. The decoder makes one of every snapshot message, with the fields of
+an update, and it travels to the engine like an update. It is not an
+update and stands outside the sequence rule: a snapshot with sequence
+``S`` never repeats or replaces update ``S``. The engine sends it only
+while the instrument is recovering (*Processing rules*, section Snapshot
+recovery), and it leaves with flags 0.
 
 Flags of an update: bit 0 ``FIRST`` (the first update of an instrument since
 the table was cleared, or since its state was lost), bit 1 ``DEFERRED``
@@ -337,7 +361,7 @@ released timestamp and never leaves the engine. Other bits are zero.
 
 Gap notice reasons: 1 gap timer expiry, 2 pending list reached its cap,
 3 late update, 4 shard move (length 0), 5 gap-timer queue full, 6 instrument
-state lost (length 0).
+state lost (length 0), 7 snapshot.
 
 A gap notice with first missing sequence ``F`` and length ``L`` declares
 ``F`` to ``F + L - 1`` lost. The next update of the instrument on that shard
@@ -345,8 +369,10 @@ has sequence ``F + L``. A notice with reason 6 restarts the instrument
 instead, because its expected sequence could not be read. It names the
 sequence ``s`` of the update that follows it with ``FIRST`` set, and
 everything before ``s`` is undefined. A shard-move notice in front of it
-also carries ``s``. The comparison of the output with the reference
-model ignores the hold field.
+also carries ``s``. After a notice with reason 7, the next record of the
+instrument on that shard is the snapshot with ``S = F + L - 1``, and then
+the update ``F + L`` or the pending run. The comparison of the output with
+the reference model ignores the hold field.
 
 Output frames
 -------------
@@ -419,7 +445,11 @@ A slot is two 72-bit SRAM beats at SRAM addresses ``{slot, 0}`` and
      - 18:3
      - length of the last declared gap, saturating at 65,535
    * - 0
-     - 2:0
+     - 2
+     - recovering, set by a notice for lost content while snapshot
+       recovery is enabled, cleared by a snapshot that is sent
+   * - 0
+     - 1:0
      - zero
    * - 1
      - 63:32
@@ -820,15 +850,16 @@ are cleared by the reset of the domain that keeps them.
    * - 407 + 20 i
      - MESSAGES_IN
      - state_clk
-     - update records taken by the merger
+     - update and snapshot records taken by the merger
    * - 408 + 20 i
      - MESSAGES_OUT
      - state_clk
-     - updates released to a shard, deferred ones too
+     - updates and snapshot records sent to a shard, deferred updates
+       too
    * - 409 + 20 i
      - DUPLICATES
      - state_clk
-     - updates counted as duplicates (merger and engine)
+     - records counted as duplicates (merger and engine)
    * - 40A + 20 i
      - REFUSALS
      - state_clk
@@ -836,7 +867,8 @@ are cleared by the reset of the domain that keeps them.
    * - 40B + 20 i
      - GAP_DISCARDS
      - state_clk
-     - updates discarded as gap-timeout discards
+     - records discarded as gap-timeout discards, snapshot records
+       discarded by the engine, and pending records freed unsent
    * - 40C + 20 i
      - HEARTBEATS
      - state_clk
@@ -844,7 +876,8 @@ are cleared by the reset of the domain that keeps them.
    * - 40D + 20 i
      - SNAPSHOT_MESSAGES
      - rx_clk[i]
-     - snapshot messages seen and not forwarded
+     - snapshot messages of packets that pass every rule, each
+       forwarded as a record
    * - 40E + 20 i
      - LATE
      - state_clk
@@ -860,11 +893,11 @@ are cleared by the reset of the domain that keeps them.
    * - 411 + 20 i
      - SNAPSHOT_DISCARDS
      - state_clk
-     - snapshot records discarded by the engine
+     - snapshot records discarded by the engine, also in GAP_DISCARDS
    * - 480 + 10 k
      - SHARD_RECORDS
      - state_clk
-     - updates written to shard ``k``'s queue
+     - updates and snapshot records written to shard ``k``'s queue
    * - 481 + 10 k
      - SHARD_NOTICES
      - state_clk

@@ -515,9 +515,9 @@ Engine and merge settings
      - state_clk
      - 1:0 snapshot recovery enabled for venue X (bit 0, lines 0 and 1)
        and venue Y (bit 1, lines 2 and 3)
-     - applies to the next operation. Clearing a bit leaves the recovery
-       flags already set in the table, and they take effect again when the
-       bit is set.
+     - The engine uses the value delivered at each operation's decision.
+       Clearing a bit leaves the recovery flags already set in the table,
+       and they take effect again when you set the bit.
    * - 030
      - SHARD_INDEX
      - RW
@@ -705,15 +705,16 @@ first snapshot.
    * - 407 + 20 i
      - MESSAGES_IN
      - state_clk
-     - update record taken by the merger
+     - update or snapshot record taken by the merger
    * - 408 + 20 i
      - MESSAGES_OUT
      - state_clk
-     - update released to a shard, deferred ones on their own line
+     - update or snapshot record sent to a shard, deferred updates on
+       their own line
    * - 409 + 20 i
      - DUPLICATES
      - state_clk
-     - update counted as a duplicate by the merger or the engine
+     - record counted as a duplicate by the merger or the engine
    * - 40A + 20 i
      - REFUSALS
      - state_clk
@@ -721,8 +722,9 @@ first snapshot.
    * - 40B + 20 i
      - GAP_DISCARDS
      - state_clk
-     - update discarded as a gap-timeout discard, and a pending record
-       dropped because its instrument state was lost
+     - update or snapshot record discarded as a gap-timeout discard, and
+       a pending record freed unsent (dropped with a lost instrument state,
+       flushed by a snapshot or freed by the pool sweep)
    * - 40C + 20 i
      - HEARTBEATS
      - state_clk
@@ -730,7 +732,9 @@ first snapshot.
    * - 40D + 20 i
      - SNAPSHOT_MESSAGES
      - rx_clk[i]
-     - snapshot message seen and not forwarded
+     - snapshot message of a packet that passes every rule, forwarded
+       to the merger as a record. Release 1.0 counted the same messages
+       and dropped them.
    * - 40E + 20 i
      - LATE
      - state_clk
@@ -747,11 +751,12 @@ first snapshot.
      - SNAPSHOT_DISCARDS
      - state_clk
      - snapshot record discarded by the engine, also counted in
-       GAP_DISCARDS
+       GAP_DISCARDS. A pending record flushed by a snapshot is not
+       counted here.
    * - 480 + 10 k
      - SHARD_RECORDS
      - state_clk
-     - update written to the queue of shard ``k``
+     - update or snapshot record written to the queue of shard ``k``
    * - 481 + 10 k
      - SHARD_NOTICES
      - state_clk
@@ -811,7 +816,8 @@ first snapshot.
    * - 4C8
      - RECOVERIES
      - state_clk
-     - snapshot record sent, each clearing a recovery flag
+     - snapshot record sent, each clearing a recovery flag, also
+       counted in MESSAGES_OUT
    * - 4C9
      - POOL_SWEPT
      - state_clk
@@ -820,9 +826,11 @@ first snapshot.
 
 Per line, when no record is in the engine or the pool,
 MESSAGES_IN = MESSAGES_OUT + DUPLICATES + REFUSALS + GAP_DISCARDS, modulo
-2^32. The pending records of a slot lost in beat 0 cannot be found, so
-they are in none of these counters and stay in POOL_IN_USE until a
-state-domain reset.
+2^32, snapshot records included. The pending records of a slot lost in
+beat 0 are freed by the pool sweep and counted in GAP_DISCARDS and
+POOL_SWEPT. A slot lost while one sweep runs and another waits is not
+swept, and its records stay in POOL_IN_USE, in none of these counters,
+until a state-domain reset.
 
 Every frame that the receive MAC sees from its first byte is counted in
 exactly one of FRAMES, FCS_ERRORS, FILTERED, MALFORMED, RX_OVERSIZE and
@@ -863,7 +871,9 @@ Where two requests can reach one address or resource at once, the outcome
 is given below. "Order free" means that either order can occur and both
 outcomes are correct, and a test must accept both. Rows marked *(untested)*
 were derived from the RTL and the engine's ordering rules, and no test
-exercises them.
+exercises them. Rows marked *(not yet built)* belong to snapshot recovery,
+whose RTL is in progress. They follow from the processing rules, and the
+session named in the row is meant to cover them.
 
 .. list-table::
    :header-rows: 1
@@ -934,6 +944,44 @@ exercises them.
        Order free. If the message fills the gap first, the expiry finds a
        changed ``E`` and is dropped. If the expiry comes first, the gap is
        declared and the message is discarded as in the last gap.
+   * - A SNAPSHOT_RECOVERY write while records of the venue are in the
+       engine *(not yet built)*
+     - Each operation uses the value delivered to the state domain at its
+       decision. Operations decided before the delivery use the old value,
+       and later ones the new value, so one that is decided within the
+       delivery time can see either. Order free. A set bit makes the next
+       notices for lost content set the flag, and it never sets a flag for
+       a notice already sent. A cleared bit stops new flags and discards
+       snapshot records, and the flags already set stay in the table.
+       Session ``snap_toggle``.
+   * - A snapshot record behind an update or expiry of the same instrument
+       that sets the recovery flag, both in the engine at once *(not yet
+       built)*
+     - They are decided in the order the merger passed them, and the
+       snapshot record takes the slot from the table of recent decisions,
+       with the flag that the operation ahead set. It is judged against
+       the new ``E`` and sent if ``S + 1 >= E``. This holds for an update
+       and the snapshot record at the next message index of one packet.
+       Session ``snap_same_packet``.
+   * - A snapshot record and a gap-timer expiry of the same slot *(not yet
+       built)*
+     - They take effect in the order they entered the engine, each seeing
+       the other's result. Order free. If the expiry comes first, it
+       declares the gap with reason 1 and sets the flag, and the snapshot
+       record is then judged against the new ``E``. If the snapshot record
+       is taken first, ``E`` changes, and the expiry finds its entry stale
+       and is dropped. Sessions ``snap_expiry`` and ``snap_same_packet``.
+   * - A snapshot record and a release run of the same instrument *(not yet
+       built)*
+     - A release run belongs to the one operation that releases it, so a
+       snapshot record never splits one. It is decided before or after
+       that operation, and everything it sends follows the run on the
+       shard or comes before it. Session ``snap_list_cap``.
+   * - A late update and a snapshot record of a recovering venue *(not yet
+       built)*
+     - The late update with ``s = E`` sends its notice with reason 3 and
+       sets the flag, so the next snapshot record of the instrument that
+       is new enough is taken. Session ``snap_late``.
    * - Two lines presenting records with equal order keys
      - Not possible, because the line is the last part of the key.
    * - An offset or layout change during a packet
@@ -1003,11 +1051,42 @@ exercises them.
        taken, and writes every slot empty with clean check bits. No slot is
        lost afterwards, the pool is emptied, and STATE_LOSSES reads 0 at
        the next snapshot.
-   * - A snapshot during a recovery *(untested)*
+   * - A counter snapshot during a state-loss recovery *(untested)*
      - STATE_LOSSES, SHARD_NOTICES and the GAP_DISCARDS of a dropped
        pending list can land in different snapshots, because a bank is
        copied entry by entry. Order free. The accounting identity holds
        once the pool is drained.
+   * - A state-domain reset while instruments are recovering *(not yet
+       built)*
+     - The table sweep clears every slot, recovery flags included, and the
+       pool, its sweeps and the gap timers are emptied. A snapshot record
+       taken after the sweep finds no key and is discarded. Session
+       ``snap_resets``.
+   * - A tx_clk reset while instruments are recovering *(not yet built)*
+     - The output queues are flushed as for any tx_clk reset, so a snapshot
+       notice or snapshot record still queued can be lost with them. The
+       engine keeps its state, the flag stays cleared, and each shard
+       starts with a reset notice. Session ``snap_resets``.
+   * - A receive-domain reset while instruments are recovering *(not
+       yet built)*
+     - Packets are lost as for any receive reset. A snapshot message in a
+       lost packet never reaches the engine on that line, and the flag
+       stays set until a snapshot record is taken from the other line or a
+       later cycle. Session ``snap_resets``.
+   * - Words appended for a slot while its pool sweep runs *(not yet
+       built)*
+     - The sweep frees only the words of the slot's former list. A word
+       appended after the recovery is never freed by it.
+       Session ``lost_pending``.
+   * - A slot lost in beat 0 while a pool sweep runs *(not yet built)*
+     - Its sweep waits and starts when the running one ends. The pool
+       holds one waiting request. A further loss while one sweep runs and
+       another waits is refused and counted nowhere, and its words stay in
+       use until a state-domain reset (*Specification*, Known issues).
+   * - A counter snapshot during a pool sweep *(not yet built)*
+     - POOL_SWEPT, GAP_DISCARDS and POOL_IN_USE can show part of the sweep.
+       Order free. The accounting identity holds once the pool is
+       drained.
    * - A queue flush while the shard's frame is on the wire
      - The transmit MAC sends the entries it already holds, then, at the
        first entry that the flush removed, drives one byte time with TX_EN

@@ -85,10 +85,11 @@ flag, whatever the other lines hold. Otherwise ``released`` becomes ``t``.
 A/B copies. When the candidate has the same timestamp, packet sequence
 number and message index as the last record taken from the other line of its
 venue (line ``i xor 1``), the merger takes it, counts it in MESSAGES_IN and
-DUPLICATES, and does not pass it to the engine. Late copies are treated the
-same way.
+DUPLICATES, and does not pass it to the engine. Late copies and copies of
+snapshot records are treated the same way.
 
-Every other update taken is counted in MESSAGES_IN and passed to the engine.
+Every other update or snapshot record taken is counted in MESSAGES_IN and
+passed to the engine.
 Its hold field is the number of state_clk cycles from its packet's stamp to
 the cycle the engine accepted it, saturating at 65,535. It therefore
 includes the wait behind earlier records of the same packet.
@@ -179,10 +180,10 @@ messages. It declares the gap (reason 1) only when the list is not empty
 and ``E`` equals the entry's value; otherwise the entry is
 stale and is dropped. TIMER_EXPIRIES counts declared gaps.
 
-Everything one operation sends (notices, the update and the pending run)
-goes to one shard, contiguously, and the operation starts only when that
-shard's queue has room for all of it: LIST_CAP + 3 records when the
-instrument has pending records, and 3 when it has none.
+Everything one operation sends (notices, the update or snapshot and the
+pending run) goes to one shard, contiguously, and the operation starts only
+when that shard's queue has room for all of it: LIST_CAP + 3 records when
+the instrument has pending records, and 3 when it has none.
 
 Lost slots. A beat with a double-bit error cannot be used. The scan passes
 a slot whose beat 0 has one as another key's slot. The slot is lost for
@@ -195,15 +196,16 @@ the key in two cases:
 2. The scan passed a slot with an unreadable beat 0 and then ended on an
    empty slot or at probe 31 without finding the key. The key is recovered
    in the first such slot, with that slot's displacement. The pending list
-   and the gap timer of the slot's former owner cannot be found. Its pool
-   words stay in use until a state-domain reset. Its timer entry names the
-   slot and is judged against the slot's new content when it expires, so
-   it is dropped as stale unless the new owner has pending records and the
-   same ``E``.
+   and the gap timer of the slot's former owner cannot be found, so the
+   recovery starts a pool sweep of the slot (see below). The timer entry
+   names the slot and is judged against the slot's new content when it
+   expires, so it is dropped as stale unless the new owner has pending
+   records and the same ``E``.
 
 Recovering sends a gap notice ``(s, 0, state lost)`` (reason 6) and then
 releases the update with FIRST. The slot is written whole with
-``E = s + 1``, no last gap, an empty list and the shard from the table.
+``E = s + 1``, no last gap, an empty list, the shard from the table, and
+the recovery flag set when recovery is enabled for the venue.
 STATE_LOSSES counts the recovery. In the first case a shard move is sent
 ahead of the notice as ``(s, 0, shard move)`` when the table has moved the
 instrument. In the second case the slot's shard is unknown, and no
@@ -213,6 +215,17 @@ lands in a lost slot. A LATE update never recovers a slot.
 An expiry whose slot has a double-bit error in either beat is dropped as
 stale.
 
+Pool sweep. The pool frees every word that belonged to the former list of
+a slot recovered in case 2. Each freed record is counted in GAP_DISCARDS
+on its own line and in POOL_SWEPT, and none is sent. Words appended for
+the slot after the recovery are never freed by its sweep. The sweep runs
+in the background and finishes within 2,048 + 64 state_clk cycles of its
+start, and POOL_IN_USE reaches 0 once the pool has drained. A recovery in
+case 2 while a sweep runs waits for it. At most one request waits, and a
+further one is refused and counted nowhere. The reference model frees the
+swept records at the recovery, and the invariant checker judges the
+counters only once the pool is drained.
+
 Shards. The shard of an instrument is the shard table entry at hash bits
 32:17. When it differs from the shard stored in the slot at the time the
 instrument sends anything, a gap notice ``(E, 0, shard move)`` is sent on
@@ -220,8 +233,96 @@ the new shard first, the slot's shard is updated, and SHARD_MOVES counts
 it. The notice of an operation's own gap or late record follows it.
 
 Notices take the line and timestamp of the record that caused them: the
-update for a late notice and a shard move, the first pending record for a
-declared gap.
+update or snapshot for a late notice, a snapshot notice and a shard move,
+the first pending record for a declared gap.
+
+Snapshot recovery
+-----------------
+
+A snapshot record (kind 4) is an engine operation like an update and is
+looked up the same way. The engine applies the first matching row below.
+``S`` is the snapshot's sequence and ``E`` the slot's expected sequence,
+compared as serial numbers on 32 bits. "Recovery enabled" means that the
+bit of the key's venue (key bit 32, line bit 1) is set in
+SNAPSHOT_RECOVERY at the decision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Action
+     - Counter
+   * - LATE
+     - discard; the slot stays as it is and no key is inserted
+     - GAP_DISCARDS, SNAPSHOT_DISCARDS
+   * - recovery not enabled
+     - discard
+     - GAP_DISCARDS, SNAPSHOT_DISCARDS
+   * - key not found (an empty slot reached, probe 31 passed, or the own
+       slot not found past an unreadable beat 0)
+     - discard; no insert, and no refusal
+     - GAP_DISCARDS, SNAPSHOT_DISCARDS
+   * - own slot found, beat 1 unreadable
+     - discard; the slot stays as it is
+     - GAP_DISCARDS, SNAPSHOT_DISCARDS
+   * - flag clear
+     - discard
+     - GAP_DISCARDS, SNAPSHOT_DISCARDS
+   * - ``S + 1 < E``
+     - discard; the flag stays set
+     - GAP_DISCARDS, SNAPSHOT_DISCARDS
+   * - ``S + 1 = E``
+     - send the snapshot; clear the flag. ``E``, the list and the timers
+       are unchanged.
+     - MESSAGES_OUT, RECOVERIES
+   * - ``S + 1 > E``
+     - gap notice ``(E, S + 1 - E, snapshot)``; free every pending record
+       with sequence up to ``S``; send the snapshot; set the last gap to
+       ``(E, S + 1 - E)``; ``E = S + 1``; clear the flag; release the
+       pending run
+     - MESSAGES_OUT, RECOVERIES, and GAP_DISCARDS on its own line for each
+       freed record
+
+The two rows that send the snapshot send a shard-move notice first when
+the table has moved the instrument, as for any operation. A snapshot never
+recovers a lost slot, because it cannot restart the sequence. The next
+update of the instrument does, by the rule of Lost slots. Freed records
+are sent nowhere and are not counted in SNAPSHOT_DISCARDS. The last gap
+length saturates at 65,535, as for a declared gap, and after the pending
+run the timer rule of the instrument state engine applies. A list left
+not empty with ``E`` changed pushes a gap timer, or, with the timer queue
+full, declares its gap at once with reason 5.
+
+The snapshot leaves with flags 0, never FIRST or DEFERRED. It is released
+on arrival after the same fixed delay as an update, and the pending run
+behind it follows at once with DEFERRED. A sent snapshot counts in
+MESSAGES_OUT on its line, in RECOVERIES and in SHARD_RECORDS of its
+shard. The notice counts in SHARD_NOTICES.
+
+Recovery flag. When recovery is enabled for the key's venue at an
+operation's decision, every notice that stands for lost or discarded
+content sets the slot's flag in the same write:
+
+* reason 1, timer expiry;
+* reason 2, list cap;
+* reason 3, a late update with ``s = E``, and a late new key, which is
+  inserted with the flag set;
+* reason 5, timer queue full;
+* reason 6, state lost, where the recovered slot is written with the flag
+  set.
+
+A shard move (reason 4) and a snapshot notice (reason 7) never set it.
+While recovery is not enabled, no flag is set. Clearing the bit leaves the
+flags that are already in the table, and the table sweep of a state-domain
+reset clears them all.
+
+Register writes. The engine uses the value of SNAPSHOT_RECOVERY delivered
+to the state domain at each operation's decision. The reference model
+applies a write at its session time, so the generator keeps each write
+away from the decisions that depend on it (see `Guards`_).
+
+Snapshot messages reach the engine only from packets that pass every
+input rule. A malformed packet delivers none of them.
 
 Output
 ------
@@ -321,6 +422,9 @@ the RTL take the same decision.
        at least 5 us newer
    * - PPS
      - edges are at least 10 us inside or outside the 60 us limit
+   * - SNAPSHOT_RECOVERY write
+     - at least 10 us before or after every snapshot and every
+       flag-setting notice of the venue whose bit changes
 
 The merge order needs a guard only where it depends on timing. While both
 records are heads, the merger orders them by key, and the key is exact in

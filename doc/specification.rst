@@ -72,7 +72,7 @@ Units
      - ``gmd_pool``
      - 1
      - state_clk
-     - 2,048 ECC-protected records in sorted lists
+     - 2,048 ECC-protected records in sorted lists, pool sweep
    * - Gap timers
      - ``gmd_gap_timer``
      - 1
@@ -313,12 +313,17 @@ row wins. The outcomes, grouped by case, are:
    * - Lost slot (see Uncorrectable beats)
      - gap notice with reason 6 and length 0, then release with FIRST
      - STATE_LOSSES, MESSAGES_OUT
+   * - Snapshot (see Snapshot recovery)
+     - sent as a snapshot record when its slot is recovering, otherwise
+       discarded
+     - RECOVERIES and MESSAGES_OUT, or SNAPSHOT_DISCARDS and GAP_DISCARDS
 
 Everything that one operation sends goes to one shard, contiguously, and
 the operation starts only when that shard's queue has room for
 LIST_CAP + 3 records if its instrument has pending records. This is the
 worst case of one operation: a shard-move notice, a gap or late notice, the
-update and a run of up to LIST_CAP records. An operation whose instrument
+update and a run of up to LIST_CAP records. A snapshot that flushes a list
+needs no more (see Snapshot recovery). An operation whose instrument
 has no pending record sends at most a shard-move notice, a notice and one
 record (a list-cap declaration releases only the record just inserted), so
 it needs room for 3. Otherwise a burst of 64 records to one shard would
@@ -331,7 +336,8 @@ never waits for more than one queue drain (see Pool, caps and timers).
 Pipeline
 ~~~~~~~~
 
-An operation is a message or a gap-timer expiry. Operations enter a ring of
+An operation is a message (an update or a snapshot) or a gap-timer
+expiry. Operations enter a ring of
 8 entries in acceptance order, and the engine decides them one at a time in
 that order. Everything an operation sends therefore keeps the order in which
 the merger passed the records. Reads of the SRAM run ahead of the decisions:
@@ -459,9 +465,20 @@ it, because slots are never freed and a newer placement of the key would
 be found by its own hash in the table.
 
 A slot lost in beat 0 holds the head and tail of a pending list that can no
-longer be found. Its pool words stay in use until a state-domain reset, and
-its records never reach a counter, so the accounting identity of
-*Interface*, section Counters, falls short by their number on their lines.
+longer be found, so the pool sweeps it instead. The pool records the owner
+slot of every word when the word is appended, and a recovery in a slot lost
+in beat 0 asks the pool to sweep that slot. The sweep runs in the
+background over all 2,048 words and frees every word that belonged to the
+slot's former list. Each freed record is counted in GAP_DISCARDS on its
+own line and in POOL_SWEPT, and none is sent. Words appended for the slot
+after the recovery are never freed by its sweep. A sweep must finish
+within 2,048 + 64 state_clk cycles (23.5 us) of its start. A loss that
+comes while a sweep runs waits for it, and at most one request waits. A
+further loss in that time is refused and counted nowhere, and its words
+stay in use until a state-domain reset (see Known issues). With recovery
+enabled for the venue, the recovered slot is written with its recovery
+flag set (see Snapshot recovery).
+
 The slot may belong to another key, which then loses its state without a
 notice. Its next update finds no slot and is placed afresh with FIRST,
 after a break in its sequence. Its stale gap-timer entry names the slot and
@@ -522,7 +539,7 @@ what must fit.
      - Stored as
      - Why it fits
    * - Slot
-     - 125 of 128
+     - 126 of 128
      - two 72-bit beats, 64 data and 8 SECDED bits each
      - the invertible hash leaves a 14-bit quotient and a 5-bit
        displacement instead of the 33-bit key, and the last gap is a
@@ -592,6 +609,169 @@ stay in force through a state-domain reset, and an instrument that comes
 back after the reset is placed on its entry's shard. A change of an
 instrument's entry takes effect at that instrument's next operation, which
 sends a shard-move notice on the new shard before anything else.
+
+Snapshot recovery
+-----------------
+
+A venue sends snapshot messages in-band on both of its lines, with A/B
+copies, packet sequence numbers and message indexes like its updates. A
+snapshot message of an instrument carries a sequence ``S`` and the
+instrument's price and quantity after update ``S``, so one message stands
+for every update up to and including ``S``. When an instrument has lost
+content behind a gap notice, its slot is marked as recovering, and its
+next snapshot that is new enough goes out as a snapshot record (kind 4),
+sets ``E`` to ``S + 1`` and frees the pending records that it covers.
+
+You enable recovery for each venue with SNAPSHOT_RECOVERY (bit 0 venue X,
+bit 1 venue Y). At the reset value of 0 every snapshot is discarded, and
+the shards carry what release 1.0 sent. The counters differ in one way:
+snapshot messages now reach the engine, so they count in MESSAGES_IN and
+in SNAPSHOT_DISCARDS and GAP_DISCARDS instead of being dropped in the
+decoder.
+
+The decoder forwards every snapshot message of a packet that passes every
+rule as a kind-4 record, in message order, and counts it in
+SNAPSHOT_MESSAGES. From there it travels like an update. The reorder
+buffer holds it, and the merger orders it by the same key, drops its A/B
+copy as a duplicate and marks it LATE by the same rule. The exact rules
+are in *Processing rules*, section Snapshot recovery, and the record in
+*Data formats and unit interfaces*.
+
+Recovery flag
+~~~~~~~~~~~~~
+
+The flag is bit 2 of beat 0 (``slot_tag_t.recovering``). It lies inside
+the 64 data bits, so the SECDED code covers it, and it travels with beat 0
+through the table of recent decisions. A decision that sends a notice for
+lost or discarded content sets the flag in the same write when the
+venue's bit of SNAPSHOT_RECOVERY is set at that decision. These are the
+notices with reasons 1 (timer expiry), 2 (list cap), 3 (late update or
+late new key), 5 (timer queue full) and 6 (state lost). A shard move
+(reason 4) loses nothing, and a snapshot notice (reason 7) is the recovery
+itself, so neither sets the flag.
+
+While the flag is set, the instrument runs as in release 1.0. Its updates
+keep leaving in sequence after the notice, and the flag holds no record
+and no pool word. A taken snapshot clears the flag. Clearing a venue's
+bit leaves the flags in the table, and snapshots of that venue are
+discarded until you set the bit again. A state-domain reset clears every
+flag with the table.
+
+Snapshot operation
+~~~~~~~~~~~~~~~~~~
+
+A snapshot is one engine operation, accepted from the merger, hashed,
+scanned and decided in merge order exactly like an update. It is marked
+a follower by the same key compare, and at its turn it takes the newest
+content of its slot from the table of recent decisions. An update or
+expiry just ahead of it in the ring that sets the flag is therefore seen
+(design review S1). The decision, with ``E`` the slot's expected sequence
+and serial-number compares on 32 bits, is one of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Counters on the snapshot's line
+   * - Flag set, ``S + 1 = E``
+     - the snapshot record is sent and the flag cleared. ``E``, the list
+       and the timers are unchanged.
+     - MESSAGES_OUT, RECOVERIES
+   * - Flag set, ``S + 1 > E``
+     - gap notice ``(E, S + 1 - E, 7)``, every pending record with a
+       sequence up to ``S`` freed, the snapshot record sent,
+       ``E = S + 1``, the flag cleared, the pending run released
+     - MESSAGES_OUT, RECOVERIES, and GAP_DISCARDS on its own line for each
+       freed record
+   * - Late, recovery disabled, key not found, beat 1 unreadable, flag
+       clear, or ``S + 1 < E``
+     - discarded. The slot is unchanged, no key is inserted and nothing is
+       refused.
+     - GAP_DISCARDS, SNAPSHOT_DISCARDS
+
+A shard-move notice goes first when the table has moved the instrument, as
+for any operation. The snapshot record is released on arrival and waits
+for RELEASE_DELAY from its acceptance like an update, so it keeps the
+shard's timestamp order, and the deferred records behind it follow at
+once, flagged DEFERRED. The accounting identity holds with snapshots
+included, because a snapshot record counted in MESSAGES_IN is counted once
+more, as a duplicate in the merger, as out or as a gap-timeout discard.
+
+The freed records are stale, because the snapshot already carries their
+effect. The flush frees records from the head of the sorted list while
+their sequence is at most ``S``, so the first record it keeps is the head
+of the pending run. The decision waits for this pool command as
+for a release, and a list holds at most LIST_CAP - 1 records, so a flush
+is never longer than the longest release run. After the run the rule of
+release 1.0 applies: a list left pending with ``E`` changed pushes a gap
+timer, or with the timer queue full declares its gap at once with reason
+5, which sets the flag again when recovery is enabled. A timer pushed
+before the snapshot finds ``E`` changed and is dropped as stale.
+
+Output room. One snapshot operation can send a shard-move notice, the
+snapshot notice, the snapshot record, a reason-5 notice and the run of
+records still pending. The list held at most LIST_CAP - 1 records before
+the flush, so this is at most LIST_CAP + 3 records, the room that an
+operation on an instrument with pending records already waits for. A
+snapshot of an instrument with no pending record sends at most a move, a
+notice and the snapshot, within the room of 3.
+
+Snapshot traffic and cost
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine budget assumes the snapshot traffic below. No venue feed is
+named, so you must check these figures against the installation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Value
+     - Source
+   * - Instruments of a venue
+     - 100,000
+     - half the 200,000 that the table is sized for
+   * - Snapshot cycle
+     - 1 s
+     - assumed, one snapshot message per instrument per cycle
+   * - Snapshot messages on each line
+     - 100,000/s
+     - assumed, A and B lines alike
+   * - Snapshot records reaching the engine, both venues, after the A/B
+       drop
+     - 200,000/s
+     - 2 venues x 100,000/s
+
+Snapshots are part of the 8 M messages/s, not added to it. At 8 M
+operations/s the engine has 11.25 state_clk cycles for each, and 200,000
+of them (2.5%) are snapshots. A snapshot costs at most an update's
+beats: the issue reads of its home slot and the next (four beats), a
+probe stream when its key lies far from home, beat 1 of a slot that the
+stream finds, and a write-back of two beats only when it is taken. A
+discarded snapshot writes nothing. The beat budget for 8 M operations/s,
+with the idle cycles of the bus turnaround, is given in Sizes, SRAM
+bandwidth, and I/O timing, SRAM, and it covers snapshots as updates. A
+snapshot's decision must take no more sequencer cycles than an update's.
+In release 1.0, ``rates_full`` decided at 8.34 cycles an operation (release
+run of 4c51386), and the release session ``rates_snapshot`` repeats the
+check with the assumed snapshot traffic and recovery enabled.
+
+Taken snapshots are bounded by the losses, not by the snapshot rate,
+because each one clears a flag that a notice for lost content set. Their
+writes, flushes and records are therefore a small share of the load, and
+a flush frees at most LIST_CAP - 1 records. A flagged instrument waits
+about one snapshot cycle (1 s, assumed) for a snapshot that is new enough, and its updates
+keep leaving in sequence meanwhile.
+
+The engine keeps no per-venue count of flagged slots. Such a count could
+let a snapshot skip its reads while no instrument of its venue recovers,
+but only if it were judged at the snapshot's decision, in merge order,
+because an update or expiry just ahead of the snapshot can set the flag
+that it needs. The reads it would save are 200,000 x 4 = 0.8 M beats/s,
+about 1.3% of the 63 M beats/s of the bus, and the count would have to
+stay exact through state losses, resets and register writes. Every
+snapshot is therefore an ordinary operation.
 
 Sizes
 -----
@@ -1306,7 +1486,9 @@ the pool (POOL_IN_USE reads 0),
 
 ``MESSAGES_IN = MESSAGES_OUT + DUPLICATES + REFUSALS + GAP_DISCARDS``
 
-Deferred records count in MESSAGES_OUT on their own line. Heartbeats are
+Deferred records count in MESSAGES_OUT on their own line. Snapshot records
+count like updates: in MESSAGES_IN when taken, then in MESSAGES_OUT when
+sent or in GAP_DISCARDS when discarded. Heartbeats are
 counted in HEARTBEATS and not in MESSAGES_IN. LATE counts records marked
 late, each of which is also counted once in DUPLICATES or GAP_DISCARDS.
 The frame counters of the receive domains (FRAMES, FCS_ERRORS, FILTERED,
@@ -2177,9 +2359,19 @@ Known issues
    * - Two keys far from home close together leave later than the fixed
        delay.
      - One probe stream serves them in turn. See Fixed release delay.
-   * - The pending list of a slot lost in beat 0 stays in the pool until a
-       state-domain reset, and its records are in no counter.
-     - Its head and tail were in the lost beat. See Uncorrectable beats.
+   * - Snapshot recovery and the pool sweep are specified but not yet
+       built. The engine holds RECOVERIES, SNAPSHOT_DISCARDS and POOL_SWEPT
+       at zero.
+     - The RTL of release 1.1 is in progress. Until the sweep is built,
+       the pending list of a slot lost in beat 0 stays in the pool until a
+       state-domain reset, in no counter (session ``lost_pending``).
+   * - A slot lost in beat 0 while a pool sweep runs and another sweep
+       waits keeps its pending records in the pool until a state-domain
+       reset, in no counter.
+     - The pool holds one running and one waiting sweep. See Uncorrectable
+       beats.
+   * - The snapshot rate and cycle time are assumed.
+     - No venue feed is named. See Snapshot recovery.
    * - A key whose slot is taken by another key's recovery restarts with
        FIRST but without a gap notice.
      - Its own state was lost in the same beat. See Uncorrectable beats.
