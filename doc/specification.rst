@@ -388,8 +388,9 @@ same address returns the written data.
 Recent decisions
 ^^^^^^^^^^^^^^^^
 
-Every decision that settles a slot (all but a refusal, a further probe and
-an expiry or LATE update that meets an unreadable beat) writes an entry in a table of the last 8 decisions: the slot,
+Every decision that settles a slot (all but a refusal, a further probe, an
+expiry or LATE update that meets an unreadable beat, and a snapshot that
+does not find its key or meets an unreadable beat) writes an entry in a table of the last 8 decisions: the slot,
 the hash of the key that owns it, and both beats of its content after the
 decision. At its turn, an operation takes the newest entry for its key, or
 for its slot if it is an expiry, in place of what it read.
@@ -690,8 +691,14 @@ and serial-number compares on 32 bits, is one of these:
        refused.
      - GAP_DISCARDS, SNAPSHOT_DISCARDS
 
-A shard-move notice goes first when the table has moved the instrument, as
-for any operation. The snapshot record is released on arrival and waits
+A snapshot that finds its own slot and is discarded writes nothing and
+leaves the slot's content unchanged in the table of recent decisions, as a
+duplicate does. A snapshot that does not find its key adds no entry, so it
+can never make an empty slot look taken. Its scan is not sent back to the
+stream when its empty end slot has been taken since the read, because it
+inserts nothing, and an insert of its own key since the read would be
+found in the table by key. A shard-move notice goes first when the table
+has moved the instrument, as for any operation. The snapshot record is released on arrival and waits
 for RELEASE_DELAY from its acceptance like an update, so it keeps the
 shard's timestamp order, and the deferred records behind it follow at
 once, flagged DEFERRED. The accounting identity holds with snapshots
@@ -708,6 +715,14 @@ release 1.0 applies: a list left pending with ``E`` changed pushes a gap
 timer, or with the timer queue full declares its gap at once with reason
 5, which sets the flag again when recovery is enabled. A timer pushed
 before the snapshot finds ``E`` changed and is dropped as stale.
+
+A snapshot stamped right after update ``S`` meets no pending record above
+``S``, because the merge takes every such record after it, so its flush
+empties the list. The pending run behind a snapshot, and a reason-5
+notice after it, occur only when the venue sends a snapshot from a copy
+of its state that lags the stamp of the message. The protocol model
+reaches them with a lag of one update, and the engine testbench can drive
+them at the engine port.
 
 Output room. One snapshot operation can send a shard-move notice, the
 snapshot notice, the snapshot record, a reason-5 notice and the run of
@@ -2288,26 +2303,35 @@ checked with rumur at the smallest size at which requests collide, and
      - What it covers
      - Checks
    * - ``model/murphi/protocol.m``
-     - one instrument on the A and B lines of a venue, five updates,
-       LIST_CAP 3, a pool of 2 and a timer queue of 2: in order, duplicates,
-       gaps, late records, timer expiry, list cap, pool full, a full timer
-       queue
+     - one instrument on the A and B lines of a venue, four updates and
+       one snapshot message with any ``S`` and a stamp up to one update
+       later, LIST_CAP 3, a pool of 2, a timer queue of 2 and recovery
+       enabled: in order, duplicates, gaps, late records, timer expiry,
+       list cap, pool full, a full timer queue, and every row of the
+       snapshot table
      - no update twice, consecutive sequences except after a notice,
        deferred records right after their fill, the per-line accounting
-       identity, no record left pending once the lines stop
+       identity, no record left pending once the lines stop, the recovery
+       flag set exactly while content is lost, a snapshot that is new
+       enough never discarded while content is lost, the snapshot right
+       after its notice and continuing the sequence, a flush freeing only
+       what the notice covers
    * - ``model/murphi/pipeline.m``
      - the engine pipeline cycle by cycle with a ring of 4, 3 recent
        decisions, a 2-cycle SRAM latency, five keys over five slots (three
-       sharing a home slot) with a probe limit of 4, four messages and
-       gap-timer expiries: the issue, scan and stream, reads dropped past
-       the end of a scan, scans sent back to the stream, followers, writes
-       first on the bus, the pool, and only the stalls and bypasses listed
-       under Pipeline
+       sharing a home slot) with a probe limit of 4, four messages (one of
+       them may be a snapshot of key 1 or 4) and gap-timer expiries: the
+       issue, scan and stream, reads dropped past the end of a scan, scans
+       sent back to the stream, followers, writes first on the bus, the
+       pool, the recovery flag in beat 0, the snapshot's flush, and only
+       the stalls and bypasses listed under Pipeline
      - slot ownership, every decision seeing the newest content of each
        slot it looks at (against a ghost copy of the table), operations on
        a slot taking effect in acceptance order, a refusal only when every
        probe slot holds another key, no deadlock, the ring draining once
-       the inputs stop
+       the inputs stop, every snapshot judging the newest recovery flag
+       and a snapshot discarded as not found only when its key is in no
+       slot
 
 Both models pass, the protocol model with erratum E10 applied, and
 ``make model`` writes their state counts and run times to

@@ -13,7 +13,7 @@ build_dir=$2
 results=${3:-}
 name=$(basename "$model_file" .m)
 limit_seconds=300
-threads=3
+threads=${MODEL_THREADS:-3}
 
 mkdir -p "$build_dir"
 log=$build_dir/$name.log

@@ -12,6 +12,7 @@ const
   KEYS : 5;
   OFFERED_KEYS : 4;
   MESSAGES : 4;
+  SNAPSHOTS : 1;
   LATENCY : 2;
   POOL_CYCLES : 2;
   LIST_MAX : 2;
@@ -29,15 +30,18 @@ type
   depth_t : 0..DEPTH;
   beat_t : 0..1;
 
-  -- message kinds as the decision sees them (s = E, s > E, s < E)
+  -- kinds as the decision sees them: s = E, s > E, s < E for an update,
+  -- S + 1 = E, S + 1 > E, S + 1 < E for a snapshot
   kind_t : enum { IN_ORDER, AHEAD, DUPLICATE };
-  op_t : enum { MESSAGE, EXPIRY };
+  op_t : enum { MESSAGE, SNAPSHOT, EXPIRY };
   scan_t : enum { FOLLOWING, SCANNING, FOUND, EMPTY, REFUSED };
 
-  -- beat 0 holds the owner and the pending list, beat 1 the sequence
+  -- beat 0 holds the owner, the pending list and the recovery flag, beat 1
+  -- the sequence
   content_t : record
     owner : owner_t;
     pending : 0..LIST_MAX;
+    recovering : boolean;
     expected : seq_t;
   end;
 
@@ -89,8 +93,10 @@ var
   pool_busy : 0..POOL_CYCLES;
 
   offer_valid : boolean;
+  offer_op : op_t;
   offer_key : key_t;
   messages_left : 0..MESSAGES;
+  snapshots_left : 0..SNAPSHOTS;
 
   timer_valid : boolean;
   timer_slot : slot_t;
@@ -128,6 +134,7 @@ var c : content_t;
 begin
   c.owner := 0;
   c.pending := 0;
+  c.recovering := false;
   c.expected := 0;
   return c;
 end;
@@ -170,10 +177,12 @@ begin
   recent_count := recent_count + 1;
 end;
 
+-- A declared gap loses content, so it sets the recovery flag.
 procedure declare_gap (var c : content_t);
 begin
   c.expected := c.expected + 1 + c.pending;
   c.pending := 0;
+  c.recovering := true;
 end;
 
 function write_pending (i : index_t) : boolean;
@@ -238,10 +247,12 @@ begin
   if beat = 0 then
     pipe[LATENCY-1].data.owner := sram[slot].owner;
     pipe[LATENCY-1].data.pending := sram[slot].pending;
+    pipe[LATENCY-1].data.recovering := sram[slot].recovering;
     undefine pipe[LATENCY-1].data.expected;
   else
     undefine pipe[LATENCY-1].data.owner;
     undefine pipe[LATENCY-1].data.pending;
+    undefine pipe[LATENCY-1].data.recovering;
     pipe[LATENCY-1].data.expected := sram[slot].expected;
   endif;
 end;
@@ -322,6 +333,21 @@ begin
   used := kept;
 end;
 
+-- A snapshot of a key that is not in the table is discarded. It inserts
+-- nothing and adds no recent decision.
+procedure snapshot_not_found (i : index_t; key : key_t);
+begin
+  for s : slot_t do
+    if ghost[s].owner = key then
+      error "snapshot missed its own slot";
+    endif;
+  endfor;
+  ring[i].decided := true;
+  undefine ring[i].seen;
+  undefine ring[i].probe;
+  undefine ring[i].streamed;
+end;
+
 -- Decide one operation, or send it back to the stream.
 procedure decide (i : index_t; kind : kind_t);
 var
@@ -374,6 +400,11 @@ begin
       slot := probe_slot(key, ring[i].probe);
       base := ring[i].seen;
 
+    elsif ring[i].scan = EMPTY & ring[i].op = SNAPSHOT then
+      -- inserts nothing, so a slot taken since the read does not matter
+      snapshot_not_found(i, key);
+      return;
+
     elsif ring[i].scan = EMPTY then
       slot := probe_slot(key, ring[i].probe);
       if recent_for_slot(slot) < DEPTH then
@@ -386,6 +417,11 @@ begin
       else
         base := empty_content();
       endif;
+    endif;
+
+    if ring[i].scan = REFUSED & hit = DEPTH & ring[i].op = SNAPSHOT then
+      snapshot_not_found(i, key);
+      return;
     endif;
 
     if ring[i].scan = REFUSED & hit = DEPTH then
@@ -404,10 +440,31 @@ begin
     if base.owner = 0 & ghost[slot].owner != 0 then
       error "two keys in one slot";
     endif;
+    if ring[i].op = SNAPSHOT & base.recovering != ghost[slot].recovering then
+      error "snapshot judged a stale recovery flag";
+    endif;
     check_seen(slot, base);
     result := base;
 
-    if base.owner = 0 then
+    if ring[i].op = SNAPSHOT then
+      assert base.owner = key "snapshot decided on another key's slot";
+      if base.recovering then
+        switch kind
+        case IN_ORDER:
+          result.recovering := false;
+        case AHEAD:
+          -- free the stale pending records, E = S + 1
+          if base.pending > 0 then
+            pool := true;
+          endif;
+          result.expected := base.expected + 1 + base.pending;
+          result.pending := 0;
+          result.recovering := false;
+        case DUPLICATE:
+        endswitch;
+      endif;
+
+    elsif base.owner = 0 then
       for s : slot_t do
         if ghost[s].owner = key then
           error "key inserted into a second slot";
@@ -540,6 +597,7 @@ begin
   if ring[i].op = EXPIRY | owner = ring[i].key then
     ring[i].seen.owner := owner;
     ring[i].seen.pending := read.data.pending;
+    ring[i].seen.recovering := read.data.recovering;
     end_scan(i, FOUND);
   elsif owner = 0 then
     ring[i].seen.owner := 0;
@@ -559,8 +617,23 @@ ruleset key : offered_t do
   ==>
   begin
     offer_valid := true;
+    offer_op := MESSAGE;
     offer_key := key;
     messages_left := messages_left - 1;
+  end;
+end;
+
+-- Key 4 starts in the table and can recover, key 1 can be missing.
+ruleset key : offered_t do
+  rule "merger offers a snapshot"
+    !offer_valid & messages_left > 0 & snapshots_left > 0 & (key = 1 | key = 4)
+  ==>
+  begin
+    offer_valid := true;
+    offer_op := SNAPSHOT;
+    offer_key := key;
+    messages_left := messages_left - 1;
+    snapshots_left := snapshots_left - 1;
   end;
 end;
 
@@ -619,6 +692,7 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean do
       if ring[writer].writes = 0 then
         sram[slot].owner := ring[writer].result.owner;
         sram[slot].pending := ring[writer].result.pending;
+        sram[slot].recovering := ring[writer].result.recovering;
       else
         sram[slot].expected := ring[writer].result.expected;
       endif;
@@ -743,7 +817,7 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean do
       elsif offer_valid then
         follower := false;
         for i : index_t do
-          if i < used & ring[i].op = MESSAGE & ring[i].key = offer_key then
+          if i < used & ring[i].op != EXPIRY & ring[i].key = offer_key then
             follower := true;
           endif;
         endfor;
@@ -753,7 +827,7 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean do
             follower := true;
           endif;
         endfor;
-        ring[used].op := MESSAGE;
+        ring[used].op := offer_op;
         ring[used].key := offer_key;
         ring[used].beat1_sent := false;
         ring[used].beat1_in := false;
@@ -773,6 +847,7 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean do
         used := used + 1;
         moved := true;
         offer_valid := false;
+        undefine offer_op;
         undefine offer_key;
       endif;
     endif;
@@ -805,8 +880,10 @@ begin
   recent_count := 0;
   pool_busy := 0;
   offer_valid := false;
+  undefine offer_op;
   undefine offer_key;
   messages_left := MESSAGES;
+  snapshots_left := SNAPSHOTS;
   timer_valid := false;
   undefine timer_slot;
   undefine timer_tag;

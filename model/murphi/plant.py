@@ -105,6 +105,104 @@ PLANTS = [
         "FAILED",
         "pending updates lie beyond the expected sequence",
     ),
+    # Snapshot recovery
+    (
+        "snapshot-no-lookup",
+        "pipeline",
+        [("    hit := recent_for_key(key);\n",
+          "    hit := recent_for_key(key);\n"
+          "    if ring[i].op = SNAPSHOT then hit := DEPTH; endif;\n")],
+        "FAILED",
+        ("snapshot judged a stale recovery flag",) + STALE,
+    ),
+    (
+        "flag-not-forwarded",
+        "pipeline",
+        [("  recent[recent_count].content := content;\n",
+          "  recent[recent_count].content := content;\n"
+          "  recent[recent_count].content.recovering := false;\n")],
+        "FAILED",
+        ("snapshot judged a stale recovery flag",) + STALE,
+    ),
+    (
+        "flag-not-written",
+        "pipeline",
+        [("        sram[slot].recovering := ring[writer].result.recovering;\n", "")],
+        "FAILED",
+        ("SRAM slot behind its newest decision", "SRAM matches the ghost"),
+    ),
+    (
+        "late-notice-no-flag",
+        "protocol",
+        [("    send_notice(expected, 1, LATE_UPDATE);\n    if RECOVERY then\n"
+          "      recovering := true;\n    endif;\n",
+          "    send_notice(expected, 1, LATE_UPDATE);\n")],
+        "FAILED",
+        ("recovery flag set exactly while content is lost",
+         "snapshot discarded while the instrument has lost content"),
+    ),
+    (
+        "declared-gap-no-flag",
+        "protocol",
+        [("  send_notice(expected, f - expected, reason);\n  if RECOVERY then\n"
+          "    recovering := true;\n  endif;\n",
+          "  send_notice(expected, f - expected, reason);\n")],
+        "FAILED",
+        ("recovery flag set exactly while content is lost",
+         "snapshot discarded while the instrument has lost content"),
+    ),
+    (
+        "flush-past-snapshot",
+        "protocol",
+        [("    if held[s] & s <= last then", "    if held[s] & s <= last + 1 then")],
+        "FAILED",
+        "flush freed a record that the snapshot does not cover",
+    ),
+    (
+        "expected-not-moved",
+        "protocol",
+        [("    gap_length := s + 1 - expected;\n    expected := s + 1;\n",
+          "    gap_length := s + 1 - expected;\n")],
+        "FAILED",
+        ("gap notice does not start at the next sequence",
+         "released sequence is not the next one", "update released twice",
+         "pending updates lie beyond the expected sequence"),
+    ),
+    (
+        "snapshot-as-update",
+        "protocol",
+        [("    send_snapshot(s, stamp, line);\n    recovering := false;\n    taken := true;\n",
+          "    send_update(s, line, false);\n    lost_content := false;\n"
+          "    recovering := false;\n    taken := true;\n")],
+        "FAILED",
+        ("update released twice", "released sequence is not the next one"),
+    ),
+    (
+        "snapshot-before-notice",
+        "protocol",
+        [("    send_notice(expected, s + 1 - expected, SNAPSHOT);\n    flush(s);\n"
+          "    send_snapshot(s, stamp, line);\n",
+          "    send_snapshot(s, stamp, line);\n"
+          "    send_notice(expected, s + 1 - expected, SNAPSHOT);\n    flush(s);\n")],
+        "FAILED",
+        "snapshot does not continue the sequence",
+    ),
+    (
+        "flag-kept-after-snapshot",
+        "protocol",
+        [("    send_snapshot(s, stamp, line);\n    recovering := false;\n    taken := true;\n",
+          "    send_snapshot(s, stamp, line);\n    taken := true;\n")],
+        "FAILED",
+        ("recovery flag set exactly while content is lost",
+         "snapshot sent although no content was lost"),
+    ),
+    (
+        "no-run-after-snapshot",
+        "protocol",
+        [("    taken := true;\n    release_run();\n", "    taken := true;\n")],
+        "FAILED",
+        "pending updates lie beyond the expected sequence",
+    ),
 ]
 
 
@@ -123,12 +221,28 @@ def cover_if(name, model, anchor, condition, indent="    "):
             "FAILED", message)
 
 
+# Mark an event in a new variable and make a later point an error if the mark
+# is set, so that a cover can ask for one case after another.
+def cover_sequence(name, model, mark, clears, check, indent="    "):
+    message = f"cover {name}"
+    edits = [("var\n  -- lines\n", "var\n  cover_mark : boolean;\n  -- lines\n"),
+             ("startstate\nbegin\n", "startstate\nbegin\n  cover_mark := false;\n"),
+             (mark, f"{mark}{indent}cover_mark := true;\n")]
+    edits += [(anchor, f"{anchor}  cover_mark := false;\n") for anchor in clears]
+    edits.append((check, f'{check}{indent}if cover_mark then error "{message}"; endif;\n'))
+    return (f"cover-{name}", model, edits, "FAILED", message)
+
+
 def cover_state(name, model, condition):
     message = f"cover {name}"
     return (f"cover-{name}", model, [("-- Properties\n",
             f'-- Properties\n\ninvariant "{message}" !({condition});\n')],
             "FAILED", message)
 
+
+# The start of every other update and of an expiry
+NEXT_OPERATION = ["  old_expected : expected_t;\nbegin\n  filled := false;\n",
+                  "    filled := false;\n"]
 
 COVERS = [
     cover_after("follower", "pipeline",
@@ -197,6 +311,51 @@ COVERS = [
                 "  if list_size() > 0 & expected = tag then\n"),
     cover_state("expiry-stale", "protocol",
                 "timer_count > 0 & found & !(list_size() > 0 & expected = timers[0])"),
+    cover_if("snapshot-lags", "protocol",
+             "    engine_snapshot(s, stamp, line, late, crowded);\n", "stamp > s & !late"),
+    cover_after("snapshot-late", "protocol",
+                "  if late then\n    count_snapshot_discard(line);\n"),
+    cover_after("snapshot-not-found", "protocol",
+                "  elsif !found then\n    count_snapshot_discard(line);\n"),
+    cover_after("snapshot-flag-clear", "protocol",
+                "  elsif !recovering then\n    count_snapshot_discard(line);\n"),
+    cover_after("snapshot-stale", "protocol",
+                "  elsif s + 1 < expected then\n    count_snapshot_discard(line);\n"),
+    cover_after("snapshot-equal", "protocol",
+                "  elsif s + 1 = expected then\n"),
+    cover_after("snapshot-flush", "protocol",
+                "      count_flushed(s, line);\n", "      "),
+    cover_sequence("snapshot-run", "protocol",
+                   "    send_notice(expected, s + 1 - expected, SNAPSHOT);\n", NEXT_OPERATION,
+                   "        send_update(expected, line, true);\n", "        "),
+    cover_sequence("snapshot-then-timer-full", "protocol",
+                   "    send_notice(expected, s + 1 - expected, SNAPSHOT);\n", NEXT_OPERATION,
+                   "      declare_gap(TIMER_FULL);\n", "      "),
+    cover_sequence("snapshot-after-late-notice", "protocol",
+                   "    send_notice(expected, 1, LATE_UPDATE);\n",
+                   ["  send_notice(expected, f - expected, reason);\n"],
+                   "    send_snapshot(s, stamp, line);\n    recovering := false;\n"),
+    cover_sequence("snapshot-after-expiry", "protocol",
+                   "      declare_gap(TIMER);\n",
+                   ["    send_notice(expected, 1, LATE_UPDATE);\n",
+                    "    declare_gap(LIST_CAP_REACHED);\n"],
+                   "    send_snapshot(s, stamp, line);\n    gap_first := expected;\n", "      "),
+    cover_sequence("snapshot-right-after-list-cap", "protocol",
+                   "    declare_gap(LIST_CAP_REACHED);\n", NEXT_OPERATION,
+                   "    send_snapshot(s, stamp, line);\n    recovering := false;\n"),
+    cover_if("snapshot-follower-sees-flag", "pipeline",
+             "      assert base.owner = key \"snapshot decided on another key's slot\";\n",
+             "ring[i].scan = FOLLOWING & base.recovering & !sram[slot].recovering",
+             "      "),
+    cover_after("snapshot-not-found", "pipeline",
+                "procedure snapshot_not_found (i : index_t; key : key_t);\nbegin\n", "  "),
+    cover_if("snapshot-scan-passes-all", "pipeline",
+             "    if ring[i].scan = REFUSED & hit = DEPTH & ring[i].op = SNAPSHOT then\n",
+             "true", "      "),
+    cover_after("snapshot-flush", "pipeline",
+                "          if base.pending > 0 then\n            pool := true;\n", "            "),
+    cover_after("snapshot-equal", "pipeline",
+                "        case IN_ORDER:\n          result.recovering := false;\n", "          "),
 ]
 
 
