@@ -682,8 +682,11 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
        recent decisions, so it sees the flag that the update set and is
        sent with ``S + 1 = E`` (*Specification*, section Snapshot
        recovery).
-     - session ``snap_same_packet`` (not run yet), the snapshot behind a
-       gap-declaring update in both Murphi models
+     - session ``snap_same_packet`` (not run yet), engine case
+       ``murphi-snapshot-behind-gap.txt``, the Murphi pipeline model
+       (snapshot that finds the flag only in the table of recent
+       decisions, two planted bugs) and protocol model (snapshot right
+       after a list-cap declaration)
    * - S2
      - A read at edge k and a write at k + 1. The margin is ``tEN(min)``
        less 2.37 ns. With the enable in the fabric ``tEN(min)`` was
@@ -722,7 +725,8 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
        accounting identity.
      - sessions ``snap_equal`` and ``snap_expiry`` (not run yet) with the
        invariant checker and the model compare, the planted bug "snapshot
-       sent as an update" in the Murphi protocol model
+       sent as an update" in the Murphi protocol model, engine case
+       ``murphi-snapshot-flush.txt``
    * - S4
      - Line 1 is down. On line 0 the packet carrying K's update 77
        (``E = 77``) is skipped by the reorder timeout and arrives late. The
@@ -735,5 +739,7 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
        cap, full timer queue, state loss, a late update with ``s = E`` and
        a late new key. A shard move and a snapshot notice do not
        (*Processing rules*, section Snapshot recovery).
-     - session ``snap_late`` (not run yet), the late notice in the Murphi
-       protocol model and its planted bug "flag not set by a late notice"
+     - session ``snap_late`` (not run yet), engine case
+       ``murphi-snapshot-after-late-notice.txt``, the late notice in the
+       Murphi protocol model and its planted bug "flag not set by a late
+       notice"

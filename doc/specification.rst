@@ -2303,9 +2303,9 @@ checked with rumur at the smallest size at which requests collide, and
      - What it covers
      - Checks
    * - ``model/murphi/protocol.m``
-     - one instrument on the A and B lines of a venue, four updates and
-       one snapshot message with any ``S`` and a stamp up to one update
-       later, LIST_CAP 3, a pool of 2, a timer queue of 2 and recovery
+     - one instrument on the A and B lines of a venue, absent or in the
+       table at the start, four updates and one snapshot message with any
+       ``S`` and a stamp up to one update later, LIST_CAP 3, a pool of 2, a timer queue of 2 and recovery
        enabled: in order, duplicates, gaps, late records, timer expiry,
        list cap, pool full, a full timer queue, and every row of the
        snapshot table
@@ -2342,11 +2342,15 @@ than the ring is enough there and one entry smaller than that is not. The design
 because the lookup by key finds the decision ahead on the same key, so
 followers save SRAM reads but are not needed for correctness at this size.
 Both models were also run with planted faults, and each fault was caught.
-The run record ``runs/murphi.md`` gives the figures, the decisions the
-models take where the rules are open, and what each model leaves out
-(shard moves, ECC, the hash stages, the 13-bit timer tag and the design's
-full sizes among them), which the engine testbench must cover. Three
-counterexamples are kept as engine testbench cases in ``tests/cases/``:
+With snapshot recovery added, both models pass and found no fault in the
+rules. The protocol model showed that a pending run, or a reason-5 notice,
+behind a snapshot needs a venue whose snapshots lag their stamp (see
+Snapshot operation). The run record ``runs/murphi.md`` gives the figures,
+the decisions the models take where the rules are open, and what each
+model leaves out (shard moves, ECC, the hash stages, the 13-bit timer tag,
+the SNAPSHOT_RECOVERY register, the pool sweep and the design's full sizes
+among them), which the engine testbench must cover. Six counterexamples
+are kept as engine testbench cases in ``tests/cases/``:
 
 .. list-table::
    :header-rows: 1
@@ -2367,6 +2371,19 @@ counterexamples are kept as engine testbench cases in ``tests/cases/``:
      - earlier pipeline model (in-flight table), stall on an undecided
        entry removed
      - back-to-back inserts on colliding keys each find their own slot
+   * - ``murphi-snapshot-behind-gap.txt``
+     - pipeline model, snapshot decided without the table of recent
+       decisions, and table entries without the recovery flag
+     - a snapshot right behind the update or expiry that sets its flag is
+       taken (design review S1)
+   * - ``murphi-snapshot-after-late-notice.txt``
+     - protocol model, late notice without the recovery flag
+     - a late notice sets the flag, so the next snapshot is taken (design
+       review S4)
+   * - ``murphi-snapshot-flush.txt``
+     - protocol model, flush past ``S``, ``E`` not moved, no pending run
+     - a flush frees only what the snapshot covers, and the run behind it
+       follows
 
 Known issues
 ------------
