@@ -14,7 +14,7 @@ expiries.
 
 You run both with `make model`, which installs the rumur Debian package
 first if it is missing. Each model is translated by rumur with 3 verifier
-threads, compiled with `gcc -std=c11 -O2 -mcx16` and run under a 300 s
+threads (`MODEL_THREADS` sets another number), compiled with `gcc -std=c11 -O2 -mcx16` and run under a 300 s
 limit by `model/murphi/check.sh`, which writes one line per model to
 `model/murphi/RESULTS`. A model is PASSED only when the verifier explores
 the whole state space and prints `No error found`. A missing tool, a
@@ -31,6 +31,9 @@ ends with the line `N passed, N failed`. You can run single entries with
 Tools: rumur v2025.02.02-1 (Debian package), gcc 12.4.0.
 
 ## Results
+
+The figures of release 1.1 are in section Snapshot recovery below. Those
+of release 1.0 were:
 
 | Model | Size | States | Time (s) | Result |
 |---|---|---|---|---|
@@ -303,3 +306,184 @@ the read tags that the model assumes, the 13-bit tag compare, refusal
 counting, shard moves and ECC. These must be covered by the engine
 testbench. The counterexample of the short table above is not yet an
 engine testbench case.
+
+## Snapshot recovery (release 1.1)
+
+Both models were extended before the engine RTL of snapshot recovery, from
+the rules of *Processing rules*, section Snapshot recovery, and the
+specification, section Snapshot recovery. The models of commit f7b8cc8 pass.
+Nothing in the rules had to change, but the protocol model showed when a
+pending run can follow a snapshot (below), and the pipeline model fixed
+three points that the rules leave open.
+
+### Protocol model
+
+The instrument gets one snapshot message with any `S` from 1 to 4. Its
+stamp is `2k + 1` against the update stamps `2s`, so it was sent after
+update `k`, and `k` is `S` or `S + 1`. A `k` of `S + 1` stands for a venue
+that builds its snapshot from a copy of its state that lags by one update.
+The merger takes the snapshot from either line, or marks it LATE, by the
+rule that it applies to updates, and the other copy is dropped at once as
+the A/B copy. Recovery is enabled. The snapshot goes through the table of
+the rules row by row, with the flush, the last gap, the pending run and
+the timer push that follow it.
+
+| Check | How |
+|---|---|
+| flag | the recovery flag equals a ghost that every notice for lost content sets and every sent snapshot clears |
+| snapshot taken | a snapshot that is not late, finds the key and has `S + 1 >= E` while content is lost must be sent |
+| snapshot not sent for nothing | a snapshot sent while no content is lost is an error |
+| snapshot in sequence | the snapshot comes right after its notice, continues at `S + 1`, and is never older than a record released before it |
+| flush | a freed record must lie inside the snapshot notice, and each is counted on its own line |
+
+With five updates and the snapshot, the model had explored 7 M states
+when it reached the 300 s limit on one thread. With four updates, a lag of
+up to three and both copies of the snapshot it had explored 3.5 M at the
+limit, and with a lag of one it took 290 s for 3.2 M states. The model
+keeps four updates, a lag of one and one copy of the snapshot. Four
+updates cannot fill the pool of 2 or reach LIST_CAP 3 from an inserted
+key, so the model now starts either without the instrument or with it in
+the table at `E = 1`, and the covers show both rows again.
+
+### Pipeline model
+
+Beat 0 carries the recovery flag beside the owner and the pending count,
+through the SRAM, the read returns, the writes and the table of recent
+decisions. A declared gap (an expiry or a full timer queue) sets it. One of
+the four messages can be a snapshot of key 1, which may be missing, or
+key 4, which starts in the table and can recover. It is an operation like
+an update, with the same follower marking, lookups and write-back, and its
+kind (`S + 1 = E`, `S + 1 > E`, `S + 1 < E`) is chosen at the decision. A
+taken snapshot with `S + 1 > E` frees the pending list through one pool
+command. Snapshots of keys 2 and 3 are left out to keep the model under
+the limit. With them it passed 1,424,899 states in 298.3 s on one thread.
+
+| Check | How |
+|---|---|
+| newest flag | the flag a snapshot judges must equal the ghost's, ahead of the general stale-content check |
+| not found | a snapshot discarded as not found, by an empty end or a scan past every probe, is an error while the ghost holds its key |
+
+### Decisions
+
+| Point | Decision in the models |
+|---|---|
+| snapshot that finds no key | decided at once, no write and no entry in the table of recent decisions, so it never makes an empty slot look taken |
+| empty end slot taken since the read | a snapshot is not sent back to the stream, because it inserts nothing and an insert of its own key since the read is found by key |
+| snapshot discarded on its own slot | an entry with the content unchanged, no write, as for a duplicate |
+| flag of the venue | recovery enabled throughout. The register and its guard are not modeled |
+
+The specification, sections Recent decisions and Snapshot operation, now
+states the first three.
+
+### Finding: a pending run behind a snapshot needs a lagging venue
+
+With the stamp fixed at `2S + 1`, the covers of the run behind a snapshot
+and of a reason-5 notice after it were never reached. Every pending record
+above `S` is newer than the snapshot, so the merge takes it after the
+snapshot, and the snapshot's flush always empties the list. The run
+appears with a lag of one update, and the reason-5 notice after a snapshot
+needs a list left pending behind the run, which takes a lag of two. The
+specification records this, and the engine case
+`tests/cases/murphi-snapshot-flush.txt` drives the run at the engine port.
+
+### Results
+
+| Model | Size | States | Time (s) | Threads | Result |
+|---|---|---|---|---|---|
+| pipeline, 1.0 (2da0d1b) | 5 keys, 4 messages | 566,513 | 54.4 | 3 | PASSED |
+| pipeline, 1.1 | 5 keys, 4 messages, one may be a snapshot of key 1 or 4 | 1,009,839 | 205.5 | 1 | PASSED |
+| protocol, 1.0 (2da0d1b) | updates 1 to 5 | 1,746,496 | 34.9 | 3 | PASSED |
+| protocol, 1.1 | updates 1 to 4, one snapshot, lag up to 1, instrument present or not | 2,049,974 | 155.7 | 1 | PASSED |
+
+```
+# Written by model/murphi/check.sh: model, verdict, states, seconds
+pipeline PASSED 1009839 205.5
+protocol PASSED 2049974 155.7
+```
+
+These come from `make model` with `MODEL_THREADS=1` on the models of
+commit f7b8cc8, one verifier thread because the machine was shared, with a
+load average between 8 and 17. With the default of 3 threads the runs are
+shorter.
+
+### Planted bugs and covers
+
+The new planted bugs, each on a copy of a model of commit f7b8cc8 with one
+verifier thread:
+
+| Bug | Model | Expected | Result |
+|---|---|---|---|
+| snapshot decided without the table of recent decisions | pipeline | FAILED | stale recovery flag after 741,182 states |
+| table entries without the recovery flag | pipeline | FAILED | stale flag or content after 169,801 states |
+| write-back without the recovery flag | pipeline | FAILED | SRAM behind the ghost after 172,051 states |
+| late notice does not set the flag | protocol | FAILED | flag invariant after 16 states |
+| declared gap does not set the flag | protocol | FAILED | flag invariant after 17 states |
+| flush frees a record with sequence `S + 1` | protocol | FAILED | freed record outside the notice after 1,032 states |
+| `E` not set to `S + 1` | protocol | FAILED | notice not at the next sequence after 1,380 states |
+| snapshot sent as an update | protocol | FAILED | released sequence not the next one after 77 states |
+| snapshot sent before its notice | protocol | FAILED | snapshot not continuing the sequence after 80 states |
+| flag kept after a sent snapshot | protocol | FAILED | flag invariant after 77 states |
+| no pending run after a snapshot | protocol | FAILED | pending update below `E` after 1,032 states |
+
+Every one is caught. The new covers reach each row of the snapshot table in
+the protocol model (late, not found, flag clear, stale, `S + 1 = E`, a
+flushed record, the run behind the snapshot, a lagging snapshot, a
+snapshot after a late notice, after an expiry, and right after a list-cap
+declaration) and in the pipeline model a snapshot that finds the flag only
+in the table of recent decisions (the case of design review S1), a
+snapshot not found, one whose scan passes every probe, a flush and a
+snapshot with `S + 1 = E`. The cover of a reason-5 notice after a snapshot
+is listed as not reached (expected PASSED), for the reason above.
+
+The entries of release 1.0 were run again on the models of f7b8cc8, one
+verifier thread each. Every planted bug was caught and every cover reached,
+except the follower row, which must pass. On one thread it reached the
+300 s limit after 1.36 M states (876,377 states on the model of 1.0), so
+it is not shown for the models of release 1.1. The 70 entries ran in four
+invocations of `plant.py` on the final models, because the first runs
+were stopped when the protocol model changed, and `make model-planted` was
+not run in one piece. 69 of the 70 were as expected, the reason-5 cover
+counted with its expectation of PASSED, and the follower row timed out.
+
+| Entries | Expected | As expected |
+|---|---|---|
+| planted bugs of 1.0, pipeline (8) | 7 FAILED, 1 PASSED | 7, the follower row timed out |
+| planted bugs of 1.0, protocol (3) | FAILED | 3 |
+| new planted bugs (11) | FAILED | 11 |
+| covers of 1.0, pipeline (19) | FAILED | 19 |
+| covers of 1.0, protocol (12) | FAILED | 12 |
+| new covers, protocol (12) | 11 FAILED, 1 PASSED | 12 |
+| new covers, pipeline (5) | FAILED | 5 |
+
+### Engine cases
+
+Three counterexamples of the planted bugs are kept as engine testbench
+cases, in the form of the earlier ones:
+
+| Case | From | What it shows |
+|---|---|---|
+| `murphi-snapshot-behind-gap.txt` | pipeline, snapshot without the table lookup and table without the flag | a snapshot accepted right behind the update or expiry that sets its flag is taken |
+| `murphi-snapshot-after-late-notice.txt` | protocol, late notice without the flag | a late notice sets the flag, and the next snapshot is taken (design review S4) |
+| `murphi-snapshot-flush.txt` | protocol, flush past `S`, `E` not moved, no run | a partial flush, the run behind the snapshot and the stale timer |
+
+No engine testbench runs them yet, because the engine RTL of snapshot
+recovery is not built.
+
+### What failed or was not checked
+
+The first protocol version reached neither the pool-full nor the list-cap
+row with four updates, and its two covers passed, until the start state
+with the instrument present was added. The reason-5 cover still passes, as
+explained above. The first plant runs were stopped and restarted each time
+the protocol model changed, so every figure above is from the final
+models.
+
+Not modeled: the SNAPSHOT_RECOVERY register and its changes in mid-traffic,
+a second snapshot, the snapshot's A/B copy in the engine (the merger drops
+it), reason 4 and reason 6 with their flags, the recovered slot written with
+the flag, the pool sweep, a lag of two or more, snapshots of keys 2 and 3
+in the pipeline model, resets, and the 32-bit serial compare at a wrap. The
+slot kept by a scan past an unreadable beat 0 (design review P14) is still
+not in the pipeline model, because the model has no uncorrectable beats
+and adding them would cost more states than the limit leaves. These must
+be covered by the engine testbench and the `snap_` sessions.
