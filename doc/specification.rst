@@ -72,7 +72,7 @@ Units
      - ``gmd_pool``
      - 1
      - state_clk
-     - 2,048 ECC-protected records in sorted lists
+     - 2,048 ECC-protected records in sorted lists, pool sweep
    * - Gap timers
      - ``gmd_gap_timer``
      - 1
@@ -313,12 +313,17 @@ row wins. The outcomes, grouped by case, are:
    * - Lost slot (see Uncorrectable beats)
      - gap notice with reason 6 and length 0, then release with FIRST
      - STATE_LOSSES, MESSAGES_OUT
+   * - Snapshot (see Snapshot recovery)
+     - sent as a snapshot record when its slot is recovering, otherwise
+       discarded
+     - RECOVERIES and MESSAGES_OUT, or SNAPSHOT_DISCARDS and GAP_DISCARDS
 
 Everything that one operation sends goes to one shard, contiguously, and
 the operation starts only when that shard's queue has room for
 LIST_CAP + 3 records if its instrument has pending records. This is the
 worst case of one operation: a shard-move notice, a gap or late notice, the
-update and a run of up to LIST_CAP records. An operation whose instrument
+update and a run of up to LIST_CAP records. A snapshot that flushes a list
+needs no more (see Snapshot recovery). An operation whose instrument
 has no pending record sends at most a shard-move notice, a notice and one
 record (a list-cap declaration releases only the record just inserted), so
 it needs room for 3. Otherwise a burst of 64 records to one shard would
@@ -331,7 +336,8 @@ never waits for more than one queue drain (see Pool, caps and timers).
 Pipeline
 ~~~~~~~~
 
-An operation is a message or a gap-timer expiry. Operations enter a ring of
+An operation is a message (an update or a snapshot) or a gap-timer
+expiry. Operations enter a ring of
 8 entries in acceptance order, and the engine decides them one at a time in
 that order. Everything an operation sends therefore keeps the order in which
 the merger passed the records. Reads of the SRAM run ahead of the decisions:
@@ -384,8 +390,9 @@ same address returns the written data.
 Recent decisions
 ^^^^^^^^^^^^^^^^
 
-Every decision that settles a slot (all but a refusal, a further probe and
-an expiry or LATE update that meets an unreadable beat) writes an entry in a table of the last 8 decisions: the slot,
+Every decision that settles a slot (all but a refusal, a further probe, an
+expiry or LATE update that meets an unreadable beat, and a snapshot that
+does not find its key or meets an unreadable beat) writes an entry in a table of the last 8 decisions: the slot,
 the hash of the key that owns it, and both beats of its content after the
 decision. At its turn, an operation takes the newest entry for its key, or
 for its slot if it is an expiry, in place of what it read.
@@ -463,9 +470,11 @@ be found by its own hash in the table.
 A slot lost in beat 0 holds the head and tail of a pending list that can no
 longer be found. The recovery asks the pool to sweep the words of that list
 (see Pool, caps and timers), so its records are counted in GAP_DISCARDS on
-their lines and in POOL_SWEPT, and none is sent. The slot may belong to another key, which then loses its state without a
-notice. Its next update finds no slot and is placed afresh with FIRST,
-after a break in its sequence. Its stale gap-timer entry names the slot and
+their lines and in POOL_SWEPT, and none is sent. With recovery enabled for
+the venue, the recovered slot is written with its recovery flag set (see
+Snapshot recovery). The slot may belong to another key, which then loses
+its state without a notice. Its next update finds no slot and is placed
+afresh with FIRST, after a break in its sequence. Its stale gap-timer entry names the slot and
 is dropped when it expires, unless the slot's new owner has a list and an
 ``E`` equal to the entry's, which declares that owner's gap early.
 
@@ -523,7 +532,7 @@ what must fit.
      - Stored as
      - Why it fits
    * - Slot
-     - 125 of 128
+     - 126 of 128
      - two 72-bit beats, 64 data and 8 SECDED bits each
      - the invertible hash leaves a 14-bit quotient and a 5-bit
        displacement instead of the 33-bit key, and the last gap is a
@@ -593,6 +602,183 @@ stay in force through a state-domain reset, and an instrument that comes
 back after the reset is placed on its entry's shard. A change of an
 instrument's entry takes effect at that instrument's next operation, which
 sends a shard-move notice on the new shard before anything else.
+
+Snapshot recovery
+-----------------
+
+A venue sends snapshot messages in-band on both of its lines, with A/B
+copies, packet sequence numbers and message indexes like its updates. A
+snapshot message of an instrument carries a sequence ``S`` and the
+instrument's price and quantity after update ``S``, so one message stands
+for every update up to and including ``S``. When an instrument has lost
+content behind a gap notice, its slot is marked as recovering, and its
+next snapshot that is new enough goes out as a snapshot record (kind 4),
+sets ``E`` to ``S + 1`` and frees the pending records that it covers.
+
+You enable recovery for each venue with SNAPSHOT_RECOVERY (bit 0 venue X,
+bit 1 venue Y). At the reset value of 0 every snapshot is discarded, and
+the shards carry what release 1.0 sent. The counters differ in one way:
+snapshot messages now reach the engine, so they count in MESSAGES_IN and
+in SNAPSHOT_DISCARDS and GAP_DISCARDS instead of being dropped in the
+decoder.
+
+The decoder forwards every snapshot message of a packet that passes every
+rule as a kind-4 record, in message order, and counts it in
+SNAPSHOT_MESSAGES. From there it travels like an update. The reorder
+buffer holds it, and the merger orders it by the same key, drops its A/B
+copy as a duplicate and marks it LATE by the same rule. The exact rules
+are in *Processing rules*, section Snapshot recovery, and the record in
+*Data formats and unit interfaces*.
+
+Recovery flag
+~~~~~~~~~~~~~
+
+The flag is bit 2 of beat 0 (``slot_tag_t.recovering``). It lies inside
+the 64 data bits, so the SECDED code covers it, and it travels with beat 0
+through the table of recent decisions. A decision that sends a notice for
+lost or discarded content sets the flag in the same write when the
+venue's bit of SNAPSHOT_RECOVERY is set at that decision. These are the
+notices with reasons 1 (timer expiry), 2 (list cap), 3 (late update or
+late new key), 5 (timer queue full) and 6 (state lost). A shard move
+(reason 4) loses nothing, and a snapshot notice (reason 7) is the recovery
+itself, so neither sets the flag.
+
+While the flag is set, the instrument runs as in release 1.0. Its updates
+keep leaving in sequence after the notice, and the flag holds no record
+and no pool word. A taken snapshot clears the flag. Clearing a venue's
+bit leaves the flags in the table, and snapshots of that venue are
+discarded until you set the bit again. A state-domain reset clears every
+flag with the table.
+
+Snapshot operation
+~~~~~~~~~~~~~~~~~~
+
+A snapshot is one engine operation, accepted from the merger, hashed,
+scanned and decided in merge order exactly like an update. It is marked
+a follower by the same key compare, and at its turn it takes the newest
+content of its slot from the table of recent decisions. An update or
+expiry just ahead of it in the ring that sets the flag is therefore seen
+(design review S1). The decision, with ``E`` the slot's expected sequence
+and serial-number compares on 32 bits, is one of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Counters on the snapshot's line
+   * - Flag set, ``S + 1 = E``
+     - the snapshot record is sent and the flag cleared. ``E``, the list
+       and the timers are unchanged.
+     - MESSAGES_OUT, RECOVERIES
+   * - Flag set, ``S + 1 > E``
+     - gap notice ``(E, S + 1 - E, 7)``, every pending record with a
+       sequence up to ``S`` freed, the snapshot record sent,
+       ``E = S + 1``, the flag cleared, the pending run released
+     - MESSAGES_OUT, RECOVERIES, and GAP_DISCARDS on its own line for each
+       freed record
+   * - Late, recovery disabled, key not found, beat 1 unreadable, flag
+       clear, or ``S + 1 < E``
+     - discarded. The slot is unchanged, no key is inserted and nothing is
+       refused.
+     - GAP_DISCARDS, SNAPSHOT_DISCARDS
+
+A snapshot that finds its own slot and is discarded writes nothing and
+leaves the slot's content unchanged in the table of recent decisions, as a
+duplicate does. A snapshot that does not find its key adds no entry, so it
+can never make an empty slot look taken. Its scan is not sent back to the
+stream when its empty end slot has been taken since the read, because it
+inserts nothing, and an insert of its own key since the read would be
+found in the table by key. A shard-move notice goes first when the table
+has moved the instrument, as for any operation. The snapshot record is released on arrival and waits
+for RELEASE_DELAY from its acceptance like an update, so it keeps the
+shard's timestamp order, and the deferred records behind it follow at
+once, flagged DEFERRED. The accounting identity holds with snapshots
+included, because a snapshot record counted in MESSAGES_IN is counted once
+more, as a duplicate in the merger, as out or as a gap-timeout discard.
+
+The freed records are stale, because the snapshot already carries their
+effect. The flush frees records from the head of the sorted list while
+their sequence is at most ``S``, so the first record it keeps is the head
+of the pending run. The decision waits for this pool command as
+for a release, and a list holds at most LIST_CAP - 1 records, so a flush
+is never longer than the longest release run. After the run the rule of
+release 1.0 applies: a list left pending with ``E`` changed pushes a gap
+timer, or with the timer queue full declares its gap at once with reason
+5, which sets the flag again when recovery is enabled. A timer pushed
+before the snapshot finds ``E`` changed and is dropped as stale.
+
+A snapshot stamped right after update ``S`` meets no pending record above
+``S``, because the merge takes every such record after it, so its flush
+empties the list. The pending run behind a snapshot, and a reason-5
+notice after it, occur only when the venue sends a snapshot from a copy
+of its state that lags the stamp of the message. The protocol model
+reaches them with a lag of one update, and the engine testbench can drive
+them at the engine port.
+
+Output room. One snapshot operation can send a shard-move notice, the
+snapshot notice, the snapshot record, a reason-5 notice and the run of
+records still pending. The list held at most LIST_CAP - 1 records before
+the flush, so this is at most LIST_CAP + 3 records, the room that an
+operation on an instrument with pending records already waits for. A
+snapshot of an instrument with no pending record sends at most a move, a
+notice and the snapshot, within the room of 3.
+
+Snapshot traffic and cost
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine budget assumes the snapshot traffic below. No venue feed is
+named, so you must check these figures against the installation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Value
+     - Source
+   * - Instruments of a venue
+     - 100,000
+     - half the 200,000 that the table is sized for
+   * - Snapshot cycle
+     - 1 s
+     - assumed, one snapshot message per instrument per cycle
+   * - Snapshot messages on each line
+     - 100,000/s
+     - assumed, A and B lines alike
+   * - Snapshot records reaching the engine, both venues, after the A/B
+       drop
+     - 200,000/s
+     - 2 venues x 100,000/s
+
+Snapshots are part of the 8 M messages/s, not added to it. At 8 M
+operations/s the engine has 11.25 state_clk cycles for each, and 200,000
+of them (2.5%) are snapshots. A snapshot costs at most an update's
+beats: the issue reads of its home slot and the next (four beats), a
+probe stream when its key lies far from home, beat 1 of a slot that the
+stream finds, and a write-back of two beats only when it is taken. A
+discarded snapshot writes nothing. The beat budget for 8 M operations/s,
+with the idle cycles of the bus turnaround, is given in Sizes, SRAM
+bandwidth, and I/O timing, SRAM, and it covers snapshots as updates. A
+snapshot's decision must take no more sequencer cycles than an update's.
+In release 1.0, ``rates_full`` decided at 8.34 cycles an operation (release
+run of 4c51386), and the release session ``rates_snapshot`` repeats the
+check with the assumed snapshot traffic and recovery enabled.
+
+Taken snapshots are bounded by the losses, not by the snapshot rate,
+because each one clears a flag that a notice for lost content set. Their
+writes, flushes and records are therefore a small share of the load, and
+a flush frees at most LIST_CAP - 1 records. A flagged instrument waits
+about one snapshot cycle (1 s, assumed) for a snapshot that is new enough, and its updates
+keep leaving in sequence meanwhile.
+
+The engine keeps no per-venue count of flagged slots. Such a count could
+let a snapshot skip its reads while no instrument of its venue recovers,
+but only if it were judged at the snapshot's decision, in merge order,
+because an update or expiry just ahead of the snapshot can set the flag
+that it needs. The reads it would save are 200,000 x 4 = 0.8 M beats/s,
+about 1.3% of the 63 M beats/s of the bus, and the count would have to
+stay exact through state losses, resets and register writes. Every
+snapshot is therefore an ordinary operation.
 
 Sizes
 -----
@@ -1403,7 +1589,9 @@ the pool (POOL_IN_USE reads 0),
 
 ``MESSAGES_IN = MESSAGES_OUT + DUPLICATES + REFUSALS + GAP_DISCARDS``
 
-Deferred records count in MESSAGES_OUT on their own line. Heartbeats are
+Deferred records count in MESSAGES_OUT on their own line. Snapshot records
+count like updates: in MESSAGES_IN when taken, then in MESSAGES_OUT when
+sent or in GAP_DISCARDS when discarded. Heartbeats are
 counted in HEARTBEATS and not in MESSAGES_IN. LATE counts records marked
 late, each of which is also counted once in DUPLICATES or GAP_DISCARDS.
 The frame counters of the receive domains (FRAMES, FCS_ERRORS, FILTERED,
@@ -2216,26 +2404,35 @@ checked with rumur at the smallest size at which requests collide, and
      - What it covers
      - Checks
    * - ``model/murphi/protocol.m``
-     - one instrument on the A and B lines of a venue, five updates,
-       LIST_CAP 3, a pool of 2 and a timer queue of 2: in order, duplicates,
-       gaps, late records, timer expiry, list cap, pool full, a full timer
-       queue
+     - one instrument on the A and B lines of a venue, absent or in the
+       table at the start, four updates and one snapshot message with any
+       ``S`` and a stamp up to one update later, LIST_CAP 3, a pool of 2, a timer queue of 2 and recovery
+       enabled: in order, duplicates, gaps, late records, timer expiry,
+       list cap, pool full, a full timer queue, and every row of the
+       snapshot table
      - no update twice, consecutive sequences except after a notice,
        deferred records right after their fill, the per-line accounting
-       identity, no record left pending once the lines stop
+       identity, no record left pending once the lines stop, the recovery
+       flag set exactly while content is lost, a snapshot that is new
+       enough never discarded while content is lost, the snapshot right
+       after its notice and continuing the sequence, a flush freeing only
+       what the notice covers
    * - ``model/murphi/pipeline.m``
      - the engine pipeline cycle by cycle with a ring of 4, 3 recent
        decisions, a 2-cycle SRAM latency, five keys over five slots (three
-       sharing a home slot) with a probe limit of 4, four messages and
-       gap-timer expiries: the issue, scan and stream, reads dropped past
-       the end of a scan, scans sent back to the stream, followers, writes
-       first on the bus, the pool, and only the stalls and bypasses listed
-       under Pipeline
+       sharing a home slot) with a probe limit of 4, four messages (one of
+       them may be a snapshot of key 1 or 4) and gap-timer expiries: the
+       issue, scan and stream, reads dropped past the end of a scan, scans
+       sent back to the stream, followers, writes first on the bus, the
+       pool, the recovery flag in beat 0, the snapshot's flush, and only
+       the stalls and bypasses listed under Pipeline
      - slot ownership, every decision seeing the newest content of each
        slot it looks at (against a ghost copy of the table), operations on
        a slot taking effect in acceptance order, a refusal only when every
        probe slot holds another key, no deadlock, the ring draining once
-       the inputs stop
+       the inputs stop, every snapshot judging the newest recovery flag
+       and a snapshot discarded as not found only when its key is in no
+       slot
 
 Both models pass, the protocol model with erratum E10 applied, and
 ``make model`` writes their state counts and run times to
@@ -2246,11 +2443,15 @@ than the ring is enough there and one entry smaller than that is not. The design
 because the lookup by key finds the decision ahead on the same key, so
 followers save SRAM reads but are not needed for correctness at this size.
 Both models were also run with planted faults, and each fault was caught.
-The run record ``runs/murphi.md`` gives the figures, the decisions the
-models take where the rules are open, and what each model leaves out
-(shard moves, ECC, the hash stages, the 13-bit timer tag and the design's
-full sizes among them), which the engine testbench must cover. Three
-counterexamples are kept as engine testbench cases in ``tests/cases/``:
+With snapshot recovery added, both models pass and found no fault in the
+rules. The protocol model showed that a pending run, or a reason-5 notice,
+behind a snapshot needs a venue whose snapshots lag their stamp (see
+Snapshot operation). The run record ``runs/murphi.md`` gives the figures,
+the decisions the models take where the rules are open, and what each
+model leaves out (shard moves, ECC, the hash stages, the 13-bit timer tag,
+the SNAPSHOT_RECOVERY register, the pool sweep and the design's full sizes
+among them), which the engine testbench must cover. Six counterexamples
+are kept as engine testbench cases in ``tests/cases/``:
 
 .. list-table::
    :header-rows: 1
@@ -2271,6 +2472,19 @@ counterexamples are kept as engine testbench cases in ``tests/cases/``:
      - earlier pipeline model (in-flight table), stall on an undecided
        entry removed
      - back-to-back inserts on colliding keys each find their own slot
+   * - ``murphi-snapshot-behind-gap.txt``
+     - pipeline model, snapshot decided without the table of recent
+       decisions, and table entries without the recovery flag
+     - a snapshot right behind the update or expiry that sets its flag is
+       taken (design review S1)
+   * - ``murphi-snapshot-after-late-notice.txt``
+     - protocol model, late notice without the recovery flag
+     - a late notice sets the flag, so the next snapshot is taken (design
+       review S4)
+   * - ``murphi-snapshot-flush.txt``
+     - protocol model, flush past ``S``, ``E`` not moved, no pending run
+     - a flush frees only what the snapshot covers, and the run behind it
+       follows
 
 Known issues
 ------------
@@ -2291,6 +2505,8 @@ Known issues
        leaves its list in the pool until a state-domain reset, and its
        records are in no counter.
      - The pool holds one waiting sweep request. See Pool sweep.
+   * - The snapshot rate and cycle time are assumed.
+     - No venue feed is named. See Snapshot recovery.
    * - A key whose slot is taken by another key's recovery restarts with
        FIRST but without a gap notice.
      - Its own state was lost in the same beat. See Uncorrectable beats.
