@@ -5,7 +5,7 @@ module gmd_engine
   import gmd_pool_pkg::*;
 #(
   parameter int SWEEP_BEATS = 1 << SRAM_ADDR_BITS,
-  parameter int RELEASE_DELAY = 126,
+  parameter int RELEASE_DELAY = 100,
   parameter int SRAM_READ_LATENCY = 6
 ) (
   input  logic                        clk,
