@@ -987,11 +987,11 @@ module tb_engine;
     // Keys on one home slot up to the probe limit, wrapping past slot 0. Each
     // probes one slot further than the one before, so the engine falls behind.
     pace = PACE_BEHIND;
-    for (int i = 0; i < 33; i++)
+    for (int i = 0; i <= PROBE_LIMIT; i++)
       send(colliding[i], 32'd10);
     drain("probe limit fill");
     for (int round = 0; round < 2; round++)
-      for (int i = 32; i >= 0; i--)
+      for (int i = PROBE_LIMIT; i >= 0; i--)
         send(colliding[i], next_seq(colliding[i]));
     drain("probe limit");
 
@@ -1118,7 +1118,7 @@ module tb_engine;
   // Fixed latency at displacements up to the probe limit
   task automatic latency_test();
     int d;
-    int picks [5] = '{0, 1, 8, 22, 31};
+    int picks [5] = '{0, 1, 8, PROBE_LIMIT - 10, PROBE_LIMIT - 1};
 
     // Fill one cluster, each key one slot further than the one before
     pace = PACE_BEHIND;
@@ -1132,7 +1132,7 @@ module tb_engine;
       send(colliding[36 + d], next_seq(colliding[36 + d]));
       idle(release_delay + 40);
     end
-    drain("latency: spaced, displacements 0 to 31");
+    drain($sformatf("latency: spaced, displacements 0 to %0d", PROBE_LIMIT - 1));
     if (exact < PROBE_LIMIT)
       latency_fail($sformatf("only %0d of %0d spaced updates left after exactly the release delay",
                              exact, PROBE_LIMIT));
@@ -1142,44 +1142,45 @@ module tb_engine;
       send(colliding[36 + i % 2], next_seq(colliding[36 + i % 2]));
     drain("latency: back to back, displacements 0 and 1");
 
-    // Back to back at displacements 0, 1, 8, 22 and 31. The probes of the
-    // keys ahead add up beyond the release delay, so the engine falls behind.
+    // Back to back at displacements 0, 1, 8 and two near the last probe. The
+    // probes of the keys ahead add up beyond the release delay, so the engine
+    // falls behind.
     pace = PACE_BEHIND;
     for (int round = 0; round < 8; round++)
       foreach (picks[i])
         send(colliding[36 + picks[i]], next_seq(colliding[36 + picks[i]]));
-    drain("latency: back to back, displacements 0 to 31 mixed");
+    drain("latency: back to back, displacements mixed");
     for (int i = 0; i < 16; i++)
-      send(colliding[36 + 31], next_seq(colliding[36 + 31]));
-    drain("latency: back to back, displacement 31");
+      send(colliding[36 + PROBE_LIMIT - 1], next_seq(colliding[36 + PROBE_LIMIT - 1]));
+    drain("latency: back to back, last probe");
 
-    // Two keys at displacement 31 back to back, the second from the next home
+    // Two keys at the last probe back to back, the second from the next home
     send(colliding[76], 32'd1, 1'b0, 0);
-    drain("latency: insert at displacement 31 from the next home");
+    drain("latency: insert at the last probe from the next home");
     for (int i = 0; i < 8; i++)
-      send(i % 2 == 0 ? colliding[36 + 31] : colliding[76],
-           next_seq(i % 2 == 0 ? colliding[36 + 31] : colliding[76]));
-    drain("latency: two keys at displacement 31 back to back");
+      send(i % 2 == 0 ? colliding[36 + PROBE_LIMIT - 1] : colliding[76],
+           next_seq(i % 2 == 0 ? colliding[36 + PROBE_LIMIT - 1] : colliding[76]));
+    drain("latency: two keys at the last probe back to back");
 
-    // Bursts of seven keys found at home, each ending in a key at displacement 31
+    // Bursts of seven keys found at home, each ending in a key at the last probe
     for (int round = 0; round < 4; round++) begin
       for (int i = 0; i < 7; i++)
         send(keys[56 + i], next_seq(keys[56 + i]));
-      send(colliding[36 + 31], next_seq(colliding[36 + 31]));
+      send(colliding[36 + PROBE_LIMIT - 1], next_seq(colliding[36 + PROBE_LIMIT - 1]));
     end
-    drain("latency: bursts of eight ending at displacement 31");
+    drain("latency: bursts of eight ending at the last probe");
   endtask
 
   // A refused key and a follower of it, back to back, after a full cluster
   task automatic refusal_test();
     pace = PACE_BEHIND;
-    for (int i = 0; i < 33; i++)
+    for (int i = 0; i <= PROBE_LIMIT; i++)
       send(colliding[i], 32'd10);
     drain("refusal: cluster fill");
-    send(colliding[32], 32'd20);
+    send(colliding[PROBE_LIMIT], 32'd20);
     drain("refusal: refused key alone");
-    send(colliding[32], 32'd21);
-    send(colliding[32], 32'd22);
+    send(colliding[PROBE_LIMIT], 32'd21);
+    send(colliding[PROBE_LIMIT], 32'd22);
     drain("refusal: refused key and its follower");
     pace = PACE_STRICT;
     for (int i = 0; i < 4; i++) begin
