@@ -20,7 +20,7 @@ package gmd_pkg;
   localparam int SLOT_BITS = 19;
   localparam int SRAM_ADDR_BITS = 20;
   localparam int SRAM_DATA_BITS = 72;
-  localparam int PROBE_LIMIT = 18;
+  localparam int PROBE_LIMIT = 32;
   localparam int SHARD_TABLE_BITS = 16;
   localparam int FRAME_RECORDS_MAX = 40;
 

@@ -402,8 +402,7 @@ module gmd_engine
   logic                       stream_seq;
   index_t                     stream_owner;
   logic [GENERATION_BITS-1:0] stream_generation;
-  logic [4:0]                 stream_probe;
-  logic                       stream_past;
+  logic [5:0]                 stream_probe;
   logic [SLOT_BITS-1:0]       stream_slot;
   logic                       stream_wants;
   logic                       stream_grant;
@@ -448,7 +447,7 @@ module gmd_engine
     end
   end
 
-  assign stream_wants = stream_active && (stream_seq ? owner_seq : !owner_ended && !stream_past);
+  assign stream_wants = stream_active && (stream_seq ? owner_seq : !owner_ended && !stream_probe[5]);
   assign stream_read = stream_grant && !stream_seq;
 
   always_ff @(posedge clk) begin
@@ -460,8 +459,7 @@ module gmd_engine
         stream_owner <= stream_pick;
         stream_generation <= op_generation[stream_pick];
         stream_seq <= seq_wanted[stream_pick];
-        stream_probe <= op_next_probe[stream_pick];
-        stream_past <= 1'b0;
+        stream_probe <= {1'b0, op_next_probe[stream_pick]};
         stream_slot <= op_home[stream_pick] + SLOT_BITS'(op_next_probe[stream_pick]);
       end
     end else if (stream_seq) begin
@@ -471,7 +469,6 @@ module gmd_engine
       stream_seq <= op_generation[stream_owner] == stream_generation && seq_wanted[stream_owner];
       stream_active <= op_generation[stream_owner] == stream_generation && seq_wanted[stream_owner];
     end else if (stream_grant) begin
-      stream_past <= stream_probe == LAST_PROBE;
       stream_probe <= stream_probe + 1'b1;
       stream_slot <= stream_slot + 1'b1;
     end
