@@ -82,10 +82,12 @@
       if (!instruments.exists(far_home_key(i)) || instruments[far_home_key(i)].displacement != FAR_FIRST + i)
         fail($sformatf("far: the key of home %0d is not at displacement %0d", i, FAR_FIRST + i));
 
-    // Check the fixed delay strictly from here on
+    // Check the fixed delay strictly from here on. Each one-pass group
+    // follows other keys, because a key among the four newest decisions is
+    // marked a follower and reads nothing.
     pace = PACE_STRICT;
     far_group({"far: one pass of two keys at displacements ", far_span(2)}, PROBE_LIMIT - 2, 2, 1);
-    far_group({"far: one pass of three keys at displacements ", far_span(3)}, PROBE_LIMIT - 3, 3, 1);
+    far_homes({"far: one pass of three homes at displacements ", far_span(3)}, 5, 3, 1);
     far_group({"far: two keys at displacements ", far_span(2)}, PROBE_LIMIT - 2, 2, 4);
     far_group({"far: three keys at displacements ", far_span(3)}, PROBE_LIMIT - 3, 3, 4);
     far_group({"far: eight keys at displacements ", far_span(8)}, FAR_FIRST, 8, 4);
