@@ -57,6 +57,13 @@
     return $sformatf("%0d to %0d", PROBE_LIMIT - count, FAR_LAST);
   endfunction
 
+  // Decide four keys found at home
+  task automatic far_separate();
+    for (int i = 0; i < 4; i++)
+      send(keys[60 + i], next_seq(keys[60 + i]));
+    drain("far: four keys found at home");
+  endtask
+
   task automatic far_test();
     // Fill the latency cluster up to the end of the window
     pace = PACE_BEHIND;
@@ -82,12 +89,14 @@
       if (!instruments.exists(far_home_key(i)) || instruments[far_home_key(i)].displacement != FAR_FIRST + i)
         fail($sformatf("far: the key of home %0d is not at displacement %0d", i, FAR_FIRST + i));
 
-    // Check the fixed delay strictly from here on. Each one-pass group
-    // follows other keys, because a key among the four newest decisions is
-    // marked a follower and reads nothing.
+    // Check the fixed delay strictly from here on. Four keys found at home
+    // follow each one-pass group, because a key among the four newest
+    // decisions is marked a follower and reads nothing.
     pace = PACE_STRICT;
     far_group({"far: one pass of two keys at displacements ", far_span(2)}, PROBE_LIMIT - 2, 2, 1);
-    far_homes({"far: one pass of three homes at displacements ", far_span(3)}, 5, 3, 1);
+    far_separate();
+    far_group({"far: one pass of three keys at displacements ", far_span(3)}, PROBE_LIMIT - 3, 3, 1);
+    far_separate();
     far_group({"far: two keys at displacements ", far_span(2)}, PROBE_LIMIT - 2, 2, 4);
     far_group({"far: three keys at displacements ", far_span(3)}, PROBE_LIMIT - 3, 3, 4);
     far_group({"far: eight keys at displacements ", far_span(8)}, FAR_FIRST, 8, 4);
