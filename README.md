@@ -88,7 +88,7 @@ which is the next release.
 | About 46,300 LUTs and 154 EBRs (estimates) | 52,891 TRELLIS_COMB (LUT4 and carry cells), 38,742 flip-flops and 151 EBRs of 208; the design was neither padded nor cut to meet the estimates | run 14, seed 2 |
 | Engine alone at 120 MHz | met on seeds 1, 2 and 4 (120.35, 122.96, 120.26 MHz), missed on seed 3 (115.26 MHz) | `tb/unit/engine/ooc.sh` on commit 6fa6e5c, the engine of 4c51386 (`runs/engine-ooc.md`, run L1) |
 | Line coverage at least 90% | 98.7% of RTL lines (3,049 of 3,090) over the CI sessions, unit testbenches and host testbench | `coverage` item of the release run, 4c51386 |
-| Table fill | 200,000 keys through the RTL engine, random and consecutive IDs: none refused, largest displacement 19 and 16, every slot as the Python fill predicts; not rerun on the engine of 1.0 | `tb/unit/engine/fill.sh` on an export of eb54cdf, `runs/engine-fill.md` |
+| Table fill | 200,000 keys through the RTL engine, random and consecutive IDs: none refused, largest displacement 19 and 16, every slot as the Python fill predicts; on the engine of 1.0 the consecutive fill fails its latency check on one insert (Known issues) | the fill commands of `tb/unit/engine/fill.sh` on the engine of 5562ffe, `runs/engine-fill.md` |
 | Murphi models | both pass | `model` item of the release run, 4c51386; the 42 planted bugs were last run on the streamed-probe engine (`runs/murphi.md`) |
 | Four-state run, crossings | the Icarus run shows every control output known 25 us after the last reset; every crossing of the netlist is listed and synchronized (3,507 crossing inputs, 0 failures), and every clock pair of the routed design is within its bound | `fourstate` and `crossings` items of the release run, 4c51386 |
 | Netlist smoke session | passes: the smoke session on the synthesized netlist, built without hierarchical error planting | `netlist-smoke` item of the release run, 4c51386 |
@@ -124,17 +124,30 @@ here, with its reason. A figure names the run and the commit that made it.
    races. `gmd_top` has no related clocks, and a hold violation from
    clock skew inside one clock was never provoked, so hold on the design
    rests on nextpnr's own report.
-4. **Two far keys close together leave late.** The second of two keys
-   near probe 31 accepted back to back leaves about 20 cycles after its
-   fixed delay, about once in 2 x 10^8 operations of uniform traffic
+4. **Two far keys close together leave late, not met.** The second of two
+   keys at probes 30 and 31 accepted back to back leaves 26 cycles after
+   its fixed delay, about once in 2 x 10^8 operations of uniform traffic
    (specification, Fixed release delay; design review P3). The engine
-   testbench check `far/latency` (two, three and eight keys at probes 24
-   to 31 back to back) is a listed miss. A stream reservation at
-   acceptance (commits f230b44 to a7db50e) left far keys at most 6 cycles
-   late, but the engine alone fell to 95.1 to 107.0 MHz and `rates_full`
-   to 8.058 M records/s with its merge-hold and drain checks failing, so
-   it was not adopted (`runs/engine-ooc.md`, `runs/latency.md`). A full
-   reservation would hold bursts to about 7.1 M records/s.
+   testbench check `far/latency` (two, three and eight keys at the last
+   eight probes back to back, once and in four rounds) is a listed miss.
+   Three changes were built and measured, and none was adopted
+   (`runs/engine-ooc.md`, `runs/latency.md`, `runs/engine-fill.md`):
+
+   | Change | Far keys | Engine alone | `rates_full` |
+   |---|---|---|---|
+   | stream reservation at acceptance (f230b44 to a7db50e) | at most 6 cycles late | 95.1 to 107.0 MHz | 8.058 M records/s, merge-hold and drain checks fail |
+   | RELEASE_DELAY 126 (ecb07bd) | one pass of two on time, of three up to 169 cycles after acceptance, four rounds of eight up to 258 | 119.20 to 127.47 MHz, seed 4 misses | passes, 1,976 to 1,996 ns |
+   | probe window of 18 slots (f0844c4) | one pass of two on time, of three up to 123 cycles after acceptance, four rounds of eight up to 181 | 116.58 to 119.27 MHz, every seed misses | passes, 2 of 200,000 keys refused at the preload |
+
+   The reservation comes closest for far keys (at most 6 cycles late) but
+   costs the rate. Of the two changes that keep the rate, the window of 18
+   gives the best figure, far keys at most 81 cycles late, and refuses 0
+   to 4 keys in a fill of 200,000. The cause
+   is that one probe stream on one SRAM bus serves the far keys in turn,
+   and eight keys at probes 24 to 31 need about 200 stream reads. The
+   whole check needs a delay of 258 cycles, about 3.5 us of fixed latency,
+   while 126 cycles already reach 1,996 ns and the specification's budget
+   admits 113.
 5. **Latency, literal reading.** With the engine wait left in, the latency
    and spread are not met: the engine decides one message at a time, so the
    36th message of a full packet enters it 3.1 us after the first
@@ -236,9 +249,13 @@ here, with its reason. A figure names the run and the commit that made it.
     receive-domain reset during an oversize frame; a planted SRAM error
     right after its key's own operation (the engine uses its table of
     recent decisions and never reads it). Each rate session ran once, on
-    one seed of its generator. The 200,000-key fill (`fill.sh`) and the
-    Murphi planted bugs were not rerun on the engine of release 1.0, and the
-    pipeline model does not model the recovery's kept slot.
+    one seed of its generator. The Murphi planted bugs were not rerun on
+    the engine of release 1.0, and the pipeline model does not model the
+    recovery's kept slot. The consecutive 200,000-key fill on the engine
+    of 5562ffe (that of 1.0) fails its latency check: one insert at 3
+    probes left 121 cycles after acceptance, 15 cycles beyond the work of
+    the operations ahead that the testbench allows, and its cause was not
+    traced (`runs/engine-fill.md`).
 21. **Records held in the engine behind the operations ahead.** In
     `rates_full` of the release run (4c51386), 1,964 of 83,066 updates
     reached the shard queue more than 2 cycles after their release time,

@@ -74,6 +74,63 @@ issue.
 | before the rewrite (1beed8a) | 0 | 19 | 91,197 | 108,803 |
 | streamed probes (eb54cdf) | 0 | 19 | 199,999 | 1, within the bound |
 
+## Probe window of 18 slots
+
+The probe-window change of commit f0844c4 (`runs/latency.md`, section
+Release delay and probe window, not adopted) refuses a key that fits
+nowhere in 18 probes. Both fills ran on that commit with the simulation commands of
+`fill.sh`, on the short-sweep testbench that `tb/unit/engine/run.sh`
+builds, which differs from the one of `fill.sh` only in its colliding-key
+file. `fill.py check` compared every slot with a Python fill under the same
+window.
+
+| Fill | Keys | Refused | Largest displacement | Differences from Python | Exactly RELEASE_DELAY | Late |
+|---|---|---|---|---|---|---|
+| random, window 18 | 200,000 | 2 | 17 | 0 | 199,992 | 6, within the bound |
+| consecutive, window 18 | 200,000 | 0 | 16 | 0 | 199,993 | 7, one of them 15 cycles beyond the bound |
+
+```
+fill: 200000 keys sent, 199998 stored, 2 refused, largest displacement 17
+fill: model placed 199998 of 200000 keys, 2 refused, largest displacement 17, 1.309 probes a key
+FAIL latency at cycle 1679966: instrument 577189762 seq 1 with 3 probes left 121 cycles after acceptance, 15 beyond the work of the operations ahead
+```
+
+The same two fills were run on the engine of 5562ffe, which is that of
+release 1.0 with a window of 32, with the same commands on the testbench
+of commit 0f12f10. Every slot matched the Python fill and no key was
+refused, and the consecutive fill failed its latency check on the same
+insert, so the failure is not caused by the window. It was not seen on
+eb54cdf and its cause was not traced.
+
+| Fill | Keys | Refused | Largest displacement | Differences from Python | Exactly RELEASE_DELAY | Late |
+|---|---|---|---|---|---|---|
+| random, window 32 | 200,000 | 0 | 19 | 0 | 199,993 | 7, within the bound |
+| consecutive, window 32 | 200,000 | 0 | 16 | 0 | 199,993 | 7, one of them 15 cycles beyond the bound |
+
+```
+FAIL latency at cycle 1680081: instrument 577189762 seq 1 with 3 probes left 121 cycles after acceptance, 15 beyond the work of the operations ahead
+```
+
+The refusals of each window were counted by placing the eight survey fills
+with `fill_keys` and `place` of `fill.py`, with `PROBE_LIMIT` set to each
+window in turn. That script was run once and not kept. The columns give
+the keys refused by windows of 16 to 32 slots.
+
+| Fill | 16 | 17 | 18 | 19 | 20 | 22 | 32 |
+|---|---|---|---|---|---|---|---|
+| random, seed 1 | 5 | 3 | 2 | 1 | 0 | 0 | 0 |
+| random, seed 2 | 7 | 5 | 4 | 3 | 1 | 0 | 0 |
+| random, seed 3 | 5 | 4 | 2 | 1 | 1 | 1 | 0 |
+| random, seed 4 | 7 | 3 | 2 | 0 | 0 | 0 | 0 |
+| consecutive, seed 1 | 3 | 0 | 0 | 0 | 0 | 0 | 0 |
+| consecutive, seed 2 | 3 | 3 | 2 | 1 | 0 | 0 | 0 |
+| consecutive, seed 3 | 2 | 1 | 1 | 0 | 0 | 0 | 0 |
+| consecutive, seed 4 | 2 | 2 | 1 | 1 | 0 | 0 | 0 |
+
+A window of 18 refuses 1.75 keys in a fill of 200,000 on average, against
+none with 32, and each refused instrument stays refused for as long as the
+table holds its neighbours.
+
 ## Not checked
 
 A fill was not run past 200,000 keys, so the refusal rate itself (about one

@@ -145,6 +145,59 @@ a worse path showed. Seed 4 of S10 to S12 was stopped or not started for
 the same reason. Seed 4 of S13 ran alone after seeds 1 to 3. The full design was not placed and routed with this
 engine.
 
+## Release delay and probe window for far keys, not adopted
+
+Two more changes were tried so that two far keys accepted back to back
+leave on time (design review P3), each on the engine of commit 5562ffe and
+each kept to the release delay or the probe logic. F1 raises RELEASE_DELAY
+from 100 to 126 cycles. F2 cuts the probe window from 32 to 18 slots, so a
+key that finds neither itself nor an empty slot in 18 probes is refused,
+and stops the probe stream after the last slot of the window from a
+registered flag. The runs were made with `tb/unit/engine/ooc.sh` on the
+commit named, seeds 1 to 3 side by side and seed 4 after them.
+
+| Run | Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 | TRELLIS_COMB | Worst path |
+|---|---|---|---|---|---|---|---|
+| F1 | ecb07bd | 125.00 | 125.57 | 127.47 | 119.20 | 16,339 | ring tail pointer through the issue grant into the follower flags (seed 4), 6.91 of 8.39 ns routing |
+| F2 | f0844c4 | 116.73 | 119.27 | 116.58 | 116.97 | 16,289 | decided action into the notice record (seed 1), key hash into the follower compare (seed 2), recent-decision compare into the key select (seed 3), re-probe flag into the pending-notice flag (seed 4), 77 to 81% routing |
+
+F1 changes one constant of the release-time adder, and its logic equals
+that of L1 within one TRELLIS_COMB. Seed 4 misses 120 MHz by 0.06 ns on
+the same kind of path from the ring's tail pointer that failed seed 3 of
+L1, so the miss comes from placement and not from the change.
+
+F2 misses 120 MHz on every seed, by 0.05 to 0.25 ns, with 50 fewer
+TRELLIS_COMB than F1. None of its four worst paths passes through the
+stream or the end-of-scan test that the change touches. As in runs L2 and
+L3, a small change moved the worst paths into logic it does not touch, and
+no run was made to show whether another placement recovers them.
+
+Neither change was adopted, because the far-key check of the engine
+testbench still fails with both (`runs/latency.md`, section Release delay
+and probe window, not adopted), and F2 also misses 120 MHz. The engine RTL
+was set back to that of 5562ffe. The state clock of 90 MHz is met on every seed of
+both runs.
+
+```
+seed   MHz        result
+1      125.00     pass
+2      125.57     pass
+3      127.47     pass
+4      119.20     fail
+        TRELLIS_COMB:   16339/  83640    19%
+4 passed, 1 failed
+```
+
+```
+seed   MHz        result
+1      116.73     fail
+2      119.27     fail
+3      116.58     fail
+4      116.97     fail
+        TRELLIS_COMB:   16289/  83640    19%
+1 passed, 4 failed
+```
+
 ## Result of the in-flight pipeline
 
 Three seeds of four meet 120 MHz on the final RTL, and the fourth reaches

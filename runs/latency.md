@@ -184,6 +184,101 @@ peaks of 532 to 612 records, and failed the same two checks, so the
 reservation value alone does not explain the loss. The slower test of the
 committed sum is the likelier cause, and it was not tried in isolation.
 
+## Release delay and probe window, not adopted
+
+Two more changes were measured against the far-key check of the engine
+testbench (`tb/unit/engine/run.sh`, test `far`). The test fills one
+cluster and eight homes up to the end of the probe window, sends the keys
+at the last probes back to back, and requires every release exactly
+RELEASE_DELAY cycles after acceptance. A one-pass group sends each key
+once. The other groups send each key in four rounds, so the later rounds
+are followers decided behind the far keys. The table gives the latest
+release of each group in cycles after acceptance, with the number that
+left exactly on time. Every column was run with the test of commit daeb4d9
+on the short-sweep build of `run.sh`, the column of release 1.0 on the
+engine of 5562ffe. Four keys found at home separate the one-pass groups,
+because a key among the four newest decisions is marked a follower and
+reads nothing.
+
+| Group, at the last probes of the window | 1.0: delay 100, window 32 | F1: delay 126 (ecb07bd) | F2: window 18 (f0844c4) |
+|---|---|---|---|
+| one pass of two keys | 126 (1 of 2 exact) | 126 (2 of 2) | 100 (2 of 2) |
+| one pass of three keys | 169 (1 of 3) | 169 (2 of 3) | 123 (2 of 3) |
+| two keys, four rounds | 168 (1 of 8) | 168 (2 of 8) | 138 (2 of 8) |
+| three keys, four rounds | 129 (7 of 12) | 129 (11 of 12) | 115 (9 of 12) |
+| eight keys, four rounds | 258 (23 of 32) | 258 (24 of 32) | 181 (24 of 32) |
+| two homes, four rounds | 168 (1 of 8) | 168 (2 of 8) | 138 (2 of 8) |
+| three homes, four rounds | 129 (7 of 12) | 129 (11 of 12) | 115 (9 of 12) |
+| eight homes, four rounds | 258 (23 of 32) | 258 (24 of 32) | 181 (24 of 32) |
+
+Both changes cover one pass of two far keys, which release 1.0 leaves 26
+cycles late. Neither covers one pass of three, nor the four-round groups,
+so `far/latency` stays a listed miss with either.
+`tb/unit/engine/run.sh` on each of the two commits, with the test of
+commit 5b46aa1, ended with 28 passed, the listed miss `far/latency` and
+none failed, and so did commit 0f12f10, which carries the engine of
+5562ffe and the testbench that follows PROBE_LIMIT.
+
+F1 raises RELEASE_DELAY to the largest value that the measured fixed part
+admits. At 100 cycles `rates_full` measured at most 1,707 ns, and each
+cycle adds 11.1 ns, so 126 cycles give 1,707 + 26 x 11.1 = 1,996 ns. The
+budget of the specification (section Latency, 1,855 ns with 1,111 ns for
+the engine) leaves only 145 ns, or 13 cycles, so by that arithmetic the
+delay may not exceed 113 cycles, and 126 rests on the measured figure with
+4 ns to spare. The whole check needs 258 cycles, which would put the fixed
+part at about 3,460 ns, and one pass of three keys alone needs 169 cycles
+(about 2,470 ns). Eight keys at probes 24 to 31 need about 200
+stream reads, because every probe from the third on comes from the one
+stream, and the SRAM bus takes one command a cycle. No delay within 2 us
+covers that, and in a window of 18 slots eight such keys still took 181
+cycles.
+
+The longer delay costs latency and little else. An operation leaves the
+ring when its write is issued, before its release, so the table of recent
+decisions covers the same decisions. Records wait between decision and
+release in the engine's 32-entry output queue, which `rates_full` never
+filled, and the shard-room test already counts them.
+
+F2 refuses a key that finds neither itself nor an empty slot within 18
+probes, and the probe stream stops after the 18th slot. Two keys at the
+end of the window then leave exactly 100 cycles after acceptance, where
+two keys at probes 30 and 31 leave the second at 126, but the third of
+three keys still leaves at 123. The price is
+refusals at the design load. The fill of `runs/engine-fill.md` refused 2
+of 200,000 random keys and none of the consecutive ones, and 8 fills
+through the hash refused 0 to 4 keys each, where a window of 32 refused
+none. A refused instrument loses every update for as long as the slots
+ahead of it stay taken.
+
+`rates_full` ran with `tb/unit/engine/rates.sh --build build/rates
+rates_full` on a worktree of each commit, with the testbench built by the
+script's own command with one make job, and `rates.py` of the same commit.
+Both pass all 10 checks.
+
+| Figure | 1.0 (4c51386) | F1 (ecb07bd) | F2 (f0844c4) |
+|---|---|---|---|
+| Records into the engine | 8.200 M/s | 8.200 M/s | 8.200 M/s |
+| Merger held, of the cycles offered | 86.15% (run R0) | 86.38% | 86.38% |
+| Cycles a decision | 8.34 | 8.34 | 8.34 |
+| Reorder peak, overflow drops | 76 to 111, none | 76 to 111, none | 76 to 111, none |
+| Waits taken out, all 83,066 updates | 1,687 to 1,707 ns | 1,976 to 1,996 ns | 1,687 to 1,707 ns |
+| Spread | 19 ns | 19 ns | 19 ns |
+| Queue writes more than 2 cycles after release | 1,964, at most 2,533 ns | 1,880, at most 2,244 ns | 1,963, at most 2,533 ns |
+| Last update out after the last frame in | not recorded | 35.2 us | 34.9 us |
+| Keys refused at the preload | 0 | 0 | 2 of 200,000 |
+
+```
+rates: rates_full: latency with the waits taken out, max 1996 ns against 2000 ns: PASS
+rates: rates_full: spread with the waits taken out, 19 ns against 100 ns: PASS
+gen: preload: key 000121fc6 refused at the probe limit
+gen: preload: key 100198482 refused at the probe limit
+```
+
+The two keys refused at the preload of F2 carried no update in the
+session, so its counters and records equal those of 1.0. Apart from the
+added delay of F1, the latency figures of both runs equal those of 1.0, so
+the session does not show whether two far keys met in it.
+
 ## Not checked
 
 The cause of each late record in finding 3 was not traced, and the session
@@ -191,3 +286,7 @@ does not count late records the way the engine testbench does. The queue
 write is taken at the engine's output handshake, one or two state_clk cycles
 ahead of the formatter's write, which is the same for every record. Each
 session ran once, on its committed seed.
+
+The runs of the release delay of 126 and the probe window of 18 ran
+`rates_full` once each, on the committed seed of its generator, and the
+far-key test ran only in the short-sweep build of the engine testbench.
