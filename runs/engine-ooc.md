@@ -175,8 +175,8 @@ no run was made to show whether another placement recovers them.
 Neither change was adopted, because the far-key check of the engine
 testbench still fails with both (`runs/latency.md`, section Release delay
 and probe window, not adopted), and F2 also misses 120 MHz. The engine RTL
-was set back to that of 5562ffe. The state clock of 90 MHz is met on every seed of
-both runs.
+was set back to that of 5562ffe. The state clock of 90 MHz is met on
+every seed of both runs.
 
 ```
 seed   MHz        result
