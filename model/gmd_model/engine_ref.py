@@ -9,6 +9,9 @@ COUNTERS = ([f"{name}_{line}" for name in ("MESSAGES_OUT", "DUPLICATES", "REFUSA
                                            "GAP_DISCARDS") for line in range(LINES)]
             + ["TIMER_EXPIRIES", "LIST_CAPS", "POOL_FULL", "SHARD_MOVES", "POOL_IN_USE",
                "STATE_LOSSES"])
+# Judged once an operation file uses snapshot recovery, so that older files still compare
+SNAPSHOT_COUNTERS = ([f"SNAPSHOT_DISCARDS_{line}" for line in range(LINES)]
+                     + ["RECOVERIES", "POOL_SWEPT"])
 
 
 class EngineReference:
@@ -19,12 +22,14 @@ class EngineReference:
         self.model = reference.Model(session.Session(meta=meta))
         self.op_times = {}
         self.errors = []
+        self.snapshots_used = False
 
     @property
     def counters(self):
         values = dict(self.model.counters)
         values["POOL_IN_USE"] = self.model.pool_used
-        return {name: values[name] & MASK32 for name in COUNTERS}
+        names = COUNTERS + (SNAPSHOT_COUNTERS if self.snapshots_used else [])
+        return {name: values[name] & MASK32 for name in names}
 
     def outputs(self, shard):
         return [output.record for output in self.model.prediction.shards[shard]]
@@ -34,6 +39,8 @@ class EngineReference:
         return [self.op_times[output.op] for output in self.model.prediction.shards[shard]]
 
     def record(self, time_ns, record):
+        if record.kind == formats.KIND_SNAPSHOT:
+            self.snapshots_used = True
         self.model.engine_message(time_ns, record, None)
         self.op_times[self.model.ops] = time_ns
 
@@ -57,6 +64,10 @@ class EngineReference:
     def list_cap(self, value):
         self.model.config.registers[formats.REG_LIST_CAP] = value
 
+    def recovery(self, value):
+        self.snapshots_used = True
+        self.model.config.registers[formats.REG_SNAPSHOT_RECOVERY] = value & 3
+
 
 def replay(path):
     """Feed an operation file of the engine testbench: CYCLE KIND ARGUMENTS a line."""
@@ -77,6 +88,8 @@ def replay(path):
                     engine.shard_write(int(parts[2]), int(parts[3]))
                 elif kind == "list_cap":
                     engine.list_cap(int(parts[2]))
+                elif kind == "recovery":
+                    engine.recovery(int(parts[2]))
                 else:
                     raise ValueError(f"unknown operation {kind!r}")
             except (IndexError, ValueError) as error:

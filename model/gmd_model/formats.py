@@ -26,6 +26,7 @@ KIND_UPDATE = 0
 KIND_GAP = 1
 KIND_RESET = 2
 KIND_HEARTBEAT = 3
+KIND_SNAPSHOT = 4
 
 # record flags
 FLAG_FIRST = 0x01
@@ -39,6 +40,7 @@ GAP_LATE = 3
 GAP_SHARD_MOVE = 4
 GAP_TIMER_FULL = 5
 GAP_STATE_LOST = 6
+GAP_SNAPSHOT = 7
 
 VENUE_X = 0
 VENUE_Y = 1
@@ -652,7 +654,8 @@ class Record:
         return replace(self, hold=0)
 
     def describe(self):
-        kind = {0: "update", 1: "gap", 2: "reset", 3: "heartbeat"}.get(self.kind, str(self.kind))
+        kind = {0: "update", 1: "gap", 2: "reset", 3: "heartbeat",
+                4: "snapshot"}.get(self.kind, str(self.kind))
         return (f"{kind} line {self.line} instrument {self.instrument} seq {self.seq} "
                 f"ts {self.timestamp} flags {self.flags:#04x} price {self.price} "
                 f"quantity {self.quantity} packet {self.packet_seq}/{self.msg_index}")

@@ -8,8 +8,8 @@ from dataclasses import dataclass, field, replace
 
 from . import formats
 from .formats import (FLAG_DEFERRED, FLAG_FIRST, FLAG_LATE, KIND_GAP, KIND_HEARTBEAT,
-                      KIND_RESET, KIND_UPDATE, LINES, MASK32, MASK64, SHARDS, Record,
-                      seq_diff)
+                      KIND_RESET, KIND_SNAPSHOT, KIND_UPDATE, LINES, MASK32, MASK64, SHARDS,
+                      Record, seq_diff)
 from . import session as session_io
 
 # pipeline allowances, ns
@@ -35,6 +35,7 @@ GUARD_PPS_NS = 10_000
 GUARD_OVERFLOW_RECORDS = 64
 GUARD_OVERFLOW_NS = 20_000
 GUARD_FLIP_NS = 20_000
+GUARD_RECOVERY_WRITE_NS = 10_000
 # An operation that meets an uncorrectable beat must not find its key among the
 # engine's 8 recent decisions, whose copy it would take instead of the read
 GUARD_RECENT_DECISIONS = 16
@@ -96,6 +97,7 @@ class Instrument:
     gap_first: int = 0
     gap_length: int = 0
     last_change: float = -INF
+    recovering: bool = False
 
 
 @dataclass
@@ -174,6 +176,9 @@ class Config:
 
     def shard_of(self, key):
         return self.shard_table[formats.shard_index(key)]
+
+    def recovery_enabled(self, key):
+        return bool(self.get(formats.REG_SNAPSHOT_RECOVERY) >> (key >> 32 & 1) & 1)
 
 
 class Prediction:
@@ -266,6 +271,9 @@ class Model:
                          if event.kind == "flip" and event.args[0] == "pool"}
         self.slot_reads = {}
         self.key_reads = {}
+        # Times of SNAPSHOT_RECOVERY deliveries and of the decisions that depend on it, by venue
+        self.recovery_writes = []
+        self.recovery_uses = [[], []]
         self.decisions = 0
         self.last_settled = {}
         self.load_table(session)
@@ -320,6 +328,7 @@ class Model:
     def finish(self):
         self.check_expiries()
         self.check_flips()
+        self.check_recovery_writes()
         self.counters["POOL_IN_USE"] = self.pool_used
         for shard in range(SHARDS):
             self.drain(shard, INF)
@@ -381,9 +390,8 @@ class Model:
             kind = formats.message_class(layout, message.msg_type)
             if kind == "snapshot":
                 self.counters[name("SNAPSHOT_MESSAGES")] += 1
-                continue
             records.append(Record(
-                kind=KIND_HEARTBEAT if kind == "heartbeat" else KIND_UPDATE,
+                kind={"heartbeat": KIND_HEARTBEAT, "snapshot": KIND_SNAPSHOT}.get(kind, KIND_UPDATE),
                 line=line, msg_type=message.msg_type,
                 timestamp=(message.timestamp - offset) & MASK64,
                 instrument=message.instrument, seq=message.seq, price=message.price,
@@ -651,6 +659,9 @@ class Model:
         self.decisions += 1
         self.note_operation(key, time_ns)
         outcome, slot = self.scan(key, time_ns)
+        if record.kind == KIND_SNAPSHOT:
+            self.snapshot(time_ns, op, key, outcome, record, head)
+            return
         line = record.line
         late = bool(record.flags & FLAG_LATE)
         sequence = record.seq
@@ -678,6 +689,7 @@ class Model:
                 outputs.append(formats.gap_notice(line, record.timestamp, record.instrument,
                                                   sequence, 1, formats.GAP_LATE))
                 instrument.gap_first, instrument.gap_length = sequence, 1
+                self.mark_lost(instrument, time_ns)
                 count("GAP_DISCARDS")
             else:
                 outputs.append(replace(plain, flags=FLAG_FIRST))
@@ -705,6 +717,7 @@ class Model:
                                               sequence, 1, formats.GAP_LATE))
             instrument.gap_first, instrument.gap_length = sequence, 1
             instrument.expected = (sequence + 1) & MASK32
+            self.mark_lost(instrument, time_ns)
             count("GAP_DISCARDS")
             self.release_run(instrument, outputs)
         elif late:
@@ -722,7 +735,7 @@ class Model:
             self.add_pending(instrument, plain)
             if difference >= self.config.list_cap:
                 self.counters["LIST_CAPS"] += 1
-                self.declare(instrument, formats.GAP_LIST_CAP, outputs)
+                self.declare(instrument, formats.GAP_LIST_CAP, outputs, time_ns)
 
         self.push_timer(instrument, time_ns, was_empty, expected_before, outputs)
         if instrument.expected != expected_before:
@@ -735,10 +748,12 @@ class Model:
         """Restart an instrument from an update whose slot cannot be read.
 
         A lost beat 1 leaves the pending list readable, so its records are freed and
-        counted as discards. The list of a slot lost in beat 0 cannot be found, so its
-        pool words stay in use."""
+        counted as discards. The list of a slot lost in beat 0 cannot be reached through
+        the slot, so the pool sweep frees it by its words' owner tags."""
         self.last_settled[key] = self.decisions
         sequence = record.seq
+        if outcome == "relocated":
+            self.sweep_pool(slot)
         old = self.instruments.get(key)
         shard = self.config.shard_of(key)
         if outcome == "lost":
@@ -750,6 +765,7 @@ class Model:
             shard = old.shard
         instrument = Instrument(key, slot, (sequence + 1) & MASK32, shard, gap_first=sequence)
         instrument.last_change = time_ns
+        self.mark_lost(instrument, time_ns)
         self.instruments[key] = instrument
         self.slots[slot] = key
         outputs = [formats.gap_notice(record.line, record.timestamp, record.instrument, sequence,
@@ -759,6 +775,81 @@ class Model:
         self.counters["STATE_LOSSES"] += 1
         self.write_slot(slot)
         self.finish_op(time_ns, op, instrument, outputs, record, head, sequence)
+
+    def sweep_pool(self, slot):
+        """Free the pending list of a slot whose beat 0 was lost, found by its owner tags."""
+        owner = self.slots.get(slot)
+        if owner is None:
+            return
+        old = self.instruments.pop(owner)
+        for _, pending_seq, pending in old.pending:
+            self.pool_used -= 1
+            self.pool_errors.pop((owner, pending_seq), None)
+            self.counters[f"GAP_DISCARDS_{pending.line}"] += 1
+            self.counters["POOL_SWEPT"] += 1
+        old.pending = []
+
+    def mark_lost(self, instrument, time_ns):
+        """Set the recovery flag for a notice of lost content, when the venue recovers."""
+        venue = instrument.key >> 32 & 1
+        self.recovery_uses[venue].append(time_ns)
+        if self.config.recovery_enabled(instrument.key):
+            instrument.recovering = True
+
+    def snapshot(self, time_ns, op, key, outcome, record, head):
+        """The snapshot operation: the first matching row of the snapshot table."""
+        line = record.line
+        venue = key >> 32 & 1
+        self.recovery_uses[venue].append(time_ns)
+        instrument = self.instruments.get(key) if outcome == "found" else None
+
+        def discard():
+            self.counters[f"GAP_DISCARDS_{line}"] += 1
+            self.counters[f"SNAPSHOT_DISCARDS_{line}"] += 1
+            if instrument is None:
+                self.engine_free = max(self.engine_free, time_ns) + ENGINE_OP_NS
+            else:
+                self.finish_op(time_ns, op, instrument, [], record, head, instrument.expected)
+
+        if outcome in ("found", "lost"):
+            self.last_settled[key] = self.decisions
+        if record.flags & FLAG_LATE or not self.config.recovery_enabled(key) or \
+                instrument is None or not instrument.recovering:
+            discard()
+            return
+        sequence = record.seq
+        expected_before = instrument.expected
+        distance = seq_diff((sequence + 1) & MASK32, expected_before)
+        if distance < 0:
+            discard()
+            return
+
+        # Take the snapshot
+        was_empty = not instrument.pending
+        outputs = []
+        if distance > 0:
+            outputs.append(formats.gap_notice(line, record.timestamp, record.instrument,
+                                              expected_before, distance, formats.GAP_SNAPSHOT))
+            self.resort(instrument)
+            while instrument.pending and seq_diff(instrument.pending[0][1], sequence) <= 0:
+                _, pending_seq, pending = instrument.pending.pop(0)
+                self.pool_used -= 1
+                self.read_record(key, pending_seq)
+                self.pool_errors.pop((key, pending_seq), None)
+                self.counters[f"GAP_DISCARDS_{pending.line}"] += 1
+        outputs.append(replace(record, flags=0))
+        self.counters[f"MESSAGES_OUT_{line}"] += 1
+        self.counters["RECOVERIES"] += 1
+        instrument.recovering = False
+        if distance > 0:
+            instrument.gap_first = expected_before
+            instrument.gap_length = min(distance, 0xFFFF)
+            instrument.expected = (sequence + 1) & MASK32
+            self.release_run(instrument, outputs)
+            self.push_timer(instrument, time_ns, was_empty, expected_before, outputs)
+            instrument.last_change = time_ns
+        self.write_slot(instrument.slot)
+        self.finish_op(time_ns, op, instrument, outputs, record, head, expected_before)
 
     def in_last_gap(self, instrument, sequence):
         offset = seq_diff(sequence, instrument.gap_first)
@@ -788,7 +879,7 @@ class Model:
         if instrument.pending:
             self.read_record(instrument.key, instrument.pending[0][1])
 
-    def declare(self, instrument, reason, outputs):
+    def declare(self, instrument, reason, outputs, time_ns):
         self.resort(instrument)
         first_record = instrument.pending[0][2]
         length = seq_diff(first_record.seq, instrument.expected)
@@ -798,6 +889,7 @@ class Model:
         instrument.gap_first = instrument.expected
         instrument.gap_length = min(length, 0xFFFF)
         instrument.expected = first_record.seq
+        self.mark_lost(instrument, time_ns)
         self.release_run(instrument, outputs)
 
     def push_timer(self, instrument, time_ns, was_empty, expected_before, outputs):
@@ -809,7 +901,7 @@ class Model:
                 return
             # A full timer queue declares the gap at once.
             expected_before, was_empty = instrument.expected, False
-            self.declare(instrument, formats.GAP_TIMER_FULL, outputs)
+            self.declare(instrument, formats.GAP_TIMER_FULL, outputs, time_ns)
 
     def finish_op(self, time_ns, op, instrument, outputs, cause, head, expected_before):
         log = self.op_log.setdefault(instrument.key, [])
@@ -821,7 +913,7 @@ class Model:
         # Prefix a shard-move notice when the table has moved the instrument.
         shard = self.config.shard_of(instrument.key)
         if shard != instrument.shard:
-            source = cause if cause.kind == KIND_UPDATE else outputs[0]
+            source = cause if cause.kind in (KIND_UPDATE, KIND_SNAPSHOT) else outputs[0]
             outputs.insert(0, formats.gap_notice(source.line, source.timestamp, source.instrument,
                                                  expected_before, 0, formats.GAP_SHARD_MOVE))
             instrument.shard = shard
@@ -845,7 +937,7 @@ class Model:
 
     def emit(self, shard, record, time_ns):
         self.prediction.shards[shard].append(Output(record, time_ns, self.ops))
-        if record.kind == KIND_UPDATE:
+        if record.kind in (KIND_UPDATE, KIND_SNAPSHOT):
             self.counters[f"SHARD_RECORDS_{shard}"] += 1
         elif record.kind == KIND_GAP:
             self.counters[f"SHARD_NOTICES_{shard}"] += 1
@@ -907,7 +999,7 @@ class Model:
         self.counters["TIMER_EXPIRIES"] += 1
         self.resort(instrument)
         self.read_record(key, instrument.pending[0][1])
-        self.declare(instrument, formats.GAP_TIMER, outputs)
+        self.declare(instrument, formats.GAP_TIMER, outputs, time_ns)
         self.push_timer(instrument, time_ns, False, expected_before, outputs)
         instrument.last_change = time_ns
         self.write_slot(instrument.slot)
@@ -920,9 +1012,11 @@ class Model:
             for start, op, cause, head, sent in self.op_log.get(key, []):
                 if head is None or abs(start - time_ns) >= GUARD_GAP_NS:
                     continue
-                if expected_after is None or seq_diff(cause.seq, expected_after) <= 0:
+                if expected_after is None or cause.kind == KIND_SNAPSHOT or \
+                        seq_diff(cause.seq, expected_after) <= 0:
+                    kind = cause.describe().split()[0]
                     self.violation("gap deadline", start,
-                                   f"update {cause.seq} of instrument {key & MASK32} "
+                                   f"{kind} {cause.seq} of instrument {key & MASK32} "
                                    f"{(start - time_ns) / 1000:+.1f} us from its gap deadline",
                                    head, delay_ns=time_ns + GUARD_GAP_NS * 1.2 - start)
             if expected_after is None:
@@ -983,7 +1077,7 @@ class Model:
                 self.table_writes.append((self.spi_free + CONFIG_DELIVERY_NS, {index}))
             elif address == formats.REG_SHARD_INDEX:
                 self.spi_shard_index = data & 0xFFFF
-            self.push(self.spi_free + CONFIG_DELIVERY_NS, "config", address, data)
+            self.push(self.spi_free + CONFIG_DELIVERY_NS, "config", address, data, time_ns)
 
     # planted ECC errors
 
@@ -1075,7 +1169,7 @@ class Model:
     @staticmethod
     def slot_state(instrument):
         return (instrument.expected, instrument.gap_first, instrument.gap_length,
-                instrument.shard, len(instrument.pending))
+                instrument.shard, len(instrument.pending), instrument.recovering)
 
     def write_slot(self, slot):
         """A decision that changes the slot writes both beats, with fresh check bits."""
@@ -1104,11 +1198,28 @@ class Model:
                     self.violation("flip", read, f"{name} is read "
                                    f"{(read - time_ns) / 1000:+.1f} us from a flip of its words")
 
+    def check_recovery_writes(self):
+        """A SNAPSHOT_RECOVERY change too close to a decision of its venue that reads it."""
+        for time_ns, changed, requested in self.recovery_writes:
+            for venue in range(2):
+                if not changed >> venue & 1:
+                    continue
+                uses = sorted(self.recovery_uses[venue])
+                index = bisect.bisect_left(uses, time_ns - GUARD_RECOVERY_WRITE_NS)
+                if index < len(uses) and uses[index] < time_ns + GUARD_RECOVERY_WRITE_NS:
+                    self.violation("recovery write", time_ns if requested is None else requested,
+                                   f"SNAPSHOT_RECOVERY for venue {'XY'[venue]} delivered "
+                                   f"{(time_ns - uses[index]) / 1000:+.1f} us from a decision "
+                                   "that reads it")
+
     def on_clock_lost(self, time_ns, line):
         if self.link_down[line]:
             self.reset(f"rx{line}", time_ns, 0)
 
-    def on_config(self, time_ns, address, data):
+    def on_config(self, time_ns, address, data, requested=None):
+        if address == formats.REG_SNAPSHOT_RECOVERY:
+            changed = (self.config.get(address) ^ data) & 3
+            self.recovery_writes.append((time_ns, changed, requested))
         if address == formats.REG_DOMAIN_RESET:
             for domain, bit in formats.DOMAIN_RESET_BITS.items():
                 if data >> bit & 1:
@@ -1315,10 +1426,11 @@ def predict(directory, log=print):
     for shard in range(SHARDS):
         records = prediction.records(shard)
         updates = sum(record.kind == KIND_UPDATE for record in records)
+        snapshots = sum(record.kind == KIND_SNAPSHOT for record in records)
         notices = sum(record.kind == KIND_GAP for record in records)
         resets = sum(record.kind == KIND_RESET for record in records)
-        log(f"predict: shard {shard}: {updates} updates, {notices} gap notices, "
-            f"{resets} reset notices")
+        log(f"predict: shard {shard}: {updates} updates, {snapshots} snapshots, "
+            f"{notices} gap notices, {resets} reset notices")
     for note in prediction.notes:
         log(f"predict: note: {note}")
     for violation in prediction.violations:
