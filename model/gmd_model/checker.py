@@ -3,8 +3,8 @@
 import os
 
 from . import formats, session as session_io
-from .formats import (FLAG_DEFERRED, FLAG_FIRST, KIND_GAP, KIND_RESET, KIND_UPDATE, LINES,
-                      SHARDS)
+from .formats import (FLAG_DEFERRED, FLAG_FIRST, GAP_SNAPSHOT, KIND_GAP, KIND_RESET,
+                      KIND_SNAPSHOT, KIND_UPDATE, LINES, MASK32, SHARDS)
 from . import reference
 
 SHOW = 5
@@ -47,25 +47,30 @@ def captured_records(directory, findings):
 
 
 def check_sequences(shards, findings):
-    """Consecutive sequences per instrument, a break only after a gap notice, no update twice."""
+    """Consecutive sequences per instrument, a break only after a gap notice, no update twice.
+
+    A snapshot stands outside the sequence: it leaves with S + 1 equal to the next
+    expected sequence, or straight after its own notice (F, L) with S = F + L - 1."""
     streams = {}
     for shard, items in enumerate(shards):
         for position, (time_ns, record) in enumerate(items):
             if record.kind == KIND_RESET:
                 continue
-            if record.kind not in (KIND_UPDATE, KIND_GAP):
+            if record.kind not in (KIND_UPDATE, KIND_GAP, KIND_SNAPSHOT):
                 findings.fail("record kind", f"shard {shard} record {position}: kind {record.kind}")
                 continue
             key = (record.venue(), record.instrument)
             streams.setdefault(key, {}).setdefault(shard, []).append((time_ns, position, record))
 
     seen = set()
+    messages = {}
     checked = 0
     for key, by_shard in streams.items():
         # Merge the shards of one instrument in sequence order, since a shard move lets
         # frames of two shards overlap in time. Each shard keeps its own order.
         positions = {shard: 0 for shard in by_shard}
         expected = None
+        awaiting = None
         while True:
             heads = [(by_shard[shard][index], shard) for shard, index in positions.items()
                      if index < len(by_shard[shard])]
@@ -87,31 +92,61 @@ def check_sequences(shards, findings):
 
             def fits(item):
                 record = item[0][2]
+                if restarts(record, item[1]):
+                    return True
+                if awaiting is not None:
+                    return record.kind == KIND_SNAPSHOT and record.seq == awaiting
+                if record.kind == KIND_SNAPSHOT:
+                    return expected is not None and (record.seq + 1) & MASK32 == expected
                 return expected is None or record.seq == expected or \
-                    (record.kind == KIND_UPDATE and record.flags & FLAG_FIRST) or \
-                    restarts(record, item[1])
+                    (record.kind == KIND_UPDATE and record.flags & FLAG_FIRST)
 
             matching = [item for item in heads if fits(item)]
             (time_ns, position, record), shard = min(matching or heads, key=lambda item: item[0][0])
             positions[shard] += 1
             where = f"shard {shard} record {position}"
-            if not matching:
+            name = f"instrument {record.instrument} venue {'XY'[record.venue()]}"
+            if not matching and awaiting is not None:
+                findings.fail("snapshot after notice",
+                              f"{where}: {name}: {record.describe().split()[0]} {record.seq} "
+                              f"where the snapshot notice promised snapshot {awaiting}")
+            elif not matching and record.kind == KIND_SNAPSHOT:
+                findings.fail("snapshot sequence",
+                              f"{where}: {name}: snapshot {record.seq} where the next update "
+                              f"is {expected}")
+            elif not matching:
                 findings.fail("consecutive sequences",
-                              f"{where}: instrument {record.instrument} venue {'XY'[record.venue()]} "
-                              f"sequence {record.seq} after {(expected - 1) & formats.MASK32} "
+                              f"{where}: {name} sequence {record.seq} after "
+                              f"{(expected - 1) & MASK32 if expected is not None else None} "
                               f"with no gap notice")
+
+            # Each venue message leaves at most once, whatever its kind.
+            if record.kind != KIND_GAP:
+                message = (record.venue(), record.packet_seq, record.msg_index, record.timestamp)
+                if message in messages:
+                    findings.fail("no message twice", f"{where}: {record.describe()} repeats "
+                                  f"{messages[message]}")
+                messages[message] = record.describe()
+                if record.flags & formats.FLAG_LATE:
+                    findings.fail("late flag", f"{where}: LATE flag on an output record")
+
             if record.kind == KIND_GAP:
-                expected = (record.seq + (record.price & formats.MASK32)) & formats.MASK32
+                expected = (record.seq + (record.price & MASK32)) & MASK32
+                awaiting = (expected - 1) & MASK32 if record.quantity == GAP_SNAPSHOT else None
                 continue
+            if record.kind == KIND_SNAPSHOT:
+                awaiting = None
+                if record.flags:
+                    findings.fail("snapshot flags", f"{where}: {record.describe()}")
+                continue
+            awaiting = None
             checked += 1
             identity = (record.venue(), record.instrument, record.seq, record.timestamp,
                         record.packet_seq, record.msg_index)
             if identity in seen:
                 findings.fail("no update twice", f"{where}: {record.describe()} left twice")
             seen.add(identity)
-            if record.flags & formats.FLAG_LATE:
-                findings.fail("late flag", f"{where}: LATE flag on an output record")
-            expected = (record.seq + 1) & formats.MASK32
+            expected = (record.seq + 1) & MASK32
     return checked
 
 
@@ -128,7 +163,7 @@ def check_order(shards, findings):
             if record.kind == KIND_UPDATE and record.flags & FLAG_DEFERRED:
                 ok = previous is not None and previous.venue() == record.venue() and \
                     previous.instrument == record.instrument and (
-                        (previous.kind == KIND_UPDATE and
+                        (previous.kind in (KIND_UPDATE, KIND_SNAPSHOT) and
                          (previous.seq + 1) & formats.MASK32 == record.seq) or
                         (previous.kind == KIND_GAP and
                          (previous.seq + (previous.price & formats.MASK32)) & formats.MASK32 ==
@@ -136,7 +171,7 @@ def check_order(shards, findings):
                 if not ok:
                     findings.fail("deferred after fill",
                                   f"{where}: deferred {record.describe()} does not follow its fill")
-            elif record.kind == KIND_UPDATE:
+            elif record.kind in (KIND_UPDATE, KIND_SNAPSHOT):
                 if last_timestamp is not None and record.timestamp < last_timestamp:
                     findings.fail("timestamp order",
                                   f"{where}: timestamp {record.timestamp} after {last_timestamp}")
@@ -200,7 +235,7 @@ def check_hold(shards, loaded, findings):
     updates = []
     for items in shards:
         for _, record in items:
-            if record.kind == KIND_UPDATE:
+            if record.kind in (KIND_UPDATE, KIND_SNAPSHOT):
                 arrival = arrivals.get((record.line, record.packet_seq))
                 if arrival is not None:
                     updates.append((record.key(), arrival, record))
