@@ -28,6 +28,7 @@ DEFAULTS = {
     "instruments": [40, 40],
     "hot_share": 0.0,
     "snapshot_share": 0.0,
+    "snapshot_rate": [0, 0],
     "heartbeat_us": 0,
     "path_delay_us": [4, 9, 6, 14],
     "jitter_ns": 300,
@@ -81,7 +82,10 @@ REGISTER_NAMES = {
     "REORDER_TIMEOUT_US": formats.REG_REORDER_TIMEOUT_US,
     "GAP_TIMEOUT_US": formats.REG_GAP_TIMEOUT_US,
     "LIST_CAP": formats.REG_LIST_CAP,
+    "SNAPSHOT_RECOVERY": formats.REG_SNAPSHOT_RECOVERY,
 }
+# Written only when a session sets it, so that sessions without it keep their configuration
+OPTIONAL_REGISTERS = ("SNAPSHOT_RECOVERY",)
 
 GROUPS = [("239.1.1.1", 30001), ("239.1.2.1", 30002), ("239.2.1.1", 31001), ("239.2.2.1", 31002)]
 SPARE_GROUPS = [("239.1.1.9", 30009), ("239.1.2.9", 30010), ("239.2.1.9", 31009),
@@ -245,6 +249,7 @@ class Generator:
         self.pauses = [{} for _ in range(2)]
         self.arrival_shift = {}
         self.event_shift = {}
+        self.write_shift = {}
         self.moves = []
         self.preload_words = None
         self.preload_table = None
@@ -361,12 +366,21 @@ class Generator:
 
         events += self.burst_events(venue)
         events += self.gap_fan_events(venue)
+        events += self.snapshot_cycle(venue, start, end, idle)
 
-        for item in p["inject"]:
-            if item["venue"] == venue:
-                events.append({"time": item["at_us"] * US, "instrument": self.pick(venue, item),
-                               "type": item.get("type", "modify"), "price": 1, "quantity": 1,
-                               "seq": item["seq"]})
+        for number, item in enumerate(p["inject"]):
+            if item["venue"] != venue:
+                continue
+            # A series of count messages every_us apart, the sequence rising by one each
+            for step in range(item.get("count", 1)):
+                sequence = item["seq"] if item["seq"] == "current" else \
+                    (item["seq"] + step) & MASK32
+                events.append({"time": (item["at_us"] + step * item.get("every_us", 0)) * US,
+                               "instrument": self.pick(venue, item),
+                               "type": item.get("type", "modify"), "price": item.get("price", 1),
+                               "quantity": item.get("quantity", 1), "seq": sequence,
+                               "seq_offset": item.get("seq_offset", 0),
+                               "join": item.get("same_packet", False), "inject": number})
         events.sort(key=lambda item: item["time"])
 
         # Number the updates of each instrument, then apply jumps and drops.
@@ -382,17 +396,25 @@ class Generator:
                     for sequence in drop["seqs"]:
                         drops.add((instrument, sequence))
         kept = []
+        state = {}
         for item in events:
+            instrument = item["instrument"]
+            # A preloaded instrument carries on from the sequence the table expects.
+            first = self.first_seq.get(formats.key_of(venue, instrument), 1)
+            if item.get("seq") == "current":
+                # A snapshot of the venue's state after its latest update, S = that update
+                item["seq"] = (counters.get(instrument, 0) + first - 1 +
+                               item.pop("seq_offset", 0)) & MASK32
+                item["price"], item["quantity"] = state.get(instrument, (0, 0))
             if item["type"] in ("heartbeat", "snapshot") or "seq" in item:
                 item.setdefault("seq", 0)
+                item.pop("seq_offset", None)
                 kept.append(item)
                 continue
-            instrument = item["instrument"]
             previous = counters.get(instrument, 0)
             sequence = previous + 1 + jumps.get((instrument, previous), 0)
             counters[instrument] = sequence
-            # A preloaded instrument carries on from the sequence the table expects.
-            first = self.first_seq.get(formats.key_of(venue, instrument), 1)
+            state[instrument] = (item["price"], item["quantity"])
             item["seq"] = (sequence + first - 1) & MASK32
             if (instrument, sequence) in drops:
                 continue
@@ -412,7 +434,7 @@ class Generator:
         packets = []
         for channel in range(channels):
             mine = [item for item in kept if channels == 1 or item["type"] == "heartbeat"
-                    or index[item["instrument"]] % 2 == channel]
+                    or index.get(item["instrument"], 0) % 2 == channel]
             if p["heartbeat_idle_us"]:
                 mine = self.idle_heartbeats(mine, start, closing)
             first_seq = 1 + channel * CHANNEL_SEQ_BASE
@@ -420,7 +442,33 @@ class Generator:
                 packet["channel"] = channel
                 packets.append(packet)
         packets.sort(key=lambda packet: packet["send"])
+        for item in p["late_packets"]:
+            if item["venue"] == venue and "inject" in item:
+                packet = next(packet for packet in packets if any(
+                    message.get("inject") == item["inject"] for message in packet["messages"]))
+                self.late_named[venue][packet["seq"]] = item["delay_us"] * US
         return packets
+
+    def snapshot_cycle(self, venue, start, end, idle):
+        """Snapshot messages that cycle over the venue's instruments at snapshot_rate, each
+        carrying the state after the instrument's latest update."""
+        rate = self.params["snapshot_rate"][venue]
+        if not rate:
+            return []
+        instruments = self.instrument_ids[venue]
+        rng = self.rng("snapshot cycle", venue)
+        position = rng.randrange(len(instruments))
+        events = []
+        time_ns = start + rng.random() * 1e9 / rate
+        quiet = self.burst_windows()
+        while time_ns < end:
+            if not any(first <= time_ns < last for first, last, _ in idle) and \
+                    not (quiet and self.in_burst_window(quiet, time_ns)):
+                events.append({"time": time_ns, "instrument": instruments[position],
+                               "type": "snapshot", "seq": "current"})
+            position = (position + 1) % len(instruments)
+            time_ns += 1e9 / rate
+        return events
 
     def idle_heartbeats(self, events, start, end):
         """Add a heartbeat whenever the channel has been silent for the interval, and after
@@ -585,6 +633,9 @@ class Generator:
         mean = p["messages_per_packet"]
         while index < len(events):
             size = max(1, min(36, int(rng.triangular(1, 2 * mean - 1, mean) + 0.5)))
+            # A message marked same_packet stays in the packet of the message before it.
+            while index + size < len(events) and events[index + size].get("join"):
+                size += 1
             batch = events[index:index + size]
             # Heartbeats travel in packets of their own.
             kinds = [item["type"] == "heartbeat" for item in batch]
@@ -720,7 +771,8 @@ class Generator:
                 for position, kind in enumerate(item["kinds"]):
                     faults[item.get("first_packet", 20) + position * item.get("every", 7)] = kind
         late = {item["packet"]: item["delay_us"] * US for item in p["late_packets"]
-                if item["venue"] == venue}
+                if item["venue"] == venue and "packet" in item}
+        late.update(self.late_named[venue])
         both_lost = self.both_lost[venue]
 
         planned = []
@@ -798,7 +850,8 @@ class Generator:
                 (formats.reg_shard_ports(shard), (address.src_port << 16) | address.dst_port),
             ]
         for name, address in REGISTER_NAMES.items():
-            writes.append((address, self.register(name)))
+            if name not in OPTIONAL_REGISTERS or name in p["registers"]:
+                writes.append((address, self.register(name)))
         if p["pps_us"]:
             writes.append((formats.REG_TIME_SECONDS, self.seconds))
         return writes
@@ -856,8 +909,8 @@ class Generator:
                                     ("pool", instrument, flip["seq"], *flip["bits"])))
         for change in p["offset_changes"]:
             events += self.offset_writes(change)
-        for item in p["writes"]:
-            events.append(Event(int(item["at_us"] * US), "write",
+        for index, item in enumerate(p["writes"]):
+            events.append(Event(int(item["at_us"] * US) + self.write_shift.get(index, 0), "write",
                                 (REGISTER_NAMES[item["register"]], item["value"])))
         return events
 
@@ -903,6 +956,7 @@ class Generator:
         p = self.params
         self.instrument_ids = [[], []]
         self.both_lost = [set(), set()]
+        self.late_named = [{}, {}]
         self.plan_windows()
         for venue in range(2):
             self.plan_instruments(venue)
@@ -970,6 +1024,13 @@ class Generator:
             self.note_move(f"venue {'XY'[violation.venue]} packet {violation.packet_seq} and the "
                            f"traffic after it: {delay / US:.0f} us later ({violation.kind})")
             return True
+        if violation.kind == "recovery write":
+            for index, item in enumerate(self.params["writes"]):
+                at = int(item["at_us"] * US) + self.write_shift.get(index, 0)
+                if item["register"] == "SNAPSHOT_RECOVERY" and at == violation.time_ns:
+                    self.write_shift[index] = self.write_shift.get(index, 0) + 20 * US
+                    self.note_move(f"SNAPSHOT_RECOVERY write {index} moved 20 us later")
+                    return True
         if violation.kind in ("tx reset", "state reset", "rx reset"):
             for index, reset in enumerate(self.params["resets"]):
                 if abs(self.reset_time(index) - violation.time_ns) < 100 * US:
