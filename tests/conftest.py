@@ -31,9 +31,10 @@ SECONDS = 1_797_000_000
 BASE_NS = SECONDS * 1_000_000_000
 PPS_AT_NS = 10_000
 
-KIND_UPDATE, KIND_GAP, KIND_RESET = 0, 1, 2
+KIND_UPDATE, KIND_GAP, KIND_RESET, KIND_SNAPSHOT = 0, 1, 2, 4
 FIRST, DEFERRED, LATE = 0x01, 0x02, 0x80
-REASONS = {"timer": 1, "list_cap": 2, "late": 3, "shard_move": 4, "timer_full": 5}
+REASONS = {"timer": 1, "list_cap": 2, "late": 3, "shard_move": 4, "timer_full": 5,
+           "state_lost": 6, "snapshot": 7}
 
 
 @pytest.hookimpl(tryfirst=True)
@@ -54,6 +55,7 @@ REGISTERS = {
     "REORDER_TIMEOUT_US": 0x022,
     "GAP_TIMEOUT_US": 0x023,
     "LIST_CAP": 0x024,
+    "SNAPSHOT_RECOVERY": 0x025,
 }
 REG_SHARD_INDEX = 0x030
 REG_SHARD_DATA = 0x031
@@ -416,6 +418,10 @@ class HandCase:
             index = table_index_of(move["venue"], move["instrument"])
             rows.append(f"{time_ns} write {REG_SHARD_INDEX:04x} {index:08x}")
             rows.append(f"{time_ns} write {REG_SHARD_DATA:04x} {self.moved_shard(move):08x}")
+        for write in self.spec.get("writes", []):
+            address = REGISTERS[write["register"]]
+            rows.append(f"{int(write['at_us'] * 1000)} write {address:04x} {write['value']:08x}")
+        rows.sort(key=lambda row: int(row.split()[0]))
         return rows
 
     def moved_shard(self, move):
@@ -453,12 +459,12 @@ class HandCase:
         """Per shard: [(record fields without hold, hold in us or None)]."""
         shards = [[(record_dict(record_bytes(kind=KIND_RESET)), None)] for _ in range(4)]
         for entry in self.spec["expect"]["outputs"]:
-            if "msg" in entry:
-                message = self.messages[entry["msg"]]
+            if "msg" in entry or "snap" in entry:
+                message = self.messages[entry.get("msg", entry.get("snap"))]
                 flags = (FIRST if "F" in entry.get("flags", "") else 0) | \
                     (DEFERRED if "D" in entry.get("flags", "") else 0)
                 fields = record_dict(record_bytes(
-                    kind=KIND_UPDATE, flags=flags, line=entry["line"], msg_type=message["code"],
+                    kind=KIND_UPDATE if "msg" in entry else KIND_SNAPSHOT, flags=flags, line=entry["line"], msg_type=message["code"],
                     timestamp=self.normalized(message), instrument=message["instrument"],
                     seq=message["seq"], price=message.get("price", 0),
                     quantity=message.get("quantity", 0), packet_seq=message["packet_seq"],
@@ -486,7 +492,8 @@ class HandCase:
             else:
                 counters[f"FRAMES_{line}"] = self.frame_lines[line]
         for shard, outputs in enumerate(self.expected_outputs()):
-            counters[f"SHARD_RECORDS_{shard}"] = sum(f["kind"] == KIND_UPDATE for f, _ in outputs)
+            counters[f"SHARD_RECORDS_{shard}"] = sum(f["kind"] in (KIND_UPDATE, KIND_SNAPSHOT)
+                                                     for f, _ in outputs)
             counters[f"SHARD_NOTICES_{shard}"] = sum(f["kind"] == KIND_GAP for f, _ in outputs)
         for name, value in self.spec["expect"]["counters"].items():
             assert name in counters, f"{self.name}: unknown counter {name}"

@@ -158,9 +158,10 @@ def test_lost_pending(predicted):
     check_recovery(prediction, SPARE_X, 5)
     check_in_sequence_after(prediction, SPARE_X, 5, 3)
 
-    # The pending word stays allocated and its record is never accounted
-    assert counters["POOL_IN_USE"] == 1
-    assert sum(accounting_shortfall(counters, line) for line in (0, 1)) == 1
+    # The pool sweep frees the pending word of the lost list and counts its record
+    assert counters["POOL_IN_USE"] == 0
+    assert counters["POOL_SWEPT"] == 1
+    assert sum(accounting_shortfall(counters, line) for line in (0, 1)) == 0
 
 
 @pytest.mark.parametrize("name, counter, bad", [
