@@ -42,7 +42,8 @@ def read_inputs(folder):
                 continue
             end = start + formats.frame_wire_ns(len(frame))
             packets.setdefault((line, packet_seq), end)
-            updates = sum(formats.message_class(layout, message.msg_type) == "update"
+            # Snapshot messages are engine load like updates
+            updates = sum(formats.message_class(layout, message.msg_type) in ("update", "snapshot")
                           for message in messages)
             if updates:
                 times.append((start, end, updates))
@@ -63,7 +64,7 @@ def read_outputs(folder):
             # A frame that starts well after the previous one ended found the MAC idle
             idle = previous_end is None or start > previous_end + INTER_FRAME_NS + 2 * BYTE_NS
             for index, record in enumerate(parsed.records):
-                if record.kind != formats.KIND_UPDATE:
+                if record.kind not in (formats.KIND_UPDATE, formats.KIND_SNAPSHOT):
                     continue
                 first_byte = start + (RECORD_OFFSET_BYTES + index * formats.RECORD_BYTES) * BYTE_NS
                 records.append({"record": record, "shard": shard, "out": first_byte,
@@ -102,7 +103,7 @@ def read_trace(path, zero):
                 key = (int(parts[3]), int(parts[4]), int(parts[5]))
                 age_ns = int(parts[2]) * 1000.0 / STATE_CLOCK_MHZ
                 released_by.setdefault(key, float(parts[1]) - zero - age_ns)
-            elif parts[0] == "r" and int(parts[3]) == formats.KIND_UPDATE:
+            elif parts[0] == "r" and int(parts[3]) in (formats.KIND_UPDATE, formats.KIND_SNAPSHOT):
                 key = (int(parts[4]), int(parts[5]), int(parts[6]))
                 written.setdefault(key, float(parts[1]) - zero)
     return accepted, written, released_by

@@ -8,10 +8,10 @@ mkdir -p "$out"
 status=0
 
 # Build the probed testbench with the first session, then reuse it
-echo "rates: running rates_burst, rates_sustained and rates_full in $out"
+echo "rates: running rates_burst, rates_sustained, rates_full and rates_snapshot in $out"
 tb/unit/engine/rates.sh --build "$out" rates_burst | tee "$out/rates_burst.log"
 [ "${PIPESTATUS[0]}" -eq 0 ] || status=1
-for session in rates_sustained rates_full; do
+for session in rates_sustained rates_full rates_snapshot; do
   tb/unit/engine/rates.sh --build "$out" --binary "$out/obj/tb_top" "$session" | tee "$out/$session.log"
   [ "${PIPESTATUS[0]}" -eq 0 ] || status=1
 done

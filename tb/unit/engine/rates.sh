@@ -39,7 +39,7 @@ finish() {
 case "$session" in
   rates_sustained) targets="--total-rate 8e6 --max-held-percent 1.0" ;;
   rates_burst) targets="--total-rate 8e6 --line-rate 2.9e6 --lines 0,1 --max-held-percent 1.0" ;;
-  rates_full) targets="--total-rate 8e6 --engine-rate 8e6 --backlog-limit 928" ;;
+  rates_full|rates_snapshot) targets="--total-rate 8e6 --engine-rate 8e6 --backlog-limit 928" ;;
   *) targets="--max-held-percent 1.0" ;;
 esac
 [ "$plant" -eq 1 ] && targets="--max-held-percent 1.0"
