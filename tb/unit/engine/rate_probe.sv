@@ -137,7 +137,7 @@ module engine_rate_probe
       if (in_valid && in_ready)
         $fwrite(trace, "a %0.3f %0d %0d %0d %0d\n", $realtime, in_record.line, in_record.packet_seq,
                 in_record.msg_index, in_record.hold);
-      if (emit_valid && emit_record.kind == KIND_UPDATE)
+      if (emit_valid && emit_record.kind inside {KIND_UPDATE, KIND_SNAPSHOT})
         $fwrite(trace, "e %0.3f %0d %0d %0d %0d\n", $realtime, emit_age, emit_record.line,
                 emit_record.packet_seq, emit_record.msg_index);
       if (out_valid && out_ready)
