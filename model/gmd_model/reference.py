@@ -779,9 +779,11 @@ class Model:
     def sweep_pool(self, slot):
         """Free the pending list of a slot whose beat 0 was lost, found by its owner tags."""
         owner = self.slots.get(slot)
-        if owner is None:
+        old = self.instruments.get(owner)
+        # A key that was placed again elsewhere keeps its new list
+        if old is None or old.slot != slot:
             return
-        old = self.instruments.pop(owner)
+        del self.instruments[owner]
         for _, pending_seq, pending in old.pending:
             self.pool_used -= 1
             self.pool_errors.pop((owner, pending_seq), None)
