@@ -230,7 +230,7 @@ module gmd_formatter
   // Count updates and gap notices as they are accepted
   always_ff @(posedge clk) begin
     for (int k = 0; k < SHARDS; k++) begin
-      count_records[k] <= !rst && accept && shard == 2'(k) && record.kind == KIND_UPDATE;
+      count_records[k] <= !rst && accept && shard == 2'(k) && (record.kind == KIND_UPDATE || record.kind == KIND_SNAPSHOT);
       count_notices[k] <= !rst && accept && shard == 2'(k) && record.kind == KIND_GAP;
     end
   end
