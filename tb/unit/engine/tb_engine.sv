@@ -225,7 +225,6 @@ module tb_engine;
   int seen_dup [LINES];
   int seen_refusal [LINES];
   int seen_discard [LINES];
-  int seen_pool_swept = 0;
   int seen_expiry = 0;
   int seen_list_cap = 0;
   int seen_pool_full = 0;
@@ -367,13 +366,6 @@ module tb_engine;
     accept_probes[record_id(r)] = displacement + 1;
     accept_home[record_id(r)] = home;
 
-    if (r.kind == KIND_SNAPSHOT) begin
-      if (inst == null && free_slot < 0)
-        accept_probes[record_id(r)] = PROBE_LIMIT;
-      model_snapshot(r, inst, shard);
-      return;
-    end
-
     if (inst == null && free_slot < 0) begin
       accept_probes[record_id(r)] = PROBE_LIMIT;
       expect_refusal[line]++;
@@ -469,44 +461,6 @@ module tb_engine;
       end else if (was_empty) begin
         push_timer(inst, shard, r);
       end
-    end
-  endfunction
-
-  // Snapshot of an instrument, taken only while it recovers and not behind
-  // what has left
-  function automatic void model_snapshot(record_t r, Instrument inst, logic [1:0] shard);
-    int line = int'(r.line[1:0]);
-    logic [31:0] length;
-    bit taken = inst != null && !r.flags[FLAG_LATE] && snapshot_recovery[r.line[1]];
-    if (taken)
-      taken = inst.recovering && !seq_less(r.seq + 1, inst.expected);
-    if (!taken) begin
-      expect_discard[line]++;
-      expect_snapshot_discard[line]++;
-      return;
-    end
-    move_check(inst, shard, r);
-    length = r.seq + 1 - inst.expected;
-    if (length != 0) begin
-      emit(shard, notice(r, inst.expected, length, GAP_SNAPSHOT));
-      while (inst.pending.size() > 0 && !seq_less(r.seq, inst.pending[0].seq)) begin
-        record_t stale = inst.pending.pop_front();
-        expect_discard[int'(stale.line[1:0])]++;
-        pool_used--;
-      end
-      inst.gap_first = inst.expected;
-      inst.gap_length = (length > 32'd65535) ? 16'hFFFF : length[15:0];
-      inst.expected = r.seq + 1;
-    end
-    r.flags = 8'h00;
-    emit(shard, r);
-    expect_out[line]++;
-    expect_recovery++;
-    inst.recovering = 1'b0;
-    if (length != 0) begin
-      release_run(inst, shard);
-      if (inst.pending.size() > 0)
-        push_timer(inst, shard, r);
     end
   endfunction
 
@@ -686,7 +640,6 @@ module tb_engine;
         seen_refusal[i] += int'(count_refusal[i]);
         seen_discard[i] += int'(count_discard[i]) + int'(count_swept_discard[i]);
       end
-      seen_pool_swept += int'(count_pool_swept);
       seen_expiry += int'(count_timer_expiry);
       seen_list_cap += int'(count_list_cap);
       seen_pool_full += int'(count_pool_full);
