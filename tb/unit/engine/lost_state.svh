@@ -121,6 +121,7 @@
     if (slot_owner.exists(first_lost)) begin
       foreach (instruments[slot_owner[first_lost]].pending[i]) begin
         expect_discard[int'(instruments[slot_owner[first_lost]].pending[i].line[1:0])]++;
+        expect_pool_swept++;
         pool_used--;
       end
       lost_beat1.delete(slot_owner[first_lost]);

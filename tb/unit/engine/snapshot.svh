@@ -5,6 +5,7 @@
   localparam int RUN_SPACING = 8;
 
   int seen_pool_swept = 0;
+  int expect_pool_swept = 0;
   int snapshots_out = 0;
   int snapshot_exact = 0;
   int snapshot_notices = 0;
@@ -82,10 +83,10 @@
     end
   endfunction
 
-  // No test here loses a beat 0 under a pending list, so nothing is swept
+  // Count the words swept after a lost beat 0, which the lost test models
   task automatic snapshot_counters(string phase);
-    if (seen_pool_swept != 0)
-      fail($sformatf("%s: POOL_SWEPT %0d, want 0", phase, seen_pool_swept));
+    if (seen_pool_swept != expect_pool_swept)
+      fail($sformatf("%s: POOL_SWEPT %0d, want %0d", phase, seen_pool_swept, expect_pool_swept));
   endtask
 
   always @(posedge clk)
