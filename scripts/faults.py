@@ -206,6 +206,9 @@ def run_row(row, timeout):
                 code = "timeout"
         print(f"faults: {row['id']} {' '.join(command)} -> {code} in {time.time() - started:.0f} s",
               flush=True)
+        if code != "timeout" and code < 0:
+            return "missed", [f"faults: {row['id']} {' '.join(command)} ended by signal {-code}; "
+                              "a check that was stopped catches nothing"]
         if code == "timeout":
             return "missed", [f"faults: {row['id']} TIMED OUT in {' '.join(command)}; a check that "
                               "does not finish catches nothing"]

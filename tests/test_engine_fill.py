@@ -75,7 +75,7 @@ def test_colliding_keys_share_their_home(tmp_path):
                    check=True, capture_output=True)
     with open(out) as handle:
         keys = [int(text, 16) for text in handle.read().split()]
-    assert len(keys) == 305
+    assert len(keys) == 316
     homes = [fill.formats.home_slot(key) for key in keys]
     assert len(set(homes[:33])) == 1 and len(set(homes[36:68])) == 1
     assert homes[72] == homes[68] + 2 and homes[76] == homes[36] + 1
@@ -83,4 +83,6 @@ def test_colliding_keys_share_their_home(tmp_path):
     for i in range(8):
         assert len(set(homes[first:first + 25 + i])) == 1
         first += 25 + i
-    assert len(set(homes[77:])) == 8 and first == 305
+    assert len(set(homes[77:305])) == 8 and first == 305
+    assert len(set(homes[305:309])) == 1 and len(set(homes[309:312])) == 1
+    assert homes[312] == homes[309] + 1 and len(set(homes[313:316])) == 1

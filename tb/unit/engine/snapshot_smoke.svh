@@ -10,7 +10,7 @@
 
   task automatic set_recovery(logic [1:0] venues);
     snapshot_recovery <= venues;
-    log_op($sformatf("snapshot_recovery %0d", venues));
+    log_op($sformatf("recovery %0d", venues));
     idle(4);
   endtask
 
