@@ -463,10 +463,13 @@ module gmd_pool
   logic [INDEX_BITS-1:0]  chain_second;
   logic [INDEX_BITS-1:0]  chain_tail;
   logic [11:0]            chain_count;
+  logic                   chain_any;
   logic                   splice_blocked;
   logic                   splice;
   logic [INDEX_BITS-1:0]  link_next;
   logic [6:0]             link_next_check;
+  logic [6:0]             free_head_check;
+  logic [6:0]             chain_head_check;
 
   // Hold the splice while the sequencer is about to take, free or read a
   // free word, or writes a link itself
@@ -476,18 +479,31 @@ module gmd_pool
                        || (state == S_INSERT_WAIT && (!free_ready || list_empty || (tail_ready && head_ready)))
                        || (state == S_WALK && (!free_ready || node_ready))
                        || (state == S_RELEASE_OUT && rel_ready);
-  assign splice = sweep_active && walk_done && chain_count != '0 && !splice_blocked;
+  assign splice = sweep_active && walk_done && chain_any && !splice_blocked;
 
   assign sweep_mark = act;
   assign sweep_index = {free_row, act_odd};
   assign sweep_link_write = act || splice;
   assign sweep_link_index = splice ? chain_tail : sweep_index;
   assign link_next = splice ? free_head : chain_head;
+  assign link_next_check = splice ? free_head_check : chain_head_check;
   assign sweep_link_code = {32'd0, link_next, link_next_check};
 
-  gmd_secded #(.DATA_BITS(LINK_DATA_BITS)) sweep_link_unit (
-    .encode_data  ({32'd0, link_next}),
-    .encode_check (link_next_check),
+  // Encode both candidate links from their registers, so that the splice
+  // decision only selects a finished code word on its way to the link RAM
+  gmd_secded #(.DATA_BITS(LINK_DATA_BITS)) splice_link_unit (
+    .encode_data  ({32'd0, free_head}),
+    .encode_check (free_head_check),
+    .decode_data  ('0),
+    .decode_check ('0),
+    .decoded_data (),
+    .corrected    (),
+    .uncorrectable()
+  );
+
+  gmd_secded #(.DATA_BITS(LINK_DATA_BITS)) chain_link_unit (
+    .encode_data  ({32'd0, chain_head}),
+    .encode_check (chain_head_check),
     .decode_data  ('0),
     .decode_check ('0),
     .decoded_data (),
@@ -499,7 +515,7 @@ module gmd_pool
 
   always_ff @(posedge clk) begin
     logic finish;
-    finish = sweep_active && walk_done && (chain_count == '0 || splice);
+    finish = sweep_active && walk_done && (!chain_any || splice);
 
     count_swept <= '0;
 
@@ -508,9 +524,10 @@ module gmd_pool
       count_swept[free_line[act_odd]] <= 1'b1;
       chain_head <= sweep_index;
       chain_second <= chain_head;
-      if (chain_count == '0)
+      if (!chain_any)
         chain_tail <= sweep_index;
       chain_count <= chain_count + 1'b1;
+      chain_any <= 1'b1;
     end
     free_mask <= mask_left;
 
@@ -538,6 +555,7 @@ module gmd_pool
     // Finish, and start the waiting request a cycle later
     if (finish) begin
       chain_count <= '0;
+      chain_any <= 1'b0;
       sweep_active <= 1'b0;
     end
     if (!sweep_active && waiting) begin
@@ -577,6 +595,7 @@ module gmd_pool
       copy_valid <= 1'b0;
       free_valid <= 1'b0;
       chain_count <= '0;
+      chain_any <= 1'b0;
       count_swept <= '0;
     end
   end

@@ -9,7 +9,7 @@ failed=0
 
 echo "building the engine testbench with a short sweep"
 verilator --binary --timing --timescale 1ps/1ps -j 3 -Wno-fatal -Wno-lint -Wno-style \
-  --top-module tb_engine -Mdir "$build/short" -o sim -GSWEEP_BEATS=4096 \
+  --top-module tb_engine +incdir+tb/unit/engine -Mdir "$build/short" -o sim -GSWEEP_BEATS=4096 \
   rtl/gmd_pkg.sv rtl/pool/gmd_pool_pkg.sv rtl/pool/gmd_secded.sv rtl/pool/gmd_pool.sv \
   rtl/pool/gmd_gap_timer.sv rtl/engine/gmd_shard_table.sv rtl/engine/gmd_engine.sv \
   rtl/engine/gmd_sram_phy.sv tb/sim/ecp5_models.sv tb/sim/gmd_sram_model.sv \

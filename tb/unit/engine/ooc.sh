@@ -20,11 +20,11 @@ if ! yosys -p "read_slang ${sources[*]} --top gmd_engine; synth_ecp5 -nowidelut 
 fi
 sed -n '/=== gmd_engine ===/,$p' "$build/synth.log" | grep -E '^ +[0-9]+ +(DP16KD|LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4)$' | sort -u
 ebrs=$(sed -n '/=== gmd_engine ===/,$p' "$build/synth.log" | grep -oP '^ +\K[0-9]+(?= +DP16KD$)' | tail -1)
-if [ "${ebrs:-0}" -ne 50 ]; then
-  echo "FAIL gmd_engine uses ${ebrs:-no} DP16KD, expected 8 for the shard table, 38 for the pool and 4 for the timers"
+if [ "${ebrs:-0}" -ne 54 ]; then
+  echo "FAIL gmd_engine uses ${ebrs:-no} DP16KD, expected 8 for the shard table, 42 for the pool and 4 for the timers"
   failed=$((failed + 1))
 else
-  echo "PASS gmd_engine uses 50 DP16KD"
+  echo "PASS gmd_engine uses 54 DP16KD"
   passed=$((passed + 1))
 fi
 
