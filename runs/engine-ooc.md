@@ -521,3 +521,43 @@ seed   MHz        result
 Seed 3 still misses 120 MHz on the same family of paths as L1, by 0.19 ns,
 and the 90 MHz state clock is met on every seed. The cell counts are those
 of L1 within 16 TRELLIS_COMB. Only the setup figure at 120 MHz was read.
+
+## Release 1.1 engine
+
+The engine of release 1.1 carries the snapshot operation (runs N1 and N2
+above), the bus turnaround (run T1) and the pool sweep together. Two runs of
+`tb/unit/engine/ooc.sh` were made on the integrated tree, three seeds side
+by side and the fourth after them, while other simulations shared the
+machine.
+
+| Run | Tree | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst path |
+|---|---|---|---|---|---|---|
+| I1 | 939a99e | 117.41 | 115.98 | 116.28 | 112.36 | pool sweep: chain count through the splice decision and the link ECC encoder into the link RAM's data input, on every seed |
+| I2 | afd78e0 | 124.89 | 99.30 | 118.40 | 125.13 | seed 2: the pool's list-tail register to its node word through the no-room test, 8.0 of 10.07 ns routing across the die; seed 3: not read |
+
+I1 showed that the sweep's splice, which decides whether the chain of swept
+words joins the free list, fed the ECC encoder of the link word it writes.
+In afd78e0 both candidate links are encoded from their registers, and the
+splice selects a finished code word, with a flag in place of the chain
+count's zero test. Those paths left the worst list in I2. I2's seed 2 is a
+placement outlier: the failing path has 6 LUT levels (1.29 ns of logic),
+and three routing hops of 2.2 to 3.1 ns cross the die. The 90 MHz state
+clock is met on every seed of both runs, and the release run's place and
+route of the whole design judges it there. 120 MHz alone is met on seeds 1
+and 4 of I2, against three of four seeds in release 1.0 (L1).
+
+```
+seed   MHz        result
+1      124.89     pass
+2      99.30      fail
+3      118.40     fail
+4      125.13     pass
+              DP16KD:      54/    208    25%
+          TRELLIS_FF:   12638/  83640    15%
+        TRELLIS_COMB:   17177/  83640    20%
+        TRELLIS_RAMW:     253/  10455     2%
+3 passed, 2 failed
+```
+
+The EBR check of the script now expects 54 (8 for the shard table, 42 for
+the pool with its owner table, 4 for the timers).
