@@ -507,8 +507,9 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
        passed slots cleared (*Specification*, section Uncorrectable
        beats). The pipeline model in ``model/murphi/`` was not extended to
        the kept slot.
-     - none yet. The sessions plant one unreadable slot at a time, and no
-       engine testbench case plants a double-bit error.
+     - engine testbench run ``kept`` (two variants of the case), which
+       fails on an engine copy whose kept slot skips the table of recent
+       decisions. The pipeline model still leaves the kept slot out.
    * - T1
      - Runts on a line: a 44-byte fragment with a bad FCS, a 34-byte frame
        with a good FCS that ends inside the IPv4 header, and a 52-byte one
@@ -682,7 +683,9 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
        recent decisions, so it sees the flag that the update set and is
        sent with ``S + 1 = E`` (*Specification*, section Snapshot
        recovery).
-     - session ``snap_same_packet`` (not run yet), engine case
+     - session ``snap_same_packet`` (passes in CI), engine testbench run
+       ``snapshot_rows`` (snapshot right behind the list-cap update and
+       behind an expiry), engine case
        ``murphi-snapshot-behind-gap.txt``, the Murphi pipeline model
        (snapshot that finds the flag only in the table of recent
        decisions, two planted bugs) and protocol model (snapshot right
@@ -708,7 +711,8 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
      - I/O delay run with the routed enable on the release commit,
        ``rates_full`` at 8 M messages/s with the idle cycles, the engine
        ceiling run repeated, and the idle-cycle check of the SRAM model in
-       ``tb/sim`` (none run yet)
+       ``tb/sim``, which the 1.0 controller fails (``runs/io-delays.md``,
+       ``runs/rates-full.md``, ``runs/rates-margin.md``)
    * - S3
      - A gap at 100 to 104 is declared and the flag set, and updates then
        run to 140, so ``E = 141``. Snapshot ``S = 140`` leaves as an update
@@ -723,7 +727,7 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
        or the pending run. The invariant checker and the reference model
        treat kind 4 on its own, and it counts as a message out in the
        accounting identity.
-     - sessions ``snap_equal`` and ``snap_expiry`` (not run yet) with the
+     - sessions ``snap_equal`` and ``snap_expiry`` (pass in CI) with the
        invariant checker and the model compare, the planted bug "snapshot
        sent as an update" in the Murphi protocol model, engine case
        ``murphi-snapshot-flush.txt``
@@ -739,7 +743,7 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
        cap, full timer queue, state loss, a late update with ``s = E`` and
        a late new key. A shard move and a snapshot notice do not
        (*Processing rules*, section Snapshot recovery).
-     - session ``snap_late`` (not run yet), engine case
+     - session ``snap_late`` (passes in CI), engine case
        ``murphi-snapshot-after-late-notice.txt``, the late notice in the
        Murphi protocol model and its planted bug "flag not set by a late
        notice"

@@ -871,9 +871,7 @@ Where two requests can reach one address or resource at once, the outcome
 is given below. "Order free" means that either order can occur and both
 outcomes are correct, and a test must accept both. Rows marked *(untested)*
 were derived from the RTL and the engine's ordering rules, and no test
-exercises them. Rows marked *(not yet built)* belong to snapshot recovery,
-whose RTL is in progress. They follow from the processing rules, and the
-session named in the row is meant to cover them.
+exercises them.
 
 .. list-table::
    :header-rows: 1
@@ -945,7 +943,7 @@ session named in the row is meant to cover them.
        changed ``E`` and is dropped. If the expiry comes first, the gap is
        declared and the message is discarded as in the last gap.
    * - A SNAPSHOT_RECOVERY write while records of the venue are in the
-       engine *(not yet built)*
+       engine
      - Each operation uses the value delivered to the state domain at its
        decision. Operations decided before the delivery use the old value,
        and later ones the new value, so one that is decided within the
@@ -953,32 +951,29 @@ session named in the row is meant to cover them.
        notices for lost content set the flag, and it never sets a flag for
        a notice already sent. A cleared bit stops new flags and discards
        snapshot records, and the flags already set stay in the table.
-       Session ``snap_toggle``.
+       Session ``snap_toggle``, whose writes keep the 10 us guard of the
+       processing rules, so the order-free window itself is not exercised.
    * - A snapshot record behind an update or expiry of the same instrument
-       that sets the recovery flag, both in the engine at once *(not yet
-       built)*
+       that sets the recovery flag, both in the engine at once
      - They are decided in the order the merger passed them, and the
        snapshot record takes the slot from the table of recent decisions,
        with the flag that the operation ahead set. It is judged against
        the new ``E`` and sent if ``S + 1 >= E``. This holds for an update
        and the snapshot record at the next message index of one packet.
        Session ``snap_same_packet``.
-   * - A snapshot record and a gap-timer expiry of the same slot *(not yet
-       built)*
+   * - A snapshot record and a gap-timer expiry of the same slot
      - They take effect in the order they entered the engine, each seeing
        the other's result. Order free. If the expiry comes first, it
        declares the gap with reason 1 and sets the flag, and the snapshot
        record is then judged against the new ``E``. If the snapshot record
        is taken first, ``E`` changes, and the expiry finds its entry stale
        and is dropped. Sessions ``snap_expiry`` and ``snap_same_packet``.
-   * - A snapshot record and a release run of the same instrument *(not yet
-       built)*
+   * - A snapshot record and a release run of the same instrument
      - A release run belongs to the one operation that releases it, so a
        snapshot record never splits one. It is decided before or after
        that operation, and everything it sends follows the run on the
        shard or comes before it. Session ``snap_list_cap``.
-   * - A late update and a snapshot record of a recovering venue *(not yet
-       built)*
+   * - A late update and a snapshot record of a recovering venue
      - The late update with ``s = E`` sends its notice with reason 3 and
        sets the flag, so the next snapshot record of the instrument that
        is new enough is taken. Session ``snap_late``.
@@ -1056,34 +1051,33 @@ session named in the row is meant to cover them.
        pending list can land in different snapshots, because a bank is
        copied entry by entry. Order free. The accounting identity holds
        once the pool is drained.
-   * - A state-domain reset while instruments are recovering *(not yet
-       built)*
+   * - A state-domain reset while instruments are recovering
      - The table sweep clears every slot, recovery flags included, and the
        pool, its sweeps and the gap timers are emptied. A snapshot record
        taken after the sweep finds no key and is discarded. Session
        ``snap_resets``.
-   * - A tx_clk reset while instruments are recovering *(not yet built)*
+   * - A tx_clk reset while instruments are recovering
      - The output queues are flushed as for any tx_clk reset, so a snapshot
        notice or snapshot record still queued can be lost with them. The
        engine keeps its state, the flag stays cleared, and each shard
        starts with a reset notice. Session ``snap_resets``.
-   * - A receive-domain reset while instruments are recovering *(not
-       yet built)*
+   * - A receive-domain reset while instruments are recovering
      - Packets are lost as for any receive reset. A snapshot message in a
        lost packet never reaches the engine on that line, and the flag
        stays set until a snapshot record is taken from the other line or a
        later cycle. Session ``snap_resets``.
-   * - Words appended for a slot while its pool sweep runs *(not yet
-       built)*
+   * - Words appended for a slot while its pool sweep runs
      - The sweep frees only the words of the slot's former list. A word
        appended after the recovery is never freed by it.
        Session ``lost_pending``.
-   * - A slot lost in beat 0 while a pool sweep runs *(not yet built)*
+   * - A slot lost in beat 0 while a pool sweep runs
      - Its sweep waits and starts when the running one ends. The pool
        holds one waiting request. A further loss while one sweep runs and
        another waits is refused and counted nowhere, and its words stay in
        use until a state-domain reset (*Specification*, Known issues).
-   * - A counter snapshot during a pool sweep *(not yet built)*
+       Pool unit testbench (two requests back to back); the refused third
+       request is *(untested)*.
+   * - A counter snapshot during a pool sweep *(untested)*
      - POOL_SWEPT, GAP_DISCARDS and POOL_IN_USE can show part of the sweep.
        Order free. The accounting identity holds once the pool is
        drained.
