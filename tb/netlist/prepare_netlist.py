@@ -57,6 +57,28 @@ def main():
         return 1
     print(f"netlist: testbench probes present: {' '.join(sorted(probes))}")
 
+    # Write each bidirectional pad as its driver and its receiver, because
+    # Verilator cannot take the tristate inside the installed TRELLIS_IO model
+    pad = re.compile(r'  TRELLIS_IO #\(\n    \.DIR\("BIDIR"\)\n  \) \S+ +\(\n(.*?)\n  \);\n', re.S)
+
+    def unfold(match):
+        pins = dict(re.findall(r"^\s*\.(\w+)\((.*)\),?$", match.group(1), re.M))
+        if set(pins) != {"B", "I", "O", "T"}:
+            raise ValueError(f"unexpected TRELLIS_IO pins {sorted(pins)}")
+        return (f"  assign {pins['B']} = {pins['T']} ? 1'bz : {pins['I']};\n"
+                f"  assign {pins['O']} = {pins['B']};\n")
+
+    try:
+        text, pads = pad.subn(unfold, text)
+    except ValueError as error:
+        print(f"netlist: {error}")
+        return 1
+    left = text.count("TRELLIS_IO #(")
+    if left:
+        print(f"netlist: {left} TRELLIS_IO cells of another direction are left, which the testbench cannot model")
+        return 1
+    print(f"netlist: {pads} bidirectional pads written as assignments")
+
     # Declare the sweep parameter, which synthesis has already fixed, so that the testbench's override binds
     declaration = (f"  // Fixed at synthesis, declared only for the testbench override\n"
                    f"  parameter SWEEP_BEATS = {arguments.sweep_beats};\n")
