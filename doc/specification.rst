@@ -1895,11 +1895,11 @@ its read data are captured at edge ``k + 3``.
    * - Read data, setup at edge ``k + 3``
      - ``3T - (P + T + tOUT + 0.5 + tCO + 0.5 + tIN) - 0.31 - 0.3``, at
        the longest delays
-     - 6.42
+     - 6.41
    * - Read data, hold at edge ``k + 3``
      - ``(P + 2T + tOUT + 0.3 + tDOH + 0.3 + tIN) - 3T - 0.20 - 0.3``, at
        the shortest delays
-     - 0.87
+     - 0.86
    * - First write beat after a read or an idle cycle, setup at the SRAM
      - ``P + tOUT(min) - tEN(max) - 0.5 - 0.3 - tS``
      - 4.05
@@ -1917,6 +1917,13 @@ its read data are captured at edge ``k + 3``.
    * - Write, idle cycle, read, FPGA released before the SRAM drives
      - the row above plus ``T``
      - 7.55
+
+``scripts/release/sram_budget.py`` works these rows out from the routed
+delays that ``scripts/io_delays.py`` prints into a nextpnr log, and the
+release item ``sram-budget`` runs it on the committed seed. The margins
+above are its output for the I/O delay run of release 1.1; the read setup
+and hold were 6.42 and 0.87 ns in earlier editions of this table, worked
+out by hand with rounded figures.
 
 The DQ enable of each pin is a register in the pin's I/O logic
 (``tristate_copy`` in ``gmd_sram_phy``). nextpnr packs a flip-flop marked
@@ -1944,7 +1951,7 @@ read command at the edge after a write command, and a write command at the
 edge after a read while its ``READ_WRITE_IDLE`` parameter is set.
 
 The smallest margin that is met with both idle cycles is the read hold
-(0.87 ns). A phase one VCO step later (270 degrees) would raise it to
+(0.86 ns). A phase one VCO step later (270 degrees) would raise it to
 2.25 ns and lower the address hold to 1.58 ns.
 
 SPI

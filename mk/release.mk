@@ -1,6 +1,6 @@
 # Full-size release checks, run outside CI
 
-RELEASE_ITEMS = ci model pnr-seeds timing crossings fourstate netlist-smoke coverage rates bitstream flash
+RELEASE_ITEMS = ci model pnr-seeds timing crossings sram-budget fourstate netlist-smoke coverage rates bitstream flash
 RELEASE_ITEM = scripts/release/item.sh
 
 # Run every item even after a miss, then print the table. Synthesis runs
@@ -18,6 +18,8 @@ release:
 	  $(RELEASE_ITEM) timing scripts/release/seeds.sh $(PNR_SEED) $(PNR_OTHER_SEEDS); \
 	  $(RELEASE_ITEM) crossings $(PYTHON) scripts/release/crossings.py \
 	    --log $(BUILD)/pnr/seed$(PNR_SEED)/nextpnr.log --netlist $(SYNTH_JSON); \
+	  $(RELEASE_ITEM) sram-budget $(PYTHON) scripts/release/sram_budget.py \
+	    --log $(BUILD)/pnr/seed$(PNR_SEED)/nextpnr.log; \
 	  $(RELEASE_ITEM) bitstream scripts/release/bitstream.sh $(PNR_SEED); \
 	  $(RELEASE_ITEM) flash $(PYTHON) scripts/release/flash_map.py \
 	    --bitstream $(BUILD)/pnr/seed$(PNR_SEED)/gmd_top.bit --out $(BUILD)/release/flash; } & \
@@ -41,6 +43,9 @@ release-coverage:
 release-rates:
 	scripts/release/rates.sh
 
+release-sram-budget:
+	$(PYTHON) scripts/release/sram_budget.py --log $(BUILD)/pnr/seed$(PNR_SEED)/nextpnr.log
+
 release-crossings:
 	$(PYTHON) scripts/release/crossings.py --log $(BUILD)/pnr/seed$(PNR_SEED)/nextpnr.log --netlist $(SYNTH_JSON)
 
@@ -52,4 +57,4 @@ flash:
 
 release-flash: flash
 
-.PHONY: release-fourstate release-netlist release-coverage release-rates release-crossings flash release-flash
+.PHONY: release-fourstate release-netlist release-coverage release-rates release-crossings release-sram-budget flash release-flash
