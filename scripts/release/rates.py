@@ -96,7 +96,7 @@ def read_trace(path, zero):
     (line, packet_seq, index), and the engine events that can hold a record back."""
     accepted, written, released_by = {}, {}, {}
     events = {"emitted": {}, "shard": {}, "deferred": set(), "runs": [], "reprobes": [], "expiries": [],
-              "streams": []}
+              "streams": [], "blocked": []}
     with open(path) as handle:
         for text in handle:
             parts = text.split()
@@ -116,6 +116,8 @@ def read_trace(path, zero):
                     events["deferred"].add(key)
             elif parts[0] == "w":
                 events["runs"].append((float(parts[1]) - zero, float(parts[2]) - zero))
+            elif parts[0] == "b":
+                events["blocked"].append((float(parts[1]) - zero, float(parts[2]) - zero))
             elif parts[0] == "s":
                 events["streams"].append((float(parts[1]) - zero, float(parts[2]) - zero, int(parts[3])))
             elif parts[0] == "p":
@@ -129,9 +131,11 @@ def read_trace(path, zero):
 
 def late_causes(late, accepted, released_by, events, delay_ns):
     """Name what held each late record in the engine: its place in its own release run, the
-    sequencer busy with another operation's release run (on the record's shard or another), a
-    train of pending-list inserts, a far key's probe stream, a probe restart or a gap-timer expiry
-    ahead of it, or the output queue after an emit in time."""
+    sequencer busy with another operation's release run (on the record's shard or another), an
+    act step waiting for shard-queue room, a train of pending-list inserts, a far key's probe
+    stream or shorter streams that add up to as many reads, a probe restart or a gap-timer expiry
+    within RELEASE_DELAY before the record's acceptance or while it waited, or the output queue
+    after an emit in time."""
     runs = sorted(events["runs"])
     run_shards = []
     for start, end in runs:
@@ -156,12 +160,17 @@ def late_causes(late, accepted, released_by, events, delay_ns):
                 cause = ("on arrival, sequencer in a release run on its own shard"
                          if events["shard"][key] in shards
                          else "on arrival, sequencer in a release run on another shard")
+            elif any(start <= emitted and end >= taken for start, end in events["blocked"]):
+                cause = "on arrival, its operation waiting for shard-queue room"
             elif any(taken - delay_ns <= time <= taken for time in inserts):
                 cause = "on arrival, behind a train of pending-list inserts"
             elif any(start <= emitted and end >= taken and reads >= FAR_READS
                      for start, end, reads in events["streams"]):
                 cause = f"on arrival, behind a probe stream of {FAR_READS} reads or more"
-            elif any(taken <= time <= emitted for time in events["reprobes"]):
+            elif sum(reads for start, end, reads in events["streams"]
+                     if start <= emitted and end >= taken) >= FAR_READS:
+                cause = f"on arrival, behind shorter probe streams of {FAR_READS} reads or more in all"
+            elif any(taken - delay_ns <= time <= emitted for time in events["reprobes"]):
                 cause = "on arrival, behind a probe restart"
             elif any(taken - delay_ns <= time <= emitted for time in events["expiries"]):
                 cause = "on arrival, behind a gap-timer expiry"

@@ -55,6 +55,7 @@ module engine_rate_probe
   int     long_runs;
   int     trace;
   real    run_start;
+  real    block_start;
   real    scan_start;
   int     scan_reads;
 
@@ -81,6 +82,7 @@ module engine_rate_probe
     long_runs = 0;
     trace = 0;
     run_start = -1.0;
+    block_start = -1.0;
     scan_start = -1.0;
     scan_reads = 0;
     if ($value$plusargs("engine_trace=%s", path)) begin
@@ -163,6 +165,14 @@ module engine_rate_probe
       if (!running && run_start >= 0.0) begin
         $fwrite(trace, "w %0.3f %0.3f\n", run_start, $realtime);
         run_start = -1.0;
+      end
+
+      // Write each stay of the act step waiting for shard-queue room as one line
+      if (act_blocked && block_start < 0.0)
+        block_start = $realtime;
+      if (!act_blocked && block_start >= 0.0) begin
+        $fwrite(trace, "b %0.3f %0.3f\n", block_start, $realtime);
+        block_start = -1.0;
       end
 
       // Write each probe stream that read past the home slot, with its read count
