@@ -68,54 +68,55 @@ stage reruns when the content of its inputs changes.
 
 ## Status
 
-Release 1.0 is commit 4c51386. `make release` ran on a clean clone of it
-with an empty build folder, unsplit, and every item passed (12 passed, 0
-failed, `runs/release.md`). Its synthesis gave the same netlist, byte for
-byte, as the release run of 89d62f4 (run 14), whose crossing and coverage
-items had failed on two defects of the release checks, fixed since, so
-place and route gave the same figures. Figures below name the run and the
-commit that made them. Release 1.0 does not contain snapshot recovery,
-which is the next release.
+Release 1.1 (snapshot recovery, the field upgrade) is built on commit
+afd78e0, whose RTL d853897 carries unchanged. `make release` on a clean
+clone of afd78e0 gave 10 passed and 2 failed (`runs/release.md`): the
+netlist smoke item and the cause check of `rates_snapshot` failed on
+defects of the release checks, both fixed since (412b9ea, d853897) and
+each rerun alone with a pass. A second unsplit `make release` on d853897
+was started and its result is not recorded here, so release 1.1 is not
+yet released (Known issues, item 24). Release 1.0 is commit 4c51386
+(12 passed, 0 failed). Figures below name the run and the commit that
+made them.
 
 | Target | Status | Evidence |
 |---|---|---|
-| Every shard matches the reference model record for record | 44 of 45 CI sessions match; `lost_pending` is a listed miss (Known issues) | `ci` item of the release run, 4c51386 |
+| Every shard matches the reference model record for record | all 56 CI sessions match, the 11 snapshot sessions included; no listed session miss | `ci` item of the release run of afd78e0 |
 | Invariants of the requirements | checked on every CI session by `gmd_model check`, with the per-line accounting identity judged once the pool is drained (erratum E7) | same run |
-| 8 M messages/s sustained, 2.9 M/s bursts a line | met: `rates_full` (10 ms, 200,000 instruments preloaded, every update reaching the engine) put 8.200 M records/s into the engine at 8.34 sequencer cycles a decision, with reorder-buffer peaks of 76 to 111 records and no drop; `rates_sustained` and `rates_burst` match the model. The engine's ceiling at full load is 10.39 M records/s | `rates` item of the release run, 4c51386; `runs/rates-margin.md` |
-| At most 2 us fixed latency, 100 ns spread | met with the waits of the specification taken out: 1,687 to 1,707 ns (19 ns spread) over all 83,066 updates of `rates_full`, deferred records included; two far keys close together and the literal reading with the engine wait left in are not met (Known issues) | same run |
-| Every clock met after place and route, hold too | met on all four seeds, the committed seed 2 included: state_clk 98.14 to 103.26 MHz (90 required), tx_clk 128.02 to 138.29 MHz (125), reg_clk and the receive clocks with more room; nextpnr reported no hold or minimum-delay violation on any seed, and the timing summary is seen to fail on a hold violation (Known issues, hold) | `pnr-seeds` and `timing` items of the release run of 4c51386, the same figures as run 14 on 89d62f4 (`runs/pnr-14.md`) |
+| 8 M messages/s sustained, 2.9 M/s bursts a line | met: `rates_full` put 8.200 M records/s into the engine and `rates_snapshot` 8.298 M/s with snapshot traffic at the assumed rate; `rates_sustained` and `rates_burst` match the model. The engine's ceiling at full load is 10.07 M records/s with the SRAM idle cycles | `rates` item of the release run of afd78e0; `rates_snapshot` rerun on d853897; `runs/rates-margin.md` |
+| At most 2 us fixed latency, 100 ns spread | met with the waits of the specification taken out: 1,688 to 1,707 ns (19 ns spread) over 82,012 records of `rates_snapshot`, snapshot and deferred records included; far keys close together and the literal reading with the engine wait left in are not met (Known issues) | `rates_snapshot` on d853897 |
+| Every clock met after place and route, hold too | met on all four seeds, committed seed 2 included: state_clk 91.63 to 100.75 MHz (90 required), tx_clk 126.65 to 156.74 MHz (125), reg_clk 63.00 to 66.80 (30), receive clocks 135.85 to 174.25 (125); no hold or minimum-delay violation reported | `pnr-seeds` and `timing` items of the release run of afd78e0 (`runs/pnr-15.md`) |
 | Every port pinned | met: 227 of 227 ports, each at its bank's I/O standard | `make pincheck`, every CI run |
-| About 46,300 LUTs and 154 EBRs (estimates) | 52,891 TRELLIS_COMB (LUT4 and carry cells), 38,742 flip-flops and 151 EBRs of 208; the design was neither padded nor cut to meet the estimates | run 14, seed 2 |
-| Engine alone at 120 MHz | met on seeds 1, 2 and 4 (120.35, 122.96, 120.26 MHz), missed on seed 3 (115.26 MHz) | `tb/unit/engine/ooc.sh` on commit 6fa6e5c, the engine of 4c51386 (`runs/engine-ooc.md`, run L1) |
-| Line coverage at least 90% | 98.7% of RTL lines (3,049 of 3,090) over the CI sessions, unit testbenches and host testbench | `coverage` item of the release run, 4c51386 |
-| Table fill | 200,000 keys through the RTL engine, random and consecutive IDs: none refused, largest displacement 19 and 16, every slot as the Python fill predicts; on the engine of 1.0 the consecutive fill fails its latency check on one insert (Known issues) | the fill commands of `tb/unit/engine/fill.sh` on the engine of 5562ffe, `runs/engine-fill.md` |
-| Murphi models | both pass | `model` item of the release run, 4c51386; the 42 planted bugs were last run on the streamed-probe engine (`runs/murphi.md`) |
-| Four-state run, crossings | the Icarus run shows every control output known 25 us after the last reset; every crossing of the netlist is listed and synchronized (3,507 crossing inputs, 0 failures), and every clock pair of the routed design is within its bound | `fourstate` and `crossings` items of the release run, 4c51386 |
-| Netlist smoke session | passes: the smoke session on the synthesized netlist, built without hierarchical error planting | `netlist-smoke` item of the release run, 4c51386 |
-| Bitstream and flash map | a 1,540,366-byte bitstream from seed 2, and the manufacturing flash map with the upgrade confined to sectors 0 to 23 of its slot | `bitstream` and `flash` items of the release run, 4c51386 |
-| Full second of the time base | met: with the real 1 s second, local time turned invalid 1.6 s after the last PPS edge (within 2 us), and an edge 20 us late after the time-out realigned it with a -20 us step; 14 of 14 checks passed in 18,415 s; run on c117b1d, whose time base and clock RTL equal those of 1.0 | `make host-second` on a clean clone of c117b1d |
-| Planted faults | F01, F04, F05 and F06 caught; F02 does not build; F03 shown equivalent | `make mutants`, `tests/faults/table.csv` |
-| Snapshot recovery (field upgrade) | not built; release 1.0 does not contain it, it is the next release | |
+| About 46,300 LUTs and 154 EBRs (estimates) | 54,121 TRELLIS_COMB (LUT4 and carry cells), 39,443 flip-flops and 156 EBRs of 208; the design was neither padded nor cut to meet the estimates | run 15, afd78e0 |
+| Engine alone at 120 MHz | met on seeds 1 and 4 (124.89, 125.13 MHz), missed on seeds 3 (118.40) and 2 (99.30, a placement outlier on the pool's no-room path) | `tb/unit/engine/ooc.sh` on afd78e0 (`runs/engine-ooc.md`, run I2) |
+| Line coverage at least 90% | 98.8% of RTL lines (3,241 of 3,282) | `coverage` item of the release run of afd78e0 |
+| Table fill | 200,000 keys through the RTL engine of release 1.1, random and consecutive IDs: none refused, 0 failed | `tb/unit/engine/fill.sh` on the engine of afd78e0 (`runs/engine-fill.md`) |
+| Murphi models | both pass (protocol 2,049,974 states in 155.7 s, pipeline 1,009,839 states in 205.5 s); 69 of 70 planted-bug rows as expected, the follower row timed out at 300 s (Known issues, item 13) | `model` item of the release run of afd78e0; `runs/murphi.md` |
+| Four-state run, crossings | every control output known 25 us after the last reset; 3,509 crossing inputs, 0 failures, and every clock pair of the routed design within its bound | `fourstate` and `crossings` items of the release run of afd78e0 |
+| Netlist smoke session | failed in the release run of afd78e0 on a defect of the netlist preparation (Verilator refused the bidirectional pads); passes with the fix of 412b9ea, run by hand | `runs/release.md` |
+| Bitstream and flash map | a 1,579,164-byte bitstream from seed 2, and the flash map with the upgrade confined to its own sectors | `bitstream` and `flash` items of the release run of afd78e0 |
+| Full second of the time base | met: 14 of 14 checks in 14,347 s | `make host-second` on a clean clone of afd78e0 (`runs/release.md`) |
+| Planted faults | F01, F04 to F09 caught; F02 does not build; F03 shown equivalent | `make mutants`, `tests/faults/table.csv` |
+| Snapshot recovery (field upgrade) | built: SNAPSHOT_RECOVERY register, snapshot record kind 4, notice reason 7, recovery flag, flush of stale pending records, pool sweep; 11 snapshot sessions match the model; three engine-testbench latency checks are listed misses (Known issues, item 13) | `ci` item of the release run of afd78e0 |
 
 ## Known issues
 
 Every missed target, failing test, unbuilt part and known weakness is listed
 here, with its reason. A figure names the run and the commit that made it.
 
-1. **Timing.** Release 1.0 meets every clock on all four seeds (run
-   14), with 9 to 15% to spare on state_clk and 2 to 11% on tx_clk. The
-   worst state_clk paths start at the reorder buffers' block-RAM outputs
-   (about 4.3 ns clock to output) and cross to the merger; the worst
-   tx_clk paths are 85 to 88% routing. Placement moves a seed by several
-   percent (runs 9 and 13 missed tx_clk on some seeds), so the margin on
-   tx_clk is small. Run 13 (f5835cd) missed tx_clk on seeds 1 and 2
-   (115.98 and 118.33 MHz) before the transmit MAC change.
-2. **The engine's out-of-context margin.** The engine alone meets 120 MHz
-   on seeds 1, 2 and 4 and misses it on seed 3 (115.26 MHz) on commit
-   6fa6e5c, the engine of release 1.0 (run L1, `runs/engine-ooc.md`). The
-   failing paths are 75 to 85% routing, and two copies of the ring's tail
-   pointer (runs L2 and L3) only moved the miss to other seeds. 90 MHz is
-   met on every seed.
+1. **Timing.** Release 1.1 (run 15, afd78e0) meets every clock on all
+   four seeds, but seed 1 has only 1.8% to spare on state_clk (91.63 MHz)
+   and 1.3% on tx_clk (126.65 MHz); seed 2 has 12% and 25%. The worst
+   paths of run 15 were not written down before its logs were lost with
+   the machine, so the cause of seed 1's margin is not known. Placement
+   moves a seed by several percent (runs 9 and 13 missed tx_clk on some
+   seeds).
+2. **The engine's out-of-context margin.** The engine of release 1.1
+   alone meets 120 MHz on seeds 1 and 4 (124.89, 125.13 MHz) and misses it
+   on seed 3 (118.40) and seed 2 (99.30 MHz), where the placement put the
+   pool's no-room path to its node word with 8 of 10 ns in routing (run I2,
+   afd78e0, `runs/engine-ooc.md`). The target of a third above 90 MHz is
+   therefore not met on every seed. 90 MHz is met on every seed.
 3. **Hold is judged from nextpnr alone.** The hold probe
    (`tests/cases/hold/`, run by `make pytest`) makes nextpnr-ecp5 0.11
    report a hold violation, and the timing summary fails on it. nextpnr
@@ -166,10 +167,11 @@ here, with its reason. A figure names the run and the commit that made it.
    gap-timer entry can declare the new owner's gap early if the new owner
    has the same `E`. A list drop follows the pool links, so a link with
    an uncorrectable error can free words of another list. The case of two
-   scans keeping the same unreadable slot (design review P14) has no
-   simulation. ECC_CORRECTED and ECC_UNCORRECTABLE count reads, not
+   scans keeping the same unreadable slot (design review P14) is
+   simulated by the engine testbench's `kept` test only. ECC_CORRECTED and ECC_UNCORRECTABLE count reads, not
    stored errors.
-7. **Listed misses.** Engine-testbench check `far/latency` (item 4) in
+7. **Listed misses.** Engine-testbench checks `far/latency` (item 4),
+   `snapshot/latency` and `snapshot_rows/latency` (item 13) in
    `tb/unit/engine/known_misses.txt`. No session is listed in
    `tests/known_misses.txt`.
 8. **SRAM interface timing.** The DQ enable of each pin is a register in
@@ -177,7 +179,7 @@ here, with its reason. A figure names the run and the commit that made it.
    between a write beat and a read and between a read and a write beat.
    In the I/O delay run of release 1.1 (`runs/io-delays.md`, seed 2 of
    e4639cc) every SRAM budget row that the controller uses is positive;
-   the smallest are the read hold (0.87 ns) and the read-to-write margin
+   the smallest are the read hold (0.86 ns) and the read-to-write margin
    back to back (0.56 ns, not used while the idle cycle is spent). Every
    SRAM figure and the RGMII data-sheet figures are assumed, nextpnr does
    not model clock insertion, and the LPF sets no drive strength or slew
@@ -207,8 +209,29 @@ here, with its reason. A figure names the run and the commit that made it.
     in which it falls due, a little early for the `hold` field, and a skip
     of 16 packets takes the 16th arrival's stamp. Arrivals are taken at
     best every 6 state_clk cycles, and every 20 while packets are held.
-13. **Snapshot recovery** (the field upgrade) is not built. The decoders
-    count and drop snapshot messages. Release 1.0 does not contain it.
+13. **Snapshot recovery, release 1.1.** Built and tested (specification,
+    Snapshot recovery), with these weaknesses:
+    - A deferred run behind a snapshot flush waits about 5.6 cycles for
+      each flushed record, so the engine-testbench checks
+      `snapshot/latency` and `snapshot_rows/latency` are listed misses
+      (one record 849 cycles after acceptance where 150 are allowed).
+    - The snapshot rate is assumed (100,000 a second per venue); no
+      venue's real rate was read. There is no per-venue count of flagged
+      slots, so every snapshot takes a table read.
+    - A snapshot never recovers a slot whose state was lost with beat 0;
+      that instrument restarts with FIRST. A state loss (reason 6) on a
+      venue with recovery disabled writes the flag 0.
+    - The register is sampled with a guard of 10 us around a write in
+      mid-traffic; the session that toggles it covers one toggle pattern.
+    - The pool sweep takes one request and keeps one waiting; a third
+      lost list while both are held is refused and stays until a
+      state-domain reset. The pool grew by more than a tenth (3,476 to
+      4,018 LUT4, 38 to 42 EBRs, `runs/unit-size.md`) because of the
+      sweep's owner table; the decoders and the engine less the pool grew
+      by under a tenth.
+    - The Murphi follower row of the planted bugs timed out at 300 s and
+      is undecided, not passed; the models cut the sequence space and the
+      pool to a few entries.
 14. **Receive counters.** FRAMES now counts a frame at the decoder's
     packet end, so a malformed frame no longer counts in FRAMES. The
     length limit is 16,384 bytes, above the longest frame the venue
@@ -239,50 +262,37 @@ here, with its reason. A figure names the run and the commit that made it.
     which is unverified.
 18. **Counter snapshots are not atomic across a bank.** Each entry is
     copied as a scan passes it, within 0.52 us on state_clk.
-19. **The full second of the time base ran on an earlier commit.** `make
-    host-second` (the real 1 s second) ran once, on a clean clone of
-    c117b1d, and passed its 14 checks in 18,415 s. The time base, clock and
-    microsecond-counter RTL of release 1.0 equal those of c117b1d, but the
-    register file around them changed, and the run was not repeated on
-    4c51386. `make host` runs the same checks with a 0.5 ms second in CI.
+19. **Full second of the time base.** `make host-second` passed 14 of
+    14 checks on afd78e0 in 14,347 s (`runs/release.md`). It is not part
+    of `make release`.
 20. **Not covered by any test:** a LATE update whose scan passes a lost
     beat 0; the power-up sweep overwriting an early shard-table write; a
     receive-domain reset during an oversize frame; a planted SRAM error
     right after its key's own operation (the engine uses its table of
     recent decisions and never reads it). Each rate session ran once, on
-    one seed of its generator. The Murphi planted bugs were not rerun on
-    the engine of release 1.0, and the pipeline model does not model the
-    recovery's kept slot. The consecutive 200,000-key fill on the engine
-    of 5562ffe (that of 1.0) fails its latency check: one insert at 3
-    probes left 121 cycles after acceptance, 15 cycles beyond the work of
-    the operations ahead that the testbench allows, and its cause was not
-    traced (`runs/engine-fill.md`).
-21. **Records held in the engine behind release runs.** A release run keeps
-    the sequencer busy while the pool walks the list at one word every 6
-    state_clk cycles, and every operation behind it in the ring, on any
-    shard, is decided after the run. In `rates_full` (commit 133c0c7,
-    `runs/latency.md`) 1,964 of 83,066 updates reached their shard queue
-    more than 2 cycles after their release time, at most 2,533 ns after it.
-    Of these, 1,628 are deferred records behind the earlier records of
-    their own run, 252 were released on arrival behind another
-    instrument's run (190 of them for another shard), and 84 waited at most
-    178 ns behind pending-list inserts or a far key. The count is the same
-    on commit 5a581ea, where only the 336 released on arrival had been
-    quoted. The engine's output queue, the shard-queue room rule and the
-    formatter hold none of these records. The specification's latency
+    one seed of its generator. The pipeline model does not model the
+    recovery's kept slot.
+21. **Records held in the engine behind release runs.** A release run
+    keeps the sequencer busy while the pool walks the list at one word
+    every 6 state_clk cycles, and every operation behind it in the ring,
+    on any shard, is decided after the run. The cause is in the design and
+    was not fixed. In `rates_snapshot` (d853897) 2,441 of 82,012 records
+    reached their shard queue more than 2 cycles after their release time,
+    at most 13,100 ns after it: 2,055 deferred behind their own run, 274
+    behind another instrument's run, 98 behind pending-list inserts, and
+    14 behind probe streams, restarts or one wait for shard-queue room.
+    With that wait left in and the merge hold and pending wait taken out,
+    the latency is 1,688 to 14,798 ns. The specification's latency
     definition counts the wait as output queueing, so Status does not show
-    it. With that wait left in and the merge hold and pending wait taken
-    out, the latency is 1,687 to 4,233 ns. A run at LIST_CAP would hold the
-    sequencer for about 13 us (estimated, not run). A pool walk of 3
-    cycles a word, measured on a copy without ECC on the walk, cut the
-    latest write to 1,100 ns, and only a run that streams while the
-    sequencer goes on would free the other instruments.
-22. **Engine margin.** The engine takes 10.39 M records/s at full table
-    load when it is never starved, 30% above the requirement, limited by
-    its ring of 8 operations (`runs/rates-margin.md`, commit f7603f8's
-    engine). That run is an overload and fails its compare, invariant,
-    drain and latency checks by design; it is not part of CI or of the
-    release.
+    it. A pool walk of 3 cycles a word, measured on a copy without ECC on
+    the walk, cut the latest write of `rates_full` to 1,100 ns, and only a
+    run that streams while the sequencer goes on would free the other
+    instruments.
+22. **Engine margin.** The engine takes 10.07 M records/s at full table
+    load when it is never starved (10.39 before the SRAM idle cycles),
+    26% above the requirement, limited by its ring of 8 operations and the
+    bus turnaround (`runs/rates-margin.md`). That run is an overload and
+    fails its compare, invariant, drain and latency checks by design.
 23. **Test weaknesses.** `descriptor_fill` sends one-message packets at
     1.0 M packets/s, not 2.9 M messages/s, because a gigabit line carries
     at most about 1.1 M frames of that size a second. The host testbench's
@@ -305,3 +315,12 @@ here, with its reason. A figure names the run and the commit that made it.
     table of the specification is written by hand and not checked against
     the LPF in CI. The netlist smoke session cannot plant pool errors, so
     only the smoke session runs on the netlist, without timing.
+24. **Release 1.1 not yet released.** The release run of afd78e0 gave 10
+    passed and 2 failed, on two defects of the release checks (netlist
+    preparation and the rate script's cause list), each fixed and rerun
+    alone with a pass (`runs/release.md`). The unsplit `make release` on a
+    clean clone of the fixed commit d853897 was started and has no
+    recorded result, and the new `sram-budget` item has not yet run on a
+    routed 1.1 placement: the SRAM budget rows of 1.1 (every used row
+    positive, first write beat 4.05 ns, read hold 0.86 ns) come from the
+    I/O delay run on e4639cc, seed 2.

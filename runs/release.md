@@ -1,5 +1,59 @@
 # Release runs
 
+## Release 1.1 candidate: commit afd78e0
+
+`make release` ran on a clean clone of commit afd78e0 in
+`/var/cache/gabardine-md/rel11-clone`, whose `build/` began empty, from
+07:58 UTC, unsplit. Ten items passed and two failed. The logs were on a
+machine that has since been replaced; the figures were read from them
+before that.
+
+| Item | Result | What it showed |
+|---|---|---|
+| synth | pass | netlist built |
+| ci | pass | every CI stage, all 56 sessions match, no listed session miss; the engine testbench with 3 listed misses |
+| model | pass | pipeline and protocol Murphi models |
+| pnr-seeds | pass | run 15 (`runs/pnr-15.md`) |
+| timing | pass | committed seed 2 met, other seeds met 3 of 3, no hold or minimum-delay violation reported |
+| crossings | pass | 3,509 crossing inputs in the netlist, 0 failures |
+| fourstate | pass | every control output known 25 us after the last reset release |
+| netlist-smoke | fail | Verilator refused the netlist: "tristate in top-level IO" on the TRELLIS_IO BIDIR cells of the SRAM DQ pins, which the DQ enables in the I/O logic brought |
+| coverage | pass | 98.8% of RTL lines (3,241 of 3,282) |
+| rates | fail | `rates_full`, `rates_sustained` and `rates_burst` pass; `rates_snapshot` passed every rate, drain and latency check (82,012 records, 1,688 to 1,707 ns with the waits taken out) but failed "every late queue write has a cause in the engine trace", with 3 of 2,441 late writes (44, 78 and 889 ns) without one |
+| bitstream | pass | 1,579,164 bytes from seed 2 |
+| flash | pass | the upgrade touches only its own sectors |
+
+Both failures are in the release checks, not in the design:
+
+- netlist-smoke: `tb/netlist/prepare_netlist.py` now writes each
+  bidirectional pad as its driver and receiver assignments (commit
+  412b9ea). Run by hand on that change, the smoke session on the netlist
+  passed ("variant: smoke pass, 1 passed").
+- rates: the rate probe did not trace the act step's wait for shard-queue
+  room, and `rates.py` looked for a probe restart only after acceptance
+  and for one probe stream of 16 reads. Rerun with the probe and script
+  of commit d853897, the same session put the three writes down to a
+  1.3 us wait for shard-queue room (889 ns), a probe restart one cycle
+  before acceptance (78 ns) and four probe streams of 7 to 11 reads (44
+  ns), and passed 11 of 11 checks.
+
+The RTL of d853897 equals that of afd78e0; between them only the netlist
+preparation, the rate probe, the rate script, a new release item
+(`sram-budget`) and documents changed. A second `make release` on a clean
+clone of d853897 was started at 17:08 UTC; its result is not in this
+record.
+
+Not part of the release run: the full second of the time base (below),
+the Murphi planted bugs and the 200,000-key fill (`runs/murphi.md`,
+`runs/engine-fill.md`), and the engine out of context
+(`runs/engine-ooc.md`, runs I1 and I2).
+
+### Full second of the time base on afd78e0
+
+`make host-second` ran on a clean clone of afd78e0 from 11:20 UTC and
+passed: "group time complete at 2000794.036 us, 14 checks, 0 failed",
+14 of 14 checks, in 14,347 s.
+
 ## Release 1.0: commit 4c51386
 
 `make release` ran on a clean clone of commit 4c51386 in
