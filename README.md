@@ -191,9 +191,9 @@ here, with its reason. A figure names the run and the commit that made it.
    configuration of the release run's seed 2 carries 39 taps (`0100111`)
    in exactly 20 I/O logic sites. The receive budget's figures are
    assumed (item 17).
-10. **Line coverage counts lines only.** 98.7% of RTL lines (3,049 of 3,090) over
-    the CI sessions, the unit testbenches and the host testbench in the
-    release run of 4c51386. `gmd_secded` reads 5.3% because its functions
+10. **Line coverage counts lines only.** 98.8% of RTL lines (3,241 of
+    3,282) over the CI sessions, the unit testbenches and the host
+    testbench in the release run of afd78e0. `gmd_secded` reads 5.3% because its functions
     run only at elaboration, and in the earlier run of 6c5aa43 16 uncovered
     lines were function `return` branches that Verilator 5.046 never counts
     (`runs/coverage.md`). No branch, toggle or
