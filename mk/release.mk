@@ -19,7 +19,7 @@ release:
 	  $(RELEASE_ITEM) crossings $(PYTHON) scripts/release/crossings.py \
 	    --log $(BUILD)/pnr/seed$(PNR_SEED)/nextpnr.log --netlist $(SYNTH_JSON); \
 	  $(RELEASE_ITEM) sram-budget $(PYTHON) scripts/release/sram_budget.py \
-	    --log $(BUILD)/pnr/seed$(PNR_SEED)/nextpnr.log; \
+	    --log $(BUILD)/pnr-seed$(PNR_SEED).out; \
 	  $(RELEASE_ITEM) bitstream scripts/release/bitstream.sh $(PNR_SEED); \
 	  $(RELEASE_ITEM) flash $(PYTHON) scripts/release/flash_map.py \
 	    --bitstream $(BUILD)/pnr/seed$(PNR_SEED)/gmd_top.bit --out $(BUILD)/release/flash; } & \
@@ -44,7 +44,7 @@ release-rates:
 	scripts/release/rates.sh
 
 release-sram-budget:
-	$(PYTHON) scripts/release/sram_budget.py --log $(BUILD)/pnr/seed$(PNR_SEED)/nextpnr.log
+	$(PYTHON) scripts/release/sram_budget.py --log $(BUILD)/pnr-seed$(PNR_SEED).out
 
 release-crossings:
 	$(PYTHON) scripts/release/crossings.py --log $(BUILD)/pnr/seed$(PNR_SEED)/nextpnr.log --netlist $(SYNTH_JSON)

@@ -57,11 +57,13 @@ def read_rows(path):
     return rows
 
 
-def routed(rows, source, sink, what):
-    """Smallest and largest route of the SRAM PHY's arcs from source to sink, with their sink count."""
-    chosen = [row for row in rows if row[0].startswith("u_sram_phy.") and row[1] == source and row[2] == sink]
+def routed(rows, sources, sink, what):
+    """Smallest and largest route of the SRAM arcs (the PHY's nets and the sram_ pins) from any of
+    the sources to sink, with their sink count."""
+    chosen = [row for row in rows if row[0].startswith(("u_sram_phy.", "sram_")) and row[1] in sources
+              and row[2] == sink]
     if not chosen:
-        raise ValueError(f"no io_delays line for {what} ({source} to {sink} in u_sram_phy)")
+        raise ValueError(f"no io_delays line for {what} ({' or '.join(sources)} to {sink} on the SRAM nets)")
     return min(row[4] for row in chosen), max(row[5] for row in chosen), sum(row[3] for row in chosen)
 
 
@@ -82,9 +84,10 @@ def main():
 
     try:
         rows = read_rows(arguments.log)
-        out_route = routed(rows, "SIOLOGIC.IOLDO", "TRELLIS_IO.IOLDO", "ODDRX1F outputs to their pads")
-        in_route = routed(rows, "TRELLIS_IO.O", "SIOLOGIC.PADDI", "DQ pads to their IDDRX1F")
-        enable_route = routed(rows, "SIOLOGIC.IOLTO", "TRELLIS_IO.IOLTO", "DQ enables to their pads")
+        out_route = routed(rows, ("SIOLOGIC.IOLDO", "IOLOGIC.IOLDO"), "TRELLIS_IO.IOLDO",
+                           "ODDRX1F outputs to their pads")
+        in_route = routed(rows, ("TRELLIS_IO.O",), "SIOLOGIC.PADDI", "DQ pads to their IDDRX1F")
+        enable_route = routed(rows, ("SIOLOGIC.IOLTO",), "TRELLIS_IO.IOLTO", "DQ enables to their pads")
         idle = read_write_idle()
     except (OSError, ValueError) as error:
         print(f"sram_budget: {error}")

@@ -318,9 +318,12 @@ here, with its reason. A figure names the run and the commit that made it.
 24. **Release 1.1 not yet released.** The release run of afd78e0 gave 10
     passed and 2 failed, on two defects of the release checks (netlist
     preparation and the rate script's cause list), each fixed and rerun
-    alone with a pass (`runs/release.md`). The unsplit `make release` on a
-    clean clone of the fixed commit d853897 was started and has no
-    recorded result, and the new `sram-budget` item has not yet run on a
-    routed 1.1 placement: the SRAM budget rows of 1.1 (every used row
-    positive, first write beat 4.05 ns, read hold 0.86 ns) come from the
-    I/O delay run on e4639cc, seed 2.
+    alone with a pass. The rerun on a clean clone of d853897 passed synth,
+    fourstate, model, rates, coverage and netlist-smoke; its ci item
+    failed because the release was started without a `PYTHON` that has
+    pytest (every unit and session stage passed); three of four seeds had
+    met every clock and seed 1 was still routing when the record was
+    written, so timing, crossings, sram-budget, bitstream and flash have no
+    result on it (`runs/release.md`). Run by hand on that run's seed 2, the
+    SRAM budget passes with every used row positive (first write beat 4.05
+    ns, read hold 0.86 ns).

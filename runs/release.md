@@ -39,9 +39,41 @@ Both failures are in the release checks, not in the design:
 
 The RTL of d853897 equals that of afd78e0; between them only the netlist
 preparation, the rate probe, the rate script, a new release item
-(`sram-budget`) and documents changed. A second `make release` on a clean
-clone of d853897 was started at 17:08 UTC; its result is not in this
-record.
+(`sram-budget`) and documents changed.
+
+## Release 1.1 rerun: commit d853897, not complete
+
+`make release` ran on a clean clone of d853897 in
+`/var/cache/gabardine-md/rel12-clone`, whose `build/` began empty, from
+17:08 UTC, unsplit. At 18:43 UTC, when this record was written, seed 1 of
+`pnr-seeds` was still routing, so the items that follow it (timing,
+crossings, sram-budget, bitstream, flash) had not run:
+
+| Item | Result | Seconds | What it showed |
+|---|---|---|---|
+| synth | pass | 398 | netlist built |
+| fourstate | pass | 302 | every control output known 25 us after the last reset release |
+| model | pass | 446 | both Murphi models |
+| rates | pass | 1,741 | `rates_snapshot` 8.298 M records/s into the engine, 1,707 ns at most with the waits taken out, every late queue write with a cause; `rates_full` 8.200 M/s; `rates_sustained` and `rates_burst` pass |
+| ci | fail | 1,963 | every unit testbench and session stage passed ("units failed: none"), but the pytest stage stopped with "No module named pytest" |
+| coverage | pass | 3,835 | 98.8% of RTL lines |
+| netlist-smoke | pass | 3,877 | the smoke session on the synthesized netlist passes with the pad fix |
+| pnr-seeds | not finished | | seeds 2, 3 and 4 routed (4,652, 4,808 and 4,409 s) and met every clock with the figures of run 15; seed 1 still routing |
+
+The ci item failed in the release set-up, not in the design: `make
+release` was started without `PYTHON`, so the ci item used the machine's
+`python3`, which on this replaced machine has no pytest. `.ci/run` makes
+its own environment with pytest, and `make release` needs
+`PYTHON=<environment with pytest>` likewise (`scripts/release/README.rst`).
+
+`scripts/release/sram_budget.py`, run by hand on seed 2's nextpnr output
+of this run (`build/pnr-seed2.out`; the io_delays lines go to nextpnr's
+standard output, not to its log, so the release item now reads that
+file), passed: every ODDRX1F route 0.100 ns (95 SRAM outputs), every pad
+to IDDRX1F 0.050 ns (72), every DQ enable from its tristate register to
+the pad 0.050 ns (72), and the rows 4.74, 2.97, 6.41, 0.86, 4.05, 11.67
+and 7.55 ns for those the controller uses; read-to-write back to back
+0.56 ns and write-to-read back to back -3.56 ns, neither issued.
 
 Not part of the release run: the full second of the time base (below),
 the Murphi planted bugs and the 200,000-key fill (`runs/murphi.md`,
