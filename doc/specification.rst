@@ -998,15 +998,19 @@ records in ``runs/`` give the details.
      - 46,300 of 83,640 (55%)
      - 154 of 208
      - 130 fixed, 158 with the estimates for the rest
-     - 131 EBRs and 57,625 logic cells in the full design (run 8, commit
-       a7af92b)
+     - 156 EBRs, 54,121 logic cells (LUT4 and carry) and 39,443
+       flip-flops in the full design (run 16, release 1.1, commit
+       ce73c85)
 
 The four EBRs of the gap-timer queue are inside the four that the budget
 carries above the estimate (158 of 208). The receive line uses no EBR and
-the infrastructure one, so the memory came to 131 EBRs in the full
-design of run 8. The 1,024-entry descriptor tables add five EBRs to each
-reorder buffer (see Reorder-buffer occupancy), which brings the sum of the
-unit figures to 151 of 208. No full design has been placed with them yet.
+the infrastructure one. The full design of release 1.1, placed and routed
+in run 16 (commit ce73c85, the release run), uses 156 of 208 EBRs: the
+1,024-entry descriptor tables add five EBRs to each reorder buffer (see
+Reorder-buffer occupancy), and the pool's owner table for the sweep adds
+four (see Pool sweep). Synthesized alone on afd78e0, the RTL of
+release 1.1, the engine with the pool and timers takes 14,123 LUT4 and 54
+EBRs, and the pool alone 4,018 LUT4 and 42 EBRs (``runs/unit-size.md``).
 No multipliers are used. Venue
 Y's seconds are scaled to nanoseconds by shifts and adds. The reorder
 buffer is far above its estimate because of its resequencing state (16
@@ -1878,7 +1882,7 @@ its read data are captured at edge ``k + 3``.
      - 2.93 to 3.35
      - Trellis database, TSREG clock to output 0.763 and LVCMOS33 enable
        2.113 to 2.542, with the route from the register to the pad's
-       tristate input, 0.050 to 0.050 in the I/O delay run of release 1.1
+       tristate input, 0.050 to 0.050 ns
 
 .. list-table::
    :header-rows: 1
@@ -1935,6 +1939,13 @@ and the register has no reset, like the DDR registers. It is set at
 configuration and follows the write pipeline, which is reset.
 ``scripts/check_tristate.py`` fails the build unless all 72 enables are
 packed this way (``make pack`` and ``make pnr`` run it).
+
+The routed figures in this table (0.100 ns from each ODDRX1F to its pad,
+0.050 ns from each pad to its IDDRX1F and from each tristate register to
+its pad) are those of seed 2 of the release 1.1 run on commit ce73c85,
+read by ``scripts/release/sram_budget.py`` from nextpnr's ``io_delays``
+lines, and every margin below was computed by it from them (see
+``runs/release.md``). They equal those of the I/O delay run on e4639cc.
 
 With ``tEN`` inside the I/O cell, the first write beat after a read or an
 idle cycle meets its setup with 4.05 ns, where the fabric enable of

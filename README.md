@@ -68,49 +68,50 @@ stage reruns when the content of its inputs changes.
 
 ## Status
 
-Release 1.1 (snapshot recovery, the field upgrade) is built on commit
-afd78e0, whose RTL d853897 carries unchanged. `make release` on a clean
-clone of afd78e0 gave 10 passed and 2 failed (`runs/release.md`): the
-netlist smoke item and the cause check of `rates_snapshot` failed on
-defects of the release checks, both fixed since (412b9ea, d853897) and
-each rerun alone with a pass. A second unsplit `make release` on d853897
-was started and its result is not recorded here, so release 1.1 is not
-yet released (Known issues, item 24). Release 1.0 is commit 4c51386
-(12 passed, 0 failed). Figures below name the run and the commit that
-made them.
+Release 1.1 (snapshot recovery, the field upgrade) is commit ce73c85,
+whose RTL is that of afd78e0. `make release` on a clean clone of ce73c85
+with an empty `build/` passed all 13 items in 54 minutes
+(`runs/release.md`, "Release 1.1: commit ce73c85"). Release 1.0 is
+commit 4c51386 (12 passed, 0 failed). Figures below name the run and the
+commit that made them; "the release run" is the run on ce73c85.
 
 | Target | Status | Evidence |
 |---|---|---|
-| Every shard matches the reference model record for record | all 56 CI sessions match, the 11 snapshot sessions included; no listed session miss | `ci` item of the release run of afd78e0 |
+| Every shard matches the reference model record for record | all 56 CI sessions match, the 11 snapshot sessions included; no listed session miss | `ci` item of the release run |
 | Invariants of the requirements | checked on every CI session by `gmd_model check`, with the per-line accounting identity judged once the pool is drained (erratum E7) | same run |
-| 8 M messages/s sustained, 2.9 M/s bursts a line | met: `rates_full` put 8.200 M records/s into the engine and `rates_snapshot` 8.298 M/s with snapshot traffic at the assumed rate; `rates_sustained` and `rates_burst` match the model. The engine's ceiling at full load is 10.07 M records/s with the SRAM idle cycles | `rates` item of the release run of afd78e0; `rates_snapshot` rerun on d853897; `runs/rates-margin.md` |
-| At most 2 us fixed latency, 100 ns spread | met with the waits of the specification taken out: 1,688 to 1,707 ns (19 ns spread) over 82,012 records of `rates_snapshot`, snapshot and deferred records included; far keys close together and the literal reading with the engine wait left in are not met (Known issues) | `rates_snapshot` on d853897 |
-| Every clock met after place and route, hold too | met on all four seeds, committed seed 2 included: state_clk 91.63 to 100.75 MHz (90 required), tx_clk 126.65 to 156.74 MHz (125), reg_clk 63.00 to 66.80 (30), receive clocks 135.85 to 174.25 (125); no hold or minimum-delay violation reported | `pnr-seeds` and `timing` items of the release run of afd78e0 (`runs/pnr-15.md`) |
+| 8 M messages/s sustained, 2.9 M/s bursts a line | met: `rates_full` put 8.200 M records/s into the engine and `rates_snapshot` 8.298 M/s with snapshot traffic at the assumed rate; `rates_sustained` and `rates_burst` match the model. The engine's ceiling at full load is 10.07 M records/s with the SRAM idle cycles | `rates` item of the release run; `runs/rates-margin.md` |
+| At most 2 us fixed latency, 100 ns spread | met with the waits of the specification taken out: 1,688 to 1,707 ns (19 ns spread) over 82,012 records of `rates_snapshot`, snapshot and deferred records included (1,687 to 1,707 ns in `rates_full`); far keys close together, records held in the engine behind release runs, and the literal reading with the engine wait left in are not met (Known issues) | `rates` item of the release run |
+| Every clock met after place and route, hold too | met on all four seeds, committed seed 2 included: state_clk 91.63 to 100.75 MHz (90 required), tx_clk 126.65 to 156.74 MHz (125), reg_clk 63.00 to 66.80 (30), receive clocks 135.85 to 174.25 (125); no hold or minimum-delay violation reported | `pnr-seeds` and `timing` items of the release run (run 16, `runs/pnr-16.md`; the same figures as run 15 on afd78e0) |
 | Every port pinned | met: 227 of 227 ports, each at its bank's I/O standard | `make pincheck`, every CI run |
-| About 46,300 LUTs and 154 EBRs (estimates) | 54,121 TRELLIS_COMB (LUT4 and carry cells), 39,443 flip-flops and 156 EBRs of 208; the design was neither padded nor cut to meet the estimates | run 15, afd78e0 |
+| About 46,300 LUTs and 154 EBRs (estimates) | 54,121 TRELLIS_COMB (LUT4 and carry cells), 39,443 flip-flops and 156 EBRs of 208; the design was neither padded nor cut to meet the estimates | run 16, ce73c85 |
 | Engine alone at 120 MHz | met on seeds 1 and 4 (124.89, 125.13 MHz), missed on seeds 3 (118.40) and 2 (99.30, a placement outlier on the pool's no-room path) | `tb/unit/engine/ooc.sh` on afd78e0 (`runs/engine-ooc.md`, run I2) |
-| Line coverage at least 90% | 98.8% of RTL lines (3,241 of 3,282) | `coverage` item of the release run of afd78e0 |
+| Line coverage at least 90% | 98.8% of RTL lines (3,241 of 3,282) | `coverage` item of the release run |
 | Table fill | 200,000 keys through the RTL engine of release 1.1, random and consecutive IDs: none refused, 0 failed | `tb/unit/engine/fill.sh` on the engine of afd78e0 (`runs/engine-fill.md`) |
-| Murphi models | both pass (protocol 2,049,974 states in 155.7 s, pipeline 1,009,839 states in 205.5 s); 69 of 70 planted-bug rows as expected, the follower row timed out at 300 s (Known issues, item 13) | `model` item of the release run of afd78e0; `runs/murphi.md` |
-| Four-state run, crossings | every control output known 25 us after the last reset; 3,509 crossing inputs, 0 failures, and every clock pair of the routed design within its bound | `fourstate` and `crossings` items of the release run of afd78e0 |
-| Netlist smoke session | failed in the release run of afd78e0 on a defect of the netlist preparation (Verilator refused the bidirectional pads); passes with the fix of 412b9ea, run by hand | `runs/release.md` |
-| Bitstream and flash map | a 1,579,164-byte bitstream from seed 2, and the flash map with the upgrade confined to its own sectors | `bitstream` and `flash` items of the release run of afd78e0 |
+| Murphi models | both pass (protocol 2,049,974 states in 112.8 s, pipeline 1,009,839 states in 171.9 s); 69 of 70 planted-bug rows as expected, the follower row timed out at 300 s (Known issues, item 13) | `model` item of the release run; planted bugs `runs/murphi.md` |
+| Four-state run, crossings | every control output known 25 us after the last reset; 3,509 crossing inputs, 0 failures, and every clock pair of the routed design within its bound | `fourstate` and `crossings` items of the release run |
+| Netlist smoke session | passes on the synthesized netlist | `netlist-smoke` item of the release run |
+| Bitstream and flash map | a 1,579,164-byte bitstream from seed 2, and the flash map with the upgrade confined to its own sectors | `bitstream` and `flash` items of the release run |
 | Full second of the time base | met: 14 of 14 checks in 14,347 s | `make host-second` on a clean clone of afd78e0 (`runs/release.md`) |
 | Planted faults | F01, F04 to F09 caught; F02 does not build; F03 shown equivalent | `make mutants`, `tests/faults/table.csv` |
-| Snapshot recovery (field upgrade) | built: SNAPSHOT_RECOVERY register, snapshot record kind 4, notice reason 7, recovery flag, flush of stale pending records, pool sweep; 11 snapshot sessions match the model; three engine-testbench latency checks are listed misses (Known issues, item 13) | `ci` item of the release run of afd78e0 |
+| Snapshot recovery (field upgrade) | built: SNAPSHOT_RECOVERY register, snapshot record kind 4, notice reason 7, recovery flag, flush of stale pending records, pool sweep; 11 snapshot sessions match the model; three engine-testbench latency checks are listed misses (Known issues, item 13) | `ci` item of the release run |
 
 ## Known issues
 
 Every missed target, failing test, unbuilt part and known weakness is listed
 here, with its reason. A figure names the run and the commit that made it.
 
-1. **Timing.** Release 1.1 (run 15, afd78e0) meets every clock on all
-   four seeds, but seed 1 has only 1.8% to spare on state_clk (91.63 MHz)
-   and 1.3% on tx_clk (126.65 MHz); seed 2 has 12% and 25%. The worst
-   paths of run 15 were not written down before its logs were lost with
-   the machine, so the cause of seed 1's margin is not known. Placement
-   moves a seed by several percent (runs 9 and 13 missed tx_clk on some
-   seeds).
+1. **Timing.** Release 1.1 (run 16, ce73c85, the same figures as run 15
+   on afd78e0) meets every clock on all four seeds, but seed 1 has only
+   1.8% to spare on state_clk (91.63 MHz) and 1.3% on tx_clk (126.65 MHz);
+   seed 2 has 12% and 25%. Both small margins are routing
+   (`runs/pnr-16.md`). On state_clk the microsecond count runs through the
+   gap timer's deadline compare and pop to the clock enable of the timer
+   queue's EBR, with 2.16 ns of logic and 8.75 ns of routing in three long
+   routes across the die. On tx_clk the fill and drain loop of the
+   formatter's buffer 0 has 1.12 ns of logic and 6.78 ns of routing,
+   because the fill decision drives logic placed far from its flip-flop.
+   Neither is fixed in release 1.1. Placement moves a seed by several
+   percent (runs 9 and 13 missed tx_clk on some seeds).
 2. **The engine's out-of-context margin.** The engine of release 1.1
    alone meets 120 MHz on seeds 1 and 4 (124.89, 125.13 MHz) and misses it
    on seed 3 (118.40) and seed 2 (99.30 MHz), where the placement put the
@@ -177,8 +178,9 @@ here, with its reason. A figure names the run and the commit that made it.
 8. **SRAM interface timing.** The DQ enable of each pin is a register in
    the pin's I/O logic, and the controller leaves the bus idle for a cycle
    between a write beat and a read and between a read and a write beat.
-   In the I/O delay run of release 1.1 (`runs/io-delays.md`, seed 2 of
-   e4639cc) every SRAM budget row that the controller uses is positive;
+   In the routed seed 2 of the release run on ce73c85 (`sram-budget` item,
+   `runs/release.md`) every SRAM budget row that the controller uses is
+   positive;
    the smallest are the read hold (0.86 ns) and the read-to-write margin
    back to back (0.56 ns, not used while the idle cycle is spent). Every
    SRAM figure and the RGMII data-sheet figures are assumed, nextpnr does
@@ -193,7 +195,7 @@ here, with its reason. A figure names the run and the commit that made it.
    assumed (item 17).
 10. **Line coverage counts lines only.** 98.8% of RTL lines (3,241 of
     3,282) over the CI sessions, the unit testbenches and the host
-    testbench in the release run of afd78e0. `gmd_secded` reads 5.3% because its functions
+    testbench in the release run on ce73c85. `gmd_secded` reads 5.3% because its functions
     run only at elaboration, and in the earlier run of 6c5aa43 16 uncovered
     lines were function `return` branches that Verilator 5.046 never counts
     (`runs/coverage.md`). No branch, toggle or
@@ -276,7 +278,7 @@ here, with its reason. A figure names the run and the commit that made it.
     keeps the sequencer busy while the pool walks the list at one word
     every 6 state_clk cycles, and every operation behind it in the ring,
     on any shard, is decided after the run. The cause is in the design and
-    was not fixed. In `rates_snapshot` (d853897) 2,441 of 82,012 records
+    was not fixed. In `rates_snapshot` of the release run (ce73c85, as on d853897) 2,441 of 82,012 records
     reached their shard queue more than 2 cycles after their release time,
     at most 13,100 ns after it: 2,055 deferred behind their own run, 274
     behind another instrument's run, 98 behind pending-list inserts, and
@@ -315,15 +317,3 @@ here, with its reason. A figure names the run and the commit that made it.
     table of the specification is written by hand and not checked against
     the LPF in CI. The netlist smoke session cannot plant pool errors, so
     only the smoke session runs on the netlist, without timing.
-24. **Release 1.1 not yet released.** The release run of afd78e0 gave 10
-    passed and 2 failed, on two defects of the release checks (netlist
-    preparation and the rate script's cause list), each fixed and rerun
-    alone with a pass. The rerun on a clean clone of d853897 passed synth,
-    fourstate, model, rates, coverage and netlist-smoke; its ci item
-    failed because the release was started without a `PYTHON` that has
-    pytest (every unit and session stage passed); three of four seeds had
-    met every clock and seed 1 was still routing when the record was
-    written, so timing, crossings, sram-budget, bitstream and flash have no
-    result on it (`runs/release.md`). Run by hand on that run's seed 2, the
-    SRAM budget passes with every used row positive (first write beat 4.05
-    ns, read hold 0.86 ns).

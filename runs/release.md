@@ -1,5 +1,69 @@
 # Release runs
 
+## Release 1.1: commit ce73c85
+
+`make release PYTHON=<environment with pytest>` ran on a clean clone of
+commit ce73c85 in `/var/cache/gabardine-md/rel-ce73c85`, whose `build/`
+began empty, from 20:34:20 to 21:28:06 UTC on 15 cores, unsplit: synthesis
+first, then the items side by side. All 13 items passed. The RTL of ce73c85
+is that of afd78e0; since afd78e0 only release checks, the netlist
+preparation, the rate probe and documents changed.
+
+| Item | Result | Seconds | What it showed |
+|---|---|---|---|
+| synth | pass | 191 | 37,857 LUT4, 39,515 flip-flops, 156 DP16KD, no undriven net |
+| ci | pass | 1,105 | every CI stage; all 56 sessions match (0 listed misses); unit testbenches pass, the engine testbench with its 3 listed misses; planted faults 7 caught, 0 missed |
+| model | pass | 308 | pipeline 1,009,839 states in 171.9 s, protocol 2,049,974 states in 112.8 s |
+| pnr-seeds | pass | 3,032 | run 16 (`runs/pnr-16.md`) |
+| timing | pass | 0 | committed seed 2 met, other seeds met 3 of 3, no hold or minimum-delay violation reported |
+| crossings | pass | 3 | 27 clock pairs within their bounds on seed 2, 3,509 crossing inputs in the netlist, 0 failures |
+| sram-budget | pass | 0 | every used row positive on seed 2 (below) |
+| fourstate | pass | 96 | every control output known 25 us after the last reset release |
+| netlist-smoke | pass | 1,932 | the smoke session on the synthesized netlist |
+| coverage | pass | 2,395 | 98.8% of RTL lines (3,241 of 3,282) against 90% |
+| rates | pass | 1,049 | `rates_full` 8.200 M records/s into the engine and `rates_snapshot` 8.298 M/s, each 11 of 11 checks; latency with the waits taken out 1,687 to 1,707 ns (`rates_full`) and 1,688 to 1,707 ns (`rates_snapshot`); `rates_sustained` and `rates_burst` pass |
+| bitstream | pass | 0 | 1,579,164 bytes from seed 2 |
+| flash | pass | 0 | the upgrade erases sectors 0 to 24 of its slot and leaves the golden image and jump table unchanged |
+
+```
+seeds: committed seed 2 met: yes, other seeds met: 3 of 3
+crossings: routed log: 27 clock pairs ok, 0 failed
+crossings: netlist: 3509 crossing inputs, 0 failures
+coverage: RTL line coverage 98.8% against the 90% target: PASS
+13 passed, 0 failed
+```
+
+The SRAM budget of the routed seed 2, from the `io_delays` lines of its
+nextpnr output:
+
+```
+sram_budget: routed ODDRX1F to pad 0.100 to 0.100 ns (95 sinks), pad to IDDRX1F 0.050 to 0.050 ns (72 sinks), tristate register to pad 0.050 to 0.050 ns (72 sinks)
+sram_budget: Address, control and write data, setup at the SRAM | 4.74 | yes
+sram_budget: Address, control and write data, hold at the SRAM | 2.97 | yes
+sram_budget: Read data, setup at edge k + 3 | 6.41 | yes
+sram_budget: Read data, hold at edge k + 3 | 0.86 | yes
+sram_budget: First write beat after a read or an idle cycle, setup at the SRAM | 4.05 | yes
+sram_budget: Read followed at once by a write, SRAM released before the FPGA drives | 0.56 | no, never issued
+sram_budget: Read, idle cycle, write, SRAM released before the FPGA drives | 11.67 | yes
+sram_budget: Write followed at once by a read, FPGA released before the SRAM drives | -3.56 | no, never issued
+sram_budget: Write, idle cycle, read, FPGA released before the SRAM drives | 7.55 | yes
+```
+
+In the rate sessions the latency with the engine hold past the release
+time left in (merge hold and pending wait taken out) was 1,687 to 4,300 ns
+in `rates_full` and 1,688 to 14,798 ns in `rates_snapshot`, where 2,441 of
+82,012 records reached their shard queue more than 2 cycles after their
+release time, at most 13,100 ns after it. The specification counts that
+hold as output queueing, so the item passes; the cause is in the design
+(README, Known issues). The worst paths of the four seeds are in
+`runs/pnr-16.md`.
+
+Not part of the release run: the full second of the time base (passed on
+afd78e0, below), the Murphi planted bugs and the 200,000-key fill
+(`runs/murphi.md`, `runs/engine-fill.md`) and the engine out of context
+(`runs/engine-ooc.md`, run I2 on afd78e0). Hold was judged from nextpnr's
+report alone.
+
 ## Release 1.1 candidate: commit afd78e0
 
 `make release` ran on a clean clone of commit afd78e0 in
@@ -41,7 +105,7 @@ The RTL of d853897 equals that of afd78e0; between them only the netlist
 preparation, the rate probe, the rate script, a new release item
 (`sram-budget`) and documents changed.
 
-## Release 1.1 rerun: commit d853897, not complete
+## Release 1.1 rerun: commit d853897, not complete (superseded by the run on ce73c85)
 
 `make release` ran on a clean clone of d853897 in
 `/var/cache/gabardine-md/rel12-clone`, whose `build/` began empty, from
