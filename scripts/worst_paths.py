@@ -11,7 +11,7 @@ REPORT = re.compile(r"^Info: Critical path report for clock '([^']+)' \(posedge 
 STEP = re.compile(r"^Info:\s+(clk-to-q|routing|logic|setup)\s+(-?[\d.]+)\s+(-?[\d.]+) (Source|Net) (\S+)")
 SINK = re.compile(r"^Info:\s+Sink (\S+)$")
 TOTAL = re.compile(r"^Info: (-?[\d.]+) ns logic, (-?[\d.]+) ns routing$")
-FMAX = re.compile(r"^Info: Max frequency for clock\s+'([^']+)': (-?[\d.]+) MHz")
+FMAX = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for clock\s+'([^']+)': (-?[\d.]+) MHz")
 
 
 def clock_name(net):

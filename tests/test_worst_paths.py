@@ -44,3 +44,10 @@ def test_cut_report_fails():
 def test_unrouted_log_fails():
     paths, errors = worst_paths.worst_paths(excerpt().replace("Info: Routing complete.\n", ""))
     assert paths == {} and errors
+
+
+def test_failed_clock_is_read():
+    text = excerpt().replace("Info: Max frequency for clock                  '$glbnet$tx_clk': 129.45 MHz (PASS",
+                             "ERROR: Max frequency for clock                  '$glbnet$tx_clk': 111.47 MHz (FAIL")
+    paths, errors = worst_paths.worst_paths(text)
+    assert errors == [] and paths["tx_clk"]["fmax"] == 111.47
