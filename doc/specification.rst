@@ -73,6 +73,12 @@ Units
      - 1
      - state_clk
      - 2,048 ECC-protected records in sorted lists, pool sweep
+   * - Walker (release 1.2)
+     - ``gmd_walker``
+     - 1
+     - state_clk
+     - list walks of releases, expiries, list caps, flushes and drops, one
+       context a shard
    * - Gap timers
      - ``gmd_gap_timer``
      - 1
@@ -82,7 +88,7 @@ Units
      - ``gmd_formatter``
      - 1
      - state_clk to tx_clk
-     - four output queues, reset notices
+     - four output queues, reset notices, reserved blocks (release 1.2)
    * - Transmit MAC
      - ``gmd_tx_mac``, ``gmd_rgmii_tx``
      - 4
@@ -333,6 +339,12 @@ leave late. LIST_CAP holds at
 most 253, so that room never exceeds the 256-record queue, and the engine
 never waits for more than one queue drain (see Pool, caps and timers).
 
+In release 1.2 the operation writes only its front records itself (the
+shard-move notice, its notice and its update or snapshot record) and
+reserves the rest of that room as a block, which the walker fills with the
+notices and the run of the walk (see Output-queue reservation). The room
+that an operation waits for is unchanged.
+
 Pipeline
 ~~~~~~~~
 
@@ -419,10 +431,47 @@ decision that wrote earlier than the read was issued is seen by the read.
 The pipeline model in ``model/murphi/`` checks this argument (see Model
 checking).
 
-These are the only stalls and bypasses: a decision waits for its own data,
-an operation waits for the stream while another operation holds it, the
-decision waits for each pool command it makes, and an operation waits for
-room in its shard's queue. Reads are never stopped for a decision.
+Release 1.2 adds a second writer of slots, the walker's completion, and
+the argument holds for it by three rules. A completion writes only the
+list, ``E``, the last gap and the recovery flag of a slot whose key has a
+walk open, so it never changes whether a slot is occupied or by which key,
+and no scan of another key can conclude differently because of it, except
+through a beat 0 that was unreadable when read, which the walk-open rule
+covers (see Order of decisions). Every operation on the walk's key, or an
+expiry of its slot, waits at its turn until the completion is taken, so no
+decision on that slot falls between the decision that requested the walk
+and its completion. The completion's content is kept in its own entry,
+held until every operation that read the slot before the completion's
+write has decided, so an operation finds either that entry or the written
+content in the SRAM, and the 8 decision entries still cover every
+decision as above. The pipeline model of release 1.2 must check this with
+two walker contexts (see Model checking).
+
+These are the only stalls and bypasses of release 1.1:
+
+* a decision waits for its own data,
+* an operation waits for the stream while another operation holds it,
+* the decision waits for each pool command it makes,
+* an operation waits for room in its shard's queue.
+
+Release 1.2 keeps them, except that a decision no longer waits for a
+release, an expiry's read of the head or a flush, and adds these (see
+Release runs beside the sequencer):
+
+* an operation waits while its key, or its slot for an expiry, has a walk
+  open,
+* a decision that needs a walk waits for its shard's walker context,
+* an insert that finds the pool full while a walk is open waits for that
+  walk's frees,
+* a completion takes the SRAM write path ahead of decision write-backs,
+  but after the write-back of the decision that requested its walk,
+* completion entries are looked up with the table of recent decisions,
+* a scan that ends on a slot with a walk open goes back to the stream,
+* a walker context waits while its completion entry is held,
+* operations that read before a held completion entry's write read afresh
+  when the oldest undecided operation waits for that context.
+
+Reads are never stopped for a decision.
 
 Uncorrectable beats
 ^^^^^^^^^^^^^^^^^^^
@@ -440,8 +489,9 @@ writes the slot whole, so later reads are clean.
      - Action
    * - Beat 1 of the key's own slot
      - the key is recovered in its own slot. Beat 0 still gives the
-       pending list, which the pool drops. Every dropped record is freed
-       and counted in GAP_DISCARDS on its own line. The notice follows a
+       pending list, which the pool drops (a WALK_DROP in release 1.2).
+       Every dropped record is freed and counted in GAP_DISCARDS on its
+       own line. The notice follows a
        shard-move notice when the table has moved the instrument.
    * - Beat 0
      - the scan passes the slot as another key's, because a tag that
@@ -516,6 +566,14 @@ wait (see Latency) is the same as that of a record released on arrival. A
 record that is ready later than its delay leaves at once, notices are not
 delayed, and the engine testbench counts every released-on-arrival record
 that leaves late.
+
+In release 1.2 the walker writes the deferred records into the block of
+the operation that releases them. The block opens when that operation's
+marker leaves the delay queue at its release time, so no deferred record is
+published earlier, and the walker fills the block at least 2.7 times as
+fast as the shard's MAC sends (see Walker rate). The waits of section Order
+of decisions are further causes for a record released on arrival to be
+written after its release time.
 
 Slot, pool word and timer entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -702,7 +760,9 @@ effect. The flush frees records from the head of the sorted list while
 their sequence is at most ``S``, so the first record it keeps is the head
 of the pending run. The decision waits for this pool command as
 for a release, and a list holds at most LIST_CAP - 1 records, so a flush
-is never longer than the longest release run. After the run the rule of
+is never longer than the longest release run. In release 1.2 the flush and
+the run after it are one walk (WALK_FLUSH), and the decision goes on
+without waiting for it. After the run the rule of
 release 1.0 applies: a list left pending with ``E`` changed pushes a gap
 timer, or with the timer queue full declares its gap at once with reason
 5, which sets the flag again when recovery is enabled. A timer pushed
@@ -780,6 +840,263 @@ about 1.3% of the 63 M beats/s of the bus, and the count would have to
 stay exact through state losses, resets and register writes. Every
 snapshot is therefore an ordinary operation.
 
+Release runs beside the sequencer
+---------------------------------
+
+This section describes release 1.2, whose RTL is not built yet. Figures
+that this document gives from runs are release 1.1 figures until the runs
+of release 1.2 are recorded.
+
+In release 1.1 a decision that releases or flushes a pending list waits
+while the pool walks the list, about 6 state_clk cycles a word, and every
+operation behind it waits too, on every shard. Release 1.2 hands every list
+walk to a walker in the pool (``gmd_walker``). The deciding operation
+writes its own records, sends the walker a request and goes on to the next
+decision. No processing rule changes, so every shard carries the same
+records in the same order as in release 1.1, and the reference model is
+unchanged.
+
+Walker
+~~~~~~
+
+The walker keeps one context for each shard, and the context index is the
+shard. A decision that leaves a list to walk requests a walk on the context
+of its own shard. It first writes its front records (a shard-move notice, a
+notice, the update or the snapshot record) into its delay queue, then a
+reservation marker for the records that the walk may send (see Output-queue
+reservation). The walker reads the list from its head and writes what the
+walk sends into the reserved block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Walk
+     - Requested by
+     - What the walker does
+   * - WALK_RUN
+     - an update or late update with ``s = E`` that leaves a list
+     - sends the run that continues from ``E``
+   * - WALK_EXPIRE
+     - a gap-timer expiry that is live
+     - sends the notice ``(E, F - E, 1)`` with ``F`` the head's sequence,
+       sets ``E = F`` and sends the run
+   * - WALK_CAP
+     - an insert that reaches the list cap
+     - as WALK_EXPIRE, with reason 2
+   * - WALK_FLUSH
+     - a taken snapshot with ``S + 1 > E`` and a list
+     - frees every word with a sequence up to ``S``, then sends the run that
+       continues from ``S + 1``
+   * - WALK_DROP
+     - an update that recovers its own slot after a lost beat 1
+     - frees every word of the list and sends nothing
+
+The insert of a list cap still returns the head record to the decision, as
+in release 1.1, so the engine may instead write the reason-2 notice itself
+as a front record and request WALK_RUN from the head's sequence. Both give
+the shard order of release 1.1.
+
+A run stops at the first hole or at the tail. If the list is not empty
+then, the completion fills in the gap-timer entry that the decision
+reserved (see Gap-timer entries). If the decision found the timer queue
+full, the walker declares the gap with reason 5 inside the same block,
+sends the run after it and repeats until the list is empty, as the
+release 1.1 decision did. Each declaration sets the last gap, and it sets
+the recovery flag when recovery is enabled for the venue. Every record that
+the walker sends carries the flags and fields that release 1.1 gives it,
+DEFERRED included. Words freed unsent are gap-timeout discards on their
+own lines. The walker counts its records and discards in MESSAGES_OUT and
+GAP_DISCARDS, and the errors of the words it reads in ECC_CORRECTED and
+ECC_UNCORRECTABLE, as the 1.1 release path did.
+
+A word whose link group has a double-bit error ends the walk there. Its
+record is not sent, the list is kept from that word on, and the walk
+completes with that word as the head.
+
+Walker rate
+^^^^^^^^^^^
+
+The pool's word read port is shared by the sequencer's commands (insert
+and lookup), which go first, and the walker, which serves its contexts in
+turn. Each context issues at most one read every 3 cycles, so the pool
+must correct the link group of a word within 3 cycles of its read. Between
+two reads of one context then lie at most 10 cycles: its own 3, one read of
+each of the other three contexts, and up to 4 sequencer reads (the tail,
+head and free word of an insert and one read inside the list). A shard MAC
+sends one record every 302.8 ns (40 records in 1,514 byte times), which is
+27.3 state_clk cycles, so a block fills at least 27.3 / 10 = 2.7 times as
+fast as its MAC drains it. With the 6-cycle read path of release 1.1 the
+interval would be 6 + 7 = 13 cycles, still 27.3 / 13 = 2.1 times.
+
+The formatter writes a record in 2 cycles, 45 M records/s. Four contexts
+at one record every 10 cycles take 4 x 9 = 36 M records/s and the engine's
+records at the output rate of the requirements 4 M/s, 40 M records/s in
+all.
+
+Chain frees
+^^^^^^^^^^^
+
+The walker frees the stretch that it walked (the words sent or freed
+unsent, from the old head to the word before the stop) as one chain,
+because its words are already linked in order. One link write points the
+last word of the stretch at the head of the free list, and the first word
+of the stretch becomes the new head (the splice). POOL_IN_USE drops by the
+stretch length at the splice. The walker clears the owner-table entry of
+each word as it walks, before the splice, as release 1.1 cleared it for
+each freed word. A walk that stops at the head frees nothing.
+
+Output-queue reservation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An operation needs the room of release 1.1 in its shard's queue: LIST_CAP
++ 3 records when its instrument has pending records, and 3 when it has
+none. An operation that requests a walk takes that room as its front
+records and a block of ``N`` record places, with ``N`` = LIST_CAP + 3 less
+its front records. The marker that carries ``N`` travels through the engine's
+delay queue (32 entries) behind the front records, so it reaches the
+formatter at the operation's release time. The formatter then opens the
+block at the tail of the shard's queue, and from that moment the walker
+may fill it. No deferred record is therefore published before its
+operation's release time. A WALK_DROP sends nothing and reserves no block.
+
+The formatter keeps at most one open block a shard, because each shard has
+one context. Records of later operations on the shard are written behind
+the block as they reach the formatter. The queue publishes entries to the
+tx_clk side only up to the first unfilled place of an open block, so the
+shard order is that of release 1.1. A record of another instrument behind
+a block waits in the queue, which is output queueing in the plain sense.
+
+The walker closes the block with ``fill_close`` when its walk is done. The
+formatter writes one skip entry into the first unused place of the block,
+with the count of places left (the format is in *Data formats and unit
+interfaces*, section Output queue entries). The queue then publishes up to
+the next unfilled place, and the transmit side reads the skip entry and
+jumps over the unused places in one step, so a void stretch costs each
+side a few cycles. A block that the walk fills to its end needs no skip
+entry. The TX MAC sizes each frame from the count of real records
+published, never from the places, which include void ones. The published
+pointer can therefore jump, and it crosses to tx_clk as a held word (see
+Crossings).
+
+The formatter reports, in ``free_records``, the reserved places of an
+open block as used, and the engine counts a marker still in its delay
+queue as ``N`` held records, as it counts the records there. RESERVED_WAITS
+counts the state_clk cycles in which a shard's MAC has sent everything
+published while its block is open, the block's next place is unfilled and
+part of the block has already been published. The walker rate above keeps
+it at 0, and the rate sessions and the engine testbench check that.
+
+Completion
+~~~~~~~~~~
+
+When a walk ends and its block, if any, is closed, the walker presents a
+completion: the context, the slot and both beats of the slot's new content
+(the list head, tail and empty flag, ``E``, the last gap and the recovery
+flag, with the other fields as the request gave them). The engine takes it
+into the completion entry of that context and writes it to the SRAM, both
+beats, ahead of any decision write-back, but never ahead of the write-back
+of the decision that requested the walk. The context is free again once
+its completion is taken.
+
+A completion entry is looked up together with the table of recent
+decisions, by key hash and by slot, and it is newer than every table entry
+older than the completion. It is held until 8 decisions have followed it,
+so a completion never pushes a decision out of the table (design review
+W1). It is released earlier once no operation left in the ring issued its
+reads before both beats of the completion's write. A context whose entry
+is still held waits before it completes.
+
+This wait must not close a loop with the sequencer. When the oldest
+undecided operation waits for a context whose completion waits for its
+held entry, every operation in the ring that issued its reads before that
+entry's write reads afresh (its generation changes, as for a scan sent back
+to the stream), and the entry is released. Without this, two walks on one
+shard within 8 decisions and a third operation that needs the same context
+would stop the engine for good.
+
+Order of decisions
+~~~~~~~~~~~~~~~~~~
+
+Decisions stay in acceptance order (design review W2). At its turn an
+operation may wait for the reasons below, each of which holds the
+sequencer and so every later operation on every shard. Each wait is
+counted in state_clk cycles, and a cycle counts under the first reason of
+the list that holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wait
+     - Until
+     - Counter
+   * - its key, or its slot for an expiry, has a walk open (same-key wait)
+     - the completion is taken
+     - SAME_KEY_WAITS
+   * - it needs a walk and its shard's context is busy
+     - the context is free
+     - WALK_FULL_WAITS
+   * - its shard's queue has less room than it needs
+     - the room is there
+     - ROOM_WAITS
+   * - its insert finds the pool full while a walk is open (W4)
+     - an open walk splices its frees, then the insert is retried
+     - POOL_FULL_WAITS
+
+An insert that finds the pool full with no walk open is discarded and
+counted in POOL_FULL as in release 1.1, because every walk requested before
+it has then freed its words, as its run had in release 1.1. Every record
+released on arrival is written into its queue by its release time unless
+one of these waits, or a cause that section Fixed release delay lists,
+holds it. A same-key wait lasts as long as the walk, so walks must be
+short, and the rate sessions report each count and the lateness it causes.
+
+At the end of a scan, a slot with an open walk counts as taken by another
+key, as a table hit does (W3). The operation goes back to the stream from
+the next probe, and a slot at probe 31 ends it as a refusal, so no insert,
+recovery or pool sweep request lands on a slot before its walk completes.
+
+Gap-timer entries
+~~~~~~~~~~~~~~~~~
+
+A decision that requests a walk reserves the next gap-timer entry at its
+decision, with its slot and the deadline ``now + GAP_TIMEOUT_US`` and no
+``E`` yet, so entries keep the decision order of release 1.1 (W4). A full
+queue is judged there too, and the walk then runs without a timer and
+declares reason 5 if its list stays. The completion fills in the entry's
+``E`` when the list stays, and voids the entry when the list ends empty. A
+voided entry is dropped at the head like a stale one. An entry at the head
+that is neither filled nor voided waits for its completion, which happens
+only with a GAP_TIMEOUT_US below the longest walk (252 words at 10 cycles,
+28 us) and delays the entries behind it by at most that walk. A list that
+becomes not empty without a walk (a first pending record) pushes its entry
+with a known ``E``, as in release 1.1.
+
+A voided entry holds its place until it reaches the head, where release
+1.1 pushed no entry for a list that ended empty. The queue can therefore be
+full at a decision where release 1.1 had room (see Known issues).
+
+Resets during a walk
+~~~~~~~~~~~~~~~~~~~~
+
+A state-domain reset ends every walk with the rest of the state domain.
+The walker's contexts, the completion entries, the open blocks and the
+timer reservations are emptied with the pool and the timers, no completion
+is written, and the table sweep clears every slot. The output queues are
+flushed from their state side as in release 1.1.
+
+A tx_clk reset flushes every output queue from its read side, open blocks
+included, and the records already written into a block are lost like any
+queued record. The walker's fills are refused until both sides have
+acknowledged the flush. The formatter then opens a new block at the tail
+for the places that the walk has not yet used, ahead of any later record
+of the shard, so the rest of the run follows the shard's reset notice, as
+the rest of a release 1.1 run did. The walk then completes as usual and no
+block stays open.
+
+In both cases the published pointer and the read pointer cross as held
+words, so no pointer step is lost or repeated, and only the power-up reset
+zeroes both sides.
+
 Sizes
 -----
 
@@ -812,8 +1129,13 @@ two idle cycles.
    * - Probe streams, beat 1 reads of keys found by a stream, and gap-timer
        expiries
      - about 0.3
-   * - Total
+   * - Total of release 1.1
      - about 8.3
+   * - Completion write of release 1.2, two beats and up to two idle
+       cycles, for a share ``w`` of messages that request a walk
+     - 4 ``w``
+   * - Total of release 1.2
+     - about 8.3 + 4 ``w``
    * - Available at 8 M messages/s
      - 11.25
 
@@ -842,6 +1164,15 @@ idle cycle delays. Write-backs are not grouped, because
 the decision sequencer, at about 8.4 cycles a decision, and the ring of 8
 operations limit the engine before the bus does. The table sweep writes
 all 2^20 beats in 11.7 ms with no idle cycle, because it issues no read.
+
+In release 1.2 every walk writes its slot a second time, through its
+completion. The budget therefore holds while ``w`` stays below
+(11.25 - 8.3) / 4 = 0.74 walks a message. Only an operation that meets a
+pending list requests a walk: an update that fills part of a gap, a live
+expiry, a list cap, a taken snapshot with a list and a lost beat 1. The
+completion's two beats
+are issued back to back like a write-back, so it pays at most the same two
+idle cycles.
 
 Pool, caps and timers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -872,6 +1203,42 @@ A shard frame of 40 records is 1,494 bytes, 1,514 byte times with preamble
 and gap, so one shard carries 3.30 M records/s. The four shards carry at
 most 4 M unique updates/s, 1.15 Gb/s of records, so a queue fills only
 when one shard takes well above its share.
+
+Pool ports
+^^^^^^^^^^
+
+In release 1.2 the sequencer, the walker and the pool sweep share the
+pool's ports as below. The sweep reads the owner table, never a word, so it
+takes no cycle of the word read port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Taken by, in order of priority
+     - Worst case
+   * - Word read
+     - sequencer, walker contexts in turn
+     - An insert or lookup reads the tail, the head and a free word in its
+       first 3 cycles and one word inside the list every 6 cycles after
+       that, and an insert lasts at least 10 cycles. Each context reads at
+       most one word every 3 cycles and waits at most 10 (see Walker rate).
+   * - Link write
+     - sequencer, walker, sweep
+     - An insert writes 2 links and lasts at least 10 cycles, and a walk
+       writes 1, its chain. A list-cap insert also requests a walk, so the
+       sequencer and the walker write at most 3 links in 10 cycles, plus
+       one for each walk already open. The sweep takes the other cycles.
+   * - Owner-table write
+     - sequencer, sweep, walker
+     - The sequencer writes an entry for each word it takes, in the cycle
+       of its link write, the sweep one for each word it frees and the
+       walker one for each word it walks. A walker clear waits at most one
+       cycle for each word that the sweep frees.
+   * - Free-list head
+     - sequencer, sweep, walker
+     - The sequencer takes words one at a time. The sweep's splice goes
+       ahead of the walker's, which waits a cycle.
 
 Pool sweep
 ^^^^^^^^^^
@@ -916,9 +1283,20 @@ released word, which takes 6. With N words freed the sweep therefore ends
 within (1,028 + N / 2) x 5 / 4 cycles, plus up to 10 cycles for the chain to
 reach the free list. For the largest list, LIST_CAP - 1 = 252 words, that is
 1,453 cycles against the limit of 2,048 + 64 = 2,112 cycles, and the limit
-holds up to about 1,300 words. In ``tb_pool_sweep`` a sweep of 20 words with
-traffic on other lists took 1,043 cycles, and two requests back to back
-took 2,091 cycles together.
+holds up to about 1,300 words. In ``tb_pool_sweep`` of release 1.1 a sweep
+of 20 words with traffic on other lists took 1,043 cycles, and two requests
+back to back took 2,091 cycles together.
+
+In release 1.2 the sequencer frees no word, and the sweep waits for the
+link writes of the table above: at most 3 in 10 cycles, plus one for each
+of the 4 walks that can be open when it starts. A walk that freed its
+words one by one would make the sweep wait once a word, and four runs of
+199 words would add 796 cycles (design review W5). As chains they add 4.
+The sweep's owner-table writes go ahead of the walker's, so the walker's
+reads cost the sweep nothing. With N words freed the sweep ends within
+(1,028 + N / 2 + 4) / 0.7 cycles, plus up to 10 for the chain to reach the
+free list. For 252 words that is 1,158 / 0.7 + 10 = 1,665 cycles against
+the limit of 2,112, and the limit holds up to 878 words.
 
 One request can wait while a sweep runs. A third request in that time is
 refused and counted nowhere, and its list stays in the pool until a
@@ -1192,6 +1570,13 @@ its board timing is in the interface budgets.
      - 8.0
    * - state_clk
      - tx_clk
+     - output-queue published pointer and count of real records (release
+       1.2, in place of the Gray write pointer)
+     - word held stable by a toggle handshake as in ``gmd_word_link``,
+       request and acknowledge two-flop
+     - request 8.0, acknowledge 11.1, held word 16.0
+   * - state_clk
+     - tx_clk
      - output-queue write side closed
      - level, two-flop (``fifo.closed_sync``)
      - 8.0
@@ -1211,6 +1596,13 @@ its board timing is in the interface budgets.
      - output-queue free space (``free_records``)
      - Gray read pointer, two-flop (``fifo.read_pointer_sync``)
      - 8.0
+   * - tx_clk
+     - state_clk
+     - output-queue read pointer (release 1.2, in place of the Gray read
+       pointer)
+     - word held stable by a toggle handshake as in ``gmd_word_link``,
+       request and acknowledge two-flop
+     - request 11.1, acknowledge 8.0, held word 22.2
    * - tx_clk
      - state_clk
      - output-queue flush request and done
@@ -1311,6 +1703,22 @@ its board timing is in the interface budgets.
      - SRAM, RGMII, SPI, MDIO and status outputs
      - output ports, in the interface budgets
      - 11.1, 8.0, 33.3
+
+Release 1.2 needs a pointer crossing that can jump. A skip entry moves the
+published pointer over up to 512 queue entries at once, and the transmit
+side's read pointer moves over the same stretch when it reads the skip
+entry. A Gray code moves one step a clock, so both pointers cross as words
+held stable by a handshake. The source loads the word and flips a request,
+the destination copies the word once the request has crossed and flips an
+acknowledge, and the source loads its next value only after the
+acknowledge has crossed back. A handshake takes about 3 tx_clk and 3
+state_clk cycles (57 ns), so a pointer seen on the other side is at most
+two handshakes old, 115 ns, which only delays
+publication or freed room and never moves a pointer backwards. These two
+rows replace the Gray rows of the output-queue write pointer and free space
+when release 1.2 is built, and the crossing check must then find them in
+``crossings.csv``. The flush handshake and the closed levels stay as they
+are.
 
 The figures below are those of the release run (run 14, commit 89d62f4,
 seed 2, ``runs/pnr-14.md``), read by the crossing check of commit 514a76c,
@@ -1510,10 +1918,21 @@ three waits that depend on traffic:
 * the pending wait of a deferred record, from its acceptance to the
   acceptance of the operation that releases it (the update that fills its
   gap, or a gap-timer expiry)
-* output queueing, from the release time of the operation that sent the
-  record (its acceptance plus RELEASE_DELAY) to the start of the frame
-  that carries the record, plus 288 ns for every record ahead of it in
-  that frame
+* output queueing, from the moment the record is written into its place
+  in the shard's queue, published or not, to the start of the frame that
+  carries the record, plus 288 ns for every record ahead of it in that
+  frame
+
+A record that the engine writes after its release time (its operation's
+acceptance plus RELEASE_DELAY) therefore counts the delay in its latency.
+This is the definition of release 1.2. Release 1.1 took output queueing
+from the release time, so a record held in the engine behind another
+operation counted as queued. The rate sessions report the latency both
+ways, and the 1.2 definition is judged against the limits. A deferred
+record stays in the pending list until the walker takes it, so its pending
+wait also includes the time from the opening of its block to its write,
+and a stall of the operation that releases it counts as for a record
+released on arrival.
 
 What remains must be at most 2 us and vary by no more than 100 ns. It is
 made of fixed pipeline stages and the frame header.
@@ -1547,7 +1966,10 @@ made of fixed pipeline stages and the frame header.
      - 30 ns
 
 The long Verilator run at 8 M messages/s reports the measured latency and
-spread of every record, with the engine wait taken out and left in.
+spread of every record, with the engine wait taken out and left in. The
+crossing of the published pointer in release 1.2 (see Crossings) lies
+between a record's write and the start of its frame, so it counts as
+output queueing and adds nothing to the budget above.
 
 Wait for the engine
 ~~~~~~~~~~~~~~~~~~~
@@ -2493,6 +2915,15 @@ are kept as engine testbench cases in ``tests/cases/``:
      - a flush frees only what the snapshot covers, and the run behind it
        follows
 
+The pipeline model of release 1.2 must take two walker contexts with their
+completion entries, the same-key wait, walk-open slots and the gap-timer
+reservation. It must catch three planted bugs: a completion kept in the
+table of recent decisions (design review W1), a missing same-key wait (W2)
+and a slot with a walk open that a scan end does not take as another
+key's (W3). It must also drain with two walks on one shard within 8
+decisions and a third operation that needs the same context (see
+Completion). That model is not written yet.
+
 Known issues
 ------------
 
@@ -2501,6 +2932,24 @@ Known issues
 
    * - Issue
      - Reason
+   * - Release 1.2 (walker, output-queue reservation, completion entries
+       and gap-timer reservation) is not built.
+     - The documents describe it ahead of its RTL. See Release runs
+       beside the sequencer.
+   * - In release 1.2 a same-key wait, a wait for a walker context and a
+       pool-full wait hold the sequencer, so records of every shard behind
+       them are written after their release time.
+     - Decisions stay in acceptance order (design review W2). Each wait is
+       counted, and the rate sessions report the lateness it causes. See
+       Order of decisions.
+   * - In release 1.2 a voided gap-timer entry keeps its place until it
+       reaches the head, so a decision can find the timer queue full and
+       declare reason 5 where release 1.1 and the reference model push a
+       timer.
+     - The decision reserves its entry before the walk shows whether the
+       list stays, and release 1.1 pushed no entry for a list that ended
+       empty. It needs 1,024 entries, voided ones included, within one gap
+       timeout. See Gap-timer entries.
    * - The literal latency reading (2 us and 100 ns with the engine wait
        included) is not met.
      - The engine decides one message at a time, 3.1 us for the 36
