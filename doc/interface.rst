@@ -770,6 +770,13 @@ first snapshot.
      - tx_clk
      - frame on shard ``k`` cut short by a flush of its queue and ended
        with TX_ER
+   * - 484 + 10 k
+     - RESERVED_WAITS
+     - state_clk
+     - cycle in which shard ``k``'s MAC has sent everything published
+       while the shard's reserved block is open, its next place is
+       unfilled and part of it is already published (release 1.2,
+       expected to stay 0)
    * - 4C0
      - TIMER_EXPIRIES
      - state_clk
@@ -823,6 +830,33 @@ first snapshot.
      - state_clk
      - pending record freed by the pool sweep after its slot lost beat 0,
        also counted in GAP_DISCARDS on the record's line
+   * - 4CA
+     - WALK_FULL_WAITS
+     - state_clk
+     - cycle in which the oldest undecided operation needs a walk and
+       waits for the walker context of its shard (release 1.2)
+   * - 4CB
+     - ROOM_WAITS
+     - state_clk
+     - cycle in which the oldest undecided operation waits for room in
+       its shard's queue (release 1.2)
+   * - 4CC
+     - SAME_KEY_WAITS
+     - state_clk
+     - cycle in which the oldest undecided operation waits for the
+       completion of a walk on its key, or on its slot for an expiry
+       (release 1.2)
+   * - 4CD
+     - POOL_FULL_WAITS
+     - state_clk
+     - cycle in which an insert that found the pool full waits for an
+       open walk's frees (release 1.2)
+
+The five wait counters of release 1.2 count state_clk cycles, not events,
+and are outside the accounting identity. A cycle in which an operation
+waits for more than one reason counts once, under the first of
+SAME_KEY_WAITS, WALK_FULL_WAITS and ROOM_WAITS that applies
+(*Specification*, section Order of decisions).
 
 Per line, when no record is in the engine or the pool,
 MESSAGES_IN = MESSAGES_OUT + DUPLICATES + REFUSALS + GAP_DISCARDS, modulo
