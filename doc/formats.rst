@@ -483,6 +483,13 @@ deadline as the state-domain microsecond count modulo 2^20 (20 bits), and
 the expected sequence when it was pushed (32 bits), 71 bits in all. The
 queue holds 1,024 entries in 4 EBRs of 1,024 x 18.
 
+From release 1.2 a decision that requests a walk reserves an entry with its
+slot and deadline, and the walker's completion fills in its expected
+sequence or voids it. Each entry therefore also has a state, kept beside
+the queue: filled (``E`` known), reserved (``E`` still to come) or void. A
+direct push writes a filled entry. At the head a void entry is dropped like
+a stale one, and a reserved entry waits until it is filled or voided.
+
 Unit interfaces
 ---------------
 
@@ -529,7 +536,52 @@ clock edge where both are high. Records cross as ``gmd_pkg::record_t``.
      - state_clk
      - ``valid``, ``ready``, ``shard[1:0]``, ``record``; and from the
        formatter, per shard ``free_records[8:0]`` that the engine checks
-       before it starts a release.
+       before it starts a release. From release 1.2 the pool no longer
+       writes here, and ``free_records`` counts the places of an open
+       block as used.
+   * - engine delay queue (release 1.2)
+     - formatter
+     - state_clk
+     - the port above with ``reserve`` high carries a reservation marker:
+       ``shard[1:0]`` and ``reserve_count[8:0]`` (``N``, 1 to 256 record
+       places), ``record`` ignored. The formatter opens the shard's block
+       of ``N`` places at the queue's tail when it takes the marker.
+   * - engine (release 1.2)
+     - walker ``gmd_walker``
+     - state_clk
+     - ``walk_valid``, ``walk_ready``, ``walk_request``
+       (``gmd_pool_pkg::walk_request_t``, below), and from the walker
+       ``walk_free[3:0]``, one bit a context. The engine presents a request
+       only for a free context of its shard.
+   * - walker (release 1.2)
+     - engine
+     - state_clk
+     - completion ``done_valid``, ``done_ready``, ``done_shard[1:0]``,
+       ``done_slot[18:0]``, ``done_tag`` (``slot_tag_t``), ``done_seq``
+       (``slot_seq_t``), the slot's whole new content; count strobes
+       ``count_out[3:0]`` and ``count_discard[3:0]`` by line,
+       ``count_ecc_corrected``, ``count_ecc_uncorrectable``.
+   * - walker (release 1.2)
+     - formatter
+     - state_clk
+     - ``fill_valid``, ``fill_ready``, ``fill_shard[1:0]``, ``fill_record``
+       (``record_t``), ``fill_close`` (close the shard's block,
+       ``fill_record`` ignored); and from the formatter ``block_open[3:0]``.
+       ``fill_ready`` rises only for a shard whose block is open. A block
+       closes only on ``fill_close``, also when all its places are filled.
+   * - engine (release 1.2)
+     - gap timer ``gmd_gap_timer``
+     - state_clk
+     - reservation ``reserve_valid``, ``reserve_ready`` (low while the
+       queue is full, which the decision records as no timer),
+       ``reserve_slot[18:0]``, ``reserve_index[9:0]`` returned with the
+       transfer. The direct push of release 1.1 stays.
+   * - walker (release 1.2)
+     - gap timer
+     - state_clk
+     - ``fill_valid``, ``fill_index[9:0]``, ``fill_void``,
+       ``fill_expected[31:0]``, in the cycle its completion is taken. No
+       ready: the timer takes one fill a cycle.
    * - formatter
      - TX MAC ``gmd_tx_mac``
      - tx_clk
@@ -544,6 +596,56 @@ clock edge where both are high. Records cross as ``gmd_pkg::record_t``.
        ``read_valid``, ``read_data[71:0]`` a fixed ``SRAM_READ_LATENCY`` of
        6 state_clk cycles after the read command.
 
+Walk request
+~~~~~~~~~~~~
+
+``gmd_pool_pkg::walk_request_t`` carries everything that the walker needs,
+so it never reads the slot. ``walk_kind_t`` is 3 bits: 0 WALK_RUN, 1
+WALK_EXPIRE, 2 WALK_CAP, 3 WALK_FLUSH, 4 WALK_DROP. What each does is in
+*Specification*, section Walker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``kind``
+     - 3
+     - ``walk_kind_t``
+   * - ``shard``
+     - 2
+     - shard of the block, and the context
+   * - ``slot``
+     - 19
+     - the instrument's slot
+   * - ``head``, ``tail``
+     - 11 each
+     - the list as the decision left it
+   * - ``expected``
+     - 32
+     - ``E`` from which the run continues, after the update or snapshot
+   * - ``flush_last``
+     - 32
+     - ``S`` of a WALK_FLUSH
+   * - ``notice_record``
+     - 288
+     - ``record_t`` whose line, venue, instrument and timestamp a gap notice
+       of the walk takes, as a declared gap of release 1.1 takes them
+   * - ``timer_reserved``
+     - 1
+     - a gap-timer entry was reserved at the decision
+   * - ``timer_index``
+     - 10
+     - that entry
+   * - ``recovery``
+     - 1
+     - snapshot recovery enabled for the venue at the decision
+   * - ``tag``, ``seq``
+     - 64 each
+     - ``slot_tag_t`` and ``slot_seq_t`` after the decision; the walker
+       replaces the list, ``E``, last gap and recovery flag
+
 Dual-clock queues
 ~~~~~~~~~~~~~~~~~
 
@@ -555,6 +657,41 @@ the reader steps its read pointer, one count a clock, up to the synchronized
 write pointer, and neither port reopens until the flush is acknowledged on
 both sides. The write pointer is held through a reset of either side. Only
 the power-up reset zeroes both pointers.
+
+Output queue entries
+~~~~~~~~~~~~~~~~~~~~
+
+A record takes one place of two 144-bit entries in its shard's queue. The
+first entry holds record bits 287:144 (bytes 0 to 17) and the second bits
+143:0, so the kind byte is bits 143:136 of the first entry.
+
+From release 1.2 the formatter writes a skip entry into the first unused
+place of a reserved block when the walker closes it with places left. It
+is a void marker that no record or notice can be, because record kinds
+run from 0 to 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the first entry
+     - Field
+   * - 143:136
+     - kind 0xFF (``KIND_SKIP``)
+   * - 135:128
+     - 0
+   * - 127:112
+     - count of places to skip, this one included (1 to 256)
+   * - 111:0
+     - 0
+
+The second entry of the place is not written and never read. On reading a
+skip entry the transmit side moves its read pointer on by twice the count
+and sends nothing for it. A skip entry is not a record, so it counts in no
+counter and in no frame's record count. The queue publishes its write
+pointer and a running count of the real records published, and the
+transmit side returns its read pointer, each as a word held stable by a
+handshake, because a skip moves a pointer by more than one step
+(*Specification*, section Crossings).
 
 Testbench and model files
 -------------------------
@@ -910,6 +1047,11 @@ are cleared by the reset of the domain that keeps them.
      - SHARD_ABORTS
      - tx_clk
      - frames on shard ``k`` cut short by a queue flush
+   * - 484 + 10 k
+     - RESERVED_WAITS
+     - state_clk
+     - cycles in which shard ``k``'s MAC waits for an unfilled place of an
+       open block after part of it was published (release 1.2)
    * - 4C0
      - TIMER_EXPIRIES
      - state_clk
@@ -950,6 +1092,22 @@ are cleared by the reset of the domain that keeps them.
      - POOL_SWEPT
      - state_clk
      - pending records freed by the pool sweep
+   * - 4CA
+     - WALK_FULL_WAITS
+     - state_clk
+     - cycles a decision waits for its shard's walker context (release 1.2)
+   * - 4CB
+     - ROOM_WAITS
+     - state_clk
+     - cycles a decision waits for room in its shard's queue (release 1.2)
+   * - 4CC
+     - SAME_KEY_WAITS
+     - state_clk
+     - cycles a decision waits for a walk on its key or slot (release 1.2)
+   * - 4CD
+     - POOL_FULL_WAITS
+     - state_clk
+     - cycles an insert waits for an open walk's frees (release 1.2)
 
 Per line, when the engine is drained, MESSAGES_IN = MESSAGES_OUT +
 DUPLICATES + REFUSALS + GAP_DISCARDS.
