@@ -9,7 +9,8 @@ later, while the data formats, the processing rules and the
 specification were written. S1 to S4 come from a review of the same kind
 of the snapshot-recovery change and the SRAM bus turnaround of release
 1.1, made from the requirements and the changed plan before their RTL.
-Each row names the test or run that covers it.
+Each row names the test or run that covers it. The review of release 1.2
+has its own section below.
 Sessions are in ``tests/cases/sessions/``, unit testbenches in
 ``tb/unit/<unit>/`` and run records in ``runs/``.
 
@@ -747,3 +748,147 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
        ``murphi-snapshot-after-late-notice.txt``, the late notice in the
        Murphi protocol model and its planted bug "flag not set by a late
        notice"
+
+Release 1.2
+-----------
+
+Release 1.2, which runs the pending-list walks beside the sequencer, was
+reviewed in the same way from the requirements, the plan with its new
+section and the 1.1 specification and rules, before its RTL. W1 to W5 are
+the faults that review showed, each fixed in the plan and in
+*Specification*, section Release runs beside the sequencer. V1 to V3 were
+found while that section was written. No test of release 1.2 exists yet,
+so every cover below is to be written. Two more tests are planned beside
+them: an engine-testbench case with an uncorrectable link word met by the
+walker, and top-level sessions with a state-domain reset and with a tx_clk
+reset, each alone, in the middle of a walk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - New keys A and B share home slot ``h``, B seven places behind A in
+       the ring, and both read ``h`` empty. A is inserted at ``h``, the
+       next six operations decide, and in the same 60 cycles walks on
+       shards 1 and 2 complete. A table of 8 that also held completions
+       keeps the six decisions and the two completions, so B no longer
+       sees ``h`` taken and writes over A. A's next update finds no slot
+       and leaves with FIRST, a break without a gap notice.
+     - high
+     - Completions keep their own entries, one for each walker context,
+       looked up with the table and held until 8 decisions have followed
+       them. A context with a held entry waits before it completes (see
+       V1).
+     - pipeline Murphi model with two walker contexts and the planted bug
+       of a completion in the shared table, engine testbench case with two
+       completions inside one ring of decisions on a shared home slot (to
+       be written)
+   * - W2
+     - K on shard 0 has a fill with 100 records pending, walked in 300
+       cycles or more. K's next update is accepted 9 cycles later, with J
+       of a later timestamp right behind. In order, K's update holds the
+       sequencer about 290 cycles and J, on idle shard 2, is written 2.1 us
+       after its release time. If J decided first and shared shard 0, the
+       shard would carry the fill, the run, J and then K's update, out of
+       timestamp order.
+     - high
+     - Decisions stay in acceptance order. The same-key wait holds the
+       sequencer, is counted in SAME_KEY_WAITS and is a listed cause of
+       lateness, so walks must be short.
+     - top-level sessions with a hot instrument whose next update arrives
+       while its run is walked, two long runs on different shards at once
+       with full-rate traffic elsewhere, a shard move while a run is
+       walked and a snapshot flush of LIST_CAP - 1 records with a pending
+       run behind it, each compared with the model; the rate sessions'
+       report of the waits and the lateness they cause; the pipeline
+       model's planted missing same-key wait (to be written)
+   * - W3
+     - K's run of 199 words on slot ``X`` is walked over about 1,200
+       cycles, and K's entry has left the table. Beat 0 of ``X`` takes a
+       double-bit error, and M keeps ``X``, recovers into it and requests a
+       sweep of ``X``. The sweep frees K's words, so records already sent
+       count again as discards, the walker frees them a second time onto
+       the free list, and K's completion overwrites M's slot.
+     - high
+     - At the end of a scan a slot with an open walk counts as taken by
+       another key, as a table hit does, so no insert, recovery or sweep
+       request lands on it before its completion.
+     - engine testbench case with a double-bit error in beat 0 of a slot
+       whose walk is open, the pipeline model's walk-open slot with its
+       planted bug (to be written)
+   * - W4
+     - With 2,047 of 2,048 words in use, K's fill releases 150 words. If
+       they were freed at the completion, M1 would take the last word and
+       M2 be discarded as POOL_FULL, where release 1.1 and the model keep
+       M2 pending. K's run leaves 160 records, so a timer pushed at the
+       completion comes 153 cycles or more after its decision. N decides
+       10 cycles after K and pushes first, so at expiry N's notice leaves
+       ahead of K's, and with one free timer entry reason 5 moves from N to
+       K.
+     - high
+     - The decision reserves its timer entry, or finds the queue full, at
+       its decision. The completion fills the entry in or voids it, and a
+       reason-5 notice and its run are written inside the same block. An
+       insert that finds the pool full while a walk is open waits for that
+       walk's frees, counted in POOL_FULL_WAITS.
+     - sessions with the pool one word from full while a long run is
+       walked and with the timer queue one entry from full around a long
+       run, each compared with the unchanged model (to be written)
+   * - W5
+     - The sweep waits in every cycle with a link write. A beat-0 sweep of
+       199 words needs (1,028 + 99.5) x 5 / 4 = 1,409 cycles. Four runs of
+       199 words freed word by word during it add 796 cycles, about 2,205
+       in all against the limit of 2,112, and sustained fills can hold it
+       without bound, so a third loss is refused and its list stays in the
+       pool in no counter.
+     - medium
+     - A walked stretch is freed as one chain, one link write and a splice
+       onto the free list, and the sweep's owner-table writes go ahead of
+       the walker's. The bound becomes (1,028 + N / 2 + 4) / 0.7 + 10
+       cycles, 1,665 for 252 words (*Specification*, section Pool sweep).
+     - pool testbench, a sweep under back-to-back runs of LIST_CAP - 1
+       words against that bound (to be written)
+   * - V1
+     - Context 0 completes walk Y, and its entry is held for 8 decisions.
+       The next decision requests walk Z on shard 0, which ends before 8
+       more decisions and waits for the held entry. The decision after it
+       needs context 0 too and holds the sequencer, so no decision follows
+       Y and the engine stops for good.
+     - high
+     - When the oldest undecided operation waits for a context whose
+       completion waits for its held entry, every operation in the ring
+       that read before that entry's write reads afresh, and the entry is
+       released (*Specification*, section Completion).
+     - pipeline model draining with two walks on one shard within 8
+       decisions and a third operation that needs the context, engine
+       testbench case with three fills on one shard back to back (to be
+       written)
+   * - V2
+     - A WALK_DROP of a one-word list ends a few cycles after its decision.
+       If its completion took the SRAM write path ahead of its own
+       decision's write-back, still waiting behind earlier write-backs,
+       that write-back would land last and leave in the SRAM the list of
+       the decision, whose word is already free.
+     - medium
+     - A completion goes ahead of decision write-backs but never ahead of
+       the write-back of the decision that requested its walk.
+     - engine testbench case with a drop of a one-word list behind a burst
+       of write-backs (to be written)
+   * - V3
+     - The timer queue holds 1,023 entries. K's fill empties its list, but
+       its decision has reserved an entry, now void. N decides right after,
+       finds the queue full and its walk declares reason 5, where release
+       1.1 and the model push N's timer.
+     - medium
+     - None yet, and listed in *Specification*, Known issues. Judging a
+       full queue on the entries that are not void would give the outcome
+       of release 1.1, but void entries would then need places beyond the
+       1,024.
+     - session with the timer queue one entry from full around a long run
+       that includes a fill emptying its list (to be written)
