@@ -904,8 +904,9 @@ Requests that meet
 Where two requests can reach one address or resource at once, the outcome
 is given below. "Order free" means that either order can occur and both
 outcomes are correct, and a test must accept both. Rows marked *(untested)*
-were derived from the RTL and the engine's ordering rules, and no test
-exercises them.
+were derived from the RTL and the engine's ordering rules, or for release
+1.2 from *Specification*, section Release runs beside the sequencer, and
+no test exercises them.
 
 .. list-table::
    :header-rows: 1
@@ -1007,6 +1008,47 @@ exercises them.
        snapshot record never splits one. It is decided before or after
        that operation, and everything it sends follows the run on the
        shard or comes before it. Session ``snap_list_cap``.
+   * - A walk completion and a decision on the same slot (release 1.2)
+       *(untested)*
+     - Not order free. An operation on the walk's key, or an expiry of its
+       slot, waits at its turn until the completion is taken, counted in
+       SAME_KEY_WAITS, and then decides on the completion's content, as
+       the next operation after a release run did in release 1.1. An
+       operation of another key whose scan ends on the slot while the walk
+       is open takes it as another key's and goes on from the next probe,
+       or is refused at probe 31. A completion takes the SRAM write path
+       ahead of decision write-backs, but never ahead of the write-back of
+       the decision that requested its walk. Planned: engine testbench
+       case with two completions inside one ring of decisions on a shared
+       home slot, and a session with a hot instrument whose next update
+       arrives while its run is walked.
+   * - A snapshot flush and an update of the same instrument (release 1.2)
+       *(untested)*
+     - Not order free. The update waits at its turn until the flush's walk
+       completes, counted in SAME_KEY_WAITS, and is then decided against
+       ``E = S + 1`` and the list that the walk left, so the shard carries
+       the snapshot notice, the snapshot record and the pending run before
+       anything of the update, as in release 1.1. Planned: session with a
+       snapshot flush of LIST_CAP - 1 records and a pending run behind it.
+   * - A state-domain reset while a walk is open (release 1.2)
+       *(untested)*
+     - The walk ends with the rest of the state domain. No completion is
+       written, the open blocks, completion entries and timer reservations
+       are emptied with the pool and the timers, and the table sweep
+       clears every slot. The output queues are flushed from their state
+       side, every shard starts with a reset notice after the sweep, and
+       no record is sent twice. Planned: session with a state-domain reset
+       alone in the middle of a walk.
+   * - A tx_clk reset while a walk is open (release 1.2) *(untested)*
+     - The shard's queue is flushed from its read side, the open block
+       with it, and records already written into the block are lost like
+       any queued record. The walker's fills are refused until the flush
+       is acknowledged on both sides. The formatter then opens a new block
+       at the tail for the places that the walk has not used, so the rest
+       of the run follows the shard's reset notice and comes before any
+       later record of the shard. No record is sent twice, and no block
+       stays open once the walk completes. Planned: session with a tx_clk
+       reset alone in the middle of a walk.
    * - A late update and a snapshot record of a recovering venue
      - The late update with ``s = E`` sends its notice with reason 3 and
        sets the flag, so the next snapshot record of the instrument that
