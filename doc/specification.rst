@@ -995,8 +995,8 @@ completion: the context, the slot and both beats of the slot's new content
 flag, with the other fields as the request gave them). The engine takes it
 into the completion entry of that context and writes it to the SRAM, both
 beats, ahead of any decision write-back, but never ahead of the write-back
-of the decision that requested the walk. The context is free again once
-its completion is taken.
+of the decision that requested the walk (design review V2). The context is
+free again once its completion is taken.
 
 A completion entry is looked up together with the table of recent
 decisions, by key hash and by slot, and it is newer than every table entry
@@ -1012,7 +1012,7 @@ held entry, every operation in the ring that issued its reads before that
 entry's write reads afresh (its generation changes, as for a scan sent back
 to the stream), and the entry is released. Without this, two walks on one
 shard within 8 decisions and a third operation that needs the same context
-would stop the engine for good.
+would stop the engine for good (design review V1).
 
 Order of decisions
 ~~~~~~~~~~~~~~~~~~
@@ -1073,7 +1073,8 @@ with a known ``E``, as in release 1.1.
 
 A voided entry holds its place until it reaches the head, where release
 1.1 pushed no entry for a list that ended empty. The queue can therefore be
-full at a decision where release 1.1 had room (see Known issues).
+full at a decision where release 1.1 had room (design review V3, and see
+Known issues).
 
 Resets during a walk
 ~~~~~~~~~~~~~~~~~~~~
