@@ -1171,9 +1171,8 @@ completion. The budget therefore holds while ``w`` stays below
 (11.25 - 8.3) / 4 = 0.74 walks a message. Only an operation that meets a
 pending list requests a walk: an update that fills part of a gap, a live
 expiry, a list cap, a taken snapshot with a list and a lost beat 1. The
-completion's two beats
-are issued back to back like a write-back, so it pays at most the same two
-idle cycles.
+completion's two beats are issued back to back like a write-back, so it
+pays at most the same two idle cycles.
 
 Pool, caps and timers
 ~~~~~~~~~~~~~~~~~~~~~
