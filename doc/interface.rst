@@ -770,6 +770,13 @@ first snapshot.
      - tx_clk
      - frame on shard ``k`` cut short by a flush of its queue and ended
        with TX_ER
+   * - 484 + 10 k
+     - RESERVED_WAITS
+     - state_clk
+     - cycle in which shard ``k``'s MAC has sent everything published
+       while the shard's reserved block is open, its next place is
+       unfilled and part of it is already published (release 1.2,
+       expected to stay 0)
    * - 4C0
      - TIMER_EXPIRIES
      - state_clk
@@ -823,6 +830,33 @@ first snapshot.
      - state_clk
      - pending record freed by the pool sweep after its slot lost beat 0,
        also counted in GAP_DISCARDS on the record's line
+   * - 4CA
+     - WALK_FULL_WAITS
+     - state_clk
+     - cycle in which the oldest undecided operation needs a walk and
+       waits for the walker context of its shard (release 1.2)
+   * - 4CB
+     - ROOM_WAITS
+     - state_clk
+     - cycle in which the oldest undecided operation waits for room in
+       its shard's queue (release 1.2)
+   * - 4CC
+     - SAME_KEY_WAITS
+     - state_clk
+     - cycle in which the oldest undecided operation waits for the
+       completion of a walk on its key, or on its slot for an expiry
+       (release 1.2)
+   * - 4CD
+     - POOL_FULL_WAITS
+     - state_clk
+     - cycle in which an insert that found the pool full waits for an
+       open walk's frees (release 1.2)
+
+The five wait counters of release 1.2 count state_clk cycles, not events,
+and are outside the accounting identity. A cycle in which an operation
+waits for more than one reason counts once, under the first of
+SAME_KEY_WAITS, WALK_FULL_WAITS and ROOM_WAITS that applies
+(*Specification*, section Order of decisions).
 
 Per line, when no record is in the engine or the pool,
 MESSAGES_IN = MESSAGES_OUT + DUPLICATES + REFUSALS + GAP_DISCARDS, modulo
@@ -870,8 +904,9 @@ Requests that meet
 Where two requests can reach one address or resource at once, the outcome
 is given below. "Order free" means that either order can occur and both
 outcomes are correct, and a test must accept both. Rows marked *(untested)*
-were derived from the RTL and the engine's ordering rules, and no test
-exercises them.
+were derived from the RTL and the engine's ordering rules, or for release
+1.2 from *Specification*, section Release runs beside the sequencer, and
+no test exercises them.
 
 .. list-table::
    :header-rows: 1
@@ -973,6 +1008,47 @@ exercises them.
        snapshot record never splits one. It is decided before or after
        that operation, and everything it sends follows the run on the
        shard or comes before it. Session ``snap_list_cap``.
+   * - A walk completion and a decision on the same slot (release 1.2)
+       *(untested)*
+     - Not order free. An operation on the walk's key, or an expiry of its
+       slot, waits at its turn until the completion is taken, counted in
+       SAME_KEY_WAITS, and then decides on the completion's content, as
+       the next operation after a release run did in release 1.1. An
+       operation of another key whose scan ends on the slot while the walk
+       is open takes it as another key's and goes on from the next probe,
+       or is refused at probe 31. A completion takes the SRAM write path
+       ahead of decision write-backs, but never ahead of the write-back of
+       the decision that requested its walk. Planned: engine testbench
+       case with two completions inside one ring of decisions on a shared
+       home slot, and a session with a hot instrument whose next update
+       arrives while its run is walked.
+   * - A snapshot flush and an update of the same instrument (release 1.2)
+       *(untested)*
+     - Not order free. The update waits at its turn until the flush's walk
+       completes, counted in SAME_KEY_WAITS, and is then decided against
+       ``E = S + 1`` and the list that the walk left, so the shard carries
+       the snapshot notice, the snapshot record and the pending run before
+       anything of the update, as in release 1.1. Planned: session with a
+       snapshot flush of LIST_CAP - 1 records and a pending run behind it.
+   * - A state-domain reset while a walk is open (release 1.2)
+       *(untested)*
+     - The walk ends with the rest of the state domain. No completion is
+       written, the open blocks, completion entries and timer reservations
+       are emptied with the pool and the timers, and the table sweep
+       clears every slot. The output queues are flushed from their state
+       side, every shard starts with a reset notice after the sweep, and
+       no record is sent twice. Planned: session with a state-domain reset
+       alone in the middle of a walk.
+   * - A tx_clk reset while a walk is open (release 1.2) *(untested)*
+     - The shard's queue is flushed from its read side, the open block
+       with it, and records already written into the block are lost like
+       any queued record. The walker's fills are refused until the flush
+       is acknowledged on both sides. The formatter then opens a new block
+       at the tail for the places that the walk has not used, so the rest
+       of the run follows the shard's reset notice and comes before any
+       later record of the shard. No record is sent twice, and no block
+       stays open once the walk completes. Planned: session with a tx_clk
+       reset alone in the middle of a walk.
    * - A late update and a snapshot record of a recovering venue
      - The late update with ``s = E`` sends its notice with reason 3 and
        sets the flag, so the next snapshot record of the instrument that
