@@ -1,12 +1,14 @@
 -- State engine pipeline
 
 -- The design has a ring of 8, 8 recent decisions (followers from the 4
--- newest), 32 probes and a read latency of 6. These are the smallest sizes
--- at which the same hazards occur.
+-- newest), 32 probes, a read latency of 6 and four walker contexts. These
+-- are the smallest sizes at which the same hazards occur.
 const
   RING : 4;
   DEPTH : 3;
   FOLLOW_DEPTH : 2;
+  SHARDS : 2;
+  FLIP_SLOT : 1;
   SLOTS : 5;
   LIMIT : 4;
   KEYS : 5;
@@ -18,6 +20,11 @@ const
   LIST_MAX : 2;
   SEQ_MAX : 15;
 
+  -- planted bugs, turned on one at a time by plant.py
+  PLANT_COMPLETION_IN_TABLE : false;
+  PLANT_NO_SAME_KEY_WAIT : false;
+  PLANT_WALK_SLOT_FREE : false;
+
 type
   slot_t : 0..SLOTS-1;
   key_t : 1..KEYS;
@@ -28,6 +35,8 @@ type
   index_t : 0..RING-1;
   count_t : 0..RING;
   depth_t : 0..DEPTH;
+  shard_t : 0..SHARDS-1;
+  finish_t : 0..SHARDS;
   beat_t : 0..1;
 
   -- kinds as the decision sees them: s = E, s > E, s < E for an update,
@@ -50,6 +59,7 @@ type
     entry : index_t;
     probe : probe_t;
     beat : beat_t;
+    lost : boolean;
     data : content_t;
   end;
 
@@ -60,6 +70,7 @@ type
     tag : seq_t;
     scan : scan_t;
     probe : probe_t;
+    kept : probe_t;
     streamed : 0..LIMIT;
     issued : 0..4;
     issue_beat1 : boolean;
@@ -77,6 +88,14 @@ type
     content : content_t;
   end;
 
+  -- a walk holds the slot content that its completion writes
+  walk_t : record
+    open : boolean;
+    key : key_t;
+    slot : slot_t;
+    final : content_t;
+  end;
+
 var
   sram : array [slot_t] of content_t;
   ghost : array [slot_t] of content_t;
@@ -91,6 +110,15 @@ var
   recent_count : depth_t;
 
   pool_busy : 0..POOL_CYCLES;
+
+  walk : array [shard_t] of walk_t;
+
+  -- beat 0 of FLIP_SLOT unreadable
+  lost : boolean;
+  flipped : boolean;
+
+  -- next sequence of each key's records in its shard queue
+  next_seq : array [key_t] of seq_t;
 
   offer_valid : boolean;
   offer_op : op_t;
@@ -122,6 +150,16 @@ end;
 function probe_slot (key : key_t; probe : probe_t) : slot_t;
 begin
   return (home(key) + probe) % SLOTS;
+end;
+
+-- Keys 1 and 4 share shard 0, so two walks of different keys can follow
+-- each other on one context.
+function shard (key : key_t) : shard_t;
+begin
+  if key = 1 | key = 4 then
+    return 0;
+  endif;
+  return 1;
 end;
 
 function displacement (key : key_t; slot : slot_t) : 0..SLOTS-1;
@@ -162,6 +200,28 @@ begin
     endif;
   endfor;
   return found;
+end;
+
+function walking_key (key : key_t) : boolean;
+begin
+  return exists c : shard_t do walk[c].open & walk[c].key = key endexists;
+end;
+
+function walking_slot (slot : slot_t) : boolean;
+begin
+  return exists c : shard_t do walk[c].open & walk[c].slot = slot endexists;
+end;
+
+-- A slot with an open walk counts as taken by another key.
+function walk_taken (slot : slot_t) : boolean;
+begin
+  return !PLANT_WALK_SLOT_FREE & walking_slot(slot);
+end;
+
+-- An end slot is taken when the table holds it or a walk on it is open.
+function shown_taken (slot : slot_t) : boolean;
+begin
+  return recent_for_slot(slot) < DEPTH | walk_taken(slot);
 end;
 
 procedure remember (slot : slot_t; content : content_t);
@@ -210,6 +270,7 @@ begin
   ring[i].probe := probe;
   ring[i].streamed := probe;
   ring[i].issue_beat1 := false;
+  undefine ring[i].kept;
   undefine ring[i].seen;
 end;
 
@@ -244,7 +305,12 @@ begin
   pipe[LATENCY-1].entry := i;
   pipe[LATENCY-1].probe := probe;
   pipe[LATENCY-1].beat := beat;
-  if beat = 0 then
+  -- an unreadable tag of a slot with an open walk is the walk key's, and
+  -- the completion may make it readable before the scan ends
+  pipe[LATENCY-1].lost := beat = 0 & lost & slot = FLIP_SLOT & !walk_taken(slot);
+  if pipe[LATENCY-1].lost then
+    undefine pipe[LATENCY-1].data;
+  elsif beat = 0 then
     pipe[LATENCY-1].data.owner := sram[slot].owner;
     pipe[LATENCY-1].data.pending := sram[slot].pending;
     pipe[LATENCY-1].data.recovering := sram[slot].recovering;
@@ -257,12 +323,13 @@ begin
   endif;
 end;
 
--- Check that every slot a message passed holds another key.
-procedure check_passed (key : key_t; last : 0..SLOTS-1);
+-- Check that every slot a message passed holds another key. A kept slot
+-- was passed because its tag could not be read.
+procedure check_passed (key : key_t; last : 0..SLOTS-1; kept : 0..LIMIT);
 var slot : slot_t;
 begin
   for p : probe_t do
-    if p < last then
+    if p < last & p != kept then
       slot := probe_slot(key, p);
       if ghost[slot].owner = 0 | ghost[slot].owner = key then
         error "scan passed a free slot or its own";
@@ -333,29 +400,80 @@ begin
   used := kept;
 end;
 
--- A snapshot of a key that is not in the table is discarded. It inserts
--- nothing and adds no recent decision.
-procedure snapshot_not_found (i : index_t; key : key_t);
+procedure issue_expiry (i : index_t);
 begin
-  for s : slot_t do
-    if ghost[s].owner = key then
-      error "snapshot missed its own slot";
-    endif;
-  endfor;
+  ring[i].scan := SCANNING;
+  ring[i].probe := 0;
+  ring[i].streamed := 1;
+  ring[i].issued := 0;
+  ring[i].issue_beat1 := true;
+  ring[i].beat1_sent := false;
+  ring[i].beat1_in := false;
+end;
+
+procedure close_scan (i : index_t);
+begin
   ring[i].decided := true;
   undefine ring[i].seen;
   undefine ring[i].probe;
   undefine ring[i].streamed;
+  undefine ring[i].kept;
 end;
 
--- Decide one operation, or send it back to the stream.
-procedure decide (i : index_t; kind : kind_t);
+-- A snapshot of a key that is not in the table is discarded. It inserts
+-- nothing and adds no recent decision. A scan that passed an unreadable
+-- tag may have passed the key's own slot.
+procedure snapshot_not_found (i : index_t; key : key_t);
+begin
+  for s : slot_t do
+    if ghost[s].owner = key & isundefined(ring[i].kept) then
+      error "snapshot missed its own slot";
+    endif;
+  endfor;
+  close_scan(i);
+end;
+
+-- Settle a decision. A walk writes the final content at its completion,
+-- so the slot and the table take the content after the decision, and the
+-- ghost the final one.
+procedure settle (i : index_t; slot : slot_t; base : content_t; result : content_t;
+                  final : content_t; pool : boolean; walks : boolean);
+begin
+  ghost[slot] := final;
+  remember(slot, result);
+  next_seq[final.owner] := final.expected;
+  if walks then
+    walk[shard(final.owner)].open := true;
+    walk[shard(final.owner)].key := final.owner;
+    walk[shard(final.owner)].slot := slot;
+    walk[shard(final.owner)].final := final;
+  endif;
+
+  ring[i].slot := slot;
+  close_scan(i);
+  if result != base then
+    ring[i].result := result;
+    ring[i].writes := 0;
+  endif;
+  if pool then
+    ring[i].pooling := true;
+    pool_busy := POOL_CYCLES;
+  endif;
+end;
+
+-- Decide one operation, send it back to the stream, or hold it while the
+-- walker context of its shard is busy (held is then set).
+procedure decide (i : index_t; kind : kind_t; var held : boolean);
 var
   hit : depth_t;
   slot : slot_t;
   base : content_t;
   result : content_t;
+  final : content_t;
   pool : boolean;
+  walks : boolean;
+  push : boolean;
+  recover : boolean;
   key : key_t;
 begin
   for j : index_t do
@@ -364,7 +482,11 @@ begin
     endif;
   endfor;
 
+  held := false;
   pool := false;
+  walks := false;
+  push := false;
+  recover := false;
 
   -- expiry on its own slot
   if ring[i].op = EXPIRY then
@@ -372,15 +494,27 @@ begin
     hit := recent_for_slot(slot);
     if hit < DEPTH then
       base := recent[hit].content;
+    elsif ring[i].scan = FOLLOWING then
+      -- accepted during a walk on its slot, read it now
+      issue_expiry(i);
+      return;
+    elsif !isundefined(ring[i].kept) then
+      -- an unreadable beat drops the expiry as stale
+      close_scan(i);
+      return;
     else
       base := ring[i].seen;
     endif;
     check_seen(slot, base);
     assert base.owner != 0 "timer expiry on an empty slot";
     result := base;
+    final := base;
     if base.pending > 0 & base.expected = ring[i].tag then
-      declare_gap(result);
-      pool := true;
+      if base.expected != next_seq[base.owner] then
+        error "key's records out of sequence";
+      endif;
+      declare_gap(final);
+      walks := true;
     endif;
 
   else
@@ -396,9 +530,33 @@ begin
       restream(i, 0);
       return;
 
+    elsif ring[i].scan = FOUND & recent_for_slot(probe_slot(key, ring[i].probe)) < DEPTH then
+      -- another key recovered into the slot since it was read
+      restream(i, 0);
+      return;
+
     elsif ring[i].scan = FOUND then
       slot := probe_slot(key, ring[i].probe);
       base := ring[i].seen;
+
+    elsif !isundefined(ring[i].kept) & ring[i].op = SNAPSHOT then
+      -- an unreadable tag on the way, the snapshot is discarded
+      snapshot_not_found(i, key);
+      return;
+
+    elsif !isundefined(ring[i].kept) then
+      -- recover in the kept slot unless it has been taken since
+      slot := probe_slot(key, ring[i].kept);
+      if shown_taken(slot) then
+        if ring[i].kept + 1 < LIMIT then
+          restream(i, ring[i].kept + 1);
+          return;
+        endif;
+        ring[i].scan := REFUSED;
+      else
+        recover := true;
+        base := empty_content();
+      endif;
 
     elsif ring[i].scan = EMPTY & ring[i].op = SNAPSHOT then
       -- inserts nothing, so a slot taken since the read does not matter
@@ -407,7 +565,7 @@ begin
 
     elsif ring[i].scan = EMPTY then
       slot := probe_slot(key, ring[i].probe);
-      if recent_for_slot(slot) < DEPTH then
+      if shown_taken(slot) then
         -- taken since it was read
         if ring[i].probe + 1 < LIMIT then
           restream(i, ring[i].probe + 1);
@@ -428,38 +586,68 @@ begin
       for p : probe_t do
         if ghost[probe_slot(key, p)].owner = 0
            | ghost[probe_slot(key, p)].owner = key then
-          error "key refused with a free or own slot in reach";
+          if isundefined(ring[i].kept) then
+            error "key refused with a free or own slot in reach";
+          elsif p != ring[i].kept then
+            error "key refused with a free or own slot in reach";
+          endif;
         endif;
       endfor;
-      ring[i].decided := true;
-      undefine ring[i].seen;
+      close_scan(i);
       return;
     endif;
 
-    check_passed(key, displacement(key, slot));
-    if base.owner = 0 & ghost[slot].owner != 0 then
-      error "two keys in one slot";
+    if recover then
+      if ghost[slot].owner != 0 & ghost[slot].owner != key
+         & !(lost & slot = FLIP_SLOT) then
+        error "recovery took a readable slot of another key";
+      endif;
+      for s : slot_t do
+        if s != slot & ghost[s].owner = key then
+          error "key inserted into a second slot";
+        endif;
+      endfor;
+      check_passed(key, displacement(key, slot), ring[i].kept);
+    else
+      if isundefined(ring[i].kept) then
+        check_passed(key, displacement(key, slot), LIMIT);
+      else
+        check_passed(key, displacement(key, slot), ring[i].kept);
+      endif;
+      if base.owner = 0 & ghost[slot].owner != 0 then
+        error "two keys in one slot";
+      endif;
+      if base.owner = key & base.expected != next_seq[key] & kind != DUPLICATE then
+        error "key's records out of sequence";
+      endif;
+      if ring[i].op = SNAPSHOT & base.recovering != ghost[slot].recovering then
+        error "snapshot judged a stale recovery flag";
+      endif;
+      check_seen(slot, base);
     endif;
-    if ring[i].op = SNAPSHOT & base.recovering != ghost[slot].recovering then
-      error "snapshot judged a stale recovery flag";
-    endif;
-    check_seen(slot, base);
     result := base;
 
-    if ring[i].op = SNAPSHOT then
+    if recover then
+      -- restart with FIRST behind a reason-6 notice, flag set
+      result.owner := key;
+      result.expected := 1;
+      result.recovering := true;
+
+    elsif ring[i].op = SNAPSHOT then
       assert base.owner = key "snapshot decided on another key's slot";
       if base.recovering then
         switch kind
         case IN_ORDER:
           result.recovering := false;
         case AHEAD:
-          -- free the stale pending records, E = S + 1
-          if base.pending > 0 then
-            pool := true;
-          endif;
+          -- E = S + 1, the walker frees the stale pending records
           result.expected := base.expected + 1 + base.pending;
-          result.pending := 0;
           result.recovering := false;
+          if base.pending > 0 then
+            walks := true;
+            final := result;
+            final.pending := 0;
+          endif;
         case DUPLICATE:
         endswitch;
       endif;
@@ -476,12 +664,12 @@ begin
     else
       switch kind
       case IN_ORDER:
+        result.expected := base.expected + 1;
         if base.pending > 0 then
-          pool := true;
-          result.expected := base.expected + 1 + base.pending;
-          result.pending := 0;
-        else
-          result.expected := base.expected + 1;
+          walks := true;
+          final := result;
+          final.expected := result.expected + result.pending;
+          final.pending := 0;
         endif;
       case AHEAD:
         if base.pending < LIST_MAX then
@@ -489,36 +677,88 @@ begin
           result.pending := base.pending + 1;
           if base.pending = 0 then
             if !timer_valid then
-              timer_valid := true;
-              timer_slot := slot;
-              timer_tag := base.expected;
+              push := true;
             else
-              -- timer queue full, declare the gap at once
-              declare_gap(result);
+              -- timer queue full, the walker declares the gap
+              walks := true;
+              final := result;
+              declare_gap(final);
             endif;
           endif;
         endif;
       case DUPLICATE:
       endswitch;
     endif;
+
+    if !walks then
+      final := result;
+    endif;
   endif;
 
-  -- settle the slot
-  ghost[slot] := result;
-  remember(slot, result);
-  ring[i].slot := slot;
-  ring[i].decided := true;
-  undefine ring[i].seen;
-  undefine ring[i].probe;
-  undefine ring[i].streamed;
-  if result != base then
-    ring[i].result := result;
-    ring[i].writes := 0;
+  -- hold a walk while the context of its shard is busy
+  if walks & walk[shard(final.owner)].open then
+    held := true;
+    return;
   endif;
-  if pool then
-    ring[i].pooling := true;
-    pool_busy := POOL_CYCLES;
+
+  if push then
+    timer_valid := true;
+    timer_slot := slot;
+    timer_tag := base.expected;
   endif;
+  settle(i, slot, base, result, final, pool, walks);
+end;
+
+-- A completion is taken once no write-back to its slot is still queued. A
+-- walk that sends nothing can end while the write-back of its own decision
+-- waits behind older ones, and that write would then put the old list back.
+function can_complete (c : shard_t) : boolean;
+begin
+  if !walk[c].open then
+    return false;
+  endif;
+  return !exists i : index_t do
+            i < used & write_pending(i) & ring[i].slot = walk[c].slot
+          endexists;
+end;
+
+-- Write a finished walk's content to its slot and into every table entry
+-- of the slot, in place. Every entry of the slot is older than the
+-- completion, because operations on the slot wait for it. Adding an entry
+-- instead would push a decision out of the table.
+procedure complete (c : shard_t);
+var slot : slot_t;
+begin
+  slot := walk[c].slot;
+  if ghost[slot].owner != walk[c].key then
+    error "completion wrote another key's slot";
+  endif;
+  if ghost[slot] != walk[c].final then
+    error "completion is not the newest content of its slot";
+  endif;
+  for i : index_t do
+    if i < used & write_pending(i) & ring[i].slot = slot then
+      error "completion overtakes a write-back to its slot";
+    endif;
+  endfor;
+
+  sram[slot] := walk[c].final;
+  if slot = FLIP_SLOT then
+    lost := false;
+  endif;
+  if PLANT_COMPLETION_IN_TABLE then
+    remember(slot, walk[c].final);
+  else
+    for d : 0..DEPTH-1 do
+      if d < recent_count then
+        if recent[d].slot = slot then
+          recent[d].content := walk[c].final;
+        endif;
+      endif;
+    endfor;
+  endif;
+  undefine walk[c];
+  walk[c].open := false;
 end;
 
 function issue_count (i : index_t) : 0..4;
@@ -556,6 +796,19 @@ begin
   return RING;
 end;
 
+-- An operation whose key, or an expiry whose slot, has an open walk waits
+-- at its turn until the completion is taken.
+function waits_for_walk (i : index_t) : boolean;
+begin
+  if PLANT_NO_SAME_KEY_WAIT then
+    return false;
+  endif;
+  if ring[i].op = EXPIRY then
+    return walking_slot(ring[i].slot);
+  endif;
+  return walking_key(ring[i].key);
+end;
+
 -- Return the entry to decide this cycle, or RING. A pool command holds
 -- the decision until it ends.
 function next_decision () : count_t;
@@ -563,6 +816,9 @@ var i : count_t;
 begin
   i := oldest_undecided();
   if i = RING | pool_busy > 0 then
+    return RING;
+  endif;
+  if waits_for_walk(i) then
     return RING;
   endif;
   if data_in(i) then
@@ -592,6 +848,24 @@ begin
     return;
   endif;
   assert ring[i].probe = read.probe "beat 0 returned out of probe order";
+
+  -- pass an unreadable tag as another key's and keep the first
+  if read.lost then
+    if ring[i].op = EXPIRY then
+      ring[i].kept := 0;
+      end_scan(i, FOUND);
+      return;
+    endif;
+    if isundefined(ring[i].kept) then
+      ring[i].kept := read.probe;
+    endif;
+    if read.probe + 1 < LIMIT then
+      ring[i].probe := read.probe + 1;
+    else
+      end_scan(i, REFUSED);
+    endif;
+    return;
+  endif;
   owner := read.data.owner;
 
   if ring[i].op = EXPIRY | owner = ring[i].key then
@@ -644,15 +918,28 @@ begin
   timer_due := true;
 end;
 
+-- The error takes the place of a message, to keep the states down.
+rule "beat 0 of a slot takes a double-bit error"
+  !flipped & messages_left > 0
+==>
+begin
+  lost := true;
+  flipped := true;
+  messages_left := messages_left - 1;
+end;
+
 -- One state_clk cycle
 
 -- The shard queue may lack room in any cycle, which holds the decision. A
 -- message compares with E only at its decision, so its kind is chosen there.
--- Each choice is offered only when it can matter, to keep the firings down.
-ruleset room : boolean; kind : kind_t; prefer_expiry : boolean do
+-- A walk may end in any cycle, and finish names the context whose
+-- completion is taken. Each choice is offered only when it can matter, to
+-- keep the firings down.
+ruleset room : boolean; kind : kind_t; prefer_expiry : boolean; finish : finish_t do
   rule "clock"
     (!prefer_expiry | (timer_due & offer_valid))
     & ((room & kind = IN_ORDER) | next_decision() < RING)
+    & (finish = SHARDS | can_complete(finish))
   ==>
   var
     read : read_t;
@@ -663,8 +950,10 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean do
     bus_busy : boolean;
     follower : boolean;
     moved : boolean;
+    held : boolean;
   begin
-    moved := pool_busy > 0 | exists s : 0..LATENCY-1 do pipe[s].valid endexists;
+    moved := pool_busy > 0 | exists s : 0..LATENCY-1 do pipe[s].valid endexists
+             | exists c : shard_t do walk[c].open endexists;
 
     -- take the read returning this cycle, it is scanned after the decision
     read := pipe[0];
@@ -674,15 +963,21 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean do
     undefine pipe[LATENCY-1];
     pipe[LATENCY-1].valid := false;
 
-    -- write the oldest decided entry, writes first on the bus
+    -- take a completion, first on the bus
     bus_busy := false;
+    if finish < SHARDS then
+      complete(finish);
+      bus_busy := true;
+    endif;
+
+    -- write the oldest decided entry, writes before reads
     writer := RING;
     for i : index_t do
       if writer = RING & i < used & write_pending(i) then
         writer := i;
       endif;
     endfor;
-    if writer < RING & !ring[writer].pooling then
+    if !bus_busy & writer < RING & !ring[writer].pooling then
       for j : index_t do
         if j < writer & write_pending(j) & ring[j].slot = ring[writer].slot then
           error "write overtakes an older write to the same slot";
@@ -690,6 +985,9 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean do
       endfor;
       slot := ring[writer].slot;
       if ring[writer].writes = 0 then
+        if slot = FLIP_SLOT then
+          lost := false;
+        endif;
         sram[slot].owner := ring[writer].result.owner;
         sram[slot].pending := ring[writer].result.pending;
         sram[slot].recovering := ring[writer].result.recovering;
@@ -700,7 +998,7 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean do
       bus_busy := true;
 
       -- check the slot once no younger write to it is pending
-      if ring[writer].writes = 2 then
+      if ring[writer].writes = 2 & !walking_slot(slot) then
         if !(exists j : index_t do
                j > writer & j < used & write_pending(j) & ring[j].slot = slot
              endexists)
@@ -760,8 +1058,8 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean do
     -- decide the oldest undecided entry once its data are in
     oldest := next_decision();
     if room & oldest < RING then
-      decide(oldest, kind);
-      moved := true;
+      decide(oldest, kind, held);
+      moved := moved | !held;
 
       -- drop this cycle's return too if the decision restarted the scan
       if read.valid & read.entry = oldest & ring[oldest].scan = SCANNING then
@@ -798,15 +1096,16 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean do
         ring[used].op := EXPIRY;
         ring[used].slot := timer_slot;
         ring[used].tag := timer_tag;
-        ring[used].scan := SCANNING;
-        ring[used].probe := 0;
-        ring[used].streamed := 1;
-        ring[used].issued := 0;
-        ring[used].issue_beat1 := true;
-        ring[used].beat1_sent := false;
-        ring[used].beat1_in := false;
         ring[used].decided := false;
         ring[used].pooling := false;
+        if walking_slot(timer_slot) then
+          ring[used].scan := FOLLOWING;
+          ring[used].issue_beat1 := false;
+          ring[used].beat1_sent := false;
+          ring[used].beat1_in := false;
+        else
+          issue_expiry(used);
+        endif;
         used := used + 1;
         moved := true;
         timer_valid := false;
@@ -827,6 +1126,11 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean do
             follower := true;
           endif;
         endfor;
+
+        -- a read during the key's walk would be stale at its decision
+        if walking_key(offer_key) then
+          follower := true;
+        endif;
         ring[used].op := offer_op;
         ring[used].key := offer_key;
         ring[used].beat1_sent := false;
@@ -859,16 +1163,32 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean do
   end;
 end;
 
+-- Key 4 starts with a walk open, its decision already gone from the
+-- table, so the completion can meet the first decisions.
 startstate
 begin
   for s : slot_t do
     sram[s] := empty_content();
   endfor;
+  undefine next_seq;
   for key : 4..KEYS do
     sram[home(key)].owner := key;
     sram[home(key)].expected := 1;
+    next_seq[key] := 1;
   endfor;
+  sram[home(4)].pending := 1;
   ghost := sram;
+  ghost[home(4)].pending := 0;
+  ghost[home(4)].expected := 2;
+  next_seq[4] := 2;
+  undefine walk;
+  walk[1].open := false;
+  walk[0].open := true;
+  walk[0].key := 4;
+  walk[0].slot := home(4);
+  walk[0].final := ghost[home(4)];
+  lost := false;
+  flipped := false;
   undefine ring;
   used := 0;
   stream_owner := RING;
@@ -911,7 +1231,8 @@ invariant "a key in at most one SRAM slot"
   endforall;
 
 invariant "SRAM matches the ghost when the ring is empty"
-  used = 0 -> forall s : slot_t do sram[s] = ghost[s] endforall;
+  (used = 0 & forall c : shard_t do !walk[c].open endforall)
+  -> forall s : slot_t do sram[s] = ghost[s] endforall;
 
 invariant "at most one pool operation"
   forall i : index_t do
@@ -921,4 +1242,5 @@ invariant "at most one pool operation"
   endforall;
 
 liveness "ring drains"
-  used = 0 & !offer_valid & !timer_valid & pool_busy = 0;
+  used = 0 & !offer_valid & !timer_valid & pool_busy = 0
+  & forall c : shard_t do !walk[c].open endforall;

@@ -8,7 +8,7 @@ import sys
 # A stale read shows as stale content or as a key placed in a taken slot,
 # whichever the verifier threads reach first.
 STALE = ("decision saw stale slot content", "two keys in one slot",
-         "key inserted into a second slot")
+         "key inserted into a second slot", "key's records out of sequence")
 
 # name, model, edits (old text, new text), expected verdict, messages looked for
 PLANTS = [
@@ -37,8 +37,8 @@ PLANTS = [
     (
         "no-restream",
         "pipeline",
-        [("      if recent_for_slot(slot) < DEPTH then\n",
-          "      if false then\n")],
+        [("      if shown_taken(slot) then\n        -- taken since it was read\n",
+          "      if false then\n        -- taken since it was read\n")],
         "FAILED",
         "two keys in one slot",
     ),
@@ -196,6 +196,76 @@ PLANTS = [
         ("recovery flag set exactly while content is lost",
          "snapshot sent although no content was lost"),
     ),
+    # Release runs beside the sequencer
+    (
+        "completion-in-table",
+        "pipeline",
+        [("  PLANT_COMPLETION_IN_TABLE : false;", "  PLANT_COMPLETION_IN_TABLE : true;")],
+        "FAILED",
+        STALE,
+    ),
+    (
+        "no-same-key-wait",
+        "pipeline",
+        [("  PLANT_NO_SAME_KEY_WAIT : false;", "  PLANT_NO_SAME_KEY_WAIT : true;")],
+        "FAILED",
+        STALE + ("completion is not the newest content of its slot",),
+    ),
+    (
+        "walk-slot-free",
+        "pipeline",
+        [("  PLANT_WALK_SLOT_FREE : false;", "  PLANT_WALK_SLOT_FREE : true;")],
+        "FAILED",
+        ("completion wrote another key's slot", "recovery took a readable slot of another key"),
+    ),
+    (
+        "completion-before-write-back",
+        "pipeline",
+        [("  return !exists i : index_t do\n            i < used & write_pending(i) & ring[i].slot = walk[c].slot\n",
+          "  return true | !exists i : index_t do\n            i < used & write_pending(i) & ring[i].slot = walk[c].slot\n")],
+        "FAILED",
+        "completion overtakes a write-back to its slot",
+    ),
+    (
+        "completion-not-in-place",
+        "pipeline",
+        [("          recent[d].content := walk[c].final;\n", "")],
+        "FAILED",
+        STALE,
+    ),
+    (
+        "no-walk-follower",
+        "pipeline",
+        [("        if walking_key(offer_key) then\n          follower := true;\n",
+          "        if walking_key(offer_key) then\n          follower := follower;\n")],
+        "FAILED",
+        STALE,
+    ),
+    (
+        "expiry-reads-during-walk",
+        "pipeline",
+        [("        if walking_slot(timer_slot) then\n          ring[used].scan := FOLLOWING;\n",
+          "        if false then\n          ring[used].scan := FOLLOWING;\n")],
+        "FAILED",
+        "decision saw stale slot content",
+    ),
+    (
+        "walk-on-busy-context",
+        "pipeline",
+        [("  if walks & walk[shard(final.owner)].open then\n",
+          "  if false & walks & walk[shard(final.owner)].open then\n")],
+        "FAILED",
+        ("SRAM matches the ghost when the ring is empty", "SRAM slot behind its newest decision",
+         "decision saw stale slot content"),
+    ),
+    (
+        "found-slot-not-looked-up",
+        "pipeline",
+        [("    elsif ring[i].scan = FOUND & recent_for_slot(probe_slot(key, ring[i].probe)) < DEPTH then\n",
+          "    elsif false then\n")],
+        "FAILED",
+        STALE,
+    ),
     (
         "no-run-after-snapshot",
         "protocol",
@@ -246,7 +316,7 @@ NEXT_OPERATION = ["  old_expected : expected_t;\nbegin\n  filled := false;\n",
 
 COVERS = [
     cover_after("follower", "pipeline",
-                "          ring[used].scan := FOLLOWING;\n", "          "),
+                "        if follower then\n          ring[used].scan := FOLLOWING;\n", "          "),
     cover_state("follower-from-table", "pipeline",
                 "exists i : index_t do i < used & ring[i].scan = FOLLOWING"
                 " & !exists j : index_t do j < used & j != i & ring[j].op = MESSAGE"
@@ -282,7 +352,7 @@ COVERS = [
              "    assert base.owner != 0 \"timer expiry on an empty slot\";\n",
              "!(base.pending > 0 & base.expected = ring[i].tag)"),
     cover_after("timer-queue-full", "pipeline",
-                "              -- timer queue full, declare the gap at once\n",
+                "              -- timer queue full, the walker declares the gap\n",
                 "              "),
     cover_state("ring-full", "pipeline", "used = RING"),
     cover_if("issue-during-pool", "pipeline",
@@ -355,9 +425,40 @@ COVERS = [
              "    if ring[i].scan = REFUSED & hit = DEPTH & ring[i].op = SNAPSHOT then\n",
              "true", "      "),
     cover_after("snapshot-flush", "pipeline",
-                "          if base.pending > 0 then\n            pool := true;\n", "            "),
+                "          if base.pending > 0 then\n            walks := true;\n", "            "),
     cover_after("snapshot-equal", "pipeline",
                 "        case IN_ORDER:\n          result.recovering := false;\n", "          "),
+    # Release runs beside the sequencer
+    cover_after("walk-run", "pipeline",
+                "          walks := true;\n          final := result;\n          final.expected := result.expected + result.pending;\n",
+                "          "),
+    cover_after("walk-expire", "pipeline",
+                "      declare_gap(final);\n      walks := true;\n", "      "),
+    cover_state("two-walks-open", "pipeline", "walk[0].open & walk[1].open"),
+    cover_after("walk-full", "pipeline", "    held := true;\n"),
+    cover_state("same-key-wait", "pipeline",
+                "exists i : index_t do i < used & !ring[i].decided & data_in(i) & waits_for_walk(i)"
+                " & forall j : index_t do j < i -> ring[j].decided endforall endexists"),
+    cover_state("completion-behind-write-back", "pipeline",
+                "exists c : shard_t do walk[c].open & exists i : index_t do i < used"
+                " & write_pending(i) & ring[i].slot = walk[c].slot endexists endexists"),
+    cover_after("completion-in-place", "pipeline",
+                "        if recent[d].slot = slot then\n", "          "),
+    cover_if("follower-by-walk-alone", "pipeline",
+             "        if walking_key(offer_key) then\n", "!follower", "          "),
+    cover_after("expiry-during-walk", "pipeline",
+                "      -- accepted during a walk on its slot, read it now\n", "      "),
+    cover_if("unreadable-tag-of-walk-slot", "pipeline",
+             "  -- an unreadable tag of a slot with an open walk is the walk key's, and\n",
+             "beat = 0 & lost & slot = FLIP_SLOT & walk_taken(slot)", "  "),
+    cover_after("kept-slot-recovery", "pipeline", "        recover := true;\n", "        "),
+    cover_after("kept-slot-taken", "pipeline",
+                "      slot := probe_slot(key, ring[i].kept);\n      if shown_taken(slot) then\n",
+                "        "),
+    cover_after("found-slot-recovered-by-another-key", "pipeline",
+                "      -- another key recovered into the slot since it was read\n", "      "),
+    cover_after("expiry-unreadable", "pipeline",
+                "      -- an unreadable beat drops the expiry as stale\n", "      "),
 ]
 
 
