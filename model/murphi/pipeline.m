@@ -71,6 +71,8 @@ type
     scan : scan_t;
     probe : probe_t;
     kept : probe_t;
+    -- read before the write of a context's completion entry
+    before : array [0..SHARDS-1] of boolean;
     streamed : 0..LIMIT;
     issued : 0..4;
     issue_beat1 : boolean;
@@ -96,6 +98,12 @@ type
     final : content_t;
   end;
 
+  completion_t : record
+    valid : boolean;
+    slot : slot_t;
+    content : content_t;
+  end;
+
 var
   sram : array [slot_t] of content_t;
   ghost : array [slot_t] of content_t;
@@ -112,6 +120,10 @@ var
   pool_busy : 0..POOL_CYCLES;
 
   walk : array [shard_t] of walk_t;
+  completion : array [shard_t] of completion_t;
+
+  -- context that the decision held in the last cycle waits for, or SHARDS
+  walk_blocked : finish_t;
 
   -- beat 0 of FLIP_SLOT unreadable
   lost : boolean;
@@ -212,16 +224,43 @@ begin
   return exists c : shard_t do walk[c].open & walk[c].slot = slot endexists;
 end;
 
+-- A completion entry counts only where the table holds no entry of its key
+-- or slot, because the completion writes its content into the table
+-- entries of its slot.
+function completion_for_key (key : key_t) : finish_t;
+begin
+  if completion[shard(key)].valid then
+    if completion[shard(key)].content.owner = key then
+      return shard(key);
+    endif;
+  endif;
+  return SHARDS;
+end;
+
+function completion_for_slot (slot : slot_t) : finish_t;
+begin
+  for c : shard_t do
+    if completion[c].valid then
+      if completion[c].slot = slot then
+        return c;
+      endif;
+    endif;
+  endfor;
+  return SHARDS;
+end;
+
 -- A slot with an open walk counts as taken by another key.
 function walk_taken (slot : slot_t) : boolean;
 begin
   return !PLANT_WALK_SLOT_FREE & walking_slot(slot);
 end;
 
--- An end slot is taken when the table holds it or a walk on it is open.
+-- An end slot is taken when the table or a completion entry holds it, or a
+-- walk on it is open.
 function shown_taken (slot : slot_t) : boolean;
 begin
-  return recent_for_slot(slot) < DEPTH | walk_taken(slot);
+  return recent_for_slot(slot) < DEPTH | completion_for_slot(slot) < SHARDS
+         | walk_taken(slot);
 end;
 
 procedure remember (slot : slot_t; content : content_t);
@@ -256,9 +295,9 @@ begin
   undefine ring[i].streamed;
 end;
 
--- Send an entry back to the stream from a given probe. Its generation
--- changes, so every read of the earlier scan still in flight is dropped.
-procedure restream (i : index_t; probe : probe_t);
+-- Change an entry's generation, so every read of the earlier scan still in
+-- flight is dropped.
+procedure new_generation (i : index_t);
 begin
   for s : 0..LATENCY-1 do
     if pipe[s].valid & pipe[s].entry = i then
@@ -266,12 +305,23 @@ begin
       pipe[s].valid := false;
     endif;
   endfor;
+  undefine ring[i].kept;
+  undefine ring[i].seen;
+  for c : shard_t do
+    ring[i].before[c] := false;
+  endfor;
+end;
+
+-- Send an entry back to the stream from a given probe.
+procedure restream (i : index_t; probe : probe_t);
+begin
+  new_generation(i);
   ring[i].scan := SCANNING;
   ring[i].probe := probe;
   ring[i].streamed := probe;
   ring[i].issue_beat1 := false;
-  undefine ring[i].kept;
-  undefine ring[i].seen;
+  ring[i].beat1_sent := false;
+  ring[i].beat1_in := false;
 end;
 
 function wants_beat1 (i : index_t) : boolean;
@@ -293,6 +343,9 @@ end;
 
 function keeps_stream (i : index_t) : boolean;
 begin
+  if ring[i].decided then
+    return false;
+  endif;
   if ring[i].scan = SCANNING then
     return ring[i].streamed < LIMIT;
   endif;
@@ -305,9 +358,7 @@ begin
   pipe[LATENCY-1].entry := i;
   pipe[LATENCY-1].probe := probe;
   pipe[LATENCY-1].beat := beat;
-  -- an unreadable tag of a slot with an open walk is the walk key's, and
-  -- the completion may make it readable before the scan ends
-  pipe[LATENCY-1].lost := beat = 0 & lost & slot = FLIP_SLOT & !walk_taken(slot);
+  pipe[LATENCY-1].lost := beat = 0 & lost & slot = FLIP_SLOT;
   if pipe[LATENCY-1].lost then
     undefine pipe[LATENCY-1].data;
   elsif beat = 0 then
@@ -418,6 +469,12 @@ begin
   undefine ring[i].probe;
   undefine ring[i].streamed;
   undefine ring[i].kept;
+  undefine ring[i].before;
+  undefine ring[i].tag;
+  undefine ring[i].issued;
+  undefine ring[i].issue_beat1;
+  undefine ring[i].beat1_sent;
+  undefine ring[i].beat1_in;
 end;
 
 -- A snapshot of a key that is not in the table is discarded. It inserts
@@ -466,6 +523,7 @@ end;
 procedure decide (i : index_t; kind : kind_t; var held : boolean);
 var
   hit : depth_t;
+  taken : finish_t;
   slot : slot_t;
   base : content_t;
   result : content_t;
@@ -492,12 +550,11 @@ begin
   if ring[i].op = EXPIRY then
     slot := ring[i].slot;
     hit := recent_for_slot(slot);
+    taken := completion_for_slot(slot);
     if hit < DEPTH then
       base := recent[hit].content;
-    elsif ring[i].scan = FOLLOWING then
-      -- accepted during a walk on its slot, read it now
-      issue_expiry(i);
-      return;
+    elsif taken < SHARDS then
+      base := completion[taken].content;
     elsif !isundefined(ring[i].kept) then
       -- an unreadable beat drops the expiry as stale
       close_scan(i);
@@ -520,10 +577,15 @@ begin
   else
     key := ring[i].key;
     hit := recent_for_key(key);
+    taken := completion_for_key(key);
 
     if hit < DEPTH then
       slot := recent[hit].slot;
       base := recent[hit].content;
+
+    elsif taken < SHARDS then
+      slot := completion[taken].slot;
+      base := completion[taken].content;
 
     elsif ring[i].scan = FOLLOWING then
       -- the operation ahead was refused, or its entry has left the table
@@ -577,12 +639,12 @@ begin
       endif;
     endif;
 
-    if ring[i].scan = REFUSED & hit = DEPTH & ring[i].op = SNAPSHOT then
+    if ring[i].scan = REFUSED & hit = DEPTH & taken = SHARDS & ring[i].op = SNAPSHOT then
       snapshot_not_found(i, key);
       return;
     endif;
 
-    if ring[i].scan = REFUSED & hit = DEPTH then
+    if ring[i].scan = REFUSED & hit = DEPTH & taken = SHARDS then
       for p : probe_t do
         if ghost[probe_slot(key, p)].owner = 0
            | ghost[probe_slot(key, p)].owner = key then
@@ -698,6 +760,7 @@ begin
   -- hold a walk while the context of its shard is busy
   if walks & walk[shard(final.owner)].open then
     held := true;
+    walk_blocked := shard(final.owner);
     return;
   endif;
 
@@ -707,58 +770,6 @@ begin
     timer_tag := base.expected;
   endif;
   settle(i, slot, base, result, final, pool, walks);
-end;
-
--- A completion is taken once no write-back to its slot is still queued. A
--- walk that sends nothing can end while the write-back of its own decision
--- waits behind older ones, and that write would then put the old list back.
-function can_complete (c : shard_t) : boolean;
-begin
-  if !walk[c].open then
-    return false;
-  endif;
-  return !exists i : index_t do
-            i < used & write_pending(i) & ring[i].slot = walk[c].slot
-          endexists;
-end;
-
--- Write a finished walk's content to its slot and into every table entry
--- of the slot, in place. Every entry of the slot is older than the
--- completion, because operations on the slot wait for it. Adding an entry
--- instead would push a decision out of the table.
-procedure complete (c : shard_t);
-var slot : slot_t;
-begin
-  slot := walk[c].slot;
-  if ghost[slot].owner != walk[c].key then
-    error "completion wrote another key's slot";
-  endif;
-  if ghost[slot] != walk[c].final then
-    error "completion is not the newest content of its slot";
-  endif;
-  for i : index_t do
-    if i < used & write_pending(i) & ring[i].slot = slot then
-      error "completion overtakes a write-back to its slot";
-    endif;
-  endfor;
-
-  sram[slot] := walk[c].final;
-  if slot = FLIP_SLOT then
-    lost := false;
-  endif;
-  if PLANT_COMPLETION_IN_TABLE then
-    remember(slot, walk[c].final);
-  else
-    for d : 0..DEPTH-1 do
-      if d < recent_count then
-        if recent[d].slot = slot then
-          recent[d].content := walk[c].final;
-        endif;
-      endif;
-    endfor;
-  endif;
-  undefine walk[c];
-  walk[c].open := false;
 end;
 
 function issue_count (i : index_t) : 0..4;
@@ -825,6 +836,126 @@ begin
     return i;
   endif;
   return RING;
+end;
+
+function write_back_queued (c : shard_t) : boolean;
+begin
+  return exists i : index_t do
+           i < used & write_pending(i) & ring[i].slot = walk[c].slot
+         endexists;
+end;
+
+-- A completion is taken once its context's entry is free and no write-back
+-- to its slot is still queued. A walk that sends nothing can end while the
+-- write-back of its own decision waits behind older ones, and that write
+-- would then put the old list back.
+function can_complete (c : shard_t) : boolean;
+begin
+  if !walk[c].open then
+    return false;
+  endif;
+  if !PLANT_COMPLETION_IN_TABLE & completion[c].valid then
+    return false;
+  endif;
+  return !write_back_queued(c);
+end;
+
+-- Return whether the oldest undecided operation waits for a context.
+function waits_for_context (c : shard_t) : boolean;
+var i : count_t;
+begin
+  i := oldest_undecided();
+  if i = RING | !walk[c].open then
+    return false;
+  endif;
+  if walk_blocked = c then
+    return true;
+  endif;
+  if ring[i].op = EXPIRY then
+    return walk[c].slot = ring[i].slot;
+  endif;
+  return walk[c].key = ring[i].key;
+end;
+
+-- A completion held by its context's entry while the oldest operation waits
+-- for that context would stop the engine. Every operation that read before
+-- the entry's write reads afresh instead, and the entry is released.
+function can_break_hold (c : shard_t) : boolean;
+begin
+  return walk[c].open & !PLANT_COMPLETION_IN_TABLE & completion[c].valid
+         & !write_back_queued(c) & waits_for_context(c);
+end;
+
+procedure reread (i : index_t);
+begin
+  if ring[i].op = EXPIRY then
+    new_generation(i);
+    issue_expiry(i);
+  else
+    restream(i, 0);
+  endif;
+end;
+
+procedure break_hold (c : shard_t);
+begin
+  for i : index_t do
+    if i < used & !ring[i].decided then
+      if ring[i].before[c] then
+        reread(i);
+      endif;
+    endif;
+  endfor;
+  undefine completion[c];
+  completion[c].valid := false;
+end;
+
+-- Write a finished walk's content to its slot and keep it in the context's
+-- completion entry. Every operation still to decide, other than a follower,
+-- counts as having read before the write. The table entries of the slot,
+-- the entry of the decision that requested the walk among them, take the
+-- content in place, so a lookup never finds the list from before the walk
+-- once the completion entry is released.
+procedure complete (c : shard_t);
+var slot : slot_t;
+begin
+  slot := walk[c].slot;
+  if ghost[slot].owner != walk[c].key then
+    error "completion wrote another key's slot";
+  endif;
+  if ghost[slot] != walk[c].final then
+    error "completion is not the newest content of its slot";
+  endif;
+  for i : index_t do
+    if i < used & write_pending(i) & ring[i].slot = slot then
+      error "completion overtakes a write-back to its slot";
+    endif;
+  endfor;
+
+  sram[slot] := walk[c].final;
+  if slot = FLIP_SLOT then
+    lost := false;
+  endif;
+  if PLANT_COMPLETION_IN_TABLE then
+    remember(slot, walk[c].final);
+  else
+    for d : 0..DEPTH-1 do
+      if d < recent_count then
+        if recent[d].slot = slot then
+          recent[d].content := walk[c].final;
+        endif;
+      endif;
+    endfor;
+    completion[c].valid := true;
+    completion[c].slot := slot;
+    completion[c].content := walk[c].final;
+    for i : index_t do
+      if i < used & !ring[i].decided then
+        ring[i].before[c] := ring[i].scan != FOLLOWING;
+      endif;
+    endfor;
+  endif;
+  undefine walk[c];
+  walk[c].open := false;
 end;
 
 -- Take one returned read.
@@ -897,16 +1028,17 @@ ruleset key : offered_t do
   end;
 end;
 
--- Key 4 starts in the table and can recover, key 1 can be missing.
+-- Key 4 starts in the table and can recover, key 1 can be missing. A
+-- snapshot takes the place of two messages, to keep the states down.
 ruleset key : offered_t do
   rule "merger offers a snapshot"
-    !offer_valid & messages_left > 0 & snapshots_left > 0 & (key = 1 | key = 4)
+    !offer_valid & messages_left > 1 & snapshots_left > 0 & (key = 1 | key = 4)
   ==>
   begin
     offer_valid := true;
     offer_op := SNAPSHOT;
     offer_key := key;
-    messages_left := messages_left - 1;
+    messages_left := messages_left - 2;
     snapshots_left := snapshots_left - 1;
   end;
 end;
@@ -939,7 +1071,7 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean; finish : finish_
   rule "clock"
     (!prefer_expiry | (timer_due & offer_valid))
     & ((room & kind = IN_ORDER) | next_decision() < RING)
-    & (finish = SHARDS | can_complete(finish))
+    & (finish = SHARDS | can_complete(finish) | can_break_hold(finish))
   ==>
   var
     read : read_t;
@@ -952,8 +1084,7 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean; finish : finish_
     moved : boolean;
     held : boolean;
   begin
-    moved := pool_busy > 0 | exists s : 0..LATENCY-1 do pipe[s].valid endexists
-             | exists c : shard_t do walk[c].open endexists;
+    moved := pool_busy > 0 | exists s : 0..LATENCY-1 do pipe[s].valid endexists;
 
     -- take the read returning this cycle, it is scanned after the decision
     read := pipe[0];
@@ -966,6 +1097,15 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean; finish : finish_
     -- take a completion, first on the bus
     bus_busy := false;
     if finish < SHARDS then
+      if !can_complete(finish) then
+        -- the read returning this cycle belongs to the old generation
+        if read.valid then
+          if !ring[read.entry].decided & ring[read.entry].before[finish] then
+            read.valid := false;
+          endif;
+        endif;
+        break_hold(finish);
+      endif;
       complete(finish);
       bus_busy := true;
     endif;
@@ -1056,6 +1196,7 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean; finish : finish_
     moved := moved | bus_busy;
 
     -- decide the oldest undecided entry once its data are in
+    walk_blocked := SHARDS;
     oldest := next_decision();
     if room & oldest < RING then
       decide(oldest, kind, held);
@@ -1090,6 +1231,15 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean; finish : finish_
     endif;
     retire();
 
+    -- release an entry early once no operation that read before it is left
+    for c : shard_t do
+      if completion[c].valid
+         & !exists i : index_t do i < used & !ring[i].decided & ring[i].before[c] endexists then
+        undefine completion[c];
+        completion[c].valid := false;
+      endif;
+    endfor;
+
     -- accept an expiry or a message into the ring
     if used < RING then
       if timer_due & (prefer_expiry | !offer_valid) then
@@ -1098,14 +1248,10 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean; finish : finish_
         ring[used].tag := timer_tag;
         ring[used].decided := false;
         ring[used].pooling := false;
-        if walking_slot(timer_slot) then
-          ring[used].scan := FOLLOWING;
-          ring[used].issue_beat1 := false;
-          ring[used].beat1_sent := false;
-          ring[used].beat1_in := false;
-        else
-          issue_expiry(used);
-        endif;
+        for c : shard_t do
+          ring[used].before[c] := false;
+        endfor;
+        issue_expiry(used);
         used := used + 1;
         moved := true;
         timer_valid := false;
@@ -1126,13 +1272,11 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean; finish : finish_
             follower := true;
           endif;
         endfor;
-
-        -- a read during the key's walk would be stale at its decision
-        if walking_key(offer_key) then
-          follower := true;
-        endif;
         ring[used].op := offer_op;
         ring[used].key := offer_key;
+        for c : shard_t do
+          ring[used].before[c] := false;
+        endfor;
         ring[used].beat1_sent := false;
         ring[used].beat1_in := false;
         ring[used].decided := false;
@@ -1156,7 +1300,9 @@ ruleset room : boolean; kind : kind_t; prefer_expiry : boolean; finish : finish_
       endif;
     endif;
 
-    -- nothing moved although the shard queue had room
+    -- nothing moved although the shard queue had room, and no walk can
+    -- complete in the next cycle
+    moved := moved | exists c : shard_t do can_complete(c) | can_break_hold(c) endexists;
     if room & used > 0 & !moved then
       error "pipeline stuck with operations in the ring";
     endif;
@@ -1182,6 +1328,11 @@ begin
   ghost[home(4)].expected := 2;
   next_seq[4] := 2;
   undefine walk;
+  undefine completion;
+  for c : shard_t do
+    completion[c].valid := false;
+  endfor;
+  walk_blocked := SHARDS;
   walk[1].open := false;
   walk[0].open := true;
   walk[0].key := 4;
