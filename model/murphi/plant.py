@@ -8,7 +8,7 @@ import sys
 # A stale read shows as stale content or as a key placed in a taken slot,
 # whichever the verifier threads reach first.
 STALE = ("decision saw stale slot content", "two keys in one slot",
-         "key inserted into a second slot")
+         "key inserted into a second slot", "key's records out of sequence")
 
 # name, model, edits (old text, new text), expected verdict, messages looked for
 PLANTS = [
@@ -22,23 +22,24 @@ PLANTS = [
     (
         "no-key-lookup",
         "pipeline",
-        [("    hit := recent_for_key(key);\n", "    hit := DEPTH;\n")],
+        [("    hit := recent_for_key(key);\n    taken := completion_for_key(key);\n",
+          "    hit := DEPTH;\n    taken := SHARDS;\n")],
         "FAILED",
-        STALE,
+        STALE + ("scan passed a free slot or its own",),
     ),
     (
         "expiry-no-lookup",
         "pipeline",
-        [("    hit := recent_for_slot(slot);\n    if hit < DEPTH then",
-          "    hit := DEPTH;\n    if hit < DEPTH then")],
+        [("    hit := recent_for_slot(slot);\n    taken := completion_for_slot(slot);\n",
+          "    hit := DEPTH;\n    taken := SHARDS;\n")],
         "FAILED",
         "decision saw stale slot content",
     ),
     (
         "no-restream",
         "pipeline",
-        [("      if recent_for_slot(slot) < DEPTH then\n",
-          "      if false then\n")],
+        [("      if shown_taken(slot) then\n        -- taken since it was read\n",
+          "      if false then\n        -- taken since it was read\n")],
         "FAILED",
         "two keys in one slot",
     ),
@@ -109,9 +110,9 @@ PLANTS = [
     (
         "snapshot-no-lookup",
         "pipeline",
-        [("    hit := recent_for_key(key);\n",
-          "    hit := recent_for_key(key);\n"
-          "    if ring[i].op = SNAPSHOT then hit := DEPTH; endif;\n")],
+        [("    taken := completion_for_key(key);\n",
+          "    taken := completion_for_key(key);\n"
+          "    if ring[i].op = SNAPSHOT then hit := DEPTH; taken := SHARDS; endif;\n")],
         "FAILED",
         ("snapshot judged a stale recovery flag",) + STALE,
     ),
@@ -196,6 +197,85 @@ PLANTS = [
         ("recovery flag set exactly while content is lost",
          "snapshot sent although no content was lost"),
     ),
+    # Release runs beside the sequencer
+    (
+        "completion-in-table",
+        "pipeline",
+        [("  PLANT_COMPLETION_IN_TABLE : false;", "  PLANT_COMPLETION_IN_TABLE : true;")],
+        "FAILED",
+        STALE,
+    ),
+    (
+        "no-same-key-wait",
+        "pipeline",
+        [("  PLANT_NO_SAME_KEY_WAIT : false;", "  PLANT_NO_SAME_KEY_WAIT : true;")],
+        "FAILED",
+        STALE + ("completion is not the newest content of its slot",),
+    ),
+    (
+        "walk-slot-free",
+        "pipeline",
+        [("  PLANT_WALK_SLOT_FREE : false;", "  PLANT_WALK_SLOT_FREE : true;")],
+        "FAILED",
+        ("completion wrote another key's slot", "recovery took a readable slot of another key"),
+    ),
+    (
+        "completion-before-write-back",
+        "pipeline",
+        [("  return !write_back_queued(c);\nend;", "  return true;\nend;")],
+        "FAILED",
+        "completion overtakes a write-back to its slot",
+    ),
+    (
+        "no-reread-for-held-entry",
+        "pipeline",
+        [("    & (finish = SHARDS | can_complete(finish) | can_break_hold(finish))\n",
+          "    & (finish = SHARDS | can_complete(finish))\n"),
+         ("    moved := moved | exists c : shard_t do can_complete(c) | can_break_hold(c) endexists;\n",
+          "    moved := moved | exists c : shard_t do can_complete(c) endexists;\n")],
+        "FAILED",
+        ("pipeline stuck with operations in the ring", "liveness property"),
+    ),
+    (
+        "held-entry-overwritten",
+        "pipeline",
+        [("  if !PLANT_COMPLETION_IN_TABLE & completion[c].valid then\n    return false;\n  endif;\n"
+          "  return !write_back_queued(c);",
+          "  return !write_back_queued(c);")],
+        "FAILED",
+        STALE + ("recovery took a readable slot of another key",),
+    ),
+    (
+        "completion-entry-not-held",
+        "pipeline",
+        [("    completion[c].valid := true;\n", "    completion[c].valid := false;\n")],
+        "FAILED",
+        STALE + ("recovery took a readable slot of another key",),
+    ),
+    (
+        "completion-not-in-place",
+        "pipeline",
+        [("          recent[d].content := walk[c].final;\n", "")],
+        "FAILED",
+        STALE,
+    ),
+    (
+        "reread-keeps-returning-read",
+        "pipeline",
+        [("          if !ring[read.entry].decided & ring[read.entry].before[finish] then\n",
+          "          if false then\n")],
+        "FAILED",
+        "beat 0 returned out of probe order",
+    ),
+    (
+        "walk-on-busy-context",
+        "pipeline",
+        [("  if walks & walk[shard(final.owner)].open then\n",
+          "  if false & walks & walk[shard(final.owner)].open then\n")],
+        "FAILED",
+        ("SRAM matches the ghost when the ring is empty", "SRAM slot behind its newest decision",
+         "decision saw stale slot content", "key's records out of sequence"),
+    ),
     (
         "no-run-after-snapshot",
         "protocol",
@@ -246,7 +326,7 @@ NEXT_OPERATION = ["  old_expected : expected_t;\nbegin\n  filled := false;\n",
 
 COVERS = [
     cover_after("follower", "pipeline",
-                "          ring[used].scan := FOLLOWING;\n", "          "),
+                "        if follower then\n          ring[used].scan := FOLLOWING;\n", "          "),
     cover_state("follower-from-table", "pipeline",
                 "exists i : index_t do i < used & ring[i].scan = FOLLOWING"
                 " & !exists j : index_t do j < used & j != i & ring[j].op = MESSAGE"
@@ -260,7 +340,7 @@ COVERS = [
     cover_after("restream", "pipeline",
                 "        -- taken since it was read\n", "        "),
     cover_after("refusal", "pipeline",
-                "    if ring[i].scan = REFUSED & hit = DEPTH then\n", "      "),
+                "    if ring[i].scan = REFUSED & hit = DEPTH & taken = SHARDS then\n", "      "),
     cover_if("stream-read-past-end", "pipeline",
              "  -- drop a read past the end of the scan\n  if ring[i].scan != SCANNING then\n",
              "read.probe >= 2"),
@@ -282,7 +362,7 @@ COVERS = [
              "    assert base.owner != 0 \"timer expiry on an empty slot\";\n",
              "!(base.pending > 0 & base.expected = ring[i].tag)"),
     cover_after("timer-queue-full", "pipeline",
-                "              -- timer queue full, declare the gap at once\n",
+                "              -- timer queue full, the walker declares the gap\n",
                 "              "),
     cover_state("ring-full", "pipeline", "used = RING"),
     cover_if("issue-during-pool", "pipeline",
@@ -345,19 +425,67 @@ COVERS = [
     cover_sequence("snapshot-right-after-list-cap", "protocol",
                    "    declare_gap(LIST_CAP_REACHED);\n", NEXT_OPERATION,
                    "    send_snapshot(s, stamp, line);\n    recovering := false;\n"),
+    # A declared gap sets the flag at its walk's completion, which writes the
+    # SRAM before a snapshot of the key may decide, so the flag is never in
+    # the table alone and the case is not reached.
     cover_if("snapshot-follower-sees-flag", "pipeline",
              "      assert base.owner = key \"snapshot decided on another key's slot\";\n",
              "ring[i].scan = FOLLOWING & base.recovering & !sram[slot].recovering",
-             "      "),
+             "      ")[:3] + ("PASSED", ""),
     cover_after("snapshot-not-found", "pipeline",
                 "procedure snapshot_not_found (i : index_t; key : key_t);\nbegin\n", "  "),
     cover_if("snapshot-scan-passes-all", "pipeline",
-             "    if ring[i].scan = REFUSED & hit = DEPTH & ring[i].op = SNAPSHOT then\n",
+             "    if ring[i].scan = REFUSED & hit = DEPTH & taken = SHARDS & ring[i].op = SNAPSHOT then\n",
              "true", "      "),
     cover_after("snapshot-flush", "pipeline",
-                "          if base.pending > 0 then\n            pool := true;\n", "            "),
+                "          if base.pending > 0 then\n            walks := true;\n", "            "),
     cover_after("snapshot-equal", "pipeline",
                 "        case IN_ORDER:\n          result.recovering := false;\n", "          "),
+    # Release runs beside the sequencer
+    cover_after("walk-run", "pipeline",
+                "          walks := true;\n          final := result;\n          final.expected := result.expected + result.pending;\n",
+                "          "),
+    cover_after("walk-expire", "pipeline",
+                "      declare_gap(final);\n      walks := true;\n", "      "),
+    cover_state("two-walks-open", "pipeline", "walk[0].open & walk[1].open"),
+    cover_after("walk-full", "pipeline", "    held := true;\n"),
+    cover_state("same-key-wait", "pipeline",
+                "exists i : index_t do i < used & !ring[i].decided & data_in(i) & waits_for_walk(i)"
+                " & forall j : index_t do j < i -> ring[j].decided endforall endexists"),
+    cover_state("completion-behind-write-back", "pipeline",
+                "exists c : shard_t do walk[c].open & write_back_queued(c) endexists"),
+    cover_after("completion-in-place", "pipeline",
+                "        if recent[d].slot = slot then\n", "          "),
+    cover_state("completion-waits-for-entry", "pipeline",
+                "exists c : shard_t do walk[c].open & completion[c].valid endexists"),
+    cover_after("entry-hit-by-key", "pipeline",
+                "    elsif taken < SHARDS then\n      slot := completion[taken].slot;\n", "      "),
+    # An expiry that reads a slot during its walk and finds no table entry of
+    # it at its turn needs a gap timer from before the walk, which the model
+    # leaves out, so these two cases are not reached.
+    cover_after("entry-hit-by-slot", "pipeline",
+                "    elsif taken < SHARDS then\n      base := completion[taken].content;\n",
+                "      ")[:3] + ("PASSED", ""),
+    cover_after("reread-for-held-entry", "pipeline", "        break_hold(finish);\n", "        "),
+    cover_if("reread-drops-returning-read", "pipeline",
+             "          if !ring[read.entry].decided & ring[read.entry].before[finish] then\n",
+             "true", "            "),
+    cover_after("kept-slot-recovery", "pipeline", "        recover := true;\n", "        "),
+    cover_if("kept-slot-held-by-entry", "pipeline",
+             "      slot := probe_slot(key, ring[i].kept);\n      if shown_taken(slot) then\n",
+             "completion_for_slot(slot) < SHARDS & recent_for_slot(slot) = DEPTH", "        "),
+    cover_if("kept-slot-walk-open", "pipeline",
+             "      slot := probe_slot(key, ring[i].kept);\n      if shown_taken(slot) then\n",
+             "walk_taken(slot) & recent_for_slot(slot) = DEPTH & completion_for_slot(slot) = SHARDS",
+             "        "),
+    cover_after("expiry-unreadable", "pipeline",
+                "      -- an unreadable beat drops the expiry as stale\n", "      ")[:3] + ("PASSED", ""),
+    # A found slot taken over by another key's recovery needs four messages
+    # and the double-bit error, one more event than the model allows, so the
+    # case is not reached.
+    cover_after("found-slot-recovered-by-another-key", "pipeline",
+                "      -- another key recovered into the slot since it was read\n",
+                "      ")[:3] + ("PASSED", ""),
 ]
 
 
