@@ -91,16 +91,43 @@ def read_probe(folder):
     return lines, zero, samples
 
 
+# Trace line kinds that the rate probe of release 1.1 writes, for a trace without a header
+PROBE_KINDS_1_1 = frozenset("aerwbspx")
+# Waits of release 1.2, each a listed cause of a late queue write, and what the checks
+# of release 1.2 read besides: walker writes into reserved entries (f), open walks (v) and
+# the stays of a MAC waiting on a reserved entry (u)
+WAIT_KINDS = {"k": "a same-key wait", "o": "a pool-full wait", "m": "a wait for reserved room",
+              "q": "a wait for a free walk context"}
+WALK_KINDS = {"f": "walker writes into reserved entries", "v": "open walks",
+              "u": "MAC waits on a reserved entry"}
+
+
 def read_trace(path, zero):
     """Acceptance, queue-write and releasing-operation acceptance times in session ns, keyed by
-    (line, packet_seq, index), and the engine events that can hold a record back."""
+    (line, packet_seq, index), and the engine events that can hold a record back.
+
+    An optional first line "h KINDS" names the line kinds that the probe writes, so that a
+    kind with no line is known to have not happened. Without it the probe is taken to write
+    the kinds of release 1.1. The kinds of release 1.2 are:
+    f TIME AGE SHARD KIND LINE PACKET_SEQ INDEX FLAGS, a record that the walker writes into its
+    reserved entry, AGE cycles after the acceptance of the operation that asked for the walk;
+    k, o, m or q START END, a stay of the sequencer in a same-key wait, a pool-full wait, a wait
+    for reserved room or a wait for a free walk context; v START END SHARD VENUE INSTRUMENT, an
+    open walk from its request to its completion; u START END SHARD, a stay of a MAC waiting on
+    a reserved entry."""
     accepted, written, released_by = {}, {}, {}
     events = {"emitted": {}, "shard": {}, "deferred": set(), "runs": [], "reprobes": [], "expiries": [],
-              "streams": [], "blocked": []}
+              "streams": [], "blocked": [], "walker": set(), "walks": [], "reserved_waits": [],
+              "kinds": PROBE_KINDS_1_1}
+    events.update({kind: [] for kind in WAIT_KINDS})
     with open(path) as handle:
-        for text in handle:
+        for number, text in enumerate(handle):
             parts = text.split()
-            if parts[0] == "a":
+            if not parts:
+                continue
+            if parts[0] == "h" and number == 0:
+                events["kinds"] = frozenset("".join(parts[1:]))
+            elif parts[0] == "a":
                 key = (int(parts[2]), int(parts[3]), int(parts[4]))
                 accepted.setdefault(key, float(parts[1]) - zero)
             elif parts[0] == "e":
@@ -114,6 +141,26 @@ def read_trace(path, zero):
                 events["shard"].setdefault(key, int(parts[2]))
                 if int(parts[7]) & formats.FLAG_DEFERRED:
                     events["deferred"].add(key)
+            elif parts[0] == "f":
+                if int(parts[4]) not in (formats.KIND_UPDATE, formats.KIND_SNAPSHOT):
+                    continue
+                key = (int(parts[5]), int(parts[6]), int(parts[7]))
+                time = float(parts[1]) - zero
+                released_by.setdefault(key, time - int(parts[2]) * 1000.0 / STATE_CLOCK_MHZ)
+                events["emitted"].setdefault(key, time)
+                written.setdefault(key, time)
+                events["shard"].setdefault(key, int(parts[3]))
+                events["walker"].add(key)
+                if int(parts[8]) & formats.FLAG_DEFERRED:
+                    events["deferred"].add(key)
+            elif parts[0] in WAIT_KINDS:
+                events[parts[0]].append((float(parts[1]) - zero, float(parts[2]) - zero))
+            elif parts[0] == "v":
+                events["walks"].append((float(parts[1]) - zero, float(parts[2]) - zero, int(parts[3]),
+                                        (int(parts[4]), int(parts[5]))))
+            elif parts[0] == "u":
+                events["reserved_waits"].append((float(parts[1]) - zero, float(parts[2]) - zero,
+                                                 int(parts[3])))
             elif parts[0] == "w":
                 events["runs"].append((float(parts[1]) - zero, float(parts[2]) - zero))
             elif parts[0] == "b":
@@ -129,55 +176,138 @@ def read_trace(path, zero):
     return accepted, written, released_by, events
 
 
-def late_causes(late, accepted, released_by, events, delay_ns):
-    """Name what held each late record in the engine: its place in its own release run, the
-    sequencer busy with another operation's release run (on the record's shard or another), an
-    act step waiting for shard-queue room, a train of pending-list inserts, a far key's probe
-    stream or shorter streams that add up to as many reads, a probe restart or a gap-timer expiry
-    within RELEASE_DELAY before the record's acceptance or while it waited, or the output queue
-    after an emit in time."""
-    runs = sorted(events["runs"])
-    run_shards = []
-    for start, end in runs:
-        run_shards.append({events["shard"][key] for key in events["deferred"]
-                           if key in events["emitted"] and start <= events["emitted"][key] <= end})
-    inserts = sorted(accepted[key] for key in events["deferred"] if key in accepted)
-    causes = {}
+DEFERRED = "deferred, behind the records ahead in its own run"
+EMITTED = "on arrival, in the output queue after an emit in time"
+BEHIND_WALK = "on arrival, behind another instrument's walk"
+NO_CAUSE = "no cause found in the trace"
+
+
+def overlaps(spans, taken, emitted):
+    return any(start <= emitted and end >= taken for start, end in spans)
+
+
+def operation_cause(taken, emitted, delay_ns, events, inserts):
+    """The cause of a late write that lies in the engine's own operations: an act step waiting
+    for shard-queue room, a train of pending-list inserts, a far key's probe stream or shorter
+    streams that add up to as many reads, or a probe restart or a gap-timer expiry within
+    RELEASE_DELAY before the record's acceptance or while it waited."""
+    if overlaps(events["blocked"], taken, emitted):
+        return "on arrival, its operation waiting for shard-queue room"
+    if any(taken - delay_ns <= time <= taken for time in inserts):
+        return "on arrival, behind a train of pending-list inserts"
+    if any(start <= emitted and end >= taken and reads >= FAR_READS
+           for start, end, reads in events["streams"]):
+        return f"on arrival, behind a probe stream of {FAR_READS} reads or more"
+    if sum(reads for start, end, reads in events["streams"]
+           if start <= emitted and end >= taken) >= FAR_READS:
+        return f"on arrival, behind shorter probe streams of {FAR_READS} reads or more in all"
+    if any(taken - delay_ns <= time <= emitted for time in events["reprobes"]):
+        return "on arrival, behind a probe restart"
+    if any(taken - delay_ns <= time <= emitted for time in events["expiries"]):
+        return "on arrival, behind a gap-timer expiry"
+    return None
+
+
+def run_contents(events, owners):
+    """Each stay of the sequencer in a release run, with the shards and instruments of the
+    deferred records that it emitted."""
+    contents = []
+    for start, end in sorted(events["runs"]):
+        keys = [key for key in events["deferred"]
+                if key in events["emitted"] and start <= events["emitted"][key] <= end]
+        contents.append((start, end, {events["shard"][key] for key in keys},
+                         {owners[key] for key in keys if key in owners}))
+    return contents
+
+
+def late_writes(late, released_by, events, delay_ns):
+    """Each late write with its wait, its operation's acceptance and release time and its emit."""
     for key, wait in late.items():
         taken = released_by[key]
-        release = taken + delay_ns
-        emitted = events["emitted"][key]
+        yield key, wait, taken, taken + delay_ns, events["emitted"][key]
+
+
+def late_causes(late, accepted, released_by, events, delay_ns):
+    """Name what held each late record in the engine, by the rules of release 1.1: its place in
+    its own release run, the sequencer busy with another operation's release run (on the
+    record's shard or another), one of the engine's own operations, or the output queue after
+    an emit in time."""
+    runs = run_contents(events, {})
+    inserts = sorted(accepted[key] for key in events["deferred"] if key in accepted)
+    causes = {}
+    for key, wait, taken, release, emitted in late_writes(late, released_by, events, delay_ns):
         if key in events["deferred"]:
-            cause = "deferred, behind the records ahead in its own run"
+            cause = DEFERRED
         elif emitted <= release:
-            cause = "on arrival, in the output queue after an emit in time"
+            cause = EMITTED
         else:
             shards = set()
-            for (start, end), run_shard in zip(runs, run_shards):
+            for start, end, run_shards, _ in runs:
                 if start <= emitted and end >= taken:
-                    shards |= run_shard or {None}
+                    shards |= run_shards or {None}
             if shards:
                 cause = ("on arrival, sequencer in a release run on its own shard"
                          if events["shard"][key] in shards
                          else "on arrival, sequencer in a release run on another shard")
-            elif any(start <= emitted and end >= taken for start, end in events["blocked"]):
-                cause = "on arrival, its operation waiting for shard-queue room"
-            elif any(taken - delay_ns <= time <= taken for time in inserts):
-                cause = "on arrival, behind a train of pending-list inserts"
-            elif any(start <= emitted and end >= taken and reads >= FAR_READS
-                     for start, end, reads in events["streams"]):
-                cause = f"on arrival, behind a probe stream of {FAR_READS} reads or more"
-            elif sum(reads for start, end, reads in events["streams"]
-                     if start <= emitted and end >= taken) >= FAR_READS:
-                cause = f"on arrival, behind shorter probe streams of {FAR_READS} reads or more in all"
-            elif any(taken - delay_ns <= time <= emitted for time in events["reprobes"]):
-                cause = "on arrival, behind a probe restart"
-            elif any(taken - delay_ns <= time <= emitted for time in events["expiries"]):
-                cause = "on arrival, behind a gap-timer expiry"
             else:
-                cause = "no cause found in the trace"
+                cause = operation_cause(taken, emitted, delay_ns, events, inserts) or NO_CAUSE
         causes.setdefault(cause, []).append(wait)
     return causes
+
+
+def walk_causes(late, accepted, released_by, events, delay_ns, owners):
+    """Name what held each late record, by the rules of release 1.2, as {cause: [(key, wait)]}.
+    The sequencer held in a release run (a trace of release 1.1) is the record's own
+    instrument's same-key wait when the run is its own, and a write behind another instrument's
+    walk otherwise. Then come the waits of release 1.2 and the engine's own operations. A record
+    that none of these explain while another instrument's walk was open was written behind that
+    walk. owners maps a record to its (venue, instrument)."""
+    runs = run_contents(events, owners)
+    inserts = sorted(accepted[key] for key in events["deferred"] if key in accepted)
+    causes = {}
+    for key, wait, taken, release, emitted in late_writes(late, released_by, events, delay_ns):
+        own = owners.get(key)
+        held = [instruments for start, end, _, instruments in runs if start <= emitted and end >= taken]
+        if key in events["deferred"]:
+            cause = DEFERRED
+        elif emitted <= release and key not in events["walker"]:
+            cause = EMITTED
+        elif held:
+            cause = (BEHIND_WALK if any(not instruments or instruments - {own} for instruments in held)
+                     else "on arrival, behind its own instrument's release run")
+        else:
+            cause = next((f"on arrival, behind {text}" for kind, text in WAIT_KINDS.items()
+                          if overlaps(events[kind], taken, emitted)), None)
+            cause = cause or operation_cause(taken, emitted, delay_ns, events, inserts)
+            if cause is None:
+                other = any(start <= emitted and end >= taken and instrument != own
+                            for start, end, _, instrument in events["walks"])
+                cause = BEHIND_WALK if other else NO_CAUSE
+        causes.setdefault(cause, []).append((key, wait))
+    return causes
+
+
+def missing_kinds(events, probe):
+    """Trace kinds that the checks of release 1.2 need and the probe does not write. The
+    reserved-entry waits may come instead as the probe's RESERVED_WAITS line."""
+    kinds = events["kinds"]
+    missing = [f"{text} ({kind})" for kind, text in WAIT_KINDS.items() if kind not in kinds]
+    missing += [f"{text} ({kind})" for kind, text in WALK_KINDS.items()
+                if kind not in kinds and not (kind == "u" and reserved_wait_cycles(events, probe) is not None)]
+    return missing
+
+
+def reserved_wait_cycles(events, probe):
+    """State_clk cycles in which a MAC waited on a reserved entry, from the probe's
+    RESERVED_WAITS line or the trace's u lines; None when neither is there."""
+    for text in probe:
+        found = re.match(r"probe: RESERVED_WAITS (\d+)", text)
+        if found:
+            return int(found.group(1))
+    if "u" not in events["kinds"]:
+        return None
+    return sum(max(1, round((end - start) * STATE_CLOCK_MHZ / 1000.0))
+               for start, end, _ in events["reserved_waits"])
 
 
 def release_delay_cycles():
@@ -341,13 +471,24 @@ def main():
     check(f"output drained within {arguments.drain_limit_us:.0f} us of the last update in",
           drain_us <= arguments.drain_limit_us)
 
-    # Latency of every record, as the specification's section Latency defines it. The pending
-    # wait of a deferred record runs from its acceptance to the acceptance of the operation that
-    # releases it, and output queueing from that operation's release time (its acceptance plus
-    # RELEASE_DELAY) to the record's first byte less the frame header and the records ahead.
+    # Latency of every record, both ways. The pending wait of a deferred record runs from its
+    # acceptance to the acceptance of the operation that releases it. Release 1.1 takes output
+    # queueing from that operation's release time (its acceptance plus RELEASE_DELAY), release
+    # 1.2 from the record's write into its shard-queue entry, published or not, so that a
+    # record held in the engine past its release time counts in the 1.2 figure. Both run to the
+    # record's first byte less the frame header and the records ahead in the frame.
     delay_ns = release_delay_cycles() * 1000.0 / STATE_CLOCK_MHZ
+    owners = {(item["record"].line, item["record"].packet_seq, item["record"].msg_index):
+              (item["record"].venue(), item["record"].instrument) for item in records}
+    late = {key: written[key] - (released_by[key] + delay_ns) for key in written if key in released_by
+            and written[key] - (released_by[key] + delay_ns) > 2000.0 / STATE_CLOCK_MHZ}
+    causes = late_causes(late, accepted, released_by, events, delay_ns)
+    listed = walk_causes(late, accepted, released_by, events, delay_ns, owners)
+    excused = {key: cause for cause, items in listed.items() if cause not in (BEHIND_WALK, NO_CAUSE)
+               for key, _ in items}
     spec = {"on arrival": [], "deferred": []}
-    held_in = {"on arrival": [], "deferred": []}
+    queued = {"on arrival": [], "deferred": []}
+    judged = []
     left_in = []
     pins = []
     missing = 0
@@ -363,9 +504,11 @@ def main():
         pending = released_by[key] - accepted[key] if deferred else 0.0
         queueing = item["frame"] - (released_by[key] + delay_ns) + item["ahead"] * RECORD_NS
         latency = item["out"] - end - hold - pending - queueing
+        written_latency = latency + written[key] - (released_by[key] + delay_ns)
         spec["deferred" if deferred else "on arrival"].append(latency)
-        held_in["deferred" if deferred else "on arrival"].append(
-            latency + max(0.0, written[key] - (released_by[key] + delay_ns)))
+        queued["deferred" if deferred else "on arrival"].append(written_latency)
+        if key not in excused:
+            judged.append(written_latency)
         left_in.append(latency + hold)
         if item["idle"] and not deferred:
             pins.append(item["out"] - end - hold - item["ahead"] * RECORD_NS)
@@ -378,46 +521,69 @@ def main():
         return finish()
     print("| latency, ns | records | min | max | mean | spread |")
     print("|---|---|---|---|---|---|")
-    rows = [("waits taken out, all updates", both),
-            ("waits taken out, released on arrival", spec["on arrival"]),
-            ("waits taken out, deferred", spec["deferred"]),
-            ("engine hold past the release time left in, all updates",
-             held_in["on arrival"] + held_in["deferred"]),
-            ("engine hold past the release time left in, released on arrival", held_in["on arrival"]),
-            ("engine hold past the release time left in, deferred", held_in["deferred"]),
+    rows = [("1.1 definition, queueing from the release time, all updates", both),
+            ("1.1 definition, released on arrival", spec["on arrival"]),
+            ("1.1 definition, deferred", spec["deferred"]),
+            ("1.2 definition, queueing from the queue write, all updates",
+             queued["on arrival"] + queued["deferred"]),
+            ("1.2 definition, released on arrival", queued["on arrival"]),
+            ("1.2 definition, deferred", queued["deferred"]),
+            ("1.2 definition, updates without a listed cause", judged),
             ("merge hold left in, all updates", left_in),
             ("pins only, idle transmit MAC, on arrival", pins)]
     for label, series in rows:
         if series:
             low, high, mean, spread = figures(series)
             print(f"| {label} | {len(series)} | {low:.0f} | {high:.0f} | {mean:.0f} | {spread:.0f} |")
-    # Records that reached the shard queue after their release time were held in the engine
-    # behind the operations ahead of them. The definition above counts that wait as output
-    # queueing, so it is reported here on its own, by cause.
-    late = {key: written[key] - (released_by[key] + delay_ns) for key in written if key in released_by
-            and written[key] - (released_by[key] + delay_ns) > 2000.0 / STATE_CLOCK_MHZ}
+
+    # Records that reached the shard queue after their release time were held in the engine.
+    # Release 1.1 counts that wait as output queueing, and the table of its causes is printed
+    # as a report. Release 1.2 counts it in the latency, and every such record must be put
+    # down to a listed cause.
     say(f"{name}: {len(late)} of {len(written)} updates reached the shard queue more than 2 cycles after "
-        f"their release time, at most {max(late.values()) if late else 0.0:.0f} ns after it "
-        "(held in the engine behind the operations ahead; counted as output queueing above)")
-    causes = late_causes(late, accepted, released_by, events, delay_ns)
-    if causes:
-        bins = (0, 500, 1000, 1500, 2000, 2500)
-        print("| held in the engine by | updates | max, ns | " + " | ".join(
+        f"their release time, at most {max(late.values()) if late else 0.0:.0f} ns after it")
+    bins = (0, 500, 1000, 1500, 2000, 2500)
+    for title, table in (("held in the engine by, 1.1 rules", causes),
+                         ("held in the engine by, 1.2 rules", {cause: [wait for _, wait in items]
+                                                               for cause, items in listed.items()})):
+        if not table:
+            continue
+        print(f"| {title} | updates | max, ns | " + " | ".join(
             f"{low} to {low + 500} ns" if low < bins[-1] else f"{low} ns and more" for low in bins) + " |")
         print("|---|---|---|" + "---|" * len(bins))
-        for cause, waits in sorted(causes.items(), key=lambda item: -len(item[1])):
+        for cause, waits in sorted(table.items(), key=lambda item: -len(item[1])):
             counts = [sum(1 for wait in waits if low <= wait < low + 500 or (low == bins[-1] and wait >= low))
                       for low in bins]
             print(f"| {cause} | {len(waits)} | {max(waits):.0f} | " + " | ".join(map(str, counts)) + " |")
-    unexplained = len(causes.get("no cause found in the trace", []))
-    check(f"every late queue write has a cause in the engine trace, {unexplained} without one", unexplained == 0)
-    print_histogram("waits taken out", both, 10)
+    waits = {kind: events[kind] for kind in WAIT_KINDS if kind in events["kinds"]}
+    for kind, spans in waits.items():
+        cycles = sum((end - start) * STATE_CLOCK_MHZ / 1000.0 for start, end in spans)
+        say(f"{name}: {WAIT_KINDS[kind]}, {len(spans)} stays, {cycles:.0f} cycles")
+    missing_causes = missing_kinds(events, probe)
+    check("the trace carries every cause and event of release 1.2" +
+          (f", missing {', '.join(missing_causes)}" if missing_causes else ""), not missing_causes)
+    behind = len(listed.get(BEHIND_WALK, []))
+    walks_traced = bool(events["kinds"] & {"v", "w"})
+    check("no update is written late behind another instrument's walk, " +
+          (f"{behind} are" if walks_traced else "the probe traces no walks"), walks_traced and behind == 0)
+    unexplained = len(listed.get(NO_CAUSE, []))
+    check(f"every late queue write has a listed cause of release 1.2, {unexplained} without one",
+          unexplained == 0)
+    reserved = reserved_wait_cycles(events, probe)
+    check("no MAC waits on a reserved entry, " + ("the probe gives no RESERVED_WAITS line or u trace"
+                                                  if reserved is None else f"{reserved} cycles"),
+          reserved == 0)
+
+    print_histogram("1.2 definition, without a listed cause", judged or [0.0], 10)
     print_histogram("merge hold left in", left_in, 250)
     low, high, _, spread = figures(both)
-    check(f"latency with the waits taken out, max {high:.0f} ns against {LATENCY_LIMIT_NS:.0f} ns",
-          high <= LATENCY_LIMIT_NS)
-    check(f"spread with the waits taken out, {spread:.0f} ns against {SPREAD_LIMIT_NS:.0f} ns",
-          spread <= SPREAD_LIMIT_NS)
+    say(f"{name}: 1.1 definition, reported and not judged: max {high:.0f} ns, spread {spread:.0f} ns")
+    if judged:
+        low, high, _, spread = figures(judged)
+    check(f"latency, 1.2 definition, updates without a listed cause, max {high:.0f} ns against "
+          f"{LATENCY_LIMIT_NS:.0f} ns", bool(judged) and high <= LATENCY_LIMIT_NS)
+    check(f"spread, 1.2 definition, updates without a listed cause, {spread:.0f} ns against "
+          f"{SPREAD_LIMIT_NS:.0f} ns", bool(judged) and spread <= SPREAD_LIMIT_NS)
     low, high, _, spread = figures(left_in)
     check(f"latency with the merge hold and engine wait left in, max {high:.0f} ns against {LATENCY_LIMIT_NS:.0f} ns",
           high <= LATENCY_LIMIT_NS, counted=False)
