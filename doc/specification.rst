@@ -843,9 +843,11 @@ snapshot is therefore an ordinary operation.
 Release runs beside the sequencer
 ---------------------------------
 
-This section describes release 1.2, whose RTL is not built yet. Figures
-that this document gives from runs are release 1.1 figures until the runs
-of release 1.2 are recorded.
+This section describes release 1.2, which is the design described here
+and is not yet released. Its units are built and tested alone, and the
+first integration of them missed timing on every seed (run 17,
+``runs/pnr-17.md``). Figures that this document gives from runs are
+release 1.1 figures unless a release 1.2 unit, run or commit is named.
 
 In release 1.1 a decision that releases or flushes a pending list waits
 while the pool walks the list, about 6 state_clk cycles a word, and every
@@ -2944,9 +2946,12 @@ Known issues
    * - Issue
      - Reason
    * - Release 1.2 (walker, output-queue reservation, completion entries
-       and gap-timer reservation) is not built.
-     - The documents describe it ahead of its RTL. See Release runs
-       beside the sequencer.
+       and gap-timer reservation) is not released, and its first
+       integration misses timing.
+     - Its units are built and tested alone. Run 17 (commit af335fb,
+       ``runs/pnr-17.md``) placed the first integration at 72.60 to 77.36
+       MHz state_clk and 110.96 to 114.53 MHz tx_clk over four seeds. See
+       Release runs beside the sequencer.
    * - In release 1.2 a same-key wait, a wait for a walker context and a
        pool-full wait hold the sequencer, so records of every shard behind
        them are written after their release time.
