@@ -881,7 +881,8 @@ walk sends into the reserved block.
    * - WALK_EXPIRE
      - a gap-timer expiry that is live
      - sends the notice ``(E, F - E, 1)`` with ``F`` the head's sequence,
-       sets ``E = F`` and sends the run
+       sets ``E = F`` and sends the run, after a shard-move notice when
+       the request asks for one
    * - WALK_CAP
      - an insert that reaches the list cap
      - as WALK_EXPIRE, with reason 2
@@ -891,7 +892,7 @@ walk sends into the reserved block.
        continues from ``S + 1``
    * - WALK_DROP
      - an update that recovers its own slot after a lost beat 1
-     - frees every word of the list and sends nothing
+     - frees every word of the list, sends nothing and closes its block
 
 The insert of a list cap still returns the head record to the decision, as
 in release 1.1, so the engine may instead write the reason-2 notice itself
@@ -906,34 +907,64 @@ sends the run after it and repeats until the list is empty, as the
 release 1.1 decision did. Each declaration sets the last gap, and it sets
 the recovery flag when recovery is enabled for the venue. Every record that
 the walker sends carries the flags and fields that release 1.1 gives it,
-DEFERRED included. Words freed unsent are gap-timeout discards on their
-own lines. The walker counts its records and discards in MESSAGES_OUT and
-GAP_DISCARDS, and the errors of the words it reads in ECC_CORRECTED and
-ECC_UNCORRECTABLE, as the 1.1 release path did.
+DEFERRED included, and a notice takes its line, timestamp and instrument
+from the head word that the walker reads. Words freed unsent are
+gap-timeout discards on their own lines. The walker counts its records and
+discards in MESSAGES_OUT and GAP_DISCARDS.
 
-A word whose link group has a double-bit error ends the walk there. Its
-record is not sent, the list is kept from that word on, and the walk
-completes with that word as the head.
+An expiry of an instrument whose shard has moved needs a shard-move notice
+ahead of its gap notice, and release 1.1 built it from the head that its
+decision peeked. The engine no longer reads the head, so it marks the
+request instead (``notice_record.kind`` = KIND_GAP on a WALK_EXPIRE), and
+the walker builds the shard-move notice from the head word and sends it
+first.
+
+The walker counts the errors of the words it reads in ECC_CORRECTED and
+ECC_UNCORRECTABLE so that the counts equal those of release 1.1, which
+read some heads twice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Counted
+   * - head of a WALK_EXPIRE
+     - twice, for the peek and the run of release 1.1
+   * - head of a reason-5 declaration
+     - twice
+   * - head of a WALK_CAP
+     - once, because the insert has counted it already
+   * - head of a WALK_FLUSH
+     - once, as the reference model counts it (release 1.1 counted it
+       twice)
+   * - every other word
+     - once
+
+A word whose link group has a double-bit error ends the walk before it.
+Its record is neither sent nor freed and no notice is written for it. The
+list is kept from that word on, with that word as the head, a reserved
+gap-timer entry is filled with the ``E`` that the walk reached, and no
+reason-5 declaration follows. The walk then completes as usual.
 
 Walker rate
 ^^^^^^^^^^^
 
 The pool's word read port is shared by the sequencer's commands (insert
 and lookup), which go first, and the walker, which serves its contexts in
-turn. Each context issues at most one read every 3 cycles, so the pool
-must correct the link group of a word within 3 cycles of its read. Between
-two reads of one context then lie at most 10 cycles: its own 3, one read of
-each of the other three contexts, and up to 4 sequencer reads (the tail,
-head and free word of an insert and one read inside the list). A shard MAC
-sends one record every 302.8 ns (40 records in 1,514 byte times), which is
-27.3 state_clk cycles, so a block fills at least 27.3 / 10 = 2.7 times as
-fast as its MAC drains it. With the 6-cycle read path of release 1.1 the
-interval would be 6 + 7 = 13 cycles, still 27.3 / 13 = 2.1 times.
+turn. Each context issues at most one read every 7 cycles, because the
+address of its next read is the corrected link group of the word before.
+Between two reads of one context then lie at most 14 cycles: its own 7,
+one read of each of the other three contexts, and up to 4 sequencer reads
+(the tail, head and free word of an insert and one read inside the list).
+A shard MAC sends one record every 302.8 ns (40 records in 1,514 byte
+times), which is 27.3 state_clk cycles, so a block fills at least 27.3 /
+14 = 1.95 times as fast as its MAC drains it. Release 1.1 walked a list
+at about 6 cycles a word, but with the sequencer held.
 
 The formatter writes a record in 2 cycles, 45 M records/s. Four contexts
-at one record every 10 cycles take 4 x 9 = 36 M records/s and the engine's
-records at the output rate of the requirements 4 M/s, 40 M records/s in
-all.
+at one record every 14 cycles take 4 x 6.4 = 25.7 M records/s, and the
+engine's records at the output rate of the requirements 4 M/s, 29.7 M
+records/s in all.
 
 Chain frees
 ^^^^^^^^^^^
@@ -1224,13 +1255,13 @@ takes no cycle of the word read port.
      - An insert or lookup reads the tail, the head and a free word in its
        first 3 cycles and one word inside the list every 6 cycles after
        that, and an insert lasts at least 10 cycles. Each context reads at
-       most one word every 3 cycles and waits at most 10 (see Walker rate).
+       most one word every 7 cycles and waits at most 14 (see Walker rate).
    * - Link write
-     - sequencer, walker, sweep
+     - sequencer, sweep, walker
      - An insert writes 2 links and lasts at least 10 cycles, and a walk
-       writes 1, its chain. A list-cap insert also requests a walk, so the
-       sequencer and the walker write at most 3 links in 10 cycles, plus
-       one for each walk already open. The sweep takes the other cycles.
+       writes 1, its chain. The walker's chain write yields to the
+       sequencer's link writes and free-list windows and to the sweep, so
+       the sweep waits only for the sequencer.
    * - Owner-table write
      - sequencer, sweep, walker
      - The sequencer writes an entry for each word it takes, in the cycle
