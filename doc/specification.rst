@@ -976,7 +976,11 @@ last word of the stretch at the head of the free list, and the first word
 of the stretch becomes the new head (the splice). POOL_IN_USE drops by the
 stretch length at the splice. The walker clears the owner-table entry of
 each word as it walks, before the splice, as release 1.1 cleared it for
-each freed word. A walk that stops at the head frees nothing.
+each freed word. A walk that stops at the head frees nothing. The chain
+write and the splice wait for cycles in which neither the sequencer nor
+the sweep needs the link port or the free-list head, so a walk never holds
+the sweep, and a completion, which follows its splice, can be held back by
+up to one cycle for each word that a running sweep frees.
 
 Output-queue reservation
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1320,16 +1324,34 @@ holds up to about 1,300 words. In ``tb_pool_sweep`` of release 1.1 a sweep
 of 20 words with traffic on other lists took 1,043 cycles, and two requests
 back to back took 2,091 cycles together.
 
-In release 1.2 the sequencer frees no word, and the sweep waits for the
-link writes of the table above: at most 3 in 10 cycles, plus one for each
-of the 4 walks that can be open when it starts. A walk that freed its
-words one by one would make the sweep wait once a word, and four runs of
-199 words would add 796 cycles (design review W5). As chains they add 4.
-The sweep's owner-table writes go ahead of the walker's, so the walker's
-reads cost the sweep nothing. With N words freed the sweep ends within
-(1,028 + N / 2 + 4) / 0.7 cycles, plus up to 10 for the chain to reach the
-free list. For 252 words that is 1,158 / 0.7 + 10 = 1,665 cycles against
-the limit of 2,112, and the limit holds up to 878 words.
+In release 1.2 the sequencer frees no word, and the walker's chain
+writes and splices yield to the sweep (see Chain frees). A walk that freed
+its words one by one and held the sweep would make it wait once a word,
+and four runs of 199 words would add 796 cycles (design review W5). The
+sweep therefore still waits only for the sequencer's link writes, and the
+bound of release 1.1 stands: (1,028 + N / 2) x 5 / 4 cycles plus 10 for
+the chain, 1,453 cycles for 252 words against the limit of 2,112.
+
+``tb_walker`` measures the sweep beside walks on commit f32ca86. These are
+testbench figures, with the testbench's own traffic, not a worst case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case in ``tb_walker``
+     - Words swept ``N``
+     - Cycles
+     - Bound
+   * - sweep during back-to-back runs of LIST_CAP - 1 words, four walks
+       ending during the sweep
+     - 199
+     - 1,093
+     - 1,419
+   * - sweep during back-to-back short walks, 78 chain frees during the
+       sweep
+     - 60
+     - 1,057
+     - 1,333
 
 One request can wait while a sweep runs. A third request in that time is
 refused and counted nowhere, and its list stays in the pool until a
