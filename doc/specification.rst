@@ -602,7 +602,8 @@ what must fit.
      - 38 x 9 = 342 bits
    * - Gap-timer entry
      - 71
-     - 4 EBRs of 1,024 x 18
+     - 4 EBRs of 1,024 x 18, and in release 1.2 2 more for the fills of
+       reserved entries
      - 19-bit slot, 20-bit deadline, all 32 bits of ``E``
 
 The 20-bit deadline is compared as a serial number, so a deadline is
@@ -1099,14 +1100,26 @@ A decision that requests a walk reserves the next gap-timer entry at its
 decision, with its slot and the deadline ``now + GAP_TIMEOUT_US`` and no
 ``E`` yet, so entries keep the decision order of release 1.1 (W4). A full
 queue is judged there too, and the walk then runs without a timer and
-declares reason 5 if its list stays. The completion fills in the entry's
-``E`` when the list stays, and voids the entry when the list ends empty. A
-voided entry is dropped at the head like a stale one. An entry at the head
-that is neither filled nor voided waits for its completion, which happens
-only with a GAP_TIMEOUT_US below the longest walk (252 words at 10 cycles,
-28 us) and delays the entries behind it by at most that walk. A list that
-becomes not empty without a walk (a first pending record) pushes its entry
-with a known ``E``, as in release 1.1.
+declares reason 5 if its list stays. A push in the same cycle goes ahead
+of a reservation. The completion fills in the entry's ``E`` when the list
+stays, and voids the entry when the list ends empty. A list that becomes
+not empty without a walk (a first pending record) pushes its entry with a
+known ``E``, as in release 1.1.
+
+The fills are kept in two EBRs of their own beside the entries, each with
+a valid bit that the fetch of its entry clears, so the timer queue takes
+6 EBRs instead of 4. The queue takes one fill a cycle. A voided entry is
+dropped at the head at once, like a stale one, and never presented. An
+entry at the head that is neither filled nor voided waits for its
+completion, which happens only with a GAP_TIMEOUT_US below the longest
+walk (252 words at 14 cycles, 39 us) and delays the entries behind it by
+at most that walk.
+
+The queue registers the microsecond count at its input and compares the
+next head's deadline a cycle ahead, so its EBRs are read at the read
+pointer and no path from the count or the pop reaches an EBR clock
+enable. An expiry therefore comes at most one state_clk cycle later than
+in release 1.1.
 
 A voided entry holds its place until it reaches the head, where release
 1.1 pushed no entry for a list that ended empty. The queue can therefore be
@@ -1119,21 +1132,24 @@ Resets during a walk
 A state-domain reset ends every walk with the rest of the state domain.
 The walker's contexts, the completion entries, the open blocks and the
 timer reservations are emptied with the pool and the timers, no completion
-is written, and the table sweep clears every slot. The output queues are
-flushed from their state side as in release 1.1.
+is written, and the table sweep clears every slot. The formatter drops
+every block, and the output queues are flushed from their state side as
+in release 1.1. The gap timer clears the valid bits of its fills after the
+reset and refuses pushes and reservations for the 1,024 cycles that this
+takes, far inside the table sweep.
 
 A tx_clk reset flushes every output queue from its read side, open blocks
 included, and the records already written into a block are lost like any
-queued record. The walker's fills are refused until both sides have
-acknowledged the flush. The formatter then opens a new block at the tail
-for the places that the walk has not yet used, ahead of any later record
-of the shard, so the rest of the run follows the shard's reset notice, as
-the rest of a release 1.1 run did. The walk then completes as usual and no
-block stays open.
+queued record. ``block_open`` stays low, so the walker's fills wait,
+until both sides have acknowledged the flush. The formatter moves the open
+block, with the places that the walk has not yet used, to the new tail,
+ahead of any later record of the shard, so the rest of the run follows the
+shard's reset notice, as the rest of a release 1.1 run did. The walk then
+completes as usual and no block stays open.
 
-In both cases the published pointer and the read pointer cross as held
-words, so no pointer step is lost or repeated, and only the power-up reset
-zeroes both sides.
+In both cases the counts that cross between the sides (see Crossings) are
+held through the reset, so no step is lost or repeated, and only the
+power-up reset zeroes both sides.
 
 Sizes
 -----
