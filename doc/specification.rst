@@ -995,7 +995,10 @@ delay queue (32 entries) behind the front records, so it reaches the
 formatter at the operation's release time. The formatter then opens the
 block at the tail of the shard's queue, and from that moment the walker
 may fill it. No deferred record is therefore published before its
-operation's release time. A WALK_DROP sends nothing and reserves no block.
+operation's release time. Every walk waits for its block to open and
+ends by closing it, a WALK_DROP too, whose block is sent no record. The
+walker reads words only while the block of its shard is open, except for
+a WALK_DROP, which sends nothing and may free its list before.
 
 The formatter keeps at most one open block a shard, because each shard has
 one context. Records of later operations on the shard are written behind
@@ -1012,12 +1015,22 @@ the next unfilled place, and the transmit side reads the skip entry and
 jumps over the unused places in one step, so a void stretch costs each
 side a few cycles. A block that the walk fills to its end needs no skip
 entry. The TX MAC sizes each frame from the count of real records
-published, never from the places, which include void ones. The published
-pointer can therefore jump, and it crosses to tx_clk as a held word (see
-Crossings).
+published, never from the places, which include void ones. Void places are
+never counted, so the counts that cross to tx_clk move one step at a time
+(see Crossings). Records behind a closed block are published one entry a
+clock, about 13 times as fast as the MAC drains them.
+
+The formatter's input port, which takes records and markers, stalls in
+two rare cases. A marker waits until the previous block of its shard has
+closed and the queue has room for it, which the engine's room check
+normally makes immediate. A close that leaves void places waits while an
+earlier skip entry of the same shard is not yet published, for a few
+hundred cycles at most. Records and fills take the formatter's write stage
+in turn when both wait.
 
 The formatter reports, in ``free_records``, the reserved places of an
-open block as used, and the engine counts a marker still in its delay
+open block as used, and reads 0 for the two cycles in which a marker of
+the shard is taken in. The engine counts a marker still in its delay
 queue as ``N`` held records, as it counts the records there. RESERVED_WAITS
 counts the state_clk cycles in which a shard's MAC has sent everything
 published while its block is open, the block's next place is unfilled and
@@ -1640,16 +1653,27 @@ its board timing is in the interface budgets.
      - 8.0
    * - state_clk
      - tx_clk
-     - output-queue write pointer
+     - output-queue write pointer, in release 1.2 the count of published
+       entries, void places not counted
      - Gray code, two-flop (``fifo.write_pointer_sync``)
      - 8.0
    * - state_clk
      - tx_clk
-     - output-queue published pointer and count of real records (release
-       1.2, in place of the Gray write pointer)
-     - word held stable by a toggle handshake as in ``gmd_word_link``,
-       request and acknowledge two-flop
-     - request 8.0, acknowledge 11.1, held word 16.0
+     - output-queue count of published record entries (release 1.2)
+     - Gray code, two-flop (``fifo.real_pointer_sync``)
+     - 8.0
+   * - state_clk
+     - tx_clk
+     - output-queue tail in a flush (release 1.2)
+     - held word, read only after the closed level has crossed
+       (``fifo.tail_sync``)
+     - 16.0
+   * - state_clk
+     - tx_clk
+     - output-queue skip entries ahead (release 1.2)
+     - level, two-flop, raised four clocks before a skip entry is
+       published (``fifo.live_sync``)
+     - 8.0
    * - state_clk
      - tx_clk
      - output-queue write side closed
@@ -1673,11 +1697,16 @@ its board timing is in the interface budgets.
      - 8.0
    * - tx_clk
      - state_clk
-     - output-queue read pointer (release 1.2, in place of the Gray read
-       pointer)
-     - word held stable by a toggle handshake as in ``gmd_word_link``,
-       request and acknowledge two-flop
-     - request 11.1, acknowledge 8.0, held word 22.2
+     - output-queue total of entries jumped over at skip entries (release
+       1.2)
+     - word held stable by a toggle handshake (``fifo.jump_link``, a
+       ``gmd_word_link``), request and acknowledge two-flop
+     - request 11.1, held word 22.2, acknowledge 8.0
+   * - tx_clk
+     - state_clk
+     - output-queue MAC with nothing published (release 1.2)
+     - level, two-flop (``fifo.starved_sync``)
+     - 11.1
    * - tx_clk
      - state_clk
      - output-queue flush request and done
@@ -1779,21 +1808,25 @@ its board timing is in the interface budgets.
      - output ports, in the interface budgets
      - 11.1, 8.0, 33.3
 
-Release 1.2 needs a pointer crossing that can jump. A skip entry moves the
-published pointer over up to 512 queue entries at once, and the transmit
-side's read pointer moves over the same stretch when it reads the skip
-entry. A Gray code moves one step a clock, so both pointers cross as words
-held stable by a handshake. The source loads the word and flips a request,
-the destination copies the word once the request has crossed and flips an
-acknowledge, and the source loads its next value only after the
-acknowledge has crossed back. A handshake takes about 3 tx_clk and 3
-state_clk cycles (57 ns), so a pointer seen on the other side is at most
-two handshakes old, 115 ns, which only delays
-publication or freed room and never moves a pointer backwards. These two
-rows replace the Gray rows of the output-queue write pointer and free space
-when release 1.2 is built, and the crossing check must then find them in
-``crossings.csv``. The flush handshake and the closed levels stay as they
-are.
+In release 1.2 a skip entry makes the transmit side jump over up to 512
+entries, but void places are never counted on either side. The write
+pointer and the count of published record entries therefore move one step
+at a time and cross as Gray codes, and the transmit side's read pointer
+goes back as a Gray code too. The entries that the transmit side jumps
+over return separately, as a running total in a word held stable by a
+handshake: the source loads the word and flips a request, the destination
+copies it once the request has crossed and flips an acknowledge, and the
+source loads its next value only after the acknowledge has crossed back.
+A handshake takes about 3 tx_clk and 3 state_clk cycles (57 ns), so the
+total seen on the state side is at most two handshakes old, 115 ns, which
+only delays freed room. A held word for every publication would have
+added about 80 ns to the latency spread, so the published counts do not
+use one. In a flush the transmit side reads the tail of the queue, a held
+word, only after the closed level has crossed. A level tells the transmit
+side that skip entries may follow, and another tells the state side that
+a MAC has nothing published, for RESERVED_WAITS. The flush handshake and
+the closed levels are those of release 1.1, and ``crossings.csv`` holds
+the new rows together with the release 1.2 formatter.
 
 The figures below are those of the release run (run 14, commit 89d62f4,
 seed 2, ``runs/pnr-14.md``), read by the crossing check of commit 514a76c,
@@ -2042,7 +2075,7 @@ made of fixed pipeline stages and the frame header.
 
 The long Verilator run at 8 M messages/s reports the measured latency and
 spread of every record, with the engine wait taken out and left in. The
-crossing of the published pointer in release 1.2 (see Crossings) lies
+crossing of the published counts in release 1.2 (see Crossings) lies
 between a record's write and the start of its frame, so it counts as
 output queueing and adds nothing to the budget above.
 
