@@ -1485,6 +1485,36 @@ estimates. The state engine, about 12,300 cells without the pool and
 timers, is about twice its estimate, mostly for the table of recent
 decisions, the per-operation scan state and its pipeline registers.
 
+Release 1.2 adds two EBRs to the gap timer, which takes 6 (see Gap-timer
+entries), and none elsewhere. The units that it changes were placed and
+routed alone on seeds 1 to 4 as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, commit
+     - Release 1.1
+     - Release 1.2
+     - Fmax on seeds 1 to 4 (MHz)
+   * - Pool with the walker, f32ca86
+     - 3,937 LUT4
+     - 5,891 LUT4 and 112 LUT-RAM blocks
+     - 129.6, 131.0, 138.0, 125.7
+   * - Gap timer, 4b6fbd2
+     - 18 LUT4, 4 EBRs
+     - 243 LUT4 before the retiming of 4b6fbd2, which adds about 150 LUT4
+       and 180 flip-flops, 6 EBRs
+     - 139.5, 131.7, 136.2, 136.9
+   * - Formatter, 91c4685
+     - 1,906 LUT4, 2,471 flip-flops, 16 EBRs
+     - 3,644 LUT4, 4,035 flip-flops, 16 EBRs
+     - 130.3, 134.2, 132.7, 128.7 state_clk, and 175.0, 172.9, 178.1,
+       177.0 tx_clk
+
+The first integration of release 1.2 (run 17, commit af335fb,
+``runs/pnr-17.md``) takes 61,879 of 83,640 logic cells (73%) and 158 of
+208 EBRs, and meets neither state_clk nor tx_clk on any seed.
+
 Clocks
 ------
 
