@@ -1055,7 +1055,10 @@ older than the completion. It is held until 8 decisions have followed it,
 so a completion never pushes a decision out of the table (design review
 W1). It is released earlier once no operation left in the ring issued its
 reads before both beats of the completion's write. A context whose entry
-is still held waits before it completes.
+is still held waits before it completes. A completion also replaces, or
+hides, the table entries of its key and slot, because the entry of the
+decision that requested the walk can outlive a released completion entry
+and still holds the list from before the walk (see Model checking).
 
 This wait must not close a loop with the sequencer. When the oldest
 undecided operation waits for a context whose completion waits for its
@@ -3060,14 +3063,111 @@ are kept as engine testbench cases in ``tests/cases/``:
      - a flush frees only what the snapshot covers, and the run behind it
        follows
 
-The pipeline model of release 1.2 must take two walker contexts with their
-completion entries, the same-key wait, walk-open slots and the gap-timer
-reservation. It must catch three planted bugs: a completion kept in the
-table of recent decisions (design review W1), a missing same-key wait (W2)
-and a slot with a walk open that a scan end does not take as another
-key's (W3). It must also drain with two walks on one shard within 8
-decisions and a third operation that needs the same context (see
-Completion). That model is not written yet.
+The pipeline model of release 1.2 keeps the pipeline above and adds two
+walker contexts, one a shard, with walks of any length started by a fill,
+an expiry, a full timer queue and a snapshot flush. It takes the
+completions first on the SRAM write path but after every write-back of
+their slot, the completion entries with their hold, the wait of a context
+for its held entry and the re-read that releases it (V1), the same-key
+wait, the walk-open slot at the end of a scan and one double-bit error in
+beat 0. It checks slot ownership, the data every decision sees, the order
+of each key's records in its shard and that the ring drains and every
+walk completes once the inputs stop. On commit 29725d3 ``make model``
+passes the pipeline model in 1,283,820 states and 150.0 s and the
+protocol model in 2,049,974 states and 45.1 s, with 3 verifier threads.
+
+``make model-planted`` ran its 97 entries in 33 min 23 s, and every one
+gave its expected verdict. Ten planted bugs of release 1.2 are caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted bug
+     - Caught by
+     - States
+   * - completion written into the shared table of recent decisions (W1)
+     - two keys in one slot
+     - 139,988
+   * - no same-key wait (W2)
+     - stale slot content
+     - 4,520
+   * - walk-open slot not taken at the end of a scan (W3)
+     - completion over another key's slot
+     - 15,209
+   * - completion ahead of a write-back of its slot (V2)
+     - completion overtakes a write-back
+     - 9,805
+   * - no re-read for a held entry (V1)
+     - pipeline stuck
+     - 53,396
+   * - a context completes over its held entry
+     - stale slot content
+     - 232,048
+   * - completion entry released at once
+     - records out of sequence
+     - 18,543
+   * - table entries of the slot not rewritten by the completion
+     - stale slot content
+     - 5,231
+   * - re-read keeps the read that returns in its cycle
+     - beat 0 out of probe order
+     - 141,805
+   * - a walk requested while its context is busy
+     - SRAM behind the ghost
+     - 9,839
+
+Four covers are not reached, each for a reason that ``plant.py`` gives.
+The model has a ring of 4, 3 recent decisions and two contexts over 5
+slots and 5 keys, and it leaves out the walker's pool reads and chain
+frees, the output blocks and skip entries, the gap-timer reservation with
+its fill and void (every walk in the model empties its list), the
+pool-full wait, the list cap, WALK_DROP, uncorrectable link words, the
+pool sweep, shard moves, resets and the count of 8 decisions. The engine
+and pool testbenches must cover these.
+
+Its first two counterexamples gave the rules of V2 and V1, and the third
+and fourth changed the rules again:
+
+* Finding 3. Once a completion entry is released, the table of recent
+  decisions can still hold the entry of the decision that requested the
+  walk, with the list from before the walk, and the key's next update
+  takes it and leaves out of sequence. The completion must therefore also
+  write its content into the table entries of its slot (see Completion).
+* Finding 4. A scan finds its own slot, beat 0 of that slot then takes a
+  double-bit error, and an older operation in the ring is recovered into
+  it. The younger operation then decides from its earlier read and writes
+  over the recovered key. A found end slot that the table shows under
+  another key must send the operation back to probe 0. This applies to
+  release 1.1 too, and no RTL fix has been made (see Known issues).
+
+The model's counterexamples of release 1.2 are kept as seven more engine
+testbench cases in ``tests/cases/``, which no testbench runs yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it shows
+   * - ``murphi-completion-behind-write-back.txt``
+     - a flush that sends nothing completes after its own write-back (V2)
+   * - ``murphi-walks-back-to-back.txt``
+     - two walks on one context within a few decisions never stop the
+       engine (V1)
+   * - ``murphi-stale-walk-entry.txt``
+     - an update after an expiry walk on an idle engine takes the
+       completion's content, not the expiry's table entry (finding 3)
+   * - ``murphi-found-slot-recovered.txt``
+     - a found slot that another key was recovered into is scanned again
+       (finding 4)
+   * - ``murphi-completion-pushes-insert.txt``
+     - completions between two inserts on one home slot push no decision
+       out of the table (W1)
+   * - ``murphi-update-during-run.txt``
+     - an update of an instrument whose run is walked waits for the
+       completion (W2)
+   * - ``murphi-unreadable-walk-slot.txt``
+     - no key is recovered into a slot whose walk is open or whose
+       completion came after the scan's read (W3)
 
 Known issues
 ------------
@@ -3098,6 +3198,14 @@ Known issues
        list stays, and release 1.1 pushed no entry for a list that ended
        empty. It needs 1,024 entries, voided ones included, within one gap
        timeout. See Gap-timer entries.
+   * - An operation whose scan found its own slot can write over a key
+       that an older operation recovered into that slot after a double-bit
+       error in its beat 0 (finding 4 of the pipeline model, release 1.1
+       and 1.2).
+     - No RTL fix has been made. The rule that fixes it, a found end slot
+       that the table shows under another key going back to probe 0, is
+       in the pipeline model, and ``murphi-found-slot-recovered.txt`` is
+       not yet run. See Model checking.
    * - The literal latency reading (2 us and 100 ns with the engine wait
        included) is not met.
      - The engine decides one message at a time, 3.1 us for the 36
