@@ -444,8 +444,9 @@ and its completion. The completion's content is kept in its own entry,
 held until every operation that read the slot before the completion's
 write has decided, so an operation finds either that entry or the written
 content in the SRAM, and the 8 decision entries still cover every
-decision as above. The pipeline model of release 1.2 must check this with
-two walker contexts (see Model checking).
+decision as above. The pipeline model of release 1.2 checks this with
+two walker contexts, and it showed that the completion must also replace
+the table entries of its slot (see Completion and Model checking).
 
 These are the only stalls and bypasses of release 1.1:
 
@@ -570,7 +571,7 @@ that leaves late.
 In release 1.2 the walker writes the deferred records into the block of
 the operation that releases them. The block opens when that operation's
 marker leaves the delay queue at its release time, so no deferred record is
-published earlier, and the walker fills the block at least 2.7 times as
+published earlier, and the walker fills the block at least 1.95 times as
 fast as the shard's MAC sends (see Walker rate). The waits of section Order
 of decisions are further causes for a record released on arrival to be
 written after its release time.
