@@ -757,11 +757,19 @@ reviewed in the same way from the requirements, the plan with its new
 section and the 1.1 specification and rules, before its RTL. W1 to W5 are
 the faults that review showed, each fixed in the plan and in
 *Specification*, section Release runs beside the sequencer. V1 to V3 were
-found while that section was written. No test of release 1.2 exists yet,
-so every cover below is to be written. Two more tests are planned beside
-them: an engine-testbench case with an uncorrectable link word met by the
-walker, and top-level sessions with a state-domain reset and with a tx_clk
-reset, each alone, in the middle of a walk.
+found while that section was written. The covers below name the tests
+of release 1.2 that exist and mark the rest as to be written. The pipeline
+Murphi model's planted bugs are those of ``make model-planted`` on commit
+29725d3, and each is caught. The engine testbench's ``walks`` test (engine
+commit f99a7ec) passes with the RTL of release 1.2 and catches the three
+faults that its run plants. ``tb_walker`` and ``tb_reserve`` are the pool
+and output testbenches of the walker and the reserved blocks. The eight
+``walk_*`` sessions pass on the release 1.1 RTL (ce73c85), and on the first
+integration (commit af335fb) ``walk_snap_flush`` and ``walk_timer_full``
+fail. Beside the rows below, the ``walks`` test and ``tb_walker`` cover an
+uncorrectable link word met by the walker, and ``walk_reset_state``,
+``walk_reset_tx`` and ``tb_reserve`` a reset of either domain in the
+middle of a walk.
 
 .. list-table::
    :header-rows: 1
@@ -784,11 +792,13 @@ reset, each alone, in the middle of a walk.
      - Completions keep their own entries, one for each walker context,
        looked up with the table and held until 8 decisions have followed
        them. A context with a held entry waits before it completes (see
-       V1).
-     - pipeline Murphi model with two walker contexts and the planted bug
-       of a completion in the shared table, engine testbench case with two
-       completions inside one ring of decisions on a shared home slot (to
-       be written)
+       V1). A completion also replaces the table entries of its slot,
+       which the pipeline model showed to be needed once an entry is
+       released early.
+     - pipeline Murphi model's planted ``completion-in-table``, caught at
+       139,988 states; the ``walks`` test's rings of two completions on a
+       shared home slot; ``murphi-completion-pushes-insert.txt`` (no
+       testbench runs it yet)
    * - W2
      - K on shard 0 has a fill with 100 records pending, walked in 300
        cycles or more. K's next update is accepted 9 cycles later, with J
@@ -801,13 +811,14 @@ reset, each alone, in the middle of a walk.
      - Decisions stay in acceptance order. The same-key wait holds the
        sequencer, is counted in SAME_KEY_WAITS and is a listed cause of
        lateness, so walks must be short.
-     - top-level sessions with a hot instrument whose next update arrives
-       while its run is walked, two long runs on different shards at once
-       with full-rate traffic elsewhere, a shard move while a run is
-       walked and a snapshot flush of LIST_CAP - 1 records with a pending
-       run behind it, each compared with the model; the rate sessions'
-       report of the waits and the lateness they cause; the pipeline
-       model's planted missing same-key wait (to be written)
+     - sessions ``walk_hot_next``, ``walk_two_shards``,
+       ``walk_shard_move`` and ``walk_snap_flush``, each compared with the
+       model; ``tb_reserve``, which checks every shard record for record
+       against the order of release 1.1 with records behind open blocks;
+       the rate sessions' report of the waits and the lateness they cause
+       (``rates.py``); the pipeline Murphi model's planted
+       ``no-same-key-wait``, caught at 4,520 states;
+       ``murphi-update-during-run.txt`` (no testbench runs it yet)
    * - W3
      - K's run of 199 words on slot ``X`` is walked over about 1,200
        cycles, and K's entry has left the table. Beat 0 of ``X`` takes a
@@ -819,9 +830,9 @@ reset, each alone, in the middle of a walk.
      - At the end of a scan a slot with an open walk counts as taken by
        another key, as a table hit does, so no insert, recovery or sweep
        request lands on it before its completion.
-     - engine testbench case with a double-bit error in beat 0 of a slot
-       whose walk is open, the pipeline model's walk-open slot with its
-       planted bug (to be written)
+     - the ``walks`` test's double-bit error in beat 0 of a slot whose walk
+       is open, with its planted fault caught; the pipeline Murphi model's
+       planted ``walk-slot-free``, caught at 15,209 states
    * - W4
      - With 2,047 of 2,048 words in use, K's fill releases 150 words. If
        they were freed at the completion, M1 would take the last word and
@@ -837,9 +848,10 @@ reset, each alone, in the middle of a walk.
        reason-5 notice and its run are written inside the same block. An
        insert that finds the pool full while a walk is open waits for that
        walk's frees, counted in POOL_FULL_WAITS.
-     - sessions with the pool one word from full while a long run is
-       walked and with the timer queue one entry from full around a long
-       run, each compared with the unchanged model (to be written)
+     - sessions ``walk_pool_full`` and ``walk_timer_full``, each compared
+       with the unchanged model; the ``walks`` test's pool-full wait (W4
+       A), with its planted fault caught; ``tb_gap_timer``'s late, racing
+       and void fills and a full queue at the reservation
    * - W5
      - The sweep waits in every cycle with a link write. A beat-0 sweep of
        199 words needs (1,028 + 99.5) x 5 / 4 = 1,409 cycles. Four runs of
@@ -849,11 +861,15 @@ reset, each alone, in the middle of a walk.
        pool in no counter.
      - medium
      - A walked stretch is freed as one chain, one link write and a splice
-       onto the free list, and the sweep's owner-table writes go ahead of
-       the walker's. The bound becomes (1,028 + N / 2 + 4) / 0.7 + 10
-       cycles, 1,665 for 252 words (*Specification*, section Pool sweep).
-     - pool testbench, a sweep under back-to-back runs of LIST_CAP - 1
-       words against that bound (to be written)
+       onto the free list, and both yield to the sequencer and the sweep,
+       so walks never hold the sweep. The bound of release 1.1 stands,
+       (1,028 + N / 2) x 5 / 4 + 10 cycles, 1,453 for 252 words
+       (*Specification*, section Pool sweep).
+     - ``tb_walker``'s sweeps during back-to-back runs of LIST_CAP - 1
+       words (199 words, 1,093 cycles against 1,419) and during
+       back-to-back short walks (60 words, 1,057 against 1,333), and its
+       four contexts at once beside inserts, which check the chain frees
+       and the free list
    * - V1
      - Context 0 completes walk Y, and its entry is held for 8 decisions.
        The next decision requests walk Z on shard 0, which ends before 8
@@ -865,10 +881,10 @@ reset, each alone, in the middle of a walk.
        completion waits for its held entry, every operation in the ring
        that read before that entry's write reads afresh, and the entry is
        released (*Specification*, section Completion).
-     - pipeline model draining with two walks on one shard within 8
-       decisions and a third operation that needs the context, engine
-       testbench case with three fills on one shard back to back (to be
-       written)
+     - pipeline Murphi model's planted ``no-reread-for-held-entry``,
+       caught at 53,396 states (pipeline stuck); the ``walks`` test's held
+       completion replaced with a re-read, with its planted fault caught;
+       ``murphi-walks-back-to-back.txt`` (no testbench runs it yet)
    * - V2
      - A WALK_DROP of a one-word list ends a few cycles after its decision.
        If its completion took the SRAM write path ahead of its own
@@ -878,8 +894,10 @@ reset, each alone, in the middle of a walk.
      - medium
      - A completion goes ahead of decision write-backs but never ahead of
        the write-back of the decision that requested its walk.
-     - engine testbench case with a drop of a one-word list behind a burst
-       of write-backs (to be written)
+     - pipeline Murphi model's planted ``completion-before-write-back``,
+       caught at 9,805 states; ``murphi-completion-behind-write-back.txt``
+       (no testbench runs it yet); engine testbench case with a drop of a
+       one-word list behind a burst of write-backs (to be written)
    * - V3
      - The timer queue holds 1,023 entries. K's fill empties its list, but
        its decision has reserved an entry, now void. N decides right after,
