@@ -485,10 +485,14 @@ queue holds 1,024 entries in 4 EBRs of 1,024 x 18.
 
 From release 1.2 a decision that requests a walk reserves an entry with its
 slot and deadline, and the walker's completion fills in its expected
-sequence or voids it. Each entry therefore also has a state, kept beside
-the queue: filled (``E`` known), reserved (``E`` still to come) or void. A
-direct push writes a filled entry. At the head a void entry is dropped like
-a stale one, and a reserved entry waits until it is filled or voided.
+sequence or voids it. The fills are kept in 2 more EBRs beside the queue,
+one a place, with the expected sequence, a void bit and a valid bit that
+the fetch of the place clears, so the queue takes 6 EBRs. A direct push
+writes its expected sequence into the entry as in release 1.1. At the head
+a void entry is dropped like a stale one, and a reserved entry waits until
+it is filled or voided. After a state-domain reset the queue clears the
+valid bits, one place a cycle, and takes no push or reservation for those
+1,024 cycles.
 
 Unit interfaces
 ---------------
@@ -547,41 +551,54 @@ clock edge where both are high. Records cross as ``gmd_pkg::record_t``.
        places), ``record`` ignored. The formatter opens the shard's block
        of ``N`` places at the queue's tail when it takes the marker.
    * - engine (release 1.2)
-     - walker ``gmd_walker``
+     - walker ``gmd_walker``, inside the pool ``gmd_pool``
      - state_clk
      - ``walk_valid``, ``walk_ready``, ``walk_request``
        (``gmd_pool_pkg::walk_request_t``, below), and from the walker
-       ``walk_free[3:0]``, one bit a context. The engine presents a request
-       only for a free context of its shard.
+       ``walk_free[3:0]``, one bit a context. ``walk_ready`` is
+       ``walk_free`` of the request's shard outside reset, and the engine
+       presents a request only for a free context of its shard. A context
+       is free again the cycle after both its completion and its
+       ``fill_close`` are taken.
    * - walker (release 1.2)
      - engine
      - state_clk
      - completion ``done_valid``, ``done_ready``, ``done_shard[1:0]``,
        ``done_slot[18:0]``, ``done_tag`` (``slot_tag_t``), ``done_seq``
-       (``slot_seq_t``), the slot's whole new content; count strobes
-       ``count_out[3:0]`` and ``count_discard[3:0]`` by line,
-       ``count_ecc_corrected``, ``count_ecc_uncorrectable``.
+       (``slot_seq_t``), the slot's whole new content, presented after
+       the walk's frees; count strobes ``count_out[3:0]`` and
+       ``count_discard[3:0]`` by line, ``count_timer_full``,
+       ``count_ecc_corrected``, ``count_ecc_uncorrectable``, which pulse
+       at the walker's decision on each word, a few cycles before its
+       record reaches the fill port.
    * - walker (release 1.2)
      - formatter
      - state_clk
      - ``fill_valid``, ``fill_ready``, ``fill_shard[1:0]``, ``fill_record``
        (``record_t``), ``fill_close`` (close the shard's block,
        ``fill_record`` ignored); and from the formatter ``block_open[3:0]``.
-       ``fill_ready`` rises only for a shard whose block is open. A block
-       closes only on ``fill_close``, also when all its places are filled.
+       The walker presents a record or a close only while the shard's
+       ``block_open`` is high, and every walk, a WALK_DROP too, ends with
+       one ``fill_close``. ``block_open`` falls by the second clock edge
+       after the close is taken. A block closes only on ``fill_close``,
+       also when all its places are filled.
    * - engine (release 1.2)
      - gap timer ``gmd_gap_timer``
      - state_clk
      - reservation ``reserve_valid``, ``reserve_ready`` (low while the
-       queue is full, which the decision records as no timer),
-       ``reserve_slot[18:0]``, ``reserve_index[9:0]`` returned with the
-       transfer. The direct push of release 1.1 stays.
+       queue is full, which the decision records as no timer, while a
+       push is offered in the same cycle and for 1,024 cycles after a
+       reset), ``reserve_slot[18:0]``, ``reserve_index[9:0]`` returned
+       with the transfer. The direct push of release 1.1 stays.
    * - walker (release 1.2)
      - gap timer
      - state_clk
-     - ``fill_valid``, ``fill_index[9:0]``, ``fill_void``,
-       ``fill_expected[31:0]``, in the cycle its completion is taken. No
-       ready: the timer takes one fill a cycle.
+     - ``timer_fill_valid``, ``timer_fill_index[9:0]``,
+       ``timer_fill_void``, ``timer_fill_expected[31:0]`` into the timer's
+       ``fill_valid``, ``fill_index``, ``fill_void`` and
+       ``fill_expected``, the cycle after the completion is taken, for a
+       walk with a reserved entry. No ready: the timer takes one fill a
+       cycle.
    * - formatter
      - TX MAC ``gmd_tx_mac``
      - tx_clk
@@ -630,8 +647,11 @@ WALK_EXPIRE, 2 WALK_CAP, 3 WALK_FLUSH, 4 WALK_DROP. What each does is in
      - ``S`` of a WALK_FLUSH
    * - ``notice_record``
      - 288
-     - ``record_t`` whose line, venue, instrument and timestamp a gap notice
-       of the walk takes, as a declared gap of release 1.1 takes them
+     - ``record_t`` template of the walk's notices. The walker takes the
+       line, timestamp and instrument from the head word it reads, as a
+       declared gap of release 1.1 takes them from the first record. On a
+       WALK_EXPIRE, kind KIND_GAP asks for a shard-move notice, built from
+       the head word, ahead of the gap notice
    * - ``timer_reserved``
      - 1
      - a gap-timer entry was reserved at the decision
@@ -657,6 +677,14 @@ the reader steps its read pointer, one count a clock, up to the synchronized
 write pointer, and neither port reopens until the flush is acknowledged on
 both sides. The write pointer is held through a reset of either side. Only
 the power-up reset zeroes both pointers.
+
+From release 1.2 the output queues count only the entries that are
+written, records and skip entries, never the void places behind a skip
+entry, so their pointers still move one step at a time. The entries that the transmit side jumps over at skip
+entries go back to the state side as a running total in a held word, and
+in a flush the transmit side reads the queue's tail, also a held word,
+only after the closed level has crossed (*Specification*, section
+Crossings).
 
 Output queue entries
 ~~~~~~~~~~~~~~~~~~~~
@@ -685,13 +713,12 @@ run from 0 to 4:
      - 0
 
 The second entry of the place is not written and never read. On reading a
-skip entry the transmit side moves its read pointer on by twice the count
-and sends nothing for it. A skip entry is not a record, so it counts in no
-counter and in no frame's record count. The queue publishes its write
-pointer and a running count of the real records published, and the
-transmit side returns its read pointer, each as a word held stable by a
-handshake, because a skip moves a pointer by more than one step
-(*Specification*, section Crossings).
+skip entry the transmit side moves its read address on by twice the count,
+sends nothing for it and adds the entries it jumped over to the total that
+it returns. A skip entry is not a record, so it counts in no counter and
+in no frame's record count. It steps the published write pointer once,
+but not the count of published record entries from which the MAC sizes
+its frames.
 
 Testbench and model files
 -------------------------
