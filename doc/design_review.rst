@@ -765,8 +765,8 @@ commit f99a7ec) passes with the RTL of release 1.2 and catches the three
 faults that its run plants. ``tb_walker`` and ``tb_reserve`` are the pool
 and output testbenches of the walker and the reserved blocks. The eight
 ``walk_*`` sessions pass on the release 1.1 RTL (ce73c85), and on the first
-integration (commit af335fb) ``walk_snap_flush`` and ``walk_timer_full``
-fail. Beside the rows below, the ``walks`` test and ``tb_walker`` cover an
+integration (commit 4e92a19, the RTL of af335fb) ``walk_snap_flush`` and
+``walk_timer_full`` fail. Beside the rows below, the ``walks`` test and ``tb_walker`` cover an
 uncorrectable link word met by the walker, and ``walk_reset_state``,
 ``walk_reset_tx`` and ``tb_reserve`` a reset of either domain in the
 middle of a walk.

@@ -802,7 +802,10 @@ first snapshot.
        is used at each read of it while it is pending (the walk of an
        insert or lookup, the first record at an expiry, and every record
        that a release reads, including the one it stops on). A word taken
-       from the free list is checked in its link bits only.
+       from the free list is checked in its link bits only. In release 1.2
+       the walker counts the head of an expiry or a reason-5 declaration
+       twice, as release 1.1 read it twice, and the head of a snapshot
+       flush once, where release 1.1 counted it twice.
    * - 4C5
      - ECC_UNCORRECTABLE
      - state_clk
@@ -1009,7 +1012,6 @@ no test exercises them.
        that operation, and everything it sends follows the run on the
        shard or comes before it. Session ``snap_list_cap``.
    * - A walk completion and a decision on the same slot (release 1.2)
-       *(untested)*
      - Not order free. An operation on the walk's key, or an expiry of its
        slot, waits at its turn until the completion is taken, counted in
        SAME_KEY_WAITS, and then decides on the completion's content, as
@@ -1018,37 +1020,39 @@ no test exercises them.
        is open takes it as another key's and goes on from the next probe,
        or is refused at probe 31. A completion takes the SRAM write path
        ahead of decision write-backs, but never ahead of the write-back of
-       the decision that requested its walk. Planned: engine testbench
-       case with two completions inside one ring of decisions on a shared
-       home slot, and a session with a hot instrument whose next update
-       arrives while its run is walked.
+       the decision that requested its walk. The engine testbench's
+       ``walks`` test (two completions inside one ring of decisions on a
+       shared home slot) and session ``walk_hot_next``, which passes on the
+       first integration (commit 4e92a19).
    * - A snapshot flush and an update of the same instrument (release 1.2)
-       *(untested)*
      - Not order free. The update waits at its turn until the flush's walk
        completes, counted in SAME_KEY_WAITS, and is then decided against
        ``E = S + 1`` and the list that the walk left, so the shard carries
        the snapshot notice, the snapshot record and the pending run before
-       anything of the update, as in release 1.1. Planned: session with a
-       snapshot flush of LIST_CAP - 1 records and a pending run behind it.
+       anything of the update, as in release 1.1. Session
+       ``walk_snap_flush``, which fails on the first integration (commit
+       4e92a19): where the model expects the snapshot notice and record, the
+       shard carries a gap notice and the stale records.
    * - A state-domain reset while a walk is open (release 1.2)
-       *(untested)*
      - The walk ends with the rest of the state domain. No completion is
        written, the open blocks, completion entries and timer reservations
        are emptied with the pool and the timers, and the table sweep
        clears every slot. The output queues are flushed from their state
        side, every shard starts with a reset notice after the sweep, and
-       no record is sent twice. Planned: session with a state-domain reset
-       alone in the middle of a walk.
-   * - A tx_clk reset while a walk is open (release 1.2) *(untested)*
-     - The shard's queue is flushed from its read side, the open block
-       with it, and records already written into the block are lost like
-       any queued record. The walker's fills are refused until the flush
-       is acknowledged on both sides. The formatter then opens a new block
-       at the tail for the places that the walk has not used, so the rest
-       of the run follows the shard's reset notice and comes before any
-       later record of the shard. No record is sent twice, and no block
-       stays open once the walk completes. Planned: session with a tx_clk
-       reset alone in the middle of a walk.
+       no record is sent twice. Session ``walk_reset_state``, which passes
+       on the first integration (commit 4e92a19), and the resets inside
+       walks of ``tb_walker`` and ``tb_reserve``.
+   * - A tx_clk reset while a walk is open (release 1.2)
+     - The shard's queue is flushed from its read side, and records
+       already written into the open block are lost like any queued
+       record. ``block_open`` stays low, so the walker's fills wait, until
+       the flush is acknowledged on both sides. The formatter moves the
+       open block, with the places that the walk has not used, to the new
+       tail, so the rest of the run follows the shard's reset notice and
+       comes before any later record of the shard. No record is sent
+       twice, and no block stays open once the walk completes. Session
+       ``walk_reset_tx``, which passes on the first integration (commit
+       4e92a19), and the tx_clk resets inside blocks of ``tb_reserve``.
    * - A late update and a snapshot record of a recovering venue
      - The late update with ``s = E`` sends its notice with reason 3 and
        sets the flag, so the next snapshot record of the instrument that
