@@ -3183,8 +3183,17 @@ Known issues
        integration misses timing.
      - Its units are built and tested alone. Run 17 (commit af335fb,
        ``runs/pnr-17.md``) placed the first integration at 72.60 to 77.36
-       MHz state_clk and 110.96 to 114.53 MHz tx_clk over four seeds. See
-       Release runs beside the sequencer.
+       MHz state_clk and 110.96 to 114.53 MHz tx_clk over four seeds. On
+       the integrated tree (commit 4e92a19) 57 of the 64 CI sessions pass,
+       and the snapshot flushes and the timer-full path fail in
+       ``gap_queue_full``, ``snap_list_cap``, ``snap_stale``,
+       ``snap_toggle``, ``snap_wrap``, ``walk_snap_flush`` and
+       ``walk_timer_full``. See Release runs beside the sequencer.
+   * - In release 1.2 a reason-5 loop stays inside its block only while
+       the list is shorter than LIST_CAP. After LIST_CAP is lowered while
+       longer lists are pending, the walker could need more than the
+       ``N`` places of its block, where release 1.1 stalled instead.
+     - Open. The block is sized from LIST_CAP at the decision.
    * - In release 1.2 a same-key wait, a wait for a walker context and a
        pool-full wait hold the sequencer, so records of every shard behind
        them are written after their release time.
