@@ -845,8 +845,8 @@ snapshot is therefore an ordinary operation.
 Release runs beside the sequencer
 ---------------------------------
 
-This section describes release 1.2, which is the design described here
-and is not yet released. Its units are built and tested alone, and the
+Release 1.2 is the design described in this section, and it is not yet
+released. Its units are built and tested alone, and the
 first integration of them missed timing on every seed (run 17,
 ``runs/pnr-17.md``). Figures that this document gives from runs are
 release 1.1 figures unless a release 1.2 unit, run or commit is named.
@@ -1041,14 +1041,15 @@ it at 0, and the rate sessions and the engine testbench check that.
 Completion
 ~~~~~~~~~~
 
-When a walk ends and its block, if any, is closed, the walker presents a
+When a walk ends and its frees are done, the walker presents a
 completion: the context, the slot and both beats of the slot's new content
 (the list head, tail and empty flag, ``E``, the last gap and the recovery
 flag, with the other fields as the request gave them). The engine takes it
 into the completion entry of that context and writes it to the SRAM, both
 beats, ahead of any decision write-back, but never ahead of the write-back
 of the decision that requested the walk (design review V2). The context is
-free again once its completion is taken.
+free again the cycle after both its completion and its ``fill_close`` have
+been taken.
 
 A completion entry is looked up together with the table of recent
 decisions, by key hash and by slot, and it is newer than every table entry
