@@ -78,7 +78,7 @@ Units
      - 1
      - state_clk
      - list walks of releases, expiries, list caps, flushes and drops, one
-       context a shard
+       context a shard, inside ``gmd_pool``
    * - Gap timers
      - ``gmd_gap_timer``
      - 1
