@@ -2,25 +2,35 @@
 
 module gmd_gap_timer
   import gmd_pkg::*;
+  import gmd_pool_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 rst,
-  input  logic [31:0]          us_count,
-  input  logic [31:0]          gap_timeout_us,
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic [31:0]                 us_count,
+  input  logic [31:0]                 gap_timeout_us,
 
-  input  logic                 push_valid,
-  output logic                 push_ready,
-  input  logic [SLOT_BITS-1:0] push_slot,
-  input  logic [31:0]          push_tag,
+  input  logic                        push_valid,
+  output logic                        push_ready,
+  input  logic [SLOT_BITS-1:0]        push_slot,
+  input  logic [31:0]                 push_tag,
 
-  output logic                 expired_valid,
-  input  logic                 expired_ready,
-  output logic [SLOT_BITS-1:0] expired_slot,
-  output logic [31:0]          expired_tag
+  input  logic                        reserve_valid,
+  output logic                        reserve_ready,
+  input  logic [SLOT_BITS-1:0]        reserve_slot,
+  output logic [TIMER_INDEX_BITS-1:0] reserve_index,
+
+  input  logic                        fill_valid,
+  input  logic [TIMER_INDEX_BITS-1:0] fill_index,
+  input  logic                        fill_void,
+  input  logic [31:0]                 fill_expected,
+
+  output logic                        expired_valid,
+  input  logic                        expired_ready,
+  output logic [SLOT_BITS-1:0]        expired_slot,
+  output logic [31:0]                 expired_tag
 );
 
-  localparam int POINTER_BITS = $clog2(TIMER_DEPTH);
-  localparam int ENTRY_BITS = $bits(timer_entry_t);
+  localparam int POINTER_BITS = TIMER_INDEX_BITS;
 
   // Deadlines are compared as 20-bit serial numbers, so a timeout must stay
   // below 2^19 us. Larger settings are held at the limit.
@@ -31,67 +41,181 @@ module gmd_gap_timer
   always_ff @(posedge clk)
     timeout <= (gap_timeout_us > 32'(TIMEOUT_LIMIT)) ? TIMEOUT_LIMIT : gap_timeout_us[19:0];
 
+  // An entry as pushed or reserved. A reserved entry leaves E unknown until
+  // its fill, which goes to a memory of its own.
+  typedef struct packed {
+    timer_entry_t entry;
+    logic         known;
+  } stored_t;
+
+  typedef struct packed {
+    logic        filled;
+    logic        void_entry;
+    logic [31:0] expected;
+  } fill_t;
+
+  localparam int STORED_BITS = $bits(stored_t);
+  localparam int FILL_BITS = $bits(fill_t);
+
   // Entry storage
-  logic [ENTRY_BITS-1:0]   memory [TIMER_DEPTH];
+  logic [STORED_BITS-1:0]  memory [TIMER_DEPTH];
+  logic [FILL_BITS-1:0]    fill_memory [TIMER_DEPTH];
   logic [POINTER_BITS:0]   write_pointer;
   logic [POINTER_BITS:0]   read_pointer;
   logic [POINTER_BITS:0]   stored;
   logic [POINTER_BITS+1:0] occupancy;
   logic                    fetch;
   logic                    fetch_pending;
-  logic [ENTRY_BITS-1:0]   fetch_data;
+  logic [POINTER_BITS:0]   fetch_pointer;
+  logic [STORED_BITS-1:0]  fetch_data;
+  fill_t                   fetch_fill;
   logic                    head_valid;
+  logic                    head_filled;
+  logic                    head_void;
+  logic [POINTER_BITS-1:0] head_pointer;
   timer_entry_t            head;
+  logic                    take;
   logic                    push;
+  logic                    reserve;
   logic                    pop;
-  timer_entry_t            push_entry;
+  logic                    skip;
+  stored_t                 write_entry;
+
+  // Clear the fill memory after a reset, because a reset can leave fills of
+  // entries that were never fetched. Both ports stay closed meanwhile.
+  logic                    clearing;
+  logic [POINTER_BITS-1:0] clear_index;
 
   assign stored = write_pointer - read_pointer;
   assign occupancy = {1'b0, stored} + fetch_pending + head_valid;
-  assign push_ready = !rst && (occupancy < (POINTER_BITS + 2)'(TIMER_DEPTH));
+  assign push_ready = !rst && !clearing && (occupancy < (POINTER_BITS + 2)'(TIMER_DEPTH));
+
+  // A push and a reservation take the same tail, so a push in the cycle wins
+  assign reserve_ready = push_ready && !push_valid;
+  assign reserve_index = write_pointer[POINTER_BITS-1:0];
   assign push = push_valid && push_ready;
+  assign reserve = reserve_valid && reserve_ready;
+  assign take = push || reserve;
 
-  assign push_entry.slot = push_slot;
-  assign push_entry.deadline_us = us_count[19:0] + timeout;
-  assign push_entry.expected_tag = push_tag;
+  assign write_entry.entry.slot = push ? push_slot : reserve_slot;
+  assign write_entry.entry.deadline_us = us_count[19:0] + timeout;
+  assign write_entry.entry.expected_tag = push_tag;
+  assign write_entry.known = push;
 
-  // Present the head once its deadline is reached
+  // Register each fill on its way in
+  logic                        filling;
+  logic [TIMER_INDEX_BITS-1:0] filling_index;
+  fill_t                       filling_data;
+
+  always_ff @(posedge clk) begin
+    filling <= fill_valid && !rst;
+    filling_index <= fill_index;
+    filling_data.filled <= 1'b1;
+    filling_data.void_entry <= fill_void;
+    filling_data.expected <= fill_expected;
+  end
+
+  // Present a filled head once its deadline is reached, and drop a voided
+  // one at once. A head that is still unfilled waits.
   logic [19:0] late_by;
 
   assign late_by = us_count[19:0] - head.deadline_us;
-  assign expired_valid = head_valid && !late_by[19] && !rst;
+  assign expired_valid = head_valid && head_filled && !head_void && !late_by[19] && !rst;
   assign expired_slot = head.slot;
   assign expired_tag = head.expected_tag;
   assign pop = expired_valid && expired_ready;
+  assign skip = head_valid && head_filled && head_void;
 
-  // Refill the head register from the EBR
-  assign fetch = (stored != '0) && !fetch_pending && (!head_valid || pop);
+  // Refill the head register from the EBRs
+  assign fetch = (stored != '0) && !fetch_pending && (!head_valid || pop || skip);
+
+  // A fill for the head or for the entry being fetched goes to the head
+  // register only. Every fetched entry has its fill cleared in the next
+  // cycle, on the port that read it, so a later reservation of the same
+  // index never finds an old fill.
+  logic                    fill_fetched;
+  logic                    fill_head;
+  logic                    fill_write;
+  logic                    side_write;
+  logic [POINTER_BITS-1:0] side_index;
+
+  assign fill_fetched = filling && fetch_pending && filling_index == fetch_pointer[POINTER_BITS-1:0];
+  assign fill_head = filling && head_valid && filling_index == head_pointer;
+  assign fill_write = filling && !fill_fetched && !fill_head && !clearing;
+  assign side_write = clearing || fetch_pending;
+  assign side_index = clearing ? clear_index
+                    : fetch_pending ? fetch_pointer[POINTER_BITS-1:0] : read_pointer[POINTER_BITS-1:0];
 
   always_ff @(posedge clk) begin
-    if (push)
-      memory[write_pointer[POINTER_BITS-1:0]] <= push_entry;
+    if (take)
+      memory[write_pointer[POINTER_BITS-1:0]] <= write_entry;
     if (fetch)
       fetch_data <= memory[read_pointer[POINTER_BITS-1:0]];
   end
 
   always_ff @(posedge clk) begin
+    if (fill_write)
+      fill_memory[filling_index] <= filling_data;
+    if (side_write)
+      fill_memory[side_index] <= '0;
+    if (fetch)
+      fetch_fill <= fill_memory[side_index];
+  end
+
+  // Catch a fill written in the cycle of the fetch, which the read misses
+  logic  caught;
+  fill_t caught_data;
+
+  always_ff @(posedge clk) begin
+    caught <= fetch && filling && filling_index == read_pointer[POINTER_BITS-1:0];
+    caught_data <= filling_data;
+  end
+
+  always_ff @(posedge clk) begin
+    stored_t entry;
+    fill_t   fill;
+
+    entry = fetch_data;
+    fill = fetch_fill;
+    if (caught)
+      fill = caught_data;
+    if (fill_fetched)
+      fill = filling_data;
+
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
       fetch_pending <= 1'b0;
       head_valid <= 1'b0;
+      clearing <= 1'b1;
+      clear_index <= '0;
     end else begin
-      if (push)
+      if (clearing) begin
+        clear_index <= clear_index + 1'b1;
+        clearing <= clear_index != POINTER_BITS'(TIMER_DEPTH - 1);
+      end
+      if (take)
         write_pointer <= write_pointer + 1'b1;
-      if (fetch)
+      if (fetch) begin
         read_pointer <= read_pointer + 1'b1;
+        fetch_pointer <= read_pointer;
+      end
       fetch_pending <= fetch;
 
       if (fetch_pending) begin
-        head <= fetch_data;
+        head <= entry.entry;
+        head_pointer <= fetch_pointer[POINTER_BITS-1:0];
         head_valid <= 1'b1;
-      end else if (pop) begin
+        head_filled <= entry.known || fill.filled;
+        head_void <= !entry.known && fill.filled && fill.void_entry;
+        if (!entry.known)
+          head.expected_tag <= fill.expected;
+      end else if (pop || skip) begin
         head_valid <= 1'b0;
+      end else if (fill_head && !head_filled) begin
+        head_filled <= 1'b1;
+        head_void <= filling_data.void_entry;
+        head.expected_tag <= filling_data.expected;
       end
     end
   end

@@ -1,4 +1,4 @@
-// Pool command codes
+// Pool command codes and walk requests
 
 package gmd_pool_pkg;
 
@@ -14,5 +14,31 @@ package gmd_pool_pkg;
     POOL_DUPLICATE = 2'd1,
     POOL_FULL      = 2'd2
   } pool_status_t;
+
+  localparam int TIMER_INDEX_BITS = $clog2(gmd_pkg::TIMER_DEPTH);
+
+  typedef enum logic [2:0] {
+    WALK_RUN    = 3'd0,
+    WALK_EXPIRE = 3'd1,
+    WALK_CAP    = 3'd2,
+    WALK_FLUSH  = 3'd3,
+    WALK_DROP   = 3'd4
+  } walk_kind_t;
+
+  typedef struct packed {
+    walk_kind_t                           kind;
+    logic [1:0]                           shard;
+    logic [gmd_pkg::SLOT_BITS-1:0]        slot;
+    logic [gmd_pkg::POOL_INDEX_BITS-1:0]  head;
+    logic [gmd_pkg::POOL_INDEX_BITS-1:0]  tail;
+    logic [31:0]                          expected;
+    logic [31:0]                          flush_last;
+    gmd_pkg::record_t                     notice_record;
+    logic                                 timer_reserved;
+    logic [TIMER_INDEX_BITS-1:0]          timer_index;
+    logic                                 recovery;
+    gmd_pkg::slot_tag_t                   tag;
+    gmd_pkg::slot_seq_t                   seq;
+  } walk_request_t;
 
 endpackage
