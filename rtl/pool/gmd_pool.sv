@@ -35,7 +35,34 @@ module gmd_pool
   output logic                       sweeping,
   output logic [LINES-1:0]           count_swept,
 
+  input  logic                        walk_valid,
+  output logic                        walk_ready,
+  input  walk_request_t               walk_request,
+  output logic [SHARDS-1:0]           walk_free,
+
+  output logic                        done_valid,
+  input  logic                        done_ready,
+  output logic [1:0]                  done_shard,
+  output logic [SLOT_BITS-1:0]        done_slot,
+  output slot_tag_t                   done_tag,
+  output slot_seq_t                   done_seq,
+
+  output logic                        timer_fill_valid,
+  output logic [TIMER_INDEX_BITS-1:0] timer_fill_index,
+  output logic                        timer_fill_void,
+  output logic [31:0]                 timer_fill_expected,
+
+  output logic                        fill_valid,
+  input  logic                        fill_ready,
+  output logic [1:0]                  fill_shard,
+  output record_t                     fill_record,
+  output logic                        fill_close,
+  input  logic [SHARDS-1:0]           block_open,
+
   output logic [11:0]                in_use,
+  output logic [LINES-1:0]           count_out,
+  output logic [LINES-1:0]           count_discard,
+  output logic                       count_timer_full,
   output logic                       count_ecc_corrected,
   output logic                       count_ecc_uncorrectable
 );
@@ -114,18 +141,42 @@ module gmd_pool
   logic [INDEX_BITS-1:0]       link_port_index;
   logic [LINK_CODE_BITS-1:0]   link_port_code;
 
-  assign link_port_write = link_write || sweep_link_write;
-  assign link_port_index = link_write ? write_index : sweep_link_index;
-  assign link_port_code = link_write ? link_write_code : sweep_link_code;
+  // The walker frees its stretch with one link write, after the sequencer's
+  // and ahead of the sweep's
+  logic                        walker_read;
+  logic                        walker_grant;
+  logic [INDEX_BITS-1:0]       walker_index;
+  logic [1:0]                  walker_context;
+  logic                        walker_quiet;
+  logic                        walker_splice_valid;
+  logic                        walker_splice;
+  logic [INDEX_BITS-1:0]       walker_splice_first;
+  logic [INDEX_BITS-1:0]       walker_splice_second;
+  logic [INDEX_BITS-1:0]       walker_splice_last;
+  logic [11:0]                 walker_splice_count;
+  logic                        walker_splice_single;
+  logic [LINK_CODE_BITS-1:0]   free_head_code;
+
+  assign link_port_write = link_write || walker_splice || sweep_link_write;
+  assign link_port_index = link_write ? write_index : walker_splice ? walker_splice_last : sweep_link_index;
+  assign link_port_code = link_write ? link_write_code : walker_splice ? free_head_code : sweep_link_code;
+
+  // Give the walker the read port in cycles the sequencer leaves free
+  logic                        port_read;
+  logic [INDEX_BITS-1:0]       port_index;
+
+  assign walker_grant = walker_read && !read_enable;
+  assign port_read = read_enable || walker_grant;
+  assign port_index = read_enable ? read_index : walker_index;
 
   always_ff @(posedge clk) begin
     if (record_write)
       record_memory[write_index] <= record_write_code;
     if (link_port_write)
       link_memory[link_port_index] <= link_port_code;
-    if (read_enable) begin
-      record_read_code <= record_memory[read_index];
-      link_read_code <= link_memory[read_index];
+    if (port_read) begin
+      record_read_code <= record_memory[port_index];
+      link_read_code <= link_memory[port_index];
     end
   end
 
@@ -140,16 +191,37 @@ module gmd_pool
   logic [RECORD_CODE_BITS-1:0] record_code;
   logic [LINK_CODE_BITS-1:0]   link_code;
 
+  // Walker reads travel beside the sequencer's, with their own valid bits
+  logic                        raw_walker;
+  logic                        code_walker;
+  logic                        syndrome_walker;
+  logic                        word_walker;
+  logic [1:0]                  raw_context;
+  logic [1:0]                  code_context;
+  logic [1:0]                  syndrome_context;
+  logic [1:0]                  word_context;
+  logic                        raw_quiet;
+  logic                        code_quiet;
+  logic                        syndrome_quiet;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       raw_valid <= 1'b0;
       code_valid <= 1'b0;
+      raw_walker <= 1'b0;
+      code_walker <= 1'b0;
     end else begin
       raw_valid <= read_enable;
       code_valid <= raw_valid;
+      raw_walker <= walker_grant;
+      code_walker <= raw_walker;
     end
     raw_tag <= read_tag;
     code_tag <= raw_tag;
+    raw_context <= walker_context;
+    code_context <= raw_context;
+    raw_quiet <= walker_quiet;
+    code_quiet <= raw_quiet;
     record_code <= record_read_code;
     link_code <= link_read_code;
   end
@@ -234,11 +306,16 @@ module gmd_pool
 
   // Register the syndromes with the stored data
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       syndrome_valid <= 1'b0;
-    else
+      syndrome_walker <= 1'b0;
+    end else begin
       syndrome_valid <= code_valid;
+      syndrome_walker <= code_walker;
+    end
     syndrome_tag <= code_tag;
+    syndrome_context <= code_context;
+    syndrome_quiet <= code_quiet;
     for (int g = 0; g < GROUPS; g++)
       stored_record[RECORD_BITS - 1 - g * GROUP_BITS -: GROUP_BITS]
         <= record_code[RECORD_CODE_BITS - 1 - g * GROUP_CODE_BITS -: GROUP_BITS];
@@ -259,22 +336,31 @@ module gmd_pool
   // there was counted when that record was read.
   logic [GROUPS:0]       word_checked;
 
+  // A quiet walker read is one that 1.1 made elsewhere in the decision, and
+  // counts no error, so that the counters match release 1.1.
+  logic                  word_counted;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       word_valid <= 1'b0;
+      word_walker <= 1'b0;
+      word_counted <= 1'b0;
       count_ecc_corrected <= 1'b0;
       count_ecc_uncorrectable <= 1'b0;
     end else begin
       word_valid <= syndrome_valid;
-      count_ecc_corrected <= word_valid && (word_corrected & word_checked) != '0
+      word_walker <= syndrome_walker;
+      word_counted <= syndrome_valid || (syndrome_walker && !syndrome_quiet);
+      count_ecc_corrected <= word_counted && (word_corrected & word_checked) != '0
                              && (word_uncorrectable & word_checked) == '0;
-      count_ecc_uncorrectable <= word_valid && (word_uncorrectable & word_checked) != '0;
+      count_ecc_uncorrectable <= word_counted && (word_uncorrectable & word_checked) != '0;
     end
     word_tag <= syndrome_tag;
+    word_context <= syndrome_context;
     word <= {stored_record ^ flip_record, stored_next ^ flip_next};
     word_corrected <= group_corrected;
     word_uncorrectable <= group_uncorrectable;
-    word_checked <= (syndrome_tag == TAG_FREE) ? (GROUPS + 1)'(1 << GROUPS) : '1;
+    word_checked <= (syndrome_tag == TAG_FREE && !syndrome_walker) ? (GROUPS + 1)'(1 << GROUPS) : '1;
   end
 
   // Free words
@@ -361,8 +447,14 @@ module gmd_pool
   logic [INDEX_BITS-1:0]  table_index;
   owner_t                 table_entry;
 
-  assign table_write = owner_write || sweep_mark;
-  assign table_index = owner_write ? owner_index : sweep_index;
+  // Walker clears take the table after the sequencer and the sweep
+  logic                   walker_clear_valid;
+  logic                   walker_clear;
+  logic [INDEX_BITS-1:0]  walker_clear_index;
+
+  assign walker_clear = walker_clear_valid && !owner_write && !sweep_mark;
+  assign table_write = owner_write || sweep_mark || walker_clear_valid;
+  assign table_index = owner_write ? owner_index : sweep_mark ? sweep_index : walker_clear_index;
   assign table_entry = owner_write ? owner_entry : FREE_ENTRY;
 
   owner_t                 owner_even [ROWS];
@@ -421,7 +513,7 @@ module gmd_pool
   logic                   advance;
   logic                   walk_done;
 
-  assign act = free_valid && free_mask != '0 && !link_write;
+  assign act = free_valid && free_mask != '0 && !link_write && !walker_splice;
   assign act_odd = !free_mask[0];
   assign mask_left = act ? free_mask & ~(act_odd ? 2'b10 : 2'b01) : free_mask;
   assign advance = !free_valid || mask_left == '0;
@@ -479,7 +571,9 @@ module gmd_pool
                        || (state == S_INSERT_WAIT && (!free_ready || list_empty || (tail_ready && head_ready)))
                        || (state == S_WALK && (!free_ready || node_ready))
                        || (state == S_RELEASE_OUT && rel_ready);
-  assign splice = sweep_active && walk_done && chain_any && !splice_blocked;
+  assign splice = sweep_active && walk_done && chain_any && !splice_blocked && !walker_splice;
+  assign walker_splice = walker_splice_valid && !splice_blocked;
+  assign free_head_code = {32'd0, free_head, free_head_check};
 
   assign sweep_mark = act;
   assign sweep_index = {free_row, act_odd};
@@ -601,6 +695,56 @@ module gmd_pool
   end
 
   assign cmd_ready = (state == S_IDLE) && !rst;
+
+  gmd_walker walker (
+    .clk                (clk),
+    .rst                (rst),
+    .walk_valid         (walk_valid),
+    .walk_ready         (walk_ready),
+    .walk_request       (walk_request),
+    .walk_free          (walk_free),
+    .done_valid         (done_valid),
+    .done_ready         (done_ready),
+    .done_shard         (done_shard),
+    .done_slot          (done_slot),
+    .done_tag           (done_tag),
+    .done_seq           (done_seq),
+    .timer_fill_valid   (timer_fill_valid),
+    .timer_fill_index   (timer_fill_index),
+    .timer_fill_void    (timer_fill_void),
+    .timer_fill_expected(timer_fill_expected),
+    .fill_valid         (fill_valid),
+    .fill_ready         (fill_ready),
+    .fill_shard         (fill_shard),
+    .fill_record        (fill_record),
+    .fill_close         (fill_close),
+    .block_open         (block_open),
+    .read_valid         (walker_read),
+    .read_grant         (walker_grant),
+    .read_index         (walker_index),
+    .read_context       (walker_context),
+    .read_quiet         (walker_quiet),
+    .ahead_valid        (syndrome_walker),
+    .ahead_context      (syndrome_context),
+    .word_valid         (word_walker),
+    .word_context       (word_context),
+    .word_record        (word.record),
+    .word_next          (word.next),
+    .word_link_bad      (word_uncorrectable[GROUPS]),
+    .clear_valid        (walker_clear_valid),
+    .clear_grant        (walker_clear),
+    .clear_index        (walker_clear_index),
+    .splice_valid       (walker_splice_valid),
+    .splice_grant       (walker_splice),
+    .splice_first       (walker_splice_first),
+    .splice_second      (walker_splice_second),
+    .splice_last        (walker_splice_last),
+    .splice_count       (walker_splice_count),
+    .splice_single      (walker_splice_single),
+    .count_out          (count_out),
+    .count_discard      (count_discard),
+    .count_timer_full   (count_timer_full)
+  );
 
   // Select the first record from the register that holds it, to avoid a
   // 288-bit load on the decision path. None of the sources changes in the
@@ -969,6 +1113,15 @@ module gmd_pool
       free_head <= chain_head;
       free_next <= (chain_count == 12'd1) ? free_head : chain_second;
       in_use <= in_use - chain_count;
+      pool_full <= 1'b0;
+      linked_free <= 1'b1;
+    end
+
+    // Put a walked stretch in front of the free list in the same way
+    if (walker_splice) begin
+      free_head <= walker_splice_first;
+      free_next <= walker_splice_single ? free_head : walker_splice_second;
+      in_use <= in_use - walker_splice_count;
       pool_full <= 1'b0;
       linked_free <= 1'b1;
     end

@@ -35,12 +35,13 @@ rtl=(
   "$rtl_root/gmd_pkg.sv"
   "$rtl_root/pool/gmd_pool_pkg.sv"
   "$rtl_root/pool/gmd_secded.sv"
+  "$rtl_root/pool/gmd_walker.sv"
   "$rtl_root/pool/gmd_pool.sv"
   "$rtl_root/pool/gmd_gap_timer.sv"
 )
 
 # Lint the units
-for top in gmd_secded gmd_pool gmd_gap_timer; do
+for top in gmd_secded gmd_walker gmd_pool gmd_gap_timer; do
   echo "lint $top"
   verilator --lint-only --top-module "$top" "${rtl[@]}" > "$build/lint_$top.log" 2>&1
   status=$?
@@ -90,11 +91,19 @@ done
 
 bash "$root/tb/unit/common/directed.sh" "$build" tb_pool_full rtl/pool/gmd_pool.sv \
   's/if (cmd_op == POOL_INSERT \&\& !pool_full) begin/if (cmd_op == POOL_INSERT) begin/' 'FAIL insert into an empty list while full: refused' \
-  rtl/gmd_pkg.sv rtl/pool/gmd_pool_pkg.sv rtl/pool/gmd_secded.sv rtl/pool/gmd_pool.sv tb/unit/pool/tb_pool_full.sv; record $? "tb_pool_full"
+  rtl/gmd_pkg.sv rtl/pool/gmd_pool_pkg.sv rtl/pool/gmd_secded.sv rtl/pool/gmd_walker.sv rtl/pool/gmd_pool.sv \
+  tb/unit/pool/tb_pool_full.sv; record $? "tb_pool_full"
 
 bash "$root/tb/unit/common/directed.sh" "$build" tb_pool_sweep rtl/pool/gmd_pool.sv \
   's/ \&\& entry.stamp != sweep_stamp \&\& entry.stamp != stamp_now//' 'FAIL pool holds exactly the live records' \
-  rtl/gmd_pkg.sv rtl/pool/gmd_pool_pkg.sv rtl/pool/gmd_secded.sv rtl/pool/gmd_pool.sv tb/unit/pool/tb_pool_sweep.sv; record $? "tb_pool_sweep"
+  rtl/gmd_pkg.sv rtl/pool/gmd_pool_pkg.sv rtl/pool/gmd_secded.sv rtl/pool/gmd_walker.sv rtl/pool/gmd_pool.sv \
+  tb/unit/pool/tb_pool_sweep.sv; record $? "tb_pool_sweep"
+
+# The walker sends a run's records without the DEFERRED flag in the planted copy
+bash "$root/tb/unit/common/directed.sh" "$build" tb_walker rtl/pool/gmd_walker.sv \
+  "s/sent.flags\[FLAG_DEFERRED\] = 1'b1;/sent.flags = sent.flags;/" 'FAIL walks of each kind match the reference' \
+  rtl/gmd_pkg.sv rtl/pool/gmd_pool_pkg.sv rtl/pool/gmd_secded.sv rtl/pool/gmd_walker.sv rtl/pool/gmd_pool.sv \
+  tb/unit/pool/tb_walker.sv; record $? "tb_walker"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
