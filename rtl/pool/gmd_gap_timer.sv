@@ -58,7 +58,13 @@ module gmd_gap_timer
   localparam int FILL_BITS = $bits(fill_t);
 
   // Entry storage
+  //
+  // The fill memory is written on both ports of its EBRs, never at one
+  // address in one cycle. A read that meets a fill of the same address
+  // returns undefined data, and the fill is then taken from its register
+  // instead, so Yosys is told not to guard the collision.
   logic [STORED_BITS-1:0]  memory [TIMER_DEPTH];
+  (* no_rw_check *)
   logic [FILL_BITS-1:0]    fill_memory [TIMER_DEPTH];
   logic [POINTER_BITS:0]   write_pointer;
   logic [POINTER_BITS:0]   read_pointer;
@@ -219,5 +225,12 @@ module gmd_gap_timer
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // Catch two writes of the fill memory at one address
+  always_ff @(posedge clk)
+    if (fill_write && side_write && filling_index == side_index)
+      $error("gmd_gap_timer: fill and clear of entry %0d in one cycle", filling_index);
+`endif
 
 endmodule

@@ -142,7 +142,7 @@ module gmd_pool
   logic [LINK_CODE_BITS-1:0]   link_port_code;
 
   // The walker frees its stretch with one link write, after the sequencer's
-  // and ahead of the sweep's
+  // and the sweep's, so that walks never hold the sweep
   logic                        walker_read;
   logic                        walker_grant;
   logic [INDEX_BITS-1:0]       walker_index;
@@ -157,9 +157,9 @@ module gmd_pool
   logic                        walker_splice_single;
   logic [LINK_CODE_BITS-1:0]   free_head_code;
 
-  assign link_port_write = link_write || walker_splice || sweep_link_write;
-  assign link_port_index = link_write ? write_index : walker_splice ? walker_splice_last : sweep_link_index;
-  assign link_port_code = link_write ? link_write_code : walker_splice ? free_head_code : sweep_link_code;
+  assign link_port_write = link_write || sweep_link_write || walker_splice;
+  assign link_port_index = link_write ? write_index : sweep_link_write ? sweep_link_index : walker_splice_last;
+  assign link_port_code = link_write ? link_write_code : sweep_link_write ? sweep_link_code : free_head_code;
 
   // Give the walker the read port in cycles the sequencer leaves free
   logic                        port_read;
@@ -513,7 +513,7 @@ module gmd_pool
   logic                   advance;
   logic                   walk_done;
 
-  assign act = free_valid && free_mask != '0 && !link_write && !walker_splice;
+  assign act = free_valid && free_mask != '0 && !link_write;
   assign act_odd = !free_mask[0];
   assign mask_left = act ? free_mask & ~(act_odd ? 2'b10 : 2'b01) : free_mask;
   assign advance = !free_valid || mask_left == '0;
@@ -571,8 +571,8 @@ module gmd_pool
                        || (state == S_INSERT_WAIT && (!free_ready || list_empty || (tail_ready && head_ready)))
                        || (state == S_WALK && (!free_ready || node_ready))
                        || (state == S_RELEASE_OUT && rel_ready);
-  assign splice = sweep_active && walk_done && chain_any && !splice_blocked && !walker_splice;
-  assign walker_splice = walker_splice_valid && !splice_blocked;
+  assign splice = sweep_active && walk_done && chain_any && !splice_blocked;
+  assign walker_splice = walker_splice_valid && !splice_blocked && !act && !splice;
   assign free_head_code = {32'd0, free_head, free_head_check};
 
   assign sweep_mark = act;

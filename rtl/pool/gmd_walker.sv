@@ -121,6 +121,7 @@ module gmd_walker
   logic [SHARDS-1:0]           reserved;
   logic [SHARDS-1:0]           recovery;
   logic [SHARDS-1:0]           at_tail;
+  logic [SHARDS-1:0]           freed;
   mode_t                       mode [SHARDS];
   logic [2:0]                  reason [SHARDS];
   logic [POOL_INDEX_BITS-1:0]  index [SHARDS];
@@ -155,6 +156,8 @@ module gmd_walker
   logic                   out_push;
   logic [RECORD_BITS+2:0] out_data;
   logic                   out_pop;
+  logic                   write_valid;
+  logic [RECORD_BITS+2:0] write_data;
 
   // Reads issued and not yet decided, each holding a queue entry and a
   // clear entry for the word it may send or free
@@ -192,7 +195,12 @@ module gmd_walker
       end
   end
 
-  assign read_room = ({1'b0, out_count} + (OUT_BITS + 2)'(inflight) < (OUT_BITS + 2)'(OUT_DEPTH - 1))
+  // Count a queue entry from the read that may fill it to the pop that
+  // empties it
+  logic [OUT_BITS+1:0] queue_used;
+
+  assign queue_used = {1'b0, out_count} + (OUT_BITS + 2)'(inflight) + (OUT_BITS + 2)'(write_valid);
+  assign read_room = queue_used < (OUT_BITS + 2)'(OUT_DEPTH - 1)
                   && ({1'b0, clear_count} + (CLEAR_BITS + 2)'(inflight) < (CLEAR_BITS + 2)'(CLEAR_DEPTH));
 
   logic load_read;
@@ -205,6 +213,10 @@ module gmd_walker
   logic [POOL_INDEX_BITS-1:0] target_tail;
   logic [POOL_INDEX_BITS-1:0] target_index;
   logic                       target_last;
+  mode_t                      target_mode;
+  logic                       target_reserved;
+  logic                       target_move;
+  logic [2:0]                 target_reason;
 
   always_ff @(posedge clk)
     if (ahead_valid) begin
@@ -213,6 +225,10 @@ module gmd_walker
       target_tail <= tail[ahead_context];
       target_index <= index[ahead_context];
       target_last <= at_tail[ahead_context] || count[ahead_context] == 12'(POOL_DEPTH - 1);
+      target_mode <= mode[ahead_context];
+      target_reserved <= reserved[ahead_context];
+      target_move <= move_pending[ahead_context];
+      target_reason <= reason[ahead_context];
     end
 
   // Capture the word with its compares
@@ -228,6 +244,10 @@ module gmd_walker
   logic                       held_stale;
   logic                       held_last;
   logic                       held_next_tail;
+  mode_t                      held_mode;
+  logic                       held_reserved;
+  logic                       held_move;
+  logic [2:0]                 held_reason;
 
   always_ff @(posedge clk) begin
     held_valid <= word_valid && !rst;
@@ -242,9 +262,13 @@ module gmd_walker
     held_stale <= !seq_less(target_flush, word_record.seq);
     held_last <= target_last;
     held_next_tail <= word_next == target_tail;
+    held_mode <= target_mode;
+    held_reserved <= target_reserved;
+    held_move <= target_move;
+    held_reason <= target_reason;
   end
 
-  // Decide on the word
+  // Decide on the word, from the state of its context taken with it
   action_t     action;
   logic [31:0] declared_reason;
   logic [1:0]  k;
@@ -258,24 +282,24 @@ module gmd_walker
       if (held_link_bad) begin
         action = ACT_STOP;
       end else begin
-        case (mode[k])
+        case (held_mode)
           MODE_DROP:
             action = ACT_DISCARD;
           MODE_STALE, MODE_RUN:
-            if (mode[k] == MODE_STALE && held_stale)
+            if (held_mode == MODE_STALE && held_stale)
               action = ACT_DISCARD;
             else if (held_match)
               action = ACT_SEND;
-            else if (!reserved[k])
+            else if (!held_reserved)
               action = ACT_DECLARE;
             else
               action = ACT_STOP;
           default: begin
-            if (move_pending[k])
+            if (held_move)
               action = ACT_MOVE;
             else
               action = ACT_DECLARE;
-            declared_reason = 32'(reason[k]);
+            declared_reason = 32'(held_reason);
           end
         endcase
       end
@@ -301,7 +325,7 @@ module gmd_walker
   end
 
   // Close a block that is open and whose walk has ended, in a cycle
-  // without a record from a decision
+  // without a word to decide
   logic       close_now;
   logic [1:0] close_context;
 
@@ -313,17 +337,24 @@ module gmd_walker
         close_now = 1'b1;
         close_context = 2'(c);
       end
-    if (decided_write || {1'b0, out_count} + (OUT_BITS + 2)'(inflight) >= (OUT_BITS + 2)'(OUT_DEPTH))
+    if (held_valid || queue_used >= (OUT_BITS + 2)'(OUT_DEPTH))
       close_now = 1'b0;
   end
 
-  assign out_push = decided_write || close_now;
+  // Write the queue a cycle after the decision, from registers, because the
+  // write enable fans out to every LUT RAM of the 291-bit entry
+  always_ff @(posedge clk) begin
+    write_valid <= (decided_write || close_now) && !rst;
+    write_data <= decided_write ? out_data : {{RECORD_BITS{1'b0}}, close_context, 1'b1};
+  end
+
+  assign out_push = write_valid;
   assign clear_push = action == ACT_SEND || action == ACT_DISCARD;
   assign out_pop = out_count != '0 && (!fill_valid || fill_ready);
 
   always_ff @(posedge clk) begin
     if (out_push)
-      out_memory[out_write] <= decided_write ? out_data : {{RECORD_BITS{1'b0}}, close_context, 1'b1};
+      out_memory[out_write] <= write_data;
     if (clear_push) begin
       clear_memory[clear_write] <= held_index;
       clear_owner[clear_write] <= k;
@@ -340,25 +371,29 @@ module gmd_walker
     end
   end
 
-  // Choose contexts for the chain free and the completion
+  // Choose contexts for the chain free and the completion. The completion
+  // is chosen a cycle before it is loaded, to keep the choice off the
+  // 150-bit load.
   logic       splice_now;
   logic [1:0] splice_pick;
   logic       done_now;
+  logic [1:0] done_choice;
+  logic       done_chosen;
   logic [1:0] done_pick;
 
   always_comb begin
     splice_now = 1'b0;
     splice_pick = '0;
     done_now = 1'b0;
-    done_pick = '0;
+    done_choice = '0;
     for (int c = 0; c < SHARDS; c++) begin
-      if (!splice_now && ended[c] && !spliced[c] && count[c] != '0 && clears[c] == '0) begin
+      if (!splice_now && ended[c] && !spliced[c] && freed[c] && clears[c] == '0) begin
         splice_now = 1'b1;
         splice_pick = 2'(c);
       end
-      if (!done_now && ended[c] && (spliced[c] || count[c] == '0) && !done_loaded[c]) begin
+      if (!done_now && ended[c] && (spliced[c] || !freed[c]) && !done_loaded[c]) begin
         done_now = 1'b1;
-        done_pick = 2'(c);
+        done_choice = 2'(c);
       end
     end
   end
@@ -409,6 +444,7 @@ module gmd_walker
       tail[walk_context] <= walk_request.tail;
       at_tail[walk_context] <= walk_request.head == walk_request.tail;
       count[walk_context] <= '0;
+      freed[walk_context] <= 1'b0;
       slot[walk_context] <= walk_request.slot;
       flush_last[walk_context] <= walk_request.flush_last;
       tag[walk_context] <= walk_request.tag;
@@ -458,10 +494,11 @@ module gmd_walker
         end else begin
           discard_strobe[held_record.line[1:0]] = 1'b1;
         end
-        if (count[k] == '0)
+        if (!freed[k])
           second[k] <= held_next;
         last[k] <= held_index;
         count[k] <= count[k] + 1'b1;
+        freed[k] <= 1'b1;
         if (held_last) begin
           ended[k] <= 1'b1;
           left_empty[k] <= 1'b1;
@@ -544,7 +581,7 @@ module gmd_walker
       timer_fill_index <= timer_index[done_shard];
       timer_fill_void <= done_tag.list_empty;
       timer_fill_expected <= done_seq.expected;
-    end else if (!done_valid && done_now) begin
+    end else if (!done_valid && done_chosen) begin
       done_valid <= 1'b1;
       done_loaded[done_pick] <= 1'b1;
       done_shard <= done_pick;
@@ -552,6 +589,13 @@ module gmd_walker
       done_tag <= final_tag;
       done_seq.expected <= expected[done_pick];
       done_seq.gap_first <= gap_first[done_pick];
+    end
+
+    if (!done_chosen && done_now) begin
+      done_chosen <= 1'b1;
+      done_pick <= done_choice;
+    end else if (!done_valid && done_chosen) begin
+      done_chosen <= 1'b0;
     end
 
     // Free a context once its completion is taken and its block closed
@@ -581,6 +625,7 @@ module gmd_walker
       clear_count <= '0;
       splice_valid <= 1'b0;
       done_valid <= 1'b0;
+      done_chosen <= 1'b0;
       count_out <= '0;
       count_discard <= '0;
       count_timer_full <= 1'b0;

@@ -3,7 +3,9 @@
 cd "$(dirname "$0")/../../.." || exit 1
 build=build/ooc/pool
 mkdir -p "$build"
-seeds=(1 2 3 4)
+# SEEDS and JOBS pick the seeds and how many place-and-route runs go at once
+read -r -a seeds <<< "${SEEDS:-1 2 3 4}"
+jobs=${JOBS:-3}
 # UNITS picks the units to time, both by default
 read -r -a units <<< "${UNITS:-gmd_pool gmd_gap_timer}"
 failed=0
@@ -36,16 +38,20 @@ synthesize() {
 
 for top in "${units[@]}"; do
   case $top in
-    gmd_pool) synthesize gmd_pool 42 rtl/gmd_pkg.sv rtl/pool/gmd_pool_pkg.sv rtl/pool/gmd_secded.sv rtl/pool/gmd_pool.sv ;;
-    gmd_gap_timer) synthesize gmd_gap_timer 3 rtl/gmd_pkg.sv rtl/pool/gmd_gap_timer.sv ;;
+    gmd_pool) synthesize gmd_pool 42 rtl/gmd_pkg.sv rtl/pool/gmd_pool_pkg.sv rtl/pool/gmd_secded.sv \
+      rtl/pool/gmd_walker.sv rtl/pool/gmd_pool.sv ;;
+    gmd_gap_timer) synthesize gmd_gap_timer 6 rtl/gmd_pkg.sv rtl/pool/gmd_pool_pkg.sv rtl/pool/gmd_gap_timer.sv ;;
     *) echo "FAIL unknown unit $top"; failed=$((failed + 1)) ;;
   esac
 done
 
-# Place and route every seed side by side, a third above the 90 MHz state clock
+# Place and route every seed, a third above the 90 MHz state clock
 for top in "${units[@]}"; do
   [ -f "$build/$top.json" ] || continue
   for seed in "${seeds[@]}"; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+      wait -n
+    done
     echo "placing and routing $top seed $seed"
     nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 120 --placer static \
       --seed "$seed" --json "$build/$top.json" --report "$build/report_${top}_$seed.json" \

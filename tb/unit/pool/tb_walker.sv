@@ -892,14 +892,14 @@ module tb_walker;
     while (sweeping)
       @(posedge clk);
     repeat (20) @(posedge clk);
-    sweep_bound = (1028.0 + real'(swept_words) / 2.0) * 5.0 / 4.0 + 10.0 + real'(sweep_splices);
+    sweep_bound = (1028.0 + real'(swept_words) / 2.0) * 5.0 / 4.0 + 10.0;
     $display("  sweep of %0d words took %0d cycles: %0d link writes of the sequencer, %0d walker splices, bound %0.1f",
              swept_words, sweep_cycles, sweep_link_writes, sweep_splices, sweep_bound);
     check("every walk of the runs matches the reference", mismatches == 0 && counts_match());
     check("swept words counted on their lines", seen_swept == want_swept);
-    check("sweep within the bound restated with one link write a walk",
+    check("sweep within its bound, walks ending beside it",
           sweep_splices >= SHARDS && real'(sweep_cycles) <= sweep_bound && sweep_cycles <= SWEEP_LIMIT
-          && sweep_cycles <= 1028 + (swept_words + 1) / 2 + 10 + sweep_link_writes + sweep_splices);
+          && sweep_cycles <= 1028 + (swept_words + 1) / 2 + 10 + sweep_link_writes);
     check("free list intact after the sweep", pool_intact("sweep"));
 
     $display("sweep during back-to-back short walks");
@@ -941,14 +941,14 @@ module tb_walker;
     while (sweeping)
       @(posedge clk);
     repeat (20) @(posedge clk);
-    sweep_bound = (1028.0 + real'(swept_words) / 2.0) * 5.0 / 4.0 + 10.0 + real'(sweep_splices);
+    sweep_bound = (1028.0 + real'(swept_words) / 2.0) * 5.0 / 4.0 + 10.0;
     $display("  sweep of %0d words took %0d cycles: %0d link writes of the sequencer, %0d walker splices, bound %0.1f",
              swept_words, sweep_cycles, sweep_link_writes, sweep_splices, sweep_bound);
     check("short walks beside the sweep match the reference", mismatches == 0 && counts_match()
           && seen_swept == want_swept);
-    check("sweep within the restated bound under many walks", sweep_splices > 50
+    check("sweep within its bound under many walks", sweep_splices > 50
           && real'(sweep_cycles) <= sweep_bound
-          && sweep_cycles <= 1028 + (swept_words + 1) / 2 + 10 + sweep_link_writes + sweep_splices);
+          && sweep_cycles <= 1028 + (swept_words + 1) / 2 + 10 + sweep_link_writes);
     check("free list intact after the second sweep", pool_intact("second sweep"));
     ready_percent = 100;
 
