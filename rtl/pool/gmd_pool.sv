@@ -4,36 +4,36 @@ module gmd_pool
   import gmd_pkg::*;
   import gmd_pool_pkg::*;
 (
-  input  logic                       clk,
-  input  logic                       rst,
+  input  logic                        clk,
+  input  logic                        rst,
 
-  input  logic                       cmd_valid,
-  output logic                       cmd_ready,
-  input  pool_op_t                   cmd_op,
-  input  logic                       cmd_list_empty,
-  input  logic [POOL_INDEX_BITS-1:0] cmd_list_head,
-  input  logic [POOL_INDEX_BITS-1:0] cmd_list_tail,
-  input  logic [31:0]                cmd_expected,
-  input  logic                       cmd_drop,
-  input  record_t                    cmd_record,
-  input  logic [SLOT_BITS-1:0]       cmd_slot,
+  input  logic                        cmd_valid,
+  output logic                        cmd_ready,
+  input  pool_op_t                    cmd_op,
+  input  logic                        cmd_list_empty,
+  input  logic [POOL_INDEX_BITS-1:0]  cmd_list_head,
+  input  logic [POOL_INDEX_BITS-1:0]  cmd_list_tail,
+  input  logic [31:0]                 cmd_expected,
+  input  logic                        cmd_drop,
+  input  record_t                     cmd_record,
+  input  logic [SLOT_BITS-1:0]        cmd_slot,
 
-  output logic                       resp_valid,
-  output logic                       resp_list_empty,
-  output logic [POOL_INDEX_BITS-1:0] resp_list_head,
-  output logic [POOL_INDEX_BITS-1:0] resp_list_tail,
-  output logic [31:0]                resp_expected,
-  output pool_status_t               resp_status,
-  output record_t                    resp_first_record,
+  output logic                        resp_valid,
+  output logic                        resp_list_empty,
+  output logic [POOL_INDEX_BITS-1:0]  resp_list_head,
+  output logic [POOL_INDEX_BITS-1:0]  resp_list_tail,
+  output logic [31:0]                 resp_expected,
+  output pool_status_t                resp_status,
+  output record_t                     resp_first_record,
 
-  output logic                       rel_valid,
-  input  logic                       rel_ready,
-  output record_t                    rel_record,
+  output logic                        rel_valid,
+  input  logic                        rel_ready,
+  output record_t                     rel_record,
 
-  input  logic                       sweep_request,
-  input  logic [SLOT_BITS-1:0]       sweep_slot,
-  output logic                       sweeping,
-  output logic [LINES-1:0]           count_swept,
+  input  logic                        sweep_request,
+  input  logic [SLOT_BITS-1:0]        sweep_slot,
+  output logic                        sweeping,
+  output logic [LINES-1:0]            count_swept,
 
   input  logic                        walk_valid,
   output logic                        walk_ready,
@@ -59,12 +59,12 @@ module gmd_pool
   output logic                        fill_close,
   input  logic [SHARDS-1:0]           block_open,
 
-  output logic [11:0]                in_use,
-  output logic [LINES-1:0]           count_out,
-  output logic [LINES-1:0]           count_discard,
-  output logic                       count_timer_full,
-  output logic                       count_ecc_corrected,
-  output logic                       count_ecc_uncorrectable
+  output logic [11:0]                 in_use,
+  output logic [LINES-1:0]            count_out,
+  output logic [LINES-1:0]            count_discard,
+  output logic                        count_timer_full,
+  output logic                        count_ecc_corrected,
+  output logic                        count_ecc_uncorrectable
 );
 
   localparam int INDEX_BITS = POOL_INDEX_BITS;
