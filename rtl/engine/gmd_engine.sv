@@ -18,12 +18,22 @@ module gmd_engine
   output logic                        in_ready,
   input  record_t                     in_record,
 
-  // Released records and notices
+  // Released records, notices and block reservations
   output logic                        out_valid,
   input  logic                        out_ready,
   output logic [1:0]                  out_shard,
   output record_t                     out_record,
+  output logic                        out_block,
+  output logic [8:0]                  out_block_size,
   input  logic [8:0]                  shard_free [SHARDS],
+
+  // Records of list walks, written into their reserved blocks
+  output logic                        fill_valid,
+  input  logic                        fill_ready,
+  output logic [1:0]                  fill_shard,
+  output record_t                     fill_record,
+  output logic                        fill_close,
+  input  logic [SHARDS-1:0]           block_open,
 
   // SRAM fabric side
   output logic                        sram_cmd_valid,
@@ -59,7 +69,13 @@ module gmd_engine
   output logic [LINES-1:0]            count_snapshot_discard,
   output logic                        count_recovery,
   output logic                        count_pool_swept,
-  output logic [LINES-1:0]            count_swept_discard
+  output logic [LINES-1:0]            count_swept_discard,
+  output logic [LINES-1:0]            count_walk_out,
+  output logic [LINES-1:0]            count_walk_discard,
+  output logic                        count_walk_full,
+  output logic                        count_room_wait,
+  output logic                        count_same_key_wait,
+  output logic                        count_pool_wait
 );
 
   assign count_pool_swept = |count_swept_discard;
@@ -127,15 +143,17 @@ module gmd_engine
   // up in the pending list first, so that a late copy of a pending update
   // counts as a duplicate (erratum E10). A snapshot that is not taken is
   // discarded wherever an update would be refused, inserted or restart its
-  // slot, so it never places a key and never recovers a lost slot.
+  // slot, so it never places a key and never recovers a lost slot. A
+  // restart comes first, because its data may be older than a completion
+  // that has left its entry.
   function automatic action_t decide_action(input facts_t facts);
+    if (facts.restart)
+      return ACT_REPROBE;
     if (facts.lost)
       return facts.snapshot ? ACT_SNAPSHOT_DISCARD
                             : (facts.expiry || facts.late) ? ACT_LOST : ACT_RECOVER;
     if (facts.expiry)
       return facts.live ? ACT_EXPIRE : ACT_STALE;
-    if (facts.restart)
-      return ACT_REPROBE;
     if (facts.occupied && !facts.mine)
       return !facts.last_probe ? ACT_REPROBE : facts.snapshot ? ACT_SNAPSHOT_DISCARD : ACT_REFUSE;
     if (facts.snapshot)
@@ -228,6 +246,7 @@ module gmd_engine
   logic [ENTRIES-1:0]         stream_wanted;
   logic [ENTRIES-1:0]         seq_wanted;
   logic [ENTRIES-1:0]         write_pending;
+  logic [ENTRIES-1:0]         stale;
 
   // Recent decisions
   //
@@ -235,12 +254,44 @@ module gmd_engine
   // that owns the slot, so that later decisions see slot contents whose
   // write was not yet issued when they read them.
   logic [HISTORY-1:0]      history_valid;
+  logic [HISTORY-1:0]      history_visible;
   logic [HISTORY-1:0]      history_keyed;
   logic [32:0]             history_hash [HISTORY];
   logic [SLOT_BITS-1:0]    history_slot [HISTORY];
   logic [63:0]             history_tag [HISTORY];
   logic [63:0]             history_seq [HISTORY];
   logic [HISTORY_BITS-1:0] history_next;
+
+  // Open walks and completions, one of each a walker context
+  //
+  // A walk is open from its request until its completion is taken. The
+  // completion is kept as an entry of its own, looked up with the recent
+  // decisions, until 8 decisions have followed its SRAM write. Taking it
+  // hides every recent decision and older completion of its key or slot, so
+  // whatever the lookup finds for them is newer than the completion.
+  logic [SHARDS-1:0]       walk_open;
+  logic [32:0]             walk_hash [SHARDS];
+  logic [SLOT_BITS-1:0]    walk_slot [SHARDS];
+
+  logic [SHARDS-1:0]       completion_valid;
+  logic [SHARDS-1:0]       completion_visible;
+  logic [SHARDS-1:0]       completion_unwritten;
+  logic [SHARDS-1:0]       completion_ordered;
+  pointer_t                completion_barrier [SHARDS];
+  logic [SHARDS-1:0]       completion_writable;
+  logic [3:0]              completion_age [SHARDS];
+  logic [32:0]             completion_hash [SHARDS];
+  logic [SLOT_BITS-1:0]    completion_slot [SHARDS];
+  logic [63:0]             completion_tag [SHARDS];
+  logic [63:0]             completion_seq [SHARDS];
+  logic                    completion_take;
+  logic                    evicting;
+  logic                    evict_window;
+  logic                    opening;
+  logic [1:0]              opening_context;
+  logic                    hide_valid;
+  logic [1:0]              hide_context;
+  logic                    ring_settled;
 
   logic [INDEX_BITS:0] ring_count;
   index_t              decide_index;
@@ -719,19 +770,44 @@ module gmd_engine
     .uncorrectable(unused_uncorrectable[1])
   );
 
-  logic head_decided;
-  logic write_done;
+  logic       head_decided;
+  logic       write_done;
+  logic       write_completion;
+  logic [1:0] write_context;
+  logic [1:0] unwritten_pick;
 
   assign head_decided = head != decide;
   assign write_done = write_grant && write_state == WRITE_SECOND;
 
+  // A completion is written once every decision taken before it has
+  // written its slot, because one of them can be on the same slot and
+  // would otherwise overwrite it. From then on it goes ahead of decisions.
+  always_comb begin
+    for (int c = 0; c < SHARDS; c++)
+      completion_writable[c] = completion_unwritten[c] && (completion_ordered[c] || head == completion_barrier[c]);
+    unwritten_pick = '0;
+    for (int c = SHARDS - 1; c >= 0; c--)
+      if (completion_writable[c])
+        unwritten_pick = 2'(c);
+  end
+
+  // Write completions ahead of decisions, two beats each like a write-back
   always_ff @(posedge clk) begin
     if (rst) begin
       write_state <= WRITE_IDLE;
+      write_completion <= 1'b0;
     end else begin
       case (write_state)
         WRITE_IDLE:
-          if (head_decided && write_pending[head_index]) begin
+          if (completion_writable != '0) begin
+            write_completion <= 1'b1;
+            write_context <= unwritten_pick;
+            write_slot <= completion_slot[unwritten_pick];
+            encode_tag <= completion_tag[unwritten_pick];
+            encode_seq <= completion_seq[unwritten_pick];
+            write_state <= WRITE_ENCODE;
+          end else if (head_decided && write_pending[head_index]) begin
+            write_completion <= 1'b0;
             write_slot <= op_end_slot[head_index];
             encode_tag <= op_tag_data[head_index];
             encode_seq <= op_seq_data[head_index];
@@ -767,12 +843,12 @@ module gmd_engine
     DECIDE_NOTICE,
     DECIDE_UPDATE,
     DECIDE_INSERT,
-    DECIDE_PEEK,
-    DECIDE_RUN,
+    DECIDE_POOL_WAIT,
     DECIDE_TIMER,
     DECIDE_DECLARE,
-    DECIDE_FLUSH,
-    DECIDE_STALE,
+    DECIDE_RESERVE,
+    DECIDE_WALK,
+    DECIDE_WAIT,
     DECIDE_FINISH
   } decide_state_t;
 
@@ -788,6 +864,7 @@ module gmd_engine
   logic [31:0]           current_expiry_tag;
   logic [TIME_BITS-1:0]  current_time;
   logic                  current_follower;
+  logic                  current_stale;
   scan_end_t             current_scan_end;
   logic [SLOT_BITS-1:0]  current_end_slot;
   logic [4:0]            current_end_probe;
@@ -797,7 +874,6 @@ module gmd_engine
   logic                  read_end_bad;
   logic                  lost;
   logic                  relocated;
-  logic                  dropping;
   slot_tag_t             seen_tag;
   slot_seq_t             seen_seq;
 
@@ -814,17 +890,21 @@ module gmd_engine
 
   slot_tag_t             work_tag;
   slot_seq_t             work_seq;
+  logic                  move_pending;
   logic                  notice_pending;
   logic                  update_pending;
-  logic                  run_pending;
+  logic                  walk_pending;
+  walk_kind_t            walk_kind;
+  logic                  walk_started;
+  logic                  timer_reserved;
+  logic [TIMER_INDEX_BITS-1:0] timer_index;
+  logic [1:0]            front_count;
   logic                  lookup_only;
   logic                  act_finishes;
   logic                  settles;
   logic                  insert_finishes;
   logic                  finishing;
   record_t               notice_record;
-  logic [31:0]           declare_reason;
-  record_t               first_record;
   record_t               update_record;
 
   logic [SHARD_TABLE_BITS-1:0] table_index;
@@ -836,12 +916,6 @@ module gmd_engine
   logic [31:0]           snapshot_next;
   logic [31:0]           ahead_length;
   logic                  snapshot_equal;
-  logic                  flushing;
-  logic                  flush_stale;
-  logic [11:0]           flush_left;
-  logic [31:0]           flush_span;
-  logic                  crossed;
-  logic                  head_checked;
 
   always_ff @(posedge clk)
     recovery_enabled <= snapshot_recovery;
@@ -881,8 +955,6 @@ module gmd_engine
   logic [HISTORY-1:0]      slot_hits;
   logic [HISTORY-1:0]      key_select;
   logic [HISTORY-1:0]      slot_select;
-  logic                    key_hit;
-  logic                    slot_hit;
 
   // Pick the newest entry that hits. Which entries are newer than another
   // depends on the write pointer alone, so each mask bit is one LUT.
@@ -908,12 +980,39 @@ module gmd_engine
 
   always_comb begin
     for (int j = 0; j < HISTORY; j++) begin
-      key_hits[j] = history_valid[j] && history_keyed[j] && history_hash[j] == current_hash;
-      slot_hits[j] = history_valid[j] && history_slot[j] == current_end_slot;
+      key_hits[j] = history_valid[j] && history_visible[j] && history_keyed[j]
+                    && history_hash[j] == current_hash;
+      slot_hits[j] = history_valid[j] && history_visible[j] && history_slot[j] == current_end_slot;
     end
   end
 
-  // Select one history entry's content from a one-hot pick
+  // Look up the completions and the open walks beside them. A completion
+  // counts only where no recent decision hits, because every decision still
+  // visible for its key or slot is newer.
+  logic [SHARDS-1:0] completion_key_hits;
+  logic [SHARDS-1:0] completion_slot_hits;
+  logic [SHARDS-1:0] walk_key_hits;
+  logic [SHARDS-1:0] walk_slot_hits;
+  logic [SHARDS-1:0] completion_key_select;
+  logic [SHARDS-1:0] completion_slot_select;
+  logic              key_found;
+  logic              slot_found;
+  logic              walk_wait;
+  logic              walk_taken;
+  logic [SHARDS-1:0] walk_waited;
+
+  always_comb begin
+    for (int c = 0; c < SHARDS; c++) begin
+      completion_key_hits[c] = completion_valid[c] && completion_visible[c]
+                               && completion_hash[c] == current_hash;
+      completion_slot_hits[c] = completion_valid[c] && completion_visible[c]
+                                && completion_slot[c] == current_end_slot;
+      walk_key_hits[c] = walk_open[c] && walk_hash[c] == current_hash;
+      walk_slot_hits[c] = walk_open[c] && walk_slot[c] == current_end_slot;
+    end
+  end
+
+  // Select one entry's content from a one-hot pick
   function automatic logic [127:0] history_content(input logic [HISTORY-1:0] pick);
     logic [127:0] content;
     content = '0;
@@ -923,28 +1022,47 @@ module gmd_engine
     return content;
   endfunction
 
+  function automatic logic [127:0] completion_content(input logic [SHARDS-1:0] pick);
+    logic [127:0] content;
+    content = '0;
+    for (int c = 0; c < SHARDS; c++)
+      if (pick[c])
+        content = content | {completion_tag[c], completion_seq[c]};
+    return content;
+  endfunction
+
   logic [127:0] key_content;
+  logic [127:0] slot_content;
   slot_tag_t    key_content_tag;
 
-  assign key_content = history_content(key_select);
+  assign key_content = history_content(key_select) | completion_content(completion_key_select);
+  assign slot_content = history_content(slot_select) | completion_content(completion_slot_select);
   assign key_content_tag = key_content[127:64];
 
-  function automatic logic [SHARD_TABLE_BITS-1:0] history_owner(input logic [HISTORY-1:0] pick);
+  function automatic logic [SHARD_TABLE_BITS-1:0] owner_index(input logic [HISTORY-1:0] pick,
+                                                              input logic [SHARDS-1:0] completion_pick);
     logic [SHARD_TABLE_BITS-1:0] index;
     index = '0;
     for (int j = 0; j < HISTORY; j++)
       if (pick[j])
         index = index | history_hash[j][32 -: SHARD_TABLE_BITS];
+    for (int c = 0; c < SHARDS; c++)
+      if (completion_pick[c])
+        index = index | completion_hash[c][32 -: SHARD_TABLE_BITS];
     return index;
   endfunction
 
-  function automatic logic [SLOT_BITS-1:0] history_place(input logic [HISTORY-1:0] pick);
-    logic [SLOT_BITS-1:0] place;
-    place = '0;
+  function automatic logic [SLOT_BITS-1:0] place(input logic [HISTORY-1:0] pick,
+                                                 input logic [SHARDS-1:0] completion_pick);
+    logic [SLOT_BITS-1:0] found;
+    found = '0;
     for (int j = 0; j < HISTORY; j++)
       if (pick[j])
-        place = place | history_slot[j];
-    return place;
+        found = found | history_slot[j];
+    for (int c = 0; c < SHARDS; c++)
+      if (completion_pick[c])
+        found = found | completion_slot[c];
+    return found;
   endfunction
 
   // Index the shard table from the key hash, or for an expiry from the hash
@@ -962,7 +1080,7 @@ module gmd_engine
   always_ff @(posedge clk)
     if (decide_state == DECIDE_SELECT)
       table_index <= !current_expiry ? current_hash[32 -: SHARD_TABLE_BITS]
-                   : slot_hit ? history_owner(slot_select)
+                   : slot_found ? owner_index(slot_select, completion_slot_select)
                    : {read_tag.quotient, read_home[SLOT_BITS-1 -: 2]};
 
   gmd_shard_table shard_table (
@@ -976,9 +1094,12 @@ module gmd_engine
     .sweep_busy  (shard_sweeping)
   );
 
-  // Output queue room, counted against records still held here
+  // Output queue room, counted against records and reserved blocks still
+  // held here
+  localparam int HELD_BITS = 10;
+
   logic [OUTPUT_BITS:0] output_count;
-  logic [OUTPUT_BITS:0] shard_held [SHARDS];
+  logic [HELD_BITS-1:0] shard_held [SHARDS];
   logic [8:0]           room_needed;
   logic                 room_ok;
   logic                 output_full;
@@ -1000,8 +1121,8 @@ module gmd_engine
 
   always_ff @(posedge clk)
     for (int k = 0; k < SHARDS; k++) begin
-      shard_room[k] <= {1'b0, shard_free[k]} >= 10'(room_needed) + 10'(shard_held[k]);
-      shard_room_small[k] <= {1'b0, shard_free[k]} >= 10'(SMALL_ROOM) + 10'(shard_held[k]);
+      shard_room[k] <= {2'b0, shard_free[k]} >= 11'(room_needed) + 11'(shard_held[k]);
+      shard_room_small[k] <= {2'b0, shard_free[k]} >= 11'(SMALL_ROOM) + 11'(shard_held[k]);
     end
 
   assign small_now = (decide_state == DECIDE_CLASSIFY) ? seen_tag.list_empty && !current_expiry
@@ -1019,7 +1140,7 @@ module gmd_engine
   always_ff @(posedge clk)
     output_full <= output_count >= (OUTPUT_BITS + 1)'(OUTPUT_DEPTH - 3);
 
-  // Pool and gap timers
+  // Pool, walker and gap timers
   logic          pool_cmd_valid;
   logic          pool_cmd_ready;
   pool_op_t      pool_cmd_op;
@@ -1027,15 +1148,29 @@ module gmd_engine
   logic          pool_resp_list_empty;
   logic [POOL_INDEX_BITS-1:0] pool_resp_list_head;
   logic [POOL_INDEX_BITS-1:0] pool_resp_list_tail;
-  logic [31:0]   pool_resp_expected;
   pool_status_t  pool_resp_status;
-  record_t       pool_resp_first_record;
-  logic          pool_rel_valid;
-  logic          pool_rel_ready;
-  record_t       pool_rel_record;
   logic          pool_ecc_corrected;
   logic          pool_ecc_uncorrectable;
   logic          pool_sent;
+  logic          pool_room;
+
+  logic          walk_valid;
+  logic          walk_ready;
+  walk_request_t walk_request;
+  logic [SHARDS-1:0] walk_free;
+  logic          done_valid;
+  logic          done_ready;
+  logic [1:0]    done_shard;
+  logic [SLOT_BITS-1:0] done_slot;
+  slot_tag_t     done_tag;
+  slot_seq_t     done_seq;
+  logic          timer_fill_valid;
+  logic [TIMER_INDEX_BITS-1:0] timer_fill_index;
+  logic          timer_fill_void;
+  logic [31:0]   timer_fill_expected;
+
+  always_ff @(posedge clk)
+    pool_room <= pool_in_use != 12'(POOL_DEPTH);
 
   // Sweep the former list of a slot recovered past an unreadable beat 0
   logic          sweep_request;
@@ -1052,37 +1187,64 @@ module gmd_engine
     .cmd_list_head          (work_tag.list_head),
     .cmd_list_tail          (work_tag.list_tail),
     .cmd_expected           (work_seq.expected),
-    .cmd_drop               (dropping),
+    .cmd_drop               (1'b0),
     .cmd_record             (update_record),
     .cmd_slot               (current_slot),
     .resp_valid             (pool_resp_valid),
     .resp_list_empty        (pool_resp_list_empty),
     .resp_list_head         (pool_resp_list_head),
     .resp_list_tail         (pool_resp_list_tail),
-    .resp_expected          (pool_resp_expected),
+    .resp_expected          (),
     .resp_status            (pool_resp_status),
-    .resp_first_record      (pool_resp_first_record),
-    .rel_valid              (pool_rel_valid),
-    .rel_ready              (pool_rel_ready),
-    .rel_record             (pool_rel_record),
+    .resp_first_record      (),
+    .rel_valid              (),
+    .rel_ready              (1'b0),
+    .rel_record             (),
     .sweep_request          (sweep_request),
     .sweep_slot             (current_slot),
     .sweeping               (),
     .count_swept            (count_swept_discard),
+    .walk_valid             (walk_valid),
+    .walk_ready             (walk_ready),
+    .walk_request           (walk_request),
+    .walk_free              (walk_free),
+    .done_valid             (done_valid),
+    .done_ready             (done_ready),
+    .done_shard             (done_shard),
+    .done_slot              (done_slot),
+    .done_tag               (done_tag),
+    .done_seq               (done_seq),
+    .timer_fill_valid       (timer_fill_valid),
+    .timer_fill_index       (timer_fill_index),
+    .timer_fill_void        (timer_fill_void),
+    .timer_fill_expected    (timer_fill_expected),
+    .fill_valid             (fill_valid),
+    .fill_ready             (fill_ready),
+    .fill_shard             (fill_shard),
+    .fill_record            (fill_record),
+    .fill_close             (fill_close),
+    .block_open             (block_open),
     .in_use                 (pool_in_use),
+    .count_out              (count_walk_out),
+    .count_discard          (count_walk_discard),
+    .count_timer_full       (),
     .count_ecc_corrected    (pool_ecc_corrected),
     .count_ecc_uncorrectable(pool_ecc_uncorrectable)
   );
 
-  logic push_valid;
-  logic push_ready;
-  logic push_room;
+  logic                        push_valid;
+  logic                        push_ready;
+  logic                        push_room;
+  logic                        reserve_valid;
+  logic                        reserve_ready;
+  logic [TIMER_INDEX_BITS-1:0] reserve_index;
 
-  // Register the queue's ready. Only this engine pushes, so a registered
-  // ready that is high is still true, and one that is low can only miss a
-  // pop in the last cycle, which declares the gap as with a full queue.
+  // Register the queue's ready. Only this engine takes entries, so a
+  // registered ready that is high is still true, and one that is low can
+  // only miss a pop in the last cycle, which declares the gap as with a
+  // full queue.
   always_ff @(posedge clk)
-    push_room <= push_ready && !(push_valid && push_ready);
+    push_room <= push_ready && !(push_valid && push_ready) && !(reserve_valid && reserve_ready);
 
   gmd_gap_timer gap_timer (
     .clk           (clk),
@@ -1093,6 +1255,14 @@ module gmd_engine
     .push_ready    (push_ready),
     .push_slot     (current_slot),
     .push_tag      (work_seq.expected),
+    .reserve_valid (reserve_valid),
+    .reserve_ready (reserve_ready),
+    .reserve_slot  (current_slot),
+    .reserve_index (reserve_index),
+    .fill_valid    (timer_fill_valid),
+    .fill_index    (timer_fill_index),
+    .fill_void     (timer_fill_void),
+    .fill_expected (timer_fill_expected),
     .expired_valid (expired_valid),
     .expired_ready (expired_ready),
     .expired_slot  (expired_slot),
@@ -1105,43 +1275,67 @@ module gmd_engine
     if (rst)
       pool_cmd_valid <= 1'b0;
     else
-      pool_cmd_valid <= !pool_sent && !(pool_cmd_valid && pool_cmd_ready)
-                        && (decide_state == DECIDE_INSERT || decide_state == DECIDE_PEEK
-                            || decide_state == DECIDE_RUN);
+      pool_cmd_valid <= !pool_sent && !(pool_cmd_valid && pool_cmd_ready) && decide_state == DECIDE_INSERT;
   end
 
-  assign pool_cmd_op = (decide_state == DECIDE_INSERT) ? (lookup_only ? POOL_LOOKUP : POOL_INSERT)
-                     : (decide_state == DECIDE_PEEK) ? POOL_PEEK : POOL_RELEASE_RUN;
-  // Take released records only in DECIDE_RUN, from a flag of that state alone
-  // because the pool fans the ready out to its whole response
-  logic running;
+  assign pool_cmd_op = lookup_only ? POOL_LOOKUP : POOL_INSERT;
+  assign push_valid = decide_state == DECIDE_TIMER && push_room;
+  assign reserve_valid = decide_state == DECIDE_RESERVE;
 
-  assign pool_rel_ready = running && !output_full;
-  assign push_valid = decide_state == DECIDE_TIMER && declare_reason == '0 && push_room;
+  // Walk request. The walker writes the shard-move notice of an expiry,
+  // because its cause is the head record, and is told so by a notice
+  // template of the gap kind.
+  logic walk_move;
+
+  assign walk_valid = decide_state == DECIDE_WALK && !output_full && walk_free[new_shard];
+
+  always_comb begin
+    walk_request = '0;
+    walk_request.kind = walk_kind;
+    walk_request.shard = new_shard;
+    walk_request.slot = current_slot;
+    walk_request.head = work_tag.list_head;
+    walk_request.tail = work_tag.list_tail;
+    walk_request.expected = work_seq.expected;
+    walk_request.flush_last = current_record.seq;
+    if (!current_expiry)
+      walk_request.notice_record = gap_notice(current_record, '0, '0, '0);
+    else if (walk_move)
+      walk_request.notice_record.kind = KIND_GAP;
+    walk_request.timer_reserved = timer_reserved;
+    walk_request.timer_index = timer_index;
+    walk_request.recovery = current_expiry ? &recovery_enabled : venue_recovery;
+    walk_request.tag = work_tag;
+    walk_request.seq = work_seq;
+  end
 
   // Records leaving the sequencer
   logic      emit_valid;
   logic      emit_timed;
+  logic      emit_block;
   record_t   emit_record;
   logic      sequencer_emit;
+  logic [8:0] block_size;
+
+  // Reserve what the operation may still send of the room it was given
+  assign block_size = (small_operation ? 9'(SMALL_ROOM) : room_needed) - 9'(front_count);
 
   always_comb begin
     emit_valid = 1'b0;
     emit_timed = 1'b0;
-    emit_record = pool_rel_record;
+    emit_block = 1'b0;
+    emit_record = notice_record;
     sequencer_emit = 1'b0;
     if (!output_full) begin
       case (decide_state)
         DECIDE_MOVE: begin
           emit_valid = 1'b1;
           sequencer_emit = 1'b1;
-          emit_record = gap_notice(current_expiry ? first_record : current_record,
-                                   seen_seq.expected, 32'd0, GAP_SHARD_MOVE);
+          emit_record = gap_notice(current_record, seen_seq.expected, 32'd0, GAP_SHARD_MOVE);
         end
         DECIDE_NOTICE: begin
           emit_valid = 1'b1;
           sequencer_emit = 1'b1;
-          emit_record = notice_record;
         end
         DECIDE_UPDATE: begin
           emit_valid = 1'b1;
@@ -1149,9 +1343,10 @@ module gmd_engine
           sequencer_emit = 1'b1;
           emit_record = update_record;
         end
-        DECIDE_RUN: begin
-          emit_valid = pool_rel_valid && !dropping && !flush_stale;
+        DECIDE_WALK: begin
+          emit_valid = walk_valid && walk_ready;
           emit_timed = 1'b1;
+          emit_block = 1'b1;
         end
         default: ;
       endcase
@@ -1160,26 +1355,30 @@ module gmd_engine
 
   // Next step after the notices and the update
   function automatic decide_state_t after_outputs(input logic move, input logic notice,
-                                                  input logic update, input logic run);
+                                                  input logic update, input logic walk);
     if (move)
       return DECIDE_MOVE;
     if (notice)
       return DECIDE_NOTICE;
     if (update)
       return DECIDE_UPDATE;
-    if (run)
-      return DECIDE_RUN;
+    if (walk)
+      return DECIDE_WALK;
     return DECIDE_FINISH;
   endfunction
-
-  // Declare a gap up to the first pending record
-  logic [31:0] declared_length;
-
-  assign declared_length = first_record.seq - work_seq.expected;
 
   logic       finish_write;
   logic [4:0] reprobe_probe;
   logic       restart;
+
+  // The slot content that a walk-open slot shows to a scan that ended on it
+  slot_tag_t  taken_tag;
+
+  always_comb begin
+    taken_tag = EMPTY_TAG;
+    taken_tag.occupied = 1'b1;
+    taken_tag.quotient = ~current_hash[32:19];
+  end
 
   // Tell the load pointer that the sequencer goes to DECIDE_FINISH next.
   // The test is written out per state from registered flags, because the
@@ -1187,12 +1386,14 @@ module gmd_engine
   always_comb begin
     case (decide_state)
       DECIDE_ACT:    finishing = act_finishes;
-      DECIDE_MOVE:   finishing = !output_full && !notice_pending && !update_pending && !run_pending;
-      DECIDE_NOTICE: finishing = !output_full && !update_pending && !run_pending;
-      DECIDE_UPDATE: finishing = !output_full && !run_pending;
-      DECIDE_INSERT: finishing = pool_resp_valid && (pool_resp_status != POOL_OK || insert_finishes);
-      DECIDE_RUN:    finishing = pool_resp_valid && pool_resp_list_empty;
-      DECIDE_TIMER:  finishing = declare_reason == '0 && push_room;
+      DECIDE_MOVE:   finishing = !output_full && !notice_pending && !update_pending && !walk_pending;
+      DECIDE_NOTICE: finishing = !output_full && !update_pending && !walk_pending;
+      DECIDE_UPDATE: finishing = !output_full && !walk_pending;
+      DECIDE_INSERT: finishing = pool_resp_valid && (pool_resp_status == POOL_DUPLICATE
+                                                     || (pool_resp_status == POOL_FULL && walk_open == '0)
+                                                     || (pool_resp_status == POOL_OK && insert_finishes));
+      DECIDE_TIMER:  finishing = push_room;
+      DECIDE_WALK:   finishing = walk_valid && walk_ready;
       default:       finishing = 1'b0;
     endcase
   end
@@ -1213,29 +1414,19 @@ module gmd_engine
     count_state_loss <= 1'b0;
     count_snapshot_discard <= '0;
     count_recovery <= 1'b0;
+    count_walk_full <= 1'b0;
+    count_room_wait <= 1'b0;
+    count_same_key_wait <= 1'b0;
+    count_pool_wait <= 1'b0;
     reprobe <= 1'b0;
 
-    // Count released records, deferred ones on their own line
-    if (emit_valid && (decide_state == DECIDE_UPDATE || decide_state == DECIDE_RUN))
+    // Count released records
+    if (emit_valid && decide_state == DECIDE_UPDATE)
       count_out[emit_record.line[1:0]] <= 1'b1;
     if (emit_valid && decide_state == DECIDE_UPDATE && facts.snapshot)
       count_recovery <= 1'b1;
-
-    // Count dropped pending records on their own line
-    if ((dropping || flush_stale) && pool_rel_valid && pool_rel_ready)
-      count_discard[pool_rel_record.line[1:0]] <= 1'b1;
-
-    // Count down the stale records of a snapshot flush. A run pops
-    // consecutive sequences, so its stale part is counted from its head
-    // rather than compared, to keep a 32-bit compare off the output enables.
-    if (flushing && pool_rel_valid && pool_rel_ready) begin
-      if (flush_stale) begin
-        flush_left <= flush_left - 1'b1;
-        flush_stale <= flush_left != 12'd1;
-      end else begin
-        crossed <= 1'b1;
-      end
-    end
+    if (sequencer_emit)
+      front_count <= front_count + 1'b1;
 
     case (decide_state)
       // Load the oldest undecided operation every cycle, and start once its
@@ -1245,6 +1436,7 @@ module gmd_engine
         current_record <= ring_record[latch_index];
         current_hash <= op_hash[latch_index];
         current_follower <= op_follower[latch_index];
+        current_stale <= stale[latch_index];
         current_scan_end <= op_scan_end[latch_index];
         current_end_slot <= op_end_slot[latch_index];
         current_end_probe <= op_end_probe[latch_index];
@@ -1257,39 +1449,64 @@ module gmd_engine
         next_state = decide_ready ? DECIDE_MATCH : DECIDE_IDLE;
       end
 
-      // Look up the recent decisions by key, or by slot for an expiry and
-      // for a scan that ended on an empty slot
+      // Look up the recent decisions and the completions by key, or by slot
+      // for an expiry and for a scan that ended on an empty slot, and the
+      // open walks
       DECIDE_MATCH: begin
         key_select <= newest(key_hits);
         slot_select <= newest(slot_hits);
-        key_hit <= !current_expiry && |key_hits;
-        slot_hit <= |slot_hits;
+        completion_key_select <= (current_expiry || key_hits != '0) ? '0 : completion_key_hits;
+        completion_slot_select <= (slot_hits != '0) ? '0 : completion_slot_hits;
+        key_found <= !current_expiry && (key_hits != '0 || completion_key_hits != '0);
+        slot_found <= slot_hits != '0 || completion_slot_hits != '0;
+        walk_waited <= current_expiry ? walk_slot_hits : walk_key_hits;
+        walk_wait <= current_expiry ? walk_slot_hits != '0 : walk_key_hits != '0;
+        walk_taken <= walk_slot_hits != '0;
         next_state = DECIDE_SELECT;
       end
 
-      // Take the newest content of the slot the operation settles on
+      // Take the newest content of the slot the operation settles on. An
+      // operation whose key, or an expiry whose slot, has an open walk
+      // waits for its completion, and a scan that ended on a walk-open slot
+      // finds it taken. An operation whose reads may be older than a
+      // completion that left its entry early reads its slot again.
       DECIDE_SELECT: begin
         restart <= 1'b0;
         lost <= 1'b0;
-        if (key_hit) begin
-          {seen_tag, seen_seq} <= key_content;
-          current_slot <= history_place(key_select);
-          current_probe <= key_content_tag.displacement;
-        end else if (current_expiry || ((current_scan_end == SCAN_EMPTY || relocated) && slot_hit)) begin
-          {seen_tag, seen_seq} <= slot_hit ? history_content(slot_select)
-                                           : {read_tag_data, read_seq_data};
-          current_slot <= current_end_slot;
-          current_probe <= current_end_probe;
-          lost <= current_expiry && !slot_hit && read_end_bad;
+        if (walk_wait) begin
+          next_state = DECIDE_WAIT;
         end else begin
-          seen_tag <= relocated ? EMPTY_TAG : read_tag_data;
-          seen_seq <= read_seq_data;
-          current_slot <= current_end_slot;
-          current_probe <= current_end_probe;
-          restart <= current_follower;
-          lost <= !current_follower && (read_end_bad || relocated);
+          if (key_found) begin
+            {seen_tag, seen_seq} <= key_content;
+            current_slot <= place(key_select, completion_key_select);
+            current_probe <= key_content_tag.displacement;
+          end else if (current_expiry
+                       || ((current_scan_end == SCAN_EMPTY || relocated) && (slot_found || walk_taken))) begin
+            {seen_tag, seen_seq} <= slot_found ? slot_content
+                                  : walk_taken ? {taken_tag, 64'd0}
+                                  : {read_tag_data, read_seq_data};
+            current_slot <= current_end_slot;
+            current_probe <= current_end_probe;
+            restart <= current_expiry && !slot_found && current_stale;
+            lost <= current_expiry && !slot_found && read_end_bad;
+          end else begin
+            seen_tag <= relocated ? EMPTY_TAG : read_tag_data;
+            seen_seq <= read_seq_data;
+            current_slot <= current_end_slot;
+            current_probe <= current_end_probe;
+            restart <= current_follower || current_stale;
+            lost <= !current_follower && (read_end_bad || relocated);
+          end
+          next_state = DECIDE_TABLE;
         end
-        next_state = DECIDE_TABLE;
+      end
+
+      // Hold the sequencer until the walk's completion is taken, then look
+      // up again
+      DECIDE_WAIT: begin
+        count_same_key_wait <= 1'b1;
+        if ((walk_waited & walk_open) == '0)
+          next_state = DECIDE_MATCH;
       end
 
       // Compare while the shard table is read
@@ -1334,22 +1551,22 @@ module gmd_engine
         work_seq <= seen_seq;
         update_record <= current_record;
         update_record.flags <= '0;
+        move_pending <= 1'b0;
         notice_pending <= 1'b0;
         update_pending <= 1'b0;
-        run_pending <= 1'b0;
+        walk_pending <= 1'b0;
+        walk_move <= 1'b0;
+        walk_started <= 1'b0;
+        timer_reserved <= 1'b0;
+        front_count <= '0;
         pool_sent <= 1'b0;
         lookup_only <= 1'b0;
-        dropping <= facts.lost;
         act_finishes <= decide_action(facts) inside {ACT_REFUSE, ACT_DUPLICATE, ACT_GAP_DISCARD, ACT_STALE,
                                                      ACT_LOST, ACT_SNAPSHOT_DISCARD};
         insert_finishes <= decide_action(facts) == ACT_LATE_AHEAD || (!over_cap && !seen_tag.list_empty);
         settles <= !(decide_action(facts) inside {ACT_REFUSE, ACT_LOST})
                    && !(decide_action(facts) == ACT_SNAPSHOT_DISCARD
                         && !(facts.occupied && facts.mine && !facts.lost));
-        flushing <= 1'b0;
-        flush_stale <= 1'b0;
-        crossed <= 1'b0;
-        head_checked <= 1'b0;
         finish_write <= 1'b0;
         next_state = DECIDE_ACT;
       end
@@ -1395,9 +1612,11 @@ module gmd_engine
           end
 
           // Restart the instrument from this update. A pending list that
-          // can still be found is dropped after the update.
+          // can still be found is dropped by the walker after the update.
           ACT_RECOVER: begin
-            if (room_ok) begin
+            if (!room_ok) begin
+              count_room_wait <= 1'b1;
+            end else begin
               work_tag.occupied <= 1'b1;
               work_tag.quotient <= current_hash[32:19];
               work_tag.displacement <= current_probe;
@@ -1407,19 +1626,23 @@ module gmd_engine
               work_seq <= '{expected: current_record.seq + 1'b1, gap_first: current_record.seq};
               seen_seq.expected <= current_record.seq;
               notice_record <= gap_notice(current_record, current_record.seq, 32'd0, GAP_STATE_LOST);
+              move_pending <= shard_moved;
               notice_pending <= 1'b1;
               update_record.flags[FLAG_FIRST] <= 1'b1;
               update_pending <= 1'b1;
-              run_pending <= !seen_tag.list_empty;
+              walk_pending <= !seen_tag.list_empty;
+              walk_kind <= WALK_DROP;
               count_shard_move <= shard_moved;
               count_state_loss <= 1'b1;
               next_state = after_outputs(shard_moved, 1'b1, 1'b1, !seen_tag.list_empty);
-              finish_write <= 1'b1;
+              finish_write <= seen_tag.list_empty;
             end
           end
 
           ACT_NEW, ACT_NEW_LATE: begin
-            if (room_ok) begin
+            if (!room_ok) begin
+              count_room_wait <= 1'b1;
+            end else begin
               work_tag <= '{occupied: 1'b1, quotient: current_hash[32:19], displacement: current_probe,
                             shard: new_shard, list_empty: 1'b1, default: '0};
               work_seq <= '{expected: current_record.seq + 1'b1, gap_first: current_record.seq};
@@ -1439,8 +1662,12 @@ module gmd_engine
             end
           end
 
+          // Release, then hand the pending run to the walker with a timer
+          // entry reserved for what it leaves
           ACT_LATE_EQUAL, ACT_RELEASE: begin
-            if (room_ok) begin
+            if (!room_ok) begin
+              count_room_wait <= 1'b1;
+            end else begin
               work_tag.shard <= new_shard;
               work_seq.expected <= current_record.seq + 1'b1;
               if (action == ACT_LATE_EQUAL) begin
@@ -1455,16 +1682,21 @@ module gmd_engine
                 update_pending <= 1'b1;
               end
               count_shard_move <= shard_moved;
-              run_pending <= !seen_tag.list_empty;
-              next_state = after_outputs(shard_moved, action == ACT_LATE_EQUAL,
-                                            action == ACT_RELEASE, !seen_tag.list_empty);
-              finish_write <= 1'b1;
+              move_pending <= shard_moved;
+              walk_pending <= !seen_tag.list_empty;
+              walk_kind <= WALK_RUN;
+              next_state = seen_tag.list_empty
+                           ? after_outputs(shard_moved, action == ACT_LATE_EQUAL, action == ACT_RELEASE, 1'b0)
+                           : DECIDE_RESERVE;
+              finish_write <= seen_tag.list_empty;
             end
           end
 
           ACT_AHEAD: begin
             if (room_ok)
               next_state = DECIDE_INSERT;
+            else
+              count_room_wait <= 1'b1;
           end
 
           ACT_LATE_AHEAD: begin
@@ -1472,9 +1704,20 @@ module gmd_engine
             next_state = DECIDE_INSERT;
           end
 
+          // The walker reads the head, declares the gap up to it and
+          // releases the run
           ACT_EXPIRE: begin
-            if (room_ok)
-              next_state = DECIDE_PEEK;
+            if (!room_ok) begin
+              count_room_wait <= 1'b1;
+            end else begin
+              work_tag.shard <= new_shard;
+              count_timer_expiry <= 1'b1;
+              count_shard_move <= shard_moved;
+              walk_move <= shard_moved;
+              walk_pending <= 1'b1;
+              walk_kind <= WALK_EXPIRE;
+              next_state = DECIDE_RESERVE;
+            end
           end
 
           ACT_SNAPSHOT_DISCARD: begin
@@ -1483,25 +1726,28 @@ module gmd_engine
             next_state = DECIDE_FINISH;
           end
 
-          // Send the snapshot. One ahead of E also declares the gap up to it
-          // and flushes the pending records that it covers.
+          // Send the snapshot. One ahead of E also declares the gap up to it,
+          // and the walker frees the pending records that it covers.
           ACT_SNAPSHOT: begin
-            if (room_ok) begin
+            if (!room_ok) begin
+              count_room_wait <= 1'b1;
+            end else begin
               work_tag.shard <= new_shard;
               work_tag.recovering <= 1'b0;
               update_pending <= 1'b1;
               count_shard_move <= shard_moved;
+              move_pending <= shard_moved;
               if (!snapshot_equal) begin
                 notice_record <= gap_notice(current_record, seen_seq.expected, ahead_length, GAP_SNAPSHOT);
                 notice_pending <= 1'b1;
                 work_tag.gap_length <= (|ahead_length[31:16]) ? 16'hFFFF : ahead_length[15:0];
                 work_seq <= '{expected: snapshot_next, gap_first: seen_seq.expected};
-                run_pending <= !seen_tag.list_empty;
-                flushing <= !seen_tag.list_empty;
+                walk_pending <= !seen_tag.list_empty;
+                walk_kind <= WALK_FLUSH;
               end
-              next_state = after_outputs(shard_moved, !snapshot_equal, 1'b1,
-                                         !snapshot_equal && !seen_tag.list_empty);
-              finish_write <= 1'b1;
+              next_state = (!snapshot_equal && !seen_tag.list_empty)
+                           ? DECIDE_RESERVE : after_outputs(shard_moved, !snapshot_equal, 1'b1, 1'b0);
+              finish_write <= snapshot_equal || seen_tag.list_empty;
             end
           end
 
@@ -1511,42 +1757,53 @@ module gmd_engine
         endcase
       end
 
+      // Reserve the gap-timer entry for what the walk leaves pending, or
+      // find the queue full, in decision order
+      DECIDE_RESERVE: begin
+        timer_reserved <= reserve_ready;
+        timer_index <= reserve_index;
+        next_state = after_outputs(move_pending, notice_pending, update_pending, walk_pending);
+      end
+
       DECIDE_MOVE: begin
-        if (sequencer_emit) begin
-          next_state = after_outputs(1'b0, notice_pending, update_pending, run_pending);
-        end
+        if (sequencer_emit)
+          next_state = after_outputs(1'b0, notice_pending, update_pending, walk_pending);
       end
 
       DECIDE_NOTICE: begin
         if (sequencer_emit) begin
           notice_pending <= 1'b0;
-          next_state = after_outputs(1'b0, 1'b0, update_pending, run_pending);
+          next_state = after_outputs(1'b0, 1'b0, update_pending, walk_pending);
         end
       end
 
       DECIDE_UPDATE: begin
         if (sequencer_emit) begin
           update_pending <= 1'b0;
-          next_state = after_outputs(1'b0, 1'b0, 1'b0, run_pending);
+          next_state = after_outputs(1'b0, 1'b0, 1'b0, walk_pending);
         end
       end
 
-      // Insert, or look up a late update
+      // Insert, or look up a late update. A full pool waits for the frees of
+      // any open walk before it discards.
       DECIDE_INSERT: begin
         if (pool_cmd_valid && pool_cmd_ready)
           pool_sent <= 1'b1;
         if (pool_resp_valid) begin
           pool_sent <= 1'b0;
-          first_record <= pool_resp_first_record;
           case (pool_resp_status)
             POOL_DUPLICATE: begin
               count_dup[current_record.line[1:0]] <= 1'b1;
               next_state = DECIDE_FINISH;
             end
             POOL_FULL: begin
-              count_discard[current_record.line[1:0]] <= 1'b1;
-              count_pool_full <= 1'b1;
-              next_state = DECIDE_FINISH;
+              if (walk_open != '0) begin
+                next_state = DECIDE_POOL_WAIT;
+              end else begin
+                count_discard[current_record.line[1:0]] <= 1'b1;
+                count_pool_full <= 1'b1;
+                next_state = DECIDE_FINISH;
+              end
             end
             default: begin
               work_tag.list_empty <= pool_resp_list_empty;
@@ -1557,11 +1814,16 @@ module gmd_engine
                 count_discard[current_record.line[1:0]] <= 1'b1;
                 next_state = DECIDE_FINISH;
               end else if (over_cap) begin
+                // The walker declares the gap up to the head and runs
                 count_list_cap <= 1'b1;
-                declare_reason <= GAP_LIST_CAP;
-                next_state = DECIDE_TIMER;
+                work_tag.shard <= new_shard;
+                count_shard_move <= shard_moved;
+                move_pending <= shard_moved;
+                walk_pending <= 1'b1;
+                walk_kind <= WALK_CAP;
+                finish_write <= 1'b0;
+                next_state = DECIDE_RESERVE;
               end else if (work_tag.list_empty) begin
-                declare_reason <= '0;
                 next_state = DECIDE_TIMER;
               end else begin
                 next_state = DECIDE_FINISH;
@@ -1571,112 +1833,52 @@ module gmd_engine
         end
       end
 
-      DECIDE_PEEK: begin
-        if (pool_cmd_valid && pool_cmd_ready)
-          pool_sent <= 1'b1;
-        if (pool_resp_valid) begin
-          pool_sent <= 1'b0;
-          first_record <= pool_resp_first_record;
-          count_timer_expiry <= 1'b1;
-          finish_write <= 1'b1;
-          declare_reason <= GAP_TIMER;
-          next_state = DECIDE_TIMER;
-        end
+      DECIDE_POOL_WAIT: begin
+        count_pool_wait <= 1'b1;
+        if (pool_room || walk_open == '0)
+          next_state = DECIDE_INSERT;
       end
 
-      DECIDE_RUN: begin
-        if (pool_cmd_valid && pool_cmd_ready)
-          pool_sent <= 1'b1;
-        if (pool_resp_valid) begin
-          pool_sent <= 1'b0;
-          run_pending <= 1'b0;
-          first_record <= pool_resp_first_record;
-          work_tag.list_empty <= pool_resp_list_empty;
-          work_tag.list_head <= pool_resp_list_head;
-          work_tag.list_tail <= pool_resp_list_tail;
-          if (!dropping)
-            work_seq.expected <= (flushing && !crossed) ? snapshot_next : pool_resp_expected;
-          declare_reason <= '0;
-          flushing <= flushing && !crossed && !head_checked && !pool_resp_list_empty;
-          if (pool_resp_list_empty)
-            next_state = DECIDE_FINISH;
-          else if (flushing && !crossed && !head_checked)
-            next_state = DECIDE_FLUSH;
-          else
-            next_state = DECIDE_TIMER;
-        end
-      end
-
-      // Compare the head left after a snapshot's run with the snapshot
-      DECIDE_FLUSH: begin
-        flush_span <= current_record.seq - first_record.seq;
-        next_state = DECIDE_STALE;
-      end
-
-      // Drop the run from a head that the snapshot covers, or release the
-      // run from S + 1 once the head is past it
-      DECIDE_STALE: begin
-        if (flush_span[31]) begin
-          head_checked <= 1'b1;
-          work_seq.expected <= snapshot_next;
-          flush_stale <= 1'b0;
-        end else begin
-          work_seq.expected <= first_record.seq;
-          flush_stale <= 1'b1;
-          flush_left <= (|flush_span[31:12] || &flush_span[11:0]) ? 12'hFFF : flush_span[11:0] + 1'b1;
-        end
-        next_state = DECIDE_RUN;
-      end
-
-      // Push a gap timer, or declare the gap up to the first pending record
+      // Push the timer of a list just started. With the queue full the
+      // walker declares the gap up to the record at once with reason 5 and
+      // releases it.
       DECIDE_TIMER: begin
-        if (declare_reason == '0 && push_room) begin
+        if (push_room) begin
           next_state = DECIDE_FINISH;
         end else begin
-          if (declare_reason == '0)
-            declare_reason <= GAP_TIMER_FULL;
-          next_state = DECIDE_DECLARE;
+          work_tag.shard <= new_shard;
+          count_shard_move <= shard_moved;
+          move_pending <= shard_moved;
+          walk_pending <= 1'b1;
+          walk_kind <= WALK_RUN;
+          finish_write <= 1'b0;
+          next_state = after_outputs(shard_moved, 1'b0, 1'b0, 1'b1);
         end
       end
 
-      DECIDE_DECLARE: begin
-        notice_record <= gap_notice(first_record, work_seq.expected, declared_length, declare_reason);
-        declare_reason <= '0;
-        work_seq.gap_first <= work_seq.expected;
-        work_tag.gap_length <= (declared_length > 32'd65535) ? 16'hFFFF : declared_length[15:0];
-        work_seq.expected <= first_record.seq;
-        if (recovery_enabled[first_record.line[1]])
-          work_tag.recovering <= 1'b1;
-
-        // The first output of an operation carries the shard move
-        work_tag.shard <= new_shard;
-        count_shard_move <= work_tag.shard != new_shard;
-        notice_pending <= 1'b1;
-        run_pending <= 1'b1;
-        next_state = after_outputs(work_tag.shard != new_shard, 1'b1, 1'b0, 1'b1);
+      // Reserve the shard's block behind the records written so far, and
+      // hand the list to the walker
+      DECIDE_WALK: begin
+        if (!output_full && !walk_free[new_shard])
+          count_walk_full <= 1'b1;
+        if (walk_valid && walk_ready) begin
+          walk_started <= 1'b1;
+          next_state = DECIDE_FINISH;
+        end
       end
 
       default: next_state = DECIDE_IDLE;
     endcase
 
-    // Flag DECIDE_RUN from the states that lead to it, to keep the load
-    // decode of DECIDE_IDLE and DECIDE_FINISH off the pool's ready
-    case (decide_state)
-      DECIDE_MOVE:   running <= sequencer_emit && !notice_pending && !update_pending && run_pending;
-      DECIDE_NOTICE: running <= sequencer_emit && !update_pending && run_pending;
-      DECIDE_UPDATE: running <= sequencer_emit && run_pending;
-      DECIDE_RUN:    running <= !pool_resp_valid;
-      DECIDE_STALE:  running <= 1'b1;
-      default:       running <= 1'b0;
-    endcase
-
     // Point the load at the operation after one being finished
     decide_state <= next_state;
+    evict_window <= next_state inside {DECIDE_WAIT, DECIDE_POOL_WAIT}
+                    || (next_state == DECIDE_WALK && decide_state == DECIDE_WALK);
     latch_pointer <= decide + pointer_t'(finish_apply || decide_state == DECIDE_FINISH || finishing);
 
     if (rst) begin
       decide_state <= DECIDE_IDLE;
-      running <= 1'b0;
+      evict_window <= 1'b0;
       latch_pointer <= '0;
       reprobe <= 1'b0;
       pool_sent <= 1'b0;
@@ -1691,6 +1893,10 @@ module gmd_engine
       count_state_loss <= 1'b0;
       count_snapshot_discard <= '0;
       count_recovery <= 1'b0;
+      count_walk_full <= 1'b0;
+      count_room_wait <= 1'b0;
+      count_same_key_wait <= 1'b0;
+      count_pool_wait <= 1'b0;
     end
   end
 
@@ -1698,8 +1904,11 @@ module gmd_engine
   // register selects, to keep the enables short
   logic [HISTORY-1:0] history_select;
   logic               history_write;
+  logic [HISTORY-1:0] history_hidden;
+  logic               settled_work;
 
   assign history_write = decide_state == DECIDE_FINISH && settles;
+  assign settled_work = finish_write || walk_started;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1713,12 +1922,108 @@ module gmd_engine
     for (int j = 0; j < HISTORY; j++)
       if (!rst && history_write && history_select[j]) begin
         history_valid[j] <= 1'b1;
+        history_visible[j] <= 1'b1;
         history_keyed[j] <= !current_expiry || seen_tag.occupied;
         history_hash[j] <= current_expiry ? {seen_tag.quotient, seen_home} : current_hash;
         history_slot[j] <= current_slot;
-        history_tag[j] <= finish_write ? work_tag : seen_tag;
-        history_seq[j] <= finish_write ? work_seq : seen_seq;
+        history_tag[j] <= settled_work ? work_tag : seen_tag;
+        history_seq[j] <= settled_work ? work_seq : seen_seq;
+      end else if (history_hidden[j]) begin
+        history_visible[j] <= 1'b0;
       end
+  end
+
+  // Completions
+  //
+  // A completion is taken into its context's entry once the decision that
+  // opened the walk has written its own entry. For one cycle the entry is
+  // not looked up and the walk stays open, while every recent decision and
+  // older completion of its key or slot is hidden behind it.
+
+  assign completion_take = done_valid && done_ready;
+  assign evicting = completion_take && completion_valid[done_shard];
+  assign ring_settled = decide == tail;
+
+  // A held entry makes its context wait. While the sequencer itself waits
+  // for the walker, a held entry whose write is done is replaced instead,
+  // and the undecided operations behind the current one read their slots
+  // again, because only decisions would release it.
+  assign done_ready = !rst && !(opening && opening_context == done_shard)
+                      && (!completion_valid[done_shard]
+                          || (evict_window && !completion_unwritten[done_shard]));
+
+  always_comb
+    for (int j = 0; j < HISTORY; j++)
+      history_hidden[j] = hide_valid && history_valid[j]
+                          && ((history_keyed[j] && history_hash[j] == completion_hash[hide_context])
+                              || history_slot[j] == completion_slot[hide_context]);
+
+  always_ff @(posedge clk) begin
+    // Open a walk, and close it when its completion is visible
+    if (walk_valid && walk_ready) begin
+      opening <= 1'b1;
+      opening_context <= new_shard;
+    end else if (decide_state == DECIDE_FINISH) begin
+      opening <= 1'b0;
+    end
+    if (hide_valid)
+      walk_open[hide_context] <= 1'b0;
+    if (walk_valid && walk_ready) begin
+      walk_open[new_shard] <= 1'b1;
+      walk_hash[new_shard] <= current_expiry ? {seen_tag.quotient, seen_home} : current_hash;
+      walk_slot[new_shard] <= current_slot;
+    end
+
+    // Release an entry 8 decisions after its write, or once no operation
+    // that read before the write is left to decide
+    for (int c = 0; c < SHARDS; c++)
+      if (completion_valid[c] && !completion_unwritten[c]) begin
+        if (finish_apply && completion_age[c] != 4'd8)
+          completion_age[c] <= completion_age[c] + 1'b1;
+        if (completion_age[c] == 4'd8 || ring_settled)
+          completion_valid[c] <= 1'b0;
+      end
+    if (write_done && write_completion)
+      completion_unwritten[write_context] <= 1'b0;
+
+    // Take a completion
+    hide_valid <= completion_take;
+    hide_context <= done_shard;
+    for (int c = 0; c < SHARDS; c++)
+      if (head == completion_barrier[c])
+        completion_ordered[c] <= 1'b1;
+    if (completion_take) begin
+      completion_valid[done_shard] <= 1'b1;
+      completion_visible[done_shard] <= 1'b0;
+      completion_unwritten[done_shard] <= 1'b1;
+      completion_ordered[done_shard] <= 1'b0;
+      completion_barrier[done_shard] <= decide;
+      completion_age[done_shard] <= '0;
+      completion_hash[done_shard] <= {done_tag.quotient, done_slot - SLOT_BITS'(done_tag.displacement)};
+      completion_slot[done_shard] <= done_slot;
+      completion_tag[done_shard] <= done_tag;
+      completion_seq[done_shard] <= done_seq;
+    end
+
+    // Hide what the new entry supersedes
+    if (hide_valid) begin
+      completion_visible[hide_context] <= 1'b1;
+      for (int c = 0; c < SHARDS; c++)
+        if (2'(c) != hide_context && completion_valid[c]
+            && (completion_hash[c] == completion_hash[hide_context]
+                || completion_slot[c] == completion_slot[hide_context]))
+          completion_visible[c] <= 1'b0;
+    end
+
+    if (rst) begin
+      opening <= 1'b0;
+      walk_open <= '0;
+      hide_valid <= 1'b0;
+      completion_valid <= '0;
+      completion_visible <= '0;
+      completion_unwritten <= '0;
+      completion_ordered <= '0;
+    end
   end
 
   // Ring state updates
@@ -1750,7 +2055,15 @@ module gmd_engine
       stream_wanted[tail_index] <= 1'b0;
       seq_wanted[tail_index] <= 1'b0;
       write_pending[tail_index] <= 1'b0;
+      stale[tail_index] <= 1'b0;
     end
+
+    // Mark the undecided operations behind the current one when a held
+    // completion is replaced
+    if (evicting)
+      for (int k = 1; k < ENTRIES; k++)
+        if (pointer_t'(k) < pointer_t'(tail - decide))
+          stale[decide_index + index_t'(k)] <= 1'b1;
 
     // Write a scanned beat. Once a scan has passed an unreadable slot, only
     // the key's own slot moves its end, because a key whose own slot is not
@@ -1801,6 +2114,7 @@ module gmd_engine
       end_bad[decide_index] <= 1'b0;
       seq_wanted[decide_index] <= 1'b0;
       stream_wanted[decide_index] <= 1'b1;
+      stale[decide_index] <= 1'b0;
     end
 
     // Record the decision
@@ -1814,11 +2128,12 @@ module gmd_engine
     end
 
     // Leave the ring once the write is issued
-    if (write_done)
+    if (write_done && !write_completion)
       write_pending[head_index] <= 1'b0;
 
     if (rst) begin
       write_pending <= '0;
+      stale <= '0;
       stream_wanted <= '0;
       seq_wanted <= '0;
       seq_in <= '0;
@@ -1862,11 +2177,16 @@ module gmd_engine
   // until RELEASE_DELAY cycles after the acceptance of the operation that
   // releases it. Anything ready later leaves at once, and notices leave in
   // order behind what is ahead of them. The LUT RAM is read into a register ahead of
-  // the queue head, so that both release tests start from flip-flops.
+  // the queue head, so that both release tests start from flip-flops. A
+  // block reservation travels as an entry of its own, timed like the
+  // operation's update, so that no record of the walk can be published
+  // before that release time.
   typedef struct packed {
     logic                 timed;
     logic [TIME_BITS-1:0] release_time;
     logic [1:0]           shard;
+    logic                 block;
+    logic [8:0]           size;
     record_t              record;
   } output_entry_t;
 
@@ -1887,6 +2207,8 @@ module gmd_engine
   assign out_valid = head_loaded && head_due;
   assign out_shard = head_entry.shard;
   assign out_record = head_entry.record;
+  assign out_block = head_entry.block;
+  assign out_block_size = head_entry.size;
   assign output_pop = out_valid && out_ready;
   assign first_move = first_loaded && (!head_loaded || output_pop);
   assign first_fetch = output_tail != output_head && (!first_loaded || first_move);
@@ -1914,7 +2236,8 @@ module gmd_engine
     if (emit_valid)
       output_memory[output_tail[OUTPUT_BITS-1:0]] <= '{timed: emit_timed,
                                                        release_time: current_time + TIME_BITS'(RELEASE_DELAY),
-                                                       shard: new_shard, record: emit_record};
+                                                       shard: new_shard, block: emit_block,
+                                                       size: block_size, record: emit_record};
     if (first_fetch)
       first_entry <= output_memory[output_head[OUTPUT_BITS-1:0]];
     if (first_move)
@@ -1944,8 +2267,12 @@ module gmd_engine
       else if (output_pop)
         head_loaded <= 1'b0;
       for (int k = 0; k < SHARDS; k++)
-        shard_held[k] <= shard_held[k] + (OUTPUT_BITS + 1)'(emit_valid && new_shard == 2'(k))
-                         - (OUTPUT_BITS + 1)'(output_pop && out_shard == 2'(k));
+        shard_held[k] <= shard_held[k]
+                         + ((emit_valid && new_shard == 2'(k)) ? (emit_block ? HELD_BITS'(block_size) : HELD_BITS'(1))
+                                                              : HELD_BITS'(0))
+                         - ((output_pop && out_shard == 2'(k)) ? (out_block ? HELD_BITS'(out_block_size)
+                                                                            : HELD_BITS'(1))
+                                                              : HELD_BITS'(0));
     end
   end
 

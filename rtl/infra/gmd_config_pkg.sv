@@ -236,9 +236,10 @@ package gmd_config_pkg;
   localparam int RX_PREAMBLE_ERRORS = 8;
 
   // Counter bank entries, state_clk. Per-line entries sit at
-  // 8 * line + STATE_LINE_*, per-shard entries at 32 + 2 * shard, and the
-  // per-line snapshot discards at 50 + line.
-  localparam int STATE_COUNTERS = 54;
+  // 8 * line + STATE_LINE_*, per-shard entries at 32 + 2 * shard, the
+  // per-line snapshot discards at 50 + line, the sequencer's stall counters
+  // at 54 to 57 and the per-shard reserved waits at 58 + shard.
+  localparam int STATE_COUNTERS = 62;
   localparam int STATE_LINE_REORDER_SKIPS = 0;
   localparam int STATE_LINE_MESSAGES_IN = 1;
   localparam int STATE_LINE_MESSAGES_OUT = 2;
@@ -260,10 +261,15 @@ package gmd_config_pkg;
   localparam int STATE_RECOVERIES = 48;
   localparam int STATE_POOL_SWEPT = 49;
   localparam int STATE_SNAPSHOT_DISCARDS = 50;
+  localparam int STATE_WALK_FULL_WAITS = 54;
+  localparam int STATE_ROOM_WAITS = 55;
+  localparam int STATE_SAME_KEY_WAITS = 56;
+  localparam int STATE_POOL_FULL_WAITS = 57;
+  localparam int STATE_RESERVED_WAITS = 58;
 
   // REORDER_SKIPS adds an amount, POOL_IN_USE samples a level
-  localparam logic [STATE_COUNTERS-1:0] STATE_WIDE_MASK = 54'h0000_0000_0101_0101;
-  localparam logic [STATE_COUNTERS-1:0] STATE_GAUGE_MASK = 54'h0000_4000_0000_0000;
+  localparam logic [STATE_COUNTERS-1:0] STATE_WIDE_MASK = 62'h0000_0000_0101_0101;
+  localparam logic [STATE_COUNTERS-1:0] STATE_GAUGE_MASK = 62'h0000_4000_0000_0000;
 
   // Counter bank entries, tx_clk. Entries 4 and 5 sample local time.
   localparam int TX_COUNTERS = 10;

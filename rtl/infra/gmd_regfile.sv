@@ -165,7 +165,7 @@ module gmd_regfile
     end
 
     // Per-shard counters
-    if (address[14:6] == 9'h012 && address[3:0] <= 4'd3) begin
+    if (address[14:6] == 9'h012 && address[3:0] <= 4'd4) begin
       result.counter = 1'b1;
       if (address[3:0] == 4'd2) begin
         result.bank = 3'(DOMAIN_TX);
@@ -173,17 +173,21 @@ module gmd_regfile
       end else if (address[3:0] == 4'd3) begin
         result.bank = 3'(DOMAIN_TX);
         result.counter_index = 8'(TX_SHARD_ABORTS) + 8'(address[5:4]);
+      end else if (address[3:0] == 4'd4) begin
+        result.bank = 3'(DOMAIN_STATE);
+        result.counter_index = 8'(STATE_RESERVED_WAITS) + 8'(address[5:4]);
       end else begin
         result.bank = 3'(DOMAIN_STATE);
         result.counter_index = 8'(STATE_SHARD_RECORDS) + 8'({address[5:4], address[0]});
       end
     end
 
-    // Engine counters
-    if (address >= 15'h4C0 && address <= 15'h4C9) begin
+    // Engine counters, the stall counters after the others
+    if (address >= 15'h4C0 && address <= 15'h4CD) begin
       result.counter = 1'b1;
       result.bank = 3'(DOMAIN_STATE);
-      result.counter_index = 8'(STATE_TIMER_EXPIRIES) + 8'(address[3:0]);
+      result.counter_index = (address[3:0] < 4'hA) ? 8'(STATE_TIMER_EXPIRIES) + 8'(address[3:0])
+                                                   : 8'(STATE_WALK_FULL_WAITS) + 8'(address[3:0]) - 8'hA;
     end
 
     return result;

@@ -379,6 +379,14 @@ module gmd_top
   logic count_state_loss, count_recovery, count_pool_swept;
   logic [LINES-1:0] swept_discard;
   logic [LINES-1:0] engine_snapshot_discard;
+  logic released_block;
+  logic [8:0] released_block_size;
+  logic walk_fill_valid, walk_fill_ready, walk_fill_close;
+  logic [1:0] walk_fill_shard;
+  record_t walk_fill_record;
+  logic [SHARDS-1:0] block_open;
+  logic [LINES-1:0] walk_out, walk_discard;
+  logic count_walk_full, count_room_wait, count_same_key_wait, count_pool_wait;
 
   gmd_engine #(
     .SWEEP_BEATS(SWEEP_BEATS)
@@ -393,7 +401,15 @@ module gmd_top
     .out_ready(released_ready),
     .out_shard(released_shard),
     .out_record(released_record),
+    .out_block(released_block),
+    .out_block_size(released_block_size),
     .shard_free(shard_free),
+    .fill_valid(walk_fill_valid),
+    .fill_ready(walk_fill_ready),
+    .fill_shard(walk_fill_shard),
+    .fill_record(walk_fill_record),
+    .fill_close(walk_fill_close),
+    .block_open(block_open),
     .sram_cmd_valid(sram_cmd_valid),
     .sram_cmd_write(sram_cmd_write),
     .sram_cmd_address(sram_cmd_address),
@@ -423,7 +439,13 @@ module gmd_top
     .count_snapshot_discard(engine_snapshot_discard),
     .count_recovery(count_recovery),
     .count_pool_swept(count_pool_swept),
-    .count_swept_discard(swept_discard)
+    .count_swept_discard(swept_discard),
+    .count_walk_out(walk_out),
+    .count_walk_discard(walk_discard),
+    .count_walk_full(count_walk_full),
+    .count_room_wait(count_room_wait),
+    .count_same_key_wait(count_same_key_wait),
+    .count_pool_wait(count_pool_wait)
   );
 
   gmd_sram_phy u_sram_phy (
@@ -451,8 +473,12 @@ module gmd_top
     .sram_mode(sram_mode)
   );
 
-  // output path
-  logic [SHARDS-1:0] shard_records, shard_notices;
+  // output path, with no reserved blocks yet
+  logic [SHARDS-1:0] shard_records, shard_notices, reserved_wait;
+
+  assign walk_fill_ready = 1'b0;
+  assign block_open = '0;
+  assign reserved_wait = '0;
   logic [SHARDS-1:0] queue_valid, queue_ready, queue_open;
   logic [RECORD_BITS/2-1:0] queue_data [SHARDS];
   logic [$clog2(2 * OUTPUT_QUEUE_RECORDS):0] queue_used [SHARDS];
@@ -526,8 +552,9 @@ module gmd_top
   end
 
   // state-domain counters
-  localparam logic [STATE_COUNTERS-1:0] DUPLICATE_MASK = 54'h0000_0000_0808_0808;
-  localparam logic [STATE_COUNTERS-1:0] DISCARD_MASK = 54'h0000_0000_2020_2020;
+  localparam logic [STATE_COUNTERS-1:0] OUT_MASK = 62'h0000_0000_0404_0404;
+  localparam logic [STATE_COUNTERS-1:0] DUPLICATE_MASK = 62'h0000_0000_0808_0808;
+  localparam logic [STATE_COUNTERS-1:0] DISCARD_MASK = 62'h0000_0000_2020_2020;
   logic [STATE_COUNTERS-1:0] state_increment;
   logic [STATE_COUNTERS-1:0][31:0] state_amount;
 
@@ -538,13 +565,17 @@ module gmd_top
       state_increment[8*line + STATE_LINE_REORDER_SKIPS] = skip_valid[line];
       state_amount[8*line + STATE_LINE_REORDER_SKIPS] = skip_amount[line];
       state_increment[8*line + STATE_LINE_MESSAGES_IN] = merge_in[line];
-      state_increment[8*line + STATE_LINE_MESSAGES_OUT] = engine_out[line];
+      // The walker's deferred records can count in the same cycle as a decision
+      state_increment[8*line + STATE_LINE_MESSAGES_OUT] = engine_out[line] | walk_out[line];
+      state_amount[8*line + STATE_LINE_MESSAGES_OUT] = 32'(engine_out[line]) + 32'(walk_out[line]);
       state_increment[8*line + STATE_LINE_DUPLICATES] = merge_dup[line] | engine_dup[line];
       state_amount[8*line + STATE_LINE_DUPLICATES] = 32'(merge_dup[line]) + 32'(engine_dup[line]);
       state_increment[8*line + STATE_LINE_REFUSALS] = engine_refusal[line];
-      // A pool sweep can count in the same cycle as a decision on the same line
-      state_increment[8*line + STATE_LINE_GAP_DISCARDS] = engine_discard[line] | swept_discard[line];
-      state_amount[8*line + STATE_LINE_GAP_DISCARDS] = 32'(engine_discard[line]) + 32'(swept_discard[line]);
+      // A pool sweep and a walk can count in the same cycle as a decision on the same line
+      state_increment[8*line + STATE_LINE_GAP_DISCARDS] = engine_discard[line] | swept_discard[line]
+                                                          | walk_discard[line];
+      state_amount[8*line + STATE_LINE_GAP_DISCARDS] = 32'(engine_discard[line]) + 32'(swept_discard[line])
+                                                       + 32'(walk_discard[line]);
       state_increment[8*line + STATE_LINE_HEARTBEATS] = merge_heartbeat[line];
       state_increment[8*line + STATE_LINE_LATE] = merge_late[line];
       state_increment[STATE_SNAPSHOT_DISCARDS + line] = engine_snapshot_discard[line];
@@ -552,6 +583,7 @@ module gmd_top
     for (int shard = 0; shard < SHARDS; shard++) begin
       state_increment[STATE_SHARD_RECORDS + 2*shard] = shard_records[shard];
       state_increment[STATE_SHARD_NOTICES + 2*shard] = shard_notices[shard];
+      state_increment[STATE_RESERVED_WAITS + shard] = reserved_wait[shard];
     end
     state_increment[STATE_TIMER_EXPIRIES] = count_timer_expiry;
     state_increment[STATE_LIST_CAPS] = count_list_cap;
@@ -563,11 +595,15 @@ module gmd_top
     state_increment[STATE_STATE_LOSSES] = count_state_loss;
     state_increment[STATE_RECOVERIES] = count_recovery;
     state_increment[STATE_POOL_SWEPT] = count_pool_swept;
+    state_increment[STATE_WALK_FULL_WAITS] = count_walk_full;
+    state_increment[STATE_ROOM_WAITS] = count_room_wait;
+    state_increment[STATE_SAME_KEY_WAITS] = count_same_key_wait;
+    state_increment[STATE_POOL_FULL_WAITS] = count_pool_wait;
   end
 
   gmd_counter_bank #(
     .COUNT(STATE_COUNTERS),
-    .WIDE_MASK(STATE_WIDE_MASK | DUPLICATE_MASK | DISCARD_MASK),
+    .WIDE_MASK(STATE_WIDE_MASK | OUT_MASK | DUPLICATE_MASK | DISCARD_MASK),
     .GAUGE_MASK(STATE_GAUGE_MASK)
   ) u_state_counters (
     .clk(state_clk),

@@ -10,7 +10,7 @@ failed=0
 echo "building the engine testbench with a short sweep"
 verilator --binary --timing --timescale 1ps/1ps -j 3 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_engine +incdir+tb/unit/engine -Mdir "$build/short" -o sim -GSWEEP_BEATS=4096 \
-  rtl/gmd_pkg.sv rtl/pool/gmd_pool_pkg.sv rtl/pool/gmd_secded.sv rtl/pool/gmd_pool.sv \
+  rtl/gmd_pkg.sv rtl/pool/gmd_pool_pkg.sv rtl/pool/gmd_secded.sv rtl/pool/gmd_walker.sv rtl/pool/gmd_pool.sv \
   rtl/pool/gmd_gap_timer.sv rtl/engine/gmd_shard_table.sv rtl/engine/gmd_engine.sv \
   rtl/engine/gmd_sram_phy.sv tb/sim/ecp5_models.sv tb/sim/gmd_sram_model.sv \
   tb/unit/engine/timer_tap.sv tb/unit/engine/tb_engine.sv > "$build/build.log" 2>&1 \

@@ -28,6 +28,10 @@ CLUSTERS = [
     (0x6_0010, 3, 2100),        # two owners and a key of one home (309 to 311)
     (0x6_0011, 1, 2200),        # a key at home in that home's second slot (312)
     (0x6_0020, 3, 2300),        # a lost home slot for snapshots (313 to 315)
+    (0x6_0030, 2, 2400),        # a walk-open slot and a key at home there (316, 317)
+] + [
+    # one home slot shared by two new keys, a ring apart (318 to 337)
+    (0x6_0100 + 0x10 * i, 2, 2500 + 10 * i) for i in range(10)
 ]
 
 

@@ -9,11 +9,6 @@
   int expect_state_losses = 0;
   int seen_state_notices = 0;
 
-  always @(posedge clk)
-    if (!rst && out_valid && out_ready && out_record.kind == KIND_GAP
-        && out_record.quantity == GAP_STATE_LOST)
-      seen_state_notices++;
-
   int filler = 0;
 
   // Give up on a phase after 20,000 cycles, so that a design that misses

@@ -159,7 +159,7 @@ module engine_rate_probe
       if (reprobe)
         $fwrite(trace, "p %0.3f\n", $realtime);
 
-      // Write each stay of the sequencer in its release-run step as one line
+      // Write each stay of the sequencer waiting for the walker as one line
       if (running && run_start < 0.0)
         run_start = $realtime;
       if (!running && run_start >= 0.0) begin
@@ -290,7 +290,8 @@ bind gmd_engine engine_rate_probe rate_probe (
   .expired_valid (expired_valid),
   .expiry_taken  (take_expiry),
   .deciding      (decide_state != DECIDE_IDLE),
-  .running       (decide_state == DECIDE_RUN),
+  .running       (decide_state == DECIDE_WAIT || decide_state == DECIDE_POOL_WAIT
+                  || (decide_state == DECIDE_WALK && !(walk_valid && walk_ready))),
   .act_blocked   (decide_state == DECIDE_ACT && !room_ok),
   .reprobe       (reprobe),
   .stream_read   (stream_read),

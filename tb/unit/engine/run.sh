@@ -6,7 +6,7 @@ jobs=${ENGINE_JOBS:-3}
 fill_count=${FILL_COUNT:-50000}
 misses=tb/unit/engine/known_misses.txt
 mkdir -p "$build"
-sources=(rtl/gmd_pkg.sv rtl/pool/gmd_pool_pkg.sv rtl/pool/gmd_secded.sv rtl/pool/gmd_pool.sv
+sources=(rtl/gmd_pkg.sv rtl/pool/gmd_pool_pkg.sv rtl/pool/gmd_secded.sv rtl/pool/gmd_walker.sv rtl/pool/gmd_pool.sv
          rtl/pool/gmd_gap_timer.sv rtl/engine/gmd_shard_table.sv rtl/engine/gmd_engine.sv
          rtl/engine/gmd_sram_phy.sv tb/sim/ecp5_models.sv tb/sim/gmd_sram_model.sv
          tb/unit/engine/timer_tap.sv tb/unit/engine/tb_engine.sv)
@@ -79,45 +79,67 @@ python3 tb/unit/engine/fill.py keys "$build/fill.keys" --count "$fill_count" --k
   || { echo "FAIL  fill key generation"; exit 1; }
 key_file=-GKEY_FILE="\"$build/keys.hex\""
 
-# Plant the fault of design review P14 in a copy of the engine: a slot kept
-# past an unreadable tag is no longer looked up in the recent decisions, so
-# a second scan that kept it recovers its key there too
-kept_pattern='(current_scan_end == SCAN_EMPTY || relocated) \&\& slot_hit'
-kept_fault='(current_scan_end == SCAN_EMPTY \&\& !relocated) \&\& slot_hit'
-kept_sources=("${sources[@]/rtl\/engine\/gmd_engine.sv/$build/kept_fault_engine.sv}")
-sed "s/$kept_pattern/$kept_fault/" rtl/engine/gmd_engine.sv > "$build/kept_fault_engine.sv"
-if cmp -s rtl/engine/gmd_engine.sv "$build/kept_fault_engine.sv"; then
-  echo "FAIL  planting the P14 fault: the kept-slot lookup was not found in gmd_engine.sv"
-  failed=$((failed + 1))
-  rm -f "$build/kept_fault_engine.sv"
-fi
+# Plant a fault in a copy of the engine: NAME, what the fault breaks, a sed
+# pattern and its replacement. A pattern that no longer matches fails the run.
+planted=()
+plant() {
+  local name=$1 what=$2 pattern=$3 replacement=$4
+  sed "s/$pattern/$replacement/" rtl/engine/gmd_engine.sv > "$build/${name}_engine.sv"
+  if cmp -s rtl/engine/gmd_engine.sv "$build/${name}_engine.sv"; then
+    echo "FAIL  planting the $name fault: $what was not found in gmd_engine.sv"
+    failed=$((failed + 1))
+  else
+    planted+=("$name")
+  fi
+}
 
-# Build the full sweep, the short sweep and the planted faults side by side.
-# One fault reads SRAM data one cycle late, which needs no knowledge of the
-# engine's internals and must corrupt every slot it reads.
-echo "building full sweep, short sweep and planted faults (SRAM_READ_LATENCY 7, P14)"
-verilator "${flags[@]}" -Mdir "$build/full" -o sim "${sources[@]}" "$key_file" > "$build/full.build.log" 2>&1 &
-full_build=$!
-verilator "${flags[@]}" -Mdir "$build/short" -o sim "${sources[@]}" "$key_file" -GSWEEP_BEATS=4096 \
-  > "$build/short.build.log" 2>&1 &
-short_build=$!
-[ "$jobs" -lt 3 ] && wait "$full_build"
-verilator "${flags[@]}" -Mdir "$build/fault" -o sim "${sources[@]}" "$key_file" -GSWEEP_BEATS=4096 \
-  -GSRAM_READ_LATENCY=7 > "$build/fault.build.log" 2>&1 &
-fault_build=$!
-[ "$jobs" -lt 3 ] && wait "$short_build"
-if [ -f "$build/kept_fault_engine.sv" ]; then
-  verilator "${flags[@]}" -Mdir "$build/kept_fault" -o sim "${kept_sources[@]}" "$key_file" -GSWEEP_BEATS=4096 \
-    > "$build/kept_fault.build.log" 2>&1 &
-  kept_fault_build=$!
-else
-  false &
-  kept_fault_build=$!
-fi
+# Design review P14: a slot kept past an unreadable tag is no longer looked
+# up in the recent decisions, so a second scan that kept it recovers its key
+# there too
+plant kept_fault "the kept-slot lookup" \
+  '(current_scan_end == SCAN_EMPTY || relocated) \&\& (slot_found || walk_taken)' \
+  '(current_scan_end == SCAN_EMPTY \&\& !relocated) \&\& (slot_found || walk_taken)'
+
+# Design review W3: a walk-open slot no longer counts as taken at the end of
+# a scan
+plant walk_open_fault "the walk-open slot compare" \
+  "walk_taken <= walk_slot_hits != '0;" "walk_taken <= 1'b0;"
+
+# Design review W4, case A: an insert that finds the pool full is discarded
+# although a walk is open
+plant pool_wait_fault "the pool-full wait" \
+  "if (walk_open != '0) begin" "if (1'b0) begin"
+sed -i "s/(pool_resp_status == POOL_FULL \&\& walk_open == '0)/(pool_resp_status == POOL_FULL)/" \
+  "$build/pool_wait_fault_engine.sv"
+
+# A held completion is replaced without sending the operations that read
+# before it back to read again
+plant stale_fault "the marking of operations to read again" \
+  "stale\[decide_index + index_t'(k)\] <= 1'b1;" "stale[decide_index + index_t'(k)] <= 1'b0;"
+
+# Build the full sweep, the short sweep and the planted faults, at most
+# $jobs at a time. One fault reads SRAM data one cycle late, which needs no
+# knowledge of the engine's internals and must corrupt every slot it reads.
+echo "building full sweep, short sweep and planted faults (SRAM_READ_LATENCY 7, ${planted[*]})"
+declare -A build_pid
+start_build() {
+  local name=$1
+  shift
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  verilator "${flags[@]}" -Mdir "$build/$name" -o sim "$@" "$key_file" > "$build/$name.build.log" 2>&1 &
+  build_pid[$name]=$!
+}
+start_build full "${sources[@]}"
+start_build short "${sources[@]}" -GSWEEP_BEATS=4096
+start_build fault "${sources[@]}" -GSWEEP_BEATS=4096 -GSRAM_READ_LATENCY=7
+for name in "${planted[@]}"; do
+  start_build "$name" "${sources[@]/rtl\/engine\/gmd_engine.sv/$build/${name}_engine.sv}" -GSWEEP_BEATS=4096
+done
 built=()
-for name in full short fault kept_fault; do
-  pid_name=${name}_build
-  if wait "${!pid_name}"; then
+for name in "${!build_pid[@]}"; do
+  if wait "${build_pid[$name]}"; then
     built+=("$name")
   else
     grep -m 10 '%Error' "$build/$name.build.log"
@@ -160,12 +182,17 @@ simulate flag_drop_records short +sram_zero +test=snapshot_rows +plant=flag_drop
 simulate run_stall short +sram_zero +test=snapshot_rows +plant=run_stall
 simulate snapshot_offset short +sram_zero +test=snapshot_rows +delay_offset=1
 simulate kept_fault kept_fault +sram_zero +test=kept
+simulate walks short +sram_zero +test=walks +dump="$build/walks"
+simulate walk_open_fault walk_open_fault +sram_zero +test=walks
+simulate pool_wait_fault pool_wait_fault +sram_zero +test=walks
+simulate stale_fault stale_fault +sram_zero +test=walks
 wait
 
 # Judge the short-sweep tests
 if have short; then
-  for run in rules fill latency forward refusal tags far lost snapshot snapshot_rows snapshot_lost snapshot_full kept; do
-    grep -E '^(phase|fill|tags|latency|far|lost|snapshot|flags)' "$build/$run.log" | tail -4
+  for run in rules fill latency forward refusal tags far lost snapshot snapshot_rows snapshot_lost snapshot_full kept \
+             walks; do
+    grep -E '^(phase|fill|tags|latency|far|lost|snapshot|flags|walks)' "$build/$run.log" | tail -4
     judge "$run" "$build/$run.log"
   done
   # Judge the runs with planted SRAM errors by their own scoreboard. The
@@ -207,6 +234,18 @@ if have full; then
 fi
 if have kept_fault; then
   caught "P14 check catches a kept slot not looked up" kept_fault '^check records FAIL$' '^FAIL at cycle'
+fi
+if have walk_open_fault; then
+  caught "W3 check catches a walk-open slot taken by another key" walk_open_fault '^check records FAIL$' \
+    '^FAIL at cycle'
+fi
+if have pool_wait_fault; then
+  caught "W4 check catches an insert discarded while a walk frees words" pool_wait_fault \
+    '^check records FAIL$' 'POOL_FULL 1, want 0'
+fi
+if have stale_fault; then
+  caught "completion check catches a stale read after a held completion is replaced" stale_fault \
+    '^check records FAIL$' 'held completion replaced'
 fi
 if have fault; then
   if grep -q '^check records FAIL$' "$build/fault.log" && ! grep -q 'time-out' "$build/fault.log"; then

@@ -132,28 +132,34 @@
     for (int k = 0; k < SHARDS; k++)
       run_open[k] = 1'b0;
 
-  always @(posedge clk)
-    if (!rst && out_valid && out_ready) begin
-      int shard = int'(out_shard);
-      if (out_record.kind == KIND_SNAPSHOT) begin
-        snapshots_out++;
-        if (cycle - accept_cycle[record_id(out_record)] == release_delay)
-          snapshot_exact++;
-        run_open[shard] = 1'b1;
-        run_last[shard] = cycle;
-      end else if (run_open[shard] && out_record.kind == KIND_UPDATE && out_record.flags[FLAG_DEFERRED]) begin
-        if (cycle - run_last[shard] > RUN_SPACING)
-          latency_fail($sformatf("deferred instrument %0d seq %0d left %0d cycles after the record ahead of it in the run behind a snapshot",
-                                 out_record.instrument, out_record.seq, cycle - run_last[shard]));
-        run_last[shard] = cycle;
-      end else begin
-        run_open[shard] = 1'b0;
-      end
-      if (out_record.kind == KIND_GAP && out_record.quantity == GAP_SNAPSHOT)
-        snapshot_notices++;
-      if (out_record.kind == KIND_GAP && out_record.quantity == GAP_TIMER_FULL)
-        timer_full_notices++;
+  // A snapshot record is judged as it is written, the run behind it as it
+  // is published
+  function automatic void snapshot_written(record_t r);
+    if (r.kind == KIND_SNAPSHOT) begin
+      snapshots_out++;
+      if (cycle - accept_cycle[record_id(r)] == release_delay)
+        snapshot_exact++;
     end
+  endfunction
+
+  function automatic void snapshot_published(logic [1:0] published_shard, record_t r);
+    int shard = int'(published_shard);
+    if (r.kind == KIND_SNAPSHOT) begin
+      run_open[shard] = 1'b1;
+      run_last[shard] = cycle;
+    end else if (run_open[shard] && r.kind == KIND_UPDATE && r.flags[FLAG_DEFERRED]) begin
+      if (cycle - run_last[shard] > RUN_SPACING)
+        latency_fail($sformatf("deferred instrument %0d seq %0d left %0d cycles after the record ahead of it in the run behind a snapshot",
+                               r.instrument, r.seq, cycle - run_last[shard]));
+      run_last[shard] = cycle;
+    end else begin
+      run_open[shard] = 1'b0;
+    end
+    if (r.kind == KIND_GAP && r.quantity == GAP_SNAPSHOT)
+      snapshot_notices++;
+    if (r.kind == KIND_GAP && r.quantity == GAP_TIMER_FULL)
+      timer_full_notices++;
+  endfunction
 
   // Planted faults of the testbench itself. With +plant=flag_drop every
   // beat-0 write reaches the SRAM with its flag cleared and its check bits

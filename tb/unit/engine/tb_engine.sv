@@ -13,7 +13,7 @@ module tb_engine;
   localparam int SRAM_PHASE = 6944;
   localparam int POOL_WORDS = POOL_DEPTH;
   localparam int TIMER_WORDS = TIMER_DEPTH;
-  localparam int KEY_COUNT = 316;
+  localparam int KEY_COUNT = 338;
 
   // A record of a PACE_BEHIND phase may leave this many cycles beyond the
   // work ahead of it
@@ -59,6 +59,14 @@ module tb_engine;
   logic        out_ready = 1'b1;
   logic [1:0]  out_shard;
   record_t     out_record;
+  logic        out_block;
+  logic [8:0]  out_block_size;
+  logic        fill_valid;
+  logic        fill_ready;
+  logic [1:0]  fill_shard;
+  record_t     fill_record;
+  logic        fill_close;
+  logic [SHARDS-1:0] block_open = '0;
   logic [8:0]  shard_free [SHARDS];
   logic        sram_cmd_valid;
   logic        sram_cmd_write;
@@ -89,6 +97,12 @@ module tb_engine;
   logic        count_recovery;
   logic        count_pool_swept;
   logic [LINES-1:0] count_swept_discard;
+  logic [LINES-1:0] count_walk_out;
+  logic [LINES-1:0] count_walk_discard;
+  logic        count_walk_full;
+  logic        count_room_wait;
+  logic        count_same_key_wait;
+  logic        count_pool_wait;
   logic [8:0]  free_level = 9'd256;
 
   always_comb
@@ -234,6 +248,10 @@ module tb_engine;
   int seen_state_loss = 0;
   int seen_snapshot_discard [LINES];
   int seen_recovery = 0;
+  int seen_walk_full = 0;
+  int seen_room_wait = 0;
+  int seen_same_key_wait = 0;
+  int seen_pool_wait = 0;
 
   int failures = 0;
   int checks = 0;
@@ -250,6 +268,9 @@ module tb_engine;
   int late_stalled = 0;
   int late_stalled_max = 0;
   int last_unexcused_cycle = 0;
+  int last_walk_wait = -1;
+  int late_walk = 0;
+  int late_walk_max = 0;
   int release_delay;
 
   function automatic logic [1:0] table_entry(logic [15:0] index);
@@ -293,8 +314,16 @@ module tb_engine;
     end
   endfunction
 
+  // Pool words whose link group cannot be read, by key, at the sequence of
+  // the record in that word. A run stops there and keeps the word pending.
+  logic [31:0] link_lost [logic [32:0]];
+
+  function automatic bit link_stops(Instrument inst);
+    return link_lost.exists(inst.key) && inst.pending[0].seq == link_lost[inst.key];
+  endfunction
+
   function automatic void release_run(Instrument inst, logic [1:0] shard);
-    while (inst.pending.size() > 0 && inst.pending[0].seq == inst.expected) begin
+    while (inst.pending.size() > 0 && inst.pending[0].seq == inst.expected && !link_stops(inst)) begin
       record_t r = inst.pending.pop_front();
       r.flags = 8'h02;
       emit(shard, r);
@@ -486,7 +515,12 @@ module tb_engine;
     shard = table_entry(16'(key_hash(key) >> 17));
     if (inst.pending.size() > 0 && inst.expected == tag) begin
       expect_expiry++;
-      declare(inst, shard, GAP_TIMER, inst.pending[0]);
+      if (link_stops(inst)) begin
+        timer_key.push_back(inst.key);
+        timer_expected.push_back(inst.expected);
+      end else begin
+        declare(inst, shard, GAP_TIMER, inst.pending[0]);
+      end
     end
   endfunction
 
@@ -545,40 +579,114 @@ module tb_engine;
   // First gap notice of each watched instrument, for the timer-tag test
   int notice_us [logic [31:0]];
 
-  // Check every output against the model
+  // Shard queues as the formatter fills them. A reservation marker opens a
+  // block on its shard, the walker's records fill it, and records written
+  // behind an open block are published once it closes.
+  bit          block_active [SHARDS];
+  int          block_size [SHARDS];
+  int          block_filled [SHARDS];
+  record_t     behind_block [SHARDS][$];
+  int          blocks_opened = 0;
+  int          block_records = 0;
+
+  initial
+    for (int k = 0; k < SHARDS; k++)
+      block_active[k] = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst && out_valid && out_ready) begin
-      record_t want;
-      outputs_seen++;
-      checks++;
-      if (out_file != 0)
-        $fdisplay(out_file, "%0d %0d %h", cycle, out_shard, out_record);
-      if (expected_out[out_shard].size() == 0) begin
-        fail($sformatf("unexpected record on shard %0d: kind %0d instrument %0d seq %0d price %0d",
-                       out_shard, out_record.kind, out_record.instrument, out_record.seq,
-                       out_record.price));
-      end else begin
-        want = expected_out[out_shard].pop_front();
-        if (want != out_record)
-          fail($sformatf("shard %0d: got kind %0d flags %h instrument %0d seq %0d price %0d quantity %0d, want kind %0d flags %h instrument %0d seq %0d price %0d quantity %0d",
-                         out_shard, out_record.kind, out_record.flags, out_record.instrument, out_record.seq,
-                         out_record.price, out_record.quantity, want.kind, want.flags, want.instrument,
-                         want.seq, want.price, want.quantity));
+    if (rst) begin
+      for (int k = 0; k < SHARDS; k++) begin
+        block_active[k] = 1'b0;
+        behind_block[k].delete();
       end
-      if (out_record.kind == KIND_GAP && notice_us.exists(out_record.instrument)
-          && notice_us[out_record.instrument] < 0)
-        notice_us[out_record.instrument] = int'(us_count);
-      if ((out_record.kind == KIND_UPDATE || out_record.kind == KIND_SNAPSHOT)
-          && !out_record.flags[FLAG_DEFERRED]) begin
-        check_latency(out_record);
-        release_cycle[record_id(out_record)] = cycle;
+    end else begin
+      if (out_valid && out_ready && out_block) begin
+        int shard = int'(out_shard);
+        if (block_active[shard])
+          fail($sformatf("block reserved on shard %0d while its last block is open", shard));
+        block_active[shard] = 1'b1;
+        block_size[shard] = int'(out_block_size);
+        block_filled[shard] = 0;
+        blocks_opened++;
+      end else if (out_valid && out_ready) begin
+        written(out_shard, out_record);
+        if (block_active[out_shard])
+          behind_block[out_shard].push_back(out_record);
+        else
+          published(out_shard, out_record);
+      end
+      if (fill_valid && fill_ready) begin
+        int shard = int'(fill_shard);
+        if (!block_active[shard]) begin
+          fail($sformatf("walker fills shard %0d, which has no open block", shard));
+        end else if (fill_close) begin
+          block_active[shard] = 1'b0;
+          while (behind_block[shard].size() > 0)
+            published(fill_shard, behind_block[shard].pop_front());
+        end else begin
+          block_filled[shard]++;
+          block_records++;
+          if (block_filled[shard] > block_size[shard])
+            fail($sformatf("walker writes %0d records into a block of %0d on shard %0d",
+                           block_filled[shard], block_size[shard], shard));
+          published(fill_shard, fill_record);
+        end
       end
     end
+    for (int k = 0; k < SHARDS; k++)
+      block_open[k] <= !rst && block_active[k];
+  end
 
-    // An idle output with room in every queue leaves a late record no excuse
+  // Hold off the released records in one cycle of ten and the walker's in
+  // one of four while asked to
+  bit out_stalls = 1'b0;
+  bit fill_stalls = 1'b0;
+
+  always @(posedge clk)
+    if (out_stalls)
+      out_ready <= $urandom_range(0, 9) != 0;
+
+  always @(posedge clk)
+    fill_ready <= !fill_stalls || $urandom_range(0, 3) != 0;
+
+  // Check each record as it is written into its queue: the latency of an
+  // update released on arrival
+  function automatic void written(logic [1:0] shard, record_t r);
+    if ((r.kind == KIND_UPDATE || r.kind == KIND_SNAPSHOT) && !r.flags[FLAG_DEFERRED]) begin
+      check_latency(r);
+      release_cycle[record_id(r)] = cycle;
+    end
+    snapshot_written(r);
+  endfunction
+
+  // Check each record as it is published against the model
+  function automatic void published(logic [1:0] shard, record_t r);
+    record_t want;
+    outputs_seen++;
+    checks++;
+    if (out_file != 0)
+      $fdisplay(out_file, "%0d %0d %h", cycle, shard, r);
+    if (expected_out[shard].size() == 0) begin
+      fail($sformatf("unexpected record on shard %0d: kind %0d instrument %0d seq %0d price %0d",
+                     shard, r.kind, r.instrument, r.seq, r.price));
+    end else begin
+      want = expected_out[shard].pop_front();
+      if (want != r)
+        fail($sformatf("shard %0d: got kind %0d flags %h instrument %0d seq %0d price %0d quantity %0d, want kind %0d flags %h instrument %0d seq %0d price %0d quantity %0d",
+                       shard, r.kind, r.flags, r.instrument, r.seq, r.price, r.quantity, want.kind, want.flags,
+                       want.instrument, want.seq, want.price, want.quantity));
+    end
+    if (r.kind == KIND_GAP && notice_us.exists(r.instrument) && notice_us[r.instrument] < 0)
+      notice_us[r.instrument] = int'(us_count);
+    if (r.kind == KIND_GAP && r.quantity == gmd_pkg::GAP_STATE_LOST)
+      seen_state_notices++;
+    snapshot_published(shard, r);
+  endfunction
+
+  // An idle output with room in every queue leaves a late record no excuse
+  always @(posedge clk)
     if (!rst && !out_valid && free_level >= 9'(list_cap + 3))
       last_unexcused_cycle = cycle;
-  end
 
   // Latest release of a record in a PACE_BEHIND phase: its own work after the
   // operation before it has finished. Records are sent one after another, so
@@ -600,7 +708,8 @@ module tb_engine;
   endfunction
 
   // Released on arrival: exactly RELEASE_DELAY after acceptance, or later
-  // only while the output is busy, behind slower operations or after a stall
+  // only while the output is busy, while the sequencer waits for a walk,
+  // behind slower operations or after a stall
   function automatic void check_latency(record_t r);
     int id = record_id(r);
     int latency = cycle - accept_cycle[id];
@@ -615,6 +724,9 @@ module tb_engine;
       exact++;
     end else if (last_unexcused_cycle < due) begin
       late_output++;
+    end else if (last_walk_wait >= accept_cycle[id]) begin
+      late_walk++;
+      if (latency - release_delay > late_walk_max) late_walk_max = latency - release_delay;
     end else if (accept_pace[id] == PACE_BEHIND) begin
       excess = cycle - behind_bound(id);
       if (excess > late_behind_excess) late_behind_excess = excess;
@@ -635,10 +747,10 @@ module tb_engine;
   always @(posedge clk) begin
     if (!rst) begin
       for (int i = 0; i < LINES; i++) begin
-        seen_out[i] += int'(count_out[i]);
+        seen_out[i] += int'(count_out[i]) + int'(count_walk_out[i]);
         seen_dup[i] += int'(count_dup[i]);
         seen_refusal[i] += int'(count_refusal[i]);
-        seen_discard[i] += int'(count_discard[i]) + int'(count_swept_discard[i]);
+        seen_discard[i] += int'(count_discard[i]) + int'(count_swept_discard[i]) + int'(count_walk_discard[i]);
       end
       seen_expiry += int'(count_timer_expiry);
       seen_list_cap += int'(count_list_cap);
@@ -650,22 +762,24 @@ module tb_engine;
       for (int i = 0; i < LINES; i++)
         seen_snapshot_discard[i] += int'(count_snapshot_discard[i]);
       seen_recovery += int'(count_recovery);
+      seen_walk_full += int'(count_walk_full);
+      if (count_walk_full || count_same_key_wait || count_pool_wait)
+        last_walk_wait = cycle;
+      seen_room_wait += int'(count_room_wait);
+      seen_same_key_wait += int'(count_same_key_wait);
+      seen_pool_wait += int'(count_pool_wait);
     end
   end
-
-  // Check the engine's registered DECIDE_RUN flag against its state
-  always @(posedge clk)
-    if (!rst && dut.running != (dut.decide_state.name() == "DECIDE_RUN"))
-      fail($sformatf("running flag %0d in state %s", dut.running, dut.decide_state.name()));
 
   // Cycles since the design last did anything visible
   int quiet = 0;
 
   always @(posedge clk)
-    if (rst || (in_valid && in_ready) || out_valid || sram_cmd_valid || count_out != 0 || count_dup != 0
+    if (rst || (in_valid && in_ready) || out_valid || fill_valid || sram_cmd_valid || count_out != 0 || count_dup != 0
         || count_refusal != 0 || count_discard != 0 || count_timer_expiry || count_list_cap
         || count_pool_full || count_shard_move || count_snapshot_discard != 0 || count_recovery
-        || count_pool_swept || dut.pool.sweeping)
+        || count_pool_swept || dut.pool.sweeping || count_walk_out != 0 || count_walk_discard != 0
+        || dut.walk_free != '1)
       quiet <= 0;
     else
       quiet <= quiet + 1;
@@ -1075,6 +1189,8 @@ module tb_engine;
 
     // Random traffic with back-pressure
     pace = PACE_STALLS;
+    fill_stalls = 1'b1;
+    out_stalls = 1'b1;
     for (int i = 0; i < 4000; i++) begin
       logic [32:0] key;
       logic [31:0] e;
@@ -1088,7 +1204,6 @@ module tb_engine;
       else if (roll < 88) s = e - $urandom_range(1, 4);
       else if (roll < 92) s = e + $urandom_range(150, 260);
       else s = e + $urandom_range(0, 3);
-      out_ready <= ($urandom_range(0, 9) != 0);
       if ($urandom_range(0, 199) == 0)
         free_level <= 9'd150;
       send(key, s, $urandom_range(0, 19) == 0);
@@ -1097,6 +1212,9 @@ module tb_engine;
       if ($urandom_range(0, 19) == 0)
         idle($urandom_range(1, STATE_CYCLES_PER_US * 25));
     end
+    out_stalls = 1'b0;
+    fill_stalls = 1'b0;
+    @(posedge clk);
     out_ready <= 1'b1;
     free_level <= 9'd256;
     idle(STATE_CYCLES_PER_US * 60);
@@ -1392,6 +1510,7 @@ module tb_engine;
   `include "snapshot.svh"
   `include "snapshot_cases.svh"
   `include "kept_slot.svh"
+  `include "walks.svh"
 
   initial begin
     string test = "rules";
@@ -1444,6 +1563,7 @@ module tb_engine;
       "snapshot_lost": snapshot_lost_test();
       "snapshot_full": snapshot_full_test();
       "kept": kept_test();
+      "walks": walks_test();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
@@ -1493,6 +1613,10 @@ module tb_engine;
     else if (late_behind > 0)
       $display("latency: every record behind slower operations left at least %0d cycles before its bound",
                -late_behind_excess);
+    $display("latency: %0d late behind a walk that the sequencer waited for (at most %0d cycles)",
+             late_walk, late_walk_max);
+    $display("walks: %0d blocks, %0d records from the walker; waits: %0d walk full, %0d room, %0d same key, %0d pool full",
+             blocks_opened, block_records, seen_walk_full, seen_room_wait, seen_same_key_wait, seen_pool_wait);
     $display("%0d checks, %0d outputs, %0d failures, %0d latency failures", checks, outputs_seen,
              failures, latency_failures);
     $display("check records %s", failures == 0 ? "PASS" : "FAIL");
