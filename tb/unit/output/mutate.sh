@@ -44,7 +44,7 @@ mutants=(
   "room_one_short|rtl/output/gmd_formatter.sv|s/room\[k\] <= loaded ? !spare\[2\]\[COUNT_BITS\] : !spare\[1\]\[COUNT_BITS\];/room[k] <= !spare[1][COUNT_BITS];/"
   "hold_not_claimed|rtl/output/gmd_formatter.sv|s/held = hold_next \&\& offer_shard == 2'(k);/held = 1'b0;/"
   "ready_ignores_hold|rtl/output/gmd_formatter.sv|s/ready <= !hold_next;/ready <= 1'b1;/"
-  "buffer_kept_in_flush|rtl/output/gmd_formatter.sv|s/if (tx_rst || !queue_open\[k\]) begin/if (tx_rst) begin/"
+  "buffer_kept_in_flush|rtl/output/gmd_shard_queue.sv|s/if (rd_rst || !read_opened) begin/if (rd_rst) begin/"
   "pop_at_notice|rtl/output/gmd_tx_mac.sv|s/pop <= load_next \&\& !notice_entry;/pop <= load_next;/"
   "notice_on_power_up|rtl/output/gmd_tx_mac.sv|s/if (rst \&\& powered) notice_owed/if (rst) notice_owed/"
   "second_half_held|rtl/output/gmd_formatter.sv|s/end else if (stage_valid \&\& (stage_half || !write_open\[stage_shard\])) begin/end else if (stage_valid \&\& !stage_half \&\& !write_open[stage_shard]) begin/"

@@ -4,7 +4,8 @@ set -euo pipefail
 cd "$(dirname "$0")/../../.."
 out=build/ooc/output
 mkdir -p "$out"
-common="rtl/gmd_pkg.sv rtl/common/gmd_sync.sv rtl/common/gmd_reset_sync.sv rtl/common/gmd_gray_queue.sv"
+common="rtl/gmd_pkg.sv rtl/common/gmd_sync.sv rtl/common/gmd_reset_sync.sv rtl/infra/gmd_word_link.sv"
+common="$common rtl/output/gmd_shard_queue.sv"
 
 # Constrain each clock about a third above its target
 cat > "$out/formatter_clocks.py" <<'PY'
@@ -28,10 +29,19 @@ module gmd_output_path
   output logic              ready,
   input  logic [1:0]        shard,
   input  record_t           record,
+  input  logic              reserve,
+  input  logic [8:0]        reserve_count,
   output logic [8:0]        free_records [SHARDS],
   input  logic              sweep_done,
+  input  logic              fill_valid,
+  output logic              fill_ready,
+  input  logic [1:0]        fill_shard,
+  input  record_t           fill_record,
+  input  logic              fill_close,
+  output logic [SHARDS-1:0] block_open,
   output logic [SHARDS-1:0] count_records,
   output logic [SHARDS-1:0] count_notices,
+  output logic [SHARDS-1:0] count_reserved_wait,
   input  logic              tx_clk,
   input  logic              tx_rst,
   input  logic [47:0]       src_mac [SHARDS],
@@ -53,9 +63,10 @@ module gmd_output_path
   logic [SHARDS-1:0] queue_open;
 
   gmd_formatter formatter (
-    .clk, .rst, .power_on_rst, .valid, .ready, .shard, .record, .free_records, .sweep_done,
-    .count_records, .count_notices, .tx_clk, .tx_rst, .queue_valid, .queue_ready, .queue_data,
-    .queue_used, .queue_open
+    .clk, .rst, .power_on_rst, .valid, .ready, .shard, .record, .reserve, .reserve_count, .free_records,
+    .sweep_done, .fill_valid, .fill_ready, .fill_shard, .fill_record, .fill_close, .block_open,
+    .count_records, .count_notices, .count_reserved_wait, .tx_clk, .tx_rst, .queue_valid, .queue_ready,
+    .queue_data, .queue_used, .queue_open
   );
 
   for (genvar k = 0; k < SHARDS; k++) begin : mac

@@ -3,15 +3,15 @@
 cd "$(dirname "$0")/../../.." || exit 1
 build=build/unit/output
 mkdir -p "$build"
-sources=(rtl/gmd_pkg.sv rtl/common/gmd_sync.sv rtl/common/gmd_reset_sync.sv rtl/common/gmd_gray_queue.sv
-         rtl/output/gmd_formatter.sv rtl/output/gmd_tx_mac.sv rtl/output/gmd_rgmii_tx.sv
+sources=(rtl/gmd_pkg.sv rtl/common/gmd_sync.sv rtl/common/gmd_reset_sync.sv rtl/infra/gmd_word_link.sv
+         rtl/output/gmd_shard_queue.sv rtl/output/gmd_formatter.sv rtl/output/gmd_tx_mac.sv rtl/output/gmd_rgmii_tx.sv
          tb/sim/ecp5_models.sv tb/unit/output/tb_output.sv)
 passed=0
 failed=0
 
 # Build the testbench
 echo "building tb_output"
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing --timescale 1ns/1ps -Itb/unit/output -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_output -Mdir "$build/sim" -o sim "${sources[@]}" > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "FAIL  build tb_output"

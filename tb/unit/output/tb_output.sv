@@ -41,30 +41,7 @@ module tb_output;
     end
   end
 
-  // Resets, asserted at once and released on each clock
-  logic power_on_rst = 1'b1;
-  logic state_soft = 1'b0;
-  logic tx_soft = 1'b0;
-  logic state_rst;
-  logic tx_rst;
-
-  gmd_reset_sync state_reset_sync (.clk(state_clk), .rst_in(power_on_rst || state_soft), .rst_out(state_rst));
-  gmd_reset_sync tx_reset_sync (.clk(tx_clk), .rst_in(power_on_rst || tx_soft), .rst_out(tx_rst));
-
-  // Table sweep, shortened to SWEEP_CYCLES after every state reset
-  logic sweep_busy;
-  int sweep_count;
-
-  always_ff @(posedge state_clk) begin
-    if (state_rst) begin
-      sweep_busy <= 1'b1;
-      sweep_count <= SWEEP_CYCLES;
-    end else if (sweep_count != 0) begin
-      sweep_count <= sweep_count - 1;
-    end else begin
-      sweep_busy <= 1'b0;
-    end
-  end
+  `include "domains.svh"
 
   // Device under test
   logic                  valid;
@@ -254,10 +231,10 @@ module tb_output;
       int owed;
       int free_true;
       case (k)
-        0: used = int'(formatter.queue[0].fifo.write_pointer - formatter.queue[0].fifo.read_pointer);
-        1: used = int'(formatter.queue[1].fifo.write_pointer - formatter.queue[1].fifo.read_pointer);
-        2: used = int'(formatter.queue[2].fifo.write_pointer - formatter.queue[2].fifo.read_pointer);
-        default: used = int'(formatter.queue[3].fifo.write_pointer - formatter.queue[3].fifo.read_pointer);
+        0: used = int'(formatter.queue[0].fifo.tail - formatter.queue[0].fifo.read_address);
+        1: used = int'(formatter.queue[1].fifo.tail - formatter.queue[1].fifo.read_address);
+        2: used = int'(formatter.queue[2].fifo.tail - formatter.queue[2].fifo.read_address);
+        default: used = int'(formatter.queue[3].fifo.tail - formatter.queue[3].fifo.read_address);
       endcase
       owed = 0;
       if (formatter.stage_valid && formatter.stage_shard == 2'(k)) owed = formatter.stage_half ? 1 : 2;
@@ -267,7 +244,7 @@ module tb_output;
       if (formatter.hold_valid && formatter.hold_shard == 2'(k)) free_true -= 2;
       if (free_records[k] != 0 && int'(free_records[k]) > free_true / 2)
         fail($sformatf("shard %0d shows %0d records free with %0d entries after the hold", k, free_records[k], free_true));
-      if (formatter.write_valid[k] && formatter.write_open[k] && !formatter.write_ready[k])
+      if (formatter.write_valid[k] && !formatter.write_fill && formatter.write_open[k] && !formatter.write_ready[k])
         fail($sformatf("shard %0d half offered to a full queue", k));
     end
 
