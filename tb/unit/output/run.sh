@@ -67,5 +67,39 @@ bash tb/unit/common/directed.sh "$build" tb_tx_flush rtl/output/gmd_tx_mac.sv "s
   'FAIL flush after the first record: counted in SHARD_ABORTS' rtl/gmd_pkg.sv rtl/output/gmd_tx_mac.sv tb/unit/output/tb_tx_flush.sv \
   && passed=$((passed + 1)) || failed=$((failed + 1))
 
+# Reservation testbench, first with two planted faults it must catch, then
+# on more seeds and clock pairings
+reserve_sources=(rtl/gmd_pkg.sv rtl/common/gmd_sync.sv rtl/common/gmd_reset_sync.sv rtl/infra/gmd_word_link.sv
+                 rtl/output/gmd_shard_queue.sv rtl/output/gmd_formatter.sv rtl/output/gmd_tx_mac.sv
+                 rtl/output/gmd_rgmii_tx.sv tb/sim/ecp5_models.sv tb/unit/output/tb_reserve.sv)
+bash tb/unit/common/directed.sh "$build" tb_reserve rtl/output/gmd_shard_queue.sv \
+  "s/read_address + entry_stretch - 1'b1;/read_address + entry_stretch;/" \
+  'FAIL block of 0 records: every record in order' "${reserve_sources[@]}" \
+  && passed=$((passed + 1)) || failed=$((failed + 1))
+bash tb/unit/common/directed.sh "$build" tb_reserve rtl/output/gmd_shard_queue.sv \
+  "s/assign at_fill = block_on \&\& publish == block_fill \&\& !fill_done;/assign at_fill = 1'b0;/" \
+  'FAIL records behind an open block: every record in order' "${reserve_sources[@]}" \
+  && passed=$((passed + 1)) || failed=$((failed + 1))
+
+seed=2
+for config in $configs; do
+  state_period=${config%:*}
+  tx_period=${config#*:}
+  name="reservation seed $seed, state ${state_period} ps tx ${tx_period} ps"
+  echo "running $name"
+  log="$build/reserve.$seed.log"
+  timeout 300 "$build/tb_reserve/sim/sim" +seed=$seed +state_period="$state_period" +tx_period="$tx_period" > "$log" 2>&1
+  status=$?
+  if [ $status -eq 0 ] && grep -qE '^[0-9]+ passed, 0 failed$' "$log"; then
+    echo "pass $name: $(grep -E '^[0-9]+ passed' "$log")"
+    passed=$((passed + 1))
+  else
+    grep -E '^FAIL' "$log" | head -5
+    echo "FAIL $name (exit $status)"
+    failed=$((failed + 1))
+  fi
+  seed=$((seed + 1))
+done
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
