@@ -473,12 +473,8 @@ module gmd_top
     .sram_mode(sram_mode)
   );
 
-  // output path, with no reserved blocks yet
+  // output path
   logic [SHARDS-1:0] shard_records, shard_notices, reserved_wait;
-
-  assign walk_fill_ready = 1'b0;
-  assign block_open = '0;
-  assign reserved_wait = '0;
   logic [SHARDS-1:0] queue_valid, queue_ready, queue_open;
   logic [RECORD_BITS/2-1:0] queue_data [SHARDS];
   logic [$clog2(2 * OUTPUT_QUEUE_RECORDS):0] queue_used [SHARDS];
@@ -492,10 +488,19 @@ module gmd_top
     .ready(released_ready),
     .shard(released_shard),
     .record(released_record),
+    .reserve(released_block),
+    .reserve_count(released_block_size),
     .free_records(shard_free),
     .sweep_done(!sweep_busy),
+    .fill_valid(walk_fill_valid),
+    .fill_ready(walk_fill_ready),
+    .fill_shard(walk_fill_shard),
+    .fill_record(walk_fill_record),
+    .fill_close(walk_fill_close),
+    .block_open(block_open),
     .count_records(shard_records),
     .count_notices(shard_notices),
+    .count_reserved_wait(reserved_wait),
     .tx_clk(tx_clk),
     .tx_rst(tx_rst),
     .queue_valid(queue_valid),
