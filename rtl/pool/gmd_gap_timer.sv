@@ -41,6 +41,13 @@ module gmd_gap_timer
   always_ff @(posedge clk)
     timeout <= (gap_timeout_us > 32'(TIMEOUT_LIMIT)) ? TIMEOUT_LIMIT : gap_timeout_us[19:0];
 
+  // Register the microsecond count on its way in. The count steps once a
+  // microsecond, so the cycle of lag this gives an expiry is harmless.
+  logic [19:0] now_us;
+
+  always_ff @(posedge clk)
+    now_us <= us_count[19:0];
+
   // An entry as pushed or reserved. A reserved entry leaves E unknown until
   // its fill, which goes to a memory of its own.
   typedef struct packed {
@@ -60,20 +67,22 @@ module gmd_gap_timer
   // Entry storage
   //
   // The fill memory is written on both ports of its EBRs, never at one
-  // address in one cycle. A read that meets a fill of the same address
-  // returns undefined data, and the fill is then taken from its register
-  // instead, so Yosys is told not to guard the collision.
+  // address in one cycle. A read of either memory that meets a write of the
+  // same address returns undefined data, and the entry or fill is then taken
+  // from its register instead, so Yosys is told not to guard the collisions.
+  (* no_rw_check *)
   logic [STORED_BITS-1:0]  memory [TIMER_DEPTH];
   (* no_rw_check *)
   logic [FILL_BITS-1:0]    fill_memory [TIMER_DEPTH];
   logic [POINTER_BITS:0]   write_pointer;
+  logic [POINTER_BITS:0]   written_pointer;
   logic [POINTER_BITS:0]   read_pointer;
   logic [POINTER_BITS:0]   stored;
   logic [POINTER_BITS+1:0] occupancy;
   logic                    fetch;
   logic                    fetch_pending;
   logic [POINTER_BITS:0]   fetch_pointer;
-  logic [STORED_BITS-1:0]  fetch_data;
+  stored_t                 fetch_data;
   fill_t                   fetch_fill;
   logic                    head_valid;
   logic                    head_filled;
@@ -103,10 +112,38 @@ module gmd_gap_timer
   assign reserve = reserve_valid && reserve_ready;
   assign take = push || reserve;
 
-  assign write_entry.entry.slot = push ? push_slot : reserve_slot;
-  assign write_entry.entry.deadline_us = us_count[19:0] + timeout;
-  assign write_entry.entry.expected_tag = push_tag;
-  assign write_entry.known = push;
+  // Write each entry a cycle after it is taken, once the registered count
+  // has caught up with the count of the take
+  logic                 writing;
+  logic [SLOT_BITS-1:0] writing_slot;
+  logic [31:0]          writing_tag;
+  logic                 writing_known;
+  logic [19:0]          writing_timeout;
+
+  always_ff @(posedge clk) begin
+    writing <= take;
+    writing_slot <= push ? push_slot : reserve_slot;
+    writing_tag <= push_tag;
+    writing_known <= push;
+    writing_timeout <= timeout;
+  end
+
+  assign write_entry.entry.slot = writing_slot;
+  assign write_entry.entry.deadline_us = now_us + writing_timeout;
+  assign write_entry.entry.expected_tag = writing_tag;
+  assign write_entry.known = writing_known;
+
+  // Take an entry fetched in the cycle of its write from the write registers
+  logic    fresh;
+  stored_t fresh_entry;
+  stored_t fetched;
+
+  always_ff @(posedge clk) begin
+    fresh <= written_pointer == read_pointer;
+    fresh_entry <= write_entry;
+  end
+
+  assign fetched = fresh ? fresh_entry : fetch_data;
 
   // Register each fill on its way in
   logic                        filling;
@@ -121,18 +158,49 @@ module gmd_gap_timer
     filling_data.expected <= fill_expected;
   end
 
+  // Compare the deadline of the next cycle's head a cycle ahead, both with
+  // the registered count as it is and a step on. The count moves by one step
+  // at most, so its lowest bit tells which of the two applies. An entry read
+  // from the EBRs is compared apart, to keep the EBR output off the
+  // multiplexer.
+  logic [19:0] now_next;
+  logic        from_read;
+  logic [19:0] held_deadline;
+  logic [19:0] read_late;
+  logic [19:0] read_late_next;
+  logic [19:0] held_late;
+  logic [19:0] held_late_next;
+  logic        due_now;
+  logic        due_next;
+  logic        stepped;
+  logic        due;
+
+  assign now_next = now_us + 1'b1;
+  assign from_read = fetch_pending && !fresh;
+  assign held_deadline = fetch_pending ? fresh_entry.entry.deadline_us : head.deadline_us;
+  assign read_late = now_us - fetch_data.entry.deadline_us;
+  assign read_late_next = now_next - fetch_data.entry.deadline_us;
+  assign held_late = now_us - held_deadline;
+  assign held_late_next = now_next - held_deadline;
+
+  always_ff @(posedge clk) begin
+    due_now <= from_read ? !read_late[19] : !held_late[19];
+    due_next <= from_read ? !read_late_next[19] : !held_late_next[19];
+    stepped <= us_count[0] != now_us[0];
+  end
+
+  assign due = stepped ? due_next : due_now;
+
   // Present a filled head once its deadline is reached, and drop a voided
   // one at once. A head that is still unfilled waits.
-  logic [19:0] late_by;
-
-  assign late_by = us_count[19:0] - head.deadline_us;
-  assign expired_valid = head_valid && head_filled && !head_void && !late_by[19] && !rst;
+  assign expired_valid = head_valid && head_filled && !head_void && due && !rst;
   assign expired_slot = head.slot;
   assign expired_tag = head.expected_tag;
   assign pop = expired_valid && expired_ready;
   assign skip = head_valid && head_filled && head_void;
 
-  // Refill the head register from the EBRs
+  // Refill the head register from the EBRs. Their read ports follow the read
+  // pointer with no enable from the pop, so a pop moves only the pointer.
   assign fetch = (stored != '0) && !fetch_pending && (!head_valid || pop || skip);
 
   // A fill for the head or for the entry being fetched goes to the head
@@ -153,10 +221,9 @@ module gmd_gap_timer
                     : fetch_pending ? fetch_pointer[POINTER_BITS-1:0] : read_pointer[POINTER_BITS-1:0];
 
   always_ff @(posedge clk) begin
-    if (take)
-      memory[write_pointer[POINTER_BITS-1:0]] <= write_entry;
-    if (fetch)
-      fetch_data <= memory[read_pointer[POINTER_BITS-1:0]];
+    if (writing)
+      memory[written_pointer[POINTER_BITS-1:0]] <= write_entry;
+    fetch_data <= memory[read_pointer[POINTER_BITS-1:0]];
   end
 
   always_ff @(posedge clk) begin
@@ -164,7 +231,7 @@ module gmd_gap_timer
       fill_memory[filling_index] <= filling_data;
     if (side_write)
       fill_memory[side_index] <= '0;
-    if (fetch)
+    else
       fetch_fill <= fill_memory[side_index];
   end
 
@@ -178,10 +245,8 @@ module gmd_gap_timer
   end
 
   always_ff @(posedge clk) begin
-    stored_t entry;
-    fill_t   fill;
+    fill_t fill;
 
-    entry = fetch_data;
     fill = fetch_fill;
     if (caught)
       fill = caught_data;
@@ -190,6 +255,7 @@ module gmd_gap_timer
 
     if (rst) begin
       write_pointer <= '0;
+      written_pointer <= '0;
       read_pointer <= '0;
       fetch_pending <= 1'b0;
       head_valid <= 1'b0;
@@ -202,6 +268,7 @@ module gmd_gap_timer
       end
       if (take)
         write_pointer <= write_pointer + 1'b1;
+      written_pointer <= write_pointer;
       if (fetch) begin
         read_pointer <= read_pointer + 1'b1;
         fetch_pointer <= read_pointer;
@@ -209,12 +276,12 @@ module gmd_gap_timer
       fetch_pending <= fetch;
 
       if (fetch_pending) begin
-        head <= entry.entry;
+        head <= fetched.entry;
         head_pointer <= fetch_pointer[POINTER_BITS-1:0];
         head_valid <= 1'b1;
-        head_filled <= entry.known || fill.filled;
-        head_void <= !entry.known && fill.filled && fill.void_entry;
-        if (!entry.known)
+        head_filled <= fetched.known || fill.filled;
+        head_void <= !fetched.known && fill.filled && fill.void_entry;
+        if (!fetched.known)
           head.expected_tag <= fill.expected;
       end else if (pop || skip) begin
         head_valid <= 1'b0;
