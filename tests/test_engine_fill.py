@@ -75,7 +75,7 @@ def test_colliding_keys_share_their_home(tmp_path):
                    check=True, capture_output=True)
     with open(out) as handle:
         keys = [int(text, 16) for text in handle.read().split()]
-    assert len(keys) == 316
+    assert len(keys) == 338
     homes = [fill.formats.home_slot(key) for key in keys]
     assert len(set(homes[:33])) == 1 and len(set(homes[36:68])) == 1
     assert homes[72] == homes[68] + 2 and homes[76] == homes[36] + 1
@@ -86,3 +86,7 @@ def test_colliding_keys_share_their_home(tmp_path):
     assert len(set(homes[77:305])) == 8 and first == 305
     assert len(set(homes[305:309])) == 1 and len(set(homes[309:312])) == 1
     assert homes[312] == homes[309] + 1 and len(set(homes[313:316])) == 1
+    assert len(set(homes[316:318])) == 1
+    for first in range(318, 338, 2):
+        assert homes[first] == homes[first + 1]
+    assert len(set(homes[318:338:2])) == 10

@@ -73,7 +73,17 @@ whose RTL is that of afd78e0. `make release` on a clean clone of ce73c85
 with an empty `build/` passed all 13 items in 54 minutes
 (`runs/release.md`, "Release 1.1: commit ce73c85"). Release 1.0 is
 commit 4c51386 (12 passed, 0 failed). Figures below name the run and the
-commit that made them; "the release run" is the run on ce73c85.
+commit that made them; "the release run" is the run on ce73c85, and the
+table describes release 1.1.
+
+The main branch after ce73c85 carries release 1.2 in progress: list walks
+handed from the engine's decisions to a walker in the pool, output-queue
+reservation in the formatter, completion entries, the same-key wait, the
+walk-open slot and the gap-timer reservation (specification, Release runs
+beside the sequencer). It is built and passes every unit testbench and
+57 of the 64 CI sessions; 7 sessions are listed misses, the first
+integration misses timing on every seed, and release 1.2 is not released
+(Known issues, item 24). To build release 1.1, check out ce73c85.
 
 | Target | Status | Evidence |
 |---|---|---|
@@ -92,7 +102,7 @@ commit that made them; "the release run" is the run on ce73c85.
 | Netlist smoke session | passes on the synthesized netlist | `netlist-smoke` item of the release run |
 | Bitstream and flash map | a 1,579,164-byte bitstream from seed 2, and the flash map with the upgrade confined to its own sectors | `bitstream` and `flash` items of the release run |
 | Full second of the time base | met: 14 of 14 checks in 14,347 s | `make host-second` on a clean clone of afd78e0 (`runs/release.md`) |
-| Planted faults | F01, F04 to F09 caught; F02 does not build; F03 shown equivalent | `make mutants`, `tests/faults/table.csv` |
+| Planted faults | release 1.1: F01, F04 to F09 caught; F02 does not build; F03 shown equivalent. On the release 1.2 work F08 leaves the active set (its engine logic moved into the walker in a form no operator fits) and F01, F04 to F07 and F09 are caught | `make mutants`, `tests/faults/table.csv` |
 | Snapshot recovery (field upgrade) | built: SNAPSHOT_RECOVERY register, snapshot record kind 4, notice reason 7, recovery flag, flush of stale pending records, pool sweep; 11 snapshot sessions match the model; three engine-testbench latency checks are listed misses (Known issues, item 13) | `ci` item of the release run |
 
 ## Known issues
@@ -289,7 +299,9 @@ here, with its reason. A figure names the run and the commit that made it.
     it. A pool walk of 3 cycles a word, measured on a copy without ECC on
     the walk, cut the latest write of `rates_full` to 1,100 ns, and only a
     run that streams while the sequencer goes on would free the other
-    instruments.
+    instruments. Release 1.2 (item 24) takes the walk off the decision
+    path; its effect on these figures has not been measured, because the
+    rate probe does not trace the walker yet.
 22. **Engine margin.** The engine takes 10.07 M records/s at full table
     load when it is never starved (10.39 before the SRAM idle cycles),
     26% above the requirement, limited by its ring of 8 operations and the
@@ -317,3 +329,40 @@ here, with its reason. A figure names the run and the commit that made it.
     table of the specification is written by hand and not checked against
     the LPF in CI. The netlist smoke session cannot plant pool errors, so
     only the smoke session runs on the netlist, without timing.
+24. **Release 1.2 not complete.** The walker, the reserved output blocks,
+    the completion entries and the waits of release 1.2 are built
+    (specification, Release runs beside the sequencer), with these
+    misses and gaps:
+    - Seven CI sessions are listed misses (`tests/known_misses.txt`):
+      `gap_queue_full` and `walk_timer_full` lose records when a walk
+      meets a full gap-timer queue, and `snap_list_cap`, `snap_stale`,
+      `snap_toggle`, `snap_wrap` and `walk_snap_flush` send a snapshot
+      flush unlike release 1.1. The cause is in the engine's requests for
+      these walks and was not found before this landing.
+    - Timing is not met: the first integration (run 17, af335fb) gave
+      state_clk 72.60 to 77.36 MHz and tx_clk 110.96 to 114.53 MHz on the
+      four seeds (`runs/pnr-17.md`), with three causes written down there.
+      The gap timer's retiming, which takes the seed-1 path of release 1.1
+      out, came after that run; the completion write path and the tx_clk
+      reset fan-out to the shard queues are not fixed. The engine alone
+      was not timed out of context on 1.2.
+    - The rate sessions report the latency of release 1.2, but their
+      release checks need trace lines (walker fills, walks, the four waits
+      and RESERVED_WAITS) that the rate probe does not write yet, so the
+      `rates` item of `make release` fails by design until it does.
+    - Voided gap-timer reservations keep their queue places, so near a
+      full queue release 1.2 can declare a gap with reason 5 where 1.1
+      pushes a timer (design review V3); not fixed.
+    - The pipeline model found a hazard that release 1.1 has too (a found
+      slot recovered by an older key after a double-bit error in its beat
+      0 is then overwritten); not fixed in the RTL (specification, Model
+      checking). The seven new `tests/cases/murphi-*.txt` cases are not
+      run by a testbench. No fault-table rows were drawn for the new
+      logic yet, and F08 left the active set because its engine line was
+      deleted when the flush moved into the walker, so CI plants six
+      faults.
+    - The walk sessions cannot put a reset inside a walk, because the
+      reference model needs empty shard queues at a reset; `walk_reset_state`
+      and `walk_reset_tx` come as close as the generator's guard allows.
+    - The pool grew from 3,937 to 5,891 LUT4 and the gap timer from 4 to
+      6 EBRs; the formatter from 1,906 to 3,644 LUTs (each unit alone).
