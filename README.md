@@ -361,6 +361,11 @@ here, with its reason. A figure names the run and the commit that made it.
       logic yet, and F08 left the active set because its engine line was
       deleted when the flush moved into the walker, so CI plants six
       faults.
+    - `tb/unit/engine/walk_cases.svh` and `tb/unit/pool/tb_pool_walk_spec.sv`
+      were written from the specification before the RTL and are not run
+      by any runner; the engine testbench's own `walks` test and
+      `tb_walker` cover those cases instead, so their names and ports may
+      not match the built units.
     - The walk sessions cannot put a reset inside a walk, because the
       reference model needs empty shard queues at a reset; `walk_reset_state`
       and `walk_reset_tx` come as close as the generator's guard allows.
