@@ -278,7 +278,6 @@ module gmd_engine
   logic [SHARDS-1:0]       completion_unwritten;
   logic [SHARDS-1:0]       completion_ordered;
   pointer_t                completion_barrier [SHARDS];
-  logic [SHARDS-1:0]       completion_writable;
   logic [3:0]              completion_age [SHARDS];
   logic [32:0]             completion_hash [SHARDS];
   logic [SLOT_BITS-1:0]    completion_slot [SHARDS];
@@ -774,21 +773,51 @@ module gmd_engine
   logic       write_done;
   logic       write_completion;
   logic [1:0] write_context;
-  logic [1:0] unwritten_pick;
+  logic       head_advance;
+  pointer_t   head_next;
+  logic [SHARDS-1:0] unwritten_next;
+  logic [SHARDS-1:0] writable_next;
+  logic       turn_completion;
+  logic       turn_decision;
+  logic [1:0] turn_context;
 
   assign head_decided = head != decide;
   assign write_done = write_grant && write_state == WRITE_SECOND;
+  assign head_advance = head_decided && !write_pending[head_index] && write_state == WRITE_IDLE;
+  assign head_next = head + pointer_t'(head_advance);
 
+  // Take the turn on the write path a cycle ahead
+  //
   // A completion is written once every decision taken before it has
   // written its slot, because one of them can be on the same slot and
   // would otherwise overwrite it. From then on it goes ahead of decisions.
+  // The turn is computed from the next cycle's head and unwritten flags and
+  // registered, so that the wide loads below are enabled from flip-flops. A
+  // completion taken in this cycle moves its barrier, so the next cycle
+  // takes no turn at all.
   always_comb begin
+    unwritten_next = completion_unwritten;
+    if (write_done && write_completion)
+      unwritten_next[write_context] = 1'b0;
     for (int c = 0; c < SHARDS; c++)
-      completion_writable[c] = completion_unwritten[c] && (completion_ordered[c] || head == completion_barrier[c]);
-    unwritten_pick = '0;
-    for (int c = SHARDS - 1; c >= 0; c--)
-      if (completion_writable[c])
-        unwritten_pick = 2'(c);
+      writable_next[c] = unwritten_next[c] && (completion_ordered[c] || head == completion_barrier[c]
+                                                || head_next == completion_barrier[c]);
+  end
+
+  always_ff @(posedge clk) begin
+    turn_completion <= 1'b0;
+    turn_decision <= 1'b0;
+    if (!rst && !completion_take) begin
+      if (writable_next != '0) begin
+        turn_completion <= 1'b1;
+        for (int c = SHARDS - 1; c >= 0; c--)
+          if (writable_next[c])
+            turn_context <= 2'(c);
+      end else begin
+        turn_decision <= head_next != decide && write_pending[head_next[INDEX_BITS-1:0]]
+                         && !(write_done && !write_completion);
+      end
+    end
   end
 
   // Write completions ahead of decisions, two beats each like a write-back
@@ -799,14 +828,14 @@ module gmd_engine
     end else begin
       case (write_state)
         WRITE_IDLE:
-          if (completion_writable != '0) begin
+          if (turn_completion) begin
             write_completion <= 1'b1;
-            write_context <= unwritten_pick;
-            write_slot <= completion_slot[unwritten_pick];
-            encode_tag <= completion_tag[unwritten_pick];
-            encode_seq <= completion_seq[unwritten_pick];
+            write_context <= turn_context;
+            write_slot <= completion_slot[turn_context];
+            encode_tag <= completion_tag[turn_context];
+            encode_seq <= completion_seq[turn_context];
             write_state <= WRITE_ENCODE;
-          end else if (head_decided && write_pending[head_index]) begin
+          end else if (turn_decision) begin
             write_completion <= 1'b0;
             write_slot <= op_end_slot[head_index];
             encode_tag <= op_tag_data[head_index];
