@@ -59,6 +59,14 @@ module gmd_shard_queue #(
   gmd_reset_sync wr_init_sync (.clk(wr_clk), .rst_in(power_on_rst), .rst_out(wr_init));
   gmd_reset_sync rd_init_sync (.clk(rd_clk), .rst_in(power_on_rst), .rst_out(rd_init));
 
+  // Take the read-side reset through a flip-flop of this queue's own, which
+  // synthesis keeps (scripts/synth.sh). One shared tx_clk reset flop would
+  // otherwise drive all four queues from beside one MAC, across the die.
+  logic rd_reset_copy;
+
+  always_ff @(posedge rd_clk)
+    rd_reset_copy <= rd_rst;
+
   logic [WIDTH-1:0] memory [DEPTH];
 
   // Write side state
@@ -507,7 +515,7 @@ module gmd_shard_queue #(
 
       case (read_state)
         R_OPEN: begin
-          if (rd_rst || closed_at_rd) begin
+          if (rd_reset_copy || closed_at_rd) begin
             read_state <= R_WAIT;
             read_opened <= 1'b0;
             read_request <= 1'b1;
@@ -517,7 +525,7 @@ module gmd_shard_queue #(
           if (closed_at_rd) read_state <= R_FLUSH;
         end
         R_FLUSH: begin
-          if (empty && !rd_rst) begin
+          if (empty && !rd_reset_copy) begin
             read_address <= tail_at_rd;
             read_address_next <= tail_at_rd + 1'b1;
             popped <= real_pointer_at_rd;
@@ -534,7 +542,7 @@ module gmd_shard_queue #(
           end
         end
         R_LINK: begin
-          if (link_ready && !jump_pending && !rd_rst) begin
+          if (link_ready && !jump_pending && !rd_reset_copy) begin
             read_state <= R_DONE;
             read_request <= 1'b0;
             read_done <= 1'b1;
@@ -573,7 +581,7 @@ module gmd_shard_queue #(
   end
 
   always_ff @(posedge rd_clk) begin
-    if (rd_rst || !read_opened) begin
+    if (rd_reset_copy || !read_opened) begin
       slot_full <= '0;
       write_slot <= 1'b0;
       read_slot <= 1'b0;
