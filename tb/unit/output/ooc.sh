@@ -94,9 +94,12 @@ for top in ${TOPS:-gmd_formatter gmd_tx_mac gmd_output_path}; do
       clocks=formatter_clocks.py ;;
   esac
 
+  # Keep the reset copies apart, as scripts/synth.sh does for the full design
   echo "ooc: synthesizing $top"
   yosys -q -l "$out/$top.synth.log" -p "
     read_slang $sources --top $top
+    proc
+    setattr -set keep 1 w:*reset_copy %ci1 c:* %i
     synth_ecp5 -nowidelut -top $top -json $out/$top.json
     tee -o $out/$top.stat.txt stat
   " > /dev/null

@@ -22,7 +22,68 @@ The clocks are set with `ctx.addClock` in the pre-pack script. Everything the
 script writes stays under `build/ooc/output/`. Set `TOPS` or `SEEDS` to run a
 subset.
 
-## Result
+## Release 1.2
+
+In release 1.2 the formatter takes reservation markers and walker fills,
+and each shard queue holds one open block (commit 91c4685). Commit a20712f
+gives each queue's read side a tx_clk reset copy of its own, because in run
+17 one merged reset flop beside shard 0's MAC drove all four queues. These
+runs are on a20712f with `SEEDS="1 2"`, seeds 3 and 4 not run.
+
+`tb/unit/output/ooc.sh` did not keep the reset copies until this change,
+so Yosys merged the four MAC copies and the four queue copies into one
+flop out of context, and the joined top's seed 1 timed that flop's fanout
+instead of the design. The script now sets `keep` on every flop that drives
+a `reset_copy` net, as `scripts/synth.sh` does for the full design.
+
+| Top | Clock | Target (MHz) | Seed 1 | Seed 2 |
+|---|---|---|---|---|
+| gmd_formatter | state_clk | 120 | 133.9 | 122.2 |
+| gmd_formatter | tx_clk | 165 | 182.3 | 177.1 |
+| gmd_tx_mac | tx_clk | 165 | 242.7 | 231.9 |
+| gmd_output_path | state_clk | 120 | 133.6 | 118.7 |
+| gmd_output_path | tx_clk | 165 | 177.6 | 166.5 |
+
+Seed 2 of the joined top misses the out-of-context state_clk margin by
+1.3 MHz, so `ooc.sh` fails. The path is the formatter's reset-notice loader
+from `notice_pending` through `notice_load`, one of whose LUTs is placed at
+(44,51), away from the rest of the path, to `notice_single`. It is mostly
+routing, and it was left alone. The formatter alone has the same loader and made 122.2 MHz
+on that seed. The 90 MHz target of the full design is met with 28.7 MHz to
+spare on both seeds.
+
+```
+Info: 1.65 ns logic, 6.77 ns routing      (state_clk, seed 2, 8.42 ns)
+  formatter.notice_pending[2] (73,62) -> notice_load (44,51) -> notice_next
+  -> formatter.notice_single[3] (73,63)
+```
+
+The joined top's slowest tx_clk paths lie in a MAC's CRC update (seed 1,
+1.65 ns logic and 3.98 ns routing) and in queue 0's read request into its
+read address (seed 2, 1.48 ns logic and 4.53 ns routing). Neither starts at
+a reset.
+
+| Top, seed | Clock | Copies merged (MHz) | Copies kept (MHz) |
+|---|---|---|---|
+| gmd_output_path, 1 | state_clk | 118.9 | 133.6 |
+| gmd_output_path, 1 | tx_clk | 158.8 | 177.6 |
+| gmd_output_path, 2 | state_clk | 129.0 | 118.7 |
+| gmd_output_path, 2 | tx_clk | 168.9 | 166.5 |
+| gmd_formatter, 1 | tx_clk | 180.8 | 182.3 |
+| gmd_formatter, 2 | tx_clk | 179.9 | 177.1 |
+
+With the copies merged, seed 1's tx_clk path ran from the one reset flop
+(`mac[3].shard_mac.reset_copy`) into queue 0's flush and jump logic, 1.29
+ns logic and 5.00 ns routing. The state_clk changes of the other rows are
+placement spread, because no state_clk logic changed.
+
+| Top | LUT4 | Carry | Flip-flops | DP16KD |
+|---|---|---|---|---|
+| gmd_formatter | 3,639 | 588 | 4,039 | 16 |
+| gmd_tx_mac | 779 | 74 | 839 | 0 |
+| gmd_output_path | 6,651 | 884 | 7,394 | 16 |
+
+## Result, release 1.1
 
 Every seed meets both clocks on the final RTL.
 
