@@ -19,15 +19,19 @@ plant() {
   sed -i "$edit" "$work/$name/$file"
   if [ "$before" = "$(md5sum < "$work/$name/$file")" ]; then
     echo "mutant $name: edit did not apply"
-    return 1
+    return 2
   fi
   CONFIGS=11111:8000 "$work/$name/tb/unit/output/run.sh" > "$work/$name.out" 2>&1
 }
 
-# Report one mutant
+# Report one mutant. An edit that finds no text to change is a failure,
+# because the fault was never planted.
 verdict() {
   local name=$1 status=$2
-  if [ "$status" -eq 0 ]; then
+  if [ "$status" -eq 2 ]; then
+    echo "mutant $name: FAIL, edit did not apply"
+    missed=$((missed + 1))
+  elif [ "$status" -eq 0 ]; then
     echo "mutant $name: not caught"
     missed=$((missed + 1))
   else
@@ -44,9 +48,9 @@ mutants=(
   "room_one_short|rtl/output/gmd_formatter.sv|s/room\[k\] <= loaded ? !spare\[2\]\[COUNT_BITS\] : !spare\[1\]\[COUNT_BITS\];/room[k] <= !spare[1][COUNT_BITS];/"
   "hold_not_claimed|rtl/output/gmd_formatter.sv|s/held = hold_next \&\& offer_shard == 2'(k);/held = 1'b0;/"
   "ready_ignores_hold|rtl/output/gmd_formatter.sv|s/ready <= !hold_next;/ready <= 1'b1;/"
-  "buffer_kept_in_flush|rtl/output/gmd_shard_queue.sv|s/if (rd_rst || !read_opened) begin/if (rd_rst) begin/"
+  "buffer_kept_in_flush|rtl/output/gmd_shard_queue.sv|s/if (rd_reset_copy || !read_opened) begin/if (rd_reset_copy) begin/"
   "pop_at_notice|rtl/output/gmd_tx_mac.sv|s/pop <= load_next \&\& !notice_entry;/pop <= load_next;/"
-  "notice_on_power_up|rtl/output/gmd_tx_mac.sv|s/if (rst \&\& powered) notice_owed/if (rst) notice_owed/"
+  "notice_on_power_up|rtl/output/gmd_tx_mac.sv|s/if (reset_copy \&\& powered) notice_owed/if (reset_copy) notice_owed/"
   "second_half_held|rtl/output/gmd_formatter.sv|s/end else if (stage_valid \&\& (stage_half || !write_open\[stage_shard\])) begin/end else if (stage_valid \&\& !stage_half \&\& !write_open[stage_shard]) begin/"
   "frame_limit_41|rtl/gmd_pkg.sv|s/FRAME_RECORDS_MAX = 40;/FRAME_RECORDS_MAX = 41;/"
   "ddr_halves_swapped|rtl/output/gmd_rgmii_tx.sv|s/.D0(data\[i\]), .D1(data\[i + 4\])/.D0(data[i + 4]), .D1(data[i])/"
