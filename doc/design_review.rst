@@ -767,9 +767,16 @@ and output testbenches of the walker and the reserved blocks. The eight
 ``walk_*`` sessions pass on the release 1.1 RTL (ce73c85), and on the first
 integration (commit 4e92a19, the RTL of af335fb) ``walk_snap_flush`` and
 ``walk_timer_full`` fail. Beside the rows below, the ``walks`` test and ``tb_walker`` cover an
-uncorrectable link word met by the walker, and ``walk_reset_state``,
-``walk_reset_tx`` and ``tb_reserve`` a reset of either domain in the
-middle of a walk.
+uncorrectable link word met by the walker, and ``tb_reserve`` a reset of
+either domain while blocks are open. ``walk_reset_state`` and
+``walk_reset_tx`` do not put a reset in the middle of a walk, because the
+generator keeps every reset clear of the walks: the first completes its run
+before its reset, and the second requests its walk after the pulse, while
+the output queues are still flushing. Sessions ``reset_state_in_walk`` and
+``reset_tx_in_walk`` assert a reset of either domain while a walk of 252
+records is open, with 143 records in its block, placed there by the
+testbench. On the RTL of cf71444 ``reset_state_in_walk`` passes, and
+``reset_tx_in_walk`` is a listed miss (README, Known issues).
 
 .. list-table::
    :header-rows: 1

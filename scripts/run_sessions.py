@@ -33,20 +33,39 @@ def say(text):
         print(text, flush=True)
 
 
+def table_rows(path):
+    """(line number, words) of each line of a table file, comments left out."""
+    with open(path) as handle:
+        for number, text in enumerate(handle, 1):
+            text = text.split("#", 1)[0].strip()
+            if text:
+                yield number, text
+
+
 def read_known_misses(path):
     misses = {}
     if not os.path.exists(path):
         return misses
-    with open(path) as handle:
-        for number, text in enumerate(handle, 1):
-            text = text.split("#", 1)[0].strip()
-            if not text:
-                continue
-            parts = text.split(None, 1)
-            if len(parts) != 2:
-                sys.exit(f"sessions: {path}:{number}: expected NAME REASON")
-            misses[parts[0]] = parts[1]
+    for number, text in table_rows(path):
+        parts = text.split(None, 1)
+        if len(parts) != 2:
+            sys.exit(f"sessions: {path}:{number}: expected NAME REASON")
+        misses[parts[0]] = parts[1]
     return misses
+
+
+def read_walk_resets(path):
+    """Sessions whose state or tx reset the testbench places inside a walk."""
+    resets = {}
+    for number, text in table_rows(path):
+        parts = text.split()
+        if len(parts) != 4 or parts[1] not in ("state", "tx"):
+            sys.exit(f"sessions: {path}:{number}: expected NAME state|tx FROM_US UNTIL_US")
+        resets[parts[0]] = (parts[1], float(parts[2]), float(parts[3]))
+    return resets
+
+
+WALK_RESETS = read_walk_resets(os.path.join(ROOT, "tests", "cases", "walk_resets.txt"))
 
 
 def source_files():
@@ -146,6 +165,7 @@ class Session:
         self.definition = definition
         self.folder = folder
         self.sweep_beats = None
+        self.walk_reset = WALK_RESETS.get(name)
         self.verdict = None
         self.details = []
         self.times = {}
@@ -229,6 +249,10 @@ def simulate_and_judge(session, binary, counter_list, python, env, timeout, mock
                 handle.write("tb: session complete, mock capture, 0 testbench errors\n")
     else:
         command = [binary, f"+session={session.folder}", f"+counters={counter_list}", "+sram_zero"]
+        if session.walk_reset:
+            domain, first, last = session.walk_reset
+            command += [f"+walk_reset={domain}", f"+walk_reset_from={int(first * 1000)}",
+                        f"+walk_reset_until={int(last * 1000)}"]
         code, session.times["sim"] = run_step(session.name, "simulate", command, sim_log,
                                               timeout, env)
     with open(sim_log, errors="replace") as handle:
@@ -237,7 +261,10 @@ def simulate_and_judge(session, binary, counter_list, python, env, timeout, mock
     if planted and complete and code == 0:
         plant(session, planted)
     if code != 0 or not complete:
-        session.verdict = "error"
+        # A design assertion that stops the simulation is a failed check, not a step that
+        # could not run, so that it can stand as a listed miss
+        stopped = code != "timeout" and first_lines(sim_log, ["Assertion failed"], limit=1)
+        session.verdict = "fail" if stopped else "error"
         ending = "timed out" if code == "timeout" else f"exit {code}"
         session.details = [f"simulation {ending} without completing"]
         session.details += first_lines(sim_log, ["%Error", "%Fatal", "FAIL", "fatal"])
@@ -247,6 +274,23 @@ def simulate_and_judge(session, binary, counter_list, python, env, timeout, mock
     if not complete[0].endswith(" 0 testbench errors"):
         session.details.append(complete[0])
         session.details += first_lines(sim_log, ["FAIL"])
+
+    # A reset inside a walk is judged from the reset on, with its discards
+    if session.walk_reset:
+        log = os.path.join(session.folder, "judge.log")
+        code, session.times["judge"] = run_step(
+            session.name, "judge the reset inside the walk",
+            [python, os.path.join(ROOT, "scripts", "walk_reset_judge.py"), session.folder,
+             "--domain", session.walk_reset[0]], log, timeout, env)
+        if code not in (0, 1):
+            session.verdict = "error"
+            session.details.append(f"the reset judgement could not run (exit {code})")
+            session.details += first_lines(log, ["error"])
+        elif code == 1:
+            session.details += first_lines(log, ["DIFF"])
+        if session.verdict is None:
+            session.verdict = "fail" if session.details else "pass"
+        return
 
     code, session.times["compare"] = run_step(
         session.name, "compare", [python, "-m", "gmd_model", "compare", session.folder],

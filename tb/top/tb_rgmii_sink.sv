@@ -4,6 +4,7 @@ module tb_rgmii_sink #(
   parameter int SHARD = 0
 ) (
   input  logic       start,
+  input  logic       allow_cut,
   input  realtime    zero_time,
   input  logic       txc,
   input  logic       tx_ctl,
@@ -62,12 +63,16 @@ module tb_rgmii_sink #(
       errors++;
     end
     if (first < frame.size()) first++;
-    if (frame_error) begin
+    if (frame_error && allow_cut) begin
+      $display("tb: shard %0d frame %0d ended with TX_ER at a state reset, kept as cut",
+               SHARD, frames_received);
+    end else if (frame_error) begin
       $display("tb: FAIL shard %0d frame %0d: TX_ER asserted", SHARD, frames_received);
       errors++;
     end
     hex = "";
     for (int i = first; i < frame.size(); i++) hex = {hex, $sformatf("%02x", frame[i])};
+    if (frame_error && allow_cut) hex = {hex, " CUT"};
     if (start) begin
       $fwrite(handle, "%0d %s\n", longint'(frame_start - zero_time), hex);
       $fflush(handle);

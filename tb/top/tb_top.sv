@@ -66,6 +66,7 @@ module tb_top;
   int      ppb [LINES] = '{0, 0, 0, 0};
   longint  duration_ns;
   int      errors = 0;
+  logic    cut_allowed = 1'b0;
 
   gmd_top #(
     .SWEEP_BEATS(SWEEP_BEATS)
@@ -173,6 +174,7 @@ module tb_top;
       .SHARD(shard)
     ) sink (
       .start(traffic),
+      .allow_cut(cut_allowed),
       .zero_time(zero_time),
       .txc(out_txc[shard]),
       .tx_ctl(out_tx_ctl[shard]),
@@ -210,9 +212,15 @@ module tb_top;
   endfunction
 
   // SPI master, mode 0, about 7.5 MHz
+  //
+  // The walk trigger writes beside the timed writes, so each transfer holds
+  // the bus until it ends.
+  semaphore spi_bus = new(1);
+
   task automatic spi_transfer(input logic read, input logic [14:0] address,
                               input logic [31:0] write_data, output logic [31:0] read_data);
     logic [15:0] command;
+    spi_bus.get(1);
     command = {read, address};
     read_data = '0;
     spi_cs_n = 1'b0;
@@ -236,6 +244,7 @@ module tb_top;
     #(SPI_HALF);
     spi_cs_n = 1'b1;
     #(SPI_GAP);
+    spi_bus.put(1);
   endtask
 
   task automatic spi_write(input logic [14:0] address, input logic [31:0] data);
@@ -401,6 +410,10 @@ module tb_top;
             $fatal(1, "tb: events.txt:%0d: cannot parse '%s'", number, text);
           if (domain == "reg") begin
             add_event(at, EVENT_RESET_REG, 0, real'(length));
+          end else if (domain == walk_reset_domain && walk_reset_event < 0) begin
+            walk_reset_event = at;
+            $display("tb: reset %s at %0.1f us is placed inside a walk instead", domain,
+                     real'(at) / 1000.0);
           end else begin
             int bit_index;
             case (domain)
@@ -548,6 +561,14 @@ module tb_top;
 `endif
   endtask
 
+  // Testbench-only shortcut: the shortened sweep clears only the first
+  // SWEEP_BEATS words, so clear the rest as the full sweep would
+  task automatic clear_sram_for_sweep();
+    #(500.0);
+    for (int address = 0; address < (1 << 20); address++) sram.memory[address] = '0;
+    $display("tb: %s: SRAM model cleared for the shortened sweep", session_time());
+  endtask
+
   // Record when each DOMAIN_RESET target last entered reset
   localparam realtime RESET_CHECK_WINDOW = 1000.0;
   realtime reset_rise [6] = '{default: -1.0e9};
@@ -558,6 +579,189 @@ module tb_top;
   always @(posedge dut.rx_rst[3]) reset_rise[3] = $realtime;
   always @(posedge dut.state_rst) reset_rise[4] = $realtime;
   always @(posedge dut.tx_rst) reset_rise[5] = $realtime;
+
+  // Reset placed inside a walk
+  //
+  // The reference model needs empty shard queues at a reset, so the generator
+  // keeps every reset away from walks. With +walk_reset=DOMAIN the session's
+  // one reset of that domain is handed to the testbench, which watches for
+  // the first walk request between +walk_reset_from and +walk_reset_until
+  // (session ns) and writes DOMAIN_RESET while that walk runs. When the
+  // pulse lands, the walk must still be open with MIN_WALK_RECORDS or more
+  // records in its block. The walk and the reset go to captured/walk_reset.txt.
+  localparam int MIN_WALK_RECORDS = 100;
+  localparam int AIM_RECORDS = 130;
+  localparam int RATE_RECORDS = 10;
+  localparam realtime CUT_WINDOW = 20000.0;
+
+  string   walk_reset_domain = "";
+  int      walk_reset_bit = -1;
+  longint  walk_reset_from = 0;
+  longint  walk_reset_until = 0;
+  longint  walk_reset_event = -1;
+  int      walk_trace = 0;
+  logic    walk_armed = 1'b0;
+  logic    walk_fired = 1'b0;
+  logic    walk_landed = 1'b0;
+  logic    walk_closed = 1'b0;
+  logic    walk_done = 1'b0;
+  int      walk_shard = 0;
+  realtime walk_opened = 0.0;
+  logic    walk_open [SHARDS] = '{default: 1'b0};
+  int      walk_records [SHARDS] = '{default: 0};
+  int      walk_entries [SHARDS] = '{default: 0};
+
+  task automatic read_walk_reset();
+    if (!$value$plusargs("walk_reset=%s", walk_reset_domain)) return;
+    case (walk_reset_domain)
+      "state": walk_reset_bit = 4;
+      "tx": walk_reset_bit = 5;
+      default: $fatal(1, "tb: +walk_reset=%s, expected state or tx", walk_reset_domain);
+    endcase
+    if (!$value$plusargs("walk_reset_from=%d", walk_reset_from) ||
+        !$value$plusargs("walk_reset_until=%d", walk_reset_until) ||
+        walk_reset_until <= walk_reset_from)
+      $fatal(1, "tb: +walk_reset needs +walk_reset_from and a later +walk_reset_until");
+`ifdef GMD_NETLIST
+    $fatal(1, "tb: +walk_reset traces the walker, which the netlist build does not keep");
+`endif
+    walk_trace = open_file({folder, "/captured/walk_reset.txt"}, "w");
+  endtask
+
+  function automatic longint session_ns();
+    return longint'($realtime - zero_time);
+  endfunction
+
+`ifndef GMD_NETLIST
+  // Follow every walker context from its request to its completion
+  always @(posedge dut.u_engine.pool.walker.clk) begin
+    logic [1:0] shard;
+    if (dut.u_engine.pool.walker.rst) begin
+      walk_open = '{default: 1'b0};
+    end else begin
+      if (dut.u_engine.pool.walker.fill_valid && dut.u_engine.pool.walker.fill_ready &&
+          !dut.u_engine.pool.walker.fill_close) begin
+        shard = dut.u_engine.pool.walker.fill_shard;
+        walk_entries[shard]++;
+        if (dut.u_engine.pool.walker.fill_record.kind != gmd_pkg::KIND_GAP) walk_records[shard]++;
+      end
+
+      if (dut.u_engine.pool.walker.done_valid && dut.u_engine.pool.walker.done_ready) begin
+        shard = dut.u_engine.pool.walker.done_shard;
+        walk_open[shard] = 1'b0;
+        if (walk_landed && shard == 2'(walk_shard) && !walk_done) begin
+          walk_done = 1'b1;
+          $fwrite(walk_trace, "walk_done %0d records %0d entries %0d\n", session_ns(),
+                  walk_records[shard], walk_entries[shard]);
+          $display("tb: %s: walk on shard %0d completed with %0d records (%0d entries)",
+                   session_time(), shard, walk_records[shard], walk_entries[shard]);
+        end
+      end
+
+      if (dut.u_engine.pool.walker.walk_valid && dut.u_engine.pool.walker.walk_ready) begin
+        shard = dut.u_engine.pool.walker.walk_request.shard;
+        walk_open[shard] = 1'b1;
+        walk_records[shard] = 0;
+        walk_entries[shard] = 0;
+        if (walk_armed && !walk_fired) begin
+          walk_fired = 1'b1;
+          walk_shard = shard;
+          walk_opened = $realtime;
+          $fwrite(walk_trace, "walk_open %0d shard %0d kind %0d slot %05x\n", session_ns(), shard,
+                  dut.u_engine.pool.walker.walk_request.kind,
+                  dut.u_engine.pool.walker.walk_request.slot);
+          $display("tb: %s: walk opened on shard %0d (kind %0d, slot %05x), starting the %s reset",
+                   session_time(), shard, dut.u_engine.pool.walker.walk_request.kind,
+                   dut.u_engine.pool.walker.walk_request.slot, walk_reset_domain);
+        end
+      end
+
+      // Take the flush point of a tx reset where the block stops taking fills
+      if (walk_landed && !walk_closed && walk_reset_bit == 5 &&
+          !dut.u_engine.pool.walker.block_open[walk_shard]) begin
+        walk_closed = 1'b1;
+        $fwrite(walk_trace, "block_closed %0d records %0d entries %0d\n", session_ns(),
+                walk_records[walk_shard], walk_entries[walk_shard]);
+        $display("tb: %s: block of shard %0d closed for the flush after %0d entries",
+                 session_time(), walk_shard, walk_entries[walk_shard]);
+      end
+    end
+  end
+`endif
+
+  task automatic walk_reset_landed();
+    walk_landed = 1'b1;
+    $fwrite(walk_trace, "reset %s %0d open %0d records %0d entries %0d\n", walk_reset_domain,
+            session_ns(), walk_open[walk_shard], walk_records[walk_shard],
+            walk_entries[walk_shard]);
+    $display("tb: %s: %s reset asserted %0.0f ns after the walk request, walk on shard %0d %s with %0d records (%0d entries) in its block",
+             session_time(), walk_reset_domain, $realtime - walk_opened, walk_shard,
+             walk_open[walk_shard] ? "open" : "completed", walk_records[walk_shard],
+             walk_entries[walk_shard]);
+    if (!walk_open[walk_shard] || walk_records[walk_shard] < MIN_WALK_RECORDS) begin
+      $display("tb: FAIL the %s reset did not land inside a walk of %0d records or more",
+               walk_reset_domain, MIN_WALK_RECORDS);
+      errors++;
+    end
+  endtask
+
+  always @(posedge dut.state_rst) if (walk_fired && !walk_landed && walk_reset_bit == 4) begin
+    walk_reset_landed();
+    if (SWEEP_BEATS < (1 << 20)) fork
+      clear_sram_for_sweep();
+    join_none
+
+    // A frame on the wire ends with TX_ER at the flush, which the sinks keep as cut
+    cut_allowed = 1'b1;
+    #(CUT_WINDOW);
+    cut_allowed = 1'b0;
+  end
+
+  always @(posedge dut.tx_rst) if (walk_fired && !walk_landed && walk_reset_bit == 5)
+    walk_reset_landed();
+
+  initial begin
+    wait (traffic);
+    if (walk_reset_bit >= 0) begin
+      if (zero_time + realtime'(walk_reset_from) > $realtime)
+        #(zero_time + realtime'(walk_reset_from) - $realtime);
+      walk_armed = 1'b1;
+      $display("tb: %s: waiting for a walk request to place the %s reset", session_time(),
+               walk_reset_domain);
+`ifndef GMD_NETLIST
+      while (!walk_fired && $realtime < zero_time + realtime'(walk_reset_until))
+        @(posedge dut.u_engine.pool.walker.clk);
+`endif
+      if (!walk_fired) begin
+        $display("tb: FAIL no walk request between %0.1f and %0.1f us for the %s reset",
+                 real'(walk_reset_from) / 1000.0, real'(walk_reset_until) / 1000.0,
+                 walk_reset_domain);
+        errors++;
+      end else begin
+`ifndef GMD_NETLIST
+        // Start the write when the walk's rate so far puts the pulse at about
+        // AIM_RECORDS records, because the write takes as long as a fast walk
+        forever begin
+          automatic int records = walk_records[walk_shard];
+          automatic realtime spent = $realtime - walk_opened;
+          if (!walk_open[walk_shard] ||
+              (records >= RATE_RECORDS &&
+               real'(records) * (1.0 + RESET_LEAD / spent) >= real'(AIM_RECORDS)))
+            break;
+          @(posedge dut.u_engine.pool.walker.clk);
+        end
+`endif
+        $display("tb: %s: DOMAIN_RESET write for the %s reset starts with %0d records in the block",
+                 session_time(), walk_reset_domain, walk_records[walk_shard]);
+        spi_write(REG_DOMAIN_RESET, 32'(1) << walk_reset_bit);
+        #(2.0 * RESET_CHECK_WINDOW);
+        if (!walk_landed) begin
+          $display("tb: FAIL the %s reset written for the walk never came", walk_reset_domain);
+          errors++;
+        end
+      end
+    end
+  end
 
   // Timed events other than SPI writes
   initial begin
@@ -615,13 +819,7 @@ module tb_top;
             end
           join_none
           if (index == 4 && SWEEP_BEATS < (1 << 20)) fork
-            begin
-              // Testbench-only shortcut: the shortened sweep clears only the
-              // first SWEEP_BEATS words, so clear the rest as the full sweep would.
-              #(500.0);
-              for (int address = 0; address < (1 << 20); address++) sram.memory[address] = '0;
-              $display("tb: %s: SRAM model cleared for the shortened sweep", session_time());
-            end
+            clear_sram_for_sweep();
           join_none
         end
         default: ;
@@ -646,6 +844,7 @@ module tb_top;
     if (!$value$plusargs("session=%s", folder)) $fatal(1, "tb: +session=DIR is missing");
     read_session();
     read_config();
+    read_walk_reset();
     read_events();
     read_counter_list();
     $display("tb: session %s: %0d ns, %0d configuration writes, %0d timed writes, %0d other events",
@@ -679,6 +878,19 @@ module tb_top;
 
     if (zero_time + real'(duration_ns) > $realtime) #(zero_time + real'(duration_ns) - $realtime);
     read_counters();
+
+    if (walk_reset_bit >= 0) begin
+      if (walk_reset_event < 0) begin
+        $display("tb: FAIL events.txt has no %s reset to place inside a walk", walk_reset_domain);
+        errors++;
+      end
+      if (walk_landed && walk_reset_bit == 5 && !(walk_closed && walk_done)) begin
+        $display("tb: FAIL the walk cut by the tx reset %s", walk_closed ? "never completed" :
+                 "never saw its block close");
+        errors++;
+      end
+      $fclose(walk_trace);
+    end
 
     total_errors = errors + sram_violations + contention_errors;
     foreach (sink_errors[k]) total_errors += sink_errors[k];

@@ -366,8 +366,20 @@ here, with its reason. A figure names the run and the commit that made it.
       by any runner; the engine testbench's own `walks` test and
       `tb_walker` cover those cases instead, so their names and ports may
       not match the built units.
-    - The walk sessions cannot put a reset inside a walk, because the
-      reference model needs empty shard queues at a reset; `walk_reset_state`
-      and `walk_reset_tx` come as close as the generator's guard allows.
+    - The generator cannot put a reset inside a walk, because the
+      reference model needs empty shard queues at a reset, so
+      `walk_reset_state` completes its run before its reset and
+      `walk_reset_tx` requests its walk while the queues still flush.
+      Sessions `reset_state_in_walk` and `reset_tx_in_walk` have the
+      testbench assert the reset while a walk of 252 records is open, with
+      143 records in its block, and are judged from the reset on
+      (`tb/top/README.rst`). On the RTL of cf71444 the state session
+      passes. The tx session is a listed miss: the walker's check "fill for
+      shard 0 with its block closed" stops it at the reset, because a fill
+      presented before `block_open` fell stays presented through the
+      flush, for about 170 cycles. With that stop lifted
+      (`+verilator+error+limit+1000`) the rest of the run followed the reset
+      notice, 12 records of the walk were sent and 132 discarded by the
+      flush, and the session matched the model after the reset.
     - The pool grew from 3,937 to 5,891 LUT4 and the gap timer from 4 to
       6 EBRs; the formatter from 1,906 to 3,644 LUTs (each unit alone).
