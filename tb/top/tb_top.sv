@@ -633,8 +633,14 @@ module tb_top;
   endfunction
 
 `ifndef GMD_NETLIST
-  // Follow every walker context from its request to its completion
-  always @(posedge dut.u_engine.pool.walker.clk) begin
+  // Follow every walker context from its request to its completion, only in
+  // a session that places a reset, to keep the others as fast as before
+  initial begin
+    wait (walk_reset_bit >= 0);
+    forever @(posedge dut.u_engine.pool.walker.clk) follow_walks();
+  end
+
+  task automatic follow_walks();
     logic [1:0] shard;
     if (dut.u_engine.pool.walker.rst) begin
       walk_open = '{default: 1'b0};
@@ -686,7 +692,7 @@ module tb_top;
                  session_time(), walk_shard, walk_entries[walk_shard]);
       end
     end
-  end
+  endtask
 `endif
 
   task automatic walk_reset_landed();
