@@ -34,7 +34,7 @@ def say(text):
 
 
 def table_rows(path):
-    """(line number, words) of each line of a table file, comments left out."""
+    """(line number, text) of each line of a table file, comments left out."""
     with open(path) as handle:
         for number, text in enumerate(handle, 1):
             text = text.split("#", 1)[0].strip()

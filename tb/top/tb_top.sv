@@ -702,7 +702,7 @@ module tb_top;
             walk_entries[walk_shard]);
     $display("tb: %s: %s reset asserted %0.0f ns after the walk request, walk on shard %0d %s with %0d records (%0d entries) in its block",
              session_time(), walk_reset_domain, $realtime - walk_opened, walk_shard,
-             walk_open[walk_shard] ? "open" : "completed", walk_records[walk_shard],
+             walk_open[walk_shard] ? string'("open") : string'("completed"), walk_records[walk_shard],
              walk_entries[walk_shard]);
     if (!walk_open[walk_shard] || walk_records[walk_shard] < MIN_WALK_RECORDS) begin
       $display("tb: FAIL the %s reset did not land inside a walk of %0d records or more",
