@@ -1304,7 +1304,7 @@ module gmd_engine
       walk_request.notice_record.kind = KIND_GAP;
     walk_request.timer_reserved = timer_reserved;
     walk_request.timer_index = timer_index;
-    walk_request.recovery = current_expiry ? &recovery_enabled : venue_recovery;
+    walk_request.recovery = recovery_enabled;
     walk_request.tag = work_tag;
     walk_request.seq = work_seq;
   end

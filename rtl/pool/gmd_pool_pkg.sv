@@ -36,7 +36,7 @@ package gmd_pool_pkg;
     gmd_pkg::record_t                     notice_record;
     logic                                 timer_reserved;
     logic [TIMER_INDEX_BITS-1:0]          timer_index;
-    logic                                 recovery;
+    logic [1:0]                           recovery;
     gmd_pkg::slot_tag_t                   tag;
     gmd_pkg::slot_seq_t                   seq;
   } walk_request_t;

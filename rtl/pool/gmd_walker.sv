@@ -119,7 +119,7 @@ module gmd_walker
   logic [SHARDS-1:0]           move_pending;
   logic [SHARDS-1:0]           quiet;
   logic [SHARDS-1:0]           reserved;
-  logic [SHARDS-1:0]           recovery;
+  logic [1:0]                  recovery [SHARDS];
   logic [SHARDS-1:0]           at_tail;
   logic [SHARDS-1:0]           freed;
   mode_t                       mode [SHARDS];
@@ -514,7 +514,7 @@ module gmd_walker
         expected[k] <= held_record.seq;
         gap_first[k] <= held_expected;
         gap_length[k] <= (held_length > 32'd65535) ? 16'hFFFF : held_length[15:0];
-        if (recovery[k])
+        if (recovery[k][held_record.line[1]])
           recovering[k] <= 1'b1;
         mode[k] <= MODE_RUN;
         reading[k] <= 1'b1;

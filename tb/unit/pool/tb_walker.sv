@@ -298,7 +298,7 @@ module tb_walker;
           expect_records[shard].push_back(gap_notice(w, e, w.seq - e, reason));
           seq.gap_first = e;
           tag.gap_length = (w.seq - e > 32'd65535) ? 16'hFFFF : 16'(w.seq - e);
-          if (request.recovery)
+          if (request.recovery[w.line[1]])
             tag.recovering = 1'b1;
           e = w.seq;
           first_declare = 1'b0;
@@ -351,7 +351,7 @@ module tb_walker;
     request.timer_reserved = timer;
     request.timer_index = next_timer_index;
     next_timer_index++;
-    request.recovery = recovery;
+    request.recovery = {2{recovery}};
     request.tag = list_tag[list];
     request.tag.shard = 2'(shard);
     request.tag.list_empty = 1'b0;
