@@ -1117,6 +1117,7 @@ module gmd_engine
   logic [SHARDS-1:0] shard_room;
   logic [SHARDS-1:0] shard_room_small;
   logic              small_operation;
+  logic              single_word;
   logic              small_now;
 
   always_ff @(posedge clk)
@@ -1131,6 +1132,8 @@ module gmd_engine
   always_ff @(posedge clk) begin
     if (decide_state == DECIDE_CLASSIFY)
       small_operation <= seen_tag.list_empty && !current_expiry;
+    if (decide_state == DECIDE_CLASSIFY)
+      single_word <= !seen_tag.list_empty && seen_tag.list_head == seen_tag.list_tail;
     room_ok <= small_now ? shard_room_small[(decide_state == DECIDE_CLASSIFY) ? table_shard : new_shard]
                          : shard_room[(decide_state == DECIDE_CLASSIFY) ? table_shard : new_shard];
   end
@@ -1317,8 +1320,20 @@ module gmd_engine
   logic      sequencer_emit;
   logic [8:0] block_size;
 
-  // Reserve what the operation may still send of the room it was given
-  assign block_size = (small_operation ? 9'(SMALL_ROOM) : room_needed) - 9'(front_count);
+  // Reserve what the operation may still send of the room it was given.
+  // A walk of a one-word list sends at most the word and a notice ahead of
+  // it, and an expiry's shard-move notice too, so it reserves no more. A
+  // block of the whole room would keep the shard's queue too full for the
+  // next walk on the shard until the MAC had sent past its void places.
+  localparam int SINGLE_BLOCK = 2;
+
+  always_comb
+    if (small_operation)
+      block_size = 9'(SMALL_ROOM) - 9'(front_count);
+    else if (single_word && walk_kind != WALK_CAP)
+      block_size = 9'(SINGLE_BLOCK) + 9'(walk_kind == WALK_EXPIRE);
+    else
+      block_size = room_needed - 9'(front_count);
 
   always_comb begin
     emit_valid = 1'b0;
