@@ -181,9 +181,24 @@ module gmd_walker
   logic [1:0]        chosen;
   logic              read_room;
 
+  // A block still shows open for a few cycles after its close has left,
+  // until the formatter takes the close. Ignore it until it has gone low,
+  // so that the next walk of the context never fills the closed block.
+  logic [SHARDS-1:0] closing;
+  logic [SHARDS-1:0] open;
+
+  assign open = block_open & ~closing;
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < SHARDS; c++)
+      if (rst || !block_open[c])
+        closing[c] <= 1'b0;
+      else if (fill_valid && fill_ready && fill_close && fill_shard == 2'(c))
+        closing[c] <= 1'b1;
+
   always_comb
     for (int c = 0; c < SHARDS; c++)
-      eligible[c] = reading[c] && (block_open[c] || mode[c] == MODE_DROP);
+      eligible[c] = reading[c] && (open[c] || mode[c] == MODE_DROP);
 
   always_comb begin
     choose = 1'b0;
@@ -333,7 +348,7 @@ module gmd_walker
     close_now = 1'b0;
     close_context = '0;
     for (int c = 0; c < SHARDS; c++)
-      if (!close_now && ended[c] && !close_queued[c] && block_open[c]) begin
+      if (!close_now && ended[c] && !close_queued[c] && open[c]) begin
         close_now = 1'b1;
         close_context = 2'(c);
       end
