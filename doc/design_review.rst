@@ -904,9 +904,11 @@ middle of a walk.
        finds the queue full and its walk declares reason 5, where release
        1.1 and the model push N's timer.
      - medium
-     - None yet, and listed in *Specification*, Known issues. Judging a
-       full queue on the entries that are not void would give the outcome
-       of release 1.1, but void entries would then need places beyond the
-       1,024.
-     - session with the timer queue one entry from full around a long run
-       that includes a fill emptying its list (to be written)
+     - The queue is judged full on the entries that hold a timer, and a
+       void entry never counts. A push or reservation that is full only
+       with the open reservations counted waits for a completion. The
+       queue has 2,048 places, so void entries and open reservations have
+       places beyond the 1,024. See *Specification*, Gap-timer entries.
+     - session ``walk_timer_void``, which fails on commit a127aa7 (the
+       spare instrument's push leaves as a reason-5 declaration) and
+       matches the model after the fix; ``tb_gap_timer`` phases 10 and 11

@@ -487,12 +487,14 @@ From release 1.2 a decision that requests a walk reserves an entry with its
 slot and deadline, and the walker's completion fills in its expected
 sequence or voids it. The fills are kept in 2 more EBRs beside the queue,
 one a place, with the expected sequence, a void bit and a valid bit that
-the fetch of the place clears, so the queue takes 6 EBRs. A direct push
+the fetch of the place clears. From release 1.2 the queue has 2,048
+places, so that void entries and open reservations have places beyond the
+1,024 entries that hold a timer, and takes 12 EBRs. A direct push
 writes its expected sequence into the entry as in release 1.1. At the head
 a void entry is dropped like a stale one, and a reserved entry waits until
 it is filled or voided. After a state-domain reset the queue clears the
 valid bits, one place a cycle, and takes no push or reservation for those
-1,024 cycles.
+2,048 cycles.
 
 Unit interfaces
 ---------------
@@ -587,13 +589,15 @@ clock edge where both are high. Records cross as ``gmd_pkg::record_t``.
      - state_clk
      - reservation ``reserve_valid``, ``reserve_ready`` (low while the
        queue is full, which the decision records as no timer, while a
-       push is offered in the same cycle and for 1,024 cycles after a
-       reset), ``reserve_slot[18:0]``, ``reserve_index[9:0]`` returned
-       with the transfer. The direct push of release 1.1 stays.
+       push is offered in the same cycle and for 2,048 cycles after a
+       reset), ``reserve_slot[18:0]``, ``reserve_index[10:0]`` returned
+       with the transfer, and ``undecided``, high while the queue is full
+       only with the open reservations counted, when a push or
+       reservation waits. The direct push of release 1.1 stays.
    * - walker (release 1.2)
      - gap timer
      - state_clk
-     - ``timer_fill_valid``, ``timer_fill_index[9:0]``,
+     - ``timer_fill_valid``, ``timer_fill_index[10:0]``,
        ``timer_fill_void``, ``timer_fill_expected[31:0]`` into the timer's
        ``fill_valid``, ``fill_index``, ``fill_void`` and
        ``fill_expected``, the cycle after the completion is taken, for a

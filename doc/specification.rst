@@ -1097,6 +1097,10 @@ the list that holds.
    * - its insert finds the pool full while a walk is open (W4)
      - an open walk splices its frees, then the insert is retried
      - POOL_FULL_WAITS
+   * - its timer push or reservation is judged full only with the open
+       reservations counted (see Gap-timer entries)
+     - a completion fills or voids one
+     - WALK_FULL_WAITS
 
 An insert that finds the pool full with no walk open is discarded and
 counted in POOL_FULL as in release 1.1, because every walk requested before
@@ -1116,18 +1120,45 @@ Gap-timer entries
 
 A decision that requests a walk reserves the next gap-timer entry at its
 decision, with its slot and the deadline ``now + GAP_TIMEOUT_US`` and no
-``E`` yet, so entries keep the decision order of release 1.1 (W4). A full
-queue is judged there too, and the walk then runs without a timer and
-declares reason 5 if its list stays. A push in the same cycle goes ahead
-of a reservation. The completion fills in the entry's ``E`` when the list
-stays, and voids the entry when the list ends empty. A list that becomes
-not empty without a walk (a first pending record) pushes its entry with a
-known ``E``, as in release 1.1.
+``E`` yet, so entries keep the decision order of release 1.1 (W4). The
+completion fills in the entry's ``E`` when the list stays, and voids the
+entry when the list ends empty. A list that becomes not empty without a
+walk (a first pending record) pushes its entry with a known ``E``, as in
+release 1.1. A push in the same cycle goes ahead of a reservation.
 
-The fills are kept in two EBRs of their own beside the entries, each with
-a valid bit that the fetch of its entry clears, so the timer queue takes
-6 EBRs instead of 4. The queue takes one fill a cycle. A voided entry is
-dropped at the head at once, like a stale one, and never presented. An
+The queue is judged full on the entries that hold a timer, pushed or
+filled, stale ones included, as release 1.1 counted them. A void entry
+never counts, because release 1.1 pushed no entry for a list that ended
+empty (design review V3). An open reservation may still hold a timer, so
+a push or a reservation is judged as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries holding a timer ``H``, open reservations ``R``
+     - Push or reservation
+   * - ``H + R < 1,024``
+     - taken
+   * - ``H >= 1,024``
+     - refused, the queue is full. A new list's walk, or the walk of the
+       reservation, declares reason 5 if its list stays.
+   * - ``H < 1,024 <= H + R``
+     - waits at its turn until a completion fills or voids an open
+       reservation, then is judged again
+
+The wait gives the outcome of release 1.1 and the model whichever way the
+open walks end. It holds the sequencer for at most the rest of one walk,
+only while the queue is within four entries of full, and it is counted in
+WALK_FULL_WAITS (see Order of decisions). The queue has 2,048 places, so
+the open reservations of the four walker contexts and the void entries
+that have not yet reached the head have places beyond the 1,024 entries
+that hold a timer. A queue whose 2,048 places are all taken refuses a push
+or a reservation as full (see Known issues).
+
+The entries are kept in 8 EBRs and the fills in 4 EBRs of their own beside
+them, each fill with a valid bit that the fetch of its entry clears, so the
+timer queue takes 12 EBRs. The queue takes one fill a cycle. A voided entry
+is dropped at the head at once, like a stale one, and never presented. An
 entry at the head that is neither filled nor voided waits for its
 completion, which happens only with a GAP_TIMEOUT_US below the longest
 walk (252 words at 14 cycles, 39 us) and delays the entries behind it by
@@ -1139,11 +1170,6 @@ pointer and no path from the count or the pop reaches an EBR clock
 enable. An expiry therefore comes at most one state_clk cycle later than
 in release 1.1.
 
-A voided entry holds its place until it reaches the head, where release
-1.1 pushed no entry for a list that ended empty. The queue can therefore be
-full at a decision where release 1.1 had room (design review V3, and see
-Known issues).
-
 Resets during a walk
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1153,7 +1179,7 @@ timer reservations are emptied with the pool and the timers, no completion
 is written, and the table sweep clears every slot. The formatter drops
 every block, and the output queues are flushed from their state side as
 in release 1.1. The gap timer clears the valid bits of its fills after the
-reset and refuses pushes and reservations for the 1,024 cycles that this
+reset and refuses pushes and reservations for the 2,048 cycles that this
 takes, far inside the table sweep.
 
 A tx_clk reset flushes every output queue from its read side, open blocks
@@ -1490,9 +1516,10 @@ estimates. The state engine, about 12,300 cells without the pool and
 timers, is about twice its estimate, mostly for the table of recent
 decisions, the per-operation scan state and its pipeline registers.
 
-Release 1.2 adds two EBRs to the gap timer, which takes 6 (see Gap-timer
-entries), and none elsewhere. The units that it changes were placed and
-routed alone on seeds 1 to 4 as below.
+Release 1.2 adds eight EBRs to the gap timer, which takes 12 (see Gap-timer
+entries), and none elsewhere. The queue of 2,048 places was not
+synthesized alone. The units that it changes were placed and routed alone
+on seeds 1 to 4 as below, the gap timer with 1,024 places.
 
 .. list-table::
    :header-rows: 1
@@ -3201,14 +3228,13 @@ Known issues
      - Decisions stay in acceptance order (design review W2). Each wait is
        counted, and the rate sessions report the lateness it causes. See
        Order of decisions.
-   * - In release 1.2 a voided gap-timer entry keeps its place until it
-       reaches the head, so a decision can find the timer queue full and
-       declare reason 5 where release 1.1 and the reference model push a
-       timer.
-     - The decision reserves its entry before the walk shows whether the
-       list stays, and release 1.1 pushed no entry for a list that ended
-       empty. It needs 1,024 entries, voided ones included, within one gap
-       timeout. See Gap-timer entries.
+   * - In release 1.2 a timer push or reservation is refused as full,
+       where release 1.1 and the reference model take it, when the 2,048
+       places of the timer queue are all taken.
+     - Void entries keep their places until they reach the head. It needs
+       more than 1,024 void entries behind the oldest entry while the
+       queue is close to full, so more than 1,024 walks that empty their
+       lists within one gap timeout. See Gap-timer entries.
    * - An operation whose scan found its own slot can write over a key
        that an older operation recovered into that slot after a double-bit
        error in its beat 0 (finding 4 of the pipeline model, release 1.1

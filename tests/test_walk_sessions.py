@@ -151,6 +151,25 @@ def timer_full(model):
             f"decision that takes the one before and a reason-5 declaration"]
 
 
+def timer_void(model):
+    rows = model.rows
+    for index in fills(rows):
+        row = rows[index]
+        # A fill that leaves a list pushes a timer or declares reason 5
+        if (row["timers_before"], row["timers_after"]) != (formats.TIMER_DEPTH - 1,) * 2 or \
+                formats.GAP_TIMER_FULL in row["reasons"]:
+            continue
+        _, after = around(rows, index)
+        pushed = [other for other in after if rows[other]["timers_after"] == formats.TIMER_DEPTH
+                  and rows[other]["timers_before"] == formats.TIMER_DEPTH - 1]
+        declared = [other for other in after if formats.GAP_TIMER_FULL in rows[other]["reasons"]]
+        if pushed and declared and pushed[0] < declared[0]:
+            return []
+    return [f"no fill of {LONG_RUN} records or more that empties its list with the gap-timer queue "
+            f"one entry from full, followed by a push that takes the last entry and a reason-5 "
+            f"declaration"]
+
+
 def shard_move(model):
     rows = model.rows
     for index in fills(rows):
@@ -204,6 +223,7 @@ CASES = {
     "walk_two_shards": (two_shards, "walk_hot_next"),
     "walk_pool_full": (pool_full, "pool_full"),
     "walk_timer_full": (timer_full, "gap_queue_full"),
+    "walk_timer_void": (timer_void, "walk_timer_full"),
     "walk_shard_move": (shard_move, "shard_move"),
     "walk_snap_flush": (snap_flush, "snap_list_cap"),
     "walk_reset_state": (reset_state, "reset_state"),

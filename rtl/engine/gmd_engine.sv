@@ -1241,6 +1241,8 @@ module gmd_engine
   logic                        reserve_valid;
   logic                        reserve_ready;
   logic [TIMER_INDEX_BITS-1:0] reserve_index;
+  logic                        timer_undecided;
+  logic                        timer_wait;
 
   // Register the queue's ready. Only this engine takes entries, so a
   // registered ready that is high is still true, and one that is low can
@@ -1248,6 +1250,12 @@ module gmd_engine
   // full queue.
   always_ff @(posedge clk)
     push_room <= push_ready && !(push_valid && push_ready) && !(reserve_valid && reserve_ready);
+
+  // Register the wait for an open reservation the same way. A take in the
+  // cycle makes the next cycle wait, so the decision after it sees the new
+  // counts.
+  always_ff @(posedge clk)
+    timer_wait <= timer_undecided || (push_valid && push_ready) || (reserve_valid && reserve_ready);
 
   gmd_gap_timer gap_timer (
     .clk           (clk),
@@ -1262,6 +1270,7 @@ module gmd_engine
     .reserve_ready (reserve_ready),
     .reserve_slot  (current_slot),
     .reserve_index (reserve_index),
+    .undecided     (timer_undecided),
     .fill_valid    (timer_fill_valid),
     .fill_index    (timer_fill_index),
     .fill_void     (timer_fill_void),
@@ -1777,7 +1786,10 @@ module gmd_engine
       DECIDE_RESERVE: begin
         timer_reserved <= reserve_ready;
         timer_index <= reserve_index;
-        next_state = after_outputs(move_pending, notice_pending, update_pending, walk_pending);
+        if (!reserve_ready && timer_undecided)
+          count_walk_full <= 1'b1;
+        else
+          next_state = after_outputs(move_pending, notice_pending, update_pending, walk_pending);
       end
 
       DECIDE_MOVE: begin
@@ -1860,6 +1872,8 @@ module gmd_engine
       DECIDE_TIMER: begin
         if (push_room) begin
           next_state = DECIDE_FINISH;
+        end else if (timer_wait) begin
+          count_walk_full <= 1'b1;
         end else begin
           work_tag.shard <= new_shard;
           count_shard_move <= shard_moved;
@@ -1888,6 +1902,7 @@ module gmd_engine
     // Point the load at the operation after one being finished
     decide_state <= next_state;
     evict_window <= next_state inside {DECIDE_WAIT, DECIDE_POOL_WAIT}
+                    || (next_state == decide_state && decide_state inside {DECIDE_TIMER, DECIDE_RESERVE})
                     || (next_state == DECIDE_WALK && decide_state == DECIDE_WALK);
     latch_pointer <= decide + pointer_t'(finish_apply || decide_state == DECIDE_FINISH || finishing);
 

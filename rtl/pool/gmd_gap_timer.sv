@@ -18,6 +18,7 @@ module gmd_gap_timer
   output logic                        reserve_ready,
   input  logic [SLOT_BITS-1:0]        reserve_slot,
   output logic [TIMER_INDEX_BITS-1:0] reserve_index,
+  output logic                        undecided,
 
   input  logic                        fill_valid,
   input  logic [TIMER_INDEX_BITS-1:0] fill_index,
@@ -31,6 +32,7 @@ module gmd_gap_timer
 );
 
   localparam int POINTER_BITS = TIMER_INDEX_BITS;
+  localparam int PLACES = 1 << POINTER_BITS;
 
   // Deadlines are compared as 20-bit serial numbers, so a timeout must stay
   // below 2^19 us. Larger settings are held at the limit.
@@ -71,9 +73,9 @@ module gmd_gap_timer
   // same address returns undefined data, and the entry or fill is then taken
   // from its register instead, so Yosys is told not to guard the collisions.
   (* no_rw_check *)
-  logic [STORED_BITS-1:0]  memory [TIMER_DEPTH];
+  logic [STORED_BITS-1:0]  memory [PLACES];
   (* no_rw_check *)
-  logic [FILL_BITS-1:0]    fill_memory [TIMER_DEPTH];
+  logic [FILL_BITS-1:0]    fill_memory [PLACES];
   logic [POINTER_BITS:0]   write_pointer;
   logic [POINTER_BITS:0]   written_pointer;
   logic [POINTER_BITS:0]   read_pointer;
@@ -101,9 +103,24 @@ module gmd_gap_timer
   logic                    clearing;
   logic [POINTER_BITS-1:0] clear_index;
 
+  // Count the entries that hold a timer (pushed or filled, stale ones too)
+  // and those that may still hold one (reserved, not yet filled). Void
+  // entries are in neither count, so the queue is full as in release 1.1
+  // when the entries that hold a timer reach TIMER_DEPTH. While the open
+  // reservations alone make up the difference, the outcome is not known
+  // until one of them is filled or voided, and a take waits.
+  logic [POINTER_BITS:0] holding;
+  logic [POINTER_BITS:0] counted;
+  logic                  placed;
+  logic                  room;
+
   assign stored = write_pointer - read_pointer;
   assign occupancy = {1'b0, stored} + fetch_pending + head_valid;
-  assign push_ready = !rst && !clearing && (occupancy < (POINTER_BITS + 2)'(TIMER_DEPTH));
+  assign placed = occupancy < (POINTER_BITS + 2)'(PLACES);
+  assign room = counted < (POINTER_BITS + 1)'(TIMER_DEPTH);
+  assign push_ready = !rst && !clearing && placed && room;
+  assign undecided = !rst && !clearing && placed && !room
+                     && holding < (POINTER_BITS + 1)'(TIMER_DEPTH);
 
   // A push and a reservation take the same tail, so a push in the cycle wins
   assign reserve_ready = push_ready && !push_valid;
@@ -254,6 +271,8 @@ module gmd_gap_timer
       fill = filling_data;
 
     if (rst) begin
+      holding <= '0;
+      counted <= '0;
       write_pointer <= '0;
       written_pointer <= '0;
       read_pointer <= '0;
@@ -264,10 +283,14 @@ module gmd_gap_timer
     end else begin
       if (clearing) begin
         clear_index <= clear_index + 1'b1;
-        clearing <= clear_index != POINTER_BITS'(TIMER_DEPTH - 1);
+        clearing <= clear_index != POINTER_BITS'(PLACES - 1);
       end
       if (take)
         write_pointer <= write_pointer + 1'b1;
+      holding <= holding + (POINTER_BITS + 1)'(push) + (POINTER_BITS + 1)'(fill_valid && !fill_void)
+                 - (POINTER_BITS + 1)'(pop);
+      counted <= counted + (POINTER_BITS + 1)'(take) - (POINTER_BITS + 1)'(fill_valid && fill_void)
+                 - (POINTER_BITS + 1)'(pop);
       written_pointer <= write_pointer;
       if (fetch) begin
         read_pointer <= read_pointer + 1'b1;

@@ -15,7 +15,9 @@ package gmd_pool_pkg;
     POOL_FULL      = 2'd2
   } pool_status_t;
 
-  localparam int TIMER_INDEX_BITS = $clog2(gmd_pkg::TIMER_DEPTH);
+  // The timer queue has twice TIMER_DEPTH places, because void entries keep
+  // theirs until they reach the head but never count toward a full queue
+  localparam int TIMER_INDEX_BITS = $clog2(gmd_pkg::TIMER_DEPTH) + 1;
 
   typedef enum logic [2:0] {
     WALK_RUN    = 3'd0,

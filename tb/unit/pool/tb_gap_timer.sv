@@ -47,6 +47,7 @@ module tb_gap_timer;
   logic                        reserve_ready;
   logic [SLOT_BITS-1:0]        reserve_slot = '0;
   logic [TIMER_INDEX_BITS-1:0] reserve_index;
+  logic                        undecided;
   logic                        fill_valid = 1'b0;
   logic [TIMER_INDEX_BITS-1:0] fill_index = '0;
   logic                        fill_void = 1'b0;
@@ -208,6 +209,15 @@ module tb_gap_timer;
     running = 1'b0;
   endtask
 
+  task automatic queue_reset();
+    rst = 1'b1;
+    @(negedge clk);
+    rst = 1'b0;
+    model.delete();
+    fills.delete();
+    taken = 0;
+  endtask
+
   initial begin
     repeat (4) @(posedge clk);
     @(negedge clk);
@@ -325,6 +335,7 @@ module tb_gap_timer;
     gap_timeout_us = 32'd100_000;
     running = 1'b1;
     fill_delay_max = 0;
+    void_percent = 0;
     @(negedge clk);
     for (int n = 0; n < TIMER_DEPTH + 8; n++) begin
       reserve_valid = 1'b1;
@@ -336,12 +347,8 @@ module tb_gap_timer;
     if (model.size() != TIMER_DEPTH || reserve_ready)
       fail($sformatf("queue reserved %0d entries, expected %0d", model.size(), TIMER_DEPTH));
     $display("  queue reserved %0d entries, reserve_ready %b", model.size(), reserve_ready);
-    rst = 1'b1;
-    @(negedge clk);
-    rst = 1'b0;
-    model.delete();
-    fills.delete();
-    taken = 0;
+    void_percent = 30;
+    queue_reset();
 
     $display("phase 9: reservations after a reset find no fill left from before it");
     gap_timeout_us = 32'd1;
@@ -354,6 +361,51 @@ module tb_gap_timer;
     wait (model.size() == 0 && fills.size() == 0);
     repeat (4) @(posedge clk);
     stop_random();
+
+    // Void and filled reservations one entry from full
+    for (int round = 0; round < 2; round++) begin
+      automatic bit filled = round == 1;
+      $display("phase %0d: a %s reservation one entry from full", 10 + round, filled ? "filled" : "void");
+      queue_reset();
+      wait (!dut.clearing);
+      gap_timeout_us = 32'd100_000;
+      running = 1'b1;
+      void_percent = filled ? 0 : 100;
+      fill_delay_max = 1_000_000;
+      repeat (2) @(negedge clk);
+      for (int n = 0; n < TIMER_DEPTH - 1; n++) begin
+        push_valid = 1'b1;
+        push_slot = SLOT_BITS'(n);
+        push_tag = 32'(n);
+        @(negedge clk);
+      end
+      push_valid = 1'b0;
+      reserve_valid = 1'b1;
+      reserve_slot = SLOT_BITS'(TIMER_DEPTH);
+      @(negedge clk);
+      reserve_valid = 1'b0;
+      repeat (2) @(negedge clk);
+      if (model.size() != TIMER_DEPTH || push_ready || !undecided)
+        fail($sformatf("open reservation on %0d entries: push_ready %b, undecided %b", model.size() - 1,
+                       push_ready, undecided));
+      fills[0].due = cycle;
+      repeat (4) @(negedge clk);
+      if (push_ready == filled || undecided)
+        fail($sformatf("%s reservation: push_ready %b, undecided %b", filled ? "filled" : "void", push_ready,
+                       undecided));
+      $display("  after the %s: push_ready %b, undecided %b", filled ? "fill" : "void", push_ready, undecided);
+      if (!filled) begin
+        push_valid = 1'b1;
+        @(negedge clk);
+        push_valid = 1'b0;
+        repeat (2) @(negedge clk);
+        if (push_ready || undecided)
+          fail($sformatf("push into the last entry: push_ready %b, undecided %b", push_ready, undecided));
+      end
+      running = 1'b0;
+    end
+    queue_reset();
+    void_percent = 30;
 
     $display("gap timer: %0d pushed, %0d reserved, %0d expired, %0d failures", pushed, reserved, expired,
              failures);

@@ -333,12 +333,12 @@ here, with its reason. A figure names the run and the commit that made it.
     the completion entries and the waits of release 1.2 are built
     (specification, Release runs beside the sequencer), with these
     misses and gaps:
-    - Seven CI sessions are listed misses (`tests/known_misses.txt`):
-      `gap_queue_full` and `walk_timer_full` lose records when a walk
-      meets a full gap-timer queue, and `snap_list_cap`, `snap_stale`,
-      `snap_toggle`, `snap_wrap` and `walk_snap_flush` send a snapshot
-      flush unlike release 1.1. The cause is in the engine's requests for
-      these walks and was not found before this landing.
+    - The seven CI sessions that the first integration failed match the
+      model. The snapshot sessions lost the recovery flag of an expiry
+      when recovery was enabled on one venue only, and `gap_queue_full`
+      and `walk_timer_full` ran their expiries too slowly, because every
+      walk reserved a block of the whole room. A walk of a one-word list
+      now reserves at most 3 places.
     - Timing is not met: the first integration (run 17, af335fb) gave
       state_clk 72.60 to 77.36 MHz and tx_clk 110.96 to 114.53 MHz on the
       four seeds (`runs/pnr-17.md`), with three causes written down there.
@@ -350,9 +350,11 @@ here, with its reason. A figure names the run and the commit that made it.
       release checks need trace lines (walker fills, walks, the four waits
       and RESERVED_WAITS) that the rate probe does not write yet, so the
       `rates` item of `make release` fails by design until it does.
-    - Voided gap-timer reservations keep their queue places, so near a
-      full queue release 1.2 can declare a gap with reason 5 where 1.1
-      pushes a timer (design review V3); not fixed.
+    - The gap-timer queue is judged full on the entries that hold a
+      timer (design review V3), and `walk_timer_void` matches the model.
+      The queue now has 2,048 places in 12 EBRs, which was not
+      synthesized, and it still refuses a push that release 1.1 takes
+      when more than 1,024 void entries wait behind its oldest entry.
     - The pipeline model found a hazard that release 1.1 has too (a found
       slot recovered by an older key after a double-bit error in its beat
       0 is then overwritten); not fixed in the RTL (specification, Model
