@@ -991,7 +991,14 @@ An operation needs the room of release 1.1 in its shard's queue: LIST_CAP
 + 3 records when its instrument has pending records, and 3 when it has
 none. An operation that requests a walk takes that room as its front
 records and a block of ``N`` record places, with ``N`` = LIST_CAP + 3 less
-its front records. The marker that carries ``N`` travels through the engine's
+its front records. A list whose head is its tail holds one word, and its
+walk sends at most that word and a notice ahead of it, and an expiry's
+walk a shard-move notice too, so ``N`` is then 2, or 3 for an expiry. A
+block's places count as used until the transmit side has read past them,
+and a marker in the delay queue counts as ``N`` held records, so a block of
+the whole room would keep the next walk on the shard waiting for room
+until the MAC had sent everything ahead of the block. The room that the
+operation waits for is unchanged. The marker that carries ``N`` travels through the engine's
 delay queue (32 entries) behind the front records, so it reaches the
 formatter at the operation's release time. The formatter then opens the
 block at the tail of the shard's queue, and from that moment the walker
@@ -1009,6 +1016,11 @@ shard order is that of release 1.1. A record of another instrument behind
 a block waits in the queue, which is output queueing in the plain sense.
 
 The walker closes the block with ``fill_close`` when its walk is done. The
+formatter takes the close a few cycles later, or once an earlier skip
+entry of the shard is published, and ``block_open`` stays high until then.
+A context is free again as soon as its close has left the walker, so the
+walker ignores its shard's ``block_open`` from that moment until it falls,
+and the next walk on the context never writes into the closing block. The
 formatter writes one skip entry into the first unused place of the block,
 with the count of places left (the format is in *Data formats and unit
 interfaces*, section Output queue entries). The queue then publishes up to
