@@ -1146,6 +1146,7 @@ module gmd_engine
   logic [SHARDS-1:0] shard_room;
   logic [SHARDS-1:0] shard_room_small;
   logic              small_operation;
+  logic              single_word;
   logic              small_now;
 
   always_ff @(posedge clk)
@@ -1160,6 +1161,8 @@ module gmd_engine
   always_ff @(posedge clk) begin
     if (decide_state == DECIDE_CLASSIFY)
       small_operation <= seen_tag.list_empty && !current_expiry;
+    if (decide_state == DECIDE_CLASSIFY)
+      single_word <= !seen_tag.list_empty && seen_tag.list_head == seen_tag.list_tail;
     room_ok <= small_now ? shard_room_small[(decide_state == DECIDE_CLASSIFY) ? table_shard : new_shard]
                          : shard_room[(decide_state == DECIDE_CLASSIFY) ? table_shard : new_shard];
   end
@@ -1267,6 +1270,8 @@ module gmd_engine
   logic                        reserve_valid;
   logic                        reserve_ready;
   logic [TIMER_INDEX_BITS-1:0] reserve_index;
+  logic                        timer_undecided;
+  logic                        timer_wait;
 
   // Register the queue's ready. Only this engine takes entries, so a
   // registered ready that is high is still true, and one that is low can
@@ -1274,6 +1279,12 @@ module gmd_engine
   // full queue.
   always_ff @(posedge clk)
     push_room <= push_ready && !(push_valid && push_ready) && !(reserve_valid && reserve_ready);
+
+  // Register the wait for an open reservation the same way. A take in the
+  // cycle makes the next cycle wait, so the decision after it sees the new
+  // counts.
+  always_ff @(posedge clk)
+    timer_wait <= timer_undecided || (push_valid && push_ready) || (reserve_valid && reserve_ready);
 
   gmd_gap_timer gap_timer (
     .clk           (clk),
@@ -1288,6 +1299,7 @@ module gmd_engine
     .reserve_ready (reserve_ready),
     .reserve_slot  (current_slot),
     .reserve_index (reserve_index),
+    .undecided     (timer_undecided),
     .fill_valid    (timer_fill_valid),
     .fill_index    (timer_fill_index),
     .fill_void     (timer_fill_void),
@@ -1333,7 +1345,7 @@ module gmd_engine
       walk_request.notice_record.kind = KIND_GAP;
     walk_request.timer_reserved = timer_reserved;
     walk_request.timer_index = timer_index;
-    walk_request.recovery = current_expiry ? &recovery_enabled : venue_recovery;
+    walk_request.recovery = recovery_enabled;
     walk_request.tag = work_tag;
     walk_request.seq = work_seq;
   end
@@ -1346,8 +1358,20 @@ module gmd_engine
   logic      sequencer_emit;
   logic [8:0] block_size;
 
-  // Reserve what the operation may still send of the room it was given
-  assign block_size = (small_operation ? 9'(SMALL_ROOM) : room_needed) - 9'(front_count);
+  // Reserve what the operation may still send of the room it was given.
+  // A walk of a one-word list sends at most the word and a notice ahead of
+  // it, and an expiry's shard-move notice too, so it reserves no more. A
+  // block of the whole room would keep the shard's queue too full for the
+  // next walk on the shard until the MAC had sent past its void places.
+  localparam int SINGLE_BLOCK = 2;
+
+  always_comb
+    if (small_operation)
+      block_size = 9'(SMALL_ROOM) - 9'(front_count);
+    else if (single_word && walk_kind != WALK_CAP)
+      block_size = 9'(SINGLE_BLOCK) + 9'(walk_kind == WALK_EXPIRE);
+    else
+      block_size = room_needed - 9'(front_count);
 
   always_comb begin
     emit_valid = 1'b0;
@@ -1791,7 +1815,10 @@ module gmd_engine
       DECIDE_RESERVE: begin
         timer_reserved <= reserve_ready;
         timer_index <= reserve_index;
-        next_state = after_outputs(move_pending, notice_pending, update_pending, walk_pending);
+        if (!reserve_ready && timer_undecided)
+          count_walk_full <= 1'b1;
+        else
+          next_state = after_outputs(move_pending, notice_pending, update_pending, walk_pending);
       end
 
       DECIDE_MOVE: begin
@@ -1874,6 +1901,8 @@ module gmd_engine
       DECIDE_TIMER: begin
         if (push_room) begin
           next_state = DECIDE_FINISH;
+        end else if (timer_wait) begin
+          count_walk_full <= 1'b1;
         end else begin
           work_tag.shard <= new_shard;
           count_shard_move <= shard_moved;
@@ -1902,6 +1931,7 @@ module gmd_engine
     // Point the load at the operation after one being finished
     decide_state <= next_state;
     evict_window <= next_state inside {DECIDE_WAIT, DECIDE_POOL_WAIT}
+                    || (next_state == decide_state && decide_state inside {DECIDE_TIMER, DECIDE_RESERVE})
                     || (next_state == DECIDE_WALK && decide_state == DECIDE_WALK);
     latch_pointer <= decide + pointer_t'(finish_apply || decide_state == DECIDE_FINISH || finishing);
 

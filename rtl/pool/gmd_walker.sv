@@ -119,7 +119,7 @@ module gmd_walker
   logic [SHARDS-1:0]           move_pending;
   logic [SHARDS-1:0]           quiet;
   logic [SHARDS-1:0]           reserved;
-  logic [SHARDS-1:0]           recovery;
+  logic [1:0]                  recovery [SHARDS];
   logic [SHARDS-1:0]           at_tail;
   logic [SHARDS-1:0]           freed;
   mode_t                       mode [SHARDS];
@@ -181,9 +181,24 @@ module gmd_walker
   logic [1:0]        chosen;
   logic              read_room;
 
+  // A block still shows open for a few cycles after its close has left,
+  // until the formatter takes the close. Ignore it until it has gone low,
+  // so that the next walk of the context never fills the closed block.
+  logic [SHARDS-1:0] closing;
+  logic [SHARDS-1:0] open;
+
+  assign open = block_open & ~closing;
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < SHARDS; c++)
+      if (rst || !block_open[c])
+        closing[c] <= 1'b0;
+      else if (fill_valid && fill_ready && fill_close && fill_shard == 2'(c))
+        closing[c] <= 1'b1;
+
   always_comb
     for (int c = 0; c < SHARDS; c++)
-      eligible[c] = reading[c] && (block_open[c] || mode[c] == MODE_DROP);
+      eligible[c] = reading[c] && (open[c] || mode[c] == MODE_DROP);
 
   always_comb begin
     choose = 1'b0;
@@ -333,7 +348,7 @@ module gmd_walker
     close_now = 1'b0;
     close_context = '0;
     for (int c = 0; c < SHARDS; c++)
-      if (!close_now && ended[c] && !close_queued[c] && block_open[c]) begin
+      if (!close_now && ended[c] && !close_queued[c] && open[c]) begin
         close_now = 1'b1;
         close_context = 2'(c);
       end
@@ -514,7 +529,7 @@ module gmd_walker
         expected[k] <= held_record.seq;
         gap_first[k] <= held_expected;
         gap_length[k] <= (held_length > 32'd65535) ? 16'hFFFF : held_length[15:0];
-        if (recovery[k])
+        if (recovery[k][held_record.line[1]])
           recovering[k] <= 1'b1;
         mode[k] <= MODE_RUN;
         reading[k] <= 1'b1;
