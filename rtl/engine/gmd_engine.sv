@@ -774,9 +774,8 @@ module gmd_engine
   logic       write_completion;
   logic [1:0] write_context;
   logic       head_advance;
-  pointer_t   head_next;
   logic [SHARDS-1:0] unwritten_next;
-  logic [SHARDS-1:0] writable_next;
+  logic       took_completion;
   logic       turn_completion;
   logic       turn_decision;
   logic [1:0] turn_context;
@@ -784,39 +783,58 @@ module gmd_engine
   assign head_decided = head != decide;
   assign write_done = write_grant && write_state == WRITE_SECOND;
   assign head_advance = head_decided && !write_pending[head_index] && write_state == WRITE_IDLE;
-  assign head_next = head + pointer_t'(head_advance);
 
   // Take the turn on the write path a cycle ahead
   //
   // A completion is written once every decision taken before it has
   // written its slot, because one of them can be on the same slot and
   // would otherwise overwrite it. From then on it goes ahead of decisions.
-  // The turn is computed from the next cycle's head and unwritten flags and
-  // registered, so that the wide loads below are enabled from flip-flops. A
+  // The turn is computed for the next cycle's head and unwritten flags and
+  // registered, so that the wide loads below are enabled from flip-flops.
+  // Both outcomes of the head's advance are picked in parallel and the
+  // advance only selects between them, to keep it off the compares. A
   // completion taken in this cycle moves its barrier, so the next cycle
   // takes no turn at all.
+  pointer_t          head_after;
+  logic [SHARDS-1:0] writable_stay;
+  logic [SHARDS-1:0] writable_advance;
+  logic [1:0]        pick_stay;
+  logic [1:0]        pick_advance;
+  logic              decision_stay;
+  logic              decision_advance;
+
+  assign head_after = head + 1'b1;
+
   always_comb begin
     unwritten_next = completion_unwritten;
     if (write_done && write_completion)
       unwritten_next[write_context] = 1'b0;
-    for (int c = 0; c < SHARDS; c++)
-      writable_next[c] = unwritten_next[c] && (completion_ordered[c] || head == completion_barrier[c]
-                                                || head_next == completion_barrier[c]);
+    for (int c = 0; c < SHARDS; c++) begin
+      writable_stay[c] = unwritten_next[c] && (completion_ordered[c] || head == completion_barrier[c]);
+      writable_advance[c] = writable_stay[c] || (unwritten_next[c] && head_after == completion_barrier[c]);
+    end
+    pick_stay = '0;
+    pick_advance = '0;
+    for (int c = SHARDS - 1; c >= 0; c--) begin
+      if (writable_stay[c])
+        pick_stay = 2'(c);
+      if (writable_advance[c])
+        pick_advance = 2'(c);
+    end
+    decision_stay = head_decided && write_pending[head_index] && !(write_done && !write_completion);
+    decision_advance = head_after != decide && write_pending[head_after[INDEX_BITS-1:0]];
   end
 
   always_ff @(posedge clk) begin
-    turn_completion <= 1'b0;
-    turn_decision <= 1'b0;
-    if (!rst && !completion_take) begin
-      if (writable_next != '0) begin
-        turn_completion <= 1'b1;
-        for (int c = SHARDS - 1; c >= 0; c--)
-          if (writable_next[c])
-            turn_context <= 2'(c);
-      end else begin
-        turn_decision <= head_next != decide && write_pending[head_next[INDEX_BITS-1:0]]
-                         && !(write_done && !write_completion);
-      end
+    took_completion <= !rst && completion_take;
+    if (head_advance) begin
+      turn_completion <= !rst && writable_advance != '0;
+      turn_decision <= !rst && writable_advance == '0 && decision_advance;
+      turn_context <= pick_advance;
+    end else begin
+      turn_completion <= !rst && writable_stay != '0;
+      turn_decision <= !rst && writable_stay == '0 && decision_stay;
+      turn_context <= pick_stay;
     end
   end
 
@@ -828,14 +846,14 @@ module gmd_engine
     end else begin
       case (write_state)
         WRITE_IDLE:
-          if (turn_completion) begin
+          if (turn_completion && !took_completion) begin
             write_completion <= 1'b1;
             write_context <= turn_context;
             write_slot <= completion_slot[turn_context];
             encode_tag <= completion_tag[turn_context];
             encode_seq <= completion_seq[turn_context];
             write_state <= WRITE_ENCODE;
-          end else if (turn_decision) begin
+          end else if (turn_decision && !took_completion) begin
             write_completion <= 1'b0;
             write_slot <= op_end_slot[head_index];
             encode_tag <= op_tag_data[head_index];
