@@ -70,10 +70,12 @@ def write_table(rows):
         writer.writerows(rows)
 
 
-def candidate_lines(path, operators):
+def candidate_lines(path, operators, span=None):
     lines = []
     with open(path) as handle:
         for number, text in enumerate(handle, 1):
+            if span and not any(first <= number <= last for first, last in span):
+                continue
             code = text.split("//", 1)[0].rstrip()
             if not code.strip() or code.strip().startswith(("#", "import", "`")):
                 continue
@@ -83,11 +85,26 @@ def candidate_lines(path, operators):
     return lines
 
 
-def draw(count, seed, constraint):
+def draw(count, seed, constraint, path=None, span=None, operators=None, logic=None):
     rows = read_table()
     rng = random.Random(seed)
     rtl = sorted(os.path.join(root, name) for root, _, names in os.walk("rtl")
                  for name in names if name.endswith(".sv") and not name.endswith("_pkg.sv"))
+    note = f"drawn with seed {seed}"
+
+    # draw from one stretch of one file when asked, for the logic it holds
+    if path:
+        rtl = [path]
+        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
+                                check=True).stdout.strip()
+        stretches = [f"{first}" if first == last else f"{first} to {last}" for first, last in span or []]
+        plural = "s" if len(span or []) > 1 or any(first != last for first, last in span or []) else ""
+        where = f"line{plural} {', '.join(stretches)} of {path}" if span else path
+        note += f" from {where} at {commit}"
+        if operators:
+            note += f" with {' or '.join(operators)} only"
+        if logic:
+            note += f" ({logic})"
     taken = {(row["file"], row["line"]) for row in rows}
     added = []
 
@@ -95,11 +112,11 @@ def draw(count, seed, constraint):
     sources = []
     if constraint:
         sources.append(("constraints/gmd_top.lpf", list(LPF_OPERATORS)))
-    sources += [(None, list(RTL_OPERATORS))] * count
-    for path, operators in sources:
+    sources += [(None, operators or list(RTL_OPERATORS))] * count
+    for source, fitting in sources:
         for _ in range(200):
-            chosen = path or rng.choice(rtl)
-            lines = candidate_lines(chosen, operators)
+            chosen = source or rng.choice(rtl)
+            lines = candidate_lines(chosen, fitting, None if source else span)
             if not lines:
                 continue
             number, code, fits = rng.choice(lines)
@@ -109,7 +126,7 @@ def draw(count, seed, constraint):
             row = {"id": f"F{len(rows) + len(added) + 1:02d}", "file": chosen,
                    "line": code.strip(), "operator": operator,
                    "original": code.strip(), "fault": apply(operator, code).strip(),
-                   "status": "active", "note": f"drawn with seed {seed}"}
+                   "status": "active", "note": note}
             added.append(row)
             taken.add((chosen, code.strip()))
             break
@@ -258,13 +275,27 @@ def main():
     draw_parser.add_argument("--count", type=int, default=3)
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--constraint", action="store_true")
+    draw_parser.add_argument("--file", help="draw from this RTL file only")
+    draw_parser.add_argument("--lines", help="line stretches to draw from, as 10-20,31")
+    draw_parser.add_argument("--operator", action="append", choices=sorted(RTL_OPERATORS),
+                             help="draw with these operators only")
+    draw_parser.add_argument("--logic", help="the logic the stretch holds, for the note")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("ids", nargs="*")
     run_parser.add_argument("--timeout", type=int, default=1200)
     run_parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     if args.verb == "draw":
-        draw(args.count, args.seed, args.constraint)
+        span = []
+        for part in (args.lines or "").split(","):
+            if part:
+                first, _, last = part.partition("-")
+                span.append((int(first), int(last or first)))
+        if span and not args.file:
+            parser.error("--lines needs --file")
+        if args.file and not os.path.isfile(args.file):
+            parser.error(f"no such file {args.file}")
+        draw(args.count, args.seed, args.constraint, args.file, span, args.operator, args.logic)
         return 0
     return run(args.ids, args.timeout, args.jobs)
 
