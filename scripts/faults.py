@@ -14,7 +14,7 @@ import sys
 import time
 
 TABLE = "tests/faults/table.csv"
-FIELDS = ["id", "file", "line", "operator", "original", "fault", "status", "note"]
+FIELDS = ["id", "file", "line", "operator", "original", "fault", "status", "note", "check"]
 
 # fixed operator list; each maps a line to its faulty form or None
 RTL_OPERATORS = {
@@ -59,7 +59,10 @@ def read_table():
     if not os.path.exists(TABLE):
         return []
     with open(TABLE, newline="") as handle:
-        return list(csv.DictReader(handle))
+        rows = list(csv.DictReader(handle))
+    for row in rows:
+        row["check"] = row.get("check") or ""
+    return rows
 
 
 def write_table(rows):
@@ -85,7 +88,7 @@ def candidate_lines(path, operators, span=None):
     return lines
 
 
-def draw(count, seed, constraint, path=None, span=None, operators=None, logic=None):
+def draw(count, seed, constraint, path=None, span=None, operators=None, logic=None, check=""):
     rows = read_table()
     rng = random.Random(seed)
     rtl = sorted(os.path.join(root, name) for root, _, names in os.walk("rtl")
@@ -126,7 +129,7 @@ def draw(count, seed, constraint, path=None, span=None, operators=None, logic=No
             row = {"id": f"F{len(rows) + len(added) + 1:02d}", "file": chosen,
                    "line": code.strip(), "operator": operator,
                    "original": code.strip(), "fault": apply(operator, code).strip(),
-                   "status": "active", "note": note}
+                   "status": "active", "note": note, "check": check}
             added.append(row)
             taken.add((chosen, code.strip()))
             break
@@ -171,6 +174,10 @@ def builds(workdir):
 
 
 def checks_for(row):
+    # A row that names its check runs lint and that check only. The check
+    # must be one that CI runs on the unplanted tree.
+    if row["check"]:
+        return [["make", "lint"], ["bash", "-c", row["check"]]]
     path = row["file"]
     if path.startswith("constraints/") or path.startswith("scripts/"):
         return [["make", "pincheck"]]
@@ -280,6 +287,7 @@ def main():
     draw_parser.add_argument("--operator", action="append", choices=sorted(RTL_OPERATORS),
                              help="draw with these operators only")
     draw_parser.add_argument("--logic", help="the logic the stretch holds, for the note")
+    draw_parser.add_argument("--check", default="", help="the CI check that must catch the rows, a shell command")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("ids", nargs="*")
     run_parser.add_argument("--timeout", type=int, default=1200)
@@ -295,7 +303,8 @@ def main():
             parser.error("--lines needs --file")
         if args.file and not os.path.isfile(args.file):
             parser.error(f"no such file {args.file}")
-        draw(args.count, args.seed, args.constraint, args.file, span, args.operator, args.logic)
+        draw(args.count, args.seed, args.constraint, args.file, span, args.operator, args.logic,
+             args.check)
         return 0
     return run(args.ids, args.timeout, args.jobs)
 

@@ -16,6 +16,11 @@ passed=0
 failed=0
 missed=0
 
+# ENGINE_TESTS runs the named simulations only, for a planted fault that
+# names them
+tests=${ENGINE_TESTS:-}
+wanted() { [ -z "$tests" ] || [[ " $tests " == *" $1 "* ]]; }
+
 # Judge one result against the listed misses, which must still fail
 result() {
   local name=$1 outcome=$2 reason
@@ -38,6 +43,7 @@ result() {
 # Require a planted fault's run to fail its check with the given message
 caught() {
   local name=$1 run=$2 verdict=$3 message=$4
+  wanted "$run" || return 0
   if grep -q "$verdict" "$build/$run.log" && grep -q "$message" "$build/$run.log" \
      && ! grep -q 'time-out' "$build/$run.log"; then
     grep -m 1 "$message" "$build/$run.log"
@@ -50,6 +56,7 @@ caught() {
 # Read the checks of one simulation log, each "check NAME PASS|FAIL"
 judge() {
   local run=$1 log=$2 check verdict
+  wanted "$run" || return 0
   for check in records latency; do
     verdict=$(sed -n "s/^check $check \(PASS\|FAIL\)\$/\1/p" "$log")
     if [ "$verdict" = PASS ]; then
@@ -65,6 +72,7 @@ judge() {
 # Compare a run's accepted and released records with the Python reference model
 model_compare() {
   local run=$1
+  wanted "$run" || return 0
   if python3 -m gmd_model.engine_ref compare "$build/$run" > "$build/$run.model.log" 2>&1; then
     result "$run/model" pass
   else
@@ -84,6 +92,7 @@ key_file=-GKEY_FILE="\"$build/keys.hex\""
 planted=()
 plant() {
   local name=$1 what=$2 pattern=$3 replacement=$4
+  wanted "$name" || return 0
   sed "s/$pattern/$replacement/" rtl/engine/gmd_engine.sv > "$build/${name}_engine.sv"
   if cmp -s rtl/engine/gmd_engine.sv "$build/${name}_engine.sv"; then
     echo "FAIL  planting the $name fault: $what was not found in gmd_engine.sv"
@@ -109,7 +118,7 @@ plant walk_open_fault "the walk-open slot compare" \
 # although a walk is open
 plant pool_wait_fault "the pool-full wait" \
   "if (walk_open != '0) begin" "if (1'b0) begin"
-sed -i "s/(pool_resp_status == POOL_FULL \&\& walk_open == '0)/(pool_resp_status == POOL_FULL)/" \
+wanted pool_wait_fault && sed -i "s/(pool_resp_status == POOL_FULL \&\& walk_open == '0)/(pool_resp_status == POOL_FULL)/" \
   "$build/pool_wait_fault_engine.sv"
 
 # A held completion is replaced without sending the operations that read
@@ -120,7 +129,11 @@ plant stale_fault "the marking of operations to read again" \
 # Build the full sweep, the short sweep and the planted faults, at most
 # $jobs at a time. One fault reads SRAM data one cycle late, which needs no
 # knowledge of the engine's internals and must corrupt every slot it reads.
-echo "building full sweep, short sweep and planted faults (SRAM_READ_LATENCY 7, ${planted[*]})"
+if [ -n "$tests" ]; then
+  echo "building for $tests"
+else
+  echo "building full sweep, short sweep and planted faults (SRAM_READ_LATENCY 7, ${planted[*]})"
+fi
 declare -A build_pid
 start_build() {
   local name=$1
@@ -131,9 +144,19 @@ start_build() {
   verilator "${flags[@]}" -Mdir "$build/$name" -o sim "$@" "$key_file" > "$build/$name.build.log" 2>&1 &
   build_pid[$name]=$!
 }
-start_build full "${sources[@]}"
-start_build short "${sources[@]}" -GSWEEP_BEATS=4096
-start_build fault "${sources[@]}" -GSWEEP_BEATS=4096 -GSRAM_READ_LATENCY=7
+short_tests="snapshot_full tags fill rules forward latency refusal far lost snapshot phase offset snapshot_rows
+             snapshot_lost kept flag_drop flag_drop_records run_stall snapshot_offset walks"
+all_tests="full fault kept_fault walk_open_fault pool_wait_fault stale_fault $short_tests"
+short_wanted=false
+for test in $short_tests; do
+  wanted "$test" && short_wanted=true
+done
+for test in $tests; do
+  [[ " $all_tests " == *" $test "* ]] || { echo "FAIL  unknown test $test"; failed=$((failed + 1)); }
+done
+wanted full && start_build full "${sources[@]}"
+$short_wanted && start_build short "${sources[@]}" -GSWEEP_BEATS=4096
+wanted fault && start_build fault "${sources[@]}" -GSWEEP_BEATS=4096 -GSRAM_READ_LATENCY=7
 for name in "${planted[@]}"; do
   start_build "$name" "${sources[@]/rtl\/engine\/gmd_engine.sv/$build/${name}_engine.sv}" -GSWEEP_BEATS=4096
 done
@@ -153,7 +176,7 @@ have() { [[ " ${built[*]} " == *" $1 "* ]]; }
 simulate() {
   local name=$1 binary=$2
   shift 2
-  have "$binary" || return
+  wanted "$name" && have "$binary" || return
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
     wait -n
   done
@@ -192,6 +215,7 @@ wait
 if have short; then
   for run in rules fill latency forward refusal tags far lost snapshot snapshot_rows snapshot_lost snapshot_full kept \
              walks; do
+    wanted "$run" || continue
     grep -E '^(phase|fill|tags|latency|far|lost|snapshot|flags|walks)' "$build/$run.log" | tail -4
     judge "$run" "$build/$run.log"
   done
@@ -201,14 +225,18 @@ if have short; then
   for run in rules latency forward refusal tags far snapshot_rows snapshot_full; do
     model_compare "$run"
   done
-  if python3 tb/unit/engine/fill.py check "$build/fill.keys" "$build/fill" > "$build/fill.check.log" 2>&1; then
+  if ! wanted fill; then
+    :
+  elif python3 tb/unit/engine/fill.py check "$build/fill.keys" "$build/fill" > "$build/fill.check.log" 2>&1; then
     grep '^fill:.*\(placed\|stored\)' "$build/fill.check.log"
     result fill/slots pass
   else
     grep -m 6 '^fill' "$build/fill.check.log"
     result fill/slots fail
   fi
-  if grep -q '^check latency FAIL$' "$build/offset.log"; then
+  if ! wanted offset; then
+    :
+  elif grep -q '^check latency FAIL$' "$build/offset.log"; then
     grep -m 1 '^FAIL latency' "$build/offset.log"
     result "latency check catches a release delay one cycle off" pass
   else
@@ -221,7 +249,9 @@ if have short; then
     'in the run behind a snapshot'
   caught "snapshot delay check catches a release delay one cycle off" snapshot_offset \
     '^check latency FAIL$' 'snapshots taken left exactly'
-  if grep -q 'FAIL sram model' "$build/phase.log"; then
+  if ! wanted phase; then
+    :
+  elif grep -q 'FAIL sram model' "$build/phase.log"; then
     result "pin timing check catches an SRAM clock 1 ns behind" pass
   else
     result "pin timing check catches an SRAM clock 1 ns behind" fail

@@ -9,9 +9,17 @@ sources=(rtl/gmd_pkg.sv rtl/common/gmd_sync.sv rtl/common/gmd_reset_sync.sv rtl/
 passed=0
 failed=0
 
+# OUTPUT_TESTS runs the named tests only, for a planted fault that names them
+all_tests="tb_output tb_tx_flush tb_reserve"
+tests=${OUTPUT_TESTS:-$all_tests}
+wanted() { [[ " $tests " == *" $1 "* ]]; }
+for test in $tests; do
+  [[ " $all_tests " == *" $test "* ]] || { echo "FAIL  unknown test $test"; failed=$((failed + 1)); }
+done
+
 # Build the testbench
-echo "building tb_output"
-if ! verilator --binary --timing --timescale 1ns/1ps -Itb/unit/output -Wno-fatal -Wno-lint -Wno-style \
+wanted tb_output && echo "building tb_output"
+if wanted tb_output && ! verilator --binary --timing --timescale 1ns/1ps -Itb/unit/output -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_output -Mdir "$build/sim" -o sim "${sources[@]}" > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "FAIL  build tb_output"
@@ -23,6 +31,7 @@ fi
 seed=1
 configs=${CONFIGS:-"11111:8000 11110:8001 11112:7999 11000:8000"}
 for config in $configs; do
+  wanted tb_output || break
   state_period=${config%:*}
   tx_period=${config#*:}
   name="state ${state_period} ps tx ${tx_period} ps"
@@ -60,29 +69,38 @@ for config in $configs; do
   seed=$((seed + 1))
 done
 
-bash tb/unit/common/directed.sh "$build" tb_tx_flush rtl/output/gmd_tx_mac.sv "s/entry_missing <= !queue_valid;/entry_missing <= 1'b0;/" \
-  'FAIL flush before the first entry: frame ends with TX_ER' rtl/gmd_pkg.sv rtl/output/gmd_tx_mac.sv tb/unit/output/tb_tx_flush.sv \
-  && passed=$((passed + 1)) || failed=$((failed + 1))
-bash tb/unit/common/directed.sh "$build" tb_tx_flush rtl/output/gmd_tx_mac.sv "s/count_aborts <= frame_cut;/count_aborts <= 1'b0;/" \
-  'FAIL flush after the first record: counted in SHARD_ABORTS' rtl/gmd_pkg.sv rtl/output/gmd_tx_mac.sv tb/unit/output/tb_tx_flush.sv \
-  && passed=$((passed + 1)) || failed=$((failed + 1))
+if wanted tb_tx_flush; then
+  bash tb/unit/common/directed.sh "$build" tb_tx_flush rtl/output/gmd_tx_mac.sv "s/entry_missing <= !queue_valid;/entry_missing <= 1'b0;/" \
+    'FAIL flush before the first entry: frame ends with TX_ER' rtl/gmd_pkg.sv rtl/output/gmd_tx_mac.sv tb/unit/output/tb_tx_flush.sv \
+    && passed=$((passed + 1)) || failed=$((failed + 1))
+fi
+if wanted tb_tx_flush; then
+  bash tb/unit/common/directed.sh "$build" tb_tx_flush rtl/output/gmd_tx_mac.sv "s/count_aborts <= frame_cut;/count_aborts <= 1'b0;/" \
+    'FAIL flush after the first record: counted in SHARD_ABORTS' rtl/gmd_pkg.sv rtl/output/gmd_tx_mac.sv tb/unit/output/tb_tx_flush.sv \
+    && passed=$((passed + 1)) || failed=$((failed + 1))
+fi
 
 # Reservation testbench, first with two planted faults it must catch, then
 # on more seeds and clock pairings
 reserve_sources=(rtl/gmd_pkg.sv rtl/common/gmd_sync.sv rtl/common/gmd_reset_sync.sv rtl/infra/gmd_word_link.sv
                  rtl/output/gmd_shard_queue.sv rtl/output/gmd_formatter.sv rtl/output/gmd_tx_mac.sv
                  rtl/output/gmd_rgmii_tx.sv tb/sim/ecp5_models.sv tb/unit/output/tb_reserve.sv)
-bash tb/unit/common/directed.sh "$build" tb_reserve rtl/output/gmd_shard_queue.sv \
-  "s/read_address + entry_stretch - 1'b1;/read_address + entry_stretch;/" \
-  'FAIL block of 0 records: every record in order' "${reserve_sources[@]}" \
-  && passed=$((passed + 1)) || failed=$((failed + 1))
-bash tb/unit/common/directed.sh "$build" tb_reserve rtl/output/gmd_shard_queue.sv \
-  "s/assign at_fill = block_on \&\& publish == block_fill \&\& !fill_done;/assign at_fill = 1'b0;/" \
-  'FAIL records behind an open block: every record in order' "${reserve_sources[@]}" \
-  && passed=$((passed + 1)) || failed=$((failed + 1))
+if wanted tb_reserve; then
+  bash tb/unit/common/directed.sh "$build" tb_reserve rtl/output/gmd_shard_queue.sv \
+    "s/read_address + entry_stretch - 1'b1;/read_address + entry_stretch;/" \
+    'FAIL block of 0 records: every record in order' "${reserve_sources[@]}" \
+    && passed=$((passed + 1)) || failed=$((failed + 1))
+fi
+if wanted tb_reserve; then
+  bash tb/unit/common/directed.sh "$build" tb_reserve rtl/output/gmd_shard_queue.sv \
+    "s/assign at_fill = block_on \&\& publish == block_fill \&\& !fill_done;/assign at_fill = 1'b0;/" \
+    'FAIL records behind an open block: every record in order' "${reserve_sources[@]}" \
+    && passed=$((passed + 1)) || failed=$((failed + 1))
+fi
 
 seed=2
 for config in $configs; do
+  wanted tb_reserve || break
   state_period=${config%:*}
   tx_period=${config#*:}
   name="reservation seed $seed, state ${state_period} ps tx ${tx_period} ps"
