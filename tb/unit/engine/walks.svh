@@ -3,9 +3,12 @@
   int evictions = 0;
   int stale_reads = 0;
   int taken_walk_slots = 0;
+  int wait_cycles = 0;
 
   always @(posedge clk)
     if (!rst) begin
+      if (dut.decide_state.name() == "DECIDE_WAIT")
+        wait_cycles++;
       if (dut.evicting)
         evictions++;
       if (dut.decide_state.name() == "DECIDE_SELECT" && !dut.walk_wait && !dut.key_found && dut.current_stale)
@@ -13,6 +16,19 @@
       if (dut.decide_state.name() == "DECIDE_SELECT" && !dut.walk_wait && !dut.key_found && dut.walk_taken
           && !dut.slot_found && (dut.current_scan_end.name() == "SCAN_EMPTY" || dut.relocated))
         taken_walk_slots++;
+    end
+
+  // Catch a completion taken while its context's entry is still held,
+  // outside the sequencer's wait on the walker, or before the decision that
+  // opened its walk has finished
+  always @(posedge clk)
+    if (!rst && dut.completion_take) begin
+      if (dut.completion_valid[dut.done_shard]
+          && !(dut.evict_window && !dut.completion_unwritten[dut.done_shard]))
+        fail($sformatf("completion of context %0d taken while its entry is held", dut.done_shard));
+      if (dut.opening && dut.opening_context == dut.done_shard)
+        fail($sformatf("completion of context %0d taken before its walk's decision finished",
+                       dut.done_shard));
     end
 
   // Start a key with a pending list of count records, 3 up
@@ -180,6 +196,13 @@
     for (int round = 0; round < 10; round++)
       ring_case(round, 8 * round);
     pool_wait_case();
+
+    // Check that every cycle of the same-key wait is counted
+    if (wait_cycles == 0)
+      fail("walks: no operation waited for the open walk of its key");
+    else if (seen_same_key_wait != wait_cycles)
+      fail($sformatf("walks: %0d cycles of same-key wait, %0d counted in count_same_key_wait", wait_cycles,
+                     seen_same_key_wait));
     $display("walks: %0d held completions replaced, %0d operations read again, %0d scans found a walk-open slot taken",
              evictions, stale_reads, taken_walk_slots);
   endtask
