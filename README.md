@@ -46,7 +46,7 @@ are present and runs `make -k -j3 ci`. `make ci` runs these stages:
 | `sessions` | the CI sessions of the top-level Verilator testbench, compared record for record with the reference model and checked against the invariants |
 | `synth`, `pincheck`, `pack` | Yosys (`read_slang`, `synth_ecp5 -nowidelut`), the pin check (every port pinned at its bank's I/O standard, the LPF equal to its generator's output), and nextpnr-ecp5 `--pack-only` for `--85k --package CABGA554 --speed 8` |
 | `host` | the host testbench (`tb/top/tb_host_top.sv`): every register of the interface document, MDIO frames to a PHY model and the time base, through `gmd_top`'s pins, with its own planted faults |
-| `mutants` | the planted faults of `tests/faults/table.csv`, each of which must be caught |
+| `mutants` | the planted faults of `tests/faults/table.csv`, each of which must be caught by lint, its unit testbench or the smoke session, or by the check its row names |
 
 The tools are used where they are installed: Yosys 0.69 with `read_slang`
 built in, nextpnr-ecp5 0.11, ecppack (Trellis 1.4), Verilator 5.046, Icarus
@@ -102,7 +102,7 @@ integration misses timing on every seed, and release 1.2 is not released
 | Netlist smoke session | passes on the synthesized netlist | `netlist-smoke` item of the release run |
 | Bitstream and flash map | a 1,579,164-byte bitstream from seed 2, and the flash map with the upgrade confined to its own sectors | `bitstream` and `flash` items of the release run |
 | Full second of the time base | met: 14 of 14 checks in 14,347 s | `make host-second` on a clean clone of afd78e0 (`runs/release.md`) |
-| Planted faults | release 1.1: F01, F04 to F09 caught; F02 does not build; F03 shown equivalent. On the release 1.2 work F08 leaves the active set (its engine logic moved into the walker in a form no operator fits) and F01, F04 to F07 and F09 are caught | `make mutants`, `tests/faults/table.csv` |
+| Planted faults | release 1.1: F01, F04 to F09 caught; F02 does not build; F03 shown equivalent. Release 1.2: F08 leaves the active set (its engine line was deleted) and F20 plants its defect in the walker; F10 to F20 cover the new logic; all 17 active rows are caught, `make mutants` in 1,669 s with 3 jobs on 7c9de96 (1,359 s for the 6 active rows of cf71444, where F04 timed out in the whole output runner) | `make mutants`, `tests/faults/table.csv` |
 | Snapshot recovery (field upgrade) | built: SNAPSHOT_RECOVERY register, snapshot record kind 4, notice reason 7, recovery flag, flush of stale pending records, pool sweep; 11 snapshot sessions match the model; three engine-testbench latency checks are listed misses (Known issues, item 13) | `ci` item of the release run |
 
 ## Known issues
@@ -357,10 +357,22 @@ here, with its reason. A figure names the run and the commit that made it.
       slot recovered by an older key after a double-bit error in its beat
       0 is then overwritten); not fixed in the RTL (specification, Model
       checking). The seven new `tests/cases/murphi-*.txt` cases are not
-      run by a testbench. No fault-table rows were drawn for the new
-      logic yet, and F08 left the active set because its engine line was
-      deleted when the flush moved into the walker, so CI plants six
-      faults.
+      run by a testbench.
+    - The fault table has rows F10 to F20 for the new logic, each drawn
+      from the lines of one part: the walker's chain free, the completion
+      hold, the re-read after a held completion is replaced, the same-key
+      wait, the walk-open slot, the shard queue's block publication and
+      void skip, and the timer's reservation, fill and void. F08 left the
+      active set because its engine line was deleted when the flush moved
+      into the walker, and F20 plants its defect there (stale flush words
+      kept). F04, F06, F09 and the new rows name the unit test that
+      catches them, and all 17 active rows are caught (`make mutants` on
+      7c9de96, 1,669 s with 3 jobs). The walks test missed F12 and F13
+      until it checked the completion hold and the count of the same-key
+      wait. Several rows sit in lines that the open fixes of this item can
+      rewrite (the walker's flush, the timer's full test, the scan and the
+      completion write), so `make mutants` must be run again after each;
+      a row whose line is gone and has no close match is reported missed.
     - `tb/unit/engine/walk_cases.svh` and `tb/unit/pool/tb_pool_walk_spec.sv`
       were written from the specification before the RTL and are not run
       by any runner; the engine testbench's own `walks` test and
