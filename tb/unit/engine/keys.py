@@ -32,6 +32,17 @@ CLUSTERS = [
 ] + [
     # one home slot shared by two new keys, a ring apart (318 to 337)
     (0x6_0100 + 0x10 * i, 2, 2500 + 10 * i) for i in range(10)
+] + [
+    # a holder and a new key of one home, and an owner of the next (338 to 373)
+    cluster for i in range(12)
+    for cluster in ((0x6_0400 + 0x10 * i, 2, 2800 + 10 * i), (0x6_0401 + 0x10 * i, 1, 2805 + 10 * i))
+] + [
+    # two new keys of one home slot (374 to 427)
+    (0x6_1000 + 0x10 * i, 2, 3000 + 10 * i) for i in range(27)
+] + [
+    # a holder and a new key of one home, and a walked owner of the next (428 to 502)
+    cluster for i in range(25)
+    for cluster in ((0x6_2000 + 0x10 * i, 2, 3400 + 10 * i), (0x6_2001 + 0x10 * i, 1, 3405 + 10 * i))
 ]
 
 

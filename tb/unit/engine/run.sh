@@ -149,6 +149,10 @@ for name in "${!build_pid[@]}"; do
 done
 have() { [[ " ${built[*]} " == *" $1 "* ]]; }
 
+# The model-checker cases of release 1.2, one run each, and the V2 case
+murphi_runs=(unreadable_walk_slot stale_walk_entry flush_write_back found_slot pushes_insert drop_write_back
+             walks_back_to_back update_during_run)
+
 # Run every test, longest first, at most three at a time
 simulate() {
   local name=$1 binary=$2
@@ -186,19 +190,27 @@ simulate walks short +sram_zero +test=walks +dump="$build/walks"
 simulate walk_open_fault walk_open_fault +sram_zero +test=walks
 simulate pool_wait_fault pool_wait_fault +sram_zero +test=walks
 simulate stale_fault stale_fault +sram_zero +test=walks
+simulate walk_cases short +sram_zero +test=walk_cases
+for run in "${murphi_runs[@]}"; do
+  simulate "$run" short +sram_zero +test="$run" +dump="$build/$run"
+done
+simulate unreadable_walk_slot_fault walk_open_fault +sram_zero +test=unreadable_walk_slot
+simulate walks_back_to_back_fault stale_fault +sram_zero +test=walks_back_to_back
 wait
 
 # Judge the short-sweep tests
 if have short; then
   for run in rules fill latency forward refusal tags far lost snapshot snapshot_rows snapshot_lost snapshot_full kept \
-             walks; do
-    grep -E '^(phase|fill|tags|latency|far|lost|snapshot|flags|walks)' "$build/$run.log" | tail -4
+             walks walk_cases "${murphi_runs[@]}"; do
+    grep -E '^(phase|fill|tags|latency|far|lost|snapshot|flags|walks?|found|stale|unreadable|update)' "$build/$run.log" \
+      | tail -4
     judge "$run" "$build/$run.log"
   done
   # Judge the runs with planted SRAM errors by their own scoreboard. The
   # operation file carries no planted errors, so the Python engine reference
   # cannot replay them.
-  for run in rules latency forward refusal tags far snapshot_rows snapshot_full; do
+  for run in rules latency forward refusal tags far snapshot_rows snapshot_full flush_write_back walks_back_to_back \
+             stale_walk_entry pushes_insert update_during_run; do
     model_compare "$run"
   done
   if python3 tb/unit/engine/fill.py check "$build/fill.keys" "$build/fill" > "$build/fill.check.log" 2>&1; then
@@ -246,6 +258,14 @@ fi
 if have stale_fault; then
   caught "completion check catches a stale read after a held completion is replaced" stale_fault \
     '^check records FAIL$' 'held completion replaced'
+fi
+if have walk_open_fault; then
+  caught "W3 case catches a walk-open slot taken by another key" unreadable_walk_slot_fault \
+    '^check records FAIL$' '^FAIL at cycle'
+fi
+if have stale_fault; then
+  caught "V1 case catches a stale read after a held completion is replaced" walks_back_to_back_fault \
+    '^check records FAIL$' '^FAIL at cycle'
 fi
 if have fault; then
   if grep -q '^check records FAIL$' "$build/fault.log" && ! grep -q 'time-out' "$build/fault.log"; then

@@ -13,7 +13,7 @@ module tb_engine;
   localparam int SRAM_PHASE = 6944;
   localparam int POOL_WORDS = POOL_DEPTH;
   localparam int TIMER_WORDS = TIMER_DEPTH;
-  localparam int KEY_COUNT = 338;
+  localparam int KEY_COUNT = 503;
 
   // A record of a PACE_BEHIND phase may leave this many cycles beyond the
   // work ahead of it
@@ -1511,6 +1511,8 @@ module tb_engine;
   `include "snapshot_cases.svh"
   `include "kept_slot.svh"
   `include "walks.svh"
+  `include "walk_cases.svh"
+  `include "murphi_cases.svh"
 
   initial begin
     string test = "rules";
@@ -1564,6 +1566,19 @@ module tb_engine;
       "snapshot_full": snapshot_full_test();
       "kept": kept_test();
       "walks": walks_test();
+      "walk_cases": begin
+        gap_timeout_us <= 32'd3000;
+        idle(4);
+        walk_test();
+      end
+      "flush_write_back": flush_write_back_test();
+      "drop_write_back": drop_write_back_test();
+      "walks_back_to_back": walks_back_to_back_test();
+      "stale_walk_entry": stale_walk_entry_test();
+      "found_slot": found_slot_test();
+      "pushes_insert": pushes_insert_test();
+      "update_during_run": update_during_run_test();
+      "unreadable_walk_slot": unreadable_walk_slot_test();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -105,5 +105,12 @@ bash "$root/tb/unit/common/directed.sh" "$build" tb_walker rtl/pool/gmd_walker.s
   rtl/gmd_pkg.sv rtl/pool/gmd_pool_pkg.sv rtl/pool/gmd_secded.sv rtl/pool/gmd_walker.sv rtl/pool/gmd_pool.sv \
   tb/unit/pool/tb_walker.sv; record $? "tb_walker"
 
+# The walker reports each completion with E one past its run in the planted copy
+bash "$root/tb/unit/common/directed.sh" "$build" tb_pool_walk_spec rtl/pool/gmd_walker.sv \
+  "s/done_seq.expected <= expected\[done_pick\];/done_seq.expected <= expected[done_pick] + 1'b1;/" \
+  'FAIL every walk completed with its list empty and E after its run' \
+  rtl/gmd_pkg.sv rtl/pool/gmd_pool_pkg.sv rtl/pool/gmd_secded.sv rtl/pool/gmd_walker.sv rtl/pool/gmd_pool.sv \
+  tb/unit/pool/tb_pool_walk_spec.sv; record $? "tb_pool_walk_spec"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
