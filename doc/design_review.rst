@@ -797,8 +797,8 @@ middle of a walk.
        released early.
      - pipeline Murphi model's planted ``completion-in-table``, caught at
        139,988 states; the ``walks`` test's rings of two completions on a
-       shared home slot; ``murphi-completion-pushes-insert.txt`` (no
-       testbench runs it yet)
+       shared home slot; the engine testbench's ``pushes_insert`` test,
+       which runs ``murphi-completion-pushes-insert.txt`` and passes
    * - W2
      - K on shard 0 has a fill with 100 records pending, walked in 300
        cycles or more. K's next update is accepted 9 cycles later, with J
@@ -817,8 +817,9 @@ middle of a walk.
        against the order of release 1.1 with records behind open blocks;
        the rate sessions' report of the waits and the lateness they cause
        (``rates.py``); the pipeline Murphi model's planted
-       ``no-same-key-wait``, caught at 4,520 states;
-       ``murphi-update-during-run.txt`` (no testbench runs it yet)
+       ``no-same-key-wait``, caught at 4,520 states; the engine
+       testbench's ``update_during_run`` test, which runs
+       ``murphi-update-during-run.txt`` and passes
    * - W3
      - K's run of 199 words on slot ``X`` is walked over about 1,200
        cycles, and K's entry has left the table. Beat 0 of ``X`` takes a
@@ -884,7 +885,8 @@ middle of a walk.
      - pipeline Murphi model's planted ``no-reread-for-held-entry``,
        caught at 53,396 states (pipeline stuck); the ``walks`` test's held
        completion replaced with a re-read, with its planted fault caught;
-       ``murphi-walks-back-to-back.txt`` (no testbench runs it yet)
+       the engine testbench's ``walks_back_to_back`` test, which runs
+       ``murphi-walks-back-to-back.txt`` and passes
    * - V2
      - A WALK_DROP of a one-word list ends a few cycles after its decision.
        If its completion took the SRAM write path ahead of its own
@@ -895,9 +897,14 @@ middle of a walk.
      - A completion goes ahead of decision write-backs but never ahead of
        the write-back of the decision that requested its walk.
      - pipeline Murphi model's planted ``completion-before-write-back``,
-       caught at 9,805 states; ``murphi-completion-behind-write-back.txt``
-       (no testbench runs it yet); engine testbench case with a drop of a
-       one-word list behind a burst of write-backs (to be written)
+       caught at 9,805 states; the engine testbench's ``flush_write_back``
+       test, which runs ``murphi-completion-behind-write-back.txt`` and is
+       a listed miss, because the expiry ahead of its snapshot leaves the
+       recovery flag clear with one venue enabled; its ``drop_write_back``
+       test, a drop of a one-word list behind 0 to 7 inserts and just
+       before three completions of other shards, which passes. Neither
+       reaches the order that V2 forbids in the built engine, whose drop
+       decision writes nothing and whose flush waits for its block
    * - V3
      - The timer queue holds 1,023 entries. K's fill empties its list, but
        its decision has reserved an entry, now void. N decides right after,

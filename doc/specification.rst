@@ -3143,33 +3143,60 @@ and fourth changed the rules again:
   release 1.1 too, and no RTL fix has been made (see Known issues).
 
 The model's counterexamples of release 1.2 are kept as seven more engine
-testbench cases in ``tests/cases/``, which no testbench runs yet:
+testbench cases in ``tests/cases/``. The engine testbench runs each as a
+test of its own with the case's sweep of offsets, and checks the slot in
+the SRAM beside the shard records and counters. On the RTL of commit
+cf71444 five pass and two are listed misses:
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - What it shows
+     - Engine testbench test
    * - ``murphi-completion-behind-write-back.txt``
      - a flush that sends nothing completes after its own write-back (V2)
+     - ``flush_write_back``, a listed miss: the expiry walk ahead of the
+       snapshot leaves the recovery flag clear while only venue X has
+       SNAPSHOT_RECOVERY set, so the snapshot is discarded
    * - ``murphi-walks-back-to-back.txt``
      - two walks on one context within a few decisions never stop the
        engine (V1)
+     - ``walks_back_to_back``, both parts, with the second fill 0 to 8
+       cycles later, passes
    * - ``murphi-stale-walk-entry.txt``
      - an update after an expiry walk on an idle engine takes the
        completion's content, not the expiry's table entry (finding 3)
+     - ``stale_walk_entry``, the update from 12 cycles before to 12 after
+       the completion and 10,000 after, passes
    * - ``murphi-found-slot-recovered.txt``
      - a found slot that another key was recovered into is scanned again
        (finding 4)
+     - ``found_slot``, the error 0 to 11 cycles after the owner's read, a
+       listed miss: the owner writes over the recovered key at every offset
    * - ``murphi-completion-pushes-insert.txt``
      - completions between two inserts on one home slot push no decision
        out of the table (W1)
+     - ``pushes_insert``, G - F from 2 to 160 cycles in steps of 6, passes
    * - ``murphi-update-during-run.txt``
      - an update of an instrument whose run is walked waits for the
        completion (W2)
+     - ``update_during_run``, the run of 100 and runs of 1 with the update
+       1 to 12 cycles after the fill, passes
    * - ``murphi-unreadable-walk-slot.txt``
      - no key is recovered into a slot whose walk is open or whose
        completion came after the scan's read (W3)
+     - ``unreadable_walk_slot``, the scan 0 to 1,200 cycles after the
+       error and its read in each of the 12 cycles before the completion,
+       passes
+
+The test ``drop_write_back`` adds the V2 case with a drop: an update that
+recovers its own slot after a lost beat 1 drops a one-word list behind 0
+to 7 inserts, and 0 to 44 cycles before three completions of other shards
+take the write path, and the slot must end with an empty list. It passes.
+In the built engine the decision that requests a WALK_DROP writes nothing,
+so the completion is the slot's only write, and a flush's walk waits for
+its block, so neither case reaches the order that V2 forbids.
 
 Known issues
 ------------
@@ -3215,8 +3242,9 @@ Known issues
        and 1.2).
      - No RTL fix has been made. The rule that fixes it, a found end slot
        that the table shows under another key going back to probe 0, is
-       in the pipeline model, and ``murphi-found-slot-recovered.txt`` is
-       not yet run. See Model checking.
+       in the pipeline model. The engine testbench's ``found_slot`` test
+       runs ``murphi-found-slot-recovered.txt`` and fails at every offset,
+       a listed miss. See Model checking.
    * - The literal latency reading (2 us and 100 ns with the engine wait
        included) is not met.
      - The engine decides one message at a time, 3.1 us for the 36

@@ -182,7 +182,9 @@ here, with its reason. A figure names the run and the commit that made it.
    simulated by the engine testbench's `kept` test only. ECC_CORRECTED and ECC_UNCORRECTABLE count reads, not
    stored errors.
 7. **Listed misses.** Engine-testbench checks `far/latency` (item 4),
-   `snapshot/latency` and `snapshot_rows/latency` (item 13) in
+   `snapshot/latency` and `snapshot_rows/latency` (item 13), and
+   `found_slot/records`, `flush_write_back/records`,
+   `flush_write_back/model` and `walk_cases/records` (item 24) in
    `tb/unit/engine/known_misses.txt`. No session is listed in
    `tests/known_misses.txt`.
 8. **SRAM interface timing.** The DQ enable of each pin is a register in
@@ -356,16 +358,26 @@ here, with its reason. A figure names the run and the commit that made it.
     - The pipeline model found a hazard that release 1.1 has too (a found
       slot recovered by an older key after a double-bit error in its beat
       0 is then overwritten); not fixed in the RTL (specification, Model
-      checking). The seven new `tests/cases/murphi-*.txt` cases are not
-      run by a testbench. No fault-table rows were drawn for the new
-      logic yet, and F08 left the active set because its engine line was
-      deleted when the flush moved into the walker, so CI plants six
-      faults.
-    - `tb/unit/engine/walk_cases.svh` and `tb/unit/pool/tb_pool_walk_spec.sv`
-      were written from the specification before the RTL and are not run
-      by any runner; the engine testbench's own `walks` test and
-      `tb_walker` cover those cases instead, so their names and ports may
-      not match the built units.
+      checking). The engine testbench runs the seven new
+      `tests/cases/murphi-*.txt` cases, one test each, and a V2 case that
+      drops a one-word list (`drop_write_back`). `found_slot` fails on that
+      hazard at every offset, and `flush_write_back` because an expiry walk
+      sets the recovery flag only while both venues have SNAPSHOT_RECOVERY
+      set, so the snapshot behind it is discarded. Both are listed misses,
+      and the other six pass (RTL of cf71444). No fault-table rows were
+      drawn for the new logic yet, and F08 left the active set because its
+      engine line was deleted when the flush moved into the walker, so CI
+      plants six faults.
+    - `tb/unit/engine/walk_cases.svh` and `tb/unit/pool/tb_pool_walk_spec.sv`,
+      written from the specification before the RTL, are run by the
+      engine and pool runners as written; the engine test `walk_cases`
+      runs with the `walks` test's gap timeout of 3,000 us, so that its
+      lists do not expire before their fills. `walk_cases` is a listed
+      miss: after a run of LIST_CAP - 1 beside 50 inserts into the middle
+      of another key's list, POOL_IN_USE reads 143 where the scoreboard
+      holds 150 records pending. `tb_pool_walk_spec` passes, but no walk
+      completes during its sweep of 1,177 cycles, so the allowance of its
+      bound for walks is not exercised.
     - The walk sessions cannot put a reset inside a walk, because the
       reference model needs empty shard queues at a reset; `walk_reset_state`
       and `walk_reset_tx` come as close as the generator's guard allows.
