@@ -75,7 +75,7 @@ def test_colliding_keys_share_their_home(tmp_path):
                    check=True, capture_output=True)
     with open(out) as handle:
         keys = [int(text, 16) for text in handle.read().split()]
-    assert len(keys) == 338
+    assert len(keys) == 503
     homes = [fill.formats.home_slot(key) for key in keys]
     assert len(set(homes[:33])) == 1 and len(set(homes[36:68])) == 1
     assert homes[72] == homes[68] + 2 and homes[76] == homes[36] + 1
@@ -90,3 +90,8 @@ def test_colliding_keys_share_their_home(tmp_path):
     for first in range(318, 338, 2):
         assert homes[first] == homes[first + 1]
     assert len(set(homes[318:338:2])) == 10
+    for first in list(range(338, 374, 3)) + list(range(428, 503, 3)):
+        assert homes[first] == homes[first + 1] and homes[first + 2] == homes[first] + 1
+    for first in range(374, 428, 2):
+        assert homes[first] == homes[first + 1]
+    assert len(set(homes[338:503])) == 12 * 2 + 27 + 25 * 2

@@ -121,6 +121,15 @@
       fail($sformatf("%s: POOL_IN_USE %0d, want %0d", phase, pool_in_use, pool_used));
   endtask
 
+  // End a sweep once a phase has not drained, because the scoreboard no
+  // longer follows the design after that and each later phase would wait
+  // out its whole limit
+  function automatic bit stuck(string test);
+    if (drain_missed)
+      $display("%s: stopped after a phase that did not drain", test);
+    return drain_missed;
+  endfunction
+
   // Push the recent decisions out with sixteen inserts of other keys
   int stranger = 0;
 
@@ -177,6 +186,8 @@
       send(key, 32'd106, 1'b0, 0);
       drain({phase, ": next update from the SRAM"});
       slot_settled({phase, ", next update"}, key, 32'd107);
+      if (stuck("flush write-back"))
+        break;
     end
     set_recovery(2'b00);
   endtask
@@ -254,9 +265,12 @@
     gap_timeout_us <= 32'd200;
     for (int k = 0; k < 3; k++)
       walked[k] = {1'b0, 32'd963_100 + 32'(k)};
-    for (int burst = 0; burst <= 7; burst++)
+    for (int burst = 0; burst <= 7; burst++) begin
       drop_case($sformatf("drop write-back, burst of %0d", burst), {1'b0, 32'd963_000 + 32'(burst)}, burst,
                 walked, -1000);
+      if (stuck("drop write-back"))
+        return;
+    end
 
     for (int k = 0; k < 3; k++) begin
       write_shard(walked[k], 2'(k + 1));
@@ -279,6 +293,8 @@
       write_shard(key, 2'd0);
       drop_case($sformatf("drop write-back, accepted %0d cycles before three completions", lead), key, 0, walked,
                 first_done - lead);
+      if (stuck("drop write-back"))
+        break;
     end
   endtask
 
@@ -349,6 +365,8 @@
         fail($sformatf("%s: no wait for a walker context counted", phase));
       slot_settled(phase, first, 32'd203);
       slot_settled(phase, second, 32'd104);
+      if (stuck("walks back to back"))
+        break;
     end
   endtask
 
@@ -400,6 +418,8 @@
       if (seen_expiry - expiries_before != 1)
         fail($sformatf("%s: TIMER_EXPIRIES %0d, want 1", phase, seen_expiry - expiries_before));
       slot_settled(phase, key, 32'd103);
+      if (stuck("stale walk entry"))
+        break;
     end
   endtask
 
@@ -477,6 +497,8 @@
       send(owner, 32'd22, 1'b0, 0);
       send(holder, 32'd11, 1'b0, 0);
       drain({phase, ": next updates of all three"});
+      if (stuck("found slot"))
+        break;
     end
     set_recovery(2'b00);
   endtask
@@ -533,6 +555,8 @@
       send(first, 32'd2, 1'b0, 0);
       send(second, 32'd2, 1'b0, 0);
       drain({phase, ": next updates of A and B"});
+      if (stuck("completions between inserts"))
+        break;
     end
   endtask
 
@@ -602,6 +626,8 @@
         $display("update during run: %0d cycles of same-key wait", seen_same_key_wait - wait_before);
       end
       slot_settled(phase, hot, next_seq(hot));
+      if (stuck("update during run"))
+        break;
     end
   endtask
 
@@ -709,6 +735,8 @@
       drain({phase, ": K after its completion"});
       if (seen_uncorrectable != errors_before)
         fail($sformatf("%s: %0d uncorrectable reads after the completion", phase, seen_uncorrectable - errors_before));
+      if (stuck("unreadable walk slot"))
+        break;
     end
     set_recovery(2'b00);
   endtask

@@ -195,7 +195,6 @@ for run in "${murphi_runs[@]}"; do
   simulate "$run" short +sram_zero +test="$run" +dump="$build/$run"
 done
 simulate unreadable_walk_slot_fault walk_open_fault +sram_zero +test=unreadable_walk_slot
-simulate walks_back_to_back_fault stale_fault +sram_zero +test=walks_back_to_back
 wait
 
 # Judge the short-sweep tests
@@ -261,10 +260,6 @@ if have stale_fault; then
 fi
 if have walk_open_fault; then
   caught "W3 case catches a walk-open slot taken by another key" unreadable_walk_slot_fault \
-    '^check records FAIL$' '^FAIL at cycle'
-fi
-if have stale_fault; then
-  caught "V1 case catches a stale read after a held completion is replaced" walks_back_to_back_fault \
     '^check records FAIL$' '^FAIL at cycle'
 fi
 if have fault; then

@@ -853,6 +853,7 @@ module tb_engine;
   int    drain_limit;
   bit    drain_request = 1'b0;
   bit    drain_flags = 1'b0;
+  bit    drain_missed = 1'b0;
 
   initial forever begin
     int waited;
@@ -863,8 +864,10 @@ module tb_engine;
       waited++;
     end
     #1;
-    if (waited >= drain_limit)
+    if (waited >= drain_limit) begin
       fail($sformatf("%s: not drained, %0d records still expected", drain_phase, expected_left()));
+      drain_missed = 1'b1;
+    end
     compare_counters(drain_phase);
     if (drain_flags)
       flag_check(drain_phase);
