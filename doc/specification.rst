@@ -3172,8 +3172,9 @@ cf71444 five pass and two are listed misses:
    * - ``murphi-found-slot-recovered.txt``
      - a found slot that another key was recovered into is scanned again
        (finding 4)
-     - ``found_slot``, the error 0 to 11 cycles after the owner's read, a
-       listed miss: the owner writes over the recovered key at every offset
+     - ``found_slot``, the error 2 to 13 cycles after the owner's read
+       returns and before the scanner's read 32 cycles after it, a listed
+       miss: the owner writes over the recovered key at every offset
    * - ``murphi-completion-pushes-insert.txt``
      - completions between two inserts on one home slot push no decision
        out of the table (W1)
