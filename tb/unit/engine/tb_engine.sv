@@ -13,7 +13,7 @@ module tb_engine;
   localparam int SRAM_PHASE = 6944;
   localparam int POOL_WORDS = POOL_DEPTH;
   localparam int TIMER_WORDS = TIMER_DEPTH;
-  localparam int KEY_COUNT = 338;
+  localparam int KEY_COUNT = 503;
 
   // A record of a PACE_BEHIND phase may leave this many cycles beyond the
   // work ahead of it
@@ -853,6 +853,7 @@ module tb_engine;
   int    drain_limit;
   bit    drain_request = 1'b0;
   bit    drain_flags = 1'b0;
+  bit    drain_missed = 1'b0;
 
   initial forever begin
     int waited;
@@ -863,8 +864,10 @@ module tb_engine;
       waited++;
     end
     #1;
-    if (waited >= drain_limit)
+    if (waited >= drain_limit) begin
       fail($sformatf("%s: not drained, %0d records still expected", drain_phase, expected_left()));
+      drain_missed = 1'b1;
+    end
     compare_counters(drain_phase);
     if (drain_flags)
       flag_check(drain_phase);
@@ -1511,6 +1514,8 @@ module tb_engine;
   `include "snapshot_cases.svh"
   `include "kept_slot.svh"
   `include "walks.svh"
+  `include "walk_cases.svh"
+  `include "murphi_cases.svh"
 
   initial begin
     string test = "rules";
@@ -1564,6 +1569,19 @@ module tb_engine;
       "snapshot_full": snapshot_full_test();
       "kept": kept_test();
       "walks": walks_test();
+      "walk_cases": begin
+        gap_timeout_us <= 32'd3000;
+        idle(4);
+        walk_test();
+      end
+      "flush_write_back": flush_write_back_test();
+      "drop_write_back": drop_write_back_test();
+      "walks_back_to_back": walks_back_to_back_test();
+      "stale_walk_entry": stale_walk_entry_test();
+      "found_slot": found_slot_test();
+      "pushes_insert": pushes_insert_test();
+      "update_during_run": update_during_run_test();
+      "unreadable_walk_slot": unreadable_walk_slot_test();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
