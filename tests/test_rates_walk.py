@@ -75,8 +75,8 @@ def run(tmp_path, trace, deferred=()):
       "no update is written late behind another instrument's walk, 0 are: PASS"]),
     ("no_header.trace", (), False,
      ["missing a same-key wait (k), a pool-full wait (o), a wait for reserved room (m), a wait for a "
-      "free walk context (q), walker writes into reserved entries (f), open walks (v), MAC waits on a "
-      "reserved entry (u): FAIL",
+      "free walk context (q), walker writes into reserved entries (f), open walks (v), block openings (n), "
+      "MAC waits on a reserved entry (u): FAIL",
       "no MAC waits on a reserved entry, the probe gives no RESERVED_WAITS line or u trace: FAIL"]),
     ("no_cause.trace", (), False,
      ["every late queue write has a listed cause of release 1.2, 1 without one: FAIL",
@@ -91,6 +91,18 @@ def run(tmp_path, trace, deferred=()):
       "| on arrival, sequencer in a release run on another shard | 1 |"]),
     ("reserved_wait.trace", (), False,
      ["no MAC waits on a reserved entry, 9 cycles: FAIL"]),
+    ("walker_slow.trace", (1,), True,
+     ["0 of 2 updates were written, or for a walker record had its block opened, more than 2 cycles",
+      "| 1.2 definition, deferred | 1 | 1878 | 1878 |"]),
+    ("walker_open_late.trace", (1,), False,
+     ["every late queue write has a listed cause of release 1.2, 1 without one: FAIL",
+      "| 1.2 definition, deferred | 1 | 3077 | 3077 |"]),
+    ("walker_open_wait.trace", (1,), True,
+     ["| deferred, block opened late, behind a wait for a free walk context | 1 | 1199 |",
+      "latency, 1.2 definition, updates without a listed cause, max 1887 ns against 2000 ns: PASS"]),
+    ("walker_no_open.trace", (1,), False,
+     ["FAIL cannot read the session: walker record at 34400.000 ns on shard 1 has no block opening "
+      "before it"]),
 ])
 def test_checks(tmp_path, trace, deferred, passes, messages):
     code, output = run(tmp_path, trace, deferred)

@@ -2,6 +2,7 @@
 """Rates, backlog, drain and latency of a session"""
 
 import argparse
+import bisect
 import os
 import re
 import statistics
@@ -99,7 +100,7 @@ PROBE_KINDS_1_1 = frozenset("aerwbspx")
 WAIT_KINDS = {"k": "a same-key wait", "o": "a pool-full wait", "m": "a wait for reserved room",
               "q": "a wait for a free walk context"}
 WALK_KINDS = {"f": "walker writes into reserved entries", "v": "open walks",
-              "u": "MAC waits on a reserved entry"}
+              "n": "block openings", "u": "MAC waits on a reserved entry"}
 
 
 def read_trace(path, zero):
@@ -113,12 +114,14 @@ def read_trace(path, zero):
     reserved entry, AGE cycles after the acceptance of the operation that asked for the walk;
     k, o, m or q START END, a stay of the sequencer in a same-key wait, a pool-full wait, a wait
     for reserved room or a wait for a free walk context; v START END SHARD VENUE INSTRUMENT, an
-    open walk from its request to its completion; u START END SHARD, a stay of a MAC waiting on
-    a reserved entry."""
+    open walk from its request to its completion; n TIME SHARD, a block of SHARD opening as its
+    marker leaves the engine's delay queue; u START END SHARD, a stay of a MAC waiting on a
+    reserved entry. Each walker record is given the opening of its shard's block before it and
+    the request of its shard's walk before it, which is when the sequencer emitted the marker."""
     accepted, written, released_by = {}, {}, {}
     events = {"emitted": {}, "shard": {}, "deferred": set(), "runs": [], "reprobes": [], "expiries": [],
               "streams": [], "blocked": [], "walker": set(), "walks": [], "reserved_waits": [],
-              "kinds": PROBE_KINDS_1_1}
+              "opens": {}, "fills": {}, "opened": {}, "marker": {}, "kinds": PROBE_KINDS_1_1}
     events.update({kind: [] for kind in WAIT_KINDS})
     with open(path) as handle:
         for number, text in enumerate(handle):
@@ -151,6 +154,7 @@ def read_trace(path, zero):
                 written.setdefault(key, time)
                 events["shard"].setdefault(key, int(parts[3]))
                 events["walker"].add(key)
+                events["fills"].setdefault(key, (time, int(parts[3])))
                 if int(parts[8]) & formats.FLAG_DEFERRED:
                     events["deferred"].add(key)
             elif parts[0] in WAIT_KINDS:
@@ -158,6 +162,8 @@ def read_trace(path, zero):
             elif parts[0] == "v":
                 events["walks"].append((float(parts[1]) - zero, float(parts[2]) - zero, int(parts[3]),
                                         (int(parts[4]), int(parts[5]))))
+            elif parts[0] == "n":
+                events["opens"].setdefault(int(parts[2]), []).append(float(parts[1]) - zero)
             elif parts[0] == "u":
                 events["reserved_waits"].append((float(parts[1]) - zero, float(parts[2]) - zero,
                                                  int(parts[3])))
@@ -173,7 +179,25 @@ def read_trace(path, zero):
                 events["expiries"].append(float(parts[1]) - zero)
             elif parts[0] != "r":
                 raise ValueError(f"unknown engine trace line: {text.strip()}")
+    place_walker_records(events)
     return accepted, written, released_by, events
+
+
+def place_walker_records(events):
+    """Give each walker record the opening of its block and the emission of its marker."""
+    requests = {}
+    for start, _, shard, _ in events["walks"]:
+        requests.setdefault(shard, []).append(start)
+    for times in list(requests.values()) + list(events["opens"].values()):
+        times.sort()
+    for key, (time, shard) in events["fills"].items():
+        for name, table, what in (("opened", events["opens"], "block opening"),
+                                  ("marker", requests, "walk request")):
+            times = table.get(shard, [])
+            before = bisect.bisect_right(times, time)
+            if before == 0:
+                raise ValueError(f"walker record at {time:.3f} ns on shard {shard} has no {what} before it")
+            events[name][key] = times[before - 1]
 
 
 DEFERRED = "deferred, behind the records ahead in its own run"
@@ -261,16 +285,21 @@ def walk_causes(late, accepted, released_by, events, delay_ns, owners):
     instrument's same-key wait when the run is its own, and a write behind another instrument's
     walk otherwise. Then come the waits of release 1.2 and the engine's own operations. A record
     that none of these explain while another instrument's walk was open was written behind that
-    walk. owners maps a record to its (venue, instrument)."""
+    walk. owners maps a record to its (venue, instrument).
+
+    A record that the walker writes is late only when its block opened late, because its time in
+    the open block is pending wait (specification, Latency). Its block opens when the marker
+    leaves the delay queue, so the marker's emission stands for the record's own."""
     runs = run_contents(events, owners)
     inserts = sorted(accepted[key] for key in events["deferred"] if key in accepted)
     causes = {}
     for key, wait, taken, release, emitted in late_writes(late, released_by, events, delay_ns):
         own = owners.get(key)
+        emitted = events["marker"].get(key, emitted)
         held = [instruments for start, end, _, instruments in runs if start <= emitted and end >= taken]
-        if key in events["deferred"]:
+        if key in events["deferred"] and key not in events["walker"]:
             cause = DEFERRED
-        elif emitted <= release and key not in events["walker"]:
+        elif emitted <= release:
             cause = EMITTED
         elif held:
             cause = (BEHIND_WALK if any(not instruments or instruments - {own} for instruments in held)
@@ -283,6 +312,8 @@ def walk_causes(late, accepted, released_by, events, delay_ns, owners):
                 other = any(start <= emitted and end >= taken and instrument != own
                             for start, end, _, instrument in events["walks"])
                 cause = BEHIND_WALK if other else NO_CAUSE
+        if key in events["walker"] and cause.startswith("on arrival, ") and cause != BEHIND_WALK:
+            cause = "deferred, block opened late, " + cause[len("on arrival, "):]
         causes.setdefault(cause, []).append((key, wait))
     return causes
 
@@ -476,14 +507,21 @@ def main():
     # queueing from that operation's release time (its acceptance plus RELEASE_DELAY), release
     # 1.2 from the record's write into its shard-queue entry, published or not, so that a
     # record held in the engine past its release time counts in the 1.2 figure. Both run to the
-    # record's first byte less the frame header and the records ahead in the frame.
+    # record's first byte less the frame header and the records ahead in the frame. A record
+    # that the walker writes waits in the pending list from the opening of its block to its
+    # write, which release 1.2 counts as pending wait, so its output queueing starts at the
+    # opening.
     delay_ns = release_delay_cycles() * 1000.0 / STATE_CLOCK_MHZ
     owners = {(item["record"].line, item["record"].packet_seq, item["record"].msg_index):
               (item["record"].venue(), item["record"].instrument) for item in records}
     late = {key: written[key] - (released_by[key] + delay_ns) for key in written if key in released_by
             and written[key] - (released_by[key] + delay_ns) > 2000.0 / STATE_CLOCK_MHZ}
+    queued_from = {key: events["opened"].get(key, time) for key, time in written.items()}
+    late_queued = {key: queued_from[key] - (released_by[key] + delay_ns) for key in queued_from
+                   if key in released_by
+                   and queued_from[key] - (released_by[key] + delay_ns) > 2000.0 / STATE_CLOCK_MHZ}
     causes = late_causes(late, accepted, released_by, events, delay_ns)
-    listed = walk_causes(late, accepted, released_by, events, delay_ns, owners)
+    listed = walk_causes(late_queued, accepted, released_by, events, delay_ns, owners)
     excused = {key: cause for cause, items in listed.items() if cause not in (BEHIND_WALK, NO_CAUSE)
                for key, _ in items}
     spec = {"on arrival": [], "deferred": []}
@@ -504,7 +542,7 @@ def main():
         pending = released_by[key] - accepted[key] if deferred else 0.0
         queueing = item["frame"] - (released_by[key] + delay_ns) + item["ahead"] * RECORD_NS
         latency = item["out"] - end - hold - pending - queueing
-        written_latency = latency + written[key] - (released_by[key] + delay_ns)
+        written_latency = latency + queued_from[key] - (released_by[key] + delay_ns)
         spec["deferred" if deferred else "on arrival"].append(latency)
         queued["deferred" if deferred else "on arrival"].append(written_latency)
         if key not in excused:
@@ -539,9 +577,17 @@ def main():
     # Records that reached the shard queue after their release time were held in the engine.
     # Release 1.1 counts that wait as output queueing, and the table of its causes is printed
     # as a report. Release 1.2 counts it in the latency, and every such record must be put
-    # down to a listed cause.
+    # down to a listed cause. A walker record is late by 1.2 rules only when its block opened
+    # late.
     say(f"{name}: {len(late)} of {len(written)} updates reached the shard queue more than 2 cycles after "
         f"their release time, at most {max(late.values()) if late else 0.0:.0f} ns after it")
+    say(f"{name}: {len(late_queued)} of {len(written)} updates were written, or for a walker record had its "
+        f"block opened, more than 2 cycles after their release time, at most "
+        f"{max(late_queued.values()) if late_queued else 0.0:.0f} ns after it")
+    if events["walks"]:
+        longest = max(end - start for start, end, _, _ in events["walks"])
+        say(f"{name}: {len(events['walks'])} walks, {len(events['walker'])} updates written by the walker, "
+            f"longest walk {longest:.0f} ns from request to completion")
     bins = (0, 500, 1000, 1500, 2000, 2500)
     for title, table in (("held in the engine by, 1.1 rules", causes),
                          ("held in the engine by, 1.2 rules", {cause: [wait for _, wait in items]
