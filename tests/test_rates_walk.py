@@ -100,6 +100,13 @@ def run(tmp_path, trace, deferred=()):
     ("walker_open_wait.trace", (1,), True,
      ["| deferred, block opened late, behind a wait for a free walk context | 1 | 1199 |",
       "latency, 1.2 definition, updates without a listed cause, max 1887 ns against 2000 ns: PASS"]),
+    ("insert_train.trace", (0,), False,
+     ["| on arrival, behind a train of pending-list inserts | 1 | 3009 | 0 | 0 | 0 | 0 | 0 | 1 | no |",
+      "every late queue write has a listed cause of release 1.2, 1 without one: FAIL",
+      "latency, 1.2 definition, updates without a listed cause, max 4887 ns against 2000 ns: FAIL"]),
+    ("far_stream.trace", (), True,
+     ["| on arrival, behind a probe stream of 16 reads or more | 1 | 3009 | 0 | 0 | 0 | 0 | 0 | 1 | yes |",
+      "latency, 1.2 definition, updates without a listed cause, max 1887 ns against 2000 ns: PASS"]),
     ("walker_no_open.trace", (1,), False,
      ["FAIL cannot read the session: walker record at 34400.000 ns on shard 1 has no block opening "
       "before it"]),

@@ -206,6 +206,15 @@ BEHIND_WALK = "on arrival, behind another instrument's walk"
 NO_CAUSE = "no cause found in the trace"
 
 
+def listed(cause):
+    """Whether the specification lists the cause for a late write of release 1.2: a wait of
+    section Order of decisions, or keys far from home close together (section Fixed release
+    delay), whose probe reads one stream serves in turn."""
+    return (any(f"behind {text}" in cause for text in WAIT_KINDS.values())
+            or f"probe stream of {FAR_READS} reads or more" in cause
+            or f"probe streams of {FAR_READS} reads or more in all" in cause)
+
+
 def overlaps(spans, taken, emitted):
     return any(start <= emitted and end >= taken for start, end in spans)
 
@@ -283,7 +292,8 @@ def walk_causes(late, accepted, released_by, events, delay_ns, owners):
     """Name what held each late record, by the rules of release 1.2, as {cause: [(key, wait)]}.
     The sequencer held in a release run (a trace of release 1.1) is the record's own
     instrument's same-key wait when the run is its own, and a write behind another instrument's
-    walk otherwise. Then come the waits of release 1.2 and the engine's own operations. A record
+    walk otherwise. Then come the waits of release 1.2 and the engine's own operations, of which
+    only the waits and far keys' probe streams are listed causes (see listed). A record
     that none of these explain while another instrument's walk was open was written behind that
     walk. owners maps a record to its (venue, instrument).
 
@@ -521,9 +531,8 @@ def main():
                    if key in released_by
                    and queued_from[key] - (released_by[key] + delay_ns) > 2000.0 / STATE_CLOCK_MHZ}
     causes = late_causes(late, accepted, released_by, events, delay_ns)
-    listed = walk_causes(late_queued, accepted, released_by, events, delay_ns, owners)
-    excused = {key: cause for cause, items in listed.items() if cause not in (BEHIND_WALK, NO_CAUSE)
-               for key, _ in items}
+    held_by = walk_causes(late_queued, accepted, released_by, events, delay_ns, owners)
+    excused = {key: cause for cause, items in held_by.items() if listed(cause) for key, _ in items}
     spec = {"on arrival": [], "deferred": []}
     queued = {"on arrival": [], "deferred": []}
     judged = []
@@ -591,16 +600,19 @@ def main():
     bins = (0, 500, 1000, 1500, 2000, 2500)
     for title, table in (("held in the engine by, 1.1 rules", causes),
                          ("held in the engine by, 1.2 rules", {cause: [wait for _, wait in items]
-                                                               for cause, items in listed.items()})):
+                                                               for cause, items in held_by.items()})):
         if not table:
             continue
+        rules = table is not causes
         print(f"| {title} | updates | max, ns | " + " | ".join(
-            f"{low} to {low + 500} ns" if low < bins[-1] else f"{low} ns and more" for low in bins) + " |")
-        print("|---|---|---|" + "---|" * len(bins))
+            f"{low} to {low + 500} ns" if low < bins[-1] else f"{low} ns and more" for low in bins)
+            + (" | listed |" if rules else " |"))
+        print("|---|---|---|" + "---|" * (len(bins) + rules))
         for cause, waits in sorted(table.items(), key=lambda item: -len(item[1])):
             counts = [sum(1 for wait in waits if low <= wait < low + 500 or (low == bins[-1] and wait >= low))
                       for low in bins]
-            print(f"| {cause} | {len(waits)} | {max(waits):.0f} | " + " | ".join(map(str, counts)) + " |")
+            print(f"| {cause} | {len(waits)} | {max(waits):.0f} | " + " | ".join(map(str, counts))
+                  + (f" | {'yes' if listed(cause) else 'no'} |" if rules else " |"))
     waits = {kind: events[kind] for kind in WAIT_KINDS if kind in events["kinds"]}
     for kind, spans in waits.items():
         cycles = sum((end - start) * STATE_CLOCK_MHZ / 1000.0 for start, end in spans)
@@ -608,11 +620,12 @@ def main():
     missing_causes = missing_kinds(events, probe)
     check("the trace carries every cause and event of release 1.2" +
           (f", missing {', '.join(missing_causes)}" if missing_causes else ""), not missing_causes)
-    behind = len(listed.get(BEHIND_WALK, []))
+    behind = len(held_by.get(BEHIND_WALK, []))
     walks_traced = bool(events["kinds"] & {"v", "w"})
     check("no update is written late behind another instrument's walk, " +
           (f"{behind} are" if walks_traced else "the probe traces no walks"), walks_traced and behind == 0)
-    unexplained = len(listed.get(NO_CAUSE, []))
+    unexplained = sum(len(items) for cause, items in held_by.items()
+                      if cause != BEHIND_WALK and not listed(cause))
     check(f"every late queue write has a listed cause of release 1.2, {unexplained} without one",
           unexplained == 0)
     reserved = reserved_wait_cycles(events, probe)
