@@ -300,8 +300,9 @@ here, with its reason. A figure names the run and the commit that made it.
     the walk, cut the latest write of `rates_full` to 1,100 ns, and only a
     run that streams while the sequencer goes on would free the other
     instruments. Release 1.2 (item 24) takes the walk off the decision
-    path; its effect on these figures has not been measured, because the
-    rate probe does not trace the walker yet.
+    path. On its first integration no record of `rates_snapshot` is
+    written late behind another instrument's walk, and 202 records are
+    late by its rules (`runs/latency.md`, section Release 1.2).
 22. **Engine margin.** The engine takes 10.07 M records/s at full table
     load when it is never starved (10.39 before the SRAM idle cycles),
     26% above the requirement, limited by its ring of 8 operations and the
@@ -346,10 +347,16 @@ here, with its reason. A figure names the run and the commit that made it.
       out, came after that run; the completion write path and the tx_clk
       reset fan-out to the shard queues are not fixed. The engine alone
       was not timed out of context on 1.2.
-    - The rate sessions report the latency of release 1.2, but their
-      release checks need trace lines (walker fills, walks, the four waits
-      and RESERVED_WAITS) that the rate probe does not write yet, so the
-      `rates` item of `make release` fails by design until it does.
+    - The `rates` item fails on the first integration (b6a1904, RTL of
+      cf71444, `runs/rates-full.md` and `runs/latency.md`). `rates_full`
+      and `rates_snapshot` take 8.200 and 8.298 M records/s and match the
+      model, but writes behind trains of pending-list inserts (at most
+      178 ns late), a cause that the specification does not list, spread
+      the latency of release 1.2 over 195 and 202 ns against 100 ns.
+      `rates_snapshot` also counts 3 cycles of RESERVED_WAITS, when an
+      idle MAC took a walk's first record alone, and its waits for
+      reserved room held the sequencer for up to 45.1 us after walks of
+      about 200 records, a listed cause.
     - Voided gap-timer reservations keep their queue places, so near a
       full queue release 1.2 can declare a gap with reason 5 where 1.1
       pushes a timer (design review V3); not fixed.

@@ -411,3 +411,102 @@ judged.
 The runs of the release delay of 126 and the probe window of 18 ran
 `rates_full` once each, on the committed seed of its generator, and the
 far-key test ran only in the short-sweep build of the engine testbench.
+
+## Release 1.2: both definitions, commit b6a1904
+
+This run judges the latency of release 1.2 on the tree of the first
+integration (RTL of cf71444), with the probe of commit 024f2ae and
+`rates.py` of commit 96356a6, from the sessions of the run record Full-load
+rate run, section Release 1.2. The probe now writes the walker's records
+(`f`), each walk (`v`), each block opening (`n`, the marker leaving the
+delay queue), the stays in the four waits of the sequencer (`k`, `o`, `m`,
+`q`) and of a MAC on a reserved entry (`u`), and markers no longer show as
+records.
+
+### Method
+
+The definition of release 1.2 takes output queueing from the record's
+write into its shard-queue place, taken at the engine's output handshake,
+so a record that the engine writes after its release time counts the delay.
+A walker record waits in the pending list until its write, which the
+specification counts as pending wait, so its output queueing starts at the
+opening of its block. Before commit 024f2ae `rates.py` took a walker
+record's own write instead and excused it as deferred behind its own run,
+so no walker record was judged. The figure of release 1.1, with output
+queueing from the release time, is reported beside it.
+
+A write more than 2 cycles after the release time (for a walker record, a
+block opening) is late, and only a wait of section Order of decisions or
+keys far from home close together may excuse it. Before commit 96356a6
+`rates.py` also excused insert trains, probe restarts, gap-timer expiries
+and waits in the delay queue after an emit in time, which the
+specification does not list.
+
+### Results
+
+| Session, updates | 1.2 definition, all | 1.2, without a listed cause | 1.1 definition, all | Pins only, idle MAC |
+|---|---|---|---|---|
+| rates_full, 83,066 | 1,687 to 1,937 ns | 1,687 to 1,882 ns, spread 195 ns (83,062) | 1,687 to 1,707 ns, spread 19 ns | 1,759 to 1,957 ns (1,780) |
+| rates_full, 1,672 deferred | 1,699 to 1,715 ns | | 1,688 to 1,704 ns | |
+| rates_snapshot, 82,012 | 1,688 to 17,455 ns | 1,688 to 1,890 ns, spread 202 ns (81,915) | 1,688 to 1,707 ns, spread 19 ns | 1,759 to 15,668 ns (1,797) |
+| rates_snapshot, 2,102 deferred | 1,689 to 16,299 ns | | 1,689 to 1,705 ns | |
+| rates_sustained, 42,303 | 1,687 to 1,706 ns | same | 1,687 to 1,706 ns | 1,758 to 1,783 ns (4,210) |
+| rates_burst, 4,189 | 1,687 to 1,705 ns | same | 1,687 to 1,705 ns | 1,759 to 1,782 ns (316) |
+
+```
+rates: rates_full: every late queue write has a listed cause of release 1.2, 83 without one: FAIL
+rates: rates_full: spread, 1.2 definition, updates without a listed cause, 195 ns against 100 ns: FAIL
+rates: rates_snapshot: every late queue write has a listed cause of release 1.2, 105 without one: FAIL
+rates: rates_snapshot: spread, 1.2 definition, updates without a listed cause, 202 ns against 100 ns: FAIL
+```
+
+Every record stays under 2 us once the listed causes are set aside, but
+the spread of 100 ns is missed in both full-load sessions, by the writes
+behind insert trains. `rates_sustained` and `rates_burst` pass every
+check. The 1.2 figure of a deferred record of `rates_full` is 11 ns above
+its 1.1 figure on average, because its block opens when the marker leaves
+the delay queue, one cycle behind the operation's own record.
+
+### Late writes
+
+Late writes of `rates_snapshot` by cause. The column of release 1.1 is the
+release run on ce73c85 (README, Known issues), by the rules of that
+release, in which a deferred record was late by its place in its run.
+
+| Cause | 1.1, ce73c85 | 1.2, b6a1904 | Largest lateness, 1.2 | Listed |
+|---|---|---|---|---|
+| deferred, behind its own run | 2,055 | none, pending wait in 1.2 | | |
+| behind another instrument's run or walk | 274 | 0 | | |
+| behind a train of pending-list inserts | 98 | 100 | 178 ns | no |
+| behind a wait for reserved room, released on arrival | | 21 | 15,767 ns | yes |
+| deferred, block opened late behind a wait for reserved room | | 66 | 14,600 ns | yes |
+| behind probe streams of 16 reads or more | | 10 | 122 ns | yes |
+| behind a probe restart | | 3 | 189 ns | no |
+| in the delay queue after an emit in time | | 2 | 22 ns | no |
+| probe streams, restarts and one wait for room, together | 14 | | | |
+| all | 2,441, at most 13,100 ns | 202, at most 15,767 ns | | |
+
+In `rates_full` 87 writes were late: 83 behind insert trains (at most
+178 ns) and 4 behind probe streams of 16 reads or more (244 ns), where the
+same session on 133c0c7 had 1,964, 252 of them behind another instrument's
+run. No record of either session was written behind another instrument's
+walk, and no same-key, pool-full or walk-full wait occurred. Waits for
+reserved room held the sequencer for 7,269 cycles in `rates_snapshot` and
+14 in `rates_full` (run record Full-load rate run, section Release 1.2,
+for the cause).
+
+A train of pending-list inserts holds the sequencer about 19 cycles an
+insert, so the on-arrival operations accepted behind it decide later than
+RELEASE_DELAY covers, as on 133c0c7 (section Records held in the engine
+past their release time). Release 1.1 counted that wait as output
+queueing. The specification of release 1.2 counts it in the latency and
+does not list it as a cause, so the spread is missed by it.
+
+### Not checked
+
+Each session ran once, on its committed seed, on the RTL of the first
+integration. The cause of an insert-train write is inferred from the
+acceptance of deferred records, because the probe does not trace the
+sequencer's insert step, so an insert whose record is later discarded is
+not seen (2 writes of the overload run `rates_margin`, at most 111 ns late,
+have no cause for that reason).

@@ -166,3 +166,76 @@ The rate is the offered rate in both builds, so the idle cycles cost this
 session no throughput. The engine holds the merger slightly longer, for
 ring room, and issues fewer extra probe reads, which was not traced
 further. Each build ran once, on the committed seed of the session.
+
+## Release 1.2: walker traced, commit b6a1904
+
+The four sessions ran on the tree of release 1.2 in progress, whose RTL is
+that of cf71444 (the first integration, with seven listed session misses),
+with the rate probe of commit 024f2ae, which traces the walker, its blocks
+and the four waits:
+
+```
+scripts/release/rates.sh --build build/release-rates
+```
+
+The verdicts below are those of `rates.py` of commit 96356a6, run again on
+the same session folders. The latency figures and the causes of late writes
+are in the run record Latency of every record. In `rates_sustained` and
+`rates_burst` no walk was requested, and every figure equals that of
+release 1.1.
+
+| Figure | rates_full, 1.1 (c4f5abf) | rates_full, 1.2 | rates_snapshot, 1.2 |
+|---|---|---|---|
+| Updates offered at the pins | 83,066, 8.208 M/s | 83,066, 8.208 M/s | 84,034, 8.305 M/s |
+| Records into the engine, over the accepts span | 8.200 M/s | 8.200 M/s | 8.298 M/s |
+| Cycles per accepted record | 10.98 | 10.98 | 10.85 |
+| Sequencer cycles a decision | 8.34 | 8.22 | 8.34 |
+| Engine holding the merger | 86.78% | 86.56% | 86.77% |
+| Extra probe reads | 36,342 | 36,326 | 37,799 |
+| Walks, records written by the walker | | 44, 1,672 | 48, 2,102 |
+| Longest walk, request to completion | | 381 cycles (4.2 us) | 1,448 cycles (16.1 us) |
+| Waits for reserved room | | 14 cycles in 4 stays | 7,269 cycles in 15 stays, the longest 45.1 us |
+| Same-key, pool-full and walk-full waits | | 0 | 0 |
+| RESERVED_WAITS | | 0 | 3 (shard 0) |
+| Reorder-buffer peak, lines 0 to 3 | 102, 92, 111, 76 | 102, 92, 111, 76 | 197, 223, 194, 169, no drop |
+| Last update out after the last update frame in | 34.9 us | 34.9 us | 35.3 us |
+| Compare with the model, invariants | 0 differences, pass | 0 differences, pass | 82,016 records, 0 differences, pass |
+| Verdict of `rates.py` | every check passed | 12 passed, 2 failed | 11 passed, 3 failed |
+
+```
+probe: records into the engine 8.298 M/s over the accepts span
+probe: same-key waits 0 cycles, pool-full waits 0, reserved-room waits 7269, walk-full waits 0
+probe: walks 48, longest 1448 cycles from request to completion, walker records 2104
+probe: RESERVED_WAITS 3 (shards 0 to 3: 3 0 0 0)
+rates: rates_snapshot: no MAC waits on a reserved entry, 3 cycles: FAIL
+```
+
+Both full-load sessions reach the rate with the walker, and their shards
+match the model. The snapshot flush faults of the listed session misses do
+not show in `rates_snapshot`. Both fail the latency checks of release 1.2
+(run record Latency of every record), and `rates_snapshot` also fails the
+reserved-entry check, so the `rates` item fails.
+
+The 3 cycles of RESERVED_WAITS came at the start of an expiry walk on
+shard 0, 3,168.8 us into the session. The shard's MAC was idle when the
+walker's gap notice was published, took it alone into a frame and found
+the next place unfilled, because the walker writes its records 7 cycles
+apart. The next frame, with 11 records of the run, followed the one-record
+frame back to back, so the MAC never idled. The counter takes a record as
+sent when the MAC has taken it into a frame, and the check stays as the
+specification gives it.
+
+The long waits for reserved room come after the two walks of about 200
+records. Such a walk leaves about 200 records in its shard's queue of 256,
+while the sequencer goes on writing the shard's later records behind the
+block (352 records reached shard 0 in the 57 us around the walk of 16.1 us,
+against the 188 its MAC sends in that time). An operation of an instrument
+with pending records needs LIST_CAP + 3 = 203 places, so the next insert
+on that shard held the sequencer, and every shard, until the MAC had
+drained the queue to 53 records, 45.1 us in the longest stay. In release
+1.1 the run held the sequencer instead, so no record of the shard was
+written behind it. The reorder buffers absorbed the stay.
+
+Not checked: each session ran once, on its committed seed, and on the RTL
+of the first integration, without the fixes of the walker work that
+follows it.

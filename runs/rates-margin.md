@@ -65,3 +65,37 @@ updates/s falls from 30% to 26% at full table load. The verdicts are
 `1 passed, 4 failed` (5562ffe, whose testbench errors are the turnaround
 failures) and `2 passed, 3 failed` (c4f5abf), for the overload reasons
 given above.
+
+## Release 1.2, commit b6a1904
+
+The ceiling was measured again on the tree of release 1.2 in progress (RTL
+of cf71444, the first integration), on the rate testbench that the `rates`
+item built from commit b6a1904:
+
+```
+tb/unit/engine/rates.sh --build build/margin-b6a1904 --binary build/release-rates/obj/tb_top rates_margin
+```
+
+| Figure, rates_margin | 1.1 (c4f5abf) | 1.2 (b6a1904) |
+|---|---|---|
+| Records into the engine over the accepts span | 10.073 M/s, 8.93 cycles an accept | 10.178 M/s, 8.84 cycles an accept |
+| Sequencer cycles a decision | 8.39 (34,248 decisions) | 8.24 (34,615 decisions) |
+| Engine holding the merger | 87.38% of the offered cycles | 87.23% |
+| Reorder-buffer packets dropped whole, lines 0 to 3 | 13, 10, 12, 10 | 10, 6, 8, 7 |
+| Walks, longest | | 25, 484 cycles from request to completion |
+| Waits for reserved room | | 181 cycles |
+| RESERVED_WAITS, shards 0 to 3 | | 15, 12, 9, 6 |
+
+```
+probe: records into the engine 10.178 M/s over the accepts span
+probe: decisions 34615, sequencer busy 285351 cycles, 8.24 cycles a decision
+probe: RESERVED_WAITS 42 (shards 0 to 3: 15 12 9 6)
+```
+
+With the walks off the sequencer the engine takes 1.0% more than release
+1.1 at full load, and the margin over 8 M updates/s is 27%. The ring of 8
+operations and the bus turnaround still set the ceiling. The verdict is
+`2 passed, 3 failed`, for the overload reasons given above. The 42 cycles
+of RESERVED_WAITS are 14 stays of 3 cycles, each at the second record of a
+walk whose first record an idle MAC had taken alone into a frame, as in
+the run record Full-load rate run, section Release 1.2.
