@@ -598,12 +598,11 @@ def main():
         say(f"{name}: {len(events['walks'])} walks, {len(events['walker'])} updates written by the walker, "
             f"longest walk {longest:.0f} ns from request to completion")
     bins = (0, 500, 1000, 1500, 2000, 2500)
-    for title, table in (("held in the engine by, 1.1 rules", causes),
-                         ("held in the engine by, 1.2 rules", {cause: [wait for _, wait in items]
-                                                               for cause, items in held_by.items()})):
+    for title, table, rules in (("held in the engine by, 1.1 rules", causes, False),
+                                ("held in the engine by, 1.2 rules",
+                                 {cause: [wait for _, wait in items] for cause, items in held_by.items()}, True)):
         if not table:
             continue
-        rules = table is not causes
         print(f"| {title} | updates | max, ns | " + " | ".join(
             f"{low} to {low + 500} ns" if low < bins[-1] else f"{low} ns and more" for low in bins)
             + (" | listed |" if rules else " |"))
