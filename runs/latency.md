@@ -504,8 +504,9 @@ does not list it as a cause, so the spread is missed by it.
 
 ### Not checked
 
-Each session ran once, on its committed seed, on the RTL of the first
-integration. The cause of an insert-train write is inferred from the
+Each session ran on the RTL of the first integration, on its committed
+seed, and the full-load sessions once more on another seed with the same
+result (run record Full-load rate run). The cause of an insert-train write is inferred from the
 acceptance of deferred records, because the probe does not trace the
 sequencer's insert step, so an insert whose record is later discarded is
 not seen (2 writes of the overload run `rates_margin`, at most 111 ns late,

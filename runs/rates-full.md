@@ -236,6 +236,25 @@ drained the queue to 53 records, 45.1 us in the longest stay. In release
 1.1 the run held the sequencer instead, so no record of the shard was
 written behind it. The reorder buffers absorbed the stay.
 
-Not checked: each session ran once, on its committed seed, and on the RTL
-of the first integration, without the fixes of the walker work that
-follows it.
+Both full-load sessions ran once more on another seed of their generator
+(`gmd_model gen rates_full --seed 161`, `rates_snapshot --seed 162`), with
+the steps of `rates.sh` by hand on the same testbench. Both matched the
+model and failed the same checks for the same causes:
+
+| Figure | rates_full, seed 161 | rates_snapshot, seed 162 |
+|---|---|---|
+| Records into the engine | 8.261 M/s | 8.318 M/s |
+| Waits for reserved room | 23 cycles | 5,670 cycles |
+| RESERVED_WAITS | 0 | 3 (shard 0) |
+| Late writes behind insert trains, not listed | 82, at most 178 ns | 94, at most 178 ns |
+| 1.2 latency without a listed cause | 1,688 to 1,883 ns, spread 195 ns | 1,688 to 1,883 ns, spread 196 ns |
+| Verdict of `rates.py` | 12 passed, 2 failed | 11 passed, 3 failed |
+
+The `rates` item ran again on an export of commit d1ab05d, which carries
+the walker and gap-timer fixes after the first integration up to the V3
+fix, with the probe and `rates.py` of commit 8aae969. The engine traces of
+`rates_full` and `rates_snapshot` were identical to those above, byte for
+byte, and so were the verdicts.
+
+Not checked: no session ran with the snapshot flush walk started at its
+request, which none of these commits carries.
