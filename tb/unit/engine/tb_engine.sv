@@ -1511,6 +1511,7 @@ module tb_engine;
   `include "snapshot_cases.svh"
   `include "kept_slot.svh"
   `include "walks.svh"
+  `include "found_slot.svh"
 
   initial begin
     string test = "rules";
@@ -1564,6 +1565,7 @@ module tb_engine;
       "snapshot_full": snapshot_full_test();
       "kept": kept_test();
       "walks": walks_test();
+      "found": found_test();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
