@@ -18,7 +18,8 @@ def clock_name(net):
     for name, _target, pattern in CLOCKS:
         if re.search(pattern, net):
             return name
-    return None
+    # Keep an unknown clock under its own net name (out-of-context runs)
+    return net
 
 
 def worst_paths(log_text):
