@@ -1498,7 +1498,9 @@ module gmd_engine
       // operation whose key, or an expiry whose slot, has an open walk
       // waits for its completion, and a scan that ended on a walk-open slot
       // finds it taken. An operation whose reads may be older than a
-      // completion that left its entry early reads its slot again.
+      // completion that left its entry early reads its slot again, and so
+      // does one whose own slot the table shows under another key, because
+      // an older operation was recovered into it after the read.
       DECIDE_SELECT: begin
         restart <= 1'b0;
         lost <= 1'b0;
@@ -1523,7 +1525,8 @@ module gmd_engine
             seen_seq <= read_seq_data;
             current_slot <= current_end_slot;
             current_probe <= current_end_probe;
-            restart <= current_follower || current_stale;
+            restart <= current_follower || current_stale
+                       || (current_scan_end == SCAN_FOUND && (slot_found || walk_taken));
             lost <= !current_follower && (read_end_bad || relocated);
           end
           next_state = DECIDE_TABLE;
