@@ -290,6 +290,8 @@ module gmd_engine
   logic [1:0]              opening_context;
   logic                    hide_valid;
   logic [1:0]              hide_context;
+  logic [32:0]             hide_hash;
+  logic [SLOT_BITS-1:0]    hide_slot;
   logic                    ring_settled;
 
   logic [INDEX_BITS:0] ring_count;
@@ -1987,8 +1989,7 @@ module gmd_engine
   always_comb
     for (int j = 0; j < HISTORY; j++)
       history_hidden[j] = hide_valid && history_valid[j]
-                          && ((history_keyed[j] && history_hash[j] == completion_hash[hide_context])
-                              || history_slot[j] == completion_slot[hide_context]);
+                          && ((history_keyed[j] && history_hash[j] == hide_hash) || history_slot[j] == hide_slot);
 
   always_ff @(posedge clk) begin
     // Open a walk, and close it when its completion is visible
@@ -2018,9 +2019,13 @@ module gmd_engine
     if (write_done && write_completion)
       completion_unwritten[write_context] <= 1'b0;
 
-    // Take a completion
+    // Take a completion. Its key and slot are kept for the hide, so that
+    // the hide compares start from flip-flops, not from a pick among the
+    // contexts.
     hide_valid <= completion_take;
     hide_context <= done_shard;
+    hide_hash <= {done_tag.quotient, done_slot - SLOT_BITS'(done_tag.displacement)};
+    hide_slot <= done_slot;
     for (int c = 0; c < SHARDS; c++)
       if (head == completion_barrier[c])
         completion_ordered[c] <= 1'b1;
@@ -2042,8 +2047,7 @@ module gmd_engine
       completion_visible[hide_context] <= 1'b1;
       for (int c = 0; c < SHARDS; c++)
         if (2'(c) != hide_context && completion_valid[c]
-            && (completion_hash[c] == completion_hash[hide_context]
-                || completion_slot[c] == completion_slot[hide_context]))
+            && (completion_hash[c] == hide_hash || completion_slot[c] == hide_slot))
           completion_visible[c] <= 1'b0;
     end
 
