@@ -1028,6 +1028,8 @@ module gmd_engine
   logic [SHARDS-1:0] completion_slot_select;
   logic              key_found;
   logic              slot_found;
+  logic              key_recent;
+  logic              slot_recent;
   logic              walk_wait;
   logic              walk_taken;
   logic [SHARDS-1:0] walk_waited;
@@ -1066,8 +1068,8 @@ module gmd_engine
   logic [127:0] slot_content;
   slot_tag_t    key_content_tag;
 
-  assign key_content = history_content(key_select) | completion_content(completion_key_select);
-  assign slot_content = history_content(slot_select) | completion_content(completion_slot_select);
+  assign key_content = key_recent ? history_content(key_select) : completion_content(completion_key_select);
+  assign slot_content = slot_recent ? history_content(slot_select) : completion_content(completion_slot_select);
   assign key_content_tag = key_content[127:64];
 
   function automatic logic [SHARD_TABLE_BITS-1:0] owner_index(input logic [HISTORY-1:0] pick,
@@ -1111,7 +1113,7 @@ module gmd_engine
   always_ff @(posedge clk)
     if (decide_state == DECIDE_SELECT)
       table_index <= !current_expiry ? current_hash[32 -: SHARD_TABLE_BITS]
-                   : slot_found ? owner_index(slot_select, completion_slot_select)
+                   : slot_found ? owner_index(slot_select, slot_recent ? '0 : completion_slot_select)
                    : {read_tag.quotient, read_home[SLOT_BITS-1 -: 2]};
 
   gmd_shard_table shard_table (
@@ -1482,12 +1484,16 @@ module gmd_engine
 
       // Look up the recent decisions and the completions by key, or by slot
       // for an expiry and for a scan that ended on an empty slot, and the
-      // open walks
+      // open walks. A hit among the recent decisions is registered beside
+      // the completion picks and chooses between them in DECIDE_SELECT, so
+      // that it clears no register here.
       DECIDE_MATCH: begin
         key_select <= newest(key_hits);
         slot_select <= newest(slot_hits);
-        completion_key_select <= (current_expiry || key_hits != '0) ? '0 : completion_key_hits;
-        completion_slot_select <= (slot_hits != '0) ? '0 : completion_slot_hits;
+        completion_key_select <= completion_key_hits;
+        completion_slot_select <= completion_slot_hits;
+        key_recent <= key_hits != '0;
+        slot_recent <= slot_hits != '0;
         key_found <= !current_expiry && (key_hits != '0 || completion_key_hits != '0);
         slot_found <= slot_hits != '0 || completion_slot_hits != '0;
         walk_waited <= current_expiry ? walk_slot_hits : walk_key_hits;
@@ -1511,7 +1517,7 @@ module gmd_engine
         end else begin
           if (key_found) begin
             {seen_tag, seen_seq} <= key_content;
-            current_slot <= place(key_select, completion_key_select);
+            current_slot <= place(key_select, key_recent ? '0 : completion_key_select);
             current_probe <= key_content_tag.displacement;
           end else if (current_expiry
                        || ((current_scan_end == SCAN_EMPTY || relocated) && (slot_found || walk_taken))) begin
@@ -2078,6 +2084,16 @@ module gmd_engine
 
   assign decision_done = finish_apply;
 
+  // Register which entries are undecided behind the current one. A held
+  // completion is replaced only after the sequencer has waited for a cycle
+  // or more, so decide has not moved since, and an entry allocated in the
+  // last cycle issues its reads after the replaced completion's write.
+  logic [ENTRIES-1:0] behind_current;
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < ENTRIES; k++)
+      behind_current[decide_index + index_t'(k)] <= k != 0 && pointer_t'(k) < pointer_t'(tail - decide);
+
   always_ff @(posedge clk) begin
     // Allocate at the tail
     if (allocate) begin
@@ -2097,9 +2113,9 @@ module gmd_engine
     // Mark the undecided operations behind the current one when a held
     // completion is replaced
     if (evicting)
-      for (int k = 1; k < ENTRIES; k++)
-        if (pointer_t'(k) < pointer_t'(tail - decide))
-          stale[decide_index + index_t'(k)] <= 1'b1;
+      for (int e = 0; e < ENTRIES; e++)
+        if (behind_current[e])
+          stale[e] <= 1'b1;
 
     // Write a scanned beat. Once a scan has passed an unreadable slot, only
     // the key's own slot moves its end, because a key whose own slot is not
