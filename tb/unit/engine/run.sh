@@ -115,7 +115,19 @@ sed -i "s/(pool_resp_status == POOL_FULL \&\& walk_open == '0)/(pool_resp_status
 # A held completion is replaced without sending the operations that read
 # before it back to read again
 plant stale_fault "the marking of operations to read again" \
-  "stale\[decide_index + index_t'(k)\] <= 1'b1;" "stale[decide_index + index_t'(k)] <= 1'b0;"
+  "stale\[e\] <= 1'b1;" "stale[e] <= 1'b0;"
+
+# Pipeline model finding 4: a found slot that the recent decisions show
+# under another key is decided on, so the found key writes over a key
+# recovered into its slot
+plant found_fault "the found-slot lookup" \
+  ' || (current_scan_end == SCAN_FOUND \&\& (slot_found || walk_taken))' ''
+
+# Pipeline model finding 3: a completion no longer hides the table entry of
+# the decision that requested its walk, which holds the list from before
+# the walk
+plant hide_fault "the hiding of superseded table entries" \
+  'history_hidden\[j\] = hide_valid \&\& history_valid\[j\]' 'history_hidden[j] = 1'"'"'b0 \&\& history_valid[j]'
 
 # Build the full sweep, the short sweep and the planted faults, at most
 # $jobs at a time. One fault reads SRAM data one cycle late, which needs no
@@ -186,19 +198,23 @@ simulate walks short +sram_zero +test=walks +dump="$build/walks"
 simulate walk_open_fault walk_open_fault +sram_zero +test=walks
 simulate pool_wait_fault pool_wait_fault +sram_zero +test=walks
 simulate stale_fault stale_fault +sram_zero +test=walks
+simulate found short +sram_zero +test=found
+simulate found_fault found_fault +sram_zero +test=found
+simulate hide short +sram_zero +test=hide +dump="$build/hide"
+simulate hide_fault hide_fault +sram_zero +test=hide
 wait
 
 # Judge the short-sweep tests
 if have short; then
   for run in rules fill latency forward refusal tags far lost snapshot snapshot_rows snapshot_lost snapshot_full kept \
-             walks; do
-    grep -E '^(phase|fill|tags|latency|far|lost|snapshot|flags|walks)' "$build/$run.log" | tail -4
+             walks found hide; do
+    grep -E '^(phase|fill|tags|latency|far|lost|snapshot|flags|walks|found|hide)' "$build/$run.log" | tail -4
     judge "$run" "$build/$run.log"
   done
   # Judge the runs with planted SRAM errors by their own scoreboard. The
   # operation file carries no planted errors, so the Python engine reference
   # cannot replay them.
-  for run in rules latency forward refusal tags far snapshot_rows snapshot_full; do
+  for run in rules latency forward refusal tags far snapshot_rows snapshot_full hide; do
     model_compare "$run"
   done
   if python3 tb/unit/engine/fill.py check "$build/fill.keys" "$build/fill" > "$build/fill.check.log" 2>&1; then
@@ -246,6 +262,14 @@ fi
 if have stale_fault; then
   caught "completion check catches a stale read after a held completion is replaced" stale_fault \
     '^check records FAIL$' 'held completion replaced'
+fi
+if have found_fault; then
+  caught "finding 4 check catches a found slot decided on after another key's recovery" found_fault \
+    '^check records FAIL$' 'instrument .* seq 21 .* want kind 0 flags 01'
+fi
+if have hide_fault; then
+  caught "finding 3 check catches a completion that leaves its walk's table entry visible" hide_fault \
+    '^check records FAIL$' '^FAIL at cycle'
 fi
 if have fault; then
   if grep -q '^check records FAIL$' "$build/fault.log" && ! grep -q 'time-out' "$build/fault.log"; then

@@ -1512,6 +1512,7 @@ module tb_engine;
   `include "kept_slot.svh"
   `include "walks.svh"
   `include "found_slot.svh"
+  `include "completion_hide.svh"
 
   initial begin
     string test = "rules";
@@ -1566,6 +1567,7 @@ module tb_engine;
       "kept": kept_test();
       "walks": walks_test();
       "found": found_test();
+      "hide": hide_test();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
