@@ -507,10 +507,16 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
        back to the stream from the slot after ``L``, with its record of
        passed slots cleared (*Specification*, section Uncorrectable
        beats). The pipeline model in ``model/murphi/`` was not extended to
-       the kept slot.
+       the kept slot. Its release 1.2 version found the same hazard on a
+       slot that a scan found as its key's own (its finding 4), and a
+       found end slot that the table shows under another key now sends
+       the operation back to probe 0.
      - engine testbench run ``kept`` (two variants of the case), which
        fails on an engine copy whose kept slot skips the table of recent
        decisions. The pipeline model still leaves the kept slot out.
+       Engine testbench run ``found`` (the found slot at twelve plant
+       delays), which fails on an engine copy without the found-slot
+       lookup.
    * - T1
      - Runts on a line: a 44-byte fragment with a bad FCS, a 34-byte frame
        with a good FCS that ends inside the IPv4 header, and a 52-byte one
@@ -792,13 +798,15 @@ middle of a walk.
      - Completions keep their own entries, one for each walker context,
        looked up with the table and held until 8 decisions have followed
        them. A context with a held entry waits before it completes (see
-       V1). A completion also replaces the table entries of its slot,
-       which the pipeline model showed to be needed once an entry is
-       released early.
+       V1). A completion also hides the table entries of its key and
+       slot, which the pipeline model showed to be needed once an entry is
+       released early (its finding 3).
      - pipeline Murphi model's planted ``completion-in-table``, caught at
        139,988 states; the ``walks`` test's rings of two completions on a
        shared home slot; ``murphi-completion-pushes-insert.txt`` (no
-       testbench runs it yet)
+       testbench runs it yet); the engine testbench's ``hide`` test
+       (``murphi-stale-walk-entry.txt`` at every offset of the case), which
+       fails on an engine copy without the hide
    * - W2
      - K on shard 0 has a fill with 100 records pending, walked in 300
        cycles or more. K's next update is accepted 9 cycles later, with J

@@ -424,6 +424,8 @@ the 4 newest entries of the table.
 This is enough for every decision to see the newest content of every slot
 it looks at, because of three facts. Slots are never freed, so only an
 empty slot can change what a scan concludes, and only by becoming taken.
+A slot lost in beat 0 is the exception, and Uncorrectable beats gives
+its rules.
 A decision that writes a slot after an operation has read it was in the
 ring when that read was issued, so fewer than 8 decisions lie between it
 and that operation's own decision, and it is still in the table. A
@@ -446,7 +448,7 @@ write has decided, so an operation finds either that entry or the written
 content in the SRAM, and the 8 decision entries still cover every
 decision as above. The pipeline model of release 1.2 checks this with
 two walker contexts, and it showed that the completion must also replace
-the table entries of its slot (see Completion and Model checking).
+or hide the table entries of its slot (see Completion and Model checking).
 
 These are the only stalls and bypasses of release 1.1:
 
@@ -517,6 +519,16 @@ cleared, and a kept slot at probe 31 ends it as a refusal. The empty slot
 where such a scan ended need not be looked up. The key cannot lie beyond
 it, because slots are never freed and a newer placement of the key would
 be found by its own hash in the table.
+
+A slot that a scan found as the key's own can still change owner before
+the decision. Its beat 0 takes a double-bit error after the read, and an
+older operation in the ring passes it, ends its scan there and is
+recovered into it. The decision therefore looks up a found end slot as
+well. One that the table, a completion entry or an open walk shows under
+another key sends the operation back to the stream from probe 0, and its
+earlier reads are dropped. The key has then lost its state without a
+notice, like the owner of any slot taken by a recovery, and its new scan
+places it afresh.
 
 A slot lost in beat 0 holds the head and tail of a pending list that can no
 longer be found. The recovery asks the pool to sweep the words of that list
@@ -3134,16 +3146,18 @@ and fourth changed the rules again:
   decisions can still hold the entry of the decision that requested the
   walk, with the list from before the walk, and the key's next update
   takes it and leaves out of sequence. The completion must therefore also
-  write its content into the table entries of its slot (see Completion).
+  replace or hide the table entries of its key and slot (see Completion).
+  The engine hides them.
 * Finding 4. A scan finds its own slot, beat 0 of that slot then takes a
   double-bit error, and an older operation in the ring is recovered into
   it. The younger operation then decides from its earlier read and writes
   over the recovered key. A found end slot that the table shows under
   another key must send the operation back to probe 0. This applies to
-  release 1.1 too, and no RTL fix has been made (see Known issues).
+  release 1.1 too. The engine follows the rule (see Uncorrectable beats).
 
 The model's counterexamples of release 1.2 are kept as seven more engine
-testbench cases in ``tests/cases/``, which no testbench runs yet:
+testbench cases in ``tests/cases/``, which no testbench runs yet
+except where a row names a test:
 
 .. list-table::
    :header-rows: 1
@@ -3157,10 +3171,15 @@ testbench cases in ``tests/cases/``, which no testbench runs yet:
        engine (V1)
    * - ``murphi-stale-walk-entry.txt``
      - an update after an expiry walk on an idle engine takes the
-       completion's content, not the expiry's table entry (finding 3)
+       completion's content, not the expiry's table entry (finding 3).
+       The engine testbench's ``hide`` test runs it at every ``d`` of the
+       case.
    * - ``murphi-found-slot-recovered.txt``
      - a found slot that another key was recovered into is scanned again
-       (finding 4)
+       (finding 4). The engine testbench's ``found`` test runs it with 16
+       other keys ahead of the snapshot, because with only the two inserts
+       decided the table of 8 still shows the slot under its owner and no
+       recovery takes place.
    * - ``murphi-completion-pushes-insert.txt``
      - completions between two inserts on one home slot push no decision
        out of the table (W1)
@@ -3209,14 +3228,6 @@ Known issues
        list stays, and release 1.1 pushed no entry for a list that ended
        empty. It needs 1,024 entries, voided ones included, within one gap
        timeout. See Gap-timer entries.
-   * - An operation whose scan found its own slot can write over a key
-       that an older operation recovered into that slot after a double-bit
-       error in its beat 0 (finding 4 of the pipeline model, release 1.1
-       and 1.2).
-     - No RTL fix has been made. The rule that fixes it, a found end slot
-       that the table shows under another key going back to probe 0, is
-       in the pipeline model, and ``murphi-found-slot-recovered.txt`` is
-       not yet run. See Model checking.
    * - The literal latency reading (2 us and 100 ns with the engine wait
        included) is not met.
      - The engine decides one message at a time, 3.1 us for the 36

@@ -176,8 +176,11 @@ here, with its reason. A figure names the run and the commit that made it.
    the lost slot belonged to another key than the one that takes it, that
    key later restarts with FIRST but without a gap notice, and its old
    gap-timer entry can declare the new owner's gap early if the new owner
-   has the same `E`. A list drop follows the pool links, so a link with
-   an uncorrectable error can free words of another list. The case of two
+   has the same `E`. A key whose scan found its own slot just before an
+   older operation was recovered into it loses its state the same way, and
+   scans again from probe 0 (engine testbench `found`). A list drop
+   follows the pool links, so a link with an uncorrectable error can free
+   words of another list. The case of two
    scans keeping the same unreadable slot (design review P14) is
    simulated by the engine testbench's `kept` test only. ECC_CORRECTED and ECC_UNCORRECTABLE count reads, not
    stored errors.
@@ -343,9 +346,13 @@ here, with its reason. A figure names the run and the commit that made it.
       state_clk 72.60 to 77.36 MHz and tx_clk 110.96 to 114.53 MHz on the
       four seeds (`runs/pnr-17.md`), with three causes written down there.
       The gap timer's retiming, which takes the seed-1 path of release 1.1
-      out, came after that run; the completion write path and the tx_clk
-      reset fan-out to the shard queues are not fixed. The engine alone
-      was not timed out of context on 1.2.
+      out, came after that run. The completion's turn on the write path
+      is decided a cycle ahead since 045022b, and the tx_clk reset fan-out
+      to the shard queues is not fixed. The engine alone misses 120 MHz on
+      every seed, at 104.90 to 110.36 MHz on 4cb0b68 (run I6,
+      `runs/engine-ooc.md`), limited by the walker's decode of its held
+      word, the fan-out of the ring's tail pointer and the sequencer's
+      next-state decode.
     - The rate sessions report the latency of release 1.2, but their
       release checks need trace lines (walker fills, walks, the four waits
       and RESERVED_WAITS) that the rate probe does not write yet, so the
@@ -353,11 +360,10 @@ here, with its reason. A figure names the run and the commit that made it.
     - Voided gap-timer reservations keep their queue places, so near a
       full queue release 1.2 can declare a gap with reason 5 where 1.1
       pushes a timer (design review V3); not fixed.
-    - The pipeline model found a hazard that release 1.1 has too (a found
-      slot recovered by an older key after a double-bit error in its beat
-      0 is then overwritten); not fixed in the RTL (specification, Model
-      checking). The seven new `tests/cases/murphi-*.txt` cases are not
-      run by a testbench. No fault-table rows were drawn for the new
+    - Of the seven new `tests/cases/murphi-*.txt` cases, only
+      `murphi-found-slot-recovered.txt` and `murphi-stale-walk-entry.txt`
+      are run, by the engine testbench's `found` and `hide` tests. No
+      fault-table rows were drawn for the new
       logic yet, and F08 left the active set because its engine line was
       deleted when the flush moved into the walker, so CI plants six
       faults.

@@ -561,3 +561,153 @@ seed   MHz        result
 
 The EBR check of the script now expects 54 (8 for the shard table, 42 for
 the pool with its owner table, 4 for the timers).
+
+## Release 1.2 engine
+
+The engine of release 1.2 holds the walker inside the pool, the completion
+entries beside the table of recent decisions, the gap-timer reservation
+and the output-queue reservation. The runs below used
+`tb/unit/engine/ooc.sh` unchanged, seeds 1 to 3 side by side and seed 4
+after them, with the pool's no-room path inside the engine as in I2. Other
+place and route runs and simulations shared the machine (load 14 to 33 on
+15 cores), which changes the run time but not the result. The worst path
+of each seed was read with `scripts/worst_paths.py --clock clk`.
+
+| Run | Tree | Seed 1 | Seed 2 | Seed 3 | Seed 4 | TRELLIS_COMB | Change for the next run |
+|---|---|---|---|---|---|---|---|
+| I3 | cf71444 (first integration) | 100.06 | 106.09 | 96.52 | 93.33 | 22,002 | completion's turn on the write path taken a cycle ahead (045022b, merged) |
+| I4 | 52273be | 104.70 | 108.32 | 110.49 | 109.48 | 21,898 | completion's key and slot registered for the hide (61acfd3) |
+| I5 | 61acfd3 | 102.18 | 109.46 | 102.47 | 108.34 | 21,634 | lookup hit registered beside the completion picks, re-read mask registered (4cb0b68) |
+| I6 | 4cb0b68 | 110.36 | 109.61 | 109.02 | 104.90 | 21,803 | none |
+
+| Run | Seed | Fmax (MHz) | Logic (ns) | Routing (ns) | Start | End |
+|---|---|---|---|---|---|---|
+| I3 | 1 | 100.06 | 1.58 | 8.41 | `new_shard` | `pool.walker.count[0]` (LSR) |
+| I3 | 2 | 106.09 | 1.65 | 7.77 | `head` | `encode_seq` (CE) |
+| I3 | 3 | 96.52 | 1.65 | 8.71 | `head` | `write_slot` (CE) |
+| I3 | 4 | 93.33 | 1.29 | 9.42 | `new_shard` | `pool.walker.gap_first[2]` (CE) |
+| I4 | 1 | 104.70 | 1.65 | 7.90 | `pool.walker.held_match` | `pool.walker.write_data` |
+| I4 | 2 | 108.32 | 1.84 | 7.40 | `hide_context` | `history_visible` (CE) |
+| I4 | 3 | 110.49 | 1.94 | 7.11 | `current_hash` | `completion_key_select` (LSR) |
+| I4 | 4 | 109.48 | 1.84 | 7.30 | `hide_context` | `completion_visible` |
+| I5 | 1 | 102.18 | 2.02 | 7.77 | `tail` | `stale` |
+| I5 | 2 | 109.46 | 2.12 | 7.01 | `current_end_slot` | `completion_slot_select` (LSR) |
+| I5 | 3 | 102.47 | 1.65 | 8.10 | `pool.walker.held_stale` | `pool.walker.gap_first[2]` (CE) |
+| I5 | 4 | 108.34 | 1.76 | 7.47 | `pool.walker.held_stale` | `pool.walker.mode[2]` (LSR) |
+| I6 | 1 | 110.36 | 1.84 | 7.23 | `pool.walker.held_mode` | `pool.walker.write_valid` |
+| I6 | 2 | 109.61 | 2.02 | 7.11 | `tail` | `behind_current` |
+| I6 | 3 | 109.02 | 1.65 | 7.52 | `tail` | `completion_valid` |
+| I6 | 4 | 104.90 | 2.02 | 7.52 | `latch_pointer` | `evict_window` |
+
+### Causes
+
+In I3 seeds 2 and 3 fail on the cause of run 17. The head pointer is
+compared with each context's barrier, the pick of a writable completion
+follows, and the result enables the 128 bits of `encode_tag`,
+`encode_seq` and `write_slot` across the die (2.70 ns for the last hop
+on seed 2). Commit 045022b decides the completion's turn a cycle ahead
+from registers, and the path is gone from I4.
+
+Seeds 1 and 4 of I3 start at `new_shard`, which selects the context's
+free flag for the walk request's valid, and run through the walker's
+`walk_take` into the load enables of its context registers:
+
+```
+Info:   clk-to-q  0.40  0.40 Source new_shard_TRELLIS_FF_Q.Q
+Info:    routing  1.94  2.34 Net new_shard[0] (75,40) -> (57,28)
+Info:      logic  0.18  4.48 Source pool.walker.walk_take_LUT4_Z.F
+Info:    routing  2.31  6.79 Net act_finishes_LUT4_B_Z[0] (57,52) -> (68,21)
+Info:    routing  1.52  10.72 Net pool.walker.gap_first[2]_TRELLIS_FF_Q_CE (45,36) -> (54,47)
+Info: 1.29 ns logic, 9.42 ns routing
+```
+
+This is the engine's walk request and the walker behind it, which were
+being changed for the session misses at the same time, so it was not
+touched here. A walk valid presented from a register would take the
+decode of `new_shard` out of it. In I4 that family of paths no longer
+leads seed 1. Its worst path is inside the walker, from `held_match`
+through the tests of the held word (`clear_push`, `held_move`,
+`held_reason`) into `write_data`, 7.90 ns of routing over two hops of
+1.65 and 2.62 ns.
+
+Seeds 2 and 4 of I4 fail on the hide that a completion makes of older
+entries. `hide_context` picks the key hash and slot of the new
+completion among the four contexts, and the pick is compared with the
+8 recent decisions and the other completions into their visible flags.
+Commit 61acfd3 keeps the key and slot of the completion in registers of
+their own when it is taken, the same values that its entry receives, so
+the compares start from flip-flops. The behaviour is unchanged, because
+a context's entry cannot be taken again in the cycle of its hide.
+
+Seed 3 of I4 and seed 2 of I5 fail in the lookup step of the decision.
+The key hash (seed 3) or the end slot (seed 2) of the current operation
+is compared with the 8 recent decisions, and any hit clears the
+completion pick through the synchronous reset of `completion_key_select`
+or `completion_slot_select`. Commit 4cb0b68 registers the completion
+picks whole, with a flag for a hit among the recent decisions, and that
+flag chooses between the two contents in DECIDE_SELECT, where the OR of
+the two contents was before. The select and `key_found` still come from
+the same compares one LUT earlier, so this takes one LUT and the reset
+setup out of the compare-and-forward loop, not the loop itself.
+
+Seed 1 of I5 runs from `tail`, with 3.92 ns of routing from its
+flip-flop, through the count of undecided operations (`tail - decide`)
+and the decode of each entry behind the current one into the `stale`
+flags. The flags are set when a held completion is replaced. Commit
+4cb0b68 registers the mask of entries behind the current one. A
+replacement comes only while the sequencer waits, at least two cycles
+after `decide` last moved, and an entry allocated in the cycle that the
+mask lags issues its reads after the replaced completion's write, so the
+marking is the same.
+
+Seeds 3 and 4 of I5 and seed 1 of I4 fail inside the walker, from the
+held word's tests to the load enables and resets of the context
+registers (7.47 to 8.10 ns of routing). The walker is outside this
+change, so these paths are reported only.
+
+Seeds 2 and 3 of I6 start at `tail`, with 3.41 and 3.70 ns of routing
+from its flip-flop to the first LUT. Seed 2 ends at the new mask
+(`tail - decide` into `behind_current`), and seed 3 at `completion_valid`
+through `ring_settled` (`decide == tail`), which releases a completion
+entry once no undecided operation is left. Both come from the tail
+pointer's fan-out across the die, the family of paths that L1 and T1
+show for release 1.0 and 1.1. Registering `ring_settled` and giving the
+mask its own copy of the tail would take them out. That was not tried,
+because each place and route took about 25 minutes on the shared
+machine. Seed 1 of I6 fails inside the walker again.
+
+Seed 4 of I6 runs from `latch_pointer` through the readiness of the
+operation that the sequencer loads and the whole next-state decode into
+`evict_window`, which is registered from the next state. It is the
+family of run 11 and N1. The window is open only in the wait states,
+which the load states never lead to, so `evict_window` can be written
+out per state from registered flags, as `running` was after N1. That
+was not tried either.
+
+### Result
+
+| Figure | I3 (cf71444) | I6 (4cb0b68) |
+|---|---|---|
+| Lowest seed (MHz) | 93.33 | 104.90 |
+| Highest seed (MHz) | 106.09 | 110.36 |
+| Seeds at 120 MHz | 0 of 4 | 0 of 4 |
+| TRELLIS_COMB | 22,002 | 21,803 |
+| TRELLIS_FF | 14,842 | 14,908 |
+| DP16KD | 56 | 56 |
+
+The engine of release 1.2 alone does not meet 120 MHz on any seed, where
+release 1.1 met it on two (I2). The 90 MHz state clock is met on every
+seed of every run. What is left is the walker's own decode of its held
+word (two of the four seeds of I5 and one of I6), the tail pointer's
+fan-out, the next-state decode into `evict_window` and the lookup of the
+decision.
+
+### What failed or was not checked
+
+Only the setup figure at 120 MHz was read, and hold was not. I6 used the
+commands of `ooc.sh`, with each seed started as soon as fewer than three
+jobs of this run were active, not three at a time. The walker's paths
+and the engine's walk request (seeds 1 and 4 of I3) were not changed,
+because that logic was being changed for the session misses at the same
+time. The engine testbench (`tb/unit/engine/run.sh`) passed on 4cb0b68
+with the found and hide tests and their planted faults.
