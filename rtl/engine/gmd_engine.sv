@@ -290,6 +290,8 @@ module gmd_engine
   logic [1:0]              opening_context;
   logic                    hide_valid;
   logic [1:0]              hide_context;
+  logic [32:0]             hide_hash;
+  logic [SLOT_BITS-1:0]    hide_slot;
   logic                    ring_settled;
 
   logic [INDEX_BITS:0] ring_count;
@@ -1044,6 +1046,8 @@ module gmd_engine
   logic [SHARDS-1:0] completion_slot_select;
   logic              key_found;
   logic              slot_found;
+  logic              key_recent;
+  logic              slot_recent;
   logic              walk_wait;
   logic              walk_taken;
   logic [SHARDS-1:0] walk_waited;
@@ -1082,8 +1086,8 @@ module gmd_engine
   logic [127:0] slot_content;
   slot_tag_t    key_content_tag;
 
-  assign key_content = history_content(key_select) | completion_content(completion_key_select);
-  assign slot_content = history_content(slot_select) | completion_content(completion_slot_select);
+  assign key_content = key_recent ? history_content(key_select) : completion_content(completion_key_select);
+  assign slot_content = slot_recent ? history_content(slot_select) : completion_content(completion_slot_select);
   assign key_content_tag = key_content[127:64];
 
   function automatic logic [SHARD_TABLE_BITS-1:0] owner_index(input logic [HISTORY-1:0] pick,
@@ -1127,7 +1131,7 @@ module gmd_engine
   always_ff @(posedge clk)
     if (decide_state == DECIDE_SELECT)
       table_index <= !current_expiry ? current_hash[32 -: SHARD_TABLE_BITS]
-                   : slot_found ? owner_index(slot_select, completion_slot_select)
+                   : slot_found ? owner_index(slot_select, slot_recent ? '0 : completion_slot_select)
                    : {read_tag.quotient, read_home[SLOT_BITS-1 -: 2]};
 
   gmd_shard_table shard_table (
@@ -1522,12 +1526,16 @@ module gmd_engine
 
       // Look up the recent decisions and the completions by key, or by slot
       // for an expiry and for a scan that ended on an empty slot, and the
-      // open walks
+      // open walks. A hit among the recent decisions is registered beside
+      // the completion picks and chooses between them in DECIDE_SELECT, so
+      // that it clears no register here.
       DECIDE_MATCH: begin
         key_select <= newest(key_hits);
         slot_select <= newest(slot_hits);
-        completion_key_select <= (current_expiry || key_hits != '0) ? '0 : completion_key_hits;
-        completion_slot_select <= (slot_hits != '0) ? '0 : completion_slot_hits;
+        completion_key_select <= completion_key_hits;
+        completion_slot_select <= completion_slot_hits;
+        key_recent <= key_hits != '0;
+        slot_recent <= slot_hits != '0;
         key_found <= !current_expiry && (key_hits != '0 || completion_key_hits != '0);
         slot_found <= slot_hits != '0 || completion_slot_hits != '0;
         walk_waited <= current_expiry ? walk_slot_hits : walk_key_hits;
@@ -1540,7 +1548,9 @@ module gmd_engine
       // operation whose key, or an expiry whose slot, has an open walk
       // waits for its completion, and a scan that ended on a walk-open slot
       // finds it taken. An operation whose reads may be older than a
-      // completion that left its entry early reads its slot again.
+      // completion that left its entry early reads its slot again, and so
+      // does one whose own slot the table shows under another key, because
+      // an older operation was recovered into it after the read.
       DECIDE_SELECT: begin
         restart <= 1'b0;
         lost <= 1'b0;
@@ -1549,7 +1559,7 @@ module gmd_engine
         end else begin
           if (key_found) begin
             {seen_tag, seen_seq} <= key_content;
-            current_slot <= place(key_select, completion_key_select);
+            current_slot <= place(key_select, key_recent ? '0 : completion_key_select);
             current_probe <= key_content_tag.displacement;
           end else if (current_expiry
                        || ((current_scan_end == SCAN_EMPTY || relocated) && (slot_found || walk_taken))) begin
@@ -1565,7 +1575,8 @@ module gmd_engine
             seen_seq <= read_seq_data;
             current_slot <= current_end_slot;
             current_probe <= current_end_probe;
-            restart <= current_follower || current_stale;
+            restart <= current_follower || current_stale
+                       || (current_scan_end == SCAN_FOUND && (slot_found || walk_taken));
             lost <= !current_follower && (read_end_bad || relocated);
           end
           next_state = DECIDE_TABLE;
@@ -2032,8 +2043,7 @@ module gmd_engine
   always_comb
     for (int j = 0; j < HISTORY; j++)
       history_hidden[j] = hide_valid && history_valid[j]
-                          && ((history_keyed[j] && history_hash[j] == completion_hash[hide_context])
-                              || history_slot[j] == completion_slot[hide_context]);
+                          && ((history_keyed[j] && history_hash[j] == hide_hash) || history_slot[j] == hide_slot);
 
   always_ff @(posedge clk) begin
     // Open a walk, and close it when its completion is visible
@@ -2063,9 +2073,13 @@ module gmd_engine
     if (write_done && write_completion)
       completion_unwritten[write_context] <= 1'b0;
 
-    // Take a completion
+    // Take a completion. Its key and slot are kept for the hide, so that
+    // the hide compares start from flip-flops, not from a pick among the
+    // contexts.
     hide_valid <= completion_take;
     hide_context <= done_shard;
+    hide_hash <= {done_tag.quotient, done_slot - SLOT_BITS'(done_tag.displacement)};
+    hide_slot <= done_slot;
     for (int c = 0; c < SHARDS; c++)
       if (head == completion_barrier[c])
         completion_ordered[c] <= 1'b1;
@@ -2087,8 +2101,7 @@ module gmd_engine
       completion_visible[hide_context] <= 1'b1;
       for (int c = 0; c < SHARDS; c++)
         if (2'(c) != hide_context && completion_valid[c]
-            && (completion_hash[c] == completion_hash[hide_context]
-                || completion_slot[c] == completion_slot[hide_context]))
+            && (completion_hash[c] == hide_hash || completion_slot[c] == hide_slot))
           completion_visible[c] <= 1'b0;
     end
 
@@ -2119,6 +2132,16 @@ module gmd_engine
 
   assign decision_done = finish_apply;
 
+  // Register which entries are undecided behind the current one. A held
+  // completion is replaced only after the sequencer has waited for a cycle
+  // or more, so decide has not moved since, and an entry allocated in the
+  // last cycle issues its reads after the replaced completion's write.
+  logic [ENTRIES-1:0] behind_current;
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < ENTRIES; k++)
+      behind_current[decide_index + index_t'(k)] <= k != 0 && pointer_t'(k) < pointer_t'(tail - decide);
+
   always_ff @(posedge clk) begin
     // Allocate at the tail
     if (allocate) begin
@@ -2138,9 +2161,9 @@ module gmd_engine
     // Mark the undecided operations behind the current one when a held
     // completion is replaced
     if (evicting)
-      for (int k = 1; k < ENTRIES; k++)
-        if (pointer_t'(k) < pointer_t'(tail - decide))
-          stale[decide_index + index_t'(k)] <= 1'b1;
+      for (int e = 0; e < ENTRIES; e++)
+        if (behind_current[e])
+          stale[e] <= 1'b1;
 
     // Write a scanned beat. Once a scan has passed an unreadable slot, only
     // the key's own slot moves its end, because a key whose own slot is not

@@ -124,7 +124,19 @@ wanted pool_wait_fault && sed -i "s/(pool_resp_status == POOL_FULL \&\& walk_ope
 # A held completion is replaced without sending the operations that read
 # before it back to read again
 plant stale_fault "the marking of operations to read again" \
-  "stale\[decide_index + index_t'(k)\] <= 1'b1;" "stale[decide_index + index_t'(k)] <= 1'b0;"
+  "stale\[e\] <= 1'b1;" "stale[e] <= 1'b0;"
+
+# Pipeline model finding 4: a found slot that the recent decisions show
+# under another key is decided on, so the found key writes over a key
+# recovered into its slot
+plant found_fault "the found-slot lookup" \
+  ' || (current_scan_end == SCAN_FOUND \&\& (slot_found || walk_taken))' ''
+
+# Pipeline model finding 3: a completion no longer hides the table entry of
+# the decision that requested its walk, which holds the list from before
+# the walk
+plant hide_fault "the hiding of superseded table entries" \
+  'history_hidden\[j\] = hide_valid \&\& history_valid\[j\]' 'history_hidden[j] = 1'"'"'b0 \&\& history_valid[j]'
 
 # Build the full sweep, the short sweep and the planted faults, at most
 # $jobs at a time. One fault reads SRAM data one cycle late, which needs no
@@ -147,8 +159,8 @@ start_build() {
 short_tests="snapshot_full tags fill rules forward latency refusal far lost snapshot phase offset snapshot_rows
              snapshot_lost kept flag_drop flag_drop_records run_stall snapshot_offset walks walk_cases
              unreadable_walk_slot stale_walk_entry flush_write_back found_slot pushes_insert drop_write_back
-             walks_back_to_back update_during_run"
-all_tests="full fault kept_fault walk_open_fault pool_wait_fault stale_fault unreadable_walk_slot_fault $short_tests"
+             walks_back_to_back update_during_run found hide"
+all_tests="full fault kept_fault walk_open_fault pool_wait_fault stale_fault found_fault hide_fault unreadable_walk_slot_fault $short_tests"
 short_wanted=false
 for test in $short_tests; do
   wanted "$test" && short_wanted=true
@@ -220,22 +232,26 @@ for run in "${murphi_runs[@]}"; do
   simulate "$run" short +sram_zero +test="$run" +dump="$build/$run"
 done
 simulate unreadable_walk_slot_fault walk_open_fault +sram_zero +test=unreadable_walk_slot
+simulate found short +sram_zero +test=found
+simulate found_fault found_fault +sram_zero +test=found
+simulate hide short +sram_zero +test=hide +dump="$build/hide"
+simulate hide_fault hide_fault +sram_zero +test=hide
 wait
 
 # Judge the short-sweep tests
 if have short; then
   for run in rules fill latency forward refusal tags far lost snapshot snapshot_rows snapshot_lost snapshot_full kept \
-             walks walk_cases "${murphi_runs[@]}"; do
+             walks walk_cases found hide "${murphi_runs[@]}"; do
     wanted "$run" || continue
-    grep -E '^(phase|fill|tags|latency|far|lost|snapshot|flags|walks?|found|stale|unreadable|update)' "$build/$run.log" \
+    grep -E '^(phase|fill|tags|latency|far|lost|snapshot|flags|walks?|found|hide|stale|unreadable|update)' "$build/$run.log" \
       | tail -4
     judge "$run" "$build/$run.log"
   done
   # Judge the runs with planted SRAM errors by their own scoreboard. The
   # operation file carries no planted errors, so the Python engine reference
   # cannot replay them.
-  for run in rules latency forward refusal tags far snapshot_rows snapshot_full flush_write_back walks_back_to_back \
-             stale_walk_entry pushes_insert update_during_run; do
+  for run in rules latency forward refusal tags far snapshot_rows snapshot_full hide flush_write_back \
+             walks_back_to_back stale_walk_entry pushes_insert update_during_run; do
     model_compare "$run"
   done
   if ! wanted fill; then
@@ -292,6 +308,14 @@ if have stale_fault; then
 fi
 if have walk_open_fault; then
   caught "W3 case catches a walk-open slot taken by another key" unreadable_walk_slot_fault \
+    '^check records FAIL$' '^FAIL at cycle'
+fi
+if have found_fault; then
+  caught "finding 4 check catches a found slot decided on after another key's recovery" found_fault \
+    '^check records FAIL$' 'instrument .* seq 21 .* want kind 0 flags 01'
+fi
+if have hide_fault; then
+  caught "finding 3 check catches a completion that leaves its walk's table entry visible" hide_fault \
     '^check records FAIL$' '^FAIL at cycle'
 fi
 if have fault; then

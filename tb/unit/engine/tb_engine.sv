@@ -1516,6 +1516,8 @@ module tb_engine;
   `include "walks.svh"
   `include "walk_cases.svh"
   `include "murphi_cases.svh"
+  `include "found_slot.svh"
+  `include "completion_hide.svh"
 
   initial begin
     string test = "rules";
@@ -1582,6 +1584,8 @@ module tb_engine;
       "pushes_insert": pushes_insert_test();
       "update_during_run": update_during_run_test();
       "unreadable_walk_slot": unreadable_walk_slot_test();
+      "found": found_test();
+      "hide": hide_test();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

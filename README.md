@@ -176,8 +176,11 @@ here, with its reason. A figure names the run and the commit that made it.
    the lost slot belonged to another key than the one that takes it, that
    key later restarts with FIRST but without a gap notice, and its old
    gap-timer entry can declare the new owner's gap early if the new owner
-   has the same `E`. A list drop follows the pool links, so a link with
-   an uncorrectable error can free words of another list. The case of two
+   has the same `E`. A key whose scan found its own slot just before an
+   older operation was recovered into it loses its state the same way, and
+   scans again from probe 0 (engine testbench `found`). A list drop
+   follows the pool links, so a link with an uncorrectable error can free
+   words of another list. The case of two
    scans keeping the same unreadable slot (design review P14) is
    simulated by the engine testbench's `kept` test only. ECC_CORRECTED and ECC_UNCORRECTABLE count reads, not
    stored errors.
@@ -346,9 +349,13 @@ here, with its reason. A figure names the run and the commit that made it.
       state_clk 72.60 to 77.36 MHz and tx_clk 110.96 to 114.53 MHz on the
       four seeds (`runs/pnr-17.md`), with three causes written down there.
       The gap timer's retiming, which takes the seed-1 path of release 1.1
-      out, came after that run; the completion write path and the tx_clk
-      reset fan-out to the shard queues are not fixed. The engine alone
-      was not timed out of context on 1.2.
+      out, came after that run. The completion's turn on the write path
+      is decided a cycle ahead since 045022b, and each shard queue's read side
+      takes the tx_clk reset through a copy of its own since a20712f. The engine alone misses 120 MHz on
+      every seed, at 104.90 to 110.36 MHz on 4cb0b68 (run I6,
+      `runs/engine-ooc.md`), limited by the walker's decode of its held
+      word, the fan-out of the ring's tail pointer and the sequencer's
+      next-state decode.
     - The `rates` item fails on the first integration (b6a1904, RTL of
       cf71444, `runs/rates-full.md` and `runs/latency.md`). `rates_full`
       and `rates_snapshot` take 8.200 and 8.298 M records/s and match the
@@ -364,16 +371,15 @@ here, with its reason. A figure names the run and the commit that made it.
       The queue now has 2,048 places in 12 EBRs, which was not
       synthesized, and it still refuses a push that release 1.1 takes
       when more than 1,024 void entries wait behind its oldest entry.
-    - The pipeline model found a hazard that release 1.1 has too (a found
-      slot recovered by an older key after a double-bit error in its beat
-      0 is then overwritten); not fixed in the RTL (specification, Model
-      checking). The engine testbench runs the seven new
+    - The pipeline model's finding 4 (a found slot recovered by an older
+      key after a double-bit error in its beat 0, then overwritten), a
+      hazard of release 1.1 too, is fixed in 52273be: a scan that found
+      its own slot goes back to probe 0 when the recent decisions, a
+      completion entry or an open walk show the slot under another key.
+      The engine testbench's `found` test fails on the RTL before the fix
+      and passes after it. The engine testbench runs the seven new
       `tests/cases/murphi-*.txt` cases, one test each, and a V2 case that
-      drops a one-word list (`drop_write_back`). `found_slot` fails on that
-      hazard at every offset, and `flush_write_back` because an expiry walk
-      sets the recovery flag only while both venues have SNAPSHOT_RECOVERY
-      set, so the snapshot behind it is discarded. Both are listed misses,
-      and the other six pass (RTL of cf71444).
+      drops a one-word list (`drop_write_back`).
     - The fault table has rows F10 to F20 for the new logic, each drawn
       from the lines of one part: the walker's chain free, the completion
       hold, the re-read after a held completion is replaced, the same-key
