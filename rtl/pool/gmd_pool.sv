@@ -696,13 +696,41 @@ module gmd_pool
 
   assign cmd_ready = (state == S_IDLE) && !rst;
 
+  // Register walk requests on their way to the walker
+  //
+  // The walker sits apart from the engine, and a request taken straight
+  // from the sequencer would enable every context register from the
+  // decision logic. The request waits here a cycle instead. It is taken
+  // only for a free context, and that context counts as busy meanwhile, so
+  // the walker takes it in the next cycle whatever else happens.
+  logic              slice_valid;
+  walk_request_t     slice_request;
+  logic              slice_ready;
+  logic [SHARDS-1:0] context_free;
+  logic [SHARDS-1:0] slice_shard;
+
+  assign slice_shard = slice_valid ? SHARDS'(1) << slice_request.shard : '0;
+  assign walk_free = context_free & ~slice_shard;
+  assign walk_ready = !rst && !slice_valid && context_free[walk_request.shard];
+
+  always_ff @(posedge clk) begin
+    if (walk_valid && walk_ready) begin
+      slice_valid <= 1'b1;
+      slice_request <= walk_request;
+    end else if (slice_ready) begin
+      slice_valid <= 1'b0;
+    end
+    if (rst)
+      slice_valid <= 1'b0;
+  end
+
   gmd_walker walker (
     .clk                (clk),
     .rst                (rst),
-    .walk_valid         (walk_valid),
-    .walk_ready         (walk_ready),
-    .walk_request       (walk_request),
-    .walk_free          (walk_free),
+    .walk_valid         (slice_valid),
+    .walk_ready         (slice_ready),
+    .walk_request       (slice_request),
+    .walk_free          (context_free),
     .done_valid         (done_valid),
     .done_ready         (done_ready),
     .done_shard         (done_shard),
