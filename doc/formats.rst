@@ -607,8 +607,11 @@ clock edge where both are high. Records cross as ``gmd_pkg::record_t``.
      - TX MAC ``gmd_tx_mac``
      - tx_clk
      - the shard output queue, a dual-clock queue of 512 x 144 bits
-       (two entries a record), read side ``valid``, ``ready``,
-       ``record``.
+       (two entries a record), read side ``valid``, ``ready`` (the
+       MAC's pop), ``data[7:0]``, ``used`` and ``open``. Each leaves a
+       flip-flop and is taken into a flip-flop at the far end. The popped
+       entry leaves on ``data`` a byte a clock, most significant byte
+       first, starting two clocks after the pop.
    * - engine
      - SRAM PHY ``gmd_sram_phy``
      - state_clk

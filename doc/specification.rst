@@ -2147,6 +2147,12 @@ made of fixed pipeline stages and the frame header.
      - 1,855 ns
      - 30 ns
 
+The output unit testbench measures 78.3 to 85.5 ns from the formatter's
+acceptance of a record to the first preamble nibble of its frame, with
+state_clk at 11.111 ns and tx_clk at 8 ns. One tx_clk cycle of that
+(8 ns) is the flip-flop stage at the MAC's queue input, which keeps the
+route from the queue, placed by its block RAM, off the MAC's logic.
+
 The long Verilator run at 8 M messages/s reports the measured latency and
 spread of every record, with the engine wait taken out and left in. The
 crossing of the published counts in release 1.2 (see Crossings) lies

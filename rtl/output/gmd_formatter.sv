@@ -39,7 +39,7 @@ module gmd_formatter
   input  logic                  tx_rst,
   output logic [SHARDS-1:0]     queue_valid,
   input  logic [SHARDS-1:0]     queue_ready,
-  output logic [ENTRY_BITS-1:0] queue_data [SHARDS],
+  output logic [7:0]            queue_data [SHARDS],
   output logic [COUNT_BITS-1:0] queue_used [SHARDS],
   output logic [SHARDS-1:0]     queue_open
 );

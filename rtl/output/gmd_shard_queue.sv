@@ -25,7 +25,7 @@ module gmd_shard_queue #(
   input  logic                   rd_rst,
   output logic                   rd_valid,
   input  logic                   rd_ready,
-  output logic [WIDTH-1:0]       rd_data,
+  output logic [7:0]             rd_data,
   output logic [$clog2(DEPTH):0] rd_used,
   output logic                   rd_open
 );
@@ -128,6 +128,8 @@ module gmd_shard_queue #(
   logic         live_at_rd;
   pointer_t     popped;
   logic         starved;
+  logic         pop;
+  logic         taken;
 
   // Cross the read count and the jumped stretches to the write side. The
   // count moves one step a clock, and the jump total is a held word, so the
@@ -511,7 +513,7 @@ module gmd_shard_queue #(
       end
       empty <= step ? read_gray_next == write_gray_at_rd : read_gray == write_gray_at_rd;
 
-      if (rd_valid && rd_ready) popped <= popped + 1'b1;
+      if (taken) popped <= popped + 1'b1;
 
       case (read_state)
         R_OPEN: begin
@@ -560,18 +562,33 @@ module gmd_shard_queue #(
     end
   end
 
-  // Two-entry buffer in front of the MAC. The entry register refills it from
-  // flops of its own, and the MAC sees registered data, valid and count.
+  // Two-entry buffer in front of the MAC, refilled from the entry register.
+  // Every signal between the buffer and the MAC is a flop at both ends,
+  // because the MAC is placed by its pins, across the die from this block
+  // RAM. The MAC's pop is taken into a flop on arrival, and each popped
+  // entry leaves a byte a clock from a shift register here.
   logic [WIDTH-1:0] slot_even;
   logic [WIDTH-1:0] slot_odd;
   logic [1:0]       slot_full;
   logic             write_slot;
   logic             read_slot;
+  logic             head_valid;
+  logic [WIDTH-1:0] shifter;
+
+  if (WIDTH % 8 != 0) begin : check_width
+    $error("gmd_shard_queue width %0d is not whole bytes", WIDTH);
+  end
 
   assign rd_open = read_opened;
   assign buffer_ready = slot_full != 2'b11;
-  assign rd_valid = slot_full[read_slot] && read_opened;
-  assign rd_data = read_slot ? slot_odd : slot_even;
+  assign head_valid = slot_full[read_slot] && read_opened;
+  assign taken = pop && head_valid;
+  assign rd_data = shifter[WIDTH-1 -: 8];
+
+  always_ff @(posedge rd_clk) begin
+    pop <= rd_ready;
+    rd_valid <= head_valid;
+  end
 
   // Load the free slot whatever the entry is, which keeps the skip test off
   // the enables of the slot flops. Only a record entry marks the slot full.
@@ -580,17 +597,26 @@ module gmd_shard_queue #(
     if (entry_valid && buffer_ready && write_slot) slot_odd <= entry;
   end
 
+  // Load the head slot on every pop, taken or not. The MAC judged the entry
+  // present two clocks before the pop arrives, and a flush since then clears
+  // the full flags but leaves the head slot and its data in place, so the
+  // entry goes out as if the flush had come later.
+  always_ff @(posedge rd_clk) begin
+    if (pop) shifter <= read_slot ? slot_odd : slot_even;
+    else shifter <= shifter << 8;
+  end
+
   always_ff @(posedge rd_clk) begin
     if (rd_reset_copy || !read_opened) begin
       slot_full <= '0;
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
+      write_slot <= rd_reset_copy ? 1'b0 : read_slot;
+      if (rd_reset_copy) read_slot <= 1'b0;
     end else begin
       if (buffer_take) begin
         slot_full[write_slot] <= 1'b1;
         write_slot <= !write_slot;
       end
-      if (rd_valid && rd_ready) begin
+      if (taken) begin
         slot_full[read_slot] <= 1'b0;
         read_slot <= !read_slot;
       end

@@ -22,7 +22,7 @@ module gmd_tx_mac
   // Output queue read side
   input  logic                  queue_valid,
   output logic                  queue_ready,
-  input  logic [ENTRY_BITS-1:0] queue_data,
+  input  logic [7:0]            queue_data,
   input  logic [COUNT_BITS-1:0] queue_used,
   input  logic                  queue_open,
 
@@ -42,6 +42,21 @@ module gmd_tx_mac
 
   always_ff @(posedge clk)
     reset_copy <= rst;
+
+  // Register everything from the queue on arrival. The queue is placed by
+  // its block RAM, across the die from this port's pins, so the long route
+  // ends at these flops and no logic follows it in the same clock.
+  logic                  arrived_valid;
+  logic [7:0]            arrived_byte;
+  logic [COUNT_BITS-1:0] arrived_used;
+  logic                  arrived_open;
+
+  always_ff @(posedge clk) begin
+    arrived_valid <= queue_valid;
+    arrived_byte <= queue_data;
+    arrived_used <= queue_used;
+    arrived_open <= queue_open;
+  end
 
   localparam int HEADER_BYTES = 14 + 20 + 8 + 8;
   localparam int ENTRY_BYTES = ENTRY_BITS / 8;
@@ -71,7 +86,7 @@ module gmd_tx_mac
   logic [31:0]             frame_dst_ip;
   logic [31:0]             shard_seq;
   logic [8*HEADER_BYTES-1:0] header;
-  logic [ENTRY_BITS-1:0]   entry;
+  logic                    blank;
   logic [31:0]             crc;
   logic                    crc_enable;
 
@@ -84,7 +99,7 @@ module gmd_tx_mac
   logic [5:0]              take;
   logic                    start;
 
-  assign queued_records = (COUNT_BITS - 1)'(queue_used >> 1);
+  assign queued_records = (COUNT_BITS - 1)'(arrived_used >> 1);
 
   // Compare with the frame limit bit by bit. Yosys maps a magnitude compare
   // to a carry chain, and this one follows the queue's own count arithmetic.
@@ -108,7 +123,8 @@ module gmd_tx_mac
   end
 
   // Register the count, which keeps the compare off the start path. The
-  // formatter registers the count as well, so it is two cycles old here.
+  // queue and the input flops register it as well, so it is three cycles
+  // old here.
   // The count can only grow while the port is idle, so an old count never
   // names a record that is not there.
   always_ff @(posedge clk) begin
@@ -116,19 +132,22 @@ module gmd_tx_mac
     else take <= take_next;
   end
 
-  assign start = state == IDLE && queue_open && take != '0;
+  assign start = state == IDLE && arrived_open && take != '0;
 
   // Load the next entry at the last byte of the header or of an entry. The
-  // load and the pop are flagged a cycle ahead, so that the pop reaches the
-  // formatter from a flop of its own. The notice flag cannot change in the
-  // cycle before a load.
+  // load is flagged a cycle ahead. The pop leaves two cycles before the
+  // load, because the queue takes it into a flop and sends the entry back a
+  // byte a clock through another, so that its first byte arrives when the
+  // load falls. The notice flag changes only at a load.
   logic load;
   logic load_next;
   logic pop;
-  logic entry_clear;
+  logic pop_next;
 
   assign load_next = (state == HEADER && step == 6'(HEADER_BYTES - 2))
                      || (state == RECORDS && step == 6'(ENTRY_BYTES - 2) && entries_left != '0);
+  assign pop_next = (state == HEADER && step == 6'(HEADER_BYTES - 4))
+                    || (state == RECORDS && step == 6'(ENTRY_BYTES - 4) && entries_left != '0);
 
   always_ff @(posedge clk) begin
     if (reset_copy) begin
@@ -136,25 +155,23 @@ module gmd_tx_mac
       pop <= 1'b0;
     end else begin
       load <= load_next;
-      pop <= load_next && !notice_entry;
+      pop <= pop_next && !notice_entry;
     end
   end
-
-  always_ff @(posedge clk)
-    entry_clear <= load_next && notice_entry;
 
   // Pop from flops alone. A pop with nothing queued is ignored by the
   // formatter, and the missing entry ends the frame below.
   assign queue_ready = pop;
 
-  // Sample the queue's valid a cycle before each load, which keeps the
-  // formatter's output off the frame sequencer. An entry present then stays
-  // until popped unless a flush starts in that cycle, and a flush one cycle
-  // later would leave the same frame on the wire.
+  // Judge the entry from the queue's valid as it was a cycle before the pop,
+  // which keeps the formatter's output off the frame sequencer. An entry
+  // present then stays until the pop reaches the queue unless a flush starts
+  // in between, and a flush that late would leave the same frame on the
+  // wire.
   logic entry_missing;
 
   always_ff @(posedge clk) begin
-    entry_missing <= !queue_valid;
+    entry_missing <= !arrived_valid;
   end
 
   // Keep the owed notice through tx resets alone. The power-up reset is
@@ -285,7 +302,7 @@ module gmd_tx_mac
         end
 
         RECORDS: begin
-          gmii_data <= notice_kind ? KIND_RESET : entry[ENTRY_BITS-1 -: 8];
+          gmii_data <= notice_kind ? KIND_RESET : arrived_byte & {8{!blank}};
           notice_kind <= 1'b0;
           step <= step + 1'b1;
           if (step == 6'(ENTRY_BYTES - 1)) begin
@@ -325,10 +342,10 @@ module gmd_tx_mac
       // Take the next entry, or end the frame with TX_ER when the queue was
       // flushed from under it. The frame length is already on the wire, so
       // it cannot be shortened, and the error makes the receiver drop it.
-      // The entry loads whether or not the queue has it, and the notice's
-      // kind byte is put in on the way out, which keeps the wide entry
-      // register's inputs to one LUT behind the block RAM output.
+      // A notice entry is sent as zeros with its kind byte put in on the way
+      // out.
       if (load) begin
+        blank <= notice_entry;
         entries_left <= entries_left - 1'b1;
         notice_kind <= notice_first;
         notice_first <= 1'b0;
@@ -341,13 +358,6 @@ module gmd_tx_mac
         end
       end
     end
-  end
-
-  // Shift the entry register in every state, so that its flops need neither
-  // an enable nor a reset. Only the RECORDS state reads it, always after a load.
-  always_ff @(posedge clk) begin
-    if (load) entry <= queue_data & {ENTRY_BITS{!entry_clear}};
-    else entry <= entry << 8;
   end
 
 endmodule

@@ -476,7 +476,7 @@ module gmd_top
   // output path
   logic [SHARDS-1:0] shard_records, shard_notices, reserved_wait;
   logic [SHARDS-1:0] queue_valid, queue_ready, queue_open;
-  logic [RECORD_BITS/2-1:0] queue_data [SHARDS];
+  logic [7:0] queue_data [SHARDS];
   logic [$clog2(2 * OUTPUT_QUEUE_RECORDS):0] queue_used [SHARDS];
   logic [SHARDS-1:0] shard_frames, shard_aborts;
 

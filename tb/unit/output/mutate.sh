@@ -49,7 +49,7 @@ mutants=(
   "hold_not_claimed|rtl/output/gmd_formatter.sv|s/held = hold_next \&\& offer_shard == 2'(k);/held = 1'b0;/"
   "ready_ignores_hold|rtl/output/gmd_formatter.sv|s/ready <= !hold_next;/ready <= 1'b1;/"
   "buffer_kept_in_flush|rtl/output/gmd_shard_queue.sv|s/if (rd_reset_copy || !read_opened) begin/if (rd_reset_copy) begin/"
-  "pop_at_notice|rtl/output/gmd_tx_mac.sv|s/pop <= load_next \&\& !notice_entry;/pop <= load_next;/"
+  "pop_at_notice|rtl/output/gmd_tx_mac.sv|s/pop <= pop_next \&\& !notice_entry;/pop <= pop_next;/"
   "notice_on_power_up|rtl/output/gmd_tx_mac.sv|s/if (reset_copy \&\& powered) notice_owed/if (reset_copy) notice_owed/"
   "second_half_held|rtl/output/gmd_formatter.sv|s/end else if (stage_valid \&\& (stage_half || !write_open\[stage_shard\])) begin/end else if (stage_valid \&\& !stage_half \&\& !write_open[stage_shard]) begin/"
   "frame_limit_41|rtl/gmd_pkg.sv|s/FRAME_RECORDS_MAX = 40;/FRAME_RECORDS_MAX = 41;/"

@@ -58,7 +58,7 @@ module gmd_output_path
 );
   logic [SHARDS-1:0] queue_valid;
   logic [SHARDS-1:0] queue_ready;
-  logic [143:0]      queue_data [SHARDS];
+  logic [7:0]        queue_data [SHARDS];
   logic [9:0]        queue_used [SHARDS];
   logic [SHARDS-1:0] queue_open;
 

@@ -70,7 +70,7 @@ for config in $configs; do
 done
 
 if wanted tb_tx_flush; then
-  bash tb/unit/common/directed.sh "$build" tb_tx_flush rtl/output/gmd_tx_mac.sv "s/entry_missing <= !queue_valid;/entry_missing <= 1'b0;/" \
+  bash tb/unit/common/directed.sh "$build" tb_tx_flush rtl/output/gmd_tx_mac.sv "s/entry_missing <= !arrived_valid;/entry_missing <= 1'b0;/" \
     'FAIL flush before the first entry: frame ends with TX_ER' rtl/gmd_pkg.sv rtl/output/gmd_tx_mac.sv tb/unit/output/tb_tx_flush.sv \
     && passed=$((passed + 1)) || failed=$((failed + 1))
 fi

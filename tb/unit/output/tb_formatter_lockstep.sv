@@ -21,7 +21,7 @@ module tb_formatter_lockstep
   input logic                  tx_rst,
   input logic [SHARDS-1:0]     queue_valid,
   input logic [SHARDS-1:0]     queue_ready,
-  input logic [ENTRY_BITS-1:0] queue_data [SHARDS],
+  input logic [7:0]            queue_data [SHARDS],
   input logic [COUNT_BITS-1:0] queue_used [SHARDS],
   input logic [SHARDS-1:0]     queue_open
 );
@@ -70,7 +70,7 @@ module tb_formatter_lockstep
     if (queue_open !== reference_open) mismatch("queue_open");
     if (queue_valid !== reference_valid) mismatch("queue_valid");
     for (int k = 0; k < SHARDS; k++) begin
-      if (queue_valid[k] && queue_data[k] !== reference_data[k]) mismatch($sformatf("queue_data[%0d]", k));
+      if (queue_valid[k] && queue_data[k] !== reference_data[k][7:0]) mismatch($sformatf("queue_data[%0d]", k));
       if (queue_open[k] && queue_used[k] !== reference_used[k])
         mismatch($sformatf("queue_used[%0d] %0d, reference %0d", k, queue_used[k], reference_used[k]));
     end

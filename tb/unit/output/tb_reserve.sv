@@ -58,7 +58,7 @@ module tb_reserve;
   logic [SHARDS-1:0]     count_reserved_wait;
   logic [SHARDS-1:0]     queue_valid;
   logic [SHARDS-1:0]     queue_ready;
-  logic [ENTRY_BITS-1:0] queue_data [SHARDS];
+  logic [7:0]            queue_data [SHARDS];
   logic [COUNT_BITS-1:0] queue_used [SHARDS];
   logic [SHARDS-1:0]     queue_open;
   logic [SHARDS-1:0]     count_frames;

@@ -18,26 +18,33 @@ module tb_tx_flush;
 
   always #4 clk = !clk;
 
-  // Output queue read side, a first-word-fall-through model
+  // Output queue read side, a model that takes the pop into a flop and
+  // shifts the popped entry out a byte a clock, as the shard queue does
   logic [ENTRY_BITS-1:0] entries[$];
   logic queue_valid = 1'b0;
   logic queue_ready;
-  logic [ENTRY_BITS-1:0] queue_data = '0;
+  logic [7:0] queue_data;
   logic [COUNT_BITS-1:0] queue_used = '0;
   logic queue_open = 1'b1;
+  logic pop_seen = 1'b0;
+  logic [ENTRY_BITS-1:0] shifter = '0;
   integer pops = 0;
 
+  assign queue_data = shifter[ENTRY_BITS-1 -: 8];
+
   always @(posedge clk) begin
-    if (queue_ready && entries.size() > 0) begin
+    pop_seen <= queue_ready;
+    if (pop_seen) shifter <= entries.size() > 0 ? entries[0] : '0;
+    else shifter <= shifter << 8;
+    if (pop_seen && entries.size() > 0) begin
       void'(entries.pop_front());
       pops++;
     end
   end
 
-  // Drive the queue outputs between edges, away from the MAC's sampling
+  // Drive the count and valid between edges, away from the MAC's sampling
   always @(negedge clk) begin
     queue_valid <= entries.size() > 0;
-    queue_data <= entries.size() > 0 ? entries[0] : '0;
     queue_used <= COUNT_BITS'(entries.size());
   end
 
