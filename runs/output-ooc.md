@@ -22,6 +22,72 @@ The clocks are set with `ctx.addClock` in the pre-pack script. Everything the
 script writes stays under `build/ooc/output/`. Set `TOPS` or `SEEDS` to run a
 subset.
 
+## Queue read side registered at both ends
+
+Full place and route run 18 missed tx_clk on seeds 2 and 3 (123.99 and
+120.50 MHz). Every worst path ran between a shard queue, placed by its
+block RAM near the engine, and its MAC, placed by its pins across the die,
+with about 4.9 ns of one net crossing and logic after it in the same
+cycle:
+
+```
+seed 2  queue[2].fifo flop (17,42) -> 4.91 ns -> u_tx_mac start logic (88,84) -> gmii_data
+seed 3  u_tx_mac.load (79,85) -> 4.92 ns -> entry_clear LUT (37,19) -> u_tx_mac.entry
+seed 4  queue[2].fifo flop -> u_tx_mac.pop logic (77,45) -> 2.83 ns -> queue starved count
+```
+
+In seed 3 the MAC's 144-bit entry register had been placed beside the
+queue, pulled there by the 144 nets from the queue's read mux, so its load
+and clear crossed the die into its input LUTs. The fix moves that shift
+register into the queue (`shifter` in `gmd_shard_queue`), where it loads
+from the two-entry buffer on the MAC's pop and sends the entry a byte a
+clock. The queue takes the pop into a flop on arrival and sends valid,
+byte, count and open from flops, and the MAC takes all four into flops of
+its own (`arrived_*`) before any logic. A queue and its MAC now share 8
+data nets instead of 144, and each of those nets runs from a flop to a
+flop. The synthesized joined top was checked for it: every `arrived_*`
+flop and every queue `pop` flop takes its data input straight from a
+flop of the other unit.
+
+The MAC issues its pop two cycles ahead of the load, so the bytes reach
+the wire on the same cycles as before. The count and open flag reach the
+start decision one cycle later, so a frame starts one tx_clk cycle (8 ns)
+later. The output unit testbench measures 78.3 to 85.5 ns from acceptance
+to the first preamble nibble at 11.111 ns and 8 ns, against 70.3 to 77.5
+ns on commit 9ed9f23.
+
+These runs are on commit 307891d with `SEEDS="1 2"`, seeds 3 and 4 not
+run.
+
+| Top | Clock | Target (MHz) | Seed 1 | Seed 2 |
+|---|---|---|---|---|
+| gmd_formatter | state_clk | 120 | 129.1 | 117.1 |
+| gmd_formatter | tx_clk | 165 | 178.2 | 167.8 |
+| gmd_tx_mac | tx_clk | 165 | 228.2 | 238.2 |
+| gmd_output_path | state_clk | 120 | 134.3 | 117.2 |
+| gmd_output_path | tx_clk | 165 | 162.1 | 176.5 |
+
+`ooc.sh` fails on three figures, none of them on a path between a queue
+and a MAC. Both state_clk misses are the formatter's reset-notice loader
+again, `notice_pending` through `notice_load` into `notice_single` (8.54
+ns, 6.89 ns of it routing, seed 2 of the formatter), logic this change
+does not touch. The joined top's seed 1 tx_clk path lies inside queue 0's
+read side, from `slot_full` through `fetch` into `read_address` (6.17 ns,
+1.65 ns logic and 4.51 ns routing), the path that set seed 2 of commit
+a20712f at 166.5 MHz. It was left alone.
+
+| Top | LUT4 | Carry | Flip-flops | DP16KD |
+|---|---|---|---|---|
+| gmd_formatter | 4,185 | 588 | 4,623 | 16 |
+| gmd_tx_mac | 623 | 74 | 714 | 0 |
+| gmd_output_path | 6,661 | 884 | 7,478 | 16 |
+
+The joined top is 10 LUT4 and 84 flip-flops larger than on a20712f. The
+queue's shift register takes a three-way select in two LUT4 a bit, where
+the read mux and the MAC's entry register took one each. Full place and
+route was not run on this commit, so the figures of run 18 stand until it
+is.
+
 ## Release 1.2
 
 In release 1.2 the formatter takes reservation markers and walker fills,
