@@ -1003,10 +1003,16 @@ delay queue (32 entries) behind the front records, so it reaches the
 formatter at the operation's release time. The formatter then opens the
 block at the tail of the shard's queue, and from that moment the walker
 may fill it. No deferred record is therefore published before its
-operation's release time. Every walk waits for its block to open and
-ends by closing it, a WALK_DROP too, whose block is sent no record. The
-walker reads words only while the block of its shard is open, except for
-a WALK_DROP, which sends nothing and may free its list before.
+operation's release time. Every walk ends by closing its block, a
+WALK_DROP too, whose block is sent no record. A WALK_RUN, WALK_EXPIRE or
+WALK_CAP reads words only while the block of its shard is open. A
+WALK_DROP and a WALK_FLUSH read from their request on, because a drop
+sends nothing and a flush frees its stale prefix unsent, so the prefix is
+freed while the block waits to open. The first record that a flush sends
+before its block is open (the head of the run or a reason-5 notice) is
+parked in its context. The context reads no further word until the block
+has opened and the parked record has been written into it, so the order
+within the block is unchanged.
 
 The formatter keeps at most one open block a shard, because each shard has
 one context. Records of later operations on the shard are written behind

@@ -196,9 +196,16 @@ module gmd_walker
       else if (fill_valid && fill_ready && fill_close && fill_shard == 2'(c))
         closing[c] <= 1'b1;
 
+  // A drop sends nothing and a flush frees its stale prefix unsent, so
+  // both read before their block opens. The first record that a flush sends
+  // with its block still closed is parked in its context until the block
+  // opens, and the context reads on once that record has left.
+  logic [SHARDS-1:0] parked;
+
   always_comb
     for (int c = 0; c < SHARDS; c++)
-      eligible[c] = reading[c] && (open[c] || mode[c] == MODE_DROP);
+      eligible[c] = reading[c] && !parked[c]
+                    && (open[c] || mode[c] == MODE_DROP || mode[c] == MODE_STALE);
 
   always_comb begin
     choose = 1'b0;
@@ -322,8 +329,10 @@ module gmd_walker
   end
 
   logic decided_write;
+  logic park_now;
 
   assign decided_write = action == ACT_SEND || action == ACT_DECLARE || action == ACT_MOVE;
+  assign park_now = decided_write && !open[k];
 
   record_t sent;
 
@@ -339,28 +348,53 @@ module gmd_walker
     out_data = {sent, k, 1'b0};
   end
 
-  // Close a block that is open and whose walk has ended, in a cycle
-  // without a word to decide
+  // Keep the parked record of each context
+  logic [RECORD_BITS+2:0] park_memory [SHARDS];
+
+  always_ff @(posedge clk)
+    if (park_now)
+      park_memory[k] <= out_data;
+
+  // Send a parked record once its block is open, or else close a block that
+  // is open and whose walk has ended, in a cycle without a word to decide
+  logic       unpark_now;
+  logic [1:0] unpark_context;
   logic       close_now;
   logic [1:0] close_context;
 
   always_comb begin
+    unpark_now = 1'b0;
+    unpark_context = '0;
     close_now = 1'b0;
     close_context = '0;
-    for (int c = 0; c < SHARDS; c++)
-      if (!close_now && ended[c] && !close_queued[c] && open[c]) begin
+    for (int c = 0; c < SHARDS; c++) begin
+      if (!unpark_now && parked[c] && open[c]) begin
+        unpark_now = 1'b1;
+        unpark_context = 2'(c);
+      end
+      if (!close_now && ended[c] && !close_queued[c] && !parked[c] && open[c]) begin
         close_now = 1'b1;
         close_context = 2'(c);
       end
-    if (held_valid || queue_used >= (OUT_BITS + 2)'(OUT_DEPTH))
+    end
+    if (held_valid || queue_used >= (OUT_BITS + 2)'(OUT_DEPTH)) begin
+      unpark_now = 1'b0;
+      close_now = 1'b0;
+    end
+    if (unpark_now)
       close_now = 1'b0;
   end
 
   // Write the queue a cycle after the decision, from registers, because the
   // write enable fans out to every LUT RAM of the 291-bit entry
   always_ff @(posedge clk) begin
-    write_valid <= (decided_write || close_now) && !rst;
-    write_data <= decided_write ? out_data : {{RECORD_BITS{1'b0}}, close_context, 1'b1};
+    write_valid <= ((decided_write && !park_now) || unpark_now || close_now) && !rst;
+    if (decided_write)
+      write_data <= out_data;
+    else if (unpark_now)
+      write_data <= park_memory[unpark_context];
+    else
+      write_data <= {{RECORD_BITS{1'b0}}, close_context, 1'b1};
   end
 
   assign out_push = write_valid;
@@ -561,6 +595,10 @@ module gmd_walker
     out_count <= out_count + (OUT_BITS + 1)'(out_push) - (OUT_BITS + 1)'(out_pop);
     if (close_now)
       close_queued[close_context] <= 1'b1;
+    if (unpark_now)
+      parked[unpark_context] <= 1'b0;
+    if (park_now)
+      parked[k] <= 1'b1;
     if (fill_valid && fill_ready && fill_close)
       close_done[fill_shard] <= 1'b1;
 
@@ -624,6 +662,7 @@ module gmd_walker
       ended <= '0;
       close_queued <= '0;
       close_done <= '0;
+      parked <= '0;
       spliced <= '0;
       done_loaded <= '0;
       done_taken <= '0;
@@ -654,9 +693,23 @@ module gmd_walker
     if (!rst && held_valid && (!busy[k] || reading[k] || ended[k]))
       $error("gmd_walker: word for context %0d, which has no read in flight", k);
 
-  // Catch a record or close for a shard whose block is not open
+  // Catch a record or close for a shard whose block has not opened since
+  // its last close. A tx_clk reset lowers block_open while the block stays
+  // reserved and its fills wait, so a fill presented then is no fault.
+  logic [SHARDS-1:0] block_seen;
+  logic [SHARDS-1:0] block_was_open;
+
   always_ff @(posedge clk)
-    if (!rst && fill_valid && !block_open[fill_shard])
+    for (int c = 0; c < SHARDS; c++) begin
+      block_was_open[c] <= !rst && block_open[c];
+      if (rst || (fill_valid && fill_ready && fill_close && fill_shard == 2'(c)))
+        block_seen[c] <= 1'b0;
+      else if (block_open[c] && !block_was_open[c])
+        block_seen[c] <= 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (!rst && fill_valid && !block_seen[fill_shard])
       $error("gmd_walker: fill for shard %0d with its block closed", fill_shard);
 
   // Catch a queue overrun
