@@ -764,7 +764,10 @@ of the pending run. The decision waits for this pool command as
 for a release, and a list holds at most LIST_CAP - 1 records, so a flush
 is never longer than the longest release run. In release 1.2 the flush and
 the run after it are one walk (WALK_FLUSH), and the decision goes on
-without waiting for it. After the run the rule of
+without waiting for it. The walker frees the stale words from the request
+on, one every 6 cycles, and the request comes at the decision, typically
+75 cycles before the block opens, so the run follows the snapshot at once
+only behind a short stale prefix. After the run the rule of
 release 1.0 applies: a list left pending with ``E`` changed pushes a gap
 timer, or with the timer queue full declares its gap at once with reason
 5, which sets the flag again when recovery is enabled. A timer pushed
@@ -953,11 +956,15 @@ Walker rate
 
 The pool's word read port is shared by the sequencer's commands (insert
 and lookup), which go first, and the walker, which serves its contexts in
-turn. Each context issues at most one read every 7 cycles, because the
-address of its next read is the corrected link group of the word before.
-Between two reads of one context then lie at most 14 cycles: its own 7,
-one read of each of the other three contexts, and up to 4 sequencer reads
-(the tail, head and free word of an insert and one read inside the list).
+turn. The address of a context's next read is the corrected link group
+of the word before, so its reads are at least 6 cycles apart. A word that
+is sent or freed unsent, and is not the last, issues the read of the next
+word from its own decision, 6 cycles after the read before, when the
+walker's read register is free. Otherwise the context waits for its turn,
+and between two reads of one context then lie at most 14 cycles: 7 until
+it may be chosen, one read of each of the other three contexts, and up to
+4 sequencer reads (the tail, head and free word of an insert and one read
+inside the list).
 A shard MAC sends one record every 302.8 ns (40 records in 1,514 byte
 times), which is 27.3 state_clk cycles, so a block fills at least 27.3 /
 14 = 1.95 times as fast as its MAC drains it. Release 1.1 walked a list
@@ -1337,7 +1344,7 @@ takes no cycle of the word read port.
      - An insert or lookup reads the tail, the head and a free word in its
        first 3 cycles and one word inside the list every 6 cycles after
        that, and an insert lasts at least 10 cycles. Each context reads at
-       most one word every 7 cycles and waits at most 14 (see Walker rate).
+       most one word every 6 cycles and waits at most 14 (see Walker rate).
    * - Link write
      - sequencer, sweep, walker
      - An insert writes 2 links and lasts at least 10 cycles, and a walk

@@ -226,8 +226,9 @@ module gmd_walker
                   && ({1'b0, clear_count} + (CLEAR_BITS + 2)'(inflight) < (CLEAR_BITS + 2)'(CLEAR_DEPTH));
 
   logic load_read;
+  logic follow_now;
 
-  assign load_read = choose && read_room && (!read_valid || read_grant);
+  assign load_read = choose && read_room && (!read_valid || read_grant) && !follow_now;
 
   // Pick the targets of the word one stage ahead of it
   logic [31:0]                target_expected;
@@ -333,6 +334,12 @@ module gmd_walker
 
   assign decided_write = action == ACT_SEND || action == ACT_DECLARE || action == ACT_MOVE;
   assign park_now = decided_write && !open[k];
+
+  // Issue the next read of a context from its decision when the walk goes
+  // on along the link, which saves the cycle of the choice. A context that
+  // cannot read now is chosen again later in turn.
+  assign follow_now = (action == ACT_SEND || action == ACT_DISCARD) && !held_last && !park_now
+                      && read_room && (!read_valid || read_grant);
 
   record_t sent;
 
@@ -531,6 +538,12 @@ module gmd_walker
       reading[chosen] <= 1'b0;
       quiet[chosen] <= 1'b0;
       turn <= chosen + 1'b1;
+    end else if (follow_now) begin
+      read_valid <= 1'b1;
+      read_index <= held_next;
+      read_context <= k;
+      read_quiet <= quiet[k];
+      quiet[k] <= 1'b0;
     end
 
     // Apply the decision
@@ -555,7 +568,7 @@ module gmd_walker
         end else begin
           index[k] <= held_next;
           at_tail[k] <= held_next_tail;
-          reading[k] <= 1'b1;
+          reading[k] <= !follow_now;
         end
       end
 
@@ -587,7 +600,7 @@ module gmd_walker
     count_discard <= discard_strobe;
 
     // Count reads in flight and queue entries
-    inflight <= inflight + INFLIGHT_BITS'(load_read) - INFLIGHT_BITS'(held_valid);
+    inflight <= inflight + INFLIGHT_BITS'(load_read || follow_now) - INFLIGHT_BITS'(held_valid);
     if (out_push)
       out_write <= out_write + 1'b1;
     if (out_pop)
