@@ -775,8 +775,11 @@ before its reset, and the second requests its walk after the pulse, while
 the output queues are still flushing. Sessions ``reset_state_in_walk`` and
 ``reset_tx_in_walk`` assert a reset of either domain while a walk of 252
 records is open, with 143 records in its block, placed there by the
-testbench. On the RTL of cf71444 ``reset_state_in_walk`` passes, and
-``reset_tx_in_walk`` is a listed miss (README, Known issues).
+testbench. Both pass on f4dbce6. ``reset_tx_in_walk`` had stopped on the walker's
+own check of fills, which failed a fill still presented while a tx_clk
+reset held ``block_open`` low. The specification lets such a fill wait, so
+the check now fails only a fill for a shard whose block has not opened
+since its last close.
 
 .. list-table::
    :header-rows: 1

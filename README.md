@@ -375,13 +375,19 @@ here, with its reason. A figure names the run and the commit that made it.
       Sessions `reset_state_in_walk` and `reset_tx_in_walk` have the
       testbench assert the reset while a walk of 252 records is open, with
       143 records in its block, and are judged from the reset on
-      (`tb/top/README.rst`). On the RTL of cf71444 the state session
-      passes. The tx session is a listed miss: the walker's check "fill for
-      shard 0 with its block closed" stops it at the reset, because a fill
-      presented before `block_open` fell stays presented through the
-      flush, for about 170 cycles. With that stop lifted
-      (`+verilator+error+limit+1000`) the rest of the run followed the reset
-      notice, 12 records of the walk were sent and 132 discarded by the
-      flush, and the session matched the model after the reset.
+      (`tb/top/README.rst`). Both sessions pass on f4dbce6. The tx session had
+      stopped on the walker's check "fill for shard 0 with its block
+      closed", because a fill presented before `block_open` fell stays
+      presented through the flush, as the specification's tx_clk reset
+      rules have it (the block stays reserved and its fills wait). The
+      check now fails a fill only for a shard whose block has not opened
+      since its last close.
+    - A snapshot flush frees its stale prefix from its request on, but the
+      request comes at the decision, about 75 cycles before the block
+      opens, and the walker frees a word every 6 cycles. After 150 flushed
+      records the run follows the snapshot by 838 cycles in the engine
+      testbench on f4dbce6 (849 on release 1.1), and behind the 3 stale records of
+      the smoke test by 26 (49 on release 1.1), so the checks
+      `snapshot/latency` and `snapshot_rows/latency` stay listed.
     - The pool grew from 3,937 to 5,891 LUT4 and the gap timer from 4 to
       6 EBRs; the formatter from 1,906 to 3,644 LUTs (each unit alone).
