@@ -764,15 +764,15 @@ section and the 1.1 specification and rules, before its RTL. W1 to W5 are
 the faults that review showed, each fixed in the plan and in
 *Specification*, section Release runs beside the sequencer. V1 to V3 were
 found while that section was written. The covers below name the tests
-of release 1.2 that exist and mark the rest as to be written. The pipeline
+of release 1.2 that were written and run. The pipeline
 Murphi model's planted bugs are those of ``make model-planted`` on commit
 29725d3, and each is caught. The engine testbench's ``walks`` test (engine
 commit f99a7ec) passes with the RTL of release 1.2 and catches the three
 faults that its run plants. ``tb_walker`` and ``tb_reserve`` are the pool
-and output testbenches of the walker and the reserved blocks. The eight
-``walk_*`` sessions pass on the release 1.1 RTL (ce73c85), and on the first
+and output testbenches of the walker and the reserved blocks. The
+``walk_*`` sessions pass on the release 1.1 RTL (ce73c85). On the first
 integration (commit 4e92a19, the RTL of af335fb) ``walk_snap_flush`` and
-``walk_timer_full`` fail. Beside the rows below, the ``walks`` test and ``tb_walker`` cover an
+``walk_timer_full`` failed, and on f4dbce6 every CI session passes. Beside the rows below, the ``walks`` test and ``tb_walker`` cover an
 uncorrectable link word met by the walker, and ``tb_reserve`` a reset of
 either domain while blocks are open. ``walk_reset_state`` and
 ``walk_reset_tx`` do not put a reset in the middle of a walk, because the

@@ -775,8 +775,7 @@ first snapshot.
      - state_clk
      - cycle in which shard ``k``'s MAC has sent everything published
        while the shard's reserved block is open, its next place is
-       unfilled and part of it is already published (release 1.2,
-       expected to stay 0)
+       unfilled and part of it is already published (release 1.2)
    * - 4C0
      - TIMER_EXPIRIES
      - state_clk
@@ -1022,26 +1021,27 @@ no test exercises them.
        ahead of decision write-backs, but never ahead of the write-back of
        the decision that requested its walk. The engine testbench's
        ``walks`` test (two completions inside one ring of decisions on a
-       shared home slot) and session ``walk_hot_next``, which passes on the
-       first integration (commit 4e92a19).
+       shared home slot) and session ``walk_hot_next``.
    * - A snapshot flush and an update of the same instrument (release 1.2)
      - Not order free. The update waits at its turn until the flush's walk
        completes, counted in SAME_KEY_WAITS, and is then decided against
        ``E = S + 1`` and the list that the walk left, so the shard carries
        the snapshot notice, the snapshot record and the pending run before
        anything of the update, as in release 1.1. Session
-       ``walk_snap_flush``, which fails on the first integration (commit
-       4e92a19): where the model expects the snapshot notice and record, the
-       shard carries a gap notice and the stale records.
+       ``walk_snap_flush``. It failed on the first integration (commit
+       4e92a19), where an expiry walk set the recovery flag only while
+       both venues had SNAPSHOT_RECOVERY set, and passes since 9c1e60e.
    * - A state-domain reset while a walk is open (release 1.2)
      - The walk ends with the rest of the state domain. No completion is
        written, the open blocks, completion entries and timer reservations
        are emptied with the pool and the timers, and the table sweep
        clears every slot. The output queues are flushed from their state
        side, every shard starts with a reset notice after the sweep, and
-       no record is sent twice. Session ``walk_reset_state``, which passes
-       on the first integration (commit 4e92a19), and the resets inside
-       walks of ``tb_walker`` and ``tb_reserve``.
+       no record is sent twice. Session ``reset_state_in_walk``, in which
+       the testbench asserts the reset while a walk of 252 records is
+       open, and the resets inside walks of ``tb_walker`` and
+       ``tb_reserve``. Session ``walk_reset_state`` resets after its walk
+       has completed.
    * - A tx_clk reset while a walk is open (release 1.2)
      - The shard's queue is flushed from its read side, and records
        already written into the open block are lost like any queued
@@ -1051,8 +1051,10 @@ no test exercises them.
        tail, so the rest of the run follows the shard's reset notice and
        comes before any later record of the shard. No record is sent
        twice, and no block stays open once the walk completes. Session
-       ``walk_reset_tx``, which passes on the first integration (commit
-       4e92a19), and the tx_clk resets inside blocks of ``tb_reserve``.
+       ``reset_tx_in_walk``, in which the testbench asserts the reset while
+       a walk of 252 records is open with 143 records in its block, and
+       the tx_clk resets inside blocks of ``tb_reserve``. Session
+       ``walk_reset_tx`` requests its walk while the queues still flush.
    * - A late update and a snapshot record of a recovering venue
      - The late update with ``s = E`` sends its notice with reason 3 and
        sets the flag, so the next snapshot record of the instrument that

@@ -1072,8 +1072,11 @@ the shard is taken in. The engine counts a marker still in its delay
 queue as ``N`` held records, as it counts the records there. RESERVED_WAITS
 counts the state_clk cycles in which a shard's MAC has sent everything
 published while its block is open, the block's next place is unfilled and
-part of the block has already been published. The walker rate above keeps
-it at 0, and the rate sessions and the engine testbench check that.
+part of the block has already been published. The rate sessions report
+it. It is not always 0: a MAC that is idle when a walk's first record is
+published takes that record alone into a frame and then finds the next
+place unfilled, because the walker writes a word every 6 cycles (see
+Known issues).
 
 Completion
 ~~~~~~~~~~
