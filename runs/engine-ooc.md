@@ -578,7 +578,8 @@ of each seed was read with `scripts/worst_paths.py --clock clk`.
 | I3 | cf71444 (first integration) | 100.06 | 106.09 | 96.52 | 93.33 | 22,002 | completion's turn on the write path taken a cycle ahead (045022b, merged) |
 | I4 | 52273be | 104.70 | 108.32 | 110.49 | 109.48 | 21,898 | completion's key and slot registered for the hide (61acfd3) |
 | I5 | 61acfd3 | 102.18 | 109.46 | 102.47 | 108.34 | 21,634 | lookup hit registered beside the completion picks, re-read mask registered (4cb0b68) |
-| I6 | 4cb0b68 | 110.36 | 109.61 | 109.02 | 104.90 | 21,803 | none |
+| I6 | 4cb0b68 | 110.36 | 109.61 | 109.02 | 104.90 | 21,803 | `evict_window` written out per state, undecided count and `ring_settled` registered (b8e3160) |
+| I7 | b8e3160 | 92.52 | 101.67 | 97.09 | 99.45 | 21,826 | none |
 
 | Run | Seed | Fmax (MHz) | Logic (ns) | Routing (ns) | Start | End |
 |---|---|---|---|---|---|---|
@@ -598,6 +599,10 @@ of each seed was read with `scripts/worst_paths.py --clock clk`.
 | I6 | 2 | 109.61 | 2.02 | 7.11 | `tail` | `behind_current` |
 | I6 | 3 | 109.02 | 1.65 | 7.52 | `tail` | `completion_valid` |
 | I6 | 4 | 104.90 | 2.02 | 7.52 | `latch_pointer` | `evict_window` |
+| I7 | 1 | 92.52 | 2.35 | 8.46 | `output_full` | `shard_held[2]` |
+| I7 | 2 | 101.67 | 2.35 | 7.49 | `output_full` | `shard_held[1]` |
+| I7 | 3 | 97.09 | 3.90 | 6.40 | `gap_timer.write_pointer` | `gap_timer.counted` |
+| I7 | 4 | 99.45 | 3.88 | 6.17 | `gap_timer.read_pointer` | `gap_timer.counted` |
 
 ### Causes
 
@@ -711,3 +716,107 @@ and the engine's walk request (seeds 1 and 4 of I3) were not changed,
 because that logic was being changed for the session misses at the same
 time. The engine testbench (`tb/unit/engine/run.sh`) passed on 4cb0b68
 with the found and hide tests and their planted faults.
+
+### Run I7
+
+Commit b8e3160 takes the three engine paths of I6 out of the sequencer and
+the tail pointer, with the same behaviour cycle for cycle.
+
+- `evict_window` is registered from a value written out per state, as the
+  load test `finishing` is. A load state never leads to a wait, so it
+  gives 0, and only the wait states and the states that can hold
+  (`DECIDE_RESERVE`, `DECIDE_TIMER`, `DECIDE_WALK`) give their own hold
+  condition. The readiness of the loaded operation no longer reaches it.
+- The number of undecided operations (`tail - decide`) is kept in a
+  counter of its own, which moves with `allocate` and `finish_apply`. The
+  mask of entries behind the current one is taken from it, and
+  `ring_settled` is registered from its next value, so it equals
+  `decide == tail` of the same cycle.
+
+The change was checked in simulation against the old expressions before
+it was committed. The short-sweep runs of `tb/unit/engine/run.sh` were
+made on a build that stopped on any cycle where `undecided`,
+`ring_settled` or `evict_window` differed from the old value, and none
+stopped.
+
+The run used the commands of `tb/unit/engine/ooc.sh`, two seeds at a time
+(4 and 2, then 3 and 1), because other runs shared the machine. It is
+also the first run on the tree that holds the pool's walk request
+register (89792e3) and the gap timer judged full on its timers
+(d1ab05d). The EBR check of the script fails, because that gap timer
+sizes its two memories to the power of two above `TIMER_DEPTH`, and the
+engine now synthesizes to 62 DP16KD where the script expects 56.
+
+```
+ERROR: Max frequency for clock 'clk': 92.52 MHz (FAIL at 120.00 MHz)
+ERROR: Max frequency for clock 'clk': 101.67 MHz (FAIL at 120.00 MHz)
+ERROR: Max frequency for clock 'clk': 97.09 MHz (FAIL at 120.00 MHz)
+ERROR: Max frequency for clock 'clk': 99.45 MHz (FAIL at 120.00 MHz)
+              DP16KD:      62/    208    29%
+          TRELLIS_FF:   15149/  83640    18%
+        TRELLIS_COMB:   21826/  83640    26%
+        TRELLIS_RAMW:     372/  10455     3%
+```
+
+None of the I6 paths leads a seed. Two new families do, and neither
+comes from this change.
+
+Seeds 1 and 2 run from `output_full` through the walk handshake into the
+held-room counts of the output queue. In `DECIDE_WALK` the engine's
+`emit_valid` is `walk_valid && walk_ready`, and `walk_ready` now selects
+the free flag of the request's context in the pool, next to the walker.
+The path crosses the die three times (1.63, 1.25 and 2.48 ns on seed 1)
+before `emit_valid` enters the 10-bit add and subtract of every
+`shard_held` count:
+
+```
+Info:   clk-to-q  0.40  0.40 Source output_full_TRELLIS_FF_Q.Q
+Info:    routing  1.63  2.03 Net act_finishes_LUT4_C_Z_LUT4_Z_1_D[1] (54,68) -> (63,49)
+Info:    routing  1.25  3.45 Net count_walk_full_TRELLIS_FF_Q_DI_LUT4_Z_C[0] (63,49) -> (85,49)
+Info:    routing  2.48  6.58 Net act_finishes_LUT4_C_Z[2] (86,49) -> (54,65)
+Info:    routing  1.09  7.85 Net emit_valid (54,65) -> (58,73)
+Info: 2.35 ns logic, 8.46 ns routing
+```
+
+Both sums of each count, with and without the emitted block, can be
+formed from registers and selected by `emit_valid` in the last LUT,
+because `emit_block` equals `decide_state == DECIDE_WALK` whenever
+`emit_valid` is asserted. That was not tried.
+
+Seeds 3 and 4 stay inside the gap timer. The pointers form the occupancy
+through a carry chain, the full test gives `push_ready`,
+`reserve_ready` and `take`, and `take` enters the add and subtract of
+`counted` (3.88 to 3.90 ns of logic). A full flag registered a cycle
+ahead, from the next values of the pointers, would take the carry chain
+out. That was not tried either.
+
+The same commands were run on 89792e3, the parent of b8e3160, for seeds
+2 to 4, to tell this change from the others since I6. Seeds 2 and 3
+failed there in the gap timer and seed 4 inside the walker (`held_stale`
+to `write_data`, 9.89 ns of routing).
+
+| Seed | 89792e3 (MHz) | b8e3160 (MHz) | Worst path on 89792e3 |
+|---|---|---|---|
+| 2 | 103.96 | 101.67 | `gap_timer.read_pointer` to `count_walk_full` |
+| 3 | 104.17 | 97.09 | `gap_timer.read_pointer` to `gap_timer.counted` |
+| 4 | 86.65 | 99.45 | `pool.walker.held_stale` to `pool.walker.write_data` |
+
+Seeds 2 and 3 are lower on b8e3160 and seed 4 is higher, each on a path
+that the change does not touch. With three seeds and a spread of 17 MHz
+between seeds of one tree, the change can be said only to leave the I6
+paths behind, not to move the figure. 120 MHz is met on no seed, and the limit of the engine alone is
+now the walk handshake into the output queue's counts, the gap timer's
+full test and the walker's held word.
+
+### What failed or was not checked in I7
+
+Only the setup figure at 120 MHz was read. The EBR check of `ooc.sh`
+fails at 62 DP16KD. The walker's own paths were not changed.
+
+The engine testbench was run in part on b8e3160. `walks`, `rules` and
+`latency` passed (8 checks), and so did the short-sweep runs with the
+listed misses as listed, except `flush_write_back/records`, which now
+passes although it is listed. The planted faults `stale_fault` and
+`pool_wait_fault` were caught. The full sweep, the SRAM latency fault,
+the other planted faults and the model comparisons of the short-sweep
+runs were not run, and no top-level session was run.
