@@ -1473,25 +1473,6 @@ module gmd_engine
     endcase
   end
 
-  // Open the eviction window for the next cycle, written out per state from
-  // registered flags like the load test above. The window covers the wait
-  // states and every cycle that DECIDE_RESERVE, DECIDE_TIMER and DECIDE_WALK
-  // hold for.
-  logic window_next;
-
-  always_comb begin
-    case (decide_state)
-      DECIDE_SELECT:    window_next = walk_wait;
-      DECIDE_WAIT:      window_next = (walk_waited & walk_open) != '0;
-      DECIDE_INSERT:    window_next = pool_resp_valid && pool_resp_status == POOL_FULL && walk_open != '0;
-      DECIDE_POOL_WAIT: window_next = !pool_room && walk_open != '0;
-      DECIDE_RESERVE:   window_next = !reserve_ready && timer_undecided;
-      DECIDE_TIMER:     window_next = !push_room && timer_wait;
-      DECIDE_WALK:      window_next = !(walk_valid && walk_ready);
-      default:          window_next = 1'b0;
-    endcase
-  end
-
   always_ff @(posedge clk) begin
     decide_state_t next_state;
 
@@ -1978,7 +1959,9 @@ module gmd_engine
 
     // Point the load at the operation after one being finished
     decide_state <= next_state;
-    evict_window <= window_next;
+    evict_window <= next_state inside {DECIDE_WAIT, DECIDE_POOL_WAIT}
+                    || (next_state == decide_state && decide_state inside {DECIDE_TIMER, DECIDE_RESERVE})
+                    || (next_state == DECIDE_WALK && decide_state == DECIDE_WALK);
     latch_pointer <= decide + pointer_t'(finish_apply || decide_state == DECIDE_FINISH || finishing);
 
     if (rst) begin
@@ -2047,6 +2030,7 @@ module gmd_engine
 
   assign completion_take = done_valid && done_ready;
   assign evicting = completion_take && completion_valid[done_shard];
+  assign ring_settled = decide == tail;
 
   // A held entry makes its context wait. While the sequencer itself waits
   // for the walker, a held entry whose write is done is replaced instead,
@@ -2148,23 +2132,6 @@ module gmd_engine
 
   assign decision_done = finish_apply;
 
-  // Count the undecided operations in a register of their own, and flag an
-  // empty count a cycle ahead. Both were taken from the tail pointer, whose
-  // fan-out across the die was the worst path on two seeds.
-  pointer_t undecided;
-  pointer_t undecided_next;
-
-  assign undecided_next = undecided + pointer_t'(allocate) - pointer_t'(finish_apply);
-
-  always_ff @(posedge clk) begin
-    undecided <= undecided_next;
-    ring_settled <= undecided_next == '0;
-    if (rst) begin
-      undecided <= '0;
-      ring_settled <= 1'b1;
-    end
-  end
-
   // Register which entries are undecided behind the current one. A held
   // completion is replaced only after the sequencer has waited for a cycle
   // or more, so decide has not moved since, and an entry allocated in the
@@ -2173,7 +2140,7 @@ module gmd_engine
 
   always_ff @(posedge clk)
     for (int k = 0; k < ENTRIES; k++)
-      behind_current[decide_index + index_t'(k)] <= k != 0 && pointer_t'(k) < undecided;
+      behind_current[decide_index + index_t'(k)] <= k != 0 && pointer_t'(k) < pointer_t'(tail - decide);
 
   always_ff @(posedge clk) begin
     // Allocate at the tail
