@@ -345,7 +345,24 @@ here, with its reason. A figure names the run and the commit that made it.
       and `walk_timer_full` ran their expiries too slowly, because every
       walk reserved a block of the whole room. A walk of a one-word list
       now reserves at most 3 places.
-    - Timing is not met: the first integration (run 17, af335fb) gave
+    - Timing is not met after three runs of fixes: runs 18 to 20
+      (`runs/pnr-18.md` to `runs/pnr-20.md`) give state_clk 79.83 to
+      85.98 MHz and tx_clk 120.50 to 142.98 MHz; no seed meets state_clk,
+      limited by routing of the walk handshake into the output queue's
+      held counts, the sequencer's next state and the formatter's block
+      state into the walker. No release run was made for 1.2.
+    - The `rates` item fails on 198f9c9 (`scripts/release/rates.sh`):
+      spread of the 1.2 definition 184 ns (`rates_full`) and 198 ns
+      (`rates_snapshot`) against 100 ns, because records behind trains of
+      pending-list inserts are written late, a cause the specification
+      does not list, and RESERVED_WAITS counts 3 cycles in
+      `rates_snapshot`. Both sessions match the model at 8.200 and 8.298
+      M records/s.
+    - `found_slot/records` is a listed miss again on 61fb4cf: with the
+      error 6 cycles after the owner's read SNAPSHOT_DISCARDS reads 0
+      where the case wants 1; the cause was not looked for. `make
+      mutants` was not run after the last RTL merges.
+    - Earlier: the first integration (run 17, af335fb) gave
       state_clk 72.60 to 77.36 MHz and tx_clk 110.96 to 114.53 MHz on the
       four seeds (`runs/pnr-17.md`), with three causes written down there.
       The gap timer's retiming, which takes the seed-1 path of release 1.1
