@@ -80,10 +80,11 @@ The main branch after ce73c85 carries release 1.2 in progress: list walks
 handed from the engine's decisions to a walker in the pool, output-queue
 reservation in the formatter, completion entries, the same-key wait, the
 walk-open slot and the gap-timer reservation (specification, Release runs
-beside the sequencer). It is built and passes every unit testbench and
-57 of the 64 CI sessions; 7 sessions are listed misses, the first
-integration misses timing on every seed, and release 1.2 is not released
-(Known issues, item 24). To build release 1.1, check out ce73c85.
+beside the sequencer). It is built, every CI session matched the model on f4dbce6 (67
+passed, no listed session), five engine-testbench checks are listed
+misses, the `rates` item fails on the latency spread, state_clk is not
+met on any seed (runs 18 to 20, placement picture `runs/pnr-20-placement.png`),
+and release 1.2 is not released (Known issues, item 24). To build release 1.1, check out ce73c85.
 
 | Target | Status | Evidence |
 |---|---|---|
