@@ -86,7 +86,7 @@ module tb_pool_walk_spec;
     return total;
   endfunction
 
-  // Walks: the formatter side keeps every block open and takes every fill,
+  // Walks: the formatter side takes every fill and close at once,
   // and each record filled must be the next one of the list walked on that
   // shard, flagged DEFERRED
   int walk_list [SHARDS];
@@ -103,6 +103,31 @@ module tb_pool_walk_spec;
       block_open[shard] = 1'b1;
     end
 
+  // The formatter takes a close at once and lowers block_open before the
+  // second clock edge after it, as the walker-to-formatter interface in
+  // Data formats and unit interfaces asks, then opens the shard's next
+  // block three cycles later
+  bit close_taken [SHARDS];
+  int reopen_in [SHARDS];
+
+  initial
+    for (int shard = 0; shard < SHARDS; shard++)
+      reopen_in[shard] = -1;
+
+  always @(negedge clk)
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      if (close_taken[shard]) begin
+        close_taken[shard] = 1'b0;
+        block_open[shard] = 1'b0;
+        reopen_in[shard] = 3;
+      end else if (reopen_in[shard] > 0) begin
+        reopen_in[shard]--;
+      end else if (reopen_in[shard] == 0) begin
+        block_open[shard] = 1'b1;
+        reopen_in[shard] = -1;
+      end
+    end
+
   always @(posedge clk)
     if (!rst && fill_valid && fill_ready) begin
       int list;
@@ -110,6 +135,7 @@ module tb_pool_walk_spec;
       list = walk_list[int'(fill_shard)];
       if (fill_close) begin
         closes++;
+        close_taken[int'(fill_shard)] = 1'b1;
       end else if (list < 0 || held_count[list] == 0) begin
         if (fill_faults < 3)
           $display("  fill on shard %0d with no record expected: seq %0d", fill_shard, fill_record.seq);
