@@ -141,12 +141,18 @@ def draw(count, seed, constraint, path=None, span=None, operators=None, logic=No
 
 
 def locate(lines, wanted):
-    """Find the drawn line, or the line it became, in the current file."""
+    """Find the drawn line in the current file, exactly as drawn.
+
+    Returns (index, hint): index is None when the line is not there word for
+    word, and hint is then the closest line, for the message only. A line that
+    was rewritten is a miss, never planted in the line it resembles: the row
+    is redrawn or settled with its reason written down.
+    """
     stripped = [line.split("//", 1)[0].strip() for line in lines]
     if wanted in stripped:
-        return stripped.index(wanted)
+        return stripped.index(wanted), None
     best = difflib.get_close_matches(wanted, stripped, n=1, cutoff=0.8)
-    return stripped.index(best[0]) if best else None
+    return None, (best[0] if best else None)
 
 
 def copy_tree(destination):
@@ -201,9 +207,11 @@ def run_row(row, timeout):
                           "the row leaves the table only with its reason written down"]
     with open(target) as handle:
         lines = handle.read().split("\n")
-    index = locate(lines, row["line"])
+    index, hint = locate(lines, row["line"])
     if index is None:
-        return "missed", [f"faults: {row['id']} MISSED: line not found in {row['file']}: {row['line']}"]
+        closest = f"; the closest line now is: {hint}" if hint else ""
+        return "missed", [f"faults: {row['id']} MISSED: line not found word for word in {row['file']}: "
+                          f"{row['line']}{closest}"]
     faulty = apply(row["operator"], lines[index].split("//", 1)[0])
     if faulty is None:
         return "missed", [f"faults: {row['id']} MISSED: operator {row['operator']} no longer fits line {index + 1}"]

@@ -9,7 +9,7 @@ sources=(rtl/gmd_pkg.sv rtl/pool/gmd_pool_pkg.sv rtl/pool/gmd_secded.sv rtl/pool
 passed=0
 failed=0
 
-# Synthesize with the pool, walker and timers inside, 56 EBRs in all
+# Synthesize with the pool, walker and timers inside, 62 EBRs in all
 echo "synthesizing gmd_engine"
 if ! yosys -p "read_slang ${sources[*]} --top gmd_engine; synth_ecp5 -nowidelut -top gmd_engine -json $build/gmd_engine.json; stat" \
     > "$build/synth.log" 2>&1; then
@@ -20,11 +20,11 @@ if ! yosys -p "read_slang ${sources[*]} --top gmd_engine; synth_ecp5 -nowidelut 
 fi
 sed -n '/=== gmd_engine ===/,$p' "$build/synth.log" | grep -E '^ +[0-9]+ +(DP16KD|LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4)$' | sort -u
 ebrs=$(sed -n '/=== gmd_engine ===/,$p' "$build/synth.log" | grep -oP '^ +\K[0-9]+(?= +DP16KD$)' | tail -1)
-if [ "${ebrs:-0}" -ne 56 ]; then
-  echo "FAIL gmd_engine uses ${ebrs:-no} DP16KD, expected 8 for the shard table, 42 for the pool and 6 for the timers"
+if [ "${ebrs:-0}" -ne 62 ]; then
+  echo "FAIL gmd_engine uses ${ebrs:-no} DP16KD, expected 8 for the shard table, 42 for the pool and 12 for the timers"
   failed=$((failed + 1))
 else
-  echo "PASS gmd_engine uses 56 DP16KD"
+  echo "PASS gmd_engine uses 62 DP16KD"
   passed=$((passed + 1))
 fi
 
