@@ -103,7 +103,7 @@ and release 1.2 is not released (Known issues, item 24). To build release 1.1, c
 | Netlist smoke session | passes on the synthesized netlist | `netlist-smoke` item of the release run |
 | Bitstream and flash map | a 1,579,164-byte bitstream from seed 2, and the flash map with the upgrade confined to its own sectors | `bitstream` and `flash` items of the release run |
 | Full second of the time base | met: 14 of 14 checks in 14,347 s | `make host-second` on a clean clone of afd78e0 (`runs/release.md`) |
-| Planted faults | release 1.1: F01, F04 to F09 caught; F02 does not build; F03 shown equivalent. Release 1.2: F08 leaves the active set (its engine line was deleted) and F20 plants its defect in the walker; F10 to F20 cover the new logic; all 17 active rows are caught, `make mutants` in 1,669 s with 3 jobs on 7c9de96 (1,359 s for the 6 active rows of cf71444, where F04 timed out in the whole output runner) | `make mutants`, `tests/faults/table.csv` |
+| Planted faults | release 1.1: F01, F04 to F09 caught; F02 does not build; F03 shown equivalent. Release 1.2: F08 leaves the active set (its engine line was deleted) and F20 plants its defect in the walker; F10 to F20 cover the new logic; all 17 active rows are caught, `make mutants` in 1,669 s with 3 jobs on 7c9de96 and again in CI on a clean clone of bc5ae99, the RTL of run 20 (1,359 s for the 6 active rows of cf71444, where F04 timed out in the whole output runner) | `make mutants`, `tests/faults/table.csv` |
 | Snapshot recovery (field upgrade) | built: SNAPSHOT_RECOVERY register, snapshot record kind 4, notice reason 7, recovery flag, flush of stale pending records, pool sweep; 11 snapshot sessions match the model; three engine-testbench latency checks are listed misses (Known issues, item 13) | `ci` item of the release run |
 
 ## Known issues
@@ -258,10 +258,13 @@ here, with its reason. A figure names the run and the commit that made it.
     counts a bad-FCS frame on a disabled line in FCS_ERRORS, as the RTL
     does (erratum E8), with no session behind it.
 15. **Transmit frames cut by a flush.** A frame cut by a state-domain
-    flush ends with TX_ER and counts in SHARD_ABORTS, tested in the output
-    unit testbench only. No top-level session cuts a frame, because the
-    capture treats TX_ER as a failure and the model cannot say which
-    records a cut frame loses. A tx_clk reset in mid-frame stops the frame
+    flush ends with TX_ER and counts in SHARD_ABORTS. The generated
+    sessions cut no frame, because the capture treats TX_ER as a failure
+    and the model cannot say which records a cut frame loses. Only
+    `reset_state_in_walk`, judged by `scripts/walk_reset_judge.py`, cuts
+    one: in the CI run of a clean clone of bc5ae99 its state reset cut a
+    frame of shard 0 (SHARD_ABORTS_0 = 1), which the capture keeps as
+    `CUT`, and the records of the cut frame are not compared. A tx_clk reset in mid-frame stops the frame
     without TX_ER and is counted nowhere (read from the code). The records
     already sent in a cut frame are lost, and the shard sequence number
     skips.
@@ -362,7 +365,8 @@ here, with its reason. A figure names the run and the commit that made it.
     - `found_slot/records` is a listed miss again on 61fb4cf: with the
       error 6 cycles after the owner's read SNAPSHOT_DISCARDS reads 0
       where the case wants 1; the cause was not looked for. `make
-      mutants` was not run after the last RTL merges.
+      mutants` in the CI run of a clean clone of bc5ae99 (the RTL of run
+      20): 17 caught, 0 missed, 3 listed and not run.
     - Earlier: the first integration (run 17, af335fb) gave
       state_clk 72.60 to 77.36 MHz and tx_clk 110.96 to 114.53 MHz on the
       four seeds (`runs/pnr-17.md`), with three causes written down there.
@@ -386,9 +390,10 @@ here, with its reason. A figure names the run and the commit that made it.
       about 200 records, a listed cause.
     - The gap-timer queue is judged full on the entries that hold a
       timer (design review V3), and `walk_timer_void` matches the model.
-      The queue now has 2,048 places in 12 EBRs, which was not
-      synthesized, and it still refuses a push that release 1.1 takes
-      when more than 1,024 void entries wait behind its oldest entry.
+      The queue now has 2,048 places in 12 EBRs (`scripts/unit_size.sh`
+      on 0c89614; the engine holds 62 EBRs and the design 164 of 208,
+      `runs/unit-size.md`), and it still refuses a push that release 1.1
+      takes when more than 1,024 void entries wait behind its oldest entry.
     - The pipeline model's finding 4 (a found slot recovered by an older
       key after a double-bit error in its beat 0, then overwritten), a
       hazard of release 1.1 too, is fixed in 52273be: a scan that found
@@ -412,7 +417,9 @@ here, with its reason. A figure names the run and the commit that made it.
       wait. Several rows sit in lines that the open fixes of this item can
       rewrite (the walker's flush, the timer's full test, the scan and the
       completion write), so `make mutants` must be run again after each;
-      a row whose line is gone and has no close match is reported missed.
+      since 0c89614 a row whose line is not in its file word for word is
+      reported missed, with the closest line named, and is never planted
+      in a look-alike (`tests/test_faults_locate.py`).
     - `tb/unit/engine/walk_cases.svh` and `tb/unit/pool/tb_pool_walk_spec.sv`,
       written from the specification before the RTL, are run by the
       engine and pool runners as written; the engine test `walk_cases`
@@ -420,9 +427,14 @@ here, with its reason. A figure names the run and the commit that made it.
       lists do not expire before their fills. `walk_cases` is a listed
       miss: after a run of LIST_CAP - 1 beside 50 inserts into the middle
       of another key's list, POOL_IN_USE reads 143 where the scoreboard
-      holds 150 records pending. `tb_pool_walk_spec` passes, but no walk
-      completes during its sweep of 1,177 cycles, so the allowance of its
-      bound for walks is not exercised.
+      holds 150 records pending. `tb_pool_walk_spec` timed out on main
+      from a127aa7 (the walker ignores a shard's block from its close until
+      `block_open` falls) until 3a4b06c, because its formatter model held
+      `block_open` high for good, against the walker-to-formatter interface
+      (*Data formats and unit interfaces*); its model now lowers it after
+      each close, and the test passes (9 checks, planted fault caught). No
+      walk completes during its sweep of 1,177 cycles, so the allowance of
+      its bound for walks is not exercised.
     - The generator cannot put a reset inside a walk, because the
       reference model needs empty shard queues at a reset, so
       `walk_reset_state` completes its run before its reset and
@@ -444,5 +456,9 @@ here, with its reason. A figure names the run and the commit that made it.
       testbench on f4dbce6 (849 on release 1.1), and behind the 3 stale records of
       the smoke test by 26 (49 on release 1.1), so the checks
       `snapshot/latency` and `snapshot_rows/latency` stay listed.
-    - The pool grew from 3,937 to 5,891 LUT4 and the gap timer from 4 to
-      6 EBRs; the formatter from 1,906 to 3,644 LUTs (each unit alone).
+    - Each unit alone on 0c89614 (`runs/unit-size.md`, section Release
+      1.2 on main at the RTL of run 20): the pool with the walker 5,990
+      LUT4 (4,018 in release 1.1), the formatter 4,256 (1,925), the gap
+      timer 361 LUT4 and 12 EBRs (18 and 4), the engine 18,156 LUT4 and 62
+      EBRs (14,123 and 54); the whole design 43,937 LUT4, 6,050 carry
+      cells and 164 EBRs (37,857, 5,469 and 156).

@@ -11,6 +11,35 @@ git worktree add --detach /tmp/release-1.1 ce73c85
 /tmp/release-1.1/scripts/unit_size.sh gmd_formatter gmd_pool
 ```
 
+## Release 1.2 on main at the RTL of run 20
+
+The RTL of main at 0c89614 is that of 198f9c9 and of run 20 (commit
+f3eec5d): a20712f plus the completion write turn, the walk request register,
+the walker's declaration flag, close handover, flush from the request and
+6-cycle word reads, the 2,048-place gap timer, the found-slot fix and the
+shard queue's byte shifter. Units by `scripts/unit_size.sh` on 0c89614; the
+whole design by `scripts/synth.sh` in the CI run of a clean clone of
+bc5ae99 (same RTL).
+
+| Unit | LUT4 | Carry | Flip-flops | LUT-RAM | EBR | LUT4 at a20712f |
+|---|---|---|---|---|---|---|
+| `gmd_formatter` with four queues | 4,256 | 588 | 4,620 | 0 | 16 | 3,648 |
+| `gmd_pool` with the walker | 5,990 | 194 | 6,131 | 186 | 42 | 5,613 |
+| `gmd_walker` | 1,947 | 66 | 1,923 | 186 | 0 | 1,608 |
+| `gmd_gap_timer` | 361 | 103 | 437 | 0 | 12 | 394 |
+| `gmd_engine` with pool and timer | 18,156 | 718 | 15,136 | 445 | 62 | 17,994 |
+| `gmd_top` (`scripts/synth.sh`) | 43,937 | 6,050 | 43,807 | 691 | 164 | 43,526 |
+
+The gap timer's 2,048 places (design review V3) take 12 EBRs where the
+1,024-place queue of a20712f took 6, so the engine holds 62 and the design
+164 of the device's 208. Since a20712f the walker (339 LUT4 more) changed
+by the declaration flag, the close handover, the flush from its request and
+the 6-cycle word read (9c1e60e, a127aa7, d52b0ab, f4dbce6), and the
+formatter (608 more) only in its shard queues, by the byte shifter toward
+the MAC (307891d); no part of either growth was counted apart. The parts
+tables below are those of a20712f and were not redrawn. Run 20 placed
+62,919 TRELLIS_COMB.
+
 ## Release 1.1 against release 1.2
 
 Release 1.1 is commit ce73c85, the commit of run 16. The release 1.2
