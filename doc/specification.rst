@@ -3285,16 +3285,17 @@ Known issues
    * - Issue
      - Reason
    * - Release 1.2 (walker, output-queue reservation, completion entries
-       and gap-timer reservation) is not released, and its first
-       integration misses timing.
-     - Its units are built and tested alone. Run 17 (commit af335fb,
-       ``runs/pnr-17.md``) placed the first integration at 72.60 to 77.36
-       MHz state_clk and 110.96 to 114.53 MHz tx_clk over four seeds. On
-       the integrated tree (commit 4e92a19) 57 of the 64 CI sessions pass,
-       and the snapshot flushes and the timer-full path fail in
-       ``gap_queue_full``, ``snap_list_cap``, ``snap_stale``,
-       ``snap_toggle``, ``snap_wrap``, ``walk_snap_flush`` and
-       ``walk_timer_full``. See Release runs beside the sequencer.
+       and gap-timer reservation) is not released: state_clk is not met
+       and the latency spread exceeds 100 ns.
+     - Every CI session matches the model (67 in the CI run of a clean
+       clone of bc5ae99). Three place-and-route runs of fixes (runs 18 to
+       20, ``runs/pnr-18.md`` to ``runs/pnr-20.md``) reach 79.83 to 85.98
+       MHz state_clk against 90, with about 10 ns of routing in each worst
+       path. In the rate sessions on 198f9c9, records behind trains of
+       pending-list inserts are written up to about 180 ns late, a cause
+       that Fixed release delay does not list, so the spread of the
+       release 1.2 definition is 184 and 198 ns. See Release runs beside
+       the sequencer.
    * - In release 1.2 a reason-5 loop stays inside its block only while
        the list is shorter than LIST_CAP. After LIST_CAP is lowered while
        longer lists are pending, the walker could need more than the

@@ -66,9 +66,14 @@ if [ $# -gt 0 ]; then
   done
   mutants=("${selected[@]}")
 fi
+# At most MUTATE_JOBS mutants build and run at once (4 unless set)
+limit=${MUTATE_JOBS:-4}
 declare -A jobs
 for entry in "${mutants[@]}"; do
   IFS='|' read -r name file edit <<< "$entry"
+  while [ "$(jobs -rp | wc -l)" -ge "$limit" ]; do
+    sleep 1
+  done
   echo "mutant $name: $file"
   plant "$name" "$file" "$edit" &
   jobs[$name]=$!
