@@ -444,6 +444,7 @@
       int notices_before;
       int losses_before;
       int discards_before;
+      int snapshot_line;
 
       holder = (d == 0) ? {1'b0, 32'd4387} : colliding[338 + 3 * d];
       scanner = (d == 0) ? {1'b0, 32'd3638} : colliding[339 + 3 * d];
@@ -462,7 +463,10 @@
       errors_before = seen_uncorrectable;
       notices_before = seen_state_notices;
       losses_before = expect_state_losses;
-      discards_before = seen_snapshot_discard[0];
+      // Read the discard on the snapshot's line. Later offsets take
+      // colliding keys of either venue, and copy 0 of venue Y is line 2.
+      snapshot_line = 2 * int'(scanner[32]);
+      discards_before = seen_snapshot_discard[snapshot_line];
       watch(slot);
       send_snapshot(scanner, 32'd5, 1'b0, 0);
       lost_beat0[slot] = 1'b1;
@@ -485,8 +489,9 @@
       lost_check(phase, notices_before, 1, losses_before);
       if (seen_uncorrectable == errors_before)
         fail($sformatf("%s: no uncorrectable read counted", phase));
-      if (seen_snapshot_discard[0] - discards_before != 1)
-        fail($sformatf("%s: SNAPSHOT_DISCARDS %0d, want 1", phase, seen_snapshot_discard[0] - discards_before));
+      if (seen_snapshot_discard[snapshot_line] - discards_before != 1)
+        fail($sformatf("%s: line %0d SNAPSHOT_DISCARDS %0d, want 1", phase, snapshot_line,
+                       seen_snapshot_discard[snapshot_line] - discards_before));
       slot_holds(phase, slot - 1, holder);
       slot_holds(phase, slot, scanner);
       slot_holds(phase, slot + 1, owner);
