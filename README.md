@@ -81,7 +81,7 @@ handed from the engine's decisions to a walker in the pool, output-queue
 reservation in the formatter, completion entries, the same-key wait, the
 walk-open slot and the gap-timer reservation (specification, Release runs
 beside the sequencer). It is built, every CI session matched the model on f4dbce6 (67
-passed, no listed session), five engine-testbench checks are listed
+passed, no listed session), four engine-testbench checks are listed
 misses, the `rates` item fails on the latency spread, state_clk is not
 met on any seed (runs 18 to 20, placement picture `runs/pnr-20-placement.png`),
 and release 1.2 is not released (Known issues, item 24). To build release 1.1, check out ce73c85.
@@ -187,9 +187,7 @@ here, with its reason. A figure names the run and the commit that made it.
    stored errors.
 7. **Listed misses.** Engine-testbench checks `far/latency` (item 4),
    `snapshot/latency` and `snapshot_rows/latency` (item 13), and
-   `found_slot/records`, `flush_write_back/records`,
-   `flush_write_back/model` and `walk_cases/records` (item 24) in
-   `tb/unit/engine/known_misses.txt`. No session is listed in
+   `walk_cases/records` (item 24) in `tb/unit/engine/known_misses.txt`. No session is listed in
    `tests/known_misses.txt`.
 8. **SRAM interface timing.** The DQ enable of each pin is a register in
    the pin's I/O logic, and the controller leaves the bus idle for a cycle
@@ -362,9 +360,13 @@ here, with its reason. A figure names the run and the commit that made it.
       does not list, and RESERVED_WAITS counts 3 cycles in
       `rates_snapshot`. Both sessions match the model at 8.200 and 8.298
       M records/s.
-    - `found_slot/records` is a listed miss again on 61fb4cf: with the
-      error 6 cycles after the owner's read SNAPSHOT_DISCARDS reads 0
-      where the case wants 1; the cause was not looked for. `make
+    - `found_slot/records` passes since 8732761 (engine runner on that
+      commit: 78 passed, 4 listed misses, 0 failed). It had
+      failed at the offsets 2, 4, 6 and 8, whose colliding keys are of
+      venue Y, because the case read SNAPSHOT_DISCARDS on line 0. The
+      engine counts a snapshot's discard on the snapshot's line (line 2
+      for copy 0 of venue Y), as the specification's snapshot table has
+      it, so the case now reads that line. `make
       mutants` in the CI run of a clean clone of bc5ae99 (the RTL of run
       20): 17 caught, 0 missed, 3 listed and not run.
     - Earlier: the first integration (run 17, af335fb) gave
