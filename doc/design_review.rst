@@ -917,9 +917,9 @@ since its last close.
        the write-back of the decision that requested its walk.
      - pipeline Murphi model's planted ``completion-before-write-back``,
        caught at 9,805 states; the engine testbench's ``flush_write_back``
-       test, which runs ``murphi-completion-behind-write-back.txt`` and is
-       a listed miss, because the expiry ahead of its snapshot leaves the
-       recovery flag clear with one venue enabled; its ``drop_write_back``
+       test, which runs ``murphi-completion-behind-write-back.txt`` and
+       passes since 61fb4cf (the walker sets a declaration's recovery flag
+       by the venue of the list's head); its ``drop_write_back``
        test, a drop of a one-word list behind 0 to 7 inserts and just
        before three completions of other shards, which passes. Neither
        reaches the order that V2 forbids in the built engine, whose drop

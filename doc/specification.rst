@@ -3230,9 +3230,9 @@ the table.
      - Engine testbench test
    * - ``murphi-completion-behind-write-back.txt``
      - a flush that sends nothing completes after its own write-back (V2)
-     - ``flush_write_back``, a listed miss: the expiry walk ahead of the
-       snapshot leaves the recovery flag clear while only venue X has
-       SNAPSHOT_RECOVERY set, so the snapshot is discarded
+     - ``flush_write_back``, passes since 61fb4cf, because the walker
+       sets the recovery flag of a declaration by the venue of the list's
+       head
    * - ``murphi-walks-back-to-back.txt``
      - two walks on one context within a few decisions never stop the
        engine (V1)
@@ -3251,7 +3251,9 @@ the table.
        returns and before the scanner's read 32 cycles after it; the
        ``found`` test runs it with 16 other keys ahead of the snapshot,
        because with only the two inserts decided the table of 8 still
-       shows the slot under its owner and no recovery takes place
+       shows the slot under its owner and no recovery takes place; both
+       pass since 8732761, where ``found_slot`` reads SNAPSHOT_DISCARDS on
+       the snapshot's line
    * - ``murphi-completion-pushes-insert.txt``
      - completions between two inserts on one home slot push no decision
        out of the table (W1)
