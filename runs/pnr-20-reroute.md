@@ -11,9 +11,9 @@ line. Each was then run with `--no-place` and `constraints/gmd_top.lpf`.
 
 | Seed | Router | Result |
 |---|---|---|
-| 1 | router2, timing rip-up | did not converge: overused wires 10,100 at iteration 9, 26,927 at iteration 35, stopped after 45 min |
-| 2 | router2, timing rip-up | did not converge: 7,772 at iteration 20, 17,419 at iteration 35, stopped after 45 min |
-| 1 | router1 (control) | routed in 43 min, state_clk 82.50 MHz |
+| 1 | router2, timing rip-up | did not converge: overused wires 10,100 at iteration 9, 26,927 at iteration 35 (77 min), stopped at 93 min |
+| 2 | router2, timing rip-up | did not converge: 7,772 at iteration 20, 17,419 at iteration 35 (80 min), stopped at 93 min |
+| 1 | router1 (control) | routed in 3,024 s, state_clk 82.50 MHz |
 
 The control is not comparable with run 20's 85.25 MHz on seed 1. Loaded
 after packing, the design kept none of the LPF's FREQUENCY constraints
