@@ -352,7 +352,9 @@ here, with its reason. A figure names the run and the commit that made it.
       85.98 MHz and tx_clk 120.50 to 142.98 MHz; no seed meets state_clk,
       limited by routing of the walk handshake into the output queue's
       held counts, the sequencer's next state and the formatter's block
-      state into the walker. No release run was made for 1.2.
+      state into the walker. Routed again with router2 and timing-driven
+      rip-up, the placements of run 20's seeds 1 and 2 did not converge
+      (`runs/pnr-20-reroute.md`). No release run was made for 1.2.
     - The `rates` item fails on 198f9c9 (`scripts/release/rates.sh`):
       spread of the 1.2 definition 184 ns (`rates_full`) and 198 ns
       (`rates_snapshot`) against 100 ns, because records behind trains of
