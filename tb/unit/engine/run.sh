@@ -165,8 +165,14 @@ short_wanted=false
 for test in $short_tests; do
   wanted "$test" && short_wanted=true
 done
+
+# Match whole words, because short_tests spans several lines
 for test in $tests; do
-  [[ " $all_tests " == *" $test "* ]] || { echo "FAIL  unknown test $test"; failed=$((failed + 1)); }
+  known=false
+  for name in $all_tests; do
+    [ "$name" = "$test" ] && known=true
+  done
+  $known || { echo "FAIL  unknown test $test"; failed=$((failed + 1)); }
 done
 wanted full && start_build full "${sources[@]}"
 $short_wanted && start_build short "${sources[@]}" -GSWEEP_BEATS=4096
