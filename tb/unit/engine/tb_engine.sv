@@ -771,7 +771,10 @@ module tb_engine;
     end
   end
 
-  // Cycles since the design last did anything visible
+  // Cycles since the design last did anything visible. An operation still
+  // in the ring counts as activity, because an insert into the middle of a
+  // long list shows nothing outside the pool for hundreds of cycles while the
+  // operations behind it wait.
   int quiet = 0;
 
   always @(posedge clk)
@@ -779,7 +782,7 @@ module tb_engine;
         || count_refusal != 0 || count_discard != 0 || count_timer_expiry || count_list_cap
         || count_pool_full || count_shard_move || count_snapshot_discard != 0 || count_recovery
         || count_pool_swept || dut.pool.sweeping || count_walk_out != 0 || count_walk_discard != 0
-        || dut.walk_free != '1)
+        || dut.walk_free != '1 || dut.ring_count != 0)
       quiet <= 0;
     else
       quiet <= quiet + 1;
