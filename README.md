@@ -81,7 +81,7 @@ handed from the engine's decisions to a walker in the pool, output-queue
 reservation in the formatter, completion entries, the same-key wait, the
 walk-open slot and the gap-timer reservation (specification, Release runs
 beside the sequencer). It is built, every CI session matched the model on f4dbce6 (67
-passed, no listed session), five engine-testbench checks are listed
+passed, no listed session), four engine-testbench checks are listed
 misses, the `rates` item fails on the latency spread, state_clk is not
 met on any seed (runs 18 to 20, placement picture `runs/pnr-20-placement.png`),
 and release 1.2 is not released (Known issues, item 24). To build release 1.1, check out ce73c85.
@@ -188,7 +188,7 @@ here, with its reason. A figure names the run and the commit that made it.
 7. **Listed misses.** Engine-testbench checks `far/latency` (item 4),
    `snapshot/latency` and `snapshot_rows/latency` (item 13), and
    `found_slot/records`, `flush_write_back/records`,
-   `flush_write_back/model` and `walk_cases/records` (item 24) in
+   `flush_write_back/model` (item 24) in
    `tb/unit/engine/known_misses.txt`. No session is listed in
    `tests/known_misses.txt`.
 8. **SRAM interface timing.** The DQ enable of each pin is a register in
@@ -424,10 +424,14 @@ here, with its reason. A figure names the run and the commit that made it.
       written from the specification before the RTL, are run by the
       engine and pool runners as written; the engine test `walk_cases`
       runs with the `walks` test's gap timeout of 3,000 us, so that its
-      lists do not expire before their fills. `walk_cases` is a listed
-      miss: after a run of LIST_CAP - 1 beside 50 inserts into the middle
-      of another key's list, POOL_IN_USE reads 143 where the scoreboard
-      holds 150 records pending. `tb_pool_walk_spec` timed out on main
+      lists do not expire before their fills. `walk_cases` was a listed
+      miss, with POOL_IN_USE at 143 where the scoreboard held 150 records
+      pending after a run of LIST_CAP - 1 beside 50 inserts into the
+      middle of another key's list. No record was lost or miscounted.
+      Each of those inserts walks about 140 words at 6 cycles a word, and
+      the testbench's drain ended after 164 quiet cycles while seven of
+      them still waited in the ring. The drain now also waits for an
+      empty ring, and the test passes on b3f4faa. `tb_pool_walk_spec` timed out on main
       from a127aa7 (the walker ignores a shard's block from its close until
       `block_open` falls) until 3a4b06c, because its formatter model held
       `block_open` high for good, against the walker-to-formatter interface
