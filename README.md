@@ -437,7 +437,7 @@ here, with its reason. A figure names the run and the commit that made it.
       them still waited in the ring. The drain now also waits for an
       empty ring, and the test passes on b3f4faa. Such an insert holds
       the sequencer, and so every shard, for about 870 cycles (9.7 us),
-      which the rate sessions do not reach. The case never releases the
+      by the specification's 6 cycles a list word. The case never releases the
       sorted list of 150, so a pool fault that mislinks words without
       changing the count would pass it. `tb_pool_walk_spec` timed out on main
       from a127aa7 (the walker ignores a shard's block from its close until
