@@ -80,8 +80,10 @@ The main branch after ce73c85 carries release 1.2 in progress: list walks
 handed from the engine's decisions to a walker in the pool, output-queue
 reservation in the formatter, completion entries, the same-key wait, the
 walk-open slot and the gap-timer reservation (specification, Release runs
-beside the sequencer). It is built, every CI session matched the model on f4dbce6 (67
-passed, no listed session), three engine-testbench checks (latency) are listed
+beside the sequencer). It is built, and CI passed on a clean clone of
+0c89614 (the RTL of run 20) in 51 minutes: 67 sessions match the model
+with no listed session, 1,092 Python tests, every unit runner, and 17 of
+17 active planted faults caught. Three engine-testbench checks (latency) are listed
 misses, the `rates` item fails on the latency spread, state_clk is not
 met on any seed (runs 18 to 20, placement picture `runs/pnr-20-placement.png`),
 and release 1.2 is not released (Known issues, item 24). To build release 1.1, check out ce73c85.
