@@ -1155,8 +1155,23 @@ module gmd_engine
   logic                 room_ok;
   logic                 output_full;
 
+  // Size the room for the longest list that can be pending. A list grows
+  // only under the LIST_CAP of each decision, so it holds fewer records than
+  // the largest cap decided with since the reset, even after the cap is
+  // lowered.
+  logic [8:0] decided_cap;
+  logic [8:0] present_cap;
+  logic [8:0] room_cap;
+
+  assign present_cap = (list_cap > 32'(QUEUE_RECORDS - 3)) ? 9'(QUEUE_RECORDS - 3) : 9'(list_cap);
+  assign room_cap = (present_cap > decided_cap) ? present_cap : decided_cap;
+
   always_ff @(posedge clk) begin
-    room_needed <= (list_cap > 32'(QUEUE_RECORDS - 3)) ? 9'(QUEUE_RECORDS) : 9'(list_cap + 32'd3);
+    if (rst)
+      decided_cap <= '0;
+    else if (decide_state == DECIDE_TABLE_WAIT && present_cap > decided_cap)
+      decided_cap <= present_cap;
+    room_needed <= room_cap + 9'd3;
   end
 
   // Register the room check. It can lag by a cycle, which only moves a stall,

@@ -4,6 +4,8 @@ module gmd_host
   import gmd_config_pkg::*;
 (
   input  logic power_on_rst,
+  input  logic shadow_fill_rst,
+  output logic shadow_filled,
 
   // register clock, SPI and MDIO
   input  logic reg_clk,
@@ -75,11 +77,9 @@ module gmd_host
   logic bus_read_valid;
   logic [31:0] bus_read_data;
 
-  logic registers_ready;
-
   gmd_spi_slave spi (
     .clk(reg_clk),
-    .rst(reg_rst || !registers_ready),
+    .rst(reg_rst),
     .spi_sclk,
     .spi_cs_n,
     .spi_mosi,
@@ -149,7 +149,8 @@ module gmd_host
     .clk(reg_clk),
     .rst(reg_rst),
     .shadow_rst,
-    .ready(registers_ready),
+    .shadow_fill_rst,
+    .filled(shadow_filled),
     .bus_write,
     .bus_read,
     .bus_address,

@@ -6,7 +6,8 @@ module gmd_regfile
   input  logic clk,
   input  logic rst,
   input  logic shadow_rst,
-  output logic ready,
+  input  logic shadow_fill_rst,
+  output logic filled,
 
   // register bus from the SPI slave
   input  logic bus_write,
@@ -246,13 +247,13 @@ module gmd_regfile
     return 32'd0;
   endfunction
 
-  // Fill the shadow with reset values after power-up. The SPI slave is held
-  // in reset meanwhile, so no access meets a half-filled shadow.
+  // Fill the shadow with reset values while the power-up reset is held. The
+  // reset lasts until the fill ends, so no access meets a half-filled shadow.
   logic filling;
   logic [8:0] fill_slot;
 
   always_ff @(posedge clk) begin
-    if (shadow_rst) begin
+    if (shadow_fill_rst) begin
       filling <= 1'b1;
       fill_slot <= '0;
     end else if (filling) begin
@@ -261,7 +262,7 @@ module gmd_regfile
     end
   end
 
-  assign ready = !filling && !shadow_rst;
+  assign filled = !filling;
 
   // Shadow RAM, one write port and one registered read port
   logic [31:0] shadow [256];

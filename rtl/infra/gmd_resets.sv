@@ -16,7 +16,11 @@ module gmd_resets #(
   // DOMAIN_RESET bits, one reg_clk cycle: 3:0 rx, 4 state, 5 tx
   input  logic [5:0] domain_reset_request,
 
+  // register shadow filled with reset values, in reg_clk
+  input  logic shadow_filled,
+
   output logic power_on_rst,
+  output logic shadow_fill_rst,
   output logic reg_rst,
   output logic state_rst,
   output logic table_rst,
@@ -30,7 +34,9 @@ module gmd_resets #(
   output logic tx_in_reset
 );
 
-  // Hold power-up reset until both PLLs lock, then count it out on reg_clk
+  // Hold power-up reset until both PLLs lock, then count it out on reg_clk.
+  // The register shadow fills meanwhile, and the reset lasts until it is
+  // full, so the register bus takes an access as soon as reg_clk leaves reset.
   logic clocks_bad;
   logic power_on_hold;
   logic [$clog2(POWER_ON_CYCLES+1)-1:0] power_on_count;
@@ -50,9 +56,11 @@ module gmd_resets #(
       power_on_count <= power_on_count + 1'b1;
       power_on_rst <= 1'b1;
     end else begin
-      power_on_rst <= 1'b0;
+      power_on_rst <= !shadow_filled;
     end
   end
+
+  assign shadow_fill_rst = power_on_hold;
 
   gmd_reset_sync reg_reset_sync (.clk(reg_clk), .rst_in(power_on_rst), .rst_out(reg_rst));
 

@@ -95,6 +95,7 @@ module gmd_top
   logic [5:0] domain_reset_request;
   logic [LINES-1:0] rx_clock_present, rx_in_reset;
   logic state_in_reset, tx_in_reset;
+  logic shadow_fill_rst, shadow_filled;
 
   gmd_resets u_resets (
     .board_rst_n(board_reset_n),
@@ -105,7 +106,9 @@ module gmd_top
     .tx_clk(tx_clk),
     .rx_clk(rx_clk),
     .domain_reset_request(domain_reset_request),
+    .shadow_filled(shadow_filled),
     .power_on_rst(power_on_rst),
+    .shadow_fill_rst(shadow_fill_rst),
     .reg_rst(reg_rst),
     .state_rst(state_rst),
     .table_rst(table_rst),
@@ -172,6 +175,8 @@ module gmd_top
 
   gmd_host u_host (
     .power_on_rst(power_on_rst),
+    .shadow_fill_rst(shadow_fill_rst),
+    .shadow_filled(shadow_filled),
     .reg_clk(reg_clk),
     .reg_rst(reg_rst),
     .spi_sclk(spi_sclk),

@@ -45,13 +45,14 @@ module tb_host;
   logic [3:0] rx_rst;
   logic [3:0] rx_clock_present, rx_in_reset;
   logic state_in_reset, tx_in_reset;
+  logic shadow_fill_rst, shadow_filled;
   logic force_reg_reset = 1'b0;
 
   gmd_resets resets (
     .board_rst_n, .tx_pll_locked, .state_pll_locked,
     .reg_clk, .state_clk, .tx_clk, .rx_clk,
-    .domain_reset_request,
-    .power_on_rst, .reg_rst, .state_rst, .table_rst, .tx_rst, .rx_rst,
+    .domain_reset_request, .shadow_filled,
+    .power_on_rst, .shadow_fill_rst, .reg_rst, .state_rst, .table_rst, .tx_rst, .rx_rst,
     .rx_clock_present, .rx_in_reset, .state_in_reset, .tx_in_reset
   );
 
@@ -85,7 +86,7 @@ module tb_host;
   logic [63:0] fake_time;
 
   gmd_host host (
-    .power_on_rst,
+    .power_on_rst, .shadow_fill_rst, .shadow_filled,
     .reg_clk, .reg_rst(reg_rst || force_reg_reset),
     .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe,
     .mdc, .mdio_out, .mdio_oe, .mdio_in(mdio_line),
