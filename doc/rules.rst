@@ -182,8 +182,11 @@ stale and is dropped. TIMER_EXPIRIES counts declared gaps.
 
 Everything one operation sends (notices, the update or snapshot and the
 pending run) goes to one shard, contiguously, and the operation starts only
-when that shard's queue has room for all of it: LIST_CAP + 3 records when
-the instrument has pending records, and 3 when it has none.
+when that shard's queue has room for all of it: C + 3 records when the
+instrument has pending records, and 3 when it has none. C is the larger of
+LIST_CAP and the largest LIST_CAP in force at any decision since the state
+domain left reset, because a list grown under a larger cap keeps its
+records after LIST_CAP is lowered.
 
 Lost slots. A beat with a double-bit error cannot be used. The scan passes
 a slot whose beat 0 has one as another key's slot. The slot is lost for

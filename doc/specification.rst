@@ -325,15 +325,17 @@ row wins. The outcomes, grouped by case, are:
      - RECOVERIES and MESSAGES_OUT, or SNAPSHOT_DISCARDS and GAP_DISCARDS
 
 Everything that one operation sends goes to one shard, contiguously, and
-the operation starts only when that shard's queue has room for
-LIST_CAP + 3 records if its instrument has pending records. This is the
-worst case of one operation: a shard-move notice, a gap or late notice, the
-update and a run of up to LIST_CAP records. A snapshot that flushes a list
+the operation starts only when that shard's queue has room for C + 3
+records if its instrument has pending records, where C is the larger of
+LIST_CAP and the largest LIST_CAP decided with since the state domain left
+reset (see Processing rules, Instrument state engine). This is the worst
+case of one operation: a shard-move notice, a gap or late notice, the
+update and a run of up to C records. A snapshot that flushes a list
 needs no more (see Snapshot recovery). An operation whose instrument
 has no pending record sends at most a shard-move notice, a notice and one
 record (a list-cap declaration releases only the record just inserted), so
 it needs room for 3. Otherwise a burst of 64 records to one shard would
-hold the room for LIST_CAP + 3 away from every later operation on that
+hold the room for C + 3 away from every later operation on that
 shard until the burst had drained, and the decisions behind them would
 leave late. LIST_CAP holds at
 most 253, so that room never exceeds the 256-record queue, and the engine
@@ -773,7 +775,7 @@ The freed records are stale, because the snapshot already carries their
 effect. The flush frees records from the head of the sorted list while
 their sequence is at most ``S``, so the first record it keeps is the head
 of the pending run. The decision waits for this pool command as
-for a release, and a list holds at most LIST_CAP - 1 records, so a flush
+for a release, and a list holds at most C - 1 records, so a flush
 is never longer than the longest release run. In release 1.2 the flush and
 the run after it are one walk (WALK_FLUSH), and the decision goes on
 without waiting for it. The walker frees the stale words from the request
@@ -795,9 +797,9 @@ them at the engine port.
 
 Output room. One snapshot operation can send a shard-move notice, the
 snapshot notice, the snapshot record, a reason-5 notice and the run of
-records still pending. The list held at most LIST_CAP - 1 records before
-the flush, so this is at most LIST_CAP + 3 records, the room that an
-operation on an instrument with pending records already waits for. A
+records still pending. The list held at most C - 1 records before the
+flush, so this is at most C + 3 records, the room that an operation on an
+instrument with pending records already waits for. A
 snapshot of an instrument with no pending record sends at most a move, a
 notice and the snapshot, within the room of 3.
 
@@ -844,7 +846,7 @@ check with the assumed snapshot traffic and recovery enabled.
 Taken snapshots are bounded by the losses, not by the snapshot rate,
 because each one clears a flag that a notice for lost content set. Their
 writes, flushes and records are therefore a small share of the load, and
-a flush frees at most LIST_CAP - 1 records. A flagged instrument waits
+a flush frees at most C - 1 records. A flagged instrument waits
 about one snapshot cycle (1 s, assumed) for a snapshot that is new enough, and its updates
 keep leaving in sequence meanwhile.
 
@@ -1006,11 +1008,10 @@ up to one cycle for each word that a running sweep frees.
 Output-queue reservation
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-An operation needs the room of release 1.1 in its shard's queue: LIST_CAP
-+ 3 records when its instrument has pending records, and 3 when it has
-none. An operation that requests a walk takes that room as its front
-records and a block of ``N`` record places, with ``N`` = LIST_CAP + 3 less
-its front records. A list whose head is its tail holds one word, and its
+An operation needs the room of release 1.1 in its shard's queue: C + 3
+records when its instrument has pending records, and 3 when it has none.
+An operation that requests a walk takes that room as its front records and
+a block of ``N`` record places, with ``N`` = C + 3 less its front records. A list whose head is its tail holds one word, and its
 walk sends at most that word and a notice ahead of it, and an expiry's
 walk a shard-move notice too, so ``N`` is then 2, or 3 for an expiry. A
 block's places count as used until the transmit side has read past them,
@@ -1326,8 +1327,8 @@ Pool, caps and timers
        at most LIST_CAP - 1 = 199 records between operations
    * - List cap
      - LIST_CAP = 200 at reset, at most 253
-     - one operation sends at most LIST_CAP + 3 records, which fits the
-       256-record output queue
+     - one operation sends at most C + 3 records (C at most 253), which
+       fits the 256-record output queue
    * - Gap-timer queue
      - 1,024 entries
      - at a gap timeout of 1,000 us, about 1 M pushes/s before reason 5
@@ -2093,7 +2094,7 @@ the domain's own clock.
    * - ``board_reset_n`` low, or either PLL not locked
      - the power-up reset: every domain, the shard table, both pointers
        of every dual-clock queue and the PHYs (``phy_reset_n``)
-     - 66 reg_clk cycles (2.2 us) after the last cause ends
+     - 259 reg_clk cycles (8.6 us) after the last cause ends
    * - a DOMAIN_RESET bit
      - that receive, state or transmit domain
      - 1 us after the write, counted on reg_clk
@@ -2101,8 +2102,12 @@ the domain's own clock.
      - that receive domain
      - once an edge of the clock divided by 16 is seen again
 
-When the power-up reset ends, tx_clk leaves reset after 2 of its cycles
-(16 ns), state_clk after 2 (22 ns) and reg_clk after 2 (67 ns). A receive
+While the power-up reset is held, the register file writes the reset
+value of each of its 256 shadow slots, and the reset ends only once the
+last slot is written. The register bus therefore takes an access from the
+first reg_clk cycle after its reset. When the power-up reset ends, tx_clk
+leaves reset after 2 of its cycles (16 ns), state_clk after 2 (22 ns) and
+reg_clk after 2 (67 ns). A receive
 domain leaves reset the same way, but only once its clock has been seen,
 so a line whose PHY sends no clock stays in reset. The order between domains
 is not fixed, and nothing depends on it, because a port between two
@@ -3298,11 +3303,6 @@ Known issues
        that Fixed release delay does not list, so the spread of the
        release 1.2 definition is 184 and 198 ns. See Release runs beside
        the sequencer.
-   * - In release 1.2 a reason-5 loop stays inside its block only while
-       the list is shorter than LIST_CAP. After LIST_CAP is lowered while
-       longer lists are pending, the walker could need more than the
-       ``N`` places of its block, where release 1.1 stalled instead.
-     - Open. The block is sized from LIST_CAP at the decision.
    * - In release 1.2 a same-key wait, a wait for a walker context and a
        pool-full wait hold the sequencer, so records of every shard behind
        them are written after their release time.
