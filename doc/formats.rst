@@ -67,7 +67,9 @@ a bad FCS as an FCS error, and then a failed MAC, EtherType, IP address or
 port match as filtered. A frame that passes the filter but fails any other
 rule is counted as malformed, and a frame that passes every rule is
 counted as a frame. Only that last kind delivers messages. The UDP
-checksum is not checked.
+checksum is not checked. The filter reads the UDP destination port at its
+offset for IHL 5, so a frame with another IHL is counted as filtered when
+those bytes match no enabled entry, and as malformed otherwise.
 
 The longest frame that the venue layouts can fill is 16,378 bytes (64
 messages of 255 bytes under the venue Y header), so the length limit of
@@ -209,9 +211,9 @@ Parsing rules for both layouts
 The messages must fill the UDP payload exactly: the sum of the header and
 the message lengths equals the UDP payload length, and the count in the
 header equals the number of messages. A message length below the layout's
-minimum, a message that runs past the payload, or a count of 0 or above 64
-makes the packet malformed. A malformed packet delivers none of its
-messages, including the ones before the fault.
+minimum or, in venue X, above 255, a message that runs past the payload, or
+a count of 0 or above 64 makes the packet malformed. A malformed packet
+delivers none of its messages, including the ones before the fault.
 
 The message index is the message's position in its packet, starting at 0.
 Heartbeats and snapshot messages take an index like any other message.
@@ -461,14 +463,25 @@ A slot is two 72-bit SRAM beats at SRAM addresses ``{slot, 0}`` and
 Hash and probing
 ~~~~~~~~~~~~~~~~
 
-``gmd_pkg::key_hash`` is an invertible mix of the 33-bit key. Bits 18:0 of
-the hash give the home slot and bits 32:19 the quotient. A slot at index
-``p`` holds key ``k`` when it is occupied, its quotient equals bits 32:19 of
-the hash of ``k``, and ``p - displacement`` (modulo 2^19) equals bits 18:0.
-Probing visits the home slot and the next 31 slots in order, modulo 2^19,
-and stops at the key's slot or at the first empty slot. A key that finds
-neither in 32 slots is refused and counted. Slots are never freed while the
-engine runs. The shard table index is hash bits 32:17.
+``gmd_pkg::key_hash`` is an invertible mix of the 33-bit key, computed on
+33 bits with ``k`` the key::
+
+   x = k xor 0x0_9E37_79B9
+   x ^= x >> 17
+   x += x << 5
+   x ^= x >> 11
+   x += x << 9
+   x ^= x >> 15
+   x += x << 3
+   x ^= x >> 13
+
+Bits 18:0 of the hash give the home slot and bits 32:19 the quotient. A
+slot at index ``p`` holds key ``k`` when it is occupied, its quotient equals
+bits 32:19 of the hash of ``k``, and ``p - displacement`` (modulo 2^19)
+equals bits 18:0. Probing visits the home slot and the next 31 slots in
+order, modulo 2^19, and stops at the key's slot or at the first empty slot.
+A key that finds neither in 32 slots is refused and counted. Slots are never
+freed while the engine runs. The shard table index is hash bits 32:17.
 
 Pending pool word and gap-timer entry
 -------------------------------------
@@ -677,7 +690,8 @@ Dual-clock queues
 ~~~~~~~~~~~~~~~~~
 
 The reorder buffers and the output queues use the same crossing. Pointers
-are Gray-coded and move one step at a time. A reset of one side never
+are Gray-coded and move one step at a time, all but the reorder buffer's
+commit pointer, which is read only in a flush. A reset of one side never
 changes a pointer that the other side reads. The side in reset closes its
 port, and a reset of either side requests a flush by handshake. In a flush,
 the reader steps its read pointer, one count a clock, up to the synchronized

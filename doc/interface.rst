@@ -675,7 +675,8 @@ first snapshot.
    * - 400 + 20 i
      - FRAMES
      - rx_clk[i]
-     - frame that passes every input-frame rule and delivers its packet
+     - frame that passes every input-frame rule, whether its packet is
+       delivered or dropped whole for lack of reorder-buffer space
    * - 401 + 20 i
      - FCS_ERRORS
      - rx_clk[i]
@@ -933,7 +934,9 @@ no test exercises them.
    * - A snapshot while a receive clock is stopped
      - That domain does not answer, its stale flag is set after 8.5 us, and
        its counters keep the previous values. It answers the same request
-       when its clock returns. The other domains complete normally.
+       when its clock returns. Each of its counters then reads its value
+       from before the clock stopped, or 0. Order free. The other domains
+       complete normally.
    * - DOMAIN_RESET with several bits set
      - The named domains are reset together for 1 us.
    * - DOMAIN_RESET of a domain already in reset
@@ -1164,13 +1167,13 @@ no test exercises them.
        Order free. The accounting identity holds once the pool is
        drained.
    * - A queue flush while the shard's frame is on the wire
-     - The transmit MAC sends the entries it already holds, then, at the
-       first entry that the flush removed, drives one byte time with TX_EN
-       and TX_ER both high and ends the frame without its FCS, so the
-       receiver drops it. The frame is counted in SHARD_ABORTS and not in
-       SHARD_FRAMES. Entries after the flush go in the next frame, which
-       starts with the reset notice. The output unit testbench
-       (``tb_tx_flush``) checks how such a frame ends.
+     - The transmit MAC sends the entries it already holds. At the first
+       entry that the flush removed, it ends the frame after the last whole
+       record half, or after the header, with TX_ER on that last byte alone
+       and no FCS, so the receiver drops it. The frame is counted in
+       SHARD_ABORTS and not in SHARD_FRAMES. Entries after the flush go in
+       the next frame, which starts with the reset notice. The output unit
+       testbench (``tb_tx_flush``) checks how such a frame ends.
    * - A tx_clk reset while a shard frame is on the wire *(untested)*
      - TX_EN falls in the first reset cycle, without TX_ER, so the
        receiver sees a short frame with a bad FCS. The reset clears the

@@ -61,7 +61,8 @@ otherwise.
 The candidate is the head with the smallest key (normalized timestamp,
 packet sequence number, message index, line) over the lines that have a
 head. Heartbeat heads are taken as soon as they are heads, set
-``last[j]``, are counted in HEARTBEATS and go no further.
+``last[j]``, leave the record that the A/B compare uses for that line
+unchanged, are counted in HEARTBEATS and go no further.
 
 The candidate, on line ``i`` with timestamp ``t``, is taken when every
 other line ``j`` meets one of these:
@@ -69,8 +70,9 @@ other line ``j`` meets one of these:
 * line ``j`` has a head (which then has a larger key);
 * the watermark of line ``j`` is at or past ``t``;
 * the candidate's packet has been readable for at least WATERMARK_TIMEOUT_US
-  (or ``W``, whichever is larger), measured on the state-domain microsecond
-  count from its stamp.
+  (or ``W``, whichever is larger), measured in whole microseconds of the
+  state-domain microsecond count from its stamp, so it can end up to 1 us
+  early.
 
 The timeout is counted from the held record's own packet, never from the
 silent line's last record, so a quiet line that resumes within the timeout
@@ -86,7 +88,8 @@ A/B copies. When the candidate has the same timestamp, packet sequence
 number and message index as the last record taken from the other line of its
 venue (line ``i xor 1``), the merger takes it, counts it in MESSAGES_IN and
 DUPLICATES, and does not pass it to the engine. Late copies and copies of
-snapshot records are treated the same way.
+snapshot records are treated the same way. A copy is never marked late or
+counted in LATE.
 
 Every other update or snapshot record taken is counted in MESSAGES_IN and
 passed to the engine.

@@ -1719,8 +1719,9 @@ its board timing is in the interface budgets.
    * - rx_clk[i]
      - state_clk
      - reorder-buffer commit pointer
-     - Gray code moved only at a packet boundary, two-flop
-       (``u_reorder.commit_sync``)
+     - binary word, held still from two clocks before the closed flag
+       rises and read only in a flush after that flag has crossed,
+       two-flop (``u_reorder.commit_sync``)
      - 8.0
    * - rx_clk[i]
      - state_clk
@@ -1735,7 +1736,8 @@ its board timing is in the interface budgets.
    * - rx_clk[i]
      - state_clk
      - records and descriptors
-     - dual-clock EBR, read only after the commit pointer has crossed
+     - dual-clock EBR, read only after the descriptor queue's write
+       pointer has crossed
      - 22.2
    * - state_clk
      - rx_clk[i]
