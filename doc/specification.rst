@@ -233,9 +233,11 @@ room adds to that.
 
 The margin is 96 records. A packet that does not fit is dropped whole and
 counted in OVERFLOW_DROPS, so a burst beyond this point throttles the line
-without splitting a packet. The merger holds the oldest readable record of
-each line in its input register, outside the buffer, so a line whose merge
-holds keeps 1,025 records before it drops a packet. The table also holds while the other venue is
+without splitting a packet. A record in the merger's input register keeps
+its slot until its packet is freed, which happens once the packet's last
+record has been read. A line whose merge holds therefore keeps 1,024
+records before it drops a packet, or 1,025 when the held record is the
+last of its packet (one-record packets, for example). The table also holds while the other venue is
 silent with local time invalid, because every record then leaves one
 watermark timeout (140 us at reset) after its packet became readable, which
 is the first row.
