@@ -19,7 +19,7 @@ known_misses=(
 )
 
 # Checks a group makes beyond those of the register plan
-declare -A fixed_checks=([registers]=62 [patterns]=6 [mdio]=96 [time]=36)
+declare -A fixed_checks=([registers]=62 [patterns]=6 [mdio]=100 [time]=36)
 declare -A silence_checks=([time]=14)
 
 # Planted faults, as name|file|edit|group|check that must fail

@@ -347,6 +347,30 @@ module tb_host_top;
     bring_up("power-up");
   endtask
 
+  // Write SCRATCH 1 us after phy_reset_n rises, then read ID and SCRATCH
+  // back. The board reset must be released just before.
+  task automatic access_after_reset(input string label, input logic [31:0] data);
+    realtime released;
+    logic [31:0] value;
+    released = $realtime;
+    while (phy_reset_n !== 8'hFF && $realtime - released < BRING_UP_LIMIT) #(10.0);
+    if (phy_reset_n !== 8'hFF) begin
+      check($sformatf("phy_reset_n rises after the %s reset", label), 1'b0,
+            $sformatf("phy_reset_n %08b after %s", phy_reset_n, us($realtime - released)));
+      return;
+    end
+    $display("host: %s: phy_reset_n rose at %s, %s after the board reset", label, us($realtime),
+             us($realtime - released));
+    #(1000.0);
+    spi_write(REG_SCRATCH, data);
+    spi_read(REG_ID, value);
+    check($sformatf("ID reads 474d4431 right after the %s reset", label), value == 32'h474D4431,
+          $sformatf("ID %08x", value));
+    spi_read(REG_SCRATCH, value);
+    check($sformatf("SCRATCH written 1 us after phy_reset_n rose (%s) reads back", label), value == data,
+          $sformatf("SCRATCH %08x, expected %08x", value, data));
+  endtask
+
   // Run the register plan taken from the Interface document
   task automatic run_plan(input string path);
     int handle, number;
@@ -569,7 +593,11 @@ module tb_host_top;
     #(400.0);
     for (int phy = 0; phy < 8; phy++)
       check($sformatf("phy_reset_n[%0d] low during the board reset", phy), phy_reset_n[phy] === 1'b0);
-    power_up();
+    #(500.0);
+    board_reset_n = 1'b1;
+    $display("host: board reset released at %s", us($realtime));
+    access_after_reset("power-up", 32'h1234_5678);
+    bring_up("power-up");
     for (int phy = 0; phy < 8; phy++)
       check($sformatf("phy_reset_n[%0d] high once the register bus is up", phy), phy_reset_n[phy] === 1'b1);
 
@@ -626,6 +654,7 @@ module tb_host_top;
       check($sformatf("phy_reset_n[%0d] falls at once with the board reset", phy), phy_reset_n[phy] === 1'b0);
     #(2000.0);
     board_reset_n = 1'b1;
+    access_after_reset("board", 32'h9ABC_DEF0);
     bring_up("after board reset");
     for (int phy = 0; phy < 8; phy++) begin
       logic [4:0] register;

@@ -159,7 +159,7 @@ start_build() {
 short_tests="snapshot_full tags fill rules forward latency refusal far lost snapshot phase offset snapshot_rows
              snapshot_lost kept flag_drop flag_drop_records run_stall snapshot_offset walks walk_cases
              unreadable_walk_slot stale_walk_entry flush_write_back found_slot pushes_insert drop_write_back
-             walks_back_to_back update_during_run found hide"
+             walks_back_to_back update_during_run found hide list_cap_lowered"
 all_tests="full fault kept_fault walk_open_fault pool_wait_fault stale_fault found_fault hide_fault unreadable_walk_slot_fault $short_tests"
 short_wanted=false
 for test in $short_tests; do
@@ -242,14 +242,15 @@ simulate found short +sram_zero +test=found
 simulate found_fault found_fault +sram_zero +test=found
 simulate hide short +sram_zero +test=hide +dump="$build/hide"
 simulate hide_fault hide_fault +sram_zero +test=hide
+simulate list_cap_lowered short +sram_zero +test=list_cap_lowered +limit_ms=20 +dump="$build/list_cap_lowered"
 wait
 
 # Judge the short-sweep tests
 if have short; then
   for run in rules fill latency forward refusal tags far lost snapshot snapshot_rows snapshot_lost snapshot_full kept \
-             walks walk_cases found hide "${murphi_runs[@]}"; do
+             walks walk_cases found hide list_cap_lowered "${murphi_runs[@]}"; do
     wanted "$run" || continue
-    grep -E '^(phase|fill|tags|latency|far|lost|snapshot|flags|walks?|found|hide|stale|unreadable|update)' "$build/$run.log" \
+    grep -E '^(phase|fill|tags|latency|far|lost|snapshot|flags|walks?|found|hide|stale|unreadable|update|list cap)' "$build/$run.log" \
       | tail -4
     judge "$run" "$build/$run.log"
   done
@@ -257,7 +258,7 @@ if have short; then
   # operation file carries no planted errors, so the Python engine reference
   # cannot replay them.
   for run in rules latency forward refusal tags far snapshot_rows snapshot_full hide flush_write_back \
-             walks_back_to_back stale_walk_entry pushes_insert update_during_run; do
+             walks_back_to_back stale_walk_entry pushes_insert update_during_run list_cap_lowered; do
     model_compare "$run"
   done
   if ! wanted fill; then

@@ -588,6 +588,8 @@ module tb_engine;
   record_t     behind_block [SHARDS][$];
   int          blocks_opened = 0;
   int          block_records = 0;
+  bit          fill_bounded = 1'b0;
+  logic        fill_room = 1'b1;
 
   initial
     for (int k = 0; k < SHARDS; k++)
@@ -635,19 +637,36 @@ module tb_engine;
     end
     for (int k = 0; k < SHARDS; k++)
       block_open[k] <= !rst && block_active[k];
+
+    // Hold a fill for a full block as the formatter does, when asked to. A
+    // fill taken in this cycle is followed by one whose shard is not known
+    // yet, so any full block holds the next cycle.
+    if (!fill_bounded) begin
+      fill_room <= 1'b1;
+    end else if (fill_valid && !fill_ready) begin
+      fill_room <= fill_close || !(block_active[fill_shard] && block_filled[fill_shard] >= block_size[fill_shard]);
+    end else begin
+      fill_room <= 1'b1;
+      for (int k = 0; k < SHARDS; k++)
+        if (block_active[k] && block_filled[k] >= block_size[k])
+          fill_room <= 1'b0;
+    end
   end
 
   // Hold off the released records in one cycle of ten and the walker's in
   // one of four while asked to
   bit out_stalls = 1'b0;
   bit fill_stalls = 1'b0;
+  logic fill_random;
+
+  assign fill_ready = fill_random && fill_room;
 
   always @(posedge clk)
     if (out_stalls)
       out_ready <= $urandom_range(0, 9) != 0;
 
   always @(posedge clk)
-    fill_ready <= !fill_stalls || $urandom_range(0, 3) != 0;
+    fill_random <= !fill_stalls || $urandom_range(0, 3) != 0;
 
   // Check each record as it is written into its queue: the latency of an
   // update released on arrival
@@ -681,6 +700,7 @@ module tb_engine;
     if (r.kind == KIND_GAP && r.quantity == gmd_pkg::GAP_STATE_LOST)
       seen_state_notices++;
     snapshot_published(shard, r);
+    list_cap_published(shard, r);
   endfunction
 
   // An idle output with room in every queue leaves a late record no excuse
@@ -1521,6 +1541,7 @@ module tb_engine;
   `include "murphi_cases.svh"
   `include "found_slot.svh"
   `include "completion_hide.svh"
+  `include "list_cap_lowered.svh"
 
   initial begin
     string test = "rules";
@@ -1589,6 +1610,7 @@ module tb_engine;
       "unreadable_walk_slot": unreadable_walk_slot_test();
       "found": found_test();
       "hide": hide_test();
+      "list_cap_lowered": list_cap_lowered_test();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

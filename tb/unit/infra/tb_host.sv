@@ -302,10 +302,20 @@ module tb_host;
     #2_000_000;
     board_rst_n = 1'b1;
     wait (!power_on_rst && !reg_rst);
+
+    // Start the first access two reg_clk cycles after reg_rst falls
+    $display("host: access right after the power-up reset");
+    wait_reg(2);
+    spi_write(15'h004, 32'hA5A5_0001);
+    spi_read(15'h000, value);
+    check("ID reads GMD1 in the first access after the power-up reset", value == 32'h474D_4431);
+    spi_read(15'h004, value);
+    check("SCRATCH written in the first access after the power-up reset reads back", value == 32'hA5A5_0001);
+
     wait (!state_rst && !tx_rst && rx_rst == '0);
     board_up = 1'b1;
 
-    // Allow for the shadow fill, 256 reg_clk cycles after the power-up reset
+    // Let the reset values reach every domain
     wait_reg(300);
 
     $display("host: register access");
