@@ -80,13 +80,17 @@ The main branch after ce73c85 carries release 1.2 in progress: list walks
 handed from the engine's decisions to a walker in the pool, output-queue
 reservation in the formatter, completion entries, the same-key wait, the
 walk-open slot and the gap-timer reservation (specification, Release runs
-beside the sequencer). It is built, and CI passed on a clean clone of
-0c89614 (the RTL of run 20) in 51 minutes: 67 sessions match the model
-with no listed session, 1,092 Python tests, every unit runner, and 17 of
-17 active planted faults caught. Three engine-testbench checks (latency) are listed
-misses, the `rates` item fails on the latency spread, state_clk is not
-met on any seed (runs 18 to 20, placement picture `runs/pnr-20-placement.png`),
-and release 1.2 is not released (Known issues, item 24). To build release 1.1, check out ce73c85.
+beside the sequencer). It is built. `make release` on a clean clone of
+b8710f2, whose RTL is that of main, passed 7 of 13 items
+(`runs/release.md`, "Release 1.2 candidate: commit b8710f2"): its CI item
+matched 67 sessions with no listed session, ran 1,092 Python tests and
+every unit runner, and caught 18 of 18 active planted faults. state_clk is
+not met on any seed (79.64 to 86.71 MHz against 90, run 21,
+`runs/pnr-21.md`, placement picture `runs/pnr-21-placement.png`), so no
+bitstream was written, the `rates` item fails on the latency spread, and
+three engine-testbench checks (latency) are listed misses. Release 1.2 is
+not released (Known issues, item 24). To build release 1.1, check out
+ce73c85.
 
 | Target | Status | Evidence |
 |---|---|---|
@@ -105,7 +109,7 @@ and release 1.2 is not released (Known issues, item 24). To build release 1.1, c
 | Netlist smoke session | passes on the synthesized netlist | `netlist-smoke` item of the release run |
 | Bitstream and flash map | a 1,579,164-byte bitstream from seed 2, and the flash map with the upgrade confined to its own sectors | `bitstream` and `flash` items of the release run |
 | Full second of the time base | met: 14 of 14 checks in 14,347 s | `make host-second` on a clean clone of afd78e0 (`runs/release.md`) |
-| Planted faults | release 1.1: F01, F04 to F09 caught; F02 does not build; F03 shown equivalent. Release 1.2: F08 leaves the active set (its engine line was deleted) and F20 plants its defect in the walker; F10 to F20 cover the new logic; all 17 active rows are caught, `make mutants` in 1,669 s with 3 jobs on 7c9de96 and again in CI on a clean clone of bc5ae99, the RTL of run 20 (1,359 s for the 6 active rows of cf71444, where F04 timed out in the whole output runner) | `make mutants`, `tests/faults/table.csv` |
+| Planted faults | release 1.1: F01, F04 to F09 caught; F02 does not build. Release 1.2: F08 leaves the active set (its engine line was deleted) and F20 plants its defect in the walker; F10 to F20 cover the new logic; F03 (SRAM select held low) is active with the smoke session as its check, which fails on the read command after a write. All 18 active rows are caught by `make mutants` in the `ci` item of the release run on b8710f2 | `make mutants`, `tests/faults/table.csv` |
 | Snapshot recovery (field upgrade) | built: SNAPSHOT_RECOVERY register, snapshot record kind 4, notice reason 7, recovery flag, flush of stale pending records, pool sweep; 11 snapshot sessions match the model; three engine-testbench latency checks are listed misses (Known issues, item 13) | `ci` item of the release run |
 
 ## Known issues
@@ -356,14 +360,25 @@ here, with its reason. A figure names the run and the commit that made it.
       held counts, the sequencer's next state and the formatter's block
       state into the walker. Routed again with router2 and timing-driven
       rip-up, the placements of run 20's seeds 1 and 2 did not converge
-      (`runs/pnr-20-reroute.md`). No release run was made for 1.2.
-    - The `rates` item fails on 198f9c9 (`scripts/release/rates.sh`):
-      spread of the 1.2 definition 184 ns (`rates_full`) and 198 ns
+      (`runs/pnr-20-reroute.md`). Run 21, the layout of the release run
+      on b8710f2 (`runs/pnr-21.md`), gives state_clk 79.64 to 86.71 MHz,
+      the best figure so far on seed 3, with 8.5 to 9.8 ns of routing in
+      each worst path, and meets every other clock on every seed. With
+      state_clk missed nextpnr ends with an error, so the release run
+      wrote no bitstream and no flash map.
+    - The `rates` item fails on b8710f2 (`scripts/release/rates.sh`):
+      spread of the 1.2 definition 182 ns (`rates_full`) and 198 ns
       (`rates_snapshot`) against 100 ns, because records behind trains of
-      pending-list inserts are written late, a cause the specification
-      does not list, and RESERVED_WAITS counts 3 cycles in
-      `rates_snapshot`. Both sessions match the model at 8.200 and 8.298
-      M records/s.
+      pending-list inserts are written late (83 and 104 writes), a cause
+      the specification does not list, and RESERVED_WAITS counts 3 cycles
+      in `rates_snapshot`. 198f9c9 gave 184 and 198 ns.
+    - The `model` item of the release run on b8710f2 failed because the
+      pipeline model reached its 300 s limit with the other items
+      running. Run again alone in the same clone it passed in 151.2 s.
+    - Not tested: DOMAIN_RESET of tx_clk and the state domain together.
+      Read from the RTL and the reference model, each shard then sends
+      two reset notices, one from the transmit MAC and one after the
+      table sweep, and the documents do not state the count.
     - `found_slot/records` passes since 8732761 (engine runner on that
       commit: 78 passed, 4 listed misses, 0 failed). It had
       failed at the offsets 2, 4, 6 and 8, whose colliding keys are of

@@ -1,5 +1,50 @@
 # Release runs
 
+## Release 1.2 candidate: commit b8710f2, not released
+
+`make release PYTHON=<environment with pytest>` ran on a clean clone of
+commit b8710f2 in `/var/cache/gabardine-md/rel15`, whose `build/` began
+empty, from 11:12:55 to about 12:43 UTC on 15 cores, unsplit. Seven items passed
+and six failed. The RTL of b8710f2 is that of the register shadow fill
+and walk room fixes (f56a85c). Commits after it change tests and documents
+only.
+
+| Item | Result | Seconds | What it showed |
+|---|---|---|---|
+| synth | pass | 303 | 43,921 LUT4, 43,816 flip-flops, 164 DP16KD, no undriven net |
+| ci | pass | 2,340 | every CI stage; 67 sessions match (0 listed misses); 1,092 Python tests; nine unit runners; planted faults 18 caught, 0 missed, 2 listed and not run |
+| model | fail | 466 | the pipeline model hit its 300 s limit while proving liveness, with the release's other items running; the protocol model passed (2,049,974 states in 127.4 s) |
+| pnr-seeds | fail | 4,789 | run 21 (`runs/pnr-21.md`): state_clk 79.64 to 86.71 MHz against 90 on every seed |
+| timing | fail | 1 | committed seed 2 missed, other seeds met 0 of 3; every other clock met; no hold or minimum-delay violation reported |
+| crossings | pass | 3 | 27 clock pairs within their bounds on seed 2, 3,685 crossing inputs in the netlist, 0 failures |
+| sram-budget | pass | 0 | every used row positive on seed 2 |
+| fourstate | pass | 167 | every control output known 25 us after the last reset release |
+| netlist-smoke | pass | 3,070 | the smoke session on the synthesized netlist |
+| coverage | pass | 5,081 | 98.9% of RTL lines against 90% |
+| rates | fail | 1,299 | `rates_full` and `rates_snapshot` fail on the release 1.2 spread (182 and 198 ns against 100 ns) and on late queue writes without a listed cause (83 and 104); `rates_snapshot` also fails with 3 reserved-entry wait cycles; `rates_sustained` and `rates_burst` pass |
+| bitstream | fail | 0 | no bitstream, because nextpnr ended with an error on seed 2 |
+| flash | fail | 0 | no bitstream to map |
+
+```
+seeds: committed seed 2 met: no, other seeds met: 0 of 3
+crossings: routed log: 27 clock pairs ok, 0 failed
+crossings: netlist: 3685 crossing inputs, 0 failures
+coverage: RTL line coverage 98.9% against the 90% target: PASS
+faults: 18 caught, 0 missed, 2 listed and not run
+7 passed, 6 failed
+```
+
+The model item was run again alone in the same clone after the other
+items had ended (`scripts/release/item.sh model-rerun make model`, 207 s):
+the pipeline model passed with 1,283,820 states in 151.2 s and the
+protocol model with 2,049,974 states in 47.0 s. `ecppack` run by hand on
+seed 2's configuration packed a 1,712,044-byte bitstream
+(`runs/pnr-21.md`). The release 1.1 definition of latency gave 1,705 to
+1,707 ns at most and a spread of 17 to 19 ns in every rate session.
+
+Not part of this run: the full second of the time base, the Murphi
+planted bugs, the 200,000-key fill and the engine out of context.
+
 ## Release 1.1: commit ce73c85
 
 `make release PYTHON=<environment with pytest>` ran on a clean clone of
