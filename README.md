@@ -88,8 +88,10 @@ every unit runner, and caught 18 of 18 active planted faults. state_clk is
 not met on any seed (79.64 to 86.71 MHz against 90, run 21,
 `runs/pnr-21.md`, placement picture `runs/pnr-21-placement.png`), so no
 bitstream was written, the `rates` item fails on the latency spread, and
-three engine-testbench checks (latency) are listed misses. Release 1.2 is
-not released (Known issues, item 24). To build release 1.1, check out
+three engine-testbench checks (latency) are listed misses. CI on a clean
+clone of 0f46bf5, which adds the tests of both fixes, passed in 35
+minutes: 68 sessions, 1,100 Python tests, every unit runner and 18 of 18
+active planted faults. Release 1.2 is not released (Known issues, item 24). To build release 1.1, check out
 ce73c85.
 
 | Target | Status | Evidence |
