@@ -199,3 +199,38 @@ def test_offset_raise(predicted):
     for line in range(LINES):
         assert prediction.counters[f"LATE_{line}"] == 0, f"line {line}"
         assert accounting_shortfall(prediction.counters, line) == 0, f"line {line}"
+
+
+def test_list_cap_lowered(predicted):
+    prediction, _, loaded = predicted("list_cap_lowered")
+    writes = [event for event in loaded.events
+              if event.kind == "write" and event.args == (formats.REG_LIST_CAP, 3)]
+    assert len(writes) == 1, "no LIST_CAP write of 3"
+
+    # Find the fill and the run behind it on the spare instrument's shard
+    items = stream(prediction, SPARE_X)
+    assert {shard for shard, _ in items} == {items[0][0]}
+    shard = items[0][0]
+    assert [record.kind for _, record in items] == [KIND_UPDATE] * len(items), "a gap notice was sent"
+    assert [record.seq for _, record in items] == list(range(1000, 1107))
+    flags = [record.flags for _, record in items]
+    assert flags == [FLAG_FIRST, 0] + [formats.FLAG_DEFERRED] * 104 + [0]
+
+    # Check the run follows the fill at once, after the write
+    outputs = prediction.shards[shard]
+    fill = next(index for index, output in enumerate(outputs)
+                if output.record.instrument == SPARE_X and output.record.seq == 1001)
+    assert outputs[fill].time_ns > writes[0].time_ns
+    run = [output.record.seq for output in outputs[fill + 1:fill + 105]]
+    assert run == list(range(1002, 1106))
+
+    # Check every shard sends later updates and the pool empties
+    last = next(output.time_ns for output in outputs
+                if output.record.instrument == SPARE_X and output.record.seq == 1106)
+    later = [sum(output.time_ns > last and output.record.kind == KIND_UPDATE
+                 for output in prediction.shards[other]) for other in range(SHARDS)]
+    print(f"list_cap_lowered: fill at {outputs[fill].time_ns / 1000:.1f} us, updates after 1106 "
+          f"by shard {later}")
+    assert min(later) > 0
+    assert prediction.counters["POOL_IN_USE"] == 0
+    assert prediction.counters["LIST_CAPS"] == 0
