@@ -377,6 +377,11 @@ here, with its reason. A figure names the run and the commit that made it.
     - The `model` item of the release run on b8710f2 failed because the
       pipeline model reached its 300 s limit with the other items
       running. Run again alone in the same clone it passed in 151.2 s.
+    - After LIST_CAP is lowered, the engine keeps waiting for room for the
+      largest cap decided with since the state reset, while the reference
+      model waits for room from the present cap. Near a full shard queue
+      the two could then order records differently. No session exercises
+      it.
     - Not tested: DOMAIN_RESET of tx_clk and the state domain together.
       Read from the RTL and the reference model, each shard then sends
       two reset notices, one from the transmit MAC and one after the
