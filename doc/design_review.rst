@@ -600,8 +600,8 @@ Sessions are in ``tests/cases/sessions/``, unit testbenches in
        packets a line, one for each record of the buffer, so a packet is
        dropped only when its records do not fit (*Specification*, section
        Reorder-buffer occupancy).
-     - sessions ``small_packets`` and ``descriptor_fill`` (1,024
-       one-message packets held, the first drop at the 1,025th),
+     - sessions ``small_packets`` and ``descriptor_fill`` (1,025
+       one-message packets held, the first drop at the 1,026th),
        ``tests/test_session_outcomes.py``, ``tb/unit/reorder`` (1,025
        one-record packets with the head stalled, and a planted 64-entry
        queue)

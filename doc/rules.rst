@@ -336,8 +336,10 @@ Output
 The formatter writes each shard's records to its queue in the order the
 engine sends them. A reset notice is written to every shard's queue when the
 state domain leaves reset (power-up included) and its table sweep has
-finished, and the TX MAC sends a reset notice as the first record after a
-reset of tx_clk alone. The reference model predicts the number of reset
+finished, and the TX MAC sends a reset notice as the first record after
+every reset of tx_clk except the power-up reset. A shard therefore sends two
+reset notices when tx_clk and the state domain are reset together, the TX
+MAC's first. The reference model predicts the number of reset
 notices on each shard, and the comparison checks every update and gap notice
 in order and the reset notices by count.
 

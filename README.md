@@ -385,7 +385,7 @@ here, with its reason. A figure names the run and the commit that made it.
     - Not tested: DOMAIN_RESET of tx_clk and the state domain together.
       Read from the RTL and the reference model, each shard then sends
       two reset notices, one from the transmit MAC and one after the
-      table sweep, and the documents do not state the count.
+      table sweep.
     - `found_slot/records` passes since 8732761 (engine runner on that
       commit: 78 passed, 4 listed misses, 0 failed). It had
       failed at the offsets 2, 4, 6 and 8, whose colliding keys are of
